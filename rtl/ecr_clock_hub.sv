@@ -1,0 +1,89 @@
+// Root clock muxes and the egress clock divider
+module ecr_clock_hub (
+  input  logic clk,
+  input  logic ing_clk,
+  input  logic spi_sclk,
+  input  logic spi_cs_n,
+  input  logic spi_mosi,
+  input  logic scan_mode,
+  input  logic mbist_mode,
+  input  logic rst_n,
+  output logic clk_g0,
+  output logic ing_clk_g0,
+  output logic clk_g1,
+  output logic spi_clk_g1,
+  output logic clk_g2,
+  output logic clk_g3,
+  output logic clk_div2_g3
+);
+
+  logic ing_select;
+  logic div2_q;
+
+  // Group 0
+  // The mux with clk on both inputs matches the insertion delay of the other groups.
+  ecr_clock_mux u_mux_g0 (
+    .clk0    (clk),
+    .clk1    (clk),
+    .select  (scan_mode),
+    .clk_out (clk_g0)
+  );
+
+  // MBIST runs FIFO port A on the core clock, so its read path is timed from one clock.
+  assign ing_select = scan_mode | mbist_mode;
+
+  ecr_clock_mux u_mux_ing (
+    .clk0    (ing_clk),
+    .clk1    (clk),
+    .select  (ing_select),
+    .clk_out (ing_clk_g0)
+  );
+
+  // Group 1
+  ecr_clock_mux u_mux_g1 (
+    .clk0    (clk),
+    .clk1    (spi_sclk),
+    .select  (scan_mode),
+    .clk_out (clk_g1)
+  );
+
+  ecr_clock_mux u_mux_spi (
+    .clk0    (spi_sclk),
+    .clk1    (spi_sclk),
+    .select  (scan_mode),
+    .clk_out (spi_clk_g1)
+  );
+
+  // Group 2
+  ecr_clock_mux u_mux_g2 (
+    .clk0    (clk),
+    .clk1    (spi_cs_n),
+    .select  (scan_mode),
+    .clk_out (clk_g2)
+  );
+
+  // Group 3
+  ecr_clock_mux u_mux_g3 (
+    .clk0    (clk),
+    .clk1    (spi_mosi),
+    .select  (scan_mode),
+    .clk_out (clk_g3)
+  );
+
+  // Divide by two
+  always_ff @(posedge clk_g3 or negedge rst_n) begin
+    if (!rst_n) begin
+      div2_q <= 1'b0;
+    end else begin
+      div2_q <= ~div2_q;
+    end
+  end
+
+  ecr_clock_mux u_mux_div2 (
+    .clk0    (div2_q),
+    .clk1    (spi_mosi),
+    .select  (scan_mode),
+    .clk_out (clk_div2_g3)
+  );
+
+endmodule

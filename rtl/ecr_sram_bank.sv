@@ -1,0 +1,51 @@
+// Bucket store bank, 512x64 single port
+module ecr_sram_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_hold,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_wdata
+);
+
+  logic hold;
+  logic men;
+
+  ecr_sync u_sync_hold (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (bist_hold),
+    .q     (hold)
+  );
+
+  assign men = req & ~hold;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule

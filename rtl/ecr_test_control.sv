@@ -1,0 +1,61 @@
+// Test mode decode and reset release for every clock domain
+module ecr_test_control (
+  input  logic       clk,
+  input  logic       ing_clk,
+  input  logic       div2_clk,
+  input  logic       rst_n,
+  input  logic [1:0] test_mode,
+  input  logic       core_reset_request,
+  input  logic       ingress_reset_request,
+  output logic       scan_mode,
+  output logic       mbist_mode,
+  output logic       rst_spi_n,
+  output logic       rst_core_n,
+  output logic       rst_ing_n,
+  output logic       rst_div2_n
+);
+
+  logic core_reset_in_n;
+  logic ingress_reset_in_n;
+
+  // Mode decode
+  assign scan_mode = (test_mode == 2'b01);
+  assign mbist_mode = (test_mode == 2'b10);
+
+  // Pad reset only
+  // The SPI domain and the divider take this one, so the CTRL bits can never reset the logic that holds them.
+  ecr_reset_sync u_sync_spi (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .bypass    (scan_mode),
+    .rst_out_n (rst_spi_n)
+  );
+
+  // Soft resets from CTRL
+  // The CTRL bits are scan flops, so they are masked in scan mode to keep the reset pins under the tester's control.
+  assign core_reset_in_n = rst_n & (scan_mode | ~core_reset_request);
+  assign ingress_reset_in_n = rst_n & (scan_mode | ~ingress_reset_request);
+
+  ecr_reset_sync u_sync_core (
+    .clk       (clk),
+    .rst_n     (core_reset_in_n),
+    .bypass    (scan_mode),
+    .rst_out_n (rst_core_n)
+  );
+
+  ecr_reset_sync u_sync_ing (
+    .clk       (ing_clk),
+    .rst_n     (ingress_reset_in_n),
+    .bypass    (scan_mode),
+    .rst_out_n (rst_ing_n)
+  );
+
+  // Divided clock follows the core
+  ecr_reset_sync u_sync_div2 (
+    .clk       (div2_clk),
+    .rst_n     (rst_core_n),
+    .bypass    (scan_mode),
+    .rst_out_n (rst_div2_n)
+  );
+
+endmodule
