@@ -1,0 +1,455 @@
+ECR fail-capture chip: design plan
+==================================
+
+The chip is one flat level, ``ecr_chip``, which holds the pad ring and the core ``ecr_core`` on IHP SG13G2
+with the kit's SRAM macros. We keep it flat because about 32,000 cells and ten macros route in a few hours,
+and a hardened core would only add abstracts and a separate flat timing pass. What the chip does at its
+pins is given in the interface specification. This document covers how it is built: the data path, the
+clocks and resets, the memories, the floorplan and the budgets behind them.
+
+Data path
+---------
+
+Records enter on ``ing_clk``, cross to the core clock through the FIFO macro and then move through the
+merge window, the descrambler, the run-length compressor and the bucket sorter, all on ``clk``. The sorted
+runs leave through the egress serializer on ``clk_div2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 36 28
+
+   * - Unit
+     - Clock
+     - Storage
+     - Rate
+   * - ingress write side
+     - ``ing_clk``
+     - port A of the 256x32 FIFO macro, Gray write pointer
+     - one beat a cycle
+   * - ingress read side
+     - ``clk``
+     - port B of the FIFO macro, two-record skid buffer
+     - one record every two cycles
+   * - merge window
+     - ``clk``
+     - ``MERGE_ENTRIES`` entries (8 to 24) of address and mask
+     - one record a cycle
+   * - descrambler
+     - ``clk``
+     - 24 five-bit selects and a 24-bit XOR word from SPI
+     - one record a cycle
+   * - compressor
+     - ``clk``
+     - one open run
+     - one record a cycle
+   * - sorter
+     - ``clk``
+     - 512x16 directory macro, eight 512x64 bank macros, non-empty and full bitmaps, spill queue of eight runs
+     - one run a cycle, one stall cycle when consecutive runs hit one bank
+   * - egress
+     - ``clk_div2``
+     - clock-domain buffer and four-beat serializer
+     - one run every four ``eg_clk`` cycles
+
+Ingress
+~~~~~~~
+
+The write side pairs the beats of a record, decides at beat 0 whether the record fits, and writes the two
+beats to consecutive FIFO addresses. Its Gray pointer moves once per record, after beat 1 is written, so
+the read side never sees half a record. Free space is counted against the read pointer synchronized into
+``ing_clk``, which is why a freed slot shows up a few cycles late. The read side reads beat 0 and beat 1 on
+two cycles of port B, assembles the 64-bit record and passes it through a two-record skid buffer to the
+merge window.
+
+Merge, descrambler and compressor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge window compares an incoming address with every entry in one stage and either ORs the mask in or
+evicts the oldest entry. ``MERGE_ENTRIES`` is a parameter, and its value is the main lever on the cell
+count. The eviction register is cycle 0 of the latency budget below. The descrambler has two register
+stages and the compressor one. An end-of-pattern flush travels down the same path as a token behind the
+last eviction, so the compressor closes its open run before the token reaches the sorter.
+
+Sorter
+~~~~~~
+
+A run with bucket ``b`` (its row) and slot ``s`` (the bucket's fill before the write) is stored in bank
+``(b + s) mod 8`` at address ``b``. Runs to one bucket therefore land in consecutive banks, and a drain reads
+one slot a cycle from the banks in turn. The directory macro keeps each bucket's fill in bits 3:0 of its
+word, with bits 15:4 written 0. Nothing initializes the macro after power-up, a core reset or MBIST, so a
+512-bit non-empty bitmap in flip-flops, cleared by the core reset, qualifies every read. A bucket whose bit
+is clear has fill 0 whatever the macro returns. A second 512-bit bitmap marks the full buckets waiting for
+the drain.
+
+.. list-table:: Directory pipeline
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - R
+     - 4
+     - read the directory at ``b`` on port B
+   * - C
+     - 5
+     - capture the macro output in the register along its pins
+   * - U
+     - 6
+     - take the fill from the youngest forwarding match, else from the capture qualified by the non-empty bit, and choose spill or bank ``(b + f) mod 8``
+   * - W
+     - 7
+     - write the bank and write ``f + 1`` to the directory on port A at the closing edge, set the non-empty bit, and set the full bit at eight
+
+The directory loop is closed through these registers and never through the macro. Run n writes at the
+closing edge of its W cycle, and runs n+1, n+2 and n+3 have read the macro before or on that edge. Run n+3
+reads on the very edge of the write, which the two-port macro does not resolve. At U each run is therefore
+compared with the runs in W in the current cycle and the two cycles before, and the youngest match replaces
+the value read. Take runs to buckets 5, 9 and 5 on consecutive cycles. The third run reads bucket 5 before
+the first run's write lands, and without the three-deep comparison it would take the same slot and bank
+and overwrite the first run. With it, runs to one bucket need no stall at any spacing.
+
+A fill of eight at U sends the run to the spill queue with bit 63 set and writes neither the bank nor the
+directory. The sorter accepts a run only when the spill queue has room for every run in flight and this
+one, so the directory pipeline itself never stalls.
+
+The drain picks a full bucket and reads its slots in order from the banks. Each bank has a read register
+along its output pins, and a second register at the channel mouth can be added if the distance needs it,
+because the drain is outside the latency budget. A bank write has priority over a drain read to the same
+bank, and reads are issued only when the output path has room for them. When the last slot is read, the
+bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The output
+arbitration puts a waiting spilled run ahead of the next drained run at every word boundary.
+
+Egress
+~~~~~~
+
+Words cross from ``clk`` to ``clk_div2`` through a small synchronous buffer, since the two clocks come from
+one source. The serializer sends the four beats from boundary registers on ``clk_div2``, and ``irq`` is
+launched from a ``clk_div2`` register too. ``eg_clk`` is ``clk_div2_g3`` with true polarity, driven to its
+pad without a register, so the host sees data that changed on one rising edge and samples it on the next.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+From the eviction that closes a run to its bank write the budget is nine core cycles without bank
+conflicts, because the host's flush timeout assumes it. We use eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - eviction register in the merge window
+   * - 1, 2
+     - descrambler
+   * - 3
+     - compressor
+   * - 4 to 7
+     - directory pipeline R, C, U and W, the bank written at the closing edge of cycle 7
+   * - 8
+     - spare, for a register stage at the channel mouth if the bank distance needs it
+
+The compressor passes each run's age (cycles since the eviction that closed it) to the sorter as
+``run_age``, which only assertions read. For every bank write the sorter asserts that the age plus the
+cycles spent in the sorter is at most nine, unless the run waited with ``run_ready`` low. The first bank
+write after reset prints ``FIGURE eviction_to_write_cycles`` with its count.
+
+Clocks and modes
+----------------
+
+Every mode is written in one SDC source, ``constraints/ecr_chip.sdc``, which reads the mode's name from a
+variable. The modes are ``func``, ``shift``, ``capture`` and ``mbist``. The clock and mode names are used by
+the specification's limits and must not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 20 18
+
+   * - SDC clock
+     - Source
+     - Period (ns)
+     - Modes
+   * - ``clk``
+     - port ``clk``
+     - 8.696
+     - func, mbist
+   * - ``clk_div2``
+     - divide-by-two of ``clk``, on ``u_core/u_clock_hub/u_mux_div2/u_cell/X``
+     - 17.392
+     - func, mbist
+   * - ``eg_clk``
+     - ``clk_div2`` forwarded to port ``eg_clk``
+     - 17.392
+     - func, mbist
+   * - ``ing_clk``
+     - port ``ing_clk``
+     - 10.000
+     - func, mbist
+   * - ``spi_sclk``
+     - port ``spi_sclk``
+     - 40.000
+     - func, mbist
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ports ``clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - 20.000, rising at 0, 5, 10 and 15 ns
+     - shift
+   * - ``scan_clk0`` to ``scan_clk3``
+     - the same ports
+     - 8.696, all rising at 0
+     - capture
+
+Every clock has 250 ps of setup and 50 ps of hold uncertainty in every mode, with 5% OCV derates.
+``ing_clk`` and ``spi_sclk`` are asynchronous to ``clk``. ``clk_div2`` is synchronous to ``clk``.
+
+Groups and root muxes
+~~~~~~~~~~~~~~~~~~~~~
+
+The core's flip-flops fall into four test groups, each with its own test clock pin. The clock hub
+``ecr_clock_hub`` holds one root mux for every clock of a group (the wrapper ``ecr_clock_mux`` around
+``sg13g2_mux2_2``). Its select is the decoded scan mode, which is static during a test, so shift and
+capture use the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 12 34
+
+   * - Group
+     - Units
+     - Test clock
+     - Root muxes (functional source)
+   * - 0
+     - ingress write side, FIFO read side, merge window
+     - ``clk``
+     - ``u_mux_g0`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST)
+   * - 1
+     - descrambler, compressor, SPI and registers, MBIST, reset and test control
+     - ``spi_sclk``
+     - ``u_mux_g1`` (``clk``), ``u_mux_spi`` (``spi_sclk``)
+   * - 2
+     - directory pipeline, bitmaps, bank write registers
+     - ``spi_cs_n``
+     - ``u_mux_g2`` (``clk``)
+   * - 3
+     - bank read registers, drain, spill queue, output arbitration, egress
+     - ``spi_mosi``
+     - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``)
+
+These boundaries are a first split. After the first synthesis they move so that the four groups hold equal
+flip-flop counts within 15%, and a boundary never splits the registers under one clock gate. The divider
+register ``div2_q`` is clocked by ``clk_g3``. In MBIST mode ``u_mux_ing`` selects ``clk``, so the FIFO's port
+A runs on the core clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+Idle power decides the gating. The ingress is quiet for long stretches between patterns, so gates sit near
+the root where they stop the most registers. Each unit drives its datapath registers through
+``ecr_clock_gate`` (``sg13g2_slgcp_1``), with its enable registered one cycle ahead from the unit's valid
+bits and its test enable on ``scan_en``. The gated registers are the merge window, the descrambler and
+compressor, the directory pipeline, each bank's write and read registers, the drain and spill queue, and
+the egress. Valid bits, pointers, counters and state machines run on the free group clock, and so do the
+ingress capture registers, the FIFO pointers and synchronizers, and the SPI. SRAM clocks are never gated.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through two-flop synchronizers (``ecr_reset_sync``) in
+the ``clk`` and ``ing_clk`` domains. The ``clk_div2`` domain is released from the core's synchronizer. The
+SPI domain cannot wait for ``spi_sclk`` edges, because a host toggles ``spi_sclk`` only during a transfer
+and the first transfer must be whole. Its release is taken from the ``clk`` synchronizer, and its bit
+counter is held in reset while ``spi_cs_n`` is high. In scan mode the synchronizers are bypassed and
+``rst_n`` drives every reset directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset net
+     - Logic
+   * - ``rst_core_n``
+     - FIFO read side, merge window, descrambler, compressor, sorter, clock side of the egress
+   * - ``rst_ing_n``
+     - ingress write side
+   * - ``rst_div2_n``
+     - egress serializer and ``irq`` register
+   * - ``rst_spi_n``
+     - SPI and registers
+
+The ``CTRL`` register adds its core and ingress bits to ``rst_core_n`` and ``rst_ing_n``. Either reset also
+resets both FIFO pointers through a synchronized request and acknowledge in the ingress unit, and neither
+side of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would
+leave the read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 32
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use and clock
+   * - ``u_fifo``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.8 x 137.0
+     - ingress FIFO, port A written on ``ing_clk`` (``clk`` in MBIST), port B read on ``clk``
+   * - ``u_dir``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.6 x 219.8
+     - bucket directory, port A writes and port B reads, both on ``clk``
+   * - ``u_bank0`` to ``u_bank7``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.5 x 191.3
+     - bucket store on ``clk``
+
+Every macro sits behind a wrapper in ``ecr_core`` that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks
+to all ones. Each port's ``CLK`` and ``BIST_CLK`` come from one net, because the Liberty times ``DOUT`` from
+``CLK`` only. The datasheet forbids an access in the cycle on either side of a ``BIST_EN`` change, so the
+wrapper holds the functional ``MEN`` low for two cycles around it, with the hold request synchronized into
+the port's clock. Read data appears after the edge that samples the address. Every SRAM output is captured
+in a register placed along the macro's output pins, with at most one 2:1 mux in front of it. The MBIST
+controller ``ecr_mbist`` drives the BIST ports of every macro.
+
+Floorplan
+---------
+
+The die is set by the pads. The west edge carries the 34 ingress pads and one pad of each supply kind, 38 in
+all, and is the longest row. With 80 um pads, two 180 um corners and 140 um from each corner to the die
+edge (bond pad and seal ring) the edge is 3,040 + 360 + 280 = 3,680 um, so the die is 3.68 mm square. The
+east edge holds the 19 egress pads and the south edge the 10 clock, SPI and test pads on its east half,
+with ``clk``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` side by side. The north edge carries supply pads
+only, among them the fifth VDD and VSS pair. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``.
+
+The core box is set by 53% utilization of cells and macros over the core. The macros cover 1.386 mm2
+(eight banks at 0.150 mm2, the FIFO at 0.096 mm2 and the directory at 0.088 mm2). The cells with scan are a
+planned estimate of 0.62 mm2 after synthesis and 0.72 mm2 after the clock tree and repair. With the larger
+figure the core needs (1.386 + 0.72) / 0.53 = 3.97 mm2, about 2.0 mm square. Centred inside the pad ring,
+whose inner edge is 320 um from the die edge, it leaves (3,680 - 640 - 2,000) / 2 = 520 um on each side for
+I/O and supply routing.
+
+The banks form two strip pairs against the north and south core edges. Each pair is two rows of two banks
+whose pin edges face one channel of about 150 um between them, so a pair is 2 x 191.3 + 150 = 533 um tall and two
+banks side by side are 1,569 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Banks
+     - Orientation
+     - Place
+   * - ``u_bank0``, ``u_bank1``
+     - R0, pins down
+     - against the north core edge
+   * - ``u_bank2``, ``u_bank3``
+     - MX, pins up
+     - below them, across the north channel
+   * - ``u_bank6``, ``u_bank7``
+     - R0, pins down
+     - above the south pair's channel
+   * - ``u_bank4``, ``u_bank5``
+     - MX, pins up
+     - against the south core edge
+   * - ``u_fifo``, ``u_dir``
+     - R0
+     - central band, the FIFO at its west end
+
+The strips start at the west core edge and end about 430 um short of the east edge, so every channel opens
+into an east column. The central band between the pairs is about 2,000 - 2 x 533 = 934 um tall and holds
+the logic in data-flow order from west to east: the FIFO macro, the merge window, the descrambler and
+compressor, then the directory macro and its pipeline near the channel mouths. The merge comparators sit
+here beside the strips, because Metal1 to Metal4 are blocked over the macros. The east column holds the
+bank write registers at the mouths, any second read stage, the drain, the spill queue, the divider and the
+egress, facing the egress pads. The clock hub and the SPI, test and reset logic sit at its south end, next
+to the south pads.
+
+No macro is rotated. The macros have their signal pins on the bottom edge and their supply pins on Metal4
+running north and south, so R0 and MX keep those pins under the horizontal Metal5 straps. A macro turned by
+90 degrees would put its supply pins parallel to the straps, and they would never connect. Signals route on
+Metal2 to Metal5, and the bank crossbar uses the channels and Metal5 above the banks. TopMetal1 and
+TopMetal2 carry the core ring and the grid, and each core supply pad feeds the ring through a wide TopMetal
+strap.
+
+Sizes and margins
+-----------------
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The datasheets give a slow-corner clock-to-output of 6.48 ns for the banks, 6.42 ns for the directory and
+5.32 ns for the FIFO. For a bank, 8.696 ns less 0.25 ns of uncertainty and 6.48 ns leaves 1.97 ns, and the
+derates take about 0.67 ns of it (the 5% on the access alone is 0.32 ns). About 1.3 ns is left for the
+wire, the mux and the setup of the capture register, which is why that register sits beside the macro
+pins in the channel and not at the channel mouth up to 1.6 mm away. The directory has about 0.06 ns more
+and the FIFO about 1.2 ns more. These are planned estimates until a placed run reports them.
+
+Throughput
+~~~~~~~~~~
+
+The link sets the throughput. At 57.5 MHz and four beats a run it carries 14.375 M runs/s, while 50 M
+records/s at 3.5 records a run needs 14.29 M runs/s. That is a margin of 0.6%, so the egress never inserts
+an idle beat while the drain or the spill queue has a run, and no header words are sent. The FIFO read side
+gives 57.5 M records/s, 15% above the 50 M ingress rate, and every stall from bank conflicts, drain reads
+on the single-port banks and directory clears has to fit in that 15%. The merge window, compressor and
+store run at 115 M a second and keep up easily.
+
+The workload run measures ``bench_ingress_mrecords_per_s`` over its continuous full-rate window (N records
+in 2N cycles of exactly 10 ns), because any idle beat would read 49.99 against a goal of at least 50.0. It
+also reports ``bench_records_per_run``, which must lie between 3.5 and 3.6, and ``bench_records_lost``,
+which must be 0.
+
+Power
+~~~~~
+
+The static IR drop target is 2% per rail at 1.25 times the heavier of the functional and shift power. The
+drop scales with the current, so at the functional workload's own power it is 2% / 1.25 = 1.6%, which is
+the sign-off limit. The shift case is checked by a project script at 1.25 times the shift power against
+2%. Standard-cell power with the ingress quiet and the clocks running must be at most 15% of full load,
+and hold buffers must stay under 8% of the cell area.
+
+Cell count
+~~~~~~~~~~
+
+We plan 32,000 cells, counted at the first synthesis and met by setting ``MERGE_ENTRIES``. The
+specification's ceiling is 64,000, twice the estimate, because synthesis settings alone move the count by
+half.
+
+Test
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after global placement. There are
+eight chains, two for each group, and a chain never leaves its group. Where a chain crosses between clock
+branches of one group a lockup latch (``sg13g2_dllrq_1``) is placed, and no chain ends on the first stage of
+a synchronizer. The flow repairs hold in all four modes.
+
+Test timing
+~~~~~~~~~~~
+
+In shift the tester staggers the four test clocks by a quarter of the 20 ns period to spread the shift
+current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
+skew between groups. The four pads are therefore adjacent and run to the hub as one matched trunk. The
+tester's own skew between the test clock pins is at most 200 ps in capture, and the capture constraints
+model it as a source latency of 0 ns early and 0.2 ns late on each scan clock, so hold is repaired with it
+in place. In shift ``scan_en`` is left free with an input delay against the test clocks, so the
+shift-to-capture turn is timed. The tester's strobe times for the scan data and ``scan_en`` are not fixed
+yet.
+
+Model checking
+--------------
+
+The bucket protocol and the directory pipeline are model-checked in Murphi before their RTL, with
+``make model`` outside CI. A message model of the bucket protocol treats any message that a state does not
+expect as an error. A cycle model of the directory pipeline holds its tables and only the forwarding and
+stalls described here, and is run with the sequences b,c,b and b,c,d,b and nine runs to one bucket. Both
+check ownership, data, order and deadlock. No result is recorded yet.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the core box is fixed from the measured cell area at 53%
+utilization, and the figures marked here as planned estimates are replaced by those of the runs.
