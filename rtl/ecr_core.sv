@@ -31,6 +31,7 @@ module ecr_core #(
   logic scan_mode;
   logic mbist_mode;
   logic rst_spi_n;
+  logic rst_ing_base_n;
   logic rst_core_n;
   logic rst_ing_n;
   logic rst_div2_n;
@@ -153,6 +154,7 @@ module ecr_core #(
     .scan_mode             (scan_mode),
     .mbist_mode            (mbist_mode),
     .rst_spi_n             (rst_spi_n),
+    .rst_ing_base_n        (rst_ing_base_n),
     .rst_core_n            (rst_core_n),
     .rst_ing_n             (rst_ing_n),
     .rst_div2_n            (rst_div2_n)
@@ -313,9 +315,8 @@ module ecr_core #(
     .spi_clk               (spi_clk_g1),
     .rst_spi_n             (rst_spi_n),
     .clk                   (clk_g1),
-    .rst_core_n            (rst_core_n),
     .ing_clk               (ing_clk_g0),
-    .rst_ing_n             (rst_ing_n),
+    .rst_ing_base_n        (rst_ing_base_n),
     .scan_mode             (scan_mode),
     .spi_cs_n              (spi_cs_n),
     .reg_address           (reg_address),
@@ -327,6 +328,8 @@ module ecr_core #(
     .desc_select           (desc_select),
     .desc_xor              (desc_xor),
     .drop_flag_clear       (drop_flag_clear),
+    .rst_core_n            (rst_core_n),
+    .rst_ing_n             (rst_ing_n),
     .sweep_busy            (sweep_busy),
     .drop_flag             (drop_flag),
     .dropped_count         (dropped_count),

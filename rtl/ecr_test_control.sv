@@ -10,6 +10,7 @@ module ecr_test_control (
   output logic       scan_mode,
   output logic       mbist_mode,
   output logic       rst_spi_n,
+  output logic       rst_ing_base_n,
   output logic       rst_core_n,
   output logic       rst_ing_n,
   output logic       rst_div2_n
@@ -23,12 +24,20 @@ module ecr_test_control (
   assign mbist_mode = (test_mode == 2'b10);
 
   // Pad reset only
-  // The SPI domain and the divider take this one, so the CTRL bits can never reset the logic that holds them.
+  // The SPI domain, the divider and the status snapshots take these, so the CTRL bits never reset the
+  // logic that holds them and the counters stay readable during a domain reset.
   ecr_reset_sync u_sync_spi (
     .clk       (clk),
     .rst_n     (rst_n),
     .bypass    (scan_mode),
     .rst_out_n (rst_spi_n)
+  );
+
+  ecr_reset_sync u_sync_ing_base (
+    .clk       (ing_clk),
+    .rst_n     (rst_n),
+    .bypass    (scan_mode),
+    .rst_out_n (rst_ing_base_n)
   );
 
   // Soft resets from CTRL
