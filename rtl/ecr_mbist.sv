@@ -1,0 +1,237 @@
+// MBIST controller, March C- on every SRAM port used in functional mode
+// After the core reset in MBIST mode we raise bist_hold, switch the macros to their BIST ports, and run
+// March C- with solid backgrounds. Port A of the FIFO and the directory runs together with the banks, then
+// port B of both. Read data is captured a cycle after the read and compared a cycle later, and each port
+// keeps its own sticky fail bit. The macros are handed back with the same hold margin, then done is set.
+module ecr_mbist (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            mbist_mode,
+  input  logic            scan_en,
+  output logic            bist_en,
+  output logic            bist_hold,
+  output logic            bist_wen,
+  output logic            bist_ren,
+  output logic [8:0]      bist_addr,
+  output logic            bist_data,
+  output logic            fifo_a_men,
+  output logic            fifo_b_men,
+  output logic            dir_a_men,
+  output logic            dir_b_men,
+  output logic            bank_men,
+  input  logic [31:0]     fifo_a_rdata,
+  input  logic [31:0]     fifo_b_rdata,
+  input  logic [15:0]     dir_a_rdata,
+  input  logic [15:0]     dir_b_rdata,
+  input  logic [7:0][63:0] bank_rdata,
+  output logic [11:0]     fail,
+  output logic            done
+);
+
+  // The wrappers synchronize bist_hold in two flops, so four cycles of lead keep functional MEN low
+  // for two cycles on either side of a BIST_EN change.
+  localparam int HOLD_CYCLES = 4;
+  localparam int ENABLE_CYCLES = 2;
+  localparam int COMPARE_CYCLES = 3;
+  localparam logic [8:0] LAST_ADDRESS = 9'd511;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HOLD_LEAD,
+    ENABLE_LEAD,
+    MARCH,
+    ENABLE_TAIL,
+    HOLD_TAIL,
+    FINISHED
+  } state_t;
+
+  state_t      state_q;
+  logic [2:0]  wait_q;
+  logic        phase_q;
+  logic [2:0]  element_q;
+  logic        op_q;
+  logic [8:0]  address_q;
+  logic        bist_en_q;
+  logic        two_ops;
+  logic        descending;
+  logic        read_value;
+  logic        op_read;
+  logic        op_data;
+  logic        element_done;
+  logic        march_done;
+  logic        fifo_in_range;
+  logic        access;
+  logic [11:0] port_men;
+  logic [11:0] check_issue;
+  logic [11:0] check_read_q;
+  logic [11:0] check_capture_q;
+  logic        expect_read_q;
+  logic        expect_capture_q;
+  logic        capture_clk;
+  logic [31:0] fifo_a_capture_q;
+  logic [31:0] fifo_b_capture_q;
+  logic [15:0] dir_a_capture_q;
+  logic [15:0] dir_b_capture_q;
+  logic [7:0][63:0] bank_capture_q;
+  logic [11:0] mismatch;
+  logic [11:0] fail_q;
+
+  // March C- elements
+  // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
+  assign two_ops = (element_q != 3'd0) & (element_q != 3'd5);
+  assign descending = (element_q == 3'd3) | (element_q == 3'd4);
+  assign read_value = (element_q == 3'd2) | (element_q == 3'd4);
+  assign op_read = two_ops ? ~op_q : (element_q == 3'd5);
+  assign op_data = two_ops & (op_q ^ read_value);
+  assign element_done = (~two_ops | op_q) & (address_q == (descending ? 9'd0 : LAST_ADDRESS));
+  assign march_done = element_done & (element_q == 3'd5) & phase_q;
+
+  // Sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      wait_q <= 3'd0;
+      phase_q <= 1'b0;
+      element_q <= 3'd0;
+      op_q <= 1'b0;
+      address_q <= 9'd0;
+      bist_en_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (mbist_mode) begin
+            state_q <= HOLD_LEAD;
+            wait_q <= 3'd0;
+          end
+        end
+
+        HOLD_LEAD: begin
+          wait_q <= wait_q + 3'd1;
+          if (wait_q == 3'(HOLD_CYCLES - 1)) begin
+            state_q <= ENABLE_LEAD;
+            wait_q <= 3'd0;
+            bist_en_q <= 1'b1;
+          end
+        end
+
+        ENABLE_LEAD: begin
+          wait_q <= wait_q + 3'd1;
+          if (wait_q == 3'(ENABLE_CYCLES - 1)) begin
+            state_q <= MARCH;
+            wait_q <= 3'd0;
+          end
+        end
+
+        MARCH: begin
+          if (march_done) begin
+            state_q <= ENABLE_TAIL;
+          end else if (two_ops & ~op_q) begin
+            op_q <= 1'b1;
+          end else if (element_done) begin
+            op_q <= 1'b0;
+            if (element_q == 3'd5) begin
+              phase_q <= 1'b1;
+              element_q <= 3'd0;
+            end else begin
+              element_q <= element_q + 3'd1;
+            end
+            address_q <= ((element_q == 3'd2) | (element_q == 3'd3)) ? LAST_ADDRESS : 9'd0;
+          end else begin
+            op_q <= 1'b0;
+            address_q <= descending ? address_q - 9'd1 : address_q + 9'd1;
+          end
+        end
+
+        // Reads still in the compare pipeline finish before BIST_EN falls.
+        ENABLE_TAIL: begin
+          wait_q <= wait_q + 3'd1;
+          if (wait_q == 3'(COMPARE_CYCLES + ENABLE_CYCLES - 1)) begin
+            state_q <= HOLD_TAIL;
+            wait_q <= 3'd0;
+            bist_en_q <= 1'b0;
+          end
+        end
+
+        HOLD_TAIL: begin
+          wait_q <= wait_q + 3'd1;
+          if (wait_q == 3'(HOLD_CYCLES - 1)) begin
+            state_q <= FINISHED;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // Port access
+  assign access = (state_q == MARCH);
+  assign fifo_in_range = ~address_q[8];
+  assign fifo_a_men = access & ~phase_q & fifo_in_range;
+  assign fifo_b_men = access & phase_q & fifo_in_range;
+  assign dir_a_men = access & ~phase_q;
+  assign dir_b_men = access & phase_q;
+  assign bank_men = access & ~phase_q;
+  assign bist_wen = ~op_read;
+  assign bist_ren = op_read;
+  assign bist_addr = address_q;
+  assign bist_data = op_data;
+  assign bist_en = bist_en_q;
+  assign bist_hold = (state_q != IDLE) & (state_q != FINISHED);
+
+  assign port_men = {{8{bank_men}}, dir_b_men, dir_a_men, fifo_b_men, fifo_a_men};
+  assign check_issue = port_men & {12{op_read}};
+
+  // Compare pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read_q <= 12'd0;
+      check_capture_q <= 12'd0;
+      expect_read_q <= 1'b0;
+      expect_capture_q <= 1'b0;
+    end else begin
+      check_read_q <= check_issue;
+      check_capture_q <= check_read_q;
+      expect_read_q <= read_value;
+      expect_capture_q <= expect_read_q;
+    end
+  end
+
+  // Capture registers run only while the macros are on their BIST ports.
+  ecr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (bist_en_q),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    fifo_a_capture_q <= fifo_a_rdata;
+    fifo_b_capture_q <= fifo_b_rdata;
+    dir_a_capture_q <= dir_a_rdata;
+    dir_b_capture_q <= dir_b_rdata;
+    bank_capture_q <= bank_rdata;
+  end
+
+  assign mismatch[0] = (fifo_a_capture_q != {32{expect_capture_q}});
+  assign mismatch[1] = (fifo_b_capture_q != {32{expect_capture_q}});
+  assign mismatch[2] = (dir_a_capture_q != {16{expect_capture_q}});
+  assign mismatch[3] = (dir_b_capture_q != {16{expect_capture_q}});
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_compare
+    assign mismatch[4 + bank] = (bank_capture_q[bank] != {64{expect_capture_q}});
+  end
+
+  // Sticky fail bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_q <= 12'd0;
+    end else begin
+      fail_q <= fail_q | (check_capture_q & mismatch);
+    end
+  end
+
+  assign fail = fail_q;
+  assign done = (state_q == FINISHED);
+
+endmodule
