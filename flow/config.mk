@@ -1,0 +1,60 @@
+# ECR chip on IHP SG13G2, flat, with its pad ring
+
+export DESIGN_NAME = ecr_chip
+export DESIGN_NICKNAME = ecr_chip
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(REPO_DIR)/constraints/ecr_chip.sdc
+export ECR_SDC_FILE = $(SDC_FILE)
+export SIGNOFF_MODE ?= func
+export MERGE_ENTRIES ?= 16
+
+# Timing views: the pads' views come from the platform with FOOTPRINT_TCL
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = MERGE_ENTRIES $(MERGE_ENTRIES)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Floorplan: die and core box, pads, tracks
+export DIE_AREA = 0 0 3760 3760
+export CORE_AREA = 880.32 880.74 2880.48 2880.36
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export BANK_CHANNEL_DENSITY = 0.3
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_paths.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
