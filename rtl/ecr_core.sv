@@ -63,6 +63,7 @@ module ecr_core #(
   logic [23:0] ph_address;
   logic [31:0] ph_mask;
   logic        ph_flush;
+  logic [3:0]  ph_age;
   logic        run_valid;
   logic        run_ready;
   logic        run_eop;
@@ -224,7 +225,8 @@ module ecr_core #(
     .ph_ready   (ph_ready),
     .ph_address (ph_address),
     .ph_mask    (ph_mask),
-    .ph_flush   (ph_flush)
+    .ph_flush   (ph_flush),
+    .ph_age     (ph_age)
   );
 
   ecr_compressor u_compressor (
@@ -236,6 +238,7 @@ module ecr_core #(
     .ph_address (ph_address),
     .ph_mask    (ph_mask),
     .ph_flush   (ph_flush),
+    .ph_age     (ph_age),
     .run_valid  (run_valid),
     .run_ready  (run_ready),
     .run_eop    (run_eop),

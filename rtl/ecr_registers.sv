@@ -13,7 +13,9 @@ module ecr_registers (
   input  logic         spi_cs_n,
   input  logic [6:0]   reg_address,
   input  logic         reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  reg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  reg_read_data,
   output logic         core_reset_request,
   output logic         ingress_reset_request,
