@@ -1,0 +1,182 @@
+# ECR chip constraints for the func, shift, capture and mbist modes
+
+# Mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift capture mbist}} {
+  error "ecr_chip.sdc: unknown mode '$mode', expected func, shift, capture or mbist"
+}
+
+# Functional clocks
+if {$mode in {func mbist}} {
+  create_clock -name clk -period 8.696 [get_ports clk]
+  create_clock -name ing_clk -period 10.0 [get_ports ing_clk]
+  create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
+
+  # The divided clock is created on the root mux after the divider register, because the tree builder
+  # fails on a clock created on a register output. Flattened names separate levels by '.' or '/'.
+  set div2_pin [get_pins -hierarchical *u_mux_div2?u_cell/X]
+  create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 2 $div2_pin
+
+  # Forwarded egress clock, true polarity, so egress data counts from the eg_clk pin
+  create_generated_clock -name eg_clk -source $div2_pin -divide_by 1 [get_ports eg_clk]
+}
+
+# Test clocks
+# The four pads carry the test clocks of groups 0 to 3. Shift staggers them by a quarter period.
+if {$mode eq "shift"} {
+  create_clock -name scan_clk0 -period 20.0 -waveform {0.0 10.0} [get_ports clk]
+  create_clock -name scan_clk1 -period 20.0 -waveform {5.0 15.0} [get_ports spi_sclk]
+  create_clock -name scan_clk2 -period 20.0 -waveform {10.0 20.0} [get_ports spi_cs_n]
+  create_clock -name scan_clk3 -period 20.0 -waveform {15.0 25.0} [get_ports spi_mosi]
+}
+
+if {$mode eq "capture"} {
+  create_clock -name scan_clk0 -period 8.696 [get_ports clk]
+  create_clock -name scan_clk1 -period 8.696 [get_ports spi_sclk]
+  create_clock -name scan_clk2 -period 8.696 [get_ports spi_cs_n]
+  create_clock -name scan_clk3 -period 8.696 [get_ports spi_mosi]
+
+  # The tester places the four capture clocks up to 200 ps apart at the pins. Every clock gets the
+  # spread as source latency, so paths between groups see it in both setup and hold.
+  set_clock_latency -source -early 0.0 [get_clocks scan_clk*]
+  set_clock_latency -source -late 0.2 [get_clocks scan_clk*]
+}
+
+# Root clock muxes
+# The timer passes a clock through both data arcs of a mux whose select is a constant, so each root mux
+# gets the arc of its unselected input disabled. Select 1 picks clk1 (A1) in scan mode, and for the
+# ingress mux in MBIST mode too.
+foreach mux {g0 ing g1 spi g2 g3 div2} {
+  set unselected A1
+  if {$mode in {shift capture} || ($mode eq "mbist" && $mux eq "ing")} {
+    set unselected A0
+  }
+  set_disable_timing -from $unselected -to X [get_cells -hierarchical *u_clock_hub?u_mux_$mux?u_cell]
+}
+
+# Margins
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode pins
+# test_mode is held static by the host or tester for the whole of each mode, so it is timed as a constant.
+switch $mode {
+  func    { set test_mode_value {0 0} }
+  shift   { set test_mode_value {1 0} }
+  capture { set test_mode_value {1 0} }
+  mbist   { set test_mode_value {0 1} }
+}
+set_case_analysis [lindex $test_mode_value 0] [get_ports {test_mode[0]}]
+set_case_analysis [lindex $test_mode_value 1] [get_ports {test_mode[1]}]
+
+# scan_en is low outside shift. In shift it stays free with an input delay so that the turn to capture is timed.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# Functional interfaces, each against its clock at the pin
+if {$mode in {func mbist}} {
+  set ingress_inputs [get_ports {ing_data* ing_valid}]
+  set_input_delay -clock ing_clk -max 4.5 $ingress_inputs
+  set_input_delay -clock ing_clk -min 0.0 $ingress_inputs
+
+  set egress_outputs [get_ports {eg_data* eg_valid irq}]
+  set_output_delay -clock eg_clk -max 8.0 $egress_outputs
+  set_output_delay -clock eg_clk -min 0.0 $egress_outputs
+
+  set_input_delay -clock eg_clk -max 8.7 [get_ports eg_ready]
+  set_input_delay -clock eg_clk -min 0.0 [get_ports eg_ready]
+
+  set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+  set_input_delay -clock spi_sclk -max 16.0 $spi_inputs
+  set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+
+  set_output_delay -clock spi_sclk -max 16.0 [get_ports spi_miso]
+  set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+}
+
+# Tester interfaces
+# The tester drives each input 1 to 2 ns after the rising edge of the test clock of the group that takes it,
+# and strobes each output 2 ns before that clock's next rising edge. Chain i runs in group i/2, with
+# scan input ing_data[i] and scan output eg_data[i]. scan_en reaches every group, so it is driven after
+# the group 3 edge, in the gap before group 0 takes the first capture edge.
+if {$mode in {shift capture}} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
+    set_input_delay -clock $group_clock -max 2.0 [get_ports "ing_data\[$chain\]"]
+    set_input_delay -clock $group_clock -min 1.0 [get_ports "ing_data\[$chain\]"]
+    set_output_delay -clock $group_clock -max 2.0 [get_ports "eg_data\[$chain\]"]
+    set_output_delay -clock $group_clock -min 0.0 [get_ports "eg_data\[$chain\]"]
+  }
+
+  set ingress_inputs [get_ports {ing_data[8] ing_data[9] ing_data[1?] ing_data[2?] ing_data[3?] ing_valid}]
+  set_input_delay -clock scan_clk0 -max 2.0 $ingress_inputs
+  set_input_delay -clock scan_clk0 -min 1.0 $ingress_inputs
+
+  set_input_delay -clock scan_clk3 -max 2.0 [get_ports eg_ready]
+  set_input_delay -clock scan_clk3 -min 1.0 [get_ports eg_ready]
+
+  set egress_outputs [get_ports {eg_data[8] eg_data[9] eg_data[1?] eg_valid irq}]
+  set_output_delay -clock scan_clk3 -max 2.0 $egress_outputs
+  set_output_delay -clock scan_clk3 -min 0.0 $egress_outputs
+
+  set_output_delay -clock scan_clk1 -max 2.0 [get_ports spi_miso]
+  set_output_delay -clock scan_clk1 -min 0.0 [get_ports spi_miso]
+}
+
+if {$mode eq "shift"} {
+  set_input_delay -clock scan_clk3 -max 2.0 [get_ports scan_en]
+  set_input_delay -clock scan_clk3 -min 1.0 [get_ports scan_en]
+}
+
+# Reset
+# rst_n is asserted asynchronously and, outside scan, released through synchronizers. Its input delay only
+# gives it a launch time, and the bound keeps the pad-to-pin delay of every reset net under one core period.
+if {$mode in {func mbist}} {
+  set_input_delay -clock clk 0.0 [get_ports rst_n]
+} else {
+  set_input_delay -clock scan_clk0 0.0 [get_ports rst_n]
+}
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The ingress clock pin is unused in the test modes, and the tester holds it low.
+if {$mode in {shift capture}} {
+  set_case_analysis 0 [get_ports ing_clk]
+}
+
+# Crossings
+# ing_clk and spi_sclk are asynchronous to the core clock. Every path between them carries a Gray pointer,
+# a handshake, a flag or held status into a synchronizer. Each is bounded by one core period so that
+# pointer bits land in the same capture, and hold is left to the synchronizers.
+if {$mode in {func mbist}} {
+  set core_clocks [get_clocks {clk clk_div2}]
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks ing_clk] -to $core_clocks
+  set_max_delay -ignore_clock_latency 8.0 -from $core_clocks -to [get_clocks ing_clk]
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sclk] -to $core_clocks
+  set_max_delay -ignore_clock_latency 8.0 -from $core_clocks -to [get_clocks spi_sclk]
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks ing_clk] -to [get_clocks spi_sclk]
+  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sclk] -to [get_clocks ing_clk]
+
+  # Hold across the asynchronous boundary has no meaning, the synchronizer stages resolve it.
+  set_false_path -hold -from [get_clocks ing_clk] -to $core_clocks
+  set_false_path -hold -from $core_clocks -to [get_clocks ing_clk]
+  set_false_path -hold -from [get_clocks spi_sclk] -to $core_clocks
+  set_false_path -hold -from $core_clocks -to [get_clocks spi_sclk]
+  set_false_path -hold -from [get_clocks ing_clk] -to [get_clocks spi_sclk]
+  set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks ing_clk]
+}

@@ -1,0 +1,157 @@
+# ECR chip, one flat level with its pad ring
+
+include = "signoff/ecr_chip.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes, the main one first
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecr_chip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecr_chip.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ecr_chip.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ecr_chip.sdc"]
+
+# Corners, with the pad views beside the core cells
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Memories
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Pads
+
+[[timing.macro_pin]]
+name = ["u_pad_eg_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below the 5 pF board load that the specification sets, while its delay tables reach 15 pF."
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, "test_mode[0]" = 0 }
+ports = []
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement. With scan_en low and test_mode[0] low the chip is in its functional or MBIST mode, where the scan outputs on eg_data[7:0] carry functional data."
+
+# Crossings in the functional and MBIST modes
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "The pad reset is asserted asynchronously and released through a two-flop synchronizer in each domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*wr_pointer_gray*", "*wr_running"]
+reason = "FIFO write pointer in Gray code, published once per record, and the write side's running flag of the pointer reset handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*rd_pointer_gray*", "*rd_alive"]
+reason = "FIFO read pointer in Gray code and the read side's alive flag of the pointer reset handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_write.drop_flag"]
+reason = "The sticky drop flag is set in the ingress domain and read as irq in the divided clock domain and as a status bit over SPI."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*clear_toggle_q"]
+reason = "Each write of CTRL[2] flips a toggle, and the ingress domain turns every flip into one clear pulse."
+
+[[crossing]]
+scheme = "reset"
+from = ["*core_reset_request", "*ingress_reset_request"]
+reason = "The CTRL reset bits hold the core or the ingress domain in reset through that domain's reset synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_sync_core.sync_stage2", "*u_sync_ing.sync_stage2", "*sweep_busy*", "*mbist_done*"]
+reason = "Single-bit status read over SPI: each domain's reset state, the sweep flag and MBIST done."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "*core_frozen_q", "*ing_frozen_q"]
+reason = "Snapshot freeze: a frame start is synchronized into the core and ingress domains, and the frozen flag back into the SPI domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*core_snapshot_q*", "*ing_snapshot_q*", "*mbist_fail*"]
+reason = "Counter snapshots and MBIST fail bits are held while a frame reads them, and the read is qualified by the synchronized frozen or done flag."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*bist_hold*"]
+reason = "bist_hold keeps functional memory enables low around a BIST_EN change and is synchronized into each port clock."
+
+[[crossing]]
+scheme = "static"
+from = ["*desc_select*", "*desc_xor*"]
+reason = "The descrambler set-up is written by the host only while no pattern is in progress."
+
+[[crossing]]
+scheme = "other"
+from = ["*u_sync_spi.sync_stage2"]
+reason = "The SPI domain's reset is released from the core clock, because a host toggles spi_sclk only during a transfer. The interface requires spi_cs_n high and spi_sclk idle when rst_n rises, so no SPI edge meets the release."
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode*"]
+reason = "test_mode is held for the whole of each mode."
+
+[[crossing]]
+scheme = "other"
+from = ["ing_data*", "ing_valid"]
+modes = ["mbist"]
+reason = "In MBIST mode the ingress side runs on clk while its pins keep their ing_clk budget. The tester holds the ingress pins idle during MBIST."
+
+# Crossings in the scan modes
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In scan mode the reset synchronizers are bypassed and rst_n drives every reset directly, under the tester's control."
+
+# Power
+
+[power]
+mode = "func"
+workload = "test=workload"
