@@ -1,0 +1,131 @@
+// Lowest set bucket at or above a pointer, wrapping or not.
+// We search in three registered steps because a flat 512-bit priority search does not fit a cycle:
+// the first step ORs each 32-bit group, the second picks the lowest group, and the third encodes the
+// lowest bit inside it. The caller holds the pointer and the bitmap choice steady for the whole search
+// and reads the result in the fourth cycle. Bits only get set while a search runs, so the group picked
+// in the second step still holds a set bit in the third.
+module ecr_bitmap_search (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         search_soon,
+  input  logic         use_nonempty,
+  input  logic         wrap,
+  input  logic [8:0]   pointer,
+  input  logic [511:0] full,
+  input  logic [511:0] nonempty,
+
+  output logic         found,
+  output logic [8:0]   bucket
+);
+
+  logic         search_enable;
+  logic         search_clk;
+
+  logic [511:0] candidates;
+  logic [31:0]  pointer_mask;
+  logic [15:0]  group_above_d;
+  logic [15:0]  group_any_d;
+  logic [15:0]  group_above;
+  logic [15:0]  group_any;
+
+  logic         group_found_d;
+  logic [3:0]   group_d;
+  logic         group_masked_d;
+  logic         group_found;
+  logic [3:0]   group;
+  logic         group_masked;
+
+  logic [31:0]  group_bits;
+  logic [4:0]   bit_index;
+
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    lowest_of_16 = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_of_16 = 4'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] lowest_of_32(input logic [31:0] bits);
+    lowest_of_32 = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_of_32 = 5'(i);
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_enable <= 1'b0;
+    end else begin
+      search_enable <= search_soon;
+    end
+  end
+
+  ecr_clock_gate u_gate_search (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  assign candidates = use_nonempty ? nonempty : full;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pointer_mask[i] = (5'(i) >= pointer[4:0]);
+    end
+  end
+
+  // Step 1: group summaries
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any_d[g] = |candidates[g*32 +: 32];
+      if (4'(g) > pointer[8:5]) begin
+        group_above_d[g] = |candidates[g*32 +: 32];
+      end else if (4'(g) == pointer[8:5]) begin
+        group_above_d[g] = |(candidates[g*32 +: 32] & pointer_mask);
+      end else begin
+        group_above_d[g] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    group_above <= group_above_d;
+    group_any <= group_any_d;
+  end
+
+  // Step 2: lowest group
+  always_comb begin
+    if (|group_above) begin
+      group_found_d = 1'b1;
+      group_d = lowest_of_16(group_above);
+      group_masked_d = (group_d == pointer[8:5]);
+    end else begin
+      group_found_d = wrap && (|group_any);
+      group_d = lowest_of_16(group_any);
+      group_masked_d = 1'b0;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    group_found <= group_found_d;
+    group <= group_d;
+    group_masked <= group_masked_d;
+  end
+
+  // Step 3: lowest bit in the group
+  assign group_bits = candidates[group*32 +: 32] & (group_masked ? pointer_mask : 32'hffff_ffff);
+  assign bit_index = lowest_of_32(group_bits);
+
+  always_ff @(posedge search_clk) begin
+    found <= group_found;
+    bucket <= {group, bit_index};
+  end
+
+endmodule

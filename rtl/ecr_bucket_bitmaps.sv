@@ -1,0 +1,72 @@
+// Non-empty and full bitmaps of the 512 buckets
+module ecr_bucket_bitmaps (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         update_soon,
+  input  logic         set_valid,
+  input  logic [8:0]   set_bucket,
+  input  logic         set_full,
+  input  logic         clear_valid,
+  input  logic [8:0]   clear_bucket,
+
+  input  logic [8:0]   lookup_bucket,
+  output logic         lookup_nonempty,
+
+  output logic [511:0] nonempty,
+  output logic [511:0] full
+);
+
+  logic         update_enable;
+  logic         bitmap_clk;
+  logic [511:0] set_select;
+  logic [511:0] clear_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_enable <= 1'b0;
+    end else begin
+      update_enable <= update_soon;
+    end
+  end
+
+  ecr_clock_gate u_gate_bitmap (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  // Row decoders
+  always_comb begin
+    set_select = '0;
+    clear_select = '0;
+    set_select[set_bucket] = set_valid;
+    clear_select[clear_bucket] = clear_valid;
+  end
+
+  // A bucket is never set and cleared on one edge. The drain clears only a full bucket, which takes
+  // no write, and the sweep runs with the pipeline empty.
+  always_ff @(posedge bitmap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nonempty <= '0;
+      full <= '0;
+    end else begin
+      nonempty <= (nonempty & ~clear_select) | set_select;
+      full <= (full & ~clear_select) | (set_select & {512{set_full}});
+    end
+  end
+
+  // The clear on this edge is folded in, so the U stage sees the bit as it stands next cycle.
+  assign lookup_nonempty = nonempty[lookup_bucket] && !(clear_valid && clear_bucket == lookup_bucket);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (set_valid || clear_valid) begin
+      assert (update_enable);
+    end
+  end
+`endif
+
+endmodule

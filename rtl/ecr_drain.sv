@@ -1,0 +1,223 @@
+// Drain and end-of-pattern sweep sequencer.
+// Between patterns we search the full bitmap for the lowest full bucket at or above the pointer,
+// wrapping, read its eight slots from banks (b + s) mod 8 in slot order, clear it and move the pointer
+// past it. A sweep instead walks the non-empty bitmap upwards from row 0 without wrapping, reads each
+// bucket's fill from the directory first, and ends by asking for the marker word. Reads are issued
+// only against credits for free drain queue entries, and a bank write in the same cycle wins.
+module ecr_drain #(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       sweep_pending,
+  input  logic       pipeline_empty,
+  input  logic       full_set,
+
+  output logic       search_soon,
+  output logic       search_use_nonempty,
+  output logic       search_wrap,
+  output logic [8:0] pointer,
+  input  logic       search_found,
+  input  logic [8:0] search_bucket,
+
+  output logic       sweep_read,
+  output logic [8:0] sweep_bucket,
+  input  logic [3:0] fill,
+
+  output logic       read_valid,
+  output logic [2:0] read_bank,
+  output logic [8:0] read_addr,
+  output logic [7:0] read_soon,
+  input  logic       grant,
+  input  logic       queue_pop,
+
+  output logic       clear_valid,
+  output logic       clear_soon,
+  output logic [8:0] clear_bucket,
+
+  output logic       sweep_start,
+  output logic       sweep_running,
+  output logic       finish_soon,
+  input  logic       spill_empty,
+  output logic       marker_request,
+  input  logic       marker_taken
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SEARCH,
+    FILL_READ,
+    FILL_WAIT,
+    FILL_LOAD,
+    READ,
+    CLEAR,
+    FINISH
+  } state_t;
+
+  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  state_t                 state;
+  state_t                 state_d;
+  logic                   sweep_mode_d;
+  logic [8:0]             pointer_d;
+  logic [8:0]             bucket;
+  logic [8:0]             bucket_d;
+  logic [2:0]             slot;
+  logic [2:0]             slot_d;
+  logic [2:0]             last_slot;
+  logic [2:0]             last_slot_d;
+  logic [1:0]             search_timer;
+  logic [CREDIT_BITS-1:0] credit;
+  logic [CREDIT_BITS-1:0] credit_d;
+  logic                   read_valid_d;
+  logic [2:0]             read_bank_d;
+  logic                   full_pending;
+  logic                   full_pending_d;
+
+  // Next state
+  always_comb begin
+    state_d = state;
+    sweep_mode_d = sweep_running;
+    pointer_d = pointer;
+    bucket_d = bucket;
+    slot_d = slot;
+    last_slot_d = last_slot;
+    full_pending_d = full_pending | full_set;
+    sweep_start = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (sweep_pending && pipeline_empty) begin
+          state_d = SEARCH;
+          sweep_mode_d = 1'b1;
+          pointer_d = 9'd0;
+          sweep_start = 1'b1;
+        end else if (full_pending) begin
+          state_d = SEARCH;
+          full_pending_d = full_set;
+        end
+      end
+
+      SEARCH: begin
+        if (search_timer == 2'd3) begin
+          if (search_found) begin
+            bucket_d = search_bucket;
+            slot_d = 3'd0;
+            last_slot_d = 3'd7;
+            state_d = sweep_running ? FILL_READ : READ;
+          end else begin
+            state_d = sweep_running ? FINISH : IDLE;
+          end
+        end
+      end
+
+      FILL_READ: begin
+        state_d = FILL_WAIT;
+      end
+
+      FILL_WAIT: begin
+        state_d = FILL_LOAD;
+      end
+
+      FILL_LOAD: begin
+        slot_d = 3'd0;
+        if (fill[3]) begin
+          last_slot_d = 3'd7;
+          state_d = READ;
+        end else if (fill != 4'd0) begin
+          last_slot_d = fill[2:0] - 3'd1;
+          state_d = READ;
+        end else begin
+          state_d = CLEAR;
+        end
+      end
+
+      READ: begin
+        if (grant) begin
+          slot_d = slot + 3'd1;
+          if (slot == last_slot) begin
+            state_d = CLEAR;
+          end
+        end
+      end
+
+      CLEAR: begin
+        pointer_d = bucket + 9'd1;
+        if (!sweep_running) begin
+          state_d = IDLE;
+          full_pending_d = 1'b1;
+        end else if (bucket == 9'd511) begin
+          state_d = FINISH;
+        end else begin
+          state_d = SEARCH;
+        end
+      end
+
+      FINISH: begin
+        if (marker_taken) begin
+          state_d = IDLE;
+          sweep_mode_d = 1'b0;
+          pointer_d = 9'd0;
+        end
+      end
+
+      default: begin
+        state_d = IDLE;
+      end
+    endcase
+  end
+
+  // Read credits
+  assign credit_d = credit - CREDIT_BITS'(grant) + CREDIT_BITS'(queue_pop);
+  assign read_valid_d = (state_d == READ) && (credit_d != '0);
+  assign read_bank_d = bucket_d[2:0] + slot_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      sweep_running <= 1'b0;
+      pointer <= 9'd0;
+      bucket <= 9'd0;
+      slot <= 3'd0;
+      last_slot <= 3'd0;
+      search_timer <= 2'd0;
+      credit <= CREDIT_BITS'(QUEUE_DEPTH);
+      read_valid <= 1'b0;
+      read_bank <= 3'd0;
+      full_pending <= 1'b0;
+    end else begin
+      state <= state_d;
+      sweep_running <= sweep_mode_d;
+      pointer <= pointer_d;
+      bucket <= bucket_d;
+      slot <= slot_d;
+      last_slot <= last_slot_d;
+      search_timer <= (state == SEARCH) ? search_timer + 2'd1 : 2'd0;
+      credit <= credit_d;
+      read_valid <= read_valid_d;
+      read_bank <= read_bank_d;
+      full_pending <= full_pending_d;
+    end
+  end
+
+  // Bank access clock enables for next cycle
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      read_soon[k] = read_valid_d && (read_bank_d == 3'(k));
+    end
+  end
+
+  assign read_addr = bucket;
+  assign search_soon = (state_d == SEARCH);
+  assign search_use_nonempty = sweep_running;
+  assign search_wrap = !sweep_running;
+  assign sweep_read = (state == FILL_READ);
+  assign sweep_bucket = bucket;
+  assign clear_valid = (state == CLEAR);
+  assign clear_soon = (state_d == CLEAR);
+  assign clear_bucket = bucket;
+  assign finish_soon = (state_d == FINISH);
+  assign marker_request = (state == FINISH) && spill_empty && (credit == CREDIT_BITS'(QUEUE_DEPTH));
+
+endmodule

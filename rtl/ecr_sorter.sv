@@ -1,0 +1,324 @@
+// Bucket sorter.
+// Runs enter the directory pipeline, which appends each one to its row bucket in the bank picked by
+// the bucket fill, or spills it when the bucket holds eight. Full buckets drain in ascending row order,
+// and an end-of-pattern token starts a sweep of every non-empty bucket, closed by the marker word.
+// The pipeline never stalls, so a run is only taken when the spill queue can hold every run in flight.
+module ecr_sorter (
+  input  logic             clk_dir,
+  input  logic             clk_out,
+  input  logic             rst_core_n,
+  input  logic             scan_en,
+
+  input  logic             run_valid,
+  output logic             run_ready,
+  input  logic             run_eop,
+  input  logic [63:0]      run_word,
+  input  logic [3:0]       run_age,
+
+  output logic             dir_wr_req,
+  output logic [8:0]       dir_wr_addr,
+  output logic [15:0]      dir_wr_data,
+  output logic             dir_rd_req,
+  output logic [8:0]       dir_rd_addr,
+  input  logic [15:0]      dir_rd_data,
+
+  output logic [7:0]       bank_req,
+  output logic [7:0]       bank_write,
+  output logic [7:0][8:0]  bank_addr,
+  output logic [7:0][63:0] bank_wdata,
+  input  logic [7:0][63:0] bank_rdata,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [63:0]      out_word,
+
+  output logic             merge_hold,
+  output logic             sweep_busy,
+  output logic [15:0]      spilled_count,
+  output logic [15:0]      patterns_count
+);
+
+  localparam int DRAIN_QUEUE_DEPTH = 4;
+  localparam int SPILL_QUEUE_DEPTH = 8;
+
+  logic         active;
+  logic         sweep_pending;
+  logic         run_waiting;
+  logic         accept;
+  logic         eop_accept;
+  logic [3:0]   runs_reserved;
+
+  logic         r_valid;
+  logic         c_valid;
+  logic         u_valid;
+  logic         w_valid;
+  logic         u_write;
+  logic         u_spill;
+  logic [2:0]   u_bank;
+  logic [8:0]   u_bucket;
+  logic [63:0]  u_word;
+  logic [3:0]   u_fill;
+  logic [8:0]   w_bucket;
+  logic         w_full;
+  logic [8:0]   lookup_bucket;
+  logic         lookup_nonempty;
+
+  logic [511:0] nonempty;
+  logic [511:0] full;
+
+  logic         search_soon;
+  logic         search_use_nonempty;
+  logic         search_wrap;
+  logic [8:0]   pointer;
+  logic         search_found;
+  logic [8:0]   search_bucket;
+
+  logic         sweep_read;
+  logic [8:0]   sweep_bucket;
+  logic         sweep_start;
+  logic         sweep_running;
+  logic         finish_soon;
+  logic         marker_request;
+  logic         marker_taken;
+
+  logic         read_valid;
+  logic [2:0]   read_bank;
+  logic [8:0]   read_addr;
+  logic [7:0]   read_soon;
+  logic         grant;
+  logic         clear_valid;
+  logic         clear_soon;
+  logic [8:0]   clear_bucket;
+
+  logic [7:0]   channel_arriving;
+  logic [7:0]   channel_valid;
+  logic [63:0]  channel_data [8];
+  logic         drain_push;
+  logic [63:0]  drain_word;
+  logic         drain_pop;
+  logic         drain_not_empty;
+  logic [63:0]  drain_head;
+
+  logic         spill_pop;
+  logic         spill_not_empty;
+  logic [63:0]  spill_head;
+  logic [$clog2(SPILL_QUEUE_DEPTH+1)-1:0] spill_count;
+
+  // Admission
+  assign runs_reserved = spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid);
+  assign run_ready = active && !sweep_pending && !sweep_running && (runs_reserved < 4'(SPILL_QUEUE_DEPTH));
+  assign accept = run_valid && run_ready && !run_eop;
+  assign eop_accept = run_valid && run_ready && run_eop;
+
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      active <= 1'b0;
+      sweep_pending <= 1'b0;
+      run_waiting <= 1'b0;
+    end else begin
+      active <= 1'b1;
+      if (eop_accept) begin
+        sweep_pending <= 1'b1;
+      end else if (sweep_start) begin
+        sweep_pending <= 1'b0;
+      end
+      run_waiting <= run_valid && !run_ready;
+    end
+  end
+
+  assign merge_hold = sweep_pending | sweep_running;
+  assign sweep_busy = sweep_pending | sweep_running;
+
+  // Directory pipeline and bitmaps
+  ecr_directory_pipeline u_pipeline (
+    .clk             (clk_dir),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .accept          (accept),
+    .run_word        (run_word),
+    .run_age         (run_age),
+    .run_waited      (run_waiting),
+    .sweep_read      (sweep_read),
+    .sweep_bucket    (sweep_bucket),
+    .dir_rd_req      (dir_rd_req),
+    .dir_rd_addr     (dir_rd_addr),
+    .dir_rd_data     (dir_rd_data),
+    .dir_wr_req      (dir_wr_req),
+    .dir_wr_addr     (dir_wr_addr),
+    .dir_wr_data     (dir_wr_data),
+    .lookup_bucket   (lookup_bucket),
+    .lookup_nonempty (lookup_nonempty),
+    .r_valid         (r_valid),
+    .c_valid         (c_valid),
+    .u_valid         (u_valid),
+    .w_valid         (w_valid),
+    .u_write         (u_write),
+    .u_spill         (u_spill),
+    .u_bank          (u_bank),
+    .u_bucket        (u_bucket),
+    .u_word          (u_word),
+    .u_fill          (u_fill),
+    .w_bucket        (w_bucket),
+    .w_full          (w_full)
+  );
+
+  ecr_bucket_bitmaps u_bitmaps (
+    .clk             (clk_dir),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .update_soon     (u_valid | clear_soon),
+    .set_valid       (w_valid),
+    .set_bucket      (w_bucket),
+    .set_full        (w_full),
+    .clear_valid     (clear_valid),
+    .clear_bucket    (clear_bucket),
+    .lookup_bucket   (lookup_bucket),
+    .lookup_nonempty (lookup_nonempty),
+    .nonempty        (nonempty),
+    .full            (full)
+  );
+
+  // Drain and sweep
+  ecr_bitmap_search u_search (
+    .clk          (clk_out),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .search_soon  (search_soon),
+    .use_nonempty (search_use_nonempty),
+    .wrap         (search_wrap),
+    .pointer      (pointer),
+    .full         (full),
+    .nonempty     (nonempty),
+    .found        (search_found),
+    .bucket       (search_bucket)
+  );
+
+  ecr_drain #(
+    .QUEUE_DEPTH (DRAIN_QUEUE_DEPTH)
+  ) u_drain (
+    .clk                 (clk_out),
+    .rst_n               (rst_core_n),
+    .sweep_pending       (sweep_pending),
+    .pipeline_empty      (!(r_valid || c_valid || u_valid || w_valid)),
+    .full_set            (w_valid && w_full),
+    .search_soon         (search_soon),
+    .search_use_nonempty (search_use_nonempty),
+    .search_wrap         (search_wrap),
+    .pointer             (pointer),
+    .search_found        (search_found),
+    .search_bucket       (search_bucket),
+    .sweep_read          (sweep_read),
+    .sweep_bucket        (sweep_bucket),
+    .fill                (u_fill),
+    .read_valid          (read_valid),
+    .read_bank           (read_bank),
+    .read_addr           (read_addr),
+    .read_soon           (read_soon),
+    .grant               (grant),
+    .queue_pop           (drain_pop),
+    .clear_valid         (clear_valid),
+    .clear_soon          (clear_soon),
+    .clear_bucket        (clear_bucket),
+    .sweep_start         (sweep_start),
+    .sweep_running       (sweep_running),
+    .finish_soon         (finish_soon),
+    .spill_empty         (!spill_not_empty),
+    .marker_request      (marker_request),
+    .marker_taken        (marker_taken)
+  );
+
+  // A bank write from U wins over a drain read of the same bank, and the read is asked again.
+  assign grant = read_valid && !(u_write && u_bank == read_bank);
+
+  // Bank channels
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    ecr_bank_channel u_channel (
+      .clk_dir       (clk_dir),
+      .clk_out       (clk_out),
+      .rst_n         (rst_core_n),
+      .scan_en       (scan_en),
+      .access_soon   (c_valid | read_soon[k]),
+      .write         (u_write && u_bank == 3'(k)),
+      .read          (grant && read_bank == 3'(k)),
+      .write_addr    (u_bucket),
+      .read_addr     (read_addr),
+      .write_data    (u_word),
+      .bank_req      (bank_req[k]),
+      .bank_write    (bank_write[k]),
+      .bank_addr     (bank_addr[k]),
+      .bank_wdata    (bank_wdata[k]),
+      .bank_rdata    (bank_rdata[k]),
+      .read_arriving (channel_arriving[k]),
+      .read_valid    (channel_valid[k]),
+      .read_data     (channel_data[k])
+    );
+  end
+
+  // At most one channel returns a word per cycle, because the drain issues one read per cycle.
+  always_comb begin
+    drain_word = '0;
+    for (int k = 0; k < 8; k++) begin
+      drain_word = drain_word | (channel_data[k] & {64{channel_valid[k]}});
+    end
+  end
+
+  assign drain_push = |channel_valid;
+
+  // Queues and output
+  /* verilator lint_off PINCONNECTEMPTY */
+  ecr_sorter_queue #(
+    .DEPTH (DRAIN_QUEUE_DEPTH),
+    .WIDTH (64)
+  ) u_drain_queue (
+    .clk       (clk_out),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
+    .push_soon (|channel_arriving),
+    .push      (drain_push),
+    .push_data (drain_word),
+    .pop       (drain_pop),
+    .head      (drain_head),
+    .not_empty (drain_not_empty),
+    .count     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  ecr_sorter_queue #(
+    .DEPTH (SPILL_QUEUE_DEPTH),
+    .WIDTH (64)
+  ) u_spill_queue (
+    .clk       (clk_out),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
+    .push_soon (c_valid),
+    .push      (u_spill),
+    .push_data ({1'b1, u_word[62:0]}),
+    .pop       (spill_pop),
+    .head      (spill_head),
+    .not_empty (spill_not_empty),
+    .count     (spill_count)
+  );
+
+  ecr_output_select u_output (
+    .clk             (clk_out),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .spill_push      (u_spill),
+    .spill_not_empty (spill_not_empty),
+    .spill_head      (spill_head),
+    .spill_pop       (spill_pop),
+    .drain_push      (drain_push),
+    .drain_not_empty (drain_not_empty),
+    .drain_head      (drain_head),
+    .drain_pop       (drain_pop),
+    .finish_soon     (finish_soon),
+    .marker_request  (marker_request),
+    .marker_taken    (marker_taken),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_word        (out_word),
+    .spilled_count   (spilled_count),
+    .patterns_count  (patterns_count)
+  );
+
+endmodule
