@@ -16,8 +16,15 @@ RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 $(FLOW_BUILD):
 	mkdir -p $@
 
-synth floorplan place: | $(FLOW_BUILD)
+synth floorplan: | $(FLOW_BUILD)
 	$(ORFS) $@
+
+place: | $(FLOW_BUILD)
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_path_groups
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb \
+		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)/3_place.png \
+		IMAGE_WIDTH=800 openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
 cts route gds signoff:
 	@echo "make $@: this stage is not built yet" >&2
@@ -26,8 +33,7 @@ cts route gds signoff:
 # CI: global placement, then the checks on the placed database
 ci-flow: | $(FLOW_BUILD)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_BUILD) && RESULTS_DIR=$(RESULTS) FLOW_DIR=$(CURDIR)/flow \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check
 
 model:
 	$(MAKE) -C model

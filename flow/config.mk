@@ -53,7 +53,6 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_paths.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

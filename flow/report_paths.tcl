@@ -1,0 +1,68 @@
+# Placed timing by clock and by start and end unit
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# Unit of a path point: the core's unit, a macro or a pad
+proc unit_of {point} {
+  set name [get_full_name $point]
+  if {[regexp {^u_core\.([^./]+)} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^(u_pad_[a-z_]+?)(_\d+)?/} $name -> pad]} {
+    return $pad
+  }
+  return $name
+}
+
+set corner slow
+set paths [find_timing_paths -path_delay max -corner $corner -sort_by_slack \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5]
+
+set by_clock {}
+set by_units {}
+foreach path $paths {
+  set slack [get_property $path slack]
+  set clock [get_name [get_property $path endpoint_clock]]
+  set key [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+  foreach {table entry} [list by_clock $clock by_units $key] {
+    if {![dict exists [set $table] $entry]} {
+      dict set $table $entry [list $slack 0.0 0 $path]
+    }
+    lassign [dict get [set $table] $entry] worst total count worst_path
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+    dict set $table $entry [list $worst $total $count $worst_path]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/3_path_groups.rpt w]
+puts $report "Setup at the $corner corner after placement, endpoints within 0.5 ns of failing\n"
+puts $report [format "%-12s %10s %12s %10s" clock "WNS (ns)" "TNS (ns)" failing]
+foreach {clock entry} $by_clock {
+  lassign $entry worst total count
+  puts $report [format "%-12s %10.3f %12.3f %10d" $clock $worst $total $count]
+}
+puts $report ""
+puts $report [format "%-24s %-24s %10s %12s %10s" start end "WNS (ns)" "TNS (ns)" failing]
+set rows [lsort -real -index 1 [lmap {key entry} $by_units {list $key [lindex $entry 0] $entry}]]
+foreach row $rows {
+  lassign [lindex $row 0] start end
+  lassign [lindex $row 2] worst total count
+  puts $report [format "%-24s %-24s %10.3f %12.3f %10d" $start $end $worst $total $count]
+}
+close $report
+
+# Full paths of the five worst unit pairs
+set detail [open $::env(REPORTS_DIR)/3_path_groups_detail.rpt w]
+close $detail
+foreach row [lrange $rows 0 4] {
+  set path [lindex $row 2 3]
+  utl::redirectFileAppendBegin $::env(REPORTS_DIR)/3_path_groups_detail.rpt
+  report_checks -path_delay max -corner $corner -format full_clock_expanded \
+    -from [get_property $path startpoint] -to [get_property $path endpoint] -fields {fanout cap slew}
+  utl::redirectFileEnd
+}
