@@ -3,7 +3,9 @@
 // the first step ORs each 32-bit group, the second picks the lowest group, and the third encodes the
 // lowest bit inside it. The caller holds the pointer and the bitmap choice steady for the whole search
 // and reads the result in the fourth cycle. Bits only get set while a search runs, so the group picked
-// in the second step still holds a set bit in the third.
+// in the second step still holds a set bit in the third. A result is dropped when a lower group has
+// gained a bit by the third step, so whatever is found is the lowest bucket of the bitmap as it stands
+// in that step.
 module ecr_bitmap_search (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,6 +38,10 @@ module ecr_bitmap_search (
   logic         group_found;
   logic [3:0]   group;
   logic         group_masked;
+  logic         group_wrapped;
+
+  logic [15:0]  groups_below;
+  logic         stale;
 
   logic [31:0]  group_bits;
   logic [4:0]   bit_index;
@@ -117,14 +123,23 @@ module ecr_bitmap_search (
     group_found <= group_found_d;
     group <= group_d;
     group_masked <= group_masked_d;
+    group_wrapped <= !(|group_above);
   end
 
-  // Step 3: lowest bit in the group
+  // Step 3: lowest bit in the group, unless a lower group has filled meanwhile
   assign group_bits = candidates[group*32 +: 32] & (group_masked ? pointer_mask : 32'hffff_ffff);
   assign bit_index = lowest_of_32(group_bits);
 
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      groups_below[g] = (4'(g) < group);
+    end
+  end
+
+  assign stale = group_wrapped ? (|group_above_d) || (|(group_any_d & groups_below)) : |(group_above_d & groups_below);
+
   always_ff @(posedge search_clk) begin
-    found <= group_found;
+    found <= group_found && !stale;
     bucket <= {group, bit_index};
   end
 

@@ -87,12 +87,16 @@ module ecr_drain #(
     sweep_start = 1'b0;
 
     case (state)
+      // No new drain starts once an end of pattern is pending, because the sweep takes every
+      // full bucket in row order.
       IDLE: begin
-        if (sweep_pending && pipeline_empty) begin
-          state_d = SEARCH;
-          sweep_mode_d = 1'b1;
-          pointer_d = 9'd0;
-          sweep_start = 1'b1;
+        if (sweep_pending) begin
+          if (pipeline_empty) begin
+            state_d = SEARCH;
+            sweep_mode_d = 1'b1;
+            pointer_d = 9'd0;
+            sweep_start = 1'b1;
+          end
         end else if (full_pending) begin
           state_d = SEARCH;
           full_pending_d = full_set;
