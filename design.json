@@ -57,11 +57,13 @@
   "bench": {
     "top": "ecr_chip_tb",
     "files": [
-      "tb/ecr_check_pkg.sv",
       "tb/ecr_model_pkg.sv",
+      "tb/ecr_check_pkg.sv",
       "tb/ecr_chip_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

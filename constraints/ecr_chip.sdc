@@ -110,37 +110,64 @@ if {$mode in {func mbist}} {
 }
 
 # Tester interfaces
-# The tester drives each input 1 to 2 ns after the rising edge of the test clock of the group that takes it,
-# and strobes each output 2 ns before that clock's next rising edge. Chain i runs in group i/2, with
-# scan input ing_data[i] and scan output eg_data[i]. scan_en reaches every group, so it is driven after
-# the group 3 edge, in the gap before group 0 takes the first capture edge.
+# The tester drives each input 1 to 2 ns after the rising edge of the test clock of the group that takes it.
+# It strobes each output 2 ns before that clock's next rising edge in shift, and at the edge itself in
+# capture, where two pads and the clock hub leave no more room. eg_clk forwards scan_clk3 in both modes
+# and is strobed like the other outputs. Chain i runs in group i/2 from ing_data[i] to eg_data[i].
+# scan_en reaches every group, so it is driven after the group 3 edge, before the next group 0 edge.
 if {$mode in {shift capture}} {
+  set strobe [expr {$mode eq "shift" ? 2.0 : 0.0}]
   for {set chain 0} {$chain < 8} {incr chain} {
     set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
     set_input_delay -clock $group_clock -max 2.0 [get_ports "ing_data\[$chain\]"]
     set_input_delay -clock $group_clock -min 1.0 [get_ports "ing_data\[$chain\]"]
-    set_output_delay -clock $group_clock -max 2.0 [get_ports "eg_data\[$chain\]"]
+    set_output_delay -clock $group_clock -max $strobe [get_ports "eg_data\[$chain\]"]
     set_output_delay -clock $group_clock -min 0.0 [get_ports "eg_data\[$chain\]"]
   }
 
-  set ingress_inputs [get_ports {ing_data[8] ing_data[9] ing_data[1?] ing_data[2?] ing_data[3?] ing_valid}]
+  set ingress_names {ing_valid}
+  for {set bit 8} {$bit < 32} {incr bit} {
+    lappend ingress_names "ing_data\[$bit\]"
+  }
+  set ingress_inputs [get_ports $ingress_names]
   set_input_delay -clock scan_clk0 -max 2.0 $ingress_inputs
   set_input_delay -clock scan_clk0 -min 1.0 $ingress_inputs
 
   set_input_delay -clock scan_clk3 -max 2.0 [get_ports eg_ready]
   set_input_delay -clock scan_clk3 -min 1.0 [get_ports eg_ready]
 
-  set egress_outputs [get_ports {eg_data[8] eg_data[9] eg_data[1?] eg_valid irq}]
-  set_output_delay -clock scan_clk3 -max 2.0 $egress_outputs
+  set egress_names {eg_valid eg_clk irq}
+  for {set bit 8} {$bit < 16} {incr bit} {
+    lappend egress_names "eg_data\[$bit\]"
+  }
+  set egress_outputs [get_ports $egress_names]
+  set_output_delay -clock scan_clk3 -max $strobe $egress_outputs
   set_output_delay -clock scan_clk3 -min 0.0 $egress_outputs
 
-  set_output_delay -clock scan_clk1 -max 2.0 [get_ports spi_miso]
+  set_output_delay -clock scan_clk1 -max $strobe [get_ports spi_miso]
   set_output_delay -clock scan_clk1 -min 0.0 [get_ports spi_miso]
 }
 
 if {$mode eq "shift"} {
   set_input_delay -clock scan_clk3 -max 2.0 [get_ports scan_en]
   set_input_delay -clock scan_clk3 -min 1.0 [get_ports scan_en]
+
+  # Scan flops ignore their D inputs while scan_en is high, so a path between two groups is used only at
+  # the turn to capture. The tester leaves one idle shift period before the first capture pulse, so such
+  # a path gets two shift periods here, and its real limit is the capture period in the capture mode.
+  foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+      if {$launch != $capture} {
+        set_multicycle_path -setup 2 -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+        set_multicycle_path -hold 1 -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+      }
+    }
+  }
+
+  # scan_en itself must settle between the last group 3 shift edge and the next group 0 edge, so its
+  # paths keep a single shift period.
+  set_multicycle_path -setup 1 -from [get_ports scan_en]
+  set_multicycle_path -hold 0 -from [get_ports scan_en]
 }
 
 # Reset
@@ -171,6 +198,10 @@ if {$mode in {func mbist}} {
   set_max_delay -ignore_clock_latency 8.0 -from $core_clocks -to [get_clocks spi_sclk]
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks ing_clk] -to [get_clocks spi_sclk]
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sclk] -to [get_clocks ing_clk]
+
+  # spi_cs_n reaches the snapshot synchronizers of the core and ingress domains straight from its pad.
+  # Its bound starts from the 16 ns SPI budget at the pin, so one core period is added to that.
+  set_max_delay -ignore_clock_latency 24.0 -from [get_ports spi_cs_n] -to [get_clocks {clk ing_clk}]
 
   # Hold across the asynchronous boundary has no meaning, the synchronizer stages resolve it.
   set_false_path -hold -from [get_clocks ing_clk] -to $core_clocks

@@ -3,6 +3,9 @@
 include = "signoff/ecr_chip.limits.toml"
 design = "design.json"
 
+# The four test clocks come from one tester with fixed offsets, so paths between groups are timed, not synchronized.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [vars]
 results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
 
@@ -60,6 +63,28 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = ["u_pad_eg_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below the 5 pF board load that the specification sets, while its delay tables reach 15 pF."
 
+# Tester budgets in the scan modes, against the test clock of the group that takes or launches each pin
+
+[[timing.port]]
+name = ["ing_data*", "ing_valid", "eg_ready"]
+modes = ["shift", "capture"]
+input_ns = [1.0, 2.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [1.0, 2.0]
+
+[[timing.port]]
+name = ["eg_data*", "eg_valid", "eg_clk", "irq", "spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["eg_data*", "eg_valid", "eg_clk", "irq", "spi_miso"]
+modes = ["capture"]
+output_ns = [0.0, 0.0]
+
 # Scan
 
 [[inserted]]
@@ -68,7 +93,7 @@ ports = []
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after global placement. With scan_en low and test_mode[0] low the chip is in its functional or MBIST mode, where the scan outputs on eg_data[7:0] carry functional data."
 
-# Crossings in the functional and MBIST modes
+# Crossings
 
 [[crossing]]
 scheme = "reset"
@@ -77,24 +102,10 @@ modes = ["func", "mbist"]
 reason = "The pad reset is asserted asynchronously and released through a two-flop synchronizer in each domain."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["*wr_pointer_gray*", "*wr_running"]
-reason = "FIFO write pointer in Gray code, published once per record, and the write side's running flag of the pointer reset handshake."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*rd_pointer_gray*", "*rd_alive"]
-reason = "FIFO read pointer in Gray code and the read side's alive flag of the pointer reset handshake."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_write.drop_flag"]
-reason = "The sticky drop flag is set in the ingress domain and read as irq in the divided clock domain and as a status bit over SPI."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*clear_toggle_q"]
-reason = "Each write of CTRL[2] flips a toggle, and the ingress domain turns every flip into one clear pulse."
+scheme = "reset"
+from = ["*u_sync_core.sync_stage2", "*u_sync_ing.sync_stage2"]
+to = ["*u_write_reset_sync.sync_stage*", "*u_read_reset_sync.sync_stage*"]
+reason = "A reset of either the core or the ingress domain resets both FIFO pointers, each released through its own domain's synchronizer."
 
 [[crossing]]
 scheme = "reset"
@@ -103,8 +114,31 @@ reason = "The CTRL reset bits hold the core or the ingress domain in reset throu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_sync_core.sync_stage2", "*u_sync_ing.sync_stage2", "*sweep_busy*", "*mbist_done*"]
-reason = "Single-bit status read over SPI: each domain's reset state, the sweep flag and MBIST done."
+to = ["*u_wr_pointer_sync.sync_stage1*", "*u_wr_running_sync.sync_stage1"]
+from = ["*"]
+reason = "FIFO write pointer in Gray code, published once per record, and the write side's running flag of the pointer reset handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+to = ["*u_rd_pointer_sync.sync_stage1*", "*u_rd_alive_sync.sync_stage1"]
+from = ["*"]
+reason = "FIFO read pointer in Gray code and the read side's alive flag of the pointer reset handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*drop_flag"]
+reason = "The sticky drop flag is set in the ingress domain and read as irq in the divided clock domain and as a status bit over SPI."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*clear_toggle_q"]
+reason = "Each write of CTRL[2] flips a toggle, and the ingress domain turns every flip into one clear pulse."
+
+[[crossing]]
+scheme = "synchroniser"
+to = ["*u_sync_status.sync_stage1*"]
+from = ["*"]
+reason = "Single-bit status read over SPI: each domain's reset state, the sweep flag, the drop flag and MBIST done."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -118,13 +152,21 @@ reason = "Counter snapshots and MBIST fail bits are held while a frame reads the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*bist_hold*"]
-reason = "bist_hold keeps functional memory enables low around a BIST_EN change and is synchronized into each port clock."
+to = ["*u_sync_wr_hold.sync_stage1"]
+from = ["*"]
+reason = "bist_hold keeps functional memory enables low around a BIST_EN change and is synchronized into each port clock, of which only FIFO port A runs on ing_clk."
 
 [[crossing]]
 scheme = "static"
 from = ["*desc_select*", "*desc_xor*"]
-reason = "The descrambler set-up is written by the host only while no pattern is in progress."
+reason = "The descrambler set-up registers in the SPI domain are written by the host only while no pattern is in progress."
+
+[[crossing]]
+scheme = "static"
+to = ["*u_fifo.u_sram.A_BIST_*", "*u_mbist.fifo_a_capture_q*"]
+from = ["*"]
+modes = ["func"]
+reason = "Outside MBIST mode FIFO port A runs on ing_clk while the MBIST controller runs on clk. A_BIST_EN is then low, so the port ignores its BIST inputs, and the controller never loads its capture register from A_DOUT."
 
 [[crossing]]
 scheme = "other"
@@ -138,11 +180,10 @@ reason = "test_mode is held for the whole of each mode."
 
 [[crossing]]
 scheme = "other"
-from = ["ing_data*", "ing_valid"]
+to = ["*u_ingress.u_write.capture_data*", "*u_ingress.u_write.capture_valid"]
+from = ["*"]
 modes = ["mbist"]
 reason = "In MBIST mode the ingress side runs on clk while its pins keep their ing_clk budget. The tester holds the ingress pins idle during MBIST."
-
-# Crossings in the scan modes
 
 [[crossing]]
 scheme = "other"
