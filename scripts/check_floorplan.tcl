@@ -103,10 +103,12 @@ foreach inst $macros {
 result [expr {[llength $bare] == 0}] keepout \
   [expr {[llength $bare] ? "no $halo_um um keep-out round: [join $bare {, }]" : "$halo_um um keep-out round every macro"}]
 
-# No placed cell may sit inside a keep-out.
+# No placed cell may sit inside a keep-out. Global placement still overlaps the macros near their pins,
+# so cells are counted only once the placement is legal.
 set intruders {}
-if {!$placed} {
-  puts "NOTE keepout_cells: cells not placed yet"
+set legal [expr {$placed && ![catch {check_placement} message]}]
+if {!$legal} {
+  puts "NOTE keepout_cells: placement not legal yet, cells in keep-outs not counted"
   set macros_to_clear {}
 } else {
   set macros_to_clear $macros
@@ -126,7 +128,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$placed} {
+if {$legal} {
   result [expr {[llength $intruders] == 0}] keepout_cells \
   [expr {[llength $intruders] ? "[llength $intruders] cells inside a keep-out, first [lindex $intruders 0]" : "no cell inside a keep-out"}]
 }

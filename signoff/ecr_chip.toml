@@ -196,3 +196,5 @@ reason = "In scan mode the reset synchronizers are bypassed and rst_n drives eve
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
