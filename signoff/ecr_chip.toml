@@ -60,7 +60,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Pads
 
 [[timing.macro_pin]]
-name = ["u_pad_eg_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+name = ["u_pad_eg_clk/pad", "u_pad_eg_valid/pad", "u_pad_eg_data_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below the 5 pF board load that the specification sets, while its delay tables reach 15 pF."
 
 # Tester budgets in the scan modes, against the test clock of the group that takes or launches each pin
