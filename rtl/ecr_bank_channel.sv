@@ -19,7 +19,6 @@ module ecr_bank_channel (
   input  logic [63:0] bank_rdata,
 
   output logic        read_arriving,
-  output logic        read_valid,
   output logic [63:0] read_data
 );
 
@@ -57,10 +56,8 @@ module ecr_bank_channel (
   always_ff @(posedge clk_out or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      read_valid <= 1'b0;
     end else begin
       read_enable <= bank_req & ~bank_write;
-      read_valid <= read_enable;
     end
   end
 

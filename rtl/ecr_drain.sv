@@ -2,11 +2,9 @@
 // Between patterns we search the full bitmap for the lowest full bucket at or above the pointer,
 // wrapping, read its eight slots from banks (b + s) mod 8 in slot order, clear it and move the pointer
 // past it. A sweep instead walks the non-empty bitmap upwards from row 0 without wrapping, reads each
-// bucket's fill from the directory first, and ends by asking for the marker word. Reads are issued
-// only against credits for free drain queue entries, and a bank write in the same cycle wins.
-module ecr_drain #(
-  parameter int QUEUE_DEPTH = 4
-) (
+// bucket's fill from the directory first, and ends by asking for the marker word. A read is issued only
+// when its bank's read register is free, and a bank write in the same cycle wins.
+module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -30,7 +28,8 @@ module ecr_drain #(
   output logic [8:0] read_addr,
   output logic [7:0] read_soon,
   input  logic       grant,
-  input  logic       queue_pop,
+  input  logic [7:0] held,
+  input  logic [7:0] free_next,
 
   output logic       clear_valid,
   output logic       clear_soon,
@@ -55,25 +54,23 @@ module ecr_drain #(
     FINISH
   } state_t;
 
-  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
-
-  state_t                 state;
-  state_t                 state_d;
-  logic                   sweep_mode_d;
-  logic [8:0]             pointer_d;
-  logic [8:0]             bucket;
-  logic [8:0]             bucket_d;
-  logic [2:0]             slot;
-  logic [2:0]             slot_d;
-  logic [2:0]             last_slot;
-  logic [2:0]             last_slot_d;
-  logic [1:0]             search_timer;
-  logic [CREDIT_BITS-1:0] credit;
-  logic [CREDIT_BITS-1:0] credit_d;
-  logic                   read_valid_d;
-  logic [2:0]             read_bank_d;
-  logic                   full_pending;
-  logic                   full_pending_d;
+  state_t      state;
+  state_t      state_d;
+  logic        sweep_mode_d;
+  logic [8:0]  pointer_d;
+  logic [8:0]  bucket;
+  logic [8:0]  bucket_d;
+  logic [2:0]  slot;
+  logic [2:0]  slot_d;
+  logic [2:0]  last_slot;
+  logic [2:0]  last_slot_d;
+  logic [1:0]  search_timer;
+  logic        read_valid_d;
+  logic [2:0]  read_bank_d;
+  logic        full_pending;
+  logic        full_pending_d;
+  logic        entering_read;
+  logic [2:0]  first_bank;
 
   // Next state
   always_comb begin
@@ -172,10 +169,21 @@ module ecr_drain #(
     endcase
   end
 
-  // Read credits
-  assign credit_d = credit - CREDIT_BITS'(grant) + CREDIT_BITS'(queue_pop);
-  assign read_valid_d = (state_d == READ) && (credit_d != '0);
+  // Next read request, while its read register is free
+  // The grant arrives late from the update stage, so it only picks between precomputed answers.
   assign read_bank_d = bucket_d[2:0] + slot_d;
+
+  always_comb begin
+    if (state == READ) begin
+      if (grant) begin
+        read_valid_d = (slot != last_slot) && free_next[read_bank + 3'd1];
+      end else begin
+        read_valid_d = read_valid || free_next[read_bank];
+      end
+    end else begin
+      read_valid_d = entering_read && free_next[first_bank];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,7 +194,6 @@ module ecr_drain #(
       slot <= 3'd0;
       last_slot <= 3'd0;
       search_timer <= 2'd0;
-      credit <= CREDIT_BITS'(QUEUE_DEPTH);
       read_valid <= 1'b0;
       read_bank <= 3'd0;
       full_pending <= 1'b0;
@@ -198,7 +205,6 @@ module ecr_drain #(
       slot <= slot_d;
       last_slot <= last_slot_d;
       search_timer <= (state == SEARCH) ? search_timer + 2'd1 : 2'd0;
-      credit <= credit_d;
       read_valid <= read_valid_d;
       read_bank <= read_bank_d;
       full_pending <= full_pending_d;
@@ -206,9 +212,19 @@ module ecr_drain #(
   end
 
   // Bank access clock enables for next cycle
+  // While reading we open the current bank and the one after it, so the enables do not wait for the
+  // grant, which comes late from the update stage.
+  assign entering_read = (state == SEARCH && search_timer == 2'd3 && search_found && !sweep_running)
+                         || (state == FILL_LOAD && fill != 4'd0);
+  assign first_bank = (state == SEARCH) ? search_bucket[2:0] : bucket[2:0];
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      read_soon[k] = read_valid_d && (read_bank_d == 3'(k));
+      if (state == READ) begin
+        read_soon[k] = (read_bank == 3'(k)) || (read_bank + 3'd1 == 3'(k));
+      end else begin
+        read_soon[k] = entering_read && (first_bank == 3'(k));
+      end
     end
   end
 
@@ -222,6 +238,6 @@ module ecr_drain #(
   assign clear_soon = (state_d == CLEAR);
   assign clear_bucket = bucket;
   assign finish_soon = (state_d == FINISH);
-  assign marker_request = (state == FINISH) && spill_empty && (credit == CREDIT_BITS'(QUEUE_DEPTH));
+  assign marker_request = (state == FINISH) && spill_empty && (held == 8'd0);
 
 endmodule

@@ -9,10 +9,10 @@ module ecr_output_select (
   input  logic [63:0] spill_head,
   output logic        spill_pop,
 
-  input  logic        drain_push,
-  input  logic        drain_not_empty,
-  input  logic [63:0] drain_head,
-  output logic        drain_pop,
+  input  logic [7:0]  drain_arriving,
+  input  logic        drain_valid,
+  input  logic [63:0] drain_word,
+  output logic        drain_take,
 
   input  logic        finish_soon,
   input  logic        marker_request,
@@ -36,9 +36,9 @@ module ecr_output_select (
   // Word boundary arbitration
   assign boundary = !out_valid || out_ready;
   assign spill_pop = boundary && spill_not_empty;
-  assign drain_pop = boundary && !spill_not_empty && drain_not_empty;
-  assign marker_taken = boundary && !spill_not_empty && !drain_not_empty && marker_request;
-  assign load = spill_pop | drain_pop | marker_taken;
+  assign drain_take = boundary && !spill_not_empty && drain_valid;
+  assign marker_taken = boundary && !spill_not_empty && !drain_valid && marker_request;
+  assign load = spill_pop | drain_take | marker_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,8 +56,8 @@ module ecr_output_select (
         out_valid <= 1'b0;
       end
 
-      // A load needs a word that is queued now or pushed this cycle, or the end of a sweep.
-      output_enable <= spill_not_empty | spill_push | drain_not_empty | drain_push | finish_soon;
+      // A load needs a word that is queued, arriving in a read register, or the end of a sweep.
+      output_enable <= spill_not_empty | spill_push | drain_valid | (|drain_arriving) | finish_soon;
 
       if (marker_taken) begin
         run_count <= 32'd0;
@@ -85,8 +85,8 @@ module ecr_output_select (
   always_ff @(posedge output_clk) begin
     if (spill_pop) begin
       out_word <= spill_head;
-    end else if (drain_pop) begin
-      out_word <= drain_head;
+    end else if (drain_take) begin
+      out_word <= drain_word;
     end else if (marker_taken) begin
       out_word <= {2'b01, 30'd0, run_count};
     end

@@ -38,7 +38,6 @@ module ecr_sorter (
   output logic [15:0]      patterns_count
 );
 
-  localparam int DRAIN_QUEUE_DEPTH = 4;
   localparam int SPILL_QUEUE_DEPTH = 8;
 
   logic         active;
@@ -91,13 +90,12 @@ module ecr_sorter (
   logic [8:0]   clear_bucket;
 
   logic [7:0]   channel_arriving;
-  logic [7:0]   channel_valid;
   logic [63:0]  channel_data [8];
-  logic         drain_push;
+  logic [7:0]   held;
+  logic [7:0]   free_next;
+  logic         drain_valid;
   logic [63:0]  drain_word;
-  logic         drain_pop;
-  logic         drain_not_empty;
-  logic [63:0]  drain_head;
+  logic         drain_take;
 
   logic         spill_pop;
   logic         spill_not_empty;
@@ -193,9 +191,7 @@ module ecr_sorter (
     .bucket       (search_bucket)
   );
 
-  ecr_drain #(
-    .QUEUE_DEPTH (DRAIN_QUEUE_DEPTH)
-  ) u_drain (
+  ecr_drain u_drain (
     .clk                 (clk_out),
     .rst_n               (rst_core_n),
     .sweep_pending       (sweep_pending),
@@ -215,7 +211,8 @@ module ecr_sorter (
     .read_addr           (read_addr),
     .read_soon           (read_soon),
     .grant               (grant),
-    .queue_pop           (drain_pop),
+    .held                (held),
+    .free_next           (free_next),
     .clear_valid         (clear_valid),
     .clear_soon          (clear_soon),
     .clear_bucket        (clear_bucket),
@@ -249,40 +246,26 @@ module ecr_sorter (
       .bank_wdata    (bank_wdata[k]),
       .bank_rdata    (bank_rdata[k]),
       .read_arriving (channel_arriving[k]),
-      .read_valid    (channel_valid[k]),
       .read_data     (channel_data[k])
     );
   end
 
-  // At most one channel returns a word per cycle, because the drain issues one read per cycle.
-  always_comb begin
-    drain_word = '0;
-    for (int k = 0; k < 8; k++) begin
-      drain_word = drain_word | (channel_data[k] & {64{channel_valid[k]}});
-    end
-  end
-
-  assign drain_push = |channel_valid;
-
-  // Queues and output
-  /* verilator lint_off PINCONNECTEMPTY */
-  ecr_sorter_queue #(
-    .DEPTH (DRAIN_QUEUE_DEPTH),
-    .WIDTH (64)
-  ) u_drain_queue (
-    .clk       (clk_out),
-    .rst_n     (rst_core_n),
-    .scan_en   (scan_en),
-    .push_soon (|channel_arriving),
-    .push      (drain_push),
-    .push_data (drain_word),
-    .pop       (drain_pop),
-    .head      (drain_head),
-    .not_empty (drain_not_empty),
-    .count     ()
+  // Drained words wait in the read registers
+  ecr_read_order u_read_order (
+    .clk        (clk_out),
+    .rst_n      (rst_core_n),
+    .grant      (grant),
+    .grant_bank (read_bank),
+    .arrived    (channel_arriving),
+    .read_data  (channel_data),
+    .held       (held),
+    .free_next  (free_next),
+    .word_valid (drain_valid),
+    .word       (drain_word),
+    .take       (drain_take)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
+  // Spill queue and output
   ecr_sorter_queue #(
     .DEPTH (SPILL_QUEUE_DEPTH),
     .WIDTH (64)
@@ -307,10 +290,10 @@ module ecr_sorter (
     .spill_not_empty (spill_not_empty),
     .spill_head      (spill_head),
     .spill_pop       (spill_pop),
-    .drain_push      (drain_push),
-    .drain_not_empty (drain_not_empty),
-    .drain_head      (drain_head),
-    .drain_pop       (drain_pop),
+    .drain_arriving  (channel_arriving),
+    .drain_valid     (drain_valid),
+    .drain_word      (drain_word),
+    .drain_take      (drain_take),
     .finish_soon     (finish_soon),
     .marker_request  (marker_request),
     .marker_taken    (marker_taken),

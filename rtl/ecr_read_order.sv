@@ -1,0 +1,80 @@
+// Drained words held in the bank read registers until the output takes them.
+// Every granted drain read reserves its bank's read register, and the bank number joins a small list
+// in grant order. The output takes the word of the oldest bank once it has arrived, which frees that
+// register for the next read. The drain never reads a bank whose register is still reserved, so the
+// read registers themselves are the buffer between the banks and the output.
+module ecr_read_order (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        grant,
+  input  logic [2:0]  grant_bank,
+  input  logic [7:0]  arrived,
+  input  logic [63:0] read_data [8],
+
+  output logic [7:0]  held,
+  output logic [7:0]  free_next,
+  output logic        word_valid,
+  output logic [63:0] word,
+  input  logic        take
+);
+
+  logic [7:0] held_next;
+  logic [7:0] present;
+  logic [7:0] grant_select;
+  logic [7:0] take_select;
+  logic [2:0] order [8];
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] head_bank;
+
+  assign head_bank = order[read_pointer];
+  assign word_valid = present[head_bank];
+  assign word = read_data[head_bank];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      grant_select[k] = grant && (grant_bank == 3'(k));
+      take_select[k] = take && (head_bank == 3'(k));
+    end
+  end
+
+  assign held_next = (held | grant_select) & ~take_select;
+
+  // Free next cycle unless granted now
+  assign free_next = ~held | take_select;
+
+  // Reservations, arrivals and grant order
+  // The order list is eight deep because each entry reserves a different bank.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 8'd0;
+      present <= 8'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      for (int i = 0; i < 8; i++) begin
+        order[i] <= 3'd0;
+      end
+    end else begin
+      held <= held_next;
+      present <= (present | arrived) & ~take_select;
+      write_pointer <= write_pointer + 3'(grant);
+      read_pointer <= read_pointer + 3'(take);
+      if (grant) begin
+        order[write_pointer] <= grant_bank;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      assert (!held[grant_bank]);
+    end
+    if (take) begin
+      assert (word_valid);
+    end
+  end
+`endif
+
+endmodule
