@@ -136,7 +136,8 @@ module ecr_bitmap_search (
     end
   end
 
-  assign stale = group_wrapped ? (|group_above_d) || (|(group_any_d & groups_below)) : |(group_above_d & groups_below);
+  assign stale = group_wrapped ? (|group_above_d) || (|(group_any_d & groups_below))
+                               : |(group_above_d & groups_below);
 
   always_ff @(posedge search_clk) begin
     found <= group_found && !stale;

@@ -146,6 +146,8 @@ module ecr_directory_pipeline (
   assign u_bucket = u_word[55:47];
 
   // Forwarding, youngest write first
+  // The h2 write lands on the edge this run read the macro, which returns undefined data for a
+  // read meeting a write, so that write must still be in the window.
   assign hit_w = w_valid && (w_bucket == u_bucket);
   assign hit_h1 = h1_valid && (h1_bucket == u_bucket);
   assign hit_h2 = h2_valid && (h2_bucket == u_bucket);

@@ -1,5 +1,5 @@
 // Drain and end-of-pattern sweep sequencer.
-// Between patterns we search the full bitmap for the lowest full bucket at or above the pointer,
+// During a pattern we search the full bitmap for the lowest full bucket at or above the pointer,
 // wrapping, read its eight slots from banks (b + s) mod 8 in slot order, clear it and move the pointer
 // past it. A sweep instead walks the non-empty bitmap upwards from row 0 without wrapping, reads each
 // bucket's fill from the directory first, and ends by asking for the marker word. A read is issued only
@@ -69,6 +69,7 @@ module ecr_drain (
   logic [2:0]  read_bank_d;
   logic        full_pending;
   logic        full_pending_d;
+  logic        drain_found;
   logic        entering_read;
   logic [2:0]  first_bank;
 
@@ -100,15 +101,22 @@ module ecr_drain (
         end
       end
 
+      // A drain found after an end of pattern was taken is dropped, so the sweep gets that bucket.
       SEARCH: begin
         if (search_timer == 2'd3) begin
-          if (search_found) begin
+          if (search_found && (sweep_running || !sweep_pending)) begin
             bucket_d = search_bucket;
             slot_d = 3'd0;
             last_slot_d = 3'd7;
-            state_d = sweep_running ? FILL_READ : READ;
+            if (sweep_running) begin
+              state_d = FILL_READ;
+            end else begin
+              state_d = READ;
+            end
+          end else if (sweep_running) begin
+            state_d = FINISH;
           end else begin
-            state_d = sweep_running ? FINISH : IDLE;
+            state_d = IDLE;
           end
         end
       end
@@ -214,8 +222,8 @@ module ecr_drain (
   // Bank access clock enables for next cycle
   // While reading we open the current bank and the one after it, so the enables do not wait for the
   // grant, which comes late from the update stage.
-  assign entering_read = (state == SEARCH && search_timer == 2'd3 && search_found && !sweep_running)
-                         || (state == FILL_LOAD && fill != 4'd0);
+  assign drain_found = (state == SEARCH) && (search_timer == 2'd3) && search_found && !sweep_running;
+  assign entering_read = (drain_found && !sweep_pending) || (state == FILL_LOAD && fill != 4'd0);
   assign first_bank = (state == SEARCH) ? search_bucket[2:0] : bucket[2:0];
 
   always_comb begin
