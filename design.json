@@ -23,6 +23,7 @@
     "rtl/ecr_drain.sv",
     "rtl/ecr_sorter_queue.sv",
     "rtl/ecr_output_select.sv",
+    "rtl/ecr_read_order.sv",
     "rtl/ecr_sorter.sv",
     "rtl/ecr_egress.sv",
     "rtl/ecr_spi.sv",
