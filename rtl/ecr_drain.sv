@@ -2,8 +2,10 @@
 // During a pattern we search the full bitmap for the lowest full bucket at or above the pointer,
 // wrapping, read its eight slots from banks (b + s) mod 8 in slot order, clear it and move the pointer
 // past it. A sweep instead walks the non-empty bitmap upwards from row 0 without wrapping, reads each
-// bucket's fill from the directory first, and ends by asking for the marker word. A read is issued only
-// when its bank's read register is free, and a bank write in the same cycle wins.
+// bucket's fill from the directory first, and ends by asking for the marker word. During a sweep the
+// search for the next bucket runs while the current one is read, because no bit above the pointer can
+// change then. A read is issued only when its bank's read register is free, and a bank write in the
+// same cycle wins.
 module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,
@@ -65,6 +67,9 @@ module ecr_drain (
   logic [2:0]  last_slot;
   logic [2:0]  last_slot_d;
   logic [1:0]  search_timer;
+  logic [1:0]  search_timer_d;
+  logic        search_start;
+  logic        search_done;
   logic        read_valid_d;
   logic [2:0]  read_bank_d;
   logic        full_pending;
@@ -83,6 +88,7 @@ module ecr_drain (
     last_slot_d = last_slot;
     full_pending_d = full_pending | full_set;
     sweep_start = 1'b0;
+    search_start = 1'b0;
 
     case (state)
       // No new drain starts once an end of pattern is pending, because the sweep takes every
@@ -94,24 +100,30 @@ module ecr_drain (
             sweep_mode_d = 1'b1;
             pointer_d = 9'd0;
             sweep_start = 1'b1;
+            search_start = 1'b1;
           end
         end else if (full_pending) begin
           state_d = SEARCH;
           full_pending_d = full_set;
+          search_start = 1'b1;
         end
       end
 
       // A drain found after an end of pattern was taken is dropped, so the sweep gets that bucket.
       SEARCH: begin
-        if (search_timer == 2'd3) begin
+        if (search_done) begin
           if (search_found && (sweep_running || !sweep_pending)) begin
             bucket_d = search_bucket;
             slot_d = 3'd0;
             last_slot_d = 3'd7;
-            if (sweep_running) begin
-              state_d = FILL_READ;
-            end else begin
+            if (!sweep_running) begin
               state_d = READ;
+            end else begin
+              state_d = FILL_READ;
+              if (search_bucket != 9'd511) begin
+                pointer_d = search_bucket + 9'd1;
+                search_start = 1'b1;
+              end
             end
           end else if (sweep_running) begin
             state_d = FINISH;
@@ -177,6 +189,19 @@ module ecr_drain (
     endcase
   end
 
+  // Search timing, the result is read in the fourth cycle and held
+  assign search_done = (search_timer == 2'd3);
+
+  always_comb begin
+    if (search_start) begin
+      search_timer_d = 2'd0;
+    end else if (search_done) begin
+      search_timer_d = 2'd3;
+    end else begin
+      search_timer_d = search_timer + 2'd1;
+    end
+  end
+
   // Next read request, while its read register is free
   // The grant arrives late from the update stage, so it only picks between precomputed answers.
   assign read_bank_d = bucket_d[2:0] + slot_d;
@@ -201,7 +226,7 @@ module ecr_drain (
       bucket <= 9'd0;
       slot <= 3'd0;
       last_slot <= 3'd0;
-      search_timer <= 2'd0;
+      search_timer <= 2'd3;
       read_valid <= 1'b0;
       read_bank <= 3'd0;
       full_pending <= 1'b0;
@@ -212,7 +237,7 @@ module ecr_drain (
       bucket <= bucket_d;
       slot <= slot_d;
       last_slot <= last_slot_d;
-      search_timer <= (state == SEARCH) ? search_timer + 2'd1 : 2'd0;
+      search_timer <= search_timer_d;
       read_valid <= read_valid_d;
       read_bank <= read_bank_d;
       full_pending <= full_pending_d;
@@ -222,7 +247,7 @@ module ecr_drain (
   // Bank access clock enables for next cycle
   // While reading we open the current bank and the one after it, so the enables do not wait for the
   // grant, which comes late from the update stage.
-  assign drain_found = (state == SEARCH) && (search_timer == 2'd3) && search_found && !sweep_running;
+  assign drain_found = (state == SEARCH) && search_done && search_found && !sweep_running;
   assign entering_read = (drain_found && !sweep_pending) || (state == FILL_LOAD && fill != 4'd0);
   assign first_bank = (state == SEARCH) ? search_bucket[2:0] : bucket[2:0];
 
@@ -237,7 +262,7 @@ module ecr_drain (
   end
 
   assign read_addr = bucket;
-  assign search_soon = (state_d == SEARCH);
+  assign search_soon = (search_timer_d != 2'd3);
   assign search_use_nonempty = sweep_running;
   assign search_wrap = !sweep_running;
   assign sweep_read = (state == FILL_READ);
