@@ -1,8 +1,8 @@
 // Merge window: the last MERGE_ENTRIES fail addresses in arrival order, kept as a ring.
 // Each record is compared with every valid entry and either ORs its mask into the one that matches
 // or takes the tail slot, evicting the oldest first when the window is full. Valid addresses are
-// unique, so the hit vector is one-hot and needs no priority pick. Compare and update finish in the
-// same cycle, so the next record always sees the window as the previous record left it.
+// unique, so the hit vector is one-hot and needs no priority pick. Compare and update finish in one
+// cycle, and the next record always sees the window as the previous record left it.
 module ecr_merge #(
   parameter int MERGE_ENTRIES = 16
 ) (
@@ -22,8 +22,9 @@ module ecr_merge #(
   input  logic        hold
 );
 
-  // The ring has one slot more than the window, so the tail slot is always free. Every record is
-  // written into it before the compare has settled, and only its valid bit waits for the result.
+  // We keep one slot more than the window, which leaves the tail slot free at all times. Every
+  // record is written into it before the compare has settled, and only its valid bit waits for the
+  // result. This keeps the compare out of the enables of the entry data registers.
   localparam int SLOTS = MERGE_ENTRIES + 1;
 
   logic [23:0]      entry_address [SLOTS];
