@@ -2,10 +2,10 @@
 // We search in three registered steps because a flat 512-bit priority search does not fit a cycle:
 // the first step ORs each 32-bit group, the second picks the lowest group, and the third encodes the
 // lowest bit inside it. The caller holds the pointer and the bitmap choice steady for the whole search
-// and reads the result in the fourth cycle. Bits only get set while a search runs, so the group picked
-// in the second step still holds a set bit in the third. A result is dropped when a lower group has
-// gained a bit by the third step, so whatever is found is the lowest bucket of the bitmap as it stands
-// in that step.
+// and reads the result from the fourth cycle on. Bits only get set while a search runs, so the group
+// picked in the second step still holds a set bit in the third. A result is dropped when a lower group
+// has gained a bit by the third step, so whatever is found is the lowest bucket of the bitmap as it
+// stood in that step.
 module ecr_bitmap_search (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,6 +40,8 @@ module ecr_bitmap_search (
   logic         group_masked;
   logic         group_wrapped;
 
+  logic         bucket_found;
+  logic         bucket_wrapped;
   logic [15:0]  groups_below;
   logic         stale;
 
@@ -126,22 +128,26 @@ module ecr_bitmap_search (
     group_wrapped <= !(|group_above);
   end
 
-  // Step 3: lowest bit in the group, unless a lower group has filled meanwhile
+  // Step 3: lowest bit in the group
   assign group_bits = candidates[group*32 +: 32] & (group_masked ? pointer_mask : 32'hffff_ffff);
   assign bit_index = lowest_of_32(group_bits);
 
+  always_ff @(posedge search_clk) begin
+    bucket_found <= group_found;
+    bucket_wrapped <= group_wrapped;
+    bucket <= {group, bit_index};
+  end
+
+  // The step 1 registers now hold the groups as they stood in step 3, so the result is dropped
+  // when a lower group had filled by then.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      groups_below[g] = (4'(g) < group);
+      groups_below[g] = (4'(g) < bucket[8:5]);
     end
   end
 
-  assign stale = group_wrapped ? (|group_above_d) || (|(group_any_d & groups_below))
-                               : |(group_above_d & groups_below);
-
-  always_ff @(posedge search_clk) begin
-    found <= group_found && !stale;
-    bucket <= {group, bit_index};
-  end
+  assign stale = bucket_wrapped ? (|group_above) || (|(group_any & groups_below))
+                                : |(group_above & groups_below);
+  assign found = bucket_found && !stale;
 
 endmodule
