@@ -1,11 +1,9 @@
 // Lowest set bucket at or above a pointer, wrapping or not.
-// We search in three registered steps because a flat 512-bit priority search does not fit a cycle:
-// the first step ORs each 32-bit group, the second picks the lowest group, and the third encodes the
-// lowest bit inside it. The caller holds the pointer and the bitmap choice steady for the whole search
-// and reads the result from the fourth cycle on. Bits only get set while a search runs, so the group
-// picked in the second step still holds a set bit in the third. A result is dropped when a lower group
-// has gained a bit by the third step, so whatever is found is the lowest bucket of the bitmap as it
-// stood in that step.
+// A flat 512-bit priority search does not fit a cycle, so we OR each 32-bit group first, pick the
+// lowest group next and encode the lowest bit inside it last, one register step each. The caller holds
+// the pointer and the bitmap choice steady and reads the result from the fourth cycle on. Bits only get
+// set during a search, and a result is dropped when a lower group has gained a bit by the last step, so
+// what is found is the lowest bucket as the bitmap stood then.
 module ecr_bitmap_search (
   input  logic         clk,
   input  logic         rst_n,

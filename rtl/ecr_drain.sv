@@ -1,11 +1,9 @@
 // Drain and end-of-pattern sweep sequencer.
-// During a pattern we search the full bitmap for the lowest full bucket at or above the pointer,
-// wrapping, read its eight slots from banks (b + s) mod 8 in slot order, clear it and move the pointer
-// past it. A sweep instead walks the non-empty bitmap upwards from row 0 without wrapping, reads each
-// bucket's fill from the directory first, and ends by asking for the marker word. During a sweep the
-// search for the next bucket runs while the current one is read, because no bit above the pointer can
-// change then. A read is issued only when its bank's read register is free, and a bank write in the
-// same cycle wins.
+// During a pattern we drain the lowest full bucket at or above the pointer, wrapping, by reading its
+// eight slots from banks (b + s) mod 8 in slot order, then clear it and move the pointer past it. A
+// sweep walks the non-empty bitmap up from row 0 instead, reads each bucket's fill from the directory
+// first, looks for the next bucket while the current one is read, and ends with the marker word. A read
+// is issued only when its bank's read register is free, and a bank write in the same cycle wins.
 module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,

@@ -1,8 +1,7 @@
 // Drained words held in the bank read registers until the output takes them.
-// Every granted drain read reserves its bank's read register, and the bank number joins a small list
-// in grant order. The output takes the word of the oldest bank once it has arrived, which frees that
-// register for the next read. The drain never reads a bank whose register is still reserved, so the
-// read registers themselves are the buffer between the banks and the output.
+// Every granted drain read reserves its bank's read register, and the bank number joins a list in grant
+// order. The output takes the word of the oldest bank once it has arrived, which frees that register,
+// and the drain never reads a bank whose register is still reserved.
 module ecr_read_order (
   input  logic        clk,
   input  logic        rst_n,
