@@ -1,0 +1,490 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the ECR chip
+module ecr_chip_tb;
+
+  import ecr_model_pkg::*;
+  import ecr_check_pkg::*;
+
+  localparam real ING_PERIOD_NS = 10.0;
+  localparam real SPI_HALF_NS = 20.0;
+  localparam int MERGE_ENTRIES = 16;
+
+  // Register map
+  localparam bit [6:0] REG_ID = 7'h00;
+  localparam bit [6:0] REG_CTRL = 7'h01;
+  localparam bit [6:0] REG_STATUS = 7'h02;
+  localparam bit [6:0] REG_DROPPED = 7'h03;
+  localparam bit [6:0] REG_HALF_DROPPED = 7'h04;
+  localparam bit [6:0] REG_SPILLED = 7'h05;
+  localparam bit [6:0] REG_PATTERNS = 7'h06;
+  localparam bit [6:0] REG_DESC_SEL0 = 7'h08;
+  localparam bit [6:0] REG_DESC_XOR = 7'h0C;
+  localparam bit [6:0] REG_MBIST = 7'h0D;
+  localparam bit [31:0] CHIP_ID = 32'hEC5C_0100;
+
+  localparam bit [31:0] CTRL_CORE_RESET = 32'h1;
+  localparam bit [31:0] CTRL_INGRESS_RESET = 32'h2;
+  localparam bit [31:0] CTRL_IRQ_CLEAR = 32'h4;
+
+  // Chip pins
+  logic        clk;
+  logic        rst_n;
+  logic        ing_clk;
+  logic        ing_valid;
+  logic [31:0] ing_data;
+  wire         eg_clk;
+  wire         eg_valid;
+  wire  [15:0] eg_data;
+  logic        eg_ready;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  wire         spi_miso;
+  logic [1:0]  test_mode;
+  logic        scan_en;
+  wire         irq;
+
+  ecr_chip dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ing_clk   (ing_clk),
+    .ing_valid (ing_valid),
+    .ing_data  (ing_data),
+    .eg_clk    (eg_clk),
+    .eg_valid  (eg_valid),
+    .eg_data   (eg_data),
+    .eg_ready  (eg_ready),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .irq       (irq)
+  );
+
+  // Run selection
+  string test_name;
+  int    seed = 1;
+  real   clk_period_ns = 8.696;
+  real   watchdog_ns = 400.0e3;
+
+  // Plusargs and pins at time 0
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.696;
+    $timeformat(-9, 1, " ns", 0);
+
+    clk = 1'b0;
+    ing_clk = 1'b0;
+    rst_n = 1'b0;
+    ing_valid = 1'b0;
+    ing_data = '0;
+    eg_ready = 1'b0;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    test_mode = test_name == "mbist" ? 2'b10 : 2'b00;
+    scan_en = 1'b0;
+
+    run_selected();
+    finish_bench();
+  end
+
+  // Clocks start once time 0 has settled, ing_clk a little after clk
+  initial begin
+    #1;
+    fork
+      forever #(clk_period_ns / 2.0) clk = ~clk;
+      begin
+        #0.37;
+        forever #(ING_PERIOD_NS / 2.0) ing_clk = ~ing_clk;
+      end
+    join_none
+  end
+
+  // Failures and the last line
+
+  string failures [$];
+
+  function automatic void fail(string text);
+    $display("ERROR %0t [%s] %s", $time, test_name, text);
+    failures.push_back(text);
+  endfunction
+
+  task automatic finish_bench();
+    if (failures.size() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures, first: %s", test_name, failures.size(), failures[0]);
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    watchdog_ns = test_name == "mbist" ? 1.0e6 : 400.0e3;
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+    finish_bench();
+  end
+
+  // Ingress driver: one beat per ing_clk cycle from the queue, changed 2 ns
+  // after the rising edge, inside the 4.5 ns input budget
+
+  typedef struct {
+    bit        valid;
+    bit [31:0] data;
+    int        mark;
+  } beat_t;
+
+  beat_t   beat_queue [$];
+  realtime mark_time [int];
+  beat_t   beat;
+
+  initial forever begin
+    @(posedge ing_clk);
+    #2;
+    if (beat_queue.size() > 0) begin
+      beat = beat_queue.pop_front();
+      ing_valid = beat.valid;
+      if (beat.valid)
+        ing_data = beat.data;
+      if (beat.mark != 0)
+        mark_time[beat.mark] = $realtime;
+    end else begin
+      ing_valid = 1'b0;
+    end
+  end
+
+  function automatic void queue_record(record_t record, int gap_before, int mark = 0);
+    repeat (gap_before)
+      beat_queue.push_back('{1'b0, 32'd0, 0});
+    beat_queue.push_back('{1'b1, ingress_beat(record, 0), mark});
+    beat_queue.push_back('{1'b1, ingress_beat(record, 1), 0});
+  endfunction
+
+  function automatic void queue_records(record_t records [$], int gap_before);
+    foreach (records[i])
+      queue_record(records[i], gap_before);
+  endfunction
+
+  task automatic wait_ingress_idle();
+    while (beat_queue.size() > 0)
+      @(posedge ing_clk);
+    repeat (2)
+      @(posedge ing_clk);
+  endtask
+
+  task automatic send_records(record_t records [$], int gap_before = 0);
+    queue_records(records, gap_before);
+    wait_ingress_idle();
+  endtask
+
+  // Egress: eg_ready changes 1 ns after an eg_clk rising edge, and the
+  // pins are sampled at the falling edge, half a cycle before the edge that
+  // transfers them
+
+  bit      monitor_on = 1'b0;
+  bit      ready_random = 1'b0;
+  bit      ready_level = 1'b1;
+  int      ready_percent = 100;
+  random_source ready_source;
+
+  int        beat_index = 0;
+  bit [63:0] word_shift = '0;
+  bit        hold_pending = 1'b0;
+  bit [15:0] held_data = '0;
+  bit [63:0] egress_words [$];
+  int        egress_beats = 0;
+  bit        egress_quiet_check = 1'b0;
+
+  initial ready_source = new(1);
+
+  initial forever begin
+    @(posedge eg_clk);
+    #1;
+    if (ready_random)
+      eg_ready = ready_source.below(100) < ready_percent;
+    else
+      eg_ready = ready_level;
+  end
+
+  initial forever begin
+    @(negedge eg_clk);
+    if (!monitor_on || rst_n !== 1'b1 || test_mode != 2'b00) begin
+      beat_index = 0;
+      hold_pending = 1'b0;
+      continue;
+    end
+    if ($isunknown(eg_valid)) begin
+      fail("eg_valid is unknown");
+      continue;
+    end
+    if (hold_pending && (eg_valid !== 1'b1 || eg_data !== held_data))
+      fail($sformatf("egress beat %h changed before it was taken", held_data));
+    if (beat_index != 0 && eg_valid !== 1'b1)
+      fail($sformatf("eg_valid fell after beat %0d of a word", beat_index - 1));
+    if (egress_quiet_check && eg_valid === 1'b1)
+      fail("eg_valid asserted with no pattern in progress");
+    if (eg_valid === 1'b1 && eg_ready === 1'b1) begin
+      if ($isunknown(eg_data))
+        fail($sformatf("eg_data %h is unknown in a transfer", eg_data));
+      word_shift = {word_shift[47:0], eg_data};
+      egress_beats++;
+      beat_index++;
+      if (beat_index == 4) begin
+        egress_words.push_back(word_shift);
+        beat_index = 0;
+      end
+    end
+    hold_pending = eg_valid === 1'b1 && eg_ready !== 1'b1;
+    held_data = eg_data;
+  end
+
+  // SPI host, mode 0, 25 MHz. MOSI and spi_cs_n change 5 to 10 ns after a
+  // rising edge and MISO is sampled just before the next one.
+
+  task automatic spi_frame(input bit write, input bit [6:0] address, input bit [31:0] data_in,
+                           output bit [31:0] data_out, input int edges = 40);
+    bit [39:0] frame;
+    frame = {write, address, data_in};
+    data_out = '0;
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[39];
+    #(SPI_HALF_NS);
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      #(SPI_HALF_NS);
+      if (edge_number >= 9 && edge_number <= 40) begin
+        data_out[40 - edge_number] = spi_miso;
+        if (!write && $isunknown(spi_miso))
+          fail($sformatf("spi_miso unknown in a read of register %h", address));
+      end
+      spi_sclk = 1'b1;
+      if (edge_number == edges) begin
+        #10;
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        #(SPI_HALF_NS - 10);
+      end else begin
+        #5;
+        spi_mosi = edge_number < 40 ? frame[39 - edge_number] : 1'b0;
+        #(SPI_HALF_NS - 5);
+      end
+      spi_sclk = 1'b0;
+    end
+    #(3 * SPI_HALF_NS);
+    if (spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after spi_cs_n rose", spi_miso));
+  endtask
+
+  task automatic spi_write(bit [6:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    spi_frame(1'b1, address, data, ignored);
+  endtask
+
+  task automatic spi_read(bit [6:0] address, output bit [31:0] data);
+    spi_frame(1'b0, address, '0, data);
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] value;
+    spi_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  // The 40th rising edge of a frame comes this long after spi_cs_n falls
+  localparam real SPI_LAST_EDGE_NS = 2 * SPI_HALF_NS + 39 * 2 * SPI_HALF_NS;
+
+  // Descrambler set-up, mirrored in the model
+
+  front_model config_model;
+
+  initial config_model = new(MERGE_ENTRIES);
+
+  task automatic configure_descrambler(bit [4:0] select [24], bit [23:0] xor_word);
+    bit [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      value = '0;
+      for (int j = 0; j < 6; j++)
+        value[5 * j +: 5] = select[6 * k + j];
+      spi_write(REG_DESC_SEL0 + 7'(k), value);
+      expect_register(REG_DESC_SEL0 + 7'(k), value);
+    end
+    spi_write(REG_DESC_XOR, {8'd0, xor_word});
+    expect_register(REG_DESC_XOR, {8'd0, xor_word});
+    config_model.select = select;
+    config_model.xor_word = xor_word;
+  endtask
+
+  function automatic pattern_t predict(record_t records [$]);
+    front_model model;
+    model = new(MERGE_ENTRIES);
+    model.copy_config(config_model);
+    model.push_all(records);
+    if (model.finished.size() != 1) begin
+      fail($sformatf("bench error: %0d patterns in one prediction", model.finished.size()));
+      model.finished.push_front(model.building);
+    end
+    return model.finished[0];
+  endfunction
+
+  // Egress collection and checking
+
+  int records_sent = 0;
+  int run_words_seen = 0;
+  int spilled_seen = 0;
+  int markers_seen = 0;
+  int missing_records = 0;
+
+  task automatic collect_pattern(string name, output bit [63:0] words [$], input real timeout_ns);
+    realtime limit;
+    bit [63:0] word;
+    words.delete();
+    limit = $realtime + timeout_ns;
+    forever begin
+      while (egress_words.size() == 0) begin
+        if ($realtime > limit) begin
+          fail($sformatf("%s: no marker word within %0.0f ns (%0d words so far)", name, timeout_ns, words.size()));
+          return;
+        end
+        #(2 * ING_PERIOD_NS);
+      end
+      word = egress_words.pop_front();
+      words.push_back(word);
+      if (word_is_marker(word))
+        return;
+    end
+  endtask
+
+  task automatic check_words(string name, pattern_t expected, bit [63:0] words [$], output pattern_check result);
+    result = new();
+    result.check(expected.runs, words);
+    foreach (result.errors[i])
+      fail($sformatf("%s: %s", name, result.errors[i]));
+    run_words_seen += result.run_words;
+    spilled_seen += result.spilled_words;
+    missing_records += result.missing_records;
+    if (words.size() > 0 && word_is_marker(words[words.size() - 1]))
+      markers_seen++;
+    $display("%0t %s: %0d run words, %0d spilled, %0d drained buckets, %0d errors",
+             $time, name, result.run_words, result.spilled_words, result.drain_rows.size(), result.errors.size());
+  endtask
+
+  task automatic expect_pattern(string name, pattern_t expected, real timeout_ns = 100.0e3);
+    bit [63:0]    words [$];
+    pattern_check result;
+    collect_pattern(name, words, timeout_ns);
+    check_words(name, expected, words, result);
+  endtask
+
+  // Compare the words of a pattern with a prediction, spill flags and order aside
+  function automatic bit same_runs(run_t expected [$], bit [63:0] words [$]);
+    bit [63:0] left [$];
+    bit [63:0] right [$];
+    foreach (expected[i])
+      left.push_back(expected[i].word);
+    foreach (words[i])
+      if (!word_is_marker(words[i]))
+        right.push_back({1'b0, words[i][62:0]});
+    if (left.size() != right.size())
+      return 1'b0;
+    left.sort();
+    right.sort();
+    return left == right;
+  endfunction
+
+  // Reset and final checks
+
+  task automatic start_chip();
+    rst_n = 1'b0;
+    #150;
+    monitor_on = 1'b1;
+    #83.3;
+    rst_n = 1'b1;
+    repeat (24)
+      @(posedge clk);
+    if (eg_valid !== 1'b0)
+      fail($sformatf("eg_valid is %b after reset", eg_valid));
+    if (irq !== 1'b0)
+      fail($sformatf("irq is %b after reset", irq));
+  endtask
+
+  task automatic final_checks(int expected_dropped, int half_low = 0, int half_high = 0,
+                              bit expected_irq = 1'b0);
+    bit [31:0] value;
+    #(2000);
+    if (egress_words.size() != 0)
+      fail($sformatf("%0d words left the chip after the last marker, first %h", egress_words.size(), egress_words[0]));
+    if (beat_index != 0)
+      fail($sformatf("a word was cut after beat %0d", beat_index - 1));
+    if (irq !== expected_irq)
+      fail($sformatf("irq is %b at the end, expected %b", irq, expected_irq));
+    spi_read(REG_DROPPED, value);
+    if (value[15:0] != 16'(expected_dropped))
+      fail($sformatf("DROPPED reads %0d, expected %0d", value[15:0], expected_dropped));
+    missing_records += value[15:0];
+    spi_read(REG_HALF_DROPPED, value);
+    missing_records += value[15:0];
+    if (value[15:0] < half_low || value[15:0] > half_high)
+      fail($sformatf("HALF_DROPPED reads %0d, expected %0d to %0d", value[15:0], half_low, half_high));
+    expect_register(REG_SPILLED, 32'(spilled_seen), 32'hFFFF);
+    expect_register(REG_PATTERNS, 32'(markers_seen), 32'hFFFF);
+  endtask
+
+  // Stimulus helpers
+
+  function automatic void add_run(ref record_t records [$], input int row, input int column, input int length,
+                                  input bit [31:0] mask);
+    for (int k = 0; k < length; k++)
+      records.push_back('{make_address(row, column + k), mask, 1'b0});
+  endfunction
+
+  // One run of one record per row listed, with gaps so that no two extend each other
+  function automatic void add_scattered(ref record_t records [$], input int rows [$], input int column,
+                                        random_source source);
+    foreach (rows[i])
+      records.push_back('{make_address(rows[i], column), source.nonzero_mask(), 1'b0});
+  endfunction
+
+  function automatic void end_with_marker(ref record_t records [$], input bit [23:0] address = 24'h0,
+                                          input bit [31:0] mask = 32'h0);
+    records.push_back('{address, mask, 1'b1});
+  endfunction
+
+  function automatic void row_range(ref int rows [$], input int first, input int count, input int step = 1);
+    rows.delete();
+    for (int i = 0; i < count; i++)
+      rows.push_back((first + i * step) % ROWS);
+  endfunction
+
+  // Runs
+
+  task automatic run_selected();
+    #1;
+    case (test_name)
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "reset_ingress": run_reset_ingress();
+      "reset_core":    run_reset_core();
+      "reset_chip":    run_reset_chip();
+      "buckets":       run_buckets();
+      "conflict":      run_conflict();
+      "eop":           run_eop();
+      "backpressure":  run_backpressure();
+      "spi":           run_spi();
+      "mbist":         run_mbist();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  `include "ecr_chip_tb_runs.svh"
+
+endmodule

@@ -1,0 +1,796 @@
+// Runs of ecr_chip_tb, one task each
+
+  // Shared pieces
+
+  task automatic wait_for_words(string name, int count, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (egress_words.size() < count) begin
+      if ($realtime > limit) begin
+        fail($sformatf("%s: %0d of %0d words within %0.0f ns", name, egress_words.size(), count, timeout_ns));
+        return;
+      end
+      #(2 * ING_PERIOD_NS);
+    end
+  endtask
+
+  // Spilled words must be those that meet a bucket still full, which holds
+  // when nothing can drain between the eighth run and the ones after it
+  function automatic void expect_spills(string name, pattern_t expected, pattern_check result);
+    bit [63:0] predicted [$];
+    bit [63:0] spills [$];
+    predict_egress(expected.runs, 1'b0, predicted);
+    foreach (predicted[i])
+      if (word_spilled(predicted[i]))
+        spills.push_back(predicted[i]);
+    if (spills != result.spilled)
+      fail($sformatf("%s: %0d words spilled, expected %0d (the runs after a bucket filled)",
+                     name, result.spilled.size(), spills.size()));
+  endfunction
+
+  function automatic string row_list(int rows [$]);
+    string text;
+    text = "";
+    foreach (rows[i])
+      text = {text, $sformatf("%0d ", rows[i])};
+    return text;
+  endfunction
+
+  function automatic record_t marker_record(int row, int column, bit [31:0] mask);
+    return '{make_address(row, column), mask, 1'b1};
+  endfunction
+
+  // Records sent before the end of the previous pattern: the FIFO keeps a
+  // prefix of them and the end-of-pattern record through its reserved slot
+  task automatic expect_early_pattern(string name, record_t burst [$], record_t last_record,
+                                      output int accepted);
+    bit [63:0]    words [$];
+    record_t      candidate [$];
+    pattern_t     expected;
+    pattern_check result;
+    fifo_model    fifo;
+    int           fifo_accepted;
+
+    collect_pattern(name, words, 100.0e3);
+    accepted = -1;
+    for (int count = burst.size(); count >= 0 && accepted < 0; count--) begin
+      candidate.delete();
+      for (int i = 0; i < count; i++)
+        candidate.push_back(burst[i]);
+      candidate.push_back(last_record);
+      expected = predict(candidate);
+      if (same_runs(expected.runs, words))
+        accepted = count;
+    end
+    if (accepted < 0) begin
+      fail($sformatf("%s: the words are not those of any prefix of the records sent", name));
+      return;
+    end
+    check_words(name, expected, words, result);
+
+    // With the reader stopped the FIFO takes 127 records and then the marker record.
+    // Up to eight more may have left it for the read side before the sweep stopped it.
+    fifo = new();
+    fifo_accepted = 0;
+    foreach (burst[i])
+      fifo_accepted += fifo.offer(burst[i].last);
+    if (!fifo.offer(1'b1))
+      fail($sformatf("%s: model refuses the end-of-pattern record", name));
+    $display("%0t %s: %0d of %0d early records kept, FIFO alone keeps %0d", $time, name, accepted,
+             burst.size(), fifo_accepted);
+    if (accepted < fifo_accepted || accepted > fifo_accepted + 8)
+      fail($sformatf("%s: %0d early records kept, expected %0d to %0d", name, accepted, fifo_accepted,
+                     fifo_accepted + 8));
+  endtask
+
+  // Sustained full-rate workload
+
+  function automatic void workload_records(ref record_t records [$]);
+    random_source source;
+    bit [31:0]    mask;
+    bit [31:0]    previous_mask;
+    int           column;
+    int           length;
+    int           run_number;
+    int           runs_in_row;
+
+    source = new(11);
+    previous_mask = '0;
+    run_number = 0;
+    for (int bucket = 0; bucket < 86; bucket++) begin
+      column = source.below(1024);
+      runs_in_row = bucket == 85 ? 5 : SLOTS;
+      for (int run = 0; run < runs_in_row; run++) begin
+        length = 3 + (run + bucket) % 2;
+        do
+          mask = source.nonzero_mask();
+        while (mask == previous_mask);
+        previous_mask = mask;
+        for (int k = 0; k < length; k++) begin
+          records.push_back('{make_address(16 + bucket, column + k), mask, 1'b0});
+          // Every twentieth run repeats an address, which the window ORs in
+          if (k == 1 && run_number % 20 == 7)
+            records.push_back('{make_address(16 + bucket, column + k), mask & source.next(), 1'b0});
+        end
+        column += length;
+        run_number++;
+      end
+    end
+    records[records.size() - 1].last = 1'b1;
+  endfunction
+
+  task automatic run_workload();
+    record_t  records [$];
+    pattern_t expected;
+    real      start_ns;
+    real      end_ns;
+
+    workload_records(records);
+    expected = predict(records);
+    start_chip();
+
+    @(posedge ing_clk);
+    foreach (records[i])
+      queue_record(records[i], 0, i == 0 ? 1 : 0);
+    beat_queue.push_back('{1'b0, 32'd0, 2});
+    records_sent = records.size();
+    expect_pattern("workload", expected, 200.0e3);
+    final_checks(0);
+
+    start_ns = mark_time.exists(1) ? mark_time[1] : 0.0;
+    end_ns = mark_time.exists(2) ? mark_time[2] : 0.0;
+    if (end_ns - start_ns != 2.0 * records_sent * ING_PERIOD_NS)
+      fail($sformatf("ingress window %0.1f ns is not %0d records at full rate", end_ns - start_ns, records_sent));
+    $display("FIGURE ingress_mrecords_per_s %0.3f", end_ns > start_ns ? records_sent * 1.0e3 / (end_ns - start_ns) : 0.0);
+    $display("FIGURE records_per_run %0.4f", run_words_seen > 0 ? real'(records_sent) / run_words_seen : 0.0);
+    $display("FIGURE records_lost %0d", missing_records);
+    $display("FIGURE workload_start_ns %0.0f", start_ns);
+    $display("FIGURE workload_end_ns %0.0f", end_ns);
+  endtask
+
+  // Idle window for power, then a short pattern
+
+  task automatic run_idle();
+    random_source source;
+    record_t      records [$];
+    int           rows [$];
+    realtime      idle_start;
+    realtime      idle_end;
+
+    source = new(21);
+    start_chip();
+    spi_write(REG_CTRL, CTRL_IRQ_CLEAR);
+    configure_descrambler(config_model.select, 24'h0);
+    #500;
+
+    egress_quiet_check = 1'b1;
+    idle_start = $realtime;
+    #8000;
+    idle_end = $realtime;
+    egress_quiet_check = 1'b0;
+    if (egress_words.size() != 0)
+      fail("words left the chip during the idle window");
+    $display("FIGURE idle_start_ns %0.0f", idle_start);
+    $display("FIGURE idle_end_ns %0.0f", idle_end);
+
+    row_range(rows, 200, 40, 3);
+    add_scattered(records, rows, 5, source);
+    records.push_back(marker_record(0, 77, 32'h1));
+    queue_records(records, 0);
+    expect_pattern("after idle", predict(records));
+    final_checks(0);
+  endtask
+
+  // Domain resets by CTRL in mid-traffic
+
+  // The reset write lands while records stream. Even attempts put its last
+  // SPI edge between the two beats of a record, odd ones between records.
+  // The release comes while records arrive with one idle cycle before each,
+  // at a phase that moves with the attempt.
+  task automatic reset_in_traffic(int attempt, bit core);
+    random_source source;
+    record_t      earlier [$];
+    record_t      later [$];
+    record_t      candidate [$];
+    int           rows [$];
+    bit [31:0]    control;
+    realtime      stream_start;
+    realtime      reset_edge;
+    realtime      frame_start;
+    realtime      post_start;
+    realtime      release_edge;
+    realtime      lost_idle;
+    bit [63:0]    words [$];
+    pattern_t     expected;
+    pattern_check result;
+    int           kept_before;
+    int           first_after;
+    string        name;
+    localparam int CUT_RECORD = 82;
+
+    name = $sformatf("%s reset %0d", core ? "core" : "ingress", attempt);
+    source = new(100 + attempt + (core ? 50 : 0));
+    control = core ? CTRL_CORE_RESET : CTRL_INGRESS_RESET;
+    row_range(rows, 64 * attempt, 100);
+    add_scattered(earlier, rows, 3, source);
+    row_range(rows, 64 * attempt + 7, 30, 3);
+    add_scattered(later, rows, 900, source);
+    later.push_back(marker_record(511, 1000 + attempt, 32'h8000_0001));
+
+    // Reset in mid-traffic
+    @(posedge ing_clk);
+    stream_start = $realtime;
+    queue_records(earlier, 0);
+    reset_edge = stream_start + (2 * CUT_RECORD + 1 + attempt % 2) * ING_PERIOD_NS + 5.0;
+    #(reset_edge - SPI_LAST_EDGE_NS - $realtime);
+    spi_write(REG_CTRL, control);
+    wait_ingress_idle();
+    expect_register(REG_STATUS, core ? 32'h1 : 32'h2, 32'h3);
+    if (core && (eg_valid !== 1'b0 || irq !== 1'b0))
+      fail($sformatf("%s: eg_valid %b and irq %b in core reset", name, eg_valid, irq));
+    if (egress_words.size() != 0)
+      fail($sformatf("%s: %0d words left the chip before the end of the pattern", name, egress_words.size()));
+
+    // Release with records around it
+    frame_start = $realtime;
+    release_edge = frame_start + SPI_LAST_EDGE_NS;
+    fork
+      spi_write(REG_CTRL, 32'h0);
+      begin
+        #(SPI_LAST_EDGE_NS - 120.0 + 10.0 * attempt);
+        @(posedge ing_clk);
+        post_start = $realtime;
+        queue_records(later, 1);
+      end
+    join
+    wait_ingress_idle();
+
+    // Some prefix of the records before the reset (none for a core reset)
+    // and every record after some point must come out, and nothing else
+    collect_pattern(name, words, 60.0e3);
+    kept_before = -1;
+    first_after = -1;
+    for (int j = 0; j < later.size() && first_after < 0; j++)
+      for (int k = core ? 0 : earlier.size(); k >= 0 && first_after < 0; k--) begin
+        candidate.delete();
+        for (int i = 0; i < k; i++)
+          candidate.push_back(earlier[i]);
+        for (int i = j; i < later.size(); i++)
+          candidate.push_back(later[i]);
+        expected = predict(candidate);
+        if (same_runs(expected.runs, words)) begin
+          kept_before = k;
+          first_after = j;
+        end
+      end
+    if (first_after < 0) begin
+      fail($sformatf("%s: words match no prefix of the records before and suffix of those after", name));
+      check_words(name, predict(later), words, result);
+      return;
+    end
+    check_words(name, expected, words, result);
+
+    // The chip samples the idle cycle before record j at post_start + 30j + 10 ns.
+    // The ingress must take records 16 cycles after the release edge, so a lost
+    // record must have had its idle cycle before that.
+    $display("%0t %s: kept %0d of %0d records before and the later ones from %0d on", $time, name, kept_before,
+             earlier.size(), first_after);
+    if (first_after > 0) begin
+      lost_idle = post_start + (3 * (first_after - 1) + 1) * ING_PERIOD_NS;
+      $display("%0t %s: idle cycle of the last record lost was sampled %0.1f ns after the release edge", $time, name,
+               lost_idle - release_edge);
+      if (lost_idle - release_edge > 17 * ING_PERIOD_NS)
+        fail($sformatf("%s: a record was lost whose idle cycle came %0.1f ns after the release", name,
+                       lost_idle - release_edge));
+    end
+  endtask
+
+  task automatic run_reset_ingress();
+    start_chip();
+    for (int attempt = 0; attempt < 4; attempt++)
+      reset_in_traffic(attempt, 1'b0);
+    // The reset edges of attempts 0 and 2 fall between the beats of a record
+    // and those of 1 and 3 between records, so two records are cut
+    final_checks(0, 2, 2);
+  endtask
+
+  // The core reset reaches the ingress through a synchronizer, so the bench
+  // cannot tell how many of the four resets cut a record
+  task automatic run_reset_core();
+    start_chip();
+    for (int attempt = 0; attempt < 4; attempt++)
+      reset_in_traffic(attempt, 1'b1);
+    final_checks(0, 0, 4);
+  endtask
+
+  // Chip reset in mid-traffic, then SPI as the first access after it
+
+  task automatic run_reset_chip();
+    random_source source;
+    record_t      records [$];
+    int           rows [$];
+    bit [31:0]    value;
+
+    source = new(31);
+    start_chip();
+
+    row_range(rows, 3, 120, 4);
+    add_scattered(records, rows, 11, source);
+    queue_records(records, 0);
+    #1337;
+    rst_n = 1'b0;
+    wait_ingress_idle();
+    #200;
+    if (eg_valid !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0)
+      fail($sformatf("in reset eg_valid %b irq %b spi_miso %b", eg_valid, irq, spi_miso));
+    markers_seen = 0;
+    spilled_seen = 0;
+    if (egress_words.size() != 0)
+      fail($sformatf("%0d words left the chip for a pattern cut by reset", egress_words.size()));
+
+    // spi_cs_n is high and spi_sclk idle as rst_n rises, and the first frame starts 100 ns later
+    rst_n = 1'b1;
+    #100;
+    spi_write(REG_DESC_XOR, 32'h003C_5AA5);
+    expect_register(REG_DESC_XOR, 32'h003C_5AA5);
+    expect_register(REG_ID, CHIP_ID);
+    config_model.xor_word = 24'h3C_5AA5;
+
+    records.delete();
+    row_range(rows, 9, 60, 5);
+    add_scattered(records, rows, 200, source);
+    add_run(records, 77, 300, 5, 32'h0000_F00F);
+    records.push_back(marker_record(77, 305, 32'h0000_F00F));
+    queue_records(records, 0);
+    expect_pattern("after chip reset", predict(records));
+
+    // A second reset restores the identity descrambler
+    #313;
+    rst_n = 1'b0;
+    #120;
+    rst_n = 1'b1;
+    #100;
+    spi_read(REG_DESC_XOR, value);
+    if (value != 32'h0)
+      fail($sformatf("DESC_XOR reads %h after reset", value));
+    config_model.set_identity();
+    markers_seen = 0;
+    spilled_seen = 0;
+    records.delete();
+    row_range(rows, 100, 30, 7);
+    add_scattered(records, rows, 31, source);
+    records.push_back(marker_record(5, 5, 32'h5));
+    queue_records(records, 0);
+    expect_pattern("after second chip reset", predict(records));
+    final_checks(0);
+  endtask
+
+  // Directory forwarding, spills and drain order
+
+  // b, c, b and b, c, d, b, then nine runs to one bucket. All sixteen are in
+  // the window when a zero-mask end-of-pattern record flushes it, so the runs
+  // reach the directory on consecutive cycles.
+  task automatic buckets_one_cycle();
+    random_source source;
+    record_t      records [$];
+    pattern_t     expected;
+    bit [63:0]    words [$];
+    pattern_check result;
+    int           bucket_rows [16] = '{5, 9, 5, 5, 9, 13, 5, 20, 20, 20, 20, 20, 20, 20, 20, 20};
+
+    source = new(41);
+    foreach (bucket_rows[i])
+      records.push_back('{make_address(bucket_rows[i], 16 * i), source.nonzero_mask(), 1'b0});
+    records.push_back(marker_record(0, 0, 32'h0));
+    expected = predict(records);
+    queue_records(records, 0);
+    collect_pattern("one-cycle spacing", words, 50.0e3);
+    check_words("one-cycle spacing", expected, words, result);
+    expect_spills("one-cycle spacing", expected, result);
+  endtask
+
+  // The same sequences leave the FIFO every two cycles: a sweep held up by
+  // eg_ready keeps them waiting, and records behind them push them out of the window
+  task automatic buckets_two_cycle();
+    random_source source;
+    record_t      stall [$];
+    record_t      records [$];
+    int           rows [$];
+    pattern_t     expected;
+    bit [63:0]    words [$];
+    pattern_check result;
+    int           bucket_rows [16] = '{40, 44, 40, 40, 44, 48, 40, 60, 60, 60, 60, 60, 60, 60, 60, 60};
+
+    source = new(42);
+    row_range(rows, 130, 24, 5);
+    add_scattered(stall, rows, 7, source);
+    stall.push_back(marker_record(0, 0, 32'h0));
+
+    foreach (bucket_rows[i])
+      records.push_back('{make_address(bucket_rows[i], 16 * i + 1), source.nonzero_mask(), 1'b0});
+    row_range(rows, 300, 20, 1);
+    add_scattered(records, rows, 3, source);
+    records.push_back(marker_record(0, 0, 32'h0));
+    expected = predict(records);
+
+    ready_level = 1'b0;
+    queue_records(stall, 0);
+    wait_ingress_idle();
+    #500;
+    queue_records(records, 0);
+    wait_ingress_idle();
+    #300;
+    ready_level = 1'b1;
+    expect_pattern("stalled sweep", predict(stall));
+    collect_pattern("two-cycle spacing", words, 50.0e3);
+    check_words("two-cycle spacing", expected, words, result);
+    expect_spills("two-cycle spacing", expected, result);
+  endtask
+
+  // Bucket 300 drains with the link free, which leaves the pointer at 301.
+  // With eg_ready low, 450 fills, then 480 and after it 100. Whenever the
+  // drain chooses, 480 is the lowest full bucket at or above the pointer, so
+  // the order must be 300, 450, 480 and, after the wrap, 100.
+  task automatic buckets_drain_order();
+    random_source source;
+    record_t      records [$];
+    record_t      part [$];
+    int           rows [$];
+    int           filler_row;
+    bit [63:0]    words [$];
+    pattern_t     expected;
+    pattern_check result;
+    int           drained [$];
+    int           order [$] = '{300, 450, 480, 100};
+    int           stored;
+    int           bucket_rows [3][$] = '{'{300}, '{450}, '{480, 100}};
+
+    source = new(43);
+    filler_row = 320;
+    for (int step = 0; step < 3; step++) begin
+      part.delete();
+      foreach (bucket_rows[step][b])
+        for (int s = 0; s < SLOTS; s++)
+          part.push_back('{make_address(bucket_rows[step][b], 4 * s), source.nonzero_mask(), 1'b0});
+      // Seventeen fillers push the bucket runs out of the window and close the last one
+      row_range(rows, filler_row, 17);
+      filler_row += 17;
+      add_scattered(part, rows, 9, source);
+      records = {records, part};
+
+      queue_records(part, 0);
+      wait_ingress_idle();
+      if (step == 0) begin
+        wait_for_words("drain of 300", SLOTS, 20.0e3);
+        ready_level = 1'b0;
+      end
+      #1500;
+    end
+    ready_level = 1'b1;
+    wait_for_words("drains", 4 * SLOTS, 20.0e3);
+
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_records(records[records.size() - 1:records.size() - 1], 0);
+    expected = predict(records);
+    collect_pattern("drain order", words, 50.0e3);
+    check_words("drain order", expected, words, result);
+    stored = 0;
+    foreach (words[i])
+      if (!word_spilled(words[i])) begin
+        if (stored % SLOTS == 0 && drained.size() < 4)
+          drained.push_back(word_row(words[i]));
+        stored++;
+      end
+    if (drained != order)
+      fail($sformatf("drain order %s, expected 300 450 480 100", row_list(drained)));
+  endtask
+
+  // Merge window hazards with sequential semantics
+  function automatic void hazard_records(ref record_t records [$], input int base_row, random_source source);
+    // Sixteen entries fill the window and the seventeenth evicts the oldest,
+    // which the next record then misses
+    for (int i = 0; i < 17; i++)
+      records.push_back('{make_address(base_row + i, 100), source.nonzero_mask(), 1'b0});
+    records.push_back('{make_address(base_row, 100), source.nonzero_mask(), 1'b0});
+
+    // Zero masks take no entry and evict nothing, so base_row + 2 is still there
+    records.push_back('{make_address(base_row + 5, 100), 32'h0, 1'b0});
+    records.push_back('{make_address(base_row + 40, 100), 32'h0, 1'b0});
+    records.push_back('{make_address(base_row + 2, 100), 32'h0000_0100, 1'b0});
+
+    // ORing makes the masks equal, so three addresses compress into one run
+    records.push_back('{make_address(base_row + 20, 200), 32'h0000_00F0, 1'b0});
+    records.push_back('{make_address(base_row + 20, 201), 32'h0000_0030, 1'b0});
+    records.push_back('{make_address(base_row + 20, 202), 32'h0000_00F0, 1'b0});
+    records.push_back('{make_address(base_row + 20, 201), 32'h0000_00C0, 1'b0});
+    records.push_back('{make_address(base_row + 20, 201), 32'h0000_0080, 1'b0});
+
+    // The end-of-pattern record ORs into its own entry before the flush
+    records.push_back('{make_address(base_row + 20, 202), 32'h0000_0001, 1'b1});
+  endfunction
+
+  task automatic run_buckets();
+    random_source source;
+    record_t      records [$];
+
+    start_chip();
+    buckets_one_cycle();
+    buckets_two_cycle();
+    buckets_drain_order();
+
+    source = new(44);
+    hazard_records(records, 60, source);
+    queue_records(records, 0);
+    expect_pattern("merge hazards", predict(records));
+    final_checks(0);
+  endtask
+
+  // Every run meets the bank of the run before it
+
+  task automatic run_conflict();
+    random_source source;
+    record_t      records [$];
+
+    source = new(51);
+    start_chip();
+    // Rows 0, 8, ... 504 share bank (row + slot) mod 8 = slot
+    for (int slot = 0; slot < 4; slot++)
+      for (int row = 0; row < ROWS; row += SLOTS)
+        records.push_back('{make_address(row, 40 * slot), source.nonzero_mask(), 1'b0});
+    records[records.size() - 1].last = 1'b1;
+    queue_records(records, 0);
+    expect_pattern("bank conflicts", predict(records));
+    final_checks(0);
+  endtask
+
+  // End of pattern with the gap and with records sent early
+
+  task automatic run_eop();
+    random_source source;
+    record_t      records [$];
+    record_t      burst [$];
+    record_t      last_record;
+    int           rows [$];
+    int           accepted;
+    bit [31:0]    value;
+
+    source = new(61);
+    start_chip();
+
+    // Host waits for the marker
+    row_range(rows, 1, 150, 3);
+    add_scattered(records, rows, 2, source);
+    row_range(rows, 4, 40, 9);
+    add_scattered(records, rows, 50, source);
+    records.push_back(marker_record(500, 9, 32'h0000_0003));
+    queue_records(records, 0);
+    expect_pattern("with gap", predict(records));
+
+    // Host sends the next pattern at once, beyond the FIFO
+    records.delete();
+    row_range(rows, 0, 200, 2);
+    add_scattered(records, rows, 12, source);
+    records.push_back(marker_record(510, 12, 32'h0000_0010));
+    row_range(rows, 7, 170, 3);
+    add_scattered(burst, rows, 700, source);
+    last_record = marker_record(1, 2000, 32'h0000_0400);
+    queue_records(records, 0);
+    queue_records(burst, 0);
+    queue_record(last_record, 0);
+    wait_ingress_idle();
+    #500;
+    if (irq !== 1'b1)
+      fail($sformatf("irq is %b after records were dropped", irq));
+    expect_register(REG_STATUS, 32'h8, 32'h8);
+    expect_pattern("swept pattern", predict(records));
+    expect_early_pattern("early pattern", burst, last_record, accepted);
+
+    spi_write(REG_CTRL, CTRL_IRQ_CLEAR);
+    #200;
+    if (irq !== 1'b0)
+      fail("irq still set after irq_clear");
+    expect_register(REG_STATUS, 32'h0, 32'hC);
+    final_checks(burst.size() - accepted);
+  endtask
+
+  // eg_ready random and held low
+
+  task automatic run_backpressure();
+    random_source source;
+    record_t      records [$];
+    int           cursor [8];
+    int           row;
+    int           length;
+    bit [31:0]    mask;
+
+    source = new(seed * 7919 + 3);
+    ready_source = new(seed);
+    foreach (cursor[i])
+      cursor[i] = source.below(100);
+    while (records.size() < 500) begin
+      row = source.below(8);
+      length = 2 + source.below(4);
+      mask = source.nonzero_mask();
+      add_run(records, 100 + row, cursor[row], length, mask);
+      cursor[row] += length + 1 + source.below(3);
+    end
+    records[records.size() - 1].last = 1'b1;
+
+    start_chip();
+    ready_percent = 70;
+    ready_random = 1'b1;
+    queue_records(records, 3);
+    fork
+      expect_pattern("backpressure", predict(records));
+      begin
+        #5000;
+        ready_random = 1'b0;
+        ready_level = 1'b0;
+        #2000;
+        ready_random = 1'b1;
+        #8000;
+        ready_random = 1'b0;
+        #3000;
+        ready_random = 1'b1;
+      end
+    join
+    ready_random = 1'b0;
+    ready_level = 1'b1;
+    final_checks(0);
+  endtask
+
+  // Registers, descrambler set-up and irq
+
+  task automatic run_spi();
+    random_source source;
+    bit [4:0]     select [24];
+    bit [31:0]    value;
+    bit [31:0]    ignored;
+    record_t      records [$];
+    record_t      stall [$];
+    record_t      burst [$];
+    record_t      last_record;
+    int           rows [$];
+    int           accepted;
+    bit [6:0]     unlisted [6] = '{7'h07, 7'h0E, 7'h0F, 7'h10, 7'h40, 7'h7F};
+
+    source = new(71);
+    start_chip();
+
+    // Reset values
+    expect_register(REG_ID, CHIP_ID);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(REG_DROPPED, 32'h0);
+    expect_register(REG_HALF_DROPPED, 32'h0);
+    expect_register(REG_SPILLED, 32'h0);
+    expect_register(REG_PATTERNS, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      value = '0;
+      for (int j = 0; j < 6; j++)
+        value[5 * j +: 5] = 5'(6 * k + j);
+      expect_register(REG_DESC_SEL0 + 7'(k), value);
+    end
+    expect_register(REG_DESC_XOR, 32'h0);
+    expect_register(REG_MBIST, 32'h0);
+    foreach (unlisted[i])
+      expect_register(unlisted[i], 32'h0);
+
+    // Writes to read-only and unlisted addresses change nothing
+    spi_write(REG_ID, 32'h0);
+    expect_register(REG_ID, CHIP_ID);
+    spi_write(REG_DROPPED, 32'hFFFF_FFFF);
+    expect_register(REG_DROPPED, 32'h0);
+    spi_write(REG_PATTERNS, 32'hFFFF_FFFF);
+    expect_register(REG_PATTERNS, 32'h0);
+    spi_write(7'h07, 32'hFFFF_FFFF);
+    expect_register(7'h07, 32'h0);
+
+    // A frame cut short writes nothing
+    spi_frame(1'b1, REG_DESC_XOR, 32'h00FF_FFFF, ignored, 39);
+    expect_register(REG_DESC_XOR, 32'h0);
+
+    // Edges after the 40th change nothing
+    spi_frame(1'b1, REG_DESC_XOR, 32'h0012_3456, ignored, 44);
+    expect_register(REG_DESC_XOR, 32'h0012_3456);
+
+    // Field widths
+    spi_write(REG_DESC_XOR, 32'hFFFF_FFFF);
+    expect_register(REG_DESC_XOR, 32'h00FF_FFFF);
+    spi_write(REG_DESC_SEL0 + 7'd3, 32'hFFFF_FFFF);
+    expect_register(REG_DESC_SEL0 + 7'd3, 32'h3FFF_FFFF);
+
+    // Domain resets and their status, irq_clear reads 0
+    spi_write(REG_CTRL, CTRL_CORE_RESET);
+    expect_register(REG_CTRL, CTRL_CORE_RESET);
+    expect_register(REG_STATUS, 32'h1, 32'h3);
+    spi_write(REG_CTRL, CTRL_INGRESS_RESET);
+    expect_register(REG_CTRL, CTRL_INGRESS_RESET);
+    expect_register(REG_STATUS, 32'h2, 32'h3);
+    spi_write(REG_CTRL, CTRL_IRQ_CLEAR | CTRL_CORE_RESET);
+    expect_register(REG_CTRL, CTRL_CORE_RESET);
+    spi_write(REG_CTRL, 32'h0);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_STATUS, 32'h0, 32'h3);
+
+    // Bits 0 and 1 swap, the column bits above them reverse, the row bits
+    // rotate and physical bit 23 comes from select 27, which gives 0
+    select[0] = 5'd1;
+    select[1] = 5'd0;
+    for (int i = 2; i < 15; i++)
+      select[i] = 5'(16 - i);
+    for (int i = 15; i < 23; i++)
+      select[i] = 5'(15 + (i - 15 + 3) % 8);
+    select[23] = 5'd27;
+    configure_descrambler(select, 24'h81_2403);
+
+    // Logical runs break apart or stay together depending on the bits they cross
+    add_run(records, 3, 0, 8, 32'h0000_0011);
+    add_run(records, 3, 8192, 6, 32'h0000_0022);
+    add_run(records, 300, 4, 2, 32'h0000_0033);
+    add_run(records, 300, 0, 4, 32'h0000_0033);
+    hazard_records(records, 120, source);
+    records[records.size() - 1].last = 1'b0;
+    row_range(rows, 40, 20, 13);
+    add_scattered(records, rows, 77, source);
+    records.push_back(marker_record(2, 3, 32'h0000_0044));
+    queue_records(records, 0);
+    expect_pattern("descrambled", predict(records));
+
+    // Sweep busy, drops, the drop flag and irq_clear
+    ready_level = 1'b0;
+    row_range(rows, 10, 30, 11);
+    add_scattered(stall, rows, 5, source);
+    stall.push_back(marker_record(0, 0, 32'h0));
+    queue_records(stall, 0);
+    wait_ingress_idle();
+    #1000;
+    expect_register(REG_STATUS, 32'h4, 32'hC);
+    row_range(rows, 20, 140, 3);
+    add_scattered(burst, rows, 40, source);
+    last_record = marker_record(3, 3, 32'h0000_0300);
+    queue_records(burst, 0);
+    queue_record(last_record, 0);
+    wait_ingress_idle();
+    #500;
+    if (irq !== 1'b1)
+      fail($sformatf("irq is %b after records were dropped", irq));
+    expect_register(REG_STATUS, 32'hC, 32'hC);
+    spi_write(REG_CTRL, CTRL_IRQ_CLEAR);
+    #200;
+    if (irq !== 1'b0)
+      fail("irq still set after irq_clear");
+    expect_register(REG_STATUS, 32'h4, 32'hC);
+    expect_register(REG_CTRL, 32'h0);
+    ready_level = 1'b1;
+    expect_pattern("stalled sweep", predict(stall));
+    expect_early_pattern("early pattern", burst, last_record, accepted);
+    expect_register(REG_STATUS, 32'h0, 32'h4);
+    final_checks(burst.size() - accepted);
+  endtask
+
+  // March C- on every SRAM port
+
+  task automatic run_mbist();
+    realtime limit;
+    start_chip();
+    if (eg_data[9] !== 1'b0)
+      fail($sformatf("MBIST done is %b right after reset", eg_data[9]));
+    // Done within 60,000 clk cycles of the core leaving reset
+    limit = $realtime + 60000.0 * clk_period_ns;
+    while (eg_data[9] !== 1'b1 && $realtime < limit) begin
+      if (eg_data[8] !== 1'b0)
+        fail($sformatf("MBIST fail is %b before done", eg_data[8]));
+      #(10 * clk_period_ns);
+    end
+    if (eg_data[9] !== 1'b1) begin
+      fail("MBIST not done within 60,000 clk cycles");
+      return;
+    end
+    $display("%0t MBIST done", $time);
+    #1000;
+    if (eg_data[9:8] !== 2'b10)
+      fail($sformatf("MBIST done and fail are %b after the test", eg_data[9:8]));
+    expect_register(REG_MBIST, 32'h0001_0000);
+    expect_register(REG_STATUS, 32'h10);
+  endtask
