@@ -202,6 +202,7 @@ module ecr_chip_tb;
   bit [63:0] egress_words [$];
   int        egress_beats = 0;
   bit        egress_quiet_check = 1'b0;
+  bit        egress_in_reset = 1'b0;
 
   initial ready_source = new(1);
 
@@ -216,7 +217,7 @@ module ecr_chip_tb;
 
   initial forever begin
     @(negedge eg_clk);
-    if (!monitor_on || rst_n !== 1'b1 || test_mode != 2'b00) begin
+    if (!monitor_on || rst_n !== 1'b1 || test_mode != 2'b00 || egress_in_reset) begin
       beat_index = 0;
       hold_pending = 1'b0;
       continue;

@@ -294,13 +294,51 @@
     final_checks(0, 2, 2);
   endtask
 
+  // A core reset while buckets drain to a host that stalls now and then.
+  // The host drops the beats of the word cut by the reset, and the pattern
+  // after the release must come out whole and aligned.
+  task automatic core_reset_in_egress();
+    random_source source;
+    record_t      records [$];
+    int           rows [$];
+
+    source = new(57);
+    for (int row = 10; row < 16; row++)
+      for (int s = 0; s < SLOTS; s++)
+        records.push_back('{make_address(row, 3 * s), source.nonzero_mask(), 1'b0});
+    row_range(rows, 200, 20);
+    add_scattered(records, rows, 1, source);
+    ready_percent = 60;
+    ready_random = 1'b1;
+    queue_records(records, 0);
+    wait_for_words("drains before the core reset", 12, 20.0e3);
+
+    egress_in_reset = 1'b1;
+    spi_write(REG_CTRL, CTRL_CORE_RESET);
+    #100;
+    if (eg_valid !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("eg_valid %b and irq %b in core reset", eg_valid, irq));
+    ready_random = 1'b0;
+    spi_write(REG_CTRL, 32'h0);
+    egress_words.delete();
+    egress_in_reset = 1'b0;
+
+    records.delete();
+    row_range(rows, 10, 30, 2);
+    add_scattered(records, rows, 500, source);
+    records.push_back(marker_record(3, 3, 32'h0000_0003));
+    queue_records(records, 1);
+    expect_pattern("after a core reset in egress", predict(records));
+  endtask
+
   // The core reset reaches the ingress through a synchronizer, so the bench
   // cannot tell how many of the four resets cut a record
   task automatic run_reset_core();
     start_chip();
     for (int attempt = 0; attempt < 4; attempt++)
       reset_in_traffic(attempt, 1'b1);
-    final_checks(0, 0, 4);
+    core_reset_in_egress();
+    final_checks(0, 0, 5);
   endtask
 
   // Chip reset in mid-traffic, then SPI as the first access after it
@@ -584,6 +622,17 @@
     expect_register(REG_STATUS, 32'h8, 32'h8);
     expect_pattern("swept pattern", predict(records));
     expect_early_pattern("early pattern", burst, last_record, accepted);
+
+    // The drop flag outlives a core reset, which only holds irq low
+    spi_write(REG_CTRL, CTRL_CORE_RESET);
+    #100;
+    if (irq !== 1'b0)
+      fail("irq high while the core is in reset");
+    expect_register(REG_STATUS, 32'h9, 32'h9);
+    spi_write(REG_CTRL, 32'h0);
+    #300;
+    if (irq !== 1'b1)
+      fail("irq did not return after the core reset");
 
     spi_write(REG_CTRL, CTRL_IRQ_CLEAR);
     #200;
