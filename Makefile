@@ -24,7 +24,7 @@ place: | $(FLOW_BUILD)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_path_groups
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb \
 		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)/3_place.png \
-		IMAGE_WIDTH=800 openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
+		IMAGE_WIDTH=600 openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
 cts route gds signoff:
 	@echo "make $@: this stage is not built yet" >&2

@@ -43,7 +43,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 # Macros and keep-outs
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
-export BANK_CHANNEL_DENSITY = 0.3
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -53,6 +52,9 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Repair buffers on the pad nets land in the gap between the pads and the
+# core, where there are no rows, so legalization must reach the core edge.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {700 700}
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

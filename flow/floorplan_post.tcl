@@ -1,11 +1,6 @@
-# Clock cells kept as written, then scan flops
+# Scan flops after the floorplan
 
-source [file join $::env(FLOW_DIR) setup.tcl]
-
-# The root muxes and gates come from the clock wrappers. Resizing or
-# buffering them would unbalance the four test groups.
-foreach inst [concat [ecr_find_insts sg13g2_slgcp_1 *u_cell*] [ecr_find_insts sg13g2_mux2_2 *u_mux_*]] {
-  $inst setDoNotTouch 1
-}
-
+# The clock wrappers' gates and muxes get no dont_touch here: repair_design
+# then fails to buffer any data net that reaches one of them (RSZ-3006), and
+# the resizer leaves cells on clock nets alone anyway.
 source [file join $::env(FLOW_DIR) scan_swap.tcl]

@@ -69,10 +69,10 @@ place_snapped $directory [expr {$strip_end - $directory_width}] \
   [expr {($band_lly + $band_ury - $directory_height) / 2}] R0
 
 # Keep-outs. A hard halo round every macro keeps the pin edges clear for
-# access, and the slivers between the macros and the core edge get nothing.
-# The bank channels take a partial blockage rather than a full one, because
-# each bank's read register sits along its output pins there while most of
-# the channel stays free for the crossbar.
+# pin access. The bank channels get soft blockages: the global placer keeps
+# logic out of them, while repair buffers and legalization may still use
+# them. A partial blockage was tried first, and the detailed placer took it
+# as a hard one and could not legalize the cells placed there.
 set block [ecr_block]
 foreach inst [ecr_find_insts RM_IHPSG13_*] {
   set box [$inst getBBox]
@@ -86,5 +86,5 @@ foreach channel_lly [list [expr {$core_lly + $bank_height + $halo}] \
     [expr {$core_ury - $bank_height - $bank_channel + $halo}]] {
   set channel [odb::dbBlockage_create $block [ecr_dbu $core_llx] [ecr_dbu $channel_lly] \
     [ecr_dbu $strip_end] [ecr_dbu [expr {$channel_lly + $bank_channel - 2 * $halo}]]]
-  $channel setMaxDensity $::env(BANK_CHANNEL_DENSITY)
+  $channel setSoft
 }

@@ -25,17 +25,20 @@ set by_units {}
 foreach path $paths {
   set slack [get_property $path slack]
   set clock [get_name [get_property $path endpoint_clock]]
-  set key [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set key [list [unit_of $start] [unit_of $end]]
+  set ends [list [get_full_name $start] [get_full_name $end]]
   foreach {table entry} [list by_clock $clock by_units $key] {
     if {![dict exists [set $table] $entry]} {
-      dict set $table $entry [list $slack 0.0 0 $path]
+      dict set $table $entry [list $slack 0.0 0 $ends]
     }
-    lassign [dict get [set $table] $entry] worst total count worst_path
+    lassign [dict get [set $table] $entry] worst total count worst_ends
     if {$slack < 0} {
       set total [expr {$total + $slack}]
       incr count
     }
-    dict set $table $entry [list $worst $total $count $worst_path]
+    dict set $table $entry [list $worst $total $count $worst_ends]
   }
 }
 
@@ -54,15 +57,27 @@ foreach row $rows {
   lassign [lindex $row 2] worst total count
   puts $report [format "%-24s %-24s %10.3f %12.3f %10d" $start $end $worst $total $count]
 }
+
+# Hold before the clock tree, with ideal clocks, at the fast corner
+set hold_worst [sta::worst_slack_cmd min]
+puts $report [format "\nHold WNS (ns, ideal clocks, all corners): %.3f" $hold_worst]
 close $report
 
-# Full paths of the five worst unit pairs
+# Full paths of the five worst unit pairs. Path objects do not outlive the
+# next search, so the worst path of each pair is found again by its pins.
+proc path_point {name} {
+  set found [get_pins -quiet $name]
+  if {[llength $found] == 0} {
+    set found [get_ports $name]
+  }
+  return $found
+}
 set detail [open $::env(REPORTS_DIR)/3_path_groups_detail.rpt w]
 close $detail
 foreach row [lrange $rows 0 4] {
-  set path [lindex $row 2 3]
+  lassign [lindex $row 2 3] start end
   utl::redirectFileAppendBegin $::env(REPORTS_DIR)/3_path_groups_detail.rpt
   report_checks -path_delay max -corner $corner -format full_clock_expanded \
-    -from [get_property $path startpoint] -to [get_property $path endpoint] -fields {fanout cap slew}
+    -from [path_point $start] -to [path_point $end] -fields {fanout cap slew}
   utl::redirectFileEnd
 }

@@ -5,13 +5,11 @@ set image_commands {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Layers/Metal1" visible false
-  gui::set_display_controls "Layers/Metal5" visible false
-  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 }
 gui::show $image_commands false
