@@ -43,7 +43,8 @@ package ecr_check_pkg;
         error("pattern does not end with a marker word");
         body = observed;
       end else begin
-        body = observed[0:observed.size() - 2];
+        for (int i = 0; i + 1 < observed.size(); i++)
+          body.push_back(observed[i]);
         marker = observed[observed.size() - 1];
         if (marker != make_marker_word(body.size()))
           error($sformatf("marker %h, expected count %0d", marker, body.size()));

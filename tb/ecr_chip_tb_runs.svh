@@ -508,7 +508,7 @@
     wait_for_words("drains", 4 * SLOTS, 20.0e3);
 
     records.push_back(marker_record(0, 0, 32'h0));
-    queue_records(records[records.size() - 1:records.size() - 1], 0);
+    queue_record(records[records.size() - 1], 0);
     expected = predict(records);
     collect_pattern("drain order", words, 50.0e3);
     check_words("drain order", expected, words, result);
@@ -560,6 +560,16 @@
     hazard_records(records, 60, source);
     queue_records(records, 0);
     expect_pattern("merge hazards", predict(records));
+
+    // A run stops at 64 addresses and at the end of a row
+    records.delete();
+    add_run(records, 7, 100, 70, 32'h0000_0F0F);
+    add_run(records, 8, 32'h7FFD, 3, 32'h0000_0F0F);
+    add_run(records, 9, 0, 3, 32'h0000_0F0F);
+    add_run(records, 9, 3, 64, 32'h0000_0F0F);
+    records.push_back(marker_record(9, 67, 32'h0000_0F0F));
+    queue_records(records, 0);
+    expect_pattern("compressor limits", predict(records));
     final_checks(0);
   endtask
 
@@ -594,6 +604,12 @@
 
     source = new(61);
     start_chip();
+
+    // A pattern with no fail gives a marker alone
+    records.push_back(marker_record(44, 44, 32'h0));
+    queue_records(records, 0);
+    expect_pattern("empty pattern", predict(records));
+    records.delete();
 
     // Host waits for the marker
     row_range(rows, 1, 150, 3);
@@ -685,6 +701,24 @@
     join
     ready_random = 1'b0;
     ready_level = 1'b1;
+
+    // With the link held, four full buckets wait and twelve more runs for
+    // them spill until the spill queue holds the pipeline back
+    records.delete();
+    for (int row = 30; row < 34; row++)
+      for (int s = 0; s < SLOTS; s++)
+        records.push_back('{make_address(row, 4 * s), source.nonzero_mask(), 1'b0});
+    for (int k = 0; k < 12; k++)
+      records.push_back('{make_address(30 + k % 4, 100 + 4 * k), source.nonzero_mask(), 1'b0});
+    for (int k = 0; k < 20; k++)
+      records.push_back('{make_address(400 + k, 7), source.nonzero_mask(), 1'b0});
+    records.push_back(marker_record(0, 0, 32'h0));
+    ready_level = 1'b0;
+    queue_records(records, 0);
+    wait_ingress_idle();
+    #3000;
+    ready_level = 1'b1;
+    expect_pattern("spill pressure", predict(records));
     final_checks(0);
   endtask
 
