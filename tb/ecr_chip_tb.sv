@@ -180,11 +180,6 @@ module ecr_chip_tb;
       @(posedge ing_clk);
   endtask
 
-  task automatic send_records(record_t records [$], int gap_before = 0);
-    queue_records(records, gap_before);
-    wait_ingress_idle();
-  endtask
-
   // Egress: eg_ready changes 1 ns after an eg_clk rising edge, and the
   // pins are sampled at the falling edge, half a cycle before the edge that
   // transfers them
@@ -200,7 +195,6 @@ module ecr_chip_tb;
   bit        hold_pending = 1'b0;
   bit [15:0] held_data = '0;
   bit [63:0] egress_words [$];
-  int        egress_beats = 0;
   bit        egress_quiet_check = 1'b0;
   bit        egress_in_reset = 1'b0;
 
@@ -236,7 +230,6 @@ module ecr_chip_tb;
       if ($isunknown(eg_data))
         fail($sformatf("eg_data %h is unknown in a transfer", eg_data));
       word_shift = {word_shift[47:0], eg_data};
-      egress_beats++;
       beat_index++;
       if (beat_index == 4) begin
         egress_words.push_back(word_shift);
@@ -448,16 +441,11 @@ module ecr_chip_tb;
       records.push_back('{make_address(row, column + k), mask, 1'b0});
   endfunction
 
-  // One run of one record per row listed, with gaps so that no two extend each other
+  // A run of one record in each row listed
   function automatic void add_scattered(ref record_t records [$], input int rows [$], input int column,
                                         random_source source);
     foreach (rows[i])
       records.push_back('{make_address(rows[i], column), source.nonzero_mask(), 1'b0});
-  endfunction
-
-  function automatic void end_with_marker(ref record_t records [$], input bit [23:0] address = 24'h0,
-                                          input bit [31:0] mask = 32'h0);
-    records.push_back('{address, mask, 1'b1});
   endfunction
 
   function automatic void row_range(ref int rows [$], input int first, input int count, input int step = 1);

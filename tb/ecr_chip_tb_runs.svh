@@ -83,7 +83,9 @@
                      fifo_accepted + 8));
   endtask
 
-  // Sustained full-rate workload
+  // Sustained full-rate workload. Runs of three and four records alternate,
+  // and one run in twenty gets a repeated record, so a run carries about 3.55
+  // records and the link keeps up. Every row takes eight runs and drains.
 
   function automatic void workload_records(ref record_t records [$]);
     random_source source;
