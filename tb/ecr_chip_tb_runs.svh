@@ -291,9 +291,9 @@
     start_chip();
     for (int attempt = 0; attempt < 4; attempt++)
       reset_in_traffic(attempt, 1'b0);
-    // The reset edges of attempts 0 and 2 fall between the beats of a record
-    // and those of 1 and 3 between records, so two records are cut
-    final_checks(0, 2, 2);
+    // A record cut by an ingress reset is counted by the read side, which
+    // never holds half a record, so the count may stay at 0
+    final_checks(0, 0, 4);
   endtask
 
   // A core reset while buckets drain to a host that stalls now and then.
