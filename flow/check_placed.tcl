@@ -19,19 +19,33 @@ if {$unmatched > 0} {
   lappend failures "$unmatched constraints match nothing"
 }
 
-# Unconstrained endpoints
+# Unconstrained endpoints. A port that is itself a clock source (the
+# forwarded eg_clk) is listed by check_setup too, and is left out.
 estimate_parasitics -placement
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -unclocked -no_clock
-set setup_log [utl::teeStringEnd]
-set unconstrained 0
-foreach line [split $setup_log "\n"] {
-  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
-    set unconstrained $count
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
   }
 }
-if {$unconstrained > 0} {
-  lappend failures "$unconstrained unconstrained endpoints"
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set setup_log [utl::teeStringEnd]
+set unconstrained {}
+set listing 0
+foreach line [split $setup_log "\n"] {
+  if {[regexp {unconstrained endpoints?\.} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)} $line -> endpoint]} {
+    if {[lsearch -exact $clock_sources $endpoint] < 0} {
+      lappend unconstrained $endpoint
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
 }
 
 # Macros: placed and fixed, R0 or MX only, inside the core, on the
@@ -92,8 +106,14 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 0} {
   lappend failures "$open_supplies supply pins open"
 }
+# Before legalization the cells are off their rows, so only the grid
+# itself is checked on a global placement.
+set grid_args {}
+if {[string match 3_3_* $odb]} {
+  set grid_args -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_args} message]} {
     lappend failures "$net grid: $message"
   }
 }

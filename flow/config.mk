@@ -55,6 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Repair buffers on the pad nets land in the gap between the pads and the
 # core, where there are no rows, so legalization must reach the core edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 700}
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

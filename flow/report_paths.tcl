@@ -1,7 +1,8 @@
 # Placed timing by clock and by start and end unit
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set odb [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "3_place.odb"}]
+load_design $odb 3_place.sdc
 estimate_parasitics -placement
 
 # Unit of a path point: the core's unit, a macro or a pad
