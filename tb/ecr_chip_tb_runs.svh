@@ -325,6 +325,8 @@
     egress_words.delete();
     egress_in_reset = 1'b0;
 
+    // The ingress takes records 16 ing_clk cycles after the release
+    #200;
     records.delete();
     row_range(rows, 10, 30, 2);
     add_scattered(records, rows, 500, source);
