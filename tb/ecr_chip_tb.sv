@@ -398,6 +398,7 @@ module ecr_chip_tb;
   // Reset and final checks
 
   task automatic start_chip();
+    realtime first_edge;
     rst_n = 1'b0;
     #150;
     monitor_on = 1'b1;
@@ -405,6 +406,15 @@ module ecr_chip_tb;
     rst_n = 1'b1;
     repeat (24)
       @(posedge clk);
+
+    // eg_clk is clk divided by two
+    @(posedge eg_clk);
+    first_edge = $realtime;
+    repeat (4)
+      @(posedge eg_clk);
+    if ($realtime - first_edge < 8 * clk_period_ns - 0.01 || $realtime - first_edge > 8 * clk_period_ns + 0.01)
+      fail($sformatf("four eg_clk periods last %0.3f ns", $realtime - first_edge));
+
     if (eg_valid !== 1'b0)
       fail($sformatf("eg_valid is %b after reset", eg_valid));
     if (irq !== 1'b0)
