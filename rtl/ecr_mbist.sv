@@ -52,6 +52,8 @@ module ecr_mbist (
   logic        op_q;
   logic [8:0]  address_q;
   logic        bist_en_q;
+  logic        bist_hold_q;
+  logic        done_q;
   logic        two_ops;
   logic        descending;
   logic        read_value;
@@ -96,12 +98,15 @@ module ecr_mbist (
       op_q <= 1'b0;
       address_q <= 9'd0;
       bist_en_q <= 1'b0;
+      bist_hold_q <= 1'b0;
+      done_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
           if (mbist_mode) begin
             state_q <= HOLD_LEAD;
             wait_q <= 3'd0;
+            bist_hold_q <= 1'b1;
           end
         end
 
@@ -156,6 +161,8 @@ module ecr_mbist (
           wait_q <= wait_q + 3'd1;
           if (wait_q == 3'(HOLD_CYCLES - 1)) begin
             state_q <= FINISHED;
+            bist_hold_q <= 1'b0;
+            done_q <= 1'b1;
           end
         end
 
@@ -177,7 +184,9 @@ module ecr_mbist (
   assign bist_addr = address_q;
   assign bist_data = op_data;
   assign bist_en = bist_en_q;
-  assign bist_hold = (state_q != IDLE) & (state_q != FINISHED);
+
+  // bist_hold and done cross into other clock domains, so both come straight from a register.
+  assign bist_hold = bist_hold_q;
 
   assign port_men = {{8{bank_men}}, dir_b_men, dir_a_men, fifo_b_men, fifo_a_men};
   assign check_issue = port_men & {12{op_read}};
@@ -232,6 +241,6 @@ module ecr_mbist (
   end
 
   assign fail = fail_q;
-  assign done = (state_q == FINISHED);
+  assign done = done_q;
 
 endmodule
