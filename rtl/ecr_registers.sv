@@ -56,6 +56,7 @@ module ecr_registers (
   logic [4:0]  status_spi;
   logic        core_in_reset;
   logic        ingress_in_reset;
+  logic        sweep_busy_q;
   logic        sweep_busy_spi;
   logic        drop_flag_spi;
   logic        mbist_done_spi;
@@ -124,12 +125,22 @@ module ecr_registers (
   assign drop_flag_clear = clear_toggle_ing ^ clear_toggle_seen_q;
 
   // Single-bit status
+  // The sweep flag is decoded from several sorter registers, so it is registered on the core clock
+  // first to keep glitches out of the synchronizer.
+  always_ff @(posedge clk or negedge rst_spi_n) begin
+    if (!rst_spi_n) begin
+      sweep_busy_q <= 1'b0;
+    end else begin
+      sweep_busy_q <= sweep_busy;
+    end
+  end
+
   ecr_sync #(
     .WIDTH (5)
   ) u_sync_status (
     .clk   (spi_clk),
     .rst_n (rst_spi_n),
-    .d     ({rst_core_n, rst_ing_n, sweep_busy, drop_flag, mbist_done}),
+    .d     ({rst_core_n, rst_ing_n, sweep_busy_q, drop_flag, mbist_done}),
     .q     (status_spi)
   );
 
