@@ -82,12 +82,12 @@ module ecr_chip_tb;
 
     clk = 1'b0;
     ing_clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     ing_valid = 1'b0;
     ing_data = '0;
     eg_ready = 1'b0;
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     test_mode = test_name == "mbist" ? 2'b10 : 2'b00;
     scan_en = 1'b0;
@@ -399,8 +399,19 @@ module ecr_chip_tb;
 
   task automatic start_chip();
     realtime first_edge;
+    #20;
     rst_n = 1'b0;
-    #150;
+    spi_cs_n = 1'b1;
+
+    // A reset that starts low never falls in a two-state simulation, and the SPI clock is idle, so
+    // the bench gives every reset net a falling edge and pulses spi_sclk while rst_n is low.
+    repeat (3) begin
+      #20;
+      spi_sclk = 1'b1;
+      #20;
+      spi_sclk = 1'b0;
+    end
+    #10;
     monitor_on = 1'b1;
     #83.3;
     rst_n = 1'b1;
