@@ -12,6 +12,7 @@ module ecr_directory_pipeline (
   input  logic [63:0] run_word,
   input  logic [3:0]  run_age,
   input  logic        run_waited,
+  input  logic [3:0]  run_stalls,
 
   input  logic        sweep_read,
   input  logic [8:0]  sweep_bucket,
@@ -104,7 +105,7 @@ module ecr_directory_pipeline (
   // ahead that would let us gate it. It toggles only when run_word changes.
   always_ff @(posedge clk) begin
     r_word <= run_word;
-    r_latency <= {1'b0, run_age} + 5'd2;
+    r_latency <= {1'b0, run_age} - {1'b0, run_stalls} + 5'd2;
     r_waited <= run_waited;
   end
 
@@ -218,6 +219,8 @@ module ecr_directory_pipeline (
   end
 
   // Eviction to bank write
+  // The bound holds without stalls, so a run that waited at the input is exempt and the stalls that
+  // held it back upstream are already taken out of its count at R.
   // The check is stated twice because Verilator drops the default fail report of an assertion that
   // has a pass action.
   always_ff @(posedge clk) begin

@@ -42,7 +42,8 @@ module ecr_sorter (
 
   logic         active;
   logic         sweep_pending;
-  logic         run_waiting;
+  logic [14:0]  stall_history;
+  logic [3:0]   run_stalls;
   logic         accept;
   logic         eop_accept;
   logic [3:0]   runs_reserved;
@@ -112,7 +113,6 @@ module ecr_sorter (
     if (!rst_core_n) begin
       active <= 1'b0;
       sweep_pending <= 1'b0;
-      run_waiting <= 1'b0;
     end else begin
       active <= 1'b1;
       if (eop_accept) begin
@@ -120,7 +120,27 @@ module ecr_sorter (
       end else if (sweep_start) begin
         sweep_pending <= 1'b0;
       end
-      run_waiting <= run_valid && !run_ready;
+    end
+  end
+
+  // Input stalls seen by the run on offer
+  // A cycle with run_ready low against a waiting run or token holds back everything behind it up to
+  // the merge window, so the latency check takes the stalls inside a run's age out of its count.
+  // Bit 0 set means the run on offer waited itself.
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stall_history <= '0;
+    end else begin
+      stall_history <= {stall_history[13:0], run_valid && !run_ready};
+    end
+  end
+
+  always_comb begin
+    run_stalls = '0;
+    for (int k = 0; k < 15; k++) begin
+      if (4'(k) < run_age && stall_history[k]) begin
+        run_stalls = run_stalls + 4'd1;
+      end
     end
   end
 
@@ -135,7 +155,8 @@ module ecr_sorter (
     .accept          (accept),
     .run_word        (run_word),
     .run_age         (run_age),
-    .run_waited      (run_waiting),
+    .run_waited      (stall_history[0]),
+    .run_stalls      (run_stalls),
     .sweep_read      (sweep_read),
     .sweep_bucket    (sweep_bucket),
     .dir_rd_req      (dir_rd_req),
