@@ -251,6 +251,7 @@ module ecr_core #(
     .clk_dir        (clk_g2),
     .clk_out        (clk_g3),
     .rst_core_n     (rst_core_n),
+    .rst_counter_n  (rst_spi_n),
     .scan_en        (scan_en),
     .run_valid      (run_valid),
     .run_ready      (run_ready),

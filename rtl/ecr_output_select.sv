@@ -2,6 +2,7 @@
 module ecr_output_select (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_counter_n,
   input  logic        scan_en,
 
   input  logic        spill_push,
@@ -46,8 +47,6 @@ module ecr_output_select (
       out_marker <= 1'b0;
       output_enable <= 1'b0;
       run_count <= 32'd0;
-      patterns_count <= 16'd0;
-      spilled_count <= 16'd0;
     end else begin
       if (load) begin
         out_valid <= 1'b1;
@@ -64,7 +63,16 @@ module ecr_output_select (
       end else if (load) begin
         run_count <= run_count + 32'd1;
       end
+    end
+  end
 
+  // Register counters
+  // These take the pad reset alone, so the host can still read them after a core reset.
+  always_ff @(posedge clk or negedge rst_counter_n) begin
+    if (!rst_counter_n) begin
+      patterns_count <= 16'd0;
+      spilled_count <= 16'd0;
+    end else begin
       if (out_valid && out_ready && out_marker) begin
         patterns_count <= patterns_count + 16'd1;
       end

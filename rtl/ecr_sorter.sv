@@ -7,6 +7,7 @@ module ecr_sorter (
   input  logic             clk_dir,
   input  logic             clk_out,
   input  logic             rst_core_n,
+  input  logic             rst_counter_n,
   input  logic             scan_en,
 
   input  logic             run_valid,
@@ -306,6 +307,7 @@ module ecr_sorter (
   ecr_output_select u_output (
     .clk             (clk_out),
     .rst_n           (rst_core_n),
+    .rst_counter_n   (rst_counter_n),
     .scan_en         (scan_en),
     .spill_push      (u_spill),
     .spill_not_empty (spill_not_empty),
