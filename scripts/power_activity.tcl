@@ -1,0 +1,41 @@
+# Power from simulated activity, and static drop on the rails, for the idle_power and shift_ir checks
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set out_dir $::env(ECR_OUT)
+
+# Typical views, as sign-off's power check takes them
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+read_db $::env(ECR_ODB)
+set ::env(SIGNOFF_MODE) $::env(ECR_MODE)
+read_sdc $::env(ECR_SDC)
+
+# Parasitics: extracted where the runner found a SPEF, else estimated from placement
+if {[info exists ::env(ECR_SPEF)] && $::env(ECR_SPEF) != ""} {
+  read_spef $::env(ECR_SPEF)
+  puts "PARASITICS extracted from $::env(ECR_SPEF)"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "PARASITICS estimated from placement"
+}
+
+# One power report for each activity window, named name=file
+foreach window $::env(ECR_VCD) {
+  lassign [split $window =] name vcd_file
+  read_vcd -scope $::env(ECR_SCOPE) $vcd_file
+  report_power -format json > $out_dir/$name.power.json
+  report_power
+
+  # Static drop on both rails, fed at the pads
+  if {[info exists ::env(ECR_IR)] && $::env(ECR_IR) == 1} {
+    foreach net {VDD VSS} {
+      analyze_power_grid -net $net -voltage_file $out_dir/$name.$net.voltage.csv \
+        -error_file $out_dir/$name.$net.errors.txt
+    }
+  }
+}
