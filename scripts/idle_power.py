@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the netlist in the bench's idle window against its workload window."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+LIMIT_PCT = 15.0
+
+
+def fail(message):
+    print(f"idle_power: {message}", file=sys.stderr)
+    print("CHECK idle_power FAIL no figure")
+    sys.exit(1)
+
+
+def run(command, log, **options):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, **options)
+    except FileNotFoundError:
+        fail(f"{command[0]} is not installed")
+    log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"{command[0]} failed, see {log}")
+    return result.stdout
+
+
+def figure(log_name, name):
+    path = Path(args.bench_logs) / log_name
+    try:
+        match = re.search(rf"^FIGURE {name} ([0-9.]+)", path.read_text(), re.MULTILINE)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not match:
+        fail(f"no FIGURE {name} in {path}")
+    return float(match.group(1))
+
+
+def cell_power_mw(report):
+    groups = json.loads(report.read_text())
+    cells = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    return 1000.0 * cells
+
+
+def refresh(path):
+    """Move path.new over path unless they are equal, so that an unchanged input keeps its time."""
+    new = path.with_name(path.name + ".new")
+    if path.is_file() and path.read_bytes() == new.read_bytes():
+        new.unlink()
+    else:
+        new.replace(path)
+
+
+results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", default=f"{results}/3_place.odb")
+parser.add_argument("--spef", default="", help="extracted parasitics; estimated from placement without one")
+parser.add_argument("--bench-logs", default="build/signoff/ecr_chip/bench",
+                    help="RTL bench logs that give the windows' FIGURE lines")
+parser.add_argument("--idle-window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"),
+                    help="in place of the idle run's own window")
+parser.add_argument("--build", default="build/checks/idle_power")
+args = parser.parse_args()
+
+root = Path.cwd()
+build = Path(args.build).resolve()
+build.mkdir(parents=True, exist_ok=True)
+here = Path(__file__).resolve().parent
+for variable in ("PDK_ROOT", "FLOW_HOME"):
+    if variable not in os.environ:
+        fail(f"{variable} is not set")
+kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
+if not Path(args.odb).is_file():
+    fail(f"no database at {args.odb}")
+design = json.loads((root / "design.json").read_text())
+
+# Windows: the idle run's own, and as long a stretch from the middle of the workload's
+if args.idle_window:
+    idle_from, idle_to = args.idle_window
+else:
+    idle_from = figure("run.test=idle.log", "idle_start_ns")
+    idle_to = figure("run.test=idle.log", "idle_end_ns")
+workload_start = figure("run.test=workload.log", "workload_start_ns")
+workload_end = figure("run.test=workload.log", "workload_end_ns")
+middle = (workload_start + workload_end) / 2
+half = min(idle_to - idle_from, workload_end - workload_start) / 2
+windows = {"workload": (middle - half, middle + half), "idle": (idle_from, idle_to)}
+
+# Netlist and cell models
+netlist = build / "ecr_chip_netlist.v"
+script = build / "write_netlist.tcl"
+script.write_text(f"read_db {Path(args.odb).resolve()}\nwrite_verilog {netlist}.new\n")
+run(["openroad", "-exit", "-no_splash", str(script)], build / "write_netlist.log")
+refresh(netlist)
+stdcell_lib = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {stdcell_lib}; write_verilog -noattr "
+     f"{build / 'cells.v'}.new"], build / "cells.log")
+refresh(build / "cells.v")
+srams = [kit / f"sg13g2_sram/verilog/{macro}.v" for macro in design["macros"]]
+srams += [kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+          kit / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+# Bench on the netlist
+sources = [build / "cells.v", here / "scan_shift_cells.v", *srams, netlist]
+sources += [root / path for path in design["bench"]["files"]] + [here / "power_tb.sv"]
+includes = [f"-I{root / path}" for path in design["bench"]["inc"]]
+binary = build / "obj" / "power_bench"
+if not binary.is_file() or binary.stat().st_mtime < max(path.stat().st_mtime for path in sources):
+    run(["verilator", "--binary", "--timing", "--trace", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--top-module", "power_tb", "-Mdir", str(build / "obj"), "-o", "power_bench", *includes]
+        + [str(path) for path in sources], build / "build.log")
+vcd_list = []
+for name, (start, end) in windows.items():
+    vcd = build / f"{name}.vcd"
+    run([str(build / "obj" / "power_bench"), f"+test={name}", f"+vcd={vcd}", f"+from_ns={start}",
+         f"+to_ns={end}"], build / f"{name}.log", timeout=1800)
+    vcd_list.append(f"{name}={vcd}")
+
+# Power of both windows in one session
+environment = dict(os.environ, ECR_ODB=str(Path(args.odb).resolve()), ECR_MODE="func",
+                   ECR_SDC=str(root / design["flow"]["sdc"][0]), ECR_SPEF=args.spef,
+                   ECR_VCD=" ".join(vcd_list), ECR_SCOPE="power_tb/bench/dut", ECR_OUT=str(build))
+log = run(["openroad", "-exit", "-no_splash", str(here / "power_activity.tcl")], build / "power.log",
+          env=environment)
+parasitics = "extracted" if "PARASITICS extracted" in log else "estimated from placement"
+try:
+    workload_mw = cell_power_mw(build / "workload.power.json")
+    idle_mw = cell_power_mw(build / "idle.power.json")
+except (OSError, KeyError, ValueError) as error:
+    fail(f"no power figure: {error}")
+if not workload_mw > 0:
+    fail(f"workload power of {workload_mw} mW")
+
+ratio = 100.0 * idle_mw / workload_mw
+verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
+print(f"idle {idle_from:.0f} to {idle_to:.0f} ns, workload {windows['workload'][0]:.0f} to "
+      f"{windows['workload'][1]:.0f} ns, {Path(args.odb).name}, parasitics {parasitics}")
+print(f"CHECK idle_power {verdict} {ratio:.1f}% (idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, "
+      f"limit {LIMIT_PCT:.0f}%)")
+sys.exit(0 if verdict == "PASS" else 1)
