@@ -1,6 +1,6 @@
 // ECR core: clock hub, front end, sorter, egress, SPI registers, MBIST and the SRAM wrappers
 module ecr_core #(
-  parameter int MERGE_ENTRIES = 16
+  parameter int MERGE_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -8,7 +8,7 @@ module ecr_chip_tb;
 
   localparam real ING_PERIOD_NS = 10.0;
   localparam real SPI_HALF_NS = 20.0;
-  localparam int MERGE_ENTRIES = 16;
+  localparam int MERGE_ENTRIES = 24;
 
   // Register map
   localparam bit [6:0] REG_ID = 7'h00;

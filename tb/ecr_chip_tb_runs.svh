@@ -494,9 +494,9 @@
       foreach (bucket_rows[step][b])
         for (int s = 0; s < SLOTS; s++)
           part.push_back('{make_address(bucket_rows[step][b], 4 * s), source.nonzero_mask(), 1'b0});
-      // Seventeen fillers push the bucket runs out of the window and close the last one
-      row_range(rows, filler_row, 17);
-      filler_row += 17;
+      // One filler more than the window holds pushes the bucket runs out and closes the last one
+      row_range(rows, filler_row, MERGE_ENTRIES + 1);
+      filler_row += MERGE_ENTRIES + 1;
       add_scattered(part, rows, 9, source);
       records = {records, part};
 
@@ -529,9 +529,8 @@
 
   // Merge window hazards with sequential semantics
   function automatic void hazard_records(ref record_t records [$], input int base_row, random_source source);
-    // Sixteen entries fill the window and the seventeenth evicts the oldest,
-    // which the next record then misses
-    for (int i = 0; i < 17; i++)
+    // The window fills and one record more evicts the oldest, which the next record then misses
+    for (int i = 0; i < MERGE_ENTRIES + 1; i++)
       records.push_back('{make_address(base_row + i, 100), source.nonzero_mask(), 1'b0});
     records.push_back('{make_address(base_row, 100), source.nonzero_mask(), 1'b0});
 

@@ -5,7 +5,7 @@ package ecr_model_pkg;
   localparam int ROWS = 512;
   localparam int SLOTS = 8;
   localparam int MAX_RUN_LENGTH = 64;
-  localparam int DEFAULT_MERGE_ENTRIES = 16;
+  localparam int DEFAULT_MERGE_ENTRIES = 24;
   localparam int ADDRESS_BITS = 24;
 
   typedef struct {
