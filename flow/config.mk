@@ -51,7 +51,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # Repair buffers on the pad nets land in the gap between the pads and the
 # core, where there are no rows, so legalization must reach the core edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 700}

@@ -1,0 +1,70 @@
+# Bank channel logic into the channels, in front of each bank's pins
+
+source [file join $::env(FLOW_DIR) setup.tcl]
+
+# Each bank's channel logic (access and read registers) must sit within
+# reach of the macro pins, because the read path has only about 1.3 ns after
+# the 6.48 ns clock-to-output. The global placer cannot hold them there:
+# with regions set before it, it counts every fixed cell into each region
+# and diverges (GPL-0304). So after global placement we move the cells into
+# a strip along the pin edge, and fence them there for legalization.
+set block [ecr_block]
+set halo 10.0
+set row_height 3.78
+
+set channel_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\[(\d+)\]\.u_channel\.} [string map {\\ ""} [$inst getName]] -> index]} {
+    dict lappend channel_cells $index $inst
+  }
+}
+
+foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
+  set index [ecr_trailing_index $bank]
+  if {![dict exists $channel_cells $index]} {
+    utl::error FLW 41 "No channel logic found for bank $index"
+  }
+  set cells [dict get $channel_cells $index]
+
+  # Strip deep enough for the cells at half density
+  set area 0.0
+  foreach cell $cells {
+    set master [$cell getMaster]
+    set area [expr {$area + [ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
+  }
+  set box [$bank getBBox]
+  set llx [ecr_microns [$box xMin]]
+  set urx [ecr_microns [$box xMax]]
+  set depth [expr {$row_height * ceil(max(20.0, 2.0 * $area / ($urx - $llx)) / $row_height)}]
+  if {[$bank getOrient] == "R0"} {
+    set ury [expr {[ecr_microns [$box yMin]] - $halo}]
+    set lly [expr {$ury - $depth}]
+  } else {
+    set lly [expr {[ecr_microns [$box yMax]] + $halo}]
+    set ury [expr {$lly + $depth}]
+  }
+
+
+  # Region edges on site and row boundaries, or legalization leaves cells
+  # straddling them
+  lassign [ecr_core_box] core_llx core_lly
+  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
+  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
+  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
+  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
+
+  set region [odb::dbRegion_create $block bank${index}_channel]
+  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region bank${index}_channel]
+
+  # Keep each cell's x, clamped to the bank, and bring y into the strip
+  foreach cell $cells {
+    $group addInst $cell
+    lassign [$cell getLocation] x y
+    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
+  }
+  utl::info FLW 40 "Bank $index: [llength $cells] channel cells in a [format %.1f $depth] um strip"
+}
