@@ -14,7 +14,6 @@ export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(REPO_DIR)/constraints/ecr_chip.sdc
 export ECR_SDC_FILE = $(SDC_FILE)
 export SIGNOFF_MODE ?= func
-export MERGE_ENTRIES ?= 16
 
 # Timing views: the pads' views come from the platform with FOOTPRINT_TCL
 export CORNERS = slow fast
@@ -26,6 +25,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+# The slang front end sets parameters of the top module only, so this
+# reaches the merge window once ecr_chip passes MERGE_ENTRIES down to
+# ecr_core. Until then ecr_core's own default (24) is what gets built.
+export MERGE_ENTRIES ?= 24
 export VERILOG_TOP_PARAMS = MERGE_ENTRIES $(MERGE_ENTRIES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
