@@ -68,21 +68,21 @@ proc serpentine_key {inst column_width} {
 
 # Scan flops by group and branch
 set flops_by_group {}
-set unplaced_clock {}
+set no_root {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
   set root [clock_root $inst $group_of_mux]
   if {$root == {}} {
-    lappend unplaced_clock [$inst getName]
+    lappend no_root [$inst getName]
     continue
   }
   lassign $root group branch
   dict lappend flops_by_group $group [list $branch $inst]
 }
-if {[llength $unplaced_clock] > 0} {
-  utl::error FLW 30 "Scan flops with no root clock mux: [lrange $unplaced_clock 0 9]"
+if {[llength $no_root] > 0} {
+  utl::error FLW 30 "Scan flops with no root clock mux: [lrange $no_root 0 9]"
 }
 
 # The decoded scan mode, as the group 2 root mux sees it
