@@ -11,8 +11,8 @@ from synthesis on the current RTL through ``make place`` and then
                                     placement 4     placement 5
 ==================================  ==============  ==============
 merge window entries                16              24
-logic cells after synthesis         about 26,100    28,135
-flip-flops after synthesis          about 6,100     6,572
+logic cells after synthesis         25,663          28,135
+flip-flops after synthesis          6,094           6,572
 placed cells (buffers)              34,744 (4,858)  37,660 (5,302)
 cell area (mm2)                     0.633           0.683
 utilization                         50.5%           51.7%
