@@ -335,6 +335,44 @@
     expect_pattern("after a core reset in egress", predict(records));
   endtask
 
+  // A core reset, as short as two frames allow, while 124 records of the next pattern wait in
+  // the FIFO behind a sweep that the host holds up. The reset discards them, so only the pattern
+  // sent after it may come out.
+  task automatic core_reset_with_backlog();
+    random_source source;
+    record_t      stall [$];
+    record_t      backlog [$];
+    record_t      records [$];
+    int           rows [$];
+
+    source = new(58);
+    row_range(rows, 20, 40, 3);
+    add_scattered(stall, rows, 8, source);
+    stall.push_back(marker_record(0, 0, 32'h0));
+    row_range(rows, 260, 124, 2);
+    add_scattered(backlog, rows, 600, source);
+    ready_level = 1'b0;
+    queue_records(stall, 0);
+    queue_records(backlog, 0);
+    wait_ingress_idle();
+    #500;
+    expect_register(REG_STATUS, 32'h4, 32'h4);
+
+    egress_in_reset = 1'b1;
+    spi_write(REG_CTRL, CTRL_CORE_RESET);
+    spi_write(REG_CTRL, 32'h0);
+    egress_words.delete();
+    egress_in_reset = 1'b0;
+    ready_level = 1'b1;
+
+    #200;
+    row_range(rows, 41, 30, 5);
+    add_scattered(records, rows, 700, source);
+    records.push_back(marker_record(2, 2, 32'h0000_0006));
+    queue_records(records, 1);
+    expect_pattern("after a core reset with a FIFO backlog", predict(records));
+  endtask
+
   // The core reset reaches the ingress through a synchronizer, so the bench
   // cannot tell how many of the four resets cut a record
   task automatic run_reset_core();
@@ -342,6 +380,7 @@
     for (int attempt = 0; attempt < 4; attempt++)
       reset_in_traffic(attempt, 1'b1);
     core_reset_in_egress();
+    core_reset_with_backlog();
     final_checks(0, 0, 5);
   endtask
 
