@@ -566,6 +566,51 @@
       fail($sformatf("drain order %s, expected 300 450 480 100", row_list(drained)));
   endtask
 
+  // One bucket in each group of 32 rows fills, from group 15 down to group 0, and each
+  // fills about 800 ns after the one before, when that one has drained. From group 14 on
+  // the only full bucket lies below the drain pointer, so every drain wraps.
+  task automatic buckets_wrap_order();
+    random_source source;
+    record_t      records [$];
+    int           rows [$];
+    bit [63:0]    words [$];
+    pattern_t     expected;
+    pattern_check result;
+    int           order [$];
+    int           drained [$];
+    int           stored;
+
+    source = new(45);
+    for (int group = 15; group >= 0; group--) begin
+      order.push_back(32 * group + (7 * group + 3) % 32);
+      for (int s = 0; s < SLOTS; s++)
+        records.push_back('{make_address(order[$], 4 * s), source.nonzero_mask(), 1'b0});
+    end
+
+    // Fillers in rows 0, 32, ... 480 push the last buckets out of the window at the same pace
+    row_range(rows, 0, 16, 32);
+    add_scattered(records, rows, 9, source);
+    row_range(rows, 0, 16, 32);
+    add_scattered(records, rows, 11, source);
+    queue_records(records, 8);
+    wait_for_words("wrapping drains", 16 * SLOTS, 30.0e3);
+
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_record(records[$], 0);
+    expected = predict(records);
+    collect_pattern("wrapping drains", words, 50.0e3);
+    check_words("wrapping drains", expected, words, result);
+    stored = 0;
+    foreach (words[i])
+      if (!word_spilled(words[i])) begin
+        if (stored % SLOTS == 0 && drained.size() < 16)
+          drained.push_back(word_row(words[i]));
+        stored++;
+      end
+    if (drained != order)
+      fail($sformatf("wrapping drain order %s, expected %s", row_list(drained), row_list(order)));
+  endtask
+
   // Merge window hazards with sequential semantics
   function automatic void hazard_records(ref record_t records [$], input int base_row, random_source source);
     // The window fills and one record more evicts the oldest, which the next record then misses
@@ -597,6 +642,7 @@
     buckets_one_cycle();
     buckets_two_cycle();
     buckets_drain_order();
+    buckets_wrap_order();
 
     source = new(44);
     hazard_records(records, 60, source);
