@@ -649,6 +649,17 @@
     queue_records(records, 0);
     expect_pattern("merge hazards", predict(records));
 
+    // Each record is followed at once by a repeat of its address, which ORs into its entry.
+    // Sixty such pairs, more than twice the window, with column bit 9 alternating.
+    records.delete();
+    for (int i = 0; i < 60; i++) begin
+      records.push_back('{make_address(100 + i, i % 2 == 0 ? 88 : 600), source.nonzero_mask(), 1'b0});
+      records.push_back('{make_address(100 + i, i % 2 == 0 ? 88 : 600), source.nonzero_mask(), 1'b0});
+    end
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_records(records, 0);
+    expect_pattern("repeated addresses", predict(records));
+
     // A run stops at 64 addresses and at the end of a row
     records.delete();
     add_run(records, 7, 100, 70, 32'h0000_0F0F);
