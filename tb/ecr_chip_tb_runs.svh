@@ -666,6 +666,11 @@
     add_run(records, 8, 32'h7FFD, 3, 32'h0000_0F0F);
     add_run(records, 9, 0, 3, 32'h0000_0F0F);
     add_run(records, 9, 3, 64, 32'h0000_0F0F);
+
+    // The next column of the next row is not the next address, so these are three runs
+    records.push_back('{make_address(12, 40), 32'h0000_0F0F, 1'b0});
+    records.push_back('{make_address(13, 41), 32'h0000_0F0F, 1'b0});
+    records.push_back('{make_address(14, 42), 32'h0000_0F0F, 1'b0});
     records.push_back(marker_record(9, 67, 32'h0000_0F0F));
     queue_records(records, 0);
     expect_pattern("compressor limits", predict(records));
