@@ -823,6 +823,22 @@
     #3000;
     ready_level = 1'b1;
     expect_pattern("spill pressure", predict(records));
+
+    // One bucket fills and every later run of the pattern spills into it, so with the link
+    // held the spill queue fills and the sorter stops taking runs while the last runs and
+    // the flush are still on their way. The number of runs moves where the flush waits.
+    for (int extra = 12; extra <= 18; extra++) begin
+      records.delete();
+      for (int s = 0; s < SLOTS + extra; s++)
+        records.push_back('{make_address(200 + extra, 5 * s), source.nonzero_mask(), 1'b0});
+      records.push_back(marker_record(0, 0, 32'h0));
+      ready_level = 1'b0;
+      queue_records(records, 0);
+      wait_ingress_idle();
+      #1500;
+      ready_level = 1'b1;
+      expect_pattern($sformatf("%0d runs after a full bucket", extra), predict(records));
+    end
     final_checks(0);
   endtask
 
