@@ -855,7 +855,7 @@
     record_t      last_record;
     int           rows [$];
     int           accepted;
-    bit [6:0]     unlisted [6] = '{7'h07, 7'h0E, 7'h0F, 7'h10, 7'h40, 7'h7F};
+    bit [6:0]     unlisted [8] = '{7'h07, 7'h0E, 7'h0F, 7'h10, 7'h40, 7'h48, 7'h4C, 7'h7F};
 
     source = new(71);
     start_chip();
@@ -888,6 +888,15 @@
     expect_register(REG_PATTERNS, 32'h0);
     spi_write(7'h07, 32'hFFFF_FFFF);
     expect_register(7'h07, 32'h0);
+
+    // Bit 6 of the address is decoded, so 0x48 and 0x4C are not DESC_SEL0 and DESC_XOR
+    spi_write(7'h48, 32'h3FFF_FFFF);
+    expect_register(REG_DESC_SEL0, 32'h0A41_8820);
+    spi_write(7'h4C, 32'h00FF_FFFF);
+    expect_register(REG_DESC_XOR, 32'h0);
+    spi_write(REG_DESC_SEL0, 32'h1234_5678);
+    expect_register(7'h48, 32'h0);
+    expect_register(REG_DESC_SEL0, 32'h1234_5678);
 
     // A frame cut short writes nothing
     spi_frame(1'b1, REG_DESC_XOR, 32'h00FF_FFFF, ignored, 39);
