@@ -974,11 +974,30 @@
       fail("irq still set after irq_clear");
     expect_register(REG_STATUS, 32'h4, 32'hC);
     expect_register(REG_CTRL, 32'h0);
+
+    // The FIFO is still full, so each record below is dropped and sets the flag again. The
+    // flag then holds through later frames until the next clear.
+    for (int drop = 0; drop < 2; drop++) begin
+      queue_record('{make_address(6, 60 + drop), 32'h0000_0600, 1'b0}, 0);
+      wait_ingress_idle();
+      #500;
+      if (irq !== 1'b1)
+        fail($sformatf("irq is %b after drop %0d that followed irq_clear", irq, drop));
+      expect_register(REG_STATUS, 32'hC, 32'hC);
+      if (irq !== 1'b1)
+        fail($sformatf("irq is %b after a frame that followed drop %0d", irq, drop));
+      spi_write(REG_CTRL, CTRL_IRQ_CLEAR);
+      #200;
+      if (irq !== 1'b0)
+        fail($sformatf("irq still set after the irq_clear that followed drop %0d", drop));
+    end
+    expect_register(REG_STATUS, 32'h4, 32'hC);
+
     ready_level = 1'b1;
     expect_pattern("stalled sweep", predict(stall));
     expect_early_pattern("early pattern", burst, last_record, accepted);
     expect_register(REG_STATUS, 32'h0, 32'h4);
-    final_checks(burst.size() - accepted);
+    final_checks(burst.size() - accepted + 2);
   endtask
 
   // March C- on every SRAM port
