@@ -759,6 +759,26 @@
     if (irq !== 1'b0)
       fail("irq still set after irq_clear");
     expect_register(REG_STATUS, 32'h0, 32'hC);
+
+    // A pattern of one end-of-pattern record follows right behind the last one, while a drain
+    // held up by the host delays the sweep. The record may enter the window before the merge is
+    // held, but its run must not leave before the marker word.
+    ready_level = 1'b0;
+    records.delete();
+    for (int s = 0; s < SLOTS; s++)
+      records.push_back('{make_address(90, 6 * s), source.nonzero_mask(), 1'b0});
+    row_range(rows, 300, 16, 5);
+    add_scattered(records, rows, 17, source);
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_records(records, 0);
+    queue_record(marker_record(450, 450, 32'h0000_0900), 0);
+    wait_ingress_idle();
+    #2000;
+    ready_level = 1'b1;
+    expect_pattern("before a one-record pattern", predict(records));
+    records.delete();
+    records.push_back(marker_record(450, 450, 32'h0000_0900));
+    expect_pattern("one-record pattern", predict(records));
     final_checks(burst.size() - accepted);
   endtask
 
