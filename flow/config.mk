@@ -55,6 +55,7 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 # Repair buffers on the pad nets land in the gap between the pads and the
 # core, where there are no rows, so legalization must reach the core edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 700}
