@@ -194,7 +194,7 @@ The chip applies the steps below to the accepted records in arrival order. Each 
 semantics: a record or run sees the full effect of every earlier one.
 
 Merge window
-   The window holds up to ``MERGE_ENTRIES`` entries (16 in this chip) of address and mask in arrival
+   The window holds up to ``MERGE_ENTRIES`` entries (24 in this chip) of address and mask in arrival
    order. A record with a zero mask is not entered, although its ``ctl[0]`` still ends the pattern. A record
    whose address matches an entry ORs its mask into that entry, which keeps its place. Otherwise, when the
    window is full, the oldest entry is evicted first and the record then takes a new entry. An

@@ -419,6 +419,10 @@ We plan 32,000 cells, counted at the first synthesis and met by setting ``MERGE_
 specification's ceiling is 64,000, twice the estimate, because synthesis settings alone move the count by
 half.
 
+The first synthesis (run synth-1) counted 26,119 logic cells at 16 entries, without buffers and ties, and
+about 334 cells per entry. No value in the accepted range reaches 32,000, so the window has 24 entries, the
+nearest (28,477 logic cells in synth-1's trial, 28,135 in run place-5).
+
 Test
 ----
 
