@@ -43,3 +43,5 @@ flow-clean:
 		$(FLOW_BUILD)/logs/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT) \
 		$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT) \
 		$(FLOW_BUILD)/objects/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
+
+include mk/checks.mk mk/ci.mk
