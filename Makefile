@@ -16,10 +16,36 @@ RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 $(FLOW_BUILD):
 	mkdir -p $@
 
-synth floorplan: | $(FLOW_BUILD)
-	$(ORFS) $@
+# ORFS does not track its hook scripts, so a step's database that is older
+# than one of its scripts is removed, and ORFS rebuilds from that step on.
+STEP_SCRIPTS = \
+	2_1_floorplan:setup.tcl,pad_ring.tcl,make_tracks.tcl,fastroute.tcl,floorplan_post.tcl,scan_swap.tcl \
+	2_2_floorplan_macro:macro_place.tcl \
+	2_3_floorplan_tapcell:rows.tcl \
+	2_4_floorplan_pdn:pdn.tcl \
+	3_3_place_gp:global_place_post.tcl,bank_channels.tcl,scan_stitch.tcl \
+	3_4_place_resized:resize_pre.tcl \
+	3_5_place_dp:place_repair.tcl
 
-place: | $(FLOW_BUILD)
+.PHONY: stale-steps
+stale-steps:
+	@for entry in $(STEP_SCRIPTS); do \
+		step=$${entry%%:*}; \
+		for script in $$(echo $${entry#*:} | tr , ' '); do \
+			if [ -e $(RESULTS)/$$step.odb ] && [ $(RESULTS)/$$step.odb -ot flow/$$script ]; then \
+				echo "flow/$$script changed: rebuilding from $$step"; \
+				rm -f $(RESULTS)/$$step.odb; \
+			fi; \
+		done; \
+	done
+
+synth: | $(FLOW_BUILD)
+	$(ORFS) synth
+
+floorplan: stale-steps | $(FLOW_BUILD)
+	$(ORFS) floorplan
+
+place: stale-steps | $(FLOW_BUILD)
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_path_groups
 	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb \
@@ -31,7 +57,7 @@ cts route gds signoff:
 	@exit 1
 
 # CI: global placement, then the checks on the placed database
-ci-flow: | $(FLOW_BUILD)
+ci-flow: stale-steps | $(FLOW_BUILD)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check
 
