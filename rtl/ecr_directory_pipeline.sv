@@ -8,6 +8,7 @@ module ecr_directory_pipeline (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        run_valid,
   input  logic        accept,
   input  logic [63:0] run_word,
   input  logic [3:0]  run_age,
@@ -46,6 +47,7 @@ module ecr_directory_pipeline (
   output logic        w_full
 );
 
+  logic        r_clk;
   logic [63:0] r_word;
   logic [4:0]  r_latency;
   logic        r_waited;
@@ -101,9 +103,16 @@ module ecr_directory_pipeline (
   end
 
   // Stage R
-  // The R register takes run_word on every edge, because the compressor gives no warning a cycle
-  // ahead that would let us gate it. It toggles only when run_word changes.
-  always_ff @(posedge clk) begin
+  // The gate opens on the compressor's run_valid, which comes straight from a register there. Every
+  // accepted run has it set, and the R register is read only behind r_valid.
+  ecr_clock_gate u_gate_r (
+    .clk         (clk),
+    .enable      (run_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
     r_word <= run_word;
     r_latency <= {1'b0, run_age} - {1'b0, run_stalls} + 5'd2;
     r_waited <= run_waited;

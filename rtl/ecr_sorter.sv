@@ -153,6 +153,7 @@ module ecr_sorter (
     .clk             (clk_dir),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
+    .run_valid       (run_valid),
     .accept          (accept),
     .run_word        (run_word),
     .run_age         (run_age),
