@@ -322,6 +322,7 @@ module ecr_core #(
     .ing_clk               (ing_clk_g0),
     .rst_ing_base_n        (rst_ing_base_n),
     .scan_mode             (scan_mode),
+    .scan_en               (scan_en),
     .spi_cs_n              (spi_cs_n),
     .reg_address           (reg_address),
     .reg_write             (reg_write),

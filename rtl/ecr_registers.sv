@@ -10,6 +10,7 @@ module ecr_registers (
   input  logic         ing_clk,
   input  logic         rst_ing_base_n,
   input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         spi_cs_n,
   input  logic [6:0]   reg_address,
   input  logic         reg_write,
@@ -63,10 +64,14 @@ module ecr_registers (
   logic        core_frame_active;
   logic        core_frozen_q;
   logic        core_frozen_spi;
+  logic        core_snapshot_load;
+  logic        core_snapshot_clk;
   logic [31:0] core_snapshot_q;
   logic        ing_frame_active;
   logic        ing_frozen_q;
   logic        ing_frozen_spi;
+  logic        ing_snapshot_load;
+  logic        ing_snapshot_clk;
   logic [31:0] ing_snapshot_q;
   logic [31:0] core_snapshot_read;
   logic [31:0] ing_snapshot_read;
@@ -164,12 +169,26 @@ module ecr_registers (
   always_ff @(posedge clk or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
       core_frozen_q <= 1'b0;
-      core_snapshot_q <= 32'd0;
     end else begin
       core_frozen_q <= core_frame_active;
-      if (!core_frame_active) begin
-        core_snapshot_q <= {spilled_count, patterns_count};
-      end
+    end
+  end
+
+  // The snapshot is clocked only when it would take a new value, so it costs nothing between patterns.
+  assign core_snapshot_load = !core_frame_active && (core_snapshot_q != {spilled_count, patterns_count});
+
+  ecr_clock_gate u_gate_core_snapshot (
+    .clk         (clk),
+    .enable      (core_snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (core_snapshot_clk)
+  );
+
+  always_ff @(posedge core_snapshot_clk or negedge rst_spi_n) begin
+    if (!rst_spi_n) begin
+      core_snapshot_q <= 32'd0;
+    end else if (!core_frame_active) begin
+      core_snapshot_q <= {spilled_count, patterns_count};
     end
   end
 
@@ -191,12 +210,25 @@ module ecr_registers (
   always_ff @(posedge ing_clk or negedge rst_ing_base_n) begin
     if (!rst_ing_base_n) begin
       ing_frozen_q <= 1'b0;
-      ing_snapshot_q <= 32'd0;
     end else begin
       ing_frozen_q <= ing_frame_active;
-      if (!ing_frame_active) begin
-        ing_snapshot_q <= {dropped_count, half_dropped_count};
-      end
+    end
+  end
+
+  assign ing_snapshot_load = !ing_frame_active && (ing_snapshot_q != {dropped_count, half_dropped_count});
+
+  ecr_clock_gate u_gate_ing_snapshot (
+    .clk         (ing_clk),
+    .enable      (ing_snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (ing_snapshot_clk)
+  );
+
+  always_ff @(posedge ing_snapshot_clk or negedge rst_ing_base_n) begin
+    if (!rst_ing_base_n) begin
+      ing_snapshot_q <= 32'd0;
+    end else if (!ing_frame_active) begin
+      ing_snapshot_q <= {dropped_count, half_dropped_count};
     end
   end
 
