@@ -24,6 +24,9 @@ module ecr_ingress_write (
 
   logic        capture_valid;
   logic [31:0] capture_data;
+  logic        capture_clock;
+  logic        control_enable;
+  logic        control_clock;
   logic [7:0]  rd_pointer_synced;
   logic [7:0]  rd_pointer_decoded;
   logic [7:0]  rd_pointer;
@@ -46,9 +49,24 @@ module ecr_ingress_write (
   always_ff @(posedge ing_clk or negedge rst_ing_n) begin
     if (!rst_ing_n) begin
       capture_valid <= 1'b0;
-      capture_data <= '0;
     end else begin
       capture_valid <= ing_valid;
+    end
+  end
+
+  // The data register is read only behind capture_valid, so its gate opens on ing_valid straight from
+  // the pad. That enable has about 4 ns left after the 4.5 ns input budget.
+  ecr_clock_gate u_capture_clock_gate (
+    .clk         (ing_clk),
+    .enable      (ing_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_ing_n) begin
+    if (!rst_ing_n) begin
+      capture_data <= '0;
+    end else begin
       capture_data <= ing_data;
     end
   end
@@ -77,7 +95,21 @@ module ecr_ingress_write (
   assign accept = first_beat & room;
   assign write_beat = accept | (second_beat & record_kept);
 
-  always_ff @(posedge ing_clk or negedge wr_reset_n) begin
+  // Framing clock
+  // With no beat in the capture register and nothing left over from the last record, none of the
+  // framing, pointer or counter flops below can change, except that rd_pointer follows the read side.
+  assign control_enable = capture_valid | in_record | record_kept | fifo_wr_req | !armed | !wr_running
+                          | kept_previous | drop_pulse | half_drop_pulse | drop_flag_clear
+                          | (rd_pointer != rd_pointer_decoded);
+
+  ecr_clock_gate u_control_clock_gate (
+    .clk         (ing_clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge wr_reset_n) begin
     if (!wr_reset_n) begin
       wr_running <= 1'b0;
       rd_pointer <= '0;
@@ -125,7 +157,7 @@ module ecr_ingress_write (
   // Drop and half-record counting
   // These flops stay up through a pointer reset from the core side. They sample the framing state
   // through single-bit pulses so that a reset arriving mid-cycle can upset one event at most.
-  always_ff @(posedge ing_clk or negedge rst_ing_n) begin
+  always_ff @(posedge control_clock or negedge rst_ing_n) begin
     if (!rst_ing_n) begin
       kept_previous <= 1'b0;
       drop_pulse <= 1'b0;
