@@ -34,6 +34,8 @@ module ecr_ingress_read (
   logic [1:0]  buffered;
   logic        pop;
   logic        start_read;
+  logic        control_enable;
+  logic        control_clock;
   logic        read_clock;
   logic [23:0] first_address;
   logic        first_last;
@@ -74,7 +76,20 @@ module ecr_ingress_read (
   assign buffered = 2'(skid_valid[0]) + 2'(skid_valid[1]) - 2'(pop);
   assign start_read = !reading_first & (wr_pointer != rd_pointer) & (in_flight + buffered < 2'd2);
 
-  always_ff @(posedge clk or negedge rd_reset_n) begin
+  // Read control clock
+  // Between records both pointers agree and no read is in flight, and then nothing below can change.
+  // rd_pointer_gray catches up on the reading_second edge after each pointer move.
+  assign control_enable = (wr_pointer_decoded != rd_pointer) | (wr_pointer != rd_pointer) | reading_first
+                          | reading_second | second_data_due;
+
+  ecr_clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rd_reset_n) begin
     if (!rd_reset_n) begin
       wr_pointer <= '0;
       rd_pointer <= '0;
