@@ -5,5 +5,5 @@ place-2,38bb4e3,3_5 detailed placement (failed),,,,,,
 place-3 before repair,2060996,3_5 detailed placement,-4.140,-4229.5,,0.098,,637000
 place-3,2d4ee23,3_5 detailed placement with setup repair,-0.391,-0.88,,0.098,,639151
 place-4,8a8af28,3_5 detailed placement with setup repair,-0.350,-1.12,,0.099,,632596
-place-5,24fc396,3_5 detailed placement with setup repair,-0.286,-0.98,,0.099,,683114
-place-6,205779a,3_5 detailed placement with setup repair,-0.228,-0.90,,0 (global route trial on place-5),,691833
+place-5,24fc396,3_5 detailed placement with setup repair,-0.286,-0.98,,0.099 (global route trial 0),,683114
+place-6,205779a,3_5 detailed placement with setup repair,-0.228,-0.90,,0.099,,691833
