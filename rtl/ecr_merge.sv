@@ -75,14 +75,17 @@ module ecr_merge #(
     end
   end
 
-  // Entries and eviction data
+  // Window clock
+  // With no record offered, no flush and no eviction waiting, nothing in the window can change. An
+  // ev_flush left high always sits under ev_valid, so ev_valid alone keeps the clock for both.
   ecr_clock_gate u_window_clock_gate (
     .clk         (clk),
-    .enable      (rec_valid | flushing),
+    .enable      (rec_valid | flushing | ev_valid),
     .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
 
+  // Entries and eviction data
   always_ff @(posedge window_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int entry = 0; entry < SLOTS; entry++) begin
@@ -109,7 +112,7 @@ module ecr_merge #(
   end
 
   // Ring control
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge window_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       entry_valid <= '0;
       head <= SLOTS'(1);
