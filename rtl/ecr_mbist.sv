@@ -45,6 +45,8 @@ module ecr_mbist (
     FINISHED
   } state_t;
 
+  logic        mbist_mode_q;
+  logic        control_clk;
   state_t      state_q;
   logic [2:0]  wait_q;
   logic        phase_q;
@@ -88,8 +90,23 @@ module ecr_mbist (
   assign element_done = (~two_ops | op_q) & (address_q == (descending ? 9'd0 : LAST_ADDRESS));
   assign march_done = element_done & (element_q == 3'd5) & phase_q;
 
+  // Controller clock
+  // The mode copy has no reset, so that it already holds the static mode when the core reset ends and
+  // the march starts on the same edge as it would ungated. Outside MBIST mode the controller only runs
+  // while it still holds the macros, and it is idle with every register steady once it lets go.
+  always_ff @(posedge clk) begin
+    mbist_mode_q <= mbist_mode;
+  end
+
+  ecr_clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (mbist_mode_q | bist_hold_q),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       wait_q <= 3'd0;
@@ -192,7 +209,7 @@ module ecr_mbist (
   assign check_issue = port_men & {12{op_read}};
 
   // Compare pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read_q <= 12'd0;
       check_capture_q <= 12'd0;
@@ -232,7 +249,7 @@ module ecr_mbist (
   end
 
   // Sticky fail bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 12'd0;
     end else begin
