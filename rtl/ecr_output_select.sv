@@ -33,6 +33,8 @@ module ecr_output_select (
   logic        output_clk;
   logic        out_marker;
   logic [31:0] run_count;
+  logic        counter_enable;
+  logic        counter_clk;
 
   // Word boundary arbitration
   assign boundary = !out_valid || out_ready;
@@ -46,7 +48,6 @@ module ecr_output_select (
       out_valid <= 1'b0;
       out_marker <= 1'b0;
       output_enable <= 1'b0;
-      run_count <= 32'd0;
     end else begin
       if (load) begin
         out_valid <= 1'b1;
@@ -57,18 +58,21 @@ module ecr_output_select (
 
       // A load needs a word that is queued, arriving in a read register, or the end of a sweep.
       output_enable <= spill_not_empty | spill_push | drain_valid | (|drain_arriving) | finish_soon;
-
-      if (marker_taken) begin
-        run_count <= 32'd0;
-      end else if (load) begin
-        run_count <= run_count + 32'd1;
-      end
     end
   end
 
   // Register counters
   // These take the pad reset alone, so the host can still read them after a core reset.
-  always_ff @(posedge clk or negedge rst_counter_n) begin
+  assign counter_enable = spill_push | (out_valid & out_marker);
+
+  ecr_clock_gate u_gate_counter (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_counter_n) begin
     if (!rst_counter_n) begin
       patterns_count <= 16'd0;
       spilled_count <= 16'd0;
@@ -89,6 +93,18 @@ module ecr_output_select (
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
+
+  // Words and the run count of the marker
+  // Every load falls in a cycle with output_enable set, so the run count shares the output clock.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count <= 32'd0;
+    end else if (marker_taken) begin
+      run_count <= 32'd0;
+    end else if (load) begin
+      run_count <= run_count + 32'd1;
+    end
+  end
 
   always_ff @(posedge output_clk) begin
     if (spill_pop) begin
