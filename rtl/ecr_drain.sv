@@ -7,6 +7,7 @@
 module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       sweep_pending,
   input  logic       pipeline_empty,
@@ -75,6 +76,8 @@ module ecr_drain (
   logic        drain_found;
   logic        entering_read;
   logic [2:0]  first_bank;
+  logic        sequencer_enable;
+  logic        sequencer_clk;
 
   // Next state
   always_comb begin
@@ -216,7 +219,19 @@ module ecr_drain (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Sequencer clock
+  // In IDLE with no full bucket or end of pattern waiting, no search running and no read left, every
+  // next value below equals the present one.
+  assign sequencer_enable = (state != IDLE) | sweep_pending | full_pending | full_set | read_valid | !search_done;
+
+  ecr_clock_gate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       sweep_running <= 1'b0;

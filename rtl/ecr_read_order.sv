@@ -5,7 +5,9 @@
 module ecr_read_order (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
+  input  logic        read_valid,
   input  logic        grant,
   input  logic [2:0]  grant_bank,
   input  logic [7:0]  arrived,
@@ -26,6 +28,7 @@ module ecr_read_order (
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [2:0] head_bank;
+  logic       order_clk;
 
   assign head_bank = order[read_pointer];
   assign word_valid = present[head_bank];
@@ -44,8 +47,17 @@ module ecr_read_order (
   assign free_next = ~held | take_select;
 
   // Reservations, arrivals and grant order
-  // The order list is eight deep because each entry reserves a different bank.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The order list is eight deep because each entry reserves a different bank. A grant needs
+  // read_valid, and an arrival or a take needs a held or present bank, so with none of these the
+  // clock is stopped.
+  ecr_clock_gate u_gate_order (
+    .clk         (clk),
+    .enable      (read_valid | (|held) | (|present)),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 8'd0;
       present <= 8'd0;

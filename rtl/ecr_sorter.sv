@@ -217,6 +217,7 @@ module ecr_sorter (
   ecr_drain u_drain (
     .clk                 (clk_out),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .sweep_pending       (sweep_pending),
     .pipeline_empty      (!(r_valid || c_valid || u_valid || w_valid)),
     .full_set            (w_valid && w_full),
@@ -277,6 +278,8 @@ module ecr_sorter (
   ecr_read_order u_read_order (
     .clk        (clk_out),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .read_valid (read_valid),
     .grant      (grant),
     .grant_bank (read_bank),
     .arrived    (channel_arriving),

@@ -27,12 +27,22 @@ module ecr_sorter_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [DEPTH-1:0]        entry_enable;
   logic [DEPTH-1:0]        entry_clk;
+  logic                    control_clk;
   logic [WIDTH-1:0]        entries [DEPTH];
 
   assign write_pointer_d = write_pointer + POINTER_BITS'(push);
 
   // Pointers and count
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A push always follows push_soon and finds its entry enabled, and a pop needs an entry, so the
+  // control clock stops once the queue is empty and quiet.
+  ecr_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (push_soon | (|entry_enable) | not_empty),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -45,7 +55,7 @@ module ecr_sorter_queue #(
   end
 
   // Entry clock enables, one cycle ahead
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_enable <= '0;
     end else begin
