@@ -30,6 +30,6 @@ and had no legal site within reach between two banks.
 Fixes for placement 3: ``DETAIL_PLACEMENT_ARGS = -max_displacement {700
 700}``, and soft blockages in the two bank channels, which keep the global
 placer out and let repair buffers and legalization in. This leaves the
-bank read registers outside the channels, against the plan's wish to hold
-them along the output pins. That needs a placement region for each bank's
+bank read registers outside the channels, although the architecture plan
+(Pipeline) holds them along the output pins. That needs a placement region for each bank's
 read register and is not done yet.
