@@ -22,13 +22,23 @@ module ecr_bank_channel (
   output logic [63:0] read_data
 );
 
+  logic control_clk;
   logic access_enable;
   logic access_clk;
   logic read_enable;
   logic read_clk;
 
   // Access register, clk_dir
-  always_ff @(posedge clk_dir or negedge rst_n) begin
+  // Every write or read lands in a cycle with access_enable set, so with access_soon, access_enable
+  // and bank_req all low these three flops keep their values and their clock can stop.
+  ecr_clock_gate u_gate_control (
+    .clk         (clk_dir),
+    .enable      (access_soon | access_enable | bank_req),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_enable <= 1'b0;
       bank_req <= 1'b0;
