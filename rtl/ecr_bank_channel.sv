@@ -6,6 +6,7 @@ module ecr_bank_channel (
   input  logic        scan_en,
 
   input  logic        access_soon,
+  input  logic        access_coming,
   input  logic        write,
   input  logic        read,
   input  logic [8:0]  write_addr,
@@ -29,11 +30,12 @@ module ecr_bank_channel (
   logic read_clk;
 
   // Access register, clk_dir
-  // Every write or read lands in a cycle with access_enable set, so with access_soon, access_enable
-  // and bank_req all low these three flops keep their values and their clock can stop.
+  // Every write or read lands in a cycle with access_enable set, so these flops hold while
+  // access_enable, bank_req and the next access_enable are all low. The gate takes access_coming, a
+  // cover of access_soon, because access_soon comes from the drain too late for a gate enable.
   ecr_clock_gate u_gate_control (
     .clk         (clk_dir),
-    .enable      (access_soon | access_enable | bank_req),
+    .enable      (access_coming | access_enable | bank_req),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -88,6 +90,9 @@ module ecr_bank_channel (
   always_ff @(posedge clk_dir) begin
     if (write || read) begin
       assert (access_enable && !(write && read));
+    end
+    if (access_soon) begin
+      assert (access_coming);
     end
   end
 `endif

@@ -38,6 +38,7 @@ module ecr_drain (
 
   output logic       sweep_start,
   output logic       sweep_running,
+  output logic       busy,
   output logic       finish_soon,
   input  logic       spill_empty,
   output logic       marker_request,
@@ -283,6 +284,7 @@ module ecr_drain (
   assign clear_valid = (state == CLEAR);
   assign clear_soon = (state_d == CLEAR);
   assign clear_bucket = bucket;
+  assign busy = (state != IDLE);
   assign finish_soon = (state_d == FINISH);
   assign marker_request = (state == FINISH) && spill_empty && (held == 8'd0);
 

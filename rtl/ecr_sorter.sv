@@ -78,6 +78,7 @@ module ecr_sorter (
   logic [8:0]   sweep_bucket;
   logic         sweep_start;
   logic         sweep_running;
+  logic         drain_busy;
   logic         finish_soon;
   logic         marker_request;
   logic         marker_taken;
@@ -242,6 +243,7 @@ module ecr_sorter (
     .clear_bucket        (clear_bucket),
     .sweep_start         (sweep_start),
     .sweep_running       (sweep_running),
+    .busy                (drain_busy),
     .finish_soon         (finish_soon),
     .spill_empty         (!spill_not_empty),
     .marker_request      (marker_request),
@@ -259,6 +261,7 @@ module ecr_sorter (
       .rst_n         (rst_core_n),
       .scan_en       (scan_en),
       .access_soon   (c_valid | read_soon[k]),
+      .access_coming (c_valid | drain_busy),
       .write         (u_write && u_bank == 3'(k)),
       .read          (grant && read_bank == 3'(k)),
       .write_addr    (u_bucket),
