@@ -5,28 +5,16 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
+from check_tools import Check, refresh
+
+check = Check("idle_power")
+fail = check.fail
+run = check.run
+
 LIMIT_PCT = 15.0
-
-
-def fail(message):
-    print(f"idle_power: {message}", file=sys.stderr)
-    print("CHECK idle_power FAIL no figure")
-    sys.exit(1)
-
-
-def run(command, log, **options):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, **options)
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        fail(f"{command[0]} failed, see {log}")
-    return result.stdout
 
 
 def figure(log_name, name):
@@ -44,15 +32,6 @@ def cell_power_mw(report):
     groups = json.loads(report.read_text())
     cells = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
     return 1000.0 * cells
-
-
-def refresh(path):
-    """Move path.new over path unless they are equal, so that an unchanged input keeps its time."""
-    new = path.with_name(path.name + ".new")
-    if path.is_file() and path.read_bytes() == new.read_bytes():
-        new.unlink()
-    else:
-        new.replace(path)
 
 
 results = "build/flow/results/ihp-sg13g2/ecr_chip/base"

@@ -4,38 +4,16 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
+from check_tools import Check, refresh
+
+check = Check("scan_shift")
+fail = check.fail
+run = check.run
+
 CHAINS = 8
-
-
-def fail(message):
-    print(f"scan_shift: {message}", file=sys.stderr)
-    print("CHECK scan_shift FAIL no figure")
-    sys.exit(1)
-
-
-def run(command, log, **options):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, **options)
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        fail(f"{command[0]} failed, see {log}")
-    return result.stdout
-
-
-def refresh(path):
-    """Move path.new over path unless they are equal, so that an unchanged input keeps its time."""
-    new = path.with_name(path.name + ".new")
-    if path.is_file() and path.read_bytes() == new.read_bytes():
-        new.unlink()
-    else:
-        new.replace(path)
-
 
 results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
 reports = "build/flow/reports/ihp-sg13g2/ecr_chip/base"
