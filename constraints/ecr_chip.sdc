@@ -130,8 +130,8 @@ if {$mode in {shift capture}} {
     lappend ingress_names "ing_data\[$bit\]"
   }
   set ingress_inputs [get_ports $ingress_names]
-  set_input_delay -clock scan_clk0 -max 2.0 $ingress_inputs
-  set_input_delay -clock scan_clk0 -min 1.0 $ingress_inputs
+  set_input_delay -clock scan_clk1 -max 2.0 $ingress_inputs
+  set_input_delay -clock scan_clk1 -min 1.0 $ingress_inputs
 
   set_input_delay -clock scan_clk3 -max 2.0 [get_ports eg_ready]
   set_input_delay -clock scan_clk3 -min 1.0 [get_ports eg_ready]

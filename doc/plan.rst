@@ -220,13 +220,14 @@ capture use the same pins.
      - Test clock
      - Root muxes (functional source)
    * - 0
-     - ingress write side, FIFO read side, merge window
+     - merge window
      - ``clk``
-     - ``u_mux_g0`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST)
+     - ``u_mux_g0`` (``clk``)
    * - 1
-     - descrambler, compressor, SPI and registers, MBIST, reset and test control
+     - ingress write side, FIFO read side, descrambler, compressor, SPI and registers, MBIST, reset and
+       test control
      - ``spi_sclk``
-     - ``u_mux_g1`` (``clk``), ``u_mux_spi`` (``spi_sclk``)
+     - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
      - directory pipeline, bitmaps, bank write registers
      - ``spi_cs_n``
@@ -236,10 +237,13 @@ capture use the same pins.
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``)
 
-These boundaries are a first split. After the first synthesis they move so that the four groups hold equal
-flip-flop counts within 15%, and a boundary never splits the registers under one clock gate. The divider
-register ``div2_q`` is clocked by ``clk_g3``. In MBIST mode ``u_mux_ing`` selects ``clk``, so the FIFO's port
-A runs on the core clock.
+The first split put the ingress in group 0 with the merge window. Counted on the placed netlist with the
+merge window at 24 entries (run place-7's RTL with the idle-power gates), that gave 1,933, 1,193, 1,858 and
+1,585 flip-flops, and group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to group
+1 the groups hold about 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's
+registers are split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
+group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
+The divider register ``div2_q`` is clocked by ``clk_g3``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -249,8 +253,12 @@ the root where they stop the most registers. Each unit drives its datapath regis
 ``ecr_clock_gate`` (``sg13g2_slgcp_1``), with its enable registered one cycle ahead from the unit's valid
 bits and its test enable on ``scan_en``. The gated registers are the merge window, the descrambler and
 compressor, the directory pipeline, each bank's write and read registers, the drain and spill queue, and
-the egress. Valid bits, pointers, counters and state machines run on the free group clock, and so do the
-ingress capture registers, the FIFO pointers and synchronizers, and the SPI. SRAM clocks are never gated.
+the egress. The first layout's idle power (28% of full load, run place-5) showed that the free-running
+control state cost most of it, so valid-driven gates now also cover the pointers, counters, state machines,
+the ingress capture registers (enabled by ``ing_valid``) and the MBIST controller (enabled in MBIST mode
+only). What stays on the free group clock is the pipeline's valid bits, the FIFO pointer synchronizers and
+other synchronizers, the egress boundary registers and the SPI, whose clock is stopped between transfers.
+SRAM clocks are never gated.
 
 Resets
 ------

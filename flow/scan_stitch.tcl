@@ -6,7 +6,7 @@ set block [ecr_block]
 set db [ord::get_db]
 
 # Test clock group of each root mux in the clock hub
-set group_of_mux {u_mux_g0 0 u_mux_ing 0 u_mux_g1 1 u_mux_spi 1 u_mux_g2 2 u_mux_g3 3 u_mux_div2 3}
+set group_of_mux {u_mux_g0 0 u_mux_ing 1 u_mux_g1 1 u_mux_spi 1 u_mux_g2 2 u_mux_g3 3 u_mux_div2 3}
 
 # Walk up a flop's clock net through buffers, inverters and clock gates to
 # its root mux. The branch is the first gate or mux met, with the number of

@@ -9,7 +9,7 @@ module ecr_clock_hub (
   input  logic mbist_mode,
   input  logic rst_n,
   output logic clk_g0,
-  output logic ing_clk_g0,
+  output logic ing_clk_g1,
   output logic clk_g1,
   output logic spi_clk_g1,
   output logic clk_g2,
@@ -29,16 +29,6 @@ module ecr_clock_hub (
     .clk_out (clk_g0)
   );
 
-  // MBIST runs FIFO port A on the core clock, so its read path is timed from one clock.
-  assign ing_select = scan_mode | mbist_mode;
-
-  ecr_clock_mux u_mux_ing (
-    .clk0    (ing_clk),
-    .clk1    (clk),
-    .select  (ing_select),
-    .clk_out (ing_clk_g0)
-  );
-
   // Group 1
   ecr_clock_mux u_mux_g1 (
     .clk0    (clk),
@@ -52,6 +42,17 @@ module ecr_clock_hub (
     .clk1    (spi_sclk),
     .select  (scan_mode),
     .clk_out (spi_clk_g1)
+  );
+
+  // The ingress write side belongs to group 1 in scan. Taking clk_g1 as the second input gives it the
+  // group 1 test clock in scan and the core clock in MBIST, where FIFO port A must be timed from clk.
+  assign ing_select = scan_mode | mbist_mode;
+
+  ecr_clock_mux u_mux_ing (
+    .clk0    (ing_clk),
+    .clk1    (clk_g1),
+    .select  (ing_select),
+    .clk_out (ing_clk_g1)
   );
 
   // Group 2

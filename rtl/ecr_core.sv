@@ -22,7 +22,7 @@ module ecr_core #(
 
   // Clocks and resets
   logic clk_g0;
-  logic ing_clk_g0;
+  logic ing_clk_g1;
   logic clk_g1;
   logic spi_clk_g1;
   logic clk_g2;
@@ -136,7 +136,7 @@ module ecr_core #(
     .mbist_mode  (mbist_mode),
     .rst_n       (rst_spi_n),
     .clk_g0      (clk_g0),
-    .ing_clk_g0  (ing_clk_g0),
+    .ing_clk_g1  (ing_clk_g1),
     .clk_g1      (clk_g1),
     .spi_clk_g1  (spi_clk_g1),
     .clk_g2      (clk_g2),
@@ -146,7 +146,7 @@ module ecr_core #(
 
   ecr_test_control u_test_control (
     .clk                   (clk_g1),
-    .ing_clk               (ing_clk_g0),
+    .ing_clk               (ing_clk_g1),
     .div2_clk              (clk_div2_g3),
     .rst_n                 (rst_n),
     .test_mode             (test_mode),
@@ -163,9 +163,9 @@ module ecr_core #(
 
   // Front end
   ecr_ingress u_ingress (
-    .ing_clk            (ing_clk_g0),
+    .ing_clk            (ing_clk_g1),
     .rst_ing_n          (rst_ing_n),
-    .clk                (clk_g0),
+    .clk                (clk_g1),
     .rst_core_n         (rst_core_n),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
@@ -319,7 +319,7 @@ module ecr_core #(
     .spi_clk               (spi_clk_g1),
     .rst_spi_n             (rst_spi_n),
     .clk                   (clk_g1),
-    .ing_clk               (ing_clk_g0),
+    .ing_clk               (ing_clk_g1),
     .rst_ing_base_n        (rst_ing_base_n),
     .scan_mode             (scan_mode),
     .scan_en               (scan_en),
@@ -373,13 +373,13 @@ module ecr_core #(
 
   // SRAMs
   ecr_sram_fifo u_fifo (
-    .wr_clk       (ing_clk_g0),
+    .wr_clk       (ing_clk_g1),
     .wr_rst_n     (rst_ing_n),
     .wr_req       (fifo_wr_req),
     .wr_addr      (fifo_wr_addr),
     .wr_data      (fifo_wr_data),
     .a_rdata      (fifo_a_rdata),
-    .rd_clk       (clk_g0),
+    .rd_clk       (clk_g1),
     .rd_rst_n     (rst_core_n),
     .rd_req       (fifo_rd_req),
     .rd_addr      (fifo_rd_addr),

@@ -260,7 +260,7 @@ result [expr {$top_metals && [llength $stray] == 0}] grid_layers "supply wires o
 # Scan chains
 # Chain i starts at ing_data[i], ends at eg_data[i] and stays in group i/2. A group is found by walking
 # a flop's clock back through buffers, inverters and gates to its root mux in the clock hub.
-set group_of_mux {u_mux_g0 0 u_mux_ing 0 u_mux_g1 1 u_mux_spi 1 u_mux_g2 2 u_mux_g3 3 u_mux_div2 3}
+set group_of_mux {u_mux_g0 0 u_mux_ing 1 u_mux_g1 1 u_mux_spi 1 u_mux_g2 2 u_mux_g3 3 u_mux_div2 3}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
