@@ -679,6 +679,56 @@
 
   // Every run meets the bank of the run before it
 
+  // Two buckets fill with the link held, so the drain of the second one waits for the
+  // host. Runs to other buckets keep arriving meanwhile, and the last four written
+  // before the host lets go land in bank 0. The drained buckets move through all eight
+  // rows mod 8 over the rounds, so in some round the waiting drain read is on bank 0
+  // too, and it must still read its own bucket once the link frees.
+  task automatic drain_meets_writes();
+    random_source source;
+    record_t      records [$];
+    record_t      round [$];
+    int           first_row;
+    int           other_row;
+    int           last_written;
+
+    source = new(52);
+    other_row = 1;
+    for (int round_number = 0; round_number < SLOTS; round_number++) begin
+      round.delete();
+      first_row = 384 + 17 * round_number;
+      for (int row = first_row; row < first_row + 2; row++)
+        for (int s = 0; s < SLOTS; s++)
+          round.push_back('{make_address(row, 4 * s), source.nonzero_mask(), 1'b0});
+
+      // The window keeps the last 24 records and the compressor the run of the one
+      // before them, so the record 26th from the end of the round is the last written.
+      // A bucket's first run goes to bank row mod 8.
+      last_written = 2 * SLOTS + 12 - 1;
+      while (round.size() < last_written + 26) begin
+        if (round.size() > last_written - 4 && round.size() <= last_written) begin
+          round.push_back('{make_address(8 * (4 * round_number + last_written - round.size()), 21),
+                            source.nonzero_mask(), 1'b0});
+        end else begin
+          round.push_back('{make_address(other_row, 21), source.nonzero_mask(), 1'b0});
+          other_row += other_row % SLOTS == SLOTS - 1 ? 2 : 1;
+        end
+      end
+      records = {records, round};
+
+      ready_level = 1'b0;
+      queue_records(round, 0);
+      wait_ingress_idle();
+      #1000;
+      ready_level = 1'b1;
+      wait_for_words($sformatf("drains of round %0d", round_number), 2 * SLOTS * (round_number + 1), 20.0e3);
+    end
+
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_record(records[$], 0);
+    expect_pattern("drain reads among writes", predict(records));
+  endtask
+
   task automatic run_conflict();
     random_source source;
     record_t      records [$];
@@ -692,6 +742,8 @@
     records[records.size() - 1].last = 1'b1;
     queue_records(records, 0);
     expect_pattern("bank conflicts", predict(records));
+
+    drain_meets_writes();
     final_checks(0);
   endtask
 
