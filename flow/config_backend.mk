@@ -1,0 +1,21 @@
+# Back-end settings on top of the block's own configuration
+
+BACKEND_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(BACKEND_DIR)/config.mk
+
+# Clock tree
+# The IHP cells allow a fanout of 8, which binds the tree's leaf clusters too.
+# The tree stage is flow/cts_build.tcl, which reads CTS_ARGS whole.
+# Buffers every 200 um keep the trunks from the hub at the south-east corner
+# to 7 levels or so, where 100 um gave up to 5.5 ns of insertion delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 8 -distance_between_buffers 200 -apply_ndr none
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
