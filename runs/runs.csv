@@ -8,3 +8,4 @@ place-4,8a8af28,3_5 detailed placement with setup repair,-0.350,-1.12,,0.099,,63
 place-5,24fc396,3_5 detailed placement with setup repair,-0.286,-0.98,,0.099 (global route trial 0),,683114
 place-6,205779a,3_5 detailed placement with setup repair,-0.228,-0.90,,0.099,,691833
 place-7,55d1a72,3_5 detailed placement with setup repair,-0.377,-4.64,,0.099,,697428
+place-8,094dd4f,3_5 detailed placement with setup repair,-0.115,-0.285,,0.099,,695066
