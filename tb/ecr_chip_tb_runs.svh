@@ -677,8 +677,6 @@
     final_checks(0);
   endtask
 
-  // Every run meets the bank of the run before it
-
   // Two buckets fill with the link held, so the drain of the second one waits for the
   // host. Runs to other buckets keep arriving meanwhile, and the last four written
   // before the host lets go land in bank 0. The drained buckets move through all eight
@@ -701,11 +699,11 @@
         for (int s = 0; s < SLOTS; s++)
           round.push_back('{make_address(row, 4 * s), source.nonzero_mask(), 1'b0});
 
-      // The window keeps the last 24 records and the compressor the run of the one
-      // before them, so the record 26th from the end of the round is the last written.
+      // The window keeps the last MERGE_ENTRIES records and the compressor the run of
+      // the one before them, so the last record written comes just ahead of those.
       // A bucket's first run goes to bank row mod 8.
       last_written = 2 * SLOTS + 12 - 1;
-      while (round.size() < last_written + 26) begin
+      while (round.size() < last_written + MERGE_ENTRIES + 2) begin
         if (round.size() > last_written - 4 && round.size() <= last_written) begin
           round.push_back('{make_address(8 * (4 * round_number + last_written - round.size()), 21),
                             source.nonzero_mask(), 1'b0});
@@ -728,6 +726,8 @@
     queue_record(records[$], 0);
     expect_pattern("drain reads among writes", predict(records));
   endtask
+
+  // Every run meets the bank of the run before it, then drain reads meet writes
 
   task automatic run_conflict();
     random_source source;
