@@ -1,9 +1,9 @@
-# Register clock latency by clock: count, earliest, mean and latest arrival
+# Register clock latency by clock: count, spread and the middle 90%
 
 # In the capture mode each test clock is one group. Macros and lockup latches
 # are left out, since the SRAM clocks are meant to run early.
-puts [format "%-10s %6s %8s %8s %8s %8s   %8s %8s %8s" clock registers \
-  "slow min" mean max skew "fast min" max skew]
+puts [format "%-10s %6s | %7s %7s %7s %7s %7s | %7s %7s %7s" clock registers \
+  "slow min" p5 mean p95 max "fast min" p95 max]
 foreach clock [all_clocks] {
   set late {}
   set early {}
@@ -18,13 +18,16 @@ foreach clock [all_clocks] {
       lappend early $fast
     }
   }
-  if {[llength $late] == 0} {
+  set count [llength $late]
+  if {$count == 0} {
     continue
   }
   set late [lsort -real $late]
   set early [lsort -real $early]
-  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-  puts [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f   %8.3f %8.3f %8.3f" [get_name $clock] [llength $late] \
-    [lindex $late 0] $mean [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}] \
-    [lindex $early 0] [lindex $early end] [expr {[lindex $early end] - [lindex $early 0]}]]
+  set p5 [expr {int(0.05 * ($count - 1))}]
+  set p95 [expr {int(0.95 * ($count - 1))}]
+  set mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+  puts [format "%-10s %6d | %7.3f %7.3f %7.3f %7.3f %7.3f | %7.3f %7.3f %7.3f" [get_name $clock] $count \
+    [lindex $late 0] [lindex $late $p5] $mean [lindex $late $p95] [lindex $late end] \
+    [lindex $early 0] [lindex $early $p95] [lindex $early end]]
 }
