@@ -9,4 +9,4 @@ place-5,24fc396,3_5 detailed placement with setup repair,-0.286,-0.98,,0.099 (gl
 place-6,205779a,3_5 detailed placement with setup repair,-0.228,-0.90,,0.099,,691833
 place-7,55d1a72,3_5 detailed placement with setup repair,-0.377,-4.64,,0.099,,697428
 place-8,094dd4f,3_5 detailed placement with setup repair,-0.115,-0.285,,0.099,,695066
-cts-1,ddf3ab7,4 clock tree with repair in four modes,-1.460,-30.17,-5.07,,,827279
+cts-1,1cac5b0,4 clock tree with repair in four modes,-1.460,-30.17,-5.07,,,827279
