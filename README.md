@@ -3,34 +3,40 @@
 The ECR chip takes one DUT site's fail records from a memory tester, merges repeated addresses, maps logical
 to physical addresses, compresses runs of equal masks, sorts the runs into 512 row buckets and streams them
 to the tester host in ascending row order. It is one flat IHP SG13G2 die with an 81-pad ring, ten SRAM
-macros and about 38,000 placed cells, clocked at 115 MHz, with staggered-shift scan and MBIST.
+macros and about 39,000 placed cells, clocked at 115 MHz, with staggered-shift scan and MBIST.
 
-![Placed layout, placement 5](runs/place-5.png)
+![Placed layout, placement 8](runs/place-8.png)
 
-The design is **not signed off**. The RTL and its testbench pass every bench run, the flow reaches detailed
-placement on the designed floorplan, and the back end (clock tree, routing, GDS) is not built yet.
-`signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL and its testbench pass every bench run and the coverage bar, the
+flow reaches detailed placement on the designed floorplan within the placed-timing bar, and a first clock
+tree has been built. Routing, the GDS and a whole sign-off run are still to come. `signoff/pending` lists
+every open item with its figure, and `runs/` holds the record of each run.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| ingress rate, sustained | at least 50.0 M records/s | 50.0 | bench workload (f06c7bf) | met |
-| records per run word | 3.5 to 3.6 | 3.5504 | bench workload (f06c7bf) | met |
-| records lost at full rate | 0 | 0 | bench workload (f06c7bf) | met |
-| eviction to bank write | at most 9 core cycles | 8 | bench, latency assertion (f06c7bf) | met on RTL |
-| bench runs | all pass | 11 of 11 | `signoff --only bench` (f06c7bf) | met |
-| coverage | 90% lines and branches | passes | `signoff --only coverage` (0a9886a) | met |
-| mutants | 26 of 30, 14 of 20 in control | 21 of 30, 14 of 20 | `signoff --only mutants` (0a9886a) | open |
-| logic cells | about 32,000 (ceiling 64,000) | 28,135 after synthesis | place-5 (24fc396) | `MERGE_ENTRIES` = 24 |
-| placed setup, func, slow corner | WNS no worse than -0.43 ns at placement | -0.286 ns | place-5 (24fc396) | met at placement |
-| utilization | 53% | 51.7% at placement | place-5 (24fc396) | provisional |
-| hold, every mode | no violation at the fast corner | not timed | | open |
-| static IR drop | 1.6% at workload power (sign-off) | not run | | open |
-| IR at 1.25 x shift power | 2% per rail | 0.587% on the placed database, fed over all top straps | scan checks (b4d4e9f) | estimate |
-| idle standard-cell power | at most 15% of full load | 28.3% on the placed database, no clock tree | checks (8b69491) | open |
-| hold buffers | under 8% of cell area | no hold repair yet | | open |
-| DRC, LVS | no marker | no GDS yet | | open |
+| ingress rate, sustained | at least 50.0 M records/s | 50.0 | bench workload (ddf3ab7) | met on RTL |
+| records per run word | 3.5 to 3.6 | 3.5504 | bench workload (ddf3ab7) | met on RTL |
+| records lost at full rate | 0 | 0 | bench workload (ddf3ab7) | met on RTL |
+| eviction to bank write | at most 9 core cycles | 8 | bench, latency assertion (ddf3ab7) | met on RTL |
+| bench runs | all pass | 11 of 11 | `signoff --only bench` (ddf3ab7) | met on RTL |
+| coverage | 90% of lines and branches | passes | `signoff --only coverage` (ddf3ab7) | met |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 16 of 20 | `signoff --only mutants` (ddf3ab7) | open, survivors in `signoff/pending` |
+| logic cells | about 32,000 (ceiling 64,000) | 28,229 after synthesis, `MERGE_ENTRIES` = 24 | place-8 (094dd4f) | nearest value in the accepted range |
+| placed setup, func, slow corner | WNS no worse than -0.43 ns at placement | -0.115 ns | place-8 (094dd4f) | met at placement |
+| utilization | 53% | 52% at placement | place-8 (094dd4f) | provisional until RTL freeze |
+| test groups | equal flop counts within 15% | 1,534, 1,592, 1,858, 1,585 (mean 1,642) | place-8 (094dd4f) | met |
+| setup after the clock tree, func | no violation | -1.46 ns | cts-1, on placement 5 (6bf91d9) | open |
+| hold, every mode, fast corner | no violation | capture met, func and mbist -5.07 ns in a two-corner session | cts-1 (6bf91d9) | open |
+| idle standard-cell power | at most 15% of full load | 7.0%, placed, no clock tree | place-8 with `scripts/idle_power.py` (094dd4f) | estimate |
+| IR at 1.25 x shift power | 2% per rail | 0.587%, placed, fed over all top straps | place-5 with `scripts/shift_ir.py` (b4d4e9f) | estimate |
+| static IR drop, sign-off | 1.6% at workload power | not run | | open |
+| hold buffers | under 8% of cell area | not measured after hold repair | | open |
+| DRC, LVS, antennas | no marker | no GDS yet | | open |
+
+Figures from placed databases use parasitics estimated from placement, and the SRAMs are timed by the kit's
+Liberty views. No figure here comes from a routed or extracted database yet.
 
 ## Layout of the repository
 
