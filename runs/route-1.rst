@@ -1,0 +1,55 @@
+Route 1: global routing overflows in the north bank channel
+===========================================================
+
+Global routing ran on the clock tree database after its first functional
+repair (``4_3_repair_func.odb``, copied into the flow variant
+``backend_route``) with ``make -f flow/backend.mk route
+FLOW_VARIANT=backend_route NUM_CORES=7``. Incremental repair at global route
+is skipped (``SKIP_INCREMENTAL_REPAIR = 1``), so the stage only routes and
+then repairs antennas. It never reached detailed routing.
+
+The first attempt held back 0.65 of Metal2, 0.5 of Metal3 and 0.15 of
+Metal4 and Metal5, the reserve that speeds up detailed routing on other IHP
+designs::
+
+  Layer     Direction    Resources     Resources    Reduction (%)
+  Metal2     Vertical      2770137        922353          66.70%
+  Metal3     Horizontal    3280374       1561349          52.40%
+
+After pin access (252 s) it was still in its extra rounds against overflow
+at round 14 of 30, 15 minutes in, and was stopped. The second attempt, with
+0.3 on Metal2 and Metal3, ran all 30 rounds and failed::
+
+  Metal3         2137121        317885           14.87%             1 /  0 / 12
+  Metal5         2694975        204827            7.60%             2 /  0 / 64
+  Total          8913878        837516            9.40%             3 /  0 / 76
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Overall use is under 15% on every layer, so the die has room. All 70
+overflowing gcells lie in the north bank channel, between the top of banks
+2 and 3 (y = 2539 um) and the bottom of banks 0 and 1 (y = 2689 um), in two
+spots: x = 1418 to 1500 um and x = 2397 to 2441 um. They are horizontal, with
+one or two wires over capacities of 23 to 25, and the nets there are the
+bank data (``u_bank2.rdata``, ``bank_wdata``, ``u_sorter.channel_data``).
+The report shrank from 40,992 lines after round 5 to 272 after round 30, so
+the router was converging, but too slowly.
+
+========================  ==================  ==================
+                          attempt 1           attempt 2
+========================  ==================  ==================
+Metal2 / Metal3 reserve   0.65 / 0.5          0.3 / 0.3
+Metal4 / Metal5 reserve   0.15 / 0.15         0.15 / 0.15
+extra rounds              14, stopped         30
+total overflow            not reported        76 (Metal3 12, Metal5 64)
+run time                  15 min              31.5 min
+========================  ==================  ==================
+
+The fix being tried next keeps less of the horizontal layers in reserve,
+0.15 on Metal3 and none on Metal5, since the overflow of one or two wires is
+under the 18% of Metal5 that its reserve took. It runs on the end of the clock
+tree chain (``backend/4_cts.odb``, all four modes repaired). If the channel
+still overflows, the north channel needs more height or the crossbar fewer
+wires through it, which is a floorplan change.
+
+Nothing was detailed-routed, so there is no DRC count, no antenna result, no
+routed picture and no GDS from this run.
