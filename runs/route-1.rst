@@ -34,22 +34,29 @@ bank data (``u_bank2.rdata``, ``bank_wdata``, ``u_sorter.channel_data``).
 The report shrank from 40,992 lines after round 5 to 272 after round 30, so
 the router was converging, but too slowly.
 
-========================  ==================  ==================
-                          attempt 1           attempt 2
-========================  ==================  ==================
-Metal2 / Metal3 reserve   0.65 / 0.5          0.3 / 0.3
-Metal4 / Metal5 reserve   0.15 / 0.15         0.15 / 0.15
-extra rounds              14, stopped         30
-total overflow            not reported        76 (Metal3 12, Metal5 64)
-run time                  15 min              31.5 min
-========================  ==================  ==================
+========================  ============  ============  ============
+                          attempt 1     attempt 2     attempt 3
+========================  ============  ============  ============
+Metal2 / Metal3 reserve   0.65 / 0.5    0.3 / 0.3     0.3 / 0.15
+Metal4 / Metal5 reserve   0.15 / 0.15   0.15 / 0.15   0.15 / 0
+extra rounds              14, stopped   30            12
+total overflow            not reported  76            0
+run time (min)            15            31.5          9.4
+========================  ============  ============  ============
 
-The fix being tried next keeps less of the horizontal layers in reserve,
-0.15 on Metal3 and none on Metal5, since the overflow of one or two wires is
-under the 18% of Metal5 that its reserve took. It runs on the end of the clock
-tree chain (``backend/4_cts.odb``, all four modes repaired). If the channel
-still overflows, the north channel needs more height or the crossbar fewer
-wires through it, which is a floorplan change.
+The third attempt keeps less of the horizontal layers in reserve, 0.15 on
+Metal3 and none on Metal5, since the overflow of one or two wires was under
+the 18% of Metal5 that its reserve took. It ran on the end of the clock tree
+chain (``backend/4_cts.odb``, all four modes repaired, flow variant
+``backend``) and routed without overflow::
 
-Nothing was detailed-routed, so there is no DRC count, no antenna result, no
-routed picture and no GDS from this run.
+  Metal3         2702824        318565           11.79%             0 /  0 /  0
+  Metal5         3273124        186147            5.69%             0 /  0 /  0
+  Total         10057730        803740            7.99%             0 /  0 /  0
+  [INFO GRT-0014] Routed nets: 44483
+
+Its antenna repair and detailed routing had not finished when this record
+was written.
+
+Nothing was detailed-routed by then, so there is no DRC count, no antenna
+result, no routed picture, no GDS and no sign-off run from this record.
