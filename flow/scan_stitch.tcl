@@ -115,9 +115,18 @@ foreach group {0 1 2 3} {
         lappend keyed [list {*}[serpentine_key $inst $column_width] $branch $inst]
       }
     }
+    # A synchronizer's first stage goes ahead of the rest of its branch, so that
+    # no lockup latch follows it and its output keeps a single data load
+    set first_stages {}
+    set others {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered [lrange $item 2 3]
+      if {[string match *sync_stage1* [[lindex $item 3] getName]]} {
+        lappend first_stages [lrange $item 2 3]
+      } else {
+        lappend others [lrange $item 2 3]
+      }
     }
+    lappend ordered {*}$first_stages {*}$others
   }
 
   set half [expr {([llength $ordered] + 1) / 2}]

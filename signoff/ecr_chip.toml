@@ -93,6 +93,13 @@ ports = []
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after global placement. With scan_en low and test_mode[0] low the chip is in its functional or MBIST mode, where the scan outputs on eg_data[7:0] carry functional data."
 
+# Scan lockup latches
+
+[[allow]]
+what = "latch"
+names = ["u_core.scan_lockup_*"]
+reason = "Scan stitching places a lockup latch (sg13g2_dllrq_1, reset tied high) wherever a chain moves between clock branches of one group, so that hold holds across the branch skew in shift."
+
 # Crossings
 
 [[crossing]]
@@ -114,15 +121,15 @@ reason = "The CTRL reset bits hold the core or the ingress domain in reset throu
 
 [[crossing]]
 scheme = "synchroniser"
-to = ["*u_wr_pointer_sync.sync_stage1*", "*u_wr_running_sync.sync_stage1"]
+to = ["*u_wr_pointer_sync.sync_stage1*"]
 from = ["*"]
-reason = "FIFO write pointer in Gray code, published once per record, and the write side's running flag of the pointer reset handshake."
+reason = "FIFO write pointer in Gray code, published once per record."
 
 [[crossing]]
 scheme = "synchroniser"
-to = ["*u_rd_pointer_sync.sync_stage1*", "*u_rd_alive_sync.sync_stage1"]
+to = ["*u_rd_pointer_sync.sync_stage1*"]
 from = ["*"]
-reason = "FIFO read pointer in Gray code and the read side's alive flag of the pointer reset handshake."
+reason = "FIFO read pointer in Gray code."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -180,10 +187,10 @@ reason = "test_mode is held for the whole of each mode."
 
 [[crossing]]
 scheme = "other"
-to = ["*u_ingress.u_write.capture_data*", "*u_ingress.u_write.capture_valid"]
+to = ["*u_ingress.u_write.capture_data*", "*u_ingress.u_write.capture_valid", "*u_ingress.u_write.u_capture_clock_gate*"]
 from = ["*"]
 modes = ["mbist"]
-reason = "In MBIST mode the ingress side runs on clk while its pins keep their ing_clk budget. The tester holds the ingress pins idle during MBIST."
+reason = "In MBIST mode the ingress side and the gate that ing_valid opens for its capture registers run on clk while the pins keep their ing_clk budget. The tester holds the ingress pins idle during MBIST."
 
 [[crossing]]
 scheme = "other"
