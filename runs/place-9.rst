@@ -28,8 +28,9 @@ failing endpoints, clk              12              14
 ==================================  ==============  ==============
 
 The netlist differs from placement 8 only in the scan connections, yet the
-worst path inside the sorter moved from -0.115 to -0.374 ns, because the
-repair after placement starts from a different global placement. That spread
+worst path inside the sorter moved from -0.115 to -0.374 ns. Global
+placement was the same, so the difference comes from the repair steps after
+stitching, which start from other scan nets and end elsewhere. That spread
 of about 0.25 ns between near-identical runs is the noise of the placed
 figure, and the bucket search in the sorter is the path to shorten in the
 RTL if the routed timing confirms it.

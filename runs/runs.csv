@@ -12,4 +12,4 @@ place-8,094dd4f,3_5 detailed placement with setup repair,-0.115,-0.285,,0.099,,6
 cts-1,1cac5b0,4 clock tree with repair in four modes,-1.460,-30.17,-5.07,,,827279
 route-1,1cac5b0,5_1 global route (failed),-1.40,-28.8,-5.07,76,,807695
 route-2,93a21fb,5_1 global route (detailed route not finished),-1.460,-30.17,-5.07,0,,827279
-place-9,ab5a380,3_5 detailed placement with setup repair,-0.374,-0.855,,0.100,,695180
+place-9,ab5a380,3_5 detailed placement with setup repair,-0.374,-0.855,,0.099,,695180

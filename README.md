@@ -24,7 +24,7 @@ every open item with its figure, and `runs/` holds the record of each run.
 | coverage | 90% of lines and branches | passes | `signoff --only coverage` (ddf3ab7) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 16 of 20 | `signoff --only mutants` (ddf3ab7) | open, survivors in `signoff/pending` |
 | logic cells | about 32,000 (ceiling 64,000) | 28,229 after synthesis, `MERGE_ENTRIES` = 24 | place-8 (094dd4f) | nearest value in the accepted range |
-| placed setup, func, slow corner | WNS no worse than -0.43 ns at placement | -0.115 ns | place-8 (094dd4f) | met at placement |
+| placed setup, func, slow corner | WNS no worse than -0.43 ns at placement | -0.374 ns (-0.115 ns in place-8 on the same RTL) | place-9 (ab5a380) | met at placement |
 | utilization | 53% | 52% at placement | place-8 (094dd4f) | provisional until RTL freeze |
 | test groups | equal flop counts within 15% | 1,534, 1,592, 1,858, 1,585 (mean 1,642) | place-8 (094dd4f) | met |
 | setup after the clock tree, func | no violation | -1.46 ns | cts-1, on placement 5 (6bf91d9) | open |
