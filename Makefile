@@ -11,7 +11,7 @@ ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route gds signoff ci-flow model flow-clean
+.PHONY: synth floorplan place ci-flow model flow-clean
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -52,9 +52,6 @@ place: stale-steps | $(FLOW_BUILD)
 		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)/3_place.png \
 		IMAGE_WIDTH=600 openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
-cts route gds signoff:
-	@echo "make $@: this stage is not built yet" >&2
-	@exit 1
 
 # CI: global placement, then the checks on the placed database
 ci-flow: stale-steps | $(FLOW_BUILD)
@@ -70,4 +67,4 @@ flow-clean:
 		$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT) \
 		$(FLOW_BUILD)/objects/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
-include mk/checks.mk mk/ci.mk
+include flow/backend.mk mk/checks.mk mk/ci.mk

@@ -64,7 +64,9 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off of lock, design, bench and mutants; the flow through global placement with its checks; `signoff --early` on the placed database; the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, each saving a database under `build/flow` |
+| `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
+| `make cts`, `make route`, `make gds` | the back end on the placed database: clock tree with hold repair mode by mode, routing, GDS with seal ring and fill; not yet run to the end |
+| `make signoff` | `signoff run` on the results of the flow variant |
 | `make model` | the Murphi models (outside CI) |
 | `make checks` | the project's own checks |
 
