@@ -333,7 +333,7 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
    * - 0x04
      - ``HALF_DROPPED``
      - RO
-     - [15:0] records cut between their beats by a reset of one domain, saturating
+     - [15:0] records cut between their beats by a core reset, saturating
      - 0
    * - 0x05
      - ``SPILLED``
@@ -377,8 +377,9 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
      - 0
 
 A write to ``CTRL`` writes all three bits, so a host that clears the drop flag writes the reset bits it wants
-to keep with it. The counters and the drop flag are cleared by ``rst_n`` only, and keep their values through
-a core or ingress reset, so that the host can read what a domain reset lost.
+to keep with it. ``SPILLED`` and ``PATTERNS`` are cleared by ``rst_n`` only and keep their values through a
+core or ingress reset. ``DROPPED``, ``HALF_DROPPED`` and the drop flag live in the ingress domain, so they
+keep their values through a core reset and are cleared by ``rst_n`` or an ingress reset.
 
 Interrupt
 ---------
@@ -419,7 +420,7 @@ edge of the write that clears the bit.
      - the FIFO contents and both FIFO pointers, the merge window, the compressor, every bucket, the spill queue, the drain position and the egress word in progress. ``eg_valid`` and ``irq`` are low during the reset. The marker count starts again from 0.
      - the SPI logic, the registers, the descrambler set-up and the counters. The ingress stays out of reset but takes no record until the core is running again.
    * - ingress (``CTRL[1]``)
-     - the FIFO contents not yet read by the core, and both FIFO pointers. These lost records are not counted.
+     - the FIFO contents not yet read by the core, both FIFO pointers, and the ingress domain's ``DROPPED`` and ``HALF_DROPPED`` counters and drop flag. The lost records are not counted.
      - the core with every record it has already read. It resumes reading when the ingress is running again.
    * - chip (``rst_n``)
      - everything, including the counters, the drop flag and the descrambler set-up
@@ -431,8 +432,9 @@ reset is never completed, and the host discards the beats it has of it. The firs
 beat 0 of a new word. The host must not rely on
 ``eg_clk`` edges while the core domain is in reset.
 
-A record cut between its beats by a reset of one domain is dropped and ``HALF_DROPPED`` counts it once. Its
-second beat is never taken as the first beat of a record.
+A record cut between its beats by a core reset is dropped and ``HALF_DROPPED`` counts it once. A record cut
+by an ingress reset is dropped too, but the same reset clears the ingress domain's counters, so it is not
+counted. In both cases its second beat is never taken as the first beat of a record.
 
 Host rules
 ----------
@@ -473,8 +475,8 @@ Where requests meet
    * - A spilled run and a drained or swept run both ready at the egress
      - The spilled run goes first at the next word boundary.
    * - An SPI access during a core or ingress reset
-     - It is served as usual. ``STATUS`` shows the reset, and the counters hold their values.
+     - It is served as usual. ``STATUS`` shows the reset. ``SPILLED`` and ``PATTERNS`` hold their values through either reset, and ``DROPPED``, ``HALF_DROPPED`` and the drop flag through a core reset.
    * - A reset between the two beats of a record
-     - The record is dropped and counted in ``HALF_DROPPED``, or it was already taken whole. The beat after the reset never starts a record.
+     - The record is dropped, and counted in ``HALF_DROPPED`` when the reset was a core reset, or it was already taken whole. The beat after the reset never starts a record.
    * - A record arriving while either FIFO side is in reset
      - It is ignored and not counted.
