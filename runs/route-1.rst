@@ -60,3 +60,7 @@ was written.
 
 Nothing was detailed-routed by then, so there is no DRC count, no antenna
 result, no routed picture, no GDS and no sign-off run from this record.
+
+The job was then stopped during antenna repair, before it wrote
+``5_1_grt.odb``, so the next route starts again from ``backend/4_cts.odb``
+with the third attempt's reserves.

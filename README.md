@@ -8,8 +8,9 @@ macros and about 39,000 placed cells, clocked at 115 MHz, with staggered-shift s
 ![Placed layout, placement 8](runs/place-8.png)
 
 The design is **not signed off**. The RTL and its testbench pass every bench run and the coverage bar, the
-flow reaches detailed placement on the designed floorplan within the placed-timing bar, and a first clock
-tree has been built. Routing, the GDS and a whole sign-off run are still to come. `signoff/pending` lists
+flow reaches detailed placement on the designed floorplan within the placed-timing bar, and the back end has
+built a first clock tree with hold repair in all four modes and a global route with no overflow (on
+placement 5). Detailed routing, the GDS and a whole sign-off run are still to come. `signoff/pending` lists
 every open item with its figure, and `runs/` holds the record of each run.
 
 ## Targets and results
@@ -31,6 +32,7 @@ every open item with its figure, and `runs/` holds the record of each run.
 | hold, every mode, fast corner | no violation | capture met, func and mbist -5.07 ns in a two-corner session | cts-1 (6bf91d9) | open |
 | idle standard-cell power | at most 15% of full load | 7.0%, placed, no clock tree | place-8 with `scripts/idle_power.py` (094dd4f) | estimate |
 | IR at 1.25 x shift power | 2% per rail | 0.587%, placed, fed over all top straps | place-5 with `scripts/shift_ir.py` (b4d4e9f) | estimate |
+| global route overflow | 0 before detailed routing | 0 after the clock tree, 76 gcells with more Metal3 and Metal5 reserve | route-1 and route-2 (93a21fb), on placement 5 | met at global route |
 | static IR drop, sign-off | 1.6% at workload power | not run | | open |
 | hold buffers | under 8% of cell area | not measured after hold repair | | open |
 | DRC, LVS, antennas | no marker | no GDS yet | | open |
