@@ -237,11 +237,11 @@ capture use the same pins.
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``)
 
-The first split put the ingress in group 0 with the merge window. Counted on the placed netlist with the
-merge window at 24 entries (run place-7's RTL with the idle-power gates), that gave 1,933, 1,193, 1,858 and
-1,585 flip-flops, and group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to group
-1 the groups hold about 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's
-registers are split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
+The first split put the ingress in group 0 with the merge window. Counted on a placed netlist of the RTL
+with the idle-power gates, just before the move, that gave 1,933, 1,193, 1,858 and 1,585 flip-flops, and
+group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to group 1, run place-8's scan
+report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's registers are
+split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
 The divider register ``div2_q`` is clocked by ``clk_g3``.
 
