@@ -75,6 +75,7 @@
       "+test=reset_chip",
       "+test=buckets",
       "+test=conflict",
+      "+test=drain_race",
       "+test=eop",
       "+test=backpressure",
       "+test=spi",

@@ -102,8 +102,13 @@ The Murphi models found no hole in the sorter's rules, but they fixed six decisi
 after an end of pattern is taken, and three more). model/README.rst lists them with the counterexamples of
 the fault variants. The R1 sequences, nine runs to one bucket and an end of pattern behind a held drain
 are directed cases of runs ``buckets`` and ``eop``. The model's drain-clear race (a run to a bucket whose
-drain ends while the run is between its directory read and its update) is not yet a directed bench case,
-and the pending list carries it.
+drain ends while the run is between its directory read and its update) is run ``drain_race``. There the
+runs of one bucket leave the merge window one a cycle, and a ninth run follows the eighth at every gap
+through the drain's read of the bucket. The port rules let that run spill until the bucket is emptied,
+so a second series holds the read of the last slot behind bank writes to its bank, and a ninth run that
+reads the directory in the cycle of that read or later must take slot 0. With the non-empty bit
+registered in the read stage, or with the clear left out of its lookup, that run spills and the case
+fails, while the first series passes either fault.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -487,6 +487,7 @@ module ecr_chip_tb;
       "reset_chip":    run_reset_chip();
       "buckets":       run_buckets();
       "conflict":      run_conflict();
+      "drain_race":    run_drain_race();
       "eop":           run_eop();
       "backpressure":  run_backpressure();
       "spi":           run_spi();

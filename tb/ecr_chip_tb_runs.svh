@@ -747,6 +747,106 @@
     final_checks(0);
   endtask
 
+  // A drain's clear against a late run to the same bucket
+
+  // Eight runs fill bucket 256 and the drain starts on it. A ninth run to it follows, behind
+  // some flood runs and a gap run. All of them wait in the merge window until the zero-mask
+  // end-of-pattern record flushes it, so from the eighth run on they reach the sorter one a cycle.
+
+  // The eighth run, the flood, the gap and the ninth run must all be in the window at the flush
+  localparam int RACE_ROW = 256;
+  localparam int RACE_FLOOD = 18;
+  localparam int RACE_FREE_GAPS = MERGE_ENTRIES - 2;
+  localparam int RACE_FLOOD_GAPS = MERGE_ENTRIES - RACE_FLOOD - 2;
+
+  function automatic bit [63:0] race_records(ref record_t records [$], input int flood, input int gap,
+                                             random_source source);
+    bit [31:0] mask;
+
+    records.delete();
+    for (int s = 0; s < SLOTS; s++)
+      records.push_back('{make_address(RACE_ROW, 4 * s), source.nonzero_mask(), 1'b0});
+
+    // Flood runs take slot 0 of empty buckets in bank 7, which holds the last slot of bucket 256
+    for (int i = 0; i < flood; i++)
+      records.push_back('{make_address(7 + 8 * i, 11), source.nonzero_mask(), 1'b0});
+
+    // The gap is one run of consecutive addresses, which delays the ninth run by one cycle per
+    // record and writes a single bank
+    mask = source.nonzero_mask();
+    for (int k = 0; k < gap; k++)
+      records.push_back('{make_address(136, 300 + k), mask, 1'b0});
+
+    mask = source.nonzero_mask();
+    records.push_back('{make_address(RACE_ROW, 200), mask, 1'b0});
+    records.push_back(marker_record(0, 0, 32'h0));
+    return make_run_word(make_address(RACE_ROW, 200), 1, mask);
+  endfunction
+
+  task automatic race_attempt(int flood, int gap, random_source source, output bit spilled);
+    record_t      records [$];
+    bit [63:0]    ninth;
+    bit [63:0]    words [$];
+    pattern_check result;
+    string        name;
+
+    name = $sformatf("flood %0d gap %0d", flood, gap);
+    ninth = race_records(records, flood, gap, source);
+    queue_records(records, 0);
+    collect_pattern(name, words, 50.0e3);
+    check_words(name, predict(records), words, result);
+    spilled = 1'b0;
+    foreach (words[i])
+      if ({1'b0, words[i][62:0]} == ninth)
+        spilled = word_spilled(words[i]);
+    if (spilled)
+      $display("%0t %s: ninth run spilled", $time, name);
+    else
+      $display("%0t %s: ninth run stored", $time, name);
+  endtask
+
+  task automatic run_drain_race();
+    random_source source;
+    bit           spilled;
+    int           first_stored;
+
+    source = new(81);
+    start_chip();
+
+    // Free drain. The gaps carry the ninth run across the drain's whole read of the bucket. It
+    // spills while the bucket is full, and once a gap lets the clear land first, longer gaps must too.
+    first_stored = -1;
+    for (int gap = 0; gap <= RACE_FREE_GAPS; gap++) begin
+      race_attempt(0, gap, source, spilled);
+      if (gap == 0 && !spilled)
+        fail("free drain: the ninth run right behind the eighth did not spill");
+      if (spilled && first_stored >= 0)
+        fail($sformatf("free drain gap %0d: the ninth run spilled, although gap %0d stored it", gap,
+                       first_stored));
+      if (!spilled && first_stored < 0)
+        first_stored = gap;
+    end
+    $display("%0t free drain: the ninth run is stored from gap %0d on", $time, first_stored);
+    if (first_stored < 0 || first_stored > RACE_FLOOD)
+      fail($sformatf("free drain: the ninth run is stored from gap %0d on, expected 1 to %0d", first_stored,
+                     RACE_FLOOD));
+
+    // Flooded drain. The port rules let the ninth run spill until the bucket is emptied, so the
+    // free drain cannot tell a late clear from a run that missed it. Here the flood pins the clear.
+    // A bank write wins over a drain read, so the read of the last slot, which the free drain shows
+    // is asked for within the flood, waits until the cycle after the last flood run. With two gap
+    // records or more the ninth run reads the directory in that cycle or later and must take slot 0.
+    for (int gap = 0; gap <= RACE_FLOOD_GAPS; gap++) begin
+      race_attempt(RACE_FLOOD, gap, source, spilled);
+      if (gap == 0 && !spilled)
+        fail("flooded drain: the ninth run right behind the flood did not spill");
+      if (gap >= 2 && spilled)
+        fail($sformatf("flooded drain gap %0d: the ninth run spilled into a bucket whose last slot was read first",
+                       gap));
+    end
+    final_checks(0);
+  endtask
+
   // End of pattern with the gap and with records sent early
 
   task automatic run_eop();
