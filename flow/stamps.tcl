@@ -1,0 +1,97 @@
+# Stage stamps by content: tclsh flow/stamps.tcl check|record RESULTS_DIR
+#
+# ORFS rebuilds a stage when one of its inputs is newer than its result, and a
+# fresh checkout gives every file a new date. Each stage therefore keeps the
+# hash of its inputs' contents, chained through the stages before it. On
+# check, a stage whose hash still matches has its results touched in flow
+# order, so make takes them as current; the first stage that differs is
+# removed with every stage after it. On record, each complete stage gets its
+# hash written.
+
+package require sha256
+
+lassign $argv action results
+set repo [file dirname [file dirname [file normalize [info script]]]]
+
+# Stages in flow order: results, then the repository files they are built from
+set stages {
+  synth {1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
+        {rtl/*.sv constraints/ecr_chip.sdc flow/config.mk}
+  floorplan {2_1_floorplan.odb 2_1_floorplan.sdc}
+        {flow/setup.tcl flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan_post.tcl
+         flow/scan_swap.tcl}
+  macros {2_2_floorplan_macro.odb} {flow/macro_place.tcl}
+  rows {2_3_floorplan_tapcell.odb} {flow/rows.tcl}
+  grid {2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc} {flow/pdn.tcl}
+  place_io {3_1_place_gp_skip_io.odb 3_2_place_iop.odb} {}
+  global_place {3_3_place_gp.odb} {flow/global_place_post.tcl flow/bank_channels.tcl flow/scan_stitch.tcl}
+  resize {3_4_place_resized.odb} {flow/resize_pre.tcl}
+  detail_place {3_5_place_dp.odb 3_place.odb 3_place.sdc} {flow/place_repair.tcl}
+  cts {4_cts.odb}
+        {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
+         flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_skew.tcl}
+  route {5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route_layers.tcl}
+  final {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_1_merged.gds 6_2_sealed.gds
+         6_3_filled.gds 6_final.gds}
+        {flow/fill_activ.py}
+}
+
+proc content_hash {previous patterns} {
+  global repo
+  set text $previous
+  foreach pattern $patterns {
+    foreach path [lsort [glob -nocomplain -directory $repo $pattern]] {
+      set handle [open $path rb]
+      append text "\n" [file tail $path] " " [sha2::sha256 -hex [read $handle]]
+      close $handle
+    }
+  }
+  return [sha2::sha256 -hex $text]
+}
+
+file mkdir [file join $results stamps]
+set hash ""
+set stale 0
+foreach {stage outputs inputs} $stages {
+  set hash [content_hash $hash $inputs]
+  set stamp [file join $results stamps $stage]
+  set present [lmap name $outputs {
+    expr {[file exists [file join $results $name]] ? $name : [continue]}
+  }]
+  switch $action {
+    check {
+      set recorded ""
+      if {[file exists $stamp]} {
+        set handle [open $stamp]
+        set recorded [string trim [read $handle]]
+        close $handle
+      }
+      if {!$stale && $recorded eq $hash && [llength $present] > 0} {
+        foreach name $present {
+          file mtime [file join $results $name] [clock seconds]
+          after 10
+        }
+        continue
+      }
+      if {!$stale && [llength $present] > 0} {
+        puts "stamps: $stage is out of date, so it and the stages after it are rebuilt"
+      }
+      set stale 1
+      foreach name $present {
+        file delete [file join $results $name]
+      }
+      file delete $stamp
+    }
+    record {
+      if {[llength $present] != [llength $outputs]} {
+        break
+      }
+      set handle [open $stamp w]
+      puts $handle $hash
+      close $handle
+    }
+    default {
+      error "stamps.tcl: unknown action '$action', expected check or record"
+    }
+  }
+}
