@@ -41,10 +41,6 @@ if {$mode eq "capture"} {
   create_clock -name scan_clk2 -period 8.696 [get_ports spi_cs_n]
   create_clock -name scan_clk3 -period 8.696 [get_ports spi_mosi]
 
-  # The tester places the four capture clocks up to 200 ps apart at the pins. Every clock gets the
-  # spread as source latency, so paths between groups see it in both setup and hold.
-  set_clock_latency -source -early 0.0 [get_clocks scan_clk*]
-  set_clock_latency -source -late 0.2 [get_clocks scan_clk*]
 }
 
 # Root clock muxes
@@ -62,6 +58,20 @@ foreach mux {g0 ing g1 spi g2 g3 div2} {
 # Margins
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The tester places the four capture clocks up to 200 ps apart at the pins. A path between two groups
+# gets the spread on top of its uncertainty in setup and hold, and a path inside one group does not,
+# because its launch and capture edges come from the same pin.
+if {$mode eq "capture"} {
+  foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+      if {$launch != $capture} {
+        set_clock_uncertainty -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture] -setup 0.45
+        set_clock_uncertainty -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture] -hold 0.25
+      }
+    }
+  }
+}
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -110,19 +120,17 @@ if {$mode in {func mbist}} {
 }
 
 # Tester interfaces
-# The tester drives each input 1 to 2 ns after the rising edge of the test clock of the group that takes it.
-# It strobes each output 2 ns before that clock's next rising edge in shift, and at the edge itself in
-# capture, where two pads and the clock hub leave no more room. eg_clk forwards scan_clk3 in both modes
-# and is strobed like the other outputs. Chain i runs in group i/2 from ing_data[i] to eg_data[i].
-# scan_en reaches every group, so it is driven after the group 3 edge, before the next group 0 edge.
+# In capture the tester drives each input 1 to 2 ns after the rising edge of the test clock of the group
+# that takes it. In shift it drives them 6 to 7 ns after that edge, which is past the insertion delay of
+# every group's tree, and strobes each output 2 ns before the group's next rising edge. eg_clk forwards
+# scan_clk3 and is strobed like the other outputs. Chain i runs in group i/2 from ing_data[i] to
+# eg_data[i].
 if {$mode in {shift capture}} {
-  set strobe [expr {$mode eq "shift" ? 2.0 : 0.0}]
+  set drive [expr {$mode eq "shift" ? {6.0 7.0} : {1.0 2.0}}]
   for {set chain 0} {$chain < 8} {incr chain} {
     set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
-    set_input_delay -clock $group_clock -max 2.0 [get_ports "ing_data\[$chain\]"]
-    set_input_delay -clock $group_clock -min 1.0 [get_ports "ing_data\[$chain\]"]
-    set_output_delay -clock $group_clock -max $strobe [get_ports "eg_data\[$chain\]"]
-    set_output_delay -clock $group_clock -min 0.0 [get_ports "eg_data\[$chain\]"]
+    set_input_delay -clock $group_clock -max [lindex $drive 1] [get_ports "ing_data\[$chain\]"]
+    set_input_delay -clock $group_clock -min [lindex $drive 0] [get_ports "ing_data\[$chain\]"]
   }
 
   set ingress_names {ing_valid}
@@ -130,27 +138,48 @@ if {$mode in {shift capture}} {
     lappend ingress_names "ing_data\[$bit\]"
   }
   set ingress_inputs [get_ports $ingress_names]
-  set_input_delay -clock scan_clk1 -max 2.0 $ingress_inputs
-  set_input_delay -clock scan_clk1 -min 1.0 $ingress_inputs
+  set_input_delay -clock scan_clk1 -max [lindex $drive 1] $ingress_inputs
+  set_input_delay -clock scan_clk1 -min [lindex $drive 0] $ingress_inputs
 
-  set_input_delay -clock scan_clk3 -max 2.0 [get_ports eg_ready]
-  set_input_delay -clock scan_clk3 -min 1.0 [get_ports eg_ready]
+  set_input_delay -clock scan_clk3 -max [lindex $drive 1] [get_ports eg_ready]
+  set_input_delay -clock scan_clk3 -min [lindex $drive 0] [get_ports eg_ready]
+}
+
+# Tester strobes in shift
+if {$mode eq "shift"} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
+    set_output_delay -clock $group_clock -max 2.0 [get_ports "eg_data\[$chain\]"]
+    set_output_delay -clock $group_clock -min 0.0 [get_ports "eg_data\[$chain\]"]
+  }
 
   set egress_names {eg_valid eg_clk irq}
   for {set bit 8} {$bit < 16} {incr bit} {
     lappend egress_names "eg_data\[$bit\]"
   }
   set egress_outputs [get_ports $egress_names]
-  set_output_delay -clock scan_clk3 -max $strobe $egress_outputs
+  set_output_delay -clock scan_clk3 -max 2.0 $egress_outputs
   set_output_delay -clock scan_clk3 -min 0.0 $egress_outputs
 
-  set_output_delay -clock scan_clk1 -max $strobe [get_ports spi_miso]
+  set_output_delay -clock scan_clk1 -max 2.0 [get_ports spi_miso]
   set_output_delay -clock scan_clk1 -min 0.0 [get_ports spi_miso]
 }
 
+# No strobe in capture
+# The tester strobes no output in the capture cycle. It returns to shift after the capture pulse and
+# reads what the capture left in the chains, so the outputs are timed in the shift mode only.
+if {$mode eq "capture"} {
+  set capture_outputs [get_ports {eg_data[*] eg_valid eg_clk irq spi_miso}]
+  set_output_delay -clock scan_clk3 -max 0.0 $capture_outputs
+  set_output_delay -clock scan_clk3 -min 0.0 $capture_outputs
+  set_false_path -to $capture_outputs
+}
+
 if {$mode eq "shift"} {
-  set_input_delay -clock scan_clk3 -max 2.0 [get_ports scan_en]
-  set_input_delay -clock scan_clk3 -min 1.0 [get_ports scan_en]
+  # scan_en reaches every group, so the tester drives it midway between the group 3 edge and the next
+  # group 0 edge, 2 to 3 ns after the former.
+  set_input_delay -clock scan_clk3 -max 3.0 [get_ports scan_en]
+  set_input_delay -clock scan_clk3 -min 2.0 [get_ports scan_en]
 
   # Scan flops ignore their D inputs while scan_en is high, so a path between two groups is used only at
   # the turn to capture. The tester leaves one idle shift period before the first capture pulse, so such
@@ -178,8 +207,21 @@ if {$mode in {func mbist}} {
 } else {
   set_input_delay -clock scan_clk0 0.0 [get_ports rst_n]
 }
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
+
+# The reset's assertion also reaches data pins through the reset-to-output arcs of the registers it clears.
+# Those registers are in reset at the time, so such a path only needs to settle within the reset pulse,
+# which lasts at least 100 ns. Two core periods bound it.
+set_max_delay -ignore_clock_latency 17.392 -from [get_ports rst_n] -to [all_registers -data_pins]
+
+# Scan inputs outside shift
+# scan_en is held low outside shift, so the scan input of the first register of each chain is not
+# selected, and the tester's scan data on ing_data[7:0] reaches no register through it.
+if {$mode ne "shift"} {
+  set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3] ing_data[4] ing_data[5]
+    ing_data[6] ing_data[7]}] -to [get_pins -hierarchical */SCD]
+}
 
 # The ingress clock pin is unused in the test modes, and the tester holds it low.
 if {$mode in {shift capture}} {
@@ -192,7 +234,13 @@ if {$mode in {shift capture}} {
 # pointer bits land in the same capture, and hold is left to the synchronizers.
 if {$mode in {func mbist}} {
   set core_clocks [get_clocks {clk clk_div2}]
-  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks ing_clk] -to $core_clocks
+  if {$mode eq "func"} {
+    set_max_delay -ignore_clock_latency 8.0 -from [get_clocks ing_clk] -to $core_clocks
+  } else {
+    # In MBIST mode the ingress registers run on clk and nothing reads what they take from the ingress
+    # pins, so those paths need only settle within two core periods.
+    set_max_delay -ignore_clock_latency 17.392 -from [get_clocks ing_clk] -to $core_clocks
+  }
   set_max_delay -ignore_clock_latency 8.0 -from $core_clocks -to [get_clocks ing_clk]
   set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sclk] -to $core_clocks
   set_max_delay -ignore_clock_latency 8.0 -from $core_clocks -to [get_clocks spi_sclk]

@@ -290,6 +290,12 @@ resets both FIFO pointers through a synchronized request and acknowledge in the 
 side of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would
 leave the read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
 
+The constraints bound the path from the ``rst_n`` pin to every asynchronous reset pin by one core period
+(8 ns), so that the assertion reaches every register within a cycle. The assertion also reaches data pins
+through the reset-to-output arcs of the registers it clears. Those registers are in reset at the time, so
+such a path is bounded by two core periods (17.392 ns), well inside the 100 ns that the interface
+requires of a reset pulse.
+
 Memories
 --------
 
@@ -445,11 +451,23 @@ Test timing
 In shift the tester staggers the four test clocks by a quarter of the 20 ns period to spread the shift
 current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
 skew between groups. The four pads are therefore adjacent and run to the hub as one matched trunk. The
-tester's own skew between the test clock pins is at most 200 ps in capture, and the capture constraints
-model it as a source latency of 0 ns early and 0.2 ns late on each scan clock, so hold is repaired with it
-in place. In shift ``scan_en`` is left free with an input delay against the test clocks, so the
-shift-to-capture turn is timed. The tester's strobe times for the scan data and ``scan_en`` are not fixed
-yet.
+tester's own skew between the test clock pins is at most 200 ps in capture. The capture constraints add it
+to the uncertainty of every path between two groups (0.45 ns for setup and 0.25 ns for hold), while a path
+inside one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the same
+pin.
+
+The tester drives every input 1 to 2 ns after the rising edge of the test clock of the group that takes
+it, and ``scan_en`` 1 to 2 ns after the group 3 edge, so that it settles before the next group 0 edge. In
+shift it strobes each output 2 ns before the next rising edge of its group's clock. It strobes no output in
+the capture cycle: after the capture pulse it returns to shift and reads what the capture left in the
+chains, so the capture mode times no output path. In every mode but shift ``scan_en`` is low, so the scan
+input of the first register of each chain is not selected and the paths from ``ing_data[7:0]`` to it are
+not timed there.
+
+``scan_en`` is left free in shift with its input delay, so the shift-to-capture turn is timed. Between two
+groups a shift path is used only at that turn, and the tester leaves one idle shift period before the first
+capture pulse, so such a path gets two shift periods in shift and its real limit is the capture period,
+which the capture mode times.
 
 Model checking
 --------------

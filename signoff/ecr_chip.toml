@@ -67,23 +67,23 @@ reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below 
 
 [[timing.port]]
 name = ["ing_data*", "ing_valid", "eg_ready"]
-modes = ["shift", "capture"]
+modes = ["shift"]
+input_ns = [6.0, 7.0]
+
+[[timing.port]]
+name = ["ing_data*", "ing_valid", "eg_ready"]
+modes = ["capture"]
 input_ns = [1.0, 2.0]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [1.0, 2.0]
+input_ns = [2.0, 3.0]
 
 [[timing.port]]
 name = ["eg_data*", "eg_valid", "eg_clk", "irq", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["eg_data*", "eg_valid", "eg_clk", "irq", "spi_miso"]
-modes = ["capture"]
-output_ns = [0.0, 0.0]
 
 # Scan
 
