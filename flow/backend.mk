@@ -14,19 +14,42 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 .PHONY: cts route gds signoff
 
 # The tree stage builds and balances the tree. The modes are then repaired in
-# turn: setup and hold in the functional mode, hold in each test mode, and the
-# functional mode once more.
-REPAIR_MODES = func shift capture mbist func
+# turn, each in a session with one corner loaded: with both corners in one
+# session OpenSTA gives clk_div2 its slow latency up to the divider at the fast
+# corner too, and hold repair then chases misses that sign-off does not see.
+# Setup is repaired at the slow corner in the functional and shift modes
+# (shift times the scan_en and scan-mode reset trees, which the functional
+# mode holds constant), hold in every mode at the fast one, and the test and
+# functional modes get a last slow pass, so that hold buffers leave no setup
+# miss behind. Paths between a pad and a register get delay cells of their
+# own where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
+REPAIR_STEPS = func:setup:slow shift:setup:slow func:hold:fast shift:hold:fast capture:hold:fast \
+	mbist:hold:fast func:ports:fast shift:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
+	func:all:slow capture:hold:fast func:hold:fast func:ports:fast func:all:slow
 
-cts:
+cts: place
+	$(MAKE) $(RESULTS)/4_cts.odb
+	$(STAMPS) record $(RESULTS)
+
+# The chain works on 4_repair.odb, and 4_cts.odb appears only at its end.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_build.tcl RUN_LOG_NAME_STEM=4_1_cts
-	step=3; for mode in $(REPAIR_MODES); do \
-		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl \
-			RUN_LOG_NAME_STEM=4_$${step}_repair_$$mode SIGNOFF_MODE=$$mode REPAIR_STEP=$$step || exit 1; \
+	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_repair.odb
+	step=3; for entry in $(REPAIR_STEPS); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl CORNERS=$$3 \
+			RUN_LOG_NAME_STEM=4_$${step}_repair_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
+			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
 		step=$$((step + 1)); \
 	done
+	cp $(RESULTS)/4_1_cts.sdc $(RESULTS)/4_cts.sdc
+	cp $(RESULTS)/4_repair.odb $@
 
-route:
+route: cts
+	$(MAKE) $(RESULTS)/5_route.odb
+	$(STAMPS) record $(RESULTS)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -11,6 +11,9 @@ include $(BACKEND_DIR)/config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 8 -distance_between_buffers 200 -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
+# Setup passes after hold repair would otherwise take out the hold buffers of
+# the modes that are not loaded in their session.
+export SKIP_BUFFER_REMOVAL = 1
 export SKIP_REPORT_METRICS = 1
 
 # Global route

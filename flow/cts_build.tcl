@@ -34,5 +34,5 @@ report_worst_slack -min
 report_tns
 utl::redirectFileEnd
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
-write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+write_sdc $::env(RESULTS_DIR)/4_1_cts.sdc

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
+read_db $::env(RESULTS_DIR)/4_repair.odb
 set mode $::env(SIGNOFF_MODE)
 
 set ::clock_tree_built 1
@@ -13,10 +13,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Before
-set stage 4_$::env(REPAIR_STEP)_repair_$mode
+set kind $::env(REPAIR_KIND)
+set corner $::env(CORNERS)
+set stage 4_$::env(REPAIR_STEP)_repair_${mode}_${kind}_$corner
 set report $::env(REPORTS_DIR)/$stage.rpt
 utl::redirectFileBegin $report
-puts "Mode $mode before repair"
+puts "Mode $mode, $kind repair at the $corner corner, before"
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 report_worst_slack -max
 report_worst_slack -min
@@ -24,21 +26,20 @@ report_tns
 utl::redirectFileEnd
 
 # Repair
-# Setup is repaired too in the functional mode, which also runs last, so that
-# hold buffers of the test modes cannot leave a setup miss behind.
-set repair_args -hold
-if {$mode eq "func"} {
-  set repair_args {}
-}
+set repair_args [dict get {setup -setup hold -hold all {} ports {}} $kind]
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing_helper {*}$repair_args
+if {$kind eq "ports"} {
+  source [file join $::env(FLOW_DIR) cts_port_hold.tcl]
+} else {
+  repair_timing_helper {*}$repair_args
+}
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 estimate_parasitics -placement
 
 # After
 utl::redirectFileAppendBegin $report
-puts "\nMode $mode after repair"
+puts "\nMode $mode, $kind repair at the $corner corner, after"
 puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 report_worst_slack -max
 report_worst_slack -min
@@ -46,4 +47,4 @@ report_tns
 utl::redirectFileEnd
 
 write_db $::env(RESULTS_DIR)/$stage.odb
-file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/4_cts.odb
+file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/4_repair.odb
