@@ -25,7 +25,8 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # own where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
 REPAIR_STEPS = func:setup:slow shift:setup:slow func:hold:fast shift:hold:fast capture:hold:fast \
 	mbist:hold:fast func:ports:fast shift:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
-	func:all:slow capture:hold:fast func:hold:fast func:ports:fast func:all:slow
+	func:all:slow capture:hold:fast func:hold:fast func:ports:fast func:all:slow func:unchain:slow \
+	func:size:slow
 
 cts: place
 	$(MAKE) $(RESULTS)/4_cts.odb

@@ -26,10 +26,12 @@ report_tns
 utl::redirectFileEnd
 
 # Repair
-set repair_args [dict get {setup -setup hold -hold all {} ports {}} $kind]
+set repair_args [dict get {setup -setup hold -hold all {} size {-setup -skip_buffering} ports {} unchain {}} $kind]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "ports"} {
   source [file join $::env(FLOW_DIR) cts_port_hold.tcl]
+} elseif {$kind eq "unchain"} {
+  source [file join $::env(FLOW_DIR) cts_unchain.tcl]
 } else {
   repair_timing_helper {*}$repair_args
 }

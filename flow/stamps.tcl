@@ -29,7 +29,7 @@ set stages {
   detail_place {3_5_place_dp.odb 3_place.odb 3_place.sdc} {flow/place_repair.tcl}
   cts {4_cts.odb}
         {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
-         flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_skew.tcl}
+         flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_unchain.tcl flow/cts_skew.tcl}
   route {5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route_layers.tcl}
   final {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_1_merged.gds 6_2_sealed.gds
          6_3_filled.gds 6_final.gds}
