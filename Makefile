@@ -21,8 +21,9 @@ $(FLOW_BUILD):
 STAMPS = tclsh $(CURDIR)/flow/stamps.tcl
 .PHONY: stamps
 stamps: | $(FLOW_BUILD)
-	mkdir -p $(RESULTS)
+	mkdir -p $(RESULTS) $(ECO_RESULTS)
 	$(STAMPS) check $(RESULTS)
+	$(STAMPS) check $(ECO_RESULTS) eco
 
 synth: stamps
 	$(ORFS) synth
@@ -56,4 +57,4 @@ flow-clean:
 		$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT) \
 		$(FLOW_BUILD)/objects/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
-include flow/backend.mk mk/checks.mk mk/ci.mk
+include flow/backend.mk mk/checks.mk mk/ci.mk mk/views.mk

@@ -1,7 +1,8 @@
 # Project checks beside the sign-off command, one target each
 
 CHECKS_BUILD = $(CURDIR)/build/checks
-CHECKS_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
+# The final database is the ECO variant's (flow/backend.mk)
+CHECKS_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/ecr_chip/eco
 CHECKS_REPORTS = $(CURDIR)/build/flow/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
 # The routed database once it exists, else the placed one with estimated parasitics
@@ -10,7 +11,7 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency ir-reports checks-fail-cases
+	check-latency ir-reports clock-report checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency
 
@@ -33,11 +34,37 @@ check-shift-ir:
 check-latency:
 	python3 scripts/latency.py "build/signoff/ecr_chip/bench/run.*.log"
 
-# IR reports of both modes for the hand-off; the functional one takes the workload activity of check-idle-power
+# IR reports of both modes for the hand-off, on the final database and its extracted parasitics. The
+# functional one takes the workload activity of check-idle-power. A missing SPEF or activity file stops them.
+IR_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+IR_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
 ir-reports:
-	python3 scripts/shift_ir.py --odb $(CHECKS_ODB) --spef "$(CHECKS_SPEF)" --mode shift --build $(CHECKS_BUILD)/ir
-	python3 scripts/shift_ir.py --odb $(CHECKS_ODB) --spef "$(CHECKS_SPEF)" --mode func --build $(CHECKS_BUILD)/ir \
+	python3 scripts/shift_ir.py --odb $(IR_ODB) --spef $(IR_SPEF) --mode shift --build $(CHECKS_BUILD)/ir
+	python3 scripts/shift_ir.py --odb $(IR_ODB) --spef $(IR_SPEF) --mode func --build $(CHECKS_BUILD)/ir \
 		--vcd $(CHECKS_BUILD)/idle_power/workload.vcd
+
+# Clock insertion delay and skew in each mode at the slow and fast corners, one session each (make -j 3).
+# The routed database is read with the extracted parasitics of its corner from build/views, or the
+# flow's own, and a database from before routing with parasitics estimated from placement.
+CLOCK_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/5_route.odb \
+	$(CHECKS_RESULTS)/4_cts.odb) $(CHECKS_RESULTS)/6_final.odb)
+CLOCK_SESSIONS = $(foreach mode,capture shift func mbist,$(mode)_slow $(mode)_fast)
+clock_spef = $(if $(filter 6_final.odb,$(notdir $(CLOCK_ODB))),$(firstword \
+	$(wildcard $(CURDIR)/build/views/ecr_chip_$(1).spef $(CHECKS_RESULTS)/6_final.spef)))
+
+clock-report: $(addprefix $(CHECKS_BUILD)/clock/,$(addsuffix .rpt,$(CLOCK_SESSIONS)))
+	cat $^ > $(CHECKS_BUILD)/clock/clock_report.txt
+	@echo "clock report: $(CHECKS_BUILD)/clock/clock_report.txt"
+
+$(CHECKS_BUILD)/clock/%.rpt: FORCE
+	mkdir -p $(CHECKS_BUILD)/clock
+	ECR_ODB=$(CLOCK_ODB) ECR_MODE=$(word 1,$(subst _, ,$*)) ECR_CORNER=$(word 2,$(subst _, ,$*)) \
+		ECR_SPEF=$(call clock_spef,$(word 2,$(subst _, ,$*))) ECR_OUT=$(CHECKS_BUILD)/clock \
+		openroad -exit -no_splash -threads 1 scripts/clock_skew.tcl > $(CHECKS_BUILD)/clock/$*.log 2>&1 || \
+		{ tail -n 20 $(CHECKS_BUILD)/clock/$*.log; exit 1; }
+
+.PHONY: FORCE
+FORCE:
 
 # Each check on a bad input of its own, where it must fail
 checks-fail-cases:
@@ -45,5 +72,6 @@ checks-fail-cases:
 	sh tests/cases/scan_shift_cut_link.sh $(CHECKS_BUILD)/scan_shift/ecr_chip_scan.v
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/hold_buffers_excess.sh
 	sh tests/cases/idle_power_busy_window.sh build/signoff/ecr_chip/bench
-	sh tests/cases/shift_ir_dense_activity.sh $(CHECKS_BUILD)/ir/shift.vcd
+	ECR_ODB=$(CHECKS_ODB) sh tests/cases/shift_ir_dense_activity.sh $(CHECKS_BUILD)/ir/shift.vcd
+	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh

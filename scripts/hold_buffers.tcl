@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Areas by instance
-# The resizer names every buffer that hold repair inserts hold<N>, in each round and after the tree.
+# The resizer names every buffer that hold repair inserts hold<N>, in each round, and the pad hold step
+# after it names its delay cells holdport_<N>.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^hold(port_)?[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

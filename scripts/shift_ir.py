@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Static drop on VDD and VSS at 1.25 times the power of a mode's simulated activity, fed at the pads."""
+"""Static drop on VDD and VSS at 1.25 times the power of a mode's simulated activity, fed at the pad ring."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -22,7 +23,7 @@ def fail(message):
 results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=f"{results}/3_place.odb")
-parser.add_argument("--spef", default="", help="extracted parasitics; estimated from placement without one")
+parser.add_argument("--spef", default="", help="extracted parasitics; estimated from placement when left empty")
 parser.add_argument("--mode", choices=("shift", "func"), default="shift")
 parser.add_argument("--vcd", help="activity; for shift, written by scan_shift.py when not given")
 parser.add_argument("--build", default="build/checks/shift_ir")
@@ -38,6 +39,8 @@ for variable in ("PDK_ROOT", "FLOW_HOME"):
         fail(f"{variable} is not set")
 if not Path(args.odb).is_file():
     fail(f"no database at {args.odb}")
+if args.spef and not Path(args.spef).is_file():
+    fail(f"no parasitics at {args.spef}")
 design = json.loads((root / "design.json").read_text())
 
 # Activity: random shift data through every chain at 50 MHz with the staggered clocks, or the bench's workload
@@ -66,25 +69,52 @@ log = result.stdout + result.stderr
 if result.returncode != 0:
     fail(f"openroad failed, see {build / f'{args.mode}.power.log'}")
 
-# The grid is linear, so every drop scales with the power.
-# The grid analysis is fed over every top-layer strap because no feed points are given at the supply pads yet,
-# which reads low against pad feeding.
-feeding = "fed over all top straps, not yet at the pads"
-drops = dict(re.findall(r"^Net\s*:\s*(\S+)\n(?:.*\n)*?Percentage drop\s*:\s*([-+0-9.e]+|inf|nan) %", log,
-                        re.MULTILINE))
-if sorted(drops) != ["VDD", "VSS"]:
-    fail(f"drop reported for {sorted(drops)}, not VDD and VSS, see {build / f'{args.mode}.power.log'}")
+# Drops and feed points as the session printed them
+feeds = dict(re.findall(r"^FEED (\S+) (\d+) links", log, re.MULTILINE))
+rails = {}
+for block in re.findall(r"^Net\s*:.*?^Percentage drop\s*:.*?$", log, re.MULTILINE | re.DOTALL):
+    fields = dict(re.findall(r"^([A-Za-z ]+?)\s*:\s*(\S+)", block, re.MULTILINE))
+    try:
+        rails[fields["Net"]] = {key: float(fields[label]) for key, label in
+                                (("worst", "Worstcase IR drop"), ("average", "Average IR drop"),
+                                 ("percent", "Percentage drop"))}
+    except (KeyError, ValueError):
+        fail(f"unreadable grid report for {fields.get('Net')}, see {build / f'{args.mode}.power.log'}")
+if sorted(rails) != ["VDD", "VSS"] or sorted(feeds) != ["VDD", "VSS"]:
+    fail(f"drop reported for {sorted(rails)}, fed {sorted(feeds)}, not VDD and VSS, "
+         f"see {build / f'{args.mode}.power.log'}")
+
+# Where each rail drops most: the lowest VDD and the highest VSS at a cell's supply pin
+for net, rail in rails.items():
+    voltages = build / f"{args.mode}.{net}.voltage.csv"
+    try:
+        with voltages.open() as table:
+            rows = list(csv.DictReader(table, skipinitialspace=True))
+        pick = min if net == "VDD" else max
+        worst = pick(rows, key=lambda row: float(row["Voltage"]))
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read {voltages}: {error}")
+    rail["where"] = (f"{worst['Instance']} on {worst['Layer']} at "
+                     f"({float(worst['X location']):.1f}, {float(worst['Y location']):.1f}) um")
+
 power = json.loads((build / f"{args.mode}.power.json").read_text())
 total_mw = 1000.0 * power["Total"]["total"]
-scaled = {net: POWER_SCALE * float(value) for net, value in drops.items()}
 parasitics = "extracted" if "PARASITICS extracted" in log else "estimated from placement"
+feeding = f"fed at the pad ring (VDD {feeds['VDD']}, VSS {feeds['VSS']} links)"
+
+# The grid is linear, so every drop scales with the power.
+scaled = {net: POWER_SCALE * rail["percent"] for net, rail in rails.items()}
 
 report = build / f"{args.mode}.ir.rpt"
-lines = [f"Static IR drop, {args.mode} mode, at {POWER_SCALE} times {total_mw:.2f} mW",
-         f"Database {args.odb}, parasitics {parasitics}, activity {vcd.name}, {feeding}", ""]
-lines += [f"{net}: {float(drops[net]):.3f}% at the simulated power, {scaled[net]:.3f}% scaled" for net in sorted(drops)]
-lines += ["", "The grid analysis as printed:"]
-lines += [line for line in log.splitlines() if re.match(r"^(#|Net|Corner|Total power|Supply|Worst|Average|Percentage)", line)]
+lines = [f"Static IR drop, {args.mode} mode, {total_mw:.2f} mW simulated, judged at {POWER_SCALE} times that",
+         f"Database {args.odb}, parasitics {parasitics}, activity {vcd.name}",
+         f"Supply {feeding}, the pad ring's own bus taken as ideal",
+         "",
+         f"{'rail':5} {'worst mV':>9} {'worst %':>8} {'average mV':>11} {'scaled %':>9}  worst point"]
+for net in ("VDD", "VSS"):
+    rail = rails[net]
+    lines.append(f"{net:5} {1000 * rail['worst']:9.2f} {rail['percent']:8.3f} {1000 * rail['average']:11.2f} "
+                 f"{scaled[net]:9.3f}  {rail['where']}")
 report.write_text("\n".join(lines) + "\n")
 
 worst = max(scaled.values())
