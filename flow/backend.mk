@@ -11,7 +11,8 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts route gds signoff
+.PHONY: cts route finish eco gds signoff
+.DELETE_ON_ERROR:
 
 # The tree stage builds and balances the tree. The modes are then repaired in
 # turn, each in a session with one corner loaded: with both corners in one
@@ -54,19 +55,54 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The flow's GDS, then the kit's seal ring and metal fill. The kit's Activ and
-# GatPoly fill is left out: on a die of this size it runs for most of an hour.
+# The flow's final report of the routed database: extraction and 6_final.odb
+finish: route
+	$(MAKE) $(RESULTS)/6_final.odb
+	$(STAMPS) record $(RESULTS)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(BACKEND_ORFS) do-finish
+
+# Timing ECO on the routed and extracted database (flow/eco_timing.tcl), in
+# a flow variant of its own, which then routes and extracts it again.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+eco: finish
+	$(MAKE) $(ECO_RESULTS)/6_final.odb
+	$(STAMPS) record $(ECO_RESULTS) eco
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ECO_ORFS) do-5_1_grt
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_ORFS) do-finish
+
+# The flow's GDS of the ECO database, then the kit's seal ring and metal fill
+# and the project's Activ, GatPoly and Metal1 fill (flow/density_fill.py). The
+# kit's own Activ and GatPoly fill is left out: on a die of this size it runs
+# for most of an hour.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(CURDIR)/flow/config.mk))
 
-gds:
-	$(BACKEND_ORFS) do-finish
-	$(BACKEND_ORFS) do-gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-		-rd input=$(RESULTS)/6_1_merged.gds -rd output=$(RESULTS)/6_2_sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds \
-		-rd no_activ $(RESULTS)/6_2_sealed.gds
+gds: eco
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+	$(STAMPS) record $(ECO_RESULTS) eco
 
-signoff:
-	signoff run signoff/ecr_chip.toml -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS))
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+		-rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_2_sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_3_metal_fill.gds \
+		-rd no_activ $(ECO_RESULTS)/6_2_sealed.gds
+	klayout -b -r $(CURDIR)/flow/density_fill.py -rd input_file=$(ECO_RESULTS)/6_3_metal_fill.gds \
+		-rd output_file=$@
+
+signoff: gds
+	signoff run signoff/ecr_chip.toml

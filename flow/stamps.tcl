@@ -1,4 +1,4 @@
-# Stage stamps by content: tclsh flow/stamps.tcl check|record RESULTS_DIR
+# Stage stamps by content: tclsh flow/stamps.tcl check|record RESULTS_DIR ?eco?
 #
 # ORFS rebuilds a stage when one of its inputs is newer than its result, and a
 # fresh checkout gives every file a new date. Each stage therefore keeps the
@@ -6,11 +6,12 @@
 # check, a stage whose hash still matches has its results touched in flow
 # order, so make takes them as current; the first stage that differs is
 # removed with every stage after it. On record, each complete stage gets its
-# hash written.
+# hash written. With "eco" the folder is the ECO variant's, whose stages
+# follow the whole main chain.
 
 package require sha256
 
-lassign $argv action results
+lassign $argv action results chain
 set repo [file dirname [file dirname [file normalize [info script]]]]
 
 # Stages in flow order: results, then the repository files they are built from
@@ -31,9 +32,13 @@ set stages {
         {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
          flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_unchain.tcl flow/cts_skew.tcl}
   route {5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route_layers.tcl}
-  final {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_1_merged.gds 6_2_sealed.gds
-         6_3_filled.gds 6_final.gds}
-        {flow/fill_activ.py}
+  finish {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef} {}
+}
+set eco_stages {
+  eco {4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_1_fill.odb
+       6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef}
+      {flow/eco_timing.tcl}
+  gds {6_1_merged.gds 6_2_sealed.gds 6_3_metal_fill.gds 6_final.gds} {flow/density_fill.py}
 }
 
 proc content_hash {previous patterns} {
@@ -52,6 +57,12 @@ proc content_hash {previous patterns} {
 file mkdir [file join $results stamps]
 set hash ""
 set stale 0
+if {$chain eq "eco"} {
+  foreach {stage outputs inputs} $stages {
+    set hash [content_hash $hash $inputs]
+  }
+  set stages $eco_stages
+}
 foreach {stage outputs inputs} $stages {
   set hash [content_hash $hash $inputs]
   set stamp [file join $results stamps $stage]

@@ -7,7 +7,7 @@ design = "design.json"
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
+results = "build/flow/results/ihp-sg13g2/ecr_chip/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -68,6 +68,11 @@ reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below 
 [[timing.port]]
 name = ["ing_data*", "ing_valid", "eg_ready"]
 modes = ["shift"]
+input_ns = [6.0, 7.0]
+
+[[timing.port]]
+name = ["ing_data[0]", "ing_data[1]", "ing_data[2]", "ing_data[3]", "ing_data[4]", "ing_data[5]", "ing_data[6]", "ing_data[7]"]
+modes = ["capture"]
 input_ns = [6.0, 7.0]
 
 [[timing.port]]
