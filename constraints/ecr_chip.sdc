@@ -122,14 +122,15 @@ if {$mode in {func mbist}} {
 # Tester interfaces
 # In capture the tester drives each input 1 to 2 ns after the rising edge of the test clock of the group
 # that takes it. In shift it drives them 6 to 7 ns after that edge, which is past the insertion delay of
-# every group's tree, and strobes each output 2 ns before the group's next rising edge. Chain i runs in
-# group i/2 from ing_data[i] to eg_data[i].
+# every group's tree, and strobes each output 2 ns before the group's next rising edge. The scan inputs
+# keep their shift timing in capture, since the tester has no new scan data to give there. Chain i runs
+# in group i/2 from ing_data[i] to eg_data[i].
 if {$mode in {shift capture}} {
   set drive [expr {$mode eq "shift" ? {6.0 7.0} : {1.0 2.0}}]
   for {set chain 0} {$chain < 8} {incr chain} {
     set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
-    set_input_delay -clock $group_clock -max [lindex $drive 1] [get_ports "ing_data\[$chain\]"]
-    set_input_delay -clock $group_clock -min [lindex $drive 0] [get_ports "ing_data\[$chain\]"]
+    set_input_delay -clock $group_clock -max 7.0 [get_ports "ing_data\[$chain\]"]
+    set_input_delay -clock $group_clock -min 6.0 [get_ports "ing_data\[$chain\]"]
   }
 
   set ingress_names {ing_valid}
@@ -197,8 +198,8 @@ if {$mode eq "shift"} {
 
   # scan_en itself must settle between the last group 3 shift edge and the next group 0 edge, so its
   # paths keep a single shift period.
-  set_multicycle_path -setup 1 -from [get_ports scan_en]
-  set_multicycle_path -hold 0 -from [get_ports scan_en]
+  set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
+  set_multicycle_path -hold 0 -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
 }
 
 # Reset
@@ -216,14 +217,6 @@ set_false_path -hold -from [get_ports rst_n]
 # Those registers are in reset at the time, so such a path only needs to settle within the reset pulse,
 # which lasts at least 100 ns. Two core periods bound it.
 set_max_delay -ignore_clock_latency 17.392 -from [get_ports rst_n] -to [all_registers -data_pins]
-
-# Scan inputs outside shift
-# scan_en is held low outside shift, so the scan input of the first register of each chain is not
-# selected, and the tester's scan data on ing_data[7:0] reaches no register through it.
-if {$mode ne "shift"} {
-  set_false_path -from [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3] ing_data[4] ing_data[5]
-    ing_data[6] ing_data[7]}] -to [get_pins -hierarchical */SCD]
-}
 
 # The ingress clock pin is unused in the test modes, and the tester holds it low.
 if {$mode in {shift capture}} {

@@ -478,8 +478,40 @@ expect as an error. A cycle model of the directory pipeline holds its tables and
 stalls described here, and is run with the sequences b,c,b and b,c,d,b and nine runs to one bucket. Both
 check ownership, data, order and deadlock. No result is recorded yet.
 
+Sign-off
+--------
+
+The chip is one flat level, ``ecr_chip``, so the sign-off command runs once on its layout and there is no
+flat-timing pass across a hierarchy to add. The configuration is ``signoff/ecr_chip.toml``. It reads the
+synthesized netlist of the flow variant ``base`` and the final layout of the variant ``eco``, which is the
+routed database after the timing ECO of ``flow/eco_timing.tcl``, routed again. The targets that the command
+does not measure have project checks under ``make checks`` (scan shift, four-state reset, idle power, shift
+IR, hold buffers, latency), and ``make ir-reports`` and ``make clock-report`` write the IR and clock
+reports. The shift paths between groups get two shift periods only because the tester leaves an idle shift
+period before the first capture pulse. The scan shift simulation of ``scripts/scan_shift.py`` runs the
+final netlist through that turn with the idle period and checks what every chain shifts out. It simulates
+without delays, so it checks the protocol that the multicycle paths rest on, not their timing.
+
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the core box is fixed from the measured cell area at 53%
-utilization, and the figures marked here as planned estimates are replaced by those of the runs.
+The RTL is frozen at commit 094dd4f. No report since then has called for an RTL change, and later
+changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Outline
+     - Box
+     - Area
+   * - Die
+     - 3,760 x 3,760 um, set by the pad ring
+     - 14,137,600 um2 (14.14 mm2)
+   * - Core
+     - 2,000.16 x 1,999.62 um at (880.32, 880.74)
+     - 3,999,560 um2 (4.00 mm2)
+
+The core box gives 52.0% utilization of cells and macros after placement (run place-10, 2,078,084 um2),
+within a point of the specification's 53%, so it stays as it is. The die is 80 um wider than the 3,680 um
+that the pad count gives above, which leaves I/O filler between the pads of the west row.

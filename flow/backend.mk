@@ -104,5 +104,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	klayout -b -r $(CURDIR)/flow/density_fill.py -rd input_file=$(ECO_RESULTS)/6_3_metal_fill.gds \
 		-rd output_file=$@
 
+# The whole sign-off, then the project's checks, reports and views; every one runs
 signoff: gds
-	signoff run signoff/ecr_chip.toml
+	status=0; signoff run signoff/ecr_chip.toml || status=1; \
+	$(MAKE) -k checks ir-reports clock-report views || status=1; \
+	exit $$status
