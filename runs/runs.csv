@@ -13,3 +13,8 @@ cts-1,1cac5b0,4 clock tree with repair in four modes,-1.460,-30.17,-5.07,,,82727
 route-1,1cac5b0,5_1 global route (failed),-1.40,-28.8,-5.07,76,,807695
 route-2,93a21fb,5_1 global route (detailed route not finished),-1.460,-30.17,-5.07,0,,827279
 place-9,ab5a380,3_5 detailed placement with setup repair,-0.374,-0.855,,0.099,,695180
+place-10,4bfc185,3_5 detailed placement with setup repair,-0.374,-0.855,,0.099,,695180
+cts-2,cb907ea,4 clock tree with repair in four modes (estimated parasitics),-0.61,-10.20,0.04,,,843368
+cts-3,cb907ea,4 clock tree with test clock trunks and group balance (trial; not kept),-1.03,-9.17,0.04,,,
+route-3,cb907ea,6 detailed route and extraction (sign-off timing on it),-4.965,-1566,-0.722,0,16 density windows,846971
+eco-1,1b5395b,6 ECO on the extracted database and routed again (sign-off timing on it),-4.042,-997.4 (recovery) -275.7 (setup),-0.742,0,0,860721
