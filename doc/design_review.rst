@@ -40,12 +40,12 @@ README's targets table, and "open" where it has not run yet.
      - moderate
      - Bank read registers at the channel mouth are up to 1.6 mm from bank 0, which leaves about 0.4 ns before detours. The plan also used the Liberty's fastest table point (6.42 ns) where the datasheet gives 6.48 ns.
      - Each bank's read register and mux sit along its output pins in the channel, with a second stage at the mouth if needed. Datasheet figures are used.
-     - Placed slow-corner timing of every bank read path, with each bank's read register in a strip along its pins (runs place-4 and place-5, 0.00 to 0.49 ns of slack). Sign-off timing after routing is open.
+     - Placed slow-corner timing of every bank read path, with each bank's read register in a strip along its pins (runs place-4 and place-5, 0.00 to 0.49 ns of slack). After routing (run signoff-1) the read paths themselves are not the worst, but the bank outputs also feed the MBIST capture registers across the strips and load up to 521 fF against the SRAM's 64 fF. Open.
    * - R6
      - moderate
      - The FIFO turned to face east puts its Metal4 supply pins parallel to the horizontal Metal5 straps, which then never connect.
      - No macro is turned. Every macro is R0 or mirrored about the x axis, the FIFO unrotated at the west end of the central band.
-     - The CI floorplan check rejects a turned macro (tests/cases). Sign-off grid and macro checks are open until a final database exists.
+     - The CI floorplan check rejects a turned macro (tests/cases). Sign-off grid and macro checks pass on the final layout (run signoff-1).
    * - R7
      - moderate
      - With the SPI reset released by a synchronizer on ``spi_sclk``, no edges arrive until the first transfer, so its first two bits land in registers still in reset and the first write goes astray.
@@ -55,12 +55,12 @@ README's targets table, and "open" where it has not run yet.
      - moderate
      - In MBIST, FIFO port A would run on ``BIST_CLK`` from ``clk`` while ``A_CLK`` stays on ``ing_clk``. The Liberty times ``A_DOUT`` from ``A_CLK`` only, so the real read path is untimed. An access one cycle either side of a ``BIST_EN`` change is forbidden.
      - Each port's ``CLK`` and ``BIST_CLK`` come from one net, the ingress root mux selects ``clk`` in MBIST, and functional ``MEN`` is held low for two cycles around a ``BIST_EN`` change.
-     - Run ``mbist`` on RTL passes on every port. Sign-off timing in mode ``mbist`` and the final-netlist run are open.
+     - Run ``mbist`` passes on every port on RTL and on the final netlist (run signoff-1, gatesim). Sign-off timing in mode ``mbist`` misses as in func (setup -3.75 ns, recovery -4.04 ns) and is open.
    * - R9
      - moderate
      - In capture four pads clock the four groups at zero offset, but nothing balances the pad-to-hub paths. A group-boundary path with 0.1 ns of hold slack at the fast corner fails once the pads differ by about 50 ps, and hold was repaired only in functional and shift modes.
      - The four test clock pads are adjacent and run to the hub as one matched trunk, and hold is repaired in all four modes.
-     - Sign-off hold in mode ``capture`` at the fast corner and the clock skew report per group. Open until a routed run.
+     - Sign-off hold in mode ``capture`` at the fast corner (run signoff-1: -0.58 ns, 239 endpoints) and ``make clock-report``. The pad nets of the test clocks also carry SPI data, so the trunks are not matched (group 3 reached its mux 1.5 ns after group 0 in run cts-2). Open.
    * - R10
      - moderate
      - The ceiling of 64,000 cells with the size check's factor of 1.5 lets 96,000 synthesized cells pass, three times the plan.
@@ -80,7 +80,7 @@ README's targets table, and "open" where it has not run yet.
      - serious
      - Nothing initializes the directory macro after power-up, a core reset or MBIST, so a clear bucket can read a stale fill.
      - A 512-bit non-empty bitmap in flip-flops, cleared by the core reset, makes a clear bucket read as fill 0.
-     - Run ``reset_core`` passes, and the Murphi fault variant that ignores the bitmap is caught. MBIST followed by traffic is not a bench run, and gate-level runs from random memory contents are open.
+     - Run ``reset_core`` passes, and the Murphi fault variant that ignores the bitmap is caught. Every bench run also passes on both netlists from three random memory starts and from all ones (run signoff-1, gatesim). MBIST followed by traffic is not a bench run.
    * - R14
      - serious
      - At 3.5 records a run the link has no slack, and records are lost unless spilled runs go ahead of the drain.
@@ -89,8 +89,8 @@ README's targets table, and "open" where it has not run yet.
    * - R15
      - moderate
      - Capture hold between groups ignores the tester's skew between the test clock pins.
-     - The capture constraints give each scan clock a source latency of 0 ns early and 0.2 ns late, and hold is repaired with it.
-     - Sign-off hold in mode ``capture`` at the fast corner. Open until a routed run.
+     - The capture constraints add 0.2 ns to the setup and hold uncertainty of every path between two groups, and hold is repaired with it.
+     - Sign-off hold in mode ``capture`` at the fast corner, -0.58 ns in run signoff-1. Open.
    * - R16
      - serious
      - A gap inside a record after a reset swaps addresses and masks.
