@@ -450,19 +450,22 @@ Test timing
 
 In shift the tester staggers the four test clocks by a quarter of the 20 ns period to spread the shift
 current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
-skew between groups. The four pads are therefore adjacent and run to the hub as one matched trunk. The
+skew between groups. The four pads are therefore adjacent, so that their nets to the hub can be matched.
+In the current layout they are not: the pad nets of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` also carry
+SPI data and were buffered as data (run cts-2). The
 tester's own skew between the test clock pins is at most 200 ps in capture. The capture constraints add it
 to the uncertainty of every path between two groups (0.45 ns for setup and 0.25 ns for hold), while a path
 inside one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the same
 pin.
 
-The tester drives every input 1 to 2 ns after the rising edge of the test clock of the group that takes
-it, and ``scan_en`` 1 to 2 ns after the group 3 edge, so that it settles before the next group 0 edge. In
-shift it strobes each output 2 ns before the next rising edge of its group's clock. It strobes no output in
-the capture cycle: after the capture pulse it returns to shift and reads what the capture left in the
-chains, so the capture mode times no output path. In every mode but shift ``scan_en`` is low, so the scan
-input of the first register of each chain is not selected and the paths from ``ing_data[7:0]`` to it are
-not timed there.
+In capture the tester drives every input 1 to 2 ns after the rising edge of the test clock of the group that
+takes it. In shift it drives them 6 to 7 ns after that edge, past the insertion delay of every group's tree,
+so that the first register of each chain needs no hold cells, and the scan inputs ``ing_data[7:0]`` keep
+that timing in capture, where there is no new scan data to give. ``scan_en`` changes 2 to 3 ns after the
+group 3 edge, midway to the next group 0 edge. In shift the tester strobes each output 2 ns before the
+next rising edge of its group's clock. It strobes no output in the capture cycle: after the capture pulse
+it returns to shift and reads what the capture left in the chains, so the capture mode times no output
+path, and ``eg_clk``, which only forwards ``scan_clk3`` in scan mode, is not strobed at all.
 
 ``scan_en`` is left free in shift with its input delay, so the shift-to-capture turn is timed. Between two
 groups a shift path is used only at that turn, and the tester leaves one idle shift period before the first
@@ -476,7 +479,8 @@ The bucket protocol and the directory pipeline are model-checked in Murphi befor
 ``make model`` outside CI. A message model of the bucket protocol treats any message that a state does not
 expect as an error. A cycle model of the directory pipeline holds its tables and only the forwarding and
 stalls described here, and is run with the sequences b,c,b and b,c,d,b and nine runs to one bucket. Both
-check ownership, data, order and deadlock. No result is recorded yet.
+check ownership, data, order and deadlock. Both pass, and their results and the decisions they forced are
+in ``model/README.rst``.
 
 Sign-off
 --------
