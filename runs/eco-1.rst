@@ -26,7 +26,8 @@ setup TNS, slow (ns)           -2,722             -64 (estimated)
 cells                          +128 buffers, 253 resized, then 223 upsized for setup
 =============================  =================  =================
 
-The new route has no router violation and no antenna violation, and global routing had no overflow. Read
+The new route has no router violation and no antenna violation, and global routing had no overflow.
+The picture is ``runs/eco-1.png``, signal wires only. Read
 with its own extraction the repaired design is still far from closed (run signoff-1). The new route
 detours again round the SRAM strips, and the bank outputs load up to 521 fF against their limit of 64 fF::
 

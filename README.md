@@ -5,7 +5,7 @@ to physical addresses, compresses runs of equal masks, sorts the runs into 512 r
 to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,760 x 3,760 um with an 81-pad
 ring, ten SRAM macros and about 48,800 placed cells, clocked at 115 MHz, with staggered-shift scan and MBIST.
 
-![Routed layout, signal wires, run route-3](runs/route-3.png)
+![Final routed layout, signal wires, run eco-1](runs/eco-1.png)
 
 The design is **not signed off**. The full flow runs from RTL to a routed, sealed and filled GDS, and the
 whole sign-off command has run on it in all four modes at every corner (run signoff-1). Routing, DRC, LVS,
@@ -40,6 +40,7 @@ The RTL is frozen at commit 094dd4f. The core box is 2,000.16 x 1,999.62 um (3,9
 | hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers` on eco-1 | met |
 | static IR drop, sign-off | 1.6% at workload power | 0.49% (VDD), 0.41% (VSS) at 68.2 mW | signoff-1, ir | met |
 | IR at 1.25 x shift power | 2% per rail | 1.00% (VDD), 0.56% (VSS), fed at the pad ring | `make check-shift-ir` on eco-1 | met |
+| IR at 1.25 x functional power | 2% per rail | 1.13% (VDD), 0.54% (VSS), fed at the pad ring | `make ir-reports` on eco-1 | met |
 | idle standard-cell power | at most 15% of full load | 12.5% (idle 4.79 mW, workload 38.20 mW) | `make check-idle-power` on eco-1 | met |
 | routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff-1, routing and antenna | met |
 | DRC, LVS | no marker | no DRC marker (936 bond-pad markers inside the kit's pad cells not counted), density met; LVS clean | signoff-1, drc and lvs | met, without the extra rules |
