@@ -88,3 +88,16 @@ Paths from late to early leaves lose setup, paths the other way need hold cells,
 that another mode times for setup is what the last passes fought over. In capture the four pads share no
 clock path, so the 2 ns between groups 3 and 0 comes back without pessimism removal. The figures above
 rest on parasitics estimated from placement, and routing was started on this database.
+
+A trial that was not kept
+-------------------------
+
+A copy of this run (flow variant ``bal``, same commit with an uncommitted change to the hub and balance
+scripts) gave each hub mux input a trunk buffer of its own fed straight from its pad, and brought the four
+groups' mean register latency to within 0.1 ns of the latest with 17 buffers after the root muxes. In
+capture the group means had differed by 1.5 ns, largely because the group 3 clock passed a hold cell on
+the ``spi_mosi`` data net. With the trunks, capture hold came out at +0.06 ns at the slow corner and the
+capture setup TNS fell from -419 to -86 ns, but the worst capture setup read -1.69 ns against -0.64, and
+functional setup -1.03 ns (TNS -9.2) against -0.61 ns. It was not a clear gain at the end of the repair
+chain, so it was left out of the flow and routing went on from this run's database. The trunk is still
+the right structure for the matched test clock pads, and it returns with the next tree.
