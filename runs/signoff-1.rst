@@ -13,7 +13,9 @@ at the slow, typical and fast corners. It took 33 minutes. ``runs/signoff.csv`` 
 
 Every check listed as failed passed all its own items, and failed only on the pending row that still named
 it (``nothing fails under the pending row ...: remove the row``). Those rows were removed after the run, so
-the four open checks are what is left.
+the four open checks are what is left. A run of the timing group and the mutants alone on the same layout
+after that (``--only timing,mutants``) passed sdc, constrained, exceptions, corners and parasitics with no
+row, and left slack, clocks, electrical and mutants open, as listed.
 
 =============  =========================================================================================
 check          result
