@@ -19,8 +19,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-set block [ord::get_db_block]
-
 utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco.rpt
 puts "Before the ECO"
 report_worst_slack -max

@@ -24,7 +24,8 @@ The RTL is frozen at commit 094dd4f. The core box is 2,000.16 x 1,999.62 um (3,9
 | ingress rate, sustained | at least 50.0 M records/s | 50.0 | signoff-1, bench (1481a63) | met on RTL |
 | records per run word | 3.5 to 3.6 | 3.5504 | signoff-1, bench | met on RTL |
 | records lost at full rate | 0 | 0 | signoff-1, bench | met on RTL |
-| eviction to bank write | at most 9 core cycles | 8 | bench assertion, `make check-latency` | met on RTL |
+| eviction to bank write | at most 9 core cycles | 8 | bench assertion in signoff-1, `make check-latency` (1481a63) | met on RTL |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop` (1481a63) | met |
 | bench runs | all pass | 12 of 12, and on both netlists from four starts | signoff-1, bench and gatesim | met |
 | MBIST on the final netlist | passes on every SRAM | passes | signoff-1, gatesim | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | signoff-1, coverage | met |
@@ -32,16 +33,16 @@ The RTL is frozen at commit 094dd4f. The core box is 2,000.16 x 1,999.62 um (3,9
 | logic cells | about 32,000 (ceiling 64,000) | 28,229 after synthesis, `MERGE_ENTRIES` = 24 | signoff-1, size | nearest value in the accepted range |
 | utilization | 53% | 52.0% at placement | place-10 (4bfc185) | core fixed at RTL freeze |
 | test groups | equal flop counts within 15% | 1,534, 1,592, 1,858, 1,585 | place-10 | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,569 flops, 0 bad bits | `make check-scan-shift` on eco-1 | met |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,569 flops, 0 bad bits | `make check-scan-shift` on eco-1 (1481a63) | met |
 | setup, every mode, slow corner | no violation | func and mbist -4.04 ns (recovery on the core reset tree) and -3.75 ns (setup); shift -0.87 ns; capture -3.75 ns | signoff-1, slack | open |
 | hold, every mode, fast corner | no violation | func -0.33 ns (removal), -0.14 ns (hold), -0.18 ns (eg_data output hold); shift -0.74 ns at the slow corner; capture -0.58 ns | signoff-1, slack | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 1,015 pins over slew, 613 over capacitance (bank outputs up to 521 fF against 64 fF) | signoff-1, electrical | open |
 | clock skew at port registers | 2% of the period or 300 ps | up to 2.35 ns in shift and 2.25 ns in capture; lockup-latch clock slew 1.29 ns | signoff-1, clocks | open |
-| hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers` on eco-1 | met |
+| hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers` on eco-1 (1481a63) | met |
 | static IR drop, sign-off | 1.6% at workload power | 0.49% (VDD), 0.41% (VSS) at 68.2 mW | signoff-1, ir | met |
-| IR at 1.25 x shift power | 2% per rail | 1.00% (VDD), 0.56% (VSS), fed at the pad ring | `make check-shift-ir` on eco-1 | met |
-| IR at 1.25 x functional power | 2% per rail | 1.13% (VDD), 0.54% (VSS), fed at the pad ring | `make ir-reports` on eco-1 | met |
-| idle standard-cell power | at most 15% of full load | 12.5% (idle 4.79 mW, workload 38.20 mW) | `make check-idle-power` on eco-1 | met |
+| IR at 1.25 x shift power | 2% per rail | 1.00% (VDD), 0.56% (VSS), fed at the pad ring | `make check-shift-ir` on eco-1 (1481a63) | met |
+| IR at 1.25 x functional power | 2% per rail | 1.13% (VDD), 0.54% (VSS), fed at the pad ring | `make ir-reports` on eco-1 (1481a63) | met |
+| idle standard-cell power | at most 15% of full load | 12.5% (idle 4.79 mW, workload 38.20 mW) | `make check-idle-power` on eco-1 (1481a63) | met |
 | routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff-1, routing and antenna | met |
 | DRC, LVS | no marker | no DRC marker (936 bond-pad markers inside the kit's pad cells not counted), density met; LVS clean | signoff-1, drc and lvs | met, without the extra rules |
 
