@@ -241,10 +241,12 @@ module ecr_chip_tb;
   end
 
   // SPI host, mode 0, 25 MHz. MOSI and spi_cs_n change 5 to 10 ns after a
-  // rising edge and MISO is sampled just before the next one.
+  // rising edge and MISO is sampled just before the next one. spi_cs_n falls
+  // lead_ns before the first rising edge, 24 ns at the least.
 
   task automatic spi_frame(input bit write, input bit [6:0] address, input bit [31:0] data_in,
-                           output bit [31:0] data_out, input int edges = 40);
+                           output bit [31:0] data_out, input int edges = 40,
+                           input real lead_ns = 2 * SPI_HALF_NS);
     bit [39:0] frame;
     frame = {write, address, data_in};
     data_out = '0;
@@ -252,7 +254,7 @@ module ecr_chip_tb;
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
     spi_cs_n = 1'b0;
     spi_mosi = frame[39];
-    #(SPI_HALF_NS);
+    #(lead_ns - SPI_HALF_NS);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       #(SPI_HALF_NS);
       if (edge_number >= 9 && edge_number <= 40) begin

@@ -386,11 +386,27 @@
 
   // Chip reset in mid-traffic, then SPI as the first access after it
 
+  // rst_n rises 0.5 ns after a clk edge, which gives the reset synchronizers their longest wait, and
+  // the first frame starts exactly 100 ns later with the shortest lead that the interface allows.
+  localparam real FIRST_FRAME_NS = 100.0;
+  localparam real SPI_LEAD_MIN_NS = 24.0;
+
+  task automatic release_chip_reset(output realtime release_time);
+    @(posedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    release_time = $realtime;
+    #(FIRST_FRAME_NS);
+    $display("%0t first frame starts %0.3f ns after rst_n rose", $time, $realtime - release_time);
+  endtask
+
   task automatic run_reset_chip();
     random_source source;
     record_t      records [$];
     int           rows [$];
     bit [31:0]    value;
+    bit [31:0]    ignored;
+    realtime      release_time;
 
     source = new(31);
     start_chip();
@@ -409,10 +425,9 @@
     if (egress_words.size() != 0)
       fail($sformatf("%0d words left the chip for a pattern cut by reset", egress_words.size()));
 
-    // spi_cs_n is high and spi_sclk idle as rst_n rises, and the first frame starts 100 ns later
-    rst_n = 1'b1;
-    #100;
-    spi_write(REG_DESC_XOR, 32'h003C_5AA5);
+    // spi_cs_n is high and spi_sclk idle as rst_n rises
+    release_chip_reset(release_time);
+    spi_frame(1'b1, REG_DESC_XOR, 32'h003C_5AA5, ignored, 40, SPI_LEAD_MIN_NS);
     expect_register(REG_DESC_XOR, 32'h003C_5AA5);
     expect_register(REG_ID, CHIP_ID);
     config_model.xor_word = 24'h3C_5AA5;
@@ -425,12 +440,14 @@
     queue_records(records, 0);
     expect_pattern("after chip reset", predict(records));
 
-    // A second reset restores the identity descrambler
+    // A second reset restores the identity descrambler. Its first frame is a read at the limit.
     #313;
     rst_n = 1'b0;
-    #120;
-    rst_n = 1'b1;
     #100;
+    release_chip_reset(release_time);
+    spi_frame(1'b0, REG_ID, '0, value, 40, SPI_LEAD_MIN_NS);
+    if (value != CHIP_ID)
+      fail($sformatf("ID reads %h in the first frame after reset", value));
     spi_read(REG_DESC_XOR, value);
     if (value != 32'h0)
       fail($sformatf("DESC_XOR reads %h after reset", value));
