@@ -179,10 +179,14 @@ if {$mode eq "capture"} {
 }
 
 if {$mode eq "shift"} {
-  # scan_en reaches every group, so the tester drives it midway between the group 3 edge and the next
-  # group 0 edge, 2 to 3 ns after the former.
-  set_input_delay -clock scan_clk3 -max 3.0 [get_ports scan_en]
-  set_input_delay -clock scan_clk3 -min 2.0 [get_ports scan_en]
+  # scan_en changes only in a tester cycle with no shift pulse, 2 to 3 ns after the start of that cycle
+  # (the group 0 edge that is left out). It then has until the next group 0 edge, a whole period later,
+  # and the later groups a quarter period more each. Its hold is against the last pulse of each group
+  # before the quiet cycle, one period earlier than the default check.
+  set_input_delay -clock scan_clk0 -max 3.0 [get_ports scan_en]
+  set_input_delay -clock scan_clk0 -min 2.0 [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 
   # Scan flops ignore their D inputs while scan_en is high, so a path between two groups is used only at
   # the turn to capture. The tester leaves one idle shift period before the first capture pulse, so such
@@ -195,11 +199,6 @@ if {$mode eq "shift"} {
       }
     }
   }
-
-  # scan_en itself must settle between the last group 3 shift edge and the next group 0 edge, so its
-  # paths keep a single shift period.
-  set_multicycle_path -setup 1 -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
-  set_multicycle_path -hold 0 -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
 }
 
 # Reset

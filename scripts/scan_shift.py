@@ -23,6 +23,7 @@ parser.add_argument("--netlist", help="scanned netlist, in place of one written 
 parser.add_argument("--chains", default=f"{reports}/scan_chains.rpt", help="the flow's chain report")
 parser.add_argument("--build", default="build/checks/scan_shift")
 parser.add_argument("--vcd", help="also write the shift activity of 200 cycles to this VCD")
+parser.add_argument("--turn-lead", type=float, help="ns from the fall of scan_en to the capture pulse")
 args = parser.parse_args()
 
 build = Path(args.build).resolve()
@@ -81,10 +82,12 @@ if not binary.is_file() or binary.stat().st_mtime < max(path.stat().st_mtime for
 plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)]
 if args.vcd:
     plusargs.append(f"+vcd={Path(args.vcd).resolve()}")
+if args.turn_lead is not None:
+    plusargs.append(f"+turn_lead={args.turn_lead}")
 log = run([str(build / "obj" / "scan_shift")] + plusargs, build / "simulation.log", timeout=900)
 
 for line in log.splitlines():
-    if line.startswith("MISMATCH") or line.startswith("RESULT"):
+    if line.startswith(("MISMATCH", "RESULT", "PROTOCOL")):
         print(line)
 found = re.findall(r"^RESULT chain (\d+) length (\d+) shift_in (\d+)(?: shift_after_capture (\d+) "
                    r"captured_changes (\d+))?", log, re.MULTILINE)
@@ -99,7 +102,17 @@ else:
     capture_note = f"{capture_errors} after capture, {sum(int(entry[4]) for entry in found)} bits captured"
 flops = sum(lengths.values())
 
-verdict = "PASS" if shift_errors == 0 and capture_errors == 0 else "FAIL"
+# The scan_en protocol is checked only where the turn is simulated
+protocol = re.search(r"^RESULT scan_en_protocol (\d+)", log, re.MULTILINE)
+if args.vcd:
+    protocol_errors = 0
+elif protocol is None:
+    fail(f"no scan_en protocol result, see {build / 'simulation.log'}")
+else:
+    protocol_errors = int(protocol.group(1))
+    capture_note += f", {protocol_errors} scan_en changes beside a pulse"
+
+verdict = "PASS" if shift_errors == 0 and capture_errors == 0 and protocol_errors == 0 else "FAIL"
 print(f"CHECK scan_shift {verdict} {shift_errors} mismatching bits in shift, {capture_note} "
       f"({CHAINS} chains, {flops} flops, {netlist.name})")
 sys.exit(0 if verdict == "PASS" else 1)

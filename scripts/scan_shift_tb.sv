@@ -83,6 +83,34 @@ module scan_shift_tb;
     return mismatches;
   endfunction
 
+  // scan_en protocol
+  // scan_en may change only in a tester cycle with no shift pulse, so the last pulse of every group lies
+  // at least 5 ns before the change and the next one at least 17 ns after it. The shift constraints time
+  // scan_en to exactly that window.
+  realtime last_pulse = -1.0e9;
+  realtime scan_en_change = -1.0e9;
+  bit      scan_en_pending = 1'b0;
+  int      protocol_errors = 0;
+  real     turn_lead;
+
+  always @(posedge scan_clk[0] or posedge scan_clk[1] or posedge scan_clk[2] or posedge scan_clk[3]) begin
+    if (scan_en_pending && $realtime - scan_en_change < 17.0) begin
+      $display("PROTOCOL scan_en changed at %0.1f ns, a pulse followed at %0.1f ns", scan_en_change, $realtime);
+      protocol_errors++;
+    end
+    scan_en_pending = 1'b0;
+    last_pulse = $realtime;
+  end
+
+  always @(scan_en) begin
+    if ($realtime - last_pulse < 5.0) begin
+      $display("PROTOCOL scan_en changed at %0.1f ns, %0.1f ns after a pulse", $realtime, $realtime - last_pulse);
+      protocol_errors++;
+    end
+    scan_en_change = $realtime;
+    scan_en_pending = 1'b1;
+  end
+
   int mismatches [2][CHAINS];
   int captured_changes [CHAINS];
   int longest;
@@ -140,10 +168,14 @@ module scan_shift_tb;
     if (vcd_file != "")
       $finish;
 
-    // Turn: one idle shift period, scan_en low, one capture pulse on all four clocks, scan_en high
+    // Turn: one idle shift period, scan_en low, one capture pulse on all four clocks, scan_en high.
+    // +turn_lead moves the fall of scan_en closer to the capture pulse, to show the protocol check failing.
+    if (!$value$plusargs("turn_lead=%f", turn_lead))
+      turn_lead = SHIFT_PERIOD;
     #SHIFT_PERIOD;
+    #(SHIFT_PERIOD - turn_lead);
     scan_en = 1'b0;
-    #SHIFT_PERIOD;
+    #turn_lead;
     scan_clk = 4'b1111;
     #CAPTURE_HIGH;
     scan_clk = 4'b0000;
@@ -164,6 +196,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("RESULT chain %0d length %0d shift_in %0d shift_after_capture %0d captured_changes %0d",
                chain, length[chain], mismatches[0][chain], mismatches[1][chain], captured_changes[chain]);
+    $display("RESULT scan_en_protocol %0d", protocol_errors);
     $finish;
   end
 
