@@ -65,29 +65,21 @@ module ecr_compressor (
     .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge data_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      run_start <= '0;
-      run_length <= '0;
-      run_mask <= '0;
-      run_next_column <= '0;
-      run_next_in_row <= 1'b0;
-      run_word <= '0;
-    end else begin
-      if (take_record) begin
-        run_next_column <= ph_address[14:0] + 15'd1;
-        run_next_in_row <= ph_address[14:0] != 15'h7fff;
-        if (run_continues) begin
-          run_length <= run_length + 6'd1;
-        end else begin
-          run_start <= ph_address;
-          run_length <= '0;
-          run_mask <= ph_mask;
-        end
+  // No reset. The open run is compared only under run_open, and the word is read only under run_valid.
+  always_ff @(posedge data_clock) begin
+    if (take_record) begin
+      run_next_column <= ph_address[14:0] + 15'd1;
+      run_next_in_row <= ph_address[14:0] != 15'h7fff;
+      if (run_continues) begin
+        run_length <= run_length + 6'd1;
+      end else begin
+        run_start <= ph_address;
+        run_length <= '0;
+        run_mask <= ph_mask;
       end
-      if (close_run) begin
-        run_word <= {2'b00, run_length, run_start, run_mask};
-      end
+    end
+    if (close_run) begin
+      run_word <= {2'b00, run_length, run_start, run_mask};
     end
   end
 

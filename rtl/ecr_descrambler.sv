@@ -59,21 +59,14 @@ module ecr_descrambler (
     .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge data_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      permuted_address <= '0;
-      permuted_mask <= '0;
-      ph_address <= '0;
-      ph_mask <= '0;
-    end else begin
-      if (load_permuted) begin
-        permuted_address <= address_selected;
-        permuted_mask <= ev_mask;
-      end
-      if (load_physical) begin
-        ph_address <= permuted_address ^ xor_word;
-        ph_mask <= permuted_mask;
-      end
+  always_ff @(posedge data_clock) begin
+    if (load_permuted) begin
+      permuted_address <= address_selected;
+      permuted_mask <= ev_mask;
+    end
+    if (load_physical) begin
+      ph_address <= permuted_address ^ xor_word;
+      ph_mask <= permuted_mask;
     end
   end
 

@@ -35,7 +35,10 @@ module ecr_egress (
   logic                  buffer_write;
   logic [1:0]            beat_q;
   logic                  eg_valid_q;
+  // The two blocks below write disjoint bits of eg_data_q.
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0]           eg_data_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic                  beat_load;
   logic [63:0]           read_word;
   logic [15:0]           beat_data;
@@ -107,14 +110,26 @@ module ecr_egress (
     end
   end
 
-  // In MBIST mode the boundary registers carry done and fail on eg_data[9:8].
+  // Boundary data registers
+  // In MBIST mode bits 9:8 carry done and fail, which the host reads from reset on, so only those two
+  // keep a reset. The other bits are read only under eg_valid.
   always_ff @(posedge div2_clk or negedge rst_div2_n) begin
     if (!rst_div2_n) begin
-      eg_data_q <= 16'd0;
+      eg_data_q[9:8] <= 2'd0;
     end else if (mbist_mode) begin
-      eg_data_q <= {6'd0, mbist_done, mbist_fail, 8'd0};
+      eg_data_q[9:8] <= {mbist_done, mbist_fail};
     end else if (beat_load) begin
-      eg_data_q <= beat_data;
+      eg_data_q[9:8] <= beat_data[9:8];
+    end
+  end
+
+  always_ff @(posedge div2_clk) begin
+    if (mbist_mode) begin
+      eg_data_q[15:10] <= 6'd0;
+      eg_data_q[7:0] <= 8'd0;
+    end else if (beat_load) begin
+      eg_data_q[15:10] <= beat_data[15:10];
+      eg_data_q[7:0] <= beat_data[7:0];
     end
   end
 

@@ -98,18 +98,12 @@ module ecr_ingress_read (
       reading_second <= 1'b0;
       second_data_due <= 1'b0;
       fifo_rd_req <= 1'b0;
-      fifo_rd_addr <= '0;
     end else begin
       wr_pointer <= wr_pointer_decoded;
       reading_first <= start_read;
       reading_second <= reading_first;
       second_data_due <= reading_second;
       fifo_rd_req <= start_read | reading_first;
-      if (start_read) begin
-        fifo_rd_addr <= {rd_pointer[6:0], 1'b0};
-      end else if (reading_first) begin
-        fifo_rd_addr <= {rd_pointer[6:0], 1'b1};
-      end
       if (reading_first) begin
         rd_pointer <= rd_pointer + 8'd1;
       end
@@ -117,7 +111,17 @@ module ecr_ingress_read (
     end
   end
 
+  // Port B address, used only under fifo_rd_req
+  always_ff @(posedge control_clock) begin
+    if (start_read) begin
+      fifo_rd_addr <= {rd_pointer[6:0], 1'b0};
+    end else if (reading_first) begin
+      fifo_rd_addr <= {rd_pointer[6:0], 1'b1};
+    end
+  end
+
   // Assembly and skid data
+  // No reset. A record is read only under its skid_valid bit.
   ecr_clock_gate u_read_clock_gate (
     .clk         (clk),
     .enable      (reading_second | second_data_due),
@@ -125,25 +129,15 @@ module ecr_ingress_read (
     .gated_clk   (read_clock)
   );
 
-  always_ff @(posedge read_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      first_address <= '0;
-      first_last <= 1'b0;
-      skid_address[0] <= '0;
-      skid_address[1] <= '0;
-      skid_mask[0] <= '0;
-      skid_mask[1] <= '0;
-      skid_last <= '0;
-    end else begin
-      if (reading_second) begin
-        first_address <= fifo_rd_data[23:0];
-        first_last <= fifo_rd_data[24];
-      end
-      if (second_data_due) begin
-        skid_address[skid_write_select] <= first_address;
-        skid_mask[skid_write_select] <= fifo_rd_data;
-        skid_last[skid_write_select] <= first_last;
-      end
+  always_ff @(posedge read_clock) begin
+    if (reading_second) begin
+      first_address <= fifo_rd_data[23:0];
+      first_last <= fifo_rd_data[24];
+    end
+    if (second_data_due) begin
+      skid_address[skid_write_select] <= first_address;
+      skid_mask[skid_write_select] <= fifo_rd_data;
+      skid_last[skid_write_select] <= first_last;
     end
   end
 

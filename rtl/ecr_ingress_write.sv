@@ -63,12 +63,8 @@ module ecr_ingress_write (
     .gated_clk   (capture_clock)
   );
 
-  always_ff @(posedge capture_clock or negedge rst_ing_n) begin
-    if (!rst_ing_n) begin
-      capture_data <= '0;
-    end else begin
-      capture_data <= ing_data;
-    end
+  always_ff @(posedge capture_clock) begin
+    capture_data <= ing_data;
   end
 
   // Read pointer
@@ -119,7 +115,6 @@ module ecr_ingress_write (
       wr_pointer <= '0;
       wr_pointer_gray <= '0;
       fifo_wr_req <= 1'b0;
-      fifo_wr_addr <= '0;
     end else begin
       wr_running <= 1'b1;
       rd_pointer <= rd_pointer_decoded;
@@ -127,9 +122,6 @@ module ecr_ingress_write (
       in_record <= first_beat;
       record_kept <= accept;
       fifo_wr_req <= write_beat;
-      if (write_beat) begin
-        fifo_wr_addr <= {wr_pointer[6:0], second_beat};
-      end
       if (second_beat & record_kept) begin
         wr_pointer <= wr_pointer + 8'd1;
       end
@@ -138,7 +130,13 @@ module ecr_ingress_write (
     end
   end
 
-  // Write data
+  // Port A address and write data, used only under fifo_wr_req
+  always_ff @(posedge control_clock) begin
+    if (write_beat) begin
+      fifo_wr_addr <= {wr_pointer[6:0], second_beat};
+    end
+  end
+
   ecr_clock_gate u_write_clock_gate (
     .clk         (ing_clk),
     .enable      (capture_valid),
@@ -146,10 +144,8 @@ module ecr_ingress_write (
     .gated_clk   (write_clock)
   );
 
-  always_ff @(posedge write_clock or negedge wr_reset_n) begin
-    if (!wr_reset_n) begin
-      fifo_wr_data <= '0;
-    end else if (write_beat) begin
+  always_ff @(posedge write_clock) begin
+    if (write_beat) begin
       fifo_wr_data <= capture_data;
     end
   end

@@ -86,28 +86,21 @@ module ecr_merge #(
   );
 
   // Entries and eviction data
-  always_ff @(posedge window_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int entry = 0; entry < SLOTS; entry++) begin
-        entry_address[entry] <= '0;
-        entry_mask[entry] <= '0;
+  // These take no reset. An entry is compared and evicted only under its valid bit, and the eviction
+  // word is read only under ev_valid.
+  always_ff @(posedge window_clock) begin
+    for (int entry = 0; entry < SLOTS; entry++) begin
+      if (take & hit[entry]) begin
+        entry_mask[entry] <= entry_mask[entry] | rec_mask;
+      end else if (take & tail[entry]) begin
+        entry_address[entry] <= rec_address;
+        entry_mask[entry] <= rec_mask;
       end
-      ev_address <= '0;
-      ev_mask <= '0;
-    end else begin
-      for (int entry = 0; entry < SLOTS; entry++) begin
-        if (take & hit[entry]) begin
-          entry_mask[entry] <= entry_mask[entry] | rec_mask;
-        end else if (take & tail[entry]) begin
-          entry_address[entry] <= rec_address;
-          entry_mask[entry] <= rec_mask;
-        end
-      end
-      // Loaded whenever an eviction is possible. The output is free in those cycles.
-      if ((take & window_full) | evict) begin
-        ev_address <= oldest_address;
-        ev_mask <= oldest_mask;
-      end
+    end
+    // Loaded whenever an eviction is possible. The output is free in those cycles.
+    if ((take & window_full) | evict) begin
+      ev_address <= oldest_address;
+      ev_mask <= oldest_mask;
     end
   end
 
