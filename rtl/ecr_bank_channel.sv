@@ -1,4 +1,4 @@
-// Access and read registers of one bucket bank, placed beside its macro in the bank channel
+// Access and read registers and BIST compare of one bucket bank, beside its macro in the bank channel
 module ecr_bank_channel (
   input  logic        clk_dir,
   input  logic        clk_out,
@@ -20,7 +20,12 @@ module ecr_bank_channel (
   input  logic [63:0] bank_rdata,
 
   output logic        read_arriving,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  input  logic        bist_active,
+  input  logic        bist_read,
+  input  logic        bist_expect,
+  output logic        bist_fail
 );
 
   logic control_clk;
@@ -28,6 +33,12 @@ module ecr_bank_channel (
   logic access_clk;
   logic read_enable;
   logic read_clk;
+  logic bist_clk;
+  logic bist_capture;
+  logic bist_check;
+  logic bist_capture_expect;
+  logic bist_check_expect;
+  logic bist_fail_q;
 
   // Access register, clk_dir
   // Every write or read lands in a cycle with access_enable set, so these flops hold while
@@ -65,6 +76,8 @@ module ecr_bank_channel (
   end
 
   // Read register, clk_out
+  // A bank's DOUT has no other load. In MBIST the read register also takes every BIST read, and the
+  // compare below reads it a cycle later.
   always_ff @(posedge clk_out or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
@@ -75,7 +88,7 @@ module ecr_bank_channel (
 
   ecr_clock_gate u_gate_read (
     .clk         (clk_out),
-    .enable      (read_enable),
+    .enable      (read_enable | bist_capture),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -85,6 +98,35 @@ module ecr_bank_channel (
   end
 
   assign read_arriving = read_enable;
+
+  // BIST compare, clk_out
+  // Only runs while the bank's BIST_EN is up. The BIST read flag stays out of read_arriving, so the
+  // drain never sees a BIST word.
+  ecr_clock_gate u_gate_bist (
+    .clk         (clk_out),
+    .enable      (bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_capture <= 1'b0;
+      bist_check <= 1'b0;
+      bist_fail_q <= 1'b0;
+    end else begin
+      bist_capture <= bist_read;
+      bist_check <= bist_capture;
+      bist_fail_q <= bist_fail_q | (bist_check & (read_data != {64{bist_check_expect}}));
+    end
+  end
+
+  always_ff @(posedge bist_clk) begin
+    bist_capture_expect <= bist_expect;
+    bist_check_expect <= bist_capture_expect;
+  end
+
+  assign bist_fail = bist_fail_q;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_dir) begin

@@ -45,7 +45,6 @@ module ecr_core #(
   logic        fifo_rd_req;
   logic [7:0]  fifo_rd_addr;
   logic [31:0] fifo_rd_data;
-  logic [31:0] fifo_a_rdata;
 
   // Record, eviction, physical and run streams
   logic        rec_valid;
@@ -77,7 +76,6 @@ module ecr_core #(
   logic             dir_rd_req;
   logic [8:0]       dir_rd_addr;
   logic [15:0]      dir_rd_data;
-  logic [15:0]      dir_a_rdata;
   logic [7:0]       bank_req;
   logic [7:0]       bank_write;
   logic [7:0][8:0]  bank_addr;
@@ -113,11 +111,20 @@ module ecr_core #(
   logic        bist_ren;
   logic [8:0]  bist_addr;
   logic        bist_data;
+  logic        bist_expect;
   logic        bist_fifo_a_men;
   logic        bist_fifo_b_men;
   logic        bist_dir_a_men;
   logic        bist_dir_b_men;
   logic        bist_bank_men;
+  logic [7:0]  bank_bist_active;
+  logic [7:0]  bank_bist_read;
+  logic [7:0]  bank_bist_expect;
+  logic [7:0]  bank_bist_fail;
+  logic        fifo_a_fail;
+  logic        fifo_b_fail;
+  logic        dir_a_fail;
+  logic        dir_b_fail;
   logic [11:0] mbist_fail;
   logic        mbist_done;
 
@@ -248,34 +255,38 @@ module ecr_core #(
 
   // Sorter
   ecr_sorter u_sorter (
-    .clk_dir        (clk_g2),
-    .clk_out        (clk_g3),
-    .rst_core_n     (rst_core_n),
-    .rst_counter_n  (rst_spi_n),
-    .scan_en        (scan_en),
-    .run_valid      (run_valid),
-    .run_ready      (run_ready),
-    .run_eop        (run_eop),
-    .run_word       (run_word),
-    .run_age        (run_age),
-    .dir_wr_req     (dir_wr_req),
-    .dir_wr_addr    (dir_wr_addr),
-    .dir_wr_data    (dir_wr_data),
-    .dir_rd_req     (dir_rd_req),
-    .dir_rd_addr    (dir_rd_addr),
-    .dir_rd_data    (dir_rd_data),
-    .bank_req       (bank_req),
-    .bank_write     (bank_write),
-    .bank_addr      (bank_addr),
-    .bank_wdata     (bank_wdata),
-    .bank_rdata     (bank_rdata),
-    .out_valid      (out_valid),
-    .out_ready      (out_ready),
-    .out_word       (out_word),
-    .merge_hold     (merge_hold),
-    .sweep_busy     (sweep_busy),
-    .spilled_count  (spilled_count),
-    .patterns_count (patterns_count)
+    .clk_dir          (clk_g2),
+    .clk_out          (clk_g3),
+    .rst_core_n       (rst_core_n),
+    .rst_counter_n    (rst_spi_n),
+    .scan_en          (scan_en),
+    .run_valid        (run_valid),
+    .run_ready        (run_ready),
+    .run_eop          (run_eop),
+    .run_word         (run_word),
+    .run_age          (run_age),
+    .dir_wr_req       (dir_wr_req),
+    .dir_wr_addr      (dir_wr_addr),
+    .dir_wr_data      (dir_wr_data),
+    .dir_rd_req       (dir_rd_req),
+    .dir_rd_addr      (dir_rd_addr),
+    .dir_rd_data      (dir_rd_data),
+    .bank_req         (bank_req),
+    .bank_write       (bank_write),
+    .bank_addr        (bank_addr),
+    .bank_wdata       (bank_wdata),
+    .bank_rdata       (bank_rdata),
+    .bank_bist_active (bank_bist_active),
+    .bank_bist_read   (bank_bist_read),
+    .bank_bist_expect (bank_bist_expect),
+    .bank_bist_fail   (bank_bist_fail),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_word         (out_word),
+    .merge_hold       (merge_hold),
+    .sweep_busy       (sweep_busy),
+    .spilled_count    (spilled_count),
+    .patterns_count   (patterns_count)
   );
 
   // Egress
@@ -347,215 +358,250 @@ module ecr_core #(
 
   // MBIST
   ecr_mbist u_mbist (
-    .clk          (clk_g1),
-    .rst_n        (rst_core_n),
-    .mbist_mode   (mbist_mode),
-    .scan_en      (scan_en),
-    .bist_en      (bist_en),
-    .bist_hold    (bist_hold),
-    .bist_wen     (bist_wen),
-    .bist_ren     (bist_ren),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .fifo_a_men   (bist_fifo_a_men),
-    .fifo_b_men   (bist_fifo_b_men),
-    .dir_a_men    (bist_dir_a_men),
-    .dir_b_men    (bist_dir_b_men),
-    .bank_men     (bist_bank_men),
-    .fifo_a_rdata (fifo_a_rdata),
-    .fifo_b_rdata (fifo_rd_data),
-    .dir_a_rdata  (dir_a_rdata),
-    .dir_b_rdata  (dir_rd_data),
-    .bank_rdata   (bank_rdata),
-    .fail         (mbist_fail),
-    .done         (mbist_done)
+    .clk         (clk_g1),
+    .rst_n       (rst_core_n),
+    .mbist_mode  (mbist_mode),
+    .scan_en     (scan_en),
+    .bist_en     (bist_en),
+    .bist_hold   (bist_hold),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_expect (bist_expect),
+    .fifo_a_men  (bist_fifo_a_men),
+    .fifo_b_men  (bist_fifo_b_men),
+    .dir_a_men   (bist_dir_a_men),
+    .dir_b_men   (bist_dir_b_men),
+    .bank_men    (bist_bank_men),
+    .port_fail   ({bank_bist_fail, dir_b_fail, dir_a_fail, fifo_b_fail, fifo_a_fail}),
+    .fail        (mbist_fail),
+    .done        (mbist_done)
   );
 
   // SRAMs
   ecr_sram_fifo u_fifo (
-    .wr_clk       (ing_clk_g1),
-    .wr_rst_n     (rst_ing_n),
-    .wr_req       (fifo_wr_req),
-    .wr_addr      (fifo_wr_addr),
-    .wr_data      (fifo_wr_data),
-    .a_rdata      (fifo_a_rdata),
-    .rd_clk       (clk_g1),
-    .rd_rst_n     (rst_core_n),
-    .rd_req       (fifo_rd_req),
-    .rd_addr      (fifo_rd_addr),
-    .rd_data      (fifo_rd_data),
-    .bist_en      (bist_en),
-    .bist_hold    (bist_hold),
-    .bist_a_men   (bist_fifo_a_men),
-    .bist_a_wen   (bist_wen),
-    .bist_a_ren   (bist_ren),
-    .bist_a_addr  (bist_addr[7:0]),
-    .bist_a_wdata ({32{bist_data}}),
-    .bist_b_men   (bist_fifo_b_men),
-    .bist_b_wen   (bist_wen),
-    .bist_b_ren   (bist_ren),
-    .bist_b_addr  (bist_addr[7:0]),
-    .bist_b_wdata ({32{bist_data}})
+    .wr_clk      (ing_clk_g1),
+    .wr_rst_n    (rst_ing_n),
+    .wr_req      (fifo_wr_req),
+    .wr_addr     (fifo_wr_addr),
+    .wr_data     (fifo_wr_data),
+    .rd_clk      (clk_g1),
+    .rd_rst_n    (rst_core_n),
+    .rd_req      (fifo_rd_req),
+    .rd_addr     (fifo_rd_addr),
+    .rd_data     (fifo_rd_data),
+    .scan_en     (scan_en),
+    .bist_en     (bist_en),
+    .bist_hold   (bist_hold),
+    .bist_a_men  (bist_fifo_a_men),
+    .bist_b_men  (bist_fifo_b_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[7:0]),
+    .bist_data   (bist_data),
+    .bist_expect (bist_expect),
+    .bist_a_fail (fifo_a_fail),
+    .bist_b_fail (fifo_b_fail)
   );
 
   ecr_sram_dir u_dir (
-    .clk          (clk_g2),
-    .rst_n        (rst_core_n),
-    .wr_req       (dir_wr_req),
-    .wr_addr      (dir_wr_addr),
-    .wr_data      (dir_wr_data),
-    .rd_req       (dir_rd_req),
-    .rd_addr      (dir_rd_addr),
-    .rd_data      (dir_rd_data),
-    .a_rdata      (dir_a_rdata),
-    .bist_en      (bist_en),
-    .bist_hold    (bist_hold),
-    .bist_a_men   (bist_dir_a_men),
-    .bist_a_wen   (bist_wen),
-    .bist_a_ren   (bist_ren),
-    .bist_a_addr  (bist_addr),
-    .bist_a_wdata ({16{bist_data}}),
-    .bist_b_men   (bist_dir_b_men),
-    .bist_b_wen   (bist_wen),
-    .bist_b_ren   (bist_ren),
-    .bist_b_addr  (bist_addr),
-    .bist_b_wdata ({16{bist_data}})
+    .clk         (clk_g2),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .wr_req      (dir_wr_req),
+    .wr_addr     (dir_wr_addr),
+    .wr_data     (dir_wr_data),
+    .rd_req      (dir_rd_req),
+    .rd_addr     (dir_rd_addr),
+    .rd_data     (dir_rd_data),
+    .bist_en     (bist_en),
+    .bist_hold   (bist_hold),
+    .bist_a_men  (bist_dir_a_men),
+    .bist_b_men  (bist_dir_b_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_expect (bist_expect),
+    .bist_a_fail (dir_a_fail),
+    .bist_b_fail (dir_b_fail)
   );
 
   ecr_sram_bank u_bank0 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[0]),
-    .write      (bank_write[0]),
-    .addr       (bank_addr[0]),
-    .wdata      (bank_wdata[0]),
-    .rdata      (bank_rdata[0]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[0]),
+    .write            (bank_write[0]),
+    .addr             (bank_addr[0]),
+    .wdata            (bank_wdata[0]),
+    .rdata            (bank_rdata[0]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[0]),
+    .bist_read        (bank_bist_read[0]),
+    .bist_read_expect (bank_bist_expect[0])
   );
 
   ecr_sram_bank u_bank1 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[1]),
-    .write      (bank_write[1]),
-    .addr       (bank_addr[1]),
-    .wdata      (bank_wdata[1]),
-    .rdata      (bank_rdata[1]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[1]),
+    .write            (bank_write[1]),
+    .addr             (bank_addr[1]),
+    .wdata            (bank_wdata[1]),
+    .rdata            (bank_rdata[1]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[1]),
+    .bist_read        (bank_bist_read[1]),
+    .bist_read_expect (bank_bist_expect[1])
   );
 
   ecr_sram_bank u_bank2 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[2]),
-    .write      (bank_write[2]),
-    .addr       (bank_addr[2]),
-    .wdata      (bank_wdata[2]),
-    .rdata      (bank_rdata[2]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[2]),
+    .write            (bank_write[2]),
+    .addr             (bank_addr[2]),
+    .wdata            (bank_wdata[2]),
+    .rdata            (bank_rdata[2]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[2]),
+    .bist_read        (bank_bist_read[2]),
+    .bist_read_expect (bank_bist_expect[2])
   );
 
   ecr_sram_bank u_bank3 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[3]),
-    .write      (bank_write[3]),
-    .addr       (bank_addr[3]),
-    .wdata      (bank_wdata[3]),
-    .rdata      (bank_rdata[3]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[3]),
+    .write            (bank_write[3]),
+    .addr             (bank_addr[3]),
+    .wdata            (bank_wdata[3]),
+    .rdata            (bank_rdata[3]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[3]),
+    .bist_read        (bank_bist_read[3]),
+    .bist_read_expect (bank_bist_expect[3])
   );
 
   ecr_sram_bank u_bank4 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[4]),
-    .write      (bank_write[4]),
-    .addr       (bank_addr[4]),
-    .wdata      (bank_wdata[4]),
-    .rdata      (bank_rdata[4]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[4]),
+    .write            (bank_write[4]),
+    .addr             (bank_addr[4]),
+    .wdata            (bank_wdata[4]),
+    .rdata            (bank_rdata[4]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[4]),
+    .bist_read        (bank_bist_read[4]),
+    .bist_read_expect (bank_bist_expect[4])
   );
 
   ecr_sram_bank u_bank5 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[5]),
-    .write      (bank_write[5]),
-    .addr       (bank_addr[5]),
-    .wdata      (bank_wdata[5]),
-    .rdata      (bank_rdata[5]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[5]),
+    .write            (bank_write[5]),
+    .addr             (bank_addr[5]),
+    .wdata            (bank_wdata[5]),
+    .rdata            (bank_rdata[5]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[5]),
+    .bist_read        (bank_bist_read[5]),
+    .bist_read_expect (bank_bist_expect[5])
   );
 
   ecr_sram_bank u_bank6 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[6]),
-    .write      (bank_write[6]),
-    .addr       (bank_addr[6]),
-    .wdata      (bank_wdata[6]),
-    .rdata      (bank_rdata[6]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[6]),
+    .write            (bank_write[6]),
+    .addr             (bank_addr[6]),
+    .wdata            (bank_wdata[6]),
+    .rdata            (bank_rdata[6]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[6]),
+    .bist_read        (bank_bist_read[6]),
+    .bist_read_expect (bank_bist_expect[6])
   );
 
   ecr_sram_bank u_bank7 (
-    .clk        (clk_g2),
-    .rst_n      (rst_core_n),
-    .req        (bank_req[7]),
-    .write      (bank_write[7]),
-    .addr       (bank_addr[7]),
-    .wdata      (bank_wdata[7]),
-    .rdata      (bank_rdata[7]),
-    .bist_en    (bist_en),
-    .bist_hold  (bist_hold),
-    .bist_men   (bist_bank_men),
-    .bist_wen   (bist_wen),
-    .bist_ren   (bist_ren),
-    .bist_addr  (bist_addr),
-    .bist_wdata ({64{bist_data}})
+    .clk              (clk_g2),
+    .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
+    .req              (bank_req[7]),
+    .write            (bank_write[7]),
+    .addr             (bank_addr[7]),
+    .wdata            (bank_wdata[7]),
+    .rdata            (bank_rdata[7]),
+    .bist_en          (bist_en),
+    .bist_hold        (bist_hold),
+    .bist_men         (bist_bank_men),
+    .bist_wen         (bist_wen),
+    .bist_ren         (bist_ren),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_expect      (bist_expect),
+    .bist_active      (bank_bist_active[7]),
+    .bist_read        (bank_bist_read[7]),
+    .bist_read_expect (bank_bist_expect[7])
   );
 
 endmodule

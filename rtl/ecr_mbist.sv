@@ -1,38 +1,43 @@
 // MBIST controller, March C- on every SRAM port used in functional mode
 // After the core reset in MBIST mode we raise bist_hold, switch the macros to their BIST ports, and run
 // March C- with solid backgrounds. Port A of the FIFO and the directory runs together with the banks, then
-// port B of both. Read data is captured a cycle after the read and compared a cycle later, and each port
-// keeps its own sticky fail bit. The macros are handed back with the same hold margin, then done is set.
+// port B of both. Each memory registers our outputs beside its pins and compares its own reads, and we
+// collect the twelve sticky fail bits. The macros are handed back with the same hold margin, then done
+// is set.
 module ecr_mbist (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            mbist_mode,
-  input  logic            scan_en,
-  output logic            bist_en,
-  output logic            bist_hold,
-  output logic            bist_wen,
-  output logic            bist_ren,
-  output logic [8:0]      bist_addr,
-  output logic            bist_data,
-  output logic            fifo_a_men,
-  output logic            fifo_b_men,
-  output logic            dir_a_men,
-  output logic            dir_b_men,
-  output logic            bank_men,
-  input  logic [31:0]     fifo_a_rdata,
-  input  logic [31:0]     fifo_b_rdata,
-  input  logic [15:0]     dir_a_rdata,
-  input  logic [15:0]     dir_b_rdata,
-  input  logic [7:0][63:0] bank_rdata,
-  output logic [11:0]     fail,
-  output logic            done
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mbist_mode,
+  input  logic        scan_en,
+  output logic        bist_en,
+  output logic        bist_hold,
+  output logic        bist_wen,
+  output logic        bist_ren,
+  output logic [8:0]  bist_addr,
+  output logic        bist_data,
+  output logic        bist_expect,
+  output logic        fifo_a_men,
+  output logic        fifo_b_men,
+  output logic        dir_a_men,
+  output logic        dir_b_men,
+  output logic        bank_men,
+  input  logic [11:0] port_fail,
+  output logic [11:0] fail,
+  output logic        done
 );
 
-  // The wrappers synchronize bist_hold in two flops, so four cycles of lead keep functional MEN low
-  // for two cycles on either side of a BIST_EN change.
+  // Hold margin around BIST_EN, in clk edges from the one that raises bist_hold (edge 0). The wrappers'
+  // synchronized hold is up at edge 2, so functional MEN is low from the access sampled at edge 3. Our
+  // bist_en rises at edge 4 and the macros' BIST_EN flops follow at edge 5, which gives three cycles of
+  // low MEN (edges 3, 4 and 5) before the change, where the datasheet asks for two. On the way out
+  // bist_en falls at edge 0 and BIST_EN at edge 1, bist_hold falls at edge 4 and the synchronized hold at
+  // edge 6, so MEN stays low for five cycles (edges 2 to 6) after the change.
   localparam int HOLD_CYCLES = 4;
   localparam int ENABLE_CYCLES = 2;
-  localparam int COMPARE_CYCLES = 3;
+
+  // Last read issued in cycle 0: local stage at edge 1, macro at edge 2, capture at edge 3, the memory's
+  // fail bit at edge 4 and our copy at edge 5.
+  localparam int COMPARE_CYCLES = 5;
   localparam logic [8:0] LAST_ADDRESS = 9'd511;
 
   typedef enum logic [2:0] {
@@ -56,6 +61,7 @@ module ecr_mbist (
   logic        bist_en_q;
   logic        bist_hold_q;
   logic        done_q;
+  logic [11:0] fail_q;
   logic        two_ops;
   logic        descending;
   logic        read_value;
@@ -65,20 +71,6 @@ module ecr_mbist (
   logic        march_done;
   logic        fifo_in_range;
   logic        access;
-  logic [11:0] port_men;
-  logic [11:0] check_issue;
-  logic [11:0] check_read_q;
-  logic [11:0] check_capture_q;
-  logic        expect_read_q;
-  logic        expect_capture_q;
-  logic        capture_clk;
-  logic [31:0] fifo_a_capture_q;
-  logic [31:0] fifo_b_capture_q;
-  logic [15:0] dir_a_capture_q;
-  logic [15:0] dir_b_capture_q;
-  logic [7:0][63:0] bank_capture_q;
-  logic [11:0] mismatch;
-  logic [11:0] fail_q;
 
   // March C- elements
   // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
@@ -164,7 +156,7 @@ module ecr_mbist (
           end
         end
 
-        // Reads still in the compare pipeline finish before BIST_EN falls.
+        // Reads still in the memories' compare pipelines finish before BIST_EN falls.
         ENABLE_TAIL: begin
           wait_q <= wait_q + 3'd1;
           if (wait_q == 3'(COMPARE_CYCLES + ENABLE_CYCLES - 1)) begin
@@ -200,60 +192,20 @@ module ecr_mbist (
   assign bist_ren = op_read;
   assign bist_addr = address_q;
   assign bist_data = op_data;
+  assign bist_expect = read_value;
   assign bist_en = bist_en_q;
 
   // bist_hold and done cross into other clock domains, so both come straight from a register.
   assign bist_hold = bist_hold_q;
 
-  assign port_men = {{8{bank_men}}, dir_b_men, dir_a_men, fifo_b_men, fifo_a_men};
-  assign check_issue = port_men & {12{op_read}};
-
-  // Compare pipeline
-  always_ff @(posedge control_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_read_q <= 12'd0;
-      check_capture_q <= 12'd0;
-      expect_read_q <= 1'b0;
-      expect_capture_q <= 1'b0;
-    end else begin
-      check_read_q <= check_issue;
-      check_capture_q <= check_read_q;
-      expect_read_q <= read_value;
-      expect_capture_q <= expect_read_q;
-    end
-  end
-
-  // Capture registers run only while the macros are on their BIST ports.
-  ecr_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (bist_en_q),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    fifo_a_capture_q <= fifo_a_rdata;
-    fifo_b_capture_q <= fifo_b_rdata;
-    dir_a_capture_q <= dir_a_rdata;
-    dir_b_capture_q <= dir_b_rdata;
-    bank_capture_q <= bank_rdata;
-  end
-
-  assign mismatch[0] = (fifo_a_capture_q != {32{expect_capture_q}});
-  assign mismatch[1] = (fifo_b_capture_q != {32{expect_capture_q}});
-  assign mismatch[2] = (dir_a_capture_q != {16{expect_capture_q}});
-  assign mismatch[3] = (dir_b_capture_q != {16{expect_capture_q}});
-
-  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_compare
-    assign mismatch[4 + bank] = (bank_capture_q[bank] != {64{expect_capture_q}});
-  end
-
-  // Sticky fail bits
+  // Fail bits
+  // The memories keep the sticky bits. We copy them every cycle, which gives the SPI and egress readers
+  // one register here instead of paths from the memory strips.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 12'd0;
     end else begin
-      fail_q <= fail_q | (check_capture_q & mismatch);
+      fail_q <= port_fail;
     end
   end
 

@@ -28,6 +28,10 @@ module ecr_sorter (
   output logic [7:0][8:0]  bank_addr,
   output logic [7:0][63:0] bank_wdata,
   input  logic [7:0][63:0] bank_rdata,
+  input  logic [7:0]       bank_bist_active,
+  input  logic [7:0]       bank_bist_read,
+  input  logic [7:0]       bank_bist_expect,
+  output logic [7:0]       bank_bist_fail,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -273,7 +277,11 @@ module ecr_sorter (
       .bank_wdata    (bank_wdata[k]),
       .bank_rdata    (bank_rdata[k]),
       .read_arriving (channel_arriving[k]),
-      .read_data     (channel_data[k])
+      .read_data     (channel_data[k]),
+      .bist_active   (bank_bist_active[k]),
+      .bist_read     (bank_bist_read[k]),
+      .bist_expect   (bank_bist_expect[k]),
+      .bist_fail     (bank_bist_fail[k])
     );
   end
 
