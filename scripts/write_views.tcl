@@ -16,6 +16,32 @@ file mkdir $out_dir
 set stage 6
 regexp {^([0-9])_} [file tail $odb_file] -> stage
 
+# Span {first last} of the first Liberty group whose header matches the pattern, from index $from on
+proc liberty_group {text header {from 0} {required 1}} {
+  if {![regexp -indices -start $from -- $header $text span]} {
+    if {$required} {
+      error "no Liberty group '$header' in the model"
+    }
+    return {}
+  }
+  set first [lindex $span 0]
+  set depth 0
+  set index [string first "\{" $text $first]
+  while {[regexp -indices -start $index {[{}]} $text brace]} {
+    set index [lindex $brace 0]
+    if {[string index $text $index] eq "\{"} {
+      incr depth
+    } else {
+      incr depth -1
+    }
+    if {$depth == 0} {
+      return [list $first $index]
+    }
+    incr index
+  }
+  error "unbalanced Liberty group at $first"
+}
+
 switch $view {
   lef {
     read_db $odb_file
@@ -61,7 +87,77 @@ switch $view {
       estimate_parasitics -placement
     }
 
-    write_timing_model -library_name ecr_chip_$corner -cell_name ecr_chip $out_dir/ecr_chip_$corner.lib
+    # Model of the constraints as they are, kept for the insertion delay arcs of clk
+    set lib_file $out_dir/ecr_chip_$corner.lib
+    write_timing_model -library_name ecr_chip_$corner -cell_name ecr_chip $lib_file.tree
+
+    # Divided clock for the model
+    # write_timing_model relates an arc only to a clock defined on a port of the chip. clk_div2 is defined
+    # on the root mux, so every port launched or captured on it lost its arcs. Here it gets the clk port as
+    # a second source, stopped at the port's loads, and its arcs come out against clk with the divider's
+    # latency. eg_clk is deleted so that its pin shows clk_div2 arriving rather than an arc to itself.
+    set div2_sources [get_property [get_clocks clk_div2] sources]
+    delete_generated_clock [get_clocks eg_clk]
+    create_generated_clock -name clk_div2 -add -master_clock clk -source [get_ports clk] -divide_by 2 \
+      [concat $div2_sources [get_ports clk]]
+    set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk_div2] \
+      [get_pins -of_objects [get_nets [$clk_net getName]]]
+    if {$stage >= 4} {
+      set_propagated_clock [get_clocks clk_div2]
+    }
+    write_timing_model -library_name ecr_chip_$corner -cell_name ecr_chip $lib_file.div2
+
+    set stream [open $lib_file.tree]
+    set tree_model [read $stream]
+    close $stream
+    set stream [open $lib_file.div2]
+    set model [read $stream]
+    close $stream
+
+    # The model writer leaves out the insertion delay of a port with two clocks on it
+    set tree_pin [liberty_group $tree_model {pin\("clk"\)}]
+    set pin [liberty_group $model {pin\("clk"\)}]
+    set model [string replace $model {*}$pin [string range $tree_model {*}$tree_pin]]
+
+    # Both edges of eg_clk follow a rising edge of clk, a period apart. The writer labels the second one
+    # as a falling edge and fills each arc's other transition with a meaningless value, so the fall
+    # tables of the falling_edge arc replace those of the rising_edge arc, which is then the only one.
+    set pin [liberty_group $model {pin\("eg_clk"\)}]
+    set pin_text [string range $model {*}$pin]
+    set arcs {}
+    set from 0
+    while {[set arc [liberty_group $pin_text {timing\(\)} $from 0]] ne {}} {
+      regexp {timing_type : (\w+);} [string range $pin_text {*}$arc] -> timing_type
+      dict set arcs $timing_type $arc
+      set from [lindex $arc 1]
+    }
+    if {[lsort [dict keys $arcs]] ne {falling_edge rising_edge}} {
+      error "eg_clk has arcs '[dict keys $arcs]' in the model, expected rising_edge and falling_edge"
+    }
+    set rise_text [string range $pin_text {*}[dict get $arcs rising_edge]]
+    set fall_text [string range $pin_text {*}[dict get $arcs falling_edge]]
+    foreach table {cell_fall fall_transition} {
+      set fall_table [liberty_group $fall_text "$table\\("]
+      set rise_table [liberty_group $rise_text "$table\\("]
+      set rise_text [string replace $rise_text {*}$rise_table [string range $fall_text {*}$fall_table]]
+    }
+    lassign [dict get $arcs rising_edge] rise_first rise_last
+    lassign [dict get $arcs falling_edge] fall_first fall_last
+    set fall_first [string last "\n" $pin_text $fall_first]
+    if {$fall_first > $rise_last} {
+      set pin_text [string replace $pin_text $fall_first $fall_last]
+      set pin_text [string replace $pin_text $rise_first $rise_last $rise_text]
+    } else {
+      set pin_text [string replace $pin_text $rise_first $rise_last $rise_text]
+      set pin_text [string replace $pin_text $fall_first $fall_last]
+    }
+    set model [string replace $model {*}$pin $pin_text]
+
+    set stream [open $lib_file w]
+    puts -nonewline $stream $model
+    close $stream
+    file delete $lib_file.tree $lib_file.div2
   }
 
   netlist {
