@@ -42,10 +42,119 @@ proc liberty_group {text header {from 0} {required 1}} {
   error "unbalanced Liberty group at $first"
 }
 
+# Rectangles covering what is left of the given ones once the hole is taken out, in database units
+proc subtract_rect {rects hole} {
+  lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+  set result {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$hole_x0 >= $x1 || $hole_x1 <= $x0 || $hole_y0 >= $y1 || $hole_y1 <= $y0} {
+      lappend result $rect
+      continue
+    }
+    set bottom [expr {max($y0, $hole_y0)}]
+    set top [expr {min($y1, $hole_y1)}]
+    if {$y0 < $hole_y0} {
+      lappend result [list $x0 $y0 $x1 $hole_y0]
+    }
+    if {$hole_y1 < $y1} {
+      lappend result [list $x0 $hole_y1 $x1 $y1]
+    }
+    if {$x0 < $hole_x0} {
+      lappend result [list $x0 $bottom $hole_x0 $top]
+    }
+    if {$hole_x1 < $x1} {
+      lappend result [list $hole_x1 $bottom $x1 $top]
+    }
+  }
+  return $result
+}
+
+proc microns {value dbu} {
+  return [string trimright [string trimright [format %.4f [expr {double($value) / $dbu}]] 0] .]
+}
+
+proc rect_microns {rect dbu} {
+  set values {}
+  foreach value $rect {
+    lappend values [microns $value $dbu]
+  }
+  return [join $values " "]
+}
+
 switch $view {
   lef {
     read_db $odb_file
-    write_abstract_lef -bloat_occupied_layers $out_dir/ecr_chip.lef
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+    set routing_layers {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+      }
+    }
+    set pad_layer [lindex $routing_layers end]
+
+    # Bond openings
+    # A port's pin is the pad of each bond pad cell on its net. write_abstract_lef gave the supply ports the
+    # core grid as well, and its blockage left the seal ring and the pads' own openings out.
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      set openings {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match COVER* [[[$iterm getInst] getMaster] getType]]} {
+          set box [$iterm getBBox]
+          lappend openings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$openings eq {}} {
+        error "port [$bterm getName] reaches no bond pad"
+      }
+      lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $openings]
+    }
+
+    # Blockage over the whole die on every routing layer, with the openings cut out of the pad layer
+    set pad_blockage [list $die_rect]
+    foreach pin $pins {
+      foreach opening [lindex $pin 3] {
+        set pad_blockage [subtract_rect $pad_blockage $opening]
+      }
+    }
+
+    set dbu [$tech getDbUnitsPerMicron]
+    set stream [open $out_dir/ecr_chip.lef w]
+    puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+    puts $stream "UNITS\n  DATABASE MICRONS $dbu ;\nEND UNITS\n"
+    puts $stream "MACRO ecr_chip"
+    puts $stream "  CLASS BLOCK ;"
+    puts $stream "  FOREIGN ecr_chip 0 0 ;"
+    puts $stream "  ORIGIN [microns [expr {-[$die xMin]}] $dbu] [microns [expr {-[$die yMin]}] $dbu] ;"
+    puts $stream "  SIZE [microns [$die dx] $dbu] BY [microns [$die dy] $dbu] ;"
+    foreach pin [lsort -index 0 -dictionary $pins] {
+      lassign $pin name direction use openings
+      puts $stream "  PIN $name"
+      puts $stream "    DIRECTION $direction ;"
+      puts $stream "    USE $use ;"
+      foreach opening $openings {
+        puts $stream "    PORT\n      LAYER $pad_layer ;"
+        puts $stream "        RECT [rect_microns $opening $dbu] ;"
+        puts $stream "    END"
+      }
+      puts $stream "  END $name"
+    }
+    puts $stream "  OBS"
+    foreach layer $routing_layers {
+      puts $stream "    LAYER $layer ;"
+      set rects [expr {$layer eq $pad_layer ? $pad_blockage : [list $die_rect]}]
+      foreach rect $rects {
+        puts $stream "      RECT [rect_microns $rect $dbu] ;"
+      }
+    }
+    puts $stream "  END\nEND ecr_chip\n\nEND LIBRARY"
+    close $stream
   }
 
   spef {
