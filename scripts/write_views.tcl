@@ -99,8 +99,9 @@ switch $view {
     set pad_layer [lindex $routing_layers end]
 
     # Bond openings
-    # A port's pin is the pad of each bond pad cell on its net. write_abstract_lef gave the supply ports the
-    # core grid as well, and its blockage left the seal ring and the pads' own openings out.
+    # A port's pin is the pad of each bond pad cell on its net. write_abstract_lef is not used because it
+    # makes the core grid part of the supply pins, and its blockage leaves out the seal ring and covers
+    # the openings.
     set pins {}
     foreach bterm [$block getBTerms] {
       set openings {}
