@@ -13,8 +13,14 @@ define write_view
 		> $(VIEWS)/logs/$(notdir $@).log 2>&1 || { tail -n 30 $(VIEWS)/logs/$(notdir $@).log; exit 1; }
 endef
 
-.PHONY: views
-views: $(VIEWS)/ecr_chip.gds $(VIEWS)/ecr_chip.lef $(VIEWS)/ecr_chip.v \
+# The check runs on whatever the views folder holds, also after a view failed to build
+.PHONY: views view-files
+views:
+	status=0; $(MAKE) view-files || status=1; \
+	python3 scripts/check_views.py --views $(VIEWS) || status=1; \
+	exit $$status
+
+view-files: $(VIEWS)/ecr_chip.gds $(VIEWS)/ecr_chip.lef $(VIEWS)/ecr_chip.v $(VIEWS)/ecr_chip.pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ecr_chip_$(corner).spef $(VIEWS)/ecr_chip_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/ecr_chip_$(mode).sdc)
 
@@ -26,7 +32,7 @@ $(VIEWS)/ecr_chip.lef: $(ECR_ODB) $(VIEW_SCRIPTS)
 	$(call write_view,ECR_VIEW=lef)
 
 # The netlist without and with supply pins
-$(VIEWS)/ecr_chip.v: $(ECR_ODB) $(VIEW_SCRIPTS)
+$(VIEWS)/ecr_chip.v $(VIEWS)/ecr_chip.pg.v &: $(ECR_ODB) $(VIEW_SCRIPTS)
 	$(call write_view,ECR_VIEW=netlist)
 
 $(VIEWS)/ecr_chip_%.spef: $(ECR_ODB) $(VIEW_SCRIPTS)
