@@ -1,6 +1,7 @@
 // Non-empty and full bitmaps of the 512 buckets
 module ecr_bucket_bitmaps (
   input  logic         clk,
+  input  logic         clk_full,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -20,6 +21,7 @@ module ecr_bucket_bitmaps (
 
   logic         update_enable;
   logic         bitmap_clk;
+  logic         full_clk;
   logic [511:0] set_select;
   logic [511:0] clear_select;
 
@@ -38,6 +40,15 @@ module ecr_bucket_bitmaps (
     .gated_clk   (bitmap_clk)
   );
 
+  // The full bitmap runs on a clock of another test group, which keeps the four groups within 15% of
+  // each other in flop count. Both gates take the same enable.
+  ecr_clock_gate u_gate_full (
+    .clk         (clk_full),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (full_clk)
+  );
+
   // Row decoders
   always_comb begin
     set_select = '0;
@@ -51,9 +62,15 @@ module ecr_bucket_bitmaps (
   always_ff @(posedge bitmap_clk or negedge rst_n) begin
     if (!rst_n) begin
       nonempty <= '0;
-      full <= '0;
     end else begin
       nonempty <= (nonempty & ~clear_select) | set_select;
+    end
+  end
+
+  always_ff @(posedge full_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
       full <= (full & ~clear_select) | (set_select & {512{set_full}});
     end
   end

@@ -5,6 +5,7 @@
 // The pipeline never stalls, so a run is only taken when the spill queue can hold every run in flight.
 module ecr_sorter (
   input  logic             clk_dir,
+  input  logic             clk_full,
   input  logic             clk_out,
   input  logic             rst_core_n,
   input  logic             rst_counter_n,
@@ -190,6 +191,7 @@ module ecr_sorter (
 
   ecr_bucket_bitmaps u_bitmaps (
     .clk             (clk_dir),
+    .clk_full        (clk_full),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .update_soon     (u_valid | clear_soon),

@@ -177,10 +177,10 @@ reason = "The descrambler set-up registers in the SPI domain are written by the 
 
 [[crossing]]
 scheme = "static"
-to = ["*u_fifo.u_sram.A_BIST_*", "*u_mbist.fifo_a_capture_q*"]
+to = ["*u_fifo.u_sram.A_BIST_*", "*u_fifo.a_capture_data*"]
 from = ["*"]
 modes = ["func"]
-reason = "Outside MBIST mode FIFO port A runs on ing_clk while the MBIST controller runs on clk. A_BIST_EN is then low, so the port ignores its BIST inputs, and the controller never loads its capture register from A_DOUT."
+reason = "Outside MBIST mode FIFO port A runs on ing_clk while the FIFO's BIST stage runs on clk. A_BIST_EN is then low, so the port ignores its BIST inputs, and the stage's gated clock is stopped, so its capture register never loads from A_DOUT."
 
 [[crossing]]
 scheme = "other"
