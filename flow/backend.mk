@@ -77,11 +77,18 @@ eco: finish
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/eco_unchanged
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ECO_ORFS) do-5_1_grt
-	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ECO_ORFS) do-finish
+	if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
+		cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc \
+			$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
+		touch $@; \
+	else \
+		$(ECO_ORFS) do-5_1_grt && \
+		$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		$(ECO_ORFS) do-finish; \
+	fi
 
 # The flow's GDS of the ECO database, then the kit's seal ring and metal fill
 # and the project's Activ, GatPoly and Metal1 fill (flow/density_fill.py). The

@@ -13,10 +13,73 @@ set halo 10.0
 set row_height 3.78
 
 set channel_cells {}
+set owner {}
 foreach inst [$block getInsts] {
-  if {[regexp {g_bank\[(\d+)\]\.u_channel\.} [string map {\\ ""} [$inst getName]] -> index]} {
-    dict lappend channel_cells $index $inst
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {g_bank\[(\d+)\]\.u_channel\.} $name -> index]
+      || [regexp {^u_core\.u_bank(\d+)\.} $name -> index]} {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      dict lappend channel_cells $index $inst
+      dict set owner $inst $index
+    }
   }
+}
+
+# Gates that synthesis flattened out of the channel module keep no name
+# from it. In the first round a gate whose output drives only one
+# channel's cells joins that channel, which brings in the muxes in front
+# of its registers. In the later rounds a gate whose every signal net,
+# clocks and nets of more than 24 pins aside, ends only on cells of one
+# channel joins it, until none is left, which brings in the compare trees.
+set joined 1
+for {set round 0} {$round < 8 && ($round < 2 || $joined > 0)} {incr round} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set channel ""
+    set foreign 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {$round == 0 && [$iterm isInputSignal]} {
+        continue
+      }
+      set terms [$net getITerms]
+      if {[llength $terms] > 24} {
+        continue
+      }
+      foreach term $terms {
+        set other [$term getInst]
+        if {$other eq $inst} {
+          continue
+        }
+        if {![dict exists $owner $other]} {
+          set foreign 1
+          break
+        }
+        if {$channel eq ""} {
+          set channel [dict get $owner $other]
+        } elseif {$channel != [dict get $owner $other]} {
+          set foreign 1
+          break
+        }
+      }
+      if {$foreign || [llength [$net getBTerms]] > 0} {
+        set foreign 1
+        break
+      }
+    }
+    if {!$foreign && $channel ne ""} {
+      dict lappend channel_cells $channel $inst
+      dict set owner $inst $channel
+      incr joined
+    }
+  }
+  utl::info FLW 42 "Channel gates found by connectivity, round $round: $joined"
 }
 
 foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
@@ -67,4 +130,48 @@ foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
     $cell setLocation $x $y
   }
   utl::info FLW 40 "Bank $index: [llength $cells] channel cells in a [format %.1f $depth] um strip"
+}
+
+# FIFO and directory wrappers
+# Their MBIST stages and compares sit along the pin edge, below the macro,
+# so that the read data and the BIST inputs stay short.
+foreach {wrapper macro_pattern} {u_fifo RM_IHPSG13_2P_256x32* u_dir RM_IHPSG13_2P_512x16*} {
+  set macro [lindex [ecr_find_insts $macro_pattern] 0]
+  set cells {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match u_core.${wrapper}.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend cells $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
+    }
+  }
+  if {[llength $cells] == 0} {
+    utl::info FLW 43 "No wrapper cells under $wrapper"
+    continue
+  }
+  set box [$macro getBBox]
+  set llx [ecr_microns [$box xMin]]
+  set urx [ecr_microns [$box xMax]]
+  set depth [expr {$row_height * ceil(max(15.0, 2.0 * $area / ($urx - $llx)) / $row_height)}]
+  set ury [expr {[ecr_microns [$box yMin]] - $halo}]
+  set lly [expr {$ury - $depth}]
+  lassign [ecr_core_box] core_llx core_lly
+  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
+  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
+  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
+  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
+
+  set region [odb::dbRegion_create $block ${wrapper}_pins]
+  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${wrapper}_pins]
+  foreach cell $cells {
+    $group addInst $cell
+    lassign [$cell getLocation] x y
+    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
+  }
+  utl::info FLW 44 "$wrapper: [llength $cells] wrapper cells in a [format %.1f $depth] um strip"
 }

@@ -6,9 +6,11 @@ include $(BACKEND_DIR)/config.mk
 # Clock tree
 # The IHP cells allow a fanout of 8, which binds the tree's leaf clusters too.
 # The tree stage is flow/cts_build.tcl, which reads CTS_ARGS whole.
-# Buffers every 200 um keep the trunks from the hub at the south-east corner
-# to 7 levels or so, where 100 um gave up to 5.5 ns of insertion delay.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Buffers every 200 um keep the branches from the hub to 7 levels or so,
+# where 100 um gave up to 5.5 ns of insertion delay. Level balancing puts
+# as many buffers ahead of the free registers as a root gate and its
+# subtree put ahead of the gated ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-sink_clustering_size 8 -distance_between_buffers 200 -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
 # Setup passes after hold repair would otherwise take out the hold buffers of
@@ -18,6 +20,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route and fill

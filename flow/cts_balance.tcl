@@ -1,21 +1,154 @@
-# Leaf balance of the built tree
+# Gate outputs, group balance and early leaves of the built tree
 
-# The tree builder balances each gated branch on its own and inserted no
-# delay between them, so the free registers of a group came out up to 1 ns
-# ahead of those behind the root gates. Each leaf net that is more than
-# 0.2 ns ahead of the 90th percentile leaf gets a chain of buffers ahead of
-# its registers, sized from the 0.16 ns that one sg13g2_buf_2 adds at the
-# slow corner. The bank channel branches, whose gates stay in their strips,
-# are the latest tenth by up to 1 ns. Bringing every other leaf up to them
-# would take several thousand more buffers, so they are left late and hold
-# repair takes the paths into them.
+# Gate outputs
+# The tree builder puts the first buffer of a gated branch at the middle of
+# its registers, up to 400 um from the gate in a bank channel, and the weak
+# sg13g2_slgcp_1 then drove that wire with 0.9 ns of slew and 0.76 ns of
+# delay, which left the channel read registers 1 ns behind their group. A
+# gate whose loads lie more than 40 um away gets a buffer right beside it.
+set gate_buffers 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] {
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {$net eq ""} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] gate_x gate_y
+  set distance 0
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set distance [expr {max($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {[ecr_microns $distance] <= 40.0} {
+    continue
+  }
+  incr gate_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+    -location [list [ecr_microns $gate_x] [ecr_microns $gate_y]] -buffer_name gatebuf_$gate_buffers \
+    -net_name gatebuf_net_$gate_buffers
+}
+puts "Gate outputs: $gate_buffers buffers beside their gates"
+estimate_parasitics -placement
 
-# The divider register keeps its early leaf, because the divided clock comes
-# another clock-to-output, mux and tree later than the core registers anyway.
+# Group balance
+# The tree builder balances each group below its root mux on its own, so the
+# groups' mean latencies differ by the size of their spread. In capture the
+# four test clocks reach their muxes through matched trunks and share no
+# path after them, so paths between the groups see the whole difference.
+# Each early group gets buffers right after its mux, one at a time, until
+# its registers' mean latency at the slow corner is within 0.1 ns of the
+# latest group's.
 
-# Latest clock arrival of each leaf net's registers: net -> {arrival pins}
+proc ::ecr_clock_source {iterm} {
+  foreach name {CLK A} {
+    foreach input [[$iterm getInst] getITerms] {
+      if {[[$input getMTerm] getName] eq $name} {
+        return $input
+      }
+    }
+  }
+  return ""
+}
+
+# Root mux above a register clock pin, found up the tree; nets are memoized
+proc ::ecr_group_of {iterm} {
+  set trail {}
+  set group ""
+  while {$group eq ""} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    if {[dict exists $::ecr_net_group [$net getName]]} {
+      set group [dict get $::ecr_net_group [$net getName]]
+      break
+    }
+    lappend trail [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst_name [[$driver getInst] getName]
+    if {[regexp {u_clock_hub\.u_mux_(g[0-3])\.u_cell$} $inst_name -> group]} {
+      break
+    }
+    set iterm [::ecr_clock_source $driver]
+    if {$iterm eq "" || [llength $trail] > 60} {
+      break
+    }
+  }
+  foreach name $trail {
+    dict set ::ecr_net_group $name $group
+  }
+  return $group
+}
+
+proc ::ecr_group_means {} {
+  set ::ecr_net_group {}
+  set sums {}
+  set counts {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set group [::ecr_group_of [sta::sta_to_db_pin $pin]]
+    if {$group eq "" || ![string is double -strict $arrival]} {
+      continue
+    }
+    if {![dict exists $sums $group]} {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr {[dict get $sums $group] + $arrival}]
+    dict incr counts $group
+  }
+  return [dict map {group sum} $sums {expr {$sum / [dict get $counts $group]}}]
+}
+
+set means [::ecr_group_means]
+puts "Group means before: [dict map {group mean} $means {format %.3f $mean}]"
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+# insert_buffer names its cell after its own counter on a net with one
+# load, so the chain is built in the database directly.
+set group_buffers 0
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach group [lsort [dict keys $means]] {
+  set mux [$block findInst [get_full_name [get_cells -hierarchical *u_clock_hub?u_mux_$group?u_cell]]]
+  set root [[$mux findITerm X] getNet]
+  lassign [$mux getLocation] x y
+  for {set link 0} {$link < 30 && [dict get $means $group] < $latest - 0.1} {incr link} {
+    incr group_buffers
+    set buffer [odb::dbInst_create $block $buffer_master groupdelay_${group}_$link]
+    set net [odb::dbNet_create $block groupdelay_net_${group}_$link]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && ![string match *u_mux_ing* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set root $net
+    estimate_parasitics -placement
+    dict set means $group [dict get [::ecr_group_means] $group]
+  }
+}
+puts "Group means after: [dict map {group mean} $means {format %.3f $mean}], $group_buffers buffers"
+
+# Early leaves
+# Registers on a free branch close to the hub, such as the directory
+# pipeline's, arrive up to 1 ns before their group's mean. Each leaf net
+# more than 0.45 ns ahead of the mean of its clock gets a short chain of
+# sg13g2_buf_2 (0.16 ns each at the slow corner) ahead of its registers,
+# to about 0.2 ns ahead of the mean. Late leaves are left as they are.
 proc ::ecr_leaf_arrivals {clock_name} {
   set leaves {}
+  set sum 0.0
+  set count 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_name]] {
     set cell [get_cells -of_objects $pin]
     if {[string match RM_* [get_property $cell ref_name]]
@@ -26,6 +159,8 @@ proc ::ecr_leaf_arrivals {clock_name} {
     if {![string is double -strict $arrival]} {
       continue
     }
+    set sum [expr {$sum + $arrival}]
+    incr count
     set net [get_full_name [get_nets -of_objects $pin]]
     if {[dict exists $leaves $net]} {
       lassign [dict get $leaves $net] latest pins
@@ -34,10 +169,9 @@ proc ::ecr_leaf_arrivals {clock_name} {
       dict set leaves $net [list $arrival [list $pin]]
     }
   }
-  return $leaves
+  return [list [expr {$count ? $sum / $count : 0.0}] $leaves]
 }
 
-# Centre of a list of pins, in microns
 proc ::ecr_pins_centre {pins} {
   set x 0.0
   set y 0.0
@@ -50,24 +184,27 @@ proc ::ecr_pins_centre {pins} {
   return [list [expr {$x / $scale}] [expr {$y / $scale}]]
 }
 
-set ::balance_count 0
+set delay_buffers 0
 foreach clock_name {clk ing_clk} {
-  set leaves [ecr_leaf_arrivals $clock_name]
-  set arrivals [lsort -real [lmap {net entry} $leaves {lindex $entry 0}]]
-  set target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
-  set first $::balance_count
+  lassign [::ecr_leaf_arrivals $clock_name] mean leaves
+  set first $delay_buffers
+  set early 0
   dict for {net entry} $leaves {
     lassign $entry latest pins
-    set chain [expr {int(round(($target - $latest - 0.1) / 0.16))}]
-    set location [ecr_pins_centre $pins]
+    if {$latest >= $mean - 0.45} {
+      continue
+    }
+    incr early
+    set chain [expr {min(8, int(round(($mean - 0.2 - $latest) / 0.16)))}]
+    set location [::ecr_pins_centre $pins]
     for {set link 0} {$link < $chain} {incr link} {
-      incr ::balance_count
+      incr delay_buffers
       insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net] -load_pins $pins \
-        -location $location -buffer_name clkdelay_$::balance_count \
-        -net_name clkdelay_net_$::balance_count
+        -location $location -buffer_name clkdelay_$delay_buffers -net_name clkdelay_net_$delay_buffers
       set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
     }
   }
-  puts "Leaf balance, $clock_name: [llength $arrivals] leaf nets, target [format %.3f $target] ns,\
-    latest [format %.3f [lindex $arrivals end]] ns, [expr {$::balance_count - $first}] buffers"
+  puts "Early leaves, $clock_name: mean [format %.3f $mean] ns, $early of [dict size $leaves] leaf nets delayed,\
+    [expr {$delay_buffers - $first}] buffers"
 }
+estimate_parasitics -placement

@@ -17,7 +17,7 @@ utl::redirectFileBegin $::env(REPORTS_DIR)/4_1_clock_tree.rpt
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 utl::redirectFileEnd
 
-# Leaf balance
+# Group balance
 source [file join $::env(FLOW_DIR) cts_balance.tcl]
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect

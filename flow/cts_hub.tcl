@@ -1,39 +1,40 @@
-# Clock hub at the south end of the east column
+# Clock cells held for the tree
 
 source [file join $::env(FLOW_DIR) setup.tcl]
 
-# The test clock pads sit side by side on the south edge. Putting the group
-# root muxes right above them keeps the four pad nets short and equal, so the
-# tester's capture skew reaches the groups unchanged.
-set pad_x {}
-foreach pad {u_pad_clk u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi} {
-  set box [[[ecr_block] findInst $pad] getBBox]
-  lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+# SPI clock mux at the hub
+# In scan mode the SPI registers belong to group 1, but their mux beside
+# the SPI logic took the test clock from the pad buffer, about 1.6 ns ahead
+# of the rest of the group, which comes through the trunk and the hub. The
+# mux moves to the hub, and its scan input goes on the spi_sclk trunk.
+set block [ecr_block]
+set spi_mux [$block findInst u_core.u_clock_hub.u_mux_spi.u_cell]
+set trunk_end ""
+foreach net [$block getNets] {
+  if {[regexp {^u_pad_spi_sclk_trunk_net_(\d+)$} [$net getName] -> link]
+      && ($trunk_end eq "" || $link > [lindex $trunk_end 0])} {
+    set trunk_end [list $link $net]
+  }
 }
-lassign [ecr_core_box] core_xmin core_ymin core_xmax core_ymax
-set hub_x [expr {[tcl::mathop::+ {*}$pad_x] / [llength $pad_x]}]
-set hub_x [expr {min($hub_x, [ecr_dbu [expr {$core_xmax - 40}]])}]
-set hub_y [ecr_dbu [expr {$core_ymin + 15}]]
-
-set hub_cells {}
-foreach mux {g0 g1 spi g2 g3} {
-  set inst [[ecr_block] findInst u_core.u_clock_hub.u_mux_$mux.u_cell]
-  $inst setLocation $hub_x $hub_y
-  $inst setPlacementStatus PLACED
-  lappend hub_cells $inst
+if {$spi_mux eq "NULL" || $trunk_end eq ""} {
+  utl::error FLW 62 "SPI clock mux or the spi_sclk trunk not found"
 }
-puts "Clock hub: [llength $hub_cells] root muxes moved to ([ecr_microns $hub_x], [ecr_microns $hub_y])"
-
-# The ingress mux goes to the west edge beside its pad. Its registers take
-# data from the west pads against ing_clk at its pin, and a detour through
-# the hub would add twice the width of the core to their clock. The divider
-# and its mux stay beside the egress, whose registers are their only loads.
-set ing_box [[[ecr_block] findInst u_pad_ing_clk] getBBox]
-set ing_mux [[ecr_block] findInst u_core.u_clock_hub.u_mux_ing.u_cell]
-$ing_mux setLocation [ecr_dbu [expr {$core_xmin + 15}]] [expr {([$ing_box yMin] + [$ing_box yMax]) / 2}]
-$ing_mux setPlacementStatus PLACED
-
+set scan_input [$spi_mux findITerm A1]
+$scan_input disconnect
+$scan_input connect [lindex $trunk_end 1]
+set hub_mux [$block findInst u_core.u_clock_hub.u_mux_g1.u_cell]
+lassign [$hub_mux getLocation] x y
+$spi_mux setLocation $x [expr {$y + [ecr_dbu 7.56]}]
+$spi_mux setPlacementStatus PLACED
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
+# The hub and the trunks were placed after global placement
+# (flow/clock_hub.tcl) and stay where they are.
+foreach inst [[ecr_block] getInsts] {
+  if {[string match u_core.u_clock_hub.u_mux_* [$inst getName]] || [string match u_pad_*_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Fenced gates held in place
 # The tree builder moves clock gates to the middle of their loads. It took the

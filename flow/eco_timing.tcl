@@ -28,12 +28,32 @@ report_check_types -max_slew -max_capacitance -max_fanout
 utl::redirectFileEnd
 
 # Repair
+proc eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+set cells_before [eco_cells]
 remove_fillers
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
+
+# Where the repair changed no cell, the routed database stands as it is, and
+# the variant takes the main flow's results instead of routing again.
+if {[eco_cells] eq $cells_before} {
+  utl::redirectFileAppendBegin $::env(REPORTS_DIR)/6_eco.rpt
+  puts "\nThe repair changed no cell, so the routed database is kept"
+  utl::redirectFileEnd
+  close [open $::env(RESULTS_DIR)/eco_unchanged w]
+  return
+}
 
 # Rerouting only the nets that the repair touched ran global routing's maze
 # stage for over 20 minutes on 4,531 nets. Every signal wire is taken out

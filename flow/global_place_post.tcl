@@ -1,4 +1,5 @@
-# After global placement: bank channel logic, then scan chains by location
+# After global placement: clock hub, memory-side logic, then scan chains by location
 
+source [file join $::env(FLOW_DIR) clock_hub.tcl]
 source [file join $::env(FLOW_DIR) bank_channels.tcl]
 source [file join $::env(FLOW_DIR) scan_stitch.tcl]

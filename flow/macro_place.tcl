@@ -6,6 +6,7 @@ lassign [ecr_core_box] core_llx core_lly core_urx core_ury
 
 set bank_channel 150.0
 set bank_gap 10.0
+set slot_width 60.0
 set halo 10.0
 
 # Banks by their index in the instance name
@@ -35,7 +36,12 @@ proc place_snapped {inst x y orientation} {
 # SRAM pins sit on the bottom edge in R0. The north pair has B0 and B1
 # against the top edge facing down and B2 and B3 mirrored facing up, and
 # the south pair repeats that upside down, so each pair shares a channel.
+# The inner rows (B2 and B3, B6 and B7) leave a slot between their banks,
+# the only way from the central band into a channel other than the east
+# mouths. Clock, reset, scan enable and MBIST nets of the channel cross
+# there. The outer rows against the core edge keep the plain gap.
 set column_x [list $core_llx [expr {$core_llx + $bank_width + $bank_gap}]]
+set slot_column_x [list $core_llx [expr {$core_llx + $bank_width + $slot_width}]]
 set row_y [list \
   [expr {$core_ury - $bank_height}] \
   [expr {$core_ury - 2 * $bank_height - $bank_channel}] \
@@ -46,9 +52,15 @@ foreach inst $banks {
   set index [ecr_trailing_index $inst]
   set row [expr {$index / 2}]
   set column [expr {$index % 2}]
-  place_snapped $inst [lindex $column_x $column] [lindex $row_y $row] [lindex $row_orientation $row]
+  if {$row == 1 || $row == 3} {
+    set x [lindex $slot_column_x $column]
+  } else {
+    set x [lindex $column_x $column]
+  }
+  place_snapped $inst $x [lindex $row_y $row] [lindex $row_orientation $row]
 }
 set strip_end [expr {$core_llx + 2 * $bank_width + $bank_gap}]
+set inner_strip_end [expr {$core_llx + 2 * $bank_width + $slot_width}]
 
 # Central band between the backs of B2/B3 and B6/B7
 set band_lly [expr {$core_lly + 2 * $bank_height + $bank_channel}]
@@ -65,7 +77,7 @@ place_snapped $fifo $core_llx [expr {$band_ury - 2 * $halo - $fifo_height}] R0
 set directory [lindex $directory 0]
 set directory_width [ecr_microns [[$directory getMaster] getWidth]]
 set directory_height [ecr_microns [[$directory getMaster] getHeight]]
-place_snapped $directory [expr {$strip_end - $directory_width}] \
+place_snapped $directory [expr {$inner_strip_end - $directory_width}] \
   [expr {($band_lly + $band_ury - $directory_height) / 2}] R0
 
 # Keep-outs. A hard halo round every macro keeps the pin edges clear for
