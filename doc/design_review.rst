@@ -110,5 +110,96 @@ reads the directory in the cycle of that read or later must take slot 0. With th
 registered in the read stage, or with the clear left out of its lookup, that run spills and the case
 fails, while the first series passes either fault.
 
+Review of the changes after the first full pass
+-----------------------------------------------
+
+The changes listed in the design plan under Changes after RTL freeze were reviewed in the same way, from
+the requirements and the changed plan alone. Rows R17 to R21 are the cases that the revision had to answer
+from the start, and rows R22 to R27 the faults the review showed in the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R17
+     - serious
+     - In shift ``spi_cs_n`` is the group 2 test clock, high for half of every period. If it cleared the SPI
+       bit counter, every group 1 flop behind the counter would unload as 0.
+     - The counter clear comes from the scan-mode reset alone, as before, and the SPI pads keep their own
+       buffer beside the trunks.
+     - The scan shift simulation of the final netlist, a flush pattern through every chain.
+   * - R18
+     - moderate
+     - A compare on the raw bank output beside the bank needs about 1.5 to 1.8 ns after the 6.48 ns access,
+       against the 1.3 ns left.
+     - The compare reads the channel's read register a cycle later. The controller counts two added cycles
+       (the march takes 10,257 cycles).
+     - Sign-off setup in modes ``mbist`` and ``capture``, and run ``mbist`` on the RTL and the final netlist.
+   * - R19
+     - moderate
+     - An SPI frame that starts 100 ns after ``rst_n`` rises meets the release of the SPI reset, which now
+       comes from the hub at the core centre.
+     - The interface's limit of 100 ns stands. The SPI reset still comes from its own ``clk`` synchronizer.
+     - Run ``reset_chip``, whose first frame starts exactly 100 ns after ``rst_n`` rises, released 0.5 ns
+       after a ``clk`` edge. It fails with the release moved past the first ``spi_sclk`` edge.
+   * - R20
+     - moderate
+     - Without the 4,485 balance buffers full-load clock power drops more than idle power, so the idle
+       ratio of 12.5% may pass 15%.
+     - Idle power is measured on the clock tree database, with gated and ungated clock power apart, before
+       routing.
+     - The idle power check on the clock tree database and on the final layout.
+   * - R21
+     - minor
+     - From the south pads to the far channel ends is still about 3.9 mm, so insertion stays near 3 ns or
+       more, and the four test trunks share no path, so capture paths between groups carry about 0.3 ns of
+       derate.
+     - About 3 ns of insertion is planned, and hold repair between groups in capture covers the derate and
+       the tester's 200 ps.
+     - Sign-off clocks and capture hold at the fast corner, and ``make clock-report``.
+   * - R22
+     - serious
+     - The bank read registers sit behind gates opened by the drain, so they would never load a BIST read,
+       and every bank would fail March C-.
+     - The read register's gate is opened by the read of the drain or by the bank's own BIST read flag.
+     - Run ``mbist``, and a forced stuck bit in bank 3's read data that sets only bank 3's fail bit.
+   * - R23
+     - serious
+     - A gate on the ingress capture registers enabled by ``ing_valid`` registered a cycle ahead would miss
+       beat 0 after every idle gap.
+     - The capture registers take ``ing_valid`` with the beat, and only the later stages are gated from it.
+     - Run ``workload`` (0 records lost) and the reset runs, which send a record right after an idle gap.
+   * - R24
+     - moderate
+     - Timed against the edge that the tester leaves out, ``scan_en`` would still get 2 ns to group 1 and
+       a hold check against an edge that never comes.
+     - The shift constraints give ``scan_en`` a two-period setup multicycle to groups 1 to 3 and take its
+       hold one period back to the last pulse of each group, with the reason written beside them.
+     - Sign-off shift timing at both corners, and the scan shift simulation's protocol check.
+   * - R25
+     - moderate
+     - A BIST stage without a reset could power up with its macro's ``BIST_EN`` at 1, and that macro would
+       ignore every functional access.
+     - The stage's ``BIST_EN`` and ``MEN`` flops are reset by the core reset, and the stage runs behind a
+       gate that only MBIST opens.
+     - The four-state reset simulation and run ``reset_chip``.
+   * - R26
+     - moderate
+     - If the SPI reset came from the same synchronizer as the core reset, setting ``CTRL[0]`` would reset
+       the SPI domain and clear itself and the descrambler set-up.
+     - ``CTRL[0]`` and ``CTRL[1]`` feed the asynchronous clear of the core and ingress synchronizers, and
+       the SPI reset comes from a synchronizer of its own that only ``rst_n`` clears.
+     - Run ``reset_core``, which sets and clears ``CTRL[0]`` in mid-traffic and reads the set-up back.
+   * - R27
+     - minor
+     - The plan's strip widths did not follow the slots: an inner row is 2 x 784.5 + 60 = 1,629 um wide.
+     - The plan gives the widths of both rows and the narrower east column beside the inner rows.
+     - ``make ci-floorplan`` on the placed database.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -285,6 +285,12 @@ counter is held in reset while ``spi_cs_n`` is high. In scan mode the synchroniz
    * - ``rst_spi_n``
      - SPI and registers
 
+Only registers whose value the interface gives after a reset take the reset: valid bits, pointers,
+counters, state machines, configuration and status. Data words (merge window entries, pipeline words, bank
+access and read data, spill queue storage, the serializer word) take none, because a reset valid bit always
+says whether they hold anything. The core reset leaves its synchronizer at the clock hub as a buffered tree,
+which the constraints time for recovery and removal like any other path from ``clk``.
+
 The ``CTRL`` register adds its core and ingress bits to ``rst_core_n`` and ``rst_ing_n``. Either reset also
 resets both FIFO pointers through a synchronized request and acknowledge in the ingress unit, and neither
 side of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would
@@ -325,8 +331,16 @@ to all ones. Each port's ``CLK`` and ``BIST_CLK`` come from one net, because the
 ``CLK`` only. The datasheet forbids an access in the cycle on either side of a ``BIST_EN`` change, so the
 wrapper holds the functional ``MEN`` low for two cycles around it, with the hold request synchronized into
 the port's clock. Read data appears after the edge that samples the address. Every SRAM output is captured
-in a register placed along the macro's output pins, with at most one 2:1 mux in front of it. The MBIST
-controller ``ecr_mbist`` drives the BIST ports of every macro.
+in a register placed along the macro's output pins, with at most one 2:1 mux in front of it.
+
+The MBIST controller ``ecr_mbist`` sits near the centre and runs the March C- sequence for every macro, but
+each memory has its own BIST stage beside its pins. The stage registers the controller's enable, access and
+data for its macro, so the long wires from the controller get a whole cycle. A bank's output drives only its
+read register in the channel, which also captures the BIST reads, and a compare beside it reads that
+register a cycle later into a sticky fail bit of the port. The FIFO and the directory capture their outputs
+in their wrappers and compare them there. A compare on the raw macro output would not fit, because the
+6.48 ns access leaves about 1.3 ns of the period. The controller counts the two added cycles before it
+lowers ``BIST_EN``.
 
 Floorplan
 ---------
@@ -379,8 +393,13 @@ the logic in data-flow order from west to east: the FIFO macro, the merge window
 compressor, then the directory macro and its pipeline near the channel mouths. The merge comparators sit
 here beside the strips, because Metal1 to Metal4 are blocked over the macros. The east column holds the
 bank write registers at the mouths, any second read stage, the drain, the spill queue, the divider and the
-egress, facing the egress pads. The clock hub and the SPI, test and reset logic sit at its south end, next
-to the south pads.
+egress, facing the egress pads. The SPI and test logic sit at its south end, next to the south pads, and
+the clock hub with the core reset synchronizer sits at the centre of the core.
+
+The two inner rows (``u_bank2`` and ``u_bank3``, ``u_bank6`` and ``u_bank7``) leave a 60 um slot between
+their banks, the only way between the central band and a channel other than the east mouths. The clock,
+reset, scan-enable and MBIST nets of a channel cross there. The outer rows keep a 10 um gap, since nothing
+lies beyond the core edge.
 
 No macro is rotated. The macros have their signal pins on the bottom edge and their supply pins on Metal4
 running north and south, so R0 and MX keep those pins under the horizontal Metal5 straps. A macro turned by
@@ -450,9 +469,11 @@ Test timing
 
 In shift the tester staggers the four test clocks by a quarter of the 20 ns period to spread the shift
 current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
-skew between groups. The four pads are therefore adjacent, so that their nets to the hub can be matched.
-In the current layout they are not: the pad nets of ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` also carry
-SPI data and were buffered as data (run cts-2). The
+skew between groups. The four pads are therefore adjacent, and each drives a trunk of its own to its mux
+at the hub, with the same number of buffers on each. The SPI logic takes ``spi_sclk``, ``spi_cs_n`` and
+``spi_mosi`` through a separate buffer at the pad, so no data load hangs on a trunk. After the trunks the
+four groups share no clock path, so a path between two groups in capture carries about 0.3 ns of derate on
+top of the tester's skew, and hold repair between groups has to cover both. The
 tester's own skew between the test clock pins is at most 200 ps in capture. The capture constraints add it
 to the uncertainty of every path between two groups (0.45 ns for setup and 0.25 ns for hold), while a path
 inside one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the same
@@ -461,13 +482,16 @@ pin.
 In capture the tester drives every input 1 to 2 ns after the rising edge of the test clock of the group that
 takes it. In shift it drives them 6 to 7 ns after that edge, past the insertion delay of every group's tree,
 so that the first register of each chain needs no hold cells, and the scan inputs ``ing_data[7:0]`` keep
-that timing in capture, where there is no new scan data to give. ``scan_en`` changes 2 to 3 ns after the
-group 3 edge, midway to the next group 0 edge. In shift the tester strobes each output 2 ns before the
+that timing in capture, where there is no new scan data to give. ``scan_en`` changes only in a tester cycle
+with no shift pulse, 2 to 3 ns after the start of that cycle, before the first capture pulse and after the
+last one. It then has a whole shift period to reach the 6,569 scan enable pins before the next group 0 edge,
+and its hold is against the last pulse before the quiet cycle. In shift the tester strobes each output 2 ns before the
 next rising edge of its group's clock. It strobes no output in the capture cycle: after the capture pulse
 it returns to shift and reads what the capture left in the chains, so the capture mode times no output
 path, and ``eg_clk``, which only forwards ``scan_clk3`` in scan mode, is not strobed at all.
 
-``scan_en`` is left free in shift with its input delay, so the shift-to-capture turn is timed. Between two
+``scan_en`` is left free in shift with its input delay, so the shift-to-capture turn is timed, and the scan
+shift simulation flags any change of ``scan_en`` within 5 ns after a pulse or 17 ns before one. Between two
 groups a shift path is used only at that turn, and the tester leaves one idle shift period before the first
 capture pulse, so such a path gets two shift periods in shift and its real limit is the capture period,
 which the capture mode times.
@@ -519,3 +543,38 @@ changes need a reason from a report, a review or a failing test.
 The core box gives 52.0% utilization of cells and macros after placement (run place-10, 2,078,084 um2),
 within a point of the specification's 53%, so it stays as it is. The die is 80 um wider than the 3,680 um
 that the pad count gives above, which leaves I/O filler between the pads of the west row.
+
+Changes after RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed layout (run signoff-1 on the layout of run eco-1) showed five faults of the plan, and each
+change below answers one of them. Each came from that run's reports, so the RTL changes among them are
+allowed after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in signoff-1
+     - Where
+   * - Slots in the inner bank rows
+     - Every net between the central band and a channel went round through the east mouths, which the
+       placer never saw: setup was -0.61 ns before routing (run cts-2, estimated) and -4.97 ns extracted
+       (run route-3).
+     - ``flow/macro_place.tcl``
+   * - Clock hub at the centre, one trunk per test clock pad
+     - ``clk`` registers arrived between 2.66 and 5.51 ns at the slow corner, 4,485 balance buffers were
+       added, the clock network drew 22.2 of 68.2 mW, and port registers lay up to 2.35 ns from their
+       clock's mean.
+     - ``flow/clock_hub.tcl``, ``flow/cts_balance.tcl``
+   * - Reset only on control registers, the core reset as a tree from the hub
+     - Recovery -4.04 ns on 674 of 3,755 reset pins, the worst on a merge window address bit.
+     - RTL, ``flow/clock_hub.tcl``
+   * - MBIST stage beside each memory
+     - Setup -3.75 ns from the controller to the FIFO's ``BIST_REN`` (371 endpoints), and bank outputs
+       loaded up to 521 fF against the macro's 64 fF by capture registers across the strips.
+     - RTL
+   * - ``scan_en`` changes only in a quiet tester cycle
+     - Shift setup -0.87 ns and hold -0.74 ns on ``scan_en``, which had 2 ns to reach 6,569 pins.
+     - ``constraints/ecr_chip.sdc``, ``doc/interface.rst``
