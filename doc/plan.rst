@@ -361,8 +361,8 @@ whose inner edge is 320 um from the die edge, it leaves (3,680 - 640 - 2,000) / 
 I/O and supply routing.
 
 The banks form two strip pairs against the north and south core edges. Each pair is two rows of two banks
-whose pin edges face one channel of about 150 um between them, so a pair is 2 x 191.3 + 150 = 533 um tall and two
-banks side by side are 1,569 um wide.
+whose pin edges face one channel of about 150 um between them, so a pair is 2 x 191.3 + 150 = 533 um tall. An
+outer row is 2 x 784.5 + 10 = 1,579 um wide, and an inner row, with its 60 um slot, 1,629 um.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +387,8 @@ banks side by side are 1,569 um wide.
      - R0
      - central band, the FIFO at its west end
 
-The strips start at the west core edge and end about 430 um short of the east edge, so every channel opens
-into an east column. The central band between the pairs is about 2,000 - 2 x 533 = 934 um tall and holds
+The strips start at the west core edge and end 421 um short of the east edge at the outer rows and 371 um
+short at the inner rows, so every channel opens into an east column. The central band between the pairs is about 2,000 - 2 x 533 = 934 um tall and holds
 the logic in data-flow order from west to east: the FIFO macro, the merge window, the descrambler and
 compressor, then the directory macro and its pipeline near the channel mouths. The merge comparators sit
 here beside the strips, because Metal1 to Metal4 are blocked over the macros. The east column holds the
