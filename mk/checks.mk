@@ -11,9 +11,10 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency ir-reports clock-report checks-fail-cases
+	check-latency check-floorplan ir-reports clock-report checks-fail-cases
 
-checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency
+checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
+	check-floorplan
 
 check-reset-xprop:
 	python3 scripts/reset_xprop.py --build $(CHECKS_BUILD)/reset_xprop
@@ -33,6 +34,10 @@ check-shift-ir:
 
 check-latency:
 	python3 scripts/latency.py "build/signoff/ecr_chip/bench/run.*.log"
+
+# Utilization against the fixed core, keep-outs, pin sides, macro orientation and chains, on the final layout
+check-floorplan:
+	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # IR reports of both modes for the hand-off, on the final database and its extracted parasitics. The
 # functional one takes the workload activity of check-idle-power. A missing SPEF or activity file stops them.
@@ -73,5 +78,7 @@ checks-fail-cases:
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/hold_buffers_excess.sh
 	sh tests/cases/idle_power_busy_window.sh build/signoff/ecr_chip/bench
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/shift_ir_dense_activity.sh $(CHECKS_BUILD)/ir/shift.vcd
+	sh tests/cases/scan_shift_scan_en_late.sh $(CHECKS_BUILD)/scan_shift/ecr_chip_scan.v
+	sh tests/cases/views_liberty_missing_arc.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh
