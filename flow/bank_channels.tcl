@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
 }
 
 # Gates that synthesis flattened out of the channel module keep no name
-# from it. In the first round a gate whose output drives only one
-# channel's cells joins that channel, which brings in the muxes in front
-# of its registers. In the later rounds a gate whose every signal net,
-# clocks and nets of more than 24 pins aside, ends only on cells of one
-# channel joins it, until none is left, which brings in the compare trees.
+# from it. A gate whose output drives only one channel's cells joins that
+# channel, and the rounds repeat until none is left. That brings in the
+# muxes in front of the channel registers and, a level a round, the
+# compare trees, while logic shared by several channels stays outside.
 set joined 1
-for {set round 0} {$round < 8 && ($round < 2 || $joined > 0)} {incr round} {
+for {set round 0} {$round < 12 && $joined > 0} {incr round} {
   set joined 0
   foreach inst [$block getInsts] {
     if {[dict exists $owner $inst] || [[$inst getMaster] getType] ne "CORE"} {
@@ -45,7 +44,7 @@ for {set round 0} {$round < 8 && ($round < 2 || $joined > 0)} {incr round} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      if {$round == 0 && [$iterm isInputSignal]} {
+      if {[$iterm isInputSignal]} {
         continue
       }
       set terms [$net getITerms]

@@ -70,8 +70,14 @@ foreach {stage outputs inputs} $stages {
   set present [lmap name $outputs {
     expr {[file exists [file join $results $name]] ? $name : [continue]}
   }]
+  # The hash taken at check time is the one recorded, so that an input edited while the stage runs
+  # leaves the stage out of date.
+  set pending $stamp.pending
   switch $action {
     check {
+      set handle [open $pending w]
+      puts $handle $hash
+      close $handle
       set recorded ""
       if {[file exists $stamp]} {
         set handle [open $stamp]
@@ -97,6 +103,11 @@ foreach {stage outputs inputs} $stages {
     record {
       if {[llength $present] != [llength $outputs]} {
         break
+      }
+      if {[file exists $pending]} {
+        set handle [open $pending]
+        set hash [string trim [read $handle]]
+        close $handle
       }
       set handle [open $stamp w]
       puts $handle $hash
