@@ -18,3 +18,5 @@ cts-2,cb907ea,4 clock tree with repair in four modes (estimated parasitics),-0.6
 cts-3,cb907ea,4 clock tree with test clock trunks and group balance (trial; not kept),-1.03,-9.17,0.04,,,
 route-3,cb907ea,6 detailed route and extraction (sign-off timing on it),-4.965,-1566,-0.722,0,16 density windows,846971
 eco-1,1b5395b,6 ECO on the extracted database and routed again (sign-off timing on it),-4.042,-997.4 (recovery) -275.7 (setup),-0.742,0,0,860721
+place-11,8036ec2 (flow fbf6264),3_5 detailed placement with setup repair (trial on the frozen RTL),-0.105,-0.33,,,,
+cts-4,8036ec2 (flow fbf6264),4 clock tree and repair to step 15 (trial; stopped),-1.76,-105.3,0.07,,,
