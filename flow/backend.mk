@@ -24,10 +24,15 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # functional modes get a last slow pass, so that hold buffers leave no setup
 # miss behind. Paths between a pad and a register get delay cells of their
 # own where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
-REPAIR_STEPS = func:setup:slow shift:setup:slow func:hold:fast shift:hold:fast capture:hold:fast \
-	mbist:hold:fast func:ports:fast shift:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
-	func:all:slow capture:hold:fast func:hold:fast func:ports:fast func:all:slow func:unchain:slow \
-	func:size:slow
+# The scan modes have no divided clock, so their hold is repaired with both
+# corners loaded (slow_fast), which keeps hold cells off paths whose setup
+# the slow corner needs: in run cts-4 hold cells for capture put three
+# delay cells on a register's shared output net and capture setup at -3.1 ns.
+# Capture setup is repaired early, before any hold cell goes in.
+REPAIR_STEPS = func:setup:slow capture:setup:slow shift:setup:slow func:hold:fast shift:hold:slow_fast \
+	capture:hold:slow_fast mbist:hold:fast func:ports:fast shift:ports:fast shift:all:slow \
+	capture:all:slow mbist:all:slow func:all:slow capture:hold:slow_fast func:hold:fast func:ports:fast \
+	func:all:slow func:unchain:slow func:size:slow
 
 cts: place
 	$(MAKE) $(RESULTS)/4_cts.odb
@@ -39,7 +44,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_repair.odb
 	step=3; for entry in $(REPAIR_STEPS); do \
 		set -- $$(echo $$entry | tr : ' '); \
-		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl CORNERS=$$3 \
+		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
 			RUN_LOG_NAME_STEM=4_$${step}_repair_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
 			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
 		step=$$((step + 1)); \

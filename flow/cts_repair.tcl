@@ -14,11 +14,11 @@ estimate_parasitics -placement
 
 # Before
 set kind $::env(REPAIR_KIND)
-set corner $::env(CORNERS)
+set corner [join $::env(CORNERS) _]
 set stage 4_$::env(REPAIR_STEP)_repair_${mode}_${kind}_$corner
 set report $::env(REPORTS_DIR)/$stage.rpt
 utl::redirectFileBegin $report
-puts "Mode $mode, $kind repair at the $corner corner, before"
+puts "Mode $mode, $kind repair at the corners $::env(CORNERS), before"
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 report_worst_slack -max
 report_worst_slack -min
@@ -41,7 +41,7 @@ estimate_parasitics -placement
 
 # After
 utl::redirectFileAppendBegin $report
-puts "\nMode $mode, $kind repair at the $corner corner, after"
+puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
 puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 report_worst_slack -max
 report_worst_slack -min
