@@ -120,13 +120,12 @@ if {$mode in {func mbist}} {
 }
 
 # Tester interfaces
-# In capture the tester drives each input 1 to 2 ns after the rising edge of the test clock of the group
-# that takes it. In shift it drives them 6 to 7 ns after that edge, which is past the insertion delay of
-# every group's tree, and strobes each output 2 ns before the group's next rising edge. The scan inputs
-# keep their shift timing in capture, since the tester has no new scan data to give there. Chain i runs
-# in group i/2 from ing_data[i] to eg_data[i].
+# In both scan modes the tester drives each input 6 to 7 ns after the rising edge of the test clock of the
+# group that takes it, which is past the insertion delay of every group's tree, so no input needs hold
+# cells that would also slow its functional path. In shift it strobes each output 2 ns before the group's
+# next rising edge. Chain i runs in group i/2 from ing_data[i] to eg_data[i].
 if {$mode in {shift capture}} {
-  set drive [expr {$mode eq "shift" ? {6.0 7.0} : {1.0 2.0}}]
+  set drive {6.0 7.0}
   for {set chain 0} {$chain < 8} {incr chain} {
     set group_clock [get_clocks scan_clk[expr {$chain / 2}]]
     set_input_delay -clock $group_clock -max 7.0 [get_ports "ing_data\[$chain\]"]
@@ -220,6 +219,15 @@ set_max_delay -ignore_clock_latency 17.392 -from [get_ports rst_n] -to [all_regi
 # The ingress clock pin is unused in the test modes, and the tester holds it low.
 if {$mode in {shift capture}} {
   set_case_analysis 0 [get_ports ing_clk]
+}
+
+# Scan inputs in the functional modes
+# ing_data[7:0] also reach the scan input of the first flop of each chain, which takes it only while
+# scan_en is high. scan_en is held low in these modes, so those paths are false here, and they are timed
+# in shift.
+if {$mode in {func mbist}} {
+  set scan_inputs [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3] ing_data[4] ing_data[5] ing_data[6] ing_data[7]}]
+  set_false_path -from $scan_inputs -to [get_pins -hierarchical */SCD]
 }
 
 # Crossings

@@ -479,10 +479,10 @@ to the uncertainty of every path between two groups (0.45 ns for setup and 0.25 
 inside one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the same
 pin.
 
-In capture the tester drives every input 1 to 2 ns after the rising edge of the test clock of the group that
-takes it. In shift it drives them 6 to 7 ns after that edge, past the insertion delay of every group's tree,
-so that the first register of each chain needs no hold cells, and the scan inputs ``ing_data[7:0]`` keep
-that timing in capture, where there is no new scan data to give. ``scan_en`` changes only in a tester cycle
+The tester drives every input 6 to 7 ns after the rising edge of the test clock of the group that takes it,
+in shift and in capture alike. That is past the insertion delay of every group's tree, so no input needs
+hold cells, which would also slow its functional path (in run cts-5 the capture timing of 1 to 2 ns put
+1.5 ns of hold cells on ``eg_ready`` and cost its functional budget 0.77 ns). ``scan_en`` changes only in a tester cycle
 with no shift pulse, 2 to 3 ns after the start of that cycle, before the first capture pulse and after the
 last one. It then has a whole shift period to reach the 6,569 scan enable pins before the next group 0 edge,
 and its hold is against the last pulse before the quiet cycle. In shift the tester strobes each output 2 ns before the

@@ -15,24 +15,23 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 .DELETE_ON_ERROR:
 
 # The tree stage builds and balances the tree. The modes are then repaired in
-# turn, each in a session with one corner loaded: with both corners in one
-# session OpenSTA gives clk_div2 its slow latency up to the divider at the fast
-# corner too, and hold repair then chases misses that sign-off does not see.
-# Setup is repaired at the slow corner in the functional and shift modes
-# (shift times the scan_en and scan-mode reset trees, which the functional
-# mode holds constant), hold in every mode at the fast one, and the test and
-# functional modes get a last slow pass, so that hold buffers leave no setup
-# miss behind. Paths between a pad and a register get delay cells of their
-# own where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
-# The scan modes have no divided clock, so their hold is repaired with both
-# corners loaded (slow_fast), which keeps hold cells off paths whose setup
-# the slow corner needs: in run cts-4 hold cells for capture put three
-# delay cells on a register's shared output net and capture setup at -3.1 ns.
-# Capture setup is repaired early, before any hold cell goes in.
-REPAIR_STEPS = func:setup:slow capture:setup:slow shift:setup:slow func:hold:fast shift:hold:slow_fast \
-	capture:hold:slow_fast mbist:hold:fast func:ports:fast shift:ports:fast shift:all:slow \
-	capture:all:slow mbist:all:slow func:all:slow capture:hold:slow_fast func:hold:fast func:ports:fast \
-	func:all:slow func:unchain:slow func:size:slow
+# turn, setup in a session with the slow corner alone, since with both
+# corners loaded OpenSTA gives clk_div2 its slow latency up to the divider at
+# the fast corner too. Setup is repaired in the functional, capture and shift
+# modes first (shift times the scan_en and scan-mode reset trees, which the
+# functional mode holds constant). Hold is then repaired in every mode with
+# both corners loaded (slow_fast), so that hold cells keep off paths whose
+# setup the slow corner needs: in run cts-5, hold repaired at the fast corner
+# alone took capture setup from 0.00 to -1.98 ns and functional setup to
+# -2.25 ns. In the functional and MBIST modes that costs a few hold cells on
+# the egress side that sign-off does not need. Every mode gets a last slow
+# pass, and paths between a pad and a register get delay cells of their own
+# where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
+REPAIR_STEPS = func:setup:slow capture:setup:slow shift:setup:slow func:hold:slow_fast \
+	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:ports:fast shift:ports:fast \
+	capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow func:all:slow \
+	capture:hold:slow_fast func:hold:slow_fast func:ports:fast func:all:slow func:unchain:slow \
+	func:size:slow
 
 cts: place
 	$(MAKE) $(RESULTS)/4_cts.odb

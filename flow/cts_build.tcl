@@ -19,6 +19,28 @@ utl::redirectFileEnd
 
 # Group balance
 source [file join $::env(FLOW_DIR) cts_balance.tcl]
+
+# Core reset tree
+# repair_design builds the fanout tree of the core reset from sg13g2_buf_1,
+# up to nine levels of 0.5 to 1.4 ns each, and its recovery met by 5 ps.
+# Every buffer of that tree becomes an sg13g2_buf_8.
+set reset_nets [list [[ord::get_db_block] findNet u_core.rst_core_n]]
+set reset_buffers 0
+while {[llength $reset_nets] > 0} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+        incr reset_buffers
+      }
+      lappend reset_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "Core reset tree: $reset_buffers buffers resized to sg13g2_buf_8"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 

@@ -69,18 +69,8 @@ reason = "The output pads' Liberty stops its capacitance limit near 2 pF, below 
 
 [[timing.port]]
 name = ["ing_data*", "ing_valid", "eg_ready"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [6.0, 7.0]
-
-[[timing.port]]
-name = ["ing_data[0]", "ing_data[1]", "ing_data[2]", "ing_data[3]", "ing_data[4]", "ing_data[5]", "ing_data[6]", "ing_data[7]"]
-modes = ["capture"]
-input_ns = [6.0, 7.0]
-
-[[timing.port]]
-name = ["ing_data*", "ing_valid", "eg_ready"]
-modes = ["capture"]
-input_ns = [1.0, 2.0]
 
 [[timing.port]]
 name = ["scan_en"]
