@@ -20,3 +20,5 @@ route-3,cb907ea,6 detailed route and extraction (sign-off timing on it),-4.965,-
 eco-1,1b5395b,6 ECO on the extracted database and routed again (sign-off timing on it),-4.042,-997.4 (recovery) -275.7 (setup),-0.742,0,0,860721
 place-11,8036ec2 (flow fbf6264),3_5 detailed placement with setup repair (trial on the frozen RTL),-0.105,-0.33,,,,
 cts-4,8036ec2 (flow fbf6264),4 clock tree and repair to step 15 (trial; stopped),-1.76,-105.3,0.07,,,
+place-12,f026c91,3_5 detailed placement with setup repair,-0.572,-8.90,,,,
+cts-5,f026c91,4 clock tree with repair in four modes (estimated parasitics),-2.25,-29.4,0.07,,,
