@@ -11,7 +11,7 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts route finish eco gds signoff
+.PHONY: cts route finish eco gds signoff picture
 .DELETE_ON_ERROR:
 
 # The tree stage builds and balances the tree. The modes are then repaired in
@@ -114,6 +114,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 		-rd no_activ $(ECO_RESULTS)/6_2_sealed.gds
 	klayout -b -r $(CURDIR)/flow/density_fill.py -rd input_file=$(ECO_RESULTS)/6_3_metal_fill.gds \
 		-rd output_file=$@
+
+# Picture of the final layout: cell density, macro outlines, slots and clock trunks
+picture: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_WIDTH=800 \
+		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)/6_final.png \
+		openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
 # The whole sign-off, then the project's checks, reports and views; every one runs
 signoff: gds
