@@ -22,3 +22,5 @@ place-11,8036ec2 (flow fbf6264),3_5 detailed placement with setup repair (trial 
 cts-4,8036ec2 (flow fbf6264),4 clock tree and repair to step 15 (trial; stopped),-1.76,-105.3,0.07,,,
 place-12,f026c91,3_5 detailed placement with setup repair,-0.572,-8.90,,,,
 cts-5,f026c91,4 clock tree with repair in four modes (estimated parasitics),-2.25,-29.4,0.07,,,
+cts-6,96eff07,4 clock tree with repair in four modes (hold with both corners; estimated parasitics; 6 threads),-0.656,-2.80,0.002,,,
+route-4,96eff07,5_1 global route (repair in the post-route hook stopped with EST-0104),-3.74,-567.4,,0,,
