@@ -214,7 +214,9 @@ for row in rows:
     group = ",".join(str(group) for group in row["groups"])
     lines.append((str(row["chain"]), group, row["scan_in"], " ".join(row["scan_out"]) or "-",
                   str(row["flops"]), str(row["latches"])))
-lines.append(("all", "", "", "", str(sum(row["flops"] for row in rows)), str(sum(row["latches"] for row in rows))))
+flops = sum(row["flops"] for row in rows)
+latches = sum(row["latches"] for row in rows)
+lines.append(("all", "", "", "", str(flops), str(latches)))
 widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
 table = "\n".join("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines)
 (build / "scan_table.txt").write_text(f"Scan chains of {odb}\nChain report {Path(args.chains).resolve()}\n\n"
@@ -225,7 +227,6 @@ for problem in problems:
     print(f"MISMATCH {problem}")
 
 verdict = "PASS" if not problems else "FAIL"
-print(f"CHECK scan_table {verdict} {CHAINS} chains, {sum(row['flops'] for row in rows)} flops, "
-      f"{sum(row['latches'] for row in rows)} lockup latches, {len(problems)} differences from the chain report "
-      f"({build / 'scan_table.txt'})")
+print(f"CHECK scan_table {verdict} {CHAINS} chains, {flops} flops, {latches} lockup latches, "
+      f"{len(problems)} differences from the chain report ({build / 'scan_table.txt'})")
 sys.exit(0 if verdict == "PASS" else 1)
