@@ -4,9 +4,21 @@ HANDOFF_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/ecr_chip/eco
 HANDOFF_REPORTS = $(CURDIR)/build/flow/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 HANDOFF_BUILD = $(CURDIR)/build/checks
 
-.PHONY: scan-table
+.PHONY: mbist-netlist scan-table handoff-fail-cases
+
+# March C- on the final netlist. The slow corner's parasitics come from the hand-off views when they have
+# been built, else from the flow's own extraction.
+MBIST_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+MBIST_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
+MBIST_SPEF ?= $(CURDIR)/build/views/ecr_chip_slow.spef $(HANDOFF_RESULTS)/6_final.spef
+mbist-netlist:
+	python3 scripts/mbist_netlist.py --odb $(MBIST_ODB) --netlist $(MBIST_NETLIST) --spef $(MBIST_SPEF) \
+		--build $(HANDOFF_BUILD)/mbist_netlist
 
 SCAN_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 SCAN_CHAINS ?= $(HANDOFF_REPORTS)/scan_chains.rpt
 scan-table:
 	python3 scripts/scan_table.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --build $(HANDOFF_BUILD)/scan_table
+
+handoff-fail-cases:
+	sh tests/cases/mbist_netlist_bank_read_cut.sh $(MBIST_ODB) $(MBIST_NETLIST) $(MBIST_SPEF)
