@@ -34,6 +34,16 @@ def cell_power_mw(report):
     return 1000.0 * cells
 
 
+def split_mw(groups, gated_w):
+    """Standard-cell power by part, with the memories beside it, from the groups' full-precision totals."""
+    total, sequential, combinational, clock, macro, pad = groups[3::4]
+    parts = {"clock": clock, "gated": gated_w, "other": sequential + combinational - gated_w, "memories": macro}
+    if parts["other"] < 0 or abs(clock + sequential + combinational - (total - macro - pad)) > 1e-5:
+        return None
+    parts["cells"] = clock + sequential + combinational
+    return {name: 1000.0 * value for name, value in parts.items()}
+
+
 results = "build/flow/results/ihp-sg13g2/ecr_chip/base"
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=f"{results}/3_place.odb")
@@ -99,12 +109,71 @@ for name, (start, end) in windows.items():
          f"+to_ns={end}"], build / f"{name}.log", timeout=1800)
     vcd_list.append(f"{name}={vcd}")
 
-# Power of both windows in one session
+# Power of both windows in one session, then the registers behind a clock gate
+# A register counts as gated when its clock pin is reached from a clock gate's output through buffers and
+# inverters alone. Each window's activity is read again for the split, since the power session leaves
+# only the last one loaded.
+split_script = build / "power_split.tcl"
+split_script.write_text(f"""source {here / "power_activity.tcl"}
+
+proc behind_gate {{net}} {{
+  global gated_net
+  if {{[info exists gated_net($net)]}} {{
+    return $gated_net($net)
+  }}
+  set gated 0
+  foreach iterm [$net getITerms] {{
+    if {{![$iterm isOutputSignal]}} {{
+      continue
+    }}
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {{[string match sg13g2_slgcp* $master]}} {{
+      set gated 1
+    }} elseif {{[regexp {{^sg13g2_(buf|inv|dlygate)}} $master]}} {{
+      set upstream [[$driver findITerm A] getNet]
+      if {{$upstream ne "NULL"}} {{
+        set gated [behind_gate $upstream]
+      }}
+    }}
+  }}
+  set gated_net($net) $gated
+  return $gated
+}}
+
+set gated_registers {{}}
+set registers 0
+foreach inst [sta::network_leaf_instances] {{
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {{![regexp {{^sg13g2_(s?df|dll)}} [[$db_inst getMaster] getName]]}} {{
+    continue
+  }}
+  incr registers
+  set clock_pin [$db_inst findITerm CLK]
+  if {{$clock_pin eq "NULL"}} {{
+    set clock_pin [$db_inst findITerm GATE_N]
+  }}
+  if {{$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [behind_gate [$clock_pin getNet]]}} {{
+    lappend gated_registers $inst
+  }}
+}}
+puts "REGISTERS $registers gated [llength $gated_registers]"
+
+foreach window $::env(ECR_VCD) {{
+  lassign [split $window =] name vcd_file
+  read_vcd -scope $::env(ECR_SCOPE) $vcd_file
+  set total 0.0
+  foreach inst $gated_registers {{
+    set total [expr {{$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}}]
+  }}
+  puts "GATED $name $total"
+  puts "GROUPS $name [sta::design_power [sta::cmd_scene]]"
+}}
+""")
 environment = dict(os.environ, ECR_ODB=str(Path(args.odb).resolve()), ECR_MODE="func",
                    ECR_SDC=str(root / design["flow"]["sdc"][0]), ECR_SPEF=args.spef,
                    ECR_VCD=" ".join(vcd_list), ECR_SCOPE="power_tb/bench/dut", ECR_OUT=str(build))
-log = run(["openroad", "-exit", "-no_splash", str(here / "power_activity.tcl")], build / "power.log",
-          env=environment)
+log = run(["openroad", "-exit", "-no_splash", str(split_script)], build / "power.log", env=environment)
 parasitics = "extracted" if "PARASITICS extracted" in log else "estimated from placement"
 try:
     workload_mw = cell_power_mw(build / "workload.power.json")
@@ -114,10 +183,41 @@ except (OSError, KeyError, ValueError) as error:
 if not workload_mw > 0:
     fail(f"workload power of {workload_mw} mW")
 
+# Split of both figures
+# The split only adds to the report. Without it the verdict still rests on the ratio alone.
+registers = re.search(r"^REGISTERS (\d+) gated (\d+)", log, re.MULTILINE)
+gated_w = dict(re.findall(r"^GATED (\w+) (\S+)", log, re.MULTILINE))
+groups = {name: [float(value) for value in values.split()]
+          for name, values in re.findall(r"^GROUPS (\w+) (.+)$", log, re.MULTILINE)}
+split = None
+if registers and sorted(gated_w) == sorted(groups) == sorted(windows) \
+        and all(len(values) == 24 for values in groups.values()):
+    split = {name: split_mw(groups[name], float(gated_w[name])) for name in windows}
+    if None in split.values():
+        split = None
+
 ratio = 100.0 * idle_mw / workload_mw
 verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
 print(f"idle {idle_from:.0f} to {idle_to:.0f} ns, workload {windows['workload'][0]:.0f} to "
       f"{windows['workload'][1]:.0f} ns, {Path(args.odb).name}, parasitics {parasitics}")
-print(f"CHECK idle_power {verdict} {ratio:.1f}% (idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, "
-      f"limit {LIMIT_PCT:.0f}%)")
+lines = [f"database {Path(args.odb).resolve()}",
+         f"parasitics {Path(args.spef).resolve() if args.spef else 'estimated from placement'}",
+         f"activity idle {build / 'idle.vcd'}, workload {build / 'workload.vcd'}",
+         f"bench windows from {Path(args.bench_logs).resolve()}", ""]
+if split:
+    labels = {"clock": "clock network",
+              "gated": f"gated registers ({registers.group(2)} of {registers.group(1)})",
+              "other": "other registers and logic",
+              "cells": "standard cells",
+              "memories": "memories, not in the ratio"}
+    lines.append(f"{'part (mW)':<44} {'idle':>9} {'workload':>9}")
+    for key, label in labels.items():
+        lines.append(f"{label:<44} {split['idle'][key]:>9.2f} {split['workload'][key]:>9.2f}")
+    lines += ["", "The CHECK line takes its figures from the power reports, which carry three significant digits."]
+else:
+    lines.append(f"no split of the power by part, see {build / 'power.log'}")
+lines.append(f"CHECK idle_power {verdict} {ratio:.1f}% (idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, "
+             f"limit {LIMIT_PCT:.0f}%)")
+(build / "idle_power.rpt").write_text("\n".join(lines) + "\n")
+print("\n".join(lines))
 sys.exit(0 if verdict == "PASS" else 1)
