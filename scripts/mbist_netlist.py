@@ -23,7 +23,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=f"{results}/6_final.odb", help="final database, for the SDF")
 parser.add_argument("--netlist", help="netlist to simulate, 6_final.v beside the database by default")
 parser.add_argument("--spef", nargs="*", default=[],
-                    help="slow-corner parasitics, the first file that exists is taken")
+                    help="slow-corner parasitics, the first one at least as new as the database is taken")
 parser.add_argument("--delays", choices=("sdf", "unit"), default="sdf")
 parser.add_argument("--period-ns", type=float, default=8.696,
                     help="clk period, longer to tell a timing miss from a fault")
@@ -44,7 +44,14 @@ if not odb.is_file():
     fail(f"no database at {odb}")
 if not netlist.is_file():
     fail(f"no netlist at {netlist}")
-spef = next((Path(name).resolve() for name in args.spef if name and Path(name).is_file()), None)
+
+# Parasitics older than the database belong to an earlier layout
+stale = [name for name in args.spef if name and Path(name).is_file()
+         and Path(name).stat().st_mtime < odb.stat().st_mtime]
+for name in stale:
+    print(f"mbist_netlist: {name} is older than the database and is not used")
+spef = next((Path(name).resolve() for name in args.spef
+             if name and Path(name).is_file() and name not in stale), None)
 
 # Delays
 # Without extracted parasitics there is no slow corner to speak of, so every arc that the SDF writer finds
