@@ -14,7 +14,7 @@ export FLOW_HOME
 	check-latency check-floorplan ir-reports clock-report checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
-	check-floorplan
+	check-floorplan mbist-netlist scan-table
 
 check-reset-xprop:
 	python3 scripts/reset_xprop.py --build $(CHECKS_BUILD)/reset_xprop
