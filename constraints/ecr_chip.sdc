@@ -223,11 +223,11 @@ if {$mode in {shift capture}} {
 
 # Scan inputs in the functional modes
 # ing_data[7:0] also reach the scan input of the first flop of each chain, which takes it only while
-# scan_en is high. scan_en is held low in these modes, so those paths are false here, and they are timed
-# in shift.
+# scan_en is high. scan_en is held low in these modes, so those paths keep only a bound of two core
+# periods as a crossing from ing_clk, and they are timed in shift.
 if {$mode in {func mbist}} {
   set scan_inputs [get_ports {ing_data[0] ing_data[1] ing_data[2] ing_data[3] ing_data[4] ing_data[5] ing_data[6] ing_data[7]}]
-  set_false_path -from $scan_inputs -to [get_pins -hierarchical */SCD]
+  set_max_delay -ignore_clock_latency 17.392 -from $scan_inputs -to [get_pins -hierarchical */SCD]
 }
 
 # Crossings
