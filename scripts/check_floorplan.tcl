@@ -313,9 +313,40 @@ if {[dict size $scan_flops] == 0} {
     set strays {}
     set last ""
     set ended 0
-    # Follow the scan data from flop to flop, through lockup latches, to the scan-out pad
+    # Follow the scan data from flop to flop, through lockup latches, to the scan-out pad. On a routed
+    # database repair buffers and hold cells may sit in a link, so a net whose loads hold no scan input
+    # is followed through its buffers.
     while {!$ended && $length <= [dict size $scan_flops]} {
       set next ""
+      set pending [list $net]
+      set seen {}
+      while {[llength $pending] > 0} {
+        set candidate [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        dict set seen $candidate 1
+        set found 0
+        foreach iterm [$candidate getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dll* $master] && $pin eq "D")
+              || ([string match sg13g2_mux2* $master] && $pin eq "A1")} {
+            set found 1
+          }
+        }
+        if {$found} {
+          set net $candidate
+          break
+        }
+        foreach iterm [$candidate getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set out [[[$iterm getInst] findITerm X] getNet]
+            if {$out ne "NULL" && ![dict exists $seen $out]} {
+              lappend pending $out
+            }
+          }
+        }
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
@@ -331,10 +362,17 @@ if {[dict size $scan_flops] == 0} {
         } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
           set next [[$inst findITerm Q] getNet]
         } elseif {[string match sg13g2_mux2* $master] && $pin eq "A1"} {
-          set out [[$inst findITerm X] getNet]
-          foreach sink [$out getITerms] {
-            if {[[$sink getInst] getName] eq "u_pad_eg_data_$chain"} {
-              set ended 1
+          set outs [list [[$inst findITerm X] getNet]]
+          while {[llength $outs] > 0 && !$ended} {
+            set out [lindex $outs 0]
+            set outs [lrange $outs 1 end]
+            foreach sink [$out getITerms] {
+              set sink_inst [$sink getInst]
+              if {[$sink_inst getName] eq "u_pad_eg_data_$chain"} {
+                set ended 1
+              } elseif {[$sink isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$sink_inst getMaster] getName]]} {
+                lappend outs [[$sink_inst findITerm X] getNet]
+              }
             }
           }
         }
