@@ -161,6 +161,13 @@ from = ["*"]
 reason = "bist_hold keeps functional memory enables low around a BIST_EN change and is synchronized into each port clock, of which only FIFO port A runs on ing_clk."
 
 [[crossing]]
+scheme = "other"
+from = ["ing_data[0]", "ing_data[1]", "ing_data[2]", "ing_data[3]", "ing_data[4]", "ing_data[5]", "ing_data[6]", "ing_data[7]"]
+to = ["*u_ingress.u_write.capture_data*"]
+modes = ["func", "mbist"]
+reason = "ing_data[7:0] are synchronous ingress inputs, timed against ing_clk at the pin. They also feed the scan input of each chain's first flop, a path used only in shift, and the SDC bounds that path as a crossing in these modes, which makes the pins count as asynchronous here."
+
+[[crossing]]
 scheme = "static"
 from = ["*desc_select*", "*desc_xor*"]
 reason = "The descrambler set-up registers in the SPI domain are written by the host only while no pattern is in progress."
