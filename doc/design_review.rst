@@ -40,7 +40,7 @@ README's targets table, and "open" where it has not run yet.
      - moderate
      - Bank read registers at the channel mouth are up to 1.6 mm from bank 0, which leaves about 0.4 ns before detours. The plan also used the Liberty's fastest table point (6.42 ns) where the datasheet gives 6.48 ns.
      - Each bank's read register and mux sit along its output pins in the channel, with a second stage at the mouth if needed. Datasheet figures are used.
-     - Placed slow-corner timing of every bank read path, with each bank's read register in a strip along its pins (runs place-4 and place-5, 0.00 to 0.49 ns of slack). After routing (run signoff-1) the read paths themselves are not the worst, but the bank outputs also feed the MBIST capture registers across the strips and load up to 521 fF against the SRAM's 64 fF. Open.
+     - Placed slow-corner timing of every bank read path, with each bank's read register in a strip along its pins (runs place-4 and place-5, 0.00 to 0.49 ns of slack). After routing (run signoff-1) the read paths themselves are not the worst, but the bank outputs also fed the MBIST capture registers across the strips and loaded up to 521 fF against the SRAM's 64 fF. With the MBIST stage beside each memory a bank output drives only its read register, and the worst bank output load fell to 105 fF (22 bank output pins still over the 64 fF in signoff-2). Open.
    * - R6
      - moderate
      - The FIFO turned to face east puts its Metal4 supply pins parallel to the horizontal Metal5 straps, which then never connect.
@@ -55,12 +55,12 @@ README's targets table, and "open" where it has not run yet.
      - moderate
      - In MBIST, FIFO port A would run on ``BIST_CLK`` from ``clk`` while ``A_CLK`` stays on ``ing_clk``. The Liberty times ``A_DOUT`` from ``A_CLK`` only, so the real read path is untimed. An access one cycle either side of a ``BIST_EN`` change is forbidden.
      - Each port's ``CLK`` and ``BIST_CLK`` come from one net, the ingress root mux selects ``clk`` in MBIST, and functional ``MEN`` is held low for two cycles around a ``BIST_EN`` change.
-     - Run ``mbist`` passes on every port on RTL and on the final netlist (run signoff-1, gatesim). Sign-off timing in mode ``mbist`` misses as in func (setup -3.75 ns, recovery -4.04 ns) and is open.
+     - Run ``mbist`` passes on every port on RTL and on the final netlist (run signoff-1, gatesim). Sign-off timing in mode ``mbist`` misses as in func (signoff-1: setup -3.75 ns, recovery -4.04 ns; signoff-2: setup -2.03 ns, hold -1.19 ns, recovery met) and is open.
    * - R9
      - moderate
      - In capture four pads clock the four groups at zero offset, but nothing balances the pad-to-hub paths. A group-boundary path with 0.1 ns of hold slack at the fast corner fails once the pads differ by about 50 ps, and hold was repaired only in functional and shift modes.
      - The four test clock pads are adjacent and run to the hub as one matched trunk, and hold is repaired in all four modes.
-     - Sign-off hold in mode ``capture`` at the fast corner (run signoff-1: -0.58 ns, 239 endpoints) and ``make clock-report``. The pad nets of the test clocks also carry SPI data, so the trunks are not matched (group 3 reached its mux 1.5 ns after group 0 in run cts-2). Open.
+     - Sign-off hold in mode ``capture`` at the fast corner (run signoff-1: -0.58 ns, 239 endpoints) and ``make clock-report``. Each test clock pad now drives a trunk of its own with the SPI data on a separate buffer, and the group means in capture lie within 0.22 ns of each other (release 1.0, ``make clock-report``), but capture hold is -0.63 ns in signoff-2. Open.
    * - R10
      - moderate
      - The ceiling of 64,000 cells with the size check's factor of 1.5 lets 96,000 synthesized cells pass, three times the plan.
@@ -90,7 +90,7 @@ README's targets table, and "open" where it has not run yet.
      - moderate
      - Capture hold between groups ignores the tester's skew between the test clock pins.
      - The capture constraints add 0.2 ns to the setup and hold uncertainty of every path between two groups, and hold is repaired with it.
-     - Sign-off hold in mode ``capture`` at the fast corner, -0.58 ns in run signoff-1. Open.
+     - Sign-off hold in mode ``capture`` at the fast corner, -0.58 ns in run signoff-1 and -0.63 ns in run signoff-2. Open.
    * - R16
      - serious
      - A gap inside a record after a reset swaps addresses and masks.
@@ -132,7 +132,8 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
        bit counter, every group 1 flop behind the counter would unload as 0.
      - The counter clear comes from the scan-mode reset alone, as before, and the SPI pads keep their own
        buffer beside the trunks.
-     - The scan shift simulation of the final netlist, a flush pattern through every chain.
+     - The scan shift simulation of the final netlist, a flush pattern through every chain. Passes on
+       release 1.0 (6,254 flops, 0 bad bits).
    * - R18
      - moderate
      - A compare on the raw bank output beside the bank needs about 1.5 to 1.8 ns after the 6.48 ns access,
@@ -140,20 +141,24 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
      - The compare reads the channel's read register a cycle later. The controller counts two added cycles
        (the march takes 10,257 cycles).
      - Sign-off setup in modes ``mbist`` and ``capture``, and run ``mbist`` on the RTL and the final netlist.
+       The bench and signoff-2's gate-level runs pass; setup misses in both modes (-2.03 and -2.63 ns in
+       signoff-2, on other paths), and the SDF simulation fails bank 5. Open.
    * - R19
      - moderate
      - An SPI frame that starts 100 ns after ``rst_n`` rises meets the release of the SPI reset, which now
        comes from the hub at the core centre.
      - The interface's limit of 100 ns stands. The SPI reset still comes from its own ``clk`` synchronizer.
      - Run ``reset_chip``, whose first frame starts exactly 100 ns after ``rst_n`` rises, released 0.5 ns
-       after a ``clk`` edge. It fails with the release moved past the first ``spi_sclk`` edge.
+       after a ``clk`` edge. It fails with the release moved past the first ``spi_sclk`` edge. Passes in
+       signoff-2.
    * - R20
      - moderate
      - Without the 4,485 balance buffers full-load clock power drops more than idle power, so the idle
        ratio of 12.5% may pass 15%.
      - Idle power is measured on the clock tree database, with gated and ungated clock power apart, before
        routing.
-     - The idle power check on the clock tree database and on the final layout.
+     - The idle power check on the clock tree database and on the final layout: 11.4% on cts-7 and 14.0%
+       on release 1.0, with the clock network at 4.26 of 4.86 mW idle.
    * - R21
      - minor
      - From the south pads to the far channel ends is still about 3.9 mm, so insertion stays near 3 ns or
@@ -161,33 +166,37 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
        derate.
      - About 3 ns of insertion is planned, and hold repair between groups in capture covers the derate and
        the tester's 200 ps.
-     - Sign-off clocks and capture hold at the fast corner, and ``make clock-report``.
+     - Sign-off clocks and capture hold at the fast corner, and ``make clock-report``. Insertion came to
+       4.2 to 4.4 ns at the slow corner; capture hold -0.63 ns and port skew 1.26 ns in signoff-2. Open.
    * - R22
      - serious
      - The bank read registers sit behind gates opened by the drain, so they would never load a BIST read,
        and every bank would fail March C-.
      - The read register's gate is opened by the read of the drain or by the bank's own BIST read flag.
-     - Run ``mbist``, and a forced stuck bit in bank 3's read data that sets only bank 3's fail bit.
+     - Run ``mbist``, and a forced stuck bit in bank 3's read data that sets only bank 3's fail bit. Both
+       pass.
    * - R23
      - serious
      - A gate on the ingress capture registers enabled by ``ing_valid`` registered a cycle ahead would miss
        beat 0 after every idle gap.
      - The capture registers take ``ing_valid`` with the beat, and only the later stages are gated from it.
      - Run ``workload`` (0 records lost) and the reset runs, which send a record right after an idle gap.
+       Pass in signoff-2.
    * - R24
      - moderate
      - Timed against the edge that the tester leaves out, ``scan_en`` would still get 2 ns to group 1 and
        a hold check against an edge that never comes.
      - The shift constraints give ``scan_en`` a two-period setup multicycle to groups 1 to 3 and take its
        hold one period back to the last pulse of each group, with the reason written beside them.
-     - Sign-off shift timing at both corners, and the scan shift simulation's protocol check.
+     - Sign-off shift timing at both corners, and the scan shift simulation's protocol check. Shift setup
+       +6.53 ns in signoff-2 and no ``scan_en`` change beside a pulse; shift hold -0.61 ns on an egress path.
    * - R25
      - moderate
      - A BIST stage without a reset could power up with its macro's ``BIST_EN`` at 1, and that macro would
        ignore every functional access.
      - The stage's ``BIST_EN`` and ``MEN`` flops are reset by the core reset, and the stage runs behind a
        gate that only MBIST opens.
-     - The four-state reset simulation and run ``reset_chip``.
+     - The four-state reset simulation and run ``reset_chip``. Both pass.
    * - R26
      - moderate
      - If the SPI reset came from the same synchronizer as the core reset, setting ``CTRL[0]`` would reset
@@ -195,11 +204,12 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
      - ``CTRL[0]`` and ``CTRL[1]`` feed the asynchronous clear of the core and ingress synchronizers, and
        the SPI reset comes from a synchronizer of its own that only ``rst_n`` clears.
      - Run ``reset_core``, which sets and clears ``CTRL[0]`` in mid-traffic and reads the set-up back.
+       Passes.
    * - R27
      - minor
      - The plan's strip widths did not follow the slots: an inner row is 2 x 784.5 + 60 = 1,629 um wide.
      - The plan gives the widths of both rows and the narrower east column beside the inner rows.
-     - ``make ci-floorplan`` on the placed database.
+     - ``make ci-floorplan`` on the placed database. Passes.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

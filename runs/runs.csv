@@ -24,3 +24,6 @@ place-12,f026c91,3_5 detailed placement with setup repair,-0.572,-8.90,,,,
 cts-5,f026c91,4 clock tree with repair in four modes (estimated parasitics),-2.25,-29.4,0.07,,,
 cts-6,96eff07,4 clock tree with repair in four modes (hold with both corners; estimated parasitics; 6 threads),-0.656,-2.80,0.002,,,
 route-4,96eff07,5_1 global route (repair in the post-route hook stopped with EST-0104),-3.74,-567.4,,0,,
+cts-7,854c518,4 clock tree with repair in four modes (release build; estimated parasitics),-0.656,-2.80,0.002,,,
+route-5,854c518,6 detailed route and extraction (release build; the ECO stage stopped),-2.027,-258.4,-1.514,0,0,816631
+signoff-2,54b820f,whole sign-off on the release-1.0 layout (route-5),-2.627,-599.2,-1.514,0,0,816631
