@@ -8,9 +8,9 @@ status over SPI. The die is 3,760 x 3,760 um in IHP SG13G2 with a ring of 81 pad
 115 MHz. These notes give what a board and a tester need to know about it. What the chip does at its pins
 is specified in the interface specification, and how it is built is described in the design plan.
 
-The chip is not signed off yet. Timing, clock skew and the electrical limits are still open, as the last
-section explains. Every figure below names the run that measured it, and a figure that only the release
-run will give is marked (figure from the release run).
+The chip is not signed off. Timing, clock skew, the electrical limits and one LVS short are open, as the
+last section explains. Every figure below names the run that measured it. Release 1.0 is the layout of run
+release-1.0, signed off as far as it goes in run signoff-2.
 
 Pads
 ----
@@ -216,23 +216,23 @@ with every clock running. All figures are at the typical corner with the extract
      - Figure
      - Run
    * - whole chip, full load
-     - 68.2 mW, of which 22.2 mW in the clock network
-     - signoff-1 on the layout of eco-1
+     - 64.1 mW, of which 18.9 mW in the clock network and 9.4 mW in the SRAMs
+     - signoff-2 on release 1.0
    * - standard cells, full load
-     - 38.20 mW
-     - ``make check-idle-power`` on eco-1
+     - 34.80 mW
+     - ``make check-idle-power`` on release 1.0
    * - standard cells, idle
-     - 4.79 mW, 12.5% of full load (limit 15%)
-     - ``make check-idle-power`` on eco-1
+     - 4.86 mW, 14.0% of full load (limit 15%)
+     - ``make check-idle-power`` on release 1.0
    * - static IR drop at full load
-     - 0.49% on VDD, 0.41% on VSS (limit 1.6%)
-     - signoff-1
+     - 0.42% on the worse rail (limit 1.6%)
+     - signoff-2
    * - IR drop at 1.25 times the functional power
      - 1.13% on VDD, 0.54% on VSS (limit 2%)
      - ``make ir-reports`` on eco-1
-   * - IR drop at 1.25 times the shift power
-     - 1.00% on VDD, 0.56% on VSS (limit 2%)
-     - ``make check-shift-ir`` on eco-1
+   * - IR drop at 1.25 times the shift power (119 mW)
+     - 0.64% on VDD, 0.81% on VSS (limit 2%)
+     - ``make check-shift-ir`` on release 1.0
 
 ``make check-idle-power`` also splits both standard-cell figures by where the power goes, and gives the
 SRAMs beside them. A register counts as gated when its clock comes from a clock gate through buffers and
@@ -246,17 +246,19 @@ inverters only. The memories are not part of the 15% limit.
      - Idle (mW)
      - Full load (mW)
    * - clock network
-     - (figure from the release run)
-     - (figure from the release run)
-   * - gated registers
-     - (figure from the release run)
-     - (figure from the release run)
+     - 4.26
+     - 19.42
+   * - gated registers (5,961 of 6,330)
+     - 0.00
+     - 10.78
    * - other registers and logic
-     - (figure from the release run)
-     - (figure from the release run)
+     - 0.63
+     - 4.52
    * - memories
-     - (figure from the release run)
-     - (figure from the release run)
+     - 0.51
+     - 9.40
+
+The split is from ``make check-idle-power`` on release 1.0.
 
 Clocks, board load and pin timing
 ---------------------------------
@@ -319,8 +321,9 @@ it.
      - ``spi_sclk``
      - stable 16.0 ns before the host's edge and 0.0 ns after it
 
-On the layout of run eco-1 the ``eg_data`` outputs missed their hold at the fast corner by 0.18 ns (run
-signoff-1). The margins of the release layout at each port are (figure from the release run).
+On the release layout the ``eg_data`` outputs still miss their hold at the fast corner, by up to 0.18 ns
+on 11 of the 19 egress outputs (run signoff-2), as they did on the layout of run eco-1. The setup misses
+of signoff-2 are inside the core, not at the ports.
 
 Reset and start-up
 ------------------
@@ -379,33 +382,34 @@ reset directly in scan mode, so it is held high through shift and capture.
      - ``clk``
      - ``ing_data[0]``, ``[1]``
      - ``eg_data[0]``, ``[1]``
-     - (figure from the release run)
-     - (figure from the release run)
+     - 767, 767
+     - 0, 0
    * - 2, 3
      - 1
      - ``spi_sclk``
      - ``ing_data[2]``, ``[3]``
      - ``eg_data[2]``, ``[3]``
-     - (figure from the release run)
-     - (figure from the release run)
+     - 787, 786
+     - 10, 4
    * - 4, 5
      - 2
      - ``spi_cs_n``
      - ``ing_data[4]``, ``[5]``
      - ``eg_data[4]``, ``[5]``
-     - (figure from the release run)
-     - (figure from the release run)
+     - 761, 761
+     - 24, 6
    * - 6, 7
      - 3
      - ``spi_mosi``
      - ``ing_data[6]``, ``[7]``
      - ``eg_data[6]``, ``[7]``
-     - (figure from the release run)
-     - (figure from the release run)
+     - 813, 812
+     - 21, 11
 
 ``make scan-table`` writes the length and the lockup latches of each chain from the final database and
-checks them against the flow's chain report. On the layout of run eco-1 the eight chains held 6,569 flops
-and shifted without a bad bit, with the turn to capture (``make check-scan-shift``).
+checks them against the flow's chain report; the table above is its output on release 1.0. There the eight
+chains hold 6,254 flops and 76 lockup latches and shift without a bad bit, with the turn to capture
+(``make check-scan-shift``).
 
 Shift
 ~~~~~
@@ -473,8 +477,10 @@ The results stay until the next reset. A new march starts at every release of th
 
 ``make mbist-netlist`` runs this procedure on the final netlist with the slow corner's cell and wire
 delays and reads the register back over SPI. It prints a verdict for each port and fails if any port
-fails or the march does not finish within the 60,000 cycles. Its result on the release layout is
-(figure from the release run).
+fails or the march does not finish within the 60,000 cycles. On release 1.0 the march finishes in
+10,263 cycles and 11 of the 12 ports pass. Bank 5 fails, at 8.696 ns and at 20 ns, while the sign-off
+command's own gate-level simulation of the same netlist passes on every port, so the cause is not yet
+known.
 
 Hand-off views and reports
 --------------------------
@@ -508,7 +514,8 @@ writes under ``build/``.
      - group, scan ports, length and lockup latches of each chain
    * - ``make checks``
      - ``build/checks``
-     - scan shift, four-state reset, idle power, shift IR, hold buffers and latency
+     - scan shift, four-state reset, idle power, shift IR, hold buffers, latency, the floorplan check on the
+       final layout, March C- on the final netlist and the scan chain table
    * - ``make signoff``
      - ``build/``
      - the whole flow from a clean checkout, the sign-off command in all modes and corners, then the
@@ -517,22 +524,20 @@ writes under ``build/``.
 Known limits and open items
 ---------------------------
 
-The figures in this section come from run signoff-1 on the layout of run eco-1, and from the pending list
-that the sign-off reads.
+The figures in this section come from run signoff-2 on release 1.0, and from the pending list that the
+sign-off reads.
 
-- Timing is not met. At the slow corner the functional and MBIST modes miss recovery by 4.04 ns on the
-  core reset tree and setup by 3.75 ns from the MBIST controller to the FIFO. Capture misses setup by
-  3.75 ns, and shift misses setup by 0.87 ns and hold by 0.74 ns on ``scan_en``. At the fast corner the
-  functional mode misses removal by 0.33 ns, hold by 0.14 ns and output hold on ``eg_data`` by 0.18 ns,
-  and capture misses hold by 0.58 ns.
-- Registers on port paths lie up to 2.35 ns from their clock's mean in shift and 2.25 ns in capture, and
-  the lockup latches see a clock slew of up to 1.29 ns.
-- 1,015 pins are over their slew limit and 613 over their capacitance limit at the slow corner. The bank
-  outputs load up to 521 fF against the SRAMs' 64 fF.
-- The mutation test catches 25 of 30 mutants against a bar of 26.
-- Since that run the inner bank rows have slots, the clock hub sits at the core centre with a trunk for
-  each test clock, only control registers take the reset, each SRAM has its own MBIST stage and ``scan_en``
-  changes in a quiet tester cycle. How far these close the items above is (figure from the release run).
+- Timing is not met. At the slow corner the functional and MBIST modes miss setup by 2.03 ns (688
+  endpoints) and capture by 2.63 ns (1,641 endpoints); shift setup has 6.53 ns to spare. Hold misses by
+  1.51 ns (functional, slow corner), 1.19 ns (MBIST), 0.61 ns (shift) and 0.63 ns (capture), and the
+  ``eg_data`` outputs miss their hold at the fast corner by up to 0.18 ns. The ECO stage that repairs the
+  functional mode on the extracted parasitics was not part of this release.
+- Registers on port paths lie up to 1.40 ns from their clock's mean in shift and 1.26 ns in capture, and
+  the lockup latches see a clock slew of up to 993 ps.
+- 866 pins are over their slew limit and 336 over their capacitance limit at the slow corner, and four
+  clock buffers drive 16 loads against a limit of 8.
+- LVS finds one short between two signal nets at (2435.28, 1702.89) um.
+- March C- with the slow corner's delays fails on bank 5 (``make mbist-netlist``).
 - DRC ran without the kit's extra rules, and 936 markers where the kit's bond pads meet their pad cells are
   not counted. LVS treats the SRAMs and the pads as black boxes.
 - The IR analysis takes the supply bus inside the pad cells as ideal between the supply pads and the core
