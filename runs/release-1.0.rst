@@ -71,8 +71,8 @@ Clocks: registers on port paths lie up to 1.40 ns from their clock's mean in shi
 group 1 and bank 5's write registers late in group 2.
 
 crossings failed on eight pins: the bound on ``ing_data[7:0]``'s scan-input paths makes them count as
-asynchronous inputs to the ingress capture registers. The configuration now lists them as scheme other;
-a run of that check alone on the same layout after the change is recorded below.
+asynchronous inputs to the ingress capture registers. The configuration now lists them as scheme other,
+and ``signoff run --only crossings`` on the same layout then passed (26 of 26 items).
 
 lvs failed on one short between nets ``_04538_`` (``_25989_/Y``) and ``net12317`` (``_26031_/C``) at
 (2435.28, 1702.89) um, 2.88 um apart on one row. Neither the router nor the DRC deck reports a fault

@@ -11,8 +11,10 @@ repair), clocked at 115 MHz, with staggered-shift scan and MBIST.
 The design is **not signed off**. Release 1.0 is built from RTL to a routed, sealed and filled GDS, and the
 whole sign-off command has run on it in all four modes at every corner (run signoff-2). Bench, gate-level
 simulation, equivalence, structure, routing, antennas, the power grid, IR, power, mutants and coverage pass.
-Setup and hold in several modes, clock skew at port registers, clock slew at the lockup latches, and slew,
-capacitance and fanout limits do not, and `signoff/pending` lists each with its figure. The second pass
+Setup and hold in several modes, clock skew at port registers, clock slew at the lockup latches, slew,
+capacitance and fanout limits, and LVS (one short) do not, and `signoff/pending` lists each with its figure.
+signoff-2 also failed crossings on eight ingress pins that the constraints' bound on their scan-input paths
+made asynchronous; they are now listed, and that check run alone on the same layout passes. The second pass
 changed the floorplan (slots across the inner bank rows), the clock structure (hub at the core centre with a
 trunk from each test clock pad), the resets (control registers only) and MBIST (a stage beside each memory),
 which took functional setup from -4.04 to -2.03 ns and port-register skew in shift from 2.35 to 1.40 ns, but
