@@ -129,3 +129,35 @@ SRAM's GDS alone shows too, and 936 markers where the bond pads meet their I/O c
 nothing. The extra rules deck had not finished after 4 h 17 min and was stopped at 21:03. It was not run on
 the release GDS. The stricter antenna deck for nets into the SRAMs, on the same GDS, gave 30 markers on
 three nets, the worst ratio 205.8 at the FIFO's ``B_ADDR[0]``, within the 220 that may stand.
+
+Hand-off excerpts
+-----------------
+
+March C- on the final netlist, ``make mbist-netlist`` (slow corner's SDF, Icarus)::
+
+  MBIST FIFO port A       PASS
+  MBIST FIFO port B       PASS
+  MBIST directory port A  PASS
+  MBIST directory port B  PASS
+  MBIST bank 0            PASS
+  MBIST bank 1            PASS
+  MBIST bank 2            PASS
+  MBIST bank 3            PASS
+  MBIST bank 4            PASS
+  MBIST bank 5            FAIL
+  MBIST bank 6            PASS
+  MBIST bank 7            PASS
+  after 10263 clk cycles: pins done 1 fail 1, MBIST done 1 fail bits 001000000000 (port 11 to 0), STATUS done 1 fail 1
+  CHECK mbist_netlist FAIL 11 of 12 ports pass (10263 clk cycles, sdf delays)
+
+The same target at a 20 ns clock gives the same result, so bank 5's failure is not a setup miss at the
+core period. The sign-off command's gate-level simulation of this netlist (unit delays, four starts)
+passes March C- on every port.
+
+Shift-mode IR drop, ``make check-shift-ir``::
+
+  Static IR drop, shift mode, 119.00 mW simulated, judged at 1.25 times that
+  Supply fed at the pad ring (VDD 121, VSS 132 links), the pad ring's own bus taken as ideal
+  rail   worst mV  worst %  average mV  scaled %  worst point
+  VDD        6.09    0.510        2.85     0.637  clkbuf_4_6__f_u_core.u_dir.bist_clk on Metal1 at (2254.8, 1731.7) um
+  VSS        7.78    0.650        1.90     0.812  FILLER_283_2533 on Metal1 at (2096.4, 1954.3) um
