@@ -583,5 +583,5 @@ Run signoff-2 on the layout of these changes (release 1.0) shows what they gaine
 Recovery on the core reset now passes, shift setup went from -0.87 to +6.53 ns, functional setup from
 -4.04 to -2.03 ns, and port-register skew in shift from 2.35 to 1.40 ns, with 188 balance buffers in place
 of 4,485. The clock's insertion delay came to 4.2 to 4.4 ns at the slow corner rather than the 3 ns
-planned, because the trunks alone take about 2 ns from the pads to the hub, and the remaining setup misses
-run from the directory pipeline and the drain into the bank channels through the east mouths.
+planned, because the trunks alone take about 2 ns from the pads to the hub, and the worst remaining setup
+paths run between the drain, the directory pipeline and the bank channels.
