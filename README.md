@@ -25,9 +25,12 @@ did not close either.
 Release 1.0 is the layout of run release-1.0 (`runs/release-1.0.rst`). It was built by `make signoff` in a
 clean clone of commit 854c518 up to the routed and extracted database; the ECO stage was then stopped,
 because its new route takes an hour, and the GDS, sign-off (run signoff-2), checks and views were made on
-the routed database of the main flow. The constraints and the sign-off configuration that signoff-2 read
-are those of commit 54b820f. Later commits change no RTL, flow script or setting that builds the layout,
-only the sign-off configuration's crossing list, the documents, run records and the pending list.
+the routed database of the main flow. signoff-2 read the constraints of commit 54b820f, which differ from
+those the layout was built with only in the functional modes' exception on the eight scan-input paths (a
+bound of two core periods in place of a false path). No later commit changes the RTL or a flow script; they
+change the sign-off configuration's crossing list, the project checks, documents, run records and the
+pending list. Because the stages are judged by their inputs' content, a clean `make signoff` at the final
+commit rebuilds from synthesis with the changed constraints, which was not done in this pass.
 `signoff run signoff/ecr_chip.toml --release` was not run on it: with slack, clocks, electrical, LVS and
 the final-netlist MBIST open it fails by definition.
 
