@@ -227,9 +227,9 @@ with every clock running. All figures are at the typical corner with the extract
    * - static IR drop at full load
      - 0.42% on the worse rail (limit 1.6%)
      - signoff-2
-   * - IR drop at 1.25 times the functional power
-     - 1.13% on VDD, 0.54% on VSS (limit 2%)
-     - ``make ir-reports`` on eco-1
+   * - IR drop at 1.25 times the functional power (65.6 mW)
+     - 0.59% on VDD, 0.61% on VSS (limit 2%)
+     - ``make ir-reports`` on release 1.0
    * - IR drop at 1.25 times the shift power (119 mW)
      - 0.64% on VDD, 0.81% on VSS (limit 2%)
      - ``make check-shift-ir`` on release 1.0

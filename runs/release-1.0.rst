@@ -161,3 +161,11 @@ Shift-mode IR drop, ``make check-shift-ir``::
   rail   worst mV  worst %  average mV  scaled %  worst point
   VDD        6.09    0.510        2.85     0.637  clkbuf_4_6__f_u_core.u_dir.bist_clk on Metal1 at (2254.8, 1731.7) um
   VSS        7.78    0.650        1.90     0.812  FILLER_283_2533 on Metal1 at (2096.4, 1954.3) um
+
+Functional IR drop, ``make ir-reports`` (the workload's activity)::
+
+  Static IR drop, func mode, 65.60 mW simulated, judged at 1.25 times that
+  Supply fed at the pad ring (VDD 121, VSS 132 links), the pad ring's own bus taken as ideal
+  rail   worst mV  worst %  average mV  scaled %  worst point
+  VDD        5.64    0.470        1.38     0.587  FILLER_159_1909 on Metal1 at (1796.9, 1481.8) um
+  VSS        5.82    0.490        0.92     0.613  FILLER_364_1788 on Metal1 at (1738.8, 2256.7) um

@@ -66,6 +66,7 @@ Timing comes from the layout's extracted parasitics; the SRAMs are timed by the 
 | hold buffers | under 8% of cell area | 2.44% | `make check-hold-buffers`, release-1.0 | met |
 | static IR drop, sign-off | 1.6% at workload power | 0.42% at 64.1 mW | signoff-2, ir | met |
 | IR at 1.25 x shift power | 2% per rail | 0.81% (VSS), 0.64% (VDD) at 1.25 x 119 mW, fed at the pad ring | `make check-shift-ir`, release-1.0 | met |
+| IR at 1.25 x functional power | 2% per rail | 0.61% (VSS), 0.59% (VDD) at 1.25 x 65.6 mW, fed at the pad ring | `make ir-reports`, release-1.0 | met |
 | idle standard-cell power | at most 15% of full load | 14.0% (idle 4.86 mW, workload 34.80 mW); 11.4% on the clock-tree database | `make check-idle-power`, release-1.0 and cts-7 | met |
 | routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff-2, routing and antenna | met |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-2, drc | met, without the extra rules |
