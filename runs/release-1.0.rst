@@ -169,3 +169,29 @@ Functional IR drop, ``make ir-reports`` (the workload's activity)::
   rail   worst mV  worst %  average mV  scaled %  worst point
   VDD        5.64    0.470        1.38     0.587  FILLER_159_1909 on Metal1 at (1796.9, 1481.8) um
   VSS        5.82    0.490        0.92     0.613  FILLER_364_1788 on Metal1 at (1738.8, 2256.7) um
+
+Worst path of each mode at the slow and fast corners (signoff-2's setup.rpt and hold.rpt, slack in ns)::
+
+  func     slow  setup    -2.027  u_core.u_sorter.u_search.group_above[14]$_DFF_P_ -> u_core.u_sorter.g_bank[4].u_channel.access_enable$_DFF_PN0_
+  func     slow  hold     -1.514  u_core.u_egress.buffer_q[3][15]$_DFFE_PP_ -> u_core.u_egress.eg_data[15]$_SDFFE_PP0P_
+  func     fast  setup     2.442  u_core.scan_lockup_4_5 -> u_core.u_bank0.bist_addr_q[6]$_DFF_P_
+  func     fast  hold     -0.478  ing_data[2] -> u_core.u_ingress.u_write.capture_data[9]$_DFF_P_
+  mbist    slow  setup    -2.027  u_core.u_sorter.u_search.group_above[14]$_DFF_P_ -> u_core.u_sorter.g_bank[4].u_channel.access_enable$_DFF_PN0_
+  mbist    slow  hold     -1.193  u_core.u_egress.write_pointer_q[2]$_DFFE_PN0P_ -> u_core.u_egress.read_pointer_q[2]$_DFFE_PN0P_
+  mbist    fast  setup     2.442  u_core.scan_lockup_4_5 -> u_core.u_bank0.bist_addr_q[6]$_DFF_P_
+  mbist    fast  hold     -0.421  u_core.u_sorter.u_drain.clear_bucket[5]$_DFFE_PN0P_ -> u_core.u_sorter.g_bank[5].u_channel.bank_addr[5]$_DFF_P_
+  shift    slow  setup     6.529  u_core.scan_lockup_4_5 -> u_core.u_bank0.bist_addr_q[6]$_DFF_P_
+  shift    slow  hold     -0.610  u_core.u_egress.read_pointer_q[1]$_DFFE_PN0P_ -> u_core.u_sorter.u_output.out_valid$_DFFE_PN0P_
+  shift    fast  setup     8.101  u_core.scan_lockup_4_5 -> u_core.u_bank0.bist_addr_q[6]$_DFF_P_
+  shift    fast  hold     -0.312  u_core.u_egress.read_pointer_q[1]$_DFFE_PN0P_ -> u_core.u_sorter.u_output.out_valid$_DFFE_PN0P_
+  capture  slow  setup    -2.627  u_core.u_sorter.u_search.group_above[14]$_DFF_P_ -> u_core.u_sorter.g_bank[4].u_channel.access_enable$_DFF_PN0_
+  capture  slow  hold     -0.610  u_core.u_egress.read_pointer_q[1]$_DFFE_PN0P_ -> u_core.u_sorter.u_output.out_valid$_DFFE_PN0P_
+  capture  fast  setup     1.200  eg_ready -> u_core.u_egress.eg_data[10]$_SDFFE_PP0P_
+  capture  fast  hold     -0.631  u_core.u_sorter.u_drain.clear_bucket[5]$_DFFE_PN0P_ -> u_core.u_sorter.g_bank[5].u_channel.bank_addr[5]$_DFF_P_
+
+The worst functional hold paths at the slow corner run from ``clk`` registers into the ``clk_div2``
+egress registers. The divided clock reaches them about 3 ns after ``clk`` reaches its registers
+(7.2 against 4.3 ns at the slow corner), much of it in the divider register's own output, which drives
+the root mux, its feedback and a scan link with 1.8 ns of slew; the hold cells placed at the tree stage no
+longer cover that after routing. A buffer right after ``div2_q`` for the mux alone, and hold repair on
+the extracted parasitics one corner at a time, are the next steps for it.
