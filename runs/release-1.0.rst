@@ -192,6 +192,6 @@ Worst path of each mode at the slow and fast corners (signoff-2's setup.rpt and 
 The worst functional hold paths at the slow corner run from ``clk`` registers into the ``clk_div2``
 egress registers. The divided clock reaches them about 3 ns after ``clk`` reaches its registers
 (7.2 against 4.3 ns at the slow corner), much of it in the divider register's own output, which drives
-the root mux, its feedback and a scan link with 1.8 ns of slew; the hold cells placed at the tree stage no
-longer cover that after routing. A buffer right after ``div2_q`` for the mux alone, and hold repair on
+the root mux, its feedback and a scan link (1.76 ns of slew on global route parasitics, run route-4); the
+hold cells placed at the tree stage no longer cover that after routing. A buffer right after ``div2_q`` for the mux alone, and hold repair on
 the extracted parasitics one corner at a time, are the next steps for it.
