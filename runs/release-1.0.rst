@@ -78,6 +78,17 @@ lvs failed on one short between nets ``_04538_`` (``_25989_/Y``) and ``net12317`
 (2435.28, 1702.89) um, 2.88 um apart on one row. Neither the router nor the DRC deck reports a fault
 there. It was not traced in this pass.
 
+Release bars
+------------
+
+``signoff run signoff/ecr_chip.toml --release`` on commit daa4e2c, on the same layout with
+``-D results=build/flow/results/ihp-sg13g2/ecr_chip/base`` and twelve threads, took 28 min 11 s::
+
+  SIGNOFF FAIL ecr_chip (not signed off): 25 passed; failed: lvs, slack, clocks, electrical
+
+Every item that ``signoff/pending`` holds open fails under the release bars. Crossings (26 of 26) and the
+record of ``runs/signoff.csv`` (24 of 24) pass.
+
 Project checks on the release layout
 ------------------------------------
 

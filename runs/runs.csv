@@ -27,3 +27,4 @@ route-4,96eff07,5_1 global route (repair in the post-route hook stopped with EST
 cts-7,854c518,4 clock tree with repair in four modes (release build; estimated parasitics),-0.656,-2.80,0.002,,,
 route-5,854c518,6 detailed route and extraction (release build; the ECO stage stopped),-2.027,-258.4,-1.514,0,0,816631
 signoff-2,54b820f,whole sign-off on the release-1.0 layout (route-5),-2.627,-599.2,-1.514,0,0,816631
+release-1.0,daa4e2c,signoff run --release on the release-1.0 layout (fails on the open items),-2.627,-599.2,-1.514,0,0,816631

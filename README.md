@@ -31,8 +31,9 @@ bound of two core periods in place of a false path). No later commit changes the
 change the sign-off configuration's crossing list, the project checks, documents, run records and the
 pending list. Because the stages are judged by their inputs' content, a clean `make signoff` at the final
 commit rebuilds from synthesis with the changed constraints, which was not done in this pass.
-`signoff run signoff/ecr_chip.toml --release` was not run on it: with slack, clocks, electrical, LVS and
-the final-netlist MBIST open it fails by definition.
+`signoff run signoff/ecr_chip.toml --release` on commit daa4e2c, on the same layout, gives
+`SIGNOFF FAIL ecr_chip (not signed off): 25 passed; failed: lvs, slack, clocks, electrical`, as it must
+while those items are open. Crossings and the record of `runs/signoff.csv` pass there.
 
 To rebuild it: `make signoff` in a clean checkout (hours, eight threads). That also runs the ECO stage,
 which release 1.0 leaves out.
