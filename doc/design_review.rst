@@ -179,7 +179,9 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
      - serious
      - A gate on the ingress capture registers enabled by ``ing_valid`` registered a cycle ahead would miss
        beat 0 after every idle gap.
-     - The capture registers take ``ing_valid`` with the beat, and only the later stages are gated from it.
+     - The gate of the capture data register is opened by ``ing_valid`` straight from the pad, in the cycle of
+       the beat, and ``capture_valid`` runs on the free ingress clock. Only the later stages are gated from
+       the registered flag.
      - Run ``workload`` (0 records lost) and the reset runs, which send a record right after an idle gap.
        Pass in signoff-2.
    * - R24

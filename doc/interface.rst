@@ -157,8 +157,9 @@ Scan protocol
 In shift the tester runs a 20 ns cycle and pulses ``clk``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` at
 0, 5, 10 and 15 ns into it, one group after the other. It drives the scan inputs 6 to 7 ns after the rising
 edge of their group's clock and strobes the scan outputs 2 ns before the next one. For capture it pulses all
-four clocks together, with a high time of 4.348 ns, and up to 200 ps apart, and it drives every input 6 to
-7 ns after the capture pulse.
+four clocks together, with a high time of 4.348 ns, and up to 200 ps apart. The inputs that the capture
+pulse takes change 6 to 7 ns after the rising edge of their group's clock one capture period (8.696 ns)
+earlier, and hold until 6 ns after the pulse.
 
 ``scan_en`` changes only in a tester cycle in which no clock is pulsed, 2 to 3 ns after the start of that
 cycle. It falls in such a cycle after the last shift pulse and before the first capture pulse, and rises in

@@ -59,7 +59,7 @@ hold, fast              -0.478              -0.631              -0.312
 ======================  ==================  ==================  ==================
 
 MBIST mode reads as func for setup and -1.19 ns for hold at the slow corner. Against run signoff-1 on the
-first layout, functional setup went from -4.04 (recovery) and -3.75 ns to -2.03 ns, recovery on the core
+first layout, functional timing went from -4.04 ns (recovery) and -3.75 ns (setup) to -2.03 ns, recovery on the core
 reset now passes, capture setup from -3.75 to -2.63 ns, and the slew misses from 1,015 to 866. The worst
 setup path runs from the drain's bitmap search to bank 4's access enable through the east mouth. The hold
 misses are new paths that changed with the route and were not repaired, because the ECO stage that would

@@ -17,8 +17,8 @@ signoff-2 also failed crossings on eight ingress pins that the constraints' boun
 made asynchronous; they are now listed, and that check run alone on the same layout passes. The second pass
 changed the floorplan (slots across the inner bank rows), the clock structure (hub at the core centre with a
 trunk from each test clock pad), the resets (control registers only) and MBIST (a stage beside each memory),
-which took functional setup from -4.04 to -2.03 ns and port-register skew in shift from 2.35 to 1.40 ns, but
-did not close either.
+which took the functional mode's worst slack from -4.04 ns (recovery) and -3.75 ns (setup) to -2.03 ns
+(setup, recovery now met) and port-register skew in shift from 2.35 to 1.40 ns, but closed neither.
 
 ## Release 1.0
 
