@@ -580,8 +580,8 @@ allowed after freeze.
      - ``constraints/ecr_chip.sdc``, ``doc/interface.rst``
 
 Run signoff-2 on the layout of these changes (release 1.0) shows what they gained and what they did not.
-Recovery on the core reset now passes (it was -4.04 ns), shift setup went from -0.87 to +6.53 ns,
-functional setup from -3.75 to -2.03 ns, and port-register skew in shift from 2.35 to 1.40 ns, with 188 balance buffers in place
-of 4,485. The clock's insertion delay came to 4.2 to 4.4 ns at the slow corner rather than the 3 ns
+Recovery on the core reset now passes (it was -4.04 ns), shift setup went from -0.87 to +6.53 ns, functional
+setup from -3.75 to -2.03 ns, and port-register skew in shift from 2.35 to 1.40 ns, with 188 balance buffers
+in place of 4,485. The clock's insertion delay came to 4.2 to 4.4 ns at the slow corner rather than the 3 ns
 planned, because the trunks alone take about 2 ns from the pads to the hub, and the worst remaining setup
 paths run between the drain, the directory pipeline and the bank channels.
