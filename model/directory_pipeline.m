@@ -2,7 +2,8 @@
 
 -- A run is offered in its R cycle and the macro samples its address at the closing edge of R. The
 -- capture register takes the macro output at the end of C, U picks the fill from forwarding or the
--- qualified capture, and W writes the bank and the directory at its closing edge. One rule is one
+-- qualified capture, and W writes the directory at its closing edge. The bank write follows a cycle
+-- later from the registered write stage, where it also wins over a drain read. One rule is one
 -- core cycle: every register below is updated from the values it held at the start of the cycle.
 
 const
@@ -111,7 +112,7 @@ end;
 
 function pipeline_empty(): boolean;
 begin
-  return !stage_c.valid & !stage_u.valid & !forward[0].valid;
+  return !stage_c.valid & !stage_u.valid & !forward[0].valid & !forward[1].valid;
 end;
 
 procedure clear_bucket(b: Bucket);
@@ -139,6 +140,7 @@ end;
 procedure core_cycle(offer: Offer; out_ready: boolean; collision_value: Fill);
 var
   written: WriteStage;
+  banked: WriteStage;
   next_c: ReadStage;
   next_u: ReadStage;
   next_w: WriteStage;
@@ -152,6 +154,7 @@ var
   drained: Bucket;
 begin
   written := forward[0];
+  banked := forward[1];
   undefine next_c;
   undefine next_u;
   undefine next_w;
@@ -211,9 +214,11 @@ begin
   endif;
 
   -- W: bank and directory write at the closing edge
+  if banked.valid then
+    assert !bank[bank_of(banked.bucket, banked.slot)][banked.bucket] "bank slot written while it holds a live run";
+    bank[bank_of(banked.bucket, banked.slot)][banked.bucket] := true;
+  endif;
   if written.valid then
-    assert !bank[bank_of(written.bucket, written.slot)][written.bucket] "bank slot written while it holds a live run";
-    bank[bank_of(written.bucket, written.slot)][written.bucket] := true;
     directory[written.bucket] := written.slot + 1;
     nonempty[written.bucket] := true;
     if written.slot + 1 = SLOTS then
@@ -231,7 +236,7 @@ begin
 
   if out_ready & !word_taken & drain_active then
     read_bank := bank_of(drain_bucket, drain_slot);
-    if !(written.valid & bank_of(written.bucket, written.slot) = read_bank) then
+    if !(banked.valid & bank_of(banked.bucket, banked.slot) = read_bank) then
       assert bank[read_bank][drain_bucket] "drain read a slot that holds no live run";
       bank[read_bank][drain_bucket] := false;
       word_taken := true;

@@ -42,8 +42,10 @@ module ecr_bank_channel (
 
   // Access register, clk_dir
   // Every write or read lands in a cycle with access_enable set, so these flops hold while
-  // access_enable, bank_req and the next access_enable are all low. The gate takes access_coming, a
-  // cover of access_soon, because access_soon comes from the drain too late for a gate enable.
+  // access_enable, bank_req and the next access_enable are all low. Write, read and their addresses
+  // come straight from the sorter's bank stage registers, and access_soon a cycle earlier from the
+  // update stage's valid bit and the drain's per-bank read request. The gate takes access_coming, a
+  // cover of access_soon that is the same for every channel.
   ecr_clock_gate u_gate_control (
     .clk         (clk_dir),
     .enable      (access_coming | access_enable | bank_req),

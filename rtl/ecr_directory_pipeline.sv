@@ -2,7 +2,8 @@
 // A run is read from the directory in R, the macro output is captured at the end of C, and U works
 // out the bucket fill, forwarding from the runs written in the last three W cycles, youngest first,
 // because their fills may not be in the macro yet when this run read it. W writes fill + 1 back on
-// port A while the bank channels write the run, so the loop never passes through the macro.
+// port A, so the loop never passes through the macro. The bank write leaves U for the sorter's bank
+// stage B, which runs beside W, and reaches the bank a cycle later, at the end of cycle 8.
 module ecr_directory_pipeline (
   input  logic        clk,
   input  logic        rst_n,
@@ -217,12 +218,23 @@ module ecr_directory_pipeline (
   end
 
 `ifndef SYNTHESIS
-  logic first_write;
+  // Bank write cycle
+  // A run written in W sits in the sorter's bank stage B in the same cycle, and the channel's
+  // bank_req, bank_write and bank_addr registers present it to the bank in the next, the cycle of h1,
+  // whose closing edge writes the bank. The count runs to that cycle: W's count carried one cycle on.
+  logic       first_write;
+  logic [4:0] w_latency_bank;
+  logic       w_waited_bank;
+
+  always_ff @(posedge clk) begin
+    w_latency_bank <= w_latency + 5'd1;
+    w_waited_bank <= w_waited;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_write <= 1'b1;
-    end else if (w_valid) begin
+    end else if (h1_valid) begin
       first_write <= 1'b0;
     end
   end
@@ -233,13 +245,13 @@ module ecr_directory_pipeline (
   // The check is stated twice because Verilator drops the default fail report of an assertion that
   // has a pass action.
   always_ff @(posedge clk) begin
-    if (w_valid) begin
-      assert (w_waited || w_latency <= 5'd9) begin
+    if (h1_valid) begin
+      assert (w_waited_bank || w_latency_bank <= 5'd9) begin
         if (first_write) begin
-          $display("FIGURE eviction_to_write_cycles %0d", w_latency);
+          $display("FIGURE eviction_to_write_cycles %0d", w_latency_bank);
         end
       end
-      assert (w_waited || w_latency <= 5'd9);
+      assert (w_waited_bank || w_latency_bank <= 5'd9);
     end
   end
 `endif

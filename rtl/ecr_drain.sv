@@ -3,7 +3,9 @@
 // eight slots from banks (b + s) mod 8 in slot order, then clear it and move the pointer past it. A
 // sweep walks the non-empty bitmap up from row 0 instead, reads each bucket's fill from the directory
 // first, looks for the next bucket while the current one is read, and ends with the marker word. A read
-// is issued only when its bank's read register is free, and a bank write in the same cycle wins.
+// is issued only when its bank's read register is free, and a bank write in the same cycle wins. The
+// request stands in registers, a per-bank strobe beside read_valid and read_bank, a cycle before the
+// sorter's bank request registers carry it to the channels.
 module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,
@@ -27,7 +29,7 @@ module ecr_drain (
   output logic       read_valid,
   output logic [2:0] read_bank,
   output logic [8:0] read_addr,
-  output logic [7:0] read_soon,
+  output logic [7:0] read_request,
   input  logic       grant,
   input  logic [7:0] held,
   input  logic [7:0] free_next,
@@ -72,6 +74,7 @@ module ecr_drain (
   logic        search_done;
   logic        read_valid_d;
   logic [2:0]  read_bank_d;
+  logic [7:0]  read_request_d;
   logic        full_pending;
   logic        full_pending_d;
   logic        drain_found;
@@ -220,6 +223,23 @@ module ecr_drain (
     end
   end
 
+  // The same request one-hot, read_valid && read_bank == k, so the sorter's arbitration and the
+  // channels' access enables take a per-bank strobe straight from a register. In READ, read_bank is
+  // bucket + slot, and a grant moves it to the next bank.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (state == READ) begin
+        if (grant) begin
+          read_request_d[k] = read_valid_d && (read_bank + 3'd1 == 3'(k));
+        end else begin
+          read_request_d[k] = read_valid_d && (read_bank == 3'(k));
+        end
+      end else begin
+        read_request_d[k] = read_valid_d && (first_bank == 3'(k));
+      end
+    end
+  end
+
   // Sequencer clock
   // In IDLE with no full bucket or end of pattern waiting, no search running and no read left, every
   // next value below equals the present one.
@@ -243,6 +263,7 @@ module ecr_drain (
       search_timer <= 2'd3;
       read_valid <= 1'b0;
       read_bank <= 3'd0;
+      read_request <= 8'd0;
       full_pending <= 1'b0;
     end else begin
       state <= state_d;
@@ -254,26 +275,14 @@ module ecr_drain (
       search_timer <= search_timer_d;
       read_valid <= read_valid_d;
       read_bank <= read_bank_d;
+      read_request <= read_request_d;
       full_pending <= full_pending_d;
     end
   end
 
-  // Bank access clock enables for next cycle
-  // While reading we open the current bank and the one after it, so the enables do not wait for the
-  // grant, which comes late from the update stage.
   assign drain_found = (state == SEARCH) && search_done && search_found && !sweep_running;
   assign entering_read = (drain_found && !sweep_pending) || (state == FILL_LOAD && fill != 4'd0);
   assign first_bank = (state == SEARCH) ? search_bucket[2:0] : bucket[2:0];
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      if (state == READ) begin
-        read_soon[k] = (read_bank == 3'(k)) || (read_bank + 3'd1 == 3'(k));
-      end else begin
-        read_soon[k] = entering_read && (first_bank == 3'(k));
-      end
-    end
-  end
 
   assign read_addr = bucket;
   assign search_soon = (search_timer_d != 2'd3);
@@ -287,5 +296,14 @@ module ecr_drain (
   assign busy = (state != IDLE);
   assign finish_soon = (state_d == FINISH);
   assign marker_request = (state == FINISH) && spill_empty && (held == 8'd0);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    assert (read_request == (read_valid ? 8'd1 << read_bank : 8'd0));
+    if (read_valid) begin
+      assert (busy);
+    end
+  end
+`endif
 
 endmodule

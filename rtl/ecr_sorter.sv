@@ -3,6 +3,9 @@
 // the bucket fill, or spills it when the bucket holds eight. Full buckets drain in ascending row order,
 // and an end-of-pattern token starts a sweep of every non-empty bucket, closed by the marker word.
 // The pipeline never stalls, so a run is only taken when the spill queue can hold every run in flight.
+// Bank accesses leave registers here, in the east column, a cycle before the channels take them: the
+// write decided in U and the drain's registered read request meet in the arbitration, and the bank
+// stage B registers the winners per bank, so the long wires to the channels start at flops.
 module ecr_sorter (
   input  logic             clk_dir,
   input  logic             clk_full,
@@ -91,11 +94,20 @@ module ecr_sorter (
   logic         read_valid;
   logic [2:0]   read_bank;
   logic [8:0]   read_addr;
-  logic [7:0]   read_soon;
+  logic [7:0]   read_request;
+  logic [7:0]   write_select;
   logic         grant;
   logic         clear_valid;
   logic         clear_soon;
   logic [8:0]   clear_bucket;
+
+  logic         b_write_clk;
+  logic         b_read_clk;
+  logic [7:0]   b_write;
+  logic [7:0]   b_read;
+  logic [8:0]   b_bucket;
+  logic [63:0]  b_word;
+  logic [8:0]   b_read_addr;
 
   logic [7:0]   channel_arriving;
   logic [63:0]  channel_data [8];
@@ -111,6 +123,7 @@ module ecr_sorter (
   logic [$clog2(SPILL_QUEUE_DEPTH+1)-1:0] spill_count;
 
   // Admission
+  // Only U can spill, so the runs in W and in the bank stage B, all writes, need no room.
   assign runs_reserved = spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid);
   assign run_ready = active && !sweep_pending && !sweep_running && (runs_reserved < 4'(SPILL_QUEUE_DEPTH));
   assign accept = run_valid && run_ready && !run_eop;
@@ -226,7 +239,7 @@ module ecr_sorter (
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
     .sweep_pending       (sweep_pending),
-    .pipeline_empty      (!(r_valid || c_valid || u_valid || w_valid)),
+    .pipeline_empty      (!(r_valid || c_valid || u_valid || w_valid || (|b_write))),
     .full_set            (w_valid && w_full),
     .search_soon         (search_soon),
     .search_use_nonempty (search_use_nonempty),
@@ -240,7 +253,7 @@ module ecr_sorter (
     .read_valid          (read_valid),
     .read_bank           (read_bank),
     .read_addr           (read_addr),
-    .read_soon           (read_soon),
+    .read_request        (read_request),
     .grant               (grant),
     .held                (held),
     .free_next           (free_next),
@@ -256,8 +269,55 @@ module ecr_sorter (
     .marker_taken        (marker_taken)
   );
 
-  // A bank write from U wins over a drain read of the same bank, and the read is asked again.
+  // Arbitration, a cycle ahead of the channels
+  // The write decided in U and the drain's read request of this cycle both reach the channels from the
+  // B registers next cycle. A bank write wins over a drain read of the same bank, and the read is
+  // asked again. The grant reserves the bank's read register in u_read_order now.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      write_select[k] = u_write && (u_bank == 3'(k));
+    end
+  end
+
   assign grant = read_valid && !(u_write && u_bank == read_bank);
+
+  // Bank stage B, cycle 7
+  // The per-bank strobes are valid bits on the free clock. The channels' access registers take the
+  // stage at the end of cycle 7 and the bank writes at the end of cycle 8. The stage runs on the
+  // clock of the drain and the spill queue, which also take the U outputs here, and that keeps the
+  // directory pipeline's test group from growing.
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      b_write <= 8'd0;
+      b_read <= 8'd0;
+    end else begin
+      b_write <= write_select;
+      b_read <= read_request & ~write_select;
+    end
+  end
+
+  ecr_clock_gate u_gate_b_write (
+    .clk         (clk_out),
+    .enable      (u_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_write_clk)
+  );
+
+  always_ff @(posedge b_write_clk) begin
+    b_bucket <= u_bucket;
+    b_word <= u_word;
+  end
+
+  ecr_clock_gate u_gate_b_read (
+    .clk         (clk_out),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk) begin
+    b_read_addr <= read_addr;
+  end
 
   // Bank channels
   for (genvar k = 0; k < 8; k++) begin : g_bank
@@ -266,13 +326,13 @@ module ecr_sorter (
       .clk_out       (clk_out),
       .rst_n         (rst_core_n),
       .scan_en       (scan_en),
-      .access_soon   (c_valid | read_soon[k]),
-      .access_coming (c_valid | drain_busy),
-      .write         (u_write && u_bank == 3'(k)),
-      .read          (grant && read_bank == 3'(k)),
-      .write_addr    (u_bucket),
-      .read_addr     (read_addr),
-      .write_data    (u_word),
+      .access_soon   (u_valid | read_request[k]),
+      .access_coming (u_valid | drain_busy),
+      .write         (b_write[k]),
+      .read          (b_read[k]),
+      .write_addr    (b_bucket),
+      .read_addr     (b_read_addr),
+      .write_data    (b_word),
       .bank_req      (bank_req[k]),
       .bank_write    (bank_write[k]),
       .bank_addr     (bank_addr[k]),
@@ -343,5 +403,41 @@ module ecr_sorter (
     .spilled_count   (spilled_count),
     .patterns_count  (patterns_count)
   );
+
+`ifndef SYNTHESIS
+  // The B stage carries exactly the arbitration's winners, and the channels present them to the banks
+  // in the next cycle, where the directory pipeline counts the latency to the bank write.
+  logic [7:0] b_write_q;
+  logic [7:0] b_read_q;
+
+  always_ff @(posedge clk_out) begin
+    b_write_q <= b_write;
+    b_read_q <= b_read;
+  end
+
+  always_ff @(posedge clk_out) begin
+    if (rst_core_n) begin
+      assert ((|(read_request & ~write_select)) == grant);
+      assert ((b_write & b_read) == 8'd0);
+    end
+  end
+
+  logic       check_ready;
+
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      check_ready <= 1'b0;
+    end else begin
+      check_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_dir) begin
+    if (rst_core_n && check_ready) begin
+      assert ((bank_req & bank_write) == b_write_q);
+      assert ((bank_req & ~bank_write) == b_read_q);
+    end
+  end
+`endif
 
 endmodule

@@ -12,6 +12,12 @@ module ecr_sync #(
   logic [WIDTH-1:0] sync_stage1;
   logic [WIDTH-1:0] sync_stage2;
 
+  // Keep
+  // Every synchronizer stays where its user is. Flat synthesis would otherwise merge the equal ones,
+  // such as the hold synchronizers of the eight banks and the directory, into one flop pair whose
+  // output net spans the strips. Yosys's opt_merge skips cells with keep, which the slang front end
+  // takes from this block onto its flops.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_stage1 <= RESET_VALUE;

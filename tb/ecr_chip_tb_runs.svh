@@ -1028,6 +1028,10 @@
       ready_level = 1'b1;
       expect_pattern($sformatf("%0d runs after a full bucket", extra), predict(records));
     end
+
+    // Every bank read register full with the link held
+    stall_full_reads(0, source);
+    stall_full_reads(1, source);
     final_checks(0);
   endtask
 
@@ -1213,4 +1217,75 @@
       fail($sformatf("MBIST done and fail are %b after the test", eg_data[9:8]));
     expect_register(REG_MBIST, 32'h0001_0000);
     expect_register(REG_STATUS, 32'h10);
+  endtask
+
+  // eg_ready held low over a queue of full buckets
+
+  // Five buckets fill in ascending row order while the host takes no beat. Their 40 runs are far
+  // more than the egress buffer and the eight bank read registers hold, so the drain ends up with
+  // every read register full and the next full bucket waiting. Each bucket fills before the one
+  // above it, so whenever the drain chooses, the buckets must leave in row order.
+  task automatic stall_full_reads(int round_number, random_source source);
+    record_t      records [$];
+    int           rows [$];
+    int           full_rows [$];
+    int           drained [$];
+    int           stored;
+    bit [63:0]    words [$];
+    pattern_check result;
+    string        name;
+
+    name = $sformatf("stall round %0d", round_number);
+    full_rows = '{37, 90, 155, 284, 413};
+    foreach (full_rows[b])
+      full_rows[b] += 3 * round_number;
+
+    // Full buckets, then partly filled ones for the sweep
+    foreach (full_rows[b])
+      for (int s = 0; s < SLOTS; s++)
+        add_run(records, full_rows[b], 6 * s, 1 + (s + b) % 3, source.nonzero_mask());
+    for (int k = 0; k < 3; k++)
+      add_run(records, 20, 100 + 8 * k, 2, source.nonzero_mask());
+    for (int k = 0; k < 7; k++)
+      add_run(records, 470, 40 * k, 1 + k % 2, source.nonzero_mask());
+
+    // One filler more than the window holds closes the last bucket run
+    row_range(rows, 300, MERGE_ENTRIES + 1);
+    add_scattered(records, rows, 9, source);
+
+    ready_level = 1'b0;
+    queue_records(records, 0);
+    wait_ingress_idle();
+    #3000;
+    if (eg_valid !== 1'b1)
+      fail($sformatf("%s: eg_valid is %b with full buckets waiting", name, eg_valid));
+    if (egress_words.size() != 0 || beat_index != 0)
+      fail($sformatf("%s: beats were taken with eg_ready low", name));
+
+    // Hold the link well past the point where the read side is full
+    #3000;
+    if (round_number == 0) begin
+      ready_level = 1'b1;
+    end else begin
+      ready_percent = 40;
+      ready_random = 1'b1;
+    end
+    wait_for_words(name, full_rows.size() * SLOTS, 30.0e3);
+    ready_random = 1'b0;
+    ready_level = 1'b1;
+
+    records.push_back(marker_record(0, 0, 32'h0));
+    queue_record(records[$], 0);
+    collect_pattern(name, words, 50.0e3);
+    check_words(name, predict(records), words, result);
+
+    stored = 0;
+    foreach (words[i])
+      if (!word_spilled(words[i]) && !word_is_marker(words[i])) begin
+        if (stored % SLOTS == 0 && drained.size() < full_rows.size())
+          drained.push_back(word_row(words[i]));
+        stored++;
+      end
+    if (drained != full_rows)
+      fail($sformatf("%s: drain order %s, expected %s", name, row_list(drained), row_list(full_rows)));
   endtask
