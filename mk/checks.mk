@@ -11,10 +11,10 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan ir-reports clock-report checks-fail-cases
+	check-latency check-floorplan check-via-pairs ir-reports clock-report checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
-	check-floorplan mbist-netlist scan-table
+	check-floorplan check-via-pairs mbist-netlist scan-table
 
 check-reset-xprop:
 	python3 scripts/reset_xprop.py --build $(CHECKS_BUILD)/reset_xprop
@@ -38,6 +38,11 @@ check-latency:
 # Utilization against the fixed core, keep-outs, pin sides, macro orientation and chains, on the final layout
 check-floorplan:
 	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Via1 to Via4 cuts of different nets 0.22 um apart or closer, which Magic's GDS reader merges into one
+# contact and LVS then reports as a short. It reads the final GDS with the DEF it was written from.
+check-via-pairs:
+	python3 scripts/check_via_pairs.py --gds $(CHECKS_RESULTS)/6_final.gds --def $(CHECKS_RESULTS)/6_final.def
 
 # IR reports of both modes for the hand-off, on the final database and its extracted parasitics. The
 # functional one takes the workload activity of check-idle-power. A missing SPEF or activity file stops them.
@@ -82,3 +87,4 @@ checks-fail-cases:
 	sh tests/cases/views_liberty_missing_arc.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh
+	sh tests/cases/via_pairs_min_spacing.sh

@@ -6,14 +6,20 @@ HANDOFF_BUILD = $(CURDIR)/build/checks
 
 .PHONY: mbist-netlist scan-table handoff-fail-cases
 
-# March C- on the final netlist. The slow corner's parasitics come from the hand-off views when they have
-# been built, else from the flow's own extraction.
+# March C- on the final netlist, at the slow and at the fast corner. Each corner's parasitics come from the
+# hand-off views when they have been built, else from the flow's own extraction. Both corners run even if
+# the first one fails.
 MBIST_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 MBIST_NETLIST ?= $(HANDOFF_RESULTS)/6_final.v
 MBIST_SPEF ?= $(CURDIR)/build/views/ecr_chip_slow.spef $(HANDOFF_RESULTS)/6_final.spef
+MBIST_FAST_SPEF ?= $(CURDIR)/build/views/ecr_chip_fast.spef $(HANDOFF_RESULTS)/6_final.spef
 mbist-netlist:
-	python3 scripts/mbist_netlist.py --odb $(MBIST_ODB) --netlist $(MBIST_NETLIST) --spef $(MBIST_SPEF) \
-		--build $(HANDOFF_BUILD)/mbist_netlist
+	status=0; \
+	python3 scripts/mbist_netlist.py --corner slow --odb $(MBIST_ODB) --netlist $(MBIST_NETLIST) \
+		--spef $(MBIST_SPEF) --build $(HANDOFF_BUILD)/mbist_netlist || status=1; \
+	python3 scripts/mbist_netlist.py --corner fast --odb $(MBIST_ODB) --netlist $(MBIST_NETLIST) \
+		--spef $(MBIST_FAST_SPEF) --build $(HANDOFF_BUILD)/mbist_netlist_fast || status=1; \
+	exit $$status
 
 SCAN_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 SCAN_CHAINS ?= $(HANDOFF_REPORTS)/scan_chains.rpt

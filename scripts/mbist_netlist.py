@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""March C- on the final netlist with the slow corner's delays (Icarus), one verdict per SRAM port."""
+"""March C- on the final netlist with one corner's delays (Icarus), one verdict per SRAM port."""
 
 import argparse
 import os
@@ -22,8 +22,9 @@ results = "build/flow/results/ihp-sg13g2/ecr_chip/eco"
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=f"{results}/6_final.odb", help="final database, for the SDF")
 parser.add_argument("--netlist", help="netlist to simulate, 6_final.v beside the database by default")
+parser.add_argument("--corner", choices=("slow", "fast"), default="slow", help="Liberty corner of the SDF")
 parser.add_argument("--spef", nargs="*", default=[],
-                    help="slow-corner parasitics, the first one at least as new as the database is taken")
+                    help="parasitics of the corner, the first one at least as new as the database is taken")
 parser.add_argument("--delays", choices=("sdf", "unit"), default="sdf")
 parser.add_argument("--period-ns", type=float, default=8.696,
                     help="clk period, longer to tell a timing miss from a fault")
@@ -54,17 +55,18 @@ spef = next((Path(name).resolve() for name in args.spef
              if name and Path(name).is_file() and name not in stale), None)
 
 # Delays
-# Without extracted parasitics there is no slow corner to speak of, so every arc that the SDF writer finds
+# Without extracted parasitics there is no corner to speak of, so every arc that the SDF writer finds
 # gets the same unit delay and the wires none.
+corner = args.corner
 delays = args.delays
 if delays == "sdf" and spef is None:
-    print(f"mbist_netlist: no slow-corner parasitics among {' '.join(args.spef) or 'the arguments'}, "
+    print(f"mbist_netlist: no {corner}-corner parasitics among {' '.join(args.spef) or 'the arguments'}, "
           "falling back to unit delays")
     delays = "unit"
-raw_sdf = build / "ecr_chip_slow_raw.sdf"
+raw_sdf = build / f"ecr_chip_{corner}_raw.sdf"
 script = build / "write_sdf.tcl"
 script.write_text("\n".join([
-    "set corner slow",
+    f"set corner {corner}",
     f"source {here / 'corner_liberty.tcl'}",
     f"read_db {odb}",
     "set ::SIGNOFF_MODE mbist",
@@ -95,10 +97,8 @@ for match in instance_line.finditer(text):
         candidate += "_"
     plain.add(candidate)
     renamed[name[1:]] = candidate
-sim_netlist = build / "ecr_chip_sim.v"
-(build / "ecr_chip_sim.v.new").write_text(instance_line.sub(
-    lambda match: match.group(1) + renamed.get(match.group(2)[1:], match.group(2)) + match.group(3), text))
-refresh(sim_netlist)
+sim_text = instance_line.sub(
+    lambda match: match.group(1) + renamed.get(match.group(2)[1:], match.group(2)) + match.group(3), text)
 instances = plain
 
 # Input pins of a cell that share a net
@@ -132,16 +132,26 @@ def later(first, second):
 
 
 # SDF as read
-# Icarus takes neither conditional arcs nor timing checks, and the late value of each triple is kept.
+# Icarus takes neither conditional arcs nor timing checks, and the late value of each triple is kept. The
+# negative hold times of the flops and clock gates are kept for the netlist below.
 triple = re.compile(r"\((-?[0-9.]*)(?:::(-?[0-9.]*))?\)")
+hold_check = re.compile(
+    r"\(HOLD \((posedge|negedge) (\w+)\) \(posedge CLK\) \((-?[0-9.]+)(?:::(-?[0-9.]+))?\)\)$")
 cells = []
 wires = {}
 wire_count = 0
+holds = {}
 with open(raw_sdf) as source:
     skip = 0
     for line in source:
         stripped = line.strip()
         change = line.count("(") - line.count(")")
+        check = hold_check.match(stripped)
+        if check and delays == "sdf":
+            edge, pin, early, late = check.groups()
+            hold = max(float(early), float(late or early))
+            if hold < 0:
+                holds.setdefault(cells[-1]["instance"], {}).setdefault(pin, {})[edge] = -hold
         if skip:
             skip += change
             continue
@@ -168,14 +178,54 @@ with open(raw_sdf) as source:
                 paths = cells[-1]["paths"]
                 paths[key] = later(paths.get(key, [None, None]), delay)
 
+# Negative hold times
+# Icarus runs no timing checks, so a flop or clock gate takes whatever its data pin holds at the clock
+# edge. Most cells of the kit have a negative hold time, though, and take the old value for a change that
+# comes up to that long before the edge. Each such pin is fed through a delay of its hold time, which
+# moves the sampling point to the end of the cell's window.
+cell_block = re.compile(r"^( +(?!wire |input |output |inout )\w+ )(\w+)( +\()(.*?)\);$",
+                        re.MULTILINE | re.DOTALL)
+hold_nets = []
+
+
+def delay_pins(match):
+    pins = holds.get(match.group(2))
+    if not pins:
+        return match.group(0)
+
+    def connect(port):
+        edges = pins.get(port.group(1))
+        if edges is None or not port.group(2):
+            return port.group(0)
+        name = f"hold_delay_{len(hold_nets)}"
+        hold_nets.append((name, port.group(2), edges.get("posedge", 0.0), edges.get("negedge", 0.0)))
+        return f".{port.group(1)}({name})"
+
+    ports = re.sub(r"\.(\w+)\(\s*([^(){}]*?)\s*\)", connect, match.group(4))
+    return match.group(1) + match.group(2) + match.group(3) + ports + ");"
+
+
+sim_text = cell_block.sub(delay_pins, sim_text)
+if hold_nets:
+    header = sim_text.index(";", sim_text.index("module ecr_chip")) + 1
+    ending = sim_text.rindex("endmodule")
+    declarations = "".join(f"\n wire {name};" for name, _, _, _ in hold_nets)
+    assignments = "".join(f" assign #({rise:.4f}, {fall:.4f}) {name} = {net} ;\n"
+                          for name, net, rise, fall in hold_nets)
+    sim_text = sim_text[:header] + declarations + sim_text[header:ending] + assignments + sim_text[ending:]
+# The netlist has no timescale of its own, and these delays are in ns
+sim_netlist = build / "ecr_chip_sim.v"
+(build / "ecr_chip_sim.v.new").write_text("`timescale 1ns/1ps\n" + sim_text)
+refresh(sim_netlist)
+
 # SDF for Icarus
 # Icarus looks up each SDF instance by a linear search of the top scope, and the 100,000 wires of this
 # flat netlist took hours, so the worst wire of each output is added to the driver's paths and no
 # INTERCONNECT is written. The loads of one net then see the same wire delay.
-sdf = build / "ecr_chip_slow.sdf"
+sdf = build / f"ecr_chip_{corner}.sdf"
 kept = 0
 aliases = {}
-with open(build / "ecr_chip_slow.sdf.new", "w") as target:
+with open(build / f"ecr_chip_{corner}.sdf.new", "w") as target:
     target.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "ecr_chip")\n (DIVIDER .)\n (TIMESCALE 1ns)\n')
     for cell in cells:
         instance = cell.get("instance")
@@ -258,8 +308,9 @@ bare = [f"{instance} {end}" for (instance, end), pins in unmatched.items() if pi
 if bare:
     fail(f"no delay was taken on {', '.join(bare)}, see {simulation_log}")
 if delays == "sdf":
-    print(f"delays: slow corner SDF of {odb} with parasitics {spef}, {kept} cells, {wire_count} wires added to "
-          f"their drivers' paths, {annotation_errors} annotation errors")
+    print(f"delays: {corner} corner SDF of {odb} with parasitics {spef}, {kept} cells, {wire_count} wires "
+          f"added to their drivers' paths, {len(hold_nets)} data pins delayed by their negative hold time, "
+          f"{annotation_errors} annotation errors")
 else:
     print(f"delays: unit, {UNIT_DELAY_NS} ns on every arc of {kept} cells and none on the wires, "
           f"{annotation_errors} annotation errors")
@@ -292,5 +343,6 @@ verdict = "PASS" if finished and not failing and consistent else "FAIL"
 summary = "march did not finish" if not finished else f"{len(PORTS) - len(failing)} of {len(PORTS)} ports pass"
 if finished and not consistent:
     summary += ", the fail pin or STATUS disagrees with the register"
-print(f"CHECK mbist_netlist {verdict} {summary} ({cycles} clk cycles, {delays} delays)")
+timing = f"{corner} corner's delays" if delays == "sdf" else "unit delays"
+print(f"CHECK mbist_netlist {verdict} {summary} ({cycles} clk cycles, {timing})")
 sys.exit(0 if verdict == "PASS" else 1)
