@@ -99,7 +99,13 @@ the drain.
      - take the fill from the youngest forwarding match, else from the capture qualified by the non-empty bit, and choose spill or bank ``(b + f) mod 8``
    * - W
      - 7
-     - write the bank and write ``f + 1`` to the directory on port A at the closing edge, set the non-empty bit, and set the full bit at eight
+     - write ``f + 1`` to the directory on port A at the closing edge, set the non-empty bit, and set the full bit at eight
+   * - B
+     - 7
+     - hold the decided write in the east column (per-bank strobe, bucket and word), beside the W stage
+   * - Channel
+     - 8
+     - the bank channel's access registers present the write, and the bank is written at the closing edge
 
 The directory loop is closed through these registers and never through the macro. Run n writes at the
 closing edge of its W cycle, and runs n+1, n+2 and n+3 have read the macro before or on that edge. Run n+3
@@ -115,8 +121,18 @@ one, so the directory pipeline itself never stalls.
 
 The drain picks a full bucket and reads its slots in order from the banks. Each bank has a read register
 along its output pins, and a second register at the channel mouth can be added if the distance needs it,
-because the drain is outside the latency budget. A bank write has priority over a drain read to the same
-bank, and reads are issued only when the output path has room for them. When the last slot is read, the
+because the drain is outside the latency budget. Commands to the banks start at registers in the east
+column, because the channels lie up to 1.5 mm from the mouths. The drain registers its read request per
+bank a cycle before the bank stage B. A bank write has priority over a drain read to the same bank: the
+arbitration compares U's decided write with the drain's registered request, B holds the winners, and a
+losing read is asked again in the next cycle. The drain moves to the next slot only after a grant, and it
+clears the bucket's bits only after the grant of its last slot, so no later run to that bucket can reach
+a bank before the reads ahead of it. Each bank takes one access a cycle, so runs that hit one bank back to
+back need no stall, and the pipeline never stalls for them. Reads are issued only into a free read register, which the grant reserves, so
+the read loop is five cycles with no added credit. The link takes a word every eight core cycles, and a
+bank's read register frees when its word enters the four-word egress buffer, so the next read into that
+bank has at least those eight cycles. The loop fits with up to two reads lost to writes on that bank, and
+a third would cost one idle beat, never a run. When the last slot is read, the
 bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The output
 arbitration puts a waiting spilled run ahead of the next drained run at every word boundary.
 
@@ -125,14 +141,17 @@ Egress
 
 Words cross from ``clk`` to ``clk_div2`` through a small synchronous buffer, since the two clocks come from
 one source. The serializer sends the four beats from boundary registers on ``clk_div2``, and ``irq`` is
-launched from a ``clk_div2`` register too. ``eg_clk`` is ``clk_div2_g3`` with true polarity, driven to its
-pad without a register, so the host sees data that changed on one rising edge and samples it on the next.
+launched from a ``clk_div2`` register too. ``eg_clk`` is ``clk_div2`` with true polarity, taken from the leaf net that clocks
+the ``eg_data`` registers nearest its pad and driven to the pad without a register, so the host sees data
+that changed on one rising edge and samples it on the next. The divider register has the asynchronous
+reset of ``rst_n``, so ``clk_div2`` and everything behind it are known from reset on.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
 From the eviction that closes a run to its bank write the budget is nine core cycles without bank
-conflicts, because the host's flush timeout assumes it. We use eight.
+conflicts, because the host's flush timeout assumes it. We use all nine: the ninth is the register stage in
+the east column that the routed timing called for.
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +166,14 @@ conflicts, because the host's flush timeout assumes it. We use eight.
    * - 3
      - compressor
    * - 4 to 7
-     - directory pipeline R, C, U and W, the bank written at the closing edge of cycle 7
+     - directory pipeline R, C, U and W, with the bank stage B beside W
    * - 8
-     - spare, for a register stage at the channel mouth if the bank distance needs it
+     - the channel's access registers, the bank written at the closing edge of cycle 8
 
 The compressor passes each run's age (cycles since the eviction that closed it) to the sorter as
 ``run_age``, which only assertions read. For every bank write the sorter asserts that the age plus the
-cycles spent in the sorter is at most nine, unless the run waited with ``run_ready`` low. The first bank
+cycles spent in the sorter, up to the edge that writes the bank, is at most nine, unless the run waited with
+``run_ready`` low. The first bank
 write after reset prints ``FIGURE eviction_to_write_cycles`` with its count.
 
 Clocks and modes
@@ -229,13 +249,13 @@ capture use the same pins.
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
-     - directory pipeline, bitmaps, bank write registers
+     - directory pipeline, bitmaps, bank channel access registers
      - ``spi_cs_n``
      - ``u_mux_g2`` (``clk``)
    * - 3
-     - bank read registers, drain, spill queue, output arbitration, egress
+     - bank read registers, bank stage B, drain, spill queue, output arbitration, egress
      - ``spi_mosi``
-     - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``)
+     - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
 
 The first split put the ingress in group 0 with the merge window. Counted on a placed netlist of the RTL
 with the idle-power gates, just before the move, that gave 1,933, 1,193, 1,858 and 1,585 flip-flops, and
@@ -243,7 +263,17 @@ group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to
 report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's registers are
 split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
-The divider register ``div2_q`` is clocked by ``clk_g3``.
+The divider register ``div2_q`` is clocked from the ``clk_g3`` tree. It sits with ``u_mux_div2`` and a buffer
+that drives only the mux among the egress registers, and its clock pin is tapped from the tree about 1.2 ns
+(slow corner) ahead of the leaves, which is what the divider, the buffer, the mux and the small tree below
+it add. The egress registers then reach ``clk_div2`` within a few tenths of a nanosecond of the ``clk``
+registers that feed them. In scan the mux's second input takes ``clk_g3``, tapped at the point that lands the
+egress registers on the group 3 mean through the mux and its tree alone (the divider and its buffer are not
+on that path), so the egress registers stay one branch of group 3 rather than a second root on the
+``spi_mosi`` pad. The
+ingress mux at the west edge takes its scan and MBIST input from the group 1 tree in the same way, and the
+SPI mux gets delay after it until its registers match group 1. ``eg_clk`` leaves from the leaf net that
+clocks the ``eg_data`` registers next to its pad.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -392,8 +422,8 @@ short at the inner rows, so every channel opens into an east column. The central
 the logic in data-flow order from west to east: the FIFO macro, the merge window, the descrambler and
 compressor, then the directory macro and its pipeline near the channel mouths. The merge comparators sit
 here beside the strips, because Metal1 to Metal4 are blocked over the macros. The east column holds the
-bank write registers at the mouths, any second read stage, the drain, the spill queue, the divider and the
-egress, facing the egress pads. The SPI and test logic sit at its south end, next to the south pads, and
+bank stage B and the drain's read request registers, any second read stage, the drain, the spill queue, the
+divider and the egress, facing the egress pads. The SPI and test logic sit at its south end, next to the south pads, and
 the clock hub with the core reset synchronizer sits at the centre of the core.
 
 The two inner rows (``u_bank2`` and ``u_bank3``, ``u_bank6`` and ``u_bank7``) leave a 60 um slot between
@@ -464,6 +494,15 @@ eight chains, two for each group, and a chain never leaves its group. Where a ch
 branches of one group a lockup latch (``sg13g2_dllrq_1``) is placed, and no chain ends on the first stage of
 a synchronizer. The flow repairs hold in all four modes.
 
+A chain is ordered region by region, so that no scan link crosses a strip. The south channel, the central
+band and the north channel each continue into their own stretch of the east column, and a group's chain
+visits them in turn from south to north, in 60 um columns within each. A region is run out west along its
+lower half and back east along its upper half, so regions join only in the east column, and the turn at a
+region's west end stays inside that region. A lockup latch is placed beside the register that feeds it, because it takes
+that register's clock, and its output then carries the scan data to the next branch. On the placed
+database of the current netlist the four groups hold 1,534, 1,573, 1,538 and 1,720 scan flops (the bank
+stage B joins group 3, since its registers are clocked with the drain), within 15% of their mean of 1,591.
+
 Test timing
 ~~~~~~~~~~~
 
@@ -472,7 +511,8 @@ current. In capture it pulses them together at 115 MHz, so any difference betwee
 skew between groups. The four pads are therefore adjacent, and each drives a trunk of its own to its mux
 at the hub, with the same number of buffers on each. The SPI logic takes ``spi_sclk``, ``spi_cs_n`` and
 ``spi_mosi`` through a separate buffer at the pad, so no data load hangs on a trunk. After the trunks the
-four groups share no clock path, so a path between two groups in capture carries about 0.3 ns of derate on
+four groups share no clock path, so a path between two groups in capture carries about 0.43 ns of derate
+(5% of 4.2 ns and of 4.4 ns of insertion) on
 top of the tester's skew, and hold repair between groups has to cover both. The
 tester's own skew between the test clock pins is at most 200 ps in capture. The capture constraints add it
 to the uncertainty of every path between two groups (0.45 ns for setup and 0.25 ns for hold), while a path
@@ -585,3 +625,48 @@ setup from -3.75 to -2.03 ns, and port-register skew in shift from 2.35 to 1.40 
 in place of 4,485. The clock's insertion delay came to 4.2 to 4.4 ns at the slow corner rather than the 3 ns
 planned, because the trunks alone take about 2 ns from the pads to the hub, and the worst remaining setup
 paths run between the drain, the directory pipeline and the bank channels.
+
+Changes after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run signoff-2 on release 1.0 left setup, hold, clock skew and slew, the electrical limits and LVS open,
+and March C- with SDF failed on bank 5. The changes below answer its reports, so the RTL changes among
+them are allowed after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in signoff-2
+     - Where
+   * - Bank commands leave registers in the east column (stage B, registered drain request), eviction to
+       bank write 9 of 9 cycles
+     - Func and mbist setup -2.03 ns and capture -2.63 ns from the drain's bitmap search to bank 4's
+       access enable, about 1.5 mm past the mouth; the write side had the same shape (-2.10 ns at
+       global route on a channel address register, run route-4).
+     - RTL (sorter, drain), the latency assertion, the Murphi pipeline model
+   * - Divider and its mux beside the egress registers, the divider's clock tapped early, the mux's scan
+       input from ``clk_g3``, ``eg_clk`` from the ``eg_data`` leaf net
+     - ``clk_div2`` reached the egress registers 2.9 ns after ``clk`` reached the registers feeding them
+       (7.2 against 4.3 ns at the slow corner): func hold -1.51 ns, mbist hold -1.19 ns, shift hold
+       -0.61 ns from the egress into the sorter, output hold -0.18 ns on ``eg_data``.
+     - RTL (clock hub), ``flow/egress_divider.tcl``, ``flow/cts_taps.tcl``
+   * - The separate scan roots of group 1 balanced to the group, lockup latches beside their source
+       register, clock nets over eight loads split
+     - SPI registers 1.4 ns early in group 1, ingress registers late, port registers up to 1.40 ns
+       (shift) and 1.26 ns (capture) from their clock's mean; lockup latch clock slew 993 ps with
+       latches up to 1.3 mm from their clock buffer; four clock buffers at fanout 16.
+     - ``flow/cts_balance.tcl``, ``flow/cts_taps.tcl``, ``flow/cts_hub.tcl``, ``flow/cts_fanout.tcl``
+   * - A hold synchronizer per bank, kept through synthesis; chains ordered by region
+     - The merged bank hold enable had 6.00 ns of slew across both strip pairs; scan links from bank 0's
+       read registers ran round a strip (912 fF).
+     - RTL (``ecr_sync``), ``flow/scan_stitch.tcl``
+   * - Hold in every mode and setup in capture repaired on global route parasitics, with antenna diodes
+     - Placement estimates missed the extracted figure by 1.4 ns (-0.66 ns against -2.03 ns), and hold
+       was never repaired on wires the router had seen.
+     - ``flow/grt_repair_mode.tcl``, ``flow/divided_hold.tcl``, ``flow/backend.mk``
+   * - Channel cells on a macro pin placed straight in front of it
+     - Global route needed 16 extra rounds to clear overflow in the north channel, where bank 0's read
+       data ran along the channel beside the crossbar (capacity 30 against 31 to 32).
+     - ``flow/bank_channels.tcl``

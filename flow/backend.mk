@@ -14,24 +14,27 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 .PHONY: cts route finish eco gds signoff picture
 .DELETE_ON_ERROR:
 
-# The tree stage builds and balances the tree. The modes are then repaired in
-# turn, setup in a session with the slow corner alone, since with both
-# corners loaded OpenSTA gives clk_div2 its slow latency up to the divider at
-# the fast corner too. Setup is repaired in the functional, capture and shift
-# modes first (shift times the scan_en and scan-mode reset trees, which the
-# functional mode holds constant). Hold is then repaired in every mode with
-# both corners loaded (slow_fast), so that hold cells keep off paths whose
-# setup the slow corner needs: in run cts-5, hold repaired at the fast corner
-# alone took capture setup from 0.00 to -1.98 ns and functional setup to
-# -2.25 ns. In the functional and MBIST modes that costs a few hold cells on
-# the egress side that sign-off does not need. Every mode gets a last slow
-# pass, and paths between a pad and a register get delay cells of their own
-# where repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
-REPAIR_STEPS = func:setup:slow capture:setup:slow shift:setup:slow func:hold:slow_fast \
-	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:ports:fast shift:ports:fast \
-	capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow func:all:slow \
-	capture:hold:slow_fast func:hold:slow_fast func:ports:fast func:all:slow func:unchain:slow \
-	func:size:slow
+# The tree stage builds and balances the tree. The clock pins that sit ahead
+# of a local tree of their own are then tapped (flow/cts_taps.tcl), in a
+# session with the slow corner alone, because with both corners loaded the
+# timer read the divider's output slew as 0.85 ns where one corner gives
+# 0.11 ns. The modes are then repaired in turn, setup in a session with the slow corner alone. Setup is repaired in
+# the functional, capture and shift modes first (shift times the scan_en and
+# scan-mode reset trees, which the functional mode holds constant). Hold is
+# then repaired in every mode with both corners loaded (slow_fast), so that
+# hold cells keep off paths whose setup the slow corner needs: in run cts-5,
+# hold repaired at the fast corner alone took capture setup from 0.00 to
+# -1.98 ns and functional setup to -2.25 ns. Those sessions leave out the
+# divided clock's hold checks, which a fast-corner session (div2hold) takes
+# alone (flow/divided_hold.tcl). Every mode gets a last slow pass, paths
+# between a pad and a register get delay cells of their own where
+# repair_timing leaves a hold miss (flow/cts_port_hold.tcl), and clock nets
+# that repair left with more than eight loads are split.
+REPAIR_STEPS = func:taps:slow func:setup:slow capture:setup:slow shift:setup:slow func:hold:slow_fast \
+	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
+	func:ports:fast shift:ports:fast capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
+	func:all:slow capture:hold:slow_fast func:hold:slow_fast func:ports:fast func:all:slow func:unchain:slow \
+	func:size:slow func:fanout:slow
 
 cts: place
 	$(MAKE) $(RESULTS)/4_cts.odb
@@ -55,8 +58,26 @@ route: cts
 	$(MAKE) $(RESULTS)/5_route.odb
 	$(STAMPS) record $(RESULTS)
 
+# Global routing repairs setup in the functional mode (the flow's own step).
+# The sessions after it repair the other modes' setup and every mode's hold
+# on the same parasitics and route again only the nets they touch, because
+# placement estimates missed the routed figure by 1.4 ns (run cts-7 against
+# signoff-2). Slew and capacitance go first, because buffers that repair_design
+# put on the drain's search select after the setup pass cost it 1.1 ns in a
+# trial. Antenna diodes go in last, on the global routes.
+GRT_REPAIR_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:setup:slow \
+	func:hold:slow_fast mbist:hold:slow_fast shift:hold:slow_fast capture:hold:slow_fast func:div2hold:fast \
+	mbist:div2hold:fast func:setup:slow capture:setup:slow func:antenna:slow
+
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
+	step=1; for entry in $(GRT_REPAIR_STEPS); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
+			RUN_LOG_NAME_STEM=5_1_$${step}_repair_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
+			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
+		step=$$((step + 1)); \
+	done
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's final report of the routed database: extraction and 6_final.odb
@@ -68,7 +89,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(BACKEND_ORFS) do-finish
 
 # Timing ECO on the routed and extracted database (flow/eco_timing.tcl), in
-# a flow variant of its own, which then routes and extracts it again.
+# a flow variant of its own. It routes again only the nets it changed, and
+# the variant then extracts the result.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
@@ -89,8 +111,6 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
 		touch $@; \
 	else \
-		$(ECO_ORFS) do-5_1_grt && \
-		$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		$(ECO_ORFS) do-finish; \
 	fi
 

@@ -27,14 +27,16 @@ foreach inst [$block getInsts] {
 
 # Gates that synthesis flattened out of the channel module keep no name
 # from it. A gate whose output drives only one channel's cells joins that
-# channel, and the rounds repeat until none is left. That brings in the
+# channel, and the rounds repeat until none is left. Registers never join:
+# the per-bank request registers of the sorter and the drain drive a single
+# channel too, and must stay in the east column. That brings in the
 # muxes in front of the channel registers and, a level a round, the
 # compare trees, while logic shared by several channels stays outside.
 set joined 1
 for {set round 0} {$round < 12 && $joined > 0} {incr round} {
   set joined 0
   foreach inst [$block getInsts] {
-    if {[dict exists $owner $inst] || [[$inst getMaster] getType] ne "CORE"} {
+    if {[dict exists $owner $inst] || [[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] isSequential]} {
       continue
     }
     set channel ""
@@ -120,10 +122,33 @@ foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region bank${index}_channel]
 
-  # Keep each cell's x, clamped to the bank, and bring y into the strip
+  # Cells on a macro pin go straight below or above it. In the first routed
+  # layouts global placement had pulled the read registers towards the
+  # east column, and their DOUT wires ran along the channel where the
+  # crossbar needs the horizontal tracks (global route overflow at bank 0).
+  set pin_x {}
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x
+    if {!$found} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      dict lappend pin_x [$term getInst] $x
+    }
+  }
+
+  # Keep each other cell's x, clamped to the bank, and bring y into the strip
   foreach cell $cells {
     $group addInst $cell
     lassign [$cell getLocation] x y
+    if {[dict exists $pin_x $cell]} {
+      set xs [dict get $pin_x $cell]
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    }
     set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
     set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
     $cell setLocation $x $y

@@ -20,20 +20,15 @@ proc hub_driver_inst {net} {
   return [$driver getInst]
 }
 
-# Group muxes, divider and root gates
+# Group muxes and root gates
 # From the centre every branch reaches its channel through a slot or the
 # band, and no branch has to run round the strips through the east mouths.
 set hub_cells {}
-foreach mux {g0 g1 g2 g3 div2} {
+foreach mux {g0 g1 g2 g3} {
   lappend hub_cells [$block findInst u_core.u_clock_hub.u_mux_$mux.u_cell]
 }
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
-    lappend hub_cells $inst
-  }
-}
-if {[llength $hub_cells] != 6 || "NULL" in $hub_cells} {
-  utl::error FLW 60 "Clock hub: expected five muxes and the divider, found [llength $hub_cells] cells"
+if {"NULL" in $hub_cells} {
+  utl::error FLW 60 "Clock hub: a group mux is missing"
 }
 
 set root_gates {}
@@ -52,7 +47,7 @@ foreach inst [concat $hub_cells $root_gates] {
   hub_move $inst [expr {$hub_x + 6.0 * ($offset % 8)}] [expr {$hub_y + 3.78 * ($offset / 8)}]
   incr offset
 }
-puts "Clock hub: [llength $hub_cells] muxes and divider cells and [llength $root_gates] root gates at\
+puts "Clock hub: [llength $hub_cells] muxes and [llength $root_gates] root gates at\
   ([format %.1f $hub_x], [format %.1f $hub_y])"
 
 # Core reset root

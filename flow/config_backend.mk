@@ -21,7 +21,7 @@ export SKIP_REPORT_METRICS = 1
 # Global route
 # Repair on the global route's parasitics: in run route-4 the functional
 # mode read -3.74 ns there against -0.66 ns estimated after the tree.
-export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_repair.tcl
 

@@ -39,71 +39,7 @@ estimate_parasitics -placement
 # its registers' mean latency at the slow corner is within 0.1 ns of the
 # latest group's.
 
-proc ::ecr_clock_source {iterm} {
-  foreach name {CLK A} {
-    foreach input [[$iterm getInst] getITerms] {
-      if {[[$input getMTerm] getName] eq $name} {
-        return $input
-      }
-    }
-  }
-  return ""
-}
-
-# Root mux above a register clock pin, found up the tree; nets are memoized
-proc ::ecr_group_of {iterm} {
-  set trail {}
-  set group ""
-  while {$group eq ""} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    if {[dict exists $::ecr_net_group [$net getName]]} {
-      set group [dict get $::ecr_net_group [$net getName]]
-      break
-    }
-    lappend trail [$net getName]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst_name [[$driver getInst] getName]
-    if {[regexp {u_clock_hub\.u_mux_(g[0-3])\.u_cell$} $inst_name -> group]} {
-      break
-    }
-    set iterm [::ecr_clock_source $driver]
-    if {$iterm eq "" || [llength $trail] > 60} {
-      break
-    }
-  }
-  foreach name $trail {
-    dict set ::ecr_net_group $name $group
-  }
-  return $group
-}
-
-proc ::ecr_group_means {} {
-  set ::ecr_net_group {}
-  set sums {}
-  set counts {}
-  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
-    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set group [::ecr_group_of [sta::sta_to_db_pin $pin]]
-    if {$group eq "" || ![string is double -strict $arrival]} {
-      continue
-    }
-    if {![dict exists $sums $group]} {
-      dict set sums $group 0.0
-    }
-    dict set sums $group [expr {[dict get $sums $group] + $arrival}]
-    dict incr counts $group
-  }
-  return [dict map {group sum} $sums {expr {$sum / [dict get $counts $group]}}]
-}
+source [file join $::env(FLOW_DIR) clock_groups.tcl]
 
 set means [::ecr_group_means]
 puts "Group means before: [dict map {group mean} $means {format %.3f $mean}]"
@@ -138,6 +74,63 @@ foreach group [lsort [dict keys $means]] {
   }
 }
 puts "Group means after: [dict map {group mean} $means {format %.3f $mean}], $group_buffers buffers"
+
+# SPI root
+# In scan the SPI registers belong to group 1 through a root of their own,
+# the SPI mux at the hub, whose small tree put them about 1.4 ns ahead of
+# the group. Both muxes take the same trunk in scan, so the SPI branch gets
+# buffers after its mux until the delay from mux to registers matches group
+# 1's within 0.1 ns. In functional mode that only delays spi_sclk.
+proc ::ecr_below_mux {clock_name mux group} {
+  set start [get_property [get_pins -of_objects [get_cells $mux] -filter "direction == output"] arrival_max_rise]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_name]] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {$group ne "" && [::ecr_group_of [sta::sta_to_db_pin $pin]] ne $group} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - $start}]
+}
+
+set spi_mux_name [get_full_name [get_cells -hierarchical *u_clock_hub?u_mux_spi?u_cell]]
+set group1_mux_name [get_full_name [get_cells -hierarchical *u_clock_hub?u_mux_g1?u_cell]]
+::ecr_group_means
+set group1_below [::ecr_below_mux clk $group1_mux_name g1]
+set spi_below [::ecr_below_mux spi_sclk $spi_mux_name ""]
+set spi_mux [$block findInst $spi_mux_name]
+set root [[$spi_mux findITerm X] getNet]
+lassign [$spi_mux getLocation] x y
+set spi_buffers 0
+for {set link 0} {$link < 20 && $spi_below < $group1_below - 0.1} {incr link} {
+  incr spi_buffers
+  set buffer [odb::dbInst_create $block $buffer_master spidelay_$link]
+  set net [odb::dbNet_create $block spidelay_net_$link]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set root $net
+  estimate_parasitics -placement
+  set spi_below [::ecr_below_mux spi_sclk $spi_mux_name ""]
+}
+puts [format "SPI root: %.3f ns from mux to registers against %.3f ns in group 1, %d buffers" \
+  $spi_below $group1_below $spi_buffers]
 
 # Early leaves
 # Registers on a free branch close to the hub, such as the directory

@@ -17,7 +17,8 @@ utl::redirectFileBegin $::env(REPORTS_DIR)/4_1_clock_tree.rpt
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 utl::redirectFileEnd
 
-# Group balance
+# Fanout, then group balance
+source [file join $::env(FLOW_DIR) cts_fanout.tcl]
 source [file join $::env(FLOW_DIR) cts_balance.tcl]
 
 # Core reset tree
@@ -49,6 +50,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECR_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+
 utl::redirectFileBegin $::env(REPORTS_DIR)/4_2_balance.rpt
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 report_worst_slack -max

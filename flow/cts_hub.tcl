@@ -26,6 +26,69 @@ set hub_mux [$block findInst u_core.u_clock_hub.u_mux_g1.u_cell]
 lassign [$hub_mux getLocation] x y
 $spi_mux setLocation $x [expr {$y + [ecr_dbu 7.56]}]
 $spi_mux setPlacementStatus PLACED
+
+# Divider output
+# The divider's output drives its mux buffer, its own feedback and a scan
+# link. In a trial its clock-to-output took 0.9 ns with 0.85 ns of slew, so
+# everything but the mux buffer moves behind a second buffer beside it, and
+# the divided clock path carries only two buffer inputs.
+set block [ecr_block]
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
+    set divider $inst
+  }
+}
+set divided [[$divider findITerm Q] getNet]
+set mux_buffer [$block findInst u_core.u_clock_hub.div2_mux_buffer]
+set side_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_core.u_clock_hub.div2_side_buffer]
+set side_net [odb::dbNet_create $block u_core.u_clock_hub.div2_side_net]
+foreach iterm [$divided getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $mux_buffer} {
+    $iterm disconnect
+    $iterm connect $side_net
+  }
+}
+[$side_buffer findITerm A] connect $divided
+[$side_buffer findITerm X] connect $side_net
+lassign [$divider getLocation] x y
+$side_buffer setLocation $x [expr {$y + [ecr_dbu 3.78]}]
+$side_buffer setPlacementStatus PLACED
+global_connect
+
+# Lockup latches beside the flop they follow
+# A latch takes the clock of the chain segment that it ends, but the stitch
+# placed it near the next segment, up to 1.3 mm from that clock's branch,
+# and its clock pin saw 993 ps of slew. Each latch moves next to the
+# register that drives its data input, through any scan-path buffers.
+set moved_latches 0
+foreach latch [ecr_find_insts sg13g2_dllrq_*] {
+  set net [[$latch findITerm D] getNet]
+  set source ""
+  for {set hop 0} {$hop < 8 && $net ne "NULL" && $source eq ""} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      set source $inst
+    } else {
+      break
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  lassign [$source getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  incr moved_latches
+}
+puts "Lockup latches moved beside their source flop: $moved_latches"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
 # The hub and the trunks were placed after global placement

@@ -26,12 +26,21 @@ report_tns
 utl::redirectFileEnd
 
 # Repair
-set repair_args [dict get {setup -setup hold -hold all {} size {-setup -skip_buffering} ports {} unchain {}} $kind]
+source [file join $::env(FLOW_DIR) divided_hold.tcl]
+set repair_args [dict get {setup -setup hold -hold div2hold -hold all {} size {-setup -skip_buffering}
+  ports {} unchain {} fanout {} taps {}} $kind]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "ports"} {
   source [file join $::env(FLOW_DIR) cts_port_hold.tcl]
 } elseif {$kind eq "unchain"} {
   source [file join $::env(FLOW_DIR) cts_unchain.tcl]
+} elseif {$kind eq "taps"} {
+  source [file join $::env(FLOW_DIR) setup.tcl]
+  source [file join $::env(FLOW_DIR) clock_groups.tcl]
+  source [file join $::env(FLOW_DIR) cts_taps.tcl]
+} elseif {$kind eq "fanout"} {
+  source [file join $::env(FLOW_DIR) setup.tcl]
+  source [file join $::env(FLOW_DIR) cts_fanout.tcl]
 } else {
   repair_timing_helper {*}$repair_args
 }

@@ -1,10 +1,4 @@
 # Timing ECO on the routed database
-#
-# The first routed database read slews of up to 7 ns where placement had
-# estimated none: nets from the bank outputs to the MBIST capture registers,
-# and gates left outside the bank channel fences, detour around the SRAM
-# strips. This stage repairs slew, capacitance, setup and hold of the
-# functional mode on the extracted parasitics, and the variant routes again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,63 +14,86 @@ foreach corner $::env(CORNERS) {
 }
 
 utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco.rpt
-puts "Before the ECO"
+puts "Before the ECO, extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 utl::redirectFileEnd
 
-# With both corners loaded the divided clock gets mixed latencies, which
-# shows hold misses of up to 6 ns into clk_div2 and at the eg_clk outputs
-# that one-corner timing does not. Those checks are left out of this
-# session only. Sign-off times them one corner at a time.
-set_false_path -hold -to [get_clocks {clk_div2 eg_clk}]
+set kind hold
+source [file join $::env(FLOW_DIR) divided_hold.tcl]
+
+# Pins of every signal net, with place and master, before the repair
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set pins_before [eco_net_pins]
 
 # Repair
-proc eco_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      dict set cells [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  return $cells
-}
-set cells_before [eco_cells]
 remove_fillers
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 
-# Where the repair changed no cell, the routed database stands as it is, and
-# the variant takes the main flow's results instead of routing again.
-if {[eco_cells] eq $cells_before} {
+# Where the repair changed no net, the routed database stands as it is,
+# and the variant takes the main flow's results instead.
+set changed {}
+dict for {name terms} [eco_net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] == 0} {
+  global_route -end_incremental
   utl::redirectFileAppendBegin $::env(REPORTS_DIR)/6_eco.rpt
-  puts "\nThe repair changed no cell, so the routed database is kept"
+  puts "\nThe repair changed no net, so the routed database is kept"
   utl::redirectFileEnd
   close [open $::env(RESULTS_DIR)/eco_unchanged w]
   return
 }
 
-# Rerouting only the nets that the repair touched ran global routing's maze
-# stage for over 20 minutes on 4,531 nets. Every signal wire is taken out
-# instead, and the variant routes again from global routing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Only the nets whose pins changed or moved are routed again
+set block [ord::get_db_block]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 utl::redirectFileAppendBegin $::env(REPORTS_DIR)/6_eco.rpt
-puts "\nAfter the repair, parasitics estimated from placement"
+puts "\n[llength $changed] nets routed again; timing after the repair on global route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 utl::redirectFileEnd
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
-write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc

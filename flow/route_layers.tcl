@@ -11,9 +11,3 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
-# Hold is not repaired on the global route: with both corners loaded in
-# this session the divided clock gets mixed latencies, and the flow chased
-# a hold miss of -6.1 ns on eg_data that one-corner timing does not show.
-# Hold was repaired mode by mode after the tree, and the ECO repairs it
-# again on the extracted parasitics.
-set ::env(HOLD_SLACK_MARGIN) -100

@@ -55,15 +55,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Up and down columns from west to east
-set column_width [ecr_dbu 60]
-proc serpentine_key {inst column_width} {
-  lassign [centre $inst] x y
-  set column [expr {$x / $column_width}]
-  if {$column % 2} {
-    set y [expr {-$y}]
+# Bank rows, bottom up, from the macro placement
+set rows {}
+foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
+  set box [$bank getBBox]
+  dict set rows [$box yMin] [$box yMax]
+}
+set rows [lsort -integer -index 0 [lmap {bottom top} $rows {list $bottom $top}]]
+if {[llength $rows] < 2} {
+  utl::error FLW 31 "Expected at least two rows of bank macros, found [llength $rows]"
+}
+
+# Regions between the rows, south first. A region runs across the whole
+# core, east column included, and the border between two regions is the
+# middle of the bank row between them.
+set borders {}
+set middles {}
+for {set row 1} {$row < [llength $rows]} {incr row} {
+  lappend middles [expr {([lindex $rows $row-1 1] + [lindex $rows $row 0]) / 2}]
+  if {$row < [llength $rows] - 1} {
+    lappend borders [expr {([lindex $rows $row 0] + [lindex $rows $row 1]) / 2}]
   }
-  return [list $column $y]
 }
 
 # Scan flops by group and branch
@@ -93,61 +105,155 @@ set mux_master [$db findMaster sg13g2_mux2_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-6s %-8s %-8s %s" chain group flops latches "first / last"]
 
+set core_west [[$block getCoreArea] xMin]
+set column_width [ecr_dbu 60]
+set reach [ecr_dbu 200]
+
 foreach group {0 1 2 3} {
   set members [dict get $flops_by_group $group]
 
-  # Branches west to east by their centre, flops in each by serpentine
-  set branch_x {}
+  # Tour parts in 60 um columns. The south region is a single pass from
+  # west to east. Every other region is a U, west along its lower half and
+  # back east along its upper half. Parts then meet only in the east column
+  # or at the west end of a region, so no link has to go round a strip.
+  set keyed {}
   foreach member $members {
     lassign $member branch inst
-    dict lappend branch_x $branch [lindex [centre $inst] 0]
+    lassign [centre $inst] x y
+    set region 0
+    foreach border $borders {
+      if {$y >= $border} {
+        incr region
+      }
+    }
+    set column [expr {($x - $core_west) / $column_width}]
+    if {$region == 0} {
+      set part 0
+    } elseif {$y < [lindex $middles $region]} {
+      set part [expr {2 * $region - 1}]
+      set column [expr {-$column}]
+    } else {
+      set part [expr {2 * $region}]
+    }
+    lappend keyed [list $part $column $x $y $branch $inst]
   }
-  set branches [lsort -real -index 1 [lmap {branch xs} $branch_x {
-    list $branch [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-  }]]
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+  # Each column from the end nearer the previous flop
+  set sequence {}
+  set previous_y [lindex $keyed 0 3]
+  set start 0
+  while {$start < [llength $keyed]} {
+    lassign [lindex $keyed $start] part column
+    set end $start
+    while {$end + 1 < [llength $keyed] && [lindex $keyed $end+1 0] == $part
+           && [lindex $keyed $end+1 1] == $column} {
+      incr end
+    }
+    set stack [lsort -integer -index 3 [lrange $keyed $start $end]]
+    if {abs($previous_y - [lindex $stack 0 3]) > abs($previous_y - [lindex $stack end 3])} {
+      set stack [lreverse $stack]
+    }
+    foreach item $stack {
+      lappend sequence [lreplace $item 1 1]
+    }
+    set previous_y [lindex $sequence end 2]
+    set start [expr {$end + 1}]
+  }
+
+  # Walk the tour, but stay on the current branch while its next flop is in
+  # the same part and within reach of the first flop not yet taken. Branches
+  # sharing an area then take turns, which bounds both the jump back to the
+  # others and the number of lockup latches.
+  set positions {}
+  set next_of {}
+  set index 0
+  foreach item $sequence {
+    dict lappend positions [lindex $item 3] $index
+    dict set next_of [lindex $item 3] 0
+    incr index
+  }
+  set taken [lrepeat [llength $sequence] 0]
   set ordered {}
-  foreach entry $branches {
-    set branch [lindex $entry 0]
-    set keyed {}
-    foreach member $members {
-      if {[lindex $member 0] == $branch} {
-        set inst [lindex $member 1]
-        lappend keyed [list {*}[serpentine_key $inst $column_width] $branch $inst]
+  set first 0
+  set branch ""
+  while {1} {
+    while {$first < [llength $sequence] && [lindex $taken $first]} {
+      incr first
+    }
+    if {$first == [llength $sequence]} {
+      break
+    }
+    set pick $first
+    if {$branch != "" && [dict get $next_of $branch] < [llength [dict get $positions $branch]]} {
+      set candidate [lindex [dict get $positions $branch] [dict get $next_of $branch]]
+      lassign [lindex $sequence $first] first_part first_x first_y
+      lassign [lindex $sequence $candidate] candidate_part candidate_x candidate_y
+      if {$candidate_part == $first_part
+          && abs($candidate_x - $first_x) + abs($candidate_y - $first_y) <= $reach} {
+        set pick $candidate
       }
     }
-    # A synchronizer's first stage goes ahead of the rest of its branch, so that
-    # no lockup latch follows it and its output keeps a single data load
-    set first_stages {}
-    set others {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      if {[string match *sync_stage1* [[lindex $item 3] getName]]} {
-        lappend first_stages [lrange $item 2 3]
-      } else {
-        lappend others [lrange $item 2 3]
-      }
-    }
-    lappend ordered {*}$first_stages {*}$others
+    set branch [lindex $sequence $pick 3]
+    dict incr next_of $branch
+    lset taken $pick 1
+    lappend ordered [lindex $sequence $pick]
   }
 
-  set half [expr {([llength $ordered] + 1) / 2}]
-  foreach chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] \
-      part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-
-    # A chain must not end on a synchronizer's first stage, which would
-    # leave the crossing check with a scan path into the synchronizer
-    set last [expr {[llength $part] - 1}]
-    while {$last > 0 && [string match *sync_stage1* [[lindex $part $last 1] getName]]} {
-      incr last -1
+  # A synchronizer's first stage must be followed by a flop of its own
+  # branch, so that no lockup latch follows it and no chain ends on it. One
+  # that is not is moved just ahead of the nearest other flop of its branch.
+  set moved 1
+  while {$moved} {
+    set moved 0
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+      lassign [lindex $ordered $index] part x y branch inst
+      if {![string match *sync_stage1* [$inst getName]]
+          || ($index + 1 < [llength $ordered] && [lindex $ordered $index+1 3] == $branch)} {
+        continue
+      }
+      set target -1
+      set nearest 0
+      set position 0
+      foreach other $ordered {
+        lassign $other other_part other_x other_y other_branch other_inst
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$other_branch == $branch && ![string match *sync_stage1* [$other_inst getName]]
+            && ($target < 0 || $distance < $nearest)} {
+          set target $position
+          set nearest $distance
+        }
+        incr position
+      }
+      if {$target < 0} {
+        utl::error FLW 32 "[$inst getName] has no flop of its own clock branch to precede"
+      }
+      set member [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+      if {$target > $index} {
+        incr target -1
+      }
+      set ordered [linsert $ordered $target $member]
+      set moved 1
+      break
     }
-    set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+  }
+
+  # Two chains of equal length, split past any first stage
+  set half [expr {([llength $ordered] + 1) / 2}]
+  while {[string match *sync_stage1* [[lindex $ordered $half-1 4] getName]]} {
+    incr half
+  }
+  foreach chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] \
+      flops [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
 
     set scan_in [[[$block findInst u_pad_ing_data_$chain] findITerm p2c] getNet]
     set previous_net $scan_in
     set previous_branch ""
     set previous_clock NULL
     set latches 0
-    foreach member $part {
-      lassign $member branch inst
+    foreach member $flops {
+      lassign [lrange $member 3 4] branch inst
       # Lockup latch where the chain moves to another clock branch
       if {$previous_branch != "" && $branch != $previous_branch} {
         set name "u_core.scan_lockup_${chain}_$latches"
@@ -188,11 +294,11 @@ foreach group {0 1 2 3} {
     [$mux findITerm A1] connect $previous_net
     [$mux findITerm S] connect $scan_mode
     [$mux findITerm X] connect $out_net
-    $mux setLocation {*}[centre [lindex $part end 1]]
+    $mux setLocation {*}[centre [lindex $flops end 4]]
     $mux setPlacementStatus PLACED
 
-    puts $report [format "%-6d %-6d %-8d %-8d %s / %s" $chain $group [llength $part] $latches \
-      [[lindex $part 0 1] getName] [[lindex $part end 1] getName]]
+    puts $report [format "%-6d %-6d %-8d %-8d %s / %s" $chain $group [llength $flops] $latches \
+      [[lindex $flops 0 4] getName] [[lindex $flops end 4] getName]]
   }
 }
 close $report

@@ -80,9 +80,11 @@ module ecr_clock_hub (
     end
   end
 
+  // In scan the egress registers take the group 3 clock after its root mux, so that they stay one
+  // branch of group 3 and do not become a second, early root of the group.
   ecr_clock_mux u_mux_div2 (
     .clk0    (div2_q),
-    .clk1    (spi_mosi),
+    .clk1    (clk_g3),
     .select  (scan_mode),
     .clk_out (clk_div2_g3)
   );

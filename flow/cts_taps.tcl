@@ -1,0 +1,216 @@
+# Divider, egress and ingress taps on the built tree, and the egress clock output
+
+# These clock pins hang off the tree on purpose at a point earlier than
+# its leaves, because a local tree of their own follows them. Each one is
+# moved to the buffer output of its group's tree whose arrival, with the
+# local tree below the pin, lands its registers nearest the mean of the
+# registers they exchange data with. Only nets below buffers are taken,
+# never below a clock gate, since the divider and the muxes must run free.
+
+proc ::ecr_pin_of {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc ::ecr_arrival {iterm} {
+  set arrival [get_property [::ecr_pin_of $iterm] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    return ""
+  }
+  return $arrival
+}
+
+proc ::ecr_mean {values} {
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Clock pins of a clock's registers, as arrivals; SRAMs left out
+proc ::ecr_register_arrivals {clock_name {name_pattern *}} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_name]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $cell ref_name]] || ![string match $name_pattern [get_full_name $cell]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Nets of a root's tree reached through buffers alone, with their drivers
+proc ::ecr_tree_nets {root_net} {
+  set nets [list $root_net]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Moves a clock pin to the tree net, within reach, that brings the mean of
+# the measured registers closest to the target, trying the nearest few in
+# predicted arrival and keeping the best measured one.
+proc ::ecr_tap {iterm root_net measure target label reach} {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set here [$iterm getNet]
+  set local [expr {[uplevel #0 $measure] - [::ecr_arrival $iterm]}]
+
+  set candidates {}
+  foreach net [::ecr_tree_nets $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [::ecr_arrival $driver]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [ecr_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > $reach} {
+      continue
+    }
+    # About 0.5 ns a millimetre of unbuffered wire into one pin at the slow corner
+    set predicted [expr {$arrival + 5.0e-4 * $distance + $local}]
+    lappend candidates [list [expr {abs($predicted - $target)}] $net]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+
+  set best_net $here
+  set best_error [expr {abs([uplevel #0 $measure] - $target)}]
+  set before $best_error
+  foreach candidate [lrange $candidates 0 7] {
+    set net [lindex $candidate 1]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([uplevel #0 $measure] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best_net
+  estimate_parasitics -placement
+  puts [format "Tap %s: target %.3f ns, off by %.3f ns before and %.3f ns after, on %s" $label $target \
+    $before $best_error [$best_net getName]]
+}
+
+set block [ord::get_db_block]
+set egress_root [[[$block findInst u_core.u_clock_hub.u_mux_g3.u_cell] findITerm X] getNet]
+set ingress_root [[[$block findInst u_core.u_clock_hub.u_mux_g1.u_cell] findITerm X] getNet]
+set divider_mux [$block findInst u_core.u_clock_hub.u_mux_div2.u_cell]
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
+    set divider $inst
+  }
+}
+
+# Registers that exchange data with the egress: the clk registers of
+# group 3 within 500 um of the divider, which sits among the egress cells
+set group_means [::ecr_group_means]
+lassign [$divider getLocation] divider_x divider_y
+set neighbours {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[string match RM_* [[$inst getMaster] getName]] || $inst eq $divider} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[ecr_microns [expr {abs($x - $divider_x) + abs($y - $divider_y)}]] < 500.0
+      && [::ecr_group_of [sta::sta_to_db_pin $pin]] eq "g3"} {
+    lappend neighbours $pin
+  }
+}
+set neighbour_mean [::ecr_mean [lmap pin $neighbours {get_property $pin arrival_max_rise}]]
+puts [format "Egress neighbours: %d group 3 registers, mean %.3f ns" [llength $neighbours] $neighbour_mean]
+
+# Divider clock, functional mode
+::ecr_tap [$divider findITerm CLK] $egress_root {::ecr_mean [::ecr_register_arrivals clk_div2]} \
+  $neighbour_mean "divider" 400.0
+
+# Divider mux test input, scan mode. The tree below the mux is the same in
+# both modes, and the group 3 tree carries the test clock in scan, so the
+# mux's A0 arc stands in for its A1 arc.
+proc ::ecr_divider_scan_arrival {mux} {
+  set below [expr {[::ecr_mean [::ecr_register_arrivals clk_div2]] - [::ecr_arrival [$mux findITerm A0]]}]
+  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
+}
+::ecr_tap [$divider_mux findITerm A1] $egress_root [list ::ecr_divider_scan_arrival $divider_mux] \
+  [dict get $group_means g3] "divider mux, scan input" 400.0
+
+# Ingress mux test input, scan mode
+# The ingress root sits at the west edge beside its pad, and in scan and
+# MBIST it takes the group 1 clock.
+set ingress_mux [$block findInst u_core.u_clock_hub.u_mux_ing.u_cell]
+proc ::ecr_ingress_scan_arrival {mux} {
+  set below [expr {[::ecr_mean [::ecr_register_arrivals ing_clk]] - [::ecr_arrival [$mux findITerm A0]]}]
+  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
+}
+::ecr_tap [$ingress_mux findITerm A1] $ingress_root [list ::ecr_ingress_scan_arrival $ingress_mux] \
+  [dict get $group_means g1] "ingress mux, scan input" 1200.0
+
+# Egress clock output
+# eg_clk leaves from the leaf net that clocks the eg_data registers
+# closest to its pad, so that the output hold at the pins does not depend
+# on a clock wire across the east column.
+set pad [$block findInst u_pad_eg_clk]
+set pad_input [$pad findITerm c2p]
+lassign [$pad getLocation] pad_x pad_y
+set best ""
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_egress.eg_data* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || [llength [$leaf getITerms]] > 8} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $leaf]
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 65 "Egress clock output: no leaf net of the eg_data registers with room for the pad"
+}
+set old_net [$pad_input getNet]
+$pad_input disconnect
+$pad_input connect [lindex $best 1]
+
+# Buffers that the tree built for the pad alone now drive nothing
+set removed 0
+while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [$old_net getFirstOutput] ne "NULL"} {
+  set driver [[$old_net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  set next_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  incr removed
+  set old_net $next_net
+}
+estimate_parasitics -placement
+puts "Egress clock output on [[lindex $best 1] getName], $removed buffers of its old branch removed"

@@ -1,0 +1,8 @@
+# Before global routing: layers, and hold left to the mode sessions
+
+source [file join $::env(FLOW_DIR) route_layers.tcl]
+
+# The flow's repair in this session fixes setup only. Hold is repaired
+# after it, mode by mode, on the same parasitics (flow/grt_repair_mode.tcl),
+# because this session knows only the functional mode.
+set ::env(HOLD_SLACK_MARGIN) -100
