@@ -12,6 +12,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(FLOW_DIR) route_layers.tcl]
+
+# Global routes of this session's own
+# The database keeps the guides of the last session, but routes loaded
+# from them and saved again piled up: the database grew with every step
+# in a trial (52 MB to 3.9 GB over fourteen steps), and guides written
+# out and read back gave parasitics that did not match the session that
+# wrote them. Each session clears them and routes the design again.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
 estimate_parasitics -global_routing
 
 # Before
@@ -26,8 +37,7 @@ report_tns
 utl::redirectFileEnd
 
 # Repair
-# The database keeps the global routes, so only the nets that the repair
-# and legalization touch are routed again.
+# Only the nets that the repair and legalization touch are routed again.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "antenna"} {
@@ -58,17 +68,6 @@ report_worst_slack -min
 report_tns
 utl::redirectFileEnd
 
-# Guides written back from the router's own routes
-# Each session that loads the guides from the database and routes again
-# added its guides to the ones already there: the database doubled with
-# every step in a trial, to 3.9 GB. The routes in memory are written out,
-# every net's guides cleared and the file read back, so the database holds
-# one set.
 write_guides $::env(RESULTS_DIR)/route.guide
-foreach net [[ord::get_db_block] getNets] {
-  $net clearGuides
-}
-read_guides $::env(RESULTS_DIR)/route.guide
-
 write_db $::env(RESULTS_DIR)/$stage.odb
 file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/5_1_grt.odb
