@@ -552,7 +552,7 @@ Sign-off
 The chip is one flat level, ``ecr_chip``, so the sign-off command runs once on its layout and there is no
 flat-timing pass across a hierarchy to add. The configuration is ``signoff/ecr_chip.toml``. It reads the
 synthesized netlist of the flow variant ``base`` and the final layout of the variant ``eco``, which is the
-routed database after the timing ECO of ``flow/eco_timing.tcl``, routed again. The targets that the command
+routed database after the timing ECO of ``flow/eco_repair_mode.tcl`` and ``flow/eco_route.tcl``, which routes again only the nets it changed. The targets that the command
 does not measure have project checks under ``make checks`` (scan shift, four-state reset, idle power, shift
 IR, hold buffers, latency), and ``make ir-reports`` and ``make clock-report`` write the IR and clock
 reports. The shift paths between groups get two shift periods only because the tester leaves an idle shift

@@ -1,0 +1,71 @@
+# Timing ECO in one mode on the routed database's extracted parasitics
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(SIGNOFF_MODE)
+set kind $::env(REPAIR_KIND)
+set first [expr {![file exists $::env(RESULTS_DIR)/6_eco.odb]}]
+read_db $::env(RESULTS_DIR)/[expr {$first ? "6_final.odb" : "6_eco.odb"}]
+set ::clock_tree_built 1
+read_sdc $::env(ECR_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The routed database's parasitics; nets that an earlier session changed
+# keep their old values until the ECO is routed and extracted again
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Pins of every signal net before the first session, for the route
+if {$first} {
+  set handle [open $::env(RESULTS_DIR)/eco_pins.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    puts $handle [list [$net getName] [lsort $terms]]
+  }
+  close $handle
+  remove_fillers
+}
+
+# Before
+set corner [join $::env(CORNERS) _]
+set stage 6_eco_$::env(REPAIR_STEP)_${mode}_${kind}_$corner
+set report $::env(REPORTS_DIR)/$stage.rpt
+utl::redirectFileBegin $report
+puts "Mode $mode, $kind repair on extracted parasitics at the corners $::env(CORNERS), before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+utl::redirectFileEnd
+
+# Repair
+source [file join $::env(FLOW_DIR) divided_hold.tcl]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+if {$kind eq "design"} {
+  repair_design_helper
+} else {
+  repair_timing_helper [dict get {setup -setup hold -hold div2hold -hold} $kind]
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+global_connect
+
+# After, on the old parasitics
+utl::redirectFileAppendBegin $report
+puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
+puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::redirectFileEnd
+
+write_db $::env(RESULTS_DIR)/6_eco.odb
