@@ -10,7 +10,7 @@ ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:setup:slow func:hold:slow_fast \
+ECO_STEPS = func:prepare:slow func:setup:slow mbist:setup:slow capture:setup:slow func:hold:slow_fast \
 	mbist:hold:slow_fast shift:hold:slow_fast capture:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
 	func:setup:slow capture:setup:slow
 

@@ -4,22 +4,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set mode $::env(SIGNOFF_MODE)
 set kind $::env(REPAIR_KIND)
-set first [expr {![file exists $::env(RESULTS_DIR)/6_eco.odb]}]
-read_db $::env(RESULTS_DIR)/[expr {$first ? "6_final.odb" : "6_eco.odb"}]
-set ::clock_tree_built 1
-read_sdc $::env(ECR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+set prepare [expr {$kind eq "prepare"}]
+read_db $::env(RESULTS_DIR)/[expr {$prepare ? "6_final.odb" : "6_eco.odb"}]
 
-# The routed database's parasitics; nets that an earlier session changed
-# keep their old values until the ECO is routed and extracted again
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# Pins of every signal net before the first session, for the route
-if {$first} {
+# Preparation
+# The fillers go, and the pins of every signal net are kept, so that
+# eco_route.tcl can tell the nets that the sessions changed.
+if {$prepare} {
+  remove_fillers
   set handle [open $::env(RESULTS_DIR)/eco_pins.txt w]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -33,7 +25,20 @@ if {$first} {
     puts $handle [list [$net getName] [lsort $terms]]
   }
   close $handle
-  remove_fillers
+  write_db $::env(RESULTS_DIR)/6_eco.odb
+  exit
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(ECR_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The routed database's parasitics; nets that a session changes get new
+# estimates until the ECO is routed and extracted again
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 # Before
@@ -49,11 +54,16 @@ report_check_types -max_slew -max_capacitance -max_fanout
 utl::redirectFileEnd
 
 # Repair
+# The router's callbacks are on for a routed database and crash on the
+# first resized cell unless an incremental route has started; it is never
+# ended here. A timing repair that came first then stopped with RSZ-0074 on
+# a net whose routes the router could not rebuild, while one after
+# repair_design ran through, so every session starts with repair_design.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
-if {$kind eq "design"} {
-  repair_design_helper
-} else {
+global_route -start_incremental
+repair_design_helper
+if {$kind ne "design"} {
   repair_timing_helper [dict get {setup -setup hold -hold div2hold -hold} $kind]
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

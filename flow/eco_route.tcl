@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 # and the variant takes the main flow's results instead.
 if {[llength $changed] == 0} {
   close [open $::env(RESULTS_DIR)/eco_unchanged w]
-  return
+  exit
 }
 
 # The repair ran in earlier sessions, so the router is told which nets to
@@ -51,7 +51,7 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+  -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
