@@ -213,5 +213,115 @@ from the start, and rows R22 to R27 the faults the review showed in the changed 
      - The plan gives the widths of both rows and the narrower east column beside the inner rows.
      - ``make ci-floorplan`` on the placed database. Passes.
 
+Rows R28 to R32 are cases from a review of the changes after release 1.0, and rows R33 to R40 the
+findings of one reviewer who got only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R28
+     - serious
+     - Registering only the drain's read request leaves the write side in the same shape: the write strobe,
+       the grant and the address select come from the update stage's compares and add, in front of the
+       same 1.5 mm wire (global route -2.10 ns on ``g_bank[1].u_channel.bank_addr[4]``, run route-4).
+     - The decided write is registered in the bank stage B in the east column and written at the close of
+       the ninth cycle. The write-wins arbitration works a cycle earlier on the registers, and the
+       pipeline's empty flag includes B.
+     - Sign-off setup in func, mbist and capture on the far channels, and the latency assertion counting
+       the bank write: 9 of 9 in every bench run. In run signoff-3 nothing fails from the drain's search into the channels any more; the write word of stage B still misses by 0.64 ns (func) and 1.15 ns (capture, 56 endpoints), because one register drives each bit into all eight channels. Open.
+   * - R29
+     - serious
+     - Hold repaired one corner at a time repeats run cts-5, where hold cells placed with the fast corner
+       alone took capture setup to -1.98 ns; with both corners loaded, ``clk_div2`` gets its slow latency
+       at the fast corner and shows false hold misses of up to 6 ns.
+     - Hold is repaired with both corners loaded, after the tree and on global route parasitics, with the
+       ``clk_div2`` and ``eg_clk`` checks left out of those sessions and repaired in fast-corner sessions
+       of their own.
+     - Sign-off setup and hold in every mode at both corners, and the hold buffer check. Run signoff-3: hold -0.24 ns in func (slow, 2 endpoints), -0.15 ns in capture, -0.08 ns in shift, mbist met; hold buffers 3.12% of cell area. Open.
+   * - R30
+     - moderate
+     - With the divider's mux beside the egress but its scan input still on the ``spi_mosi`` pad net, the
+       egress registers become a second, early root of group 3, about 2.5 to 3 ns ahead of the group.
+     - The mux's scan input takes ``clk_g3`` from the group 3 tree, tapped where the egress registers land
+       on the group's mean.
+     - The clock report per group with the egress registers counted, and sign-off hold in shift and
+       capture. The clock report of run cts-8 counts the egress registers in group 3 (1,720 flops, 1.08 ns from earliest to latest at the slow corner). In signoff-3 no shift or capture hold miss involves the egress. Open until the group spread closes.
+   * - R31
+     - serious if built
+     - An extra read credit for the added cycle would let the drain read the next bucket's slot 0 into a
+       read register that still holds a run of the bucket before, while ``eg_ready`` is low.
+     - No added credit. A read goes only into a free read register, reserved at grant.
+     - Run ``backpressure``, whose last rounds hold ``eg_ready`` low for 6 us while five full buckets wait,
+       so that every read register is full. It passes, and it fails on a copy of the RTL that lets one read
+       into a held register (24 of 40 runs out, the rest lost).
+   * - R32
+     - minor
+     - A divider clocked from a ``clk`` leaf trails: clock-to-output, a buffer, the mux and a small tree
+       add about 1.2 ns at the slow corner.
+     - The divider's clock is tapped early from the group 3 tree, and the tree stage reports how far the
+       ``clk_div2`` leaves land from the ``clk`` registers around them.
+     - The clock report of ``clk_div2`` against ``clk`` at the slow and fast corners. Run cts-8: ``clk_div2`` reaches its registers 0.28 ns after the ``clk`` mean at the slow corner and 0.08 ns after it at the fast one (2.9 ns before). Met at the tree; no hold miss on ``clk_div2`` in signoff-3.
+   * - R33
+     - moderate
+     - The divider's scan input tapped "the same way" as its clock would skip the divider and its buffer,
+       and put the egress registers 0.4 to 0.6 ns ahead of group 3 in scan.
+     - The scan input is tapped on its own, for the delay below the mux alone, and the plan says so.
+     - As R30.
+   * - R34
+     - moderate
+     - If a read that loses to a write let the drain move on, the last slot's grant could clear the bucket
+       while slot 0 was still unread, and a new run to the bucket would overwrite slot 0.
+     - A lost read is asked again the next cycle, the drain moves on only after a grant, and the bits clear
+       after the last slot's grant. The plan now states it.
+     - The Murphi pipeline model, which holds the drain, the arbitration and the clear with the bank write
+       in the registered stage (267,651 states, no error), and runs ``conflict`` and ``drain_race``. Pass.
+   * - R35
+     - moderate
+     - A chain that joins two regions at their west end would cross a bank row.
+     - A region is run out and back, so regions join only in the east column, and the turn at a region's
+       west end stays in the region.
+     - The link count on the placed database: 0 links cross a strip (34 before), 16 are longer than
+       300 um, the longest 1,048 um.
+   * - R36
+     - minor
+     - At the measured 4.2 to 4.4 ns of insertion the derate between groups is 0.43 ns, not 0.3 ns, and
+       the bank stage B adds two hops between groups (U in group 2 to B in group 3, B to the channel in
+       group 2).
+     - The plan gives 0.43 ns. B stays in group 3, because group 2 would pass 15% above the mean, and
+       both hops are timed in capture.
+     - Sign-off capture setup and hold on those paths. Run signoff-3: U to B passes in capture, and B to the channels misses by 1.15 ns (see R28). Open.
+   * - R37
+     - minor
+     - The group counts in the plan predate the BIST stages, the hold synchronizers and the stage B.
+     - Counted again on the current placed netlist: 1,534, 1,573, 1,538 and 1,720 scan flops, within 15%
+       of their mean (B is 98 flops, not one copy per bank).
+     - The scan chain report of the placed database. Passes.
+   * - R38
+     - minor
+     - The argument for the longer read loop fails when the next bucket's slot 0 needs the bank whose
+       register frees last.
+     - The plan bounds it: that register frees when its word enters the four-word egress buffer, which
+       leaves eight core cycles, enough for the five-cycle loop and two lost reads.
+     - Run ``workload`` at 50.0 M records/s with no run lost. No directed case for buckets 9 then 16 under
+       bank 0 writes was written.
+   * - R39
+     - minor
+     - The requirements' stall for runs that hit one bank back to back has no place in a pipeline that
+       never stalls.
+     - Each bank takes one access a cycle, so such runs need no stall, and only a drain read waits. The plan
+       states it.
+     - Runs ``conflict`` and ``buckets`` against the reference model, and the latency assertion. Pass.
+   * - R40
+     - minor
+     - A divider without a reset would leave ``eg_clk`` and the egress unknown after reset.
+     - The divider register has the asynchronous reset of ``rst_n``, and the plan says so.
+     - The four-state reset simulation. The four-state reset simulation on the netlist of route-6: 0 unknown of 5,052 samples. Passes.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -670,3 +670,17 @@ them are allowed after freeze.
      - Global route needed 16 extra rounds to clear overflow in the north channel, where bank 0's read
        data ran along the channel beside the crossbar (capacity 30 against 31 to 32).
      - ``flow/bank_channels.tcl``
+
+Run signoff-3 on the routed layout of these changes (run route-6) shows what they gained. The functional
+mode's worst setup went from -2.03 to -1.14 ns and its total from -258 to -152 ns, hold from -1.51 to
+-0.24 ns with MBIST hold met, clock-pin slew from 993 to 587 ps, and the slew misses from 866 to 391 pins,
+while detailed routing took 46 minutes instead of 1 h 31 min. LVS is clean. The short that signoff-2
+reported was not drawn by any script: two Via1 cuts of different nets sat exactly 0.22 um apart, the
+legal minimum, and the extraction's GDS reader merges cuts that close. ``make check-via-pairs`` now looks
+for such pairs on the final layout. The SDF failure of March C- on bank 5 was a real hold race at the fast
+corner from the MBIST controller into bank 5's BIST stage, which the slow-corner simulation only showed
+because it left out the flops' negative hold times. ``make mbist-netlist`` now models those and runs the
+fast corner too. The remaining setup misses are wires that still carry logic or fan out to both strip
+pairs in one cycle: the directory pipeline's admission into the merge window, the write word of stage B
+into all eight channels, the drain's pointer into the bitmap search and the MBIST controller into the far
+BIST stages.

@@ -28,3 +28,8 @@ cts-7,854c518,4 clock tree with repair in four modes (release build; estimated p
 route-5,854c518,6 detailed route and extraction (release build; the ECO stage stopped),-2.027,-258.4,-1.514,0,0,816631
 signoff-2,54b820f,whole sign-off on the release-1.0 layout (route-5),-2.627,-599.2,-1.514,0,0,816631
 release-1.0,daa4e2c,signoff run --release on the release-1.0 layout (fails on the open items),-2.627,-599.2,-1.514,0,0,816631
+place-13,f34f753,3 placement (channel cells in front of their pins; chains by region),,,,,,
+cts-8,f34f753,4 clock tree with taps and repair in four modes (estimated parasitics),0.01,0.00,0.06,,,
+route-6,b10ed00,6 detailed route and extraction after 13 repair sessions on global route parasitics,-1.137,-151.7,-0.239,0,0,830990
+signoff-3,e221579,whole sign-off on the route-6 layout,-1.901,-391.4,-0.239,0,0,830990
+signoff-4,f5ec414,sign-off on the ECO of route-6 (stopped after timing; 77 new nets unrouted),-0.619,-158.5,-0.127,,,
