@@ -24,6 +24,11 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 if {[info exists ::env(ECR_SPEF)] && $::env(ECR_SPEF) ne ""} {
+  # Parasitics older than the database belong to another layout
+  if {[file mtime $::env(ECR_SPEF)] < [file mtime $odb_file]} {
+    puts stderr "clock_skew: $::env(ECR_SPEF) is older than $odb_file"
+    exit 1
+  }
   read_spef $::env(ECR_SPEF)
   set parasitics "extracted ([file tail $::env(ECR_SPEF)])"
 } else {
