@@ -3,82 +3,76 @@
 The ECR chip takes one DUT site's fail records from a memory tester, merges repeated addresses, maps logical
 to physical addresses, compresses runs of equal masks, sorts the runs into 512 row buckets and streams them
 to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,760 x 3,760 um with an 81-pad
-ring, ten SRAM macros and 28,288 logic cells after synthesis (44,879 placed with scan, the clock tree and
-repair), clocked at 115 MHz, with staggered-shift scan and MBIST.
+ring, ten SRAM macros and 28,257 logic cells after synthesis, clocked at 115 MHz, with staggered-shift scan
+and MBIST.
 
-![Routed layout of release 1.0: cell density, SRAM outlines, the slots in the inner bank rows and the clock trunks from the south pads to the hub](runs/release-1.0.png)
+![Routed layout of run route-6: cell density, SRAM outlines, the slots in the inner bank rows, the clock trunks from the south pads to the hub and the egress divider beside the egress registers](runs/route-6.png)
 
-The design is **not signed off**. Release 1.0 is built from RTL to a routed, sealed and filled GDS, and the
-whole sign-off command has run on it in all four modes at every corner (run signoff-2). Bench, gate-level
-simulation, equivalence, structure, routing, antennas, the power grid, IR, power, mutants and coverage pass.
-Setup and hold in several modes, clock skew at port registers, clock slew at the lockup latches, slew,
-capacitance and fanout limits, and LVS (one short) do not, and `signoff/pending` lists each with its figure.
-signoff-2 also failed crossings on eight ingress pins that the constraints' bound on their scan-input paths
-made asynchronous; they are now listed, and that check run alone on the same layout passes. The second pass
-changed the floorplan (slots across the inner bank rows), the clock structure (hub at the core centre with a
-trunk from each test clock pad), the resets (control registers only) and MBIST (a stage beside each memory),
-which took the functional mode's worst slack from -4.04 ns (recovery) and -3.75 ns (setup) to -2.03 ns
-(setup, recovery now met) and port-register skew in shift from 2.35 to 1.40 ns, but closed neither.
+The design is **not signed off**. The current layout is run route-6, the main flow's routed database on
+the RTL and scripts of the closure round, and the whole sign-off command has run on it (run signoff-3):
+setup in three modes, a few hold endpoints, clock slew and port skew, slew and capacitance limits and one
+antenna net stay open, and the idle power, met on release 1.0 at 14.0%, now misses at 17.4% of full load.
+`signoff/pending` lists each with its figure. LVS, DRC, IR, power, routing,
+bench, gate-level simulation, equivalence, coverage and mutants pass. Against release 1.0 (run signoff-2)
+the functional mode's worst setup went from -2.03 to -1.14 ns and its total from -258 to -152 ns, hold
+from -1.51 to -0.24 ns (mbist hold now passes), clock-pin slew from 993 to 587 ps, slew misses from 866
+to 391 pins, and LVS went from one short to clean.
 
-## Release 1.0
+## State of the layout
 
-Release 1.0 is the layout of run release-1.0 (`runs/release-1.0.rst`). It was built by `make signoff` in a
-clean clone of commit 854c518 up to the routed and extracted database; the ECO stage was then stopped,
-because its new route takes an hour, and the GDS, sign-off (run signoff-2), checks and views were made on
-the routed database of the main flow. signoff-2 read the constraints of commit 54b820f, which differ from
-those the layout was built with only in the functional modes' exception on the eight scan-input paths (a
-bound of two core periods in place of a false path). No later commit changes the RTL or a flow script; they
-change the sign-off configuration's crossing list, the project checks, documents, run records and the
-pending list. Because the stages are judged by their inputs' content, a clean `make signoff` at the final
-commit rebuilds from synthesis with the changed constraints, which was not done in this pass.
-`signoff run signoff/ecr_chip.toml --release` on commit daa4e2c, on the same layout, gives
-`SIGNOFF FAIL ecr_chip (not signed off): 25 passed; failed: lvs, slack, clocks, electrical`, as it must
-while those items are open. Crossings and the record of `runs/signoff.csv` pass there.
+Run route-6 (`runs/route-6.rst`) was built in one build folder: synthesis, placement and the clock tree
+on commit f34f753, global and detailed routing on b10ed00, whose only change is the route stage's repair
+sessions. Its ECO then ran on commit f5ec414: the repair sessions worked (functional setup -0.62 ns
+afterwards in run signoff-4), but its routing step left 77 of the new nets without wires, so that layout
+is not used, and the figures here are those of the main flow's route. The finish, GDS, sign-off and
+checks ran by the file targets of `flow/backend.mk` and `flow/eco.mk`, not by `make signoff`, because the
+ECO rules moved out of `flow/backend.mk` while the route ran and the stamp check would have rebuilt from
+the tree. A clean `make signoff` on one commit has not been run on this RTL.
 
-To rebuild it: `make signoff` in a clean checkout (hours, eight threads). That also runs the ECO stage,
-which release 1.0 leaves out.
+Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off. It was cut from the layout of
+the second pass and is not signed off either; the RTL and the back end have changed since.
+
+To rebuild the current layout: `make signoff` in a clean checkout (hours, eight threads).
 
 ## Targets and results
 
-Figures come from the runs named in the table, on the release-1.0 layout unless another run is named.
+Figures come from the runs named in the table, on the layout of route-6 unless another run is named.
 Timing comes from the layout's extracted parasitics; the SRAMs are timed by the kit's Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| ingress rate, sustained | at least 50.0 M records/s | 50.0 | signoff-2, bench (54b820f) | met on RTL |
-| records per run word | 3.5 to 3.6 | 3.5504 | signoff-2, bench | met on RTL |
-| records lost at full rate | 0 | 0 | signoff-2, bench | met on RTL |
-| eviction to bank write | at most 9 core cycles | 8 | bench assertion in signoff-2, `make check-latency` (54b820f) | met on RTL |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release-1.0 | met |
-| bench runs | all pass | 17 of 17, and on both netlists from four starts (24 of 24) | signoff-2, bench and gatesim | met |
-| MBIST on the final netlist | passes on every SRAM | passes on every port in signoff-2's gate-level simulation; with the slow corner's SDF 11 of 12 ports pass, bank 5 fails | signoff-2, gatesim; `make mbist-netlist`, release-1.0 | open |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | signoff-2, coverage | met |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | signoff-2, mutants | met |
-| logic cells | about 32,000 (ceiling 64,000) | 28,288 after synthesis, `MERGE_ENTRIES` = 24 | signoff-2, size | nearest value in the accepted range |
-| utilization | 53% | 55.1% of the fixed core on the final layout | signoff-2; `make check-floorplan`, release-1.0 | within the floorplan check's 4-point band |
-| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-2, goals | met |
-| test groups | equal flop counts within 15% | 1,534, 1,573, 1,522, 1,625 | place-12 | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,254 flops, 76 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, release-1.0 | met |
-| setup, every mode, slow corner | no violation | func and mbist -2.03 ns (688 endpoints); capture -2.63 ns (1,641); shift +6.53 ns | signoff-2, slack | open |
-| hold, every mode | no violation | func -1.51 ns (slow), -0.48 ns (fast), eg_data output hold -0.18 ns (fast); mbist -1.19 ns; shift -0.61 ns; capture -0.63 ns | signoff-2, slack | open |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 866 pins over slew, 336 over capacitance, 4 clock buffers with a fanout of 16 | signoff-2, electrical | open |
-| clock skew at port registers | 3% of the period or 500 ps (with macros) | up to 1.40 ns in shift, 1.26 ns in capture; lockup-latch clock slew 993 ps (limit 150 ps) | signoff-2, clocks | open |
-| clock insertion delay | about 3 ns planned | group means 4.18 to 4.40 ns at the slow corner (capture) | `make clock-report`, release-1.0 | above the plan |
-| hold buffers | under 8% of cell area | 2.44% | `make check-hold-buffers`, release-1.0 | met |
-| static IR drop, sign-off | 1.6% at workload power | 0.42% at 64.1 mW | signoff-2, ir | met |
-| IR at 1.25 x shift power | 2% per rail | 0.81% (VSS), 0.64% (VDD) at 1.25 x 119 mW, fed at the pad ring | `make check-shift-ir`, release-1.0 | met |
-| IR at 1.25 x functional power | 2% per rail | 0.61% (VSS), 0.59% (VDD) at 1.25 x 65.6 mW, fed at the pad ring | `make ir-reports`, release-1.0 | met |
-| idle standard-cell power | at most 15% of full load | 14.0% (idle 4.86 mW, workload 34.80 mW); 11.4% on the clock-tree database | `make check-idle-power`, release-1.0 and cts-7 | met |
-| routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff-2, routing and antenna | met |
-| DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-2, drc | met, without the extra rules |
-| LVS | clean | one short between two nets at (2435.28, 1702.89) um | signoff-2, lvs | open |
-| hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs | `make views`, release-1.0 | met |
+| ingress rate, sustained | at least 50.0 M records/s | 50.0 | signoff-3, bench (f34f753) | met on RTL |
+| records per run word | 3.5 to 3.6 | 3.5504 | signoff-3, bench | met on RTL |
+| records lost at full rate | 0 | 0, also with the link held while every bank read register is full | signoff-3, bench | met on RTL |
+| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | bench assertion in signoff-3 | met on RTL |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, route-6 | met |
+| bench runs | all pass | 17 of 17, and on both netlists from four starts (24 of 24) | signoff-3, bench and gatesim | met |
+| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's; every port in signoff-3's gate-level simulation | signoff-3, gatesim; `make mbist-netlist`, route-6 | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | signoff-3, coverage | met |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | signoff-3, mutants | met |
+| logic cells | about 32,000 (ceiling 64,000) | 28,257 after synthesis, `MERGE_ENTRIES` = 24 | signoff-3, size | nearest value in the accepted range |
+| utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
+| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals | met |
+| test groups | equal flop counts within 15% | 1,534, 1,573, 1,538, 1,720 (mean 1,591) | place-13 | met |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
+| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met | signoff-3, slack | open |
+| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met | signoff-3, slack | open |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical | open |
+| clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks | open |
+| clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
+| divided clock against its neighbours | within about 0.3 ns | `clk_div2` 0.28 ns after the `clk` mean at the slow corner and 0.08 ns at the fast one on the clock-tree database; 0.34 and 0.13 ns routed | `make clock-report`, cts-8 and route-6 | met at the tree, 0.04 ns over when routed |
+| hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers`, route-6 | met |
+| static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir | met |
+| IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
+| IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
+| idle standard-cell power | at most 15% of full load | 17.4% (idle 5.97 mW, workload 34.40 mW); 13.6% on the clock-tree database | `make check-idle-power`, route-6 and cts-8 | open |
+| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna | open |
+| DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc | met, without the extra rules |
+| LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
+| hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built for route-6 | `make views`, release-1.0 | not rebuilt |
 
-signoff-2 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` ran the kit's
-decks with them on the GDS of the previous layout (eco-1), not on release 1.0: 40 of the 41 decks finished,
-with markers only from the kit's own cells (8,204 offgrid pin corners inside the SRAM and I/O clamp cells,
-936 at the bond pads), and the extra rules deck had not finished after 4 h 17 min when it was stopped. See
-`runs/release-1.0.rst`.
+signoff-3 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
+GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
 
 ## Layout of the repository
 
@@ -108,11 +102,11 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; `signoff --early` on the placed database; the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, routing, extraction |
-| `make eco`, `make gds` | the timing ECO on the extracted database and its new route, then the GDS with seal ring and fill |
+| `make eco`, `make gds` | the timing ECO mode by mode on the extracted database, routing only the nets it changed, then the GDS with seal ring and fill |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the project's checks, reports and views (hours, outside CI) |
-| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
+| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
-| `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow corner's SDF, one line per SRAM port; the table of the eight chains |
+| `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow and the fast corner's SDF, one line per SRAM port each; the table of the eight chains |
 | `make picture`, `make drc-extra` | the picture of the final layout; the kit's extra DRC rules on the final GDS (hours) |
 | `make model` | the Murphi models (outside CI) |
 
