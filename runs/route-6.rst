@@ -1,5 +1,5 @@
 Placement 13, tree 8 and route 6: the closure round's changes, routed
-====================================================================
+=====================================================================
 
 This run carries the changes that signoff-2's reports called for: bank commands leave registers in the east
 column (stage B, eviction to bank write 9 of 9), the egress divider sits beside the egress registers with
@@ -19,7 +19,7 @@ tree and 24 repair steps (cts-8)        about 11 min    func +0.01 ns estimated
 global route, flow's own repair         5 min 13 s      no overflow after 8 extra rounds (16 before)
 13 repair sessions on its parasitics    29 min          func -0.06 ns, capture -0.47 ns at slow
 detailed route, first pass              about 25 min    0 violations after 6 rounds (19 before)
-detailed route with antenna rounds     46 min          0 violations, 1 net over the antenna ratio
+detailed route with antenna rounds      46 min          0 violations, 1 net over the antenna ratio
 extraction and final report             2 min 43 s
 GDS, seal ring, metal fill, own fill    15 min          density met (signoff-3)
 sign-off (signoff-3, 6 threads)         33 min          SIGNOFF FAIL, see below
@@ -149,17 +149,17 @@ hold, fast              -0.165 (6)          met                 -0.126 (9)      
 
 Failing setup endpoints at the slow corner by start and end unit (``sta.tsv`` of the slack check):
 
-=========================================  =====================  =========  ===========
-start -> end                               mode                   endpoints  worst (ns)
-=========================================  =====================  =========  ===========
-u_sorter.u_pipeline -> u_merge             func (capture)         689 (1,036)  -0.43 (-0.67)
-u_sorter (stage B) -> bank channels        func (capture)         28 (56)    -0.64 (-1.15)
-u_sorter.u_drain -> u_sorter.u_search      func, capture          19         -0.99
-u_sorter (stage B) -> u_sorter.u_drain     func, capture          9          -0.67
-u_sorter.u_read_order -> u_sorter.u_output func, capture          7          -0.35
-bank channels -> u_sorter.u_output         func, capture          3          -0.98
-u_mbist -> BIST stages of banks 4 to 7      func (capture)         1 each     -1.14 (-1.90)
-=========================================  =====================  =========  ===========
+==========================================  ==============  ===========  =============
+start -> end                                mode            endpoints    worst (ns)
+==========================================  ==============  ===========  =============
+u_sorter.u_pipeline -> u_merge              func (capture)  689 (1,036)  -0.43 (-0.67)
+u_sorter (stage B) -> bank channels         func (capture)  28 (56)      -0.64 (-1.15)
+u_sorter.u_drain -> u_sorter.u_search       func, capture   19           -0.99
+u_sorter (stage B) -> u_sorter.u_drain      func, capture   9            -0.67
+u_sorter.u_read_order -> u_sorter.u_output  func, capture   7            -0.35
+bank channels -> u_sorter.u_output          func, capture   3            -0.98
+u_mbist -> BIST stages of banks 4 to 7      func (capture)  1 each       -1.14 (-1.90)
+==========================================  ==============  ===========  =============
 
 Their causes, read from the paths: the pipeline's admission (``run_ready`` from the valid bits and the
 spill count) fans out to about 700 merge window registers across the band in one cycle; one register
