@@ -12,6 +12,11 @@ The chip is not signed off. Timing, clock skew, the electrical limits and one LV
 last section explains. Every figure below names the run that measured it. Release 1.0 is the layout of run
 release-1.0, signed off as far as it goes in run signoff-2.
 
+These notes describe release 1.0. The design has changed since, and the next release will bring them up
+to date: a run now reaches its bank 9 core cycles after the eviction that closes it (8 in release 1.0),
+``eg_clk`` leaves from the clock net of the ``eg_data`` registers, and the scan chains hold 250 lockup
+latches. The figures of the current layout (run route-6) are in the README.
+
 Pads
 ----
 

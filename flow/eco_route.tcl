@@ -57,6 +57,12 @@ for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+# A run of route-6's ECO left 77 of the new nets without wires, and only
+# sign-off's parasitics check saw it
+if {![design_is_routed]} {
+  error "ECO route: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
