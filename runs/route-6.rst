@@ -193,6 +193,13 @@ router was told of them with ``grt::add_net_to_route``, which gave them no guide
 check for unrouted nets after detailed routing. signoff-4 was stopped after its timing checks, and its
 layout is not used.
 
+A trial on the same ECO database confirmed the cause: after the incremental round 77 of the 845 changed
+nets had no guides. A full ``global_route -allow_congestion`` after it, which routes only the nets without
+wires, gave every one of them guides, and detailed routing then went from 9,603 violations to none in four
+rounds (about 6 minutes). The router's antenna repair that follows found 74 violations and crashed in the
+global router's callbacks (``addDirtyNet`` from ``insertDiode``), so that form was not committed. The ECO
+route now stops with an error on unrouted nets.
+
 Project checks on the route-6 layout
 ------------------------------------
 
