@@ -258,8 +258,9 @@ findings of one reviewer who got only the requirements and the changed plan.
        read register that still holds a run of the bucket before, while ``eg_ready`` is low.
      - No added credit. A read goes only into a free read register, reserved at grant.
      - Run ``backpressure``, whose last rounds hold ``eg_ready`` low for 6 us while five full buckets wait,
-       so that every read register is full. It passes, and it fails on a copy of the RTL that lets one read
-       into a held register (24 of 40 runs out, the rest lost).
+       so that every read register is full. It passes. The same stall rounds, run on their own, failed on a
+       copy of the RTL that lets one read into a held register (24 of 40 runs out, the rest lost), and run
+       ``backpressure`` failed on that copy too.
    * - R32
      - minor
      - A divider clocked from a ``clk`` leaf trails: clock-to-output, a buffer, the mux and a small tree
@@ -286,8 +287,8 @@ findings of one reviewer who got only the requirements and the changed plan.
      - A chain that joins two regions at their west end would cross a bank row.
      - A region is run out and back, so regions join only in the east column, and the turn at a region's
        west end stays in the region.
-     - The link count on the placed database: 0 links cross a strip (34 before), 16 are longer than
-       300 um, the longest 1,048 um.
+     - The link count on placement 13's globally placed database: 0 of 6,607 links cross a strip (34
+       before), 11 are longer than 300 um, the longest 1,052 um.
    * - R36
      - minor
      - At the measured 4.2 to 4.4 ns of insertion the derate between groups is 0.43 ns, not 0.3 ns, and

@@ -264,10 +264,11 @@ report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no c
 split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
 The divider register ``div2_q`` is clocked from the ``clk_g3`` tree. It sits with ``u_mux_div2`` and a buffer
-that drives only the mux among the egress registers, and its clock pin is tapped from the tree about 1.2 ns
-(slow corner) ahead of the leaves, which is what the divider, the buffer, the mux and the small tree below
-it add. The egress registers then reach ``clk_div2`` within a few tenths of a nanosecond of the ``clk``
-registers that feed them. In scan the mux's second input takes ``clk_g3``, tapped at the point that lands the
+that drives only the mux among the egress registers. Its clock pin must sit ahead of the ``clk`` leaves by
+what the divider, the buffer, the mux and the small tree below it add (about 1.2 ns at the slow corner),
+and the tree stage looks for a tap on the group 3 tree within 400 um that does so. In run cts-8 it found
+none better than the tree builder's own, 0.9 ns ahead of the mean, and the egress registers reached
+``clk_div2`` 0.28 ns after the ``clk`` mean at the slow corner (0.34 ns routed). In scan the mux's second input takes ``clk_g3``, tapped at the point that lands the
 egress registers on the group 3 mean through the mux and its tree alone (the divider and its buffer are not
 on that path), so the egress registers stay one branch of group 3 rather than a second root on the
 ``spi_mosi`` pad. The

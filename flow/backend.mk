@@ -18,8 +18,9 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # of a local tree of their own are then tapped (flow/cts_taps.tcl), in a
 # session with the slow corner alone, because with both corners loaded the
 # timer read the divider's output slew as 0.85 ns where one corner gives
-# 0.11 ns. The modes are then repaired in turn, setup in a session with the slow corner alone. Setup is repaired in
-# the functional, capture and shift modes first (shift times the scan_en and
+# 0.11 ns. The modes are then repaired in turn, setup in a session with the
+# slow corner alone. Setup is repaired in the functional, capture and shift
+# modes first (shift times the scan_en and
 # scan-mode reset trees, which the functional mode holds constant). Hold is
 # then repaired in every mode with both corners loaded (slow_fast), so that
 # hold cells keep off paths whose setup the slow corner needs: in run cts-5,
@@ -60,7 +61,7 @@ route: cts
 
 # Global routing repairs setup in the functional mode (the flow's own step).
 # The sessions after it repair the other modes' setup and every mode's hold
-# on the same parasitics and route again only the nets they touch, because
+# on global route parasitics, each routing the design globally again, because
 # placement estimates missed the routed figure by 1.4 ns (run cts-7 against
 # signoff-2). Slew and capacitance go first, because buffers that repair_design
 # put on the drain's search select after the setup pass cost it 1.1 ns in a

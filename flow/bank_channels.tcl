@@ -27,11 +27,11 @@ foreach inst [$block getInsts] {
 
 # Gates that synthesis flattened out of the channel module keep no name
 # from it. A gate whose output drives only one channel's cells joins that
-# channel, and the rounds repeat until none is left. Registers never join:
-# the per-bank request registers of the sorter and the drain drive a single
-# channel too, and must stay in the east column. That brings in the
+# channel, and the rounds repeat until none is left. That brings in the
 # muxes in front of the channel registers and, a level a round, the
 # compare trees, while logic shared by several channels stays outside.
+# Registers never join: the per-bank request registers of the sorter and
+# the drain drive a single channel too, and must stay in the east column.
 set joined 1
 for {set round 0} {$round < 12 && $joined > 0} {incr round} {
   set joined 0

@@ -45,31 +45,39 @@ set means [::ecr_group_means]
 puts "Group means before: [dict map {group mean} $means {format %.3f $mean}]"
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 # insert_buffer names its cell after its own counter on a net with one
-# load, so the chain is built in the database directly.
+# load, so a chain is built in the database directly: each link is an
+# sg13g2_buf_8 at the root that takes over the root's loads, but for the
+# loads whose cell matches the pattern kept
+proc ::ecr_delay_link {root name net_name x y {kept ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ($kept eq "" || ![string match $kept [[$iterm getInst] getName]])} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $net
+}
+
 set group_buffers 0
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach group [lsort [dict keys $means]] {
   set mux [$block findInst [get_full_name [get_cells -hierarchical *u_clock_hub?u_mux_$group?u_cell]]]
   set root [[$mux findITerm X] getNet]
   lassign [$mux getLocation] x y
-  for {set link 0} {$link < 30 && [dict get $means $group] < $latest - 0.1} {incr link} {
+  set link 0
+  while {$link < 30 && [dict get $means $group] < $latest - 0.1} {
+    set root [::ecr_delay_link $root groupdelay_${group}_$link groupdelay_net_${group}_$link $x $y *u_mux_ing*]
+    incr link
     incr group_buffers
-    set buffer [odb::dbInst_create $block $buffer_master groupdelay_${group}_$link]
-    set net [odb::dbNet_create $block groupdelay_net_${group}_$link]
-    $net setSigType CLOCK
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal] && ![string match *u_mux_ing* [[$iterm getInst] getName]]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set root $net
-    estimate_parasitics -placement
     dict set means $group [dict get [::ecr_group_means] $group]
   }
 }
@@ -110,23 +118,9 @@ set spi_mux [$block findInst $spi_mux_name]
 set root [[$spi_mux findITerm X] getNet]
 lassign [$spi_mux getLocation] x y
 set spi_buffers 0
-for {set link 0} {$link < 20 && $spi_below < $group1_below - 0.1} {incr link} {
+while {$spi_buffers < 20 && $spi_below < $group1_below - 0.1} {
+  set root [::ecr_delay_link $root spidelay_$spi_buffers spidelay_net_$spi_buffers $x $y]
   incr spi_buffers
-  set buffer [odb::dbInst_create $block $buffer_master spidelay_$link]
-  set net [odb::dbNet_create $block spidelay_net_$link]
-  $net setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm X] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set root $net
-  estimate_parasitics -placement
   set spi_below [::ecr_below_mux spi_sclk $spi_mux_name ""]
 }
 puts [format "SPI root: %.3f ns from mux to registers against %.3f ns in group 1, %d buffers" \

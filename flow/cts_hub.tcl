@@ -29,9 +29,9 @@ $spi_mux setPlacementStatus PLACED
 
 # Divider output
 # The divider's output drives its mux buffer, its own feedback and a scan
-# link. In a trial its clock-to-output took 0.9 ns with 0.85 ns of slew, so
-# everything but the mux buffer moves behind a second buffer beside it, and
-# the divided clock path carries only two buffer inputs.
+# link, and the stitch may put that link far away. Everything but the mux
+# buffer moves behind a second buffer beside it, so that the divided clock
+# path carries two buffer inputs whatever the chain order.
 set block [ecr_block]
 set divider ""
 foreach inst [$block getInsts] {

@@ -50,7 +50,7 @@ $buffered setSigType CLOCK
 
 # The divider's own feedback gate comes along, so that its output net
 # stays short: in a trial it was left at the hub, and the divider drove
-# 0.29 pF with 1.8 ns of slew.
+# 0.29 pF.
 set cells [list $divider $buffer $mux]
 set feedback [[[$divider findITerm D] getNet] getFirstOutput]
 if {$feedback ne "NULL" && [[[$feedback getInst] getMaster] getType] eq "CORE"} {

@@ -36,9 +36,10 @@ the crossbar: the longest bank output net was 410 um on the placed database of c
 60 um. Here the longest is 65 um and two are over 60 um. The registers of stage B and the drain's
 request registers stay out of the channel fences (0 of 166 cells in a fence).
 
-The chains follow the regions, so no scan link crosses a strip (34 did before). Counted on the globally
-placed database: 16 links are longer than 300 um (97 before), the longest 1,048 um (2,300 um before), at
-the cost of 250 lockup latches (76 before), each placed beside the register it follows.
+The chains follow the regions, so that no scan link crosses a strip. Counted on placement 13's globally
+placed database: 6,607 links, none across a strip (34 on release 1.0's), 11 longer than 300 um (97), the
+longest 1,052 um (2,300 um). The cost is 250 lockup latches (76 before), each placed beside the register
+it follows.
 
 Tree
 ----
