@@ -11,7 +11,7 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan check-via-pairs ir-reports clock-report checks-fail-cases
+	check-latency check-floorplan check-via-pairs ir-reports clock-report correlation checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
 	check-floorplan check-via-pairs mbist-netlist scan-table
@@ -74,6 +74,15 @@ $(CHECKS_BUILD)/clock/%.rpt: FORCE
 		ECR_SPEF=$(call clock_spef,$(word 2,$(subst _, ,$*))) ECR_OUT=$(CHECKS_BUILD)/clock \
 		openroad -exit -no_splash -threads 1 scripts/clock_skew.tcl > $(CHECKS_BUILD)/clock/$*.log 2>&1 || \
 		{ tail -n 20 $(CHECKS_BUILD)/clock/$*.log; exit 1; }
+
+# Setup slack of sign-off's worst paths under the global route estimate and the flow's extraction
+CORRELATION_RESULTS ?= $(RESULTS)
+CORRELATION_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+correlation:
+	python3 scripts/parasitic_correlation.py --grt-odb $(CORRELATION_RESULTS)/5_1_grt.odb \
+		--final-odb $(CORRELATION_ODB) --flow-spef $(dir $(CORRELATION_ODB))6_final.spef \
+		--signoff-spef $(CURDIR)/build/signoff/ecr_chip/parasitics/slow_1p08V_125C.spef \
+		--out $(CHECKS_BUILD)/correlation
 
 .PHONY: FORCE
 FORCE:

@@ -250,3 +250,404 @@ Not run or not met
   hold miss.
 - ``make views`` was not run on this layout.
 - The stages after the route ran by file targets, not by ``make signoff`` from a clean checkout.
+
+Parasitics against sign-off
+---------------------------
+
+``make correlation`` (``scripts/parasitic_correlation.py``) times sign-off's 20 worst setup endpoints of
+func and capture at the slow corner on this layout through exactly the same pins under four parasitic
+sources: the global route estimate of the last route session (``5_1_grt.odb``) at the platform's nominal
+RC and at sign-off's RC (capacitance x 1.12, ``flow/corner_rc.tcl``), and the flow's own extraction of the
+routed database at nominal and with its capacitance scaled by 1.12. Sign-off's slow SPEF is the flow's
+extraction with ``*C_UNIT 1.12 PF`` (0.88 at the fast corner): the last two columns agree to the
+picosecond on all 40 endpoints. The sign-off RC alone moves the estimate by 0.4 to 0.6 ns. What remains,
+0.33 to 1.94 ns, is the global route estimate against the routed wires.
+
+Slack in ns, func, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - global route, nominal
+     - global route, sign-off RC
+     - flow extraction
+     - sign-off
+
+   * - ``u_bank4.bist_ren_q/D``
+     - 1.237
+     - 0.803
+     - -0.532
+     - -1.137
+   * - ``u_bank6.bist_ren_q/D``
+     - 1.242
+     - 0.808
+     - -0.494
+     - -1.094
+   * - ``u_bank5.bist_ren_q/D``
+     - 1.367
+     - 0.946
+     - -0.482
+     - -1.081
+   * - ``u_bank7.bist_ren_q/D``
+     - 1.361
+     - 0.938
+     - -0.475
+     - -1.073
+   * - ``u_search.group_above[10]/D``
+     - -0.021
+     - -0.628
+     - -0.352
+     - -0.993
+   * - ``u_output.out_word[36]/D``
+     - 1.186
+     - 0.521
+     - -0.115
+     - -0.983
+   * - ``u_search.group_above[13]/D``
+     - 0.163
+     - -0.453
+     - -0.131
+     - -0.779
+   * - ``u_dir.bist_ren_q/D``
+     - 0.717
+     - 0.234
+     - -0.178
+     - -0.750
+   * - ``u_drain.pointer[2]/D``
+     - 0.238
+     - -0.251
+     - -0.135
+     - -0.670
+   * - ``g_bank[2].u_channel.bank_wdata[39]/D``
+     - 1.299
+     - 0.831
+     - -0.024
+     - -0.635
+   * - ``u_search.group_above[2]/D``
+     - 0.329
+     - -0.247
+     - -0.020
+     - -0.635
+   * - ``u_output.out_word[17]/D``
+     - 1.349
+     - 0.708
+     - 0.186
+     - -0.606
+   * - ``u_search.group_above[11]/D``
+     - 0.235
+     - -0.380
+     - 0.036
+     - -0.600
+   * - ``g_bank[0].u_channel.bank_wdata[39]/D``
+     - 1.285
+     - 0.817
+     - 0.011
+     - -0.597
+   * - ``u_search.group_above[14]/D``
+     - 0.340
+     - -0.247
+     - 0.038
+     - -0.584
+   * - ``u_output.out_word[51]/D``
+     - 1.801
+     - 1.184
+     - 0.232
+     - -0.582
+   * - ``u_drain.pointer[6]/D``
+     - 0.239
+     - -0.229
+     - -0.048
+     - -0.552
+   * - ``g_bank[1].u_channel.bank_wdata[39]/D``
+     - 1.346
+     - 0.884
+     - 0.051
+     - -0.552
+   * - ``g_bank[2].u_channel.bank_wdata[40]/D``
+     - 1.326
+     - 0.860
+     - 0.052
+     - -0.550
+   * - ``u_drain.pointer[5]/D``
+     - 0.287
+     - -0.179
+     - -0.021
+     - -0.526
+
+Stages of these func paths with the largest gap between sign-off and the estimate at sign-off RC
+(delay of the driving cell and its wire into the load pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load pin
+     - driver
+     - span (um)
+     - estimate (ns)
+     - sign-off (ns)
+     - gap (ns)
+
+   * - ``_40600_/A`` (net ``_09962_``)
+     - sg13g2_inv_1
+     - 140
+     - 1.637
+     - 2.315
+     - 0.678
+   * - ``_40138_/C`` (net ``_17220_``)
+     - sg13g2_nor2_1
+     - 440
+     - 1.226
+     - 1.803
+     - 0.577
+   * - ``wire6480/A`` (net ``net6478``)
+     - sg13g2_buf_2
+     - 692
+     - 1.289
+     - 1.794
+     - 0.505
+   * - ``_40142_/B1`` (net ``_17222_``)
+     - sg13g2_a22oi_1
+     - 381
+     - 0.863
+     - 1.320
+     - 0.457
+   * - ``_40137_/A`` (net ``_10528_``)
+     - sg13g2_inv_1
+     - 17
+     - 1.539
+     - 1.957
+     - 0.418
+   * - ``g_bank[2].u_channel.bank_wdata[39]/D`` (net ``net9274``)
+     - sg13g2_buf_8
+     - 1677
+     - 0.830
+     - 1.240
+     - 0.410
+   * - ``g_bank[0].u_channel.bank_wdata[39]/D`` (net ``net9274``)
+     - sg13g2_buf_8
+     - 1772
+     - 0.830
+     - 1.240
+     - 0.410
+   * - ``hold13305/A`` (net ``net13514``)
+     - sg13g2_dlygate4sd3_1
+     - 518
+     - 2.394
+     - 2.789
+     - 0.395
+
+Slack in ns, capture, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - global route, nominal
+     - global route, sign-off RC
+     - flow extraction
+     - sign-off
+
+   * - ``u_bank4.bist_ren_q/D``
+     - 0.432
+     - -0.008
+     - -1.296
+     - -1.901
+   * - ``u_bank6.bist_ren_q/D``
+     - 0.437
+     - -0.002
+     - -1.258
+     - -1.858
+   * - ``u_bank5.bist_ren_q/D``
+     - 0.562
+     - 0.135
+     - -1.245
+     - -1.845
+   * - ``u_bank7.bist_ren_q/D``
+     - 0.556
+     - 0.128
+     - -1.238
+     - -1.837
+   * - ``u_dir.bist_ren_q/D``
+     - -0.088
+     - -0.576
+     - -0.942
+     - -1.514
+   * - ``g_bank[2].u_channel.bank_wdata[39]/D``
+     - 0.619
+     - 0.133
+     - -0.544
+     - -1.153
+   * - ``g_bank[0].u_channel.bank_wdata[39]/D``
+     - 0.605
+     - 0.118
+     - -0.510
+     - -1.115
+   * - ``g_bank[1].u_channel.bank_wdata[39]/D``
+     - 0.666
+     - 0.186
+     - -0.469
+     - -1.070
+   * - ``g_bank[2].u_channel.bank_wdata[40]/D``
+     - 0.646
+     - 0.161
+     - -0.469
+     - -1.069
+   * - ``g_bank[0].u_channel.bank_wdata[40]/D``
+     - 0.633
+     - 0.147
+     - -0.433
+     - -1.030
+   * - ``u_search.group_above[10]/D``
+     - -0.021
+     - -0.628
+     - -0.352
+     - -0.993
+   * - ``u_output.out_word[36]/D``
+     - 1.186
+     - 0.521
+     - -0.115
+     - -0.983
+   * - ``g_bank[1].u_channel.bank_wdata[40]/D``
+     - 0.699
+     - 0.219
+     - -0.391
+     - -0.982
+   * - ``g_bank[2].u_channel.bank_wdata[36]/D``
+     - 0.442
+     - -0.064
+     - -0.314
+     - -0.897
+   * - ``g_bank[0].u_channel.bank_wdata[36]/D``
+     - 0.429
+     - -0.078
+     - -0.279
+     - -0.858
+   * - ``g_bank[4].u_channel.bank_wdata[43]/D``
+     - 1.905
+     - 1.655
+     - -0.354
+     - -0.841
+   * - ``u_bank1.bist_ren_q/D``
+     - 0.472
+     - 0.044
+     - -0.322
+     - -0.825
+   * - ``g_bank[5].u_channel.bank_wdata[43]/D``
+     - 1.893
+     - 1.643
+     - -0.337
+     - -0.821
+   * - ``g_bank[1].u_channel.bank_wdata[36]/D``
+     - 0.494
+     - -0.006
+     - -0.245
+     - -0.821
+   * - ``g_bank[7].u_channel.bank_wdata[18]/D``
+     - 1.073
+     - 0.671
+     - -0.267
+     - -0.796
+
+Stages of these capture paths with the largest gap between sign-off and the estimate at sign-off RC
+(delay of the driving cell and its wire into the load pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load pin
+     - driver
+     - span (um)
+     - estimate (ns)
+     - sign-off (ns)
+     - gap (ns)
+
+   * - ``g_bank[4].u_channel.bank_wdata[43]/D`` (net ``net13297``)
+     - sg13g2_dlygate4sd3_1
+     - 1107
+     - 2.128
+     - 3.188
+     - 1.060
+   * - ``g_bank[5].u_channel.bank_wdata[43]/D`` (net ``net13297``)
+     - sg13g2_dlygate4sd3_1
+     - 395
+     - 2.108
+     - 3.118
+     - 1.010
+   * - ``_40600_/A`` (net ``_09962_``)
+     - sg13g2_inv_1
+     - 140
+     - 1.637
+     - 2.315
+     - 0.678
+   * - ``wire6480/A`` (net ``net6478``)
+     - sg13g2_buf_2
+     - 692
+     - 1.295
+     - 1.792
+     - 0.497
+   * - ``wire9281/A`` (net ``net9279``)
+     - sg13g2_buf_2
+     - 119
+     - 0.797
+     - 1.233
+     - 0.436
+   * - ``g_bank[2].u_channel.bank_wdata[39]/D`` (net ``net9274``)
+     - sg13g2_buf_8
+     - 1677
+     - 0.830
+     - 1.240
+     - 0.410
+   * - ``g_bank[0].u_channel.bank_wdata[39]/D`` (net ``net9274``)
+     - sg13g2_buf_8
+     - 1772
+     - 0.830
+     - 1.240
+     - 0.410
+   * - ``hold13305/A`` (net ``net13514``)
+     - sg13g2_dlygate4sd3_1
+     - 518
+     - 2.395
+     - 2.789
+     - 0.394
+
+The largest gaps sit on nets that cross a strip pair or run down a channel: stage B's write word into
+the channels (``net9274``, 1,677 um, 0.83 ns estimated, 1.24 ns extracted), the MBIST controller's read
+enable into the far banks, a hold cell driving a long wire into bank 4's channel (1.06 ns in capture),
+and channel read data into the output select. Over all 44,816 nets the estimate at sign-off RC has the
+same total wire capacitance as the extraction (ratio 1.00), but it is high on short nets and low on long
+ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated wire capacitance
+     - nets
+     - extracted over estimated (sum)
+     - median
+   * - under 20 fF
+     - 33,731
+     - 0.73
+     - 0.63
+   * - 20 to 50 fF
+     - 6,859
+     - 0.94
+     - 0.93
+   * - 50 to 100 fF
+     - 2,153
+     - 1.03
+     - 1.00
+   * - 100 to 200 fF
+     - 1,429
+     - 1.12
+     - 1.04
+   * - over 200 fF
+     - 644
+     - 1.21
+     - 1.18
+
+Single long nets read up to 2.3 times their estimate (``channel_data[484]``, 0.23 against 0.52 pF). The
+paths that are left once the cross-die classes start and end at registers are local: on this layout the
+local paths (the bitmap search, the drain pointer) land 0.33 to 0.42 ns below their estimate at sign-off
+RC, and that is the setup margin the global route repair takes.
+
