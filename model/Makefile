@@ -6,7 +6,7 @@ RUMUR := rumur --threads 2
 CC := cc -O2 -mcx16
 
 MODELS := directory_pipeline bucket_messages
-FAULTS := fault_forward fault_nonempty fault_stop
+FAULTS := fault_forward fault_nonempty fault_stop fault_ready
 
 .SECONDARY:
 .PHONY: all models faults clean $(addprefix run-,$(MODELS)) $(addprefix catch-,$(FAULTS))
@@ -45,6 +45,10 @@ $(BUILD)/fault_forward.m: directory_pipeline.m | $(BUILD)
 $(BUILD)/fault_nonempty.m: directory_pipeline.m | $(BUILD)
 	sed 's/^  USE_NONEMPTY: 1;/  USE_NONEMPTY: 0;/' $< > $@
 	grep -q "USE_NONEMPTY: 0;" $@
+
+$(BUILD)/fault_ready.m: directory_pipeline.m | $(BUILD)
+	sed 's/^  READY_RESERVE: 1;/  READY_RESERVE: 0;/' $< > $@
+	grep -q "READY_RESERVE: 0;" $@
 
 $(BUILD)/fault_stop.m: bucket_messages.m | $(BUILD)
 	sed 's/^    if drain = DrainIdle then$$/    if drain = DrainIdle | drain = Draining then/' $< > $@

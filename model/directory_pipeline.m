@@ -3,7 +3,8 @@
 -- A run is offered in its R cycle and the macro samples its address at the closing edge of R. The
 -- capture register takes the macro output at the end of C, U picks the fill from forwarding or the
 -- qualified capture, and W writes the directory at its closing edge. The bank write follows a cycle
--- later from the registered write stage, where it also wins over a drain read. One rule is one
+-- later from the registered write stage, where it also wins over a drain read. Admission is a register
+-- decided a cycle ahead, with one more spill-queue place kept for the run it lets in. One rule is one
 -- core cycle: every register below is updated from the values it held at the start of the cycle.
 
 const
@@ -14,6 +15,7 @@ const
   SPILL_DEPTH: 4;
   FORWARD_DEPTH: 3;
   USE_NONEMPTY: 1;
+  READY_RESERVE: 1;
   SCRIPTS: 4;
   SCRIPT_LENGTH: 8;
   POWERUP_CHOICES: 64;
@@ -57,6 +59,7 @@ var
   stage_c: ReadStage;
   stage_u: ReadStage;
   forward: array [Age] of WriteStage;
+  ready: boolean;
 
   -- drain and sweep
   pointer: Bucket;
@@ -152,6 +155,7 @@ var
   read_bank: Bank;
   clear_drain: boolean;
   drained: Bucket;
+  ready_next: boolean;
 begin
   written := forward[0];
   banked := forward[1];
@@ -162,10 +166,15 @@ begin
   next_u.valid := false;
   next_w.valid := false;
 
-  -- admission
-  accepted := offer < BUCKETS & !eop_pending
-              & spill_count + count(stage_c.valid) + count(stage_u.valid) + 1 <= SPILL_DEPTH;
-  eop_taken := offer = OFFER_EOP & !eop_pending;
+  -- admission from the registered ready
+  -- Next cycle's ready counts the runs in C and U now, a place for the run accepted now and the places
+  -- kept for the run it admits.
+  accepted := offer < BUCKETS & ready;
+  eop_taken := offer = OFFER_EOP & ready;
+  ready_next := !eop_pending & !eop_taken
+                & spill_count + count(stage_c.valid) + count(stage_u.valid) + 1 + READY_RESERVE <= SPILL_DEPTH;
+  assert !accepted | spill_count + count(stage_c.valid) + count(stage_u.valid) + 1 <= SPILL_DEPTH
+    "run accepted without spill-queue room for every run in flight";
 
   -- R: macro read at the closing edge
   if accepted then
@@ -337,6 +346,7 @@ begin
   endif;
 
   -- shift the pipeline
+  ready := ready_next;
   stage_c := next_c;
   stage_u := next_u;
   forward[2] := forward[1];
@@ -373,6 +383,7 @@ ruleset powerup: 0..POWERUP_CHOICES-1; script_choice: ScriptId do
     stage_u.valid := false;
     undefine forward;
     for age: Age do forward[age].valid := false; endfor;
+    ready := false;
     pointer := 0;
     drain_active := false;
     undefine drain_bucket;

@@ -1,9 +1,10 @@
 // Lowest set bucket at or above a pointer, wrapping or not.
 // A flat 512-bit priority search does not fit a cycle, so we OR each 32-bit group first, pick the
-// lowest group next and encode the lowest bit inside it last, one register step each. The caller holds
-// the pointer and the bitmap choice steady and reads the result from the fourth cycle on. Bits only get
-// set during a search, and a result is dropped when a lower group has gained a bit by the last step, so
-// what is found is the lowest bucket as the bitmap stood then.
+// lowest group next and encode the lowest bit inside it last, one register step each. The pointer and
+// the bitmap choice are copied into input flops here, so the caller sets them a cycle before it raises
+// search_soon, holds them steady and reads the result from the fourth cycle on. Bits only get set during
+// a search, and a result is dropped when a lower group has gained a bit by the last step, so what is
+// found is the lowest bucket as the bitmap stood then.
 module ecr_bitmap_search (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,6 +23,10 @@ module ecr_bitmap_search (
 
   logic         search_enable;
   logic         search_clk;
+  logic         input_clk;
+  logic [8:0]   pointer_q;
+  logic         use_nonempty_q;
+  logic         wrap_q;
 
   logic [511:0] candidates;
   logic [31:0]  pointer_mask;
@@ -79,11 +84,27 @@ module ecr_bitmap_search (
     .gated_clk   (search_clk)
   );
 
-  assign candidates = use_nonempty ? nonempty : full;
+  // Input copies
+  // The wires from the drain end at these flops beside the bitmaps. They load on every edge of a search
+  // request, the first one before step 1 runs.
+  ecr_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (search_soon),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    pointer_q <= pointer;
+    use_nonempty_q <= use_nonempty;
+    wrap_q <= wrap;
+  end
+
+  assign candidates = use_nonempty_q ? nonempty : full;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      pointer_mask[i] = (5'(i) >= pointer[4:0]);
+      pointer_mask[i] = (5'(i) >= pointer_q[4:0]);
     end
   end
 
@@ -91,9 +112,9 @@ module ecr_bitmap_search (
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_any_d[g] = |candidates[g*32 +: 32];
-      if (4'(g) > pointer[8:5]) begin
+      if (4'(g) > pointer_q[8:5]) begin
         group_above_d[g] = |candidates[g*32 +: 32];
-      end else if (4'(g) == pointer[8:5]) begin
+      end else if (4'(g) == pointer_q[8:5]) begin
         group_above_d[g] = |(candidates[g*32 +: 32] & pointer_mask);
       end else begin
         group_above_d[g] = 1'b0;
@@ -111,9 +132,9 @@ module ecr_bitmap_search (
     if (|group_above) begin
       group_found_d = 1'b1;
       group_d = lowest_of_16(group_above);
-      group_masked_d = (group_d == pointer[8:5]);
+      group_masked_d = (group_d == pointer_q[8:5]);
     end else begin
-      group_found_d = wrap && (|group_any);
+      group_found_d = wrap_q && (|group_any);
       group_d = lowest_of_16(group_any);
       group_masked_d = 1'b0;
     end
@@ -147,5 +168,14 @@ module ecr_bitmap_search (
   assign stale = bucket_wrapped ? (|group_above) || (|(group_any & groups_below))
                                 : |(group_above & groups_below);
   assign found = bucket_found && !stale;
+
+`ifndef SYNTHESIS
+  // Every step works on the pointer and bitmap choice that the drain holds in the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n && search_enable) begin
+      assert (pointer_q == pointer && use_nonempty_q == use_nonempty && wrap_q == wrap);
+    end
+  end
+`endif
 
 endmodule

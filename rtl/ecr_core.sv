@@ -76,6 +76,8 @@ module ecr_core #(
   logic             dir_rd_req;
   logic [8:0]       dir_rd_addr;
   logic [15:0]      dir_rd_data;
+  logic             bank_clk_north;
+  logic             bank_clk_south;
   logic [7:0]       bank_req;
   logic [7:0]       bank_write;
   logic [7:0][8:0]  bank_addr;
@@ -261,6 +263,7 @@ module ecr_core #(
     .rst_core_n       (rst_core_n),
     .rst_counter_n    (rst_spi_n),
     .scan_en          (scan_en),
+    .mbist_mode       (mbist_mode),
     .run_valid        (run_valid),
     .run_ready        (run_ready),
     .run_eop          (run_eop),
@@ -272,6 +275,8 @@ module ecr_core #(
     .dir_rd_req       (dir_rd_req),
     .dir_rd_addr      (dir_rd_addr),
     .dir_rd_data      (dir_rd_data),
+    .bank_clk_north   (bank_clk_north),
+    .bank_clk_south   (bank_clk_south),
     .bank_req         (bank_req),
     .bank_write       (bank_write),
     .bank_addr        (bank_addr),
@@ -430,7 +435,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank0 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_north),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[0]),
@@ -452,7 +457,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank1 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_north),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[1]),
@@ -474,7 +479,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank2 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_north),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[2]),
@@ -496,7 +501,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank3 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_north),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[3]),
@@ -518,7 +523,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank4 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_south),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[4]),
@@ -540,7 +545,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank5 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_south),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[5]),
@@ -562,7 +567,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank6 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_south),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[6]),
@@ -584,7 +589,7 @@ module ecr_core #(
   );
 
   ecr_sram_bank u_bank7 (
-    .clk              (clk_g2),
+    .clk              (bank_clk_south),
     .rst_n            (rst_core_n),
     .scan_en          (scan_en),
     .req              (bank_req[7]),

@@ -5,7 +5,8 @@
 // first, looks for the next bucket while the current one is read, and ends with the marker word. A read
 // is issued only when its bank's read register is free, and a bank write in the same cycle wins. The
 // request stands in registers, a per-bank strobe beside read_valid and read_bank, a cycle before the
-// sorter's bank request registers carry it to the channels.
+// sorter's bank request registers carry it to the channels. The search copies the pointer and the
+// bitmap choice into flops of its own one edge late, so both are set a cycle before a search starts.
 module ecr_drain (
   input  logic       clk,
   input  logic       rst_n,
@@ -41,6 +42,7 @@ module ecr_drain (
   output logic       sweep_start,
   output logic       sweep_running,
   output logic       busy,
+  output logic       busy_soon,
   output logic       finish_soon,
   input  logic       spill_empty,
   output logic       marker_request,
@@ -97,13 +99,14 @@ module ecr_drain (
 
     case (state)
       // No new drain starts once an end of pattern is pending, because the sweep takes every
-      // full bucket in row order.
+      // full bucket in row order. The sweep sets its pointer and mode in its first cycle here and
+      // starts from the next at the earliest, because the search takes both a cycle late.
       IDLE: begin
         if (sweep_pending) begin
-          if (pipeline_empty) begin
+          sweep_mode_d = 1'b1;
+          pointer_d = 9'd0;
+          if (pipeline_empty && sweep_running) begin
             state_d = SEARCH;
-            sweep_mode_d = 1'b1;
-            pointer_d = 9'd0;
             sweep_start = 1'b1;
             search_start = 1'b1;
           end
@@ -127,7 +130,6 @@ module ecr_drain (
               state_d = FILL_READ;
               if (search_bucket != 9'd511) begin
                 pointer_d = search_bucket + 9'd1;
-                search_start = 1'b1;
               end
             end
           end else if (sweep_running) begin
@@ -138,8 +140,10 @@ module ecr_drain (
         end
       end
 
+      // The next search of the sweep starts here, a cycle after the pointer moved.
       FILL_READ: begin
         state_d = FILL_WAIT;
+        search_start = (bucket != 9'd511);
       end
 
       FILL_WAIT: begin
@@ -294,6 +298,7 @@ module ecr_drain (
   assign clear_soon = (state_d == CLEAR);
   assign clear_bucket = bucket;
   assign busy = (state != IDLE);
+  assign busy_soon = busy | sweep_pending | full_pending;
   assign finish_soon = (state_d == FINISH);
   assign marker_request = (state == FINISH) && spill_empty && (held == 8'd0);
 

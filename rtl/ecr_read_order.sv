@@ -1,7 +1,8 @@
 // Drained words held in the bank read registers until the output takes them.
 // Every granted drain read reserves its bank's read register, and the bank number joins a list in grant
 // order. The output takes the word of the oldest bank once it has arrived, which frees that register,
-// and the drain never reads a bank whose register is still reserved.
+// and the drain never reads a bank whose register is still reserved. The oldest bank is kept one-hot in
+// a register of its own, worked out a cycle ahead, so the word select starts from flops.
 module ecr_read_order (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,17 +28,35 @@ module ecr_read_order (
   logic [2:0] order [8];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
-  logic [2:0] head_bank;
+  logic [2:0] read_pointer_next;
+  logic [2:0] head_bank_next;
+  logic [7:0] head;
+  logic [7:0] head_next;
   logic       order_clk;
 
-  assign head_bank = order[read_pointer];
-  assign word_valid = present[head_bank];
-  assign word = read_data[head_bank];
+  assign word_valid = |(present & head);
+
+  always_comb begin
+    word = '0;
+    for (int k = 0; k < 8; k++) begin
+      word = word | (read_data[k] & {64{head[k]}});
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       grant_select[k] = grant && (grant_bank == 3'(k));
-      take_select[k] = take && (head_bank == 3'(k));
+      take_select[k] = take && head[k];
+    end
+  end
+
+  // Head of the list next cycle, which a grant may write in this cycle
+  assign read_pointer_next = read_pointer + 3'(take);
+  assign head_bank_next = (grant && write_pointer == read_pointer_next) ? grant_bank : order[read_pointer_next];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_next[k] = (head_bank_next == 3'(k));
     end
   end
 
@@ -63,6 +82,7 @@ module ecr_read_order (
       present <= 8'd0;
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
+      head <= 8'd1;
       for (int i = 0; i < 8; i++) begin
         order[i] <= 3'd0;
       end
@@ -70,7 +90,8 @@ module ecr_read_order (
       held <= held_next;
       present <= (present | arrived) & ~take_select;
       write_pointer <= write_pointer + 3'(grant);
-      read_pointer <= read_pointer + 3'(take);
+      read_pointer <= read_pointer_next;
+      head <= head_next;
       if (grant) begin
         order[write_pointer] <= grant_bank;
       end
@@ -84,6 +105,9 @@ module ecr_read_order (
     end
     if (take) begin
       assert (word_valid);
+    end
+    if (rst_n) begin
+      assert (head == 8'd1 << order[read_pointer]);
     end
   end
 `endif

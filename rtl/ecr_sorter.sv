@@ -5,7 +5,8 @@
 // The pipeline never stalls, so a run is only taken when the spill queue can hold every run in flight.
 // Bank accesses leave registers here, in the east column, a cycle before the channels take them: the
 // write decided in U and the drain's registered read request meet in the arbitration, and the bank
-// stage B registers the winners per bank, so the long wires to the channels start at flops.
+// stage B registers the winners per bank, with one copy at the mouth of each strip pair. Each pair's
+// channels and banks run behind two pair clock gates that open only around an access to that pair.
 module ecr_sorter (
   input  logic             clk_dir,
   input  logic             clk_full,
@@ -13,6 +14,7 @@ module ecr_sorter (
   input  logic             rst_core_n,
   input  logic             rst_counter_n,
   input  logic             scan_en,
+  input  logic             mbist_mode,
 
   input  logic             run_valid,
   output logic             run_ready,
@@ -27,6 +29,8 @@ module ecr_sorter (
   output logic [8:0]       dir_rd_addr,
   input  logic [15:0]      dir_rd_data,
 
+  output logic             bank_clk_north,
+  output logic             bank_clk_south,
   output logic [7:0]       bank_req,
   output logic [7:0]       bank_write,
   output logic [7:0][8:0]  bank_addr,
@@ -49,7 +53,6 @@ module ecr_sorter (
 
   localparam int SPILL_QUEUE_DEPTH = 8;
 
-  logic         active;
   logic         sweep_pending;
   logic [14:0]  stall_history;
   logic [3:0]   run_stalls;
@@ -87,6 +90,8 @@ module ecr_sorter (
   logic         sweep_start;
   logic         sweep_running;
   logic         drain_busy;
+  logic         drain_busy_soon;
+  logic         pipeline_empty;
   logic         finish_soon;
   logic         marker_request;
   logic         marker_taken;
@@ -101,16 +106,39 @@ module ecr_sorter (
   logic         clear_soon;
   logic [8:0]   clear_bucket;
 
-  logic         b_write_clk;
-  logic         b_read_clk;
+  logic         b_write_clk_north;
+  logic         b_write_clk_south;
+  logic         b_read_clk_north;
+  logic         b_read_clk_south;
+  logic [3:0]   b_write_north;
+  logic [3:0]   b_write_south;
+  logic [3:0]   b_read_north;
+  logic [3:0]   b_read_south;
+  logic [8:0]   b_bucket_north;
+  logic [8:0]   b_bucket_south;
+  logic [63:0]  b_word_north;
+  logic [63:0]  b_word_south;
+  logic [8:0]   b_read_addr_north;
+  logic [8:0]   b_read_addr_south;
   logic [7:0]   b_write;
   logic [7:0]   b_read;
-  logic [8:0]   b_bucket;
-  logic [63:0]  b_word;
-  logic [8:0]   b_read_addr;
+
+  logic         dir_enable_north;
+  logic         dir_enable_south;
+  logic         out_enable_north;
+  logic         out_enable_south;
+  logic         read_follow_north;
+  logic         read_follow_south;
+  logic         clk_dir_north;
+  logic         clk_dir_south;
+  logic         clk_out_north;
+  logic         clk_out_south;
 
   logic [7:0]   channel_arriving;
   logic [63:0]  channel_data [8];
+  logic [3:0]   arrived_north;
+  logic [3:0]   arrived_south;
+  logic [63:0]  mouth_data [8];
   logic [7:0]   held;
   logic [7:0]   free_next;
   logic         drain_valid;
@@ -122,19 +150,28 @@ module ecr_sorter (
   logic [63:0]  spill_head;
   logic [$clog2(SPILL_QUEUE_DEPTH+1)-1:0] spill_count;
 
-  // Admission
-  // Only U can spill, so the runs in W and in the bank stage B, all writes, need no room.
-  assign runs_reserved = spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid);
-  assign run_ready = active && !sweep_pending && !sweep_running && (runs_reserved < 4'(SPILL_QUEUE_DEPTH));
+  // Admission, decided a cycle ahead
+  // run_ready is a register, because it fans out to the whole merge window. Only U can spill, so the runs
+  // in W and in the bank stage B, all writes, need no room. The count takes the runs in R, C and U and a
+  // place for a run accepted in this cycle, which stands in R next cycle, and the compare keeps one more
+  // place for the run that the registered ready lets in then. A spill from U in this cycle is already
+  // counted with U, and a pop only frees a place, so the count can only be high.
+  assign runs_reserved = spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid) + 4'd1;
   assign accept = run_valid && run_ready && !run_eop;
   assign eop_accept = run_valid && run_ready && run_eop;
 
   always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      active <= 1'b0;
+      run_ready <= 1'b0;
+    end else begin
+      run_ready <= !(sweep_pending || eop_accept || sweep_running) && (runs_reserved < 4'(SPILL_QUEUE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       sweep_pending <= 1'b0;
     end else begin
-      active <= 1'b1;
       if (eop_accept) begin
         sweep_pending <= 1'b1;
       end else if (sweep_start) begin
@@ -219,6 +256,17 @@ module ecr_sorter (
     .full            (full)
   );
 
+  // Pipeline empty, a cycle ahead
+  // The sweep may start once nothing is left in R, C, U or W. A run accepted now or standing in R, C or U
+  // keeps the flag low for the next cycle, so the drain reads it from a register of its own.
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pipeline_empty <= 1'b1;
+    end else begin
+      pipeline_empty <= !(accept || r_valid || c_valid || u_valid);
+    end
+  end
+
   // Drain and sweep
   ecr_bitmap_search u_search (
     .clk          (clk_out),
@@ -239,7 +287,7 @@ module ecr_sorter (
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
     .sweep_pending       (sweep_pending),
-    .pipeline_empty      (!(r_valid || c_valid || u_valid || w_valid || (|b_write))),
+    .pipeline_empty      (pipeline_empty),
     .full_set            (w_valid && w_full),
     .search_soon         (search_soon),
     .search_use_nonempty (search_use_nonempty),
@@ -263,6 +311,7 @@ module ecr_sorter (
     .sweep_start         (sweep_start),
     .sweep_running       (sweep_running),
     .busy                (drain_busy),
+    .busy_soon           (drain_busy_soon),
     .finish_soon         (finish_soon),
     .spill_empty         (!spill_not_empty),
     .marker_request      (marker_request),
@@ -288,51 +337,173 @@ module ecr_sorter (
   // directory pipeline's test group from growing.
   always_ff @(posedge clk_out or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      b_write <= 8'd0;
-      b_read <= 8'd0;
+      b_write_north <= 4'd0;
+      b_read_north <= 4'd0;
     end else begin
-      b_write <= write_select;
-      b_read <= read_request & ~write_select;
+      b_write_north <= write_select[3:0];
+      b_read_north <= read_request[3:0] & ~write_select[3:0];
     end
   end
 
-  ecr_clock_gate u_gate_b_write (
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      b_write_south <= 4'd0;
+      b_read_south <= 4'd0;
+    end else begin
+      b_write_south <= write_select[7:4];
+      b_read_south <= read_request[7:4] & ~write_select[7:4];
+    end
+  end
+
+  assign b_write = {b_write_south, b_write_north};
+  assign b_read = {b_read_south, b_read_north};
+
+  // Word, bucket and read address, one copy per strip pair
+  // Each copy is placed at its pair's mouth and drives only the four channels behind it. The copies hold
+  // equal values, so keep stops synthesis from merging them back into one register.
+  ecr_clock_gate u_gate_b_write_north (
     .clk         (clk_out),
     .enable      (u_valid),
     .test_enable (scan_en),
-    .gated_clk   (b_write_clk)
+    .gated_clk   (b_write_clk_north)
   );
 
-  always_ff @(posedge b_write_clk) begin
-    b_bucket <= u_bucket;
-    b_word <= u_word;
+  (* keep *)
+  always_ff @(posedge b_write_clk_north) begin
+    b_bucket_north <= u_bucket;
+    b_word_north <= u_word;
   end
 
-  ecr_clock_gate u_gate_b_read (
+  ecr_clock_gate u_gate_b_write_south (
     .clk         (clk_out),
-    .enable      (read_valid),
+    .enable      (u_valid),
     .test_enable (scan_en),
-    .gated_clk   (b_read_clk)
+    .gated_clk   (b_write_clk_south)
   );
 
-  always_ff @(posedge b_read_clk) begin
-    b_read_addr <= read_addr;
+  (* keep *)
+  always_ff @(posedge b_write_clk_south) begin
+    b_bucket_south <= u_bucket;
+    b_word_south <= u_word;
   end
+
+  ecr_clock_gate u_gate_b_read_north (
+    .clk         (clk_out),
+    .enable      (|read_request[3:0]),
+    .test_enable (scan_en),
+    .gated_clk   (b_read_clk_north)
+  );
+
+  (* keep *)
+  always_ff @(posedge b_read_clk_north) begin
+    b_read_addr_north <= read_addr;
+  end
+
+  ecr_clock_gate u_gate_b_read_south (
+    .clk         (clk_out),
+    .enable      (|read_request[7:4]),
+    .test_enable (scan_en),
+    .gated_clk   (b_read_clk_south)
+  );
+
+  (* keep *)
+  always_ff @(posedge b_read_clk_south) begin
+    b_read_addr_south <= read_addr;
+  end
+
+  // Pair clock gates
+  // Both clocks of a strip pair, the bank and access side on clk_dir and the read side on clk_out, pass
+  // through one gate per pair at its mouth. An enable is registered, so it has to cover the cycle after
+  // the one it is computed in. The access side must run whenever a channel gate behind it is open:
+  // access_coming (u_valid or a busy drain), access_enable (u_valid or a read request a cycle before,
+  // and a read request implies a busy drain) and bank_req (stage B a cycle before). c_valid is u_valid
+  // a cycle early, and busy_soon covers a drain leaving IDLE. The read side must run for the edge that
+  // raises read_enable and the one that loads the read register, one and two cycles after stage B. In
+  // MBIST mode both stay open, and they reset open, so the banks' hold synchronizers and BIST stages see
+  // every edge there as before. Outside MBIST those flops hold their reset values.
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dir_enable_north <= 1'b1;
+    end else begin
+      dir_enable_north <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_north) | (|b_read_north);
+    end
+  end
+
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dir_enable_south <= 1'b1;
+    end else begin
+      dir_enable_south <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_south) | (|b_read_south);
+    end
+  end
+
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_follow_north <= 1'b0;
+      out_enable_north <= 1'b1;
+    end else begin
+      read_follow_north <= |b_read_north;
+      out_enable_north <= mbist_mode | (|b_read_north) | read_follow_north;
+    end
+  end
+
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_follow_south <= 1'b0;
+      out_enable_south <= 1'b1;
+    end else begin
+      read_follow_south <= |b_read_south;
+      out_enable_south <= mbist_mode | (|b_read_south) | read_follow_south;
+    end
+  end
+
+  ecr_clock_gate u_gate_dir_north (
+    .clk         (clk_dir),
+    .enable      (dir_enable_north),
+    .test_enable (scan_en),
+    .gated_clk   (clk_dir_north)
+  );
+
+  ecr_clock_gate u_gate_dir_south (
+    .clk         (clk_dir),
+    .enable      (dir_enable_south),
+    .test_enable (scan_en),
+    .gated_clk   (clk_dir_south)
+  );
+
+  ecr_clock_gate u_gate_out_north (
+    .clk         (clk_out),
+    .enable      (out_enable_north),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out_north)
+  );
+
+  ecr_clock_gate u_gate_out_south (
+    .clk         (clk_out),
+    .enable      (out_enable_south),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out_south)
+  );
+
+  assign bank_clk_north = clk_dir_north;
+  assign bank_clk_south = clk_dir_south;
 
   // Bank channels
   for (genvar k = 0; k < 8; k++) begin : g_bank
+    localparam bit SOUTH = (k >= 4);
+
     ecr_bank_channel u_channel (
-      .clk_dir       (clk_dir),
-      .clk_out       (clk_out),
+      .clk_dir       (SOUTH ? clk_dir_south : clk_dir_north),
+      .clk_out       (SOUTH ? clk_out_south : clk_out_north),
       .rst_n         (rst_core_n),
       .scan_en       (scan_en),
       .access_soon   (u_valid | read_request[k]),
       .access_coming (u_valid | drain_busy),
       .write         (b_write[k]),
       .read          (b_read[k]),
-      .write_addr    (b_bucket),
-      .read_addr     (b_read_addr),
-      .write_data    (b_word),
+      .write_addr    (SOUTH ? b_bucket_south : b_bucket_north),
+      .read_addr     (SOUTH ? b_read_addr_south : b_read_addr_north),
+      .write_data    (SOUTH ? b_word_south : b_word_north),
       .bank_req      (bank_req[k]),
       .bank_write    (bank_write[k]),
       .bank_addr     (bank_addr[k]),
@@ -347,6 +518,64 @@ module ecr_sorter (
     );
   end
 
+  // Second read stage at the mouths
+  // Each drained word is registered once more at its pair's mouth, so the output select reads flops in
+  // the east column. The word arrives here a cycle after the channel's read register took it, and the
+  // bank's read register stays reserved until the output takes the word from here. The north stage runs
+  // on clk_dir and the south one on clk_full, which keeps the four test groups within 15% of each other
+  // in flop count.
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      arrived_north <= 4'd0;
+    end else begin
+      arrived_north <= channel_arriving[3:0];
+    end
+  end
+
+  always_ff @(posedge clk_full or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      arrived_south <= 4'd0;
+    end else begin
+      arrived_south <= channel_arriving[7:4];
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_mouth_north
+    logic        mouth_clk;
+    logic [63:0] read_word_north;
+
+    ecr_clock_gate u_gate_mouth_north (
+      .clk         (clk_dir),
+      .enable      (arrived_north[k]),
+      .test_enable (scan_en),
+      .gated_clk   (mouth_clk)
+    );
+
+    always_ff @(posedge mouth_clk) begin
+      read_word_north <= channel_data[k];
+    end
+
+    assign mouth_data[k] = read_word_north;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_mouth_south
+    logic        mouth_clk;
+    logic [63:0] read_word_south;
+
+    ecr_clock_gate u_gate_mouth_south (
+      .clk         (clk_full),
+      .enable      (arrived_south[k]),
+      .test_enable (scan_en),
+      .gated_clk   (mouth_clk)
+    );
+
+    always_ff @(posedge mouth_clk) begin
+      read_word_south <= channel_data[k + 4];
+    end
+
+    assign mouth_data[k + 4] = read_word_south;
+  end
+
   // Drained words wait in the read registers
   ecr_read_order u_read_order (
     .clk        (clk_out),
@@ -355,8 +584,8 @@ module ecr_sorter (
     .read_valid (read_valid),
     .grant      (grant),
     .grant_bank (read_bank),
-    .arrived    (channel_arriving),
-    .read_data  (channel_data),
+    .arrived    ({arrived_south, arrived_north}),
+    .read_data  (mouth_data),
     .held       (held),
     .free_next  (free_next),
     .word_valid (drain_valid),
@@ -390,7 +619,7 @@ module ecr_sorter (
     .spill_not_empty (spill_not_empty),
     .spill_head      (spill_head),
     .spill_pop       (spill_pop),
-    .drain_arriving  (channel_arriving),
+    .drain_arriving  ({arrived_south, arrived_north}),
     .drain_valid     (drain_valid),
     .drain_word      (drain_word),
     .drain_take      (drain_take),
@@ -422,6 +651,19 @@ module ecr_sorter (
     end
   end
 
+  // The registered ready and pipeline flag never claim more than the pipeline's state in the same cycle.
+  always_ff @(posedge clk_dir) begin
+    if (rst_core_n) begin
+      if (run_ready) begin
+        assert (!sweep_pending && !sweep_running
+                && spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid) < 4'(SPILL_QUEUE_DEPTH));
+      end
+      if (pipeline_empty) begin
+        assert (!(r_valid || c_valid || u_valid || w_valid || (|b_write)));
+      end
+    end
+  end
+
   logic       check_ready;
 
   always_ff @(posedge clk_out or negedge rst_core_n) begin
@@ -436,6 +678,48 @@ module ecr_sorter (
     if (rst_core_n && check_ready) begin
       assert ((bank_req & bank_write) == b_write_q);
       assert ((bank_req & ~bank_write) == b_read_q);
+    end
+  end
+
+  // Pair clock gates
+  // A channel's gates and its bank must never want an edge that its pair gate holds back. On the access
+  // side that is the channel's own control gate enable, an access presented by stage B and a bank
+  // request at the macro pins. On the read side it is a read about to raise read_enable and a word
+  // arriving in the read register. In MBIST mode both gates of each pair are open.
+  logic [7:0] access_enable_q;
+  logic [7:0] dir_open;
+  logic [7:0] out_open;
+
+  always_ff @(posedge clk_dir) begin
+    access_enable_q <= {8{u_valid}} | read_request;
+  end
+
+  assign dir_open = {{4{dir_enable_south}}, {4{dir_enable_north}}};
+  assign out_open = {{4{out_enable_south}}, {4{out_enable_north}}};
+
+  always_ff @(posedge clk_dir) begin
+    if (rst_core_n && check_ready) begin
+      for (int k = 0; k < 8; k++) begin
+        if (u_valid || drain_busy || access_enable_q[k] || bank_req[k] || b_write[k] || b_read[k]) begin
+          assert (dir_open[k]);
+        end
+      end
+      if (mbist_mode) begin
+        assert (dir_enable_north && dir_enable_south);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_out) begin
+    if (rst_core_n && check_ready) begin
+      for (int k = 0; k < 8; k++) begin
+        if ((bank_req[k] && !bank_write[k]) || channel_arriving[k]) begin
+          assert (out_open[k]);
+        end
+      end
+      if (mbist_mode) begin
+        assert (out_enable_north && out_enable_south);
+      end
     end
   end
 `endif
