@@ -29,6 +29,7 @@
     "rtl/ecr_spi.sv",
     "rtl/ecr_registers.sv",
     "rtl/ecr_mbist.sv",
+    "rtl/ecr_mbist_pair.sv",
     "rtl/ecr_core.sv",
     "rtl/ecr_chip.sv"
   ],

@@ -15,7 +15,10 @@ release-1.0, signed off as far as it goes in run signoff-2.
 These notes describe release 1.0. The design has changed since, and the next release will bring them up
 to date: a run now reaches its bank 9 core cycles after the eviction that closes it (8 in release 1.0),
 ``eg_clk`` leaves from the clock net of the ``eg_data`` registers, and the scan chains hold 250 lockup
-latches. The figures of the current layout (run route-6) are in the README.
+latches. MBIST takes three ``clk`` cycles more than in release 1.0 (10,260 from the start of the march to
+done, against 10,257), because the controller's outputs now leave registers and each strip pair's banks
+take them through one more register stage at the pair's mouth. The figures of the current layout (run
+route-6) are in the README.
 
 Pads
 ----

@@ -119,6 +119,24 @@ module ecr_core #(
   logic        bist_dir_a_men;
   logic        bist_dir_b_men;
   logic        bist_bank_men;
+  logic        north_bist_en;
+  logic        north_bist_hold;
+  logic        north_bist_men;
+  logic        north_bist_wen;
+  logic        north_bist_ren;
+  logic [8:0]  north_bist_addr;
+  logic        north_bist_data;
+  logic        north_bist_expect;
+  logic [3:0]  north_bank_fail;
+  logic        south_bist_en;
+  logic        south_bist_hold;
+  logic        south_bist_men;
+  logic        south_bist_wen;
+  logic        south_bist_ren;
+  logic [8:0]  south_bist_addr;
+  logic        south_bist_data;
+  logic        south_bist_expect;
+  logic [3:0]  south_bank_fail;
   logic [7:0]  bank_bist_active;
   logic [7:0]  bank_bist_read;
   logic [7:0]  bank_bist_expect;
@@ -380,9 +398,58 @@ module ecr_core #(
     .dir_a_men   (bist_dir_a_men),
     .dir_b_men   (bist_dir_b_men),
     .bank_men    (bist_bank_men),
-    .port_fail   ({bank_bist_fail, dir_b_fail, dir_a_fail, fifo_b_fail, fifo_a_fail}),
+    .port_fail   ({south_bank_fail, north_bank_fail, dir_b_fail, dir_a_fail, fifo_b_fail, fifo_a_fail}),
     .fail        (mbist_fail),
     .done        (mbist_done)
+  );
+
+  // MBIST stages at the strip pair mouths, banks 0 to 3 north and 4 to 7 south
+  ecr_mbist_pair u_mbist_north (
+    .clk           (clk_g2),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .bist_en       (bist_en),
+    .bist_hold     (bist_hold),
+    .bist_men      (bist_bank_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_expect   (bist_expect),
+    .bank_fail     (bank_bist_fail[3:0]),
+    .bist_en_q     (north_bist_en),
+    .bist_hold_q   (north_bist_hold),
+    .bist_men_q    (north_bist_men),
+    .bist_wen_q    (north_bist_wen),
+    .bist_ren_q    (north_bist_ren),
+    .bist_addr_q   (north_bist_addr),
+    .bist_data_q   (north_bist_data),
+    .bist_expect_q (north_bist_expect),
+    .bank_fail_q   (north_bank_fail)
+  );
+
+  ecr_mbist_pair u_mbist_south (
+    .clk           (clk_g2),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .bist_en       (bist_en),
+    .bist_hold     (bist_hold),
+    .bist_men      (bist_bank_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_expect   (bist_expect),
+    .bank_fail     (bank_bist_fail[7:4]),
+    .bist_en_q     (south_bist_en),
+    .bist_hold_q   (south_bist_hold),
+    .bist_men_q    (south_bist_men),
+    .bist_wen_q    (south_bist_wen),
+    .bist_ren_q    (south_bist_ren),
+    .bist_addr_q   (south_bist_addr),
+    .bist_data_q   (south_bist_data),
+    .bist_expect_q (south_bist_expect),
+    .bank_fail_q   (south_bank_fail)
   );
 
   // SRAMs
@@ -443,14 +510,14 @@ module ecr_core #(
     .addr             (bank_addr[0]),
     .wdata            (bank_wdata[0]),
     .rdata            (bank_rdata[0]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (north_bist_en),
+    .bist_hold        (north_bist_hold),
+    .bist_men         (north_bist_men),
+    .bist_wen         (north_bist_wen),
+    .bist_ren         (north_bist_ren),
+    .bist_addr        (north_bist_addr),
+    .bist_data        (north_bist_data),
+    .bist_expect      (north_bist_expect),
     .bist_active      (bank_bist_active[0]),
     .bist_read        (bank_bist_read[0]),
     .bist_read_expect (bank_bist_expect[0])
@@ -465,14 +532,14 @@ module ecr_core #(
     .addr             (bank_addr[1]),
     .wdata            (bank_wdata[1]),
     .rdata            (bank_rdata[1]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (north_bist_en),
+    .bist_hold        (north_bist_hold),
+    .bist_men         (north_bist_men),
+    .bist_wen         (north_bist_wen),
+    .bist_ren         (north_bist_ren),
+    .bist_addr        (north_bist_addr),
+    .bist_data        (north_bist_data),
+    .bist_expect      (north_bist_expect),
     .bist_active      (bank_bist_active[1]),
     .bist_read        (bank_bist_read[1]),
     .bist_read_expect (bank_bist_expect[1])
@@ -487,14 +554,14 @@ module ecr_core #(
     .addr             (bank_addr[2]),
     .wdata            (bank_wdata[2]),
     .rdata            (bank_rdata[2]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (north_bist_en),
+    .bist_hold        (north_bist_hold),
+    .bist_men         (north_bist_men),
+    .bist_wen         (north_bist_wen),
+    .bist_ren         (north_bist_ren),
+    .bist_addr        (north_bist_addr),
+    .bist_data        (north_bist_data),
+    .bist_expect      (north_bist_expect),
     .bist_active      (bank_bist_active[2]),
     .bist_read        (bank_bist_read[2]),
     .bist_read_expect (bank_bist_expect[2])
@@ -509,14 +576,14 @@ module ecr_core #(
     .addr             (bank_addr[3]),
     .wdata            (bank_wdata[3]),
     .rdata            (bank_rdata[3]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (north_bist_en),
+    .bist_hold        (north_bist_hold),
+    .bist_men         (north_bist_men),
+    .bist_wen         (north_bist_wen),
+    .bist_ren         (north_bist_ren),
+    .bist_addr        (north_bist_addr),
+    .bist_data        (north_bist_data),
+    .bist_expect      (north_bist_expect),
     .bist_active      (bank_bist_active[3]),
     .bist_read        (bank_bist_read[3]),
     .bist_read_expect (bank_bist_expect[3])
@@ -531,14 +598,14 @@ module ecr_core #(
     .addr             (bank_addr[4]),
     .wdata            (bank_wdata[4]),
     .rdata            (bank_rdata[4]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (south_bist_en),
+    .bist_hold        (south_bist_hold),
+    .bist_men         (south_bist_men),
+    .bist_wen         (south_bist_wen),
+    .bist_ren         (south_bist_ren),
+    .bist_addr        (south_bist_addr),
+    .bist_data        (south_bist_data),
+    .bist_expect      (south_bist_expect),
     .bist_active      (bank_bist_active[4]),
     .bist_read        (bank_bist_read[4]),
     .bist_read_expect (bank_bist_expect[4])
@@ -553,14 +620,14 @@ module ecr_core #(
     .addr             (bank_addr[5]),
     .wdata            (bank_wdata[5]),
     .rdata            (bank_rdata[5]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (south_bist_en),
+    .bist_hold        (south_bist_hold),
+    .bist_men         (south_bist_men),
+    .bist_wen         (south_bist_wen),
+    .bist_ren         (south_bist_ren),
+    .bist_addr        (south_bist_addr),
+    .bist_data        (south_bist_data),
+    .bist_expect      (south_bist_expect),
     .bist_active      (bank_bist_active[5]),
     .bist_read        (bank_bist_read[5]),
     .bist_read_expect (bank_bist_expect[5])
@@ -575,14 +642,14 @@ module ecr_core #(
     .addr             (bank_addr[6]),
     .wdata            (bank_wdata[6]),
     .rdata            (bank_rdata[6]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (south_bist_en),
+    .bist_hold        (south_bist_hold),
+    .bist_men         (south_bist_men),
+    .bist_wen         (south_bist_wen),
+    .bist_ren         (south_bist_ren),
+    .bist_addr        (south_bist_addr),
+    .bist_data        (south_bist_data),
+    .bist_expect      (south_bist_expect),
     .bist_active      (bank_bist_active[6]),
     .bist_read        (bank_bist_read[6]),
     .bist_read_expect (bank_bist_expect[6])
@@ -597,14 +664,14 @@ module ecr_core #(
     .addr             (bank_addr[7]),
     .wdata            (bank_wdata[7]),
     .rdata            (bank_rdata[7]),
-    .bist_en          (bist_en),
-    .bist_hold        (bist_hold),
-    .bist_men         (bist_bank_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_data        (bist_data),
-    .bist_expect      (bist_expect),
+    .bist_en          (south_bist_en),
+    .bist_hold        (south_bist_hold),
+    .bist_men         (south_bist_men),
+    .bist_wen         (south_bist_wen),
+    .bist_ren         (south_bist_ren),
+    .bist_addr        (south_bist_addr),
+    .bist_data        (south_bist_data),
+    .bist_expect      (south_bist_expect),
     .bist_active      (bank_bist_active[7]),
     .bist_read        (bank_bist_read[7]),
     .bist_read_expect (bank_bist_expect[7])

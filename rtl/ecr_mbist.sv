@@ -1,9 +1,10 @@
 // MBIST controller, March C- on every SRAM port used in functional mode
 // After the core reset in MBIST mode we raise bist_hold, switch the macros to their BIST ports, and run
 // March C- with solid backgrounds. Port A of the FIFO and the directory runs together with the banks, then
-// port B of both. Each memory registers our outputs beside its pins and compares its own reads, and we
-// collect the twelve sticky fail bits. The macros are handed back with the same hold margin, then done
-// is set.
+// port B of both. Every output leaves a register. The FIFO and the directory take them directly, and each
+// strip pair's banks through one more register stage at the pair's mouth. Each memory registers its BIST
+// inputs beside its pins and compares its own reads, and we collect the twelve sticky fail bits. The
+// macros are handed back with the same hold margin, then done is set.
 module ecr_mbist (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,18 +27,21 @@ module ecr_mbist (
   output logic        done
 );
 
-  // Hold margin around BIST_EN, in clk edges from the one that raises bist_hold (edge 0). The wrappers'
-  // synchronized hold is up at edge 2, so functional MEN is low from the access sampled at edge 3. Our
-  // bist_en rises at edge 4 and the macros' BIST_EN flops follow at edge 5, which gives three cycles of
-  // low MEN (edges 3, 4 and 5) before the change, where the datasheet asks for two. On the way out
-  // bist_en falls at edge 0 and BIST_EN at edge 1, bist_hold falls at edge 4 and the synchronized hold at
-  // edge 6, so MEN stays low for five cycles (edges 2 to 6) after the change.
+  // Hold margin around BIST_EN, in clk edges from the one that raises bist_hold (edge 0), as the FIFO and
+  // the directory see it. Their synchronized hold is up at edge 2, so functional MEN is low from the
+  // access sampled at edge 3. Our bist_en rises at edge 4 and the macros' BIST_EN flops follow at edge 5,
+  // which gives three cycles of low MEN (edges 3, 4 and 5) before the change, where the datasheet asks
+  // for two. On the way out bist_en falls at edge 0 and BIST_EN at edge 1, bist_hold falls at edge 4 and
+  // the synchronized hold at edge 6, so MEN stays low for five cycles (edges 2 to 6) after the change.
+  // The pair stages delay hold, enable and accesses alike, so the banks get the same margins one edge
+  // later.
   localparam int HOLD_CYCLES = 4;
   localparam int ENABLE_CYCLES = 2;
 
-  // Last read issued in cycle 0: local stage at edge 1, macro at edge 2, capture at edge 3, the memory's
-  // fail bit at edge 4 and our copy at edge 5.
-  localparam int COMPARE_CYCLES = 5;
+  // Last read issued in cycle 0, to a bank: our access register at edge 1, pair stage at edge 2, bank
+  // stage at edge 3, macro at edge 4, the channel's read register at edge 5 and its fail bit at edge 6,
+  // the pair stage's copy at edge 7 and ours at edge 8. The FIFO and the directory are two edges earlier.
+  localparam int COMPARE_CYCLES = 8;
   localparam logic [8:0] LAST_ADDRESS = 9'd511;
 
   typedef enum logic [2:0] {
@@ -53,7 +57,7 @@ module ecr_mbist (
   logic        mbist_mode_q;
   logic        control_clk;
   state_t      state_q;
-  logic [2:0]  wait_q;
+  logic [3:0]  wait_q;
   logic        phase_q;
   logic [2:0]  element_q;
   logic        op_q;
@@ -61,6 +65,16 @@ module ecr_mbist (
   logic        bist_en_q;
   logic        bist_hold_q;
   logic        done_q;
+  logic        fifo_a_men_q;
+  logic        fifo_b_men_q;
+  logic        dir_a_men_q;
+  logic        dir_b_men_q;
+  logic        bank_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [8:0]  bist_addr_q;
+  logic        bist_data_q;
+  logic        bist_expect_q;
   logic [11:0] fail_q;
   logic        two_ops;
   logic        descending;
@@ -101,7 +115,7 @@ module ecr_mbist (
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      wait_q <= 3'd0;
+      wait_q <= 4'd0;
       phase_q <= 1'b0;
       element_q <= 3'd0;
       op_q <= 1'b0;
@@ -114,25 +128,25 @@ module ecr_mbist (
         IDLE: begin
           if (mbist_mode) begin
             state_q <= HOLD_LEAD;
-            wait_q <= 3'd0;
+            wait_q <= 4'd0;
             bist_hold_q <= 1'b1;
           end
         end
 
         HOLD_LEAD: begin
-          wait_q <= wait_q + 3'd1;
-          if (wait_q == 3'(HOLD_CYCLES - 1)) begin
+          wait_q <= wait_q + 4'd1;
+          if (wait_q == 4'(HOLD_CYCLES - 1)) begin
             state_q <= ENABLE_LEAD;
-            wait_q <= 3'd0;
+            wait_q <= 4'd0;
             bist_en_q <= 1'b1;
           end
         end
 
         ENABLE_LEAD: begin
-          wait_q <= wait_q + 3'd1;
-          if (wait_q == 3'(ENABLE_CYCLES - 1)) begin
+          wait_q <= wait_q + 4'd1;
+          if (wait_q == 4'(ENABLE_CYCLES - 1)) begin
             state_q <= MARCH;
-            wait_q <= 3'd0;
+            wait_q <= 4'd0;
           end
         end
 
@@ -158,17 +172,17 @@ module ecr_mbist (
 
         // Reads still in the memories' compare pipelines finish before BIST_EN falls.
         ENABLE_TAIL: begin
-          wait_q <= wait_q + 3'd1;
-          if (wait_q == 3'(COMPARE_CYCLES + ENABLE_CYCLES - 1)) begin
+          wait_q <= wait_q + 4'd1;
+          if (wait_q == 4'(COMPARE_CYCLES + ENABLE_CYCLES - 1)) begin
             state_q <= HOLD_TAIL;
-            wait_q <= 3'd0;
+            wait_q <= 4'd0;
             bist_en_q <= 1'b0;
           end
         end
 
         HOLD_TAIL: begin
-          wait_q <= wait_q + 3'd1;
-          if (wait_q == 3'(HOLD_CYCLES - 1)) begin
+          wait_q <= wait_q + 4'd1;
+          if (wait_q == 4'(HOLD_CYCLES - 1)) begin
             state_q <= FINISHED;
             bist_hold_q <= 1'b0;
             done_q <= 1'b1;
@@ -180,27 +194,56 @@ module ecr_mbist (
     end
   end
 
-  // Port access
+  // Access registers
+  // These wires cross the central band to the pair stages, the FIFO and the directory, so no logic is
+  // left behind them. Each access leaves a cycle after the sequencer issues it, one cycle behind bist_en
+  // and bist_hold, and the counts above include that cycle.
   assign access = (state_q == MARCH);
   assign fifo_in_range = ~address_q[8];
-  assign fifo_a_men = access & ~phase_q & fifo_in_range;
-  assign fifo_b_men = access & phase_q & fifo_in_range;
-  assign dir_a_men = access & ~phase_q;
-  assign dir_b_men = access & phase_q;
-  assign bank_men = access & ~phase_q;
-  assign bist_wen = ~op_read;
-  assign bist_ren = op_read;
-  assign bist_addr = address_q;
-  assign bist_data = op_data;
-  assign bist_expect = read_value;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_a_men_q <= 1'b0;
+      fifo_b_men_q <= 1'b0;
+      dir_a_men_q <= 1'b0;
+      dir_b_men_q <= 1'b0;
+      bank_men_q <= 1'b0;
+    end else begin
+      fifo_a_men_q <= access & ~phase_q & fifo_in_range;
+      fifo_b_men_q <= access & phase_q & fifo_in_range;
+      dir_a_men_q <= access & ~phase_q;
+      dir_b_men_q <= access & phase_q;
+      bank_men_q <= access & ~phase_q;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    bist_wen_q <= ~op_read;
+    bist_ren_q <= op_read;
+    bist_addr_q <= address_q;
+    bist_data_q <= op_data;
+    bist_expect_q <= read_value;
+  end
+
+  assign fifo_a_men = fifo_a_men_q;
+  assign fifo_b_men = fifo_b_men_q;
+  assign dir_a_men = dir_a_men_q;
+  assign dir_b_men = dir_b_men_q;
+  assign bank_men = bank_men_q;
+  assign bist_wen = bist_wen_q;
+  assign bist_ren = bist_ren_q;
+  assign bist_addr = bist_addr_q;
+  assign bist_data = bist_data_q;
+  assign bist_expect = bist_expect_q;
   assign bist_en = bist_en_q;
 
   // bist_hold and done cross into other clock domains, so both come straight from a register.
   assign bist_hold = bist_hold_q;
 
   // Fail bits
-  // The memories keep the sticky bits. We copy them every cycle, which gives the SPI and egress readers
-  // one register here instead of paths from the memory strips.
+  // The memories keep the sticky bits, and the banks' bits come through their pair stage. We copy them
+  // every cycle, which gives the SPI and egress readers one register here instead of paths from the
+  // memory strips.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 12'd0;
