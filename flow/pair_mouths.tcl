@@ -1,0 +1,77 @@
+# Per-pair copies and gates at the mouth of each strip pair's channel
+
+source [file join $::env(FLOW_DIR) setup.tcl]
+
+# Stage B's write copies, the pair clock gates and the MBIST pair stages
+# drive the four channels of one strip pair. Global placement pulls them
+# towards the middle of their loads, half way down the channel, so they
+# are moved to the channel's east end, where the wires from the east
+# column arrive, and fenced there for legalization.
+set block [ecr_block]
+set halo 10.0
+set row_height 3.78
+lassign [ecr_core_box] core_llx core_lly
+
+foreach {side first} {north 0 south 4} {
+  set cells {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp "^u_core\\..*$side" $name] && [[$inst getMaster] getType] eq "CORE"
+        && [$inst getGroup] eq "NULL"} {
+      lappend cells $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
+    }
+  }
+  if {[llength $cells] == 0} {
+    utl::error FLW 70 "No $side pair cells found"
+  }
+
+  # Channel between the pair's two bank rows, and its east end
+  set east 0.0
+  set tops {}
+  set bottoms {}
+  foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
+    set index [ecr_trailing_index $bank]
+    if {$index < $first || $index > $first + 3} {
+      continue
+    }
+    set box [$bank getBBox]
+    set east [expr {max($east, [ecr_microns [$box xMax]])}]
+    lappend tops [ecr_microns [$box yMax]]
+    lappend bottoms [ecr_microns [$box yMin]]
+  }
+  set channel_lly [lindex [lsort -real $tops] 0]
+  set channel_ury [lindex [lsort -real $bottoms] end]
+  if {[llength $tops] != 4 || $channel_ury <= $channel_lly} {
+    utl::error FLW 71 "No channel found between the $side pair's bank rows"
+  }
+
+  # Box at half density across the east column, centred on the channel
+  lassign [ecr_core_box] - - core_urx
+  set llx [expr {$east + $halo}]
+  set urx [expr {$core_urx - $halo}]
+  set height [expr {max($channel_ury - $channel_lly - 2.0 * $halo, 2.0 * $area / ($urx - $llx))}]
+  set centre [expr {($channel_lly + $channel_ury) / 2.0}]
+  set lly [expr {$centre - $height / 2.0}]
+  set ury [expr {$centre + $height / 2.0}]
+  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
+  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
+  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
+  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
+
+  set region [odb::dbRegion_create $block ${side}_mouth]
+  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${side}_mouth]
+  foreach cell $cells {
+    $group addInst $cell
+    lassign [$cell getLocation] x y
+    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
+  }
+  utl::info FLW 72 "$side pair: [llength $cells] cells at the mouth, x [format %.1f $llx] to [format %.1f $urx],\
+    y [format %.1f $lly] to [format %.1f $ury]"
+}
