@@ -14,13 +14,14 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 .PHONY: cts route finish eco gds signoff picture
 .DELETE_ON_ERROR:
 
-# The tree stage builds and balances the tree. The clock pins that sit ahead
-# of a local tree of their own are then tapped (flow/cts_taps.tcl), in a
-# session with the slow corner alone, because with both corners loaded the
-# timer read the divider's output slew as 0.85 ns where one corner gives
-# 0.11 ns. The modes are then repaired in turn, setup in a session with the
-# slow corner alone. Setup is repaired in the functional, capture and shift
-# modes first (shift times the scan_en and
+# The tree stage builds the tree, sizes its buffers and balances its
+# branches. The clock pins that sit ahead of a local tree of their own are
+# then tapped, the divider's on a feed of its own from the group 3 mux
+# (flow/cts_taps.tcl), in a session with the slow corner alone, because with
+# both corners loaded the timer read the divider's output slew as 0.85 ns
+# where one corner gives 0.11 ns. The modes are then repaired in turn, setup
+# in a session with the slow corner alone. Setup is repaired in the
+# functional, capture and shift modes first (shift times the scan_en and
 # scan-mode reset trees, which the functional mode holds constant). Hold is
 # then repaired in every mode with both corners loaded (slow_fast), so that
 # hold cells keep off paths whose setup the slow corner needs: in run cts-5,

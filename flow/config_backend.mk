@@ -7,10 +7,10 @@ include $(BACKEND_DIR)/config.mk
 # The IHP cells allow a fanout of 8, which binds the tree's leaf clusters too.
 # The tree stage is flow/cts_build.tcl, which reads CTS_ARGS whole.
 # Buffers every 200 um keep the branches from the hub to 7 levels or so,
-# where 100 um gave up to 5.5 ns of insertion delay. Level balancing puts
-# as many buffers ahead of the free registers as a root gate and its
-# subtree put ahead of the gated ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# where 100 um gave up to 5.5 ns of insertion delay. The tree builder works
+# with sg13g2_buf_16 throughout, and flow/cts_balance.tcl then sizes every
+# buffer to its loads and balances the branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 8 -distance_between_buffers 200 -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
 # Setup passes after hold repair would otherwise take out the hold buffers of

@@ -1,7 +1,9 @@
-# Clock tree stage: hub, tree, leaf balance and the constraints on the tree
+# Clock tree stage: hub, tree, buffer sizes, branch balance and the constraints on the tree
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 source [file join $::env(FLOW_DIR) cts_hub.tcl]
 
 # Tree
@@ -17,7 +19,7 @@ utl::redirectFileBegin $::env(REPORTS_DIR)/4_1_clock_tree.rpt
 source [file join $::env(FLOW_DIR) cts_skew.tcl]
 utl::redirectFileEnd
 
-# Fanout, then group balance
+# Fanout, then sizes and branch balance
 source [file join $::env(FLOW_DIR) cts_fanout.tcl]
 source [file join $::env(FLOW_DIR) cts_balance.tcl]
 

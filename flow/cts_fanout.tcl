@@ -2,10 +2,10 @@
 
 # The tree builder left a few clock nets with up to 30 loads (gated branches
 # in the bank channels and the BIST stages), above the cells' fanout limit
-# of 8. Each such net gets sg13g2_buf_8 buffers, one per eight loads taken
+# of 8. Each such net gets sg13g2_buf_4 buffers, one per eight loads taken
 # in order along the net's longer side, at the middle of their loads.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set split_nets 0
 set split_buffers 0
 foreach net [$block getNets] {

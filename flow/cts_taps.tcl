@@ -144,35 +144,12 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] 
 set neighbour_mean [::ecr_mean [lmap pin $neighbours {get_property $pin arrival_max_rise}]]
 puts [format "Egress neighbours: %d group 3 registers, mean %.3f ns" [llength $neighbours] $neighbour_mean]
 
-# Divider clock, functional mode
-::ecr_tap [$divider findITerm CLK] $egress_root {::ecr_mean [::ecr_register_arrivals clk_div2]} \
-  $neighbour_mean "divider" 400.0
-
-# Divider mux test input, scan mode. The tree below the mux is the same in
-# both modes, and the group 3 tree carries the test clock in scan, so the
-# mux's A0 arc stands in for its A1 arc.
-proc ::ecr_divider_scan_arrival {mux} {
-  set below [expr {[::ecr_mean [::ecr_register_arrivals clk_div2]] - [::ecr_arrival [$mux findITerm A0]]}]
-  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
-}
-::ecr_tap [$divider_mux findITerm A1] $egress_root [list ::ecr_divider_scan_arrival $divider_mux] \
-  [dict get $group_means g3] "divider mux, scan input" 400.0
-
-# Ingress mux test input, scan mode
-# The ingress root sits at the west edge beside its pad, and in scan and
-# MBIST it takes the group 1 clock.
-set ingress_mux [$block findInst u_core.u_clock_hub.u_mux_ing.u_cell]
-proc ::ecr_ingress_scan_arrival {mux} {
-  set below [expr {[::ecr_mean [::ecr_register_arrivals ing_clk]] - [::ecr_arrival [$mux findITerm A0]]}]
-  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
-}
-::ecr_tap [$ingress_mux findITerm A1] $ingress_root [list ::ecr_ingress_scan_arrival $ingress_mux] \
-  [dict get $group_means g1] "ingress mux, scan input" 1200.0
-
 # Egress clock output
 # eg_clk leaves from the leaf net that clocks the eg_data registers
 # closest to its pad, so that the output hold at the pins does not depend
-# on a clock wire across the east column.
+# on a clock wire across the east column. This goes first, since the
+# branch that the tree built for the pad slows the divider's mux by about
+# 0.25 ns until it is removed, and the divider taps must see the final tree.
 set pad [$block findInst u_pad_eg_clk]
 set pad_input [$pad findITerm c2p]
 lassign [$pad getLocation] pad_x pad_y
@@ -199,6 +176,29 @@ set old_net [$pad_input getNet]
 $pad_input disconnect
 $pad_input connect [lindex $best 1]
 
+# The pad input is a heavy load for a leaf sized to its registers, so the
+# leaf's buffer steps up until its registers see 180 ps again.
+set leaf_driver [[[lindex $best 1] getFirstOutput] getInst]
+set leaf_pins [get_pins -quiet -of_objects [get_nets -of_objects [::ecr_pin_of [[lindex $best 1] getFirstOutput]]] \
+  -filter "direction == input"]
+foreach size {2 4 8 16} {
+  regexp {_(\d+)$} [[$leaf_driver getMaster] getName] -> current
+  if {$size <= $current} {
+    continue
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin $leaf_pins {
+    if {![string match u_pad_* [get_full_name $pin]]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= 0.18} {
+    break
+  }
+  replace_cell [get_cells [$leaf_driver getName]] sg13g2_buf_$size
+}
+
 # Buffers that the tree built for the pad alone now drive nothing
 set removed 0
 while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [$old_net getFirstOutput] ne "NULL"} {
@@ -213,4 +213,147 @@ while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [$old_net ge
   set old_net $next_net
 }
 estimate_parasitics -placement
-puts "Egress clock output on [[lindex $best 1] getName], $removed buffers of its old branch removed"
+puts "Egress clock output on [[lindex $best 1] getName] ([[$leaf_driver getMaster] getName]),\
+  $removed buffers of its old branch removed"
+
+# Divider feed
+# The tree below the group 3 mux is balanced to the leaves, so no net near
+# the egress lies the 1.2 ns ahead of them that the divider needs (in run
+# cts-8 the best tap was still 0.56 ns late). A chain of sg13g2_buf_16 runs
+# from the mux to the divider, one every 300 um, first along y and then
+# along x, and its nets become tap candidates. Where even its end is early,
+# sg13g2_buf_2 links beside the divider take up the rest. The feed is
+# legalized before any tap is timed, since the session legalizes at its end.
+set feed_master [[ord::get_db] findMaster sg13g2_buf_16]
+lassign [[$block findInst u_core.u_clock_hub.u_mux_g3.u_cell] getLocation] hub_x hub_y
+set vertical [expr {$divider_y - $hub_y}]
+set horizontal [expr {$divider_x - $hub_x}]
+set length [expr {abs($vertical) + abs($horizontal)}]
+set hops [expr {max(1, int(ceil([ecr_microns $length] / 300.0)))}]
+set feed $egress_root
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set along [expr {$length * $hop / $hops}]
+  if {$along <= abs($vertical)} {
+    set x $hub_x
+    set y [expr {$hub_y + ($vertical < 0 ? -$along : $along)}]
+  } else {
+    set x [expr {$hub_x + ($horizontal < 0 ? -1 : 1) * ($along - abs($vertical))}]
+    set y $divider_y
+  }
+  set buffer [odb::dbInst_create $block $feed_master u_core.u_clock_hub.div2_feed_$hop]
+  set net [odb::dbNet_create $block u_core.u_clock_hub.div2_feed_net_$hop]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set feed $net
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+set divider_clock [$divider findITerm CLK]
+set tree_net [$divider_clock getNet]
+$divider_clock disconnect
+$divider_clock connect $feed
+estimate_parasitics -placement
+set early [expr {$neighbour_mean - [::ecr_mean [::ecr_register_arrivals clk_div2]]}]
+set links [expr {max(0, int(round($early / 0.12)))}]
+for {set link 0} {$link < $links} {incr link} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_core.u_clock_hub.div2_feed_link_$link]
+  set net [odb::dbNet_create $block u_core.u_clock_hub.div2_feed_link_net_$link]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $divider_x [expr {$divider_y + [ecr_dbu 3.78]}]
+  $buffer setPlacementStatus PLACED
+  set feed $net
+}
+$divider_clock disconnect
+$divider_clock connect $tree_net
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+estimate_parasitics -placement
+puts [format "Divider feed: %d buffers over %.0f um and %d links, %.3f ns early at its end before the links" \
+  $hops [ecr_microns $length] $links $early]
+
+# Divider clock, functional mode
+::ecr_tap $divider_clock $egress_root {::ecr_mean [::ecr_register_arrivals clk_div2]} \
+  $neighbour_mean "divider" 400.0
+
+# Divider mux test input, scan mode. The tree below the mux is the same in
+# both modes, and the group 3 tree carries the test clock in scan, so the
+# mux's A0 arc stands in for its A1 arc.
+proc ::ecr_divider_scan_arrival {mux} {
+  set below [expr {[::ecr_mean [::ecr_register_arrivals clk_div2]] - [::ecr_arrival [$mux findITerm A0]]}]
+  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
+}
+::ecr_tap [$divider_mux findITerm A1] $egress_root [list ::ecr_divider_scan_arrival $divider_mux] \
+  [dict get $group_means g3] "divider mux, scan input" 400.0
+
+# The feed's end is early for the scan input too, so the input may take it
+# through sg13g2_buf_2 links beside the mux, where that lands nearer the
+# group 3 mean than the tree net chosen above.
+set mux_input [$divider_mux findITerm A1]
+set tree_net [$mux_input getNet]
+set tree_error [expr {abs([::ecr_divider_scan_arrival $divider_mux] - [dict get $group_means g3])}]
+$mux_input disconnect
+$mux_input connect $feed
+estimate_parasitics -placement
+set early [expr {[dict get $group_means g3] - [::ecr_divider_scan_arrival $divider_mux]}]
+set scan_links [expr {max(0, int(round($early / 0.12)))}]
+lassign [$divider_mux getLocation] mux_x mux_y
+set end $feed
+for {set link 0} {$link < $scan_links} {incr link} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_core.u_clock_hub.div2_scan_link_$link]
+  set net [odb::dbNet_create $block u_core.u_clock_hub.div2_scan_link_net_$link]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $end
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $mux_x [expr {$mux_y + [ecr_dbu 3.78]}]
+  $buffer setPlacementStatus PLACED
+  set end $net
+}
+$mux_input disconnect
+$mux_input connect $end
+estimate_parasitics -placement
+set feed_error [expr {abs([::ecr_divider_scan_arrival $divider_mux] - [dict get $group_means g3])}]
+if {$feed_error >= $tree_error} {
+  $mux_input disconnect
+  $mux_input connect $tree_net
+  while {$end ne $feed} {
+    set driver [[$end getFirstOutput] getInst]
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $end
+    set end $next
+  }
+  set scan_links 0
+  estimate_parasitics -placement
+}
+puts [format "Divider mux, scan input: %.3f ns off on the tree, %.3f ns on the feed with %d links, %s kept" \
+  $tree_error $feed_error $scan_links [expr {$scan_links > 0 ? "the feed" : "the tree"}]]
+
+# Feed buffers that neither tap took
+set unused 0
+while {[llength [$feed getITerms]] == 1} {
+  set driver [[$feed getFirstOutput] getInst]
+  set next [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $feed
+  incr unused
+  set feed $next
+  if {$feed eq $egress_root} {
+    break
+  }
+}
+estimate_parasitics -placement
+puts "Divider feed: $unused buffers that no tap took removed"
+
+# Ingress mux test input, scan mode
+# The ingress root sits at the west edge beside its pad, and in scan and
+# MBIST it takes the group 1 clock.
+set ingress_mux [$block findInst u_core.u_clock_hub.u_mux_ing.u_cell]
+proc ::ecr_ingress_scan_arrival {mux} {
+  set below [expr {[::ecr_mean [::ecr_register_arrivals ing_clk]] - [::ecr_arrival [$mux findITerm A0]]}]
+  return [expr {[::ecr_arrival [$mux findITerm A1]] + $below}]
+}
+::ecr_tap [$ingress_mux findITerm A1] $ingress_root [list ::ecr_ingress_scan_arrival $ingress_mux] \
+  [dict get $group_means g1] "ingress mux, scan input" 1200.0

@@ -79,10 +79,20 @@ for {set row 1} {$row < [llength $rows]} {incr row} {
 }
 
 # Scan flops by group and branch
+# The egress divider stays out of the chains. Its clock is tapped early on
+# purpose (flow/cts_taps.tcl), which put it 0.81 ns from the group 3 mean
+# in shift, and its reset defines it in test. Its scan input takes its own
+# D, so that it keeps dividing whatever scan_en does.
 set flops_by_group {}
 set no_root {}
+set unchained 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
+    [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+    incr unchained
     continue
   }
   set root [clock_root $inst $group_of_mux]
@@ -95,6 +105,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $no_root] > 0} {
   utl::error FLW 30 "Scan flops with no root clock mux: [lrange $no_root 0 9]"
+}
+if {$unchained != 1} {
+  utl::error FLW 33 "Expected the egress divider as the one scan flop outside the chains, found $unchained"
 }
 
 # The decoded scan mode, as the group 2 root mux sees it

@@ -11,6 +11,7 @@ if {![file exists $odb_file]} {
   puts stderr "clock_skew: no database at $odb_file"
   exit 1
 }
+define_corners $corner
 source [file join $root scripts corner_liberty.tcl]
 if {[catch {read_db $odb_file} message]} {
   puts stderr "clock_skew: cannot read $odb_file: $message"
@@ -32,9 +33,13 @@ if {[info exists ::env(ECR_SPEF)] && $::env(ECR_SPEF) ne ""} {
   read_spef $::env(ECR_SPEF)
   set parasitics "extracted ([file tail $::env(ECR_SPEF)])"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  }
+  source [file join $root flow corner_rc.tcl]
+  ecr_corner_rc $corner
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement at sign-off's RC of the $corner corner"
 }
 
 # Insertion delay alone, without derates or source latency. A generated clock keeps the latency of its
@@ -89,12 +94,66 @@ proc clock_pin_delays {pins clock_name} {
   return $delays
 }
 
+# Branch of a clock pin: the cell that drives it, the first clock gate or hub mux above it, and the hub
+# mux at its root. Nets are memoized.
+set branch_of_net {}
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return [list "" "" ""]
+  }
+  set leaf [[[$net getFirstOutput] getInst] getName]
+  set trail {}
+  set found [list "" ""]
+  while {$net ne "NULL" && [llength $trail] < 80} {
+    if {[dict exists $::branch_of_net [$net getName]]} {
+      set found [dict get $::branch_of_net [$net getName]]
+      break
+    }
+    lappend trail $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[regexp {u_clock_hub\.(u_mux_\w+)\.u_cell$} $name -> mux]} {
+      set found [list $name $mux]
+      break
+    }
+    set input [$inst findITerm A]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  # The first gate below the mux names the branch of everything under it
+  set branch [lindex $found 0]
+  set root [lindex $found 1]
+  foreach net [lreverse $trail] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      set branch [$driver getName]
+    }
+    dict set ::branch_of_net [$net getName] [list $branch $root]
+  }
+  set first [lindex $trail 0]
+  if {$first ne "" && [dict exists $::branch_of_net [$first getName]]} {
+    set found [dict get $::branch_of_net [$first getName]]
+  }
+  return [list $leaf {*}$found]
+}
+
 # Flops of each clock, with lockup latches and SRAMs apart
 set failures {}
 set groups {}
 set sram_lines {}
 set forwarded_lines {}
 set srams [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"]
+set roots {}
+set register_lines {}
+set apart_lines {}
+set bar 0.4
 
 # In MBIST mode the ingress clock mux selects clk, so ing_clk is defined but clocks nothing
 set idle_clocks {mbist {ing_clk}}
@@ -143,8 +202,39 @@ foreach name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach entry $delays {
     set sum [expr {$sum + [lindex $entry 0]}]
   }
+  set mean [expr {$sum / [llength $delays]}]
   dict set groups $name [dict create port $sources count [llength $delays] \
-    min [lindex $delays 0] max [lindex $delays end] mean [expr {$sum / [llength $delays]}]]
+    min [lindex $delays 0] max [lindex $delays end] mean $mean]
+
+  # Each register's distance from its clock's mean, by the hub mux at the root of its branch
+  foreach entry $delays {
+    lassign $entry delay pin_name
+    lassign [branch_of [get_pins $pin_name]] leaf branch root
+    set distance [expr {$delay - $mean}]
+    if {[string match *u_clock_hub.div2_q* $pin_name]} {
+      lappend apart_lines [format "  %-12s %+8.3f %s" $name $distance $pin_name]
+      continue
+    }
+    lappend register_lines [format "%-12s %-12s %8.3f %+8.3f %s %s %s" $name $root $delay $distance $pin_name \
+      [expr {$branch eq "" ? "-" : $branch}] [expr {$leaf eq "" ? "-" : $leaf}]]
+    set key [list $name $root]
+    if {![dict exists $roots $key]} {
+      dict set roots $key [dict create count 0 total 0.0 early [list 1e9 ""] late [list -1e9 ""] over 0]
+    }
+    dict with roots $key {
+      incr count
+      set total [expr {$total + $delay}]
+      if {$distance < [lindex $early 0]} {
+        set early [list $distance $pin_name $branch $leaf]
+      }
+      if {$distance > [lindex $late 0]} {
+        set late [list $distance $pin_name $branch $leaf]
+      }
+      if {abs($distance) > $bar} {
+        incr over
+      }
+    }
+  }
 }
 
 # Report
@@ -168,6 +258,69 @@ puts $file "Earliest and latest flop of each clock"
 dict for {name group} $groups {
   puts $file [format "  %-12s %8.3f %s" $name {*}[dict get $group min]]
   puts $file [format "  %-12s %8.3f %s" $name {*}[dict get $group max]]
+}
+
+puts $file ""
+puts $file [format "Distance from the clock's mean by root mux, bar %.1f ns (register file %s)" $bar \
+  [file tail [file rootname $report]]_registers.txt]
+puts $file [format "%-12s %-12s %6s %8s %8s %8s %5s" clock root flops mean earliest latest over]
+set worst_distance 0.0
+set over_bar 0
+dict for {key entry} $roots {
+  lassign $key name root
+  set clock_mean [dict get $groups $name mean]
+  puts $file [format "%-12s %-12s %6d %+8.3f %+8.3f %+8.3f %5d" $name [expr {$root eq "" ? "-" : $root}] \
+    [dict get $entry count] [expr {[dict get $entry total] / [dict get $entry count] - $clock_mean}] \
+    [lindex [dict get $entry early] 0] [lindex [dict get $entry late] 0] [dict get $entry over]]
+  incr over_bar [dict get $entry over]
+  foreach side {early late} {
+    set worst_distance [expr {max($worst_distance, abs([lindex [dict get $entry $side] 0]))}]
+  }
+}
+puts $file ""
+puts $file "Extremes of each clock and root: distance, clock pin, branch (first gate or mux above it), driving cell"
+dict for {key entry} $roots {
+  foreach side {early late} {
+    lassign [dict get $entry $side] distance pin_name branch leaf
+    puts $file [format "  %-10s %-10s %-5s %+7.3f %s  branch %s  driver %s" {*}$key $side $distance $pin_name \
+      [expr {$branch eq "" ? "-" : $branch}] [expr {$leaf eq "" ? "-" : $leaf}]]
+  }
+}
+puts $file [format "Worst distance from a clock's mean: %.3f ns, %d registers over %.1f ns" $worst_distance \
+  $over_bar $bar]
+if {[llength $apart_lines] > 0} {
+  puts $file "Clocked early on purpose and left out above: the egress divider"
+  puts $file [join $apart_lines \n]
+}
+set registers_file [open [file rootname $report]_registers.txt w]
+puts $registers_file [format "%-12s %-12s %8s %8s %s" clock root delay distance "pin branch driver"]
+puts $registers_file [join $register_lines \n]
+close $registers_file
+
+# Clock-pin slew of every flop, latch and SRAM
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew]} {
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set slew_over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > 0.150} {
+    incr slew_over
+  }
+}
+puts $file ""
+if {[llength $slews] == 0} {
+  lappend failures "no clock pin has a slew"
+} else {
+  puts $file [format "Clock-pin slew: worst %.0f ps at %s, %d of %d pins over 150 ps" \
+    [expr {1000 * [lindex $slews 0 0]}] [lindex $slews 0 1] $slew_over [llength $slews]]
+  foreach entry [lrange $slews 0 4] {
+    puts $file [format "  %5.0f ps  %s" [expr {1000 * [lindex $entry 0]}] [lindex $entry 1]]
+  }
 }
 
 # Between groups

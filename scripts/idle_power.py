@@ -15,6 +15,8 @@ fail = check.fail
 run = check.run
 
 LIMIT_PCT = 15.0
+# Routing's rise on a database with placement parasitics: route-6's routed database against its tree database
+ROUTING_RISE_MW = {"idle": 1.89, "workload": 4.50}
 
 
 def figure(log_name, name):
@@ -37,8 +39,8 @@ def cell_power_mw(report):
 def split_mw(groups, gated_w):
     """Standard-cell power by part, with the memories beside it, from the groups' full-precision totals."""
     total, sequential, combinational, clock, macro, pad = groups[3::4]
-    parts = {"clock": clock, "gated": gated_w, "other": sequential + combinational - gated_w, "memories": macro}
-    if parts["other"] < 0 or abs(clock + sequential + combinational - (total - macro - pad)) > 1e-5:
+    parts = {"clock": clock, "gated": gated_w, "free": sequential - gated_w, "logic": combinational, "memories": macro}
+    if parts["free"] < 0 or abs(clock + sequential + combinational - (total - macro - pad)) > 1e-5:
         return None
     parts["cells"] = clock + sequential + combinational
     return {name: 1000.0 * value for name, value in parts.items()}
@@ -196,8 +198,14 @@ if registers and sorted(gated_w) == sorted(groups) == sorted(windows) \
     if None in split.values():
         split = None
 
+# A database before routing is judged with the rise that routing added on route-6
 ratio = 100.0 * idle_mw / workload_mw
-verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
+routed = parasitics == "extracted"
+if routed:
+    judged = ratio
+else:
+    judged = 100.0 * (idle_mw + ROUTING_RISE_MW["idle"]) / (workload_mw + ROUTING_RISE_MW["workload"])
+verdict = "PASS" if judged <= LIMIT_PCT else "FAIL"
 print(f"idle {idle_from:.0f} to {idle_to:.0f} ns, workload {windows['workload'][0]:.0f} to "
       f"{windows['workload'][1]:.0f} ns, {Path(args.odb).name}, parasitics {parasitics}")
 lines = [f"database {Path(args.odb).resolve()}",
@@ -207,7 +215,8 @@ lines = [f"database {Path(args.odb).resolve()}",
 if split:
     labels = {"clock": "clock network",
               "gated": f"gated registers ({registers.group(2)} of {registers.group(1)})",
-              "other": "other registers and logic",
+              "free": "free-running registers",
+              "logic": "logic",
               "cells": "standard cells",
               "memories": "memories, not in the ratio"}
     lines.append(f"{'part (mW)':<44} {'idle':>9} {'workload':>9}")
@@ -216,8 +225,14 @@ if split:
     lines += ["", "The CHECK line takes its figures from the power reports, which carry three significant digits."]
 else:
     lines.append(f"no split of the power by part, see {build / 'power.log'}")
-lines.append(f"CHECK idle_power {verdict} {ratio:.1f}% (idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, "
-             f"limit {LIMIT_PCT:.0f}%)")
+if routed:
+    lines.append(f"CHECK idle_power {verdict} {ratio:.1f}% (idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, "
+                 f"limit {LIMIT_PCT:.0f}%)")
+else:
+    lines += ["", f"Before routing: {ratio:.1f}% on placement parasitics. Judged with the routing rise of route-6 "
+              f"(+{ROUTING_RISE_MW['idle']:.2f} mW idle, +{ROUTING_RISE_MW['workload']:.2f} mW workload)."]
+    lines.append(f"CHECK idle_power {verdict} {judged:.1f}% with the routing rise, {ratio:.1f}% before routing "
+                 f"(idle {idle_mw:.2f} mW, workload {workload_mw:.2f} mW, limit {LIMIT_PCT:.0f}%)")
 (build / "idle_power.rpt").write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
 sys.exit(0 if verdict == "PASS" else 1)
