@@ -7,6 +7,9 @@ NUM_CORES ?= 8
 RESULTS ?= $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 BACKEND_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
+# Wall time of every stage, appended to one table for the build
+STAGE_TIME = sh $(CURDIR)/flow/stage_time.sh $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/stage_times.txt
+
 BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -39,7 +42,7 @@ REPAIR_STEPS = func:taps:slow func:setup:slow capture:setup:slow shift:setup:slo
 	func:size:slow func:fanout:slow
 
 cts: place
-	$(MAKE) $(RESULTS)/4_cts.odb
+	$(STAGE_TIME) cts $(MAKE) $(RESULTS)/4_cts.odb
 	$(STAMPS) record $(RESULTS)
 
 # The chain works on 4_repair.odb, and 4_cts.odb appears only at its end.
@@ -57,7 +60,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/4_repair.odb $@
 
 route: cts
-	$(MAKE) $(RESULTS)/5_route.odb
+	$(STAGE_TIME) route $(MAKE) $(RESULTS)/5_route.odb
 	$(STAMPS) record $(RESULTS)
 
 # Global routing repairs setup in the functional mode (the flow's own step).
@@ -66,12 +69,20 @@ route: cts
 # placement estimates missed the routed figure by 1.4 ns (run cts-7 against
 # signoff-2). Slew and capacitance go first, because buffers that repair_design
 # put on the drain's search select after the setup pass cost it 1.1 ns in a
-# trial. Antenna diodes go in last, on the global routes.
+# trial. Every hold and div2hold session moves its hold cells beside their
+# loads and runs repair_design after them (flow/hold_sinks.tcl). Antenna
+# diodes go in last, on the global routes.
 GRT_REPAIR_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:setup:slow \
 	func:hold:slow_fast mbist:hold:slow_fast shift:hold:slow_fast capture:hold:slow_fast func:div2hold:fast \
 	mbist:div2hold:fast func:setup:slow capture:setup:slow func:antenna:slow
+GATE_MODES = func mbist shift capture
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+# The route gate times every mode at each corner alone on the final global
+# route and writes 5_1_grt_gate.rpt. Detailed routing should start only when
+# it is met; the verdict is printed and the build goes on either way.
+ROUTE_GATE = tclsh $(CURDIR)/flow/route_gate.tcl $(BACKEND_REPORTS)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
 	step=1; for entry in $(GRT_REPAIR_STEPS); do \
 		set -- $$(echo $$entry | tr : ' '); \
@@ -80,11 +91,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
 		step=$$((step + 1)); \
 	done
+	rm -f $(BACKEND_REPORTS)/5_1_grt_gate.rpt
+	for mode in $(GATE_MODES); do \
+		for corner in slow fast; do \
+			$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_gate.tcl CORNERS=$$corner SIGNOFF_MODE=$$mode \
+				RUN_LOG_NAME_STEM=5_1_gate_$${mode}_$$corner || exit 1; \
+		done; \
+	done
+	$(ROUTE_GATE)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ROUTE_GATE)
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's final report of the routed database: extraction and 6_final.odb
 finish: route
-	$(MAKE) $(RESULTS)/6_final.odb
+	$(STAGE_TIME) finish $(MAKE) $(RESULTS)/6_final.odb
 	$(STAMPS) record $(RESULTS)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -7,7 +7,8 @@ set mode $::env(SIGNOFF_MODE)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

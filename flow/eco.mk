@@ -4,24 +4,49 @@
 # own. Each mode is repaired in a session of its own on the extracted
 # parasitics, in the order of the global route sessions
 # (flow/eco_repair_mode.tcl); then only the nets whose pins changed or moved
-# are routed again (flow/eco_route.tcl), and the variant extracts the result.
+# are routed again, globally (flow/eco_route.tcl) and in detail in a new
+# session (flow/eco_droute.tcl), and the variant extracts the result. Hold
+# sessions move their hold cells beside their loads and run repair_design
+# after them, as at global route.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+# Every mode is timed at each corner alone on the extraction first
+# (6_eco_before.rpt, flow/eco_slack.tcl), for the run record.
+# Sign-off reads its one extraction with the capacitance unit scaled by
+# corner (*C_UNIT 1.12 PF slow, 0.88 PF fast), as flow/corner_rc.tcl scales
+# the estimates. The ECO reads the flow's extraction scaled the same way.
+ECO_SPEF_SCALES = slow:1.12 fast:0.88
+
 ECO_STEPS = func:prepare:slow func:setup:slow mbist:setup:slow capture:setup:slow func:hold:slow_fast \
 	mbist:hold:slow_fast shift:hold:slow_fast capture:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
 	func:setup:slow capture:setup:slow
 
 eco: finish
-	$(MAKE) $(ECO_RESULTS)/6_final.odb
+	$(STAGE_TIME) eco $(MAKE) $(ECO_RESULTS)/6_final.odb
 	$(STAMPS) record $(ECO_RESULTS) eco
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	for entry in $(ECO_SPEF_SCALES); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$$2' PF/' $(ECO_RESULTS)/6_final.spef > $(ECO_RESULTS)/6_final_$$1.spef; \
+		head -40 $(ECO_RESULTS)/6_final_$$1.spef | grep -qx "\*C_UNIT $$2 PF" || \
+			{ echo "ECO: 6_final.spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
+	done
+	mkdir -p $(ECO_REPORTS)
+	rm -f $(ECO_REPORTS)/6_eco_before.rpt
+	for mode in $(GATE_MODES); do \
+		for corner in slow fast; do \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl CORNERS=$$corner SIGNOFF_MODE=$$mode \
+				RUN_LOG_NAME_STEM=6_eco_before_$${mode}_$$corner || exit 1; \
+		done; \
+	done
 	step=1; for entry in $(ECO_STEPS); do \
 		set -- $$(echo $$entry | tr : ' '); \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
@@ -35,6 +60,7 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
 		touch $@; \
 	else \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl RUN_LOG_NAME_STEM=6_eco_droute && \
 		$(ECO_ORFS) do-finish; \
 	fi
 
@@ -47,7 +73,7 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 DIE_SIZE = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(CURDIR)/flow/config.mk))
 
 gds: eco
-	$(MAKE) $(ECO_RESULTS)/6_final.gds
+	$(STAGE_TIME) gds $(MAKE) $(ECO_RESULTS)/6_final.gds
 	$(STAMPS) record $(ECO_RESULTS) eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
@@ -66,8 +92,10 @@ picture: $(ECO_RESULTS)/6_final.odb
 		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)/6_final.png \
 		openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
-# The whole sign-off, then the project's checks, reports and views; every one runs
+# The whole sign-off, then the project's checks, reports and views. Every
+# one runs whatever sign-off's verdict, and the target fails at the end if
+# any of them failed.
 signoff: gds
-	status=0; signoff run signoff/ecr_chip.toml || status=1; \
-	$(MAKE) -k checks ir-reports clock-report views || status=1; \
+	status=0; $(STAGE_TIME) signoff signoff run signoff/ecr_chip.toml || status=1; \
+	$(STAGE_TIME) checks $(MAKE) -k checks ir-reports clock-report views || status=1; \
 	exit $$status

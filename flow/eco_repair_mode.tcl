@@ -31,14 +31,17 @@ if {$prepare} {
 
 set ::clock_tree_built 1
 read_sdc $::env(ECR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The routed database's parasitics; nets that a session changes get new
-# estimates until the ECO is routed and extracted again
+# The routed database's parasitics, scaled by corner as sign-off's SPEF
+# files are (6_final_CORNER.spef, written by flow/eco.mk); nets that a
+# session changes get new estimates until the ECO is routed and extracted
+# again
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 
 # Before
@@ -59,12 +62,23 @@ utl::redirectFileEnd
 # ended here. A timing repair that came first then stopped with RSZ-0074 on
 # a net whose routes the router could not rebuild, while one after
 # repair_design ran through, so every session starts with repair_design.
+# Hold cells then go beside their loads, and repair_design runs again, so
+# that no hold cell is left driving a long wire.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
+source [file join $::env(FLOW_DIR) hold_sinks.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design_helper
-if {$kind ne "design"} {
-  repair_timing_helper [dict get {setup -setup hold -hold div2hold -hold} $kind]
+if {$kind eq "setup"} {
+  repair_timing_helper -setup
+} elseif {$kind in {hold div2hold}} {
+  set names_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  repair_timing_helper -hold
+  ecr_hold_cells_to_sinks $names_before
+  repair_design_helper
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
@@ -76,6 +90,7 @@ puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_befo
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
 utl::redirectFileEnd
 
 write_db $::env(RESULTS_DIR)/6_eco.odb

@@ -1,4 +1,4 @@
-# Routing of the ECO: only the nets whose pins changed or moved
+# Global routing of the ECO: only the nets whose pins changed or moved
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -6,7 +6,8 @@ read_db $::env(RESULTS_DIR)/6_eco.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $::env(ECR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 set_propagated_clock [all_clocks]
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
@@ -40,8 +41,9 @@ if {[llength $changed] == 0} {
   exit
 }
 
+# Changed nets
 # The repair ran in earlier sessions, so the router is told which nets to
-# route again
+# route again.
 global_route -start_incremental
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
@@ -50,24 +52,47 @@ foreach net $changed {
   grt::add_net_to_route $net
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-# A run of route-6's ECO left 77 of the new nets without wires, and only
-# sign-off's parasitics check saw it
-if {![design_is_routed]} {
-  error "ECO route: the design has unrouted nets"
+# Nets left without guides
+# The router keeps its list of the nets that a repair created only in the
+# session that created them, so nets from the repair sessions can come out
+# of the incremental round with no guides (77 of 845 on route-6's ECO). A
+# full global route then guides every net without wires and leaves the
+# routed ones as they are.
+proc ecr_unguided_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
+set unguided [ecr_unguided_nets]
+puts "ECO route: [llength $changed] changed nets, [llength $unguided] signal nets without guides or wires"
+if {[llength $unguided] > 0} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
+set left [ecr_unguided_nets]
 
 utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco_route.rpt
 puts "[llength $changed] nets routed again"
+puts "[llength $unguided] signal nets without guides or wires after the incremental route, [llength $left] after the full route"
+foreach name $unguided {
+  puts "  $name"
+}
 utl::redirectFileEnd
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[llength $left] > 0} {
+  error "ECO route: [llength $left] signal nets still have no guides: [lrange $left 0 9]"
+}
+
+# Detailed routing and the antenna repair run in a session of their own
+# (flow/eco_droute.tcl): in this one the antenna repair crashed in the
+# global router's callbacks.
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb

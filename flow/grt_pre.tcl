@@ -1,4 +1,9 @@
-# Before global routing: layers, and hold left to the mode sessions
+# Before global routing: sign-off's wire RC, layers, and hold left to the mode sessions
+
+# The flow loaded the platform's nominal layer RC; every corner gets its
+# sign-off scale on top.
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 

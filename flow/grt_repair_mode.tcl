@@ -8,7 +8,8 @@ set kind $::env(REPAIR_KIND)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(FLOW_DIR) route_layers.tcl]
@@ -22,8 +23,19 @@ source [file join $::env(FLOW_DIR) route_layers.tcl]
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
+utl::teeStringBegin
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
+set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
+
+# Overflow of the full route, for the route gate
+# An incremental route that leaves overflow stops the session (GRT-0119),
+# so the last session's full route gives the figure.
+set overflow unknown
+regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
+set handle [open $::env(REPORTS_DIR)/5_1_grt_overflow.txt w]
+puts $handle "step $::env(REPAIR_STEP) $mode $kind: overflow $overflow"
+close $handle
 
 # Before
 set corner [join $::env(CORNERS) _]
@@ -38,7 +50,10 @@ utl::redirectFileEnd
 
 # Repair
 # Only the nets that the repair and legalization touch are routed again.
+# Hold cells go beside their loads and repair_design follows, so that no
+# hold cell is left driving a long wire.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
+source [file join $::env(FLOW_DIR) hold_sinks.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "antenna"} {
   # Diodes on the global routes, with a margin, so that the round after
@@ -50,8 +65,16 @@ if {$kind eq "antenna"} {
   global_route -start_incremental
   if {$kind eq "design"} {
     repair_design_helper
+  } elseif {$kind eq "setup"} {
+    repair_timing_helper -setup
   } else {
-    repair_timing_helper [dict get {setup -setup hold -hold div2hold -hold} $kind]
+    set names_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set names_before [$inst getName] 1
+    }
+    repair_timing_helper -hold
+    ecr_hold_cells_to_sinks $names_before
+    repair_design_helper
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
@@ -66,6 +89,7 @@ puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_befo
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
 utl::redirectFileEnd
 
 write_guides $::env(RESULTS_DIR)/route.guide

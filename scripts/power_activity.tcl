@@ -4,6 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out_dir $::env(ECR_OUT)
 
 # Typical views, as sign-off's power check takes them
+define_corners typ
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
@@ -19,7 +20,11 @@ if {[info exists ::env(ECR_SPEF)] && $::env(ECR_SPEF) != ""} {
   read_spef $::env(ECR_SPEF)
   puts "PARASITICS extracted from $::env(ECR_SPEF)"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  }
+  source [file join [file dirname [info script]] .. flow corner_rc.tcl]
+  ecr_corner_rc typ
   estimate_parasitics -placement
   puts "PARASITICS estimated from placement"
 }

@@ -1,0 +1,73 @@
+# Route gate: the final global route's slack by mode and corner, overflow and verdict in one report
+# Usage: tclsh flow/route_gate.tcl REPORTS_DIR
+# Prints the verdict and always exits 0, because a release build must run
+# to its end; the gate tells whether its detailed route started clean.
+
+set reports [lindex $argv 0]
+set setup_limit -0.1
+set hold_limit 0.0
+set modes {func mbist shift capture}
+set corners {slow fast}
+
+set rows {}
+set table $reports/5_1_grt_gate.rpt
+if {[file exists $table]} {
+  set handle [open $table]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 6 && [lindex $line 0] in $modes} {
+      dict set rows [lindex $line 0],[lindex $line 1] $line
+    }
+  }
+  close $handle
+}
+
+set misses {}
+set overflow unknown
+if {[file exists $reports/5_1_grt_overflow.txt]} {
+  set handle [open $reports/5_1_grt_overflow.txt]
+  set overflow_line [string trim [read $handle]]
+  close $handle
+  regexp {overflow (\S+)$} $overflow_line -> overflow
+}
+if {$overflow ne "0"} {
+  lappend misses "overflow $overflow"
+}
+
+set body {}
+foreach mode $modes {
+  foreach corner $corners {
+    if {![dict exists $rows $mode,$corner]} {
+      lappend misses "$mode $corner not timed"
+      continue
+    }
+    set row [dict get $rows $mode,$corner]
+    lappend body $row
+    lassign $row - - setup - hold -
+    if {![string is double -strict $setup] || $setup < $setup_limit} {
+      lappend misses "$mode $corner setup $setup"
+    }
+    if {![string is double -strict $hold] || $hold < $hold_limit} {
+      lappend misses "$mode $corner hold $hold"
+    }
+  }
+}
+
+if {[llength $misses] == 0} {
+  set verdict "ROUTE GATE MET"
+} else {
+  set verdict "ROUTE GATE NOT MET: [join $misses {, }]"
+}
+
+set handle [open $table w]
+puts $handle "Final global route (5_1_grt.odb), sign-off RC, one corner a session"
+puts $handle "Gate: no overflow, setup at least $setup_limit ns and hold at least $hold_limit ns at every corner"
+puts $handle "Overflow of the last full route: $overflow"
+puts $handle ""
+puts $handle [format "%-8s %-6s %9s %11s %9s %11s" mode corner setup "setup TNS" hold "hold TNS"]
+foreach row $body {
+  puts $handle $row
+}
+puts $handle ""
+puts $handle $verdict
+close $handle
+puts $verdict
