@@ -77,6 +77,12 @@ GRT_REPAIR_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:set
 	mbist:div2hold:fast func:setup:slow capture:setup:slow func:antenna:slow
 GATE_MODES = func mbist shift capture
 
+# Setup sessions keep a margin for what the estimate still misses at sign-off's
+# RC: on route-6 the local paths (bitmap search, drain pointer) landed 0.33 to
+# 0.42 ns below their estimate (make correlation, runs/route-6.rst). Hold
+# sessions keep none, so that the margin does not hold back hold cells.
+GRT_SETUP_MARGIN = 0.4
+
 # The route gate times every mode at each corner alone on the final global
 # route and writes 5_1_grt_gate.rpt. Detailed routing should start only when
 # it is met; the verdict is printed and the build goes on either way.
@@ -88,6 +94,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 		set -- $$(echo $$entry | tr : ' '); \
 		$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
 			RUN_LOG_NAME_STEM=5_1_$${step}_repair_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
+			SETUP_SLACK_MARGIN=$$([ $$2 = setup ] && echo $(GRT_SETUP_MARGIN) || echo 0) \
 			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
 		step=$$((step + 1)); \
 	done

@@ -2,11 +2,16 @@
 
 source [file join $::env(FLOW_DIR) setup.tcl]
 
-# Stage B's write copies, the pair clock gates and the MBIST pair stages
-# drive the four channels of one strip pair. Global placement pulls them
-# towards the middle of their loads, half way down the channel, so they
-# are moved to the channel's east end, where the wires from the east
-# column arrive, and fenced there for legalization.
+# Stage B's write copies, the second read stage and the MBIST pair stages
+# drive or read the four channels of one strip pair. Global placement pulls
+# them towards the middle of their loads, half way down the channel, so
+# they are moved to the channel's east end, where the wires from the east
+# column arrive, and fenced there for legalization. The pair clock gates
+# and their enable registers stay out. A pair gate at the mouth sends the
+# bank clocks east to the mouth and back down the strip: in a trial tree
+# with the gates there, the latest clk registers sat 2 ns after the mean
+# before balancing, and balancing then took the whole clock to 6.5 ns. The
+# hub takes the pair gates with the other root gates instead.
 set block [ecr_block]
 set halo 10.0
 set row_height 3.78
@@ -17,8 +22,8 @@ foreach {side first} {north 0 south 4} {
   set area 0.0
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp "^u_core\\..*$side" $name] && [[$inst getMaster] getType] eq "CORE"
-        && [$inst getGroup] eq "NULL"} {
+    if {[regexp "^u_core\\..*$side" $name] && ![regexp {(gate_dir|gate_out|enable|read_follow)_} $name]
+        && [[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL"} {
       lappend cells $inst
       set master [$inst getMaster]
       set area [expr {$area + [ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]

@@ -26,22 +26,23 @@ set stages {
   grid {2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc} {flow/pdn.tcl}
   place_io {3_1_place_gp_skip_io.odb 3_2_place_iop.odb} {}
   global_place {3_3_place_gp.odb}
-        {flow/global_place_post.tcl flow/clock_hub.tcl flow/egress_divider.tcl flow/bank_channels.tcl
-         flow/scan_stitch.tcl}
+        {flow/global_place_post.tcl flow/pair_mouths.tcl flow/clock_hub.tcl flow/egress_divider.tcl
+         flow/bank_channels.tcl flow/scan_stitch.tcl}
   resize {3_4_place_resized.odb} {flow/resize_pre.tcl}
   detail_place {3_5_place_dp.odb 3_place.odb 3_place.sdc} {flow/place_repair.tcl}
   cts {4_cts.odb}
         {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
          flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_unchain.tcl flow/cts_skew.tcl flow/cts_fanout.tcl
-         flow/cts_taps.tcl flow/divided_hold.tcl flow/clock_groups.tcl}
+         flow/cts_taps.tcl flow/divided_hold.tcl flow/clock_groups.tcl flow/corner_rc.tcl}
   route {5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route_layers.tcl flow/grt_pre.tcl flow/grt_repair.tcl
-         flow/grt_repair_mode.tcl}
+         flow/grt_repair_mode.tcl flow/hold_sinks.tcl flow/grt_gate.tcl flow/route_gate.tcl flow/divided_hold.tcl}
   finish {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef} {}
 }
 set eco_stages {
   eco {4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_1_fill.odb
        6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef}
-      {flow/eco.mk flow/eco_repair_mode.tcl flow/eco_route.tcl}
+      {flow/eco.mk flow/eco_repair_mode.tcl flow/eco_route.tcl flow/eco_droute.tcl flow/eco_slack.tcl
+       flow/routed_check.tcl flow/hold_sinks.tcl flow/corner_rc.tcl}
   gds {6_1_merged.gds 6_2_sealed.gds 6_3_metal_fill.gds 6_final.gds} {flow/density_fill.py}
 }
 
