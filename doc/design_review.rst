@@ -324,5 +324,54 @@ findings of one reviewer who got only the requirements and the changed plan.
      - The divider register has the asynchronous reset of ``rst_n``, and the plan says so.
      - The four-state reset simulation. The four-state reset simulation on the netlist of route-6: 0 unknown of 5,052 samples. Passes.
 
+Rows R41 to R44 are cases from a review of the changes after route-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R41
+     - serious
+     - Hold sessions timed at minimum RC never see the corner where hold fails: signoff-3's worst func hold
+       is -0.239 ns at the slow corner on ``ing_data[3]``, against -0.165 ns at the fast one, and a slow
+       corner at nominal RC guarding setup in a hold session sees less wire delay than sign-off.
+     - Every flow session times each corner at sign-off's RC for that corner (slow at 1.12 times the
+       capacitance, fast at 0.88, typical nominal), for setup and hold.
+     - Sign-off hold in every mode at all three corners on the next layout, and the correlation table of
+       the flow against sign-off (``make correlation``, in ``runs/route-6.rst``). Open.
+   * - R42
+     - serious
+     - A tree at 12% idle ends near 16% routed: route-6's routing added 1.89 mW idle and 4.50 mW at full
+       load, nearly all on the free clock wire to the SRAM clock pins, channel gates and read-enable
+       registers down each strip pair, which smaller buffers do not shorten.
+     - The bank and channel clocks go behind a gate per strip pair opened a cycle ahead of an access, and the
+       tree stage must reach about 10.5% (or the bar derived from the measured routing rise) before routing.
+     - The idle power check on the tree database and on the next layout, with the clock network apart, and
+       the bench's assertions that no access or arriving read meets a closed pair gate. Open.
+   * - R43
+     - serious
+     - A spread bar does not bound the distance from the mean: ``scan_clk1`` routed spreads 0.770 ns yet its
+       earliest register lies 0.496 ns below the mean, and the early divider register of group 3 can never
+       meet a bar near its group mean (0.81 ns in shift, bar 0.6).
+     - The bar is per register, 0.4 ns from the mean at every corner at sign-off's RC, and the divider
+       register leaves the scan chains.
+     - Sign-off clocks in shift and capture, and ``make clock-report`` with each register's distance from
+       the mean. Open.
+   * - R44
+     - moderate
+     - The ECO's repair sessions are separate processes, so the incremental global route's list of new nets
+       is lost between them: 77 of 845 changed nets were left without guides, and the antenna repair crashed
+       with the router's callbacks still live.
+     - After the incremental round, nets with neither guides nor wires get them from a full
+       ``global_route -allow_congestion``, and detailed routing and the antenna repair run in a session of
+       their own. The stop on unrouted nets stays.
+     - The ECO layout's parasitics and routing checks in sign-off, and the unrouted-net stop seen to fail on
+       route-6's ECO layout. Open.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -128,11 +128,13 @@ arbitration compares U's decided write with the drain's registered request, B ho
 losing read is asked again in the next cycle. The drain moves to the next slot only after a grant, and it
 clears the bucket's bits only after the grant of its last slot, so no later run to that bucket can reach
 a bank before the reads ahead of it. Each bank takes one access a cycle, so runs that hit one bank back to
-back need no stall, and the pipeline never stalls for them. Reads are issued only into a free read register, which the grant reserves, so
-the read loop is five cycles with no added credit. The link takes a word every eight core cycles, and a
-bank's read register frees when its word enters the four-word egress buffer, so the next read into that
-bank has at least those eight cycles. The loop fits with up to two reads lost to writes on that bank, and
-a third would cost one idle beat, never a run. When the last slot is read, the
+back need no stall, and the pipeline never stalls for them. Reads are issued only into a free read register, which the grant reserves.
+The read data is registered once more at the pair's mouth before the output select, so the read loop is
+six cycles with no added credit: grant, stage B, the bank read, the channel's read register, the mouth
+register, and the output taking the word. The link takes a word every eight core cycles, and a bank's read
+register frees when its word enters the four-word egress buffer, so the next read into that bank has at
+least those eight cycles. The loop fits with one read lost to a write on that bank, and a second would
+cost one idle beat, never a run. When the last slot is read, the
 bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The output
 arbitration puts a waiting spilled run ahead of the next drained run at every word boundary.
 
@@ -263,7 +265,7 @@ group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to
 report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's registers are
 split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
-The divider register ``div2_q`` is clocked from the ``clk_g3`` tree. It sits with ``u_mux_div2`` and a buffer
+The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains, since its reset defines it in test. It sits with ``u_mux_div2`` and a buffer
 that drives only the mux among the egress registers. Its clock pin must sit ahead of the ``clk`` leaves by
 what the divider, the buffer, the mux and the small tree below it add (about 1.2 ns at the slow corner),
 and the tree stage looks for a tap on the group 3 tree within 400 um that does so. In run cts-8 it found
@@ -289,7 +291,10 @@ control state cost most of it, so valid-driven gates now also cover the pointers
 the ingress capture registers (enabled by ``ing_valid``) and the MBIST controller (enabled in MBIST mode
 only). What stays on the free group clock is the pipeline's valid bits, the FIFO pointer synchronizers and
 other synchronizers, the egress boundary registers and the SPI, whose clock is stopped between transfers.
-SRAM clocks are never gated.
+Each strip pair's bank clocks (the SRAM clock pins and the channels' access side) and its channels' read
+side run behind a pair gate at the pair's mouth. Its enable is a register that opens a cycle ahead of any
+write, read or arriving read word of the pair and stays open in MBIST mode, so the channel gates and the
+banks see every edge they saw before, and an idle pair's clock wire down the strip stays still.
 
 Resets
 ------
@@ -370,8 +375,13 @@ data for its macro, so the long wires from the controller get a whole cycle. A b
 read register in the channel, which also captures the BIST reads, and a compare beside it reads that
 register a cycle later into a sticky fail bit of the port. The FIFO and the directory capture their outputs
 in their wrappers and compare them there. A compare on the raw macro output would not fit, because the
-6.48 ns access leaves about 1.3 ns of the period. The controller counts the two added cycles before it
-lowers ``BIST_EN``.
+6.48 ns access leaves about 1.3 ns of the period. The controller's outputs leave registers, and each strip
+pair's four banks take them through one more register stage at the pair's mouth (``u_mbist_north``,
+``u_mbist_south``), whose fail bits return through a register there as well. The stage's clock gate opens
+only while ``bist_hold`` is up, so it is still in functional mode. The FIFO and the directory, close to the
+controller, take its registers directly and see each access a cycle before the banks. The controller counts
+the added cycles before it lowers ``BIST_EN``, and ``done`` rises 10,260 cycles after ``bist_hold``
+(10,257 before the stages).
 
 Floorplan
 ---------
@@ -685,3 +695,88 @@ fast corner too. The remaining setup misses are wires that still carry logic or 
 pairs in one cycle: the directory pipeline's admission into the merge window, the write word of stage B
 into all eight channels, the drain's pointer into the bitmap search and the MBIST controller into the far
 BIST stages.
+
+Changes after route-6
+~~~~~~~~~~~~~~~~~~~~~
+
+Run signoff-3 on route-6 left setup in func, mbist and capture, a few hold endpoints in three modes, the
+clock-pin slew and port skew, the electrical limits and one antenna net open, and idle power rose to 17.4%
+of full load. The changes below answer its reports, so the RTL changes among them are allowed after
+freeze.
+
+Sign-off extracts the layout once and reads the capacitance 12% higher at the slow corner and 12% lower
+at the fast one. On route-6 its slow-corner slack equals the flow's own extraction with that scaling on
+all 40 endpoints compared, while the global route estimate at nominal RC read 1.2 to 3.1 ns better. The
+scaling explains 0.4 to 0.6 ns of that. The rest comes from long nets, whose routed wires carry about 20%
+more capacitance than the estimate and single nets up to 2.3 times as much (the correlation table in
+``runs/route-6.rst``). Every flow session that times or repairs now scales its corner's capacitance as
+sign-off does, and the global route repair takes a setup margin for what the estimate still misses on
+local paths. The paths that cross the die get a register at each end of their wire, so that their wire
+delay is repaired by buffering alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in signoff-3
+     - Where
+   * - Each corner timed at sign-off's RC in every flow session, and a setup margin at global route
+     - The estimate read -0.06 ns (func) and -0.47 ns (capture), sign-off -1.14 and -1.90 ns on the same
+       layout; hold failed at the slow corner too (-0.24 ns on ``ing_data[3]``), which hold sessions
+       timed at nominal RC did not see.
+     - ``flow/corner_rc.tcl`` and the sessions that source it, ``make correlation``
+   * - ``run_ready`` a register, decided a cycle ahead against one more reserved spill place
+     - 689 endpoints in func (-0.43 ns) and 1,036 in capture (-0.67 ns) from the directory pipeline's
+       valid bits and the spill count back through the compressor into about 700 merge window registers.
+     - RTL (sorter), the Murphi pipeline model with a variant that drops the extra place
+   * - Stage B's word, bucket, read address and strobes once per strip pair, at the pair's mouth
+     - -0.64 ns (func) and -1.15 ns (capture) from one stage B register into all eight channels, and
+       4.37 ns of slew on the bank write data.
+     - RTL (sorter), ``flow/pair_mouths.tcl``
+   * - The bitmap search takes the drain's pointer from registers at its input, and the drain reads a
+       registered pipeline-empty flag
+     - -0.99 ns from the drain pointer into the search and -0.67 ns from stage B into the drain.
+     - RTL (drain, bitmap search, sorter)
+   * - Read data registered again at the mouth, the read order's oldest bank kept in a register
+     - -0.98 ns from the channels' read data into the output select and -0.35 ns from the read order
+       into the output.
+     - RTL (sorter, read order); the read loop is six cycles
+   * - MBIST controller outputs from registers, one stage per strip pair at its mouth
+     - -1.14 ns (func) and -1.90 ns (capture) from the controller's combinational outputs to the BIST
+       stages of banks 4 to 7.
+     - RTL (``ecr_mbist``, ``ecr_mbist_pair``), ``flow/pair_mouths.tcl``
+   * - A clock gate per strip pair at its mouth in front of the bank and channel clocks
+     - Idle power 17.4% of full load routed (13.6% on the tree database): routing added 1.89 mW of idle
+       clock power, most of it free clock wire to the SRAM clock pins, the channel gates and their
+       read-enable registers down each strip pair.
+     - RTL (sorter, core), ``flow/pair_mouths.tcl``
+   * - Tree buffers sized to their loads, root gates fed from buffers at the hub, the balance delay put
+       high in the tree
+     - Every tree buffer was ``sg13g2_buf_16`` and drew 2.36 of the tree database's 3.20 mW of idle
+       clock power; the leaf delay chains on early free leaves drew 0.32 mW; the earliest register of
+       ``scan_clk1`` lay 0.496 ns below the mean although the group spread 0.770 ns; clock-pin slew reached
+       587 ps at the typical corner (47 pins over 150 ps).
+     - ``flow/cts_balance.tcl``, ``flow/cts_taps.tcl``, ``flow/cts_fanout.tcl``, ``make clock-report``
+   * - The divider register out of the scan chains
+     - Clocked early on purpose, it stood 0.81 ns from the ``scan_clk3`` mean in shift (bar 0.6 ns). Its
+       reset defines it in test, and the chain loses one bit.
+     - ``flow/scan_stitch.tcl``
+   * - Hold cells moved onto their loads and the design repair run after every hold session
+     - 217 capacitance misses (worst 673 fF on a hold buffer driving a long net) and 391 slew misses:
+       the hold repair puts a cell between the driver and its failing loads, beside the driver.
+     - ``flow/hold_sinks.tcl``, ``flow/grt_repair_mode.tcl``, ``flow/eco_repair_mode.tcl``
+   * - Ten antenna rounds after detailed routing in place of five
+     - The rounds of route-6 found 99, 18, 9, 4 and 1 nets, and the fifth left ``net13501`` at a ratio of
+       383 against 200.
+     - ``flow/config_backend.mk``
+   * - ECO routing in two sessions: nets left with neither guides nor wires after the incremental round
+       are guided by a full global route, then detailed routing and the antenna rounds run alone
+     - 77 of the 845 nets that the ECO changed were left without wires, because the repair sessions are
+       separate processes and the incremental router's list of new nets is lost between them, and the
+       antenna repair crashed with the router's callbacks still live.
+     - ``flow/eco_route.tcl``, ``flow/eco_droute.tcl``, ``flow/routed_check.tcl``
+   * - A route gate after global routing: every mode timed at each corner alone, with the overflow
+     - Detailed routing of route-6 started with setup -0.06 ns (func) and -0.47 ns (capture) and hold
+       misses of up to 0.2 ns on global route parasitics.
+     - ``flow/grt_gate.tcl``, ``flow/route_gate.tcl`` (the verdict is printed, the build goes on)
