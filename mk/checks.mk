@@ -99,3 +99,4 @@ checks-fail-cases:
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh
 	sh tests/cases/via_pairs_min_spacing.sh
+	sh tests/cases/eco_route_unrouted.sh
