@@ -324,7 +324,8 @@ findings of one reviewer who got only the requirements and the changed plan.
      - The divider register has the asynchronous reset of ``rst_n``, and the plan says so.
      - The four-state reset simulation. The four-state reset simulation on the netlist of route-6: 0 unknown of 5,052 samples. Passes.
 
-Rows R41 to R44 are cases from a review of the changes after route-6.
+Rows R41 to R44 are cases from a review of the changes after route-6, and rows R45 to R54 the findings of
+one reviewer who got only the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,82 @@ Rows R41 to R44 are cases from a review of the changes after route-6.
        their own. The stop on unrouted nets stays.
      - The ECO layout's parasitics and routing checks in sign-off, and the unrouted-net stop seen to fail on
        route-6's ECO layout. Open.
+   * - R45
+     - serious
+     - One pair gate per strip pair cannot serve two scan groups: the bank access side is in group 2 and the
+       read side in group 3, whose shift clocks rise 5 ns apart, so a register on the other group's clock
+       would shift a bit early.
+     - Each pair has two gates, one on ``clk_g2`` and one on ``clk_g3``, each with its enable register in
+       its own group. The plan says so.
+     - ``make check-scan-shift`` through every chain on the final netlist. Open.
+   * - R46
+     - serious
+     - A pair gate opened from U's decision would miss the edge that loads the channel gates' enables, and
+       the first write to an idle pair would be lost.
+     - The ``clk_g2`` enable loads from C's and U's valid bits as well, so a run in C opens the gate for the
+       edges that end cycles 6, 7 and 8. The plan gives the sequence.
+     - The bench's assertions that no access, bank request, channel gate enable or arriving read word falls
+       in a cycle with its pair gate closed, in every run (including the idle run and the first records
+       after reset); each was seen to fail with a term taken out of an enable. Pass on the RTL.
+   * - R47
+     - serious
+     - The exit from MBIST through the pair gate and the MBIST pair stage is not defined, and a stopped
+       march could leave banks in BIST mode or their hold synchronizers frozen.
+     - The pair gates stay open in MBIST mode and reset to open, the pair stage's enable and hold reset with
+       the core, the controller lowers ``bist_hold`` last, and ``test_mode`` changes only while ``rst_n`` is
+       low (interface), so a march ends only by running out or by a reset.
+     - Run ``mbist`` and ``make mbist-netlist`` at both corners. Open for the netlist.
+   * - R48
+     - moderate
+     - Stage B at the mouths puts the long wire into U's cycle: the write strobes and the arbitration are
+       decided in the east column and cross about 700 um to the mouth registers in the same cycle (setup
+       -0.66 ns there after placement of the trial build).
+     - Not changed in this round. The fix proposed is to send U's valid, spill flag and bank to each mouth
+       and decode the strobes there against a copy of the drain request.
+     - Sign-off setup in func and capture on the paths into ``b_write_*`` and ``b_read_*``. Open.
+   * - R49
+     - moderate
+     - A registered pipeline-empty flag or search pointer a cycle stale could start the sweep with a run in
+       R or return a bucket just drained.
+     - The flag loads from next-cycle terms (the run accepted now and R, C, U), so it is exact or a cycle
+       late, never early, and the search's input registers load together with the drain's pointer.
+     - The bench's assertions that ``pipeline_empty`` implies an empty pipeline and that every search step
+       sees the drain's current pointer, in every run. Pass on the RTL. The Murphi model does not yet hold
+       these registers.
+   * - R50
+     - moderate
+     - The plan gave no estimate of idle power after the pair gates and the smaller tree, which lowers the
+       full load too.
+     - Measured instead, on the tree database and the routed layout, with the clock network apart.
+     - ``make check-idle-power`` on the next routed layout. Open.
+   * - R51
+     - moderate
+     - The read loop with the mouth register was not specified edge by edge, nor the number of reads lost to
+       writes that it absorbs.
+     - The plan gives the six-cycle loop edge by edge, one mouth register per bank, and the bound: loop and
+       lost reads within seven cycles.
+     - Runs ``workload`` (50.0 M records/s, no idle beat) and the backpressure run with every read register
+       full. Pass on the RTL.
+   * - R52
+     - minor
+     - The divider's reset does not define it in scan, where ``rst_n`` drives the resets directly and the
+       divider toggles with every pulse.
+     - The plan states the real reason: the divider is clocked early on purpose, and in scan its output
+       reaches only the unselected input of its mux.
+     - ``make check-scan-shift`` (no unknown at a scan output) and the gate-level simulation of the
+       functional runs. Open.
+   * - R53
+     - minor
+     - The correlation covers setup at the slow corner only, and the margin had no value.
+     - The margin is 0.4 ns on setup sessions at global route; fast-corner hold rests on the scaling and the
+       route gate.
+     - ``make correlation`` and sign-off hold at the fast corner in every mode. Open for hold.
+   * - R54
+     - minor
+     - More antenna rounds are not shown to fix the net that route-6 left over its ratio.
+     - The limit of five rounds ended the loop right after the repair of that net, with no check of it; ten
+       rounds give the check and a further repair.
+     - Sign-off's antenna check on the next layout. Open.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -129,12 +129,14 @@ losing read is asked again in the next cycle. The drain moves to the next slot o
 clears the bucket's bits only after the grant of its last slot, so no later run to that bucket can reach
 a bank before the reads ahead of it. Each bank takes one access a cycle, so runs that hit one bank back to
 back need no stall, and the pipeline never stalls for them. Reads are issued only into a free read register, which the grant reserves.
-The read data is registered once more at the pair's mouth before the output select, so the read loop is
-six cycles with no added credit: grant, stage B, the bank read, the channel's read register, the mouth
-register, and the output taking the word. The link takes a word every eight core cycles, and a bank's read
-register frees when its word enters the four-word egress buffer, so the next read into that bank has at
-least those eight cycles. The loop fits with one read lost to a write on that bank, and a second would
-cost one idle beat, never a run. When the last slot is read, the
+The read data is registered once more at the pair's mouth before the output select, in one 64-bit register
+per bank (four per pair), loaded when that bank's read word arrives. The read loop is then six cycles with
+no added credit: the grant (g), stage B (g+1), the bank read (g+2), the channel's read register (end of
+g+3), the mouth register (end of g+4), the output taking the word (g+5), and the next grant to that bank
+(g+6). The bank's reservation ends when the output takes its word from the mouth register. The link takes
+a word every eight core cycles, and a bank's next word is needed at the earliest eight cycles after its
+last one was taken, so the loop and the reads lost to writes on that bank must fit in seven cycles. One
+lost read fits, and a second would cost one idle beat, never a run. When the last slot is read, the
 bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The output
 arbitration puts a waiting spilled run ahead of the next drained run at every word boundary.
 
@@ -265,7 +267,7 @@ group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to
 report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's registers are
 split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
-The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains, since its reset defines it in test. It sits with ``u_mux_div2`` and a buffer
+The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains. It is clocked early on purpose, so it can never sit near its group's mean. In scan mode its output reaches only the unselected input of ``u_mux_div2``, so its value, which depends on the pulses since the last reset, cannot reach a captured bit, and the divider and the functional leg of the mux are left to the functional netlist simulation. It sits with ``u_mux_div2`` and a buffer
 that drives only the mux among the egress registers. Its clock pin must sit ahead of the ``clk`` leaves by
 what the divider, the buffer, the mux and the small tree below it add (about 1.2 ns at the slow corner),
 and the tree stage looks for a tap on the group 3 tree within 400 um that does so. In run cts-8 it found
@@ -291,10 +293,17 @@ control state cost most of it, so valid-driven gates now also cover the pointers
 the ingress capture registers (enabled by ``ing_valid``) and the MBIST controller (enabled in MBIST mode
 only). What stays on the free group clock is the pipeline's valid bits, the FIFO pointer synchronizers and
 other synchronizers, the egress boundary registers and the SPI, whose clock is stopped between transfers.
-Each strip pair's bank clocks (the SRAM clock pins and the channels' access side) and its channels' read
-side run behind a pair gate at the pair's mouth. Its enable is a register that opens a cycle ahead of any
-write, read or arriving read word of the pair and stays open in MBIST mode, so the channel gates and the
-banks see every edge they saw before, and an idle pair's clock wire down the strip stays still.
+Each strip pair has two pair gates at the clock hub, one per test group: the one on ``clk_g2`` drives the
+pair's SRAM clock pins and the channels' access side, and the one on ``clk_g3`` the channels' read side.
+Each enable is a register of its gate's group. The ``clk_g2`` enable loads from stage C's and U's valid
+bits, the drain's busy-soon flag and the pair's stage B strobes. A run in C in cycle 5 therefore opens
+the gate for the edges that end cycles 6, 7 and 8: the one that loads the channel gates' enables, the one
+that loads the access registers and the bank write. The ``clk_g3`` enable loads from the pair's read strobes in
+stage B and stays up for one more cycle, which covers the edge that raises the read enable and the one that
+loads the read register. Both enables reset to open and stay open in MBIST mode (``test_mode`` = 10), so
+the banks' hold synchronizers see every edge around ``BIST_EN``. The testbench asserts in every run that no
+access, bank request, channel gate enable or arriving read word falls in a cycle with its pair gate
+closed. An idle pair's clock wire down the strip then stays still.
 
 Resets
 ------
@@ -710,8 +719,9 @@ all 40 endpoints compared, while the global route estimate at nominal RC read 1.
 scaling explains 0.4 to 0.6 ns of that. The rest comes from long nets, whose routed wires carry about 20%
 more capacitance than the estimate and single nets up to 2.3 times as much (the correlation table in
 ``runs/route-6.rst``). Every flow session that times or repairs now scales its corner's capacitance as
-sign-off does, and the global route repair takes a setup margin for what the estimate still misses on
-local paths. The paths that cross the die get a register at each end of their wire, so that their wire
+sign-off does, and the setup sessions at global route keep a margin of 0.4 ns for what the estimate still
+misses on local paths (0.33 to 0.42 ns on the bitmap search and the drain pointer). The table covers setup
+at the slow corner only; hold at the fast corner rests on the same scaling and on the route gate. The paths that cross the die get a register at each end of their wire, so that their wire
 delay is repaired by buffering alone.
 
 .. list-table::
@@ -767,8 +777,8 @@ delay is repaired by buffering alone.
        the hold repair puts a cell between the driver and its failing loads, beside the driver.
      - ``flow/hold_sinks.tcl``, ``flow/grt_repair_mode.tcl``, ``flow/eco_repair_mode.tcl``
    * - Ten antenna rounds after detailed routing in place of five
-     - The rounds of route-6 found 99, 18, 9, 4 and 1 nets, and the fifth left ``net13501`` at a ratio of
-       383 against 200.
+     - The rounds of route-6 found 99, 18, 9, 4 and 1 nets, and the flow's limit of five rounds ended the
+       loop with ``net13501`` at a ratio of 383 against 200 after its repair, with no check of that repair.
      - ``flow/config_backend.mk``
    * - ECO routing in two sessions: nets left with neither guides nor wires after the incremental round
        are guided by a full global route, then detailed routing and the antenna rounds run alone
