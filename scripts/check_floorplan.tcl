@@ -293,9 +293,15 @@ proc clock_group {inst group_of_mux} {
   return -1
 }
 
+# The egress divider register stays out of the chains: it is clocked early on purpose
 set scan_flops {}
+set left_out {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
+      lappend left_out [$inst getName]
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -389,7 +395,8 @@ if {[dict size $scan_flops] == 0} {
   }
   set twice [llength [lmap {name count} $scan_flops {expr {$count > 1 ? $name : [continue]}}]]
   result [expr {$chained == [dict size $scan_flops] && $twice == 0}] chains \
-    "$chained of [dict size $scan_flops] scan flops in the eight chains, $twice in more than one"
+    "$chained of [dict size $scan_flops] scan flops in the eight chains, $twice in more than one,\
+    [llength $left_out] left out (the divider register)"
 }
 
 if {$failures} {
