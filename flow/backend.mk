@@ -19,8 +19,10 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 
 # The tree stage builds the tree, sizes its buffers and balances its
 # branches. The clock pins that sit ahead of a local tree of their own are
-# then tapped, the divider's on a feed of its own from the group 3 mux
-# (flow/cts_taps.tcl), in a session with the slow corner alone, because with
+# then tapped, and the group means brought together in functional mode and
+# in capture (flow/cts_groups.tcl). The divider is tapped on a feed of its
+# own from the group 3 mux (flow/cts_taps.tcl), in a session with the slow
+# corner alone, because with
 # both corners loaded the timer read the divider's output slew as 0.85 ns
 # where one corner gives 0.11 ns. The modes are then repaired in turn, setup
 # in a session with the slow corner alone. Setup is repaired in the
@@ -35,7 +37,8 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # between a pad and a register get delay cells of their own where
 # repair_timing leaves a hold miss (flow/cts_port_hold.tcl), and clock nets
 # that repair left with more than eight loads are split.
-REPAIR_STEPS = func:taps:slow func:setup:slow capture:setup:slow shift:setup:slow func:hold:slow_fast \
+REPAIR_STEPS = func:taps:slow func:groups:slow capture:groups:slow func:setup:slow capture:setup:slow \
+	shift:setup:slow func:hold:slow_fast \
 	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
 	func:ports:fast shift:ports:fast capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
 	func:all:slow capture:hold:slow_fast func:hold:slow_fast func:ports:fast func:all:slow func:unchain:slow \

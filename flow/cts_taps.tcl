@@ -65,14 +65,19 @@ proc ::ecr_tree_nets {root_net} {
 
 # Moves a clock pin to the tree net, within reach, that brings the mean of
 # the measured registers closest to the target, trying the nearest few in
-# predicted arrival and keeping the best measured one.
+# predicted arrival and keeping the best measured one. The pin hangs off the
+# net through a buffer beside the net's driver, so that the wire to a far pin
+# does not load the tree: a bare wire from the ingress mux's scan input to
+# the group 1 mux output, about 1 mm, slowed that mux by 0.8 ns and left
+# group 1 a whole 1.09 ns after group 0 on the global route of the pair-gate
+# build, after the branches had been balanced.
 proc ::ecr_tap {iterm root_net measure target label reach} {
   set block [ord::get_db_block]
   lassign [[$iterm getInst] getLocation] pin_x pin_y
   set here [$iterm getNet]
   set local [expr {[uplevel #0 $measure] - [::ecr_arrival $iterm]}]
 
-  set candidates {}
+  set candidates [list [list -1.0 $here]]
   foreach net [::ecr_tree_nets $root_net] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -87,31 +92,48 @@ proc ::ecr_tap {iterm root_net measure target label reach} {
     if {$distance > $reach} {
       continue
     }
-    # About 0.5 ns a millimetre of unbuffered wire into one pin at the slow corner
-    set predicted [expr {$arrival + 5.0e-4 * $distance + $local}]
+    # About 0.5 ns a millimetre of wire and 0.15 ns of buffer at the slow corner
+    set predicted [expr {$arrival + 0.15 + 5.0e-4 * $distance + $local}]
     lappend candidates [list [expr {abs($predicted - $target)}] $net]
   }
   set candidates [lsort -real -index 0 $candidates]
 
-  set best_net $here
-  set best_error [expr {abs([uplevel #0 $measure] - $target)}]
-  set before $best_error
-  foreach candidate [lrange $candidates 0 7] {
+  set before [expr {abs([uplevel #0 $measure] - $target)}]
+  set tap_name [string map {" " _ , ""} $label]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tapbuf_$tap_name]
+  set output [odb::dbNet_create $block tapbuf_net_$tap_name]
+  $output setSigType CLOCK
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm X] connect $output
+
+  set best_net ""
+  set best_error ""
+  foreach candidate [lrange $candidates 0 8] {
     set net [lindex $candidate 1]
-    $iterm disconnect
-    $iterm connect $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set error [expr {abs([uplevel #0 $measure] - $target)}]
-    if {$error < $best_error} {
+    if {$best_error eq "" || $error < $best_error} {
       set best_error $error
       set best_net $net
     }
   }
-  $iterm disconnect
-  $iterm connect $best_net
+  lassign [[[$best_net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best_net
   estimate_parasitics -placement
-  puts [format "Tap %s: target %.3f ns, off by %.3f ns before and %.3f ns after, on %s" $label $target \
-    $before $best_error [$best_net getName]]
+  puts [format "Tap %s: target %.3f ns, off by %.3f ns before and %.3f ns after, through a buffer on %s" \
+    $label $target $before $best_error [$best_net getName]]
 }
 
 set block [ord::get_db_block]
