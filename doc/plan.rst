@@ -790,3 +790,11 @@ delay is repaired by buffering alone.
      - Detailed routing of route-6 started with setup -0.06 ns (func) and -0.47 ns (capture) and hold
        misses of up to 0.2 ns on global route parasitics.
      - ``flow/grt_gate.tcl``, ``flow/route_gate.tcl`` (the verdict is printed, the build goes on)
+   * - Taps through a buffer beside the tapped net's driver, and the group means brought together after
+       the taps in functional mode and in capture
+     - Found on this round's own global route (route-7): the ingress mux's scan input, tapped by a bare
+       wire of about 1 mm on the group 1 mux output, slowed that mux by 0.8 ns, so group 1 launched
+       1.09 ns after group 0 captured (func setup -1.09 ns on 56 endpoints from the FIFO read side into
+       the merge window); in capture the group means lay up to 0.85 ns apart, since each group takes its
+       own pad there and nothing balanced the trunks (capture setup -1.72 ns).
+     - ``flow/cts_taps.tcl``, ``flow/cts_groups.tcl``
