@@ -18,6 +18,6 @@ ecr_chip,multicycles,3
 ecr_chip,period_ns,8.696
 ecr_chip,power_mw,63.6868
 ecr_chip,setup_slack_ns,-1.90097
-ecr_chip,synth_cells,31366
+ecr_chip,synth_cells,32204
 ecr_chip,timed_endpoints,70075
 ecr_chip,wire_length_um,4.69147e+06
