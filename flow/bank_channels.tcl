@@ -109,19 +109,6 @@ foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
   }
 
 
-  # Region edges on site and row boundaries, or legalization leaves cells
-  # straddling them
-  lassign [ecr_core_box] core_llx core_lly
-  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
-  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
-  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
-  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
-
-  set region [odb::dbRegion_create $block bank${index}_channel]
-  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region bank${index}_channel]
-
   # Cells on a macro pin go straight below or above it. In the first routed
   # layouts global placement had pulled the read registers towards the
   # east column, and their DOUT wires ran along the channel where the
@@ -142,17 +129,11 @@ foreach bank [ecr_find_insts RM_IHPSG13_1P_512x64* *u_bank*] {
   }
 
   # Keep each other cell's x, clamped to the bank, and bring y into the strip
-  foreach cell $cells {
-    $group addInst $cell
-    lassign [$cell getLocation] x y
-    if {[dict exists $pin_x $cell]} {
-      set xs [dict get $pin_x $cell]
-      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    }
-    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
-    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
-    $cell setLocation $x $y
+  set x_of {}
+  dict for {cell xs} $pin_x {
+    dict set x_of $cell [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
   }
+  ecr_fence bank${index}_channel $llx $lly $urx $ury $cells $x_of
   utl::info FLW 40 "Bank $index: [llength $cells] channel cells in a [format %.1f $depth] um strip"
 }
 
@@ -180,22 +161,6 @@ foreach {wrapper macro_pattern} {u_fifo RM_IHPSG13_2P_256x32* u_dir RM_IHPSG13_2
   set depth [expr {$row_height * ceil(max(15.0, 2.0 * $area / ($urx - $llx)) / $row_height)}]
   set ury [expr {[ecr_microns [$box yMin]] - $halo}]
   set lly [expr {$ury - $depth}]
-  lassign [ecr_core_box] core_llx core_lly
-  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
-  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
-  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
-  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
-
-  set region [odb::dbRegion_create $block ${wrapper}_pins]
-  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${wrapper}_pins]
-  foreach cell $cells {
-    $group addInst $cell
-    lassign [$cell getLocation] x y
-    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
-    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
-    $cell setLocation $x $y
-  }
+  ecr_fence ${wrapper}_pins $llx $lly $urx $ury $cells
   utl::info FLW 44 "$wrapper: [llength $cells] wrapper cells in a [format %.1f $depth] um strip"
 }

@@ -14,8 +14,6 @@ source [file join $::env(FLOW_DIR) setup.tcl]
 # hub takes the pair gates with the other root gates instead.
 set block [ecr_block]
 set halo 10.0
-set row_height 3.78
-lassign [ecr_core_box] core_llx core_lly
 
 foreach {side first} {north 0 south 4} {
   set cells {}
@@ -54,29 +52,14 @@ foreach {side first} {north 0 south 4} {
   }
 
   # Box at half density across the east column, centred on the channel
-  lassign [ecr_core_box] - - core_urx
+  set core_urx [lindex [ecr_core_box] 2]
   set llx [expr {$east + $halo}]
   set urx [expr {$core_urx - $halo}]
   set height [expr {max($channel_ury - $channel_lly - 2.0 * $halo, 2.0 * $area / ($urx - $llx))}]
   set centre [expr {($channel_lly + $channel_ury) / 2.0}]
   set lly [expr {$centre - $height / 2.0}]
   set ury [expr {$centre + $height / 2.0}]
-  set llx [expr {$core_llx + 0.48 * ceil(($llx - $core_llx) / 0.48)}]
-  set urx [expr {$core_llx + 0.48 * floor(($urx - $core_llx) / 0.48)}]
-  set lly [expr {$core_lly + $row_height * ceil(($lly - $core_lly) / $row_height)}]
-  set ury [expr {$core_lly + $row_height * floor(($ury - $core_lly) / $row_height)}]
-
-  set region [odb::dbRegion_create $block ${side}_mouth]
-  odb::dbBox_create $region [ecr_dbu $llx] [ecr_dbu $lly] [ecr_dbu $urx] [ecr_dbu $ury]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${side}_mouth]
-  foreach cell $cells {
-    $group addInst $cell
-    lassign [$cell getLocation] x y
-    set x [expr {min(max($x, [ecr_dbu $llx]), [ecr_dbu $urx] - [[$cell getMaster] getWidth])}]
-    set y [expr {min(max($y, [ecr_dbu $lly]), [ecr_dbu $ury] - [[$cell getMaster] getHeight])}]
-    $cell setLocation $x $y
-  }
+  lassign [ecr_fence ${side}_mouth $llx $lly $urx $ury $cells] llx lly urx ury
   utl::info FLW 72 "$side pair: [llength $cells] cells at the mouth, x [format %.1f $llx] to [format %.1f $urx],\
     y [format %.1f $lly] to [format %.1f $ury]"
 }
