@@ -344,7 +344,10 @@ one reviewer who got only the requirements and the changed plan.
      - Every flow session times each corner at sign-off's RC for that corner (slow at 1.12 times the
        capacitance, fast at 0.88, typical nominal), for setup and hold.
      - Sign-off hold in every mode at all three corners on the next layout, and the correlation table of
-       the flow against sign-off (``make correlation``, in ``runs/route-6.rst``). Open.
+       the flow against sign-off (``make correlation``, in ``runs/route-6.rst``: sign-off equals the flow's
+       extraction at 1.12 times the capacitance on all 40 endpoints). The route gate of route-7 times
+       every mode at each corner at sign-off's RC: hold -0.13 ns at the fast corner in capture, -0.03 ns
+       in func, met at the slow corner. Open until a layout of this round is signed off.
    * - R42
      - serious
      - A tree at 12% idle ends near 16% routed: route-6's routing added 1.89 mW idle and 4.50 mW at full
@@ -353,7 +356,9 @@ one reviewer who got only the requirements and the changed plan.
      - The bank and channel clocks go behind a gate per strip pair opened a cycle ahead of an access, and the
        tree stage must reach about 10.5% (or the bar derived from the measured routing rise) before routing.
      - The idle power check on the tree database and on the next layout, with the clock network apart, and
-       the bench's assertions that no access or arriving read meets a closed pair gate. Open.
+       the bench's assertions that no access or arriving read meets a closed pair gate (pass on the RTL).
+       Tree database of cts-9: 11.1% (clock network 1.67 mW idle, 3.20 mW on route-6's tree), above the
+       10.5% aimed for. Routed figure open.
    * - R43
      - serious
      - A spread bar does not bound the distance from the mean: ``scan_clk1`` routed spreads 0.770 ns yet its
@@ -362,7 +367,9 @@ one reviewer who got only the requirements and the changed plan.
      - The bar is per register, 0.4 ns from the mean at every corner at sign-off's RC, and the divider
        register leaves the scan chains.
      - Sign-off clocks in shift and capture, and ``make clock-report`` with each register's distance from
-       the mean. Open.
+       the mean: on cts-9 96 functional registers of group 1 lie over 0.4 ns from the mean (worst 0.51 ns)
+       and the capture group means 0.85 ns apart; the trial tree cts-10 brought the group means within
+       0.06 ns. Open.
    * - R44
      - moderate
      - The ECO's repair sessions are separate processes, so the incremental global route's list of new nets
@@ -372,7 +379,10 @@ one reviewer who got only the requirements and the changed plan.
        ``global_route -allow_congestion``, and detailed routing and the antenna repair run in a session of
        their own. The stop on unrouted nets stays.
      - The ECO layout's parasitics and routing checks in sign-off, and the unrouted-net stop seen to fail on
-       route-6's ECO layout. Open.
+       route-6's ECO layout (77 nets, exit 1) and on a routed database with one net's wires removed
+       (``tests/cases/eco_route_unrouted.sh``). On a copy of route-6's ECO database the new route gave
+       all 77 nets guides, and detailed routing and seven antenna rounds (64 violations down to 0) ended
+       clean; that session then died on a script edited while it ran, before writing its database. Open.
    * - R45
      - serious
      - One pair gate per strip pair cannot serve two scan groups: the bank access side is in group 2 and the

@@ -33,3 +33,7 @@ cts-8,f34f753,4 clock tree with taps and repair in four modes (estimated parasit
 route-6,b10ed00,6 detailed route and extraction after 13 repair sessions on global route parasitics,-1.137,-151.7,-0.239,0,0,830990
 signoff-3,e221579,whole sign-off on the route-6 layout,-1.901,-391.4,-0.239,0,0,830990
 signoff-4,f5ec414,sign-off on the ECO of route-6 (stopped after timing; 77 new nets unrouted),-0.619,-158.5,-0.127,,,
+place-14,dcbff99,3 placement (pair stages at the mouths; pair gates at the hub; divider out of the chains),-0.488,-1.910,,,,
+cts-9,dcbff99,4 clock tree sized to its loads with 26 repair steps (placement parasitics at sign-off RC),-1.22,-23.37,0.10,,,
+route-7,6d3490a,5_1 global route with 13 repair sessions at sign-off RC (route gate not met),-1.091,-55.29,-0.127,0,,
+cts-10,c03da5d,4 trial tree on placement 14: taps through a buffer and group means balanced (not routed),-0.78,-11.80,0.19,,,

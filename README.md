@@ -8,68 +8,69 @@ and MBIST.
 
 ![Routed layout of run route-6: cell density, SRAM outlines, the slots in the inner bank rows, the clock trunks from the south pads to the hub and the egress divider beside the egress registers](runs/route-6.png)
 
-The design is **not signed off**. The current layout is run route-6, the main flow's routed database on
-the RTL and scripts of the closure round, and the whole sign-off command has run on it (run signoff-3):
-setup in three modes, a few hold endpoints, clock slew and port skew, slew and capacitance limits and one
-antenna net stay open, and the idle power, met on release 1.0 at 14.0%, now misses at 17.4% of full load.
-`signoff/pending` lists each with its figure. LVS, DRC, IR, power, routing,
-bench, gate-level simulation, equivalence, coverage and mutants pass. Against release 1.0 (run signoff-2)
-the functional mode's worst setup went from -2.03 to -1.14 ns and its total from -258 to -152 ns, hold
-from -1.51 to -0.24 ns (mbist hold now passes), clock-pin slew from 993 to 587 ps, slew misses from 866
-to 391 pins, and LVS went from one short to clean.
+The design is **not signed off**. Main holds the RTL and back end of the third closure round
+(`runs/route-7.rst`): the paths that crossed the die in one cycle now start and end at registers, the bank
+and channel clocks run behind a gate pair per strip pair, the tree is sized to its loads, every flow
+session times each corner at sign-off's RC, and the ECO routes its new nets in two sessions. The round's
+layout, route-7, was routed in a working build folder; ROUTE7_STATE The last whole sign-off,
+signoff-3, ran on route-6, the layout of the RTL before this round, and the rows of the table below that
+come from it are marked so. `signoff/pending` lists every open item with its figure.
 
 ## State of the layout
 
-Run route-6 (`runs/route-6.rst`) was built in one build folder: synthesis, placement and the clock tree
-on commit f34f753, global and detailed routing on b10ed00, whose only change is the route stage's repair
-sessions. Its ECO then ran on commit f5ec414: the repair sessions worked (functional setup -0.62 ns
-afterwards in run signoff-4), but its routing step left 77 of the new nets without wires, so that layout
-is not used, and the figures here are those of the main flow's route. The finish, GDS, sign-off and
-checks ran by the file targets of `flow/backend.mk` and `flow/eco.mk`, not by `make signoff`, because the
-ECO rules moved out of `flow/backend.mk` while the route ran and the stamp check would have rebuilt from
-the tree. A clean `make signoff` on one commit has not been run on this RTL.
+Run route-7 (`runs/route-7.rst`) was placed in a variant of its own and copied into the build's `base`
+variant with its stamps; the tree, the route and the ECO then ran as one `make signoff NUM_CORES=8` on
+commit 6d3490a, whose flow equals dcbff99's. Its global route missed the route gate (func setup
+-1.09 ns, capture -1.72 ns, hold -0.13 ns at the fast corner) and detailed routing started anyway, to
+measure the routed idle power and the ECO route on this tree. The tree stage was changed after the route
+had started (commit c03da5d: taps through a buffer, group means brought together after the taps), and
+that tree was tried on placement 14 but not routed. A clean `make signoff` on one commit from an empty
+build folder has not been run on this RTL.
 
-Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off. It was cut from the layout of
-the second pass and is not signed off either; the RTL and the back end have changed since.
+Run route-6 (`runs/route-6.rst`) is the previous round's layout, with the whole sign-off (signoff-3) and
+the project's checks on it. Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off; the
+RTL and the back end have changed since.
 
 To rebuild the current layout: `make signoff` in a clean checkout (hours, eight threads).
 
 ## Targets and results
 
-Figures come from the runs named in the table, on the layout of route-6 unless another run is named.
-Timing comes from the layout's extracted parasitics; the SRAMs are timed by the kit's Liberty views.
+Rows marked "route-6" come from the previous round's layout and RTL (signoff-3 and the project's checks
+on it); the other rows come from the current RTL and back end, in the run named. Timing comes from the
+layout's extracted parasitics unless a global route estimate is named; the SRAMs are timed by the kit's
+Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| ingress rate, sustained | at least 50.0 M records/s | 50.0 | signoff-3, bench (f34f753) | met on RTL |
-| records per run word | 3.5 to 3.6 | 3.5504 | signoff-3, bench | met on RTL |
-| records lost at full rate | 0 | 0, also with the link held while every bank read register is full | signoff-3, bench | met on RTL |
-| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | bench assertion in signoff-3 | met on RTL |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, route-6 | met |
-| bench runs | all pass | 17 of 17, and on both netlists from four starts (24 of 24) | signoff-3, bench and gatesim | met |
-| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's; every port in signoff-3's gate-level simulation | signoff-3, gatesim; `make mbist-netlist`, route-6 | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.2% of branches | signoff-3, coverage | met |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | signoff-3, mutants | met |
-| logic cells | about 32,000 (ceiling 64,000) | 28,257 after synthesis, `MERGE_ENTRIES` = 24 | signoff-3, size | nearest value in the accepted range |
+| ingress rate, sustained | at least 50.0 M records/s | 50.0 | bench in CI (6d3490a) | met on RTL |
+| records per run word | 3.5 to 3.6 | 3.5504 | bench in CI (6d3490a) | met on RTL |
+| records lost at full rate | 0 | 0, also with the link held while every bank read register is full | bench in CI (6d3490a) | met on RTL |
+| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | bench assertion in CI (6d3490a) | met on RTL |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, route-6 | met on route-6 |
+| bench runs | all pass | 17 of 17 on the RTL; on both netlists of route-6 from four starts (24 of 24) | bench in CI (6d3490a); signoff-3, gatesim | met on RTL, netlists of route-6 |
+| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | coverage in CI (6d3490a) | met |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | mutants in CI (6d3490a) | met |
+| logic cells | about 32,000 (ceiling 64,000) | 29,135 after synthesis (32,204 cells in all), `MERGE_ENTRIES` = 24 | `signoff run --only size`, synthesis of placement 14 (6d3490a) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
-| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals | met |
-| test groups | equal flop counts within 15% | 1,534, 1,573, 1,538, 1,720 (mean 1,591) | place-13 | met |
+| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
+| test groups | equal flop counts within 15% | 1,534, 1,851, 1,840, 1,833 (mean 1,765, group 0 13% below) | place-14 | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
-| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met | signoff-3, slack | open |
-| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met | signoff-3, slack | open |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical | open |
-| clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks | open |
+| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met | signoff-3, slack, route-6 | open |
+| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met | signoff-3, slack, route-6 | open |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
+| clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
 | divided clock against its neighbours | within about 0.3 ns | `clk_div2` 0.28 ns after the `clk` mean at the slow corner and 0.08 ns at the fast one on the clock-tree database; 0.34 and 0.13 ns routed | `make clock-report`, cts-8 and route-6 | met at the tree, 0.04 ns over when routed |
 | hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers`, route-6 | met |
-| static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir | met |
+| static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | 17.4% (idle 5.97 mW, workload 34.40 mW); 13.6% on the clock-tree database | `make check-idle-power`, route-6 and cts-8 | open |
-| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna | open |
-| DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc | met, without the extra rules |
+| idle standard-cell power | at most 15% of full load | this round: 11.1% on the clock-tree database (idle 2.47 mW, workload 22.22 mW), IDLE_ROUTED; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, cts-9 and IDLE_RUN; route-6 and cts-8 | open |
+| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna, route-6 | open |
+| DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
-| hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built for route-6 | `make views`, release-1.0 | not rebuilt |
+| hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built since | `make views`, release-1.0 | not rebuilt |
 
 signoff-3 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
