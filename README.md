@@ -12,7 +12,8 @@ The design is **not signed off**. Main holds the RTL and back end of the third c
 (`runs/route-7.rst`): the paths that crossed the die in one cycle now start and end at registers, the bank
 and channel clocks run behind a gate pair per strip pair, the tree is sized to its loads, every flow
 session times each corner at sign-off's RC, and the ECO routes its new nets in two sessions. The round's
-layout, route-7, was routed in a working build folder; ROUTE7_STATE The last whole sign-off,
+layout, route-7, went through global routing in a working build folder, and its detailed routing did not
+finish in time for a sign-off run. The last whole sign-off,
 signoff-3, ran on route-6, the layout of the RTL before this round, and the rows of the table below that
 come from it are marked so. `signoff/pending` lists every open item with its figure.
 
@@ -66,7 +67,7 @@ Liberty views.
 | static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | this round: 11.1% on the clock-tree database (idle 2.47 mW, workload 22.22 mW), IDLE_ROUTED; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, cts-9 and IDLE_RUN; route-6 and cts-8 | open |
+| idle standard-cell power | at most 15% of full load | this round: 11.1% on the clock-tree database (idle 2.47 mW, workload 22.22 mW), not yet measured routed; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, cts-9; route-6 and cts-8 | open |
 | routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna, route-6 | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
