@@ -520,8 +520,10 @@ visits them in turn from south to north, in 60 um columns within each. A region 
 lower half and back east along its upper half, so regions join only in the east column, and the turn at a
 region's west end stays inside that region. A lockup latch is placed beside the register that feeds it, because it takes
 that register's clock, and its output then carries the scan data to the next branch. On the placed
-database of the current netlist the four groups hold 1,534, 1,573, 1,538 and 1,720 scan flops (the bank
-stage B joins group 3, since its registers are clocked with the drain), within 15% of their mean of 1,591.
+database of the current netlist (placement 14) the four groups hold 1,534, 1,851, 1,840 and 1,833 scan
+flops, within 15% of their mean of 1,765 (group 0 is 13% below). Both copies of stage B are clocked with
+the drain in group 3, and the mouth read registers are split between groups 2 (north) and 1 (south) to
+keep the groups even.
 
 Test timing
 ~~~~~~~~~~~
