@@ -92,10 +92,12 @@ picture: $(ECO_RESULTS)/6_final.odb
 		IMAGE_FILE=$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)/6_final.png \
 		openroad -no_splash -exit $(CURDIR)/flow/save_image.tcl
 
-# The whole sign-off, then the project's checks, reports and views. Every
+# The whole sign-off, then the views, the project's checks and reports. Every
 # one runs whatever sign-off's verdict, and the target fails at the end if
-# any of them failed.
+# any of them failed. The views go first because March C- with SDF and the
+# clock report read the corner parasitics they write.
 signoff: gds
 	status=0; $(STAGE_TIME) signoff signoff run signoff/ecr_chip.toml || status=1; \
-	$(STAGE_TIME) checks $(MAKE) -k checks ir-reports clock-report views || status=1; \
+	$(STAGE_TIME) views $(MAKE) views || status=1; \
+	$(STAGE_TIME) checks $(MAKE) -k checks ir-reports clock-report || status=1; \
 	exit $$status
