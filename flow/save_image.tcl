@@ -24,6 +24,23 @@ set image_commands {
         gui::highlight_net [$net getName] 1
       }
     }
+
+    # Pair clock gates and the egress divider, marked and labelled
+    gui::set_display_controls "Misc/Labels" visible true
+    select -type Inst -name {u_core\.u_sorter\.u_gate_(dir|out)_(north|south)\..*} -highlight 3
+    select -type Inst -name {u_core\.u_clock_hub\.(div2_q.*|u_mux_div2\..*|div2_mux_buffer)} -highlight 5
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {pattern text} {u_core.u_sorter.u_gate_dir_* "pair gates" u_core.u_clock_hub.div2_q* "egress divider"} {
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          add_label -position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -anchor "left center" \
+            -color white -size 16 "<- $text"
+          break
+        }
+      }
+    }
   }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 }
