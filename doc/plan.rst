@@ -248,16 +248,18 @@ capture use the same pins.
      - ``clk``
      - ``u_mux_g0`` (``clk``)
    * - 1
-     - ingress write side, FIFO read side, descrambler, compressor, SPI and registers, MBIST, reset and
-       test control
+     - ingress write side, FIFO read side, descrambler, compressor, full bitmap, SPI and registers, MBIST
+       controller, reset and test control, south mouth read registers
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
-     - directory pipeline, bitmaps, bank channel access registers
+     - directory pipeline, non-empty bitmap, bank channel access registers, MBIST pair stages, north
+       mouth read registers
      - ``spi_cs_n``
      - ``u_mux_g2`` (``clk``)
    * - 3
-     - bank read registers, bank stage B, drain, spill queue, output arbitration, egress
+     - bank read registers, bank stage B and its per-pair copies, drain, spill queue, output arbitration,
+       egress
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
 
@@ -758,7 +760,8 @@ delay is repaired by buffering alone.
      - -1.14 ns (func) and -1.90 ns (capture) from the controller's combinational outputs to the BIST
        stages of banks 4 to 7.
      - RTL (``ecr_mbist``, ``ecr_mbist_pair``), ``flow/pair_mouths.tcl``
-   * - A clock gate per strip pair at its mouth in front of the bank and channel clocks
+   * - Two clock gates per strip pair at the clock hub in front of the bank and channel clocks (at the
+       mouths, a trial tree reached 6.5 ns of insertion)
      - Idle power 17.4% of full load routed (13.6% on the tree database): routing added 1.89 mW of idle
        clock power, most of it free clock wire to the SRAM clock pins, the channel gates and their
        read-enable registers down each strip pair.

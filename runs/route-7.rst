@@ -3,7 +3,7 @@ Placement 14, tree 9 and route 7: the third closure round, to detailed routing
 
 This run carries the third closure round's RTL and back end: every flow session times its corner at
 sign-off's RC, the paths that crossed the die in one cycle start and end at registers, the bank and
-channel clocks run behind a clock gate per strip pair at its mouth, and the tree is built from buffers
+channel clocks run behind two clock gates per strip pair at the clock hub, and the tree is built from buffers
 sized to their loads. Placement 14 ran in a variant of its own and was copied into the build's ``base``
 variant with its stamps. The tree, the global route and detailed routing then ran as one
 ``make signoff NUM_CORES=8`` on commit 6d3490a, whose flow equals dcbff99's. The machine was shut down
