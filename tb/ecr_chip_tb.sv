@@ -96,11 +96,24 @@ module ecr_chip_tb;
     finish_bench();
   end
 
-  // Clocks start once time 0 has settled, ing_clk a little after clk
+  // Clocks start once time 0 has settled, ing_clk a little after clk. In capture the three test clocks
+  // on the SPI pins follow clk in the same process, so every group sees its edge in the same time step.
+  typedef enum {
+    CLOCKS_FUNCTIONAL,
+    CLOCKS_CAPTURE
+  } clock_plan_t;
+
+  clock_plan_t clock_plan = CLOCKS_FUNCTIONAL;
+
   initial begin
     #1;
     fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+        if (clock_plan == CLOCKS_CAPTURE)
+          {spi_sclk, spi_cs_n, spi_mosi} = {3{clk}};
+      end
       begin
         #0.37;
         forever #(ING_PERIOD_NS / 2.0) ing_clk = ~ing_clk;
@@ -134,7 +147,8 @@ module ecr_chip_tb;
   end
 
   // Ingress driver: one beat per ing_clk cycle from the queue, changed 2 ns
-  // after the rising edge, inside the 4.5 ns input budget
+  // after the rising edge, inside the 4.5 ns input budget. In scan mode the
+  // ingress runs on a test clock, so the beats follow clk instead.
 
   typedef struct {
     bit        valid;
@@ -145,9 +159,13 @@ module ecr_chip_tb;
   beat_t   beat_queue [$];
   realtime mark_time [int];
   beat_t   beat;
+  bit      ingress_on_clk = 1'b0;
 
   initial forever begin
-    @(posedge ing_clk);
+    if (ingress_on_clk)
+      @(posedge clk);
+    else
+      @(posedge ing_clk);
     #2;
     if (beat_queue.size() > 0) begin
       beat = beat_queue.pop_front();
@@ -238,6 +256,17 @@ module ecr_chip_tb;
     end
     hold_pending = eg_valid === 1'b1 && eg_ready !== 1'b1;
     held_data = eg_data;
+  end
+
+  // Egress in capture: a beat every test clock cycle, and only eg_data[15:8] carry the word, because
+  // bits 7:0 are scan outputs in scan mode
+  bit       capture_monitor_on = 1'b0;
+  bit [7:0] capture_beats [$];
+
+  initial forever begin
+    @(negedge clk);
+    if (capture_monitor_on && eg_valid === 1'b1 && eg_ready === 1'b1)
+      capture_beats.push_back(eg_data[15:8]);
   end
 
   // SPI host, mode 0, 25 MHz. MOSI and spi_cs_n change 5 to 10 ns after a

@@ -384,6 +384,86 @@
     final_checks(0, 0, 5);
   endtask
 
+  // Scan mode, entered and left with rst_n low
+
+  // In capture the reset synchronizers are bypassed, so every domain runs from the edge after rst_n
+  // rises, and the four test clocks pulse together at the core clock. The records come with an idle
+  // cycle each, slower than the FIFO read side, and there are more of them than the FIFO holds, so the
+  // write side must see the read pointer move or it drops the last ones. The pattern then leaves
+  // through the egress, a beat a cycle, and the upper byte of every beat is compared.
+  localparam int SCAN_RECORDS = 160;
+
+  task automatic scan_capture_traffic();
+    random_source source;
+    record_t      records [$];
+    int           rows [$];
+    pattern_t     expected;
+    bit [63:0]    words [$];
+    realtime      limit;
+    int           mismatches;
+    bit [15:0]    expected_beat;
+
+    source = new(33);
+    #20;
+    rst_n = 1'b0;
+    #20;
+    test_mode = 2'b01;
+    scan_en = 1'b0;
+    @(negedge clk);
+    clock_plan = CLOCKS_CAPTURE;
+    ingress_on_clk = 1'b1;
+    #200;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+
+    row_range(rows, 17, SCAN_RECORDS, 3);
+    add_scattered(records, rows, 40, source);
+    records.push_back(marker_record(2, 9, 32'h0000_0000));
+    expected = predict(records);
+    predict_egress(expected.runs, 1'b0, words);
+    capture_monitor_on = 1'b1;
+    queue_records(records, 1);
+    wait_ingress_idle();
+    limit = $realtime + 40.0e3;
+    while (capture_beats.size() < 4 * words.size() && $realtime < limit)
+      @(posedge clk);
+    repeat (40)
+      @(posedge clk);
+    capture_monitor_on = 1'b0;
+
+    if (capture_beats.size() != 4 * words.size())
+      fail($sformatf("capture: %0d egress beats, expected %0d for %0d words", capture_beats.size(),
+                     4 * words.size(), words.size()));
+    mismatches = 0;
+    for (int i = 0; i < capture_beats.size() && i < 4 * words.size(); i++) begin
+      expected_beat = egress_beat(words[i / 4], i % 4);
+      if (capture_beats[i] != expected_beat[15:8]) begin
+        if (mismatches == 0)
+          fail($sformatf("capture: beat %0d of word %0d has upper byte %h, expected %h of %h", i % 4, i / 4,
+                         capture_beats[i], expected_beat[15:8], words[i / 4]));
+        mismatches++;
+      end
+    end
+    if (irq !== 1'b0)
+      fail($sformatf("capture: irq is %b after %0d records that the FIFO passes without a drop", irq,
+                     SCAN_RECORDS));
+    $display("%0t capture: %0d records in, %0d egress beats, %0d mismatched", $time, records.size(),
+             capture_beats.size(), mismatches);
+  endtask
+
+  task automatic leave_scan_mode();
+    if (clock_plan == CLOCKS_CAPTURE)
+      @(negedge clk);
+    rst_n = 1'b0;
+    clock_plan = CLOCKS_FUNCTIONAL;
+    {spi_sclk, spi_cs_n, spi_mosi} = 3'b010;
+    ingress_on_clk = 1'b0;
+    #20;
+    test_mode = 2'b00;
+  endtask
+
   // Chip reset in mid-traffic, then SPI as the first access after it
 
   // rst_n rises 0.5 ns after a clk edge, which gives the reset synchronizers their longest wait, and
@@ -409,6 +489,8 @@
     realtime      release_time;
 
     source = new(31);
+    scan_capture_traffic();
+    leave_scan_mode();
     start_chip();
 
     row_range(rows, 3, 120, 4);
