@@ -98,9 +98,11 @@ module ecr_chip_tb;
 
   // Clocks start once time 0 has settled, ing_clk a little after clk. In capture the three test clocks
   // on the SPI pins follow clk in the same process, so every group sees its edge in the same time step.
+  // In shift the scan task drives all four pins itself and the generator leaves clk alone.
   typedef enum {
     CLOCKS_FUNCTIONAL,
-    CLOCKS_CAPTURE
+    CLOCKS_CAPTURE,
+    CLOCKS_SHIFT
   } clock_plan_t;
 
   clock_plan_t clock_plan = CLOCKS_FUNCTIONAL;
@@ -110,7 +112,8 @@ module ecr_chip_tb;
     fork
       forever begin
         #(clk_period_ns / 2.0);
-        clk = ~clk;
+        if (clock_plan != CLOCKS_SHIFT)
+          clk = ~clk;
         if (clock_plan == CLOCKS_CAPTURE)
           {spi_sclk, spi_cs_n, spi_mosi} = {3{clk}};
       end

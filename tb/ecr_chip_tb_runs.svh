@@ -393,6 +393,13 @@
   // through the egress, a beat a cycle, and the upper byte of every beat is compared.
   localparam int SCAN_RECORDS = 160;
 
+  // Zeros go into every chain for longer than the longest one (under 1,000 flops), so each scan output
+  // must then read 0. The RTL has no chains and drives 0 there.
+  localparam int SCAN_FLUSH_CYCLES = 2048;
+  localparam int SCAN_CHECKED_CYCLES = 64;
+  localparam real SCAN_CYCLE_NS = 20.0;
+  localparam real SCAN_PULSE_NS = 2.5;
+
   task automatic scan_capture_traffic();
     random_source source;
     record_t      records [$];
@@ -453,6 +460,47 @@
              capture_beats.size(), mismatches);
   endtask
 
+  // One tester cycle of shift, group 0 to 3 a quarter period apart
+  task automatic scan_shift_cycle();
+    for (int group = 0; group < 4; group++) begin
+      case (group)
+        0: clk = 1'b1;
+        1: spi_sclk = 1'b1;
+        2: spi_cs_n = 1'b1;
+        default: spi_mosi = 1'b1;
+      endcase
+      #(SCAN_PULSE_NS);
+      {clk, spi_sclk, spi_cs_n, spi_mosi} = 4'b0000;
+      #(SCAN_CYCLE_NS / 4 - SCAN_PULSE_NS);
+    end
+  endtask
+
+  task automatic scan_shift_zeros();
+    bit reported;
+
+    // scan_en rises in a tester cycle with no pulse
+    @(negedge clk);
+    clock_plan = CLOCKS_SHIFT;
+    {spi_sclk, spi_cs_n, spi_mosi} = 3'b000;
+    ing_data[7:0] = 8'h00;
+    #(2.5);
+    scan_en = 1'b1;
+    #(SCAN_CYCLE_NS - 2.5);
+
+    reported = 1'b0;
+    for (int cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+      scan_shift_cycle();
+      if (cycle >= SCAN_FLUSH_CYCLES - SCAN_CHECKED_CYCLES && eg_data[7:0] !== 8'h00 && !reported) begin
+        fail($sformatf("shift: scan outputs read %b after %0d cycles of zeros in", eg_data[7:0], cycle + 1));
+        reported = 1'b1;
+      end
+    end
+
+    #(2.5);
+    scan_en = 1'b0;
+    #(SCAN_CYCLE_NS - 2.5);
+  endtask
+
   task automatic leave_scan_mode();
     if (clock_plan == CLOCKS_CAPTURE)
       @(negedge clk);
@@ -490,6 +538,7 @@
 
     source = new(31);
     scan_capture_traffic();
+    scan_shift_zeros();
     leave_scan_mode();
     start_chip();
 
