@@ -1,4 +1,4 @@
-// Checks one pattern's egress words against the model's runs
+// Checks of the egress words against the model's runs, and of SRAM port activity
 package ecr_check_pkg;
 
   import ecr_model_pkg::*;
@@ -209,5 +209,90 @@ package ecr_check_pkg;
         end
     endfunction
   endclass
+
+  // SRAM port activity
+  // A build that binds ecr_sram_port_monitor into the macros fills this table from their pins. The
+  // design's own bench binds nothing, because it also runs on the flat netlists, so the table stays empty.
+  localparam int SRAM_PORTS = 12;
+  localparam int MARCH_READS = 5;
+  localparam int MARCH_WRITES = 5;
+
+  class sram_port;
+    string name;
+    int    depth;
+    int    clock_edges;
+    int    functional_accesses;
+    int    margin_accesses;
+    int    bist_reads [];
+    int    bist_writes [];
+
+    function new(string name, int depth);
+      this.name = name;
+      this.depth = depth;
+      bist_reads = new[depth];
+      bist_writes = new[depth];
+      clear();
+    endfunction
+
+    function void clear();
+      clock_edges = 0;
+      functional_accesses = 0;
+      margin_accesses = 0;
+      foreach (bist_reads[address]) begin
+        bist_reads[address] = 0;
+        bist_writes[address] = 0;
+      end
+    endfunction
+
+    function int total(ref int counts []);
+      total = 0;
+      foreach (counts[address])
+        total += counts[address];
+    endfunction
+
+    // March C- reads every address five times and writes it five times
+    function void check_march(ref string errors [$]);
+      int reads;
+      int writes;
+      reads = total(bist_reads);
+      writes = total(bist_writes);
+      if (reads != MARCH_READS * depth || writes != MARCH_WRITES * depth) begin
+        errors.push_back($sformatf("%s: %0d reads and %0d writes in March C-, expected %0d and %0d for %0d addresses",
+                                   name, reads, writes, MARCH_READS * depth, MARCH_WRITES * depth, depth));
+      end else begin
+        foreach (bist_reads[address])
+          if (bist_reads[address] != MARCH_READS || bist_writes[address] != MARCH_WRITES) begin
+            errors.push_back($sformatf("%s: address %0d read %0d and written %0d times in March C-", name, address,
+                                       bist_reads[address], bist_writes[address]));
+            break;
+          end
+      end
+      if (functional_accesses != 0)
+        errors.push_back($sformatf("%s: %0d functional accesses in MBIST mode", name, functional_accesses));
+      if (margin_accesses != 0)
+        errors.push_back($sformatf("%s: %0d functional accesses within two cycles of a BIST_EN change", name,
+                                   margin_accesses));
+    endfunction
+  endclass
+
+  sram_port sram_ports [string];
+
+  // Port names as the MBIST register numbers them, taken from the macro's instance path
+  function automatic string sram_port_name(string path, string port);
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_bank")
+        return {"bank ", path.substr(i + 6, i + 6)};
+      if (path.substr(i, i + 5) == "u_fifo")
+        return {"FIFO port ", port};
+      if (path.substr(i, i + 5) == "u_dir.")
+        return {"directory port ", port};
+    end
+    return {path, " port ", port};
+  endfunction
+
+  function automatic void clear_sram_ports();
+    foreach (sram_ports[name])
+      sram_ports[name].clear();
+  endfunction
 
 endpackage

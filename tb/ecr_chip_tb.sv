@@ -66,6 +66,7 @@ module ecr_chip_tb;
 
   // Run selection
   string test_name;
+  bit    sram_pins;
   int    seed = 1;
   real   clk_period_ns = 8.696;
   real   watchdog_ns = 400.0e3;
@@ -78,6 +79,7 @@ module ecr_chip_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.696;
+    sram_pins = $test$plusargs("sram_pins");
     $timeformat(-9, 1, " ns", 0);
 
     clk = 1'b0;
@@ -448,6 +450,7 @@ module ecr_chip_tb;
     #10;
     monitor_on = 1'b1;
     #83.3;
+    clear_sram_ports();
     rst_n = 1'b1;
     repeat (24)
       @(posedge clk);
@@ -487,6 +490,24 @@ module ecr_chip_tb;
     expect_register(REG_SPILLED, 32'(spilled_seen), 32'hFFFF);
     expect_register(REG_PATTERNS, 32'(markers_seen), 32'hFFFF);
   endtask
+
+  // SRAM port activity, where the build has a monitor on every port's pins (+sram_pins)
+  function automatic void check_sram_ports(string window);
+    string errors [$];
+    if (!sram_pins)
+      return;
+    if (sram_ports.size() != SRAM_PORTS)
+      fail($sformatf("%s: %0d of %0d SRAM ports have a pin monitor", window, sram_ports.size(), SRAM_PORTS));
+    foreach (sram_ports[name]) begin
+      sram_ports[name].check_march(errors);
+      $display("%0t %s: %s %0d BIST reads, %0d BIST writes, %0d functional accesses, %0d clock edges", $time,
+               window, name, sram_ports[name].total(sram_ports[name].bist_reads),
+               sram_ports[name].total(sram_ports[name].bist_writes), sram_ports[name].functional_accesses,
+               sram_ports[name].clock_edges);
+    end
+    foreach (errors[i])
+      fail($sformatf("%s: %s", window, errors[i]));
+  endfunction
 
   // Stimulus helpers
 

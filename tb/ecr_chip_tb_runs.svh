@@ -1348,6 +1348,7 @@
       fail($sformatf("MBIST done and fail are %b after the test", eg_data[9:8]));
     expect_register(REG_MBIST, 32'h0001_0000);
     expect_register(REG_STATUS, 32'h10);
+    check_sram_ports("MBIST");
   endtask
 
   // eg_ready held low over a queue of full buckets
