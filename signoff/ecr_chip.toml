@@ -61,12 +61,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # A second build of the chip bench with a monitor bound to every SRAM port's pins. The design's own bench
 # may not reach inside, since it also runs on the netlists. This one counts each port's March C- reads and
-# writes.
+# writes and checks that no port is accessed, and no bank clocked, while the chip is idle.
 [[extra_bench]]
 top = "ecr_chip_tb"
 files = ["tb/ecr_model_pkg.sv", "tb/ecr_check_pkg.sv", "tb/ecr_chip_tb.sv", "tb/ecr_sram_monitor.sv"]
 inc = ["tb"]
-plusargs = ["+test=mbist +sram_pins"]
+plusargs = ["+test=idle +sram_pins", "+test=mbist +sram_pins"]
 
 # Pads
 

@@ -273,6 +273,15 @@ package ecr_check_pkg;
         errors.push_back($sformatf("%s: %0d functional accesses within two cycles of a BIST_EN change", name,
                                    margin_accesses));
     endfunction
+
+    // With ingress quiet nothing reaches the port, and a bank's pair gate keeps its clock still
+    function void check_idle(ref string errors [$]);
+      if (functional_accesses != 0 || total(bist_reads) + total(bist_writes) != 0)
+        errors.push_back($sformatf("%s: %0d functional and %0d BIST accesses while idle", name, functional_accesses,
+                                   total(bist_reads) + total(bist_writes)));
+      if (name.substr(0, 3) == "bank" && clock_edges != 0)
+        errors.push_back($sformatf("%s: %0d clock edges while idle", name, clock_edges));
+    endfunction
   endclass
 
   sram_port sram_ports [string];

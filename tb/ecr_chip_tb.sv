@@ -492,14 +492,17 @@ module ecr_chip_tb;
   endtask
 
   // SRAM port activity, where the build has a monitor on every port's pins (+sram_pins)
-  function automatic void check_sram_ports(string window);
+  function automatic void check_sram_ports(string window, bit march);
     string errors [$];
     if (!sram_pins)
       return;
     if (sram_ports.size() != SRAM_PORTS)
       fail($sformatf("%s: %0d of %0d SRAM ports have a pin monitor", window, sram_ports.size(), SRAM_PORTS));
     foreach (sram_ports[name]) begin
-      sram_ports[name].check_march(errors);
+      if (march)
+        sram_ports[name].check_march(errors);
+      else
+        sram_ports[name].check_idle(errors);
       $display("%0t %s: %s %0d BIST reads, %0d BIST writes, %0d functional accesses, %0d clock edges", $time,
                window, name, sram_ports[name].total(sram_ports[name].bist_reads),
                sram_ports[name].total(sram_ports[name].bist_writes), sram_ports[name].functional_accesses,

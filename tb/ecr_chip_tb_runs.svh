@@ -166,10 +166,12 @@
     #500;
 
     egress_quiet_check = 1'b1;
+    clear_sram_ports();
     idle_start = $realtime;
     #8000;
     idle_end = $realtime;
     egress_quiet_check = 1'b0;
+    check_sram_ports("idle window", 1'b0);
     if (egress_words.size() != 0)
       fail("words left the chip during the idle window");
     $display("FIGURE idle_start_ns %0.0f", idle_start);
@@ -1348,7 +1350,7 @@
       fail($sformatf("MBIST done and fail are %b after the test", eg_data[9:8]));
     expect_register(REG_MBIST, 32'h0001_0000);
     expect_register(REG_STATUS, 32'h10);
-    check_sram_ports("MBIST");
+    check_sram_ports("MBIST", 1'b1);
   endtask
 
   // eg_ready held low over a queue of full buckets
