@@ -66,6 +66,7 @@ module ecr_chip_tb;
 
   // Run selection
   string test_name;
+  bit    sram_pins;
   int    seed = 1;
   real   clk_period_ns = 8.696;
   real   watchdog_ns = 400.0e3;
@@ -78,6 +79,7 @@ module ecr_chip_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 8.696;
+    sram_pins = $test$plusargs("sram_pins");
     $timeformat(-9, 1, " ns", 0);
 
     clk = 1'b0;
@@ -96,11 +98,27 @@ module ecr_chip_tb;
     finish_bench();
   end
 
-  // Clocks start once time 0 has settled, ing_clk a little after clk
+  // Clocks start once time 0 has settled, ing_clk a little after clk. In capture the three test clocks
+  // on the SPI pins follow clk in the same process, so every group sees its edge in the same time step.
+  // In shift the scan task drives all four pins itself and the generator leaves clk alone.
+  typedef enum {
+    CLOCKS_FUNCTIONAL,
+    CLOCKS_CAPTURE,
+    CLOCKS_SHIFT
+  } clock_plan_t;
+
+  clock_plan_t clock_plan = CLOCKS_FUNCTIONAL;
+
   initial begin
     #1;
     fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period_ns / 2.0);
+        if (clock_plan != CLOCKS_SHIFT)
+          clk = ~clk;
+        if (clock_plan == CLOCKS_CAPTURE)
+          {spi_sclk, spi_cs_n, spi_mosi} = {3{clk}};
+      end
       begin
         #0.37;
         forever #(ING_PERIOD_NS / 2.0) ing_clk = ~ing_clk;
@@ -134,7 +152,8 @@ module ecr_chip_tb;
   end
 
   // Ingress driver: one beat per ing_clk cycle from the queue, changed 2 ns
-  // after the rising edge, inside the 4.5 ns input budget
+  // after the rising edge, inside the 4.5 ns input budget. In scan mode the
+  // ingress runs on a test clock, so the beats follow clk instead.
 
   typedef struct {
     bit        valid;
@@ -145,9 +164,13 @@ module ecr_chip_tb;
   beat_t   beat_queue [$];
   realtime mark_time [int];
   beat_t   beat;
+  bit      ingress_on_clk = 1'b0;
 
   initial forever begin
-    @(posedge ing_clk);
+    if (ingress_on_clk)
+      @(posedge clk);
+    else
+      @(posedge ing_clk);
     #2;
     if (beat_queue.size() > 0) begin
       beat = beat_queue.pop_front();
@@ -238,6 +261,17 @@ module ecr_chip_tb;
     end
     hold_pending = eg_valid === 1'b1 && eg_ready !== 1'b1;
     held_data = eg_data;
+  end
+
+  // Egress in capture: a beat every test clock cycle, and only eg_data[15:8] carry the word, because
+  // bits 7:0 are scan outputs in scan mode
+  bit       capture_monitor_on = 1'b0;
+  bit [7:0] capture_beats [$];
+
+  initial forever begin
+    @(negedge clk);
+    if (capture_monitor_on && eg_valid === 1'b1 && eg_ready === 1'b1)
+      capture_beats.push_back(eg_data[15:8]);
   end
 
   // SPI host, mode 0, 25 MHz. MOSI and spi_cs_n change 5 to 10 ns after a
@@ -416,6 +450,7 @@ module ecr_chip_tb;
     #10;
     monitor_on = 1'b1;
     #83.3;
+    clear_sram_ports();
     rst_n = 1'b1;
     repeat (24)
       @(posedge clk);
@@ -455,6 +490,27 @@ module ecr_chip_tb;
     expect_register(REG_SPILLED, 32'(spilled_seen), 32'hFFFF);
     expect_register(REG_PATTERNS, 32'(markers_seen), 32'hFFFF);
   endtask
+
+  // SRAM port activity, where the build has a monitor on every port's pins (+sram_pins)
+  function automatic void check_sram_ports(string window, bit march);
+    string errors [$];
+    if (!sram_pins)
+      return;
+    if (sram_ports.size() != SRAM_PORTS)
+      fail($sformatf("%s: %0d of %0d SRAM ports have a pin monitor", window, sram_ports.size(), SRAM_PORTS));
+    foreach (sram_ports[name]) begin
+      if (march)
+        sram_ports[name].check_march(errors);
+      else
+        sram_ports[name].check_idle(errors);
+      $display("%0t %s: %s %0d BIST reads, %0d BIST writes, %0d functional accesses, %0d clock edges", $time,
+               window, name, sram_ports[name].total(sram_ports[name].bist_reads),
+               sram_ports[name].total(sram_ports[name].bist_writes), sram_ports[name].functional_accesses,
+               sram_ports[name].clock_edges);
+    end
+    foreach (errors[i])
+      fail($sformatf("%s: %s", window, errors[i]));
+  endfunction
 
   // Stimulus helpers
 
