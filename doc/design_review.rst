@@ -321,7 +321,8 @@ findings of one reviewer who got only the requirements and the changed plan.
    * - R40
      - minor
      - A divider without a reset would leave ``eg_clk`` and the egress unknown after reset.
-     - The divider register has the asynchronous reset of ``rst_n``, and the plan says so.
+     - The divider register has an asynchronous reset, ``rst_spi_n``, which the pad's ``rst_n`` asserts at
+       once and a ``clk`` synchronizer releases (bypassed to the pad in scan).
      - The four-state reset simulation. The four-state reset simulation on the netlist of route-6: 0 unknown of 5,052 samples. Passes.
 
 Rows R41 to R44 are cases from a review of the changes after route-6, and rows R45 to R54 the findings of
@@ -459,6 +460,90 @@ one reviewer who got only the requirements and the changed plan.
      - The limit of five rounds ended the loop right after the repair of that net, with no check of it; ten
        rounds give the check and a further repair.
      - Sign-off's antenna check on the next layout. Open.
+
+Rows R55 to R64 are the findings of one reviewer who got only the requirements and the plan with its
+changes after route-6, including its last row (taps through a buffer, group means brought together after
+the taps), which the earlier review had not seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R55
+     - serious
+     - In func all four groups hang off the ``clk`` trunk and in capture each takes its own pad trunk, so a
+       balance step below the root muxes that aligns one mode's group means can skew the other's.
+     - ``flow/cts_groups.tcl`` balances func links after the mux output and capture links on the mux's
+       test input, so each mode has its own delay. Whether both modes end within the bar on one database
+       is measured, not derived.
+     - ``make clock-report`` per group and mode on the release layout, and sign-off setup and hold between
+       groups in func and capture. The route gate of the closing run's global route (commit c0c71c5) reads func setup -0.28 ns and capture -0.76 ns, the capture misses from ``u_ingress`` into ``u_merge`` (56 endpoints). Open until sign-off.
+   * - R56
+     - moderate
+     - The ingress tap's slowdown may come from the smaller tree buffers of this round rather than the bare
+       tap wire, in which case the divider tap, the ``u_mux_div2`` scan input and the lockup-latch clocks
+       are exposed too.
+     - The three taps of the tree stage (the divider's clock and the scan inputs of the divider's and the
+       ingress mux) go through a buffer of their own (``tapbuf_*``); the lockup latches take the tree's own
+       leaves.
+     - Sign-off clock-pin slew and the clock report's slew on the tap nets. Open until sign-off.
+   * - R57
+     - moderate
+     - A tap buffer beside the tapped net's driver drives about 1 mm of wire alone, the fault that moved
+       hold cells onto their loads.
+     - Open. Each tap buffer is an ``sg13g2_buf_4`` and no second buffer is placed at the far end.
+     - Sign-off electrical (slew and capacitance) and clocks (clock-pin slew) on the release layout.
+       Open until sign-off.
+   * - R58
+     - serious
+     - Buffered taps add delay and may move the port registers and ``clk_div2`` off their targets, and it is
+       not stated whether the shift bar covers ``div2_q`` once it is out of the chains.
+     - The clock report names every port register's distance from its mean. ``div2_q`` is no longer a scan
+       flop, and sign-off's shift bar covers the port registers of the chains.
+     - Sign-off clocks in shift and capture, and fast-corner hold into and out of the egress. Open until sign-off.
+   * - R59
+     - moderate
+     - MBIST clocks the FIFO's port A through the same tap, and the rebalancing covers only func and
+       capture, which risks a fast-corner hold race like bank 5's.
+     - The MBIST mode's hold is repaired at both corners at global route and in the ECO.
+     - Sign-off MBIST hold at the fast corner and ``make mbist-netlist`` with the fast corner's SDF.
+       The closing run's route gate reads MBIST hold -0.03 ns at the fast corner. Open until sign-off.
+   * - R60
+     - moderate
+     - The tap buffers and the balance delay are new idle load with no projected cost.
+     - Measured on the tree database and the routed layout.
+     - ``make check-idle-power`` on the release layout. Open until the routed check.
+   * - R61
+     - moderate
+     - The 0.4 ns setup margin at global route is below the 0.42 ns measured on the drain pointer, and the
+       plan's 1.2 to 3.1 ns range does not hold the func gap of 1.08 ns.
+     - Open. The margin stays at 0.4 ns, and the release run's route gate against its sign-off gives the
+       gap per mode.
+     - The release record's global route against sign-off table. The closing run's route gate reads func -0.28 ns and capture -0.76 ns at the slow corner. Open until sign-off.
+   * - R62
+     - moderate
+     - Fast-corner hold has no correlation, and the route gate only prints its verdict.
+     - Open. The gate prints and the build goes on, so that the release build runs to its end.
+     - Sign-off hold at the fast corner in every mode on the release layout. The closing run's route gate reads func and MBIST hold -0.03 ns at the fast corner, capture hold -0.60 ns (slow) and -0.29 ns (fast), the capture misses from ``spi_mosi`` into ``u_spi`` and ``u_registers`` (44 endpoints). Open until sign-off.
+   * - R63
+     - minor
+     - "A register at each end of their wire" names no paths and could touch the 9-cycle latency, the
+       one-cycle directory loop or the read loop's spare cycle.
+     - The table rows name each path, and none of the registers is on the directory loop.
+     - The latency assertion, the Murphi pipeline model and the workload rate in the bench. Pass on the RTL
+       (CI).
+   * - R64
+     - minor
+     - The pair-gate row says one gate per pair at its mouth, while the clock gating section has two gates
+       per pair at the hub, and the gate of the mouth read registers is not named.
+     - The table row now says two gates per pair at the hub, as the clock gating section does and as the
+       flow places them (commit dcbff99).
+     - The bench's pair-gate assertion and the routed idle check. Pass on the RTL (CI); the routed idle check is open.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
