@@ -3,36 +3,42 @@
 The ECR chip takes one DUT site's fail records from a memory tester, merges repeated addresses, maps logical
 to physical addresses, compresses runs of equal masks, sorts the runs into 512 row buckets and streams them
 to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,760 x 3,760 um with an 81-pad
-ring, ten SRAM macros and 28,257 logic cells after synthesis, clocked at 115 MHz, with staggered-shift scan
+ring, ten SRAM macros and 29,135 logic cells after synthesis, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
-![Routed layout of run route-6: cell density, SRAM outlines, the slots in the inner bank rows, the clock trunks from the south pads to the hub and the egress divider beside the egress registers](runs/route-6.png)
+![Global route of run route-8 drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/route-8.png)
 
-The design is **not signed off**. Main holds the RTL and back end of the third closure round
-(`runs/route-7.rst`): the paths that crossed the die in one cycle now start and end at registers, the bank
-and channel clocks run behind a gate pair per strip pair, the tree is sized to its loads, every flow
-session times each corner at sign-off's RC, and the ECO routes its new nets in two sessions. The round's
-layout, route-7, went through global routing in a working build folder, and its detailed routing did not
-finish in time for a sign-off run. The last whole sign-off,
-signoff-3, ran on route-6, the layout of the RTL before this round, and the rows of the table below that
-come from it are marked so. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**, and release 1.1 has not been cut. Main holds the RTL and back end of
+the third closure round: the paths that crossed the die in one cycle now start and end at registers, the
+bank and channel clocks run behind two clock gates per strip pair at the clock hub, the tree is sized to
+its loads with its taps buffered and its group means balanced, every flow session times each corner at
+sign-off's RC, and the ECO routes its new nets in two sessions. The last whole sign-off, signoff-3, ran on
+route-6, the layout of the RTL before this round, and the rows of the table below that come from it are
+marked so. `signoff/pending` lists every open item with its figure.
 
 ## State of the layout
 
-Run route-7 (`runs/route-7.rst`) was placed in a variant of its own and copied into the build's `base`
-variant with its stamps; the tree, the route and the ECO then ran as one `make signoff NUM_CORES=8` on
-commit 6d3490a, whose flow equals dcbff99's. Its global route missed the route gate (func setup
--1.09 ns, capture -1.72 ns, hold -0.13 ns at the fast corner) and detailed routing started anyway, to
-measure the routed idle power and the ECO route on this tree. The tree stage was changed after the route
-had started (commit c03da5d: taps through a buffer, group means brought together after the taps), and
-that tree was tried on placement 14 but not routed. A clean `make signoff` on one commit from an empty
-build folder has not been run on this RTL.
+Run route-8 (`runs/route-8.rst`) is the first layout of this chip built by one `make signoff` of one
+commit, c0c71c5, from a clean clone with an empty build folder at eight threads. Its global route at
+sign-off's RC reads func and mbist setup -0.28 ns, capture setup -0.76 ns, hold -0.03 ns at the fast
+corner in func and mbist, and capture hold -0.60 ns from the `spi_mosi` pad into the SPI registers, with
+no overflow (route-7, the round's first layout: -1.09 and -1.72 ns). Detailed routing took 1 h 54 min for
+its first pass, most of it over the north bank channels and the north pair mouth, and the run was still
+in its antenna rounds when this state was written, so no ECO, sign-off or project check has run on it.
+Run route-7 (`runs/route-7.rst`) reached detailed routing on an earlier tree and was lost with its
+machine.
 
 Run route-6 (`runs/route-6.rst`) is the previous round's layout, with the whole sign-off (signoff-3) and
 the project's checks on it. Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off; the
 RTL and the back end have changed since.
 
-To rebuild the current layout: `make signoff` in a clean checkout (hours, eight threads).
+Since c0c71c5, main has added bench checks only (scan shift and capture in the `reset_chip` run, and a
+second build of the bench with monitors on the SRAM pins that counts every port's March C- accesses and
+checks the idle window), the picture's marks, and the order of the views in `make signoff`; the RTL and
+the flow's stages through routing are unchanged.
+
+To rebuild the current layout: `make signoff` in a clean checkout (hours at eight threads; on route-8
+detailed routing alone took more than two).
 
 ## Targets and results
 
@@ -50,15 +56,15 @@ Liberty views.
 | four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, route-6 | met on route-6 |
 | bench runs | all pass | 17 of 17 on the RTL; on both netlists of route-6 from four starts (24 of 24) | bench in CI (6d3490a); signoff-3, gatesim | met on RTL, netlists of route-6 |
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | coverage in CI (6d3490a) | met |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (86.7%), 15 of 20 (75%) | mutants in CI (6d3490a) | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | coverage in CI (076c365) | met |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) with the SRAM pin monitor build; the design's own bench alone 28 of 30 and 15 of 20 | mutants in CI (076c365) | met |
 | logic cells | about 32,000 (ceiling 64,000) | 29,135 after synthesis (32,204 cells in all), `MERGE_ENTRIES` = 24 | `signoff run --only size`, synthesis of placement 14 (6d3490a) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
 | test groups | equal flop counts within 15% | 1,534, 1,851, 1,840, 1,833 (mean 1,765, group 0 13% below) | place-14 | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
-| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met | signoff-3, slack, route-6 | open |
-| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met | signoff-3, slack, route-6 | open |
+| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met. Current RTL, global route estimate at sign-off's RC: func and mbist -0.28 ns, capture -0.76 ns, shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
+| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met. Current RTL, global route estimate: func and mbist -0.03 ns (fast), capture -0.60 ns (slow) and -0.29 ns (fast), shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
