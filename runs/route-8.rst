@@ -94,7 +94,8 @@ At round 5 the router's report put 1,181 of its 1,459 violations in two squares 
 bank channel (x 1,500 to 1,750 um and 2,500 to 2,750 um, y 2,500 to 2,750 um) and the rest over the
 south channel, nearly all shorts and spacing on Metal2 and Metal3. Global routing had reported no
 overflow there, and the layers are lightly used on average, so the crowding is local to the channel and
-the mouth. Route-7 had shown the same: 14 rounds for its first pass. The antenna check then found 145 nets.
+the mouth. Each bank channel is a fence of 784 x 30 um holding about 540 cells at 56% of its area, and
+the north mouth a fence of 350 x 147 um holding 724 cells at 51% (read from ``5_1_grt.odb``). Route-7 had shown the same: 14 rounds for its first pass. The antenna check then found 145 nets.
 
 The first antenna round put diodes on those nets, and the router started again with 16,782 violations,
 then 5,083, 4,389, 2,302 and 1,868 over its next rounds of 3 to 8 minutes each. Route-6's whole detailed

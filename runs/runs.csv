@@ -37,3 +37,5 @@ place-14,dcbff99,3 placement (pair stages at the mouths; pair gates at the hub; 
 cts-9,dcbff99,4 clock tree sized to its loads with 26 repair steps (placement parasitics at sign-off RC),-1.22,-23.37,0.10,,,
 route-7,6d3490a,5_1 global route with 13 repair sessions at sign-off RC (route gate not met),-1.091,-55.29,-0.127,0,,
 cts-10,c03da5d,4 trial tree on placement 14: taps through a buffer and group means balanced (not routed),-0.78,-11.80,0.19,,,
+cts-11,c0c71c5,4 clock tree of the closing run (same as trial cts-10),-0.78,-11.80,0.19,,,
+route-8,c0c71c5,5_1 global route of the closing run with 13 repair sessions at sign-off RC (route gate not met; detailed routing in progress),-0.278,-0.576,-0.032,0,,
