@@ -5,20 +5,15 @@ The ECR chip sits beside one DUT site of a memory tester. It takes the site's fa
 ingress port clocked by the tester, merges and compresses them into runs, sorts the runs by row and sends
 them to the host on a 16-bit egress port with a forwarded clock. The host sets the chip up and reads its
 status over SPI. The die is 3,760 x 3,760 um in IHP SG13G2 with a ring of 81 pads, and the core runs at
-115 MHz. These notes give what a board and a tester need to know about it. What the chip does at its pins
-is specified in the interface specification, and how it is built is described in the design plan.
+115 MHz. Without bank conflicts a run reaches its bank 9 core cycles after the eviction that closes it,
+which is the budget that the host's flush timeout assumes (bench assertion in CI, commit 6d3490a). These
+notes give what a board and a tester need to know about the chip. What it does at its pins is specified in
+the interface specification, and how it is built is described in the design plan.
 
-The chip is not signed off. Timing, clock skew, the electrical limits and one LVS short are open, as the
-last section explains. Every figure below names the run that measured it. Release 1.0 is the layout of run
-release-1.0, signed off as far as it goes in run signoff-2.
-
-These notes describe release 1.0. The design has changed since, and the next release will bring them up
-to date: a run now reaches its bank 9 core cycles after the eviction that closes it (8 in release 1.0),
-``eg_clk`` leaves from the clock net of the ``eg_data`` registers, and the scan chains hold 250 lockup
-latches. MBIST takes three ``clk`` cycles more than in release 1.0 (10,260 from the start of the march to
-done, against 10,257), because the controller's outputs now leave registers and each strip pair's banks
-take them through one more register stage at the pair's mouth. The figures of the current layout (run
-route-6) are in the README.
+These notes describe release 1.1, the layout of [[R11: run name and commit of the release 1.1 layout, runs table]].
+Its sign-off is [[R11: sign-off run of release 1.1 and its verdict, signoff run --release]], and the last
+section lists what that run leaves open. Every figure below names the run that measured it. Figures of the
+RTL come from the bench in CI on commit 6d3490a, and the RTL has not changed since.
 
 Pads
 ----
@@ -27,8 +22,10 @@ Every pad cell has a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge. 
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, except ``eg_clk``, which has the stronger
 ``sg13g2_IOPadOut30mA``. We number the pads anticlockwise, starting at the north end of the west edge: the
 west edge from north to south, the south edge from west to east, the east edge from south to north and the
-north edge from east to west. The order below is the one the pad ring script places, read back from the
-layout of run eco-1. The bond openings with their coordinates are the pins of the LEF view.
+north edge from east to west. The order below is the one the pad ring script places. It was read back
+from the layout of run eco-1, and the script has not changed since
+([[R11: pad order read back from the LEF view of release 1.1, make views]]). The bond openings with their
+coordinates are the pins of the LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +211,14 @@ Power
 -----
 
 The workload test sends records at the full 50 M records/s, and the idle test keeps the ingress quiet
-with every clock running. All figures are at the typical corner with the extracted parasitics.
+with every clock running. All figures are at the typical corner with the extracted parasitics of release
+1.1.
+
+Most registers sit behind clock gates near the root of their tree, each opened a cycle ahead from its
+unit's valid bits. The bank clocks run a long way down each strip pair, so each pair also has two pair
+gates at the clock hub, one for the SRAM clock pins and the channels' access side and one for the
+channels' read side. They open only around an access to that pair, and the clock wire down an idle pair's
+strip stays still.
 
 .. list-table::
    :header-rows: 1
@@ -224,27 +228,27 @@ with every clock running. All figures are at the typical corner with the extract
      - Figure
      - Run
    * - whole chip, full load
-     - 64.1 mW, of which 18.9 mW in the clock network and 9.4 mW in the SRAMs
-     - signoff-2 on release 1.0
+     - [[R11: whole-chip power at full load with its clock network and SRAM parts, sign-off power report]]
+     - sign-off on release 1.1
    * - standard cells, full load
-     - 34.80 mW
-     - ``make check-idle-power`` on release 1.0
+     - [[R11: standard-cell power at full load, make check-idle-power]]
+     - ``make check-idle-power`` on release 1.1
    * - standard cells, idle
-     - 4.86 mW, 14.0% of full load (limit 15%)
-     - ``make check-idle-power`` on release 1.0
+     - [[R11: standard-cell idle power and its ratio to full load, make check-idle-power]] (limit 15%)
+     - ``make check-idle-power`` on release 1.1
    * - static IR drop at full load
-     - 0.42% on the worse rail (limit 1.6%)
-     - signoff-2
-   * - IR drop at 1.25 times the functional power (65.6 mW)
-     - 0.59% on VDD, 0.61% on VSS (limit 2%)
-     - ``make ir-reports`` on release 1.0
-   * - IR drop at 1.25 times the shift power (119 mW)
-     - 0.64% on VDD, 0.81% on VSS (limit 2%)
-     - ``make check-shift-ir`` on release 1.0
+     - [[R11: static IR drop at full load on the worse rail, sign-off ir report]] (limit 1.6%)
+     - sign-off on release 1.1
+   * - IR drop at 1.25 times the functional power
+     - [[R11: 1.25 times the functional power and the drop on VDD and on VSS, make ir-reports]] (limit 2%)
+     - ``make ir-reports`` on release 1.1
+   * - IR drop at 1.25 times the shift power
+     - [[R11: 1.25 times the shift power and the drop on VDD and on VSS, make check-shift-ir]] (limit 2%)
+     - ``make check-shift-ir`` on release 1.1
 
 ``make check-idle-power`` also splits both standard-cell figures by where the power goes, and gives the
-SRAMs beside them. A register counts as gated when its clock comes from a clock gate through buffers and
-inverters only. The memories are not part of the 15% limit.
+SRAMs beside them. A register counts as gated when its clock pin is reached from a clock gate through
+buffers, inverters and delay cells alone. The memories are not part of the 15% limit.
 
 .. list-table::
    :header-rows: 1
@@ -254,19 +258,19 @@ inverters only. The memories are not part of the 15% limit.
      - Idle (mW)
      - Full load (mW)
    * - clock network
-     - 4.26
-     - 19.42
-   * - gated registers (5,961 of 6,330)
-     - 0.00
-     - 10.78
-   * - other registers and logic
-     - 0.63
-     - 4.52
+     - [[R11: clock network idle, make check-idle-power]]
+     - [[R11: clock network at full load, make check-idle-power]]
+   * - gated registers ([[R11: gated and total register counts, make check-idle-power]])
+     - [[R11: gated registers idle, make check-idle-power]]
+     - [[R11: gated registers at full load, make check-idle-power]]
+   * - free-running registers and logic
+     - [[R11: free-running registers plus logic idle, make check-idle-power]]
+     - [[R11: free-running registers plus logic at full load, make check-idle-power]]
    * - memories
-     - 0.51
-     - 9.40
+     - [[R11: memories idle, make check-idle-power]]
+     - [[R11: memories at full load, make check-idle-power]]
 
-The split is from ``make check-idle-power`` on release 1.0.
+The split is from ``make check-idle-power`` on release 1.1.
 
 Clocks, board load and pin timing
 ---------------------------------
@@ -296,10 +300,16 @@ Clocks, board load and pin timing
      - 57.5 MHz
      - ``clk`` divided by two, forwarded with the egress data
 
+``eg_clk`` is the divided clock with true polarity. It is taken from the clock net of the ``eg_data``
+registers nearest its pad and driven to the pad without a register, so the host sees data that changed on
+one rising edge of ``eg_clk`` and samples it on the next. The divider register is held clear while
+``rst_n`` is low, so ``eg_clk`` stays low until shortly after the release.
+
 Every output was timed driving a 5 pF board load, and every input was timed with the edge of a
 ``sg13g2_buf_4`` driving its pad. A board trace with more load on an output or slower edges at an input eats
 into the budgets below, so both should be checked against the Liberty views with the board's own
-figures.
+figures. Note that the output pads' Liberty stops its capacitance limit near 2 pF, below this load, while
+its delay tables reach 15 pF.
 
 The budgets are the interface specification's, at the chip's pins. An input may change within its window
 after the rising edge of its clock and is sampled on the next rising edge. An output is stable from the
@@ -329,9 +339,8 @@ it.
      - ``spi_sclk``
      - stable 16.0 ns before the host's edge and 0.0 ns after it
 
-On the release layout the ``eg_data`` outputs still miss their hold at the fast corner, by up to 0.18 ns
-on 11 of the 19 egress outputs (run signoff-2), as they did on the layout of run eco-1. The setup misses
-of signoff-2 are inside the core, not at the ports.
+On the release layout the ports show
+[[R11: worst setup and hold slack of the budgeted ports in func and mbist at each corner, with any failing port named, sign-off slack report]].
 
 Reset and start-up
 ------------------
@@ -374,6 +383,21 @@ clocked from its own pin, with two chains per group. A chain runs from an ingres
 data pin of the same number, and the other outputs carry no meaning in scan mode. ``rst_n`` drives every
 reset directly in scan mode, so it is held high through shift and capture.
 
+Group 0 is the merge window. Group 1 holds the ingress, the descrambler and compressor, the SPI and
+registers and the MBIST controller, group 2 the directory pipeline, the channels' access registers and the
+MBIST pair stages, and group 3 the bank read registers, the drain, the spill queue and the egress. The
+registers at each strip pair's mouth are shared out to keep the groups even. Both copies of stage B are in
+group 3 with the drain, and the mouth read registers are in group 2 for the north pair and in group 1 for
+the south pair. On the placed database of the current netlist the groups hold 1,534, 1,851, 1,840 and 1,833
+scan flops (run place-14).
+
+The divider register of ``eg_clk`` is the one core register left out of the chains. It is clocked early on
+purpose, and in scan mode its output reaches only the unselected input of its clock mux, so it never
+reaches a captured bit. Where a chain moves between clock branches of one group, a lockup latch
+(``sg13g2_dllrq_1``) is placed beside the register that feeds it and takes that register's clock. The
+divider left the chains and the mouth registers joined them after release 1.0, so patterns made for
+release 1.0 do not fit these chains.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 10 16 16 16 16 16
@@ -390,34 +414,35 @@ reset directly in scan mode, so it is held high through shift and capture.
      - ``clk``
      - ``ing_data[0]``, ``[1]``
      - ``eg_data[0]``, ``[1]``
-     - 767, 767
-     - 0, 0
+     - [[R11: lengths of chains 0 and 1, make scan-table]]
+     - [[R11: lockup latches of chains 0 and 1, make scan-table]]
    * - 2, 3
      - 1
      - ``spi_sclk``
      - ``ing_data[2]``, ``[3]``
      - ``eg_data[2]``, ``[3]``
-     - 787, 786
-     - 10, 4
+     - [[R11: lengths of chains 2 and 3, make scan-table]]
+     - [[R11: lockup latches of chains 2 and 3, make scan-table]]
    * - 4, 5
      - 2
      - ``spi_cs_n``
      - ``ing_data[4]``, ``[5]``
      - ``eg_data[4]``, ``[5]``
-     - 761, 761
-     - 24, 6
+     - [[R11: lengths of chains 4 and 5, make scan-table]]
+     - [[R11: lockup latches of chains 4 and 5, make scan-table]]
    * - 6, 7
      - 3
      - ``spi_mosi``
      - ``ing_data[6]``, ``[7]``
      - ``eg_data[6]``, ``[7]``
-     - 813, 812
-     - 21, 11
+     - [[R11: lengths of chains 6 and 7, make scan-table]]
+     - [[R11: lockup latches of chains 6 and 7, make scan-table]]
 
 ``make scan-table`` writes the length and the lockup latches of each chain from the final database and
-checks them against the flow's chain report; the table above is its output on release 1.0. There the eight
-chains hold 6,254 flops and 76 lockup latches and shift without a bad bit, with the turn to capture
-(``make check-scan-shift``).
+checks them against the flow's chain report. The table above is its output on release 1.1, where the
+eight chains hold [[R11: flops and lockup latches of all eight chains, make scan-table]]. The shift
+through every chain with the turn to capture (``make check-scan-shift``) gives
+[[R11: bad bits and scan_en changes beside a pulse through every chain, make check-scan-shift]].
 
 Shift
 ~~~~~
@@ -446,6 +471,7 @@ MBIST
 -----
 
 MBIST runs March C- at the core clock on every SRAM port used in normal operation, twelve ports in all.
+Port A of the FIFO and of the directory is tested together with the eight banks, then port B of both.
 
 1. With ``rst_n`` low, set ``test_mode`` to 10 and start ``clk`` and ``ing_clk`` as for normal operation.
 2. Release ``rst_n``. The march starts when the core reset is released.
@@ -454,8 +480,18 @@ MBIST runs March C- at the core clock on every SRAM port used in normal operatio
 4. Read ``MBIST`` (address 0x0D) over SPI for the fail bit of each port. ``STATUS`` (address 0x02) holds
    the same done and fail bits in bits 4 and 5.
 
-The results stay until the next reset. A new march starts at every release of the core reset, by
-``rst_n`` or by a write of 0 to ``CTRL[0]`` after a write of 1.
+The controller raises ``bist_hold`` on the first ``clk`` edge after the core reset ends and sets done
+10,260 ``clk`` cycles later (bench in CI, commit 6d3490a). That is three cycles more than in release 1.0
+(10,257), because the controller's outputs now leave registers, and each strip pair's four banks take them
+through one more register stage at the pair's mouth, whose fail bits return through a register there as
+well. Counted from the release of ``rst_n`` to ``eg_data[9]``, done comes a few cycles later, because of
+the core reset synchronizer ahead of the march and the egress register behind it. Both pair clock gates of every strip pair stay open in MBIST mode, so the banks see every edge of
+the march.
+
+The results stay until the next reset, and the fail bits of ``MBIST`` read 0 until done is set. A new march
+starts at every release of the core reset, by ``rst_n`` or by a write of 0 to ``CTRL[0]`` after a write
+of 1. Since ``test_mode`` changes only while ``rst_n`` is low, a march ends only by running out or by a
+reset.
 
 .. list-table:: ``MBIST`` register (0x0D)
    :header-rows: 1
@@ -483,18 +519,24 @@ The results stay until the next reset. A new march starts at every release of th
      - done
      -
 
-``make mbist-netlist`` runs this procedure on the final netlist with the slow corner's cell and wire
-delays and reads the register back over SPI. It prints a verdict for each port and fails if any port
-fails or the march does not finish within the 60,000 cycles. On release 1.0 the march finishes in
-10,263 cycles and 11 of the 12 ports pass. Bank 5 fails, at 8.696 ns and at 20 ns, while the sign-off
-command's own gate-level simulation of the same netlist passes on every port, so the cause is not yet
-known.
+``make mbist-netlist`` runs this procedure on the final netlist twice, with the slow and with the fast
+corner's cell and wire delays, and reads the register back over SPI. Each corner's parasitics come from the
+hand-off views when those are newer than the database. Every flop and clock gate pin with a negative hold
+time is fed through a delay of that time, because the kit's cells take the old value of a change that
+comes that long before the edge. The bank 5 failure of release 1.0 was a real hold race at the fast corner
+from the controller into bank 5's BIST stage, which the slow-corner simulation showed only because it left
+those hold times out (design plan, section Changes after release 1.0). The target prints a verdict for
+each port at each corner and fails if any port fails or the march does not finish within the 60,000
+cycles. On release 1.1 it reports
+[[R11: clk cycles from the release of rst_n to done at the pin and the ports that pass at the slow and at the fast corner, make mbist-netlist]].
 
 Hand-off views and reports
 --------------------------
 
 Every target runs on the final database of the flow (the ECO variant's routed and extracted layout) and
-writes under ``build/``.
+writes under ``build/``. ``make mbist-netlist`` and ``make clock-report`` read each corner's parasitics
+from the views when those are newer than the database, which is why ``make signoff`` builds the views
+before them.
 
 .. list-table::
    :header-rows: 1
@@ -513,45 +555,49 @@ writes under ``build/``.
      - static IR drop at 1.25 times the shift power and the functional power, fed at the pad ring
    * - ``make clock-report``
      - ``build/checks/clock``
-     - insertion delay and skew of every clock in each mode at the slow and fast corners
+     - insertion delay and skew of every clock in each mode at the slow and fast corners, with each
+       register's distance from its clock's mean and the clock-pin slew
    * - ``make mbist-netlist``
      - ``build/checks/mbist_netlist``
-     - March C- on the final netlist, one verdict for each SRAM port
+     - March C- on the final netlist at the slow and at the fast corner, one verdict for each SRAM port
+       at each
    * - ``make scan-table``
      - ``build/checks/scan_table``
      - group, scan ports, length and lockup latches of each chain
    * - ``make checks``
      - ``build/checks``
      - scan shift, four-state reset, idle power, shift IR, hold buffers, latency, the floorplan check on the
-       final layout, March C- on the final netlist and the scan chain table
+       final layout, via cut pairs that the LVS extraction would merge, March C- on the final netlist and
+       the scan chain table
    * - ``make signoff``
      - ``build/``
      - the whole flow from a clean checkout, the sign-off command in all modes and corners, then the
-       checks, the IR and clock reports and the views
+       views, the checks and the IR and clock reports
+
+On release 1.1 ``make views`` gives
+[[R11: view files written and port arcs found at every corner, make views]].
 
 Known limits and open items
 ---------------------------
 
-The figures in this section come from run signoff-2 on release 1.0, and from the pending list that the
-sign-off reads.
+The figures in this section come from the sign-off of release 1.1 named above, and from the pending list
+that the sign-off reads.
 
-- Timing is not met. At the slow corner the functional and MBIST modes miss setup by 2.03 ns (688
-  endpoints) and capture by 2.63 ns (1,641 endpoints); shift setup has 6.53 ns to spare. Hold misses by
-  1.51 ns (functional, slow corner), 1.19 ns (MBIST), 0.61 ns (shift) and 0.63 ns (capture), and the
-  ``eg_data`` outputs miss their hold at the fast corner by up to 0.18 ns. The ECO stage that repairs the
-  functional mode on the extracted parasitics was not part of this release.
-- Registers on port paths lie up to 1.40 ns from their clock's mean in shift and 1.26 ns in capture, and
-  the lockup latches see a clock slew of up to 993 ps.
-- 866 pins are over their slew limit and 336 over their capacitance limit at the slow corner, and four
-  clock buffers drive 16 loads against a limit of 8.
-- LVS finds one short between two signal nets at (2435.28, 1702.89) um.
-- March C- with the slow corner's delays fails on bank 5 (``make mbist-netlist``).
-- DRC ran without the kit's extra rules, and 936 markers where the kit's bond pads meet their pad cells are
-  not counted. LVS treats the SRAMs and the pads as black boxes.
+- [[R11: worst setup and hold slack with endpoint counts in func, mbist, shift and capture at each corner, and whether the ECO stage ran, sign-off slack report]]
+- [[R11: port-register distance from the clock's mean in shift and capture and the worst clock-pin slew, sign-off clocks report]]
+- [[R11: insertion delay of each clock and test group at the slow and fast corners, make clock-report]]
+- [[R11: pins over their slew and capacitance limits and fanout misses at the slow corner, sign-off electrical report]]
+- [[R11: LVS result, sign-off lvs report, and via cut pairs, make check-via-pairs]]
+- [[R11: ports that fail March C- at the slow or the fast corner, make mbist-netlist]]
+- [[R11: nets over their antenna ratio and any further item on the release's pending list, sign-off antenna report and pending list]]
+- The sign-off DRC leaves out the kit's extra rules, which ran for over an hour on this die without
+  finishing, and ``make drc-extra`` runs them on the final GDS.
+  [[R11: DRC markers of the sign-off run and the bond-pad markers inside the kit's pad cells that it leaves uncounted, and whether make drc-extra ran, sign-off drc report]]
+  LVS treats the SRAMs and the pads as black boxes.
 - The IR analysis takes the supply bus inside the pad cells as ideal between the supply pads and the core
   ring.
 - The order in which VDD and IOVDD come up has not been analysed.
 - The scan shift simulation runs without delays, so it checks the protocol and not the timing. The MBIST
-  simulation takes the slow corner's cell delays from an SDF, with the worst wire of each net added to its
+  simulation takes each corner's cell delays from an SDF, with the worst wire of each net added to its
   driver, so the loads of one net see the same wire delay. Icarus applies no timing checks, so a setup or
   hold miss shows only as a wrong value read back.
