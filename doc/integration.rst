@@ -10,10 +10,15 @@ which is the budget that the host's flush timeout assumes (bench assertion in CI
 notes give what a board and a tester need to know about the chip. What it does at its pins is specified in
 the interface specification, and how it is built is described in the design plan.
 
-These notes describe release 1.1, the layout of [[R11: run name and commit of the release 1.1 layout, runs table]].
-Its sign-off is [[R11: sign-off run of release 1.1 and its verdict, signoff run --release]], and the last
-section lists what that run leaves open. Every figure below names the run that measured it. Figures of the
-RTL come from the bench in CI on commit 6d3490a, and the RTL has not changed since.
+Release 1.1 has not been cut yet. These notes describe the current RTL and the design plan, and the
+layout figures come from the runs named beside them, mostly route-6 and release 1.0. Run route-6 is the
+latest layout with a whole sign-off and the project's checks on it. It was routed on commit b10ed00 from
+the RTL before the last closure round, and its sign-off (run signoff-3) ended in SIGNOFF FAIL. It passed
+24 items, failed antenna, LVS and the record, and left slack, clocks and electrical open. Where route-6
+has no figure, the figure is release 1.0's (run release-1.0, commit daa4e2c, signed off as far as it goes
+in run signoff-2). No layout of the current RTL has been completed yet, and each section says where a
+change since route-6 bears on its figures. The last section lists what signoff-3 leaves open. Figures of
+the RTL come from the bench in CI on commit 6d3490a, and the RTL has not changed since.
 
 Pads
 ----
@@ -23,9 +28,8 @@ Every pad cell has a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge. 
 ``sg13g2_IOPadOut30mA``. We number the pads anticlockwise, starting at the north end of the west edge: the
 west edge from north to south, the south edge from west to east, the east edge from south to north and the
 north edge from east to west. The order below is the one the pad ring script places. It was read back
-from the layout of run eco-1, and the script has not changed since
-([[R11: pad order read back from the LEF view of release 1.1, make views]]). The bond openings with their
-coordinates are the pins of the LEF view.
+from the layout of run eco-1, and the script has not changed since. It has not been read back from a later
+layout. The bond openings with their coordinates are the pins of the LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +215,8 @@ Power
 -----
 
 The workload test sends records at the full 50 M records/s, and the idle test keeps the ingress quiet
-with every clock running. All figures are at the typical corner with the extracted parasitics of release
-1.1.
+with every clock running. All figures are at the typical corner with the extracted parasitics of the
+layout named.
 
 Most registers sit behind clock gates near the root of their tree, each opened a cycle ahead from its
 unit's valid bits. The bank clocks run a long way down each strip pair, so each pair also has two pair
@@ -228,23 +232,29 @@ strip stays still.
      - Figure
      - Run
    * - whole chip, full load
-     - [[R11: whole-chip power at full load with its clock network and SRAM parts, sign-off power report]]
-     - sign-off on release 1.1
+     - 63.7 mW
+     - signoff-3 on route-6
+   * - clock network and SRAMs within the whole chip
+     - 18.9 mW and 9.4 mW of 64.1 mW
+     - signoff-2 on release 1.0
    * - standard cells, full load
-     - [[R11: standard-cell power at full load, make check-idle-power]]
-     - ``make check-idle-power`` on release 1.1
+     - 34.40 mW
+     - ``make check-idle-power`` on route-6
    * - standard cells, idle
-     - [[R11: standard-cell idle power and its ratio to full load, make check-idle-power]] (limit 15%)
-     - ``make check-idle-power`` on release 1.1
+     - 5.97 mW, 17.4% of full load (limit 15%, fails)
+     - ``make check-idle-power`` on route-6
    * - static IR drop at full load
-     - [[R11: static IR drop at full load on the worse rail, sign-off ir report]] (limit 1.6%)
-     - sign-off on release 1.1
+     - 0.45% on VDD, the worse rail, and 0.37% on VSS at 63.7 mW (limit 1.6%)
+     - signoff-3 on route-6
    * - IR drop at 1.25 times the functional power
-     - [[R11: 1.25 times the functional power and the drop on VDD and on VSS, make ir-reports]] (limit 2%)
-     - ``make ir-reports`` on release 1.1
+     - 1.25 x 65.2 mW, 0.51% on VDD and 0.60% on VSS (limit 2%)
+     - ``make ir-reports`` on route-6
    * - IR drop at 1.25 times the shift power
-     - [[R11: 1.25 times the shift power and the drop on VDD and on VSS, make check-shift-ir]] (limit 2%)
-     - ``make check-shift-ir`` on release 1.1
+     - 1.25 x 118 mW, 0.55% on VDD and 0.69% on VSS (limit 2%)
+     - ``make check-shift-ir`` on route-6
+
+Route-6 has neither the pair clock gates nor the current clock tree, and the power of the current design
+has not been measured on a routed layout yet.
 
 ``make check-idle-power`` also splits both standard-cell figures by where the power goes, and gives the
 SRAMs beside them. A register counts as gated when its clock pin is reached from a clock gate through
@@ -252,25 +262,32 @@ buffers, inverters and delay cells alone. The memories are not part of the 15% l
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 34
 
    * - Part
      - Idle (mW)
      - Full load (mW)
+     - Run
    * - clock network
-     - [[R11: clock network idle, make check-idle-power]]
-     - [[R11: clock network at full load, make check-idle-power]]
-   * - gated registers ([[R11: gated and total register counts, make check-idle-power]])
-     - [[R11: gated registers idle, make check-idle-power]]
-     - [[R11: gated registers at full load, make check-idle-power]]
+     - 5.06
+     - 19.42
+     - idle route-6, full load release 1.0
+   * - gated registers (5,961 of 6,330)
+     - 0.00
+     - 10.78
+     - release 1.0
    * - free-running registers and logic
-     - [[R11: free-running registers plus logic idle, make check-idle-power]]
-     - [[R11: free-running registers plus logic at full load, make check-idle-power]]
+     - 0.63
+     - 4.52
+     - release 1.0
    * - memories
-     - [[R11: memories idle, make check-idle-power]]
-     - [[R11: memories at full load, make check-idle-power]]
+     - 0.51
+     - 9.40
+     - release 1.0
 
-The split is from ``make check-idle-power`` on release 1.1.
+Route-6's record of ``make check-idle-power`` gives only the clock network's idle share, so the rest of
+the split is release 1.0's, where the clock network drew 4.26 mW idle. The split of the current design
+has not been measured yet.
 
 Clocks, board load and pin timing
 ---------------------------------
@@ -339,8 +356,11 @@ it.
      - ``spi_sclk``
      - stable 16.0 ns before the host's edge and 0.0 ns after it
 
-On the release layout the ports show
-[[R11: worst setup and hold slack of the budgeted ports in func and mbist at each corner, with any failing port named, sign-off slack report]].
+On route-6, signoff-3 found ``ing_data[3]`` missing its hold into its capture register by 0.24 ns at
+the slow corner in func (2 endpoints), and MBIST hold passes at every corner. The run's record does not
+give the ports' setup slack, nor which endpoints the func hold misses at the typical corner (-0.209 ns)
+and the fast corner (-0.165 ns) fall on. The port timing of the current design, with its new clock tree,
+has not been measured on a routed layout yet.
 
 Reset and start-up
 ------------------
@@ -414,35 +434,36 @@ release 1.0 do not fit these chains.
      - ``clk``
      - ``ing_data[0]``, ``[1]``
      - ``eg_data[0]``, ``[1]``
-     - [[R11: lengths of chains 0 and 1, make scan-table]]
-     - [[R11: lockup latches of chains 0 and 1, make scan-table]]
+     - 767, 767
+     - 0, 0
    * - 2, 3
      - 1
      - ``spi_sclk``
      - ``ing_data[2]``, ``[3]``
      - ``eg_data[2]``, ``[3]``
-     - [[R11: lengths of chains 2 and 3, make scan-table]]
-     - [[R11: lockup latches of chains 2 and 3, make scan-table]]
+     - 787, 786
+     - 10, 4
    * - 4, 5
      - 2
      - ``spi_cs_n``
      - ``ing_data[4]``, ``[5]``
      - ``eg_data[4]``, ``[5]``
-     - [[R11: lengths of chains 4 and 5, make scan-table]]
-     - [[R11: lockup latches of chains 4 and 5, make scan-table]]
+     - 761, 761
+     - 24, 6
    * - 6, 7
      - 3
      - ``spi_mosi``
      - ``ing_data[6]``, ``[7]``
      - ``eg_data[6]``, ``[7]``
-     - [[R11: lengths of chains 6 and 7, make scan-table]]
-     - [[R11: lockup latches of chains 6 and 7, make scan-table]]
+     - 813, 812
+     - 21, 11
 
 ``make scan-table`` writes the length and the lockup latches of each chain from the final database and
-checks them against the flow's chain report. The table above is its output on release 1.1, where the
-eight chains hold [[R11: flops and lockup latches of all eight chains, make scan-table]]. The shift
-through every chain with the turn to capture (``make check-scan-shift``) gives
-[[R11: bad bits and scan_en changes beside a pulse through every chain, make check-scan-shift]].
+checks them against the flow's chain report. The lengths and latches in the table are its output on
+release 1.0, because route-6's record gives only the totals. On route-6 the eight chains hold 6,365 flops
+and 250 lockup latches (``make scan-table``), and the shift through every chain with the turn to capture
+(``make check-scan-shift``) finds 0 bad bits in shift and after capture, with 931 bits captured, and no
+change of ``scan_en`` beside a pulse. The chains of the current RTL have not been measured on a layout yet.
 
 Shift
 ~~~~~
@@ -527,8 +548,10 @@ comes that long before the edge. The bank 5 failure of release 1.0 was a real ho
 from the controller into bank 5's BIST stage, which the slow-corner simulation showed only because it left
 those hold times out (design plan, section Changes after release 1.0). The target prints a verdict for
 each port at each corner and fails if any port fails or the march does not finish within the 60,000
-cycles. On release 1.1 it reports
-[[R11: clk cycles from the release of rst_n to done at the pin and the ports that pass at the slow and at the fast corner, make mbist-netlist]].
+cycles. On route-6 done reached ``eg_data[9]`` 10,263 ``clk`` cycles after the release of ``rst_n`` with
+the slow corner's delays and 10,262 with the fast corner's, and all 12 ports passed at both corners. The
+three extra cycles of the current RTL are not in these counts, and no final netlist of it has been
+simulated yet.
 
 Hand-off views and reports
 --------------------------
@@ -574,26 +597,121 @@ before them.
      - the whole flow from a clean checkout, the sign-off command in all modes and corners, then the
        views, the checks and the IR and clock reports
 
-On release 1.1 ``make views`` gives
-[[R11: view files written and port arcs found at every corner, make views]].
+``make views`` last ran on release 1.0, where it wrote 14 files and found 168 of 168 port arcs. It has
+not been run on route-6 or on the current design.
 
 Known limits and open items
 ---------------------------
 
-The figures in this section come from the sign-off of release 1.1 named above, and from the pending list
-that the sign-off reads.
+The figures in this section come from signoff-3 on route-6 and from the pending list that it reads,
+unless another run is named. The current design has not been signed off yet.
 
-- [[R11: worst setup and hold slack with endpoint counts in func, mbist, shift and capture at each corner, and whether the ECO stage ran, sign-off slack report]]
-- [[R11: port-register distance from the clock's mean in shift and capture and the worst clock-pin slew, sign-off clocks report]]
-- [[R11: insertion delay of each clock and test group at the slow and fast corners, make clock-report]]
-- [[R11: pins over their slew and capacitance limits and fanout misses at the slow corner, sign-off electrical report]]
-- [[R11: LVS result, sign-off lvs report, and via cut pairs, make check-via-pairs]]
-- [[R11: ports that fail March C- at the slow or the fast corner, make mbist-netlist]]
-- [[R11: nets over their antenna ratio and any further item on the release's pending list, sign-off antenna report and pending list]]
-- The sign-off DRC leaves out the kit's extra rules, which ran for over an hour on this die without
-  finishing, and ``make drc-extra`` runs them on the final GDS.
-  [[R11: DRC markers of the sign-off run and the bond-pad markers inside the kit's pad cells that it leaves uncounted, and whether make drc-extra ran, sign-off drc report]]
-  LVS treats the SRAMs and the pads as black boxes.
+Timing is not met on route-6. signoff-3 timed the main flow's route. The ECO stage ran on it afterwards
+but left 77 of the nets it created without wires, so the ECO's layout is not used. The table gives the
+worst slack in ns with the failing endpoints in parentheses. Setup is given at the slow corner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Check
+     - func
+     - mbist
+     - capture
+     - shift
+   * - setup, slow
+     - -1.137 (769)
+     - -1.137 (769)
+     - -1.901 (1,178)
+     - met
+   * - hold, slow
+     - -0.239 (2)
+     - met
+     - -0.149 (2)
+     - -0.084 (1)
+   * - hold, typical
+     - -0.209 (3)
+     - met
+     - -0.110 (4)
+     - -0.022 (2)
+   * - hold, fast
+     - -0.165 (6)
+     - met
+     - -0.126 (9)
+     - -0.048 (3)
+
+The worst setup paths run from the MBIST controller at the centre to the BIST stages of banks 4 to 7,
+and most failing endpoints lie between the directory pipeline's admission and the merge window.
+
+``make clock-report`` on route-6 gives the insertion delays below in ns, above the roughly 3 ns
+planned. Only the means of ``clk`` and ``clk_div2`` were recorded at the fast corner. The current
+design has a new clock tree, which has not been measured on a routed layout yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - Registers
+     - Slow, min
+     - Slow, mean
+     - Slow, max
+     - Fast, mean
+   * - ``clk``
+     - 5,902
+     - 2.894
+     - 3.748
+     - 4.044
+     - 1.689
+   * - ``clk_div2``
+     - 27
+     - 4.080
+     - 4.092
+     - 4.122
+     - 1.814
+   * - ``scan_clk0``
+     - 1,534
+     - 3.794
+     - 3.821
+     - 3.848
+     - not recorded
+   * - ``scan_clk1``
+     - 1,573
+     - 3.466
+     - 3.962
+     - 4.237
+     - not recorded
+   * - ``scan_clk2``
+     - 1,538
+     - 3.108
+     - 3.581
+     - 3.876
+     - not recorded
+   * - ``scan_clk3``
+     - 1,720
+     - 2.845
+     - 3.585
+     - 3.925
+     - not recorded
+
+- Registers on port paths lie up to 0.81 ns from their clock's mean in shift (1 of 1,720, the divider
+  register in group 3, since taken out of the chains, limit 0.6 ns) and 0.51 ns in capture (1 of 35, an
+  ingress pointer synchronizer, limit 0.5 ns). The clock pins see a slew of up to 587 ps at the typical
+  corner, and 47 of 6,615 pins are over 150 ps.
+- 391 pins are over their slew limit at the slow corner (worst 4.37 ns against 2.507 ns, on the bank
+  write data registers) and 217 over their capacitance limit (worst 673 fF against 300 fF, on a hold
+  buffer). No fanout limit is missed.
+- LVS is clean. signoff-3 marked it failed only because the pending list still held release 1.0's row for
+  its LVS short, and that row has since been removed. ``make check-via-pairs`` finds no pair of cuts of
+  different nets that the extraction would merge, among 965,393 cuts.
+- No port fails March C- at the slow or the fast corner (``make mbist-netlist``).
+- One net breaks the antenna rule, ``net13501`` on Metal3 at the input of the hold buffer ``hold13735``
+  (ratio 383 against 200). The pending list holds no item beyond the slack, clocks, electrical and antenna
+  items above and the idle power given under Power.
+- The sign-off DRC finds no marker and meets density, but leaves out the kit's extra rules and does not
+  count 936 markers where the kit's bond pads meet their pad cells. ``make drc-extra`` runs the extra
+  rules on the final GDS. It has not been run on route-6, and on the GDS of run eco-1 its extra rules
+  deck was stopped unfinished after 4 h 17 min. LVS treats the SRAMs and the pads as black boxes.
 - The IR analysis takes the supply bus inside the pad cells as ideal between the supply pads and the core
   ring.
 - The order in which VDD and IOVDD come up has not been analysed.
