@@ -5,20 +5,20 @@ The ECR chip sits beside one DUT site of a memory tester. It takes the site's fa
 ingress port clocked by the tester, merges and compresses them into runs, sorts the runs by row and sends
 them to the host on a 16-bit egress port with a forwarded clock. The host sets the chip up and reads its
 status over SPI. The die is 3,760 x 3,760 um in IHP SG13G2 with a ring of 81 pads, and the core runs at
-115 MHz. These notes give what a board and a tester need to know about it. What the chip does at its pins
-is specified in the interface specification, and how it is built is described in the design plan.
+115 MHz. Without bank conflicts a run reaches its bank 9 core cycles after the eviction that closes it,
+which is the budget that the host's flush timeout assumes (bench assertion in CI, commit 6d3490a). These
+notes give what a board and a tester need to know about the chip. What it does at its pins is specified in
+the interface specification, and how it is built is described in the design plan.
 
-The chip is not signed off. Timing, clock skew, the electrical limits and one LVS short are open, as the
-last section explains. Every figure below names the run that measured it. Release 1.0 is the layout of run
-release-1.0, signed off as far as it goes in run signoff-2.
-
-These notes describe release 1.0. The design has changed since, and the next release will bring them up
-to date: a run now reaches its bank 9 core cycles after the eviction that closes it (8 in release 1.0),
-``eg_clk`` leaves from the clock net of the ``eg_data`` registers, and the scan chains hold 250 lockup
-latches. MBIST takes three ``clk`` cycles more than in release 1.0 (10,260 from the start of the march to
-done, against 10,257), because the controller's outputs now leave registers and each strip pair's banks
-take them through one more register stage at the pair's mouth. The figures of the current layout (run
-route-6) are in the README.
+Release 1.1 has not been cut yet. These notes describe the current RTL and the design plan, and the
+layout figures come from the runs named beside them, mostly route-6 and release 1.0. Run route-6 is the
+latest layout with a whole sign-off and the project's checks on it. It was routed on commit b10ed00 from
+the RTL before the last closure round, and its sign-off (run signoff-3) ended in SIGNOFF FAIL. It passed
+24 items, failed antenna, LVS and the record, and left slack, clocks and electrical open. Where route-6
+has no figure, the figure is release 1.0's (run release-1.0, commit daa4e2c, signed off as far as it goes
+in run signoff-2). No layout of the current RTL has been completed yet, and each section says where a
+change since route-6 bears on its figures. The last section lists what signoff-3 leaves open. Figures of
+the RTL come from the bench in CI on commit 6d3490a, and the RTL has not changed since.
 
 Pads
 ----
@@ -27,8 +27,9 @@ Every pad cell has a 70 x 70 um bond pad (``bondpad_70x70``) on its outer edge. 
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, except ``eg_clk``, which has the stronger
 ``sg13g2_IOPadOut30mA``. We number the pads anticlockwise, starting at the north end of the west edge: the
 west edge from north to south, the south edge from west to east, the east edge from south to north and the
-north edge from east to west. The order below is the one the pad ring script places, read back from the
-layout of run eco-1. The bond openings with their coordinates are the pins of the LEF view.
+north edge from east to west. The order below is the one the pad ring script places. It was read back
+from the layout of run eco-1, and the script has not changed since. It has not been read back from a later
+layout. The bond openings with their coordinates are the pins of the LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,14 @@ Power
 -----
 
 The workload test sends records at the full 50 M records/s, and the idle test keeps the ingress quiet
-with every clock running. All figures are at the typical corner with the extracted parasitics.
+with every clock running. All figures are at the typical corner with the extracted parasitics of the
+layout named.
+
+Most registers sit behind clock gates near the root of their tree, each opened a cycle ahead from its
+unit's valid bits. The bank clocks run a long way down each strip pair, so each pair also has two pair
+gates at the clock hub, one for the SRAM clock pins and the channels' access side and one for the
+channels' read side. They open only around an access to that pair, and the clock wire down an idle pair's
+strip stays still.
 
 .. list-table::
    :header-rows: 1
@@ -224,49 +232,62 @@ with every clock running. All figures are at the typical corner with the extract
      - Figure
      - Run
    * - whole chip, full load
-     - 64.1 mW, of which 18.9 mW in the clock network and 9.4 mW in the SRAMs
+     - 63.7 mW
+     - signoff-3 on route-6
+   * - clock network and SRAMs within the whole chip
+     - 18.9 mW and 9.4 mW of 64.1 mW
      - signoff-2 on release 1.0
    * - standard cells, full load
-     - 34.80 mW
-     - ``make check-idle-power`` on release 1.0
+     - 34.40 mW
+     - ``make check-idle-power`` on route-6
    * - standard cells, idle
-     - 4.86 mW, 14.0% of full load (limit 15%)
-     - ``make check-idle-power`` on release 1.0
+     - 5.97 mW, 17.4% of full load (limit 15%, fails)
+     - ``make check-idle-power`` on route-6
    * - static IR drop at full load
-     - 0.42% on the worse rail (limit 1.6%)
-     - signoff-2
-   * - IR drop at 1.25 times the functional power (65.6 mW)
-     - 0.59% on VDD, 0.61% on VSS (limit 2%)
-     - ``make ir-reports`` on release 1.0
-   * - IR drop at 1.25 times the shift power (119 mW)
-     - 0.64% on VDD, 0.81% on VSS (limit 2%)
-     - ``make check-shift-ir`` on release 1.0
+     - 0.45% on VDD, the worse rail, and 0.37% on VSS at 63.7 mW (limit 1.6%)
+     - signoff-3 on route-6
+   * - IR drop at 1.25 times the functional power
+     - 1.25 x 65.2 mW, 0.51% on VDD and 0.60% on VSS (limit 2%)
+     - ``make ir-reports`` on route-6
+   * - IR drop at 1.25 times the shift power
+     - 1.25 x 118 mW, 0.55% on VDD and 0.69% on VSS (limit 2%)
+     - ``make check-shift-ir`` on route-6
+
+Route-6 has neither the pair clock gates nor the current clock tree, and the power of the current design
+has not been measured on a routed layout yet.
 
 ``make check-idle-power`` also splits both standard-cell figures by where the power goes, and gives the
-SRAMs beside them. A register counts as gated when its clock comes from a clock gate through buffers and
-inverters only. The memories are not part of the 15% limit.
+SRAMs beside them. A register counts as gated when its clock pin is reached from a clock gate through
+buffers, inverters and delay cells alone. The memories are not part of the 15% limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 34
 
    * - Part
      - Idle (mW)
      - Full load (mW)
+     - Run
    * - clock network
-     - 4.26
+     - 5.06
      - 19.42
+     - idle route-6, full load release 1.0
    * - gated registers (5,961 of 6,330)
      - 0.00
      - 10.78
-   * - other registers and logic
+     - release 1.0
+   * - free-running registers and logic
      - 0.63
      - 4.52
+     - release 1.0
    * - memories
      - 0.51
      - 9.40
+     - release 1.0
 
-The split is from ``make check-idle-power`` on release 1.0.
+Route-6's record of ``make check-idle-power`` gives only the clock network's idle share, so the rest of
+the split is release 1.0's, where the clock network drew 4.26 mW idle. The split of the current design
+has not been measured yet.
 
 Clocks, board load and pin timing
 ---------------------------------
@@ -296,10 +317,16 @@ Clocks, board load and pin timing
      - 57.5 MHz
      - ``clk`` divided by two, forwarded with the egress data
 
+``eg_clk`` is the divided clock with true polarity. It is taken from the clock net of the ``eg_data``
+registers nearest its pad and driven to the pad without a register, so the host sees data that changed on
+one rising edge of ``eg_clk`` and samples it on the next. The divider register is held clear while
+``rst_n`` is low, so ``eg_clk`` stays low until shortly after the release.
+
 Every output was timed driving a 5 pF board load, and every input was timed with the edge of a
 ``sg13g2_buf_4`` driving its pad. A board trace with more load on an output or slower edges at an input eats
 into the budgets below, so both should be checked against the Liberty views with the board's own
-figures.
+figures. Note that the output pads' Liberty stops its capacitance limit near 2 pF, below this load, while
+its delay tables reach 15 pF.
 
 The budgets are the interface specification's, at the chip's pins. An input may change within its window
 after the rising edge of its clock and is sampled on the next rising edge. An output is stable from the
@@ -329,9 +356,11 @@ it.
      - ``spi_sclk``
      - stable 16.0 ns before the host's edge and 0.0 ns after it
 
-On the release layout the ``eg_data`` outputs still miss their hold at the fast corner, by up to 0.18 ns
-on 11 of the 19 egress outputs (run signoff-2), as they did on the layout of run eco-1. The setup misses
-of signoff-2 are inside the core, not at the ports.
+On route-6, signoff-3 found ``ing_data[3]`` missing its hold into its capture register by 0.24 ns at
+the slow corner in func (2 endpoints), and MBIST hold passes at every corner. The run's record does not
+give the ports' setup slack, nor which endpoints the func hold misses at the typical corner (-0.209 ns)
+and the fast corner (-0.165 ns) fall on. The port timing of the current design, with its new clock tree,
+has not been measured on a routed layout yet.
 
 Reset and start-up
 ------------------
@@ -374,6 +403,21 @@ clocked from its own pin, with two chains per group. A chain runs from an ingres
 data pin of the same number, and the other outputs carry no meaning in scan mode. ``rst_n`` drives every
 reset directly in scan mode, so it is held high through shift and capture.
 
+Group 0 is the merge window. Group 1 holds the ingress, the descrambler and compressor, the SPI and
+registers and the MBIST controller, group 2 the directory pipeline, the channels' access registers and the
+MBIST pair stages, and group 3 the bank read registers, the drain, the spill queue and the egress. The
+registers at each strip pair's mouth are shared out to keep the groups even. Both copies of stage B are in
+group 3 with the drain, and the mouth read registers are in group 2 for the north pair and in group 1 for
+the south pair. On the placed database of the current netlist the groups hold 1,534, 1,851, 1,840 and 1,833
+scan flops (run place-14).
+
+The divider register of ``eg_clk`` is the one core register left out of the chains. It is clocked early on
+purpose, and in scan mode its output reaches only the unselected input of its clock mux, so it never
+reaches a captured bit. Where a chain moves between clock branches of one group, a lockup latch
+(``sg13g2_dllrq_1``) is placed beside the register that feeds it and takes that register's clock. The
+divider left the chains and the mouth registers joined them after release 1.0, so patterns made for
+release 1.0 do not fit these chains.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 10 16 16 16 16 16
@@ -415,9 +459,11 @@ reset directly in scan mode, so it is held high through shift and capture.
      - 21, 11
 
 ``make scan-table`` writes the length and the lockup latches of each chain from the final database and
-checks them against the flow's chain report; the table above is its output on release 1.0. There the eight
-chains hold 6,254 flops and 76 lockup latches and shift without a bad bit, with the turn to capture
-(``make check-scan-shift``).
+checks them against the flow's chain report. The lengths and latches in the table are its output on
+release 1.0, because route-6's record gives only the totals. On route-6 the eight chains hold 6,365 flops
+and 250 lockup latches (``make scan-table``), and the shift through every chain with the turn to capture
+(``make check-scan-shift``) finds 0 bad bits in shift and after capture, with 931 bits captured, and no
+change of ``scan_en`` beside a pulse. The chains of the current RTL have not been measured on a layout yet.
 
 Shift
 ~~~~~
@@ -446,6 +492,7 @@ MBIST
 -----
 
 MBIST runs March C- at the core clock on every SRAM port used in normal operation, twelve ports in all.
+Port A of the FIFO and of the directory is tested together with the eight banks, then port B of both.
 
 1. With ``rst_n`` low, set ``test_mode`` to 10 and start ``clk`` and ``ing_clk`` as for normal operation.
 2. Release ``rst_n``. The march starts when the core reset is released.
@@ -454,8 +501,18 @@ MBIST runs March C- at the core clock on every SRAM port used in normal operatio
 4. Read ``MBIST`` (address 0x0D) over SPI for the fail bit of each port. ``STATUS`` (address 0x02) holds
    the same done and fail bits in bits 4 and 5.
 
-The results stay until the next reset. A new march starts at every release of the core reset, by
-``rst_n`` or by a write of 0 to ``CTRL[0]`` after a write of 1.
+The controller raises ``bist_hold`` on the first ``clk`` edge after the core reset ends and sets done
+10,260 ``clk`` cycles later (bench in CI, commit 6d3490a). That is three cycles more than in release 1.0
+(10,257), because the controller's outputs now leave registers, and each strip pair's four banks take them
+through one more register stage at the pair's mouth, whose fail bits return through a register there as
+well. Counted from the release of ``rst_n`` to ``eg_data[9]``, done comes a few cycles later, because of
+the core reset synchronizer ahead of the march and the egress register behind it. Both pair clock gates of every strip pair stay open in MBIST mode, so the banks see every edge of
+the march.
+
+The results stay until the next reset, and the fail bits of ``MBIST`` read 0 until done is set. A new march
+starts at every release of the core reset, by ``rst_n`` or by a write of 0 to ``CTRL[0]`` after a write
+of 1. Since ``test_mode`` changes only while ``rst_n`` is low, a march ends only by running out or by a
+reset.
 
 .. list-table:: ``MBIST`` register (0x0D)
    :header-rows: 1
@@ -483,18 +540,26 @@ The results stay until the next reset. A new march starts at every release of th
      - done
      -
 
-``make mbist-netlist`` runs this procedure on the final netlist with the slow corner's cell and wire
-delays and reads the register back over SPI. It prints a verdict for each port and fails if any port
-fails or the march does not finish within the 60,000 cycles. On release 1.0 the march finishes in
-10,263 cycles and 11 of the 12 ports pass. Bank 5 fails, at 8.696 ns and at 20 ns, while the sign-off
-command's own gate-level simulation of the same netlist passes on every port, so the cause is not yet
-known.
+``make mbist-netlist`` runs this procedure on the final netlist twice, with the slow and with the fast
+corner's cell and wire delays, and reads the register back over SPI. Each corner's parasitics come from the
+hand-off views when those are newer than the database. Every flop and clock gate pin with a negative hold
+time is fed through a delay of that time, because the kit's cells take the old value of a change that
+comes that long before the edge. The bank 5 failure of release 1.0 was a real hold race at the fast corner
+from the controller into bank 5's BIST stage, which the slow-corner simulation showed only because it left
+those hold times out (design plan, section Changes after release 1.0). The target prints a verdict for
+each port at each corner and fails if any port fails or the march does not finish within the 60,000
+cycles. On route-6 done reached ``eg_data[9]`` 10,263 ``clk`` cycles after the release of ``rst_n`` with
+the slow corner's delays and 10,262 with the fast corner's, and all 12 ports passed at both corners. The
+three extra cycles of the current RTL are not in these counts, and no final netlist of it has been
+simulated yet.
 
 Hand-off views and reports
 --------------------------
 
 Every target runs on the final database of the flow (the ECO variant's routed and extracted layout) and
-writes under ``build/``.
+writes under ``build/``. ``make mbist-netlist`` and ``make clock-report`` read each corner's parasitics
+from the views when those are newer than the database, which is why ``make signoff`` builds the views
+before them.
 
 .. list-table::
    :header-rows: 1
@@ -513,45 +578,144 @@ writes under ``build/``.
      - static IR drop at 1.25 times the shift power and the functional power, fed at the pad ring
    * - ``make clock-report``
      - ``build/checks/clock``
-     - insertion delay and skew of every clock in each mode at the slow and fast corners
+     - insertion delay and skew of every clock in each mode at the slow and fast corners, with each
+       register's distance from its clock's mean and the clock-pin slew
    * - ``make mbist-netlist``
      - ``build/checks/mbist_netlist``
-     - March C- on the final netlist, one verdict for each SRAM port
+     - March C- on the final netlist at the slow and at the fast corner, one verdict for each SRAM port
+       at each
    * - ``make scan-table``
      - ``build/checks/scan_table``
      - group, scan ports, length and lockup latches of each chain
    * - ``make checks``
      - ``build/checks``
      - scan shift, four-state reset, idle power, shift IR, hold buffers, latency, the floorplan check on the
-       final layout, March C- on the final netlist and the scan chain table
+       final layout, via cut pairs that the LVS extraction would merge, March C- on the final netlist and
+       the scan chain table
    * - ``make signoff``
      - ``build/``
      - the whole flow from a clean checkout, the sign-off command in all modes and corners, then the
-       checks, the IR and clock reports and the views
+       views, the checks and the IR and clock reports
+
+``make views`` last ran on release 1.0, where it wrote 14 files and found 168 of 168 port arcs. It has
+not been run on route-6 or on the current design.
 
 Known limits and open items
 ---------------------------
 
-The figures in this section come from run signoff-2 on release 1.0, and from the pending list that the
-sign-off reads.
+The figures in this section come from signoff-3 on route-6 and from the pending list that it reads,
+unless another run is named. The current design has not been signed off yet.
 
-- Timing is not met. At the slow corner the functional and MBIST modes miss setup by 2.03 ns (688
-  endpoints) and capture by 2.63 ns (1,641 endpoints); shift setup has 6.53 ns to spare. Hold misses by
-  1.51 ns (functional, slow corner), 1.19 ns (MBIST), 0.61 ns (shift) and 0.63 ns (capture), and the
-  ``eg_data`` outputs miss their hold at the fast corner by up to 0.18 ns. The ECO stage that repairs the
-  functional mode on the extracted parasitics was not part of this release.
-- Registers on port paths lie up to 1.40 ns from their clock's mean in shift and 1.26 ns in capture, and
-  the lockup latches see a clock slew of up to 993 ps.
-- 866 pins are over their slew limit and 336 over their capacitance limit at the slow corner, and four
-  clock buffers drive 16 loads against a limit of 8.
-- LVS finds one short between two signal nets at (2435.28, 1702.89) um.
-- March C- with the slow corner's delays fails on bank 5 (``make mbist-netlist``).
-- DRC ran without the kit's extra rules, and 936 markers where the kit's bond pads meet their pad cells are
-  not counted. LVS treats the SRAMs and the pads as black boxes.
+Timing is not met on route-6. signoff-3 timed the main flow's route. The ECO stage ran on it afterwards
+but left 77 of the nets it created without wires, so the ECO's layout is not used. The table gives the
+worst slack in ns with the failing endpoints in parentheses. Setup is given at the slow corner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Check
+     - func
+     - mbist
+     - capture
+     - shift
+   * - setup, slow
+     - -1.137 (769)
+     - -1.137 (769)
+     - -1.901 (1,178)
+     - met
+   * - hold, slow
+     - -0.239 (2)
+     - met
+     - -0.149 (2)
+     - -0.084 (1)
+   * - hold, typical
+     - -0.209 (3)
+     - met
+     - -0.110 (4)
+     - -0.022 (2)
+   * - hold, fast
+     - -0.165 (6)
+     - met
+     - -0.126 (9)
+     - -0.048 (3)
+
+The worst setup paths run from the MBIST controller at the centre to the BIST stages of banks 4 to 7,
+and most failing endpoints lie between the directory pipeline's admission and the merge window.
+
+``make clock-report`` on route-6 gives the insertion delays below in ns, above the roughly 3 ns
+planned. Only the means of ``clk`` and ``clk_div2`` were recorded at the fast corner. The current
+design has a new clock tree, which has not been measured on a routed layout yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock
+     - Registers
+     - Slow, min
+     - Slow, mean
+     - Slow, max
+     - Fast, mean
+   * - ``clk``
+     - 5,902
+     - 2.894
+     - 3.748
+     - 4.044
+     - 1.689
+   * - ``clk_div2``
+     - 27
+     - 4.080
+     - 4.092
+     - 4.122
+     - 1.814
+   * - ``scan_clk0``
+     - 1,534
+     - 3.794
+     - 3.821
+     - 3.848
+     - not recorded
+   * - ``scan_clk1``
+     - 1,573
+     - 3.466
+     - 3.962
+     - 4.237
+     - not recorded
+   * - ``scan_clk2``
+     - 1,538
+     - 3.108
+     - 3.581
+     - 3.876
+     - not recorded
+   * - ``scan_clk3``
+     - 1,720
+     - 2.845
+     - 3.585
+     - 3.925
+     - not recorded
+
+- Registers on port paths lie up to 0.81 ns from their clock's mean in shift (1 of 1,720, the divider
+  register in group 3, since taken out of the chains, limit 0.6 ns) and 0.51 ns in capture (1 of 35, an
+  ingress pointer synchronizer, limit 0.5 ns). The clock pins see a slew of up to 587 ps at the typical
+  corner, and 47 of 6,615 pins are over 150 ps.
+- 391 pins are over their slew limit at the slow corner (worst 4.37 ns against 2.507 ns, on the bank
+  write data registers) and 217 over their capacitance limit (worst 673 fF against 300 fF, on a hold
+  buffer). No fanout limit is missed.
+- LVS is clean. signoff-3 marked it failed only because the pending list still held release 1.0's row for
+  its LVS short, and that row has since been removed. ``make check-via-pairs`` finds no pair of cuts of
+  different nets that the extraction would merge, among 965,393 cuts.
+- No port fails March C- at the slow or the fast corner (``make mbist-netlist``).
+- One net breaks the antenna rule, ``net13501`` on Metal3 at the input of the hold buffer ``hold13735``
+  (ratio 383 against 200). The pending list holds no item beyond the slack, clocks, electrical and antenna
+  items above and the idle power given under Power.
+- The sign-off DRC finds no marker and meets density, but leaves out the kit's extra rules and does not
+  count 936 markers where the kit's bond pads meet their pad cells. ``make drc-extra`` runs the extra
+  rules on the final GDS. It has not been run on route-6, and on the GDS of run eco-1 its extra rules
+  deck was stopped unfinished after 4 h 17 min. LVS treats the SRAMs and the pads as black boxes.
 - The IR analysis takes the supply bus inside the pad cells as ideal between the supply pads and the core
   ring.
 - The order in which VDD and IOVDD come up has not been analysed.
 - The scan shift simulation runs without delays, so it checks the protocol and not the timing. The MBIST
-  simulation takes the slow corner's cell delays from an SDF, with the worst wire of each net added to its
+  simulation takes each corner's cell delays from an SDF, with the worst wire of each net added to its
   driver, so the loads of one net see the same wire delay. Icarus applies no timing checks, so a setup or
   hold miss shows only as a wrong value read back.
