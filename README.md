@@ -64,7 +64,7 @@ Liberty views.
 | test groups | equal flop counts within 15% | 1,534, 1,851, 1,840, 1,833 (mean 1,765, group 0 13% below) | place-14 | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
 | setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met. Current RTL, global route estimate at sign-off's RC: func and mbist -0.28 ns, capture -0.76 ns, shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
-| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.16 ns (fast); capture -0.15 ns (9); shift -0.08 ns (1); mbist met. Current RTL, global route estimate: func and mbist -0.03 ns (fast), capture -0.60 ns (slow) and -0.29 ns (fast), shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
+| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.17 ns (fast, 6); capture -0.15 ns (slow, 2), -0.13 ns (fast, 9); shift -0.08 ns (slow, 1); mbist met. Current RTL, global route estimate: func and mbist -0.03 ns (fast), capture -0.60 ns (slow) and -0.29 ns (fast), shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
