@@ -72,6 +72,17 @@ delay cells in its port steps (``flow/cts_port_hold.tcl``). Neither the global r
 has such a step, so these misses can be expected to stay to sign-off. The gate was not met, and the build
 went on to detailed routing as it is written to.
 
+A trial on a copy of ``5_1_grt.odb`` added a capture port step at global route (the tree stage's
+``flow/cts_port_hold.tcl`` in a global route session, both corners loaded, with one detailed placement
+first because ``insert_buffer`` crashed in ``pointOffMacro`` without it). It put in 98 delay cells in three
+rounds and took capture hold from -0.604 to -0.516 ns at the slow corner (TNS -6.78 to -1.43 ns) and from
+-0.290 to -0.261 ns at the fast one. The rest it left on purpose: on ``u_registers.desc_select[90]`` hold
+stays -0.500 ns with 0.422 ns of setup slack, so the window from ``spi_mosi`` to these registers in capture
+is about 0.1 ns shorter than setup and hold need together, and no delay cell can close it. The fix lies in
+the clock arrival of the SPI registers in capture or in the capture input timing of ``spi_mosi``. The same
+session's fresh global route also read func setup -0.59 ns and capture -0.99 ns, 0.3 ns worse than the
+gate, so the step was not added to the flow.
+
 The grouping above was made by a short script in a session of its own on a copy of ``5_1_grt.odb``
 (``find_timing_paths`` per mode and corner, endpoints grouped by the first name below ``u_core``). The
 script is not part of the flow, and ``flow/report_paths.tcl`` groups setup paths only.
