@@ -1,5 +1,5 @@
 Closing run route-8: one ``make signoff`` of commit c0c71c5 from a clean clone
-=============================================================================
+==============================================================================
 
 This is the first layout of the chip built by one ``make signoff`` of one commit. The clone of commit
 c0c71c5 (the third closure round with the tree of commit c03da5d) was made at 12:22 UTC in a folder of its
@@ -10,7 +10,7 @@ routing ran far longer than on route-6. The figures below come from its logs and
 =========================================  ==============  ============================================
 stage                                      wall time       result
 =========================================  ==============  ============================================
-synthesis and floorplan                    2 min           29,135 logic cells (as placement 14)
+synthesis and floorplan                    2 min           32,232 cells in ``synth_stat.txt``
 placement                                  9 min
 tree and 27 repair steps (cts-11)          32 min 16 s     func -0.78 ns (TNS -11.8 ns), hold +0.19 ns
 global route, flow's own repair            11 min
