@@ -55,13 +55,14 @@ capture from -1.72 to -0.76 ns (TNS -221.7 to -23.7 ns). So the tapped buffer an
 out most of the class from the FIFO read side into the merge window. Grouped by start and end unit at
 the slow corner, what remains in capture is:
 
-============================  =========  ==========  ===========
-path group (capture, slow)    check      endpoints   worst (ns)
-============================  =========  ==========  ===========
-``u_ingress`` to ``u_merge``  setup      56          -0.762
-``u_sorter`` to ``u_sorter``  setup      5           -0.326
-``spi_mosi`` to ``u_spi``     hold       23          -0.604
-``spi_mosi`` to ``u_registers`` hold     21          -0.520
+==================================  =========  ==========  ===========
+path group (capture, slow)          check      endpoints   worst (ns)
+==================================  =========  ==========  ===========
+``u_ingress`` to ``u_merge``        setup      56          -0.762
+``u_sorter`` to ``u_sorter``        setup      5           -0.326
+``spi_mosi`` to ``u_spi``           hold       23          -0.604
+``spi_mosi`` to ``u_registers``     hold       21          -0.520
+==================================  =========  ==========  ===========
 ============================  =========  ==========  ===========
 
 The capture hold misses all start at ``spi_mosi``, the one input pad that is also group 3's capture
