@@ -63,7 +63,6 @@ path group (capture, slow)          check      endpoints   worst (ns)
 ``spi_mosi`` to ``u_spi``           hold       23          -0.604
 ``spi_mosi`` to ``u_registers``     hold       21          -0.520
 ==================================  =========  ==========  ===========
-============================  =========  ==========  ===========
 
 The capture hold misses all start at ``spi_mosi``, the one input pad that is also group 3's capture
 clock, and end in the SPI registers. The capture hold session at global route found 531 endpoints,
