@@ -17,7 +17,7 @@ global route, flow's own repair            11 min
 13 repair sessions at sign-off's RC        32 min          func -0.18 ns after its setup session
 route gate, 8 sessions                     2 min 24 s      not met, see below
 detailed route, first pass                 1 h 54 min      0 violations after 17 rounds
-detailed route, antenna rounds             running         round 1: 16,782 to 1,868 in 5 rounds
+detailed route, antenna rounds             2 h and more    round 1: 16,782 to 124 in 14 rounds
 =========================================  ==============  ============================================
 
 Tree
@@ -109,13 +109,15 @@ the mouth. Each bank channel is a fence of 784 x 30 um holding about 540 cells a
 the north mouth a fence of 350 x 147 um holding 724 cells at 51% (read from ``5_1_grt.odb``). Route-7 had shown the same: 14 rounds for its first pass. The antenna check then found 145 nets.
 
 The first antenna round put diodes on those nets, and the router started again with 16,782 violations,
-then 5,083, 4,389, 2,302 and 1,868 over its next rounds of 3 to 8 minutes each. Route-6's whole detailed
-routing, antenna rounds included, took 46 minutes.
+then 5,083, 4,389, 2,302 and 1,868 over its next rounds of 3 to 8 minutes each, and 124 after 14 rounds at
+17:53 UTC, when the session had to land and the run was stopped with it. Route-6's whole detailed routing,
+antenna rounds included, took 46 minutes.
 
 Not run
 -------
 
-- The run was still in the first antenna round of detailed routing when this record was written. The
+- The run was still in the first antenna round of detailed routing (about 4 h after detailed routing
+  started) when the session landed, and it ended with the session. The
   finish, the ECO, the GDS, sign-off, the project's checks, the views and the hand-off analyses had not
   run, so release 1.1 was not cut.
 - The cause of the slow first pass is read from the router's round-5 report and the placement density

@@ -23,8 +23,9 @@ commit, c0c71c5, from a clean clone with an empty build folder at eight threads.
 sign-off's RC reads func and mbist setup -0.28 ns, capture setup -0.76 ns, hold -0.03 ns at the fast
 corner in func and mbist, and capture hold -0.60 ns from the `spi_mosi` pad into the SPI registers, with
 no overflow (route-7, the round's first layout: -1.09 and -1.72 ns). Detailed routing took 1 h 54 min for
-its first pass, most of it over the north bank channels and the north pair mouth, and the run was still
-in its antenna rounds when this state was written, so no ECO, sign-off or project check has run on it.
+its first pass, most of it over the north bank channels and the north pair mouth, and its first antenna
+round had come down to 124 violations after 14 more rounds when the session ended and the run with it, so
+no ECO, sign-off or project check has run on it.
 Run route-7 (`runs/route-7.rst`) reached detailed routing on an earlier tree and was lost with its
 machine.
 
