@@ -489,8 +489,8 @@ the taps), which the earlier review had not seen.
        tap wire, in which case the divider tap, the ``u_mux_div2`` scan input and the lockup-latch clocks
        are exposed too.
      - The three taps of the tree stage (the divider's clock and the scan inputs of the divider's and the
-       ingress mux) go through a buffer of their own (``tapbuf_*``). The lockup-latch clocks are not
-       changed.
+       ingress mux) go through a buffer of their own (``tapbuf_*``). The tap step does not touch the
+       lockup-latch clocks.
      - Sign-off clock-pin slew and the clock report's slew on the tap nets. Open until sign-off.
    * - R57
      - moderate
