@@ -192,7 +192,7 @@ module ecr_core #(
   ecr_ingress u_ingress (
     .ing_clk            (ing_clk_g1),
     .rst_ing_n          (rst_ing_n),
-    .clk                (clk_g1),
+    .clk                (clk_g0),
     .rst_core_n         (rst_core_n),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
@@ -459,7 +459,7 @@ module ecr_core #(
     .wr_req      (fifo_wr_req),
     .wr_addr     (fifo_wr_addr),
     .wr_data     (fifo_wr_data),
-    .rd_clk      (clk_g1),
+    .rd_clk      (clk_g0),
     .rd_rst_n    (rst_core_n),
     .rd_req      (fifo_rd_req),
     .rd_addr     (fifo_rd_addr),

@@ -26,11 +26,15 @@ module ecr_spi (
   logic [31:0] read_shift_q;
   logic        command_edge;
   logic        last_edge;
+  logic        mosi_bit;
 
   // Frame reset
   // The counter and read shifter are cleared while spi_cs_n is high. In scan mode spi_cs_n is a test
   // clock, so only the chip reset is used there.
   assign frame_rst_n = scan_mode ? rst_spi_n : (rst_spi_n & ~spi_cs_n);
+
+  // spi_mosi is a test clock in scan mode too, so every data input takes a constant 0 in its place.
+  assign mosi_bit = spi_mosi & ~scan_mode;
 
   assign command_edge = (edge_count == 6'(COMMAND_EDGES - 1));
   assign last_edge = (edge_count == 6'(FRAME_EDGES - 1));
@@ -46,7 +50,7 @@ module ecr_spi (
 
   // Input shifter and command
   always_ff @(posedge spi_clk) begin
-    shift_q <= {shift_q[29:0], spi_mosi};
+    shift_q <= {shift_q[29:0], mosi_bit};
   end
 
   always_ff @(posedge spi_clk or negedge rst_spi_n) begin
@@ -55,14 +59,14 @@ module ecr_spi (
       address_q <= 7'd0;
     end else if (command_edge) begin
       write_q <= shift_q[6];
-      address_q <= {shift_q[5:0], spi_mosi};
+      address_q <= {shift_q[5:0], mosi_bit};
     end
   end
 
   // The address is taken straight from the shifter at the 8th edge, when the read data is loaded.
-  assign reg_address = command_edge ? {shift_q[5:0], spi_mosi} : address_q;
+  assign reg_address = command_edge ? {shift_q[5:0], mosi_bit} : address_q;
   assign reg_write = last_edge & write_q;
-  assign reg_write_data = {shift_q, spi_mosi};
+  assign reg_write_data = {shift_q, mosi_bit};
 
   // Read shifter
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
