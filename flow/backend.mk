@@ -87,8 +87,9 @@ GATE_MODES = func mbist shift capture
 GRT_SETUP_MARGIN = 0.4
 
 # The route gate times every mode at each corner alone on the final global
-# route and writes 5_1_grt_gate.rpt. Detailed routing should start only when
-# it is met; the verdict is printed and the build goes on either way.
+# route and writes 5_1_grt_gate.rpt. In a working build a miss stops the build
+# before detailed routing; make signoff exports ROUTE_GATE_STOP=0 and goes on.
+ROUTE_GATE_STOP ?= 1
 ROUTE_GATE = tclsh $(CURDIR)/flow/route_gate.tcl $(BACKEND_REPORTS)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
@@ -111,7 +112,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ROUTE_GATE)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ROUTE_GATE)
+	ROUTE_GATE_STOP=$(ROUTE_GATE_STOP) $(ROUTE_GATE)
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's final report of the routed database: extraction and 6_final.odb

@@ -96,6 +96,7 @@ picture: $(ECO_RESULTS)/6_final.odb
 # one runs whatever sign-off's verdict, and the target fails at the end if
 # any of them failed. The views go first because March C- with SDF and the
 # clock report read the corner parasitics they write.
+signoff: export ROUTE_GATE_STOP = 0
 signoff: gds
 	status=0; $(STAGE_TIME) signoff signoff run signoff/ecr_chip.toml || status=1; \
 	$(STAGE_TIME) views $(MAKE) views || status=1; \

@@ -1,7 +1,9 @@
 # Route gate: the final global route's slack by mode and corner, overflow and verdict in one report
 # Usage: tclsh flow/route_gate.tcl REPORTS_DIR
-# Prints the verdict and always exits 0, because a release build must run
-# to its end; the gate tells whether its detailed route started clean.
+# With ROUTE_GATE_STOP=1 (working builds) a miss exits 1, so detailed routing
+# does not start on a layout that the gate already failed. make signoff sets 0,
+# because a release build must run to its end; the report then tells whether
+# its detailed route started clean.
 
 set reports [lindex $argv 0]
 set setup_limit -0.1
@@ -71,3 +73,8 @@ puts $handle ""
 puts $handle $verdict
 close $handle
 puts $verdict
+
+if {[llength $misses] > 0 && [info exists ::env(ROUTE_GATE_STOP)] && $::env(ROUTE_GATE_STOP) eq "1"} {
+  puts "route gate: detailed routing not started (ROUTE_GATE_STOP=1)"
+  exit 1
+}
