@@ -81,10 +81,11 @@ GRT_REPAIR_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:set
 GATE_MODES = func mbist shift capture
 
 # Setup sessions keep a margin for what the estimate still misses at sign-off's
-# RC: on route-6 the local paths (bitmap search, drain pointer) landed 0.33 to
-# 0.42 ns below their estimate (make correlation, runs/route-6.rst). Hold
-# sessions keep none, so that the margin does not hold back hold cells.
-GRT_SETUP_MARGIN = 0.4
+# RC: on route-6 the local paths (bitmap search, drain pointer) landed 0.22 to
+# 0.42 ns below their estimate (make correlation, runs/route-6.rst), so the
+# margin is the largest of them, rounded up. Hold sessions keep none, so that
+# the margin does not hold back hold cells.
+GRT_SETUP_MARGIN = 0.45
 
 # The route gate times every mode at each corner alone on the final global
 # route and writes 5_1_grt_gate.rpt. In a working build a miss stops the build
