@@ -545,5 +545,62 @@ the taps), which the earlier review had not seen.
        flow places them (commit dcbff99).
      - The bench's pair-gate assertion and the routed idle check. Pass on the RTL (CI); the routed idle check is open.
 
+Rows R65 to R68 come from a review of the plan's changes after route-8 by one reviewer who got only the
+requirements and the changed plan. It checked the strip depth (56 um per strip at 30%, 112 of the 150 um
+channel for two facing strips), the mouth height (about 214 um at 35%), the capture penalty between groups
+(0.63 ns) and the closing budget (4 h 50 min), and found no fault in keeping ``spi_mosi`` off the data
+inputs in scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R65
+     - serious
+     - The closing run asked for hold only in the functional and shift modes, but hold between groups is a
+       real check only in capture, where all four clocks pulse together. Route-8 reads capture hold
+       -0.60 ns, and the new boundary between groups 0 and 1 adds about 0.6 ns of need on every short path
+       (the write-side pointers into group 0's synchronizers). MBIST hold, which the final-netlist MBIST
+       run needs, was left out too.
+     - Hold must close in func, shift, capture and mbist at every corner. Only setup and the clock class may
+       stay pending after the closing run.
+     - Sign-off hold in all four modes at every corner on the closing layout, and the scan shift
+       simulation with the turn to capture on the final netlist. Open until the closing run.
+   * - R66
+     - moderate
+     - Bins of 50 um cannot see the 30 um band that shorts: every cell packed into the first 30 um at 50%
+       reads 30% in a bin aligned to the pin edge, and route-8's failing strips read 33.6% that way. A
+       deeper fence does not spread cells that the read path and the pin order pull to the pins.
+     - A partial placement density of about 30% over the first 30 um in front of the pins, with only the
+       read registers and their clock buffers in that band, and the band's density checked with bins no
+       deeper than 10 um.
+     - The floorplan check's band density on the placed database (seen to fail on route-8's placement),
+       and detailed routing's violations per round and wall time on the trial.
+   * - R67
+     - moderate
+     - The route gate did not stop route-8, which routed for four hours past -0.76 ns of setup and
+       -0.60 ns of hold. The closing budget counts 1.5 h to a gate that no run has passed, and neither the
+       group move nor the sorter's five capture endpoints (-0.33 ns) is shown to recover it.
+     - The gate stops working builds (``ROUTE_GATE_STOP``), and the closing run starts only from a commit
+       whose own trial at the same thread count passed the gate and the 45-minute routing bar.
+     - The trial's route gate report and detailed routing times in its run record, and the closing run's
+       stage times.
+   * - R68
+     - moderate
+     - A boundary rule of 0.7 ns of func slack leaves 0.07 ns after the 0.63 ns capture penalty, measured
+       at global route, which read 0.47 ns optimistic on route-6 even at matched RC. Such a path ends near
+       -0.40 ns routed, and func slack means nothing for paths that are asynchronous or slower in func
+       (ingress pointers, SPI registers, ``clk_div2`` logic), which capture times at 8.696 ns.
+     - Every path across a group boundary is judged by its own capture slack on global route at sign-off's
+       RC, at least the global route setup margin of the correlation table, and checked again after the
+       unit that evens the counts moves.
+     - The table of paths between groups (``make group-paths``) with their capture slack on the trial's
+       global route, and sign-off capture setup on the closing layout.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.

@@ -244,12 +244,12 @@ capture use the same pins.
      - Test clock
      - Root muxes (functional source)
    * - 0
-     - merge window
+     - FIFO read side, merge window
      - ``clk``
      - ``u_mux_g0`` (``clk``)
    * - 1
-     - ingress write side, FIFO read side, descrambler, compressor, full bitmap, SPI and registers, MBIST
-       controller, reset and test control, south mouth read registers
+     - ingress write side, descrambler, compressor, full bitmap, SPI and registers, MBIST controller,
+       reset and test control, south mouth read registers
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
@@ -269,6 +269,10 @@ group 0 was 18% above the mean of 1,642. With both sides of the ingress moved to
 report gives 1,534, 1,592, 1,858 and 1,585, all within 15% of the mean, and no clock gate's registers are
 split. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
 group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
+The FIFO read side later went back to group 0, because its read data feeds the merge window in the same
+cycle and a path between two groups needs about 0.6 ns more slack in capture than inside one (see Changes
+after route-8). The write side stays in group 1, and its pointer reaches group 0 only through the read
+side's synchronizers.
 The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains. It is clocked early on purpose, so it can never sit near its group's mean. In scan mode its output reaches only the unselected input of ``u_mux_div2``, so its value, which depends on the pulses since the last reset, cannot reach a captured bit, and the divider and the functional leg of the mux are left to the functional netlist simulation. It sits with ``u_mux_div2`` and a buffer
 that drives only the mux among the egress registers. Its clock pin must sit ahead of the ``clk`` leaves by
 what the divider, the buffer, the mux and the small tree below it add (about 1.2 ns at the slow corner),
@@ -534,7 +538,11 @@ In shift the tester staggers the four test clocks by a quarter of the 20 ns peri
 current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
 skew between groups. The four pads are therefore adjacent, and each drives a trunk of its own to its mux
 at the hub, with the same number of buffers on each. The SPI logic takes ``spi_sclk``, ``spi_cs_n`` and
-``spi_mosi`` through a separate buffer at the pad, so no data load hangs on a trunk. After the trunks the
+``spi_mosi`` through a separate buffer at the pad, so no data load hangs on a trunk. In scan mode neither
+``spi_cs_n`` nor ``spi_mosi`` reaches a data input: the SPI's frame reset takes the chip reset alone and a
+constant 0 replaces ``spi_mosi`` at the shifter, the command and the write data, so by case analysis no
+path runs from a test clock pad to a data pin in shift or capture (``make check-test-clocks`` on the
+synthesized netlist). After the trunks the
 four groups share no clock path, so a path between two groups in capture carries about 0.43 ns of derate
 (5% of 4.2 ns and of 4.4 ns of insertion) on
 top of the tester's skew, and hold repair between groups has to cover both. The
