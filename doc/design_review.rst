@@ -522,13 +522,14 @@ the taps), which the earlier review had not seen.
      - moderate
      - The 0.4 ns setup margin at global route is below the 0.42 ns measured on the drain pointer, and the
        plan's 1.2 to 3.1 ns range does not hold the func gap of 1.08 ns.
-     - Open. The margin stays at 0.4 ns, and the release run's route gate against its sign-off gives the
-       gap per mode.
+     - The margin is 0.45 ns, the largest gap on a local path in route-6's table (the drain pointer)
+       rounded up. The release run's route gate against its sign-off gives the gap per mode.
      - The release record's global route against sign-off table. The closing run's route gate reads func -0.28 ns and capture -0.76 ns at the slow corner. Open until sign-off.
    * - R62
      - moderate
      - Fast-corner hold has no correlation, and the route gate only prints its verdict.
-     - Open. The gate prints and the build goes on, so that the release build runs to its end.
+     - The gate stops a working build before detailed routing (``ROUTE_GATE_STOP``); ``make signoff``
+       records the verdict and goes on, so that the release build runs to its end.
      - Sign-off hold at the fast corner in every mode on the release layout. The closing run's route gate reads func and MBIST hold -0.03 ns at the fast corner, capture hold -0.60 ns (slow) and -0.29 ns (fast), the capture misses from ``spi_mosi`` into ``u_spi`` and ``u_registers`` (44 endpoints). Open until sign-off.
    * - R63
      - minor
