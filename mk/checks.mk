@@ -75,13 +75,17 @@ $(CHECKS_BUILD)/clock/%.rpt: FORCE
 		openroad -exit -no_splash -threads 1 scripts/clock_skew.tcl > $(CHECKS_BUILD)/clock/$*.log 2>&1 || \
 		{ tail -n 20 $(CHECKS_BUILD)/clock/$*.log; exit 1; }
 
-# Setup slack of sign-off's worst paths under the global route estimate and the flow's extraction
+# Slow-corner setup and fast-corner hold of the worst paths under the global
+# route estimate and the flow's extraction, against sign-off's parasitics
+# where a sign-off run left them
 CORRELATION_RESULTS ?= $(RESULTS)
 CORRELATION_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CORRELATION_SIGNOFF = $(CURDIR)/build/signoff/ecr_chip/parasitics
 correlation:
 	python3 scripts/parasitic_correlation.py --grt-odb $(CORRELATION_RESULTS)/5_1_grt.odb \
 		--final-odb $(CORRELATION_ODB) --flow-spef $(dir $(CORRELATION_ODB))6_final.spef \
-		--signoff-spef $(CURDIR)/build/signoff/ecr_chip/parasitics/slow_1p08V_125C.spef \
+		$(addprefix --signoff-spef ,$(wildcard $(CORRELATION_SIGNOFF)/slow_1p08V_125C.spef)) \
+		$(addprefix --signoff-fast-spef ,$(wildcard $(CORRELATION_SIGNOFF)/fast_1p32V_m40C.spef)) \
 		--out $(CHECKS_BUILD)/correlation
 
 .PHONY: FORCE

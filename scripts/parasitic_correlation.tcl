@@ -1,10 +1,12 @@
-# Worst setup paths of one mode at the slow corner under one parasitic source: make correlation
+# Worst setup (slow corner) or hold (fast corner) paths of one mode under one parasitic source: make correlation
 
 set mode $::env(ECR_MODE)
 set source_kind $::env(ECR_SOURCE)
 set out_file [file normalize $::env(ECR_OUT)]
 set root [file dirname [file dirname [file normalize [info script]]]]
-set corner slow
+set corner [expr {[info exists ::env(ECR_CORNER)] ? $::env(ECR_CORNER) : "slow"}]
+set delay [expr {$corner eq "fast" ? "min" : "max"}]
+set role [expr {$delay eq "min" ? "hold" : "setup"}]
 
 define_corners $corner
 source [file join $root scripts corner_liberty.tcl]
@@ -16,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 # global_route takes the guides stored in the database, at the platform's
-# nominal RC or scaled to sign-off's slow corner (flow/corner_rc.tcl).
+# nominal RC or scaled as sign-off reads the corner (flow/corner_rc.tcl).
 switch -glob -- $source_kind {
   global_route_nominal {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -25,7 +27,7 @@ switch -glob -- $source_kind {
   global_route_signoff {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
     source [file join $root flow corner_rc.tcl]
-    ecr_corner_rc {slow}
+    ecr_corner_rc $corner
     estimate_parasitics -global_routing
   }
   spef:* {
@@ -44,7 +46,7 @@ if {[info exists ::env(ECR_CAPS)] && $::env(ECR_CAPS) ne ""} {
   set caps [open $::env(ECR_CAPS) w]
   set scene [sta::cmd_scene]
   foreach net [get_nets -hierarchical *] {
-    puts $caps "[get_full_name $net]\t[$net wire_capacitance $scene max]"
+    puts $caps "[get_full_name $net]\t[$net wire_capacitance $scene $delay]"
   }
   close $caps
 }
@@ -76,21 +78,21 @@ if {[info exists ::env(ECR_PATHS)] && $::env(ECR_PATHS) ne ""} {
       lappend through -through $found
     }
     utl::redirectFileAppendBegin $out_file
-    report_checks -path_delay max -from $from {*}$through -to [get_pins [lindex $pins end]] -format json \
+    report_checks -path_delay $delay -from $from {*}$through -to [get_pins [lindex $pins end]] -format json \
       -fields {cap slew net}
     utl::redirectFileEnd
   }
 } else {
   set count [expr {[info exists ::env(ECR_COUNT)] ? $::env(ECR_COUNT) : 20}]
-  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+  foreach path_end [sta::find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
                       -sort_by_slack] {
-    if {[$path_end is_check] && [$path_end check_role] eq "setup" && ![$path_end is_unconstrained]} {
+    if {[$path_end is_check] && [$path_end check_role] eq $role && ![$path_end is_unconstrained]} {
       lappend ends [get_full_name [[$path_end path] pin]]
     }
   }
   foreach end [lrange $ends 0 [expr {$count - 1}]] {
     utl::redirectFileAppendBegin $out_file
-    report_checks -path_delay max -to [get_pins $end] -format json -fields {cap slew net}
+    report_checks -path_delay $delay -to [get_pins $end] -format json -fields {cap slew net}
     utl::redirectFileEnd
   }
 }
