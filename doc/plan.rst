@@ -248,17 +248,16 @@ capture use the same pins.
      - ``clk``
      - ``u_mux_g0`` (``clk``)
    * - 1
-     - ingress write side, descrambler, compressor, full bitmap, SPI and registers, MBIST controller,
-       reset and test control, south mouth read registers
+     - ingress write side, descrambler, compressor, full and non-empty bitmaps, SPI and registers, MBIST
+       controller, reset and test control
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
-     - directory pipeline, non-empty bitmap, bank channel access registers, MBIST pair stages, north
-       mouth read registers
+     - directory pipeline, bank channels (access and read registers), MBIST pair stages
      - ``spi_cs_n``
      - ``u_mux_g2`` (``clk``)
    * - 3
-     - bank read registers, bank stage B and its per-pair copies, drain, spill queue, output arbitration,
+     - mouth read registers, bank stage B and its per-pair copies, drain, spill queue, output arbitration,
        egress
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
@@ -299,14 +298,13 @@ control state cost most of it, so valid-driven gates now also cover the pointers
 the ingress capture registers (enabled by ``ing_valid``) and the MBIST controller (enabled in MBIST mode
 only). What stays on the free group clock is the pipeline's valid bits, the FIFO pointer synchronizers and
 other synchronizers, the egress boundary registers and the SPI, whose clock is stopped between transfers.
-Each strip pair has two pair gates at the clock hub, one per test group: the one on ``clk_g2`` drives the
-pair's SRAM clock pins and the channels' access side, and the one on ``clk_g3`` the channels' read side.
-Each enable is a register of its gate's group. The ``clk_g2`` enable loads from stage C's and U's valid
-bits, the drain's busy-soon flag and the pair's stage B strobes. A run in C in cycle 5 therefore opens
-the gate for the edges that end cycles 6, 7 and 8: the one that loads the channel gates' enables, the one
-that loads the access registers and the bank write. The ``clk_g3`` enable loads from the pair's read strobes in
-stage B and stays up for one more cycle, which covers the edge that raises the read enable and the one that
-loads the read register. Both enables reset to open and stay open in MBIST mode (``test_mode`` = 10), so
+Each strip pair has one pair gate on ``clk_g2`` at the clock hub. It drives the pair's SRAM clock pins and
+both sides of its four channels, access and read. Its enable is a register on ``clk_g2`` that loads from
+stage C's and U's valid bits, the drain's busy-soon flag and the pair's stage B strobes. A run in C in
+cycle 5 therefore opens the gate for the edges that end cycles 6, 7 and 8: the one that loads the channel
+gates' enables, the one that loads the access registers and the bank write. A read strobe in stage B
+keeps the enable up for one more cycle, which covers the edge that raises the read enable and the one that
+loads the read register. The enable resets to open and stays open in MBIST mode (``test_mode`` = 10), so
 the banks' hold synchronizers see every edge around ``BIST_EN``. The testbench asserts in every run that no
 access, bank request, channel gate enable or arriving read word falls in a cycle with its pair gate
 closed. An idle pair's clock wire down the strip then stays still.

@@ -125,14 +125,10 @@ module ecr_sorter (
 
   logic         dir_enable_north;
   logic         dir_enable_south;
-  logic         out_enable_north;
-  logic         out_enable_south;
   logic         read_follow_north;
   logic         read_follow_south;
   logic         clk_dir_north;
   logic         clk_dir_south;
-  logic         clk_out_north;
-  logic         clk_out_south;
 
   logic [7:0]   channel_arriving;
   logic [63:0]  channel_data [8];
@@ -239,8 +235,10 @@ module ecr_sorter (
     .w_full          (w_full)
   );
 
+  // Both bitmaps run in test group 1, so the pipeline's set and the drain's clear cross into it with
+  // the slack that capture needs between groups, and the directory's group keeps the bank read side.
   ecr_bucket_bitmaps u_bitmaps (
-    .clk             (clk_dir),
+    .clk             (clk_full),
     .clk_full        (clk_full),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
@@ -412,48 +410,34 @@ module ecr_sorter (
   end
 
   // Pair clock gates
-  // Both clocks of a strip pair, the bank and access side on clk_dir and the read side on clk_out, pass
-  // through one gate per pair at its mouth. An enable is registered, so it has to cover the cycle after
-  // the one it is computed in. The access side must run whenever a channel gate behind it is open:
-  // access_coming (u_valid or a busy drain), access_enable (u_valid or a read request a cycle before,
-  // and a read request implies a busy drain) and bank_req (stage B a cycle before). c_valid is u_valid
-  // a cycle early, and busy_soon covers a drain leaving IDLE. The read side must run for the edge that
-  // raises read_enable and the one that loads the read register, one and two cycles after stage B. In
-  // MBIST mode both stay open, and they reset open, so the banks' hold synchronizers and BIST stages see
-  // every edge there as before. Outside MBIST those flops hold their reset values.
+  // Each strip pair's banks and channels, access side and read side, run behind one gate on clk_dir. An
+  // enable is registered, so it has to cover the cycle after the one it is computed in. The access side
+  // must run whenever a channel gate behind it is open: access_coming (u_valid or a busy drain),
+  // access_enable (u_valid or a read request a cycle before, and a read request implies a busy drain)
+  // and bank_req (stage B a cycle before). c_valid is u_valid a cycle early, and busy_soon covers a drain
+  // leaving IDLE. The read side needs the edge that raises read_enable and the one that loads the read
+  // register, one and two cycles after stage B, so read_follow keeps the gate open for the second. In
+  // MBIST mode the gates stay open, and they reset open, so the banks' hold synchronizers and BIST stages
+  // see every edge there. Outside MBIST those flops hold their reset values.
   always_ff @(posedge clk_dir or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      dir_enable_north <= 1'b1;
-    end else begin
-      dir_enable_north <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_north) | (|b_read_north);
-    end
-  end
-
-  always_ff @(posedge clk_dir or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      dir_enable_south <= 1'b1;
-    end else begin
-      dir_enable_south <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_south) | (|b_read_south);
-    end
-  end
-
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_follow_north <= 1'b0;
-      out_enable_north <= 1'b1;
+      dir_enable_north <= 1'b1;
     end else begin
       read_follow_north <= |b_read_north;
-      out_enable_north <= mbist_mode | (|b_read_north) | read_follow_north;
+      dir_enable_north <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_north) | (|b_read_north)
+                          | read_follow_north;
     end
   end
 
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_follow_south <= 1'b0;
-      out_enable_south <= 1'b1;
+      dir_enable_south <= 1'b1;
     end else begin
       read_follow_south <= |b_read_south;
-      out_enable_south <= mbist_mode | (|b_read_south) | read_follow_south;
+      dir_enable_south <= mbist_mode | c_valid | u_valid | drain_busy_soon | (|b_write_south) | (|b_read_south)
+                          | read_follow_south;
     end
   end
 
@@ -471,20 +455,6 @@ module ecr_sorter (
     .gated_clk   (clk_dir_south)
   );
 
-  ecr_clock_gate u_gate_out_north (
-    .clk         (clk_out),
-    .enable      (out_enable_north),
-    .test_enable (scan_en),
-    .gated_clk   (clk_out_north)
-  );
-
-  ecr_clock_gate u_gate_out_south (
-    .clk         (clk_out),
-    .enable      (out_enable_south),
-    .test_enable (scan_en),
-    .gated_clk   (clk_out_south)
-  );
-
   assign bank_clk_north = clk_dir_north;
   assign bank_clk_south = clk_dir_south;
 
@@ -494,7 +464,7 @@ module ecr_sorter (
 
     ecr_bank_channel u_channel (
       .clk_dir       (SOUTH ? clk_dir_south : clk_dir_north),
-      .clk_out       (SOUTH ? clk_out_south : clk_out_north),
+      .clk_out       (SOUTH ? clk_dir_south : clk_dir_north),
       .rst_n         (rst_core_n),
       .scan_en       (scan_en),
       .access_soon   (u_valid | read_request[k]),
@@ -521,10 +491,10 @@ module ecr_sorter (
   // Second read stage at the mouths
   // Each drained word is registered once more at its pair's mouth, so the output select reads flops in
   // the east column. The word arrives here a cycle after the channel's read register took it, and the
-  // bank's read register stays reserved until the output takes the word from here. The north stage runs
-  // on clk_dir and the south one on clk_full, which keeps the four test groups within 15% of each other
-  // in flop count.
-  always_ff @(posedge clk_dir or negedge rst_core_n) begin
+  // bank's read register stays reserved until the output takes the word from here. The stage runs on
+  // clk_out with the output select, since in capture a path between two test groups needs about 0.6 ns
+  // more slack and this one has none to spare.
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
     if (!rst_core_n) begin
       arrived_north <= 4'd0;
     end else begin
@@ -532,7 +502,7 @@ module ecr_sorter (
     end
   end
 
-  always_ff @(posedge clk_full or negedge rst_core_n) begin
+  always_ff @(posedge clk_out or negedge rst_core_n) begin
     if (!rst_core_n) begin
       arrived_south <= 4'd0;
     end else begin
@@ -545,7 +515,7 @@ module ecr_sorter (
     logic [63:0] read_word_north;
 
     ecr_clock_gate u_gate_mouth_north (
-      .clk         (clk_dir),
+      .clk         (clk_out),
       .enable      (arrived_north[k]),
       .test_enable (scan_en),
       .gated_clk   (mouth_clk)
@@ -563,7 +533,7 @@ module ecr_sorter (
     logic [63:0] read_word_south;
 
     ecr_clock_gate u_gate_mouth_south (
-      .clk         (clk_full),
+      .clk         (clk_out),
       .enable      (arrived_south[k]),
       .test_enable (scan_en),
       .gated_clk   (mouth_clk)
@@ -682,43 +652,29 @@ module ecr_sorter (
   end
 
   // Pair clock gates
-  // A channel's gates and its bank must never want an edge that its pair gate holds back. On the access
-  // side that is the channel's own control gate enable, an access presented by stage B and a bank
-  // request at the macro pins. On the read side it is a read about to raise read_enable and a word
-  // arriving in the read register. In MBIST mode both gates of each pair are open.
+  // A channel's gates and its bank must never want an edge that its pair gate holds back: the channel's
+  // own control gate enable, an access presented by stage B, a bank request at the macro pins, a read
+  // about to raise read_enable and a word arriving in the read register. In MBIST mode both pair gates
+  // are open.
   logic [7:0] access_enable_q;
   logic [7:0] dir_open;
-  logic [7:0] out_open;
 
   always_ff @(posedge clk_dir) begin
     access_enable_q <= {8{u_valid}} | read_request;
   end
 
   assign dir_open = {{4{dir_enable_south}}, {4{dir_enable_north}}};
-  assign out_open = {{4{out_enable_south}}, {4{out_enable_north}}};
 
   always_ff @(posedge clk_dir) begin
     if (rst_core_n && check_ready) begin
       for (int k = 0; k < 8; k++) begin
-        if (u_valid || drain_busy || access_enable_q[k] || bank_req[k] || b_write[k] || b_read[k]) begin
+        if (u_valid || drain_busy || access_enable_q[k] || bank_req[k] || b_write[k] || b_read[k]
+            || channel_arriving[k]) begin
           assert (dir_open[k]);
         end
       end
       if (mbist_mode) begin
         assert (dir_enable_north && dir_enable_south);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_out) begin
-    if (rst_core_n && check_ready) begin
-      for (int k = 0; k < 8; k++) begin
-        if ((bank_req[k] && !bank_write[k]) || channel_arriving[k]) begin
-          assert (out_open[k]);
-        end
-      end
-      if (mbist_mode) begin
-        assert (out_enable_north && out_enable_south);
       end
     end
   end
