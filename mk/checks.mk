@@ -11,10 +11,11 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan check-via-pairs ir-reports clock-report correlation checks-fail-cases
+	check-latency check-floorplan check-via-pairs check-test-clocks ir-reports clock-report correlation \
+	checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
-	check-floorplan check-via-pairs mbist-netlist scan-table
+	check-floorplan check-via-pairs check-test-clocks mbist-netlist scan-table
 
 check-reset-xprop:
 	python3 scripts/reset_xprop.py --build $(CHECKS_BUILD)/reset_xprop
@@ -43,6 +44,17 @@ check-floorplan:
 # contact and LVS then reports as a short. It reads the final GDS with the DEF it was written from.
 check-via-pairs:
 	python3 scripts/check_via_pairs.py --gds $(CHECKS_RESULTS)/6_final.gds --def $(CHECKS_RESULTS)/6_final.def
+
+# Data pins that a test clock pad reaches through combinational logic in shift and in capture, on the
+# synthesized netlist with each mode's case analysis. One session for each mode, and both always run.
+TEST_CLOCKS_ODB ?= $(RESULTS)/1_synth.odb
+check-test-clocks:
+	mkdir -p $(CHECKS_BUILD)/test_clocks
+	status=0; for mode in shift capture; do \
+		rm -f $(CHECKS_BUILD)/test_clocks/$$mode.rpt; \
+		ECR_ODB=$(TEST_CLOCKS_ODB) ECR_MODE=$$mode ECR_OUT=$(CHECKS_BUILD)/test_clocks \
+			timeout 600 openroad -exit -no_splash -threads 1 scripts/test_clocks.tcl || status=1; \
+	done; exit $$status
 
 # IR reports of both modes for the hand-off, on the final database and its extracted parasitics. The
 # functional one takes the workload activity of check-idle-power. A missing SPEF or activity file stops them.
@@ -100,3 +112,4 @@ checks-fail-cases:
 	sh tests/cases/latency_ten_cycles.sh
 	sh tests/cases/via_pairs_min_spacing.sh
 	sh tests/cases/eco_route_unrouted.sh
+	sh tests/cases/test_clocks_mosi_data.sh

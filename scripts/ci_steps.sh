@@ -23,6 +23,7 @@ make ci-function > build/ci/function.log 2>&1 &
 function_pid=$!
 
 step flow make ci-flow
+step test-clocks make check-test-clocks
 step early make ci-early
 step floorplan make ci-floorplan
 
