@@ -173,7 +173,8 @@ if {[llength $findings] == 0} {
   set verdict "check-test-clocks $mode: PASS, no test clock pad reaches a data pin"
 } else {
   set pads_hit [lsort -unique [lmap line $findings {lindex $line 0}]]
-  set verdict "check-test-clocks $mode: FAIL, [llength $findings] data pins reached from [join $pads_hit {, }]"
+  set count [llength $findings]
+  set verdict "check-test-clocks $mode: FAIL, $count data pins reached from [join $pads_hit {, }]"
 }
 puts $report $verdict
 close $report

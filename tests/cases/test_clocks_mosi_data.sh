@@ -7,7 +7,8 @@ mkdir -p "$scratch/rtl"
 cd "$root" || exit 2
 
 cp rtl/*.sv "$scratch/rtl/"
-sed 's/assign mosi_bit = spi_mosi & ~scan_mode;/assign mosi_bit = spi_mosi;/' rtl/ecr_spi.sv > "$scratch/rtl/ecr_spi.sv"
+sed 's/assign mosi_bit = spi_mosi & ~scan_mode;/assign mosi_bit = spi_mosi;/' rtl/ecr_spi.sv \
+  > "$scratch/rtl/ecr_spi.sv"
 if cmp -s rtl/ecr_spi.sv "$scratch/rtl/ecr_spi.sv"; then
   echo "test_clocks_mosi_data: rtl/ecr_spi.sv has no scan-mode gate on spi_mosi to remove" >&2
   exit 2
@@ -22,7 +23,8 @@ make check-test-clocks TEST_CLOCKS_ODB="$scratch/flow/results/ihp-sg13g2/ecr_chi
   CHECKS_BUILD="$scratch" > "$scratch/check.log" 2>&1
 status=$?
 for mode in shift capture; do
-  if ! grep -q "^check-test-clocks $mode: FAIL, .* data pins reached from spi_mosi$" "$scratch/test_clocks/$mode.rpt"; then
+  verdict="^check-test-clocks $mode: FAIL, .* data pins reached from spi_mosi$"
+  if ! grep -q "$verdict" "$scratch/test_clocks/$mode.rpt"; then
     echo "test_clocks_mosi_data: no $mode finding at spi_mosi (see $scratch/check.log)" >&2
     exit 1
   fi
