@@ -11,8 +11,8 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan check-via-pairs check-test-clocks ir-reports clock-report correlation \
-	checks-fail-cases
+	check-latency check-floorplan check-via-pairs check-test-clocks ir-reports clock-report group-paths \
+	correlation checks-fail-cases
 
 checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
 	check-floorplan check-via-pairs check-test-clocks mbist-netlist scan-table
@@ -86,6 +86,22 @@ $(CHECKS_BUILD)/clock/%.rpt: FORCE
 		ECR_SPEF=$(call clock_spef,$(word 2,$(subst _, ,$*))) ECR_OUT=$(CHECKS_BUILD)/clock \
 		openroad -exit -no_splash -threads 1 scripts/clock_skew.tcl > $(CHECKS_BUILD)/clock/$*.log 2>&1 || \
 		{ tail -n 20 $(CHECKS_BUILD)/clock/$*.log; exit 1; }
+
+# Capture paths between test groups on a global route, by start and end unit, as a list-table for a run
+# record. Each corner is timed in a session of its own (make -j 2). The setup bar is the margin that the
+# global route's setup repair keeps, and hold repair keeps none.
+GROUP_PATHS_ODB ?= $(RESULTS)/5_1_grt.odb
+GROUP_PATHS_BAR ?= $(GRT_SETUP_MARGIN)
+GROUP_PATHS_HOLD_BAR ?= 0.0
+GROUP_PATHS_BUILD = $(CHECKS_BUILD)/group_paths
+group-paths: $(GROUP_PATHS_BUILD)/slow.tsv $(GROUP_PATHS_BUILD)/fast.tsv
+	tclsh scripts/group_paths.tcl $(GROUP_PATHS_BAR) $(GROUP_PATHS_HOLD_BAR) $(GROUP_PATHS_BUILD)/group_paths.rst $^
+	cat $(GROUP_PATHS_BUILD)/group_paths.rst
+
+$(GROUP_PATHS_BUILD)/%.tsv: FORCE
+	mkdir -p $(GROUP_PATHS_BUILD)
+	ECR_ODB=$(GROUP_PATHS_ODB) ECR_CORNER=$* ECR_OUT=$@ timeout 1800 openroad -exit -no_splash -threads 1 \
+		scripts/group_paths.tcl > $(GROUP_PATHS_BUILD)/$*.log 2>&1 || { tail -n 20 $(GROUP_PATHS_BUILD)/$*.log; exit 1; }
 
 # Setup slack of sign-off's worst paths under the global route estimate and the flow's extraction
 CORRELATION_RESULTS ?= $(RESULTS)
