@@ -10,23 +10,6 @@ module ecr_chip_tb;
   localparam real SPI_HALF_NS = 20.0;
   localparam int MERGE_ENTRIES = 24;
 
-  // Register map
-  localparam bit [6:0] REG_ID = 7'h00;
-  localparam bit [6:0] REG_CTRL = 7'h01;
-  localparam bit [6:0] REG_STATUS = 7'h02;
-  localparam bit [6:0] REG_DROPPED = 7'h03;
-  localparam bit [6:0] REG_HALF_DROPPED = 7'h04;
-  localparam bit [6:0] REG_SPILLED = 7'h05;
-  localparam bit [6:0] REG_PATTERNS = 7'h06;
-  localparam bit [6:0] REG_DESC_SEL0 = 7'h08;
-  localparam bit [6:0] REG_DESC_XOR = 7'h0C;
-  localparam bit [6:0] REG_MBIST = 7'h0D;
-  localparam bit [31:0] CHIP_ID = 32'hEC5C_0100;
-
-  localparam bit [31:0] CTRL_CORE_RESET = 32'h1;
-  localparam bit [31:0] CTRL_INGRESS_RESET = 32'h2;
-  localparam bit [31:0] CTRL_IRQ_CLEAR = 32'h4;
-
   // Chip pins
   logic        clk;
   logic        rst_n;

@@ -8,6 +8,26 @@ package ecr_model_pkg;
   localparam int DEFAULT_MERGE_ENTRIES = 24;
   localparam int ADDRESS_BITS = 24;
 
+  // Register map
+  localparam bit [6:0] REG_ID = 7'h00;
+  localparam bit [6:0] REG_CTRL = 7'h01;
+  localparam bit [6:0] REG_STATUS = 7'h02;
+  localparam bit [6:0] REG_DROPPED = 7'h03;
+  localparam bit [6:0] REG_HALF_DROPPED = 7'h04;
+  localparam bit [6:0] REG_SPILLED = 7'h05;
+  localparam bit [6:0] REG_PATTERNS = 7'h06;
+  localparam bit [6:0] REG_DESC_SEL0 = 7'h08;
+  localparam bit [6:0] REG_DESC_XOR = 7'h0C;
+  localparam bit [6:0] REG_MBIST = 7'h0D;
+  localparam bit [31:0] CHIP_ID = 32'hEC5C_0100;
+
+  localparam bit [31:0] CTRL_CORE_RESET = 32'h1;
+  localparam bit [31:0] CTRL_INGRESS_RESET = 32'h2;
+  localparam bit [31:0] CTRL_IRQ_CLEAR = 32'h4;
+
+  localparam int SPI_COMMAND_EDGES = 8;
+  localparam int SPI_FRAME_EDGES = 40;
+
   typedef struct {
     bit [23:0] address;
     bit [31:0] mask;
@@ -63,6 +83,111 @@ package ecr_model_pkg;
       return {7'd0, record.last, record.address};
     return record.mask;
   endfunction
+
+  // Registers after rst_n
+  function automatic bit [31:0] register_reset_value(bit [6:0] address);
+    case (address)
+      REG_ID:               return CHIP_ID;
+      REG_DESC_SEL0:        return 32'h0A41_8820;
+      REG_DESC_SEL0 + 7'd1: return 32'h16A4_A0E6;
+      REG_DESC_SEL0 + 7'd2: return 32'h2307_B9AC;
+      REG_DESC_SEL0 + 7'd3: return 32'h2F6A_D272;
+      default:              return 32'h0;
+    endcase
+  endfunction
+
+  // CTRL[2] clears the drop flag and reads 0, so it is not a stored bit
+  function automatic bit [31:0] register_write_mask(bit [6:0] address);
+    case (address)
+      REG_CTRL:     return 32'h0000_0003;
+      REG_DESC_XOR: return 32'h00FF_FFFF;
+      REG_DESC_SEL0, REG_DESC_SEL0 + 7'd1, REG_DESC_SEL0 + 7'd2, REG_DESC_SEL0 + 7'd3:
+                    return 32'h3FFF_FFFF;
+      default:      return 32'h0;
+    endcase
+  endfunction
+
+  // SPI slave, one call per rising edge of spi_sclk. In scan mode spi_cs_n never starts a frame, so
+  // only rst_n clears the bit count, and every bit taken in is 0 whatever spi_mosi does. Read-only
+  // registers keep their reset values here, which holds only while the chip has done nothing since rst_n.
+  class spi_model;
+    bit        scan_mode;
+    bit [31:0] registers [128];
+    int        edges;
+    bit [7:0]  command;
+    bit [31:0] data_in;
+    bit [31:0] read_shift;
+
+    function new(bit scan_mode = 1'b0);
+      this.scan_mode = scan_mode;
+      chip_reset();
+    endfunction
+
+    function void chip_reset();
+      foreach (registers[address])
+        registers[address] = register_reset_value(7'(address));
+      frame_start();
+    endfunction
+
+    // The fall of spi_cs_n
+    function void frame_start();
+      edges = 0;
+      command = '0;
+      data_in = '0;
+      read_shift = '0;
+    endfunction
+
+    function void rising_edge(bit mosi);
+      bit        taken;
+      bit [6:0]  address;
+      bit [31:0] mask;
+
+      // Edges after the 40th are ignored until the next frame
+      if (edges == SPI_FRAME_EDGES)
+        return;
+      taken = scan_mode ? 1'b0 : mosi;
+      edges++;
+      if (edges <= SPI_COMMAND_EDGES)
+        command = {command[6:0], taken};
+      else
+        data_in = {data_in[30:0], taken};
+
+      address = command[6:0];
+      if (edges == SPI_COMMAND_EDGES)
+        read_shift = registers[address];
+      else if (edges > SPI_COMMAND_EDGES)
+        read_shift = read_shift << 1;
+
+      if (edges == SPI_FRAME_EDGES && command[7]) begin
+        mask = register_write_mask(address);
+        registers[address] = (registers[address] & ~mask) | (data_in & mask);
+      end
+    endfunction
+
+    // A whole frame, returning the data bits as the host samples them on edges 9 to 40
+    function bit [31:0] frame(bit write, bit [6:0] address, bit [31:0] data);
+      bit [39:0] frame_bits;
+      bit [31:0] sampled;
+      frame_bits = {write, address, data};
+      sampled = '0;
+      frame_start();
+      for (int edge_number = 1; edge_number <= SPI_FRAME_EDGES; edge_number++) begin
+        if (edge_number > SPI_COMMAND_EDGES)
+          sampled[SPI_FRAME_EDGES - edge_number] = miso();
+        rising_edge(frame_bits[SPI_FRAME_EDGES - edge_number]);
+      end
+      return sampled;
+    endfunction
+
+    // A read drives bit 31 after the 8th edge and bit 0 after the 39th
+    function bit miso_defined();
+      return !command[7] && edges >= SPI_COMMAND_EDGES && edges < SPI_FRAME_EDGES;
+    endfunction
+
+    function bit miso();
+      return read_shift[31];
+    endfunction
+  endclass
 
   // Small deterministic generator, so that gate-level reseeding of $urandom
   // leaves the stimulus unchanged
