@@ -1182,6 +1182,11 @@
     int           rows [$];
     int           accepted;
     bit [6:0]     unlisted [8] = '{7'h07, 7'h0E, 7'h0F, 7'h10, 7'h40, 7'h48, 7'h4C, 7'h7F};
+    bit [6:0]     stored [7] = '{REG_CTRL, REG_DESC_SEL0, REG_DESC_SEL0 + 7'd1, REG_DESC_SEL0 + 7'd2,
+                                 REG_DESC_SEL0 + 7'd3, REG_DESC_XOR, 7'h7F};
+    bit [31:0]    patterns [2] = '{32'hFFFF_FFFF, 32'h5555_5555};
+    bit [31:0]    expected;
+    spi_model     reference;
 
     source = new(71);
     start_chip();
@@ -1237,6 +1242,21 @@
     expect_register(REG_DESC_XOR, 32'h00FF_FFFF);
     spi_write(REG_DESC_SEL0 + 7'd3, 32'hFFFF_FFFF);
     expect_register(REG_DESC_SEL0 + 7'd3, 32'h3FFF_FFFF);
+
+    // Every stored bit against the model. Odd addresses and patterns with bit 0 set keep spi_mosi high
+    // at the 8th and the 40th edge of the frame.
+    reference = new();
+    foreach (patterns[p])
+      foreach (stored[i]) begin
+        spi_write(stored[i], patterns[p]);
+        void'(reference.frame(1'b1, stored[i], patterns[p]));
+        spi_read(stored[i], value);
+        expected = reference.frame(1'b0, stored[i], 32'h0);
+        if (value != expected)
+          fail($sformatf("register %h reads %h after a write of %h, the model gives %h", stored[i], value,
+                         patterns[p], expected));
+      end
+    spi_write(REG_CTRL, 32'h0);
 
     // Domain resets and their status, irq_clear reads 0
     spi_write(REG_CTRL, CTRL_CORE_RESET);
