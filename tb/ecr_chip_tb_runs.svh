@@ -402,6 +402,36 @@
   localparam real SCAN_CYCLE_NS = 20.0;
   localparam real SCAN_PULSE_NS = 2.5;
 
+  // SPI in capture. spi_cs_n starts no frame and spi_mosi gives only zeros, so the 8th pulse after rst_n
+  // rises completes a read of ID, whose bits then leave on spi_miso one per pulse. Were spi_mosi taken as
+  // data, the pulses would shift in ones and make the command a write to 0x7F. Note that the interface's
+  // Modes section gives spi_miso no meaning in scan mode. We read it all the same, because no other pin
+  // shows the SPI there.
+  task automatic scan_capture_spi();
+    spi_model reference;
+    int       checked;
+    int       mismatches;
+
+    reference = new(1'b1);
+    checked = 0;
+    mismatches = 0;
+    for (int pulse = 1; pulse <= SPI_FRAME_EDGES; pulse++) begin
+      @(posedge clk);
+      reference.rising_edge(spi_mosi);
+      @(negedge clk);
+      if (!reference.miso_defined())
+        continue;
+      checked++;
+      if (spi_miso !== reference.miso()) begin
+        if (mismatches == 0)
+          fail($sformatf("capture: spi_miso is %b after SPI edge %0d, the model drives %b (a read of %h)", spi_miso,
+                         pulse, reference.miso(), reference.command[6:0]));
+        mismatches++;
+      end
+    end
+    $display("%0t capture: spi_miso over %0d SPI edges after rst_n, %0d mismatched", $time, checked, mismatches);
+  endtask
+
   task automatic scan_capture_traffic();
     random_source source;
     record_t      records [$];
@@ -424,6 +454,7 @@
     #200;
     @(negedge clk);
     rst_n = 1'b1;
+    scan_capture_spi();
     repeat (4)
       @(posedge clk);
 
