@@ -109,6 +109,19 @@ module ecr_chip_tb;
     join_none
   end
 
+  // Assertions in the design count from the release of the run's own reset, the second one. Before it
+  // a start from random register values breaks their invariants, and even those qualified with a local
+  // reset see that reset at a random level.
+  initial begin
+    $assertoff(0, dut);
+    #1;
+    repeat (2) begin
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+    end
+    $asserton(0, dut);
+  end
+
   // Failures and the last line
 
   string failures [$];
@@ -416,14 +429,32 @@ module ecr_chip_tb;
 
   // Reset and final checks
 
+  // A start from random register values can hold a domain reset low from time 0, for example through a
+  // CTRL reset bit that starts at 1. In a two-state simulation a reset net that never falls resets no
+  // register behind a stopped clock gate, so every run first lets every domain leave one reset, and the
+  // run's own reset then reaches every register.
+  task automatic settle_resets();
+    #20;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    repeat (3) begin
+      #20;
+      spi_sclk = 1'b1;
+      #20;
+      spi_sclk = 1'b0;
+    end
+    #10;
+    rst_n = 1'b1;
+    #250;
+  endtask
+
   task automatic start_chip();
     realtime first_edge;
     #20;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
 
-    // A reset that starts low never falls in a two-state simulation, and the SPI clock is idle, so
-    // the bench gives every reset net a falling edge and pulses spi_sclk while rst_n is low.
+    // The SPI clock is idle, so spi_sclk is pulsed while rst_n is low
     repeat (3) begin
       #20;
       spi_sclk = 1'b1;
@@ -520,6 +551,7 @@ module ecr_chip_tb;
 
   task automatic run_selected();
     #1;
+    settle_resets();
     case (test_name)
       "workload":      run_workload();
       "idle":          run_idle();
