@@ -1381,16 +1381,31 @@
 
   task automatic run_mbist();
     realtime limit;
+    realtime first_fail;
+    int      polls;
+    int      fail_polls;
     start_chip();
     if (eg_data[9] !== 1'b0)
       fail($sformatf("MBIST done is %b right after reset", eg_data[9]));
+
     // Done within 60,000 clk cycles of the core leaving reset
     limit = $realtime + 60000.0 * clk_period_ns;
+    polls = 0;
+    fail_polls = 0;
     while (eg_data[9] !== 1'b1 && $realtime < limit) begin
-      if (eg_data[8] !== 1'b0)
-        fail($sformatf("MBIST fail is %b before done", eg_data[8]));
+      polls++;
+      if (eg_data[8] !== 1'b0) begin
+        if (fail_polls == 0) begin
+          first_fail = $realtime;
+          fail($sformatf("MBIST fail is %b before done", eg_data[8]));
+        end
+        fail_polls++;
+      end
       #(10 * clk_period_ns);
     end
+    if (fail_polls > 0)
+      $display("%0t MBIST fail was not 0 at %0d of %0d polls before done, first at %0t", $time, fail_polls, polls,
+               first_fail);
     if (eg_data[9] !== 1'b1) begin
       fail("MBIST not done within 60,000 clk cycles");
       return;
