@@ -10,23 +10,6 @@ module ecr_chip_tb;
   localparam real SPI_HALF_NS = 20.0;
   localparam int MERGE_ENTRIES = 24;
 
-  // Register map
-  localparam bit [6:0] REG_ID = 7'h00;
-  localparam bit [6:0] REG_CTRL = 7'h01;
-  localparam bit [6:0] REG_STATUS = 7'h02;
-  localparam bit [6:0] REG_DROPPED = 7'h03;
-  localparam bit [6:0] REG_HALF_DROPPED = 7'h04;
-  localparam bit [6:0] REG_SPILLED = 7'h05;
-  localparam bit [6:0] REG_PATTERNS = 7'h06;
-  localparam bit [6:0] REG_DESC_SEL0 = 7'h08;
-  localparam bit [6:0] REG_DESC_XOR = 7'h0C;
-  localparam bit [6:0] REG_MBIST = 7'h0D;
-  localparam bit [31:0] CHIP_ID = 32'hEC5C_0100;
-
-  localparam bit [31:0] CTRL_CORE_RESET = 32'h1;
-  localparam bit [31:0] CTRL_INGRESS_RESET = 32'h2;
-  localparam bit [31:0] CTRL_IRQ_CLEAR = 32'h4;
-
   // Chip pins
   logic        clk;
   logic        rst_n;
@@ -124,6 +107,19 @@ module ecr_chip_tb;
         forever #(ING_PERIOD_NS / 2.0) ing_clk = ~ing_clk;
       end
     join_none
+  end
+
+  // Assertions in the design count from the release of the run's own reset, the second one. Before it
+  // a start from random register values breaks their invariants, and even those qualified with a local
+  // reset see that reset at a random level.
+  initial begin
+    $assertoff(0, dut);
+    #1;
+    repeat (2) begin
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+    end
+    $asserton(0, dut);
   end
 
   // Failures and the last line
@@ -433,14 +429,32 @@ module ecr_chip_tb;
 
   // Reset and final checks
 
+  // A start from random register values can hold a domain reset low from time 0, for example through a
+  // CTRL reset bit that starts at 1. In a two-state simulation a reset net that never falls resets no
+  // register behind a stopped clock gate, so every run first lets every domain leave one reset, and the
+  // run's own reset then reaches every register.
+  task automatic settle_resets();
+    #20;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    repeat (3) begin
+      #20;
+      spi_sclk = 1'b1;
+      #20;
+      spi_sclk = 1'b0;
+    end
+    #10;
+    rst_n = 1'b1;
+    #250;
+  endtask
+
   task automatic start_chip();
     realtime first_edge;
     #20;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
 
-    // A reset that starts low never falls in a two-state simulation, and the SPI clock is idle, so
-    // the bench gives every reset net a falling edge and pulses spi_sclk while rst_n is low.
+    // The SPI clock is idle, so spi_sclk is pulsed while rst_n is low
     repeat (3) begin
       #20;
       spi_sclk = 1'b1;
@@ -537,6 +551,7 @@ module ecr_chip_tb;
 
   task automatic run_selected();
     #1;
+    settle_resets();
     case (test_name)
       "workload":      run_workload();
       "idle":          run_idle();

@@ -402,6 +402,36 @@
   localparam real SCAN_CYCLE_NS = 20.0;
   localparam real SCAN_PULSE_NS = 2.5;
 
+  // SPI in capture. spi_cs_n starts no frame and spi_mosi gives only zeros, so the 8th pulse after rst_n
+  // rises completes a read of ID, whose bits then leave on spi_miso one per pulse. Were spi_mosi taken as
+  // data, the pulses would shift in ones and make the command a write to 0x7F. Note that the interface's
+  // Modes section gives spi_miso no meaning in scan mode. We read it all the same, because no other pin
+  // shows the SPI there.
+  task automatic scan_capture_spi();
+    spi_model reference;
+    int       checked;
+    int       mismatches;
+
+    reference = new(1'b1);
+    checked = 0;
+    mismatches = 0;
+    for (int pulse = 1; pulse <= SPI_FRAME_EDGES; pulse++) begin
+      @(posedge clk);
+      reference.rising_edge(spi_mosi);
+      @(negedge clk);
+      if (!reference.miso_defined())
+        continue;
+      checked++;
+      if (spi_miso !== reference.miso()) begin
+        if (mismatches == 0)
+          fail($sformatf("capture: spi_miso is %b after SPI edge %0d, the model drives %b (a read of %h)", spi_miso,
+                         pulse, reference.miso(), reference.command[6:0]));
+        mismatches++;
+      end
+    end
+    $display("%0t capture: spi_miso over %0d SPI edges after rst_n, %0d mismatched", $time, checked, mismatches);
+  endtask
+
   task automatic scan_capture_traffic();
     random_source source;
     record_t      records [$];
@@ -424,6 +454,7 @@
     #200;
     @(negedge clk);
     rst_n = 1'b1;
+    scan_capture_spi();
     repeat (4)
       @(posedge clk);
 
@@ -1182,6 +1213,11 @@
     int           rows [$];
     int           accepted;
     bit [6:0]     unlisted [8] = '{7'h07, 7'h0E, 7'h0F, 7'h10, 7'h40, 7'h48, 7'h4C, 7'h7F};
+    bit [6:0]     stored [7] = '{REG_CTRL, REG_DESC_SEL0, REG_DESC_SEL0 + 7'd1, REG_DESC_SEL0 + 7'd2,
+                                 REG_DESC_SEL0 + 7'd3, REG_DESC_XOR, 7'h7F};
+    bit [31:0]    patterns [2] = '{32'hFFFF_FFFF, 32'h5555_5555};
+    bit [31:0]    expected;
+    spi_model     reference;
 
     source = new(71);
     start_chip();
@@ -1237,6 +1273,21 @@
     expect_register(REG_DESC_XOR, 32'h00FF_FFFF);
     spi_write(REG_DESC_SEL0 + 7'd3, 32'hFFFF_FFFF);
     expect_register(REG_DESC_SEL0 + 7'd3, 32'h3FFF_FFFF);
+
+    // Every stored bit against the model. Odd addresses and patterns with bit 0 set keep spi_mosi high
+    // at the 8th and the 40th edge of the frame.
+    reference = new();
+    foreach (patterns[p])
+      foreach (stored[i]) begin
+        spi_write(stored[i], patterns[p]);
+        void'(reference.frame(1'b1, stored[i], patterns[p]));
+        spi_read(stored[i], value);
+        expected = reference.frame(1'b0, stored[i], 32'h0);
+        if (value != expected)
+          fail($sformatf("register %h reads %h after a write of %h, the model gives %h", stored[i], value,
+                         patterns[p], expected));
+      end
+    spi_write(REG_CTRL, 32'h0);
 
     // Domain resets and their status, irq_clear reads 0
     spi_write(REG_CTRL, CTRL_CORE_RESET);
@@ -1330,16 +1381,31 @@
 
   task automatic run_mbist();
     realtime limit;
+    realtime first_fail;
+    int      polls;
+    int      fail_polls;
     start_chip();
     if (eg_data[9] !== 1'b0)
       fail($sformatf("MBIST done is %b right after reset", eg_data[9]));
+
     // Done within 60,000 clk cycles of the core leaving reset
     limit = $realtime + 60000.0 * clk_period_ns;
+    polls = 0;
+    fail_polls = 0;
     while (eg_data[9] !== 1'b1 && $realtime < limit) begin
-      if (eg_data[8] !== 1'b0)
-        fail($sformatf("MBIST fail is %b before done", eg_data[8]));
+      polls++;
+      if (eg_data[8] !== 1'b0) begin
+        if (fail_polls == 0) begin
+          first_fail = $realtime;
+          fail($sformatf("MBIST fail is %b before done", eg_data[8]));
+        end
+        fail_polls++;
+      end
       #(10 * clk_period_ns);
     end
+    if (fail_polls > 0)
+      $display("%0t MBIST fail was not 0 at %0d of %0d polls before done, first at %0t", $time, fail_polls, polls,
+               first_fail);
     if (eg_data[9] !== 1'b1) begin
       fail("MBIST not done within 60,000 clk cycles");
       return;
