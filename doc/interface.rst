@@ -149,7 +149,9 @@ Modes
      - the same as 00
 
 ``test_mode`` is changed only while ``rst_n`` is low. In scan mode the eight chains run from
-``ing_data[7:0]`` to ``eg_data[7:0]``, two for each group, and the other outputs carry no meaning.
+``ing_data[7:0]`` to ``eg_data[7:0]``, two for each group. The tester does not strobe the other outputs,
+which follow the logic as in functional mode (``spi_miso`` shifts out the register that the SPI's command
+selected, for example).
 Because ``spi_cs_n`` and ``spi_mosi`` are test clocks in scan mode, the SPI ignores both there as data.
 Its bit counter is then cleared only by ``rst_n``, not by ``spi_cs_n``, and every SPI register that would
 take a bit from ``spi_mosi`` (the input shifter, the command and the write data) takes 0 in its place, so a
