@@ -523,11 +523,10 @@ band and the north channel each continue into their own stretch of the east colu
 visits them in turn from south to north, in 60 um columns within each. A region is run out west along its
 lower half and back east along its upper half, so regions join only in the east column, and the turn at a
 region's west end stays inside that region. A lockup latch is placed beside the register that feeds it, because it takes
-that register's clock, and its output then carries the scan data to the next branch. On the placed
-database of the current netlist (placement 14) the four groups hold 1,534, 1,851, 1,840 and 1,833 scan
-flops, within 15% of their mean of 1,765 (group 0 is 13% below). Both copies of stage B are clocked with
-the drain in group 3, and the mouth read registers are split between groups 2 (north) and 1 (south) to
-keep the groups even.
+that register's clock, and its output then carries the scan data to the next branch. On the synthesized
+netlist the four test clock pads reach 1,827, 1,830, 1,699 and 1,817 clock pins (flops, latches, clock
+gates and SRAM clock pins, counted by ``make check-test-clocks``), within 6% of their mean. Stage B's
+copies and the mouth read registers are clocked with the drain and the output select in group 3.
 
 Test timing
 ~~~~~~~~~~~
