@@ -100,3 +100,4 @@ checks-fail-cases:
 	sh tests/cases/latency_ten_cycles.sh
 	sh tests/cases/via_pairs_min_spacing.sh
 	sh tests/cases/eco_route_unrouted.sh
+	sh tests/cases/floorplan_dense_bank_band.sh

@@ -257,6 +257,123 @@ set stray [lmap layer $grid_layers {expr {$layer in {Metal1 Metal5 TopMetal1 Top
 set top_metals [expr {"TopMetal1" in $grid_layers && "TopMetal2" in $grid_layers}]
 result [expr {$top_metals && [llength $stray] == 0}] grid_layers "supply wires on [join $grid_layers {, }]"
 
+# Channel densities
+# Cell area over bins, on a legal placement only, since global placement
+# overlaps the fenced cells. The band in front of each bank's pins carries
+# the crossbar's pin access on Metal2 and Metal3, and route-8 placed it at
+# 56%, where detailed routing spent its first pass on shorts. The flow sets
+# it at 30% with the read registers on alternate rows, and the limit of 35%
+# leaves room for legalization. Its bins are 10 um deep, because a deeper
+# bin would average one packed row against the empty rows beside it. The
+# strips behind the band and the mouths are judged over bins of 50 um
+# against 50%, the core's global placement target of 45% with the same
+# room for legalization.
+set band_limit 35.0
+set region_limit 50.0
+set band_depth [expr {[dict exists $settings CHANNEL_BAND_DEPTH] ? [dict get $settings CHANNEL_BAND_DEPTH] : ""}]
+
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![string match CORE* $type] || $type eq "CORE_SPACER" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Densest bin of a box in microns, bins at most size_x by size_y: percent x y
+proc densest_bin {cell_boxes llx lly urx ury size_x size_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set columns [expr {max(1, int(ceil(($urx - $llx) / $size_x - 1e-6)))}]
+  set rows [expr {max(1, int(ceil(($ury - $lly) / $size_y - 1e-6)))}]
+  set bin_x [expr {($urx - $llx) * $dbu / $columns}]
+  set bin_y [expr {($ury - $lly) * $dbu / $rows}]
+  set x0 [expr {$llx * $dbu}]
+  set y0 [expr {$lly * $dbu}]
+  set x1 [expr {$urx * $dbu}]
+  set y1 [expr {$ury * $dbu}]
+  set used {}
+  foreach box $cell_boxes {
+    lassign $box cell_llx cell_lly cell_urx cell_ury
+    if {$cell_urx <= $x0 || $cell_llx >= $x1 || $cell_ury <= $y0 || $cell_lly >= $y1} {
+      continue
+    }
+    set first_column [expr {max(0, int(($cell_llx - $x0) / $bin_x))}]
+    set last_column [expr {min($columns - 1, int(($cell_urx - $x0) / $bin_x))}]
+    set first_row [expr {max(0, int(($cell_lly - $y0) / $bin_y))}]
+    set last_row [expr {min($rows - 1, int(($cell_ury - $y0) / $bin_y))}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      set width [expr {min($cell_urx, $x0 + ($column + 1) * $bin_x) - max($cell_llx, $x0 + $column * $bin_x)}]
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set height [expr {min($cell_ury, $y0 + ($row + 1) * $bin_y) - max($cell_lly, $y0 + $row * $bin_y)}]
+        if {$width > 0 && $height > 0} {
+          dict incr used "$column $row" [expr {wide($width) * wide($height)}]
+        }
+      }
+    }
+  }
+  set worst {0.0 0 0}
+  dict for {bin area} $used {
+    lassign $bin column row
+    set percent [expr {100.0 * $area / ($bin_x * $bin_y)}]
+    if {$percent > [lindex $worst 0]} {
+      set worst [list $percent [expr {$llx + $column * $bin_x / $dbu}] [expr {$lly + $row * $bin_y / $dbu}]]
+    }
+  }
+  return $worst
+}
+
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+set banks [lsort -command by_name [lmap inst $macros {expr {[string match *u_bank* [$inst getName]] ? $inst : [continue]}}]]
+if {!$legal} {
+  puts "NOTE channel_density: placement not legal yet, bank bands and fences not judged"
+} elseif {$band_depth eq "" || [llength $banks] != 8} {
+  result 0 band_density "CHANNEL_BAND_DEPTH [expr {$band_depth eq {} ? {unset} : $band_depth}] in $config_file,\
+    [llength $banks] banks (8 planned)"
+} else {
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set llx [expr {double([$box xMin]) / $dbu}]
+    set urx [expr {double([$box xMax]) / $dbu}]
+    if {[$bank getOrient] eq "R0"} {
+      set ury [expr {double([$box yMin]) / $dbu - $halo_um}]
+      set lly [expr {$ury - $band_depth}]
+    } else {
+      set lly [expr {double([$box yMax]) / $dbu + $halo_um}]
+      set ury [expr {$lly + $band_depth}]
+    }
+    lassign [densest_bin $cell_boxes $llx $lly $urx $ury 50.0 10.0] percent x y
+    lassign [densest_bin $cell_boxes $llx $lly $urx $ury [expr {$urx - $llx}] $band_depth] mean
+    result [expr {$percent <= $band_limit}] band_density \
+      [format "%s: %.0f um band at %.1f%%, densest 10 um bin %.1f%% at (%.0f, %.0f), limit %.0f%%" \
+        [$bank getName] $band_depth $mean $percent $x $y $band_limit]
+  }
+
+  set fences [lmap region [$block getRegions] {
+    expr {[regexp {^(bank\d+_channel|\w+_mouth)$} [$region getName]] ? $region : [continue]}
+  }]
+  set strips [llength [lmap region $fences {expr {[string match bank* [$region getName]] ? 1 : [continue]}}]]
+  if {$strips != 8 || [llength $fences] != 10} {
+    result 0 fence_density "[llength $fences] bank strip and mouth fences ($strips strips), 8 strips and 2 mouths planned"
+  }
+  foreach region [lsort -command by_name $fences] {
+    set box [lindex [$region getBoundaries] 0]
+    set llx [expr {double([$box xMin]) / $dbu}]
+    set lly [expr {double([$box yMin]) / $dbu}]
+    set urx [expr {double([$box xMax]) / $dbu}]
+    set ury [expr {double([$box yMax]) / $dbu}]
+    lassign [densest_bin $cell_boxes $llx $lly $urx $ury 50.0 50.0] percent x y
+    lassign [densest_bin $cell_boxes $llx $lly $urx $ury [expr {$urx - $llx}] [expr {$ury - $lly}]] mean
+    result [expr {$percent <= $region_limit}] fence_density \
+      [format "%s: %.0f x %.1f um at %.1f%%, densest 50 um bin %.1f%% at (%.0f, %.0f), limit %.0f%%" \
+        [$region getName] [expr {$urx - $llx}] [expr {$ury - $lly}] $mean $percent $x $y $region_limit]
+  }
+}
+
 # Scan chains
 # Chain i starts at ing_data[i], ends at eg_data[i] and stays in group i/2. A group is found by walking
 # a flop's clock back through buffers, inverters and gates to its root mux in the clock hub.
