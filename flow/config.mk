@@ -55,10 +55,21 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+# Fences after global placement. A bank strip is sized for its channel
+# cells at CHANNEL_STRIP_DENSITY, and its first CHANNEL_BAND_DEPTH um next
+# to the keep-out hold only the read registers and their clock gates.
+export CHANNEL_STRIP_DENSITY = 0.30
+export CHANNEL_BAND_DEPTH = 30
+export PAIR_MOUTH_DENSITY = 0.35
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 # Repair buffers on the pad nets land in the gap between the pads and the
 # core, where there are no rows, so legalization must reach the core edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 700}
+# The improver's default reach of 5 rows' width (18.9 um) pulls the fenced
+# channel cells back onto the bank's address and DOUT pins, which took the
+# densest 50 um bins of the strips from 47% to 58%. At one row's width it
+# keeps them, for about 3% more wire length than the default.
+export DPO_MAX_DISPLACEMENT = 1 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers

@@ -14,6 +14,7 @@ source [file join $::env(FLOW_DIR) setup.tcl]
 # hub takes the pair gates with the other root gates instead.
 set block [ecr_block]
 set halo 10.0
+set mouth_density $::env(PAIR_MOUTH_DENSITY)
 
 foreach {side first} {north 0 south 4} {
   set cells {}
@@ -51,15 +52,52 @@ foreach {side first} {north 0 south 4} {
     utl::error FLW 71 "No channel found between the $side pair's bank rows"
   }
 
-  # Box at half density across the east column, centred on the channel
+  # Box at the mouth density across the east column, centred on the channel
+  # and kept within the pair's rows
+  set pair_lly [lindex [lsort -real $bottoms] 0]
+  set pair_ury [lindex [lsort -real $tops] end]
   set core_urx [lindex [ecr_core_box] 2]
   set llx [expr {$east + $halo}]
   set urx [expr {$core_urx - $halo}]
-  set height [expr {max($channel_ury - $channel_lly - 2.0 * $halo, 2.0 * $area / ($urx - $llx))}]
+  set height [expr {max($channel_ury - $channel_lly - 2.0 * $halo, $area / ($mouth_density * ($urx - $llx)))}]
+  if {$height > $pair_ury - $pair_lly} {
+    utl::warn FLW 73 "$side pair: mouth of [format %.1f $height] um cut to the pair's [format %.1f [expr {$pair_ury - $pair_lly}]] um"
+    set height [expr {$pair_ury - $pair_lly}]
+  }
   set centre [expr {($channel_lly + $channel_ury) / 2.0}]
-  set lly [expr {$centre - $height / 2.0}]
-  set ury [expr {$centre + $height / 2.0}]
+  set lly [expr {max($pair_lly, min($pair_ury - $height, $centre - $height / 2.0))}]
+  set ury [expr {$lly + $height}]
+  set found [lmap cell $cells {list $cell {*}[$cell getLocation]}]
   lassign [ecr_fence ${side}_mouth $llx $lly $urx $ury $cells] llx lly urx ury
+
+  # Even spread over the box
+  # The fence clamps every cell that global placement left in the channel
+  # onto the box's west edge, and legalization then packs them solid there
+  # (39 flops in one 50 um bin of route-8's north mouth). So the cells are
+  # dealt out in their order instead, by area into columns of about 25 um
+  # by x, and within a column by area along y.
+  set columns [expr {max(1, int(round(($urx - $llx) / 25.0)))}]
+  set column_width [expr {($urx - $llx) / $columns}]
+  set slices {}
+  set sum 0.0
+  foreach entry [lsort -integer -index 1 $found] {
+    set master [[lindex $entry 0] getMaster]
+    set size [expr {[ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
+    dict lappend slices [expr {min($columns - 1, int(($sum + $size / 2.0) * $columns / $area))}] [list {*}$entry $size]
+    set sum [expr {$sum + $size}]
+  }
+  dict for {column slice} $slices {
+    set x [expr {$llx + ($column + 0.5) * $column_width}]
+    set slice_area [tcl::mathop::+ {*}[lmap entry $slice {lindex $entry 3}]]
+    set sum 0.0
+    foreach entry [lsort -integer -index 2 $slice] {
+      lassign $entry cell - - size
+      set master [$cell getMaster]
+      set y [expr {$lly + ($sum + $size / 2.0) / $slice_area * ($ury - $lly)}]
+      $cell setLocation [expr {[ecr_dbu $x] - [$master getWidth] / 2}] [expr {[ecr_dbu $y] - [$master getHeight] / 2}]
+      set sum [expr {$sum + $size}]
+    }
+  }
   utl::info FLW 72 "$side pair: [llength $cells] cells at the mouth, x [format %.1f $llx] to [format %.1f $urx],\
     y [format %.1f $lly] to [format %.1f $ury]"
 }
