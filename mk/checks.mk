@@ -35,7 +35,7 @@ check-shift-ir:
 check-latency:
 	python3 scripts/latency.py "build/signoff/ecr_chip/bench/run.*.log"
 
-# Utilization against the fixed core, keep-outs, pin sides, macro orientation and chains, on the final layout
+# Utilization against the fixed core, keep-outs, pin sides, macro orientation, channel densities and chains, on the final layout
 check-floorplan:
 	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
