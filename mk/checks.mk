@@ -36,7 +36,7 @@ check-shift-ir:
 check-latency:
 	python3 scripts/latency.py "build/signoff/ecr_chip/bench/run.*.log"
 
-# Utilization against the fixed core, keep-outs, pin sides, macro orientation and chains, on the final layout
+# Utilization against the fixed core, keep-outs, pin sides, macro orientation, channel densities and chains, on the final layout
 check-floorplan:
 	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
@@ -133,3 +133,4 @@ checks-fail-cases:
 	sh tests/cases/via_pairs_min_spacing.sh
 	sh tests/cases/eco_route_unrouted.sh
 	sh tests/cases/test_clocks_mosi_data.sh
+	sh tests/cases/floorplan_dense_bank_band.sh
