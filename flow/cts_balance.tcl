@@ -20,7 +20,8 @@ proc ::ecr_is_clock_buffer {inst} {
 
 # Clock buffers below the pads, with their depth. Not every net that the
 # tree builder and its repair create is marked as a clock net, so the walk
-# marks them.
+# marks them. The tree builder's dummy loads (clkload*) drive no net and are
+# left out, so they keep the size it chose for them.
 proc ::ecr_tree_buffers {} {
   set block [ord::get_db_block]
   set nets {}
@@ -54,7 +55,11 @@ proc ::ecr_tree_buffers {} {
         }
       } elseif {[string match sg13g2_buf_* $master] && ![string match *_logic $name]
                 && ![string match *div2_side_buffer $name]} {
-        lappend nets [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net eq "NULL"} {
+          continue
+        }
+        lappend nets [list $output_net [expr {$depth + 1}]]
         if {![string match u_pad_* $name]} {
           lappend buffers [list $depth $inst]
         }
