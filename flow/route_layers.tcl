@@ -11,3 +11,39 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Bank channels and pair mouths
+# Route-8's global route had no overflow, yet detailed routing left Metal2
+# and Metal3 shorts in the pair mouths and the bank channel fences. Each
+# region gets the capacity that detailed routing used there without a
+# short: in the mouths up to 0.7 of a gcell's tracks on both layers, in the
+# channel fences up to 0.8 on Metal2 and 0.9 on Metal3 (reserve included).
+# A region adjustment scales what the layer reserve leaves.
+source [file join $::env(FLOW_DIR) setup.tcl]
+set region_adjustment {
+  mouth   {Metal2 0.45 Metal3 0.35}
+  channel {Metal2 0.3 Metal3 0.12}
+}
+set block [ecr_block]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  if {[regexp {^bank(\d+)_channel$} $name -> index]} {
+    set kind channel
+  } elseif {[string match *_mouth $name]} {
+    set kind mouth
+  } else {
+    continue
+  }
+  # The fence box is used as it stands. Taken on to the bank's pin edge,
+  # the box reached the gcells under the macro, and global routing then
+  # reported Metal2 with more resources than the layer has (-222%).
+  set box [lindex [$region getBoundaries] 0]
+  set llx [ecr_microns [$box xMin]]
+  set lly [ecr_microns [$box yMin]]
+  set urx [ecr_microns [$box xMax]]
+  set ury [ecr_microns [$box yMax]]
+
+  dict for {layer adjustment} [dict get $region_adjustment $kind] {
+    set_global_routing_region_adjustment [list $llx $lly $urx $ury] -layer $layer -adjustment $adjustment
+  }
+  utl::info FLW 80 [format "Routing adjustment over %s: %.1f %.1f %.1f %.1f" $name $llx $lly $urx $ury]
+}
