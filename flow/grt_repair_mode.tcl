@@ -58,7 +58,15 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "antenna"} {
   # Diodes on the global routes, with a margin, so that the round after
   # detailed routing has little left to do
+  source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
+  set names_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names_before [$inst getName] 1
+  }
   repair_antennas -iterations 5 -ratio_margin 20
+  if {[ecr_diodes_into_fences $names_before] > 0} {
+    repair_antennas -iterations 3 -ratio_margin 20
+  }
   check_placement
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 } else {
