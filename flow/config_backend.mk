@@ -26,9 +26,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_repair.tcl
 
 # Detailed route and fill
-# Each antenna round after detailed routing reroutes and can leave a new
-# miss. In route-6 the rounds found 99, 18, 9, 4 and 1 nets, and the
-# default limit of five rounds stopped with net13501 still over its ratio.
-# The ECO's route takes the same limit.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
+# At most two antenna rounds after detailed routing, each logged with its
+# restart count (flow/drt_antennas.tcl). The ECO's route takes the same limit.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/drt_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

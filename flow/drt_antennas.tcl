@@ -1,0 +1,42 @@
+# Antenna rounds after detailed routing
+
+# The flow's own loop is off (SKIP_ANTENNA_REPAIR_POST_DRT), so that every
+# round is decided by check_antennas and leaves one line in the log:
+#   [INFO FLW-0082] Antenna round 1: 145 nets, 372 diodes, 104 cells moved, restart at 16782 violations, 0 after 9 iterations
+# The router keeps its wires between calls in one session, and a round
+# reroutes what the diodes and the legalizer changed. On route-8 that was
+# 145 nets and 104 moved cells, and the round restarted at 16,782 violations.
+set rounds 0
+set left [check_antennas]
+while {$left > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  incr rounds
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  repair_antennas
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+
+  utl::teeStringBegin
+  detailed_route {*}$::all_args
+  set route_log [utl::teeStringEnd]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
+  set restart [lindex $counts 1]
+  set final [lindex $counts end]
+  utl::info FLW 82 "Antenna round $rounds: $left nets, $added diodes, $moved cells moved,\
+    restart at $restart violations, $final after [expr {[llength $counts] / 2}] iterations"
+  set left [check_antennas]
+}
+utl::info FLW 83 "Antenna rounds after detailed routing: $rounds, nets over the ratio: $left"
+if {$left > 0} {
+  utl::warn FLW 84 "$left nets still over the antenna ratio after $rounds rounds"
+}
