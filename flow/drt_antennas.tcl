@@ -2,10 +2,10 @@
 
 # The flow's own loop is off (SKIP_ANTENNA_REPAIR_POST_DRT), so that every
 # round is decided by check_antennas and leaves one line in the log:
-#   [INFO FLW-0082] Antenna round 1: 145 nets, 372 diodes, 104 cells moved, restart at 16782 violations, 0 after 9 iterations
+#   [INFO FLW-0082] Antenna round 1: 145 nets, 372 diodes, 104 cells moved, restart at 16782 violations, 124 after 14 iterations
 # The router keeps its wires between calls in one session, and a round
 # reroutes what the diodes and the legalizer changed. On route-8 that was
-# 145 nets and 104 moved cells, and the round restarted at 16,782 violations.
+# 145 nets and 104 moved cells (the line above, in route-8's figures).
 set rounds 0
 set left [check_antennas]
 while {$left > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
