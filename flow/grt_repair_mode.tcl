@@ -85,7 +85,12 @@ if {$kind eq "antenna"} {
     repair_design_helper
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
+
+  # With the capacity cut over the channels and mouths an incremental route
+  # can end with overflow there, which would stop the session (GRT-0119).
+  # The next session routes the design again in full, and the route gate
+  # reads the overflow of the last full route.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
 }
 global_connect
 estimate_parasitics -global_routing

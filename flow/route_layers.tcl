@@ -17,7 +17,9 @@ set_global_routing_layer_adjustment Metal5 0.0
 # region gets the capacity that detailed routing used there without a
 # short: in the mouths up to 0.7 of a gcell's tracks on both layers, in the
 # channel fences up to 0.8 on Metal2 and 0.9 on Metal3 (reserve included).
-# A region adjustment scales what the layer reserve leaves.
+# A region adjustment scales what the layer reserve leaves. A bank's channel
+# cells now sit in two fences, the band in front of its pins and the strip
+# behind it, and both take the channel's cut.
 source [file join $::env(FLOW_DIR) setup.tcl]
 set region_adjustment {
   mouth   {Metal2 0.45 Metal3 0.35}
@@ -26,7 +28,7 @@ set region_adjustment {
 set block [ecr_block]
 foreach region [$block getRegions] {
   set name [$region getName]
-  if {[regexp {^bank(\d+)_channel$} $name -> index]} {
+  if {[regexp {^bank(\d+)_(band|channel)$} $name -> index]} {
     set kind channel
   } elseif {[string match *_mouth $name]} {
     set kind mouth
