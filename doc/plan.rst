@@ -808,3 +808,102 @@ delay is repaired by buffering alone.
        the merge window); in capture the group means lay up to 0.85 ns apart, since each group takes its
        own pad there and nothing balanced the trunks (capture setup -1.72 ns).
      - ``flow/cts_taps.tcl``, ``flow/cts_groups.tcl``
+
+Changes after route-8
+~~~~~~~~~~~~~~~~~~~~~
+
+Run route-8 was the first layout of the RTL and back end above built by one ``make signoff`` of one
+commit. Its global route at sign-off's RC was close to the gate (func and mbist setup -0.28 ns, capture
+-0.76 ns, func hold -0.03 ns at the fast corner, no overflow), but capture hold missed by 0.60 ns from
+``spi_mosi`` and detailed routing took 1 h 54 min for its first pass and more than two hours of antenna
+rounds, so the run never reached the ECO or sign-off. The changes below answer its reports, so the RTL
+changes among them are allowed after freeze.
+
+A path between two test groups carries more in capture than in func: 0.45 ns of setup uncertainty
+instead of 0.25 ns (the tester's 200 ps between pins) and about 0.43 ns of derate on trunks that share no
+path, so it needs about 0.6 ns more slack than the same path inside one group. A group boundary is
+therefore judged by each path's own capture slack on global route at sign-off's RC, which must reach the
+global route setup margin (0.45 ns, the largest gap that route-6's correlation table left on a local
+path), and not by its func slack. Capture times at 8.696 ns paths that are asynchronous or slower in func
+too, such as the ingress pointers, the SPI registers and the ``clk_div2`` logic. ``make group-paths``
+lists every path between groups by start and end unit with its capture setup and hold slack at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in route-8
+     - Where
+   * - ``spi_mosi`` kept off every SPI data input in scan mode (a constant 0 in its place), as
+       ``spi_cs_n`` already was
+     - Capture hold -0.60 ns at the slow corner and -0.29 ns at the fast one on 44 endpoints from the
+       ``spi_mosi`` pad, which carries ``scan_clk3``, into the SPI shifter, its command address and the
+       register file's write data. The pad's own edge launched the path and group 1 captured it after
+       about 5 ns of insertion, a window 0.1 ns shorter than setup and hold together, so a trial step of
+       98 delay cells left -0.52 ns. What those registers captured was unknown to the pattern generator
+       too.
+     - RTL (SPI), ``make check-test-clocks`` (181 data pins reached from ``spi_mosi`` on route-8's
+       netlist, none now)
+   * - FIFO read side back in group 0 with the merge window
+     - Capture setup -0.76 ns on 56 endpoints (func -0.28 ns) from the FIFO read side in group 1 into the
+       merge window in group 0, a path with no slack to spare for the capture penalty.
+     - RTL (core)
+   * - Mouth read registers in group 3 with the output select, the bank read registers in group 2 with
+       their SRAM behind one pair gate, and both bitmaps in group 1
+     - The five capture setup endpoints inside the sorter (-0.33 ns) ran from the mouth read registers,
+       placed in groups 1 and 2 only to even the counts, into the output select in group 3 (func
+       -0.05 ns). The moves that even the counts again cross a boundary only on paths with at least 1.1 ns
+       of func slack on route-8 (SRAM to read register 1.92 ns and read register to mouth 3.05 ns become
+       one group and a crossing; the pipeline into the non-empty bitmap 1.12 ns, out of it 1.59 ns).
+     - RTL (sorter), ``make group-paths``
+   * - Global route setup margin 0.45 ns
+     - 0.4 ns was below the 0.42 ns that route-6's drain pointer lost from its estimate to sign-off.
+     - ``flow/backend.mk``
+   * - The route gate stops a working build before detailed routing
+     - Route-8 routed for four hours past -0.76 ns of setup and -0.60 ns of hold. ``make signoff``
+       records the verdict and goes on, so that a release build runs to its end.
+     - ``flow/route_gate.tcl`` (``ROUTE_GATE_STOP``)
+   * - Bank strips sized for 30% (15 rows, 56.7 um), the first 30 um in front of the pins a fence of its
+       own with only the 64 read registers and their clock gate, the rest spread behind it, mouths at 35%
+       (350 x 208 um), and the detailed placement improver's reach cut to one site and one row
+     - At round 5 of detailed routing 1,181 of 1,459 violations lay over the north bank channel and the
+       rest over the south one, nearly all Metal2 and Metal3 shorts and spacing, with no overflow at global
+       route. The strips (784 x 30 um) held about 540 cells at 56% and the north mouth 724 cells at 51%,
+       and bins of 10 um in the band in front of the pins read 99.6 to 100%. The legalizer treats a
+       partial placement blockage as a full one (a 30% blockage was emptied in a trial), so the band is a
+       fence filled by the flow itself. The improver at its default reach pulled cells back onto the pins
+       (band bins 35 to 39%).
+     - ``flow/bank_channels.tcl``, ``flow/pair_mouths.tcl``, ``flow/config.mk``, ``make check-floorplan``
+       (band bins of 10 um at most 35%, strip and mouth bins of 50 um at most 50%)
+   * - Global routing capacity cut over the pair mouths (Metal2 0.45, Metal3 0.35) and over the bank
+       bands and strips (Metal2 0.3, Metal3 0.12)
+     - Global routing showed no overflow where detailed routing then met its shorts. Route-8's router
+       markers begin at a gcell fill of about 0.7 of the tracks in the mouths and 0.8 (Metal2) and 0.9
+       (Metal3) in the channel fences, and the cut gives each region that capacity. On route-8's
+       placement the mouths' Metal2 demand fell by a third, the overflow showed there first and was
+       gone after 11 extra rounds instead of 7.
+     - ``flow/route_layers.tcl``
+   * - Diodes of gates inside a fence placed in the gate's fence, at most two antenna rounds after
+       detailed routing, each logged with its restart count
+     - Route-8's first antenna round found 145 nets, moved 104 cells, inserted 372 diodes and restarted
+       at 16,782 violations. The fences are inclusive, so the legalizer had kept every diode out of
+       them: diodes of mouth gates lay a median of 46 to 52 um from their gate, each with a wire of its
+       own across the crowded mouth.
+     - ``flow/antenna_diodes.tcl``, ``flow/grt_repair_mode.tcl``, ``flow/drt_antennas.tcl``,
+       ``flow/config_backend.mk``
+   * - Dummy loads of the tree builder left out of the clock buffer sizing
+     - The tree stage printed about a thousand STA-0101 warnings. Its sizing step took the 247 dummy
+       buffers that ``clock_tree_synthesis`` leaves with open outputs for tree buffers, read their slew
+       as 0 and set them all to ``sg13g2_buf_2``, which took 557 fF off the tree's balance.
+     - ``flow/cts_balance.tcl``
+
+The closing ``make signoff`` must end within about five hours at eight threads: synthesis to the route
+gate about 1.5 hours as in route-8, detailed routing with its antenna rounds within 45 minutes, the ECO
+within 45 minutes, GDS and fill about 15 minutes, sign-off about 35 minutes, and the views, checks and
+hand-off analyses within an hour. It starts only from a commit whose own trial at eight threads passed the
+route gate (no hold miss at any corner in any mode, setup within 0.1 ns or its misses named by cause and
+left to the ECO) and the 45-minute routing bar. Setup and the clock class stay pending with their figures
+if that run's ECO leaves them. Hold in every mode at every corner, IR in the functional and shift modes
+and the idle target must close on it.
