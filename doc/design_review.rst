@@ -603,5 +603,86 @@ inputs in scan.
      - The table of paths between groups (``make group-paths``) with their capture slack on the trial's
        global route, and sign-off capture setup on the closing layout.
 
+Rows R69 to R76 are the findings of a second reviewer who got only the requirements and the plan with its
+changes after route-8. It found the group counts, the strip and mouth sizes, the capture penalty, the
+closing budget and the SPI change sound, and found no boundary that splits the registers under one root
+clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R69
+     - moderate
+     - With the FIFO read side and the merge window in one group the capture penalty goes, but route-8's
+       func slack on that path was -0.28 ns, so it stays 0.73 ns short of the 0.45 ns margin in func,
+       mbist and capture, and no change addresses it.
+     - Open. The trial's global route names what is left on that path. A register after the skid buffer
+       beside the comparators would add a stage ahead of the eviction register, outside the nine-cycle
+       budget, and is not built.
+     - The trial's route gate and ``make group-paths``, and sign-off setup on the closing layout.
+   * - R70
+     - moderate
+     - The pipeline's set of the non-empty bitmap keeps about 1.12 - 0.63 = 0.49 ns of capture slack, 0.04 ns
+       over the margin, and hold cells on the bitmaps' D pins for the capture hold need of about 0.68 ns
+       sit on the same path.
+     - Open. The crossing is judged after the hold sessions, on the final global route; registering the set
+       a cycle later is the fix if it misses.
+     - ``make group-paths`` on the trial's final global route (after every hold session).
+   * - R71
+     - moderate
+     - The band holds only the 64 read registers, so the other 9,300 to 10,200 um2 of channel cells fill
+       the 26.7 um behind it at 45 to 49%, not 30%, and a bin of 50 um over band and rear averages them.
+     - Open. The rear strip is checked over bins of 50 um at most 50% (44 to 48% on the trial placement);
+       whether it routes is shown by detailed routing, not derived.
+     - Detailed routing's rounds and violations per region on the trial, and ``make check-floorplan``.
+   * - R71a
+     - minor
+     - Band bins of 10 x 10 um would read a single flop of 12 um at 37.8%, over the 35% limit.
+     - Not a fault of the check as built: its band bins are 50 um along the pins and 10 um deep, so one
+       flop fills at most 9% of a bin. The plan now gives the bin size.
+     - ``make check-floorplan`` on the trial placement (band bins at most 29.7%) and its fail case on
+       route-8's placement.
+   * - R72
+     - moderate
+     - Route-6's antenna rounds found 99, 18, 9, 4 and 1 nets, so a cap of two rounds can leave nets over
+       the ratio with no check of the last repair, and the kit allows no waiver.
+     - The diodes now go in at global route with a ratio margin and inside their gate's fence, so the
+       rounds after routing start from few nets. Each round is logged with its restart count, and nets
+       left after two rounds are reported (FLW-0084) and stay for sign-off's antenna check.
+     - The trial's antenna round lines and sign-off's antenna check on the closing layout.
+   * - R73
+     - minor
+     - If the region adjustment removed its fraction of all tracks, the cuts would leave the mouths 0.55
+       and 0.65 of their tracks against the 0.7 where markers began.
+     - The flow's cut applies to what the layer reserve leaves, as the route-8 trial measured (10 usable
+       Metal2 tracks in a mouth gcell cut to 5), and the values were read from route-8's markers on that
+       basis.
+     - Overflow rounds and detailed routing markers per region on the trial.
+   * - R74
+     - minor
+     - A read granted after an idle spell needs the pair gate open from its first edge, which the enable
+       gets only if the drain's busy-soon flag rises a cycle before its first request.
+     - ``drain_busy_soon`` is already in the enable and the design's pair-gate assertion checks every
+       access, bank request and arriving read word against the gate in every bench run. A directed test
+       of an isolated first read after the gate has closed is not written.
+     - The pair-gate assertion in every bench run on the RTL (CI).
+   * - R75
+     - minor
+     - The test timing text gives ``scan_en`` 6,569 pins, a count from an early placement; the groups now
+       hold more.
+     - The count is taken from the trial's stitched netlist.
+     - The scan chain table of the trial placement and shift timing of ``scan_en``.
+   * - R76
+     - minor
+     - A 30 um band is 7.94 rows, so its fence edge splits a row.
+     - The band fence is 8 whole rows (30.2 um).
+     - ``make check-floorplan`` on the trial placement.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
