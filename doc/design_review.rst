@@ -603,7 +603,7 @@ inputs in scan.
      - The table of paths between groups (``make group-paths``) with their capture slack on the trial's
        global route, and sign-off capture setup on the closing layout.
 
-Rows R69 to R76 are the findings of a second reviewer who got only the requirements and the plan with its
+Rows R69 to R77 are the findings of a second reviewer who got only the requirements and the plan with its
 changes after route-8. It found the group counts, the strip and mouth sizes, the capture penalty, the
 closing budget and the SPI change sound, and found no boundary that splits the registers under one root
 clock gate.
@@ -641,14 +641,14 @@ clock gate.
      - Open. The rear strip is checked over bins of 50 um at most 50% (44 to 48% on the trial placement);
        whether it routes is shown by detailed routing, not derived.
      - Detailed routing's rounds and violations per region on the trial, and ``make check-floorplan``.
-   * - R71a
+   * - R72
      - minor
      - Band bins of 10 x 10 um would read a single flop of 12 um at 37.8%, over the 35% limit.
      - Not a fault of the check as built: its band bins are 50 um along the pins and 10 um deep, so one
        flop fills at most 9% of a bin. The plan now gives the bin size.
      - ``make check-floorplan`` on the trial placement (band bins at most 29.7%) and its fail case on
        route-8's placement.
-   * - R72
+   * - R73
      - moderate
      - Route-6's antenna rounds found 99, 18, 9, 4 and 1 nets, so a cap of two rounds can leave nets over
        the ratio with no check of the last repair, and the kit allows no waiver.
@@ -656,7 +656,7 @@ clock gate.
        rounds after routing start from few nets. Each round is logged with its restart count, and nets
        left after two rounds are reported (FLW-0084) and stay for sign-off's antenna check.
      - The trial's antenna round lines and sign-off's antenna check on the closing layout.
-   * - R73
+   * - R74
      - minor
      - If the region adjustment removed its fraction of all tracks, the cuts would leave the mouths 0.55
        and 0.65 of their tracks against the 0.7 where markers began.
@@ -664,7 +664,7 @@ clock gate.
        Metal2 tracks in a mouth gcell cut to 5), and the values were read from route-8's markers on that
        basis.
      - Overflow rounds and detailed routing markers per region on the trial.
-   * - R74
+   * - R75
      - minor
      - A read granted after an idle spell needs the pair gate open from its first edge, which the enable
        gets only if the drain's busy-soon flag rises a cycle before its first request.
@@ -672,13 +672,13 @@ clock gate.
        access, bank request and arriving read word against the gate in every bench run. A directed test
        of an isolated first read after the gate has closed is not written.
      - The pair-gate assertion in every bench run on the RTL (CI).
-   * - R75
+   * - R76
      - minor
      - The test timing text gives ``scan_en`` 6,569 pins, a count from an early placement; the groups now
        hold more.
      - The count is taken from the trial's stitched netlist.
      - The scan chain table of the trial placement and shift timing of ``scan_en``.
-   * - R76
+   * - R77
      - minor
      - A 30 um band is 7.94 rows, so its fence edge splits a row.
      - The band fence is 8 whole rows (30.2 um).
