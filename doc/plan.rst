@@ -865,8 +865,8 @@ corners.
      - Route-8 routed for four hours past -0.76 ns of setup and -0.60 ns of hold. ``make signoff``
        records the verdict and goes on, so that a release build runs to its end.
      - ``flow/route_gate.tcl`` (``ROUTE_GATE_STOP``)
-   * - Bank strips sized for 30% (15 rows, 56.7 um), the first 30 um in front of the pins a fence of its
-       own with only the 64 read registers and their clock gate, the rest spread behind it, mouths at 35%
+   * - Bank strips sized for 30% (15 rows, 56.7 um), the first 8 rows (30.2 um) in front of the pins a
+       fence of its own with only the 64 read registers and their clock gate, the rest spread behind it, mouths at 35%
        (350 x 208 um), and the detailed placement improver's reach cut to one site and one row
      - At round 5 of detailed routing 1,181 of 1,459 violations lay over the north bank channel and the
        rest over the south one, nearly all Metal2 and Metal3 shorts and spacing, with no overflow at global
@@ -876,7 +876,8 @@ corners.
        fence filled by the flow itself. The improver at its default reach pulled cells back onto the pins
        (band bins 35 to 39%).
      - ``flow/bank_channels.tcl``, ``flow/pair_mouths.tcl``, ``flow/config.mk``, ``make check-floorplan``
-       (band bins of 10 um at most 35%, strip and mouth bins of 50 um at most 50%)
+       (band bins 50 um along the pins and 10 um deep at most 35%, strip and mouth bins of 50 um at most
+       50%)
    * - Global routing capacity cut over the pair mouths (Metal2 0.45, Metal3 0.35) and over the bank
        bands and strips (Metal2 0.3, Metal3 0.12)
      - Global routing showed no overflow where detailed routing then met its shorts. Route-8's router
