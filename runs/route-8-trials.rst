@@ -129,12 +129,40 @@ ended where the run was stopped, would read::
 
 A round after routing still keeps its diodes out of the fences, so the cut lies in how many nets reach it.
 
+Detailed routing on the cut global route
+----------------------------------------
+
+The cut global route of route-8's placement (without the antenna step) was detail-routed at four threads
+until its first round ended, and stopped in the second. Route-8's own first round, on its guides at eight
+threads, is the reference:
+
+====================  ===============  ===============
+first round           route-8          cut route
+====================  ===============  ===============
+threads               8                4
+violations            39,811           36,925
+Metal2 shorts         14,057           11,816
+Metal2 spacing        5,636            5,409
+Metal3 shorts         6,886            4,772
+Metal4 shorts         549              745
+Metal5 shorts         2,613            3,982
+cpu time              1:54:06          1:44:25
+elapsed               16:35            27:10
+====================  ===============  ===============
+
+The first round falls by 7%, with fewer shorts on Metal2 and Metal3 and more on Metal4 and Metal5, where
+the cut sent the wires. Route-8 needed 16 more rounds after this one, and how many the cut route needs is
+not known, so this trial does not show that detailed routing now fits in 45 minutes.
+
 Not run
 -------
 
-- No flow run was made with these changes. The repair sessions' incremental global routes with the region
+- No flow run was made with these changes, and the detailed route's time with its antenna rounds was not
+  measured. The repair sessions' incremental global routes with the region
   cut were not run, and an incremental route that leaves overflow stops its session (GRT-0119).
 - The ratio margin of 20 at global route is unchanged and was not derived again.
-- ``flow/drt_antennas.tcl`` has not run in a flow session.
+- ``flow/drt_antennas.tcl`` has not run in a flow session. On ``gcd``, with one round forced, it gave
+  ``[INFO FLW-0082] Antenna round 1: 1 nets, 0 diodes, 0 cells moved, restart at 24 violations, 0 after 4
+  iterations``.
 - ``flow/stamps.tcl`` does not list ``flow/antenna_diodes.tcl`` or ``flow/drt_antennas.tcl`` among the
   route stage's inputs.
