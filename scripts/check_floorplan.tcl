@@ -427,6 +427,33 @@ if {[dict size $scan_flops] == 0} {
 } elseif {!$placed} {
   puts "NOTE chains: [dict size $scan_flops] scan flops, stitched only after global placement"
 } else {
+  # Scan-out muxes: the mux2 cells whose output reaches an eg_data pad through buffers. A functional mux2
+  # can sit on a chain's net too (an A1 input on a pointer's Q), and must not end the chain there.
+  set scan_out_muxes {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set outs [list [[$inst findITerm X] getNet]]
+    set hops 0
+    while {[llength $outs] > 0 && $hops < 16} {
+      set out [lindex $outs 0]
+      set outs [lrange $outs 1 end]
+      incr hops
+      if {$out eq "NULL"} {
+        continue
+      }
+      foreach sink [$out getITerms] {
+        set sink_inst [$sink getInst]
+        if {[string match u_pad_eg_data_* [$sink_inst getName]]} {
+          dict set scan_out_muxes [$inst getName] 1
+        } elseif {[$sink isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$sink_inst getMaster] getName]]} {
+          lappend outs [[$sink_inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+
   set chained 0
   for {set chain 0} {$chain < 8} {incr chain} {
     set group [expr {$chain / 2}]
@@ -452,7 +479,7 @@ if {[dict size $scan_flops] == 0} {
           set master [[[$iterm getInst] getMaster] getName]
           set pin [[$iterm getMTerm] getName]
           if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dll* $master] && $pin eq "D")
-              || ([string match sg13g2_mux2* $master] && $pin eq "A1")} {
+              || ([dict exists $scan_out_muxes [[$iterm getInst] getName]] && $pin eq "A1")} {
             set found 1
           }
         }
@@ -484,7 +511,7 @@ if {[dict size $scan_flops] == 0} {
           set last [$inst getName]
         } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
           set next [[$inst findITerm Q] getNet]
-        } elseif {[string match sg13g2_mux2* $master] && $pin eq "A1"} {
+        } elseif {[dict exists $scan_out_muxes [$inst getName]] && $pin eq "A1"} {
           set outs [list [[$inst findITerm X] getNet]]
           while {[llength $outs] > 0 && !$ended} {
             set out [lindex $outs 0]
