@@ -21,31 +21,38 @@ set_global_routing_layer_adjustment Metal5 0.0
 # cells now sit in two fences, the band in front of its pins and the strip
 # behind it, and both take the channel's cut.
 source [file join $::env(FLOW_DIR) setup.tcl]
-set region_adjustment {
-  mouth   {Metal2 0.45 Metal3 0.35}
-  channel {Metal2 0.3 Metal3 0.12}
-}
-set block [ecr_block]
-foreach region [$block getRegions] {
-  set name [$region getName]
-  if {[regexp {^bank(\d+)_(band|channel)$} $name -> index]} {
-    set kind channel
-  } elseif {[string match *_mouth $name]} {
-    set kind mouth
-  } else {
-    continue
-  }
-  # The fence box is used as it stands. Taken on to the bank's pin edge,
-  # the box reached the gcells under the macro, and global routing then
-  # reported Metal2 with more resources than the layer has (-222%).
-  set box [lindex [$region getBoundaries] 0]
-  set llx [ecr_microns [$box xMin]]
-  set lly [ecr_microns [$box yMin]]
-  set urx [ecr_microns [$box xMax]]
-  set ury [ecr_microns [$box yMax]]
 
-  dict for {layer adjustment} [dict get $region_adjustment $kind] {
-    set_global_routing_region_adjustment [list $llx $lly $urx $ury] -layer $layer -adjustment $adjustment
+# A proc, because every session that routes sources this file, and the
+# loop's names (kind, block, box) would overwrite the session's own: the
+# repair sessions took kind channel for their design, setup or hold.
+proc ecr_region_adjustments {} {
+  set region_adjustment {
+    mouth   {Metal2 0.45 Metal3 0.35}
+    channel {Metal2 0.3 Metal3 0.12}
   }
-  utl::info FLW 80 [format "Routing adjustment over %s: %.1f %.1f %.1f %.1f" $name $llx $lly $urx $ury]
+  foreach region [[ecr_block] getRegions] {
+    set name [$region getName]
+    if {[regexp {^bank(\d+)_(band|channel)$} $name]} {
+      set kind channel
+    } elseif {[string match *_mouth $name]} {
+      set kind mouth
+    } else {
+      continue
+    }
+
+    # The fence box is used as it stands. Taken on to the bank's pin edge,
+    # the box reached the gcells under the macro, and global routing then
+    # reported Metal2 with more resources than the layer has (-222%).
+    set box [lindex [$region getBoundaries] 0]
+    set llx [ecr_microns [$box xMin]]
+    set lly [ecr_microns [$box yMin]]
+    set urx [ecr_microns [$box xMax]]
+    set ury [ecr_microns [$box yMax]]
+
+    dict for {layer adjustment} [dict get $region_adjustment $kind] {
+      set_global_routing_region_adjustment [list $llx $lly $urx $ury] -layer $layer -adjustment $adjustment
+    }
+    utl::info FLW 80 [format "Routing adjustment over %s: %.1f %.1f %.1f %.1f" $name $llx $lly $urx $ury]
+  }
 }
+ecr_region_adjustments
