@@ -676,7 +676,7 @@ clock gate.
      - minor
      - The test timing text gives ``scan_en`` 6,569 pins, a count from an early placement; the groups now
        hold more.
-     - The count is taken from the trial's stitched netlist.
+     - The text now gives the trial placement's 7,149 pins on the scan enable net (route-9).
      - The scan chain table of the trial placement and shift timing of ``scan_en``.
    * - R77
      - minor

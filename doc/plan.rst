@@ -553,7 +553,7 @@ in shift and in capture alike. That is past the insertion delay of every group's
 hold cells, which would also slow its functional path (in run cts-5 the capture timing of 1 to 2 ns put
 1.5 ns of hold cells on ``eg_ready`` and cost its functional budget 0.77 ns). ``scan_en`` changes only in a tester cycle
 with no shift pulse, 2 to 3 ns after the start of that cycle, before the first capture pulse and after the
-last one. It then has a whole shift period to reach the 6,569 scan enable pins before the next group 0 edge,
+last one. It then has a whole shift period to reach the 7,149 scan enable pins (placement of run route-9) before the next group 0 edge,
 and its hold is against the last pulse before the quiet cycle. In shift the tester strobes each output 2 ns before the
 next rising edge of its group's clock. It strobes no output in the capture cycle: after the capture pulse
 it returns to shift and reads what the capture left in the chains, so the capture mode times no output
