@@ -433,7 +433,8 @@ module ecr_chip_tb;
   // CTRL reset bit that starts at 1. In a two-state simulation a reset net that never falls resets no
   // register behind a stopped clock gate, so every run first lets every domain leave one reset, and the
   // run's own reset then reaches every register.
-  task automatic settle_resets();
+  // The SPI clock is idle, so spi_sclk is pulsed while rst_n is low
+  task automatic enter_reset();
     #20;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
@@ -444,24 +445,17 @@ module ecr_chip_tb;
       spi_sclk = 1'b0;
     end
     #10;
+  endtask
+
+  task automatic settle_resets();
+    enter_reset();
     rst_n = 1'b1;
     #250;
   endtask
 
   task automatic start_chip();
     realtime first_edge;
-    #20;
-    rst_n = 1'b0;
-    spi_cs_n = 1'b1;
-
-    // The SPI clock is idle, so spi_sclk is pulsed while rst_n is low
-    repeat (3) begin
-      #20;
-      spi_sclk = 1'b1;
-      #20;
-      spi_sclk = 1'b0;
-    end
-    #10;
+    enter_reset();
     monitor_on = 1'b1;
     #83.3;
     clear_sram_ports();
