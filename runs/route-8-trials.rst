@@ -164,5 +164,8 @@ Not run
 - ``flow/drt_antennas.tcl`` has not run in a flow session. On ``gcd``, with one round forced, it gave
   ``[INFO FLW-0082] Antenna round 1: 1 nets, 0 diodes, 0 cells moved, restart at 24 violations, 0 after 4
   iterations``.
-- ``flow/stamps.tcl`` does not list ``flow/antenna_diodes.tcl`` or ``flow/drt_antennas.tcl`` among the
-  route stage's inputs.
+- ``flow/stamps.tcl`` did not list ``flow/antenna_diodes.tcl`` or ``flow/drt_antennas.tcl`` among the
+  route stage's inputs when these trials ran; commit 010e841 added them.
+- The region loop of ``flow/route_layers.tcl`` first set a variable ``kind`` at the top level of every
+  session that sources it, which replaced the repair kind of the global route sessions. It is a proc since
+  commit ce12eba (see run route-9).
