@@ -62,7 +62,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/4_1_cts.sdc $(RESULTS)/4_cts.sdc
 	cp $(RESULTS)/4_repair.odb $@
 
+# Global route and detailed route are recorded apart, so that a build that
+# the route gate stopped goes on from the global route it already has.
 route: cts
+	$(STAGE_TIME) grt $(MAKE) $(RESULTS)/5_1_grt.odb
+	$(STAMPS) record $(RESULTS)
 	$(STAGE_TIME) route $(MAKE) $(RESULTS)/5_route.odb
 	$(STAMPS) record $(RESULTS)
 
