@@ -6,40 +6,34 @@ to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,76
 ring, ten SRAM macros and 29,135 logic cells after synthesis, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
-![Global route of run route-8 drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/route-8.png)
+![Global route of trial route-9 drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/route-9.png)
 
 The design is **not signed off**, and release 1.1 has not been cut. Main holds the RTL and back end of
-the third closure round: the paths that crossed the die in one cycle now start and end at registers, the
-bank and channel clocks run behind two clock gates per strip pair at the clock hub, the tree is sized to
-its loads with its taps buffered and its group means balanced, every flow session times each corner at
-sign-off's RC, and the ECO routes its new nets in two sessions. The last whole sign-off, signoff-3, ran on
-route-6, the layout of the RTL before this round, and the rows of the table below that come from it are
-marked so. `signoff/pending` lists every open item with its figure.
+the fourth closure round: `spi_mosi` and `spi_cs_n` reach no data input in scan mode, the FIFO read side
+sits in test group 0 with the merge window and the mouth read registers in group 3 with the output
+select, the bank channels have a band in front of their pins that holds only the read registers, global
+routing has less Metal2 and Metal3 over the channels and mouths, and the route gate stops a working
+build that misses it. The last whole sign-off, signoff-3, ran on route-6, two rounds back, and the rows
+of the table below that come from it are marked so. `signoff/pending` lists every open item with its
+figure.
 
 ## State of the layout
 
-Run route-8 (`runs/route-8.rst`) is the first layout of this chip built by one `make signoff` of one
-commit, c0c71c5, from a clean clone with an empty build folder at eight threads. Its global route at
-sign-off's RC reads func and mbist setup -0.28 ns, capture setup -0.76 ns, hold -0.03 ns at the fast
-corner in func and mbist, and capture hold -0.60 ns from the `spi_mosi` pad into the SPI registers, with
-no overflow (route-7, the round's first layout: -1.09 and -1.72 ns). Detailed routing took 1 h 54 min for
-its first pass, most of it over the north bank channels and the north pair mouth, and its first antenna
-round had come down to 124 violations after 14 more rounds when the session ended and the run with it, so
-no ECO, sign-off or project check has run on it.
-Run route-7 (`runs/route-7.rst`) reached detailed routing on an earlier tree and was lost with its
-machine.
+Trial route-9 (`runs/route-9.rst`) is this round's flow at eight threads from a clean clone. Its global
+route at sign-off's RC meets setup in every mode at every corner for the first time on this chip (func,
+mbist and capture +0.13 ns, no overflow), but not hold: -0.20 ns at the slow corner in every mode on one
+BIST compare register and -0.15 ns at the fast corner in capture on the stage B copies into the bank
+channels. The route gate therefore stopped the build. Detailed routing was then run on that global route
+to measure it; ROUTESTATE Because the trial missed both the gate and the routing bar, the closing run of
+release 1.1 has not started.
 
-Run route-6 (`runs/route-6.rst`) is the previous round's layout, with the whole sign-off (signoff-3) and
-the project's checks on it. Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off; the
+Run route-8 (`runs/route-8.rst`) was the last round's closing run: global route -0.28 ns (func) and
+-0.76 ns (capture), capture hold -0.60 ns from `spi_mosi`, and detailed routing 1 h 54 min for its first
+pass. Run route-6 (`runs/route-6.rst`) is the layout with the whole sign-off (signoff-3) and the
+project's checks on it. Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off; the
 RTL and the back end have changed since.
 
-Since c0c71c5, main has added bench checks only (scan shift and capture in the `reset_chip` run, and a
-second build of the bench with monitors on the SRAM pins that counts every port's March C- accesses and
-checks the idle window), the picture's marks, and the order of the views in `make signoff`; the RTL and
-the flow's stages through routing are unchanged.
-
-To rebuild the current layout: `make signoff` in a clean checkout (hours at eight threads; on route-8
-detailed routing alone took more than two).
+To rebuild the current layout: `make signoff` in a clean checkout (hours at eight threads).
 
 ## Targets and results
 
@@ -59,13 +53,13 @@ Liberty views.
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | coverage in CI (076c365) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) with the SRAM pin monitor build; the design's own bench alone 28 of 30 and 15 of 20 | mutants in CI (076c365) | met |
-| logic cells | about 32,000 (ceiling 64,000) | 29,135 after synthesis (32,204 cells in all), `MERGE_ENTRIES` = 24 | `signoff run --only size`, synthesis of placement 14 (6d3490a) | nearest value in the accepted range |
+| logic cells | about 32,000 (ceiling 64,000) | 37,656 cells in all after synthesis, of them 8,296 buffers, `MERGE_ENTRIES` = 24 (place-14: 29,135 logic cells, 32,204 in all) | synthesis of route-9 (010e841); place-14 (6d3490a) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
-| test groups | equal flop counts within 15% | 1,534, 1,851, 1,840, 1,833 (mean 1,765, group 0 13% below) | place-14 | met |
+| test groups | equal flop counts within 15% | 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764, group 2 8% below) | placement of route-9, `make check-floorplan` | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
-| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met. Current RTL, global route estimate at sign-off's RC: func and mbist -0.28 ns, capture -0.76 ns, shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
-| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.17 ns (fast, 6); capture -0.15 ns (slow, 2), -0.13 ns (fast, 9); shift -0.08 ns (slow, 1); mbist met. Current RTL, global route estimate: func and mbist -0.03 ns (fast), capture -0.60 ns (slow) and -0.29 ns (fast), shift met | signoff-3, slack, route-6; route gate of route-8 (c0c71c5) | open |
+| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met. Current RTL, global route estimate at sign-off's RC: func, mbist and capture +0.13 ns, shift +5.0 ns | signoff-3, slack, route-6; route gate of route-9 (ce12eba) | open until sign-off |
+| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.17 ns (fast, 6); capture -0.15 ns (slow, 2), -0.13 ns (fast, 9); shift -0.08 ns (slow, 1); mbist met. Current RTL, global route estimate: -0.20 ns at the slow corner in every mode (one BIST compare register), -0.04 ns at the fast corner in func and mbist, -0.15 ns at the fast corner in capture (TNS -1.62 ns) | signoff-3, slack, route-6; route gate of route-9 (ce12eba) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
@@ -74,7 +68,7 @@ Liberty views.
 | static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | this round: 11.1% on the clock-tree database (idle 2.47 mW, workload 22.22 mW), not yet measured routed; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, cts-9; route-6 and cts-8 | open |
+| idle standard-cell power | at most 15% of full load | current RTL: 10.9% on the clock-tree database (idle 2.39 mW, of it 1.61 mW clock network; workload 21.98 mW), not measured routed; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, tree of route-9 (cts-12); route-6 and cts-8 | open |
 | routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna, route-6 | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
@@ -108,12 +102,13 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; `signoff --early` on the placed database; the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, routing, extraction |
 | `make eco`, `make gds` | the timing ECO mode by mode on the extracted database, routing only the nets it changed, then the GDS with seal ring and fill |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the project's checks, reports and views (hours, outside CI) |
-| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
+| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
+| `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route, by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
 | `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow and the fast corner's SDF, one line per SRAM port each; the table of the eight chains |
 | `make picture`, `make drc-extra` | the picture of the final layout; the kit's extra DRC rules on the final GDS (hours) |
