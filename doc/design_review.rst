@@ -590,7 +590,8 @@ inputs in scan.
      - The gate stops working builds (``ROUTE_GATE_STOP``), and the closing run starts only from a commit
        whose own trial at the same thread count passed the gate and the 45-minute routing bar.
      - The trial's route gate report and detailed routing times in its run record, and the closing run's
-       stage times.
+       stage times. Route-9's gate stopped the build on hold misses alone (setup met in every mode), so the
+       closing run has not started.
    * - R68
      - moderate
      - A boundary rule of 0.7 ns of func slack leaves 0.07 ns after the 0.63 ns capture penalty, measured
@@ -625,7 +626,9 @@ clock gate.
      - Open. The trial's global route names what is left on that path. A register after the skid buffer
        beside the comparators would add a stage ahead of the eviction register, outside the nine-cycle
        budget, and is not built.
-     - The trial's route gate and ``make group-paths``, and sign-off setup on the closing layout.
+     - The trial's route gate and ``make group-paths``, and sign-off setup on the closing layout. Route-9's
+       global route meets setup in func, mbist and capture (+0.134 ns, the worst path now a mouth register
+       into the output select); the FIFO read side crosses no boundary.
    * - R70
      - moderate
      - The pipeline's set of the non-empty bitmap keeps about 1.12 - 0.63 = 0.49 ns of capture slack, 0.04 ns
@@ -633,7 +636,9 @@ clock gate.
        sit on the same path.
      - Open. The crossing is judged after the hold sessions, on the final global route; registering the set
        a cycle later is the fix if it misses.
-     - ``make group-paths`` on the trial's final global route (after every hold session).
+     - ``make group-paths`` on the trial's final global route (after every hold session). Route-9: every
+       crossing from the pipeline into the bitmaps keeps the 0.45 ns margin in capture; the drain's clears
+       of the bitmaps keep 0.256 ns (35 endpoints under the bar, none below zero). Open for the drain.
    * - R71
      - moderate
      - The band holds only the 64 read registers, so the other 9,300 to 10,200 um2 of channel cells fill
