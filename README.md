@@ -24,8 +24,10 @@ route at sign-off's RC meets setup in every mode at every corner for the first t
 mbist and capture +0.13 ns, no overflow), but not hold: -0.20 ns at the slow corner in every mode on one
 BIST compare register and -0.15 ns at the fast corner in capture on the stage B copies into the bank
 channels. The route gate therefore stopped the build. Detailed routing was then run on that global route
-to measure it; ROUTESTATE Because the trial missed both the gate and the routing bar, the closing run of
-release 1.1 has not started.
+to measure it. It ended with no violation after 1 h 28 min, its two antenna rounds included (route-8: 1 h
+54 min for the first pass, then more than two hours of antenna rounds), against a bar of 45 minutes, and
+two nets stay over the antenna ratio. Because the trial missed the gate and the routing bar, the closing
+run of release 1.1 has not started, and no ECO, sign-off or project check has run on this round's RTL.
 
 Run route-8 (`runs/route-8.rst`) was the last round's closing run: global route -0.28 ns (func) and
 -0.76 ns (capture), capture hold -0.60 ns from `spi_mosi`, and detailed routing 1 h 54 min for its first
@@ -69,7 +71,7 @@ Liberty views.
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
 | idle standard-cell power | at most 15% of full load | current RTL: 10.9% on the clock-tree database (idle 2.39 mW, of it 1.61 mW clock network; workload 21.98 mW), not measured routed; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, tree of route-9 (cts-12); route-6 and cts-8 | open |
-| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200) | signoff-3, routing and antenna, route-6 | open |
+| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200). Current RTL: 0 router violations after 1 h 28 min of detailed routing, two nets over the ratio in the flow's own check (377 and 232) | signoff-3, routing and antenna, route-6; detailed routing of route-9 (ce12eba) | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
 | hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built since | `make views`, release-1.0 | not rebuilt |
