@@ -908,3 +908,13 @@ route gate (no hold miss at any corner in any mode, setup within 0.1 ns or its m
 left to the ECO) and the 45-minute routing bar. Setup and the clock class stay pending with their figures
 if that run's ECO leaves them. Hold in every mode at every corner, IR in the functional and shift modes
 and the idle target must close on it.
+
+Trial route-9 of these changes meets setup in every mode on its global route at sign-off's RC (func,
+mbist and capture +0.13 ns, against -0.28 and -0.76 ns on route-8) with no overflow, and no test clock
+pad reaches a data pin. It misses the gate on hold: -0.20 ns at the slow corner on the channels' BIST
+compare, which now runs behind the pair gate and lies 1.27 ns later in the tree than the bank's BIST
+stage, and -0.15 ns at the fast corner in capture from stage B's copies into the channels. Detailed
+routing fell from route-8's 1 h 54 min for the first pass to 1 h 2 min, and its first antenna round
+restarted at 4,712 violations instead of 16,782, but with both antenna rounds it took 1 h 28 min against
+the 45-minute bar, and two nets stay over the antenna ratio. Its first three rounds, 38 minutes with
+violations over the whole die, are where the time goes now.
