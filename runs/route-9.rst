@@ -585,3 +585,17 @@ What was not run
 - ``make correlation`` with sign-off's SPEF: no sign-off ran, so the hold table at the fast corner takes
   the flow's extraction scaled as sign-off reads it as its reference.
 - The typical corner of the clock report.
+
+Routed measurements
+-------------------
+
+The flow's own extraction (``6_final``, run by hand after detailed routing) was timed as sign-off reads
+it, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one (``make correlation``
+with no sign-off SPEF, func only, 15 endpoints each). Routed func setup is -0.376 ns, against +0.134 ns
+on the global route: the worst paths end on bank 4's and bank 6's channel address registers, where an
+``sg13g2_o21ai_1`` drives about 500 um of routed wire that the estimate put 1.1 ns faster, and the
+largest gap on one endpoint is 2.47 ns. Routed func hold at the fast corner is -0.255 ns on the same BIST
+compare register as the gate, and the estimate read at most 0.217 ns optimistic for hold over the 15
+endpoints (R62). ``make clock-report`` on the routed database puts 162 registers more than 0.4 ns from
+their clock's mean in capture at the slow corner, worst the channels' BIST compare registers at
++1.24 ns behind their gate, and clock-pin slew at 456 ps at the slow corner (202 ps at the fast one).
