@@ -3,7 +3,7 @@
 The ECR chip takes one DUT site's fail records from a memory tester, merges repeated addresses, maps logical
 to physical addresses, compresses runs of equal masks, sorts the runs into 512 row buckets and streams them
 to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,760 x 3,760 um with an 81-pad
-ring, ten SRAM macros and 29,135 logic cells after synthesis, clocked at 115 MHz, with staggered-shift scan
+ring, ten SRAM macros and about 29,000 logic cells, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
 ![Global route of trial route-9 drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/route-9.png)
@@ -26,7 +26,8 @@ BIST compare register and -0.15 ns at the fast corner in capture on the stage B 
 channels. The route gate therefore stopped the build. Detailed routing was then run on that global route
 to measure it. It ended with no violation after 1 h 28 min, its two antenna rounds included (route-8: 1 h
 54 min for the first pass, then more than two hours of antenna rounds), against a bar of 45 minutes, and
-two nets stay over the antenna ratio. Because the trial missed the gate and the routing bar, the closing
+two nets stay over the antenna ratio. The flow's own extraction of that route, read as sign-off reads it,
+gives func setup -0.38 ns and fast-corner hold -0.26 ns (not signed off). Because the trial missed the gate and the routing bar, the closing
 run of release 1.1 has not started, and no ECO, sign-off or project check has run on this round's RTL.
 
 Run route-8 (`runs/route-8.rst`) was the last round's closing run: global route -0.28 ns (func) and
