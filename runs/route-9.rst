@@ -599,3 +599,17 @@ compare register as the gate, and the estimate read at most 0.217 ns optimistic 
 endpoints (R62). ``make clock-report`` on the routed database puts 162 registers more than 0.4 ns from
 their clock's mean in capture at the slow corner, worst the channels' BIST compare registers at
 +1.24 ns behind their gate, and clock-pin slew at 456 ps at the slow corner (202 ps at the fast one).
+
+``make check-idle-power`` on the routed database with the flow's extraction::
+
+  part (mW)                                         idle  workload
+  clock network                                     2.75      9.97
+  gated registers (6956 of 7371)                    0.00     11.33
+  free-running registers                            0.77      0.86
+  logic                                             0.01      3.83
+  standard cells                                    3.53     25.99
+  CHECK idle_power PASS 13.5% (idle 3.49 mW, workload 25.98 mW, limit 15%)
+
+Routing added 1.14 mW of idle clock power to the tree database's 1.61 mW (route-6: 1.89 mW), so the
+routed layout meets the idle target at 13.5% (tree database 10.9%, route-6 17.4%). This layout is not
+the closing one, and the figure is the flow's, not sign-off's.

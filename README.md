@@ -71,7 +71,7 @@ Liberty views.
 | static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | current RTL: 10.9% on the clock-tree database (idle 2.39 mW, of it 1.61 mW clock network; workload 21.98 mW), not measured routed; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, tree of route-9 (cts-12); route-6 and cts-8 | open |
+| idle standard-cell power | at most 15% of full load | current RTL: 13.5% on route-9's routed database with the flow's extraction (idle 3.49 mW, of it 2.75 mW clock network; workload 25.98 mW), 10.9% on its tree database; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, route-9 routed and its tree (cts-12); route-6 and cts-8 | met on route-9, not signed off |
 | routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200). Current RTL: 0 router violations after 1 h 28 min of detailed routing, two nets over the ratio in the flow's own check (377 and 232) | signoff-3, routing and antenna, route-6; detailed routing of route-9 (ce12eba) | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
