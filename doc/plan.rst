@@ -891,7 +891,8 @@ corners.
      - Route-8's first antenna round found 145 nets, moved 104 cells, inserted 372 diodes and restarted
        at 16,782 violations. The fences are inclusive, so the legalizer had kept every diode out of
        them: diodes of mouth gates lay a median of 46 to 52 um from their gate, each with a wire of its
-       own across the crowded mouth.
+       own across the crowded mouth. That this caused the restart is inferred, since route-8 never wrote
+       its routed database; route-9's first round restarted at 4,712.
      - ``flow/antenna_diodes.tcl``, ``flow/grt_repair_mode.tcl``, ``flow/drt_antennas.tcl``,
        ``flow/config_backend.mk``
    * - Dummy loads of the tree builder left out of the clock buffer sizing
