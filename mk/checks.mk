@@ -92,6 +92,9 @@ $(CHECKS_BUILD)/clock/%.rpt: FORCE
 # global route's setup repair keeps, and hold repair keeps none.
 GROUP_PATHS_ODB ?= $(RESULTS)/5_1_grt.odb
 GROUP_PATHS_BAR ?= $(GRT_SETUP_MARGIN)
+# Per-corner parasitics of a routed layout (empty: the global route estimate)
+GROUP_PATHS_SPEF_slow ?=
+GROUP_PATHS_SPEF_fast ?=
 GROUP_PATHS_HOLD_BAR ?= 0.0
 GROUP_PATHS_BUILD = $(CHECKS_BUILD)/group_paths
 group-paths: $(GROUP_PATHS_BUILD)/slow.tsv $(GROUP_PATHS_BUILD)/fast.tsv
@@ -100,7 +103,7 @@ group-paths: $(GROUP_PATHS_BUILD)/slow.tsv $(GROUP_PATHS_BUILD)/fast.tsv
 
 $(GROUP_PATHS_BUILD)/%.tsv: FORCE
 	mkdir -p $(GROUP_PATHS_BUILD)
-	ECR_ODB=$(GROUP_PATHS_ODB) ECR_CORNER=$* ECR_OUT=$@ timeout 1800 openroad -exit -no_splash -threads 1 \
+	ECR_ODB=$(GROUP_PATHS_ODB) ECR_CORNER=$* ECR_SPEF=$(GROUP_PATHS_SPEF_$*) ECR_OUT=$@ timeout 1800 openroad -exit -no_splash -threads 1 \
 		scripts/group_paths.tcl > $(GROUP_PATHS_BUILD)/$*.log 2>&1 || { tail -n 20 $(GROUP_PATHS_BUILD)/$*.log; exit 1; }
 
 # Slow-corner setup and fast-corner hold of the worst paths under the global

@@ -4,7 +4,7 @@ HANDOFF_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/ecr_chip/eco
 HANDOFF_REPORTS = $(CURDIR)/build/flow/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 HANDOFF_BUILD = $(CURDIR)/build/checks
 
-.PHONY: mbist-netlist scan-table handoff-fail-cases
+.PHONY: mbist-netlist scan-table handoff-fail-cases handoff
 
 # March C- on the final netlist, at the slow and at the fast corner. Each corner's parasitics come from the
 # hand-off views when they have been built, else from the flow's own extraction. Both corners run even if
@@ -28,3 +28,17 @@ scan-table:
 
 handoff-fail-cases:
 	sh tests/cases/mbist_netlist_bank_read_cut.sh $(MBIST_ODB) $(MBIST_NETLIST) $(MBIST_SPEF)
+
+# The hand-off analyses of the final layout, after sign-off has written its parasitics: the
+# correlation of estimate, flow extraction and sign-off's extraction; the paths between test
+# groups on sign-off's parasitics; and sign-off with the release bars, in a folder of its own so
+# that the plain run's report stays. Each runs whatever the others give.
+HANDOFF_SIGNOFF_SPEF = $(CURDIR)/build/signoff/ecr_chip/parasitics
+handoff:
+	status=0; \
+	$(MAKE) correlation || status=1; \
+	$(MAKE) group-paths GROUP_PATHS_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+		GROUP_PATHS_SPEF_slow=$(HANDOFF_SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+		GROUP_PATHS_SPEF_fast=$(HANDOFF_SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	signoff run signoff/ecr_chip.toml --release --out $(CURDIR)/build/signoff_release || status=1; \
+	exit $$status

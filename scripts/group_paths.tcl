@@ -165,13 +165,23 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/ecr_chip.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics from the stored global routes at sign-off's RC, as the route gate times them
-if {![info exists ::env(PLATFORM_DIR)]} {
-  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Parasitics from an extraction of a routed layout where ECR_SPEF names one (sign-off's own
+# file of this corner), else from the stored global routes at sign-off's RC, as the route gate
+# times them
+if {[info exists ::env(ECR_SPEF)] && $::env(ECR_SPEF) ne ""} {
+  if {![file exists $::env(ECR_SPEF)]} {
+    puts stderr "group_paths: no parasitics at $::env(ECR_SPEF)"
+    exit 2
+  }
+  read_spef $::env(ECR_SPEF)
+} else {
+  if {![info exists ::env(PLATFORM_DIR)]} {
+    set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  }
+  source [file join $root flow corner_rc.tcl]
+  ecr_corner_rc $corner
+  estimate_parasitics -global_routing
 }
-source [file join $root flow corner_rc.tcl]
-ecr_corner_rc $corner
-estimate_parasitics -global_routing
 
 set groups {}
 foreach clock [all_clocks] {
