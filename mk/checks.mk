@@ -65,13 +65,13 @@ ir-reports:
 	python3 scripts/shift_ir.py --odb $(IR_ODB) --spef $(IR_SPEF) --mode func --build $(CHECKS_BUILD)/ir \
 		--vcd $(CHECKS_BUILD)/idle_power/workload.vcd
 
-# Clock insertion delay and skew in each mode at the slow and fast corners, one session each (make -j 3).
+# Clock insertion delay and skew in each mode at the slow, typical and fast corners, one session each (make -j 3).
 # The routed database is read with the extracted parasitics of its corner from build/views when they are
 # newer than the database, else the flow's own, and a database from before routing with parasitics
 # estimated from placement.
 CLOCK_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/5_route.odb \
 	$(CHECKS_RESULTS)/4_cts.odb) $(CHECKS_RESULTS)/6_final.odb)
-CLOCK_SESSIONS = $(foreach mode,capture shift func mbist,$(mode)_slow $(mode)_fast)
+CLOCK_SESSIONS = $(foreach mode,capture shift func mbist,$(mode)_slow $(mode)_typ $(mode)_fast)
 clock_spef = $(if $(filter 6_final.odb,$(notdir $(CLOCK_ODB))),$(firstword $(foreach spef, \
 	$(wildcard $(CURDIR)/build/views/ecr_chip_$(1).spef),$(if $(shell [ $(spef) -nt $(CLOCK_ODB) ] && echo new),$(spef))) \
 	$(CHECKS_RESULTS)/6_final.spef))
