@@ -689,5 +689,58 @@ clock gate.
      - The band fence is 8 whole rows (30.2 um).
      - ``make check-floorplan`` on the trial placement.
 
+Rows R78 to R82 come from a review of the plan's changes after trial route-9 (closing run first, hold
+repaired last, the BIST compare's clock, stage B in the channels' group, long wires on weak gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R78
+     - major
+     - A closing run whose stages add up to 5 h 30 min and starts half an hour into a session ends at six
+       hours with no time to land, and the ECO's own time has not been measured since route-6.
+     - The closing run starts in the first 15 minutes, and after the GDS the sign-off runs on six threads
+       beside the views and the checks, with the hand-off analyses after it (``make signoff``).
+     - The stage times of release 1.1 against the budget (``runs/release-1.1.rst``).
+   * - R79
+     - major
+     - A hold session guards setup in its own mode only. A hold cell on ``clk_div2`` logic passes func's
+       17.392 ns guard and takes capture's +0.134 ns to about -0.37 ns, and the ingress pointers have no
+       func setup check at all.
+     - Open in release 1.1, whose ECO and global route sessions guard each mode alone. The fifth round's
+       hold sessions take each endpoint's worst setup over the four modes as their limit.
+     - The trial's route gate in all four modes at both corners, and sign-off setup and hold on the next
+       closing layout.
+   * - R80
+     - major
+     - An ECO whose last hold pass leaves cells unrouted and untimed reaches sign-off with them.
+     - The ECO routes every changed net after its last repair session and stops on an unrouted net
+       (``flow/routed_check.tcl``). Main's ECO ends with two setup sessions after its hold sessions and
+       has no re-time of every mode after its route. The fifth round adds the re-time and at most two
+       further rounds of hold, route and re-time.
+     - The ECO's figures after each session, the unrouted-net stop, and sign-off hold on the ECO's layout
+       (release 1.1).
+   * - R81
+     - moderate
+     - Hold accepted at zero on the global route, although route-9 lost 0.21 ns of hold at the fast corner
+       from global route to routing.
+     - Hold at global route is repaired to a margin from the correlation table's fast-corner gap, and its
+       setup cost is counted in the boundary bar.
+     - The correlation table with sign-off's SPEF (release 1.1) and the group table on the trial's global
+       route and on the final layout.
+   * - R82
+     - moderate
+     - A maximum wire length derived from a mid-size buffer cannot split the ``sg13g2_o21ai_1`` net into the
+       channel address registers, because its estimated load already passed the slew check for a 1x gate.
+     - The limit is set per driver where the weak drive is the cause, and a detour's cause is fixed where a
+       detour is.
+     - The trial's correlation table on those endpoints, and routed func setup on the next closing layout.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
