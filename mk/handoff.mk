@@ -29,16 +29,20 @@ scan-table:
 handoff-fail-cases:
 	sh tests/cases/mbist_netlist_bank_read_cut.sh $(MBIST_ODB) $(MBIST_NETLIST) $(MBIST_SPEF)
 
-# The hand-off analyses of the final layout, after sign-off has written its parasitics: the
-# correlation of estimate, flow extraction and sign-off's extraction; the paths between test
-# groups on sign-off's parasitics; and sign-off with the release bars, in a folder of its own so
-# that the plain run's report stays. Each runs whatever the others give.
+# The hand-off analyses of the final layout, after sign-off has written its parasitics: sign-off with
+# the release bars on six threads, in a folder of its own so that the plain run's report stays, and beside
+# it the correlation of estimate, flow extraction and sign-off's extraction, then the paths between test
+# groups on sign-off's parasitics. Each runs whatever the others give.
 HANDOFF_SIGNOFF_SPEF = $(CURDIR)/build/signoff/ecr_chip/parasitics
+HANDOFF_RELEASE_LOG = $(CURDIR)/build/signoff_release.log
 handoff:
 	status=0; \
+	signoff run signoff/ecr_chip.toml --release -j 6 --out $(CURDIR)/build/signoff_release \
+		> $(HANDOFF_RELEASE_LOG) 2>&1 & release_pid=$$!; \
 	$(MAKE) correlation || status=1; \
 	$(MAKE) group-paths GROUP_PATHS_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 		GROUP_PATHS_SPEF_slow=$(HANDOFF_SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 		GROUP_PATHS_SPEF_fast=$(HANDOFF_SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
-	signoff run signoff/ecr_chip.toml --release --out $(CURDIR)/build/signoff_release || status=1; \
+	wait $$release_pid || status=1; \
+	cat $(HANDOFF_RELEASE_LOG); \
 	exit $$status
