@@ -31,6 +31,8 @@ export SYNTH_HDL_FRONTEND = slang
 export MERGE_ENTRIES ?= 24
 export VERILOG_TOP_PARAMS = MERGE_ENTRIES $(MERGE_ENTRIES)
 export ABC_AREA = 1
+# ABC sizes on pin loads only, since every buffer it adds is removed at the floorplan
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 

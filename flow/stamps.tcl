@@ -17,7 +17,7 @@ set repo [file dirname [file dirname [file normalize [info script]]]]
 # Stages in flow order: results, then the repository files they are built from
 set stages {
   synth {1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
-        {rtl/*.sv constraints/ecr_chip.sdc flow/config.mk}
+        {rtl/*.sv constraints/ecr_chip.sdc flow/config.mk flow/synth.tcl flow/abc.script}
   floorplan {2_1_floorplan.odb 2_1_floorplan.sdc}
         {flow/setup.tcl flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan_post.tcl
          flow/scan_swap.tcl}
