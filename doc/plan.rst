@@ -919,3 +919,28 @@ routing fell from route-8's 1 h 54 min for the first pass to 1 h 2 min, and its 
 restarted at 4,712 violations instead of 16,782, but with both antenna rounds it took 1 h 28 min against
 the 45-minute bar, and two nets stay over the antenna ratio. Its first three rounds, 38 minutes with
 violations over the whole die, are where the time goes now.
+
+Changes after route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of route-9 gave 37,656 cells, 8,296 of them buffers, against route-8's 32,232 and 3,004 from the
+same 7,057 flops. None of the extra buffers came from the RTL. ORFS's ABC area script buffers and sizes
+with wire loads, and ABC picks the wire-load model from the Liberty's table by the area of the mapped
+logic. Route-8's RTL mapped to 189,404 um2 and route-9's to 190,983 um2, just past the step from "30k" to
+"50k" at 190,512 um2, which puts 2.7 times the wire capacitance on a net with one load. ABC then put a
+buffer behind most flops that drive two to four gates (752 buffers on flop outputs in route-8, 4,312 in
+route-9, most of them in the sorter and the merge window).
+
+The floorplan removes every ABC buffer (``REMOVE_ABC_BUFFERS``), so placement received the same netlist
+either way, but the synthesis count stepped with the logic area. ABC now runs the same script without
+wire loads (``flow/abc.script``, which ``flow/synth.tcl`` puts in place of ORFS's), and the count follows
+the logic again. After the buffers are removed the netlist is route-9's apart from the drive of a few
+dozen gates (109 um2 of 539,463 um2).
+
+==================  ========  ========  ===================================
+synthesis           cells     buffers   standard cells after remove_buffers
+==================  ========  ========  ===================================
+route-8 (c0c71c5)   32,232    3,004     29,137
+route-9 (010e841)   37,656    8,296     29,268
+commit 9f2d59f      31,347    1,988     29,268
+==================  ========  ========  ===================================
