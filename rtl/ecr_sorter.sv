@@ -330,10 +330,10 @@ module ecr_sorter (
 
   // Bank stage B, cycle 7
   // The per-bank strobes are valid bits on the free clock. The channels' access registers take the
-  // stage at the end of cycle 7 and the bank writes at the end of cycle 8. The stage runs on the
-  // clock of the drain and the spill queue, which also take the U outputs here, and that keeps the
-  // directory pipeline's test group from growing.
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
+  // stage at the end of cycle 7 and the bank writes at the end of cycle 8. The stage runs on clk_dir
+  // with the channels it drives. Hold repair between two test groups cannot buffer a copy that fans
+  // out to four channels, so the group boundary sits on the drain's registered request instead.
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
       b_write_north <= 4'd0;
       b_read_north <= 4'd0;
@@ -343,7 +343,7 @@ module ecr_sorter (
     end
   end
 
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
       b_write_south <= 4'd0;
       b_read_south <= 4'd0;
@@ -360,7 +360,7 @@ module ecr_sorter (
   // Each copy is placed at its pair's mouth and drives only the four channels behind it. The copies hold
   // equal values, so keep stops synthesis from merging them back into one register.
   ecr_clock_gate u_gate_b_write_north (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (u_valid),
     .test_enable (scan_en),
     .gated_clk   (b_write_clk_north)
@@ -373,7 +373,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_write_south (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (u_valid),
     .test_enable (scan_en),
     .gated_clk   (b_write_clk_south)
@@ -386,7 +386,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_read_north (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (|read_request[3:0]),
     .test_enable (scan_en),
     .gated_clk   (b_read_clk_north)
@@ -398,7 +398,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_read_south (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (|read_request[7:4]),
     .test_enable (scan_en),
     .gated_clk   (b_read_clk_south)
@@ -609,7 +609,7 @@ module ecr_sorter (
   logic [7:0] b_write_q;
   logic [7:0] b_read_q;
 
-  always_ff @(posedge clk_out) begin
+  always_ff @(posedge clk_dir) begin
     b_write_q <= b_write;
     b_read_q <= b_read;
   end
