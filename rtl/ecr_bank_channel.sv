@@ -131,12 +131,21 @@ module ecr_bank_channel (
   assign bist_fail = bist_fail_q;
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk_dir) begin
-    if (write || read) begin
-      assert (access_enable && !(write && read));
-    end
-    if (access_soon) begin
-      assert (access_coming);
+    if (reset_seen && rst_n) begin
+      if (write || read) begin
+        assert (access_enable && !(write && read));
+      end
+      if (access_soon) begin
+        assert (access_coming);
+      end
     end
   end
 `endif

@@ -170,9 +170,16 @@ module ecr_bitmap_search (
   assign found = bucket_found && !stale;
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // Every step works on the pointer and bitmap choice that the drain holds in the same cycle.
   always_ff @(posedge clk) begin
-    if (rst_n && search_enable) begin
+    if (reset_seen && rst_n && search_enable) begin
       assert (pointer_q == pointer && use_nonempty_q == use_nonempty && wrap_q == wrap);
     end
   end

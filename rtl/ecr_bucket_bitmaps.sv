@@ -79,8 +79,15 @@ module ecr_bucket_bitmaps (
   assign lookup_nonempty = nonempty[lookup_bucket] && !(clear_valid && clear_bucket == lookup_bucket);
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (set_valid || clear_valid) begin
+    if (reset_seen && rst_n && (set_valid || clear_valid)) begin
       assert (update_enable);
     end
   end

@@ -218,6 +218,13 @@ module ecr_directory_pipeline (
   end
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // Bank write cycle
   // A run written in W sits in the sorter's bank stage B in the same cycle, and the channel's
   // bank_req, bank_write and bank_addr registers present it to the bank in the next, the cycle of h1,
@@ -245,7 +252,7 @@ module ecr_directory_pipeline (
   // The check is stated twice because Verilator drops the default fail report of an assertion that
   // has a pass action.
   always_ff @(posedge clk) begin
-    if (h1_valid) begin
+    if (reset_seen && rst_n && h1_valid) begin
       assert (w_waited_bank || w_latency_bank <= 5'd9) begin
         if (first_write) begin
           $display("FIGURE eviction_to_write_cycles %0d", w_latency_bank);

@@ -303,10 +303,19 @@ module ecr_drain (
   assign marker_request = (state == FINISH) && spill_empty && (held == 8'd0);
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    assert (read_request == (read_valid ? 8'd1 << read_bank : 8'd0));
-    if (read_valid) begin
-      assert (busy);
+    if (reset_seen && rst_n) begin
+      assert (read_request == (read_valid ? 8'd1 << read_bank : 8'd0));
+      if (read_valid) begin
+        assert (busy);
+      end
     end
   end
 `endif

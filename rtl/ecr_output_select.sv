@@ -117,8 +117,15 @@ module ecr_output_select (
   end
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (reset_seen && rst_n && load) begin
       assert (output_enable);
     end
   end

@@ -99,14 +99,21 @@ module ecr_read_order (
   end
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (grant) begin
-      assert (!held[grant_bank]);
-    end
-    if (take) begin
-      assert (word_valid);
-    end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
+      if (grant) begin
+        assert (!held[grant_bank]);
+      end
+      if (take) begin
+        assert (word_valid);
+      end
       assert (head == 8'd1 << order[read_pointer]);
     end
   end

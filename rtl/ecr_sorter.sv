@@ -604,6 +604,16 @@ module ecr_sorter (
   );
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always_ff @(negedge rst_core_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_core_n;
+
   // The B stage carries exactly the arbitration's winners, and the channels present them to the banks
   // in the next cycle, where the directory pipeline counts the latency to the bank write.
   logic [7:0] b_write_q;
@@ -615,7 +625,7 @@ module ecr_sorter (
   end
 
   always_ff @(posedge clk_out) begin
-    if (rst_core_n) begin
+    if (checking) begin
       assert ((|(read_request & ~write_select)) == grant);
       assert ((b_write & b_read) == 8'd0);
     end
@@ -623,7 +633,7 @@ module ecr_sorter (
 
   // The registered ready and pipeline flag never claim more than the pipeline's state in the same cycle.
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n) begin
+    if (checking) begin
       if (run_ready) begin
         assert (!sweep_pending && !sweep_running
                 && spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid) < 4'(SPILL_QUEUE_DEPTH));
@@ -645,7 +655,7 @@ module ecr_sorter (
   end
 
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n && check_ready) begin
+    if (checking && check_ready) begin
       assert ((bank_req & bank_write) == b_write_q);
       assert ((bank_req & ~bank_write) == b_read_q);
     end
@@ -666,7 +676,7 @@ module ecr_sorter (
   assign dir_open = {{4{dir_enable_south}}, {4{dir_enable_north}}};
 
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n && check_ready) begin
+    if (checking && check_ready) begin
       for (int k = 0; k < 8; k++) begin
         if (u_valid || drain_busy || access_enable_q[k] || bank_req[k] || b_write[k] || b_read[k]
             || channel_arriving[k]) begin

@@ -86,12 +86,21 @@ module ecr_sorter_queue #(
   assign not_empty = (count != '0);
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      assert (entry_enable[write_pointer] && count < ($bits(count))'(DEPTH));
-    end
-    if (pop) begin
-      assert (not_empty);
+    if (reset_seen && rst_n) begin
+      if (push) begin
+        assert (entry_enable[write_pointer] && count < ($bits(count))'(DEPTH));
+      end
+      if (pop) begin
+        assert (not_empty);
+      end
     end
   end
 `endif
