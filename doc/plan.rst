@@ -237,30 +237,40 @@ capture use the same pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 12 34
+   :widths: 8 40 10 10 32
 
    * - Group
      - Units
+     - Flip-flops
      - Test clock
      - Root muxes (functional source)
    * - 0
      - FIFO read side, merge window
+     - 1,821
      - ``clk``
      - ``u_mux_g0`` (``clk``)
    * - 1
      - ingress write side, descrambler, compressor, full and non-empty bitmaps, SPI and registers, MBIST
        controller, reset and test control
+     - 1,818
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
-     - directory pipeline, bank channels (access and read registers), MBIST pair stages
+     - directory pipeline, bank stage B with both per-pair copies, bank channels (access and read
+       registers), MBIST pair stages
+     - 1,805
      - ``spi_cs_n``
      - ``u_mux_g2`` (``clk``)
    * - 3
-     - mouth read registers, bank stage B and its per-pair copies, drain, spill queue, output arbitration,
-       egress
+     - mouth read registers, drain, spill queue, output arbitration, egress
+     - 1,612
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
+
+The flip-flops are counted on the synthesized netlist of commit a0d292a, each traced through buffers and
+clock gates to its root mux as the scan stitching does, with the divider register left out. The mean is
+1,764, and group 3 is the furthest from it at 8.6% below. The chains of a placed netlist can hold one
+flop fewer in group 0 (route-9's chains held 1,820, and a synthesis of the same RTL counts 1,821).
 
 The first split put the ingress in group 0 with the merge window. Counted on a placed netlist of the RTL
 with the idle-power gates, just before the move, that gave 1,933, 1,193, 1,858 and 1,585 flip-flops, and
@@ -524,9 +534,10 @@ visits them in turn from south to north, in 60 um columns within each. A region 
 lower half and back east along its upper half, so regions join only in the east column, and the turn at a
 region's west end stays inside that region. A lockup latch is placed beside the register that feeds it, because it takes
 that register's clock, and its output then carries the scan data to the next branch. On the synthesized
-netlist the four test clock pads reach 1,827, 1,830, 1,699 and 1,817 clock pins (flops, latches, clock
-gates and SRAM clock pins, counted by ``make check-test-clocks``), within 6% of their mean. Stage B's
-copies and the mouth read registers are clocked with the drain and the output select in group 3.
+netlist of commit a0d292a the four test clock pads reach 1,827, 1,830, 1,879 and 1,637 clock pins (flops,
+latches, clock gates and SRAM clock pins, counted by ``make check-test-clocks``), within 9% of their mean.
+Stage B and its copies are clocked with the channels in group 2, and the mouth read registers with the
+drain and the output select in group 3.
 
 Test timing
 ~~~~~~~~~~~
@@ -919,3 +930,43 @@ routing fell from route-8's 1 h 54 min for the first pass to 1 h 2 min, and its 
 restarted at 4,712 violations instead of 16,782, but with both antenna rounds it took 1 h 28 min against
 the 45-minute bar, and two nets stay over the antenna ratio. Its first three rounds, 38 minutes with
 violations over the whole die, are where the time goes now.
+
+Changes after route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+Trial route-9 met setup in every mode on its global route but missed the route gate on hold, and the
+fast-corner miss in capture came from a path between two test groups. The changes below answer its reports,
+so the RTL changes among them are allowed after freeze.
+
+Bank stage B, its strobes and both per-pair copies of word, bucket and read address, now runs on ``clk_g2``
+with the channels that it drives. On route-9's global route the south copy, then in group 3, missed capture
+hold by 0.146 ns at the fast corner on 28 access registers of the channels in group 2. Hold repair stopped
+with RSZ-0064 after a few buffers on these nets, each of which fans out to four channels. The same copies
+took the U stage's outputs from group 2 with 0.547 ns of capture setup on 161 endpoints, just above the
+0.45 ns bar. Both paths now lie inside one group, where capture adds neither the tester's 200 ps nor the
+derate of separate trunks. The boundary moves to the drain's registered read request and read address, which
+reach stage B's read strobes, the two read address copies and their clock gates from group 3 (28 endpoints,
+each net loading one or two of them, so hold repair can buffer it). On route-9 the drain's request registers
+already crossed into the channels' gate enables with 2.91 ns of capture setup and 0.068 ns of hold at the
+fast corner. The new endpoints were inside group 3 there, so ``make group-paths`` on the next global route
+must show their slack. Note that the copies now launch into registers behind the pair gate and the channel
+gates of their own group. Route-9's BIST compare in the channels sat in the same place, 1.27 ns later in the
+tree than its source, and missed hold by 0.197 ns at the slow corner.
+
+No other unit moves between groups. Route-9's placement held 1,820, 1,818, 1,629 and 1,788 flip-flops in
+groups 0 to 3. Stage B adds 176 flip-flops to group 2, and every group stays inside the 15% band (group
+table above). Moving a further unit would add paths between groups in capture and bring the counts no closer
+to a limit.
+
+The assertions in the RTL are now qualified by their module's reset. Each check runs only while the reset is
+released and after the reset's first falling edge, which a flag in simulation records, because nothing
+defines the state before the first reset. The testbench keeps its own arming from the second reset release.
+A build of the testbench with that arming removed passed all twelve runs with no failed assertion from a
+start of zeros, of ones and from three random starts. With the arming removed and the previous RTL, each of
+the three random starts failed at the first clock edge (5 ns), in the sorter's arbitration check or the
+drain's request check. The change adds no logic to the synthesized netlist, which keeps its 7,057
+flip-flops.
+
+Neither change has been placed or routed yet. Synthesis, ``make check-test-clocks`` on its netlist (no test
+clock pad reaches a data pin in shift or capture) and the sign-off command's design, bench and coverage
+checks ran on them and passed.
