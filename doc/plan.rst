@@ -968,5 +968,5 @@ drain's request check. The change adds no logic to the synthesized netlist, whic
 flip-flops.
 
 Neither change has been placed or routed yet. Synthesis, ``make check-test-clocks`` on its netlist (no test
-clock pad reaches a data pin in shift or capture) and the sign-off command's design, bench and coverage
-checks ran on them and passed.
+clock pad reaches a data pin in shift or capture) and the sign-off command's design, bench, coverage and
+mutant checks ran on them and passed. The mutant run left the same four survivors as on the previous RTL.
