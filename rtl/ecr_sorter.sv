@@ -330,10 +330,10 @@ module ecr_sorter (
 
   // Bank stage B, cycle 7
   // The per-bank strobes are valid bits on the free clock. The channels' access registers take the
-  // stage at the end of cycle 7 and the bank writes at the end of cycle 8. The stage runs on the
-  // clock of the drain and the spill queue, which also take the U outputs here, and that keeps the
-  // directory pipeline's test group from growing.
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
+  // stage at the end of cycle 7 and the bank writes at the end of cycle 8. The stage runs on clk_dir
+  // with the channels it drives. Hold repair between two test groups cannot buffer a copy that fans
+  // out to four channels, so the group boundary sits on the drain's registered request instead.
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
       b_write_north <= 4'd0;
       b_read_north <= 4'd0;
@@ -343,7 +343,7 @@ module ecr_sorter (
     end
   end
 
-  always_ff @(posedge clk_out or negedge rst_core_n) begin
+  always_ff @(posedge clk_dir or negedge rst_core_n) begin
     if (!rst_core_n) begin
       b_write_south <= 4'd0;
       b_read_south <= 4'd0;
@@ -360,7 +360,7 @@ module ecr_sorter (
   // Each copy is placed at its pair's mouth and drives only the four channels behind it. The copies hold
   // equal values, so keep stops synthesis from merging them back into one register.
   ecr_clock_gate u_gate_b_write_north (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (u_valid),
     .test_enable (scan_en),
     .gated_clk   (b_write_clk_north)
@@ -373,7 +373,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_write_south (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (u_valid),
     .test_enable (scan_en),
     .gated_clk   (b_write_clk_south)
@@ -386,7 +386,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_read_north (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (|read_request[3:0]),
     .test_enable (scan_en),
     .gated_clk   (b_read_clk_north)
@@ -398,7 +398,7 @@ module ecr_sorter (
   end
 
   ecr_clock_gate u_gate_b_read_south (
-    .clk         (clk_out),
+    .clk         (clk_dir),
     .enable      (|read_request[7:4]),
     .test_enable (scan_en),
     .gated_clk   (b_read_clk_south)
@@ -604,18 +604,28 @@ module ecr_sorter (
   );
 
 `ifndef SYNTHESIS
+  // Nothing defines the state before the first reset, so the checks start there.
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always_ff @(negedge rst_core_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  assign checking = reset_seen && rst_core_n;
+
   // The B stage carries exactly the arbitration's winners, and the channels present them to the banks
   // in the next cycle, where the directory pipeline counts the latency to the bank write.
   logic [7:0] b_write_q;
   logic [7:0] b_read_q;
 
-  always_ff @(posedge clk_out) begin
+  always_ff @(posedge clk_dir) begin
     b_write_q <= b_write;
     b_read_q <= b_read;
   end
 
   always_ff @(posedge clk_out) begin
-    if (rst_core_n) begin
+    if (checking) begin
       assert ((|(read_request & ~write_select)) == grant);
       assert ((b_write & b_read) == 8'd0);
     end
@@ -623,7 +633,7 @@ module ecr_sorter (
 
   // The registered ready and pipeline flag never claim more than the pipeline's state in the same cycle.
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n) begin
+    if (checking) begin
       if (run_ready) begin
         assert (!sweep_pending && !sweep_running
                 && spill_count + 4'(r_valid) + 4'(c_valid) + 4'(u_valid) < 4'(SPILL_QUEUE_DEPTH));
@@ -645,7 +655,7 @@ module ecr_sorter (
   end
 
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n && check_ready) begin
+    if (checking && check_ready) begin
       assert ((bank_req & bank_write) == b_write_q);
       assert ((bank_req & ~bank_write) == b_read_q);
     end
@@ -666,7 +676,7 @@ module ecr_sorter (
   assign dir_open = {{4{dir_enable_south}}, {4{dir_enable_north}}};
 
   always_ff @(posedge clk_dir) begin
-    if (rst_core_n && check_ready) begin
+    if (checking && check_ready) begin
       for (int k = 0; k < 8; k++) begin
         if (u_valid || drain_busy || access_enable_q[k] || bank_req[k] || b_write[k] || b_read[k]
             || channel_arriving[k]) begin
