@@ -59,12 +59,15 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# A second build of the chip bench with a monitor bound to every SRAM port's pins. The design's own bench
-# may not reach inside, since it also runs on the netlists. This one counts each port's March C- reads and
-# writes and checks that no port is accessed, and no bank clocked, while the chip is idle.
+# A second build of the chip bench with a monitor bound to every SRAM port's pins and to every clock gate
+# cell's output. The design's own bench may not reach inside, since it also runs on the netlists. This one
+# counts each port's March C- reads and writes, checks that no port is accessed, no bank clocked and no
+# clock gate opened while the chip is idle or after the march, and counts the bank channels' clock edges
+# for single runs after an idle spell.
 [[extra_bench]]
 top = "ecr_chip_tb"
-files = ["tb/ecr_model_pkg.sv", "tb/ecr_check_pkg.sv", "tb/ecr_chip_tb.sv", "tb/ecr_sram_monitor.sv"]
+files = ["tb/ecr_model_pkg.sv", "tb/ecr_check_pkg.sv", "tb/ecr_chip_tb.sv", "tb/ecr_sram_monitor.sv",
+         "tb/ecr_gate_monitor.sv"]
 inc = ["tb"]
 plusargs = ["+test=idle +sram_pins", "+test=mbist +sram_pins"]
 

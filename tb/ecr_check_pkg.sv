@@ -1,4 +1,4 @@
-// Checks of the egress words against the model's runs, and of SRAM port activity
+// Checks of the egress words against the model's runs, and of SRAM port and clock gate activity
 package ecr_check_pkg;
 
   import ecr_model_pkg::*;
@@ -302,6 +302,50 @@ package ecr_check_pkg;
   function automatic void clear_sram_ports();
     foreach (sram_ports[name])
       sram_ports[name].clear();
+  endfunction
+
+  // Clock gate activity
+  // The same build binds ecr_clock_gate_monitor into every sg13g2_slgcp_1, which counts the gate's output
+  // pulses here under its RTL instance path below the chip, such as u_core.u_sorter.u_gate_dir_north.
+  class clock_gate;
+    string name;
+    int    pulses;
+
+    function new(string name);
+      this.name = name;
+      pulses = 0;
+    endfunction
+  endclass
+
+  clock_gate clock_gates [string];
+
+  // A flat netlist escapes its instance names, so backslashes and spaces are dropped first
+  function automatic string clock_gate_name(string path);
+    string plain;
+    int    first;
+    int    last;
+    plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    first = 0;
+    last = plain.len() - 1;
+    for (int i = 0; i + 3 < plain.len(); i++)
+      if (plain.substr(i, i + 3) == "dut.") begin
+        first = i + 4;
+        break;
+      end
+    for (int i = first; i + 6 < plain.len(); i++)
+      if (plain.substr(i, i + 6) == ".u_cell") begin
+        last = i - 1;
+        break;
+      end
+    return plain.substr(first, last);
+  endfunction
+
+  function automatic void clear_clock_gates();
+    foreach (clock_gates[name])
+      clock_gates[name].pulses = 0;
   endfunction
 
 endpackage

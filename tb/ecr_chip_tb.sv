@@ -459,6 +459,7 @@ module ecr_chip_tb;
     monitor_on = 1'b1;
     #83.3;
     clear_sram_ports();
+    clear_clock_gates();
     rst_n = 1'b1;
     repeat (24)
       @(posedge clk);
@@ -518,6 +519,30 @@ module ecr_chip_tb;
     end
     foreach (errors[i])
       fail($sformatf("%s: %s", window, errors[i]));
+  endfunction
+
+  // Clock gate activity in the same build
+  // While the chip idles every root gate must be still. MBIST mode keeps the controller's gate and both pair
+  // gates open for as long as it lasts, so after the march only those three may pulse.
+  function automatic void check_clock_gates_still(string window, bit mbist);
+    int pulsed;
+    if (!sram_pins)
+      return;
+    if (clock_gates.size() == 0) begin
+      fail($sformatf("%s: no clock gate has a monitor", window));
+      return;
+    end
+    pulsed = 0;
+    foreach (clock_gates[name]) begin
+      if (mbist && (name == "u_core.u_mbist.u_control_clock_gate" || name == "u_core.u_sorter.u_gate_dir_north"
+                    || name == "u_core.u_sorter.u_gate_dir_south"))
+        continue;
+      if (clock_gates[name].pulses != 0) begin
+        fail($sformatf("%s: clock gate %s pulsed %0d times", window, name, clock_gates[name].pulses));
+        pulsed++;
+      end
+    end
+    $display("%0t %s: %0d of %0d clock gates pulsed", $time, window, pulsed, clock_gates.size());
   endfunction
 
   // Stimulus helpers

@@ -167,11 +167,13 @@
 
     egress_quiet_check = 1'b1;
     clear_sram_ports();
+    clear_clock_gates();
     idle_start = $realtime;
     #8000;
     idle_end = $realtime;
     egress_quiet_check = 1'b0;
     check_sram_ports("idle window", 1'b0);
+    check_clock_gates_still("idle window", 1'b0);
     if (egress_words.size() != 0)
       fail("words left the chip during the idle window");
     $display("FIGURE idle_start_ns %0.0f", idle_start);
