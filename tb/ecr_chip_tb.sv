@@ -545,6 +545,51 @@ module ecr_chip_tb;
     $display("%0t %s: %0d of %0d clock gates pulsed", $time, window, pulsed, clock_gates.size());
   endfunction
 
+  // A channel's access registers take one edge for each run in the update stage, which may write any bank,
+  // and one for each read of their own bank. Its read register takes one for each read. The counts hold
+  // exactly for a pattern that only its sweep reads, since no read then waits behind a write.
+  function automatic void check_channel_clocks(string name, bit [63:0] words [$]);
+    int    runs;
+    int    reads [SLOTS];
+    int    stored [int];
+    int    row;
+    int    bank;
+    string access_gate;
+    string read_gate;
+    if (!sram_pins)
+      return;
+    runs = 0;
+    foreach (words[i]) begin
+      if (word_is_marker(words[i]))
+        continue;
+      runs++;
+      if (word_spilled(words[i]))
+        continue;
+      row = word_row(words[i]);
+      if (!stored.exists(row))
+        stored[row] = 0;
+      bank = (row + stored[row]) % SLOTS;
+      reads[bank]++;
+      stored[row]++;
+    end
+    $display("%0t %s: %0d runs, reads by bank %0d %0d %0d %0d %0d %0d %0d %0d", $time, name, runs, reads[0],
+             reads[1], reads[2], reads[3], reads[4], reads[5], reads[6], reads[7]);
+    for (int k = 0; k < SLOTS; k++) begin
+      access_gate = $sformatf("u_core.u_sorter.g_bank[%0d].u_channel.u_gate_access", k);
+      read_gate = $sformatf("u_core.u_sorter.g_bank[%0d].u_channel.u_gate_read", k);
+      if (!clock_gates.exists(access_gate) || !clock_gates.exists(read_gate)) begin
+        fail($sformatf("%s: bank %0d's channel gates have no monitor", name, k));
+        continue;
+      end
+      if (clock_gates[access_gate].pulses != runs + reads[k])
+        fail($sformatf("%s: bank %0d's access registers took %0d edges for %0d runs and %0d reads", name, k,
+                       clock_gates[access_gate].pulses, runs, reads[k]));
+      if (clock_gates[read_gate].pulses != reads[k])
+        fail($sformatf("%s: bank %0d's read register took %0d edges for %0d reads", name, k,
+                       clock_gates[read_gate].pulses, reads[k]));
+    end
+  endfunction
+
   // Stimulus helpers
 
   function automatic void add_run(ref record_t records [$], input int row, input int column, input int length,

@@ -150,10 +150,38 @@
     $display("FIGURE workload_end_ns %0.0f", end_ns);
   endtask
 
-  // Idle window for power, then a short pattern
+  // One run after a long idle spell, so that both pair gates are closed when it arrives. The sweep reads it
+  // back several cycles after its write, when only the drain's busy-soon flag holds the pair gate open. The
+  // pin monitor build also checks that the gap left every bank clock and clock gate still, and counts the
+  // channels' clock edges over the pattern.
+  task automatic isolated_read(string name, int row, random_source source);
+    record_t      records [$];
+    pattern_t     expected;
+    bit [63:0]    words [$];
+    pattern_check result;
+
+    clear_sram_ports();
+    clear_clock_gates();
+    #2000;
+    check_sram_ports({name, " gap"}, 1'b0);
+    check_clock_gates_still({name, " gap"}, 1'b0);
+
+    records.push_back('{make_address(row, 300 + row), source.nonzero_mask(), 1'b0});
+    records.push_back(marker_record(0, 0, 32'h0));
+    expected = predict(records);
+    clear_clock_gates();
+    queue_records(records, 0);
+    collect_pattern(name, words, 20.0e3);
+    check_words(name, expected, words, result);
+    #500;
+    check_channel_clocks(name, words);
+  endtask
+
+  // Idle window for power, a single run to each strip pair, then a short pattern
 
   task automatic run_idle();
     random_source source;
+    random_source single_source;
     record_t      records [$];
     int           rows [$];
     realtime      idle_start;
@@ -178,6 +206,11 @@
       fail("words left the chip during the idle window");
     $display("FIGURE idle_start_ns %0.0f", idle_start);
     $display("FIGURE idle_end_ns %0.0f", idle_end);
+
+    // Bank 1 in the north pair, bank 6 in the south one
+    single_source = new(22);
+    isolated_read("north read after idle", 9, single_source);
+    isolated_read("south read after idle", 14, single_source);
 
     row_range(rows, 200, 40, 3);
     add_scattered(records, rows, 5, source);
