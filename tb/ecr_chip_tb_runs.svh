@@ -1446,7 +1446,12 @@
       return;
     end
     $display("%0t MBIST done", $time);
-    #1000;
+
+    // The macros are handed back before done rises, and every BIST stage stops a few edges later
+    #200;
+    clear_clock_gates();
+    #800;
+    check_clock_gates_still("after MBIST", 1'b1);
     if (eg_data[9:8] !== 2'b10)
       fail($sformatf("MBIST done and fail are %b after the test", eg_data[9:8]));
     expect_register(REG_MBIST, 32'h0001_0000);
