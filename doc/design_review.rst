@@ -674,9 +674,14 @@ clock gate.
      - A read granted after an idle spell needs the pair gate open from its first edge, which the enable
        gets only if the drain's busy-soon flag rises a cycle before its first request.
      - ``drain_busy_soon`` is already in the enable and the design's pair-gate assertion checks every
-       access, bank request and arriving read word against the gate in every bench run. A directed test
-       of an isolated first read after the gate has closed is not written.
-     - The pair-gate assertion in every bench run on the RTL (CI).
+       access, bank request and arriving read word against the gate in every bench run. Run ``idle`` now
+       also sends, after an idle gap, a single run to bank 1 and then one to bank 6, each with a zero-mask
+       end of pattern, so that the sweep's read of it is held open by the busy-soon flag alone.
+     - The pair-gate assertion in every bench run on the RTL (CI), and the two single runs of run ``idle``
+       against the model, which pass. In the pin monitor build the gap leaves every bank clock and clock
+       gate still, and each channel's access and read registers take one edge per run and per read of
+       their bank. A copy of the RTL without ``drain_busy_soon`` in the pair gate enables loses the read
+       and fails the first of them (no marker word within 20,000 ns).
    * - R76
      - minor
      - The test timing text gives ``scan_en`` 6,569 pins, a count from an early placement; the groups now

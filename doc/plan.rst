@@ -309,6 +309,12 @@ the banks' hold synchronizers see every edge around ``BIST_EN``. The testbench a
 access, bank request, channel gate enable or arriving read word falls in a cycle with its pair gate
 closed. An idle pair's clock wire down the strip then stays still.
 
+The pin monitor build of the testbench counts the output pulses of every gate cell. No gate may pulse
+while the chip idles, and after the march only the MBIST controller's gate and the two pair gates may
+pulse, because MBIST mode holds them open. For a single run that the sweep reads back, each channel's
+access registers take one edge for the run in U, which may write any bank, and one for each read of
+their own bank, and its read register one for each read.
+
 Resets
 ------
 
