@@ -681,7 +681,9 @@ clock gate.
        against the model, which pass. In the pin monitor build the gap leaves every bank clock and clock
        gate still, and each channel's access and read registers take one edge per run and per read of
        their bank. A copy of the RTL without ``drain_busy_soon`` in the pair gate enables loses the read
-       and fails the first of them (no marker word within 20,000 ns).
+       and fails the first of them (no marker word within 20,000 ns). With ``drain_busy`` in its place, a
+       cycle later, the word still comes out right, because the sweep's first bank request follows the
+       drain's start by several cycles, and only the pair-gate assertion fails.
    * - R76
      - minor
      - The test timing text gives ``scan_en`` 6,569 pins, a count from an early placement; the groups now

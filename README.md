@@ -55,7 +55,7 @@ Liberty views.
 | bench runs | all pass | 17 of 17 on the RTL; on both netlists of route-6 from four starts (24 of 24) | bench in CI (6d3490a); signoff-3, gatesim | met on RTL, netlists of route-6 |
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | coverage in CI (076c365) | met |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) with the SRAM pin monitor build; the design's own bench alone 28 of 30 and 15 of 20 | mutants in CI (076c365) | met |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316) | met |
 | logic cells | about 32,000 (ceiling 64,000) | 37,656 cells in all after synthesis, of them 8,296 buffers, `MERGE_ENTRIES` = 24 (place-14: 29,135 logic cells, 32,204 in all) | synthesis of route-9 (010e841); place-14 (6d3490a) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
