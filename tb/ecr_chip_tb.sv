@@ -459,6 +459,7 @@ module ecr_chip_tb;
     monitor_on = 1'b1;
     #83.3;
     clear_sram_ports();
+    clear_clock_gates();
     rst_n = 1'b1;
     repeat (24)
       @(posedge clk);
@@ -518,6 +519,75 @@ module ecr_chip_tb;
     end
     foreach (errors[i])
       fail($sformatf("%s: %s", window, errors[i]));
+  endfunction
+
+  // Clock gate activity in the same build
+  // While the chip idles every root gate must be still. MBIST mode keeps the controller's gate and both pair
+  // gates open for as long as it lasts, so after the march only those three may pulse.
+  function automatic void check_clock_gates_still(string window, bit mbist);
+    int pulsed;
+    if (!sram_pins)
+      return;
+    if (clock_gates.size() == 0) begin
+      fail($sformatf("%s: no clock gate has a monitor", window));
+      return;
+    end
+    pulsed = 0;
+    foreach (clock_gates[name]) begin
+      if (mbist && (name == "u_core.u_mbist.u_control_clock_gate" || name == "u_core.u_sorter.u_gate_dir_north"
+                    || name == "u_core.u_sorter.u_gate_dir_south"))
+        continue;
+      if (clock_gates[name].pulses != 0) begin
+        fail($sformatf("%s: clock gate %s pulsed %0d times", window, name, clock_gates[name].pulses));
+        pulsed++;
+      end
+    end
+    $display("%0t %s: %0d of %0d clock gates pulsed", $time, window, pulsed, clock_gates.size());
+  endfunction
+
+  // A channel's access registers take one edge for each run in the update stage, which may write any bank,
+  // and one for each read of their own bank. Its read register takes one for each read. The counts hold
+  // exactly for a pattern that only its sweep reads, since no read then waits behind a write.
+  function automatic void check_channel_clocks(string name, bit [63:0] words [$]);
+    int    runs;
+    int    reads [SLOTS];
+    int    stored [int];
+    int    row;
+    int    bank;
+    string access_gate;
+    string read_gate;
+    if (!sram_pins)
+      return;
+    runs = 0;
+    foreach (words[i]) begin
+      if (word_is_marker(words[i]))
+        continue;
+      runs++;
+      if (word_spilled(words[i]))
+        continue;
+      row = word_row(words[i]);
+      if (!stored.exists(row))
+        stored[row] = 0;
+      bank = (row + stored[row]) % SLOTS;
+      reads[bank]++;
+      stored[row]++;
+    end
+    $display("%0t %s: %0d runs, reads by bank %0d %0d %0d %0d %0d %0d %0d %0d", $time, name, runs, reads[0],
+             reads[1], reads[2], reads[3], reads[4], reads[5], reads[6], reads[7]);
+    for (int k = 0; k < SLOTS; k++) begin
+      access_gate = $sformatf("u_core.u_sorter.g_bank[%0d].u_channel.u_gate_access", k);
+      read_gate = $sformatf("u_core.u_sorter.g_bank[%0d].u_channel.u_gate_read", k);
+      if (!clock_gates.exists(access_gate) || !clock_gates.exists(read_gate)) begin
+        fail($sformatf("%s: bank %0d's channel gates have no monitor", name, k));
+        continue;
+      end
+      if (clock_gates[access_gate].pulses != runs + reads[k])
+        fail($sformatf("%s: bank %0d's access registers took %0d edges for %0d runs and %0d reads", name, k,
+                       clock_gates[access_gate].pulses, runs, reads[k]));
+      if (clock_gates[read_gate].pulses != reads[k])
+        fail($sformatf("%s: bank %0d's read register took %0d edges for %0d reads", name, k,
+                       clock_gates[read_gate].pulses, reads[k]));
+    end
   endfunction
 
   // Stimulus helpers
