@@ -1,6 +1,7 @@
 # Bank channel logic into the channels, in front of each bank's pins
 
 source [file join $::env(FLOW_DIR) setup.tcl]
+source [file join $::env(FLOW_DIR) spread_columns.tcl]
 
 # Each bank's channel logic (access and read registers) must sit within
 # reach of the macro pins, because the read path has only about 1.3 ns after
@@ -250,29 +251,8 @@ foreach bank $banks {
   set near [expr {min($band_far, $strip_far)}]
   set far [expr {max($band_far, $strip_far)}]
   ecr_fence bank${index}_channel $llx [expr {$near - $tolerance}] $urx [expr {$far + $tolerance}] $rear_cells
-  set rear_area [tcl::mathop::+ {*}[lmap entry $rear {lindex $entry 3}]]
-  set columns [expr {max(1, int(round(($urx - $llx) / 25.0)))}]
-  set column_width [expr {($urx - $llx) / $columns}]
-  set slices {}
-  set sum 0.0
-  foreach entry [lsort -integer -index 1 $rear] {
-    set size [lindex $entry 3]
-    dict lappend slices [expr {min($columns - 1, int(($sum + $size / 2.0) * $columns / $rear_area))}] $entry
-    set sum [expr {$sum + $size}]
-  }
-  dict for {column slice} $slices {
-    set x [expr {$llx + ($column + 0.5) * $column_width}]
-    set slice_area [tcl::mathop::+ {*}[lmap entry $slice {lindex $entry 3}]]
-    set sum 0.0
-    foreach entry [lsort -real -index 2 $slice] {
-      lassign $entry cell - - size
-      set master [$cell getMaster]
-      set depth [expr {($sum + $size / 2.0) / $slice_area * ($far - $near)}]
-      set y [expr {$step < 0 ? $band_far - $depth : $band_far + $depth}]
-      $cell setLocation [expr {[ecr_dbu $x] - [$master getWidth] / 2}] [expr {[ecr_dbu $y] - [$master getHeight] / 2}]
-      set sum [expr {$sum + $size}]
-    }
-  }
+  set span [expr {$far - $near}]
+  ecr_spread_columns $rear $llx $urx $band_far [expr {$step < 0 ? -$span : $span}]
   utl::info FLW 40 "Bank $index: [llength $band_cells] cells in the [format %.1f [expr {$band_rows * $row_height}]] um band,\
     [llength $rear_cells] behind it, strip [format %.1f [expr {$strip_rows * $row_height}]] um deep"
 }

@@ -1,6 +1,7 @@
 # Per-pair copies and gates at the mouth of each strip pair's channel
 
 source [file join $::env(FLOW_DIR) setup.tcl]
+source [file join $::env(FLOW_DIR) spread_columns.tcl]
 
 # Stage B's write copies, the second read stage and the MBIST pair stages
 # drive or read the four channels of one strip pair. Global placement pulls
@@ -67,37 +68,17 @@ foreach {side first} {north 0 south 4} {
   set centre [expr {($channel_lly + $channel_ury) / 2.0}]
   set lly [expr {max($pair_lly, min($pair_ury - $height, $centre - $height / 2.0))}]
   set ury [expr {$lly + $height}]
-  set found [lmap cell $cells {list $cell {*}[$cell getLocation]}]
+  set entries [lmap cell $cells {
+    set master [$cell getMaster]
+    list $cell {*}[$cell getLocation] [expr {[ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
+  }]
   lassign [ecr_fence ${side}_mouth $llx $lly $urx $ury $cells] llx lly urx ury
 
   # Even spread over the box
-  # The fence clamps every cell that global placement left in the channel
-  # onto the box's west edge, and legalization then packs them solid there
-  # (39 flops in one 50 um bin of route-8's north mouth). So the cells are
-  # dealt out in their order instead, by area into columns of about 25 um
-  # by x, and within a column by area along y.
-  set columns [expr {max(1, int(round(($urx - $llx) / 25.0)))}]
-  set column_width [expr {($urx - $llx) / $columns}]
-  set slices {}
-  set sum 0.0
-  foreach entry [lsort -integer -index 1 $found] {
-    set master [[lindex $entry 0] getMaster]
-    set size [expr {[ecr_microns [$master getWidth]] * [ecr_microns [$master getHeight]]}]
-    dict lappend slices [expr {min($columns - 1, int(($sum + $size / 2.0) * $columns / $area))}] [list {*}$entry $size]
-    set sum [expr {$sum + $size}]
-  }
-  dict for {column slice} $slices {
-    set x [expr {$llx + ($column + 0.5) * $column_width}]
-    set slice_area [tcl::mathop::+ {*}[lmap entry $slice {lindex $entry 3}]]
-    set sum 0.0
-    foreach entry [lsort -integer -index 2 $slice] {
-      lassign $entry cell - - size
-      set master [$cell getMaster]
-      set y [expr {$lly + ($sum + $size / 2.0) / $slice_area * ($ury - $lly)}]
-      $cell setLocation [expr {[ecr_dbu $x] - [$master getWidth] / 2}] [expr {[ecr_dbu $y] - [$master getHeight] / 2}]
-      set sum [expr {$sum + $size}]
-    }
-  }
+  # The fence would clamp every cell that global placement left in the
+  # channel onto the box's west edge (39 flops in one 50 um bin of route-8's
+  # north mouth), so the cells are dealt out in their placed order instead.
+  ecr_spread_columns $entries $llx $urx $lly [expr {$ury - $lly}]
   utl::info FLW 72 "$side pair: [llength $cells] cells at the mouth, x [format %.1f $llx] to [format %.1f $urx],\
     y [format %.1f $lly] to [format %.1f $ury]"
 }

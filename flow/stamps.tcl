@@ -27,7 +27,7 @@ set stages {
   place_io {3_1_place_gp_skip_io.odb 3_2_place_iop.odb} {}
   global_place {3_3_place_gp.odb}
         {flow/global_place_post.tcl flow/pair_mouths.tcl flow/clock_hub.tcl flow/egress_divider.tcl
-         flow/bank_channels.tcl flow/scan_stitch.tcl}
+         flow/bank_channels.tcl flow/spread_columns.tcl flow/scan_stitch.tcl}
   resize {3_4_place_resized.odb} {flow/resize_pre.tcl}
   detail_place {3_5_place_dp.odb 3_place.odb 3_place.sdc} {flow/place_repair.tcl}
   cts {4_cts.odb}
