@@ -50,8 +50,11 @@ utl::redirectFileEnd
 
 # Repair
 # Only the nets that the repair and legalization touch are routed again.
-# Hold cells go beside their loads and repair_design follows, so that no
-# hold cell is left driving a long wire.
+# repair_design follows hold repair, so that no hold cell is left driving a
+# long wire. Hold cells stay where repair_timing put them unless
+# HOLD_CELLS_TO_LOADS is 1: moved onto their loads, they drive less wire than
+# repair_timing timed them with, and one capture session on route-9 ended at
+# -0.34 ns of hold with the move against -0.12 ns without.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 source [file join $::env(FLOW_DIR) hold_sinks.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
@@ -80,8 +83,12 @@ if {$kind eq "antenna"} {
     foreach inst [[ord::get_db_block] getInsts] {
       dict set names_before [$inst getName] 1
     }
+    source [file join $::env(FLOW_DIR) hold_guard.tcl]
+    ecr_hold_guard grt $mode
     repair_timing_helper -hold
-    ecr_hold_cells_to_sinks $names_before
+    if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
+      ecr_hold_cells_to_sinks $names_before
+    }
     repair_design_helper
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -1,0 +1,51 @@
+# Setup slack of one mode at the slow corner, by pin, for the hold sessions' guard
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(SIGNOFF_MODE)
+set stage $::env(SETUP_TABLE_STAGE)
+read_db $::env(RESULTS_DIR)/[dict get {grt 5_1_grt.odb eco 6_eco.odb} $stage]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECR_SDC_FILE)
+source [file join $::env(FLOW_DIR) corner_rc.tcl]
+ecr_corner_rc
+set_propagated_clock [all_clocks]
+
+# Parasitics as the hold sessions of the stage read them
+if {$stage eq "grt"} {
+  source [file join $::env(FLOW_DIR) route_layers.tcl]
+  estimate_parasitics -global_routing
+} else {
+  read_spef -corner $::env(CORNERS) $::env(RESULTS_DIR)/6_final_$::env(CORNERS).spef
+}
+
+# Endpoints and cell outputs with less than 3 ns, four hold cells' worth.
+# Pins of the clock network stay out: a hold false path through one moved the
+# latency of the forwarded eg_clk and opened a 1.9 ns hold miss on eg_data.
+set bound 3.0
+set lines {}
+foreach pin [sta::endpoints] {
+  if {[sta::is_clock $pin]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < $bound} {
+    lappend lines [format "end %s %.4f" [get_full_name $pin] $slack]
+  }
+}
+set ends [llength $lines]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  if {[sta::is_clock $pin]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < $bound} {
+    lappend lines [format "out %s %.4f" [get_full_name $pin] $slack]
+  }
+}
+set handle [open $::env(REPORTS_DIR)/setup_table_${stage}_$mode.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts "Setup table, $mode mode, slow corner: [sta::format_time [sta::worst_slack_cmd max] 3] ns worst,\
+  $ends endpoints and [expr {[llength $lines] - $ends}] cell outputs under $bound ns"
