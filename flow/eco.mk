@@ -1,68 +1,96 @@
 # ECO, GDS and sign-off on the routed database of FLOW_VARIANT
 
 # Timing ECO on the routed and extracted database, in a flow variant of its
-# own. Each mode is repaired in a session of its own on the extracted
-# parasitics, in the order of the global route sessions
-# (flow/eco_repair_mode.tcl); then only the nets whose pins changed or moved
-# are routed again, globally (flow/eco_route.tcl) and in detail in a new
-# session (flow/eco_droute.tcl), and the variant extracts the result. Hold
-# sessions move their hold cells beside their loads and run repair_design
-# after them, as at global route.
+# own, in the order of the global route: setup in each mode, then hold in
+# every mode at each corner, each in a session of its own on the extracted
+# parasitics (flow/eco_repair_mode.tcl). Each mode's setup is timed first
+# (flow/setup_table.tcl), and every hold session keeps the setup guard of all
+# four modes (flow/hold_guard.tcl). Then only the nets whose pins changed or
+# moved are routed again, globally (flow/eco_route.tcl) and in detail in a new
+# session (flow/eco_droute.tcl), the variant extracts the result, and every
+# mode is timed at each corner alone (6_eco_after_ROUND.rpt). Where that shows
+# a hold miss, the hold sessions, the route and the timing run again, at most
+# twice more, so the ECO always ends on a route and its timing.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-# Every mode is timed at each corner alone on the extraction first
-# (6_eco_before.rpt, flow/eco_slack.tcl), for the run record.
 # Sign-off reads its one extraction with the capacitance unit scaled by
 # corner (*C_UNIT 1.12 PF slow, 0.88 PF fast), as flow/corner_rc.tcl scales
 # the estimates. The ECO reads the flow's extraction scaled the same way.
 ECO_SPEF_SCALES = slow:1.12 fast:0.88
-
-ECO_STEPS = func:prepare:slow func:setup:slow mbist:setup:slow capture:setup:slow func:hold:slow_fast \
-	mbist:hold:slow_fast shift:hold:slow_fast capture:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
-	func:setup:slow capture:setup:slow
+ECO_SETUP_STEPS = func:setup:slow mbist:setup:slow capture:setup:slow
+ECO_HOLD_STEPS = func:hold:slow mbist:hold:slow shift:hold:slow capture:hold:slow \
+	func:hold:fast mbist:hold:fast shift:hold:fast capture:hold:fast
+ECO_ROUNDS = 3
 
 eco: finish
 	$(STAGE_TIME) eco $(MAKE) $(ECO_RESULTS)/6_final.odb
 	$(STAMPS) record $(ECO_RESULTS) eco
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+# Corner copies of the variant's extraction, then every mode timed at each
+# corner into the report named by the argument
+define eco_time
 	for entry in $(ECO_SPEF_SCALES); do \
 		set -- $$(echo $$entry | tr : ' '); \
 		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$$2' PF/' $(ECO_RESULTS)/6_final.spef > $(ECO_RESULTS)/6_final_$$1.spef; \
 		head -40 $(ECO_RESULTS)/6_final_$$1.spef | grep -qx "\*C_UNIT $$2 PF" || \
 			{ echo "ECO: 6_final.spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
-	done
-	mkdir -p $(ECO_REPORTS)
-	rm -f $(ECO_REPORTS)/6_eco_before.rpt
+	done; \
+	rm -f $(ECO_REPORTS)/$(1).rpt; \
 	for mode in $(GATE_MODES); do \
 		for corner in slow fast; do \
 			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl CORNERS=$$corner SIGNOFF_MODE=$$mode \
-				RUN_LOG_NAME_STEM=6_eco_before_$${mode}_$$corner || exit 1; \
+				ECO_SLACK_REPORT=$(1) RUN_LOG_NAME_STEM=$(1)_$${mode}_$$corner || exit 1; \
 		done; \
 	done
-	step=1; for entry in $(ECO_STEPS); do \
-		set -- $$(echo $$entry | tr : ' '); \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
-			RUN_LOG_NAME_STEM=6_eco_$${step}_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
-			REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
+endef
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt $(ECO_REPORTS)/6_eco_after_*.rpt
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(call eco_time,6_eco_before)
+	round=1; step=1; while :; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS=slow \
+			RUN_LOG_NAME_STEM=6_eco_$${step}_func_prepare_slow SIGNOFF_MODE=func \
+			REPAIR_KIND=prepare REPAIR_STEP=$$step || exit 1; \
 		step=$$((step + 1)); \
+		steps="$(ECO_HOLD_STEPS)"; \
+		if [ $$round = 1 ]; then steps="$(ECO_SETUP_STEPS) $$steps"; fi; \
+		tables=0; for entry in $$steps; do \
+			set -- $$(echo $$entry | tr : ' '); \
+			if [ $$2 != setup ] && [ $$tables = 0 ]; then \
+				for mode in $(GATE_MODES); do \
+					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl CORNERS=slow SIGNOFF_MODE=$$mode \
+						SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$${step}_table_$${mode}_slow || exit 1; \
+					step=$$((step + 1)); \
+				done; \
+				tables=1; \
+			fi; \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
+				RUN_LOG_NAME_STEM=6_eco_$${step}_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
+				REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
+			step=$$((step + 1)); \
+		done; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round || exit 1; \
+		if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
+			if [ $$round = 1 ]; then \
+				cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc \
+					$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
+				touch $@; \
+			fi; \
+			break; \
+		fi; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl RUN_LOG_NAME_STEM=6_eco_droute_$$round || exit 1; \
+		$(ECO_ORFS) do-finish || exit 1; \
+		$(call eco_time,6_eco_after_$${round}); \
+		awk 'NF == 6 && $$5 + 0 < 0 { miss = 1 } END { exit !miss }' $(ECO_REPORTS)/6_eco_after_$$round.rpt || break; \
+		if [ $$round = $(ECO_ROUNDS) ]; then break; fi; \
+		round=$$((round + 1)); \
 	done
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
-	if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
-		cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc \
-			$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
-		touch $@; \
-	else \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl RUN_LOG_NAME_STEM=6_eco_droute && \
-		$(ECO_ORFS) do-finish; \
-	fi
 
 # The flow's GDS of the ECO database, then the kit's seal ring and metal fill
 # and the project's Activ, GatPoly and Metal1 fill (flow/density_fill.py). The

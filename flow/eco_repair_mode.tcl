@@ -62,8 +62,9 @@ utl::redirectFileEnd
 # ended here. A timing repair that came first then stopped with RSZ-0074 on
 # a net whose routes the router could not rebuild, while one after
 # repair_design ran through, so every session starts with repair_design.
-# Hold cells then go beside their loads, and repair_design runs again, so
-# that no hold cell is left driving a long wire.
+# repair_design runs again after hold repair, so that no hold cell is left
+# driving a long wire. Hold cells stay where repair_timing put them unless
+# HOLD_CELLS_TO_LOADS is 1, as at global route (flow/grt_repair_mode.tcl).
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 source [file join $::env(FLOW_DIR) hold_sinks.tcl]
 set cells_before [llength [[ord::get_db_block] getInsts]]
@@ -76,8 +77,12 @@ if {$kind eq "setup"} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set names_before [$inst getName] 1
   }
+  source [file join $::env(FLOW_DIR) hold_guard.tcl]
+  ecr_hold_guard eco $mode
   repair_timing_helper -hold
-  ecr_hold_cells_to_sinks $names_before
+  if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
+    ecr_hold_cells_to_sinks $names_before
+  }
   repair_design_helper
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

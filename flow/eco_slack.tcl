@@ -1,4 +1,4 @@
-# Worst slack of one mode at one corner on the flow's extraction, before the ECO repairs it
+# Worst slack of one mode at one corner on an extraction, before the ECO and after each of its routes
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,6 +13,6 @@ set line [format "%-8s %-6s %9s %11s %9s %11s" $::env(SIGNOFF_MODE) $::env(CORNE
   [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
   [sta::format_time [sta::worst_slack_cmd min] 3] [sta::format_time [sta::total_negative_slack_cmd min] 3]]
 puts $line
-set handle [open $::env(REPORTS_DIR)/6_eco_before.rpt a]
+set handle [open $::env(REPORTS_DIR)/$::env(ECO_SLACK_REPORT).rpt a]
 puts $handle $line
 close $handle

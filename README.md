@@ -108,7 +108,7 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, routing, extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
-| `make eco`, `make gds` | the timing ECO mode by mode on the extracted database, routing only the nets it changed, then the GDS with seal ring and fill |
+| `make eco`, `make gds` | the timing ECO on the extracted database (setup by mode, then hold by mode and corner), routing only the nets it changed and timing every mode again, with up to two more hold rounds while hold misses remain; then the GDS with seal ring and fill |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the project's checks, reports and views (hours, outside CI) |
 | `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
 | `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route, by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
