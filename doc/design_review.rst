@@ -643,9 +643,12 @@ clock gate.
      - moderate
      - The band holds only the 64 read registers, so the other 9,300 to 10,200 um2 of channel cells fill
        the 26.7 um behind it at 45 to 49%, not 30%, and a bin of 50 um over band and rear averages them.
-     - Open. The rear strip is checked over bins of 50 um at most 50% (44 to 48% on the trial placement);
-       whether it routes is shown by detailed routing, not derived.
-     - Detailed routing's rounds and violations per region on the trial, and ``make check-floorplan``.
+     - Closed with no change to the placement scripts. The rear strip is checked over bins of 50 um at
+       most 50%, and route-9's placement reads 44.1 to 44.3% with bins up to 49.2%. Whether it routes was
+       left to detailed routing, and route-9's left no violation over the bank channels from round 5 on
+       (87 of the last 89 lay in one square of the east column).
+     - ``make check-floorplan`` on route-9's placement and its detailed routing rounds
+       (``runs/route-9.rst``).
    * - R72
      - minor
      - Band bins of 10 x 10 um would read a single flop of 12 um at 37.8%, over the 35% limit.

@@ -919,3 +919,119 @@ routing fell from route-8's 1 h 54 min for the first pass to 1 h 2 min, and its 
 restarted at 4,712 violations instead of 16,782, but with both antenna rounds it took 1 h 28 min against
 the 45-minute bar, and two nets stay over the antenna ratio. Its first three rounds, 38 minutes with
 violations over the whole die, are where the time goes now.
+
+Changes after route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+Trial route-9 met setup on its global route but stopped at the route gate on hold, and its routed
+extraction put the channels' BIST compare 1.24 ns behind its clock's mean. The changes below were each
+judged on copies of route-9's databases in a build folder of their own at two threads. Where a figure
+says "gate", it is the route gate's table (every mode at each corner alone, sign-off RC).
+
+Hold repair at global route runs after the last setup and antenna sessions, so that no later full route
+of the clock nets can undo it. A hold session loads one mode and, as sign-off does, one corner.
+repair_timing's setup guard then sees only that mode, and in a fast session only the fast corner, so
+each mode's setup is timed first at the slow corner and written as a table of endpoints and cell
+outputs with less than 3 ns (``flow/setup_table.tcl``). Each hold session reads the four tables and takes
+each pin's worst slack over the modes. One ``sg13g2_dlygate4sd3_1``, the only cell the repair inserts,
+adds about 0.29 ns at the fast corner and costs about 0.75 ns at the slow one, so an endpoint whose hold
+miss needs n cells is left out of the session when its four-mode setup slack is below n times 0.75 ns,
+and a cell output is left out when its slack is below 0.75 ns (``flow/hold_guard.tcl``). Left out means
+a ``set_false_path -hold`` in that session only, a repair setting that no constraint file carries, so
+sign-off and the gate still time those paths. For example, a hold cell on ``clk_div2`` logic passes the
+functional mode's 17.392 ns of setup and, in a trial on route-9's global route, took capture's +0.134 ns
+to about -0.37 ns. With the tables the functional session sees capture's slack on those pins. Pins of
+the clock network stay out of the tables, because a hold false path through one moves the latency of
+the forwarded ``eg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in route-9
+     - Where
+   * - Hold last at global route: setup tables of the four modes after the antenna session, then one
+       hold session for each mode at each corner alone with the four-mode guard, then the gate
+     - On route-9 the func hold session left the BIST compare at +0.05 ns and a later setup session's
+       full route took it to -0.197 ns. Four hold sessions with both corners appended to route-9's
+       global route (no guard, hold cells moved onto their loads) took setup to -0.338 ns.
+     - ``flow/backend.mk``, ``flow/grt_repair_mode.tcl``, ``flow/setup_table.tcl``,
+       ``flow/hold_guard.tcl``
+   * - Hold cells left where the repair places them, and repair_design after every hold session
+     - On route-9's global route one capture session ended at -0.34 ns of hold with the move onto the
+       loads and -0.12 ns without it. A moved cell drives less wire than the repair timed it with, and
+       the sessions that moved their hold cells also moved tree cells out of place (below).
+     - ``flow/grt_repair_mode.tcl``, ``flow/eco_repair_mode.tcl`` (``HOLD_CELLS_TO_LOADS=1`` keeps the
+       move)
+   * - Every cell that drives a clock net made FIRM at the end of the tree stage
+     - 605 of the 2,784 clock cells of ``4_cts.odb`` had moved by ``5_1_grt.odb``, 124 of them by more
+       than 100 um (109 of those on the bank and channel clocks) and up to 299 um. Bank 7's compare sat
+       0.09 ns from its launching stage on the tree and 0.68 ns behind it on the global route (placement
+       estimates, ``make clock-report``), in line with the -0.197 ns hold miss and the 1.24 ns routed
+       distance.
+     - ``flow/cts_hold_cells.tcl``, ``flow/cts_repair.tcl`` (step ``firm``), ``flow/backend.mk``
+   * - The ECO in the same order: setup, then hold for each mode at each corner with the four-mode
+       guard, the route of every changed net, extraction and every mode timed at each corner, and up to
+       two more rounds of hold, route and timing while hold misses remain
+     - The ECO repaired hold before a last setup pass in func and capture, which can take hold cells'
+       margin back, and it ended on its route without timing the result.
+     - ``flow/eco.mk``, ``flow/eco_repair_mode.tcl``, ``flow/eco_slack.tcl``
+   * - The column spreading of the channel strips and the pair mouths in one proc
+     - The duplicate check found the same loop in both files. The hook after global placement, run on
+       route-9's ``3_2_place_iop.odb`` before and after, gives the same place and fence for all 36,441
+       instances.
+     - ``flow/spread_columns.tcl``, ``flow/bank_channels.tcl``, ``flow/pair_mouths.tcl``
+
+The hold sessions were judged on copies of route-9's final global route (``5_1_grt.odb``, after its
+antenna session), followed by the gate. Route-9's own gate is the first column. The second is the hold
+sessions with both corners loaded and the divided clock's two fast sessions, with the guard and without
+the move onto the loads. The third is the order above, one corner a session:
+
+=========================  ================  ================  ================
+gate figure (ns)           route-9           both corners      one corner
+=========================  ================  ================  ================
+func setup, slow           +0.134            +0.262            +0.212
+func hold, slow            -0.197            +0.026            +0.212
+func hold, fast            -0.042            -0.007            -0.007
+mbist setup, slow          +0.134            +0.262            +0.212
+mbist hold, slow / fast    -0.197 / -0.042   +0.026 / -0.007   +0.212 / -0.007
+shift hold, slow / fast    -0.197 / -0.042   +0.026 / +0.015   +0.212 / +0.064
+capture setup, slow        +0.134            -0.212            -0.010
+capture hold, slow         -0.197            -0.081            +0.212
+capture hold, fast         -0.146            -0.221            -0.000
+=========================  ================  ================  ================
+
+With one corner a session, hold is met everywhere but on ``eg_data[13]`` at its output pad (-0.007 ns in
+func and mbist at the fast corner, as on route-9, where repair_timing inserts no cell), and capture setup
+ends at -0.010 ns, inside the gate's 0.1 ns. Func setup ends at +0.212 ns against route-9's +0.134 ns.
+With both corners loaded
+the capture session ended at -0.127 ns in its own timing and the gate read -0.221 ns at the fast corner,
+and a hold cell of 0.656 ns on ``u_pipeline.u_word[53]``, whose fanout also feeds the enable of
+``u_output.u_gate_counter``, took capture setup to -0.212 ns. The guard now leaves out every cell
+output under 0.75 ns in every mode, 3,359 of them on this route, so such a cell is kept off. A first
+version of the tables kept pins of the clock network, and a hold false path through one moved the
+latency of the forwarded ``eg_clk``, so the divided clock's session saw -1.93 ns on ``eg_data`` and put
+7 ns of delay cells on the ``clk_div2`` path into the read order (func setup -5.26 ns).
+
+A hold margin of 0.22 ns, what route-9's fast corner lost between the global route and the routed
+extraction on the worst of 15 endpoints, was tried in the functional session with both corners. It found
+4,794 endpoints under the margin against 7 at 0.05 ns, and the session was stopped before its end, so its
+setup cost is not known. The sessions keep 0.05 ns until that cost is measured.
+
+The BIST compare against its launching stage (compare less stage, worst of the eight banks, capture mode,
+``make clock-report`` with placement estimates):
+
+=============================================  ===========  ===========
+database                                       slow (ns)    fast (ns)
+=============================================  ===========  ===========
+route-9 ``4_cts.odb``                          +0.090       +0.041
+route-9 ``5_1_grt.odb``                        +0.675       +0.215
+route-9 ``5_1_grt.odb``, tree cells put back
+and held, then legalized                       +0.231       +0.100
+=============================================  ===========  ===========
+
+The last row is the global route with every tree cell returned to its ``4_cts.odb`` place and made FIRM
+before legalization, which is what the tree's last step now keeps. Registers more than 0.4 ns from their
+clock's mean at the slow corner fall from 98 to 58 on that copy. No new tree was built at two threads, so
+the tree stage with the ``firm`` step has not run, and the routed distance is not measured.
