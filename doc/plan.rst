@@ -1004,7 +1004,8 @@ capture hold, fast         -0.146            -0.221            -0.000
 
 With one corner a session, hold is met everywhere but on ``eg_data[13]`` at its output pad (-0.007 ns in
 func and mbist at the fast corner, as on route-9, where repair_timing inserts no cell), and capture setup
-ends at -0.010 ns, inside the gate's 0.1 ns. Func setup ends at +0.212 ns against route-9's +0.134 ns.
+ends at -0.010 ns, inside the gate's 0.1 ns, on the drain's clear of the full bitmap (group 3 into group
+1), a path with no hold cell on it. Func setup ends at +0.212 ns against route-9's +0.134 ns.
 With both corners loaded
 the capture session ended at -0.127 ns in its own timing and the gate read -0.221 ns at the fast corner,
 and a hold cell of 0.656 ns on ``u_pipeline.u_word[53]``, whose fanout also feeds the enable of
