@@ -11,6 +11,13 @@ proc ecr_corner_rc {{corners {}}} {
     set corners $::env(CORNERS)
   }
   set scale_of {slow 1.12 typ 1.0 fast 0.88}
+
+  # Metal5 carries the bank crossbar at full pitch, and on route-9 the flow's
+  # extraction gave 2.6 times the platform's capacitance there (0.22 against
+  # 0.086 fF/um nominal, fitted over 12,974 routed nets), while Metal2 to
+  # Metal4 came within 20% of theirs. The long stage B and channel address
+  # nets run on Metal5, so their estimate was up to 2.5 ns optimistic.
+  set layer_factor {Metal5 2.6}
   set file [open $::env(PLATFORM_DIR)/setRC.tcl]
   set lines [split [read $file] \n]
   close $file
@@ -22,7 +29,8 @@ proc ecr_corner_rc {{corners {}}} {
     set count 0
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-        set_layer_rc -corner $name -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        set factor [expr {[dict exists $layer_factor $layer] ? [dict get $layer_factor $layer] : 1.0}]
+        set_layer_rc -corner $name -layer $layer -resistance $r -capacitance [expr {$c * $scale * $factor}]
         incr count
       } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via r]} {
         set_layer_rc -corner $name -via $via -resistance $r
@@ -35,6 +43,7 @@ proc ecr_corner_rc {{corners {}}} {
     if {$count != 13} {
       error "read $count of the platform's 13 RC settings"
     }
+
     puts "Corner $name: layer and wire capacitance scaled by $scale"
   }
 }
