@@ -44,6 +44,10 @@ proc ecr_corner_rc {{corners {}}} {
       error "read $count of the platform's 13 RC settings"
     }
 
+    # The platform's file stops at Metal5. TopMetal1 takes the tech LEF's
+    # values (0.021 ohm per square, 5.64e-6 pF/um2 and 5.08e-5 pF/um of edge)
+    # over its 1.64 um width.
+    set_layer_rc -corner $name -layer TopMetal1 -resistance 1.2805e-05 -capacitance [expr {1.1085e-04 * $scale}]
     puts "Corner $name: layer and wire capacitance scaled by $scale"
   }
 }
