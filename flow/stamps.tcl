@@ -34,7 +34,7 @@ set stages {
         {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
          flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_unchain.tcl flow/cts_skew.tcl flow/cts_fanout.tcl
          flow/cts_taps.tcl flow/divided_hold.tcl flow/clock_groups.tcl flow/corner_rc.tcl
-         flow/cts_groups.tcl}
+         flow/cts_groups.tcl flow/cts_fences.tcl}
   grt {5_1_grt.odb} {flow/route_layers.tcl flow/grt_pre.tcl flow/grt_repair.tcl
          flow/grt_repair_mode.tcl flow/hold_sinks.tcl flow/grt_gate.tcl flow/route_gate.tcl flow/divided_hold.tcl
          flow/antenna_diodes.tcl}
