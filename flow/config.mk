@@ -73,5 +73,8 @@ export DPO_MAX_DISPLACEMENT = 1 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers
+# TopMetal1 carries signals too, vertically between the grid stripes, so
+# that nets between a channel and the central band can cross the SRAM
+# strips, where Metal1 to Metal4 are blocked.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal1

@@ -137,3 +137,4 @@ checks-fail-cases:
 	sh tests/cases/eco_route_unrouted.sh
 	sh tests/cases/test_clocks_mosi_data.sh
 	sh tests/cases/floorplan_dense_bank_band.sh
+	ECR_ODB=$(CHECKS_ODB) sh tests/cases/floorplan_routing_layer.sh

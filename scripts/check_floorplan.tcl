@@ -224,7 +224,7 @@ result [expr {[llength $west_half] == 0}] south_signals \
   [expr {[llength $west_half] ? "on the west half: [join $west_half {, }]" : "south signal pads on the east half"}]
 
 # Routing layers
-# Signals route on Metal2 to Metal5, and the supply grid uses Metal1 rails, the Metal5 straps over the
+# Signals route on Metal2 to TopMetal1, and the supply grid uses Metal1 rails, the Metal5 straps over the
 # SRAMs and the TopMetal1 and TopMetal2 ring and mesh.
 set settings {}
 set config [open $config_file]
@@ -234,7 +234,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {key wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+foreach {key wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER TopMetal1} {
   set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
   result [expr {$value eq $wanted}] [string tolower $key] "$value in $config_file ($wanted planned)"
 }
