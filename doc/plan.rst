@@ -458,9 +458,9 @@ lies beyond the core edge.
 No macro is rotated. The macros have their signal pins on the bottom edge and their supply pins on Metal4
 running north and south, so R0 and MX keep those pins under the horizontal Metal5 straps. A macro turned by
 90 degrees would put its supply pins parallel to the straps, and they would never connect. Signals route on
-Metal2 to Metal5, and the bank crossbar uses the channels and Metal5 above the banks. TopMetal1 and
-TopMetal2 carry the core ring and the grid, and each core supply pad feeds the ring through a wide TopMetal
-strap.
+Metal2 to TopMetal1, and the bank crossbar uses the channels and Metal5 above the banks. TopMetal1, which
+runs north and south, lets a net cross a strip between the grid stripes. TopMetal1 and TopMetal2 carry the
+core ring and the grid, and each core supply pad feeds the ring through a wide TopMetal strap.
 
 Sizes and margins
 -----------------
@@ -919,3 +919,340 @@ routing fell from route-8's 1 h 54 min for the first pass to 1 h 2 min, and its 
 restarted at 4,712 violations instead of 16,782, but with both antenna rounds it took 1 h 28 min against
 the 45-minute bar, and two nets stay over the antenna ratio. Its first three rounds, 38 minutes with
 violations over the whole die, are where the time goes now.
+
+Changes after route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+Trial route-9 met setup on its global route at sign-off's RC, but the flow's extraction of its detailed route,
+scaled as sign-off reads it, gave func setup -0.376 ns, 185 clock pins over 150 ps at the typical corner
+(worst 302 ps), and two nets over the antenna ratio, and the first three rounds of detailed routing took 38
+minutes at eight threads. The causes below were read from route-9's databases, and each change was tried on
+copies of them (trial route-9-tm1), not in a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Reason in route-9
+     - Where
+   * - Metal5 capacitance in every session's estimate 2.6 times the platform's
+     - Bank 4's address register read +2.091 ns on the global route and -0.376 ns extracted, with every
+       wire of its path routed as long and on the same layers as its guides. The extraction gives Metal5
+       0.221 fF/um, the platform's RC file 0.086.
+     - ``flow/corner_rc.tcl``
+   * - Clock buffers whose registers lie in one bank's fences or one mouth join that fence
+     - Every clock pin over 150 ps at the typical corner hung on a leaf of the odd banks' channel and BIST
+       clocks whose buffer sat in the free rows between the two channels of a pair, a median of 245 um
+       from its registers. Measured on the tree database only.
+     - ``flow/cts_fences.tcl``, ``flow/cts_build.tcl``
+   * - TopMetal1 tracks at 3.28 um, and TopMetal1's RC in the estimate
+     - The kit's TopMetal1 pitch (2.28 um) is below its own width and spacing (1.64 + 1.64 um), and the
+       platform's RC file has no TopMetal1 line, so a route on TopMetal1 would short on neighbouring
+       tracks and its wires would be timed as free.
+     - ``flow/make_tracks.tcl``, ``flow/corner_rc.tcl``
+   * - Signals on Metal2 to TopMetal1
+     - On route-9's netlist TopMetal1 took 43 mm of wire from nets that went round a strip, cut their
+       estimated stage delay from 1.61 to 1.36 ns at the median, and left detailed routing's first three
+       rounds within 4% of route-9's violations with 8 to 15% less processor time.
+     - ``flow/config.mk``, ``make check-floorplan``
+
+Long wires on weak gates
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The worst routed endpoint, bank 4's ``bank_addr[2]``, is fed by three 1x cells. Stage B's south read address
+register (``sg13g2_sdfrbpq_1``) at the south mouth drives an ``sg13g2_inv_1`` in the central band, the
+inverter reaches across the strip of banks 6 and 7 to one ``sg13g2_o21ai_1`` in each south channel, and bank
+4's o21ai_1 drives the register 465 um west along that channel. Each wire follows its guide:
+
+.. list-table:: The path into bank 4's ``bank_addr[2]`` on route-9 (slow corner, C x 1.12)
+   :header-rows: 1
+
+   * - Net
+     - Guide (um)
+     - Routed (um)
+     - Wire capacitance, estimate / extracted (fF)
+     - Stage delay, estimate / extracted (ns)
+   * - ``b_read_addr_south[2]``
+     - 1,433 (Metal4 511, Metal5 900)
+     - 1,426 (Metal4 508, Metal5 898)
+     - 188 / 332
+     - +0.63 at the inverter's input
+   * - ``_04691_`` (inverter output)
+     - 1,475 (Metal2 259, Metal3 698, Metal4 302, Metal5 216)
+     - 1,472 (Metal2 272, Metal3 736, Metal4 293, Metal5 171)
+     - 273 / 297
+     - 1.76 / 2.45
+   * - ``_00132_`` (o21ai_1 output)
+     - 483 (Metal5 461)
+     - 488 (Metal5 459)
+     - 50 / 117
+     - 1.38 / 2.34
+
+So there is no detour and no change of layer, and the fence and the channel's layer cut in
+``flow/route_layers.tcl`` play no part. What differs is the capacitance of Metal5. A fit of the extracted wire
+capacitance on the routed length per layer, over the 12,974 nets longer than 100 um, gives 0.145, 0.195, 0.143
+and 0.221 fF/um on Metal2 to Metal5 at nominal RC, against the platform's 0.169, 0.183, 0.166 and 0.086.
+Metal5 carries the bank crossbar at full pitch, so nearly every Metal5 wire has neighbours on both sides,
+while the platform's figure comes from designs with little Metal5. Nets with at least 80% of their length on
+Metal5 read 1.7 to 2.6 times their estimate (10th to 90th percentile, median 2.3).
+
+The weak gates turn the missing capacitance into delay. At a 2 ns input slew the o21ai_1 adds about 14 ps per
+fF, so the 67 fF that the estimate missed on ``_00132_`` cost 0.96 ns, and the inverter lost another 0.69 ns
+on its net. The drive is not the cause, though, and a limit per driver would not have helped: repair saw 2.1
+ns of slack on these endpoints and slews of 1.1 to 1.7 ns, inside Liberty's 2.5 ns, so nothing told it to act.
+Every session therefore scales the platform's Metal5 capacitance by 2.6, the fit rounded down. On sparse
+Metal5 wires the estimate becomes pessimistic by up to half, which costs some buffers and can show the route
+gate a miss that the routed layout would not have, as on the ingress enable below.
+
+On a copy of route-9's final global route (``5_1_grt.odb``, trial route-9-tm1), the func setup session of
+``GRT_REPAIR_STEPS`` (step 11, slow corner, 0.45 ns margin) was run again with the new scale. Before repair it
+reads -0.86 ns (route-9's own step 11: +0.03 ns). It inserted 86 buffers and resized 120 cells, and ended at
+-0.36 ns. Timed alone at the slow corner on each global route, the endpoints read:
+
+.. list-table:: Func setup slack (ns) at the slow corner, route-9's netlist
+   :header-rows: 1
+
+   * - Endpoint
+     - Extracted (route-9 routed)
+     - Estimate, platform RC (route-9)
+     - Estimate, Metal5 x 2.6, before the session
+     - Estimate, Metal5 x 2.6, after the session
+   * - bank 4 ``bank_addr[2]``
+     - -0.376
+     - +2.091
+     - -0.607
+     - +1.300
+   * - bank 4 ``bank_addr[1]``
+     - -0.330
+     - +2.105
+     - -0.415
+     - +2.136
+   * - bank 6 ``bank_addr[2]``
+     - +0.097
+     - +2.422
+     - -0.252
+     - +1.560
+   * - bank 7 ``A_MEN``
+     - -0.232
+     - +0.997
+     - +0.158
+     - +0.722
+   * - ``out_word[37]``
+     - -0.183
+     - +0.134
+     - -0.211
+     - +0.354
+   * - bank 5 ``bist_fail``
+     - -0.166
+     - +1.205
+     - +0.260
+     - +0.639
+
+Over the 40 worst routed func endpoints the estimate was 0.45 ns optimistic at the median (from 0.10 ns
+pessimistic to 2.47 ns optimistic), and with the scale it is 0.14 ns optimistic (from 1.37 ns pessimistic to
+0.60 ns optimistic). The pessimistic end is the ingress read side's clock gate enable, a net of 1,039 um, 795
+um of it on Metal5 on the west side away from the banks, where the estimate now reads 246 fF against 176 fF
+extracted; it reads -0.80 ns against +0.57 ns routed and is the session's worst endpoint after repair. The
+session also left 607 slew and 338 capacitance misses (route-9's step 11: 195 and 40), which the design
+session at the head of ``GRT_REPAIR_STEPS`` repairs in a full run but did not in this one. Whether the routed
+layout then meets func setup shows only in the next trial.
+
+TopMetal1 for signals
+^^^^^^^^^^^^^^^^^^^^^
+
+TopMetal1 runs vertically over the SRAM strips, where Metal1 to Metal4 are blocked, so opening it to signals
+could give the strip crossings and the long vertical nets a layer of their own. Trial route-9-tm1
+(``runs/route-9-tm1.rst``) routed route-9's final netlist with the flow's global route step, once with
+TopMetal1 open and once with Metal5 on top, and took the TopMetal1 route through three rounds of detailed
+routing. Before TopMetal1 could carry a signal two things had to change. The kit's track pitch of 2.28 um
+would put wires 0.64 um apart, below the layer's 1.64 um spacing, so the tracks are now 3.28 um apart, which
+leaves about nine tracks between two grid stripes. And the platform's RC file stops at Metal5, so TopMetal1
+takes the tech LEF's values, 0.0128 ohm and 0.111 fF per um, which lie between the kit's extraction rules for
+an isolated TopMetal1 wire and one with neighbours at the minimum spacing.
+
+.. list-table:: The first three rounds of detailed routing on route-9's netlist: route-9 at eight threads,
+   trial route-9-tm1 with TopMetal1 open at three
+   :header-rows: 1
+
+   * - Round
+     - Violations, route-9
+     - Processor time, route-9
+     - Violations, TopMetal1 open
+     - Processor time, TopMetal1 open
+   * - pin access
+     -
+     - 0:18:05
+     -
+     - 0:21:24
+   * - 0
+     - 37,950
+     - 1:40:51
+     - 39,427
+     - 1:25:28
+   * - 1
+     - 17,250
+     - 1:16:31
+     - 17,159
+     - 1:09:42
+   * - 2
+     - 16,008
+     - 1:14:03
+     - 15,919
+     - 1:07:48
+
+The router used TopMetal1 for 0.7% of the wire (43 mm on 208 nets), mostly on nets that went round a strip and
+now cross it, and the estimate of those nets improved a great deal: their stage delay fell from 1.61 to 1.36
+ns at the median, and by 0.8 ns or more on a tenth of them. Bank 4's address register, the worst routed
+endpoint of route-9, goes from -0.61 to +0.98 ns in the estimate. But Metal2 to Metal4 kept 96 to 98% of their
+demand, because the long nets that run along the channels and the east column (stage B's copies, the mouth
+read words, the MBIST outputs) stayed where the lower layers have room. Detailed routing therefore met the
+same Metal2 and Metal3 shorts as on route-9. Metal5 had twice route-9's shorts after round 0 (7,263 against
+3,519), which were gone by round 1 and were not traced.
+
+Through round 2 the TopMetal1 route is no harder to route than route-9's: its violations stay within 4% of
+route-9's in every round, each round takes 8 to 15% less processor time, and the antenna repair at global
+route had as much to do (472 violations and 79 diodes, against 441 and 83 on the Metal5 route of the same
+netlist). It will not by itself bring detailed routing under the 45-minute bar, since the time goes to Metal2
+and Metal3 shorts that TopMetal1 leaves where they are. Its gain is the delay of the nets that cross a strip,
+and that is worth having. Signals therefore route on Metal2 to TopMetal1 (``MAX_ROUTING_LAYER`` in
+``flow/config.mk``), and ``make check-floorplan`` checks that top layer, with a fail case on settings that
+stop at Metal5. The next trial shows what this trial could not: detailed routing from round 3 on, the antenna
+rounds after it, and the kit's DRC and sign-off's extraction on TopMetal1 signal wires.
+
+Clock-pin slew
+^^^^^^^^^^^^^^
+
+Sign-off judges clock-pin slew at the typical corner. On route-9's routed database with the flow's extraction
+(func), 185 of the 7,383 clock pins are over 150 ps there (worst 302 ps), and 2,676 at the slow corner (worst
+503 ps). Every one of the 185 hangs on one of 49 leaf nets in the channels of banks 1, 3, 5 and 7:
+
+.. list-table:: Leaves with clock pins over 150 ps at the typical corner, route-9 routed (flow's
+   extraction; slow corner at C x 1.12)
+   :header-rows: 1
+
+   * - Clock
+     - Driver
+     - Leaves
+     - Pins over
+     - Registers per leaf
+     - Driver to its registers' middle (um)
+     - Routed wire (um)
+     - Worst slew, typical (ps)
+     - Worst slew, slow (ps)
+   * - channel ``access_clk``
+     - ``sg13g2_buf_2``
+     - 15
+     - 69
+     - 3 to 5
+     - 213 (107 to 401)
+     - 261 to 580
+     - 152 to 302
+     - 252 to 503
+   * - channel ``read_clk``
+     - ``sg13g2_buf_2``
+     - 11
+     - 44
+     - 3 to 4
+     - 238 (107 to 294)
+     - 287 to 506
+     - 157 to 249
+     - 260 to 418
+   * - bank ``bist_clk``
+     - ``sg13g2_buf_2``
+     - 10
+     - 41
+     - 3 to 5
+     - 250 (183 to 313)
+     - 267 to 546
+     - 159 to 262
+     - 263 to 439
+   * - channel ``bist_clk``
+     - ``sg13g2_buf_2``
+     - 5
+     - 15
+     - 2 to 3
+     - 253 (147 to 363)
+     - 301 to 633
+     - 176 to 285
+     - 295 to 482
+   * - channel ``control_clk``
+     - ``sg13g2_buf_2``
+     - 5
+     - 10
+     - 1 to 2
+     - 190 (53 to 238)
+     - 369 to 546
+     - 191 to 268
+     - 322 to 458
+   * - ``bank_clk_north_regs``
+     - ``sg13g2_buf_2``
+     - 1
+     - 4
+     - 3
+     - 203
+     - 326
+     - 182
+     - 305
+   * - ``bank_clk_north``, ``bank_clk_south`` (leaf 5)
+     - ``sg13g2_buf_4``
+     - 2
+     - 2
+     - 4
+     - 355 and 469
+     - 680 and 681
+     - 235 and 246
+     - 395 and 412
+
+The registers of a leaf lie close together (71 um across at the median) in their bank's band or strip, but the
+leaf buffer does not: the fences are inclusive, so the legalizer moved every tree buffer out of them, and the
+buffers of a strip pair's channels ended up in the three free rows between the two channels, where they spread
+out along the row. The tree builder's dummy loads on these nets went the same way, up to 470 um from their
+buffer. The buffer sizing in ``flow/cts_balance.tcl`` ran before that legalization, with each buffer still at
+its registers, so it kept them at ``sg13g2_buf_2``. The wire itself is not the cause, and a wider spacing rule
+on these nets would only trim the symptom. Of the 425 clock buffers whose fenced registers lie in one bank or
+one mouth, 357 sit outside the fence, a median of 71 um from their registers.
+
+``flow/cts_fences.tcl`` now adds each such buffer, with the dummy loads on its net, to the fence of its
+registers (the bank's strip for a band or a strip, the mouth for a mouth) at the middle of those registers,
+just before the tree stage's legalization. The band keeps only the read registers and their gate. The tree
+stage itself was not run again: it takes about 35 minutes at three threads on route-9's placement, and the
+threads went to the TopMetal1 trial. Run on route-9's tree database (``4_cts.odb``) instead, the step brings
+852 buffers into a fence, legalization places every one of them (largest move 128 um), and at the slow corner
+with placement parasitics the 49 leaves' worst slew falls from 143 to 117 ps at the median (18 leaves over 150
+ps before, 9 after), with 1,897 clock pins over 150 ps instead of 2,078. That database had not yet been
+through the global route's repair sessions, whose legalization moved these buffers further (bank 5's
+``access_clk`` leaf buffer sat 257 um further west on the routed database), so the gain on the routed layout
+is expected to be larger. The next trial's ``make clock-report`` on its routed database shows whether the 49
+leaves come under 150 ps at the typical corner, and ``make check-floorplan`` whether the strips stay under
+their bin limit with the added buffers.
+
+Antenna nets left by route-9
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Neither net carries a diode on route-9's final database (R73). Both were under the ratio when the second
+antenna round started, since that round's 12 diodes went to six other nets, so each was pushed over it by the
+second round's own rerouting, with no round left to repair it. This is inferred from the diodes on the final
+netlist, because the rounds log counts, not names.
+
+``net10179`` is stage B's south write data bit 2, driven by ``wire10180`` (``sg13g2_buf_8``) in the south
+channel row at x = 1,998 um into the ``bank_wdata[2]`` registers of banks 4 to 7. Two of them lie at the west
+end of the channels (x = 885 um), so the net runs 1,202 um (Metal3 507 um, Metal5 609 um, Metal2 and Metal4 86
+um). The violation is at bank 5's register (x = 1,680 um, inside bank 5's strip fence), on Metal3 and Metal4
+(cumulative ratio 368 and 377 against 200): about 410 um of Metal3 along the channel reaches that gate before
+the route climbs to Metal5 to meet the driver, which is the first point where a diffusion protects it (the
+required ratio there is 56,544). A diode beside bank 5's register, in its strip fence, joined on Metal2 below
+the Metal3 run, would clear it. ``flow/drt_antennas.tcl`` does not bring diodes into fences, which only the
+antenna session at global route does.
+
+``net11583`` is a fanout net of ``sg13g2_buf_1`` cells around the south mouth: ``fanout11584`` at (2,487,
+1,145) drives four ``sg13g2_buf_1`` between y = 1,032 and 1,300 um, 952 um of wire (Metal2 135, Metal3 332,
+Metal4 248, Metal5 237 um). The violation is at ``fanout11579/A`` (2,729, 1,032), on Metal4 (cumulative ratio
+232 against 200): a vertical Metal4 leg of about 200 um reaches that input before Metal5 joins the driver.
+That gate is outside every fence, so a diode beside it fits without a move.
+
+TopMetal1 does not change either net. In the TopMetal1 trial's global route both keep their layers
+(``net10179`` Metal3 763 um and Metal5 346 um of guide, ``net11583`` Metal2 108, Metal3 252 and Metal4 266
+um), because the long runs of ``net10179`` are horizontal and TopMetal1 is vertical only, and ``net11583`` is
+too short to climb. A long run on TopMetal1 would itself be safe, since the top layer is made last, when the
+net already reaches its driver's diffusion, so only the short stacks below it count.

@@ -41,3 +41,4 @@ cts-11,c0c71c5,4 clock tree of the closing run (same as trial cts-10),-0.78,-11.
 route-8,c0c71c5,5_1 global route of the closing run with 13 repair sessions at sign-off RC (route gate not met; detailed routing in progress),-0.278,-0.576,-0.032,0,,
 cts-12,010e841,4 clock tree of trial route-9 (tree buffer sizing without the tree builder's dummy loads),-0.23,-0.23,0.17,,,
 route-9,ce12eba,5_1 global route with 13 repair sessions at sign-off RC (setup met; route gate not met on hold); detailed routing run by hand on it,0.134,0.000,-0.197,0,,
+route-9-tm1,99b9a3b (flow 7290e68),5_2 trial on copies of route-9: global route with TopMetal1 open and three rounds of detailed routing at three threads,,,,0,"15,919 after round 2",
