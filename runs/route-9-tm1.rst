@@ -79,6 +79,7 @@ threads, the trial at three; the trial's round 0 less its pause of 15 min 23 s):
   0       37,950               15:06   1:40:51    39,427                 29:12   1:25:28
   1       17,250               10:57   1:16:31    17,159                 23:33   1:09:42
   2       16,008               11:37   1:14:03    15,919                 23:14   1:07:48
+  3          891                7:05     32:31     1,039                 11:32     30:51
 
 Wall times at different thread counts do not compare, so the comparison is by processor time, which a thread
 count changes little: the trial's pin access took 18% more than route-9's, with TopMetal1's access points
@@ -94,9 +95,11 @@ added, and its routing rounds 8 to 15% less. Round 0 by type and layer::
 The Metal2 and Metal3 shorts, which make most of the count and took the time on route-9, are 3 to 6% fewer, in
 line with the 2 to 3% less demand on those layers. Metal5 has twice route-9's shorts after round 0 and the
 same number after round 1 (1,835 against 1,799). TopMetal1 and TopVia1 have 9 markers after round 0 and none
-after round 1. The round-1 marker file was not read by region. The script's limit (``-droute_end_iter 3``) let
-a fourth round start after round 2, with 15,919 violations to work on; it was still running when this record
-was written, and its database and antenna check come after it.
+after round 1. The round-1 marker file was not read by region. The script's limit (``-droute_end_iter 3``)
+let a fourth round run (round 3 above, less a pause of 32 s), which ended at 1,039 violations against
+route-9's 891, nearly all Metal2 shorts and spacing. ``check_antennas`` on that database, with those
+violations still in it, finds 75 nets over the ratio (79 pins); route-9's first antenna round after its whole
+first pass started from 86 nets.
 
 The flow now routes signals on Metal2 to TopMetal1 (commit 7290e68), with ``make check-floorplan`` checking
 that top layer. The gain is in the wire delay of the strip crossings below, not in routing time.
@@ -131,10 +134,9 @@ estimates of a global route without repair, not routed figures.
 What was not done
 -----------------
 
-- Rounds 3 and later of detailed routing, the antenna rounds after it, the flow's extraction, the ECO,
-  the GDS and sign-off on a TopMetal1 route: only the first three rounds were complete when this record
-  was written. Whether detailed routing
-  converges as fast as route-9's from round 3 on, and whether the kit's DRC and sign-off's extraction
+- Rounds 4 and later of detailed routing, the antenna rounds after it, the flow's extraction, the ECO,
+  the GDS and sign-off on a TopMetal1 route: the trial stopped after round 3. Whether detailed routing
+  converges as fast as route-9's from round 4 on, and whether the kit's DRC and sign-off's extraction
   accept the TopMetal1 signal wires, is open.
 - The same three rounds of route-9's own Metal5 route at three threads: there were not enough threads
   and time after the TopMetal1 rounds, so the rounds compare by processor time only.
