@@ -723,33 +723,41 @@ repaired last, the BIST compare's clock, stage B in the channels' group, long wi
      - A hold session guards setup in its own mode only. A hold cell on ``clk_div2`` logic passes func's
        17.392 ns guard and takes capture's +0.134 ns to about -0.37 ns, and the ingress pointers have no
        func setup check at all.
-     - Open in release 1.1, whose ECO and global route sessions guard each mode alone. The fifth round's
-       hold sessions take each endpoint's worst setup over the four modes as their limit.
+     - Release 1.1's sessions still guard each mode alone. Since commit 20504ab a setup table of every
+       mode at the slow corner comes after the last setup session at global route, and each hold session
+       (one mode, one corner) keeps hold cells off every endpoint and cell output whose worst setup over
+       the four modes is below what its cells cost (``flow/hold_guard.tcl``). On a copy of route-9's
+       global route capture setup went from -0.338 ns (four hold sessions without a guard) to -0.010 ns.
      - The trial's route gate in all four modes at both corners, and sign-off setup and hold on the next
        closing layout.
    * - R80
      - major
      - An ECO whose last hold pass leaves cells unrouted and untimed reaches sign-off with them.
      - The ECO routes every changed net after its last repair session and stops on an unrouted net
-       (``flow/routed_check.tcl``). Main's ECO ends with two setup sessions after its hold sessions and
-       has no re-time of every mode after its route. The fifth round adds the re-time and at most two
-       further rounds of hold, route and re-time.
+       (``flow/routed_check.tcl``). Release 1.1's ECO ends with two setup sessions after its hold sessions
+       and has no re-time of every mode after its route. Since commit 2af0c95 the ECO repairs setup, then
+       hold in every mode at each corner with the four-mode guard, routes, re-times every mode at each
+       corner and repeats hold, route and re-time at most twice while hold misses remain. The loop has
+       run only with stand-ins for the flow's sessions.
      - The ECO's figures after each session, the unrouted-net stop, and sign-off hold on the ECO's layout
        (release 1.1).
    * - R81
      - moderate
      - Hold accepted at zero on the global route, although route-9 lost 0.21 ns of hold at the fast corner
        from global route to routing.
-     - Hold at global route is repaired to a margin from the correlation table's fast-corner gap, and its
-       setup cost is counted in the boundary bar.
+     - Open. A 0.22 ns hold margin at global route put 4,794 func endpoints under it on a copy of route-9's
+       global route (7 at 0.05 ns), and that session was stopped before its setup cost was known, so the
+       margin stays at 0.05 ns (``GRT_HOLD_MARGIN``).
      - The correlation table with sign-off's SPEF (release 1.1) and the group table on the trial's global
        route and on the final layout.
    * - R82
      - moderate
      - A maximum wire length derived from a mid-size buffer cannot split the ``sg13g2_o21ai_1`` net into the
        channel address registers, because its estimated load already passed the slew check for a 1x gate.
-     - The limit is set per driver where the weak drive is the cause, and a detour's cause is fixed where a
-       detour is.
+     - Route-9's routed wires match their guides in length and layer. The gap is Metal5's capacitance,
+       0.221 fF/um extracted against the platform's 0.086, so every session's estimate now scales Metal5 by
+       2.6 (commit b49a739). Bank 4's address register reads -0.607 ns on the new estimate of route-9's
+       global route (extracted -0.376 ns). No per-driver limit is set.
      - The trial's correlation table on those endpoints, and routed func setup on the next closing layout.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
