@@ -760,5 +760,113 @@ repaired last, the BIST compare's clock, stage B in the channels' group, long wi
        global route (extracted -0.376 ns). No per-driver limit is set.
      - The trial's correlation table on those endpoints, and routed func setup on the next closing layout.
 
+Rows R83 to R94 are the findings of a reviewer who got only the requirements and the plan with its changes
+after route-9. It found the reason for moving stage B, the group counts, the wire-load diagnosis, the
+TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the hold tables sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R83
+     - major
+     - The setup tables are written once, before the eight hold sessions, so an endpoint with 2.0 ns of
+       four-mode setup can take one cell in func at the fast corner and two more in capture, each session
+       passing its own test, and end at -0.25 ns. Cell outputs are guarded at a flat 0.75 ns, and pins
+       above the table's 3 ns cutoff are not guarded at all.
+     - Open. Lower each pin's table slack by the delay already put on it, or write the tables again after
+       each session, and guard cell outputs by the number of cells as endpoints are.
+     - The trial's route gate (route-10) and every mode timed after each hold session on the next global
+       route.
+   * - R84
+     - major
+     - The two antenna nets of route-9 get no change: the rounds after detailed routing still cannot put a
+       diode inside a fence, and the hold cells that now come after the antenna session at global route add
+       nets that are not checked for antennas before detailed routing.
+     - Open. The rounds after detailed routing place diodes inside the gate's fence, as the global route
+       step does, and antennas are checked again after the hold sessions.
+     - Sign-off's antenna check on the next routed and ECO layouts (0 nets), with the rounds' log naming
+       each net.
+   * - R85
+     - major
+     - Output hold of ``eg_data[13]`` at its pad stays at -0.007 ns at the fast corner in func and mbist,
+       because repair_timing puts no cell on it, and a gate figure of -0.000 ns counts as met.
+     - Open. The output path is repaired outside repair_timing (a delay cell ahead of the pad), and the
+       gate treats any negative slack as a miss.
+     - The route gate and sign-off output hold of ``eg_data`` at the fast corner.
+   * - R86
+     - moderate
+     - The Metal5 factor of 2.6 applies in hold sessions too, where extra capacitance slows data paths and
+       hides hold misses, while the hold margin stays at 0.05 ns against the 0.22 ns lost at the fast
+       corner from global route to routing. 0.221/0.086 is 2.57 and the median per net 2.3, and the hold
+       order was judged on the platform's Metal5 value.
+     - Open. A lower factor for hold sessions, or one by wire density, and a larger hold margin on paths
+       between groups.
+     - The next trial with both changes, and ``make correlation`` at the fast corner on its routed layout.
+   * - R87
+     - moderate
+     - The 28 new boundary endpoints from the drain (group 3) into stage B (group 2) have no measured
+       slack, some of them clock gate enables, and stage B now launches into registers behind the pair and
+       channel gates, where the BIST compare sat 1.27 ns late.
+     - The tree cells are FIRM after the tree stage. The boundary is judged on the next global route.
+     - ``make group-paths`` on route-10's global route, and stage B into the channels' access registers at
+       both corners.
+   * - R88
+     - moderate
+     - Capture setup of the drain's clear of the full bitmap (group 3 into group 1) was -0.010 ns on the
+       hold trial, against the 0.45 ns boundary bar, and the plan moves no unit for it.
+     - Open (R70). Move the full bitmap with the drain, or register the clear in group 1 after the pipeline
+       model takes the extra cycle.
+     - ``make group-paths`` on the next global route, and the Murphi model with any added cycle.
+   * - R89
+     - moderate
+     - Hold cells now stay where the repair puts them, which may undo route-6's fix for capacitance and
+       slew misses on hold buffers driving long nets, and repair_design behind them takes back part of the
+       delay the hold session counted.
+     - Open. Re-time hold after repair_design in the same session, and report electrical misses and hold
+       buffer area per session.
+     - Slew and capacitance counts on the next global route, and ``make check-hold-buffers``.
+   * - R90
+     - moderate
+     - The RTL assertions run only while their module is out of reset, so nothing checks that no port
+       accepts a transfer during reset, and if ``rst_n`` never falls in a run the arming flag never sets
+       and every assertion stays off.
+     - Open. Count assertion attempts and fail a run with none, and add an in-reset acceptance check.
+     - A bench run that reports its assertion counts, and mutants that accept a transfer in reset.
+   * - R91
+     - moderate
+     - TopMetal1 saves 5 to 15% of processor time per round, so detailed routing stays far above the
+       45-minute bar, and the ECO may now run three rounds of hold, route and re-time that have not been
+       timed.
+     - Open. A change aimed at the Metal2 and Metal3 shorts, and one ECO round measured.
+     - The next closing run's detailed routing and ECO stage times at eight threads.
+   * - R92
+     - moderate
+     - The clock buffer fence step was judged at the slow corner on placement parasitics, which read far
+       below route-9's routed slews, its buffers keep their size after the move, and the step moved 852
+       buffers although 425 were found with their registers in one fence.
+     - Open. Resize the buffers after the fence legalization and account for the two counts.
+     - ``make clock-report`` at the typical corner on the next routed layout, and ``make check-floorplan``
+       strip bins.
+   * - R93
+     - minor
+     - The TopMetal1 capacitance comes from the technology LEF, the same kind of figure that proved 2.6
+       times low on Metal5, and round 3 of the TopMetal1 trial ended with 1,039 violations against 891.
+     - Open. Correlate TopMetal1 from the next routed extraction and run the kit's DRC on TopMetal1 signal
+       wires beside the grid stripes.
+     - The next routed layout's extraction fit and sign-off DRC.
+   * - R94
+     - minor
+     - The hold trial's one-corner gate table gives +0.212 ns in six places and no shift setup row, and
+       equivalence, the early sign-off and the scan shift simulation are not listed on the netlist without
+       wire loads.
+     - Open. The gate table names the endpoint behind each figure.
+     - Route-10's gate report, and CI's early sign-off on the new netlist.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
