@@ -11,6 +11,16 @@ set hold_limit 0.0
 set modes {func mbist shift capture}
 set corners {slow fast}
 
+# The table prints three decimals, so a slack that reads -0.000 lies below
+# zero although Tcl compares it equal to 0.0. A value at its limit with a
+# minus sign is therefore a miss.
+proc below_limit {value limit} {
+  if {![string is double -strict $value]} {
+    return 1
+  }
+  return [expr {$value < $limit || ($value == $limit && [string index [string trim $value] 0] eq "-")}]
+}
+
 set rows {}
 set table $reports/5_1_grt_gate.rpt
 if {[file exists $table]} {
@@ -45,10 +55,10 @@ foreach mode $modes {
     set row [dict get $rows $mode,$corner]
     lappend body $row
     lassign $row - - setup - hold -
-    if {![string is double -strict $setup] || $setup < $setup_limit} {
+    if {[below_limit $setup $setup_limit]} {
       lappend misses "$mode $corner setup $setup"
     }
-    if {![string is double -strict $hold] || $hold < $hold_limit} {
+    if {[below_limit $hold $hold_limit]} {
       lappend misses "$mode $corner hold $hold"
     }
   }

@@ -138,3 +138,4 @@ checks-fail-cases:
 	sh tests/cases/test_clocks_mosi_data.sh
 	sh tests/cases/floorplan_dense_bank_band.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/floorplan_routing_layer.sh
+	sh tests/cases/route_gate_negative_zero.sh
