@@ -86,11 +86,14 @@ route: cts
 # the slow corner (kind table, flow/setup_table.tcl), then each mode's hold is
 # repaired at each corner alone, with a guard that keeps hold cells off the
 # endpoints and cell outputs whose setup some mode cannot spare
-# (flow/hold_guard.tcl). With both corners in one session the timer gives the
-# fast corner slow delays on part of the tree and hides hold misses: on a copy
-# of route-9 the capture session with both corners ended at -0.127 ns in its
-# own timing, and the gate, with the fast corner alone, read -0.221 ns on
-# stage B's copies into the channels. One corner a session also times clk_div2
+# (flow/hold_guard.tcl). The tables are timed again after every hold session
+# that added cells, so that the next session's guard sees them: with tables
+# from before the first session, an endpoint with 2.0 ns could take one cell
+# in func and two more in capture and end below zero. With both corners in
+# one session the timer gives the fast corner slow delays on part of the tree
+# and hides hold misses: on a copy of route-9 the capture session with both
+# corners ended at -0.127 ns in its own timing, and the gate, with the fast
+# corner alone, read -0.221 ns on stage B's copies into the channels. One corner a session also times clk_div2
 # as sign-off does, so the divided clock needs no sessions of its own here.
 GRT_REPAIR_STEPS = func:design:slow func:setup:slow mbist:setup:slow capture:setup:slow \
 	func:setup:slow capture:setup:slow func:antenna:slow \
@@ -114,6 +117,7 @@ ROUTE_GATE_STOP ?= 1
 ROUTE_GATE = tclsh $(CURDIR)/flow/route_gate.tcl $(BACKEND_REPORTS)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	rm -f $(BACKEND_REPORTS)/setup_table_grt_stale
 	$(BACKEND_ORFS) do-5_1_grt
 	step=1; for entry in $(GRT_REPAIR_STEPS); do \
 		set -- $$(echo $$entry | tr : ' '); \
@@ -125,6 +129,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 				RUN_LOG_NAME_STEM=5_1_$${step}_repair_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
 				SETUP_SLACK_MARGIN=$$([ $$2 = setup ] && echo $(GRT_SETUP_MARGIN) || echo 0) \
 				HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
+		fi; \
+		if [ -f $(BACKEND_REPORTS)/setup_table_grt_stale ]; then \
+			rm $(BACKEND_REPORTS)/setup_table_grt_stale; \
+			for mode in $(GATE_MODES); do \
+				$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl CORNERS=slow SIGNOFF_MODE=$$mode \
+					SETUP_TABLE_STAGE=grt RUN_LOG_NAME_STEM=5_1_$${step}_table_$${mode}_after || exit 1; \
+			done; \
 		fi; \
 		step=$$((step + 1)); \
 	done

@@ -50,7 +50,8 @@ endef
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt $(ECO_REPORTS)/6_eco_after_*.rpt
+	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt $(ECO_REPORTS)/6_eco_after_*.rpt \
+		$(ECO_REPORTS)/setup_table_eco_stale
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	$(call eco_time,6_eco_before)
 	round=1; step=1; while :; do \
@@ -73,6 +74,13 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
 				RUN_LOG_NAME_STEM=6_eco_$${step}_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
 				REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
+			if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
+				rm $(ECO_REPORTS)/setup_table_eco_stale; \
+				for mode in $(GATE_MODES); do \
+					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl CORNERS=slow SIGNOFF_MODE=$$mode \
+						SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$${step}_table_$${mode}_after || exit 1; \
+				done; \
+			fi; \
 			step=$$((step + 1)); \
 		done; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round || exit 1; \

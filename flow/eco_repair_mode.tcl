@@ -89,9 +89,13 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 
 # After, on the old parasitics
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind in {hold div2hold} && $cells_added > 0} {
+  close [open $::env(REPORTS_DIR)/setup_table_eco_stale w]
+}
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
-puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+puts "cells added: $cells_added"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -103,9 +103,15 @@ global_connect
 estimate_parasitics -global_routing
 
 # After
+# Cells added in a hold session send the setup tables to be timed again
+# before the next one (flow/backend.mk).
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind eq "hold" && $cells_added > 0} {
+  close [open $::env(REPORTS_DIR)/setup_table_grt_stale w]
+}
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
-puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+puts "cells added: $cells_added"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -21,6 +21,7 @@ if {$stage eq "grt"} {
 }
 
 # Endpoints and cell outputs with less than 3 ns, four hold cells' worth.
+# The bound heads the table, and the guard takes an unlisted pin to have it.
 # Pins of the clock network stay out: a hold false path through one moved the
 # latency of the forwarded eg_clk and opened a 1.9 ns hold miss on eg_data.
 set bound 3.0
@@ -45,6 +46,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   }
 }
 set handle [open $::env(REPORTS_DIR)/setup_table_${stage}_$mode.txt w]
+puts $handle "bound $bound"
 puts $handle [join $lines \n]
 close $handle
 puts "Setup table, $mode mode, slow corner: [sta::format_time [sta::worst_slack_cmd max] 3] ns worst,\
