@@ -84,8 +84,10 @@ if {$kind eq "antenna"} {
       dict set names_before [$inst getName] 1
     }
     source [file join $::env(FLOW_DIR) hold_guard.tcl]
+    source [file join $::env(FLOW_DIR) output_hold.tcl]
     ecr_hold_guard grt $mode
     repair_timing_helper -hold
+    ecr_output_hold hold_pad_$::env(REPAIR_STEP)
     if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
       ecr_hold_cells_to_sinks $names_before
     }

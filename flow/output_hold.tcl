@@ -1,0 +1,57 @@
+# Hold at the output pads after repair_timing
+
+# repair_timing -hold puts no cell on a path that ends at an output port
+# behind its pad: eg_data[13] kept -0.007 ns at the fast corner in func and
+# mbist through route-9's global route and the hold order's trial. Each output
+# port still under the margin gets delay cells in front of its pad, beside the
+# driver of the pad's input, when the port's setup over the four modes
+# (ecr_hold_guard's tables) pays for them.
+proc ecr_output_hold {name_prefix {cost 0.75} {gain 0.29}} {
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+  set delay_cell sg13g2_dlygate4sd3_1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  # Misses and their pads
+  set misses {}
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set hold [get_property $port slack_min]
+    if {![string is double -strict $hold] || $hold >= $margin} {
+      continue
+    }
+    set pad_pin ""
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+      set pad [get_cells -of_objects $pin]
+      if {[string match sg13g2_IOPad* [get_property $pad ref_name]]} {
+        set pad_pin [sta::find_pin [get_full_name $pad]/c2p]
+      }
+    }
+    if {$pad_pin eq "" || $pad_pin eq "NULL"} {
+      puts "Output hold: [get_full_name $port] at [format %.3f $hold] ns has no pad input to delay"
+      continue
+    }
+    lappend misses $port $pad_pin $hold
+  }
+
+  set inserted 0
+  foreach {port pad_pin hold} $misses {
+    set name [get_full_name $port]
+    set cells [expr {max(1, int(ceil(($margin - $hold) / $gain)))}]
+    set key [list end $name]
+    set slack [expr {[dict exists $::ecr_setup_worst $key] ? [dict get $::ecr_setup_worst $key] : $::ecr_setup_bound}]
+    if {$slack < $cells * $cost} {
+      puts "Output hold: $name left at [format %.3f $hold] ns, setup [format %.3f $slack] ns over the modes"
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == output"] 0]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set cell 1} {$cell <= $cells} {incr cell} {
+      incr inserted
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pad_pin] -load_pins $pad_pin \
+        -location $location -buffer_name ${name_prefix}_$inserted -net_name ${name_prefix}_net_$inserted
+    }
+    puts "Output hold: $name at [format %.3f $hold] ns, $cells delay cells in front of\
+      [get_full_name $pad_pin] beside [get_full_name $driver], setup [format %.3f $slack] ns over the modes"
+  }
+  return $inserted
+}
