@@ -23,9 +23,19 @@ detailed_route {*}$route_args
 # check_antennas decides whether another round is needed, because
 # repair_antennas returned true with no violation found and set off a
 # reroute of its own (four of them on route-6's ECO layout, about 3 min each).
+# Diodes of fenced gates join their fence, as in flow/drt_antennas.tcl
+source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
 set rounds 0
 while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
   repair_antennas
+  set fenced [ecr_fenced_diodes $before]
+  if {[llength $fenced] > 0} {
+    ecr_place_diodes_in_fences $fenced
+  }
   detailed_route {*}$route_args
   incr rounds
 }
