@@ -779,8 +779,13 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        four-mode setup can take one cell in func at the fast corner and two more in capture, each session
        passing its own test, and end at -0.25 ns. Cell outputs are guarded at a flat 0.75 ns, and pins
        above the table's 3 ns cutoff are not guarded at all.
-     - Open. Lower each pin's table slack by the delay already put on it, or write the tables again after
-       each session, and guard cell outputs by the number of cells as endpoints are.
+     - The four tables are timed again after every hold session that adds cells, at global route and in
+       the ECO. A cell output is guarded by the most cells that the misses behind it need, and a pin
+       missing from the tables takes their 3 ns bound (``flow/hold_guard.tcl``). On a copy of route-9's
+       ``5_1_grt.odb`` with the hold trial's RC, four-mode setup after the eight sessions has no endpoint
+       or cell output below zero (hold trial: one endpoint at -0.009 ns, 11 outputs, no hold cell on
+       that endpoint's path), worst +0.061 ns. Setup that repair_design and the routes take in the hold
+       sessions (capture down to -0.549 ns between sessions) is not guarded (R89).
      - The trial's route gate (route-10) and every mode timed after each hold session on the next global
        route.
    * - R84
@@ -788,16 +793,24 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
      - The two antenna nets of route-9 get no change: the rounds after detailed routing still cannot put a
        diode inside a fence, and the hold cells that now come after the antenna session at global route add
        nets that are not checked for antennas before detailed routing.
-     - Open. The rounds after detailed routing place diodes inside the gate's fence, as the global route
-       step does, and antennas are checked again after the hold sessions.
+     - Each round after detailed routing names its nets, and a diode of a fenced gate joins the gate's
+       fence, moved to the gate only if it lies outside (``flow/drt_antennas.tcl``, also the ECO's
+       rounds). A dry run of one round on route-9's ``5_2_route.odb`` found its two nets, and
+       repair_antennas had placed ``net10179``'s diodes 1.4 and 3.8 um from bank 5's register, inside
+       the fence's rows. Route-9's violation came from its last round's reroute, so the rounds are now
+       at most three. Not routed, so the ratios are not measured. Open: antennas are not checked again
+       after the hold sessions at global route.
      - Sign-off's antenna check on the next routed and ECO layouts (0 nets), with the rounds' log naming
        each net.
    * - R85
      - major
      - Output hold of ``eg_data[13]`` at its pad stays at -0.007 ns at the fast corner in func and mbist,
        because repair_timing puts no cell on it, and a gate figure of -0.000 ns counts as met.
-     - Open. The output path is repaired outside repair_timing (a delay cell ahead of the pad), and the
-       gate treats any negative slack as a miss.
+     - Each hold session at global route puts delay cells in front of the pad of an output port still
+       under the hold margin, when its four-mode setup pays for them (``flow/output_hold.tcl``). On the
+       copy of R83 the gate's func and mbist fast hold went from -0.007 to +0.060 ns. The gate reads
+       -0.000 as a miss (fail case ``tests/cases/route_gate_negative_zero.sh``), and on that copy it
+       still misses on capture fast hold (-0.010 ns). Not done in the ECO's sessions.
      - The route gate and sign-off output hold of ``eg_data`` at the fast corner.
    * - R86
      - moderate

@@ -1011,7 +1011,9 @@ outputs with less than 3 ns (``flow/setup_table.tcl``). Each hold session reads 
 each pin's worst slack over the modes. One ``sg13g2_dlygate4sd3_1``, the only cell the repair inserts,
 adds about 0.29 ns at the fast corner and costs about 0.75 ns at the slow one, so an endpoint whose hold
 miss needs n cells is left out of the session when its four-mode setup slack is below n times 0.75 ns,
-and a cell output is left out when its slack is below 0.75 ns (``flow/hold_guard.tcl``). Left out means
+and a cell output is left out when its slack is below 0.75 ns times the most cells that an endpoint
+behind it needs (``flow/hold_guard.tcl``). The tables are timed again after each hold session that added
+cells (see "Hold guard across sessions" below). Left out means
 a ``set_false_path -hold`` in that session only, a repair setting that no constraint file carries, so
 sign-off and the gate still time those paths. For example, a hold cell on ``clk_div2`` logic passes the
 functional mode's 17.392 ns of setup and, in a trial on route-9's global route, took capture's +0.134 ns
@@ -1436,8 +1438,8 @@ um). The violation is at bank 5's register (x = 1,680 um, inside bank 5's strip 
 (cumulative ratio 368 and 377 against 200): about 410 um of Metal3 along the channel reaches that gate before
 the route climbs to Metal5 to meet the driver, which is the first point where a diffusion protects it (the
 required ratio there is 56,544). A diode beside bank 5's register, in its strip fence, joined on Metal2 below
-the Metal3 run, would clear it. ``flow/drt_antennas.tcl`` does not bring diodes into fences, which only the
-antenna session at global route does.
+the Metal3 run, would clear it. At route-9 ``flow/drt_antennas.tcl`` did not bring diodes into fences, which
+only the antenna session at global route did (see "Fenced diodes after detailed routing" below).
 
 ``net11583`` is a fanout net of ``sg13g2_buf_1`` cells around the south mouth: ``fanout11584`` at (2,487,
 1,145) drives four ``sg13g2_buf_1`` between y = 1,032 and 1,300 um, 952 um of wire (Metal2 135, Metal3 332,
@@ -1450,3 +1452,121 @@ TopMetal1 does not change either net. In the TopMetal1 trial's global route both
 um), because the long runs of ``net10179`` are horizontal and TopMetal1 is vertical only, and ``net11583`` is
 too short to climb. A long run on TopMetal1 would itself be safe, since the top layer is made last, when the
 net already reaches its driver's diffusion, so only the short stacks below it count.
+
+Hold guard across sessions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The setup tables used to be written once, before the eight hold sessions, so every session read the same
+slack. An endpoint with 2.0 ns could take one cell in func at the fast corner and two more in capture, each
+session passing its own test, and end below zero. Cell outputs were guarded at a flat 0.75 ns however many
+cells could stack behind them, and a pin above the tables' 3 ns cutoff was never looked at.
+
+Now every hold session that adds cells leaves a marker, and ``flow/backend.mk`` times the four tables again
+before the next session (``flow/eco.mk`` does the same in the ECO). The guard starts from the session's own
+hold misses instead of the table, so an endpoint that no table lists is guarded too, with the bound written
+at the head of each table (3 ns) as its slack. A cell output is guarded by the largest cell count of the
+misses behind it, found from each kept miss's fan-in cone. The re-timing costs four table sessions of about
+25 s each at two threads, and on the copy below it ran after seven of the eight sessions.
+
+We judged the change on a copy of route-9's ``5_1_grt.odb``, the database of the hold trial, in a build
+folder of its own at two threads. The tables, the eight sessions and the gate ran with the commands of
+``flow/backend.mk`` but with the trial's RC (the platform's Metal5) and routing layers (Metal2 to Metal5),
+because with today's Metal5 factor that copy reads -0.877 ns of func setup before any hold session, its
+setup sessions having run on the old estimate. The figures below are the worst slack over the four modes
+at the slow corner, timed again on each final database.
+
+=================================================================  ================  ================
+four-mode setup after the eight sessions, slow corner              hold trial        re-timed tables
+=================================================================  ================  ================
+endpoints below zero                                               1 (-0.009 ns)     0
+cell outputs below zero                                            11                0
+worst endpoint (ns)                                                -0.009            +0.061
+endpoints that lost more than 0.3 ns                               184               106
+endpoints under 0.5 ns with a new hold cell on their worst path    6                 1
+=================================================================  ================  ================
+
+Neither run took an endpoint below zero through a hold cell. The trial's one endpoint below zero is the
+drain's clear of the full bitmap (``u_bitmaps.full[349]``), whose worst path carries no hold cell. The hold
+cells came closest on the clock gate enable of ``u_output.u_gate_counter``, which ``hold14109`` took from
++0.808 to +0.026 ns in the trial. In the new run that enable ends at +0.061 ns with no hold cell on its
+path, and the only hold cell found on a path under 0.5 ns is ``hold14150``, which takes
+``u_search.group_above[0]`` from +0.896 to +0.443 ns.
+
+The tables timed between sessions show why a table from before the first session is not enough. Capture
+setup read -0.034, -0.348, -0.549, -0.270, -0.422 and -0.365 ns after the first six sessions that added
+cells, and +0.061 ns after the last one. The loss sits on the drain's clear (``clear_bucket[0]`` into the nonempty and
+full bitmaps). The repair_design that follows each hold session split that net (``fanout13985`` appears
+after the first session and lies on the worst path), and every session's full global route moves it by a
+few hundred picoseconds. With the old tables the guard still saw +0.346 ns there. Now it sees the slack as
+it stands, and it left out 3,359 to 3,771 cell outputs per session against a fixed 3,359. Note that the
+guard only keeps hold cells off. The setup that repair_design and the routes take in the hold sessions is
+not guarded (R89), and it is what the gate's capture figure swings with.
+
+Output hold at the pads
+^^^^^^^^^^^^^^^^^^^^^^^
+
+repair_timing puts no cell on a path that ends at an output port behind its pad. ``eg_data[13]`` therefore
+kept -0.007 ns of hold at the fast corner in func and mbist, against the forwarded ``eg_clk``, on route-9's
+gate and the hold trial's. Its path runs from the egress register through the tree stage's ``holdport`` cell
+and ``wire13129`` (``sg13g2_buf_8``) to the pad, with +8.2 ns of func setup at the fast corner.
+
+After repair_timing, each hold session now looks at every output port below the hold margin and puts
+``sg13g2_dlygate4sd3_1`` cells in front of its pad's ``c2p`` pin, beside the driver of that pin, as many as
+the miss needs at 0.29 ns a cell (``flow/output_hold.tcl``). The port's setup is kept with the guard's
+tables, taking an unlisted port at the 3 ns bound. In the copy above, the func fast session put one cell
+in front of each of ``eg_data[9]``, ``[13]``, ``[14]`` and ``[15]`` (hold +0.012, -0.007, +0.003 and
++0.046 ns, all under the 0.05 ns margin), and the mbist fast session found nothing left.
+
+The route gate now reads a slack printed at its limit with a minus sign as a miss, so a hold of -0.000 ns
+no longer passes. The fail case ``tests/cases/route_gate_negative_zero.sh`` gives the gate a table whose only
+miss is such a line. The gate of the hold trial read as met on capture's -0.000 ns before and misses on it now.
+
+=========================  ================  ================  ================
+gate figure (ns)           route-9           hold trial        this change
+=========================  ================  ================  ================
+func setup, slow           +0.134            +0.212            +0.234
+func hold, slow / fast     -0.197 / -0.042   +0.212 / -0.007   +0.171 / +0.060
+mbist setup, slow          +0.134            +0.212            +0.234
+mbist hold, slow / fast    -0.197 / -0.042   +0.212 / -0.007   +0.171 / +0.060
+shift hold, slow / fast    -0.197 / -0.042   +0.212 / +0.064   +0.171 / +0.063
+capture setup, slow        +0.134            -0.010            +0.061
+capture hold, slow / fast  -0.197 / -0.146   +0.212 / -0.000   +0.171 / -0.010
+=========================  ================  ================  ================
+
+The gate is still not met, on capture hold at the fast corner (-0.010 ns). The capture fast session ended
+at +0.03 ns in its own timing after 118 misses, and the gate, which estimates from the saved guides, reads
+-0.010 ns, as the trial's session read -0.00 and its gate -0.000. The endpoint behind that figure was not
+traced.
+
+Fenced diodes after detailed routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each antenna round after detailed routing now names the nets it repairs in the log (FLW-0086) and the nets
+left at the end (FLW-0084). A diode whose nearest gate lies in a fence joins that fence's group
+(``flow/antenna_diodes.tcl``). If it already lies inside the fence it stays where it is. Otherwise it moves
+to its gate and the design is legalized, as at global route.
+
+A round of detailed routing on the whole die was not run at two threads, since route-9's two rounds took
+22 minutes at eight. We ran one round on a copy of route-9's ``5_2_route.odb`` with detailed_route left out.
+The check names exactly route-9's two nets, and repair_antennas placed their diodes close to the gates:
+
+=================  ===============================================  ============  =================
+net                gate                                             diode         from the gate
+=================  ===============================================  ============  =================
+``net11583``       ``fanout11579/A``, no fence                       ANTENNA_763   3.8 um
+``net10179``       bank 5's ``bank_wdata[2]`` register, bank5_channel  ANTENNA_764   1.4 um, same row
+``net10179``       same                                             ANTENNA_765   3.8 um, row below
+=================  ===============================================  ============  =================
+
+Both diodes of ``net10179`` lie in bank5_channel's rows without belonging to its group, so any later
+legalization, such as the ECO's, would push them out. The round adds them to the group and leaves them in
+place, and no other cell moves. check_antennas then reads no net over the ratio, but the diodes have no
+wire until the reroute, so that figure proves nothing yet. A first version moved each diode onto its gate and legalized. On the routed database that moved 60
+other cells by up to 93.5 um (49 with ``-incremental``), and until a reroute three other nets read over the
+ratio, which is why a diode already inside its fence is no longer moved.
+
+So the fence did not keep route-9's diode away after detailed routing. The violation on ``net10179``
+appeared in the second and last round's reroute, with no round left to repair it. MAX_REPAIR_ANTENNAS_ITER_DRT
+is therefore 3. A third round starts only while a net is over the ratio, and route-9's second round had
+six nets. The reroute and the ratios after it have not been run, and hold cells added after the antenna
+session at global route are still not checked for antennas before detailed routing.
