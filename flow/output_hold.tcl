@@ -42,16 +42,24 @@ proc ecr_output_hold {name_prefix {cost 0.75} {gain 0.29}} {
       puts "Output hold: $name left at [format %.3f $hold] ns, setup [format %.3f $slack] ns over the modes"
       continue
     }
+    # A buffer that drives the pad keeps its wire, and the cells go in front
+    # of it. A delay cell at the pad's input slowed the pad by 3 ns at the
+    # slow corner (eg_data[13], behind wire13129).
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == output"] 0]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set driver_cell [get_cells -of_objects $driver]
+    set load $pad_pin
+    if {[string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
+      set load [lindex [get_pins -of_objects $driver_cell -filter "direction == input"] 0]
+    }
+    lassign [[sta::sta_to_db_inst $driver_cell] getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set cell 1} {$cell <= $cells} {incr cell} {
       incr inserted
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pad_pin] -load_pins $pad_pin \
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $load] -load_pins $load \
         -location $location -buffer_name ${name_prefix}_$inserted -net_name ${name_prefix}_net_$inserted
     }
     puts "Output hold: $name at [format %.3f $hold] ns, $cells delay cells in front of\
-      [get_full_name $pad_pin] beside [get_full_name $driver], setup [format %.3f $slack] ns over the modes"
+      [get_full_name $load] beside [get_full_name $driver], setup [format %.3f $slack] ns over the modes"
   }
   return $inserted
 }
