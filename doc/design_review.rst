@@ -807,8 +807,10 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
      - Output hold of ``eg_data[13]`` at its pad stays at -0.007 ns at the fast corner in func and mbist,
        because repair_timing puts no cell on it, and a gate figure of -0.000 ns counts as met.
      - Each hold session at global route puts delay cells in front of the pad of an output port still
-       under the hold margin, when its four-mode setup pays for them (``flow/output_hold.tcl``). On the
-       copy of R83 the gate's func and mbist fast hold went from -0.007 to +0.060 ns. The gate reads
+       under the hold margin, before the buffer that drives the pad, when its four-mode setup pays for
+       them (``flow/output_hold.tcl``). On the copy of R83 the gate's func and mbist fast hold went from
+       -0.007 to +0.060 ns (cell at the pad's input). With the cell before the buffer, run for the func
+       fast session only, ``eg_data[13]`` reads +0.246 ns of hold and +6.336 ns of func setup. The gate reads
        -0.000 as a miss (fail case ``tests/cases/route_gate_negative_zero.sh``), and on that copy it
        still misses on capture fast hold (-0.010 ns). Not done in the ECO's sessions.
      - The route gate and sign-off output hold of ``eg_data`` at the fast corner.

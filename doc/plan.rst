@@ -1462,11 +1462,13 @@ session passing its own test, and end below zero. Cell outputs were guarded at a
 cells could stack behind them, and a pin above the tables' 3 ns cutoff was never looked at.
 
 Now every hold session that adds cells leaves a marker, and ``flow/backend.mk`` times the four tables again
-before the next session (``flow/eco.mk`` does the same in the ECO). The guard starts from the session's own
-hold misses instead of the table, so an endpoint that no table lists is guarded too, with the bound written
-at the head of each table (3 ns) as its slack. A cell output is guarded by the largest cell count of the
-misses behind it, found from each kept miss's fan-in cone. The re-timing costs four table sessions of about
-25 s each at two threads, and on the copy below it ran after seven of the eight sessions.
+before the next session. ``flow/eco.mk`` does the same in the ECO, where the new nets have no extracted
+parasitics until the ECO's route, so its tables see the hold cells without their wires. The guard starts
+from the session's own hold misses instead of the table, so an endpoint that no table lists is guarded
+too, with the bound written at the head of each table (3 ns) as its slack. A cell output is guarded by the
+largest cell count of the misses behind it, found from each kept miss's fan-in cone. The re-timing costs
+four table sessions of about 25 s each at two threads, and on the copy below it ran after seven of the
+eight sessions.
 
 We judged the change on a copy of route-9's ``5_1_grt.odb``, the database of the hold trial, in a build
 folder of its own at two threads. The tables, the eight sessions and the gate ran with the commands of
@@ -1511,11 +1513,29 @@ gate and the hold trial's. Its path runs from the egress register through the tr
 and ``wire13129`` (``sg13g2_buf_8``) to the pad, with +8.2 ns of func setup at the fast corner.
 
 After repair_timing, each hold session now looks at every output port below the hold margin and puts
-``sg13g2_dlygate4sd3_1`` cells in front of its pad's ``c2p`` pin, beside the driver of that pin, as many as
-the miss needs at 0.29 ns a cell (``flow/output_hold.tcl``). The port's setup is kept with the guard's
-tables, taking an unlisted port at the 3 ns bound. In the copy above, the func fast session put one cell
-in front of each of ``eg_data[9]``, ``[13]``, ``[14]`` and ``[15]`` (hold +0.012, -0.007, +0.003 and
-+0.046 ns, all under the 0.05 ns margin), and the mbist fast session found nothing left.
+``sg13g2_dlygate4sd3_1`` cells in front of its pad, beside the cell that drives the pad's ``c2p`` pin, as
+many as the miss needs at 0.29 ns a cell (``flow/output_hold.tcl``). Where that driver is a buffer, the
+cells go in front of the buffer, so the buffer keeps driving the wire to the pad. The port's setup is kept
+with the guard's tables, taking an unlisted port at the 3 ns bound. In the copy above, the func fast
+session put one cell on each of ``eg_data[9]``, ``[13]``, ``[14]`` and ``[15]`` (hold +0.012, -0.007,
++0.003 and +0.046 ns, all under the 0.05 ns margin), and the mbist fast session found nothing left.
+
+That run placed the cell at the pad's input. There it drove the 229 fF wire to the pad, and at the slow
+corner the pad input's slew reached 1.449 ns and the pad took 4.888 ns. The func fast session was then run
+again from the same copy's database before it, with the cell in front of ``wire13129``:
+
+============================================  ==================  ==================
+``eg_data[13]``                               cell at the pad     cell before buffer
+============================================  ==================  ==================
+load of the delay cell (fF)                   229                 9
+slew at ``c2p``, slow corner (ns)             1.449               0.101
+func setup of the port, slow corner (ns)      +4.728              +6.336
+func hold of the port, fast corner (ns)       not timed alone     +0.246
+worst func hold after the session, fast (ns)  +0.06               +0.06
+============================================  ==================  ==================
+
+The gate below comes from the full run with the cell at the pad. The second placement ran for the func
+fast session only, so its gate was not taken.
 
 The route gate now reads a slack printed at its limit with a minus sign as a miss, so a hold of -0.000 ns
 no longer passes. The fail case ``tests/cases/route_gate_negative_zero.sh`` gives the gate a table whose only
@@ -1535,8 +1555,9 @@ capture hold, slow / fast  -0.197 / -0.146   +0.212 / -0.000   +0.171 / -0.010
 
 The gate is still not met, on capture hold at the fast corner (-0.010 ns). The capture fast session ended
 at +0.03 ns in its own timing after 118 misses, and the gate, which estimates from the saved guides, reads
--0.010 ns, as the trial's session read -0.00 and its gate -0.000. The endpoint behind that figure was not
-traced.
+-0.010 ns, as the trial's session read -0.00 and its gate -0.000. That endpoint is
+``u_spill_queue.g_entry[1].entry[51]``, fed from ``u_pipeline.u_word[51]`` in group 2 through two
+``sg13g2_buf_1`` (``rebuffer12320``, ``fanout9858``), with no hold cell on it.
 
 Fenced diodes after detailed routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
