@@ -43,8 +43,9 @@ proc ecr_output_hold {name_prefix {cost 0.75} {gain 0.29}} {
       continue
     }
     # A buffer that drives the pad keeps its wire, and the cells go in front
-    # of it. A delay cell at the pad's input slowed the pad by 3 ns at the
-    # slow corner (eg_data[13], behind wire13129).
+    # of it. On eg_data[13] a delay cell at the pad's input drove that wire
+    # with a 1.45 ns slew at the slow corner and took 1.6 ns more setup than
+    # one in front of wire13129.
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == output"] 0]
     set driver_cell [get_cells -of_objects $driver]
     set load $pad_pin
