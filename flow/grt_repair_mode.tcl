@@ -111,9 +111,17 @@ set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}
 if {$kind eq "hold" && $cells_added > 0} {
   close [open $::env(REPORTS_DIR)/setup_table_grt_stale w]
 }
+
+# Hold cells come after the antenna session, so their nets are checked here
+if {$kind eq "hold"} {
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_$stage.log]
+}
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
 puts "cells added: $cells_added"
+if {$kind eq "hold"} {
+  puts "nets over the antenna ratio: $antenna_nets"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
