@@ -798,8 +798,10 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        rounds). A dry run of one round on route-9's ``5_2_route.odb`` found its two nets, and
        repair_antennas had placed ``net10179``'s diodes 1.4 and 3.8 um from bank 5's register, inside
        the fence's rows. Route-9's violation came from its last round's reroute, so the rounds are now
-       at most three. Not routed, so the ratios are not measured. Open: antennas are not checked again
-       after the hold sessions at global route.
+       at most three. Not routed, so the ratios are not measured. Each hold session at global route
+       now counts the nets over the ratio on its route: 488 on the hold copy's final global route against
+       0 after route-9's antenna session, because every session routes the design again. Open: the
+       diodes are placed for a route that the hold sessions replace.
      - Sign-off's antenna check on the next routed and ECO layouts (0 nets), with the rounds' log naming
        each net.
    * - R85

@@ -1496,10 +1496,10 @@ path, and the only hold cell found on a path under 0.5 ns is ``hold14150``, whic
 
 The tables timed between sessions show why a table from before the first session is not enough. Capture
 setup read -0.034, -0.348, -0.549, -0.270, -0.422 and -0.365 ns after the first six sessions that added
-cells, and +0.061 ns after the last one. The loss sits on the drain's clear (``clear_bucket[0]`` into the nonempty and
-full bitmaps). The repair_design that follows each hold session split that net (``fanout13985`` appears
-after the first session and lies on the worst path), and every session's full global route moves it by a
-few hundred picoseconds. With the old tables the guard still saw +0.346 ns there. Now it sees the slack as
+cells, and +0.061 ns after the last one. The loss sits on the drain's clear (``clear_bucket[0]`` into the
+nonempty and full bitmaps). The repair_design that follows each hold session split that net
+(``fanout13985`` appears after the first session and lies on the worst path), and every session's full
+global route moves it by a few hundred picoseconds. With the old tables the guard still saw +0.346 ns there. Now it sees the slack as
 it stands, and it left out 3,359 to 3,771 cell outputs per session against a fixed 3,359. Note that the
 guard only keeps hold cells off. The setup that repair_design and the routes take in the hold sessions is
 not guarded (R89), and it is what the gate's capture figure swings with.
@@ -1571,23 +1571,32 @@ A round of detailed routing on the whole die was not run at two threads, since r
 22 minutes at eight. We ran one round on a copy of route-9's ``5_2_route.odb`` with detailed_route left out.
 The check names exactly route-9's two nets, and repair_antennas placed their diodes close to the gates:
 
-=================  ===============================================  ============  =================
-net                gate                                             diode         from the gate
-=================  ===============================================  ============  =================
-``net11583``       ``fanout11579/A``, no fence                       ANTENNA_763   3.8 um
-``net10179``       bank 5's ``bank_wdata[2]`` register, bank5_channel  ANTENNA_764   1.4 um, same row
-``net10179``       same                                             ANTENNA_765   3.8 um, row below
-=================  ===============================================  ============  =================
+=================  ======================================================  ============  =================
+net                gate                                                    diode         from the gate
+=================  ======================================================  ============  =================
+``net11583``       ``fanout11579/A``, no fence                             ANTENNA_763   3.8 um
+``net10179``       bank 5's ``bank_wdata[2]`` register, bank5_channel      ANTENNA_764   1.4 um, same row
+``net10179``       same                                                    ANTENNA_765   3.8 um, row below
+=================  ======================================================  ============  =================
 
 Both diodes of ``net10179`` lie in bank5_channel's rows without belonging to its group, so any later
 legalization, such as the ECO's, would push them out. The round adds them to the group and leaves them in
 place, and no other cell moves. check_antennas then reads no net over the ratio, but the diodes have no
-wire until the reroute, so that figure proves nothing yet. A first version moved each diode onto its gate and legalized. On the routed database that moved 60
-other cells by up to 93.5 um (49 with ``-incremental``), and until a reroute three other nets read over the
-ratio, which is why a diode already inside its fence is no longer moved.
+wire until the reroute, so that figure proves nothing yet. A first version moved each diode onto its gate
+and legalized. On the routed database that moved 60 other cells by up to 93.5 um (49 with
+``-incremental``), and until a reroute three other nets read over the ratio, which is why a diode already
+inside its fence is no longer moved.
 
-So the fence did not keep route-9's diode away after detailed routing. The violation on ``net10179``
-appeared in the second and last round's reroute, with no round left to repair it. MAX_REPAIR_ANTENNAS_ITER_DRT
-is therefore 3. A third round starts only while a net is over the ratio, and route-9's second round had
-six nets. The reroute and the ratios after it have not been run, and hold cells added after the antenna
-session at global route are still not checked for antennas before detailed routing.
+So the fence did not keep route-9's diodes away after detailed routing. As inferred above, the violation on
+``net10179`` appeared in the second and last round's reroute, with no round left to repair it, and
+MAX_REPAIR_ANTENNAS_ITER_DRT is therefore 3. A third round starts only while a net is over the ratio, and route-9's second round had
+six nets. The reroute and the ratios after it have not been run.
+
+The hold sessions at global route now count the nets over the ratio on their own route and write them to
+their report (``grt_antennas_STAGE.log`` beside it). On the final global route of the hold copy above, an
+mbist fast session found no hold miss and counted 488 nets over the ratio, where route-9's antenna session
+had ended at none. The hold cells are not the cause. Every session clears the guides and routes the whole
+design again, so the route that the diodes were placed for is gone by the first hold session. Detailed
+routing therefore meets the antenna work of a fresh global route, and its rounds get longer. Putting the
+antenna session after the hold sessions would route the clock nets again after hold repair, which the hold
+order was made to avoid, so the order is unchanged until a hold session can keep its route.
