@@ -800,7 +800,8 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        the fence's rows. Route-9's violation came from its last round's reroute, so the rounds are now
        at most three. Not routed, so the ratios are not measured. Each hold session at global route
        now counts the nets over the ratio on its route: 488 on the hold copy's final global route against
-       0 after route-9's antenna session, because every session routes the design again. Open: the
+       0 after route-9's antenna session, because every session routes the design again (route-9's
+       ``5_1_grt.odb`` routed again alone: 475). Open: the
        diodes are placed for a route that the hold sessions replace.
      - Sign-off's antenna check on the next routed and ECO layouts (0 nets), with the rounds' log naming
        each net.

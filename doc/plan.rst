@@ -1086,8 +1086,8 @@ ends at -0.010 ns, inside the gate's 0.1 ns, on the drain's clear of the full bi
 With both corners loaded
 the capture session ended at -0.127 ns in its own timing and the gate read -0.221 ns at the fast corner,
 and a hold cell of 0.656 ns on ``u_pipeline.u_word[53]``, whose fanout also feeds the enable of
-``u_output.u_gate_counter``, took capture setup to -0.212 ns. The guard now leaves out every cell
-output under 0.75 ns in every mode, 3,359 of them on this route, so such a cell is kept off. A first
+``u_output.u_gate_counter``, took capture setup to -0.212 ns. The guard then left out every cell
+output under 0.75 ns in every mode, 3,359 of them on this route, so such a cell was kept off. A first
 version of the tables kept pins of the clock network, and a hold false path through one moved the
 latency of the forwarded ``eg_clk``, so the divided clock's session saw -1.93 ns on ``eg_data`` and put
 7 ns of delay cells on the ``clk_div2`` path into the read order (func setup -5.26 ns).
@@ -1596,7 +1596,8 @@ The hold sessions at global route now count the nets over the ratio on their own
 their report (``grt_antennas_STAGE.log`` beside it). On the final global route of the hold copy above, an
 mbist fast session found no hold miss and counted 488 nets over the ratio, where route-9's antenna session
 had ended at none. The hold cells are not the cause. Every session clears the guides and routes the whole
-design again, so the route that the diodes were placed for is gone by the first hold session. Detailed
+design again, so the route that the diodes were placed for is gone by the first hold session. Route-9's
+``5_1_grt.odb`` itself, routed again from scratch with no other change, reads 475 nets over the ratio. Detailed
 routing therefore meets the antenna work of a fresh global route, and its rounds get longer. Putting the
 antenna session after the hold sessions would route the clock nets again after hold repair, which the hold
 order was made to avoid, so the order is unchanged until a hold session can keep its route.
