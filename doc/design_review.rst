@@ -799,10 +799,10 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        repair_antennas had placed ``net10179``'s diodes 1.4 and 3.8 um from bank 5's register, inside
        the fence's rows. Route-9's violation came from its last round's reroute, so the rounds are now
        at most three. Not routed, so the ratios are not measured. Each hold session at global route
-       now counts the nets over the ratio on its route: 488 on the hold copy's final global route against
-       0 after route-9's antenna session, because every session routes the design again (route-9's
-       ``5_1_grt.odb`` routed again alone: 475). Open: the
-       diodes are placed for a route that the hold sessions replace.
+       now counts the nets over the ratio on its route: 488 on the hold copy's final global route
+       against 0 after route-9's antenna session, because every session routes the design again
+       (route-9's ``5_1_grt.odb`` routed again alone: 475). Open: the diodes are placed for a route that
+       the hold sessions replace.
      - Sign-off's antenna check on the next routed and ECO layouts (0 nets), with the rounds' log naming
        each net.
    * - R85
@@ -813,9 +813,9 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        under the hold margin, before the buffer that drives the pad, when its four-mode setup pays for
        them (``flow/output_hold.tcl``). On the copy of R83 the gate's func and mbist fast hold went from
        -0.007 to +0.060 ns (cell at the pad's input). With the cell before the buffer, run for the func
-       fast session only, ``eg_data[13]`` reads +0.246 ns of hold and +6.336 ns of func setup. The gate reads
-       -0.000 as a miss (fail case ``tests/cases/route_gate_negative_zero.sh``), and on that copy it
-       still misses on capture fast hold (-0.010 ns). Not done in the ECO's sessions.
+       fast session only, ``eg_data[13]`` reads +0.246 ns of hold and +6.336 ns of func setup. The gate
+       reads -0.000 as a miss (fail case ``tests/cases/route_gate_negative_zero.sh``), and on that copy
+       it still misses on capture fast hold (-0.010 ns). Not done in the ECO's sessions.
      - The route gate and sign-off output hold of ``eg_data`` at the fast corner.
    * - R86
      - moderate
