@@ -84,8 +84,10 @@ if {$kind eq "antenna"} {
       dict set names_before [$inst getName] 1
     }
     source [file join $::env(FLOW_DIR) hold_guard.tcl]
+    source [file join $::env(FLOW_DIR) output_hold.tcl]
     ecr_hold_guard grt $mode
     repair_timing_helper -hold
+    ecr_output_hold hold_pad_$::env(REPAIR_STEP)
     if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
       ecr_hold_cells_to_sinks $names_before
     }
@@ -103,9 +105,23 @@ global_connect
 estimate_parasitics -global_routing
 
 # After
+# Cells added in a hold session send the setup tables to be timed again
+# before the next one (flow/backend.mk).
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind eq "hold" && $cells_added > 0} {
+  close [open $::env(REPORTS_DIR)/setup_table_grt_stale w]
+}
+
+# Hold cells come after the antenna session, so their nets are checked here
+if {$kind eq "hold"} {
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_$stage.log]
+}
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
-puts "cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+puts "cells added: $cells_added"
+if {$kind eq "hold"} {
+  puts "nets over the antenna ratio: $antenna_nets"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
