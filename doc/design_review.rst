@@ -786,8 +786,9 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        or cell output below zero (hold trial: one endpoint at -0.009 ns, 11 outputs, no hold cell on
        that endpoint's path), worst +0.061 ns. Setup that repair_design and the routes take in the hold
        sessions (capture down to -0.549 ns between sessions) is not guarded (R89).
-     - The trial's route gate (route-10) and every mode timed after each hold session on the next global
-       route.
+     - Every mode timed after each hold session on the next global route. Trial route-10 (commit 1bfb4ea,
+       before this fix) missed func, mbist and capture setup by -0.513 ns at its gate, on the bitmap
+       search's ``group_above`` registers behind two hold cells (1.30 ns) from the capture fast session.
    * - R84
      - major
      - The two antenna nets of route-9 get no change: the rounds after detailed routing still cannot put a
@@ -840,7 +841,10 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
        hold trial, against the 0.45 ns boundary bar, and the plan moves no unit for it.
      - Open (R70). Move the full bitmap with the drain, or register the clear in group 1 after the pipeline
        model takes the extra cycle.
-     - ``make group-paths`` on the next global route, and the Murphi model with any added cycle.
+     - ``make group-paths`` on the next global route, and the Murphi model with any added cycle. On trial
+       route-10's global route the drain's clears of the bitmaps pass, and the boundary that fails is the
+       non-empty bitmap into the search (capture hold -0.039 ns at the fast corner, 3 endpoints), whose
+       hold cells cost func setup on the same registers.
    * - R89
      - moderate
      - Hold cells now stay where the repair puts them, which may undo route-6's fix for capacitance and
