@@ -1601,3 +1601,17 @@ design again, so the route that the diodes were placed for is gone by the first 
 routing therefore meets the antenna work of a fresh global route, and its rounds get longer. Putting the
 antenna session after the hold sessions would route the clock nets again after hold repair, which the hold
 order was made to avoid, so the order is unchanged until a hold session can keep its route.
+
+Trial route-10
+^^^^^^^^^^^^^^
+
+Trial route-10 built these changes (commit 1bfb4ea, before the re-timed tables, the output hold cells and
+the antenna rounds above) to the route gate at six threads. Slow-corner hold is met in every mode (+0.156
+ns), each BIST compare lies within 0.15 ns of its launching stage, stage B crosses no boundary, and capture
+hold at the fast corner went from -0.146 to -0.039 ns. The gate still fails on func, mbist and capture
+setup (-0.513 ns) and on fast-corner hold (-0.050 ns at ``eg_data[13]``, -0.039 ns from the non-empty
+bitmap into the search). The setup miss is two hold cells that the capture fast session put on the
+search's ``group_above`` registers for the bitmap paths into them, which the re-timed tables now keep
+off. The bitmaps sit in group 1 and the search in group 3, so those registers need hold cells in capture
+that func setup cannot pay for. The next change puts the search into group 1 with both bitmaps, or the
+bitmaps into group 3, with the counts evened again (``runs/route-10.rst``).
