@@ -6,44 +6,41 @@ to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,76
 ring, ten SRAM macros and about 29,000 logic cells, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
-![Global route of trial route-9 drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/route-9.png)
+![Final layout of the release 1.1 run after its ECO, drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/release-1.1.png)
 
-The design is **not signed off**, and release 1.1 has not been cut. Main holds the RTL and back end of
-the fourth closure round: `spi_mosi` and `spi_cs_n` reach no data input in scan mode, the FIFO read side
-sits in test group 0 with the merge window and the mouth read registers in group 3 with the output
-select, the bank channels have a band in front of their pins that holds only the read registers, global
-routing has less Metal2 and Metal3 over the channels and mouths, and the route gate stops a working
-build that misses it. The last whole sign-off, signoff-3, ran on route-6, two rounds back, and the rows
-of the table below that come from it are marked so. `signoff/pending` lists every open item with its
-figure.
+The design is **not signed off**. Release 1.1 is not cut: its run had not ended when the session had to land. The layout above comes from the release 1.1 run
+(`runs/release-1.1.rst`): one `make signoff` of the fourth closure round's RTL and back end from a clean
+clone of commit 935f3fb at eight threads, started at 00:15 UTC and left untouched. When the session had to land it had passed its ECO and was making the GDS, so sign-off, the views,
+the project's checks and the hand-off analyses of this layout are still to come.
+`signoff/pending` lists every open item of that run with its figure and cause.
 
 ## State of the layout
 
-Trial route-9 (`runs/route-9.rst`) is this round's flow at eight threads from a clean clone. Its global
-route at sign-off's RC meets setup in every mode at every corner for the first time on this chip (func,
-mbist and capture +0.13 ns, no overflow), but not hold: -0.20 ns at the slow corner in every mode on one
-BIST compare register and -0.15 ns at the fast corner in capture on the stage B copies into the bank
-channels. The route gate therefore stopped the build. Detailed routing was then run on that global route
-to measure it. It ended with no violation after 1 h 28 min, its two antenna rounds included (route-8: 1 h
-54 min for the first pass, then more than two hours of antenna rounds), against a bar of 45 minutes, and
-two nets stay over the antenna ratio. The flow's own extraction of that route, read as sign-off reads it,
-gives func setup -0.38 ns and fast-corner hold -0.26 ns (not signed off). Because the trial missed the gate and the routing bar, the closing
-run of release 1.1 has not started, and no ECO, sign-off or project check has run on this round's RTL.
+The release run reproduced trial route-9's placement, tree and global route exactly, so its route gate
+missed hold as route-9's did (-0.20 ns at the slow corner in every mode, -0.15 ns at the fast corner in
+capture) and `make signoff` went on. Detailed routing took 1 h 24 min with two antenna rounds. Before the
+ECO, the flow's extraction read func setup -0.38 ns, capture setup -0.80 ns and hold -0.86 ns at the slow
+corner in every mode (the channels' BIST compare, 1.2 ns late in the tree). The ECO took 1 h 30 min
+against its 45-minute budget, most of it detailed routing of 2,017 changed nets.
 
-Run route-8 (`runs/route-8.rst`) was the last round's closing run: global route -0.28 ns (func) and
--0.76 ns (capture), capture hold -0.60 ns from `spi_mosi`, and detailed routing 1 h 54 min for its first
-pass. Run route-6 (`runs/route-6.rst`) is the layout with the whole sign-off (signoff-3) and the
-project's checks on it. Release 1.0 (`runs/release-1.0.rst`, commit daa4e2c) is the last hand-off; the
-RTL and the back end have changed since.
+Main has moved on since the release commit. The fifth closure round (doc/plan.rst, "Changes after
+route-9") puts stage B's copies into the channels' test group, synthesizes without ABC's wire loads
+(31,347 cells, 1,988 buffers), makes the tree cells FIRM and puts clock buffers into their registers'
+fences, repairs hold last at global route with a four-mode setup guard that is timed again after every
+session, puts delay cells before output pads, scales Metal5 capacitance by 2.6 in the estimate and opens
+TopMetal1 to signals. Its trial route-10 (`runs/route-10.rst`, commit 1bfb4ea) met slow-corner hold in
+every mode at its route gate and put each BIST compare within 0.15 ns of its source, but missed the gate
+on func setup (-0.51 ns, two hold cells on the bitmap search) and on fast-corner hold (-0.05 ns). None of
+the fifth round has been detailed-routed or signed off.
 
-To rebuild the current layout: `make signoff` in a clean checkout (hours at eight threads).
+To rebuild a layout of main: `make signoff` in a clean checkout (about six hours at eight threads).
 
 ## Targets and results
 
-Rows marked "route-6" come from the previous round's layout and RTL (signoff-3 and the project's checks
-on it); the other rows come from the current RTL and back end, in the run named. Timing comes from the
-layout's extracted parasitics unless a global route estimate is named; the SRAMs are timed by the kit's
-Liberty views.
+Rows marked "route-6" come from the layout with the last whole sign-off (signoff-3, two rounds back); rows
+marked "release 1.1" come from the release run's routed database before and after its ECO, on the flow's
+extraction scaled as sign-off reads it (not signed off); rows of the RTL come from the bench in CI. The
+SRAMs are timed by the kit's Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -56,13 +53,13 @@ Liberty views.
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | coverage in CI (076c365) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316) | met |
-| logic cells | about 32,000 (ceiling 64,000) | 37,656 cells in all after synthesis, of them 8,296 buffers, `MERGE_ENTRIES` = 24 (place-14: 29,135 logic cells, 32,204 in all) | synthesis of route-9 (010e841); place-14 (6d3490a) | nearest value in the accepted range |
+| logic cells | about 32,000 (ceiling 64,000) | release 1.1: 37,656 cells after synthesis, 8,296 of them ABC buffers that the floorplan removes (29,268 standard cells left); main since 9f2d59f: 31,347 and 1,988 (ABC without wire loads) | release 1.1 (935f3fb); synthesis of route-10 (1bfb4ea) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
-| test groups | equal flop counts within 15% | 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764, group 2 8% below) | placement of route-9, `make check-floorplan` | met |
+| test groups | equal flop counts within 15% | release 1.1: 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764); main since a0d292a: 1,821, 1,818, 1,805, 1,612 with stage B in group 2 | placement of release 1.1 (as route-9); synthesis of a0d292a | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
-| setup, every mode, slow corner | no violation | func and mbist -1.14 ns (769 endpoints); capture -1.90 ns (1,178); shift met. Current RTL, global route estimate at sign-off's RC: func, mbist and capture +0.13 ns, shift +5.0 ns | signoff-3, slack, route-6; route gate of route-9 (ce12eba) | open until sign-off |
-| hold, every mode | no violation | func -0.24 ns (slow, 2 endpoints), -0.17 ns (fast, 6); capture -0.15 ns (slow, 2), -0.13 ns (fast, 9); shift -0.08 ns (slow, 1); mbist met. Current RTL, global route estimate: -0.20 ns at the slow corner in every mode (one BIST compare register), -0.04 ns at the fast corner in func and mbist, -0.15 ns at the fast corner in capture (TNS -1.62 ns) | signoff-3, slack, route-6; route gate of route-9 (ce12eba) | open |
+| setup, every mode, slow corner | no violation | release 1.1 before its ECO: func and mbist -0.375 ns (bank 4's channel address registers), capture -0.797 ns, shift met; its ECO sessions read +0.01 ns in their own views, and its layout is not signed off. route-6: func and mbist -1.14 ns, capture -1.90 ns | release 1.1, ECO timing (935f3fb); signoff-3, route-6 | open until sign-off |
+| hold, every mode | no violation | release 1.1 before its ECO: -0.863 ns at the slow corner in every mode (the channels' BIST compare), -0.255 ns at the fast corner; after its hold sessions +0.05 ns in their own views, -0.07 ns on the divided clock at the fast corner. Main's trial route-10 gate: +0.156 ns at the slow corner in every mode, -0.050 ns fast (`eg_data[13]`) | release 1.1, ECO timing (935f3fb); route gate of route-10 (1bfb4ea) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
@@ -72,7 +69,7 @@ Liberty views.
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
 | idle standard-cell power | at most 15% of full load | current RTL: 13.5% on route-9's routed database with the flow's extraction (idle 3.49 mW, of it 2.75 mW clock network; workload 25.98 mW), 10.9% on its tree database; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, route-9 routed and its tree (cts-12); route-6 and cts-8 | met on route-9, not signed off |
-| routing, antennas | no violation | 0 router violations; one net over the antenna ratio (383 against 200). Current RTL: 0 router violations after 1 h 28 min of detailed routing, two nets over the ratio in the flow's own check (377 and 232) | signoff-3, routing and antenna, route-6; detailed routing of route-9 (ce12eba) | open |
+| routing, antennas | no violation | release 1.1: 0 router violations after detailed routing (1 h 24 min) and after the ECO's route; the flow's own check leaves 2 nets over the antenna ratio after routing (377 and 232) and 3 after the ECO | release 1.1 (935f3fb) | open until sign-off |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
 | hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built since | `make views`, release-1.0 | not rebuilt |
@@ -109,9 +106,10 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, routing, extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
 | `make eco`, `make gds` | the timing ECO on the extracted database (setup by mode, then hold by mode and corner), routing only the nets it changed and timing every mode again, with up to two more hold rounds while hold misses remain; then the GDS with seal ring and fill |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff run`, the project's checks, reports and views (hours, outside CI) |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff run` on six threads beside the views, the project's checks and reports, then `make handoff` (hours, outside CI) |
+| `make handoff` | after sign-off: `signoff run --release` in `build/signoff_release`, with the correlation table and the paths between test groups on sign-off's parasitics beside it |
 | `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
-| `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route, by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
+| `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route (or on a routed layout with `GROUP_PATHS_SPEF_slow` and `GROUP_PATHS_SPEF_fast`), by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
 | `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow and the fast corner's SDF, one line per SRAM port each; the table of the eight chains |
 | `make picture`, `make drc-extra` | the picture of the final layout; the kit's extra DRC rules on the final GDS (hours) |
