@@ -30,8 +30,8 @@ detailed route and two antenna rounds      1 h 24 min 30 s   1 h 30 min        0
 extraction and final report                4 min 52 s
 to the routed database                     2 h 59 min 29 s   3 h
 ECO, 12 sessions, route and extraction     1 h 30 min 5 s    45 min            3 nets over the antenna ratio
-GDS, seal ring and fill                    running at 05:14   15 min
-sign-off beside views and checks           not started       45 min
+GDS, seal ring and fill                    33 min 8 s        15 min
+sign-off beside views and checks           running           45 min
 hand-off analyses                          not started       (in the 45 min)
 =========================================  ================  ================  ==========================================
 
@@ -111,26 +111,77 @@ rounds), which has not run on a routed database.
 Sign-off
 --------
 
-The GDS with seal ring and fill was still running (the project's density fill) When the session had to land at
-05:14 UTC the run was still going, so the record has no sign-off verdict, no sign-off table by class, mode and
-corner, and no worst path of each mode from sign-off.
+The GDS with seal ring and fill took 33 min 8 s (the project's density fill alone about 23 minutes),
+and sign-off started at 05:18 UTC on six threads with the views and the checks beside it. It had not
+ended when the session had to land, so there is no verdict line and no ``report.json``. The checks it had
+finished by 05:39 UTC, from ``build/signoff_run.log``::
+
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed       (29,266 of the 64,000 cells planned)
+  PASS  structure    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed       (compared with scan_en = 0, test_mode[0] = 0)
+  PASS  placement    3 of 3 items passed
+  PASS  bench        17 of 17 items passed
+  OPEN  antenna      0 of 1 items passed
+  PASS  grid         11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  coverage     3 of 3 items passed       (99.8% of lines, 99.3% of branches)
+  OPEN  electrical   13 of 37 items passed
+  OPEN  slack        55 of 72 items passed
+  PASS  corners      18 of 18 items passed
+  PASS  power        5 of 5 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  gatesim      24 of 24 items passed
+
+The slack items that miss, as the log prints them (worst slack, endpoints that miss; five more items are
+only in the report that the run had not yet written):
+
+================================  ==========  ============  ===============================================
+item                              slack (ns)  endpoints     worst path
+================================  ==========  ============  ===============================================
+setup, func, slow                 -1.455      112 of 15,926 search ``use_nonempty_q`` to ``bucket[0]``
+setup, capture, slow              -1.675      234 of 15,923 drain ``clear_bucket[3]`` to ``nonempty[217]``
+hold, func and shift, slow        -0.083      2             bank 1 channel ``bank_addr[2]`` to a lockup latch
+hold, func and shift, typical     -0.032      3             the same
+hold, func and shift, fast        -0.010      2             the same
+output hold, func, fast           -0.071      6 of 19       ``eg_data[14]`` at its pad
+hold, capture, slow               -0.197      4             stage B ``b_word_north[32]`` to bank 1's ``bank_wdata[32]``
+hold, capture, typical            -0.149      6             the same
+hold, capture, fast               -0.119      8             the same
+================================  ==========  ============  ===============================================
+
+Setup is about 1.1 ns worse than the flow's extraction read before the ECO, on the bitmap search and the
+drain's clears of the bitmaps. That the ECO's hold sessions with both corners loaded put cells there is
+inferred from their -5.38 ns views and was not traced on the paths. Hold is close to met in func and shift
+(two or three endpoints, worst -0.08 ns), and the channels' BIST compare, -0.86 ns before the ECO, is no
+longer the worst hold path. Capture hold misses on stage B's north copy into a channel, the boundary that
+the fifth round removes. The antenna check finds 3 nets over the ratio on Metal3 (232.63, 265.36 and
+455.72 against 200), all left by the ECO's reroute. Electrical misses 129 slew pins at the slow corner
+(worst 4.226 ns against 2.507 ns on stage B's south word register input) and 109 capacitance pins (worst
+668.7 fF on a fanout buffer, limit 300 fF). Sign-off's timing paths are under
+``build/signoff/ecr_chip/timing/MODE/CORNER/`` of the run.
 
 Project checks and hand-off analyses
 ------------------------------------
 
-The views, the project's checks (idle power, IR at 1.25 times functional and shift power, hold buffers,
-latency, floorplan, scan shift through the eight chains with the turn to capture, the chain table,
-four-state reset, cut pairs, test clock pads, March C- on the final netlist at both corners), the IR and
-clock reports at three corners, ``make correlation`` with sign-off's SPEF, the group table on the final
-layout and ``signoff run --release`` come after the GDS in ``make signoff`` and had not run when the
-session had to land. The clock report at the typical corner was tried on route-9's routed database
-(func: 50 registers of group 2 over 0.4 ns from the mean), whose detailed route the release repeats.
+The views and the first checks ran beside sign-off and printed, by 05:39 UTC::
+
+  CHECK views PASS 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners)
+  CHECK reset_xprop PASS 0 unknown samples of 5052
+  CHECK scan_shift PASS 0 mismatching bits in shift, 0 after capture, 700 bits captured, 0 scan_en changes beside a pulse (8 chains, 7055 flops, ecr_chip_scan.v)
+  CHECK hold_buffers PASS 2.48% of cell area (limit 8.0%)
+
+Idle power, shift IR, latency, the floorplan check, cut pairs, test clock pads, March C- on the final
+netlist, the chain table, the IR reports and the clock report at three corners were still to run, and
+the hand-off analyses (``make correlation`` with sign-off's SPEF, the group table on the final layout
+and ``signoff run --release``) come after sign-off, so none of them has a figure here.
 
 What failed, was skipped or was not run
 ---------------------------------------
 
-- The run did not end inside the session: at landing it was in the stage named above, so release 1.1 is
-  not cut, and no sign-off figure, project check, view or hand-off analysis of its layout exists yet.
+- The run did not end inside the session: at landing sign-off, the checks and the hand-off analyses were
+  still running, so release 1.1 is not cut and the figures above are partial.
 - The ECO took twice its budget and ends without a re-time of every mode, its hold sessions loaded both
   corners (the divided clock then reads hold misses that no single-corner view has), and its layout keeps
   three nets over the antenna ratio in the flow's own check.

@@ -10,8 +10,9 @@ and MBIST.
 
 The design is **not signed off**. Release 1.1 is not cut: its run had not ended when the session had to land. The layout above comes from the release 1.1 run
 (`runs/release-1.1.rst`): one `make signoff` of the fourth closure round's RTL and back end from a clean
-clone of commit 935f3fb at eight threads, started at 00:15 UTC and left untouched. When the session had to land it had passed its ECO and was making the GDS, so sign-off, the views,
-the project's checks and the hand-off analyses of this layout are still to come.
+clone of commit 935f3fb at eight threads, started at 00:15 UTC and left untouched. When the session had to land its sign-off was still running. The checks it had finished
+pass except slack, electrical and antenna (open), and the views and the first project checks pass; the
+rest of the checks and the hand-off analyses are still to come.
 `signoff/pending` lists every open item of that run with its figure and cause.
 
 ## State of the layout
@@ -30,17 +31,17 @@ fences, repairs hold last at global route with a four-mode setup guard that is t
 session, puts delay cells before output pads, scales Metal5 capacitance by 2.6 in the estimate and opens
 TopMetal1 to signals. Its trial route-10 (`runs/route-10.rst`, commit 1bfb4ea) met slow-corner hold in
 every mode at its route gate and put each BIST compare within 0.15 ns of its source, but missed the gate
-on func setup (-0.51 ns, two hold cells on the bitmap search) and on fast-corner hold (-0.05 ns). None of
-the fifth round has been detailed-routed or signed off.
+on func setup (-0.51 ns, two hold cells on the bitmap search) and on fast-corner hold (-0.05 ns). No
+layout of the fifth round has been routed in full or signed off.
 
 To rebuild a layout of main: `make signoff` in a clean checkout (about six hours at eight threads).
 
 ## Targets and results
 
-Rows marked "route-6" come from the layout with the last whole sign-off (signoff-3, two rounds back); rows
-marked "release 1.1" come from the release run's routed database before and after its ECO, on the flow's
-extraction scaled as sign-off reads it (not signed off); rows of the RTL come from the bench in CI. The
-SRAMs are timed by the kit's Liberty views.
+Rows that name the release 1.1 run come from its ECO layout, by the sign-off checks and project checks
+that had finished when the session landed (sign-off was still running, so those rows are partial). Rows
+marked "route-6" come from the layout with the last whole sign-off (signoff-3, two rounds back). The SRAMs
+are timed by the kit's Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -48,31 +49,31 @@ SRAMs are timed by the kit's Liberty views.
 | records per run word | 3.5 to 3.6 | 3.5504 | bench in CI (6d3490a) | met on RTL |
 | records lost at full rate | 0 | 0, also with the link held while every bank read register is full | bench in CI (6d3490a) | met on RTL |
 | eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | bench assertion in CI (6d3490a) | met on RTL |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, route-6 | met on route-6 |
-| bench runs | all pass | 17 of 17 on the RTL; on both netlists of route-6 from four starts (24 of 24) | bench in CI (6d3490a); signoff-3, gatesim | met on RTL, netlists of route-6 |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.1 run | met |
+| bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.1 run, bench and gatesim (935f3fb) | met |
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | coverage in CI (076c365) | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.1 run, coverage (935f3fb) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316) | met |
 | logic cells | about 32,000 (ceiling 64,000) | release 1.1: 37,656 cells after synthesis, 8,296 of them ABC buffers that the floorplan removes (29,268 standard cells left); main since 9f2d59f: 31,347 and 1,988 (ABC without wire loads) | release 1.1 (935f3fb); synthesis of route-10 (1bfb4ea) | nearest value in the accepted range |
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
 | test groups | equal flop counts within 15% | release 1.1: 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764); main since a0d292a: 1,821, 1,818, 1,805, 1,612 with stage B in group 2 | placement of release 1.1 (as route-9); synthesis of a0d292a | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 6,365 flops, 250 lockup latches, 0 bad bits, no change of `scan_en` beside a pulse | `make check-scan-shift`, `make scan-table`, route-6 | met |
-| setup, every mode, slow corner | no violation | release 1.1 before its ECO: func and mbist -0.375 ns (bank 4's channel address registers), capture -0.797 ns, shift met; its ECO sessions read +0.01 ns in their own views, and its layout is not signed off. route-6: func and mbist -1.14 ns, capture -1.90 ns | release 1.1, ECO timing (935f3fb); signoff-3, route-6 | open until sign-off |
-| hold, every mode | no violation | release 1.1 before its ECO: -0.863 ns at the slow corner in every mode (the channels' BIST compare), -0.255 ns at the fast corner; after its hold sessions +0.05 ns in their own views, -0.07 ns on the divided clock at the fast corner. Main's trial route-10 gate: +0.156 ns at the slow corner in every mode, -0.050 ns fast (`eg_data[13]`) | release 1.1, ECO timing (935f3fb); route gate of route-10 (1bfb4ea) | open |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 391 pins over slew, 217 over capacitance, fanout met | signoff-3, electrical, route-6 | open |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no change of `scan_en` beside a pulse | `make check-scan-shift`, release 1.1 run | met |
+| setup, every mode, slow corner | no violation | func -1.455 ns (112 of 15,926 endpoints, the bitmap search), capture -1.675 ns (234, the drain's clears of the bitmaps); the flow's extraction before the ECO read func -0.375 ns | sign-off of the release 1.1 run, slack (935f3fb), partial | open |
+| hold, every mode | no violation | func and shift -0.083 ns slow, -0.032 typical, -0.010 fast (2 or 3 endpoints, bank 1's channel address into a lockup latch); output hold -0.071 ns fast (6 of 19 egress ports); capture -0.197 ns slow, -0.119 fast (stage B's north copy into bank 1); mbist items only in the unwritten report. Main's trial route-10 gate: +0.156 ns slow in every mode | sign-off of the release 1.1 run, slack (935f3fb), partial; route gate of route-10 (1bfb4ea) | open |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 129 pins over slew at the slow corner (worst 4.226 ns, limit 2.507 ns, stage B's south word register), 109 over capacitance (worst 668.7 fF, limit 300 fF), 13 of 37 items pass | sign-off of the release 1.1 run, electrical (935f3fb) | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | 0.81 ns in shift (1 of 1,720), 0.51 ns in capture (1 of 35); clock-pin slew 587 ps (47 of 6,615 pins over 150 ps) | signoff-3, clocks, route-6 | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
 | divided clock against its neighbours | within about 0.3 ns | `clk_div2` 0.28 ns after the `clk` mean at the slow corner and 0.08 ns at the fast one on the clock-tree database; 0.34 and 0.13 ns routed | `make clock-report`, cts-8 and route-6 | met at the tree, 0.04 ns over when routed |
-| hold buffers | under 8% of cell area | 3.12% | `make check-hold-buffers`, route-6 | met |
+| hold buffers | under 8% of cell area | 2.48% | `make check-hold-buffers`, release 1.1 run | met |
 | static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
 | IR at 1.25 x shift power | 2% per rail | 0.69% (VSS), 0.55% (VDD) at 1.25 x 118 mW, fed at the pad ring | `make check-shift-ir`, route-6 | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
 | idle standard-cell power | at most 15% of full load | current RTL: 13.5% on route-9's routed database with the flow's extraction (idle 3.49 mW, of it 2.75 mW clock network; workload 25.98 mW), 10.9% on its tree database; route-6: 17.4% routed (idle 5.97 mW, workload 34.40 mW), 13.6% on its tree database | `make check-idle-power`, route-9 routed and its tree (cts-12); route-6 and cts-8 | met on route-9, not signed off |
-| routing, antennas | no violation | release 1.1: 0 router violations after detailed routing (1 h 24 min) and after the ECO's route; the flow's own check leaves 2 nets over the antenna ratio after routing (377 and 232) and 3 after the ECO | release 1.1 (935f3fb) | open until sign-off |
+| routing, antennas | no violation | routing passes; 3 nets over the antenna ratio on Metal3 (232.63, 265.36, 455.72 against 200), left by the ECO's reroute | sign-off of the release 1.1 run, routing and antenna (935f3fb) | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
 | LVS | clean | clean; the check for cut pairs that the extraction merges finds no pair | signoff-3, lvs; `make check-via-pairs`, route-6 | met |
-| hand-off views | every view, an arc for every budgeted port | 14 files, 168 of 168 port arcs, on release 1.0; not built since | `make views`, release-1.0 | not rebuilt |
+| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.1 run | met |
 
 signoff-3 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
