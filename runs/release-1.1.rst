@@ -79,21 +79,21 @@ Routed, the channels' BIST compare misses hold by 0.863 ns at the slow corner in
 Each session's own view before and after it (worst setup, worst hold; sessions with both corners loaded
 show the two corners mixed, so their setup and hold figures are not sign-off's):
 
-=====  ========================  ==================  ==================
-step   session                   before              after
-=====  ========================  ==================  ==================
-2      func setup, slow          -0.38 / -0.86       +0.01 / -0.86
-3      mbist setup, slow         +0.01 / -0.86       +0.01 / -0.86
-4      capture setup, slow       -0.22 / -0.86       +0.01 / -0.86
-5      func hold, slow and fast  -1.65 / -5.38       -1.65 / +0.05
-6      mbist hold, slow and fast -1.49 / -5.38       -1.49 / +0.05
-7      shift hold, slow and fast +6.34 / -0.01       +6.34 / +0.05
-8      capture hold, both        +0.01 / -0.18       +0.01 / +0.05
-9      func div2hold, fast       +2.92 / -0.07       +2.92 / -0.07
-10     mbist div2hold, fast      +2.92 / -0.07       +2.92 / -0.07
-11     func setup, slow          +0.01 / +0.13       +0.01 / +0.13
-12     capture setup, slow       +0.01 / +0.13       +0.01 / +0.13
-=====  ========================  ==================  ==================
+=====  ==========================  ==================  ==================
+step   session                     before              after
+=====  ==========================  ==================  ==================
+2      func setup, slow            -0.38 / -0.86       +0.01 / -0.86
+3      mbist setup, slow           +0.01 / -0.86       +0.01 / -0.86
+4      capture setup, slow         -0.22 / -0.86       +0.01 / -0.86
+5      func hold, slow and fast    -1.65 / -5.38       -1.65 / +0.05
+6      mbist hold, slow and fast   -1.49 / -5.38       -1.49 / +0.05
+7      shift hold, slow and fast   +6.34 / -0.01       +6.34 / +0.05
+8      capture hold, both          +0.01 / -0.18       +0.01 / +0.05
+9      func div2hold, fast         +2.92 / -0.07       +2.92 / -0.07
+10     mbist div2hold, fast        +2.92 / -0.07       +2.92 / -0.07
+11     func setup, slow            +0.01 / +0.13       +0.01 / +0.13
+12     capture setup, slow         +0.01 / +0.13       +0.01 / +0.13
+=====  ==========================  ==================  ==================
 
 The hold sessions with both corners loaded read func hold at -5.38 ns, a figure that no single-corner
 view gives (the divided clock's latency mixed across corners), and put in 66, 24 and 1 hold cells. After
@@ -137,19 +137,19 @@ finished by 05:39 UTC, from ``build/signoff_run.log``::
 The slack items that miss, as the log prints them (worst slack, endpoints that miss; five more items are
 only in the report that the run had not yet written):
 
-================================  ==========  ============  ===============================================
-item                              slack (ns)  endpoints     worst path
-================================  ==========  ============  ===============================================
-setup, func, slow                 -1.455      112 of 15,926 search ``use_nonempty_q`` to ``bucket[0]``
-setup, capture, slow              -1.675      234 of 15,923 drain ``clear_bucket[3]`` to ``nonempty[217]``
-hold, func and shift, slow        -0.083      2             bank 1 channel ``bank_addr[2]`` to a lockup latch
-hold, func and shift, typical     -0.032      3             the same
-hold, func and shift, fast        -0.010      2             the same
-output hold, func, fast           -0.071      6 of 19       ``eg_data[14]`` at its pad
-hold, capture, slow               -0.197      4             stage B ``b_word_north[32]`` to bank 1's ``bank_wdata[32]``
-hold, capture, typical            -0.149      6             the same
-hold, capture, fast               -0.119      8             the same
-================================  ==========  ============  ===============================================
+================================  ==========  ==============  ===========================================================
+item                              slack (ns)  endpoints       worst path
+================================  ==========  ==============  ===========================================================
+setup, func, slow                 -1.455      112 of 15,926   search ``use_nonempty_q`` to ``bucket[0]``
+setup, capture, slow              -1.675      234 of 15,923   drain ``clear_bucket[3]`` to ``nonempty[217]``
+hold, func and shift, slow        -0.083      2               bank 1 channel ``bank_addr[2]`` to a lockup latch
+hold, func and shift, typical     -0.032      3               the same
+hold, func and shift, fast        -0.010      2               the same
+output hold, func, fast           -0.071      6 of 19         ``eg_data[14]`` at its pad
+hold, capture, slow               -0.197      4               stage B ``b_word_north[32]`` to bank 1's ``bank_wdata[32]``
+hold, capture, typical            -0.149      6               the same
+hold, capture, fast               -0.119      8               the same
+================================  ==========  ==============  ===========================================================
 
 Setup is about 1.1 ns worse than the flow's extraction read before the ECO, on the bitmap search and the
 drain's clears of the bitmaps. That the ECO's hold sessions with both corners loaded put cells there is
