@@ -114,7 +114,7 @@ Sign-off
 The GDS with seal ring and fill took 33 min 8 s (the project's density fill alone about 23 minutes),
 and sign-off started at 05:18 UTC on six threads with the views and the checks beside it. It had not
 ended when the session had to land, so there is no verdict line and no ``report.json``. The checks it had
-finished by 05:39 UTC, from ``build/signoff_run.log``::
+finished by 05:48 UTC, from ``build/signoff_run.log``::
 
   PASS  design       14 of 14 items passed
   PASS  size         2 of 2 items passed       (29,266 of the 64,000 cells planned)
@@ -133,6 +133,10 @@ finished by 05:39 UTC, from ``build/signoff_run.log``::
   PASS  routing      5 of 5 items passed
   PASS  macros       15 of 15 items passed
   PASS  gatesim      24 of 24 items passed
+  PASS  constrained  33 of 33 items passed
+  OPEN  clocks       39 of 47 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          40 of 40 items passed
 
 The slack items that miss, as the log prints them (worst slack, endpoints that miss; five more items are
 only in the report that the run had not yet written):
@@ -159,23 +163,31 @@ longer the worst hold path. Capture hold misses on stage B's north copy into a c
 the fifth round removes. The antenna check finds 3 nets over the ratio on Metal3 (232.63, 265.36 and
 455.72 against 200), all left by the ECO's reroute. Electrical misses 129 slew pins at the slow corner
 (worst 4.226 ns against 2.507 ns on stage B's south word register input) and 109 capacitance pins (worst
-668.7 fF on a fanout buffer, limit 300 fF). Sign-off's timing paths are under
+668.7 fF on a fanout buffer, limit 300 fF). Clocks misses clock-pin slew at the typical corner (312 ps
+against 150 ps, 244 of 7,371 pins, worst bank 1's channel ``bank_wdata[35]``) and port-register skew in
+shift (1.361 ns against 0.6 ns on the divider register in ``scan_clk3``, 1.285 ns on bank 7's channel
+``access_enable`` in ``scan_clk2``, 63 registers). Sign-off's timing paths are under
 ``build/signoff/ecr_chip/timing/MODE/CORNER/`` of the run.
 
 Project checks and hand-off analyses
 ------------------------------------
 
-The views and the first checks ran beside sign-off and printed, by 05:39 UTC::
+The views and the project's checks ran beside sign-off and printed, by 05:48 UTC::
 
   CHECK views PASS 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners)
   CHECK reset_xprop PASS 0 unknown samples of 5052
   CHECK scan_shift PASS 0 mismatching bits in shift, 0 after capture, 700 bits captured, 0 scan_en changes beside a pulse (8 chains, 7055 flops, ecr_chip_scan.v)
   CHECK hold_buffers PASS 2.48% of cell area (limit 8.0%)
+  CHECK idle_power PASS 13.4% (idle 3.49 mW, workload 26.08 mW, limit 15%)
+  CHECK shift_ir_drop PASS 0.825% worst rail at 1.25 times power (VDD 0.562%, VSS 0.825%, limit 2%, fed at the pad ring (VDD 121, VSS 132 links))
+  CHECK latency PASS eviction_to_write_cycles 9 (bound 9, 11 of 12 runs print it, 0 assertion failures)
+  CHECK via_pairs PASS 0 pairs of different nets within 0.22 um (Via1 0, Via2 0, Via3 0, Via4 0), 1007283 cuts, 0 without owner, 0 supply pairs ignored, 54 s
 
-Idle power, shift IR, latency, the floorplan check, cut pairs, test clock pads, March C- on the final
-netlist, the chain table, the IR reports and the clock report at three corners were still to run, and
-the hand-off analyses (``make correlation`` with sign-off's SPEF, the group table on the final layout
-and ``signoff run --release``) come after sign-off, so none of them has a figure here.
+Idle power reads the flow's extraction of the ECO layout, since sign-off's parasitics did not exist when
+the check ran. The floorplan check, test clock pads, March C- on the final netlist, the chain table, the
+functional IR report and the clock report at three corners were still to run, and the hand-off analyses
+(``make correlation`` with sign-off's SPEF, the group table on the final layout and ``signoff run
+--release``) come after sign-off, so none of them has a figure here.
 
 What failed, was skipped or was not run
 ---------------------------------------
