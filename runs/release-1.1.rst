@@ -10,7 +10,7 @@ the checks, and the hand-off analyses after it. The clone was then moved twice, 
 report at the typical corner too) and to 935f3fb (sign-off with the release bars beside the correlation
 and the group paths, and rows R78 to R82 of the design review). Both commits change only files that no
 stage's stamp reads (``mk/checks.mk``, ``mk/handoff.mk``, ``doc/design_review.rst``), and the moves came
-while the run was in its tree and global route stages. Everything below ran on 935f3fb.
+while the run was in its placement and global route stages. Everything below ran on 935f3fb.
 
 The design is the RTL and back end of trial route-9 (``runs/route-9.rst``). The synthesized netlist is
 byte for byte route-9's, and the tree, the global route and its gate report came out the same, so the
@@ -199,3 +199,6 @@ What failed, was skipped or was not run
   three nets over the antenna ratio in the flow's own check.
 - Detailed routing took 1 h 24 min against the closure rounds' 45-minute bar.
 - The route gate was not met (hold), as on route-9; the run went on past it by design.
+- The hand-off target and the group table on sign-off's parasitics (``GROUP_PATHS_SPEF_*``, new in this
+  run's commits) have not run yet, so neither has been seen to work or to fail on a bad input.
+- The kit's extra DRC rules are left out of sign-off, as before, and ``make drc-extra`` was not run.

@@ -48,8 +48,8 @@ are timed by the kit's Liberty views.
 | ingress rate, sustained | at least 50.0 M records/s | 50.0 | bench in CI (6d3490a) | met on RTL |
 | records per run word | 3.5 to 3.6 | 3.5504 | bench in CI (6d3490a) | met on RTL |
 | records lost at full rate | 0 | 0, also with the link held while every bank read register is full | bench in CI (6d3490a) | met on RTL |
-| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | `make check-latency`, release 1.1 run | met |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.1 run | met |
+| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | `make check-latency`, release 1.1 run (935f3fb) | met |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.1 run (935f3fb) | met |
 | bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.1 run, bench and gatesim (935f3fb) | met |
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.1 run, coverage (935f3fb) | met |
@@ -58,22 +58,22 @@ are timed by the kit's Liberty views.
 | utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
 | test groups | equal flop counts within 15% | release 1.1: 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764); main since a0d292a: 1,821, 1,818, 1,805, 1,612 with stage B in group 2 | placement of release 1.1 (as route-9); synthesis of a0d292a | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no change of `scan_en` beside a pulse | `make check-scan-shift`, release 1.1 run | met |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no change of `scan_en` beside a pulse | `make check-scan-shift`, release 1.1 run (935f3fb) | met |
 | setup, every mode, slow corner | no violation | func -1.455 ns (112 of 15,926 endpoints, the bitmap search), capture -1.675 ns (234, the drain's clears of the bitmaps); the flow's extraction before the ECO read func -0.375 ns | sign-off of the release 1.1 run, slack (935f3fb), partial | open |
 | hold, every mode | no violation | func and shift -0.083 ns slow, -0.032 typical, -0.010 fast (2 or 3 endpoints, bank 1's channel address into a lockup latch); output hold -0.071 ns fast (6 of 19 egress ports); capture -0.197 ns slow, -0.119 fast (stage B's north copy into bank 1); mbist items only in the unwritten report. Main's trial route-10 gate: +0.156 ns slow in every mode | sign-off of the release 1.1 run, slack (935f3fb), partial; route gate of route-10 (1bfb4ea) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 129 pins over slew at the slow corner (worst 4.226 ns, limit 2.507 ns, stage B's south word register), 109 over capacitance (worst 668.7 fF, limit 300 fF), 13 of 37 items pass | sign-off of the release 1.1 run, electrical (935f3fb) | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | shift: 1.361 ns on the divider register (`scan_clk3`), 1.285 ns on bank 7's channel `access_enable` (`scan_clk2`, 63 registers over); clock-pin slew 312 ps at the typical corner (244 of 7,371 pins over 150 ps) | sign-off of the release 1.1 run, clocks (935f3fb) | open |
 | clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
 | divided clock against its neighbours | within about 0.3 ns | `clk_div2` 0.28 ns after the `clk` mean at the slow corner and 0.08 ns at the fast one on the clock-tree database; 0.34 and 0.13 ns routed | `make clock-report`, cts-8 and route-6 | met at the tree, 0.04 ns over when routed |
-| hold buffers | under 8% of cell area | 2.48% | `make check-hold-buffers`, release 1.1 run | met |
+| hold buffers | under 8% of cell area | 2.48% | `make check-hold-buffers`, release 1.1 run (935f3fb) | met |
 | static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
-| IR at 1.25 x shift power | 2% per rail | 0.825% (VSS), 0.562% (VDD), fed at the pad ring | `make check-shift-ir`, release 1.1 run | met |
+| IR at 1.25 x shift power | 2% per rail | 0.825% (VSS), 0.562% (VDD), fed at the pad ring | `make check-shift-ir`, release 1.1 run (935f3fb) | met |
 | IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.49 mW, workload 26.08 mW) on the flow's extraction of the ECO layout | `make check-idle-power`, release 1.1 run | met, not on sign-off's parasitics |
+| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.49 mW, workload 26.08 mW) on the flow's extraction of the ECO layout | `make check-idle-power`, release 1.1 run (935f3fb) | met, not on sign-off's parasitics |
 | routing, antennas | no violation | routing passes; 3 nets over the antenna ratio on Metal3 (232.63, 265.36, 455.72 against 200), left by the ECO's reroute | sign-off of the release 1.1 run, routing and antenna (935f3fb) | open |
 | DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
-| LVS | clean | route-6: clean; release 1.1: the check for cut pairs that the extraction merges finds no pair in 1,007,283 cuts, sign-off's LVS not reached | signoff-3, lvs, route-6; `make check-via-pairs`, release 1.1 run | met on route-6 |
-| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.1 run | met |
+| LVS | clean | route-6: clean; release 1.1: the check for cut pairs that the extraction merges finds no pair in 1,007,283 cuts, sign-off's LVS not reached | signoff-3, lvs, route-6; `make check-via-pairs`, release 1.1 run (935f3fb) | met on route-6 |
+| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.1 run (935f3fb) | met |
 
 signoff-3 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
