@@ -1611,7 +1611,7 @@ ns), each BIST compare lies within 0.15 ns of its launching stage, stage B cross
 hold at the fast corner went from -0.146 to -0.039 ns. The gate still fails on func, mbist and capture
 setup (-0.513 ns) and on fast-corner hold (-0.050 ns at ``eg_data[13]``, -0.039 ns from the non-empty
 bitmap into the search). The setup miss is two hold cells that the capture fast session put on the
-search's ``group_above`` registers for the bitmap paths into them, which the re-timed tables now keep
-off. The bitmaps sit in group 1 and the search in group 3, so those registers need hold cells in capture
+search's ``group_above`` registers for the bitmap paths into them. The re-timed tables are meant to keep
+such cells off, which no trial has shown yet. The bitmaps sit in group 1 and the search in group 3, so those registers need hold cells in capture
 that func setup cannot pay for. The next change puts the search into group 1 with both bitmaps, or the
 bitmaps into group 3, with the counts evened again (``runs/route-10.rst``).
