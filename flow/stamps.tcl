@@ -41,9 +41,10 @@ set stages {
   route {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/drt_antennas.tcl}
   finish {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef} {}
 }
+# The ECO's outputs are the files it writes whether or not it changed the layout, since record keeps
+# no stamp for a stage with an output missing.
 set eco_stages {
-  eco {4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc 6_1_fill.odb
-       6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef}
+  eco {6_final.odb 6_final.sdc 6_final.v 6_final.spef}
       {flow/eco.mk flow/eco_repair_mode.tcl flow/eco_route.tcl flow/eco_droute.tcl flow/eco_slack.tcl
        flow/routed_check.tcl flow/hold_sinks.tcl flow/hold_guard.tcl flow/setup_table.tcl
        flow/corner_rc.tcl}

@@ -112,12 +112,13 @@ $(GROUP_PATHS_BUILD)/%.tsv: FORCE
 CORRELATION_RESULTS ?= $(RESULTS)
 CORRELATION_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 CORRELATION_SIGNOFF = $(CURDIR)/build/signoff/ecr_chip/parasitics
+CORRELATION_MODES ?= func capture
 correlation:
 	python3 scripts/parasitic_correlation.py --grt-odb $(CORRELATION_RESULTS)/5_1_grt.odb \
 		--final-odb $(CORRELATION_ODB) --flow-spef $(dir $(CORRELATION_ODB))6_final.spef \
 		$(addprefix --signoff-spef ,$(wildcard $(CORRELATION_SIGNOFF)/slow_1p08V_125C.spef)) \
 		$(addprefix --signoff-fast-spef ,$(wildcard $(CORRELATION_SIGNOFF)/fast_1p32V_m40C.spef)) \
-		--out $(CHECKS_BUILD)/correlation
+		--modes "$(CORRELATION_MODES)" --out $(CHECKS_BUILD)/correlation
 
 .PHONY: FORCE
 FORCE:

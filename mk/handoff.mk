@@ -4,7 +4,7 @@ HANDOFF_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/ecr_chip/eco
 HANDOFF_REPORTS = $(CURDIR)/build/flow/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 HANDOFF_BUILD = $(CURDIR)/build/checks
 
-.PHONY: mbist-netlist scan-table handoff-fail-cases handoff
+.PHONY: mbist-netlist scan-table handoff-fail-cases handoff idle-power-signoff
 
 # March C- on the final netlist, at the slow and at the fast corner. Each corner's parasitics come from the
 # hand-off views when they have been built, else from the flow's own extraction. Both corners run even if
@@ -29,20 +29,41 @@ scan-table:
 handoff-fail-cases:
 	sh tests/cases/mbist_netlist_bank_read_cut.sh $(MBIST_ODB) $(MBIST_NETLIST) $(MBIST_SPEF)
 
-# The hand-off analyses of the final layout, after sign-off has written its parasitics: sign-off with
-# the release bars on six threads, in a folder of its own so that the plain run's report stays, and beside
-# it the correlation of estimate, flow extraction and sign-off's extraction, then the paths between test
-# groups on sign-off's parasitics. Each runs whatever the others give.
-HANDOFF_SIGNOFF_SPEF = $(CURDIR)/build/signoff/ecr_chip/parasitics
+# The hand-off analyses of the final layout, after sign-off has written its parasitics: the correlation of
+# estimate, flow extraction and sign-off's extraction in every mode, idle power on sign-off's typical
+# parasitics, and the paths between test groups on sign-off's parasitics, side by side. The release bars
+# (signoff run --release) are a second whole sign-off that any open item fails, so they run only after a
+# SIGNOFF PASS verdict, and the log says so when they don't.
+HANDOFF_SIGNOFF = $(CURDIR)/build/signoff/ecr_chip
+HANDOFF_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_RELEASE_LOG = $(CURDIR)/build/signoff_release.log
+CORRELATION_MODES = func mbist shift capture
 handoff:
+	mkdir -p $(HANDOFF_BUILD)
 	status=0; \
-	signoff run signoff/ecr_chip.toml --release -j 6 --out $(CURDIR)/build/signoff_release \
-		> $(HANDOFF_RELEASE_LOG) 2>&1 & release_pid=$$!; \
-	$(MAKE) correlation || status=1; \
-	$(MAKE) group-paths GROUP_PATHS_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+	$(MAKE) correlation CORRELATION_MODES="$(CORRELATION_MODES)" > $(HANDOFF_BUILD)/correlation.log 2>&1 & correlation_pid=$$!; \
+	$(MAKE) idle-power-signoff > $(HANDOFF_BUILD)/idle_power_signoff.log 2>&1 & idle_pid=$$!; \
+	$(MAKE) -j 2 group-paths GROUP_PATHS_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 		GROUP_PATHS_SPEF_slow=$(HANDOFF_SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 		GROUP_PATHS_SPEF_fast=$(HANDOFF_SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
-	wait $$release_pid || status=1; \
-	cat $(HANDOFF_RELEASE_LOG); \
+	wait $$correlation_pid || status=1; \
+	wait $$idle_pid || status=1; \
+	cat $(HANDOFF_BUILD)/correlation.log $(HANDOFF_BUILD)/idle_power_signoff.log; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		$(HANDOFF_SIGNOFF)/report.json) || { verdict=unread; status=1; }; \
+	if [ "$$verdict" = PASS ]; then \
+		signoff run signoff/ecr_chip.toml --release -j 8 --out $(CURDIR)/build/signoff_release \
+			> $(HANDOFF_RELEASE_LOG) 2>&1 || status=1; \
+		cat $(HANDOFF_RELEASE_LOG); \
+	else \
+		echo "handoff: signoff run --release not run, because sign-off's verdict is $$verdict" \
+			"(any open item fails the release bars)" | tee $(HANDOFF_RELEASE_LOG); \
+	fi; \
 	exit $$status
+
+# Idle power on sign-off's typical-corner extraction of the final layout
+idle-power-signoff:
+	test -f $(HANDOFF_SIGNOFF_SPEF)/typ_1p20V_25C.spef || \
+		{ echo "idle power: no sign-off parasitics at $(HANDOFF_SIGNOFF_SPEF)/typ_1p20V_25C.spef"; exit 1; }
+	python3 scripts/idle_power.py --odb $(HANDOFF_RESULTS)/6_final.odb \
+		--spef $(HANDOFF_SIGNOFF_SPEF)/typ_1p20V_25C.spef --build $(HANDOFF_BUILD)/idle_power_signoff
