@@ -890,5 +890,67 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
      - Open. The gate table names the endpoint behind each figure.
      - Route-10's gate report, and CI's early sign-off on the new netlist.
 
+Rows R95 to R99 are the findings of one reviewer who got only the requirements and the plan's changes after
+the release 1.1 run (a run that ends inside its session, sign-off against the flow after the ECO, the search
+and the bitmaps in one group, port registers in shift, antenna diodes, electrical after the ECO). The
+reviewer worked the group move and found no fault in it, and noted that either option moves at least one
+512-bit bitmap, about 31% of a group, so the unit moved back must carry about 270 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R95
+     - serious
+     - The stage budgets add up to 5 h 05 min, and the run ends 5 h 20 min after its start only if the ECO
+       and the GDS stage meet budgets that release 1.1 missed by 45 and 18 minutes. At release 1.1's times
+       the run ends at 6 h 23 min. The ECO can only be measured on release 1.1's routed database, because the
+       run's own appears when its ECO starts, and ``signoff run --release`` is a second whole sign-off.
+     - Open. The ECO and the fill are measured on copies of release 1.1's databases and cut before the run
+       reaches them. The release bars run only after a SIGNOFF PASS verdict (``make handoff``), and the
+       views and the checks that read no sign-off parasitics run beside sign-off.
+     - Release 1.2's stage times against the budget, and the ECO and fill measurements on copies.
+   * - R96
+     - serious
+     - A fast-corner hold session sees only fast-corner setup, and a hold cell costs about twice its
+       fast-corner delay at the slow corner (0.6 against 1.2 ns on the divider path), which is how cts-5
+       lost up to 2 ns of slow setup. The -5.38 ns of release 1.1's both-corner sessions matches the
+       divided clock's latency artefact of release 1.0, so the new order may rest on a misreading.
+     - Open. The ECO's guard charges every hold cell at its slow-corner delay against the slow-corner
+       setup tables, and the -5.38 ns path is traced before the order is taken as the cause.
+     - Slow setup in every mode after each hold session, on the trial's global route and in the ECO's
+       re-time, and sign-off setup on release 1.2's layout.
+   * - R97
+     - moderate
+     - Electrical repair before the ECO's route sees estimated wire (route-9's gate passed on its estimate
+       and came out 1.1 ns slower, and release 1.1's 4.2 ns slew sits at a diode that an antenna round added
+       after repair), while a repair after the route leaves its buffers unrouted (route-6's 77 nets).
+     - Open. Each ECO round routes, repairs slew and capacitance on the routed parasitics, routes the nets
+       that changed and then times again, counting slew and capacitance misses.
+     - Electrical counts in the ECO's re-time on a copy, and sign-off electrical on release 1.2's layout.
+   * - R98
+     - moderate
+     - A fix moved into a running clone, or a run finished from its stamps in a later session, gives a
+       layout that a clean build of the starting commit does not reproduce, so the hand-off views match no
+       commit.
+     - A change enters a running clone only as a commit of main that the clone is moved to, when the stamps
+       show every finished stage's inputs unchanged under it. The run is that commit's run, and its record
+       lists the moves.
+     - The records of releases 1.1 and 1.2 with their commits and moves.
+   * - R99
+     - moderate
+     - The divider register is tapped about 1.2 ns early so that the ``clk_div2`` leaves land within 0.3 ns
+       of ``clk``. Pulling it within 0.4 ns of ``scan_clk3``'s mean puts about 0.8 ns of skew on every path
+       between the two clocks, and leaving it early keeps the 1.361 ns shift miss.
+     - Open. The divider's clock is stopped or it is held in scan mode, so that it is no port register of a
+       test clock, and its tap stays out of the group balancing.
+     - Sign-off clocks in shift and capture, and func setup and hold between ``clk`` and ``clk_div2``, on
+       the next routed layout.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
