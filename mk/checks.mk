@@ -14,8 +14,9 @@ export FLOW_HOME
 	check-latency check-floorplan check-via-pairs check-test-clocks ir-reports clock-report group-paths \
 	correlation checks-fail-cases
 
-checks: check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
+CHECKS = check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
 	check-floorplan check-via-pairs check-test-clocks mbist-netlist scan-table
+checks: $(CHECKS)
 
 check-reset-xprop:
 	python3 scripts/reset_xprop.py --build $(CHECKS_BUILD)/reset_xprop
@@ -60,10 +61,11 @@ check-test-clocks:
 # functional one takes the workload activity of check-idle-power. A missing SPEF or activity file stops them.
 IR_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 IR_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+IR_VCD ?= $(CHECKS_BUILD)/idle_power/workload.vcd
 ir-reports:
 	python3 scripts/shift_ir.py --odb $(IR_ODB) --spef $(IR_SPEF) --mode shift --build $(CHECKS_BUILD)/ir
 	python3 scripts/shift_ir.py --odb $(IR_ODB) --spef $(IR_SPEF) --mode func --build $(CHECKS_BUILD)/ir \
-		--vcd $(CHECKS_BUILD)/idle_power/workload.vcd
+		--vcd $(IR_VCD)
 
 # Clock insertion delay and skew in each mode at the slow, typical and fast corners, one session each (make -j 3).
 # The routed database is read with the extracted parasitics of its corner from build/views when they are

@@ -29,11 +29,11 @@ scan-table:
 handoff-fail-cases:
 	sh tests/cases/mbist_netlist_bank_read_cut.sh $(MBIST_ODB) $(MBIST_NETLIST) $(MBIST_SPEF)
 
-# The hand-off analyses of the final layout, after sign-off has written its parasitics: the correlation of
-# estimate, flow extraction and sign-off's extraction in every mode, idle power on sign-off's typical
-# parasitics, and the paths between test groups on sign-off's parasitics, side by side. The release bars
-# (signoff run --release) are a second whole sign-off that any open item fails, so they run only after a
-# SIGNOFF PASS verdict, and the log says so when they don't.
+# The hand-off analyses of the final layout, after sign-off has written its bench logs and parasitics, side
+# by side: the correlation of estimate, flow extraction and sign-off's extraction in every mode; latency,
+# then idle power and the IR reports of both modes on sign-off's typical parasitics; the paths between test
+# groups on sign-off's parasitics. The release bars (signoff run --release) are a second whole sign-off
+# that any open item fails, so they run only after a SIGNOFF PASS verdict, and the log says so when not.
 HANDOFF_SIGNOFF = $(CURDIR)/build/signoff/ecr_chip
 HANDOFF_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_RELEASE_LOG = $(CURDIR)/build/signoff_release.log
@@ -42,13 +42,16 @@ handoff:
 	mkdir -p $(HANDOFF_BUILD)
 	status=0; \
 	$(MAKE) correlation CORRELATION_MODES="$(CORRELATION_MODES)" > $(HANDOFF_BUILD)/correlation.log 2>&1 & correlation_pid=$$!; \
-	$(MAKE) idle-power-signoff > $(HANDOFF_BUILD)/idle_power_signoff.log 2>&1 & idle_pid=$$!; \
+	{ $(MAKE) check-latency; latency=$$?; \
+		$(MAKE) idle-power-signoff && $(MAKE) ir-reports IR_SPEF=$(HANDOFF_SIGNOFF_SPEF)/typ_1p20V_25C.spef \
+			IR_VCD=$(HANDOFF_BUILD)/idle_power_signoff/workload.vcd && [ $$latency = 0 ]; \
+	} > $(HANDOFF_BUILD)/power.log 2>&1 & power_pid=$$!; \
 	$(MAKE) -j 2 group-paths GROUP_PATHS_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 		GROUP_PATHS_SPEF_slow=$(HANDOFF_SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 		GROUP_PATHS_SPEF_fast=$(HANDOFF_SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	wait $$correlation_pid || status=1; \
-	wait $$idle_pid || status=1; \
-	cat $(HANDOFF_BUILD)/correlation.log $(HANDOFF_BUILD)/idle_power_signoff.log; \
+	wait $$power_pid || status=1; \
+	cat $(HANDOFF_BUILD)/correlation.log $(HANDOFF_BUILD)/power.log; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 		$(HANDOFF_SIGNOFF)/report.json) || { verdict=unread; status=1; }; \
 	if [ "$$verdict" = PASS ]; then \
