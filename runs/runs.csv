@@ -43,4 +43,5 @@ cts-12,010e841,4 clock tree of trial route-9 (tree buffer sizing without the tre
 route-9,ce12eba,5_1 global route with 13 repair sessions at sign-off RC (setup met; route gate not met on hold); detailed routing run by hand on it,0.134,0.000,-0.197,0,,
 route-9-tm1,99b9a3b (flow 7290e68),5_2 trial on copies of route-9: global route with TopMetal1 open and three rounds of detailed routing at three threads,,,,0,"15,919 after round 2",
 route-10,1bfb4ea,5_1 trial of the fifth round at six threads: global route with hold repaired last and the four-mode guard (route gate not met: setup and fast-corner hold),-0.513,-1.808,-0.050,0,,
-release-1.1,935f3fb,6 ECO database of the release run (ended before sign-off when the session landed); figures before the ECO on the flow's extraction at sign-off's scaling,-0.797,-2.820,-0.863,0,,
+route-11,1be35b3,5_1 continuation of route-10 with the re-timed guard and output hold cells (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,
+release-1.1,935f3fb,whole sign-off of the release 1.1 ECO layout (SIGNOFF FAIL: record failed; slack clocks electrical antenna open),-1.675,-88.13,-0.197,0,0,837810
