@@ -8,12 +8,12 @@ and MBIST.
 
 ![Final layout of the release 1.1 run after its ECO, drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/release-1.1.png)
 
-The design is **not signed off**. Release 1.1 is not cut: its run had not ended when the session had to land. The layout above comes from the release 1.1 run
-(`runs/release-1.1.rst`): one `make signoff` of the fourth closure round's RTL and back end from a clean
-clone of commit 935f3fb at eight threads, started at 00:15 UTC and left untouched. When the session had to land its sign-off was still running. The checks it had finished
-pass except slack, electrical, antenna and clocks (open), and the views and the project checks that ran pass; the
-rest of the checks and the hand-off analyses are still to come.
-`signoff/pending` lists every open item of that run with its figure and cause.
+The design is **not signed off**. The layout above is release 1.1 (`runs/release-1.1.rst`): one `make
+signoff` of the fourth closure round's RTL and back end from a clean clone of commit 935f3fb at eight
+threads, started at 00:15 UTC and taken up in a second session from its stamps. Its sign-off ended with
+SIGNOFF FAIL: 24 checks pass, the record check failed (runs/signoff.csv held route-6's figures), and
+slack, clocks, electrical and antenna are open. `signoff/pending` lists every open item of that run with
+its figure and cause.
 
 ## State of the layout
 
@@ -38,10 +38,8 @@ To rebuild a layout of main: `make signoff` in a clean checkout (about six hours
 
 ## Targets and results
 
-Rows that name the release 1.1 run come from its ECO layout, by the sign-off checks and project checks
-that had finished when the session landed (sign-off was still running, so those rows are partial). Rows
-marked "route-6" come from the layout with the last whole sign-off (signoff-3, two rounds back). The SRAMs
-are timed by the kit's Liberty views.
+Rows that name the release 1.1 run come from its ECO layout and its whole sign-off. The SRAMs are timed by
+the kit's Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
@@ -51,31 +49,31 @@ are timed by the kit's Liberty views.
 | eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | `make check-latency`, release 1.1 run (935f3fb) | met |
 | four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.1 run (935f3fb) | met |
 | bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.1 run, bench and gatesim (935f3fb) | met |
-| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | route-6: 12 of 12 ports pass with the slow corner's SDF and 12 of 12 with the fast corner's, and every port in signoff-3's gate-level simulation; the current RTL's march takes 10,260 cycles and passes in the bench | signoff-3, gatesim; `make mbist-netlist`, route-6; bench in CI (6d3490a) | met on route-6 and on RTL |
+| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the slow corner's SDF (10,267 cycles) and 12 of 12 with the fast corner's, one line per port | `make mbist-netlist`, release 1.1 run (935f3fb) | met |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.1 run, coverage (935f3fb) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316) | met |
 | logic cells | about 32,000 (ceiling 64,000) | release 1.1: 37,656 cells after synthesis, 8,296 of them ABC buffers that the floorplan removes (29,268 standard cells left); main since 9f2d59f: 31,347 and 1,988 (ABC without wire loads) | release 1.1 (935f3fb); synthesis of route-10 (1bfb4ea) | nearest value in the accepted range |
-| utilization | 53% | 55.4% of the fixed core on the final layout | `make check-floorplan`, route-6 | within the floorplan check's 4-point band |
-| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | signoff-3, goals, route-6 | met |
+| utilization | 53% | 55.6% of the fixed core on the final layout | `make check-floorplan`, release 1.1 run (935f3fb) | within the floorplan check's 4-point band |
+| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | sign-off of the release 1.1 run, goals (935f3fb) | met |
 | test groups | equal flop counts within 15% | release 1.1: 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764); main since a0d292a: 1,821, 1,818, 1,805, 1,612 with stage B in group 2 | placement of release 1.1 (as route-9); synthesis of a0d292a | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no change of `scan_en` beside a pulse | `make check-scan-shift`, release 1.1 run (935f3fb) | met |
-| setup, every mode, slow corner | no violation | func -1.455 ns (112 of 15,926 endpoints, the bitmap search), capture -1.675 ns (234, the drain's clears of the bitmaps); the flow's extraction before the ECO read func -0.375 ns | sign-off of the release 1.1 run, slack (935f3fb), partial | open |
-| hold, every mode | no violation | func and shift -0.083 ns slow, -0.032 typical, -0.010 fast (2 or 3 endpoints, bank 1's channel address into a lockup latch); output hold -0.071 ns fast (6 of 19 egress ports); capture -0.197 ns slow, -0.119 fast (stage B's north copy into bank 1); mbist items only in the unwritten report. Main's trial route-10 gate: +0.156 ns slow in every mode | sign-off of the release 1.1 run, slack (935f3fb), partial; route gate of route-10 (1bfb4ea) | open |
+| setup, every mode, slow corner | no violation | func and mbist -1.455 ns (112 of 15,926 endpoints, the bitmap search), capture -1.675 ns (234, the drain's clears of the bitmaps), shift +6.695 ns; typical and fast corners met in every mode | sign-off of the release 1.1 run, slack (935f3fb) | open |
+| hold, every mode | no violation | func, mbist and shift -0.083 ns slow, -0.032 typical, -0.010 fast (2 or 3 endpoints, bank 1's channel address into a lockup latch); output hold -0.071 ns fast in func and mbist (6 of 19 egress ports); capture -0.197 ns slow, -0.149 typical, -0.119 fast (stage B's north copy into bank 1) | sign-off of the release 1.1 run, slack (935f3fb) | open |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 129 pins over slew at the slow corner (worst 4.226 ns, limit 2.507 ns, stage B's south word register), 109 over capacitance (worst 668.7 fF, limit 300 fF), 13 of 37 items pass | sign-off of the release 1.1 run, electrical (935f3fb) | open |
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | shift: 1.361 ns on the divider register (`scan_clk3`), 1.285 ns on bank 7's channel `access_enable` (`scan_clk2`, 63 registers over); clock-pin slew 312 ps at the typical corner (244 of 7,371 pins over 150 ps) | sign-off of the release 1.1 run, clocks (935f3fb) | open |
-| clock insertion delay | about 3 ns planned | group means 3.58 to 3.96 ns at the slow corner (capture), spreads inside groups 1 to 3 of 0.77 to 1.08 ns; `clk_div2` 0.34 ns after the `clk` mean (slow), 0.13 ns (fast) | `make clock-report`, route-6 | above the plan |
-| divided clock against its neighbours | within about 0.3 ns | `clk_div2` 0.28 ns after the `clk` mean at the slow corner and 0.08 ns at the fast one on the clock-tree database; 0.34 and 0.13 ns routed | `make clock-report`, cts-8 and route-6 | met at the tree, 0.04 ns over when routed |
+| clock insertion delay | about 3 ns planned | group means 5.06 to 5.22 ns at the slow corner in capture, 3.09 to 3.21 ns typical; spreads inside groups of 0.47 ns (group 0) to 1.80 ns (group 2) at the slow corner | `make clock-report`, release 1.1 run (935f3fb) | above the plan |
+| divided clock against its neighbours | within about 0.3 ns | `clk_div2` leaves 0.181 ns before the `clk` mean at the slow corner and 0.073 ns at the fast one (func) | `make clock-report`, release 1.1 run (935f3fb) | met |
 | hold buffers | under 8% of cell area | 2.48% | `make check-hold-buffers`, release 1.1 run (935f3fb) | met |
-| static IR drop, sign-off | 1.6% at workload power | 0.45% (VDD), 0.37% (VSS) at 63.7 mW | signoff-3, ir, route-6 | met |
+| static IR drop, sign-off | 1.6% at workload power | passes, 2 of 2 items (power 54.3 mW) | sign-off of the release 1.1 run, ir (935f3fb) | met |
 | IR at 1.25 x shift power | 2% per rail | 0.825% (VSS), 0.562% (VDD), fed at the pad ring | `make check-shift-ir`, release 1.1 run (935f3fb) | met |
-| IR at 1.25 x functional power | 2% per rail | 0.60% (VSS), 0.51% (VDD) at 1.25 x 65.2 mW, fed at the pad ring | `make ir-reports`, route-6 | met |
-| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.49 mW, workload 26.08 mW) on the flow's extraction of the ECO layout | `make check-idle-power`, release 1.1 run (935f3fb) | met, not on sign-off's parasitics |
+| IR at 1.25 x functional power | 2% per rail | 0.875% (VSS), 0.338% (VDD), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.1 run (935f3fb) | met |
+| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.49 mW, workload 26.08 mW) on sign-off's typical-corner parasitics | idle power after sign-off, release 1.1 run (935f3fb) | met |
 | routing, antennas | no violation | routing passes; 3 nets over the antenna ratio on Metal3 (232.63, 265.36, 455.72 against 200), left by the ECO's reroute | sign-off of the release 1.1 run, routing and antenna (935f3fb) | open |
-| DRC | no marker | no marker (936 bond-pad markers inside the kit's pad cells not counted), density met | signoff-3, drc, route-6 | met, without the extra rules |
-| LVS | clean | route-6: clean; release 1.1: the check for cut pairs that the extraction merges finds no pair in 1,007,283 cuts, sign-off's LVS not reached | signoff-3, lvs, route-6; `make check-via-pairs`, release 1.1 run (935f3fb) | met on route-6 |
+| DRC | no marker | passes, 3 of 3 items, with seal ring and fill | sign-off of the release 1.1 run, drc (935f3fb) | met, without the extra rules |
+| LVS | clean | clean, 27 of 27 items; no cut pair that the extraction merges in 1,007,283 cuts | sign-off of the release 1.1 run, lvs; `make check-via-pairs` (935f3fb) | met |
 | hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.1 run (935f3fb) | met |
 
-signoff-3 leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
+Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
 
 ## Layout of the repository
