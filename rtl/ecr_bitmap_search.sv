@@ -1,16 +1,18 @@
 // Lowest set bucket at or above a pointer, wrapping or not.
 // A flat 512-bit priority search does not fit a cycle, so we OR each 32-bit group first, pick the
 // lowest group next and encode the lowest bit inside it last, one register step each. The pointer and
-// the bitmap choice are copied into input flops here, so the caller sets them a cycle before it raises
-// search_soon, holds them steady and reads the result from the fourth cycle on. Bits only get set during
-// a search, and a result is dropped when a lower group has gained a bit by the last step, so what is
-// found is the lowest bucket as the bitmap stood then.
+// the bitmap choice are copied into input flops here on every edge of load_enable, and the steps run on
+// the edges of step_enable. The caller holds both steady from the cycle before the first step until it
+// reads the result from the fourth cycle on. Bits only get set during a search, and a result is dropped
+// when a lower group has gained a bit by the last step, so what is found is the lowest bucket as the
+// bitmap stood then.
 module ecr_bitmap_search (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         search_soon,
+  input  logic         load_enable,
+  input  logic         step_enable,
   input  logic         use_nonempty,
   input  logic         wrap,
   input  logic [8:0]   pointer,
@@ -21,7 +23,6 @@ module ecr_bitmap_search (
   output logic [8:0]   bucket
 );
 
-  logic         search_enable;
   logic         search_clk;
   logic         input_clk;
   logic [8:0]   pointer_q;
@@ -69,27 +70,21 @@ module ecr_bitmap_search (
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      search_enable <= 1'b0;
-    end else begin
-      search_enable <= search_soon;
-    end
-  end
-
+  // Both enables come straight from the drain's registers, because the drain runs in another test
+  // group and a gate enable that crosses the boundary must arrive early in capture.
   ecr_clock_gate u_gate_search (
     .clk         (clk),
-    .enable      (search_enable),
+    .enable      (step_enable),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
   // Input copies
-  // The wires from the drain end at these flops beside the bitmaps. They load on every edge of a search
-  // request, the first one before step 1 runs.
+  // The wires from the drain end at these flops beside the bitmaps. They load on every edge while the
+  // drain is busy or has work waiting, which covers the edge before step 1 of every search.
   ecr_clock_gate u_gate_input (
     .clk         (clk),
-    .enable      (search_soon),
+    .enable      (load_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -179,7 +174,7 @@ module ecr_bitmap_search (
 
   // Every step works on the pointer and bitmap choice that the drain holds in the same cycle.
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && search_enable) begin
+    if (reset_seen && rst_n && step_enable) begin
       assert (pointer_q == pointer && use_nonempty_q == use_nonempty && wrap_q == wrap);
     end
   end

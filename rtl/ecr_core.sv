@@ -276,7 +276,7 @@ module ecr_core #(
   // Sorter
   ecr_sorter u_sorter (
     .clk_dir          (clk_g2),
-    .clk_full         (clk_g1),
+    .clk_bitmap       (clk_g1),
     .clk_out          (clk_g3),
     .rst_core_n       (rst_core_n),
     .rst_counter_n    (rst_spi_n),

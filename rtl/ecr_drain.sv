@@ -16,7 +16,7 @@ module ecr_drain (
   input  logic       pipeline_empty,
   input  logic       full_set,
 
-  output logic       search_soon,
+  output logic       search_steps,
   output logic       search_use_nonempty,
   output logic       search_wrap,
   output logic [8:0] pointer,
@@ -73,6 +73,7 @@ module ecr_drain (
   logic [1:0]  search_timer;
   logic [1:0]  search_timer_d;
   logic        search_start;
+  logic        search_soon;
   logic        search_done;
   logic        read_valid_d;
   logic [2:0]  read_bank_d;
@@ -199,7 +200,10 @@ module ecr_drain (
   end
 
   // Search timing, the result is read in the fourth cycle and held
+  // The search's steps run on the edges that end the three cycles with the timer below 3.
   assign search_done = (search_timer == 2'd3);
+  assign search_soon = (search_timer_d != 2'd3);
+  assign search_steps = !search_done;
 
   always_comb begin
     if (search_start) begin
@@ -289,7 +293,6 @@ module ecr_drain (
   assign first_bank = (state == SEARCH) ? search_bucket[2:0] : bucket[2:0];
 
   assign read_addr = bucket;
-  assign search_soon = (search_timer_d != 2'd3);
   assign search_use_nonempty = sweep_running;
   assign search_wrap = !sweep_running;
   assign sweep_read = (state == FILL_READ);
@@ -315,6 +318,10 @@ module ecr_drain (
       assert (read_request == (read_valid ? 8'd1 << read_bank : 8'd0));
       if (read_valid) begin
         assert (busy);
+      end
+      // The search loads its pointer copy on busy_soon, so every search must start inside it.
+      if (search_soon) begin
+        assert (busy_soon);
       end
     end
   end

@@ -9,7 +9,7 @@
 // channels and banks run behind two pair clock gates that open only around an access to that pair.
 module ecr_sorter (
   input  logic             clk_dir,
-  input  logic             clk_full,
+  input  logic             clk_bitmap,
   input  logic             clk_out,
   input  logic             rst_core_n,
   input  logic             rst_counter_n,
@@ -78,7 +78,7 @@ module ecr_sorter (
   logic [511:0] nonempty;
   logic [511:0] full;
 
-  logic         search_soon;
+  logic         search_steps;
   logic         search_use_nonempty;
   logic         search_wrap;
   logic [8:0]   pointer;
@@ -235,11 +235,14 @@ module ecr_sorter (
     .w_full          (w_full)
   );
 
-  // Both bitmaps run in test group 1, so the pipeline's set and the drain's clear cross into it with
-  // the slack that capture needs between groups, and the directory's group keeps the bank read side.
+  // Both bitmaps and their search run in test group 1, so the pipeline's set and the drain's clear
+  // cross into it with the slack that capture needs between groups. The search's first step reads
+  // both bitmaps whole, and across a group boundary those paths took hold cells in capture that the
+  // step's functional setup could not pay for. The drain's pointer and the search's gate enables come
+  // from drain registers through a few gates at most.
   ecr_bucket_bitmaps u_bitmaps (
-    .clk             (clk_full),
-    .clk_full        (clk_full),
+    .clk             (clk_bitmap),
+    .clk_full        (clk_bitmap),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .update_soon     (u_valid | clear_soon),
@@ -267,10 +270,11 @@ module ecr_sorter (
 
   // Drain and sweep
   ecr_bitmap_search u_search (
-    .clk          (clk_out),
+    .clk          (clk_bitmap),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
-    .search_soon  (search_soon),
+    .load_enable  (drain_busy_soon),
+    .step_enable  (search_steps),
     .use_nonempty (search_use_nonempty),
     .wrap         (search_wrap),
     .pointer      (pointer),
@@ -287,7 +291,7 @@ module ecr_sorter (
     .sweep_pending       (sweep_pending),
     .pipeline_empty      (pipeline_empty),
     .full_set            (w_valid && w_full),
-    .search_soon         (search_soon),
+    .search_steps        (search_steps),
     .search_use_nonempty (search_use_nonempty),
     .search_wrap         (search_wrap),
     .pointer             (pointer),
