@@ -80,9 +80,11 @@ for {set row 1} {$row < [llength $rows]} {incr row} {
 
 # Scan flops by group and branch
 # The egress divider stays out of the chains. Its clock is tapped early on
-# purpose (flow/cts_taps.tcl), which put it 0.81 ns from the group 3 mean
-# in shift, and its reset defines it in test. Its scan input takes its own
-# D, so that it keeps dividing whatever scan_en does.
+# purpose (flow/cts_taps.tcl), which put it 1.361 ns from the scan_clk3
+# mean in shift on release 1.1, and sign-off holds every register that a
+# pad reaches to 0.6 ns. Its scan enable is therefore tied low instead of
+# taking scan_en, and its scan input takes its own D. The RTL holds it in
+# reset in scan mode, so no other pad path ends at it either.
 set flops_by_group {}
 set no_root {}
 set unchained 0
@@ -91,6 +93,13 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match u_core.u_clock_hub.div2_q* [$inst getName]]} {
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] u_core.u_clock_hub.div2_enable_tie]
+    set tie_net [odb::dbNet_create $block u_core.u_clock_hub.div2_enable_low]
+    $tie setLocation {*}[centre $inst]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm L_LO] connect $tie_net
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $tie_net
     [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
     incr unchained
     continue

@@ -18,6 +18,7 @@ module ecr_clock_hub (
 );
 
   logic ing_select;
+  logic div2_reset_n;
   logic div2_q;
 
   // Group 0
@@ -72,8 +73,13 @@ module ecr_clock_hub (
   );
 
   // Divide by two
-  always_ff @(posedge clk_g3 or negedge rst_n) begin
-    if (!rst_n) begin
+  // The divider's clock pin is tapped about 1.2 ns ahead of the group 3 leaves, but a register that a
+  // pad reaches must lie within 0.6 ns of its test clock's mean in shift. In scan mode the divider is
+  // therefore held in reset, and the scan stitching ties its scan enable low, so no pad reaches it.
+  assign div2_reset_n = rst_n & ~scan_mode;
+
+  always_ff @(posedge clk_g3 or negedge div2_reset_n) begin
+    if (!div2_reset_n) begin
       div2_q <= 1'b0;
     end else begin
       div2_q <= ~div2_q;
