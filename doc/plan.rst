@@ -250,9 +250,9 @@ capture use the same pins.
      - ``clk``
      - ``u_mux_g0`` (``clk``)
    * - 1
-     - ingress write side, descrambler, compressor, full and non-empty bitmaps, SPI and registers, MBIST
-       controller, reset and test control
-     - 1,818
+     - ingress write side, descrambler, compressor, full and non-empty bitmaps with their search, SPI and
+       registers, MBIST controller, reset and test control
+     - 1,879
      - ``spi_sclk``
      - ``u_mux_g1`` (``clk``), ``u_mux_ing`` (``ing_clk``, ``clk`` in MBIST), ``u_mux_spi`` (``spi_sclk``)
    * - 2
@@ -263,14 +263,15 @@ capture use the same pins.
      - ``u_mux_g2`` (``clk``)
    * - 3
      - mouth read registers, drain, spill queue, output arbitration, egress
-     - 1,612
+     - 1,550
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
 
-The flip-flops are counted on the synthesized netlist of commit a0d292a, each traced through buffers and
-clock gates to its root mux as the scan stitching does, with the divider register left out. The mean is
-1,764, and group 3 is the furthest from it at 8.6% below. The chains of a placed netlist can hold one
-flop fewer in group 0 (route-9's chains held 1,820, and a synthesis of the same RTL counts 1,821).
+The flip-flops are counted on the synthesized netlist, each traced through buffers and clock gates to its
+root mux as the scan stitching does, with the divider register left out. The mean is 1,764, and group 3 is
+the furthest from it at 12.1% below. Before the bitmap search joined the bitmaps in group 1, the counts were
+1,821, 1,818, 1,805 and 1,612 (commit a0d292a). The chains of a placed netlist can hold one flop fewer in
+group 0 (route-9's chains held 1,820, and a synthesis of the same RTL counts 1,821).
 
 The first split put the ingress in group 0 with the merge window. Counted on a placed netlist of the RTL
 with the idle-power gates, just before the move, that gave 1,933, 1,193, 1,858 and 1,585 flip-flops, and
@@ -282,7 +283,7 @@ The FIFO read side later went back to group 0, because its read data feeds the m
 cycle and a path between two groups needs about 0.6 ns more slack in capture than inside one (see Changes
 after route-8). The write side stays in group 1, and its pointer reaches group 0 only through the read
 side's synchronizers.
-The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains. It is clocked early on purpose, so it can never sit near its group's mean. In scan mode its output reaches only the unselected input of ``u_mux_div2``, so its value, which depends on the pulses since the last reset, cannot reach a captured bit, and the divider and the functional leg of the mux are left to the functional netlist simulation. It sits with ``u_mux_div2`` and a buffer
+The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the scan chains. It is clocked early on purpose, so it can never sit near its group's mean. Sign-off holds every register that a pad reaches within 0.6 ns of its test clock's mean in shift, and the divider's scan enable made it such a register (1.361 ns from the ``scan_clk3`` mean on release 1.1). In scan mode the divider is therefore held in reset, and the scan stitching ties its scan enable low, so no pad path ends at it. Its output reaches only the unselected input of ``u_mux_div2`` there, and the divider and the functional leg of the mux are left to the functional netlist simulation. It sits with ``u_mux_div2`` and a buffer
 that drives only the mux among the egress registers. Its clock pin must sit ahead of the ``clk`` leaves by
 what the divider, the buffer, the mux and the small tree below it add (about 1.2 ns at the slow corner),
 and the tree stage looks for a tap on the group 3 tree within 400 um that does so. In run cts-8 it found
@@ -540,10 +541,10 @@ visits them in turn from south to north, in 60 um columns within each. A region 
 lower half and back east along its upper half, so regions join only in the east column, and the turn at a
 region's west end stays inside that region. A lockup latch is placed beside the register that feeds it, because it takes
 that register's clock, and its output then carries the scan data to the next branch. On the synthesized
-netlist of commit a0d292a the four test clock pads reach 1,827, 1,830, 1,879 and 1,637 clock pins (flops,
-latches, clock gates and SRAM clock pins, counted by ``make check-test-clocks``), within 9% of their mean.
-Stage B and its copies are clocked with the channels in group 2, and the mouth read registers with the
-drain and the output select in group 3.
+netlist the four test clock pads reach 1,827, 1,893, 1,879 and 1,573 clock pins (flops, latches, clock
+gates and SRAM clock pins, counted by ``make check-test-clocks``), within 13% of their mean. Stage B and
+its copies are clocked with the channels in group 2, the bitmap search with both bitmaps in group 1, and
+the mouth read registers with the drain and the output select in group 3.
 
 Test timing
 ~~~~~~~~~~~
@@ -1612,6 +1613,32 @@ hold at the fast corner went from -0.146 to -0.039 ns. The gate still fails on f
 setup (-0.513 ns) and on fast-corner hold (-0.050 ns at ``eg_data[13]``, -0.039 ns from the non-empty
 bitmap into the search). The setup miss is two hold cells that the capture fast session put on the
 search's ``group_above`` registers for the bitmap paths into them. The re-timed tables are meant to keep
-such cells off, which no trial has shown yet. The bitmaps sit in group 1 and the search in group 3, so those registers need hold cells in capture
-that func setup cannot pay for. The next change puts the search into group 1 with both bitmaps, or the
-bitmaps into group 3, with the counts evened again (``runs/route-10.rst``).
+such cells off, which no trial has shown yet. The bitmaps sat in group 1 and the search in group 3, so those
+registers needed hold cells in capture that func setup could not pay for. Trial route-11 (commit 1be35b3,
+with the re-timed tables) still missed its gate on the same registers (func, mbist and capture setup
+-0.482 ns, capture hold -0.055 ns at the fast corner).
+
+The search now runs in group 1 with both bitmaps. It has 61 flip-flops, so the counts stay inside the
+15% band without a second move (group table above). Moving the bitmaps into group 3 instead would have
+moved 1,025 flip-flops and left group 1 at 793. The drain stays in group 3, so the search's inputs and
+its result cross the boundary. The search's two gate enables now come from drain registers, the input
+copies on the drain's ``busy_soon`` and the steps on its search timer, because the drain's
+``search_soon`` logic read -0.38 ns of capture setup into the input gate once it crossed. We estimated
+the new boundaries on a copy of route-11's ``5_1_grt.odb`` with the search's gates moved to the group 1
+root net beside the bitmap gate (capture, before any hold repair of the new crossings):
+
+=====================================  ====================  ====================
+capture slack (ns)                     search in group 3     search in group 1
+=====================================  ====================  ====================
+bitmaps into search, setup slow        1.235                 1.720 (one group)
+bitmaps into search, hold fast         -0.055                +0.376 (one group)
+search into drain, setup slow          1.982 (one group)     1.498
+search into drain, hold fast           +0.087 (one group)    -0.342
+drain into search copies, setup slow   6.385 (one group)     5.581
+drain into search copies, hold fast    +0.258 (one group)    -0.071
+=====================================  ====================  ====================
+
+After the move 32 of the drain's 38 endpoints and 10 of the search's 13 read below zero in hold. The misses
+at the drain need one or two delay cells each, and those endpoints keep 1.50 to 2.9 ns of
+four-mode setup, where the guard wants 0.75 ns a cell. The drain's ``read_bank[2]`` is the tightest
+(-0.241 ns of hold, 1.498 ns of setup). No global route of the change has been run.
