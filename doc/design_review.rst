@@ -914,7 +914,9 @@ reviewer worked the group move and found no fault in it, and noted that either o
      - Open. The ECO and the fill are measured on copies of release 1.1's databases and cut before the run
        reaches them. The release bars run only after a SIGNOFF PASS verdict (``make handoff``), and the
        views and the checks that read no sign-off parasitics run beside sign-off.
-     - Release 1.2's stage times against the budget, and the ECO and fill measurements on copies.
+     - Release 1.2's stage times against the budget, and the ECO and fill measurements on copies. Release
+       1.2's run stopped in detailed routing (``DRT-0206``), so no stage after routing was timed, and neither
+       the ECO nor the fill has been measured.
    * - R96
      - serious
      - A fast-corner hold session sees only fast-corner setup, and a hold cell costs about twice its
@@ -947,8 +949,9 @@ reviewer worked the group move and found no fault in it, and noted that either o
      - The divider register is tapped about 1.2 ns early so that the ``clk_div2`` leaves land within 0.3 ns
        of ``clk``. Pulling it within 0.4 ns of ``scan_clk3``'s mean puts about 0.8 ns of skew on every path
        between the two clocks, and leaving it early keeps the 1.361 ns shift miss.
-     - Open. The divider's clock is stopped or it is held in scan mode, so that it is no port register of a
-       test clock, and its tap stays out of the group balancing.
+     - Open. The divider is held in reset in scan mode and the scan stitching ties its scan enable low, so
+       that it is no port register of a test clock, and its tap stays out of the group balancing. This is in
+       the RTL and stitching on main and has not been through a layout.
      - Sign-off clocks in shift and capture, and func setup and hold between ``clk`` and ``clk_div2``, on
        the next routed layout.
 

@@ -45,3 +45,4 @@ route-9-tm1,99b9a3b (flow 7290e68),5_2 trial on copies of route-9: global route 
 route-10,1bfb4ea,5_1 trial of the fifth round at six threads: global route with hold repaired last and the four-mode guard (route gate not met: setup and fast-corner hold),-0.513,-1.808,-0.050,0,,
 route-11,1be35b3,5_1 continuation of route-10 with the re-timed guard and output hold cells (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,
 release-1.1,935f3fb,whole sign-off of the release 1.1 ECO layout (SIGNOFF FAIL: record failed; slack clocks electrical antenna open),-1.675,-88.13,-0.197,0,0,837810
+release-1.2,2650fb0,5_2 whole run of main stopped in detailed routing: DRT-0206 on bank 7 SRAM A_REN in the first antenna round (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,

@@ -15,6 +15,10 @@ SIGNOFF FAIL: 24 checks pass, the record check failed (runs/signoff.csv held rou
 slack, clocks, electrical and antenna are open. `signoff/pending` lists every open item of that run with
 its figure and cause.
 
+The release 1.2 run (`runs/release-1.2.rst`, commit 2650fb0) stopped in detailed routing: the first
+antenna round's reroute broke the net into bank 7's SRAM read enable (`DRT-0206`), so it has no ECO, GDS or
+sign-off, and release 1.1 stays the latest release.
+
 ## State of the layout
 
 The release run reproduced trial route-9's placement, tree and global route exactly, so its route gate
