@@ -858,7 +858,9 @@ TopMetal1 pitch, the Metal5 path table and the clock pins' exclusion from the ho
      - The RTL assertions run only while their module is out of reset, so nothing checks that no port
        accepts a transfer during reset, and if ``rst_n`` never falls in a run the arming flag never sets
        and every assertion stays off.
-     - Open. Count assertion attempts and fail a run with none, and add an in-reset acceptance check.
+     - Open. Count assertion attempts and fail a run with none, and add an in-reset acceptance check. A
+       first version of the counts failed the bench's idle run on main's RTL (the bitmap search's step
+       assertion had no attempt in that run), so it has not gone in.
      - A bench run that reports its assertion counts, and mutants that accept a transfer in reset.
    * - R91
      - moderate
