@@ -83,13 +83,17 @@ route stage writes no database when it happens, since the round runs inside the 
 Cause and what comes next
 -------------------------
 
-The cause inside the router has not been found. Two things are known from the logs: the antenna rounds
+The antenna nets come from global routing. The antenna session left no net over the ratio
+(``grt_antennas.log``), and each of the eight hold sessions after it, which route the design again from
+scratch, left 536 to 565 (``grt_antennas_5_1_12`` to ``_19``, 538 after the last), so the diodes fit a
+route that detailed routing never got.
+
+The cause of ``DRT-0206`` inside the router has not been found. Two things are known from the logs: the antenna rounds
 break nets they did not touch at the SRAMs' bottom-edge pins, and the route with TopMetal1 leaves six times
 as many nets over the ratio as release 1.1's did. Before the run is started again from its global route
 (its stamps keep synthesis, the tree and the global route), the route stage needs a change that a
 ``DRT-0206`` cannot stop: the first detailed route written as a database of its own, and the antenna rounds
-in a session of their own that keeps that database when a round fails. The 539 nets also need their cause
-found (TopMetal1 and Metal5 lengths on the long cross-die nets are the first suspect). The ECO has the
+in a session of their own that keeps that database when a round fails. The antenna repair at global route also needs to come after the last hold session, on its guides. The ECO has the
 same exposure in its own antenna rounds.
 
 Not run
@@ -97,4 +101,4 @@ Not run
 
 Nothing after the first antenna round ran: no routed database, ECO, GDS, fill, ``signoff run``, views,
 project checks, clock report, group table or correlation. ``signoff run --release`` was not run, since
-there is no verdict.
+there is no verdict. There is no layout picture, since no routed database was written.
