@@ -57,4 +57,4 @@ flow-clean:
 		$(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT) \
 		$(FLOW_BUILD)/objects/ihp-sg13g2/ecr_chip/$(FLOW_VARIANT)
 
-include flow/backend.mk flow/eco.mk mk/signoff.mk mk/checks.mk mk/ci.mk mk/views.mk mk/drc_extra.mk mk/handoff.mk
+include flow/backend.mk flow/grt.mk flow/route.mk flow/eco.mk mk/signoff.mk mk/checks.mk mk/ci.mk mk/views.mk mk/drc_extra.mk mk/handoff.mk

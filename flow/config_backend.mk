@@ -26,11 +26,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_repair.tcl
 
 # Detailed route and fill
-# At most three antenna rounds after detailed routing, each logged with its
-# nets and restart count (flow/drt_antennas.tcl). The ECO's route takes the
-# same limit. Route-9's two nets over the ratio were made by its second and
-# last round's reroute.
+# The flow's own antenna loop is off. Antenna rounds after detailed routing are
+# a stage of their own, each round in a session that writes its database
+# (flow/route.mk), at most three rounds.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/drt_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

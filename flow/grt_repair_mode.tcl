@@ -106,7 +106,7 @@ estimate_parasitics -global_routing
 
 # After
 # Cells added in a hold session send the setup tables to be timed again
-# before the next one (flow/backend.mk).
+# before the next one (flow/grt.mk).
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 if {$kind eq "hold" && $cells_added > 0} {
   close [open $::env(REPORTS_DIR)/setup_table_grt_stale w]
