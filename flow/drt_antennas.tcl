@@ -1,70 +1,114 @@
-# Antenna rounds after detailed routing
+# One antenna round on a routed database, in a session of its own
 
-# The flow's own loop is off (SKIP_ANTENNA_REPAIR_POST_DRT), so that every
-# round is decided by check_antennas and leaves one line in the log:
+# flow/route.mk runs a round per session from the last database written, so
+# a router stop costs the round and not the route. The round's line in the
+# log reads like this (route-8's figures):
 #   [INFO FLW-0082] Antenna round 1: 145 nets, 372 diodes, 104 cells moved, restart at 16782 violations, 124 after 14 iterations
-# The router keeps its wires between calls in one session, and a round
-# reroutes what the diodes and the legalizer changed. On route-8 that was
-# 145 nets and 104 moved cells (the line above, in route-8's figures).
 # A diode whose gate lies in a channel, band or mouth fence is brought into
 # that fence beside its gate (flow/antenna_diodes.tcl): on route-9 net10179
 # kept a ratio of 377 against 200 at bank 5's wdata[2] register inside its
-# strip fence. Each round names its nets in the log.
+# strip fence.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ANTENNA_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
 source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
+set round $::env(ANTENNA_ROUND)
+set block [ord::get_db_block]
 
-proc ecr_antenna_nets {} {
-  set file $::env(REPORTS_DIR)/drt_antennas_round.log
+proc ecr_antenna_nets {file} {
   check_antennas -report_file $file
   set handle [open $file]
-  set nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  set names [lmap {- name} [regexp -all -inline -line {^Net: (\S+)} [read $handle]] {set name}]
   close $handle
-  set names {}
-  foreach {- name} $nets {
-    lappend names $name
-  }
   return $names
 }
 
-set rounds 0
-set nets [ecr_antenna_nets]
-set left [llength $nets]
-while {$left > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  incr rounds
-  utl::info FLW 86 "Antenna round $rounds, nets: [join $nets]"
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+set nets [ecr_antenna_nets $::env(REPORTS_DIR)/drt_antennas_round_${round}_before.log]
+if {[llength $nets] == 0} {
+  utl::info FLW 83 "Antenna round $round: no net over the ratio, nothing to do"
+  exit
+}
+utl::info FLW 86 "Antenna round $round, nets: [join $nets]"
+
+# Diodes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+repair_antennas
+set fenced [ecr_fenced_diodes $before]
+if {[llength $fenced] > 0} {
+  set moved [ecr_place_diodes_in_fences $fenced]
+  utl::info FLW 87 "Antenna round $round, diodes of fenced gates ($moved moved to their gate):\
+    [join [lmap {diode gate} $fenced {list [$diode getName] [[$gate getGroup] getName]}]]"
+}
+set added 0
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+    lappend moved [$inst getName]
   }
-  repair_antennas
-  set fenced [ecr_fenced_diodes $before]
-  if {[llength $fenced] > 0} {
-    set moved [ecr_place_diodes_in_fences $fenced]
-    utl::info FLW 87 "Antenna round $rounds, diodes of fenced gates ($moved moved to their gate):\
-      [join [lmap {diode gate} $fenced {list [$diode getName] [[$gate getGroup] getName]}]]"
-  }
-  set added 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      incr added
-    } elseif {[dict get $before [$inst getName]] ne [$inst getLocation]} {
-      incr moved
+}
+if {[llength $moved] > 0} {
+  utl::info FLW 88 "Antenna round $round, cells moved by legalization: [join $moved]"
+}
+
+# Retry after a connectivity stop
+# The nets that the router found cut in the failed try lose their wires and
+# are routed from their guides again.
+if {[env_var_exists_and_non_empty ROUTE_RETRY_NETS]} {
+  foreach name $::env(ROUTE_RETRY_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 89 "Antenna round $round retry: net $name is not in the database"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 90 "Antenna round $round retry, wires removed: $::env(ROUTE_RETRY_NETS)"
+}
 
-  utl::teeStringBegin
-  detailed_route {*}$::all_args
-  set route_log [utl::teeStringEnd]
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
-  set restart [lindex $counts 1]
-  set final [lindex $counts end]
-  utl::info FLW 82 "Antenna round $rounds: $left nets, $added diodes, $moved cells moved,\
-    restart at $restart violations, $final after [expr {[llength $counts] / 2}] iterations"
-  set nets [ecr_antenna_nets]
-  set left [llength $nets]
+# Fault for the stage's own test
+# Each named net's first load is mirrored in its site, so that the net's
+# wires no longer reach that pin, as when a routed cell is moved.
+if {[env_var_exists_and_non_empty ROUTE_FAULT_NETS]} {
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  foreach name $::env(ROUTE_FAULT_NETS) {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        utl::info FLW 91 "Antenna round $round fault: [$inst getName] mirrored on net $name"
+        break
+      }
+    }
+  }
 }
-utl::info FLW 83 "Antenna rounds after detailed routing: $rounds, nets over the ratio: $left"
-if {$left > 0} {
-  utl::warn FLW 84 "$left nets still over the antenna ratio after $rounds rounds: [join $nets]"
-}
+
+# Route
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_antenna_${round}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+utl::teeStringBegin
+detailed_route {*}$route_args
+set route_log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
+set restart [lindex $counts 1]
+set final [lindex $counts end]
+
+set left [ecr_antenna_nets $::env(REPORTS_DIR)/drt_antennas_round_$round.log]
+utl::info FLW 82 "Antenna round $round: [llength $nets] nets, $added diodes, [llength $moved] cells moved,\
+  restart at $restart violations, $final after [expr {[llength $counts] / 2}] iterations, [llength $left] nets left"
+set handle [open $::env(REPORTS_DIR)/5_2_antenna_$round.txt w]
+puts $handle "nets [llength $nets] diodes $added moved [llength $moved] restart $restart violations $final left [llength $left]"
+close $handle
+write_db $::env(ANTENNA_OUTPUT)
