@@ -24,7 +24,7 @@ proc ecr_antenna_nets {file} {
 }
 
 set nets [ecr_antenna_nets $::env(REPORTS_DIR)/drt_antennas_round_${round}_before.log]
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && ![env_var_exists_and_non_empty ROUTE_FAULT_NETS]} {
   utl::info FLW 83 "Antenna round $round: no net over the ratio, nothing to do"
   exit
 }
