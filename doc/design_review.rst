@@ -957,5 +957,89 @@ reviewer worked the group move and found no fault in it, and noted that either o
      - Sign-off clocks in shift and capture, and func setup and hold between ``clk`` and ``clk_div2``, on
        the next routed layout.
 
+Rows R100 to R104 are the findings of one reviewer who got only the requirements and the plan's changes
+after the release 1.2 run (hold and antenna repair on one global route, a route stage that keeps its work,
+the order inside the ECO, the tree's second capture group step in the run, and the run's start and
+budget). The reviewer found no fault it could show in the capture group step. It asked that the step's copy
+go through global route at sign-off's RC before the step enters the run, because the 0.4 ns balance is a
+bar on routed clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R100
+     - serious
+     - Only the antenna session was moved, but each of the eight hold sessions routes the whole design
+       again with its clock nets. Every session puts its cells on a route that the next one replaces, and
+       the antenna session gets a route on which no hold session repaired. On route-9 one new route of the
+       clock nets took the BIST compare from repaired back to -0.197 ns, nearly the 0.21 ns of fast-corner
+       hold lost from global route to routing (R81). The antenna session would route the clock nets again
+       as well.
+     - Open. The clock nets are routed for the last time in the setup sessions, with their diodes. Each
+       hold session keeps the guides it is given and routes only its own cells' nets, in the process that
+       added them. The antenna session leaves the clock nets alone. After its re-time, one hold pass on any
+       endpoint that reopened is routed the same way, and then the gate runs. This is being tried on a copy
+       and has no figure yet.
+     - The gate table in all four modes at both corners, and the count of nets over the antenna ratio on
+       the final global route, on the trial copy and in release 1.2's run.
+   * - R101
+     - serious
+     - With release 1.1's hold misses at its input, the first ECO round closes them, and its re-time finds
+       one endpoint at -0.01 ns of setup from a hold cell's wire. No second round runs, and the rule that
+       takes the last round with no new setup miss returns the ECO's input, so every hold miss goes back to
+       sign-off. Hold must close on this run while setup may stay open, and the rule ranks them the other
+       way round.
+     - Open. The ECO's output is the last round that closes hold in every mode at both corners, with its
+       new setup misses listed. An earlier round is taken only if it also closes hold, and if no round
+       does, the one with the least hold TNS is taken. This is being written and has not run.
+     - The ECO's table by round in release 1.2's record, and sign-off hold on its layout.
+   * - R102
+     - serious
+     - Electrical repair after hold inside an ECO round undoes the hold repair. Buffering release 1.1's
+       4.2 ns slew net on stage B's word register makes its loads arrive earlier by much of what the slow
+       edge cost, several hundred picoseconds at the fast corner against the 0.21 ns of R81. Upsizing a hold
+       cell whose net misses slew removes the delay it was put in for, and the last round's misses go to
+       sign-off.
+     - Open. Each round starts from a routed database with electrical repair and a route of what it
+       changed, then setup, then hold with the four-mode guard and a slew and capacitance limit on each hold
+       cell's net, and last the route and the re-time. Electrical repair leaves hold cells alone, and a slew
+       miss on a hold cell's net goes back to the next round's hold step. This is being written and has not
+       run.
+     - Electrical counts and hold in the ECO's re-time for each round, and sign-off electrical and hold on
+       release 1.2's layout.
+   * - R103
+     - serious
+     - ``DRT-0206`` is the router's connectivity check. It stops the router when a net's shapes no longer
+       reach all its pins, and it can name a net that the round never touched. An ECO round also adds,
+       legalizes and routes incrementally, so a stop in its first round's route leaves the ECO's input as
+       its output. That layout has had no hold repair on routed parasitics, where fast-corner hold is
+       0.21 ns worse than on the global route (R81).
+     - Open. The first detailed route is written as a database of its own (``5_2_0_droute.odb``), and each
+       antenna round runs in a session of its own that writes its database. A round stopped by
+       ``DRT-0206`` is run once more with the wires of the cut nets removed, and if it stops again the last
+       good database is the stage's output. The cause at the SRAM pins is read on a copy (new cells
+       legalized with the routed cells fixed, or diodes kept off the macros' pin edges). The route stage is
+       written in ``flow/route.mk``, ``flow/route_rounds.sh`` and ``flow/drt_antennas.tcl`` and has not run.
+     - The logs of the route stage and the ECO in release 1.2's record, and the fallback seen to take effect
+       once on a round made to fail.
+   * - R104
+     - moderate
+     - The ECO's budget of 45 minutes was never measured on the new machine. Release 1.1's one-round ECO took
+       1 h 30 min on the slower one (about 30 min at three times the speed), and a round now holds two
+       routes and a re-time of four modes at two corners. Three rounds take 1 h 30 min to 2 h 15 min, so a
+       run started one hour into the session ends 5 h 20 min to 6 h 05 min into it, with nothing left for
+       an overrun like the fill's 33 minutes against 15.
+     - Open. One whole ECO round is timed on a copy of a routed database as soon as one exists. No round
+       begins after the time that still lets the GDS, sign-off and hand-off end 30 minutes before the end of
+       the session (about 3 h 10 min into the session with 45-minute rounds), and a round cut by that rule
+       is recorded as open. This is being written and has not run.
+     - Stage and round times against the budget in release 1.2's record.
+
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
 review before it is built, and its findings are added here.
