@@ -15,9 +15,10 @@ them stand in the table under Release figures, so that a later release replaces 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database (``build/flow/results/ihp-sg13g2/ecr_chip/eco/
-6_final.odb``) under ``build/views`` and then runs ``scripts/check_views.py`` on them. Each view is written
-in an OpenROAD session of its own on one thread, so ``make -j 3 views`` builds three at a time. The check
+``make views`` writes the views of the final database under ``build/views`` and then runs
+``scripts/check_views.py`` on them. The final database is the ECO variant's
+``build/flow/results/ihp-sg13g2/ecr_chip/eco/6_final.odb``. Each view is written in an OpenROAD session of
+its own on one thread, so ``make -j 3 views`` builds three at a time. The check
 fails on a missing or empty file, on a Liberty view that does not parse, and on any port with an input or
 output delay in the func or mbist SDC that has no timing arc at some corner.
 
@@ -147,7 +148,7 @@ The test-mode delays are the tester's timing. Delays are in ns, min and max.
      - output 0.0, 16.0
    * - ``ing_data[i]``, i = 0 to 7 (scan in)
      - shift, capture
-     - ``scan_clk``\ i/2
+     - the clock of group i/2 (``scan_clk0`` to ``scan_clk3``)
      - input 6.0, 7.0
    * - ``ing_data[31:8]``, ``ing_valid``, ``eg_ready``
      - shift, capture
@@ -155,7 +156,7 @@ The test-mode delays are the tester's timing. Delays are in ns, min and max.
      - input 6.0, 7.0
    * - ``eg_data[i]``, i = 0 to 7 (scan out)
      - shift
-     - ``scan_clk``\ i/2
+     - the clock of group i/2 (``scan_clk0`` to ``scan_clk3``)
      - output 0.0, 2.0
    * - ``eg_data[15:8]``, ``eg_valid``, ``irq``, ``spi_miso``
      - shift
@@ -266,9 +267,9 @@ workload's own power (2% / 1.25).
 MBIST and scan shift on the final netlist
 -----------------------------------------
 
-Both targets need the final database and netlist of the ECO variant (``build/flow/results/ihp-sg13g2/
-ecr_chip/eco/6_final.odb`` and ``6_final.v``), ``PDK_ROOT`` and ``FLOW_HOME``, and OpenROAD to write the
-netlist or SDF. ``make signoff`` builds everything they read.
+Both targets need the final database and netlist of the ECO variant
+(``build/flow/results/ihp-sg13g2/ecr_chip/eco/6_final.odb`` and ``6_final.v``), ``PDK_ROOT`` and
+``FLOW_HOME``, and OpenROAD to write the netlist or SDF. ``make signoff`` builds everything they read.
 
 .. code-block:: sh
 
