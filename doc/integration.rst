@@ -9,8 +9,8 @@ built is described in the design plan.
 
 These notes describe release 1.1, the layout of commit 935f3fb after its ECO. Release 1.1 is **not signed
 off**. Its sign-off ended in SIGNOFF FAIL with 24 checks passing, and the section Open items lists what is
-left. Every layout figure below comes from the release 1.1 run unless another run is named, and all of
-them stand in the table under Release figures, so that a later release replaces that table alone.
+left. Every layout figure below comes from the release 1.1 run (``runs/release-1.1.rst``) unless another
+run is named.
 
 Hand-off views
 --------------
@@ -85,7 +85,7 @@ All four modes come from one source, ``constraints/ecr_chip.sdc``, which reads t
    :widths: 12 14 18 56
 
    * - Mode
-     - ``test_mode``
+     - ``test_mode[1:0]``
      - ``scan_en``
      - Clocks
    * - func
@@ -109,8 +109,9 @@ Every clock has 250 ps of setup and 50 ps of hold uncertainty and 5% derates on 
 a path between two groups gets 0.45 ns and 0.25 ns instead, because the tester places the four capture
 pulses up to 200 ps apart. Inputs are driven by ``sg13g2_buf_4`` and every output carries 5 pF.
 ``test_mode`` 11 behaves as 00 and has no constraints of its own. ``ing_clk`` and ``spi_sclk`` are
-asynchronous to ``clk``, and their crossings are bounded by one core period with hold left to the
-synchronizers.
+asynchronous to ``clk``. Their crossings are bounded by 8.0 ns with hold left to the synchronizers, except
+that in mbist the paths from ``ing_clk`` into the core get 17.392 ns, because nothing reads what the
+ingress registers take there.
 
 Pin timing
 ----------
@@ -221,9 +222,9 @@ interface specification, section Scan protocol, gives the drive and strobe times
 which ``scan_en`` changes. The shift paths between groups get two shift periods only because of that quiet
 cycle, so a pattern that leaves it out is not covered by timing. The egress divider register is in no chain.
 
-The pad order comes from ``flow/pad_ring.tcl`` and was read back from the layout of run eco-1. The script
-has not changed since, and the LEF view of each release gives the openings with their coordinates. Pads
-are numbered anticlockwise from the north end of the west edge.
+The pad order below is the one that ``flow/pad_ring.tcl`` places. The script has not changed since the
+pad ring was first built, and the LEF view of each release gives the openings with their coordinates.
+Pads are numbered anticlockwise from the north end of the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -249,27 +250,28 @@ are numbered anticlockwise from the north end of the west edge.
      - VSS, VDD, IOVSS, VSS, VDD, IOVDD
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, except ``eg_clk`` on
-``sg13g2_IOPadOut30mA``. Note that the output pads' Liberty stops its capacitance limit near 2 pF, below
-the 5 pF load the outputs are timed with.
+``sg13g2_IOPadOut30mA``. Note that the output pads' Liberty gives a capacitance limit near 2 pF, below
+the 5 pF load the outputs are timed with, while its delay tables reach 15 pF.
 
 IR-drop share
 -------------
 
-The static IR limit is 2% per rail at 1.25 times the heavier of full-load functional power and shift
-power, from the board supply to the cells. The drops of the levels add, so the chip's share is what its own
-analysis reads, and the rest belongs to the package, the bond wires, the board and the supply bus inside
-the pad cells, which the chip's analysis takes as ideal. ``make ir-reports`` feeds the grid at the pad ring
-and runs both modes at 1.25 times their own power, so the worse of the two covers the heavier mode. At
-release 1.1 the chip takes 0.875% on VSS in func, which leaves 1.125% to the package and board on VSS, and
-0.562% on VDD in shift, which leaves 1.438% on VDD. Sign-off checks the same limit as 1.6% at the
-workload's own power (2% / 1.25).
+The static IR target is 2% per rail at 1.25 times the heavier of full-load functional power and shift
+power. ``make ir-reports`` feeds the grid at the pad ring and runs both modes at 1.25 times their own
+power, so the worse of the two covers the heavier mode. It takes the package, the bond wires, the board and
+the supply bus inside the pad cells as ideal, so their drops come on top of the chip's figure. At release
+1.1 the chip takes 0.875% on VSS in func and 0.562% on VDD in shift. If the 2% is counted from the board
+supply, that leaves 1.125% on VSS and 1.438% on VDD to the package and board. Sign-off checks the same
+target as 1.6% at the workload's own power (2% / 1.25).
 
 MBIST and scan shift on the final netlist
 -----------------------------------------
 
-Both targets need the final database and netlist of the ECO variant
+``make mbist-netlist`` needs the final database and netlist of the ECO variant
 (``build/flow/results/ihp-sg13g2/ecr_chip/eco/6_final.odb`` and ``6_final.v``), ``PDK_ROOT`` and
-``FLOW_HOME``, and OpenROAD to write the netlist or SDF. ``make signoff`` builds everything they read.
+``FLOW_HOME``, and OpenROAD to write the SDF. ``make check-scan-shift`` needs the final database, the
+flow's chain report and ``PDK_ROOT``, and OpenROAD to write the netlist. ``make signoff`` builds everything
+they read.
 
 .. code-block:: sh
 
@@ -279,12 +281,13 @@ Both targets need the final database and netlist of the ECO variant
 
 ``make mbist-netlist`` writes an SDF of the mbist mode at each corner with OpenROAD, runs March C- on all
 twelve SRAM ports in Icarus Verilog from the release of ``rst_n``, and reads the ``MBIST`` register back
-over SPI. Each
-corner takes its parasitics from ``build/views/ecr_chip_slow.spef`` or ``ecr_chip_fast.spef`` when that file
-is at least as new as the database, else from the flow's ``6_final.spef``. Every flop and clock gate pin
-with a negative hold time is fed through a delay of that time, because Icarus applies no timing checks.
-The target prints one verdict per port and corner under ``build/checks/mbist_netlist`` and
-``mbist_netlist_fast``, and fails if a port fails or the march does not end within 60,000 ``clk`` cycles.
+over SPI. Each corner takes its parasitics from ``build/views/ecr_chip_slow.spef`` or
+``ecr_chip_fast.spef`` when that file is at least as new as the database, else from the flow's
+``6_final.spef``. With neither file it falls back to a unit delay on every cell arc and says so in its
+output. Every flop and clock gate pin with a negative hold time is fed through a delay of that time,
+because Icarus applies no timing checks.
+The target prints one verdict per port and corner, keeps its files under ``build/checks/mbist_netlist``
+and ``mbist_netlist_fast``, and fails if a port fails or the march does not end within 60,000 ``clk`` cycles.
 ``MBIST_ODB``, ``MBIST_NETLIST``, ``MBIST_SPEF`` and ``MBIST_FAST_SPEF`` point it at another layout.
 
 ``make check-scan-shift`` writes the scanned netlist from the final database, builds it with Verilator on
@@ -292,7 +295,8 @@ Yosys models of the kit's cells and shifts through all eight chains, with the ch
 chain report (``build/flow/reports/ihp-sg13g2/ecr_chip/base/scan_chains.rpt``). It then runs the turn to
 capture with the quiet cycle and a capture pulse, and checks what every chain shifts out and that
 ``scan_en`` never changes beside a pulse. It simulates without delays, so it checks the protocol and the
-chains, not their timing. ``make scan-table`` writes each chain's length and lockup latches from the
+chains, not their timing. Note that without ``6_final.odb`` it reads ``3_place.odb`` from the same folder
+instead. ``make scan-table`` writes each chain's length and lockup latches from the
 final database and checks them against the chain report.
 
 Release figures
@@ -346,12 +350,13 @@ beside it (``runs/release-1.1.rst``).
    * - scan chains
      - 7,055 flops and 315 lockup latches, 0 differences from the chain report
      - ``make scan-table``
-   * - test clock pads against data pins, shift and capture
+   * - test clock pads against data pins, shift and capture, on the synthesized netlist
      - none reaches a data pin
      - ``make check-test-clocks``
 
-The IR and idle-power figures were taken after sign-off on its typical-corner parasitics. The lengths of
-single chains were not recorded for this release.
+The functional IR figures were taken after sign-off on sign-off's typical-corner parasitics. The shift IR
+read the same there as on the flow's extraction beside sign-off. The lengths of single chains were not
+recorded for this release.
 
 Open items
 ----------
@@ -362,9 +367,10 @@ release bars (``signoff run --release``) were not run because the verdict was no
 - Setup at the slow corner: -1.455 ns in func and mbist (112 endpoints, the bitmap search) and -1.675 ns in
   capture (234 endpoints, the drain's clears into the bitmap). The typical and fast corners and shift meet
   setup.
-- Hold: -0.083 ns at the slow corner in func, mbist and shift (a channel address into a lockup latch), the
-  egress output hold above, and -0.197 ns at the slow corner in capture (stage B into bank 1's channel,
-  across groups 3 and 2).
+- Hold in func, mbist and shift: -0.083 ns at the slow corner, -0.032 ns typical and -0.010 ns fast (a
+  channel address into a lockup latch), and the egress output hold above.
+- Hold in capture: -0.197 ns at the slow corner, -0.149 ns typical and -0.119 ns fast (stage B into bank
+  1's channel, across groups 3 and 2).
 - Clocks: clock-pin slew of 312 ps at the typical corner against 150 ps, and the shift port-register skew
   above.
 - Electrical: 129 pins over their slew limit and 109 over their capacitance limit at the slow corner.
