@@ -1,104 +1,186 @@
 # ECO, GDS and sign-off on the routed database of FLOW_VARIANT
 
-# Timing ECO on the routed and extracted database, in a flow variant of its
-# own, in the order of the global route: setup in each mode, then hold in
-# every mode at each corner, each in a session of its own on the extracted
-# parasitics (flow/eco_repair_mode.tcl). Each mode's setup is timed first
-# (flow/setup_table.tcl), and every hold session keeps the setup guard of all
-# four modes (flow/hold_guard.tcl). Then only the nets whose pins changed or
-# moved are routed again, globally (flow/eco_route.tcl) and in detail in a new
-# session (flow/eco_droute.tcl), the variant extracts the result, and every
-# mode is timed at each corner alone (6_eco_after_ROUND.rpt). Where that shows
-# a hold miss, the hold sessions, the route and the timing run again, at most
-# twice more, so the ECO always ends on a route and its timing.
+# The timing ECO runs in rounds in a flow variant of its own. Each round
+# starts from a routed and extracted database (round 0 is the main flow's
+# 6_final.odb) and writes its own database, extraction and timing, so a
+# round that fails loses only itself. Within a round, repair_design runs on
+# the extracted parasitics and its changes are routed globally, then setup
+# is repaired in each mode at the slow corner, then hold in every mode at
+# each corner alone, under the four-mode setup guard (flow/hold_guard.tcl)
+# with the setup tables timed again after each hold session that added
+# cells. Electrical repair never follows hold within a round, since it
+# would resize or buffer the hold cells. The changed nets are then routed in
+# detail, each route step and antenna round in a session that writes its
+# database, the result is extracted, and every mode is timed at each corner
+# alone (flow/eco_slack.tcl). flow/eco_rounds.tcl then picks the round that
+# goes on and writes 6_eco_rounds.rpt in the variant's reports.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_ORFS_ONE = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk WORK_HOME=$(FLOW_BUILD) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=1
+
 # Sign-off reads its one extraction with the capacitance unit scaled by
 # corner (*C_UNIT 1.12 PF slow, 0.88 PF fast), as flow/corner_rc.tcl scales
-# the estimates. The ECO reads the flow's extraction scaled the same way.
+# the estimates. The ECO reads every round's extraction scaled the same way.
 ECO_SPEF_SCALES = slow:1.12 fast:0.88
 ECO_SETUP_STEPS = func:setup:slow mbist:setup:slow capture:setup:slow
 ECO_HOLD_STEPS = func:hold:slow mbist:hold:slow shift:hold:slow capture:hold:slow \
 	func:hold:fast mbist:hold:fast shift:hold:fast capture:hold:fast
+ECO_TIME_ENTRIES = $(foreach corner,slow fast,$(foreach mode,$(GATE_MODES),$(mode):$(corner)))
 ECO_ROUNDS = 3
+ECO_ANTENNA_ROUNDS = 3
+
+# No round starts after ECO_DEADLINE (seconds since the epoch) when it is
+# set, and the report lists the rounds it cut as open.
+ECO_DEADLINE ?=
 
 eco: finish
 	$(STAGE_TIME) eco $(MAKE) $(ECO_RESULTS)/6_final.odb
 	$(STAMPS) record $(ECO_RESULTS) eco
 
-# Corner copies of the variant's extraction, then every mode timed at each
-# corner into the report named by the argument
-define eco_time
-	for entry in $(ECO_SPEF_SCALES); do \
-		set -- $$(echo $$entry | tr : ' '); \
-		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$$2' PF/' $(ECO_RESULTS)/6_final.spef > $(ECO_RESULTS)/6_final_$$1.spef; \
-		head -40 $(ECO_RESULTS)/6_final_$$1.spef | grep -qx "\*C_UNIT $$2 PF" || \
-			{ echo "ECO: 6_final.spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
+# Sessions on one thread each, at most NUM_CORES at a time: $(1) lists
+# mode:corner pairs, $(2) is the run's arguments with $$mode and $$corner
+define eco_parallel
+	pids=""; failed=0; \
+	for entry in $(1); do \
+		mode=$${entry%%:*}; corner=$${entry##*:}; \
+		$(ECO_ORFS_ONE) run $(2) > /dev/null & pids="$$pids $$!"; \
+		if [ $$(echo $$pids | wc -w) -ge $(NUM_CORES) ]; then \
+			for pid in $$pids; do wait $$pid || failed=1; done; pids=""; \
+		fi; \
 	done; \
-	rm -f $(ECO_REPORTS)/$(1).rpt; \
-	for mode in $(GATE_MODES); do \
-		for corner in slow fast; do \
-			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl CORNERS=$$corner SIGNOFF_MODE=$$mode \
-				ECO_SLACK_REPORT=$(1) RUN_LOG_NAME_STEM=$(1)_$${mode}_$$corner || exit 1; \
-		done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ]
+endef
+
+# Corner copies of round $(1)'s extraction
+define eco_scale
+	for entry in $(ECO_SPEF_SCALES); do \
+		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$${entry##*:}' PF/' $(ECO_RESULTS)/6_eco_round_$(1).spef \
+			> $(ECO_RESULTS)/6_eco_round_$(1)_$${entry%%:*}.spef; \
+		head -40 $(ECO_RESULTS)/6_eco_round_$(1)_$${entry%%:*}.spef | grep -qx "\*C_UNIT $${entry##*:} PF" || \
+			{ echo "ECO: 6_eco_round_$(1).spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
 	done
+endef
+
+define eco_retime
+	$(call eco_parallel,$(ECO_TIME_ENTRIES),RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl ECO_ROUND=$(1) \
+		CORNERS=$$corner SIGNOFF_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_$(1)_time_$${mode}_$$corner)
+endef
+
+# Setup tables of the four modes for the hold guard, named by $(1)
+define eco_tables
+	$(call eco_parallel,$(foreach mode,$(GATE_MODES),$(mode):slow),RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl \
+		CORNERS=slow SIGNOFF_MODE=$$mode SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$(1)_table_$$mode)
+endef
+
+# One repair session: $(1) mode, $(2) kind, $(3) corner
+define eco_repair
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl ECO_ROUND=$$round REPAIR_STEP=$$step \
+		SIGNOFF_MODE=$(1) REPAIR_KIND=$(2) CORNERS=$(3) RUN_LOG_NAME_STEM=6_eco_$${round}_$${step}_$(1)_$(2)_$(3); \
+	step=$$((step + 1))
+endef
+
+# One detailed route step ($(1) route or antenna) from $(2) to $(3), logged
+# as $(4). A step that stops runs once more in a new session from $(2), with
+# the wires of the nets its log names destroyed. If that stops too, the
+# step fails, and the nets of the second stop go into the round's notes.
+define eco_droute_step
+	{ $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl ECO_ROUND=$$round ECO_DROUTE_STEP=$(1) \
+		ECO_DROUTE_INPUT=$(2) ECO_DROUTE_OUTPUT=$(3) RUN_LOG_NAME_STEM=$(4) || \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl ECO_ROUND=$$round ECO_DROUTE_STEP=$(1) \
+		ECO_DROUTE_INPUT=$(2) ECO_DROUTE_OUTPUT=$(3) RUN_LOG_NAME_STEM=$(4)_retry \
+		ECO_DROUTE_RETRY_LOG=$(ECO_LOGS)/$(4).log || \
+	{ nets=$$(sed -n -e 's/.*checkConnectivity break, net \([^ ]*\).*/\1/p' \
+			-e 's/^Error: \([^ ]*\) [0-9]* pins* not visited.*/\1/p' \
+			-e 's/.*No access point for \([^ ]*\) (.*/\1/p' $(ECO_LOGS)/$(4)_retry.log | sort -u | tr '\n' ' '); \
+		echo "ECO round $$round: $(1) step stopped again after the retry, on $$nets"; \
+		echo "note $(1) step stopped again after the retry, on $$nets" >> $$info; \
+		echo "$(1) step stopped again after the retry, on $$nets" >> $(ECO_REPORTS)/6_eco_droute_$$round.rpt; \
+		false; }; }
 endef
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $(ECO_RESULTS)/eco_unchanged $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/eco_pins.txt $(ECO_REPORTS)/6_eco_after_*.rpt \
-		$(ECO_REPORTS)/setup_table_eco_stale
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	$(call eco_time,6_eco_before)
-	round=1; step=1; while :; do \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS=slow \
-			RUN_LOG_NAME_STEM=6_eco_$${step}_func_prepare_slow SIGNOFF_MODE=func \
-			REPAIR_KIND=prepare REPAIR_STEP=$$step || exit 1; \
-		step=$$((step + 1)); \
-		steps="$(ECO_HOLD_STEPS)"; \
-		if [ $$round = 1 ]; then steps="$(ECO_SETUP_STEPS) $$steps"; fi; \
-		tables=0; for entry in $$steps; do \
-			set -- $$(echo $$entry | tr : ' '); \
-			if [ $$2 != setup ] && [ $$tables = 0 ]; then \
-				for mode in $(GATE_MODES); do \
-					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl CORNERS=slow SIGNOFF_MODE=$$mode \
-						SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$${step}_table_$${mode}_slow || exit 1; \
-					step=$$((step + 1)); \
-				done; \
-				tables=1; \
-			fi; \
-			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl CORNERS="$$(echo $$3 | tr _ ' ')" \
-				RUN_LOG_NAME_STEM=6_eco_$${step}_$$1_$$2_$$3 SIGNOFF_MODE=$$1 \
-				REPAIR_KIND=$$2 REPAIR_STEP=$$step || exit 1; \
-			if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
-				rm $(ECO_REPORTS)/setup_table_eco_stale; \
-				for mode in $(GATE_MODES); do \
-					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/setup_table.tcl CORNERS=slow SIGNOFF_MODE=$$mode \
-						SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$${step}_table_$${mode}_after || exit 1; \
-				done; \
-			fi; \
-			step=$$((step + 1)); \
-		done; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round || exit 1; \
-		if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
-			if [ $$round = 1 ]; then \
-				cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc \
-					$(RESULTS)/6_1_fill.* $(RESULTS)/6_final.* $(RESULTS)/route.guide $(ECO_RESULTS)/; \
-				touch $@; \
-			fi; \
+	rm -f $(ECO_RESULTS)/6_eco* $(ECO_RESULTS)/6_final* $(ECO_REPORTS)/6_eco* $(ECO_REPORTS)/setup_table_eco*
+	for ext in odb spef v def; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_round_0.$$ext; done
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	echo "state before" > $(ECO_RESULTS)/6_eco_round_0.txt
+	$(call eco_scale,0)
+	$(call eco_retime,0)
+	round=1; while [ $$round -le $(ECO_ROUNDS) ]; do \
+		info=$(ECO_RESULTS)/6_eco_round_$$round.txt; \
+		if [ -n "$(ECO_DEADLINE)" ] && [ $$(date +%s) -ge $(ECO_DEADLINE) ]; then \
+			echo "state open" > $$info; \
+			echo "note not started, the deadline $$(date -u -d @$(ECO_DEADLINE) +%H:%M:%S) UTC had passed" >> $$info; \
 			break; \
 		fi; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_droute.tcl RUN_LOG_NAME_STEM=6_eco_droute_$$round || exit 1; \
-		$(ECO_ORFS) do-finish || exit 1; \
-		$(call eco_time,6_eco_after_$${round}); \
-		awk 'NF == 6 && $$5 + 0 < 0 { miss = 1 } END { exit !miss }' $(ECO_REPORTS)/6_eco_after_$$round.rpt || break; \
-		if [ $$round = $(ECO_ROUNDS) ]; then break; fi; \
+		started=$$(date +%s); \
+		echo "state failed" > $$info; \
+		( set -e; \
+			for entry in $(ECO_SPEF_SCALES); do \
+				ln -sf 6_eco_round_$$((round - 1))_$${entry%%:*}.spef $(ECO_RESULTS)/6_final_$${entry%%:*}.spef; \
+			done; \
+			step=1; \
+			$(call eco_repair,func,design,slow); \
+			for entry in $(ECO_SETUP_STEPS); do \
+				set -- $$(echo $$entry | tr : ' '); \
+				$(call eco_repair,$$1,$$2,$$3); \
+			done; \
+			$(call eco_tables,$${round}_$$step); \
+			rm -f $(ECO_REPORTS)/setup_table_eco_stale; \
+			for entry in $(ECO_HOLD_STEPS); do \
+				set -- $$(echo $$entry | tr : ' '); \
+				$(call eco_repair,$$1,$$2,$$3); \
+				if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
+					rm $(ECO_REPORTS)/setup_table_eco_stale; \
+					$(call eco_tables,$${round}_$$step); \
+				fi; \
+			done; \
+			route_started=$$(date +%s); \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUND=$$round RUN_LOG_NAME_STEM=6_eco_$${round}_route; \
+			if [ ! -s $(ECO_RESULTS)/6_eco_changed.txt ]; then echo "state unchanged" >> $$info; exit 0; fi; \
+			last=6_eco_grt.odb; route=ok; \
+			if $(call eco_droute_step,route,6_eco_grt.odb,6_eco_$${round}_droute.odb,6_eco_$${round}_droute); then \
+				last=6_eco_$${round}_droute.odb; \
+				antenna=1; while [ $$antenna -le $(ECO_ANTENNA_ROUNDS) ]; do \
+					output=6_eco_$${round}_antenna_$${antenna}.odb; \
+					if ! $(call eco_droute_step,antenna,$$last,$$output,6_eco_$${round}_antenna_$${antenna}); then \
+						route="failed in antenna round $$antenna"; break; \
+					fi; \
+					if [ ! -f $(ECO_RESULTS)/$$output ]; then break; fi; \
+					last=$$output; antenna=$$((antenna + 1)); \
+				done; \
+			else \
+				route="failed in the detailed route"; \
+			fi; \
+			echo "route $$route" >> $$info; \
+			echo "route_seconds $$(($$(date +%s) - route_started))" >> $$info; \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_ROUND=$$round ECO_EXTRACT_INPUT=$$last \
+				RUN_LOG_NAME_STEM=6_eco_$${round}_extract; \
+			$(call eco_scale,$${round}); \
+			$(call eco_retime,$${round}); \
+			echo "state done" >> $$info; \
+		); \
+		status=$$?; \
+		echo "round_seconds $$(($$(date +%s) - started))" >> $$info; \
+		if [ $$status != 0 ] || grep -qx "state unchanged" $$info; then break; fi; \
+		if grep -qx "route ok" $$info && awk '$$3 < 0 || $$5 < 0 || $$7 > 0 || $$8 > 0 { left = 1 } END { exit left }' \
+			$(ECO_REPORTS)/6_eco_round_$${round}_*_slow.txt $(ECO_REPORTS)/6_eco_round_$${round}_*_fast.txt; then \
+			break; \
+		fi; \
 		round=$$((round + 1)); \
 	done
+	tclsh $(CURDIR)/flow/eco_rounds.tcl $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_ROUNDS) > $(ECO_RESULTS)/6_eco_chosen.txt
+	chosen=$$(tail -1 $(ECO_RESULTS)/6_eco_chosen.txt); \
+	echo "ECO: round $$chosen goes on, see $(ECO_REPORTS)/6_eco_rounds.rpt"; \
+	for ext in spef v def odb; do cp $(ECO_RESULTS)/6_eco_round_$$chosen.$$ext $(ECO_RESULTS)/6_final.$$ext; done
 
 # The flow's GDS of the ECO database, then the kit's seal ring and metal fill
 # and the project's Activ, GatPoly and Metal1 fill (flow/density_fill.py). The

@@ -1,34 +1,98 @@
-# Detailed routing of the ECO on the guides of flow/eco_route.tcl, then antenna repair and fill
+# One step of the ECO's detailed route: the route itself or one antenna round
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco_grt.odb
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $::env(ECR_SDC_FILE)
-source [file join $::env(FLOW_DIR) corner_rc.tcl]
-ecr_corner_rc
-set_propagated_clock [all_clocks]
-source [file join $::env(FLOW_DIR) route_layers.tcl]
-
-# The guides come from the database, as in the flow's own route stage
-if {![grt::have_routes]} {
-  error "ECO route: 6_eco_grt.odb has no global routes"
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna rounds
-# check_antennas decides whether another round is needed, because
-# repair_antennas returned true with no violation found and set off a
-# reroute of its own (four of them on route-6's ECO layout, about 3 min each).
-# Diodes of fenced gates join their fence, as in flow/drt_antennas.tcl
+source [file join $::env(FLOW_DIR) eco_session.tcl]
 source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
-set rounds 0
-while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
+eco_open $::env(ECO_DROUTE_INPUT) func
+source [file join $::env(FLOW_DIR) route_layers.tcl]
+set step $::env(ECO_DROUTE_STEP)
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/6_eco_droute_$::env(ECO_ROUND).rpt
+
+# Nets named by a stopped route
+# DRT-0206 names a net whose shapes no longer reach its pins, DRT-1231 a pin
+# without access point. Their wires are destroyed and the step runs again,
+# so that the router lays them from their guides.
+proc eco_stopped_nets {log} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set block [ord::get_db_block]
+  set names {}
+  foreach {- name} [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} $text] {
+    lappend names $name
+  }
+  foreach {- name} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] {
+    lappend names $name
+  }
+  foreach {- name} [regexp -all -inline -line {^INSTTERM: \(INST/CELL/TERM/NET\) \S+ \S+ \S+ (\S+)} $text] {
+    lappend names $name
+  }
+  foreach {- inst_name term_name} [regexp -all -inline -line {No access point for (\S+)/(\S+) \(} $text] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  foreach {- term_name} [regexp -all -inline -line {No access point for PIN/(\S+)\.} $text] {
+    set bterm [$block findBTerm $term_name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend names [[$bterm getNet] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+if {[env_var_exists_and_non_empty ECO_DROUTE_RETRY_LOG]} {
+  set names [eco_stopped_nets $::env(ECO_DROUTE_RETRY_LOG)]
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  if {[llength $unguided] > 0} {
+    global_route -start_incremental
+    foreach net $unguided {
+      grt::add_net_to_route $net
+    }
+    global_route -end_incremental -allow_congestion
+    eco_save_guides
+  }
+  utl::redirectFileAppendBegin $report
+  puts "$step step stopped, run again with the wires of [llength $names] nets destroyed\
+    ([llength $unguided] of them routed globally first): [join $names]"
+  utl::redirectFileEnd
+  if {[llength $names] == 0} {
+    error "ECO detailed route: the stopped step's log names no net"
+  }
+}
+
+if {![grt::have_routes]} {
+  error "ECO detailed route: $::env(ECO_DROUTE_INPUT) has no global routes"
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc_$::env(ECO_ROUND).rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+
+# Antenna round
+# check_antennas decides whether the round is needed, because
+# repair_antennas returned true with no violation found and set off a
+# reroute of its own. Diodes of fenced gates join their fence, as in the
+# main route.
+if {$step eq "antenna"} {
+  set nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_$::env(ECO_ROUND).log]
+  if {$nets == 0} {
+    puts "ECO antenna round: no net over the ratio"
+    exit
+  }
   set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
   repair_antennas
@@ -36,19 +100,10 @@ while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {
   if {[llength $fenced] > 0} {
     ecr_place_diodes_in_fences $fenced
   }
-  detailed_route {*}$route_args
-  incr rounds
+  utl::redirectFileAppendBegin $report
+  puts "antenna round on $nets nets, [expr {[llength [$block getInsts]] - [dict size $before]}] diodes"
+  utl::redirectFileEnd
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
-# A run of route-6's ECO left 77 of the new nets without wires, and only
-# sign-off's parasitics check saw it
-source [file join $::env(FLOW_DIR) routed_check.tcl]
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-utl::redirectFileAppendBegin $::env(REPORTS_DIR)/6_eco_route.rpt
-puts "antenna rounds after detailed routing: $rounds"
-utl::redirectFileEnd
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+detailed_route {*}$route_args
+write_db [eco_file $::env(ECO_DROUTE_OUTPUT)]

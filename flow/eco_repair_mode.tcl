@@ -1,105 +1,164 @@
-# Timing ECO in one mode on the routed database's extracted parasitics
+# One repair session of an ECO round: design, setup or hold in one mode
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join $::env(FLOW_DIR) eco_session.tcl]
 set mode $::env(SIGNOFF_MODE)
 set kind $::env(REPAIR_KIND)
-set prepare [expr {$kind eq "prepare"}]
-read_db $::env(RESULTS_DIR)/[expr {$prepare ? "6_final.odb" : "6_eco.odb"}]
+set round $::env(ECO_ROUND)
 
-# Preparation
-# The fillers go, and the pins of every signal net are kept, so that
-# eco_route.tcl can tell the nets that the sessions changed.
-if {$prepare} {
+# Round start
+# The design session opens the round's database, takes the fillers out and
+# keeps the pins of every net, so that later sessions can tell the nets that
+# the round changed.
+if {$kind eq "design"} {
+  eco_open 6_eco_round_[expr {$round - 1}].odb $mode
   remove_fillers
-  set handle [open $::env(RESULTS_DIR)/eco_pins.txt w]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-    }
-    puts $handle [list [$net getName] [lsort $terms]]
-  }
+  eco_write_pins [eco_file 6_eco_pins.txt]
+  file delete [eco_file 6_eco_driven.txt]
+  set handle [open [eco_file 6_eco_round_$round.txt] a]
+  puts $handle "cells_start [llength [[ord::get_db_block] getInsts]]"
   close $handle
-  write_db $::env(RESULTS_DIR)/6_eco.odb
-  exit
+} else {
+  eco_open 6_eco.odb $mode
 }
-
-set ::clock_tree_built 1
-read_sdc $::env(ECR_SDC_FILE)
-source [file join $::env(FLOW_DIR) corner_rc.tcl]
-ecr_corner_rc
-set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_DIR) route_layers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The routed database's parasitics, scaled by corner as sign-off's SPEF
-# files are (6_final_CORNER.spef, written by flow/eco.mk); nets that a
-# session changes get new estimates until the ECO is routed and extracted
-# again
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
-}
+# The router's callbacks are on for a routed database and crash on the
+# first resized cell unless an incremental route has started.
+global_route -start_incremental
+eco_parasitics
 
-# Before
 set corner [join $::env(CORNERS) _]
-set stage 6_eco_$::env(REPAIR_STEP)_${mode}_${kind}_$corner
+set stage 6_eco_${round}_$::env(REPAIR_STEP)_${mode}_${kind}_$corner
 set report $::env(REPORTS_DIR)/$stage.rpt
 utl::redirectFileBegin $report
-puts "Mode $mode, $kind repair on extracted parasitics at the corners $::env(CORNERS), before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout
-utl::redirectFileEnd
-
-# Repair
-# The router's callbacks are on for a routed database and crash on the
-# first resized cell unless an incremental route has started; it is never
-# ended here. A timing repair that came first then stopped with RSZ-0074 on
-# a net whose routes the router could not rebuild, while one after
-# repair_design ran through, so every session starts with repair_design.
-# repair_design runs again after hold repair, so that no hold cell is left
-# driving a long wire. Hold cells stay where repair_timing put them unless
-# HOLD_CELLS_TO_LOADS is 1, as at global route (flow/grt_repair_mode.tcl).
-source [file join $::env(FLOW_DIR) divided_hold.tcl]
-source [file join $::env(FLOW_DIR) hold_sinks.tcl]
-set cells_before [llength [[ord::get_db_block] getInsts]]
-global_route -start_incremental
-repair_design_helper
-if {$kind eq "setup"} {
-  repair_timing_helper -setup
-} elseif {$kind in {hold div2hold}} {
-  set names_before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names_before [$inst getName] 1
-  }
-  source [file join $::env(FLOW_DIR) hold_guard.tcl]
-  ecr_hold_guard eco $mode
-  repair_timing_helper -hold
-  if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
-    ecr_hold_cells_to_sinks $names_before
-  }
-  repair_design_helper
-}
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-global_connect
-
-# After, on the old parasitics
-set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
-if {$kind in {hold div2hold} && $cells_added > 0} {
-  close [open $::env(REPORTS_DIR)/setup_table_eco_stale w]
-}
-utl::redirectFileAppendBegin $report
-puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
-puts "cells added: $cells_added"
+puts "Round $round, mode $mode, $kind repair at the corners $::env(CORNERS), before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
 utl::redirectFileEnd
 
-write_db $::env(RESULTS_DIR)/6_eco.odb
+set masters_before [eco_masters]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# Electrical repair
+# Hold cells and their output nets are dont_touch here, so repair_design
+# neither resizes a delay cell into a buffer nor buffers its net. Their
+# slew misses go to the next round's hold step.
+if {$kind eq "design"} {
+  set held {}
+  foreach inst [eco_hold_cells] {
+    set net [eco_output_net $inst]
+    foreach object [list $inst $net] {
+      if {$object ne "NULL" && ![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
+      }
+    }
+  }
+  puts "ECO design repair: [llength $held] hold cells and hold cell nets left alone"
+  eco_repair repair_design_helper
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+if {$kind eq "setup"} {
+  eco_repair repair_timing_helper -setup
+}
+
+# Hold
+# The previous round's hold cells whose nets missed slew or capacitance at
+# the re-time get a sg13g2_buf_4 behind them, because every IHP delay cell
+# has the drive of a _1 cell. The setup guard of all four modes keeps new
+# hold cells off pins whose slow-corner setup cannot pay for them, and the
+# new cells' own nets are checked against the limits in this session.
+if {$kind eq "hold"} {
+  set drive_cell sg13g2_buf_4
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set drive_prefix hold_drive_${round}_$::env(REPAIR_STEP)
+  proc eco_drive_hold_cell {inst} {
+    global drive_cell dbu drive_prefix
+    set net [eco_output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    lassign [$inst getLocation] x y
+    set count [incr ::eco_drive_count]
+    insert_buffer -buffer_cell $drive_cell -net [sta::find_net [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${drive_prefix}_$count -net_name ${drive_prefix}_net_$count
+    return 1
+  }
+  set ::eco_drive_count 0
+
+  set weak_files [glob -nocomplain [eco_file 6_eco_round_[expr {$round - 1}]_hold_nets_*.txt]]
+  if {[llength $weak_files] > 0 && ![file exists [eco_file 6_eco_driven.txt]]} {
+    set names {}
+    foreach weak_file $weak_files {
+      set handle [open $weak_file]
+      lappend names {*}[split [string trim [read $handle]] \n]
+      close $handle
+    }
+    set names [lsort -unique $names]
+    set driven 0
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL" && [string match sg13g2_dlygate4sd* [[$inst getMaster] getName]]} {
+        incr driven [eco_drive_hold_cell $inst]
+      }
+    }
+    set handle [open [eco_file 6_eco_driven.txt] w]
+    puts $handle "$driven of [llength $names]"
+    close $handle
+    puts "ECO hold: $driven of the previous round's [llength $names] hold cells with slew or capacitance misses given a $drive_cell"
+  }
+
+  source [file join $::env(FLOW_DIR) divided_hold.tcl]
+  source [file join $::env(FLOW_DIR) hold_guard.tcl]
+  source [file join $::env(FLOW_DIR) output_hold.tcl]
+  set names_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  ecr_hold_guard eco $mode
+  eco_repair repair_timing_helper -hold
+  ecr_output_hold hold_pad_eco_${round}_$::env(REPAIR_STEP)
+
+  set weak {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names_before [$inst getName]] && [eco_is_hold_cell $inst]} {
+      set net [eco_output_net $inst]
+      if {$net ne "NULL" && [eco_net_misses_limits $net]} {
+        lappend weak $inst
+      }
+    }
+  }
+  set driven 0
+  foreach inst $weak {
+    incr driven [eco_drive_hold_cell $inst]
+  }
+  puts "ECO hold: $driven new hold cells over the slew or capacitance limit given a $drive_cell"
+}
+
+eco_legalize $masters_before
+global_connect
+set nets_routed [eco_route_changed]
+
+# After
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind eq "hold" && $cells_added > 0} {
+  close [open $::env(REPORTS_DIR)/setup_table_eco_stale w]
+}
+utl::redirectFileAppendBegin $report
+puts "\nRound $round, mode $mode, $kind repair at the corners $::env(CORNERS), after"
+puts "cells added: $cells_added"
+puts "nets changed in the round so far: $nets_routed"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
+utl::redirectFileEnd
+
+write_db [eco_file 6_eco.odb]

@@ -1,65 +1,23 @@
-# Global routing of the ECO: only the nets whose pins changed or moved
+# Global routes of every net that the round changed
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_eco.odb
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $::env(ECR_SDC_FILE)
-source [file join $::env(FLOW_DIR) corner_rc.tcl]
-ecr_corner_rc
-set_propagated_clock [all_clocks]
+source [file join $::env(FLOW_DIR) eco_session.tcl]
+eco_open 6_eco.odb func
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
-set before {}
-set handle [open $::env(RESULTS_DIR)/eco_pins.txt]
-while {[gets $handle line] >= 0} {
-  dict set before [lindex $line 0] [lindex $line 1]
+set changed [eco_changed_nets]
+set handle [open [eco_file 6_eco_changed.txt] w]
+foreach net $changed {
+  puts $handle [$net getName]
 }
 close $handle
-
-set block [ord::get_db_block]
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set terms {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-  }
-  if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [lsort $terms]} {
-    lappend changed $net
-  }
-}
-
-# Where the repair changed no net, the routed database stands as it is,
-# and the variant takes the main flow's results instead.
 if {[llength $changed] == 0} {
-  close [open $::env(RESULTS_DIR)/eco_unchanged w]
+  puts "ECO route: the round changed no net"
   exit
 }
 
-# Changed nets
-# The repair ran in earlier sessions, so the router is told which nets to
-# route again.
-global_route -start_incremental
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  grt::add_net_to_route $net
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Nets left without guides
-# The router keeps its list of the nets that a repair created only in the
-# session that created them, so nets from the repair sessions can come out
-# of the incremental round with no guides (77 of 845 on route-6's ECO). A
-# full global route then guides every net without wires and leaves the
-# routed ones as they are.
-proc ecr_unguided_nets {} {
+# Each repair session routed its own changes globally. A net left with a
+# wire or without guides is routed again here.
+proc eco_unguided_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -69,30 +27,49 @@ proc ecr_unguided_nets {} {
       continue
     }
     if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-      lappend found [$net getName]
+      lappend found $net
     }
   }
   return $found
 }
-set unguided [ecr_unguided_nets]
-puts "ECO route: [llength $changed] changed nets, [llength $unguided] signal nets without guides or wires"
-if {[llength $unguided] > 0} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
-}
-set left [ecr_unguided_nets]
 
-utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco_route.rpt
-puts "[llength $changed] nets routed again"
-puts "[llength $unguided] signal nets without guides or wires after the incremental route, [llength $left] after the full route"
-foreach name $unguided {
-  puts "  $name"
+set again {}
+foreach net $changed {
+  if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} {
+    lappend again $net
+  }
+}
+if {[llength $again] > 0} {
+  global_route -start_incremental
+  foreach net $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# A net the incremental route missed gets its guides from a full global
+# route, which leaves the routed nets as they are
+set unguided [eco_unguided_nets]
+if {[llength $unguided] > 0} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+}
+set left [eco_unguided_nets]
+if {[llength $again] + [llength $unguided] > 0} {
+  eco_save_guides
+}
+
+utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco_route_$::env(ECO_ROUND).rpt
+puts "[llength $changed] nets changed in round $::env(ECO_ROUND), [llength $again] of them routed again here"
+puts "[llength $unguided] signal nets without guides or wires before the full route, [llength $left] after it"
+foreach net $unguided {
+  puts "  [$net getName]"
 }
 utl::redirectFileEnd
 if {[llength $left] > 0} {
-  error "ECO route: [llength $left] signal nets still have no guides: [lrange $left 0 9]"
+  error "ECO route: [llength $left] signal nets still have no guides: [lmap net [lrange $left 0 9] {$net getName}]"
 }
-
-# Detailed routing and the antenna repair run in a session of their own
-# (flow/eco_droute.tcl): in this one the antenna repair crashed in the
-# global router's callbacks.
-write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+write_db [eco_file 6_eco_grt.odb]
