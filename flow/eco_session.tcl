@@ -126,11 +126,16 @@ proc eco_save_guides {} {
   grt::read_guides $file
 }
 
-# Repair that routes again the nets whose routes it cannot build
+# Repair around nets whose routes cannot be built
 # A net that stops the repair with RSZ-0074 loses its wire and is routed
-# globally again, and the repair runs once more.
+# globally again, and the repair runs once more. On gcd's second round one
+# net stopped it again after that (found route to 3 pins, expected 4), so a
+# second stop makes the net and its cells dont_touch for the rest of the
+# repair. Any other stop ends the repair with a warning, and the session
+# keeps what the repair changed before it.
 proc eco_repair {args} {
   set rebuilt {}
+  set held {}
   while 1 {
     utl::teeStringBegin
     set failed [catch {uplevel #0 $args} message]
@@ -138,25 +143,39 @@ proc eco_repair {args} {
     if {!$failed} {
       break
     }
-    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name] || $name in $rebuilt || [llength $rebuilt] >= 100} {
-      error $message
+    set net NULL
+    if {[regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
+      set net [[ord::get_db_block] findNet $name]
     }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error $message
+    if {$net eq "NULL" || $net in $held || [llength $rebuilt] + [llength $held] >= 100} {
+      utl::warn FLW 92 "ECO repair: '$args' stopped ($message) and is not run again"
+      break
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ni $rebuilt} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      grt::add_net_to_route $net
+      global_route -end_incremental -allow_congestion
+      eco_save_guides
+      global_route -start_incremental
+      lappend rebuilt $net
+      utl::warn FLW 91 "ECO repair: net $name routed globally again after RSZ-0074, repair run again"
+    } else {
+      foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
+        if {![$object isDoNotTouch]} {
+          $object setDoNotTouch 1
+          lappend held $object
+        }
+      }
+      utl::warn FLW 93 "ECO repair: net $name and its cells left alone after a second RSZ-0074, repair run again"
     }
-    grt::add_net_to_route $net
-    global_route -end_incremental -allow_congestion
-    eco_save_guides
-    global_route -start_incremental
-    lappend rebuilt $name
-    utl::warn FLW 91 "ECO repair: net $name routed globally again after RSZ-0074, repair run again"
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
   }
   if {[llength $rebuilt] > 0} {
-    puts "ECO repair: [llength $rebuilt] nets routed again for the repair: [join $rebuilt]"
+    puts "ECO repair: [llength $rebuilt] nets routed again for the repair: [lmap net $rebuilt {$net getName}]"
   }
 }
 
