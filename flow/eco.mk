@@ -1,19 +1,10 @@
 # ECO, GDS and sign-off on the routed database of FLOW_VARIANT
 
-# The timing ECO runs in rounds in a flow variant of its own. Each round
-# starts from a routed and extracted database (round 0 is the main flow's
-# 6_final.odb) and writes its own database, extraction and timing, so a
-# round that fails loses only itself. Within a round, repair_design runs on
-# the extracted parasitics and its changes are routed globally, then setup
-# is repaired in each mode at the slow corner, then hold in every mode at
-# each corner alone, under the four-mode setup guard (flow/hold_guard.tcl)
-# with the setup tables timed again after each hold session that added
-# cells. Electrical repair never follows hold within a round, since it
-# would resize or buffer the hold cells. The changed nets are then routed in
-# detail, each route step and antenna round in a session that writes its
-# database, the result is extracted, and every mode is timed at each corner
-# alone (flow/eco_slack.tcl). flow/eco_rounds.tcl then picks the round that
-# goes on and writes 6_eco_rounds.rpt in the variant's reports.
+# Each ECO round starts from the routed and extracted database of the round
+# before (round 0 is the main flow's 6_final.odb) and writes its own, so a
+# round that fails loses only itself. Electrical repair comes first in a
+# round and never after hold, because it would resize or buffer the hold
+# cells. flow/eco_rounds.tcl picks the round that goes on.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
