@@ -115,11 +115,9 @@ proc eco_parasitics {} {
 }
 
 # Guides of the router's current routes
-# global_route -end_incremental leaves the database's guides of the nets it
-# routed as they were, and the next session loads its routes from them. On
-# gcd's second round repair_timing then stopped with RSZ-0074 (found route
-# to 2 pins, expected 4) on nets that the first round had changed. Writing
-# the routes out and reading them back replaces the guides.
+# The incremental routes are written out and read back as the database's
+# guides, so that the round's detailed route and the next session take this
+# session's routes and not guides from before the change.
 proc eco_save_guides {} {
   set file [eco_file 6_eco_session.guide]
   write_guides $file
@@ -127,15 +125,15 @@ proc eco_save_guides {} {
 }
 
 # Repair around nets whose routes cannot be built
-# A net that stops the repair with RSZ-0074 loses its wire and is routed
-# globally again, and the repair runs once more. On gcd's second round one
-# net stopped it again after that (found route to 3 pins, expected 4), so a
-# second stop makes the net and its cells dont_touch for the rest of the
-# repair. Any other stop ends the repair with a warning, and the session
-# keeps what the repair changed before it.
+# In gcd's second round, repair_timing stopped with RSZ-0074 (found route to
+# 2 pins, expected 4) on 11 nets that the first round had changed, and each
+# stopped it again after it was routed globally anew. Such a net is made
+# dont_touch with its cells for the rest of the repair, which then runs
+# again. After 20 stops, or any other stop, the repair ends with a warning
+# and the session keeps what it changed.
 proc eco_repair {args} {
-  set rebuilt {}
   set held {}
+  set stops 0
   while 1 {
     utl::teeStringBegin
     set failed [catch {uplevel #0 $args} message]
@@ -147,35 +145,20 @@ proc eco_repair {args} {
     if {[regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
       set net [[ord::get_db_block] findNet $name]
     }
-    if {$net eq "NULL" || $net in $held || [llength $rebuilt] + [llength $held] >= 100} {
+    if {$net eq "NULL" || [$net isDoNotTouch] || [incr stops] > 20} {
       utl::warn FLW 92 "ECO repair: '$args' stopped ($message) and is not run again"
       break
     }
-    if {$net ni $rebuilt} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
+      if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
       }
-      grt::add_net_to_route $net
-      global_route -end_incremental -allow_congestion
-      eco_save_guides
-      global_route -start_incremental
-      lappend rebuilt $net
-      utl::warn FLW 91 "ECO repair: net $name routed globally again after RSZ-0074, repair run again"
-    } else {
-      foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
-        if {![$object isDoNotTouch]} {
-          $object setDoNotTouch 1
-          lappend held $object
-        }
-      }
-      utl::warn FLW 93 "ECO repair: net $name and its cells left alone after a second RSZ-0074, repair run again"
     }
+    utl::warn FLW 91 "ECO repair: net $name and its cells left alone after RSZ-0074, repair run again"
   }
   foreach object $held {
     $object setDoNotTouch 0
-  }
-  if {[llength $rebuilt] > 0} {
-    puts "ECO repair: [llength $rebuilt] nets routed again for the repair: [lmap net $rebuilt {$net getName}]"
   }
 }
 
