@@ -124,14 +124,14 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 				set -- $$(echo $$entry | tr : ' '); \
 				$(call eco_repair,$$1,$$2,$$3); \
 			done; \
-			$(call eco_tables,$${round}_$$step); \
+			$(call eco_tables,$${round}_$${step}); \
 			rm -f $(ECO_REPORTS)/setup_table_eco_stale; \
 			for entry in $(ECO_HOLD_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
 				$(call eco_repair,$$1,$$2,$$3); \
 				if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
 					rm $(ECO_REPORTS)/setup_table_eco_stale; \
-					$(call eco_tables,$${round}_$$step); \
+					$(call eco_tables,$${round}_$${step}); \
 				fi; \
 			done; \
 			route_started=$$(date +%s); \
