@@ -1,104 +1,145 @@
-Release 1.2 run: stopped in detailed routing
-=============================================
+Release 1.2 run
+===============
 
-The release 1.2 run is one ``make signoff`` of commit 2650fb0 (the head of main at the start of its
-session) from a clean clone in ``/var/cache/ecr_r12``, with ``NUM_CORES=8``. It started at 09:13:47 UTC, on
-a new machine whose ``/var/cache`` held none of the earlier runs, so release 1.1's folder and its routed
-database were gone. The clone was never moved. The run stopped at 10:16:47 UTC in detailed routing, inside
-the first antenna round, with ``DRT-0206`` (below), and it was not started again in this session. It has no
-ECO, GDS, sign-off, checks or views, so release 1.2 is not cut, and release 1.1 stays the latest release.
+Release 1.2 is one ``make signoff`` of main from a clean clone in ``/var/cache/ecr_r12x`` at eight threads.
+It started at 19:08:37 UTC on commit cd69f34, 1 h 13 min into its session, and was moved once, at
+21:03:58, to commit cc65103, which adds the reworked ECO and changes no input of a finished stage. The
+layout is cc65103's. The first attempt at release 1.2 (commit 2650fb0, below) stopped in detailed routing
+and kept nothing past global route.
 
-The design is the RTL and back end of trial route-11 (commit 1be35b3, whose stamped inputs equal 2650fb0's),
-with TopMetal1 open to signal routing. Its global route and gate had run before on route-11; detailed
-routing had not run on this commit before.
+The design is the fifth closure round's RTL with the bitmap search in test group 1 and the egress divider
+held in reset in scan mode, and the back end of route-11 with three changes: the back end split by stage
+(``flow/grt.mk``, ``flow/route.mk``), a route stage that keeps its work (``runs/route-stage.rst``), and the
+ECO in rounds. The one global route (``runs/grt-one-route.rst``) and the tree's second capture group step
+(``runs/tree-step.rst``) had not passed their copies when the run started, so they wait for the next run.
+
+Moves and restarts
+------------------
+
+=========  ========  ===========================================================================
+time       commit    what changed
+=========  ========  ===========================================================================
+19:08:37   cd69f34   ``make signoff NUM_CORES=8`` started with ``ECO_DEADLINE`` at 21:05
+21:03:58   cc65103   ECO rework merged (``flow/eco*``, the ECO list in ``flow/stamps.tcl``)
+=========  ========  ===========================================================================
+
+The first make was stopped once its route stamp was written, the clone was checked out at cc65103 and
+``make signoff NUM_CORES=8 ECO_ANTENNA_ROUNDS=1`` started again with ``ECO_DEADLINE`` at 21:30. The stamps
+kept synthesis, the tree, global route and the route stage (``stamps.tcl`` found every input unchanged),
+and the flow's final report (2 min 42 s) ran a second time because the first make had just started it.
+The deadline moved because the copy of one ECO round showed that a round on a database with few antenna
+nets takes about 15 minutes, and 21:05 would have left the ECO no round at all.
 
 Stage times
 -----------
 
-The new machine ran the early stages about three times faster than the one of release 1.1.
+=========================================  ================  ============  ============================
+stage                                      wall time         budget        result
+=========================================  ================  ============  ============================
+synthesis, floorplan and placement         7 min 17 s        5 min
+tree and its repair steps                  11 min 35 s       10 min
+global route, sessions and the gate        25 min 1 s        20 min        gate not met, as base build
+detailed route, first pass                 43 min 15 s       25 min        0 violations
+antenna rounds (three)                     27 min 49 s       15 min        1 net left
+routed database in all                     1 h 55 min        1 h 15 min
+final report, second time                  2 min 42 s
+ECO (two rounds, one cut)                  28 min 25 s       45 min        round 1 chosen
+=========================================  ================  ============  ============================
 
-=========================================  ================  ================  ==========================================
-stage                                      wall time         release 1.1       result
-=========================================  ================  ================  ==========================================
-synthesis, floorplan and placement         3 min 55 s        12 min 8 s
-tree and 27 repair steps                   8 min 20 s        24 min 47 s
-global route, sessions and the gate        18 min 20 s       53 min 6 s        gate not met, equal to route-11's
-detailed route, first pass                 22 min 53 s                         0 violations
-first antenna round                        about 8 min                         stopped with DRT-0206
-=========================================  ================  ================  ==========================================
-
-The budget of the plan (routed database 2 h 45 min, ECO 45 min, GDS 15 min, sign-off with checks and views
-1 h, hand-off 20 min) could not be compared past the route stage.
+The copies beside the run took up to seven further threads (a build of main to detailed routing at four,
+the global route and tree trials at three and four, the ECO copy at six), so the run's early stages ran
+slower than release 1.2's first attempt (placement 3 min 55 s, tree 8 min 20 s, global route 18 min 20 s,
+first pass 22 min 53 s) on the same machine.
 
 Route gate
 ----------
 
-``5_1_grt_gate.rpt`` equals route-11's line for line (worst slack and TNS in ns)::
+``5_1_grt_gate.rpt`` (worst slack and TNS in ns) is equal line for line to the copy of main built beside it
+at 812f963, so placement, tree and global route repeat exactly::
 
   mode     corner     setup   setup TNS      hold    hold TNS
-  func     slow      -0.482      -0.881     0.156       0.000
-  func     fast       2.968       0.000     0.053       0.000
-  mbist    slow      -0.482      -0.881     0.156       0.000
-  mbist    fast       2.968       0.000     0.053       0.000
-  shift    slow       3.969       0.000     0.156       0.000
-  shift    fast       8.606       0.000     0.053       0.000
-  capture  slow      -0.482      -0.881     0.156       0.000
-  capture  fast       1.471       0.000    -0.055      -0.169
+  func     slow      -0.515      -0.515     0.127       0.000
+  func     fast       2.967       0.000     0.056       0.000
+  mbist    slow      -0.515      -0.515     0.127       0.000
+  mbist    fast       2.722       0.000     0.056       0.000
+  shift    slow       3.797       0.000     0.127       0.000
+  shift    fast       8.392       0.000     0.056       0.000
+  capture  slow      -0.515      -0.515     0.127       0.000
+  capture  fast       1.453       0.000    -0.076      -0.140
 
-  ROUTE GATE NOT MET: func slow setup -0.482, mbist slow setup -0.482, capture slow setup -0.482, capture fast hold -0.055
+  ROUTE GATE NOT MET: func slow setup -0.515, mbist slow setup -0.515, capture slow setup -0.515, capture fast hold -0.076
 
-``make signoff`` exports ``ROUTE_GATE_STOP=0``, so the build went on into detailed routing, as it should.
+``make signoff`` exports ``ROUTE_GATE_STOP=0``, so the build went on.
 
-Detailed routing
-----------------
+Detailed routing and antenna rounds
+-----------------------------------
 
-The first pass ended at no violation after 22 min 53 s. Its first three rounds against release 1.1's:
+The first pass went 40,021, 17,162, 16,466 and 1,436 violations in its first four iterations and ended at
+none. It puts 34,543 um on TopMetal1 and 1.13 m on Metal5, out of 5.42 m. The flow's antenna check then
+found 574 nets over the ratio (release 1.1: 86), which the hold sessions at global route bring back
+(``runs/grt-one-route.rst``). The rounds report, ``5_2_antenna_rounds.rpt``::
 
-=======  ====================  ====================
-round    release 1.2           release 1.1
-=======  ====================  ====================
-0        39,004 (5 min 21 s)   37,950 (13 min 6 s)
-1        16,797 (4 min 39 s)   17,250 (10 min 0 s)
-2        15,058 (4 min 15 s)   16,008 (10 min 38 s)
-=======  ====================  ====================
+  round  try  status    seconds detail
+  1      1    ok            992 nets 574 diodes 952 moved 16 restart 8684 violations 0 left 28
+  2      1    stopped       212 ERROR DRT-0206, nets cut: _00025_
+  2      2    ok            230 nets 28 diodes 40 moved 4 restart 1136 violations 0 left 3
+  3      1    ok            227 nets 3 diodes 3 moved 7 restart 64 violations 0 left 1
+  output: 5_2_antenna_3.odb, nets over the ratio: 1
 
-The route puts 31,666 um on TopMetal1 and 1.08 m on Metal5, out of 5.38 m.
+Round 2 stopped on ``_00025_``, the net that feeds bank 7's SRAM read enable, as the first attempt's first
+round did. The retry removed that net's wires and ran the round again from the same database, and it
+ended at no violation. The copy of the route stage's first round (``runs/antenna-sram-pins.rst``) found the
+cause: the step that brings fenced gates' diodes into their fence legalizes the whole block with the
+flow's reach of 1,458 sites, and the chains of moves it makes pull routed cells off their wires. One of the
+16 cells moved in round 1 is ``_47879_``, the inverter that drives ``_00025_``. Round 1 ended at no
+violation, and round 2, which moved only four of its own diodes, found the net cut. That copy locks every routed cell while
+the diodes are legalized, and its round moved no routed cell. The fix waits for the next run.
 
-The flow's antenna check then found 539 nets over the ratio (release 1.1: 86), and the first antenna round
-(``flow/drt_antennas.tcl``) put in diodes, moved the fenced gates' diodes into their fences, and routed again
-from 16,084 violations (release 1.1: 4,712). In the fourth iteration of that reroute the router lost the
-net that drives bank 7's SRAM read enable and stopped::
+ECO
+---
 
-  Error: _00025_ 1 pin not visited #guides = 10
-  Error: checkConnectivity break, net _00025_
-  INSTTERM: (INST/CELL/TERM/NET) u_core.u_bank7.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist A_REN _00025_
-  [ERROR DRT-0206] checkConnectivity error.
-  Error: detail_route.tcl, 73 DRT-0206
+Each round starts from the routed and extracted database of the round before and writes its own
+(``flow/eco.mk``). Inside a round, electrical repair comes first, then setup in func, mbist and capture at
+the slow corner, then hold in every mode at each corner alone under the four-mode setup guard, then the
+detailed route of the changed nets with one antenna round, the extraction and a re-time of every mode at
+both corners with sign-off's capacitance scaling. From ``6_eco_rounds.rpt`` (worst slack and TNS in ns,
+slew and capacitance counts at that corner):
 
-The net was not among the 539 that the round repaired. The same error stopped an ECO trial on a copy of
-release 1.1's routed database in the previous session, on banks 1 and 3's ``A_REN`` nets, in the ECO's
-first antenna round. So an antenna round's reroute near the SRAM read enables is the common case, and the
-route stage writes no database when it happens, since the round runs inside the detailed routing session.
+=====  =======  ========  =========  ========  =========  ====  ====  =====  =======  =======
+round  corner   setup     setup TNS  hold      hold TNS   slew  cap   cells  route s  round s
+=====  =======  ========  =========  ========  =========  ====  ====  =====  =======  =======
+0      slow     -0.376    -0.607     -0.107    -0.217     32    43
+0      fast                          -0.081    -0.205     0     0
+1      slow     -1.102    -7.895     0.144     0.000      72    33    139    377      848
+1      fast                          -0.020    -0.050     0     6
+2      slow     -1.156    -1.156     0.144     0.000      46    29    33     407      832
+2      fast                          -0.028    -0.051     0     2
+3      not started, the deadline of 21:30 had passed
+=====  =======  ========  =========  ========  =========  ====  ====  =====  =======  =======
 
-Cause and what comes next
--------------------------
+The slow rows give the worst mode (func's hold in round 0, capture's setup after it), the fast rows the
+worst hold at the fast corner (func in round 0, capture after it). Shift keeps -0.020 ns at the fast corner
+in rounds 1 and 2. No round closes hold, so round 1 went on as the one with the least hold TNS (0.073 ns in
+all against 0.074 in round 2), with 40 new setup misses listed in the report. Round 2's setup TNS was far
+smaller, but the rule ranks hold first.
 
-The antenna nets come from global routing. The antenna session left no net over the ratio
-(``grt_antennas.log``), and each of the eight hold sessions after it, which route the design again from
-scratch, left 536 to 565 (``grt_antennas_5_1_12`` to ``_19``, 538 after the last), so the diodes fit a
-route that detailed routing never got.
+Setup got worse inside the rounds because the repair sessions read the round's starting extraction, and in
+this OpenSTA a net that a session changes keeps its old parasitics, or only its pin loads when new, until
+the round's own re-time. The setup sessions read +0.05 ns and +0.12 ns at their end, and the re-times
+-1.102 and -1.156 ns. The new misses sit on the sorter pipeline's word registers into
+``u_pipeline.u_nonempty``, ``u_bitmaps.update_enable``, ``u_output.output_enable`` and ``b_read_north``, and
+on the bitmap search. A trace of round 1's database in capture at the slow corner, on its own extraction
+scaled as sign-off scales it, shows the cause. Round 1's electrical repair put ``fanout14377`` in front of
+eight loads as an ``sg13g2_buf_1``, sized on a net with no wire yet::
 
-The cause of ``DRT-0206`` inside the router has not been found. Two things are known from the logs: the antenna rounds
-break nets they did not touch at the SRAMs' bottom-edge pins, and the route with TopMetal1 leaves six times
-as many nets over the ratio as release 1.1's did. Before the run is started again from its global route
-(its stamps keep synthesis, the tree and the global route), the route stage needs a change that a
-``DRT-0206`` cannot stop: the first detailed route written as a database of its own, and the antenna rounds
-in a session of their own that keeps that database when a round fails. The antenna repair at global route also needs to come after the last hold session, on its guides. The ECO has the
-same exposure in its own antenna rounds.
+  Fanout      Cap     Slew    Delay     Time   Description
+       2    0.015    0.035    0.139    6.429 ^ fanout9863/X (sg13g2_buf_8)
+       8    0.280    1.761    1.310    7.739 ^ fanout14377/X (sg13g2_buf_1)
+       4    0.048    0.614    0.914    8.653 v _23887_/Y (sg13g2_inv_1)
+  ...
+                                     -1.102   slack (VIOLATED)
 
-Not run
--------
-
-Nothing after the first antenna round ran: no routed database, ECO, GDS, fill, ``signoff run``, views,
-project checks, clock report, group table or correlation. ``signoff run --release`` was not run, since
-there is no verdict. There is no layout picture, since no routed database was written.
+Round 0's worst path to the same endpoint had 0.380 ns of slack. Round 2 sized the buffer up to
+``sg13g2_buf_2`` on round 1's extraction and left a single setup miss, but it is not the round that went
+on. The ECO copy on a route without antenna rounds (``runs/eco-round.rst``) did not show
+this. It reached +0.191 ns of setup in every mode after one round of 48 minutes.
