@@ -984,8 +984,10 @@ bar on routed clocks.
      - Open. The clock nets are routed for the last time in the setup sessions, with their diodes. Each
        hold session keeps the guides it is given and routes only its own cells' nets, in the process that
        added them. The antenna session leaves the clock nets alone. After its re-time, one hold pass on any
-       endpoint that reopened is routed the same way, and then the gate runs. This is being tried on a copy
-       and has no figure yet.
+       endpoint that reopened is routed the same way, and then the gate runs. On a copy of main's tree
+       (``runs/grt-one-route.rst``, commit 3aa5b7d) the final global route had no net over the ratio
+       against 549, and capture hold at the fast corner read -0.139 ns against -0.076 ns. The copy reached
+       its gate after release 1.2's run had started, so the change waits for the next run.
      - The gate table in all four modes at both corners, and the count of nets over the antenna ratio on
        the final global route, on the trial copy and in release 1.2's run.
    * - R101
@@ -997,7 +999,9 @@ bar on routed clocks.
        way round.
      - Open. The ECO's output is the last round that closes hold in every mode at both corners, with its
        new setup misses listed. An earlier round is taken only if it also closes hold, and if no round
-       does, the one with the least hold TNS is taken. This is being written and has not run.
+       does, the one with the least hold TNS is taken. Release 1.2's ECO ran this rule
+       (``runs/release-1.2.rst``). No round closed hold (capture and shift -0.020 ns at the fast corner), so
+       round 1 went on for its hold TNS, 0.001 ns better than round 2's, with 40 new setup misses listed.
      - The ECO's table by round in release 1.2's record, and sign-off hold on its layout.
    * - R102
      - serious
@@ -1009,8 +1013,11 @@ bar on routed clocks.
      - Open. Each round starts from a routed database with electrical repair and a route of what it
        changed, then setup, then hold with the four-mode guard and a slew and capacitance limit on each hold
        cell's net, and last the route and the re-time. Electrical repair leaves hold cells alone, and a slew
-       miss on a hold cell's net goes back to the next round's hold step. This is being written and has not
-       run.
+       miss on a hold cell's net goes back to the next round's hold step. Release 1.2's ECO ran in this
+       order. Slew misses at the slow corner went 32, 72 and 46 over rounds 0 to 2, and no hold cell's own
+       net missed a limit. Round 1's electrical repair sized a new buffer (``fanout14377``, buf_1 on eight
+       loads) on a net with no wire yet, because a session times changed nets on the round's starting
+       extraction, and the re-time read 0.280 pF and 1.761 ns of slew on it. That is still open.
      - Electrical counts and hold in the ECO's re-time for each round, and sign-off electrical and hold on
        release 1.2's layout.
    * - R103
@@ -1024,8 +1031,12 @@ bar on routed clocks.
        antenna round runs in a session of its own that writes its database. A round stopped by
        ``DRT-0206`` is run once more with the wires of the cut nets removed, and if it stops again the last
        good database is the stage's output. The cause at the SRAM pins is read on a copy (new cells
-       legalized with the routed cells fixed, or diodes kept off the macros' pin edges). The route stage is
-       written in ``flow/route.mk``, ``flow/route_rounds.sh`` and ``flow/drt_antennas.tcl`` and has not run.
+       legalized with the routed cells fixed, or diodes kept off the macros' pin edges). In release 1.2's
+       run the second antenna round stopped with ``DRT-0206`` on ``_00025_`` (bank 7's read enable), and the
+       retry with that net's wires removed ended at no violation (``runs/release-1.2.rst``). The fallback
+       took effect on a round made to fail on the flow's gcd design (``runs/route-stage.rst``). The cause is
+       the fence step's legalization, which moved 16 routed cells, bank 7's enable driver among them
+       (``runs/antenna-sram-pins.rst``). Rounds with the routed cells locked wait for the next run.
      - The logs of the route stage and the ECO in release 1.2's record, and the fallback seen to take effect
        once on a round made to fail.
    * - R104
@@ -1038,7 +1049,9 @@ bar on routed clocks.
      - Open. One whole ECO round is timed on a copy of a routed database as soon as one exists. No round
        begins after the time that still lets the GDS, sign-off and hand-off end 30 minutes before the end of
        the session (about 3 h 10 min into the session with 45-minute rounds), and a round cut by that rule
-       is recorded as open. This is being written and has not run.
+       is recorded as open. One round on a copy of main's first detailed route took 48 min 18 s, 27 min
+       of it in antenna rounds on 586 nets (``runs/eco-round.rst``). In release 1.2's run a round took 14
+       minutes, the deadline was set to 21:30, and round 3 was cut and recorded as open.
      - Stage and round times against the budget in release 1.2's record.
 
 This table is kept up to date as the design changes. Later work that changes the architecture gets the same
