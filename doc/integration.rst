@@ -7,10 +7,13 @@ on a 16-bit egress port with a forwarded clock, and the host sets it up over SPI
 from ``clk``. What the chip does at its pins is specified in the interface specification, and how it is
 built is described in the design plan.
 
-These notes describe release 1.1, the layout of commit 935f3fb after its ECO. Release 1.1 is **not signed
-off**. Its sign-off ended in SIGNOFF FAIL with 24 checks passing, and the section Open items lists what is
-left. Every layout figure below comes from the release 1.1 run (``runs/release-1.1.rst``) unless another
-run is named.
+These notes describe release 1.2, the layout of commit cc65103 after its ECO. Release 1.2 is **not signed
+off**. Its sign-off ended in SIGNOFF FAIL with 21 checks passing, and 29 signal nets of its layout are open
+(bank 7's write strobe among them), so the layout must not be used as it stands. The views, pin timing and
+supply figures below still describe the chip as integration will see it once the opens are mended, and the
+section Open items lists what is left. Every layout figure below comes from the release 1.2 run
+(``runs/release-1.2.rst``) unless another run is named. Release 1.1 (``runs/release-1.1.rst``, commit
+935f3fb) is the last layout without open nets.
 
 Hand-off views
 --------------
@@ -170,9 +173,8 @@ The test-mode delays are the tester's timing. Delays are in ns, min and max.
 
 In capture no output is timed, because the tester strobes nothing in the capture cycle, and in shift
 ``eg_clk`` is not timed. ``rst_n`` is bounded to 8 ns from its pad to every asynchronous pin. The release
-figures at the pins are in the table under Release figures. The egress hold miss there is at the fast
-corner against the 0.0 ns hold of the budget, so a host that needs hold at the pins must take it from the
-fast Liberty view until a later release closes it.
+figures at the pins are in the table under Release figures. Output setup and hold at the pins meet the
+budget in every mode and corner on release 1.2.
 
 Test clocks and pads
 --------------------
@@ -260,8 +262,9 @@ The static IR target is 2% per rail at 1.25 times the heavier of full-load funct
 power. ``make ir-reports`` feeds the grid at the pad ring and runs both modes at 1.25 times their own
 power, so the worse of the two covers the heavier mode. It takes the package, the bond wires, the board and
 the supply bus inside the pad cells as ideal, so their drops come on top of the chip's figure. At release
-1.1 the chip takes 0.875% on VSS in func and 0.562% on VDD in shift. If the 2% is counted from the board
-supply, that leaves 1.125% on VSS and 1.438% on VDD to the package and board. Sign-off checks the same
+1.2 the chip takes 0.787% on VDD and 0.562% on VSS in shift, the heavier mode on both rails (func takes
+0.463% and 0.450%). If the 2% is counted from the board supply, that leaves 1.213% on VDD and 1.438% on
+VSS to the package and board. Sign-off checks the same
 target as 1.6% at the workload's own power (2% / 1.25).
 
 MBIST and scan shift on the final netlist
@@ -302,8 +305,8 @@ final database and checks them against the chain report.
 Release figures
 ---------------
 
-Release 1.1, commit 935f3fb, the ECO layout, with the whole sign-off run on it and the project's checks
-beside it (``runs/release-1.1.rst``).
+Release 1.2, commit cc65103, the ECO layout, with the whole sign-off run on it and the project's checks
+beside it (``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -315,67 +318,62 @@ beside it (``runs/release-1.1.rst``).
    * - views
      - 14 of 14 files, 168 of 168 port arcs (56 ports, 3 corners)
      - ``make views``
-   * - output setup at the pins, every mode and corner
+   * - output setup and hold at the pins, every mode and corner
      - met
      - sign-off
-   * - output hold at the pins, fast corner, func and mbist
-     - -0.071 ns on 6 of 19 egress pins (``eg_data[14]`` the worst)
-     - sign-off
-   * - port registers against their clock's mean, shift
-     - 1.361 ns on the divider register (``scan_clk3``), 1.285 ns in ``scan_clk2`` (63 of 1,629
-       registers over the 0.6 ns bar)
-     - sign-off
-   * - port registers against their clock's mean, func and capture
+   * - port registers against their clock's mean, every mode
      - met
      - sign-off
    * - IR at 1.25 times func power
-     - VSS 0.875%, VDD 0.338% (limit 2%)
+     - VDD 0.463%, VSS 0.450% (limit 2%)
      - ``make ir-reports``
    * - IR at 1.25 times shift power
-     - VSS 0.825%, VDD 0.562% (limit 2%)
+     - VDD 0.787%, VSS 0.562% (limit 2%)
      - ``make ir-reports``
    * - IR left to package and board
-     - VSS 1.125%, VDD 1.438%
+     - VDD 1.213%, VSS 1.438%
      - derived from the two rows above
-   * - sign-off IR at workload power (54.3 mW)
+   * - sign-off IR at workload power (54.6 mW)
      - met, limit 1.6%
      - sign-off
+   * - idle standard-cell power
+     - 14.4% of full load (3.79 mW against 26.38 mW), limit 15%
+     - idle power on sign-off's typical parasitics
    * - March C- on the final netlist
      - 12 of 12 ports pass at the slow corner (10,267 ``clk`` cycles) and at the fast corner (10,266)
      - ``make mbist-netlist``
    * - scan shift
-     - 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no ``scan_en``
+     - 8 chains, 7,054 flops, 0 bad bits in shift and after capture (1,221 bits captured), no ``scan_en``
        change beside a pulse
      - ``make check-scan-shift``
    * - scan chains
-     - 7,055 flops and 315 lockup latches, 0 differences from the chain report
+     - 7,054 flops and 328 lockup latches, 0 differences from the chain report
      - ``make scan-table``
    * - test clock pads against data pins, shift and capture, on the synthesized netlist
      - none reaches a data pin
      - ``make check-test-clocks``
 
-The functional IR figures were taken after sign-off on sign-off's typical-corner parasitics. The shift IR
-read the same there as on the flow's extraction beside sign-off. The lengths of single chains were not
-recorded for this release.
+The functional IR and idle power figures were taken after sign-off on sign-off's typical-corner parasitics,
+and the shift IR figure read the same there as on the flow's extraction beside sign-off. The scan, MBIST
+and gate-level figures come from the netlist, which does not show the open nets of the layout.
 
 Open items
 ----------
 
-Release 1.1 is not signed off. ``signoff/pending`` holds the misses below, each with its cause, and the
+Release 1.2 is not signed off. ``signoff/pending`` holds the misses below, each with its cause, and the
 release bars (``signoff run --release``) were not run because the verdict was not a pass.
 
-- Setup at the slow corner: -1.455 ns in func and mbist (112 endpoints, the bitmap search) and -1.675 ns in
-  capture (234 endpoints, the drain's clears into the bitmap). The typical and fast corners and shift meet
+- Open nets: 29 signal nets of the layout are cut where the first antenna round after detailed routing
+  moved routed cells, bank 7's write strobe among them. Routing, LVS and parasitics fail on them. The
+  layout must be rebuilt before any use, and the route stage's fix is on main but has not run.
+- Setup at the slow corner: -0.810 ns in func and mbist and -1.102 ns in capture, on the sorter pipeline's
+  paths through a buffer that the ECO sized without wire. The typical and fast corners and shift meet
   setup.
-- Hold in func, mbist and shift: -0.083 ns at the slow corner, -0.032 ns typical and -0.010 ns fast (a
-  channel address into a lockup latch), and the egress output hold above.
-- Hold in capture: -0.197 ns at the slow corner, -0.149 ns typical and -0.119 ns fast (stage B into bank
-  1's channel, across groups 3 and 2).
-- Clocks: clock-pin slew of 312 ps at the typical corner against 150 ps, and the shift port-register skew
-  above.
-- Electrical: 129 pins over their slew limit and 109 over their capacitance limit at the slow corner.
-- Antenna: three nets on Metal3 over the ratio, left by the ECO's reroute.
-- Record: sign-off compared its figures with route-6's, because no run had written its own since.
+- Hold at the fast corner: -0.020 ns in shift and capture (``ing_snapshot_q[7]`` into the SPI's
+  ``read_shift_q[7]``). Func and mbist meet hold at every corner.
+- Clocks: clock-pin slew of 237 ps at the typical corner against 150 ps (16 pins in bank 5's channel).
+- Electrical: 52 pins over their slew limit and 13 over their capacitance limit at the slow corner.
+- Antenna: 12 nets over the ratio, all on the open nets.
 
 Sign-off leaves out the kit's extra DRC rules, and ``make drc-extra`` was not run on this release. LVS treats
 the SRAMs and the pads as black boxes, and the order in which VDD and IOVDD come up has not been analysed.

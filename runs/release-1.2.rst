@@ -44,6 +44,10 @@ antenna rounds (three)                     27 min 49 s       15 min        1 net
 routed database in all                     1 h 55 min        1 h 15 min
 final report, second time                  2 min 42 s
 ECO (two rounds, one cut)                  28 min 25 s       45 min        round 1 chosen
+GDS with seal ring and fill                11 min 22 s       15 min
+sign-off with views and checks beside it   31 min 8 s        1 h           SIGNOFF FAIL
+hand-off                                   10 min 29 s       20 min
+whole run                                  3 h 20 min        3 h 35 min    ended 22:28:26
 =========================================  ================  ============  ============================
 
 The copies beside the run took up to seven further threads (a build of main to detailed routing at four,
@@ -114,11 +118,12 @@ round  corner   setup     setup TNS  hold      hold TNS   slew  cap   cells  rou
 1      fast                          -0.020    -0.050     0     6
 2      slow     -1.156    -1.156     0.144     0.000      46    29    33     407      832
 2      fast                          -0.028    -0.051     0     2
-3      not started, the deadline of 21:30 had passed
+3      open
 =====  =======  ========  =========  ========  =========  ====  ====  =====  =======  =======
 
 The slow rows give the worst mode (func's hold in round 0, capture's setup after it), the fast rows the
-worst hold at the fast corner (func in round 0, capture after it). Shift keeps -0.020 ns at the fast corner
+worst hold at the fast corner (func in round 0, capture after it). Round 3 is open: it was not started,
+because the deadline of 21:30 had passed. Shift keeps -0.020 ns at the fast corner
 in rounds 1 and 2. No round closes hold, so round 1 went on as the one with the least hold TNS (0.073 ns in
 all against 0.074 in round 2), with 40 new setup misses listed in the report. Round 2's setup TNS was far
 smaller, but the rule ranks hold first.
@@ -143,3 +148,147 @@ Round 0's worst path to the same endpoint had 0.380 ns of slack. Round 2 sized t
 ``sg13g2_buf_2`` on round 1's extraction and left a single setup miss, but it is not the round that went
 on. The ECO copy on a route without antenna rounds (``runs/eco-round.rst``) did not show
 this. It reached +0.191 ns of setup in every mode after one round of 48 minutes.
+
+GDS and sign-off
+----------------
+
+The GDS with seal ring, the kit's metal fill and the project's Activ, GatPoly and Metal1 fill took 11 min
+22 s (budget 15). ``signoff run --record -j 6`` started at 21:46:47 beside the views (3 min 9 s) and the
+project's checks (18 min 50 s) and ended at about 22:18, so sign-off with its neighbours took 31 minutes
+against the hour planned. Its verdict::
+
+  SIGNOFF FAIL ecr_chip (not signed off): 21 passed; failed: routing, lvs, parasitics, record; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+=============  =========  ===============================================================================
+check          result     figure
+=============  =========  ===============================================================================
+routing        fail       29 of 47,496 signal nets open, the nets of the cells that antenna round 1 moved
+lvs            fail       26 of 27 items, the same 29 nets each in two pieces
+parasitics     fail       29 of 47,432 loaded nets with no or partial parasitics at every corner
+record         fail       the pending row for the record check had nothing left under it
+slack          open       67 of 72 items; setup -0.810 ns func and mbist, -1.102 ns capture (slow);
+                          hold -0.020 ns shift and capture (fast, ``ing_snapshot_q[7]`` into the SPI)
+clocks         open       43 of 47 items; clock-pin slew 237 ps typical (16 of 7,383 pins), every mode
+electrical     open       21 of 37 items; 52 slew pins (3.359 ns against 2.507) and 13 capacitance pins
+                          (535.5 fF against 300) at the slow corner
+antenna        open       12 nets, all on the open ingress data nets at their hold cells
+drc            pass       3 of 3 items, with seal ring and fill
+ir, power      pass       2 of 2 and 5 of 5 items (54.6 mW)
+others         pass       design, size, structure, bench (17), equiv, placement, grid, coverage, corners,
+                          macros, gatesim (24), constrained, exceptions, sdc, crossings, mutants, rtl, goals
+=============  =========  ===============================================================================
+
+The open nets decide this release. The route stage's first antenna round moved 16 routed cells when it
+legalized its diodes, and its router ended at no violation without reconnecting their pins. Only the
+second round's connectivity check stopped on one of them (``_00025_``, retried and mended), and the other
+nets reached sign-off cut. Among them are bank 7's write strobe ``u_core.u_bank7.write``, three bits of
+the ingress data bus and several clock load cells, so the layout is not usable. The gate-level runs pass
+because they read the netlist, which is whole. The next run needs the round with the routed cells locked
+(``runs/antenna-sram-pins.rst``) and a check after every round that no net is cut, which the route stage
+does not have yet.
+
+Each mode's worst path at the slow corner is in ``build/signoff/ecr_chip/timing/MODE/slow_1p08V_125C``.
+Setup in func and mbist ends at ``u_pipeline.u_nonempty`` from ``c_word[47]`` (-0.810 ns), capture at
+``u_bitmaps.update_enable`` from ``u_word[47]`` (-1.102 ns), both through ``fanout14377``, and shift has
++4.86 ns. The sign-off figures equal the ECO's own re-time of round 1 to the picosecond, so the flow's
+extraction at sign-off's scaling and sign-off's own agree on this layout.
+
+Project checks and views
+------------------------
+
+The views and the project's checks ran beside sign-off on the ECO layout. Every check ran, and only the
+floorplan check failed::
+
+  CHECK views PASS 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners)
+  CHECK reset_xprop PASS 0 unknown samples of 5052
+  CHECK scan_shift PASS 0 mismatching bits in shift, 0 after capture, 1221 bits captured, 0 scan_en changes beside a pulse (8 chains, 7054 flops, ecr_chip_scan.v)
+  CHECK hold_buffers PASS 1.98% of cell area (limit 8.0%)
+  CHECK shift_ir_drop PASS 0.787% worst rail at 1.25 times power (VDD 0.787%, VSS 0.562%, limit 2%, fed at the pad ring (VDD 121, VSS 132 links))
+  FLOORPLAN FAIL: 8 checks failed on .../eco/6_final.odb
+  CHECK via_pairs PASS 0 pairs of different nets within 0.22 um (Via1 0, Via2 0, Via3 0, Via4 0), 997103 cuts, 0 without owner, 0 supply pairs ignored, 25 s
+  check-test-clocks shift: PASS, no test clock pad reaches a data pin
+  check-test-clocks capture: PASS, no test clock pad reaches a data pin
+  CHECK mbist_netlist PASS 12 of 12 ports pass (10267 clk cycles, slow corner's delays)
+  CHECK mbist_netlist PASS 12 of 12 ports pass (10266 clk cycles, fast corner's delays)
+  CHECK scan_table PASS 8 chains, 7054 flops, 328 lockup latches, 0 differences from the chain report
+
+March C- gives one line per SRAM port at each corner (FIFO ports A and B, directory ports A and B, banks
+0 to 7), and every line passes. The floorplan check passes utilization (55.8%), macros, keep-outs, pads,
+routing layers, the grid and the SRAM pin bands (15.4 to 17.1%, densest bin 30.1% against 35%), and the
+eight chains, each inside its test group. The eight bank channel fences fail, at 47.1 to 47.8% in all with
+their densest 50 um bins at 50.1 to 54.3% against 50%. The check reads the final layout, with the tree,
+the repair buffers and the diodes in it, and it was not run on this run's placement, so how much each
+added is not known.
+
+The scan and MBIST checks and the gate-level runs read the netlist, which is whole, so they do not see the
+open nets.
+
+Hand-off analyses
+-----------------
+
+``make handoff`` ran after sign-off on its parasitics. The correlation (``build/checks/correlation.log``)
+compares, for the 20 worst endpoints of each mode, the global route at nominal and at sign-off's RC, the
+flow's extraction at nominal and at sign-off's scaling, and sign-off:
+
+=======  ===========================  ===========================================  ================
+mode     check                        reference below the global route, at most    worst, sign-off
+=======  ===========================  ===========================================  ================
+func     setup, slow                  1.466 ns                                     -0.809 ns
+mbist    setup, slow                  1.466 ns                                     -0.809 ns
+shift    setup, slow                  0.286 ns                                     met
+capture  setup, slow                  1.379 ns                                     -1.102 ns
+func     hold, fast                   0.111 ns                                     met
+mbist    hold, fast                   0.111 ns                                     met
+shift    hold, fast                   0.207 ns                                     -0.020 ns
+capture  hold, fast                   0.207 ns                                     -0.020 ns
+=======  ===========================  ===========================================  ================
+
+The flow's extraction at sign-off's scaling equals sign-off on every listed endpoint in every mode. Every
+gap above 0.1 ns lies between the global route and the layout. In setup the stage table puts the largest
+gaps on buffers that the ECO added after global route and sized without wire: ``_23887_/A`` behind
+``fanout14377`` (buf_1, 164 um, 0.297 against 1.335 ns) and ``fanout10062/A`` behind a buf_1 on 592 um
+(0.393 against 1.275 ns). In hold the worst endpoint, the SPI's ``read_shift_q[7]``, read 0.175 ns on the
+global route and -0.020 ns signed off, while no data stage on its path moved by more than 0.06 ns, so the
+rest of the gap is in its clock arrival, which the stage table does not split.
+
+The paths between test groups on sign-off's parasitics (``make group-paths``, 57 start and end pairs)
+miss the 0.45 ns setup bar on five pairs, all from the sorter pipeline in group 2: into the bitmaps in
+group 1 (-1.102 ns, 7 endpoints below zero), into the output stage (-0.900 ns, 4), the drain (-0.063 ns, 1)
+and the read order (+0.127 ns) in group 3, and from the drain in group 3 into the bitmaps (+0.205 ns). Hold
+at the fast corner misses on two pairs from the drain in group 3 into group 2 (-0.018 and -0.008 ns, one
+endpoint each). Every other pair passes both bars at both corners.
+
+The clock report at three corners (``make clock-report``) gives the test group means in capture at the
+slow corner as 5.627, 5.519, 5.587 and 5.469 ns in ``scan_clk0`` to ``scan_clk3``. Against the 0.4 ns
+bar from each clock's mean, 59 flops of group 2 (-0.480 to +0.379 ns) and 29 of group 3 (up to +0.484 ns)
+lie outside, and groups 0 and 1 lie inside, the SPI root of ``scan_clk1`` at +0.228 ns. The divider's
+own 27 leaves sit 0.274 ns before group 3's mean.
+
+The latency check passed (``eviction_to_write_cycles 9``, bound 9, 11 of 12 runs print it, no assertion
+failure), and idle power on sign-off's typical parasitics is 14.4% of full load (3.79 mW against
+26.38 mW, limit 15%).
+
+First attempt on 2650fb0
+------------------------
+
+The first release 1.2 run, one ``make signoff`` of commit 2650fb0 in ``/var/cache/ecr_r12``, reached its route gate (equal to route-11's: setup -0.482 ns,
+capture fast hold -0.055 ns) and a first detailed route at no violation in 22 min 53 s, then found 539
+nets over the antenna ratio. Its first antenna round ran inside the detailed routing session and stopped
+with ``DRT-0206`` on ``_00025_``, and the stage wrote no database, so nothing past global route was kept,
+and the folder itself was gone when this session began. That stop is what the route stage of this run was rebuilt for,
+and its row in ``runs/runs.csv`` is ``release-1.2-first``.
+
+Not run or not checked
+----------------------
+
+- ``signoff run --release`` was not run, because the verdict was not a pass.
+- The kit's extra DRC rules (``make drc-extra``) were not run on this layout.
+- The open nets were not mended, and no second sign-off ran. Mending them needs a route of those nets, a
+  new GDS and a whole sign-off, about an hour and a half, which did not fit before the landing.
+- The route stage has no check of its own that a round left every net whole, so its report called round 1
+  ``ok`` on a database with cut nets. The ECO's own check counts only nets without any wire.
+- The one global route, the tree's second group step and the locked antenna rounds are on main after this
+  release and have run only on their copies (``runs/grt-one-route.rst``, ``runs/tree-step.rst``,
+  ``runs/antenna-sram-pins.rst``), the locked round not to its end.
+- The bench, equivalence, coverage and mutants ran inside sign-off on this commit. The CI bench and the
+  floorplan check on the placement of this run were not run separately.

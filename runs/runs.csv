@@ -45,4 +45,8 @@ route-9-tm1,99b9a3b (flow 7290e68),5_2 trial on copies of route-9: global route 
 route-10,1bfb4ea,5_1 trial of the fifth round at six threads: global route with hold repaired last and the four-mode guard (route gate not met: setup and fast-corner hold),-0.513,-1.808,-0.050,0,,
 route-11,1be35b3,5_1 continuation of route-10 with the re-timed guard and output hold cells (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,
 release-1.1,935f3fb,whole sign-off of the release 1.1 ECO layout (SIGNOFF FAIL: record failed; slack clocks electrical antenna open),-1.675,-88.13,-0.197,0,0,837810
-release-1.2,2650fb0,5_2 whole run of main stopped in detailed routing: DRT-0206 on bank 7 SRAM A_REN in the first antenna round (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,
+release-1.2-first,2650fb0,5_2 whole run of main stopped in detailed routing: DRT-0206 on bank 7 SRAM A_REN in the first antenna round (route gate not met: setup and capture fast hold),-0.482,-0.881,-0.055,0,,
+tree-step,45a0675,5_1 trial: second capture group step in the tree on a copy of main's placement (gate not met: setup and capture fast hold),-1.074,-25.941,0.003,0,,
+grt-one-route,3aa5b7d,5_1 trial: hold and antenna sessions on one global route on a copy of main's tree (0 nets over the antenna ratio; gate not met: setup and capture fast hold),-0.492,-0.492,-0.139,,,
+eco-round,c0ab06b,6 trial: one ECO round on a copy of main's first detailed route (hold -0.019 ns left; two nets opened),0.171,0,-0.019,,,
+release-1.2,cc65103,whole sign-off of the release 1.2 ECO layout (SIGNOFF FAIL: routing lvs parasitics record failed with 29 open nets; slack clocks electrical antenna open),-1.102,-7.895,-0.020,0,0,845360

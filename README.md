@@ -6,76 +6,77 @@ to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,76
 ring, ten SRAM macros and about 29,000 logic cells, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
-![Final layout of the release 1.1 run after its ECO, drawn as a floorplan: cell density, SRAM outlines, the slots in the inner bank rows, the bank channels with their pin bands and the two pair mouths at their east ends, the clock trunks from the south pads to the hub, the pair clock gates at the hub and the egress divider beside the egress registers](runs/release-1.1.png)
+![Final layout of release 1.2 after its ECO, drawn as a floorplan: cell density, SRAM outlines, the bank channels with their pin bands, the two pair mouths, the clock trunks from the south pads to the hub, the pair clock gates and the egress divider](runs/release-1.2.png)
 
-The design is **not signed off**. The layout above is release 1.1 (`runs/release-1.1.rst`): one `make
-signoff` of the fourth closure round's RTL and back end from a clean clone of commit 935f3fb at eight
-threads, started at 00:15 UTC and taken up in a second session from its stamps. Its sign-off ended with
-SIGNOFF FAIL: 24 checks pass, the record check failed (runs/signoff.csv held route-6's figures), and
-slack, clocks, electrical and antenna are open. `signoff/pending` lists every open item of that run with
-its figure and cause.
+The design is **not signed off**. The layout above is release 1.2 (`runs/release-1.2.rst`): one `make
+signoff` from a clean clone at eight threads, started on commit cd69f34 and moved once, before its ECO, to
+commit cc65103, whose layout it is. Its sign-off ended with SIGNOFF FAIL. Routing, LVS and parasitics fail,
+because 29 signal nets are open, and the record check failed on a pending row with nothing left under it.
+Slack, clocks, electrical and antenna are open. 21 checks pass, DRC, IR, idle power and the bench among
+them. `signoff/pending` lists
+every open item of that run with its figure and cause.
 
-The release 1.2 run (`runs/release-1.2.rst`, commit 2650fb0) stopped in detailed routing: the first
-antenna round's reroute broke the net into bank 7's SRAM read enable (`DRT-0206`), so it has no ECO, GDS or
-sign-off, and release 1.1 stays the latest release.
+The open nets are the worst result of the release, since one of them is bank 7's write strobe
+(`u_core.u_bank7.write`), so the layout cannot be used as it stands. The first antenna round after detailed
+routing legalized its diodes over the whole block and moved 16 routed cells off their wires, and neither
+the router nor the round noticed. The cause and a fix that locks the routed cells while diodes are placed
+are in `runs/antenna-sram-pins.rst`. The fix was tried on a copy and waits for the next run.
 
 ## State of the layout
 
-The release run reproduced trial route-9's placement, tree and global route exactly, so its route gate
-missed hold as route-9's did (-0.20 ns at the slow corner in every mode, -0.15 ns at the fast corner in
-capture) and `make signoff` went on. Detailed routing took 1 h 24 min with two antenna rounds. Before the
-ECO, the flow's extraction read func setup -0.38 ns, capture setup -0.80 ns and hold -0.86 ns at the slow
-corner in every mode (the channels' BIST compare, 1.2 ns late in the tree). The ECO took 1 h 30 min
-against its 45-minute budget, most of it detailed routing of 2,017 changed nets.
+The run's route gate equals that of a build of main made beside it: setup -0.515 ns at the slow corner in
+func, mbist and capture (the bitmap search) and hold -0.076 ns at the fast corner in capture. Detailed
+routing took 43 min for its first pass and 28 min for three antenna rounds. The second round stopped with
+`DRT-0206` on bank 7's read enable, and its retry with that net's wires removed ended clean. The ECO ran
+two rounds in 28 min. Neither closed hold, so round 1 went on with hold at -0.020 ns in capture and shift,
+and its electrical repair sized a new buffer on a net with no wire yet, which cost setup (-1.102 ns in
+capture). Release 1.1 stays the last layout without open nets.
 
-Main has moved on since the release commit. The fifth closure round (doc/plan.rst, "Changes after
-route-9") puts stage B's copies into the channels' test group, synthesizes without ABC's wire loads
-(31,347 cells, 1,988 buffers), makes the tree cells FIRM and puts clock buffers into their registers'
-fences, repairs hold last at global route with a four-mode setup guard that is timed again after every
-session, puts delay cells before output pads, scales Metal5 capacitance by 2.6 in the estimate and opens
-TopMetal1 to signals. Its trial route-10 (`runs/route-10.rst`, commit 1bfb4ea) met slow-corner hold in
-every mode at its route gate and put each BIST compare within 0.15 ns of its source, but missed the gate
-on func setup (-0.51 ns, two hold cells on the bitmap search) and on fast-corner hold (-0.05 ns). No
-layout of the fifth round has been routed in full or signed off.
+Main has moved on since the release commit. The hold and antenna sessions at global route now share one
+route (`runs/grt-one-route.rst`: no net over the antenna ratio on the final global route, against 549),
+the tree balances the capture groups a second time (`runs/tree-step.rst`), and the route stage's and the
+ECO's antenna rounds lock the routed cells. None of these has been through a whole run.
 
-To rebuild a layout of main: `make signoff` in a clean checkout (about six hours at eight threads).
+To rebuild a layout of main: `make signoff` in a clean checkout (about three and a half hours at eight
+threads on the release 1.2 machine).
 
 ## Targets and results
 
-Rows that name the release 1.1 run come from its ECO layout and its whole sign-off. The SRAMs are timed by
+Rows that name the release 1.2 run come from its ECO layout and its whole sign-off. The SRAMs are timed by
 the kit's Liberty views.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| ingress rate, sustained | at least 50.0 M records/s | 50.0 | bench in CI (6d3490a) | met on RTL |
-| records per run word | 3.5 to 3.6 | 3.5504 | bench in CI (6d3490a) | met on RTL |
-| records lost at full rate | 0 | 0, also with the link held while every bank read register is full | bench in CI (6d3490a) | met on RTL |
-| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | `make check-latency`, release 1.1 run (935f3fb) | met |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.1 run (935f3fb) | met |
-| bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.1 run, bench and gatesim (935f3fb) | met |
-| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the slow corner's SDF (10,267 cycles) and 12 of 12 with the fast corner's, one line per port | `make mbist-netlist`, release 1.1 run (935f3fb) | met |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.1 run, coverage (935f3fb) | met |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316) | met |
-| logic cells | about 32,000 (ceiling 64,000) | release 1.1: 37,656 cells after synthesis, 8,296 of them ABC buffers that the floorplan removes (29,268 standard cells left); main since 9f2d59f: 31,347 and 1,988 (ABC without wire loads) | release 1.1 (935f3fb); synthesis of route-10 (1bfb4ea) | nearest value in the accepted range |
-| utilization | 53% | 55.6% of the fixed core on the final layout | `make check-floorplan`, release 1.1 run (935f3fb) | within the floorplan check's 4-point band |
-| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,137,600 and 3,999,560 um2 | sign-off of the release 1.1 run, goals (935f3fb) | met |
-| test groups | equal flop counts within 15% | release 1.1: 1,820, 1,818, 1,629, 1,788 scan flops (mean 1,764); main since a0d292a: 1,821, 1,818, 1,805, 1,612 with stage B in group 2 | placement of release 1.1 (as route-9); synthesis of a0d292a | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,055 flops, 0 bad bits in shift and after capture (700 bits captured), no change of `scan_en` beside a pulse | `make check-scan-shift`, release 1.1 run (935f3fb) | met |
-| setup, every mode, slow corner | no violation | func and mbist -1.455 ns (112 of 15,926 endpoints, the bitmap search), capture -1.675 ns (234, the drain's clears of the bitmaps), shift +6.695 ns; typical and fast corners met in every mode | sign-off of the release 1.1 run, slack (935f3fb) | open |
-| hold, every mode | no violation | func, mbist and shift -0.083 ns slow, -0.032 typical, -0.010 fast (2 or 3 endpoints, bank 1's channel address into a lockup latch); output hold -0.071 ns fast in func and mbist (6 of 19 egress ports); capture -0.197 ns slow, -0.149 typical, -0.119 fast (stage B's north copy into bank 1) | sign-off of the release 1.1 run, slack (935f3fb) | open |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 129 pins over slew at the slow corner (worst 4.226 ns, limit 2.507 ns, stage B's south word register), 109 over capacitance (worst 668.7 fF, limit 300 fF), 13 of 37 items pass | sign-off of the release 1.1 run, electrical (935f3fb) | open |
-| clock skew at port registers | 3% of the period or 500 ps (with macros) | shift: 1.361 ns on the divider register (`scan_clk3`), 1.285 ns on bank 7's channel `access_enable` (`scan_clk2`, 63 registers over); clock-pin slew 312 ps at the typical corner (244 of 7,371 pins over 150 ps) | sign-off of the release 1.1 run, clocks (935f3fb) | open |
-| clock insertion delay | about 3 ns planned | group means 5.06 to 5.22 ns at the slow corner in capture, 3.09 to 3.21 ns typical; spreads inside groups of 0.47 ns (group 0) to 1.80 ns (group 2) at the slow corner | `make clock-report`, release 1.1 run (935f3fb) | above the plan |
-| divided clock against its neighbours | within about 0.3 ns | `clk_div2` leaves 0.181 ns before the `clk` mean at the slow corner and 0.073 ns at the fast one (func) | `make clock-report`, release 1.1 run (935f3fb) | met |
-| hold buffers | under 8% of cell area | 2.48% | `make check-hold-buffers`, release 1.1 run (935f3fb) | met |
-| static IR drop, sign-off | 1.6% at workload power | passes, 2 of 2 items (power 54.3 mW) | sign-off of the release 1.1 run, ir (935f3fb) | met |
-| IR at 1.25 x shift power | 2% per rail | 0.825% (VSS), 0.562% (VDD), fed at the pad ring | `make check-shift-ir`, release 1.1 run (935f3fb) | met |
-| IR at 1.25 x functional power | 2% per rail | 0.875% (VSS), 0.338% (VDD), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.1 run (935f3fb) | met |
-| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.49 mW, workload 26.08 mW) on sign-off's typical-corner parasitics | idle power after sign-off, release 1.1 run (935f3fb) | met |
-| routing, antennas | no violation | routing passes; 3 nets over the antenna ratio on Metal3 (232.63, 265.36, 455.72 against 200), left by the ECO's reroute | sign-off of the release 1.1 run, routing and antenna (935f3fb) | open |
-| DRC | no marker | passes, 3 of 3 items, with seal ring and fill | sign-off of the release 1.1 run, drc (935f3fb) | met, without the extra rules |
-| LVS | clean | clean, 27 of 27 items; no cut pair that the extraction merges in 1,007,283 cuts | sign-off of the release 1.1 run, lvs; `make check-via-pairs` (935f3fb) | met |
-| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.1 run (935f3fb) | met |
+| ingress rate, sustained | at least 50.0 M records/s | 50.0 | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
+| records per run word | 3.5 to 3.6 | 3.5504 | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
+| records lost at full rate | 0 | 0, also with the link held while every bank read register is full | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
+| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank (11 of 12 runs print it, no assertion failure) | `make check-latency`, release 1.2 run (cc65103) | met |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.2 run (cc65103) | met |
+| bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.2 run, bench and gatesim (cc65103) | met on the netlists; the layout has 29 open nets that the netlists do not show |
+| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the slow corner's SDF (10,267 cycles) and 12 of 12 with the fast corner's (10,266), one line per port | `make mbist-netlist`, release 1.2 run (cc65103) | met on the netlist |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.2 run, coverage (cc65103) | met |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316); sign-off of the release 1.2 run, mutants, passes | met |
+| logic cells | about 32,000 (ceiling 64,000) | 31,275 cells after synthesis, 1,984 of them buffers; 31,247 counted by sign-off | release 1.2 run (cc65103), synthesis | met |
+| utilization | 53% | 55.8% of the fixed core on the final layout | `make check-floorplan`, release 1.2 run (cc65103) | within the floorplan check's 4-point band |
+| outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,138,000 and 3,999,600 um2 | sign-off of the release 1.2 run, goals (cc65103) | met |
+| channel fences | at most 50% in every 50 um bin | 47.1 to 47.8% in each bank channel, densest bins 50.1 to 54.3%; mouths and bands pass | `make check-floorplan`, release 1.2 run (cc65103) | open |
+| test groups | equal flop counts within 15% | 1,820, 1,879, 1,805 and 1,551 flops in scan_clk0 to scan_clk3 (mean 1,764) | `make clock-report`, release 1.2 run (cc65103) | met |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,054 flops, 0 bad bits in shift and after capture (1,221 bits captured), no change of `scan_en` beside a pulse; chain table 328 lockup latches, 0 differences | `make check-scan-shift`, `make scan-table`, release 1.2 run (cc65103) | met on the netlist |
+| setup, every mode, slow corner | no violation | func and mbist -0.810 ns (12 of 15,937 endpoints, sorter pipeline into `u_nonempty`), capture -1.102 ns (22 endpoints, into the bitmaps' `update_enable`), shift met; typical and fast corners met in every mode | sign-off of the release 1.2 run, slack (cc65103) | open |
+| hold, every mode | no violation | -0.020 ns at the fast corner in shift (2 endpoints) and capture (4), `ing_snapshot_q[7]` into the SPI's `read_shift_q[7]`; met in func and mbist at every corner and in every mode at the slow and typical corners | sign-off of the release 1.2 run, slack (cc65103) | open |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 52 pins over slew at the slow corner (worst 3.359 ns, limit 2.507 ns, stage B's `b_word_north[16]`), 13 or 14 over capacitance at the slow corner, 7 typical, 6 fast (worst 535.5 fF, limit 300 fF); 21 of 37 items pass | sign-off of the release 1.2 run, electrical (cc65103) | open |
+| clock skew at port registers | 3% of the period or 500 ps (with macros) | every port register within its bar in every mode; clock-pin slew 237 ps at the typical corner (16 of 7,383 pins over 150 ps, bank 5's channel leaves) | sign-off of the release 1.2 run, clocks (cc65103) | open on clock-pin slew |
+| clock balance of the test groups | within 0.4 ns of the group mean | capture, slow corner: 59 flops of scan_clk2 (-0.480/+0.379 ns) and 29 of scan_clk3 (up to +0.484 ns) outside; scan_clk0 and scan_clk1 inside | `make clock-report`, release 1.2 run (cc65103) | open |
+| clock insertion delay | about 3 ns planned | group means 5.47 to 5.63 ns at the slow corner in capture | `make clock-report`, release 1.2 run (cc65103) | above the plan |
+| hold buffers | under 8% of cell area | 1.98% | `make check-hold-buffers`, release 1.2 run (cc65103) | met |
+| static IR drop, sign-off | 1.6% at workload power | passes, 2 of 2 items (power 54.6 mW) | sign-off of the release 1.2 run, ir (cc65103) | met |
+| IR at 1.25 x shift power | 2% per rail | 0.787% (VDD), 0.562% (VSS), fed at the pad ring | `make check-shift-ir`, release 1.2 run (cc65103) | met |
+| IR at 1.25 x functional power | 2% per rail | 0.463% (VDD), 0.450% (VSS), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.2 run (cc65103) | met |
+| idle standard-cell power | at most 15% of full load | 14.4% (idle 3.79 mW, workload 26.38 mW) on sign-off's typical-corner parasitics | idle power after sign-off, release 1.2 run (cc65103) | met |
+| routing, antennas | no violation | 29 of 47,496 signal nets open (cells moved by the first antenna round's legalization), 12 nets over the antenna ratio, all among the open ones | sign-off of the release 1.2 run, routing and antenna (cc65103) | failed |
+| DRC | no marker | passes, 3 of 3 items, with seal ring and fill | sign-off of the release 1.2 run, drc (cc65103) | met, without the extra rules |
+| LVS | clean | 26 of 27 items; the 29 open nets each in two pieces; no cut pair that the extraction merges in 997,103 cuts | sign-off of the release 1.2 run, lvs; `make check-via-pairs`, release 1.2 run (cc65103) | failed |
+| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs (56 ports with a budget, 3 corners) | `make views`, release 1.2 run (cc65103) | met |
 
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
@@ -107,8 +108,8 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
-| `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, routing, extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
-| `make eco`, `make gds` | the timing ECO on the extracted database (setup by mode, then hold by mode and corner), routing only the nets it changed and timing every mode again, with up to two more hold rounds while hold misses remain; then the GDS with seal ring and fill |
+| `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, global route with its repair sessions and the route gate, the first detailed route (saved as `5_2_0_droute.odb`) and up to three antenna rounds, each in its own session with a retry after `DRT-0206` (`5_2_antenna_rounds.rpt`), extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
+| `make eco`, `make gds` | the timing ECO in rounds on the routed and extracted database (electrical repair, setup by mode, hold by mode and corner, a detailed route of the changed nets with its antenna round, extraction and a re-time of every mode at both corners), each round writing its own database, up to three rounds with none begun after `ECO_DEADLINE`; the round that goes on is the last to close hold, else the one with the least hold TNS (`6_eco_rounds.rpt`); then the GDS with seal ring and fill |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` on six threads beside the views, the project's checks and reports, then `make handoff` (hours, outside CI) |
 | `make handoff` | after sign-off: `signoff run --release` in `build/signoff_release`, with the correlation table and the paths between test groups on sign-off's parasitics beside it |
 | `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
