@@ -12,8 +12,8 @@ The design is **not signed off**. The layout above is release 1.2 (`runs/release
 signoff` from a clean clone at eight threads, started on commit cd69f34 and moved once, before its ECO, to
 commit cc65103, whose layout it is. Its sign-off ended with SIGNOFF FAIL. Routing, LVS and parasitics fail,
 because 29 signal nets are open, and the record check failed on a pending row with nothing left under it.
-Slack, clocks, electrical and antenna are open. 21 checks pass, DRC, IR, idle power and the bench among
-them. `signoff/pending` lists
+Slack, clocks, electrical and antenna are open. 21 checks pass, DRC, IR and the bench among
+them, and idle power passes on sign-off's parasitics. `signoff/pending` lists
 every open item of that run with its figure and cause.
 
 The open nets are the worst result of the release, since one of them is bank 7's write strobe
