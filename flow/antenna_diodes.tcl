@@ -82,7 +82,7 @@ proc ecr_diodes_into_fences {names_before} {
   }
   global_route -start_incremental
   ecr_place_diodes_in_fences $diodes
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt
   utl::info FLW 85 "Diodes brought into their gate's fence: [expr {[llength $diodes] / 2}]"
   return [expr {[llength $diodes] / 2}]
 }

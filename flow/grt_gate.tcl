@@ -11,8 +11,12 @@ ecr_corner_rc
 set_propagated_clock [all_clocks]
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
-# The guides saved by the last repair session give the parasitics; one
-# corner a session, as sign-off times them.
+# The route that the last repair session wrote, one corner a session, as
+# sign-off times them
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+read_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segs
 estimate_parasitics -global_routing
 
 set line [format "%-8s %-6s %9s %11s %9s %11s" $::env(SIGNOFF_MODE) $::env(CORNERS) \
@@ -22,3 +26,27 @@ puts $line
 set handle [open $::env(REPORTS_DIR)/5_1_grt_gate.rpt a]
 puts $handle $line
 close $handle
+
+# Nets over the antenna ratio, counted once
+# The checker finds no routes after the read until the router has run, and
+# an empty incremental route keeps every net as read.
+if {$::env(SIGNOFF_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  set log $::env(REPORTS_DIR)/grt_antennas_final.log
+  set antenna_nets [check_antennas -report_file $log]
+  set clock_nets 0
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+      }
+    }
+  }
+  close $handle
+  set handle [open $::env(REPORTS_DIR)/5_1_grt_antennas.txt w]
+  puts $handle "nets over the antenna ratio: $antenna_nets (clock nets $clock_nets)"
+  close $handle
+}

@@ -14,28 +14,40 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
-# Global routes of this session's own
-# The database keeps the guides of the last session, but routes loaded
-# from them and saved again piled up: the database grew with every step
-# in a trial (52 MB to 3.9 GB over fourteen steps), and guides written
-# out and read back gave parasitics that did not match the session that
-# wrote them. Each session clears them and routes the design again.
+# Global route
+# Design and setup sessions route the whole design, and the last of them
+# routes the clock nets for the last time. Every later session reads the
+# route that the one before wrote (5_1_grt.segs) and routes again only the
+# nets it changes, so that the clock diodes and the hold paths keep the
+# clock routes they were repaired on. Guides saved in the database are not
+# loaded: routes taken from them and saved again piled up (52 MB to 3.9 GB
+# over fourteen steps in a trial), and their parasitics did not match the
+# session that wrote them. The segment file gives back the same slack and
+# net capacitance.
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
-utl::teeStringBegin
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
-set route_log [utl::teeStringEnd]
-estimate_parasitics -global_routing
+if {$kind in {design setup}} {
+  utl::teeStringBegin
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
+  set route_log [utl::teeStringEnd]
 
-# Overflow of the full route, for the route gate
-# An incremental route that leaves overflow stops the session (GRT-0119),
-# so the last session's full route gives the figure.
-set overflow unknown
-regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
-set handle [open $::env(REPORTS_DIR)/5_1_grt_overflow.txt w]
-puts $handle "step $::env(REPAIR_STEP) $mode $kind: overflow $overflow"
-close $handle
+  # Overflow of the last full route, for the route gate
+  set overflow unknown
+  regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow
+  set handle [open $::env(REPORTS_DIR)/5_1_grt_overflow.txt w]
+  puts $handle "step $::env(REPAIR_STEP) $mode $kind: overflow $overflow"
+  close $handle
+} else {
+  read_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segs
+
+  # The antenna checker and repair_antennas see no routes after the read
+  # until the router has run once in the session, and an empty incremental
+  # route leaves every net as it was read.
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
+estimate_parasitics -global_routing
 
 # Before
 set corner [join $::env(CORNERS) _]
@@ -57,21 +69,43 @@ utl::redirectFileEnd
 # -0.34 ns of hold with the move against -0.12 ns without.
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 source [file join $::env(FLOW_DIR) hold_sinks.tcl]
-set cells_before [llength [[ord::get_db_block] getInsts]]
-if {$kind eq "antenna"} {
-  # Diodes on the global routes, with a margin, so that the round after
-  # detailed routing has little left to do
-  source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
-  set names_before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names_before [$inst getName] 1
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set names_before {}
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+
+# Clock nets and the places of the cells on them, to tell which clock nets
+# the session routed again
+set clock_places {}
+set clock_jumpers_before 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
   }
-  repair_antennas -iterations 5 -ratio_margin 20
+  incr clock_jumpers_before [$net hasJumpers]
+  foreach iterm [$net getITerms] {
+    dict set clock_places [[$iterm getInst] getName] [[$iterm getInst] getLocation]
+  }
+}
+
+if {$kind in {clock_antenna antenna}} {
+  # Diodes on the global routes, with a margin, so that the round after
+  # detailed routing has little left to do. repair_antennas cannot be kept
+  # off a net (a dont_touch net makes it fail with ODB-0373), so the pass
+  # before the hold sessions takes every net, and the pass after them finds
+  # clock nets over the ratio only where a hold session routed one again.
+  # On a route read from the segment file the repair's own reroute ended
+  # with GRT-0116 although the route read had no overflow, so it may leave
+  # congestion as the incremental routes do.
+  source [file join $::env(FLOW_DIR) antenna_diodes.tcl]
+  repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
   if {[ecr_diodes_into_fences $names_before] > 0} {
-    repair_antennas -iterations 3 -ratio_margin 20
+    repair_antennas -iterations 3 -ratio_margin 20 -allow_congestion
   }
   check_placement
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_$stage.log
 } else {
   global_route -start_incremental
   if {$kind eq "design"} {
@@ -79,10 +113,6 @@ if {$kind eq "antenna"} {
   } elseif {$kind eq "setup"} {
     repair_timing_helper -setup
   } else {
-    set names_before {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set names_before [$inst getName] 1
-    }
     source [file join $::env(FLOW_DIR) hold_guard.tcl]
     source [file join $::env(FLOW_DIR) output_hold.tcl]
     ecr_hold_guard grt $mode
@@ -97,8 +127,8 @@ if {$kind eq "antenna"} {
 
   # With the capacity cut over the channels and mouths an incremental route
   # can end with overflow there, which would stop the session (GRT-0119).
-  # The next session routes the design again in full, and the route gate
-  # reads the overflow of the last full route.
+  # The route gate reads the overflow of the last full route, and the
+  # congestion report of this route is written only when it has overflow.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
 }
 global_connect
@@ -107,18 +137,43 @@ estimate_parasitics -global_routing
 # After
 # Cells added in a hold session send the setup tables to be timed again
 # before the next one (flow/grt.mk).
-set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 if {$kind eq "hold" && $cells_added > 0} {
   close [open $::env(REPORTS_DIR)/setup_table_grt_stale w]
 }
 
-# Hold cells come after the antenna session, so their nets are checked here
+# Clock nets that a cell move, a diode or a jumper routed again
+set clock_nets_moved {}
+set clock_diodes 0
+set clock_jumpers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr clock_jumpers [$net hasJumpers]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $names_before [$inst getName]]} {
+      incr clock_diodes [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+    } elseif {[dict exists $clock_places [$inst getName]] && [dict get $clock_places [$inst getName]] ne [$inst getLocation]} {
+      dict set clock_nets_moved [$net getName] 1
+    }
+  }
+}
+set clock_jumpers_added [expr {$clock_jumpers - $clock_jumpers_before}]
+if {$kind eq "antenna" && $clock_diodes + $clock_jumpers_added > 0} {
+  utl::warn FLW 86 "Antenna repair after the hold sessions changed clock nets: $clock_diodes diodes, $clock_jumpers_added nets with new jumpers"
+}
+
+# Hold cells come after the clock antenna pass, so their nets are checked here
 if {$kind eq "hold"} {
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_$stage.log]
 }
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
 puts "cells added: $cells_added"
+puts "clock nets routed again after a cell move: [dict size $clock_nets_moved]"
+puts "diodes on clock nets added: $clock_diodes, clock nets with new jumpers: $clock_jumpers_added"
 if {$kind eq "hold"} {
   puts "nets over the antenna ratio: $antenna_nets"
 }
@@ -129,5 +184,6 @@ puts "slew violations: [sta::max_slew_violation_count], capacitance violations: 
 utl::redirectFileEnd
 
 write_guides $::env(RESULTS_DIR)/route.guide
+write_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segs
 write_db $::env(RESULTS_DIR)/$stage.odb
 file copy -force $::env(RESULTS_DIR)/$stage.odb $::env(RESULTS_DIR)/5_1_grt.odb

@@ -45,6 +45,15 @@ if {$overflow ne "0"} {
   lappend misses "overflow $overflow"
 }
 
+# Antenna nets are reported, not gated, because detailed routing repairs
+# them in its own rounds
+set antennas "not counted"
+if {[file exists $reports/5_1_grt_antennas.txt]} {
+  set handle [open $reports/5_1_grt_antennas.txt]
+  regexp {ratio: (.*)$} [string trim [read $handle]] -> antennas
+  close $handle
+}
+
 set body {}
 foreach mode $modes {
   foreach corner $corners {
@@ -74,6 +83,7 @@ set handle [open $table w]
 puts $handle "Final global route (5_1_grt.odb), sign-off RC, one corner a session"
 puts $handle "Gate: no overflow, setup at least $setup_limit ns and hold at least $hold_limit ns at every corner"
 puts $handle "Overflow of the last full route: $overflow"
+puts $handle "Nets over the antenna ratio: $antennas"
 puts $handle ""
 puts $handle [format "%-8s %-6s %9s %11s %9s %11s" mode corner setup "setup TNS" hold "hold TNS"]
 foreach row $body {
@@ -82,6 +92,7 @@ foreach row $body {
 puts $handle ""
 puts $handle $verdict
 close $handle
+puts "nets over the antenna ratio on the final global route: $antennas"
 puts $verdict
 
 if {[llength $misses] > 0 && [info exists ::env(ROUTE_GATE_STOP)] && $::env(ROUTE_GATE_STOP) eq "1"} {
