@@ -35,15 +35,22 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # divided clock's hold checks, which a fast-corner session (div2hold) takes
 # alone (flow/divided_hold.tcl). Every mode gets a last slow pass, paths
 # between a pad and a register get delay cells of their own where
-# repair_timing leaves a hold miss (flow/cts_port_hold.tcl), and clock nets
-# that repair left with more than eight loads are split. The last step holds
+# repair_timing leaves a hold miss (flow/cts_port_hold.tcl).
+#
+# The setup and hold steps pull the test groups apart again in capture, so
+# the capture means are balanced a second time once the last capture hold
+# and port steps are done. Its chains sit on the mux scan inputs, which the
+# functional steps after it do not time, and the capture timing it moves is
+# repaired again on the global route (flow/grt.mk). Clock nets that repair
+# left with more than eight loads are then split, and the last step holds
 # every clock cell in place for the legalizations after the tree
 # (flow/cts_hold_cells.tcl).
 REPAIR_STEPS = func:taps:slow func:groups:slow capture:groups:slow func:setup:slow capture:setup:slow \
 	shift:setup:slow func:hold:slow_fast \
 	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
 	func:ports:fast shift:ports:fast capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
-	func:all:slow capture:hold:slow_fast func:hold:slow_fast func:ports:fast func:all:slow func:unchain:slow \
+	func:all:slow capture:hold:slow_fast func:hold:slow_fast func:ports:fast capture:groups:slow \
+	func:all:slow func:unchain:slow \
 	func:size:slow func:fanout:slow func:firm:slow
 
 cts: place

@@ -108,8 +108,12 @@ proc ::ecr_pin_chain {pin links name} {
   }
 }
 
+# A mode can be balanced again later in the chain, and dbInst_create and
+# dbNet_create return NULL on a name that is already in the block. The step
+# number in every name keeps the later step's cells and nets apart.
 set ::ecr_group_links 0
 set mode $::env(SIGNOFF_MODE)
+set step $::env(REPAIR_STEP)
 set link_delay 0.12
 set means [::ecr_root_means $roots]
 puts "Groups in $mode before: [dict map {root mean} $means {format %.3f $mean}]"
@@ -123,7 +127,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     set links [expr {min(8, max(1, int(round($lag / $link_delay))))}]
     set mux [$block findInst u_core.u_clock_hub.u_mux_$root.u_cell]
-    ::ecr_pin_chain [$mux findITerm $mux_pin] $links ${mode}delay_$root
+    ::ecr_pin_chain [$mux findITerm $mux_pin] $links ${mode}delay_${step}_$root
     incr added $links
   }
   if {$added == 0} {
