@@ -31,16 +31,43 @@ if {[llength $nets] == 0 && ![env_var_exists_and_non_empty ROUTE_FAULT_NETS]} {
 utl::info FLW 86 "Antenna round $round, nets: [join $nets]"
 
 # Diodes
+# Routed cells are LOCKED while the diodes are legalized, and get their own
+# status back afterwards. The fence step legalizes with the flow's 700 um
+# reach, and on the base build's first detailed route it moved 16 routed
+# cells off their wires by up to 73 um, among them _47879_, which drives
+# _00025_ ahead of bank 7's A_REN (the net of release 1.2's DRT-0206).
+# With the cells locked, repair_antennas leaves its diodes FIRM, where the
+# fence step cannot move them, and it sets its gates to PLACED.
 set before {}
+set status {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
+  dict set status [$inst getName] [$inst getPlacementStatus]
 }
+proc ecr_lock_routed {status} {
+  set block [ord::get_db_block]
+  dict for {name placement} $status {
+    if {$placement eq "PLACED"} {
+      [$block findInst $name] setPlacementStatus LOCKED
+    }
+  }
+}
+ecr_lock_routed $status
 repair_antennas
+ecr_lock_routed $status
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set fenced [ecr_fenced_diodes $before]
 if {[llength $fenced] > 0} {
   set moved [ecr_place_diodes_in_fences $fenced]
   utl::info FLW 87 "Antenna round $round, diodes of fenced gates ($moved moved to their gate):\
     [join [lmap {diode gate} $fenced {list [$diode getName] [[$gate getGroup] getName]}]]"
+}
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
 }
 set added 0
 set moved {}
