@@ -90,7 +90,8 @@ define eco_droute_step
 		ECO_DROUTE_RETRY_LOG=$(ECO_LOGS)/$(4).log || \
 	{ nets=$$(sed -n -e 's/.*checkConnectivity break, net \([^ ]*\).*/\1/p' \
 			-e 's/^Error: \([^ ]*\) [0-9]* pins* not visited.*/\1/p' \
-			-e 's/.*No access point for \([^ ]*\) (.*/\1/p' $(ECO_LOGS)/$(4)_retry.log | sort -u | tr '\n' ' '); \
+			-e 's/.*No access point for \([^ ]*\) (.*/\1/p' \
+			-e 's/^ECO route: open net \([^ ]*\)$$/\1/p' $(ECO_LOGS)/$(4)_retry.log | sort -u | tr '\n' ' '); \
 		echo "ECO round $$round: $(1) step stopped again after the retry, on $$nets"; \
 		echo "note $(1) step stopped again after the retry, on $$nets" >> $$info; \
 		echo "$(1) step stopped again after the retry, on $$nets" >> $(ECO_REPORTS)/6_eco_droute_$$round.rpt; \

@@ -10,7 +10,7 @@ set report $::env(REPORTS_DIR)/6_eco_droute_$::env(ECO_ROUND).rpt
 
 # Nets named by a stopped route
 # DRT-0206 names a net whose shapes no longer reach its pins, DRT-1231 a pin
-# without access point. Their wires are destroyed and the step runs again,
+# without access point, and the check below a net left without wires. Their wires are destroyed and the step runs again,
 # so that the router lays them from their guides.
 proc eco_stopped_nets {log} {
   set handle [open $log]
@@ -19,6 +19,9 @@ proc eco_stopped_nets {log} {
   set block [ord::get_db_block]
   set names {}
   foreach {- name} [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} $text] {
+    lappend names $name
+  }
+  foreach {- name} [regexp -all -inline -line {^ECO route: open net (\S+)} $text] {
     lappend names $name
   }
   foreach {- name} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $text] {
@@ -91,14 +94,25 @@ if {$step eq "antenna"} {
     puts "ECO antenna round: no net over the ratio"
     exit
   }
+  # Routed cells are LOCKED while the diodes are legalized. On the chip's
+  # first ECO round the legalization moved _47879_ by 24 um beside bank 7,
+  # and the reroute left its net (_00025_) and one other without wires.
   set before {}
+  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   repair_antennas
   set fenced [ecr_fenced_diodes $before]
   if {[llength $fenced] > 0} {
     ecr_place_diodes_in_fences $fenced
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   utl::redirectFileAppendBegin $report
   puts "antenna round on $nets nets, [expr {[llength [$block getInsts]] - [dict size $before]}] diodes"
@@ -106,4 +120,20 @@ if {$step eq "antenna"} {
 }
 
 detailed_route {*}$route_args
+
+# A net the router left without wires stops the step, as DRT-0206 does
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+    puts "ECO route: open net [$net getName]"
+  }
+}
+if {[llength $open_nets] > 0} {
+  utl::redirectFileAppendBegin $report
+  puts "$step step left [llength $open_nets] nets without wires: [join $open_nets]"
+  utl::redirectFileEnd
+  error "ECO detailed route: [llength $open_nets] nets without wires after the $step step"
+}
 write_db [eco_file $::env(ECO_DROUTE_OUTPUT)]
