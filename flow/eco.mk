@@ -42,7 +42,7 @@ define eco_parallel
 	for entry in $(1); do \
 		mode=$${entry%%:*}; corner=$${entry##*:}; \
 		$(ECO_ORFS_ONE) run $(2) > /dev/null & pids="$$pids $$!"; \
-		if [ $$(echo $$pids | wc -w) -ge $(NUM_CORES) ]; then \
+		if [ $$(echo $$pids | wc -w) -ge $(NUM_CORES) ] || [ $(NUM_CORES) -lt 1 ]; then \
 			for pid in $$pids; do wait $$pid || failed=1; done; pids=""; \
 		fi; \
 	done; \

@@ -46,8 +46,8 @@ for {set round 0} {$round <= $rounds} {incr round} {
   lappend rows $round $info $timing
 }
 
-# Candidates are the starting database and every round that was routed and
-# timed in full. The last one that closes hold wins. Without one, the
+# Candidates are the starting database and every round that was routed
+# without an open net and timed in full. The last one that closes hold wins. Without one, the
 # least hold TNS over every mode and corner wins, the later round on a tie.
 set chosen 0
 set chosen_closes 0
@@ -57,7 +57,7 @@ foreach {round info timing} $rows {
   if {$state ni {before done} || [dict size $timing] != 8} {
     continue
   }
-  if {$state eq "done" && [value $info route] ne "ok"} {
+  if {$state eq "done" && ([value $info route] ne "ok" || [value $info open_nets 0] != 0)} {
     continue
   }
   set closes 1
