@@ -280,8 +280,21 @@ endpoint                                                                    mode
 Over all endpoints the median change is -0.006 to -0.012 ns. Among the endpoints under 0.2 ns at the
 global route (2,710 to 3,112 a mode), the largest loss is 0.205 ns in func and 0.196 to 0.199 ns in the
 other modes. This is the figure that R81 asks for, and it agrees with route-9's 0.21 ns. The 0.05 ns
-of ``GRT_HOLD_MARGIN`` is a quarter of it. The 0.544 ns lost at ``capture_data[1]`` is far outside that
-spread, and its path was not traced.
+of ``GRT_HOLD_MARGIN`` is a quarter of it.
+
+The 0.544 ns lost at ``capture_data[1]`` is far outside that spread. Its path runs from the pad of
+``ing_data[1]`` through one hold cell, ``hold12417``, whose net (``net12416``) is routed over 948 um,
+925 um of it on Metal2. The estimate gave that net 166 fF at the typical corner and the extraction 89 fF,
+so the hold cell's delay fell from 1.033 to 0.498 ns. The clock arrived 0.186 ns earlier on the routed
+layout, which took back part of the loss::
+
+  global route  1    0.149    0.357    1.033    1.210 ^ hold12417/X (sg13g2_dlygate4sd3_1)
+  routed        1    0.082    0.217    0.498    0.670 ^ hold12417/X (sg13g2_dlygate4sd3_1)
+  global route  0.463   slack (MET)
+  routed       -0.081   slack (VIOLATED)
+
+No Metal5 is involved. Among the 52 nets longer than 300 um with more than 80% of their length on
+Metal2, the estimate over the extraction has a median of 1.14 and a 90th percentile of 1.90.
 
 R86, the Metal5 factor
 ----------------------
@@ -383,7 +396,7 @@ Not checked
 * Sign-off's extraction, which was not yet written, so no figure here is a sign-off figure.
 * ``make clock-report``, ``make check-hold-buffers`` and ``make correlation`` as make targets. Their
   figures above come from our own sessions on copies of the databases.
-* The path behind the 0.544 ns hold loss at ``capture_data[1]``, and whether the routed losses follow
-  Metal5 length.
+* Why ``net12416`` extracts at about half the platform's Metal2 capacitance, and whether the other
+  routed hold losses follow Metal5 or Metal2 length.
 * A hold session with a lower Metal5 factor, and the delay that ``repair_design`` takes back after hold
   repair.
