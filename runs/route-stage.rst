@@ -48,3 +48,13 @@ So the retry and the fallback have each taken effect on a real stop. A third tes
 has no iteration limit of its own, so a round with a fault the router cannot clear costs the router's
 full 64 iterations before it is dropped. The cause of the stops on the chip (what the rounds put or
 move near the SRAMs' bottom-edge pins) is not settled by this test.
+
+In the release 1.2 run
+----------------------
+
+The stage then ran on the chip in release 1.2 (``runs/release-1.2.rst``). Its second antenna round
+stopped with ``DRT-0206`` on ``_00025_``, bank 7's SRAM read enable, and the retry with that net's wires
+removed ended at no violation, so the run went on. The first round had moved 16 routed cells and ended at
+no violation and ``ok`` without reconnecting their pins, and 29 nets reached sign-off cut. A round's
+status therefore needs a check that every net is whole, which the stage does not have yet, and the rounds
+on main now lock the routed cells while diodes are placed.
