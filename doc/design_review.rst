@@ -1036,7 +1036,9 @@ bar on routed clocks.
        retry with that net's wires removed ended at no violation (``runs/release-1.2.rst``). The fallback
        took effect on a round made to fail on the flow's gcd design (``runs/route-stage.rst``). The cause is
        the fence step's legalization, which moved 16 routed cells, bank 7's enable driver among them
-       (``runs/antenna-sram-pins.rst``). Rounds with the routed cells locked wait for the next run.
+       (``runs/antenna-sram-pins.rst``). Those rounds left 29 nets cut that the router did not report,
+       which failed release 1.2's routing and LVS. Rounds with the routed cells locked, and a check after
+       every round that routes cut nets again (``runs/open-nets.rst``), wait for the next run.
      - The logs of the route stage and the ECO in release 1.2's record, and the fallback seen to take effect
        once on a round made to fail.
    * - R104

@@ -132,10 +132,33 @@ set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
 set restart [lindex $counts 1]
 set final [lindex $counts end]
 
+# Cut nets
+# The router ended release 1.2's first round at no violation with 17 nets
+# cut at the cells the legalizer had moved. Their wires are removed and
+# routed again once; a net still cut after that counts as a violation, so
+# that route_rounds.sh drops the round.
+source [file join $::env(FLOW_DIR) open_nets.tcl]
+set cut [dict keys [ecr_open_nets]]
+if {[llength $cut] > 0} {
+  utl::warn FLW 92 "Antenna round $round left [llength $cut] nets cut, routed again: [join $cut]"
+  foreach name $cut {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::teeStringBegin
+  detailed_route {*}$route_args
+  set route_log [utl::teeStringEnd]
+  set final [lindex [regexp -all -inline -line {Number of violations = (\d+)} $route_log] end]
+  set still [dict keys [ecr_open_nets]]
+  if {[llength $still] > 0} {
+    utl::warn FLW 93 "Antenna round $round: [llength $still] nets still cut: [join $still]"
+    incr final [llength $still]
+  }
+}
+
 set left [ecr_antenna_nets $::env(REPORTS_DIR)/drt_antennas_round_$round.log]
 utl::info FLW 82 "Antenna round $round: [llength $nets] nets, $added diodes, [llength $moved] cells moved,\
   restart at $restart violations, $final after [expr {[llength $counts] / 2}] iterations, [llength $left] nets left"
 set handle [open $::env(REPORTS_DIR)/5_2_antenna_$round.txt w]
-puts $handle "nets [llength $nets] diodes $added moved [llength $moved] restart $restart violations $final left [llength $left]"
+puts $handle "nets [llength $nets] diodes $added moved [llength $moved] cut [llength $cut] restart $restart violations $final left [llength $left]"
 close $handle
 write_db $::env(ANTENNA_OUTPUT)

@@ -130,10 +130,17 @@ foreach net [$block getNets] {
     puts "ECO route: open net [$net getName]"
   }
 }
+# So does a net with a pin that its wires do not reach, which the router
+# can leave at no violation when a routed cell was moved
+source [file join $::env(FLOW_DIR) open_nets.tcl]
+foreach name [dict keys [ecr_open_nets]] {
+  lappend open_nets $name
+  puts "ECO route: open net $name"
+}
 if {[llength $open_nets] > 0} {
   utl::redirectFileAppendBegin $report
-  puts "$step step left [llength $open_nets] nets without wires: [join $open_nets]"
+  puts "$step step left [llength $open_nets] nets without wires or with pins off them: [join $open_nets]"
   utl::redirectFileEnd
-  error "ECO detailed route: [llength $open_nets] nets without wires after the $step step"
+  error "ECO detailed route: [llength $open_nets] open nets after the $step step"
 }
 write_db [eco_file $::env(ECO_DROUTE_OUTPUT)]

@@ -11,11 +11,11 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan check-via-pairs check-test-clocks ir-reports clock-report group-paths \
+	check-latency check-floorplan check-open-nets check-via-pairs check-test-clocks ir-reports clock-report group-paths \
 	correlation checks-fail-cases
 
 CHECKS = check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
-	check-floorplan check-via-pairs check-test-clocks mbist-netlist scan-table
+	check-floorplan check-open-nets check-via-pairs check-test-clocks mbist-netlist scan-table
 checks: $(CHECKS)
 
 check-reset-xprop:
@@ -40,6 +40,11 @@ check-latency:
 # Utilization against the fixed core, keep-outs, pin sides, macro orientation, channel densities and chains, on the final layout
 check-floorplan:
 	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Signal nets with a pin that no wire reaches, on the final layout. Release 1.2's layout has 29, where
+# antenna rounds had moved routed cells.
+check-open-nets:
+	ECR_ODB=$(CHECKS_ODB) openroad -exit -no_splash -threads 1 scripts/open_nets.tcl
 
 # Via1 to Via4 cuts of different nets 0.22 um apart or closer, which Magic's GDS reader merges into one
 # contact and LVS then reports as a short. It reads the final GDS with the DEF it was written from.

@@ -285,8 +285,10 @@ Not run or not checked
 - The kit's extra DRC rules (``make drc-extra``) were not run on this layout.
 - The open nets were not mended, and no second sign-off ran. Mending them needs a route of those nets, a
   new GDS and a whole sign-off, about an hour and a half, which did not fit before the landing.
-- The route stage has no check of its own that a round left every net whole, so its report called round 1
-  ``ok`` on a database with cut nets. The ECO's own check counts only nets without any wire.
+- The route stage had no check of its own that a round left every net whole, so its report called round 1
+  ``ok`` on a database with cut nets, and the ECO's own check counted only nets without any wire. Main now
+  has one (``runs/open-nets.rst``): it finds 17, 18 and 20 cut nets after the three rounds and 29 on the
+  ECO layout, and a copy with those 29 routed again passes it. That copy was not signed off.
 - The one global route, the tree's second group step and the locked antenna rounds are on main after this
   release and have run only on their copies (``runs/grt-one-route.rst``, ``runs/tree-step.rst``,
   ``runs/antenna-sram-pins.rst``), the locked round not to its end.

@@ -20,7 +20,10 @@ The open nets are the worst result of the release, since one of them is bank 7's
 (`u_core.u_bank7.write`), so the layout cannot be used as it stands. The first antenna round after detailed
 routing legalized its diodes over the whole block and moved 16 routed cells off their wires, and neither
 the router nor the round noticed. The cause and a fix that locks the routed cells while diodes are placed
-are in `runs/antenna-sram-pins.rst`. The fix was tried on a copy and waits for the next run.
+are in `runs/antenna-sram-pins.rst`. The fix was tried on a copy and waits for the next run. A check of
+our own (`make check-open-nets`, `runs/open-nets.rst`) finds the same 29 nets in ten seconds, the antenna
+rounds now route any net they cut again, and a copy of the release layout with those nets routed again
+passes it. That copy has not been through sign-off.
 
 ## State of the layout
 
@@ -112,7 +115,7 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make eco`, `make gds` | the timing ECO in rounds on the routed and extracted database (electrical repair, setup by mode, hold by mode and corner, a detailed route of the changed nets with its antenna round, extraction and a re-time of every mode at both corners), each round writing its own database, up to three rounds with none begun after `ECO_DEADLINE`; the round that goes on is the last to close hold, else the one with the least hold TNS (`6_eco_rounds.rpt`); then the GDS with seal ring and fill |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` on six threads beside the views, the project's checks and reports, then `make handoff` (hours, outside CI) |
 | `make handoff` | after sign-off: `signoff run --release` in `build/signoff_release`, with the correlation table and the paths between test groups on sign-off's parasitics beside it |
-| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
+| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, open nets on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
 | `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route (or on a routed layout with `GROUP_PATHS_SPEF_slow` and `GROUP_PATHS_SPEF_fast`), by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
 | `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow and the fast corner's SDF, one line per SRAM port each; the table of the eight chains |
