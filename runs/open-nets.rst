@@ -39,9 +39,19 @@ threads (1 min 43 s for its passes). It ended at no violation, and the check the
   CHECK open_nets PASS 0 of 47500 nets have a pin that no wire reaches (10 s)
 
 Before that, a ``detailed_route`` on the unchanged copy ended at no violation without a stop, so the
-router's own check does not see these nets. The mended copy was not put through sign-off: its GDS merge
-failed on a DEF written outside the flow, and a new GDS with fill and a whole sign-off did not fit before
-the landing.
+router's own check does not see these nets. The mended copy then got the flow's GDS with seal ring and
+fill (10 min 25 s) in a clone of cc65103, and ``signoff run --only routing,lvs,parasitics,antenna`` with
+its own ``--out`` (four threads)::
+
+  OPEN  antenna      0 of 1 items passed, 56 s
+  PASS  parasitics   3 of 3 items passed, 324 s
+  PASS  routing      5 of 5 items passed, 445 s
+  PASS  lvs          27 of 27 items passed, 1234 s
+  SIGNOFF PARTIAL ecr_chip (not signed off): 3 passed; open: antenna; not run: ...
+
+The two antenna nets (``net10548`` at ``u_fifo.bist_ren_q``, ratio 484.47, and ``net14371`` at
+``u_fifo.bist_expect_q``, 478.84) are among the rerouted ones, which got no diode. The copy has no ECO
+after the mend, no other sign-off check ran on it, and it is not a release.
 
 In the flow
 -----------

@@ -288,7 +288,8 @@ Not run or not checked
 - The route stage had no check of its own that a round left every net whole, so its report called round 1
   ``ok`` on a database with cut nets, and the ECO's own check counted only nets without any wire. Main now
   has one (``runs/open-nets.rst``): it finds 17, 18 and 20 cut nets after the three rounds and 29 on the
-  ECO layout, and a copy with those 29 routed again passes it. That copy was not signed off.
+  ECO layout, and a copy with those 29 routed again passes it and sign-off's routing, LVS and parasitics checks run
+  alone. No other sign-off check ran on that copy.
 - The one global route, the tree's second group step and the locked antenna rounds are on main after this
   release and have run only on their copies (``runs/grt-one-route.rst``, ``runs/tree-step.rst``,
   ``runs/antenna-sram-pins.rst``), the locked round not to its end.

@@ -23,7 +23,8 @@ the router nor the round noticed. The cause and a fix that locks the routed cell
 are in `runs/antenna-sram-pins.rst`. The fix was tried on a copy and waits for the next run. A check of
 our own (`make check-open-nets`, `runs/open-nets.rst`) finds the same 29 nets in ten seconds, the antenna
 rounds now route any net they cut again, and a copy of the release layout with those nets routed again
-passes it. That copy has not been through sign-off.
+passes it, and passes sign-off's routing, LVS and parasitics checks run alone on it (two antenna nets are
+left). That copy had no other sign-off check and is not a release.
 
 ## State of the layout
 
