@@ -28,7 +28,6 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/grt_repair.tcl
 # Detailed route and fill
 # The flow's own antenna loop is off. Antenna rounds after detailed routing are
 # a stage of their own, each round in a session that writes its database
-# (flow/route.mk), at most three rounds.
+# (ANTENNA_ROUNDS in flow/route.mk, ECO_ANTENNA_ROUNDS in flow/eco.mk).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -50,10 +50,10 @@ hand-off                                   10 min 29 s       20 min
 whole run                                  3 h 20 min        3 h 35 min    ended 22:28:26
 =========================================  ================  ============  ============================
 
-The copies beside the run took up to seven further threads (a build of main to detailed routing at four,
-the global route and tree trials at three and four, the ECO copy at six), so the run's early stages ran
-slower than release 1.2's first attempt (placement 3 min 55 s, tree 8 min 20 s, global route 18 min 20 s,
-first pass 22 min 53 s) on the same machine.
+The copies beside the run took about seven further threads, and up to nine for short spells (a build of main to detailed routing at four,
+the global route trial at three, the ECO copy at six), so the run's early stages ran slower than release
+1.2's first attempt (placement 3 min 55 s, tree 8 min 20 s, global route 18 min 20 s, first pass 22 min
+53 s).
 
 Route gate
 ----------
