@@ -21,7 +21,8 @@ if {$kind eq "design"} {
   eco_open 6_eco.odb $mode
 }
 source [file join $::env(FLOW_DIR) route_layers.tcl]
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join $::env(FLOW_DIR) repair_target.tcl]
+ecr_repair_dont_use
 
 # The router's callbacks are on for a routed database and crash on the
 # first resized cell unless an incremental route has started.
@@ -58,7 +59,7 @@ if {$kind eq "design"} {
     }
   }
   puts "ECO design repair: [llength $held] hold cells and hold cell nets left alone"
-  eco_repair repair_design_helper
+  eco_repair ecr_repair_design_to_target
   foreach object $held {
     $object setDoNotTouch 0
   }

@@ -80,7 +80,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 		fi; \
 		step=$$((step + 1)); \
 	done
-	rm -f $(BACKEND_REPORTS)/5_1_grt_gate.rpt $(BACKEND_REPORTS)/5_1_grt_antennas.txt
+	rm -f $(BACKEND_REPORTS)/5_1_grt_gate.rpt $(BACKEND_REPORTS)/5_1_grt_antennas.txt $(BACKEND_REPORTS)/5_1_grt_slew_*.txt
 	for mode in $(GATE_MODES); do \
 		for corner in slow fast; do \
 			$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_gate.tcl CORNERS=$$corner SIGNOFF_MODE=$$mode \

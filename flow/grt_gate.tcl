@@ -27,6 +27,17 @@ set handle [open $::env(REPORTS_DIR)/5_1_grt_gate.rpt a]
 puts $handle $line
 close $handle
 
+# Slew against the repair target and sign-off's clock-pin bar, in one mode
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  source [file join $::env(FLOW_DIR) repair_target.tcl]
+  lassign [ecr_pins_above_target] above worst
+  lassign [ecr_clock_pin_slew] clock_above clock_worst
+  set handle [open $::env(REPORTS_DIR)/5_1_grt_slew_$::env(CORNERS).txt w]
+  puts $handle "$::env(CORNERS): core data pins above the $::ecr_slew_target ns target $above (worst $worst ns),\
+    clock pins above 0.150 ns $clock_above (worst [format %.3f $clock_worst] ns)"
+  close $handle
+}
+
 # Nets over the antenna ratio, counted once
 # The checker finds no routes after the read until the router has run, and
 # an empty incremental route keeps every net as read.

@@ -11,7 +11,8 @@ read_sdc $::env(ECR_SDC_FILE)
 source [file join $::env(FLOW_DIR) corner_rc.tcl]
 ecr_corner_rc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join $::env(FLOW_DIR) repair_target.tcl]
+ecr_repair_dont_use
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
 # Global route
@@ -109,7 +110,7 @@ if {$kind in {clock_antenna antenna}} {
 } else {
   global_route -start_incremental
   if {$kind eq "design"} {
-    repair_design_helper
+    ecr_repair_design_to_target
   } elseif {$kind eq "setup"} {
     repair_timing_helper -setup
   } else {
@@ -121,7 +122,7 @@ if {$kind in {clock_antenna antenna}} {
     if {[env_var_equals HOLD_CELLS_TO_LOADS 1]} {
       ecr_hold_cells_to_sinks $names_before
     }
-    repair_design_helper
+    ecr_repair_design_to_target
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
@@ -181,6 +182,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
+lassign [ecr_pins_above_target] above worst
+puts "core data pins above the $::ecr_slew_target ns target: $above (worst $worst ns)"
 utl::redirectFileEnd
 
 write_guides $::env(RESULTS_DIR)/route.guide

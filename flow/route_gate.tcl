@@ -54,6 +54,19 @@ if {[file exists $reports/5_1_grt_antennas.txt]} {
   close $handle
 }
 
+# Slew figures are reported, not gated
+set slews {}
+foreach corner $corners {
+  set file $reports/5_1_grt_slew_$corner.txt
+  if {[file exists $file]} {
+    set handle [open $file]
+    lappend slews "Slew at $corner, func: [string trim [read $handle]]"
+    close $handle
+  } else {
+    lappend slews "Slew at $corner, func: not counted"
+  }
+}
+
 set body {}
 foreach mode $modes {
   foreach corner $corners {
@@ -84,6 +97,7 @@ puts $handle "Final global route (5_1_grt.odb), sign-off RC, one corner a sessio
 puts $handle "Gate: no overflow, setup at least $setup_limit ns and hold at least $hold_limit ns at every corner"
 puts $handle "Overflow of the last full route: $overflow"
 puts $handle "Nets over the antenna ratio: $antennas"
+puts $handle [join $slews \n]
 puts $handle ""
 puts $handle [format "%-8s %-6s %9s %11s %9s %11s" mode corner setup "setup TNS" hold "hold TNS"]
 foreach row $body {
