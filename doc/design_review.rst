@@ -556,8 +556,8 @@ architecture get the same review before they are built.
      - An ECO whose last hold pass leaves cells unrouted and untimed reaches sign-off with them.
      - The ECO routes and re-times all modes at each corner after hold, and repeats hold, route and re-time at
        most twice. It stops on an unrouted net.
-     - The ECO figures per session, the unrouted-net stop and sign-off hold. The loop has run only with
-       stand-ins for the flow's sessions.
+     - The ECO's round table in the release 1.2 run record. Both rounds ended with a route and a re-time of
+       every mode at both corners, but hold stayed at -0.020 ns in shift and capture. Open.
    * - R81
      - moderate
      - Hold is accepted at zero on the global route, although route-9 lost 0.21 ns of fast-corner hold from
@@ -662,8 +662,8 @@ architecture get the same review before they are built.
        and 18 minutes, and ``signoff run --release`` repeats a whole sign-off.
      - The ECO and the fill are measured on copies first, and the release bars run only after a SIGNOFF PASS
        verdict (``make handoff``).
-     - Stage times of release 1.2 and the measurements on copies. Open, because the first run of release 1.2
-       stopped in detailed routing and neither stage was measured.
+     - Stage times in the release 1.2 run record. The ECO took 28 min against 45, the GDS with fill 11 min
+       against 15, and the whole run 3 h 20 min inside its session. Met.
    * - R96
      - serious
      - A fast-corner hold session sees only fast-corner setup, while a hold cell costs about twice its delay
