@@ -13,8 +13,14 @@ ecr_corner_rc
 set_propagated_clock [all_clocks]
 
 # Parasitics as the hold sessions of the stage read them
+# The guides saved in the database give other parasitics than the route the
+# sessions wrote, so the tables read that route from its segment file.
 if {$stage eq "grt"} {
   source [file join $::env(FLOW_DIR) route_layers.tcl]
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+  read_global_route_segments $::env(RESULTS_DIR)/5_1_grt.segs
   estimate_parasitics -global_routing
 } else {
   read_spef -corner $::env(CORNERS) $::env(RESULTS_DIR)/6_final_$::env(CORNERS).spef
