@@ -14,42 +14,24 @@ Records enter on ``ing_clk``, cross to the core clock through the FIFO macro and
 merge window, the descrambler, the run-length compressor and the bucket sorter, all on ``clk``. The sorted
 runs leave through the egress serializer on ``clk_div2``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 36 28
-
-   * - Unit
-     - Clock
-     - Storage
-     - Rate
-   * - ingress write side
-     - ``ing_clk``
-     - port A of the 256x32 FIFO macro, Gray write pointer
-     - one beat a cycle
-   * - ingress read side
-     - ``clk``
-     - port B of the FIFO macro, two-record skid buffer
-     - one record every two cycles
-   * - merge window
-     - ``clk``
-     - ``MERGE_ENTRIES`` entries (24) of address and mask
-     - one record a cycle
-   * - descrambler
-     - ``clk``
-     - 24 five-bit selects and a 24-bit XOR word from SPI
-     - one record a cycle
-   * - compressor
-     - ``clk``
-     - one open run
-     - one record a cycle
-   * - sorter
-     - ``clk``
-     - 512x16 directory macro, eight 512x64 bank macros, non-empty and full bitmaps, spill queue of eight runs
-     - one run a cycle
-   * - egress
-     - ``clk_div2``
-     - clock-domain buffer and four-beat serializer
-     - one run every four ``eg_clk`` cycles
+==================  ============  ====================================  ======================================
+Unit                Clock         Rate                                  Storage
+==================  ============  ====================================  ======================================
+ingress write side  ``ing_clk``   one beat a cycle                      port A of the 256x32 FIFO macro, Gray
+                                                                        write pointer
+ingress read side   ``clk``       one record every two cycles           port B of the FIFO macro, two-record
+                                                                        skid buffer
+merge window        ``clk``       one record a cycle                    ``MERGE_ENTRIES`` entries (24) of
+                                                                        address and mask
+descrambler         ``clk``       one record a cycle                    24 five-bit selects and a 24-bit XOR
+                                                                        word from SPI
+compressor          ``clk``       one record a cycle                    one open run
+sorter              ``clk``       one run a cycle                       512x16 directory macro, eight 512x64
+                                                                        bank macros, non-empty and full
+                                                                        bitmaps, spill queue of eight runs
+egress              ``clk_div2``  one run every four ``eg_clk`` cycles  clock-domain buffer and four-beat
+                                                                        serializer
+==================  ============  ====================================  ======================================
 
 Ingress
 ~~~~~~~
@@ -81,33 +63,22 @@ word, with bits 15:4 written 0. Nothing initializes the macro after power-up, a 
 is clear has fill 0 whatever the macro returns. A second 512-bit bitmap marks the full buckets waiting for
 the drain.
 
-.. list-table:: Directory pipeline
-   :header-rows: 1
-   :widths: 10 10 80
+.. table:: Directory pipeline
 
-   * - Stage
-     - Cycle
-     - Work
-   * - R
-     - 4
-     - read the directory at ``b`` on port B
-   * - C
-     - 5
-     - capture the macro output in the register along its pins
-   * - U
-     - 6
-     - take the fill from the youngest forwarding match, else from the capture qualified by the non-empty
-       bit, and choose spill or bank ``(b + f) mod 8``
-   * - W
-     - 7
-     - write ``f + 1`` to the directory on port A at the closing edge, set the non-empty bit, and set the
-       full bit at eight
-   * - B
-     - 7
-     - hold the decided write (per-bank strobe, bucket and word) in the east column, beside the W stage
-   * - Channel
-     - 8
-     - the bank channel's access registers present the write, and the bank is written at the closing edge
+   =======  =====  ===========================================================================================
+   Stage    Cycle  Work
+   =======  =====  ===========================================================================================
+   R        4      read the directory at ``b`` on port B
+   C        5      capture the macro output in the register along its pins
+   U        6      take the fill from the youngest forwarding match, else from the capture qualified by the
+                   non-empty bit, and choose spill or bank ``(b + f) mod 8``
+   W        7      write ``f + 1`` to the directory on port A at the closing edge, set the non-empty bit, and
+                   set the full bit at eight
+   B        7      hold the decided write (per-bank strobe, bucket and word) in the east column, beside the W
+                   stage
+   Channel  8      the bank channel's access registers present the write, and the bank is written at the
+                   closing edge
+   =======  =====  ===========================================================================================
 
 The directory loop is closed through these registers and not through the macro. Run n writes at the
 closing edge of its W cycle, and runs n+1, n+2 and n+3 have read the macro before or on that edge. Run n+3
@@ -141,26 +112,17 @@ pair's mouth, in one 64-bit register per bank. Reads are issued only into a free
 grant reserves until the output takes the word from the mouth register. The read loop is six cycles with
 no added credit:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - Cycle
-     - Step
-   * - g
-     - grant
-   * - g+1
-     - stage B
-   * - g+2
-     - bank read
-   * - g+3
-     - channel read register loaded at the end of the cycle
-   * - g+4
-     - mouth register loaded at the end of the cycle
-   * - g+5
-     - the output takes the word
-   * - g+6
-     - next grant to that bank
+=====  ====================================================
+Cycle  Step
+=====  ====================================================
+g      grant
+g+1    stage B
+g+2    bank read
+g+3    channel read register loaded at the end of the cycle
+g+4    mouth register loaded at the end of the cycle
+g+5    the output takes the word
+g+6    next grant to that bank
+=====  ====================================================
 
 The link takes a word every eight core cycles, and a bank's next word is needed at the earliest eight
 cycles after its last one was taken. The loop and the reads lost to writes on that bank must therefore fit
@@ -188,22 +150,15 @@ Latency budget
 From the eviction that closes a run to its bank write the budget is nine core cycles without bank
 conflicts, because the host's flush timeout assumes it. All nine are used.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Cycle
-     - Stage
-   * - 0
-     - eviction register in the merge window
-   * - 1, 2
-     - descrambler
-   * - 3
-     - compressor
-   * - 4 to 7
-     - directory pipeline R, C, U and W, with the bank stage B beside W
-   * - 8
-     - the channel's access registers, the bank written at the closing edge of cycle 8
+======  ===============================================================================
+Cycle   Stage
+======  ===============================================================================
+0       eviction register in the merge window
+1, 2    descrambler
+3       compressor
+4 to 7  directory pipeline R, C, U and W, with the bank stage B beside W
+8       the channel's access registers, the bank written at the closing edge of cycle 8
+======  ===============================================================================
 
 The compressor passes each run's age (cycles since the eviction that closed it) to the sorter as
 ``run_age``, which only assertions read. For each bank write the sorter asserts that the age plus the
@@ -218,42 +173,19 @@ All modes are written in one SDC source, ``constraints/ecr_chip.sdc``, which rea
 variable. The modes are ``func``, ``shift``, ``capture`` and ``mbist``. The clock and mode names are used by
 the specification's limits and must not change.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 20 18
-
-   * - SDC clock
-     - Source
-     - Period (ns)
-     - Modes
-   * - ``clk``
-     - port ``clk``
-     - 8.696
-     - func, mbist
-   * - ``clk_div2``
-     - divide-by-two of ``clk``, on ``u_core/u_clock_hub/u_mux_div2/u_cell/X``
-     - 17.392
-     - func, mbist
-   * - ``eg_clk``
-     - ``clk_div2`` forwarded to port ``eg_clk``
-     - 17.392
-     - func, mbist
-   * - ``ing_clk``
-     - port ``ing_clk``
-     - 10.000
-     - func, mbist
-   * - ``spi_sclk``
-     - port ``spi_sclk``
-     - 40.000
-     - func, mbist
-   * - ``scan_clk0`` to ``scan_clk3``
-     - ports ``clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
-     - 20.000, rising at 0, 5, 10 and 15 ns
-     - shift
-   * - ``scan_clk0`` to ``scan_clk3``
-     - the same ports
-     - 8.696, all rising at 0
-     - capture
+==============================  ===========  ===========  ====================================================
+SDC clock                       Modes        Period (ns)  Source
+==============================  ===========  ===========  ====================================================
+``clk``                         func, mbist  8.696        port ``clk``
+``clk_div2``                    func, mbist  17.392       divide-by-two of ``clk``, on
+                                                          ``u_core/u_clock_hub/u_mux_div2/u_cell/X``
+``eg_clk``                      func, mbist  17.392       ``clk_div2`` forwarded to port ``eg_clk``
+``ing_clk``                     func, mbist  10.000       port ``ing_clk``
+``spi_sclk``                    func, mbist  40.000       port ``spi_sclk``
+``scan_clk0`` to ``scan_clk3``  shift        20.000       ports ``clk``, ``spi_sclk``, ``spi_cs_n`` and
+                                                          ``spi_mosi``, rising at 0, 5, 10 and 15 ns
+``scan_clk0`` to ``scan_clk3``  capture      8.696        the same ports, all rising at 0
+==============================  ===========  ===========  ====================================================
 
 All clocks have 250 ps of setup and 50 ps of hold uncertainty in all modes, with 5% OCV derates on cells
 and nets. ``ing_clk`` and ``spi_sclk`` are asynchronous to ``clk``, and each path between them is bounded by
@@ -375,20 +307,14 @@ and the first transfer must be whole. Its release is taken from the ``clk`` sync
 counter is held in reset while ``spi_cs_n`` is high. In scan mode the synchronizers are bypassed and
 ``rst_n`` drives all resets directly.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Reset net
-     - Logic
-   * - ``rst_core_n``
-     - FIFO read side, merge window, descrambler, compressor, sorter, clock side of the egress
-   * - ``rst_ing_n``
-     - ingress write side
-   * - ``rst_div2_n``
-     - egress serializer and ``irq`` register
-   * - ``rst_spi_n``
-     - SPI and registers
+==============  =======================================================================================
+Reset net       Logic
+==============  =======================================================================================
+``rst_core_n``  FIFO read side, merge window, descrambler, compressor, sorter, clock side of the egress
+``rst_ing_n``   ingress write side
+``rst_div2_n``  egress serializer and ``irq`` register
+``rst_spi_n``   SPI and registers
+==============  =======================================================================================
 
 Only registers whose value the interface gives after a reset take the reset: valid bits, pointers,
 counters, state machines, configuration and status. Data words (merge window entries, pipeline words, bank
@@ -415,26 +341,17 @@ reset.
 Memories
 --------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 16 32
-
-   * - Instance
-     - Macro
-     - Size (um)
-     - Use and clock
-   * - ``u_fifo``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - 702.8 x 137.0
-     - ingress FIFO, port A written on ``ing_clk`` (``clk`` in MBIST), port B read on ``clk``
-   * - ``u_dir``
-     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
-     - 402.6 x 219.8
-     - bucket directory, port A writes and port B reads, both on ``clk``
-   * - ``u_bank0`` to ``u_bank7``
-     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - 784.5 x 191.3
-     - bucket store on ``clk``
+==========================  ===================================  =============  ==============================
+Instance                    Macro                                Size (um)      Use and clock
+==========================  ===================================  =============  ==============================
+``u_fifo``                  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  702.8 x 137.0  ingress FIFO, port A written
+                                                                                on ``ing_clk`` (``clk`` in
+                                                                                MBIST), port B read on ``clk``
+``u_dir``                   ``RM_IHPSG13_2P_512x16_c2_bm_bist``  402.6 x 219.8  bucket directory, port A
+                                                                                writes and port B reads, both
+                                                                                on ``clk``
+``u_bank0`` to ``u_bank7``  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.5 x 191.3  bucket store on ``clk``
+==========================  ===================================  =============  ==============================
 
 Each macro sits behind a wrapper in ``ecr_core`` that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks
 to all ones. Each port's ``CLK`` and ``BIST_CLK`` come from one net, because the Liberty times ``DOUT`` from
@@ -528,31 +445,16 @@ Die and pad ring
 The pads set the die. The ring holds 81 pads, inputs on ``sg13g2_IOPadIn`` and outputs on
 ``sg13g2_IOPadOut16mA``, with the supply pads spread evenly between the signal pads of each edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 60 14 14
-
-   * - Edge
-     - Signal pads
-     - Supply pads
-     - Pads
-   * - west
-     - ``ing_data[31:0]``, with ``ing_clk`` and ``ing_valid`` in the middle of the bus
-     - 4
-     - 38
-   * - east
-     - ``eg_data[15:0]``, with ``eg_clk``, ``eg_valid`` and ``eg_ready`` in the middle of the bus
-     - 4
-     - 23
-   * - south
-     - east half: ``rst_n``, ``test_mode[1:0]``, ``scan_en``, ``clk``, ``spi_sclk``, ``spi_cs_n``,
-       ``spi_mosi``, ``spi_miso``, ``irq``
-     - 4, west half
-     - 14
-   * - north
-     - none
-     - 6
-     - 6
+=====  ============  ====  ===================================================================================
+Edge   Supply pads   Pads  Signal pads
+=====  ============  ====  ===================================================================================
+west   4             38    ``ing_data[31:0]``, with ``ing_clk`` and ``ing_valid`` in the middle of the bus
+east   4             23    ``eg_data[15:0]``, with ``eg_clk``, ``eg_valid`` and ``eg_ready`` in the middle of
+                           the bus
+south  4, west half  14    east half: ``rst_n``, ``test_mode[1:0]``, ``scan_en``, ``clk``, ``spi_sclk``,
+                           ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``
+north  6             6     none
+=====  ============  ====  ===================================================================================
 
 An edge carries one pad of each supply kind (IOVDD, VDD, VSS, IOVSS), and the north edge a second VDD and
 VSS pair. The four test clock pads (``clk``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``) sit side by side so
@@ -583,31 +485,17 @@ The banks form two strip pairs against the north and south core edges. Each pair
 whose pin edges face one channel of 150 um between them, so a pair is 2 x 191.3 + 150 = 532.6 um tall. An
 outer row is 2 x 784.5 + 10 = 1,579 um wide, and an inner row, with its 60 um slot, 1,629 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Macros
-     - Orientation
-     - Place
-   * - ``u_bank0``, ``u_bank1``
-     - R0, pins down
-     - against the north core edge
-   * - ``u_bank2``, ``u_bank3``
-     - MX, pins up
-     - below them, across the north channel
-   * - ``u_bank6``, ``u_bank7``
-     - R0, pins down
-     - above the south pair's channel
-   * - ``u_bank4``, ``u_bank5``
-     - MX, pins up
-     - against the south core edge
-   * - ``u_fifo``
-     - R0
-     - west end of the central band, against the backs of ``u_bank2`` and ``u_bank3``
-   * - ``u_dir``
-     - R0
-     - east end of the central band, level with the channel mouths
+========================  =============  =====================================================================
+Macros                    Orientation    Place
+========================  =============  =====================================================================
+``u_bank0``, ``u_bank1``  R0, pins down  against the north core edge
+``u_bank2``, ``u_bank3``  MX, pins up    below them, across the north channel
+``u_bank6``, ``u_bank7``  R0, pins down  above the south pair's channel
+``u_bank4``, ``u_bank5``  MX, pins up    against the south core edge
+``u_fifo``                R0             west end of the central band, against the backs of ``u_bank2`` and
+                                         ``u_bank3``
+``u_dir``                 R0             east end of the central band, level with the channel mouths
+========================  =============  =====================================================================
 
 The strips start at the west core edge and end 421 um short of the east edge at the outer rows and 371 um
 short at the inner rows, so each channel opens into an east column. The central band between the pairs is
@@ -640,24 +528,17 @@ pin edge and fences them there for legalization (``flow/bank_channels.tcl``). Ga
 one channel join it. Registers never do, because the per-bank request registers of the sorter and the
 drain drive a single channel too and must stay in the east column.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 60
-
-   * - Fence
-     - Setting
-     - Contents and size
-   * - band
-     - ``CHANNEL_BAND_DEPTH`` = 30
-     - the first 8 rows (30.2 um) in front of a bank's pins, with only its 64 read registers and their clock
-       gate, on alternate rows straight in front of their ``DOUT`` pins
-   * - strip
-     - ``CHANNEL_STRIP_DENSITY`` = 0.30
-     - the rest of the channel logic, behind the band, deep enough for the cells at 30%
-   * - mouth
-     - ``PAIR_MOUTH_DENSITY`` = 0.35
-     - stage B's pair copies, the second read stage and the MBIST pair stage, at the channel's east end
-       across the east column
+=====  ================================  =====================================================================
+Fence  Setting                           Contents and size
+=====  ================================  =====================================================================
+band   ``CHANNEL_BAND_DEPTH`` = 30       the first 8 rows (30.2 um) in front of a bank's pins, with only its
+                                         64 read registers and their clock gate, on alternate rows straight in
+                                         front of their ``DOUT`` pins
+strip  ``CHANNEL_STRIP_DENSITY`` = 0.30  the rest of the channel logic, behind the band, deep enough for the
+                                         cells at 30%
+mouth  ``PAIR_MOUTH_DENSITY`` = 0.35     stage B's pair copies, the second read stage and the MBIST pair
+                                         stage, at the channel's east end across the east column
+=====  ================================  =====================================================================
 
 A channel is 130 um between the keep-outs, so two facing strips get at most 65 um (17 rows) each. The
 crossbar's pins take most Metal2 and Metal3 tracks in the band next to the keep-out, which is why the band
@@ -689,19 +570,12 @@ horizontal tracks carry the crossbar. The pair mouths and the channel fences get
 the gcell fill at which detailed routing started to leave shorts there (about 0.7 of the tracks in the
 mouths, 0.8 on Metal2 and 0.9 on Metal3 in the channel fences):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Region
-     - Metal2
-     - Metal3
-   * - pair mouths
-     - 0.45
-     - 0.35
-   * - channel fences (band and strip)
-     - 0.3
-     - 0.12
+===============================  ======  ======
+Region                           Metal2  Metal3
+===============================  ======  ======
+pair mouths                      0.45    0.35
+channel fences (band and strip)  0.3     0.12
+===============================  ======  ======
 
 Power grid
 ----------
@@ -771,54 +645,22 @@ The flow runs OpenROAD-flow-scripts with the project's settings and hooks under 
 make targets, and each one writes its database. A stage is judged by the content of its inputs rather than
 by file dates (``flow/stamps.tcl``), so a fresh checkout reuses what its build folder holds.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 20 22 40
-
-   * - Stage
-     - Target
-     - Database
-     - Work
-   * - synthesis
-     - ``make synth``
-     - ``1_synth``
-     - Yosys with the slang front end
-   * - floorplan
-     - ``make floorplan``
-     - ``2_floorplan``
-     - pad ring, tracks, macros, rows, grid, scan flops, ABC buffers removed
-   * - placement
-     - ``make place``
-     - ``3_place``
-     - global placement, fences, hub, chains, repair
-   * - clock tree
-     - ``make cts``
-     - ``4_cts``
-     - tree and its repair steps
-   * - global route
-     - ``make route``
-     - ``5_1_grt``
-     - repair sessions and the route gate
-   * - detailed route
-     - ``make route``
-     - ``5_route``
-     - first pass, antenna rounds, fill cells
-   * - final report
-     - ``make finish``
-     - ``6_final``
-     - extraction
-   * - ECO
-     - ``make eco``
-     - ``eco/6_final``
-     - timing ECO in rounds
-   * - GDS
-     - ``make gds``
-     - ``eco/6_final.gds``
-     - seal ring and fill
-   * - sign-off
-     - ``make signoff``
-     -
-     - the whole flow, then ``signoff run`` beside the views and checks, then the hand-off
+==============  ==================  ===================  =====================================================
+Stage           Target              Database             Work
+==============  ==================  ===================  =====================================================
+synthesis       ``make synth``      ``1_synth``          Yosys with the slang front end
+floorplan       ``make floorplan``  ``2_floorplan``      pad ring, tracks, macros, rows, grid, scan flops, ABC
+                                                         buffers removed
+placement       ``make place``      ``3_place``          global placement, fences, hub, chains, repair
+clock tree      ``make cts``        ``4_cts``            tree and its repair steps
+global route    ``make route``      ``5_1_grt``          repair sessions and the route gate
+detailed route  ``make route``      ``5_route``          first pass, antenna rounds, fill cells
+final report    ``make finish``     ``6_final``          extraction
+ECO             ``make eco``        ``eco/6_final``      timing ECO in rounds
+GDS             ``make gds``        ``eco/6_final.gds``  seal ring and fill
+sign-off        ``make signoff``                         the whole flow, then ``signoff run`` beside the views
+                                                         and checks, then the hand-off
+==============  ==================  ===================  =====================================================
 
 Synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,33 +703,22 @@ through a slot or round the strips, so timing is repaired again on the global ro
 chain of sessions (``GRT_REPAIR_STEPS`` in ``flow/grt.mk``, one ``flow/grt_repair_mode.tcl`` session each).
 The flow's own repair in the global route step works in func only, and hold is left to the sessions.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - Steps
-     - Sessions
-     - Work
-   * - 1
-     - design, slow
-     - slew and capacitance to the repair target (below)
-   * - 2 to 6
-     - setup in func, mbist, capture, func and capture at the slow corner
-     - setup with ``GRT_SETUP_MARGIN``, each session routing the whole design, the last one routing the
-       clock nets for the last time
-   * - 7
-     - clock antenna
-     - diodes on the final clock routes (and on any signal net over the ratio)
-   * - 8 to 19
-     - four tables, then hold in each mode at the slow corner and then at the fast corner
-     - hold with ``GRT_HOLD_MARGIN`` under the four-mode setup guard, output hold at the pads, then the
-       electrical repair again, so that no hold cell is left driving a long wire
-   * - 20
-     - antenna
-     - diodes on the signal nets that the hold cells changed
-   * - 21 to 32
-     - four tables and eight hold sessions again
-     - hold on any endpoint that the diodes reopened
+========  ==================================  ================================================================
+Steps     Sessions                            Work
+========  ==================================  ================================================================
+1         design, slow                        slew and capacitance to the repair target (below)
+2 to 6    setup in func, mbist, capture,      setup with ``GRT_SETUP_MARGIN``, each session routing the whole
+          func and capture at the slow        design, the last one routing the clock nets for the last time
+          corner
+7         clock antenna                       diodes on the final clock routes (and on any signal net over the
+                                              ratio)
+8 to 19   four tables, then hold in each      hold with ``GRT_HOLD_MARGIN`` under the four-mode setup guard,
+          mode at the slow corner and then    output hold at the pads, then the electrical repair again, so
+          at the fast corner                  that no hold cell is left driving a long wire
+20        antenna                             diodes on the signal nets that the hold cells changed
+21 to 32  four tables and eight hold          hold on any endpoint that the diodes reopened
+          sessions again
+========  ==================================  ================================================================
 
 Slew and capacitance go first, because buffers that ``repair_design`` put on the drain's search select after
 the setup pass once cost that path 1.1 ns. From step 7 on, each session reads the route that the one before
@@ -991,42 +822,28 @@ cells on the wires they have, and no cell is resized after the round's last rout
 pin shapes, its old wires end where the old pins were, and a legalization around it shifts routed
 neighbours, so a resize after the last route would leave cut nets or wires that nothing timed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 6 26 68
-
-   * - Half
-     - Step
-     - Work
-   * - 1
-     - clock leaves (round 1 only)
-     - size up each clock tree leaf driver whose register clock pins exceed 150 ps at the typical corner on
-       the unscaled extraction, with the other cells locked while it is legalized
-   * - 1
-     - electrical repair
-     - slew and capacitance to the repair target, with hold cells and their nets left alone
-   * - 1
-     - setup
-     - func, mbist and capture at the slow corner (``ECO_SETUP_STEPS``), the cells named by the previous
-       round's 0.05 ns rule first
-   * - 1
-     - route
-     - global route of each changed net, detailed route, antenna rounds (``ECO_ANTENNA_ROUNDS``, 3), the
-       open-net check with one route again of any cut net, extraction
-   * - 2
-     - resize
-     - swap masters only, on the cells that the first half added or resized, hold cells left out
-   * - 2
-     - hold
-     - each mode at each corner alone (``ECO_HOLD_STEPS``) with the setup tables and the four-mode guard,
-       to the hold margin of that corner
-   * - 2
-     - route
-     - the same route, open-net check and extraction for each net changed since the first half's route
-   * - 2
-     - re-time
-     - each mode at both corners on the new extraction (``flow/eco_slack.tcl``), with the slew and
-       capacitance counts
+====  ===========================  ===========================================================================
+Half  Step                         Work
+====  ===========================  ===========================================================================
+1     clock leaves (round 1 only)  size up each clock tree leaf driver whose register clock pins exceed 150 ps
+                                   at the typical corner on the unscaled extraction, with the other cells
+                                   locked while it is legalized
+1     electrical repair            slew and capacitance to the repair target, with hold cells and their nets
+                                   left alone
+1     setup                        func, mbist and capture at the slow corner (``ECO_SETUP_STEPS``), the cells
+                                   named by the previous round's 0.05 ns rule first
+1     route                        global route of each changed net, detailed route, antenna rounds
+                                   (``ECO_ANTENNA_ROUNDS``, 3), the open-net check with one route again of any
+                                   cut net, extraction
+2     resize                       swap masters only, on the cells that the first half added or resized, hold
+                                   cells left out
+2     hold                         each mode at each corner alone (``ECO_HOLD_STEPS``) with the setup tables
+                                   and the four-mode guard, to the hold margin of that corner
+2     route                        the same route, open-net check and extraction for each net changed since
+                                   the first half's route
+2     re-time                      each mode at both corners on the new extraction (``flow/eco_slack.tcl``),
+                                   with the slew and capacitance counts
+====  ===========================  ===========================================================================
 
 The clock leaf step answers the clock-pin slew bar. Its clock nets are routed in the first half's route,
 and the step reports the clock power at the typical corner before and after, because idle power has only
@@ -1087,34 +904,24 @@ read sign-off's parasitics.
 
 The targets that the command does not measure have project checks under ``make checks``:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Check
-     - Bar
-   * - ``check-scan-shift``
-     - each chain of the final netlist shifts, through the turn to capture with the idle shift period, with
-       no change of ``scan_en`` beside a pulse
-   * - ``check-reset-xprop``
-     - no control output unknown after reset
-   * - ``check-idle-power``, ``check-shift-ir``
-     - the power and IR bars under "Power" below
-   * - ``check-hold-buffers``
-     - hold cells under 8% of the cell area
-   * - ``check-latency``
-     - eviction to bank write at most nine core cycles
-   * - ``check-floorplan``
-     - utilization, keep-outs, pin sides, macro orientation, routing layers, fence densities and chains
-   * - ``check-open-nets``
-     - no signal net with a pin that its wires do not reach
-   * - ``check-via-pairs``
-     - no two Via1 to Via4 cuts of different nets 0.22 um apart or closer
-   * - ``check-test-clocks``
-     - no test clock pad reaches a data pin in shift or capture
-   * - ``mbist-netlist``, ``scan-table``
-     - March C- passes on each SRAM port of the final netlist with the slow and the fast SDF, and the chain
-       table matches the chain report
+========================================  ====================================================================
+Check                                     Bar
+========================================  ====================================================================
+``check-scan-shift``                      each chain of the final netlist shifts, through the turn to capture
+                                          with the idle shift period, with no change of ``scan_en`` beside a
+                                          pulse
+``check-reset-xprop``                     no control output unknown after reset
+``check-idle-power``, ``check-shift-ir``  the power and IR bars under "Power" below
+``check-hold-buffers``                    hold cells under 8% of the cell area
+``check-latency``                         eviction to bank write at most nine core cycles
+``check-floorplan``                       utilization, keep-outs, pin sides, macro orientation, routing
+                                          layers, fence densities and chains
+``check-open-nets``                       no signal net with a pin that its wires do not reach
+``check-via-pairs``                       no two Via1 to Via4 cuts of different nets 0.22 um apart or closer
+``check-test-clocks``                     no test clock pad reaches a data pin in shift or capture
+``mbist-netlist``, ``scan-table``         March C- passes on each SRAM port of the final netlist with the slow
+                                          and the fast SDF, and the chain table matches the chain report
+========================================  ====================================================================
 
 The via pair check exists because the extraction's GDS reader merges two cuts that close into one contact,
 which LVS then reports as a short, although 0.22 um is the legal minimum. The scan shift simulation runs
