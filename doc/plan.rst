@@ -2,17 +2,17 @@ ECR fail-capture chip: design plan
 ==================================
 
 The chip is one flat level, ``ecr_chip``, which holds the pad ring and the core ``ecr_core`` on IHP SG13G2
-with ten of the kit's SRAM macros. We keep it flat because about 31,000 cells and ten macros route in a
-little over an hour, and a hardened core would only add abstracts and a separate timing pass across the
-hierarchy. What the chip does at its pins is given in the interface specification. This plan covers how it
-is built and why it has the sizes it has.
+with ten of the kit's SRAM macros. We keep it flat because about 31,000 cells and ten macros route in a little
+over an hour, and a hardened core would only add abstracts and a separate timing pass across the hierarchy.
+What the chip does at its pins is given in the interface specification. This plan covers how it is built and
+why it has the sizes it has.
 
 Data path
 ---------
 
-Records enter on ``ing_clk``, cross to the core clock through the FIFO macro and then move through the
-merge window, the descrambler, the run-length compressor and the bucket sorter, all on ``clk``. The sorted
-runs leave through the egress serializer on ``clk_div2``.
+Records enter on ``ing_clk``, cross to the core clock through the FIFO macro and then move through the merge
+window, the descrambler, the run-length compressor and the bucket sorter, all on ``clk``. The sorted runs
+leave through the egress serializer on ``clk_div2``.
 
 ==================  ============  ====================================  ======================================
 Unit                Clock         Rate                                  Storage
@@ -37,11 +37,11 @@ Ingress
 ~~~~~~~
 
 The write side pairs the beats of a record, decides at beat 0 whether the record fits, and writes the two
-beats to consecutive FIFO addresses. Its Gray pointer moves once per record, after beat 1 is written, so
-the read side cannot see half a record. Free space is counted against the read pointer synchronized into
+beats to consecutive FIFO addresses. Its Gray pointer moves once per record, after beat 1 is written, so the
+read side cannot see half a record. Free space is counted against the read pointer synchronized into
 ``ing_clk``, which is why a freed slot shows up a few cycles late. The read side reads beat 0 and beat 1 on
-two cycles of port B, assembles the 64-bit record and passes it through a two-record skid buffer to the
-merge window.
+two cycles of port B, assembles the 64-bit record and passes it through a two-record skid buffer to the merge
+window.
 
 Merge, descrambler and compressor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,19 +49,18 @@ Merge, descrambler and compressor
 The merge window compares an incoming address with all entries in one stage and either ORs the mask in or
 evicts the oldest entry. ``MERGE_ENTRIES`` is a parameter (8 to 24), and its value is the main lever on the
 cell count. The eviction register is cycle 0 of the latency budget below. The descrambler has two register
-stages and the compressor one. An end-of-pattern flush travels down the same path as a token behind the
-last eviction, so the compressor closes its open run before the token reaches the sorter.
+stages and the compressor one. An end-of-pattern flush travels down the same path as a token behind the last
+eviction, and the compressor closes its open run before the token reaches the sorter.
 
 Sorter
 ~~~~~~
 
-A run with bucket ``b`` (its row) and slot ``s`` (the bucket's fill before the write) is stored in bank
-``(b + s) mod 8`` at address ``b``. Runs to one bucket therefore land in consecutive banks, and a drain reads
-one slot a cycle from the banks in turn. The directory macro keeps each bucket's fill in bits 3:0 of its
-word, with bits 15:4 written 0. Nothing initializes the macro after power-up, a core reset or MBIST, so a
-512-bit non-empty bitmap in flip-flops, cleared by the core reset, qualifies each read. A bucket whose bit
-is clear has fill 0 whatever the macro returns. A second 512-bit bitmap marks the full buckets waiting for
-the drain.
+A run with bucket ``b`` (its row) and slot ``s`` (the bucket's fill before the write) is stored in bank ``(b +
+s) mod 8`` at address ``b``. Runs to one bucket therefore land in consecutive banks, and a drain reads one
+slot a cycle from the banks in turn. The directory macro keeps each bucket's fill in bits 3:0 of its word,
+with bits 15:4 written 0. Since nothing initializes the macro after power-up, a core reset or MBIST, a 512-bit
+non-empty bitmap in flip-flops, cleared by the core reset, qualifies each read. A bucket whose bit is clear
+has fill 0 whatever the macro returns. A second 512-bit bitmap marks the full buckets waiting for the drain.
 
 .. table:: Directory pipeline
 
@@ -80,17 +79,17 @@ the drain.
                    closing edge
    =======  =====  ===========================================================================================
 
-The directory loop is closed through these registers and not through the macro. Run n writes at the
-closing edge of its W cycle, and runs n+1, n+2 and n+3 have read the macro before or on that edge. Run n+3
-reads on the very edge of the write, which the two-port macro does not resolve. At U each run is therefore
-compared with the runs in W in the current cycle and the two cycles before, and the youngest match replaces
-the value read. Take runs to buckets 5, 9 and 5 on consecutive cycles. The third run reads bucket 5 before
-the first run's write lands, and without the three-deep comparison it would take the same slot and bank
-and overwrite the first run. With it, runs to one bucket need no stall at any spacing.
+The directory loop is closed through these registers and not through the macro. Run n writes at the closing
+edge of its W cycle, and runs n+1, n+2 and n+3 have read the macro before or on that edge. Run n+3 reads on
+the very edge of the write, which the two-port macro does not resolve. At U each run is therefore compared
+with the runs in W in the current cycle and the two cycles before, and the youngest match replaces the value
+read. Take runs to buckets 5, 9 and 5 on consecutive cycles. The third run reads bucket 5 before the first
+run's write lands, and without the three-deep comparison it would take the same slot and bank and overwrite
+the first run. With it, runs to one bucket need no stall at any spacing.
 
 A fill of eight at U sends the run to the spill queue with bit 63 set and writes neither the bank nor the
 directory. The sorter's ready (``run_ready``) is a register, decided a cycle ahead against the spill queue
-with room for all runs in flight, this one and one more, so the directory pipeline itself never stalls.
+with room for all runs in flight, this one and one more. The directory pipeline itself never stalls.
 
 Stage B and its copies at the two pair mouths (word, bucket, read address and strobes, one copy per strip
 pair) run on the bank channels' clock group, and the pair copies drive the four channels of their pair.
@@ -99,18 +98,18 @@ Drain and read loop
 ~~~~~~~~~~~~~~~~~~~
 
 The drain picks a full bucket and reads its slots in order from the banks. Commands to the banks start at
-registers in the east column, because the channels lie up to 1.5 mm from the mouths. The drain registers
-its read request per bank a cycle before stage B. A bank write has priority over a drain read to the same
-bank. The arbitration compares U's decided write with the drain's registered request, B holds the winners,
-and a losing read is asked again in the next cycle. The drain moves to the next slot only after a grant,
-and it clears the bucket's bits only after the grant of its last slot, so no later run to that bucket can
-reach a bank before the reads ahead of it. Each bank takes one access a cycle, so runs that hit one bank
-back to back need no stall.
+registers in the east column, because the channels lie up to 1.5 mm from the mouths. The drain registers its
+read request per bank a cycle before stage B. A bank write has priority over a drain read to the same bank.
+The arbitration compares U's decided write with the drain's registered request, B holds the winners, and a
+losing read is asked again in the next cycle. The drain moves to the next slot only after a grant, and it
+clears the bucket's bits only after the grant of its last slot, so no later run to that bucket can reach a
+bank before the reads ahead of it. Runs that hit one bank back to back need no stall, because each bank takes
+one access a cycle.
 
-Each bank has a read register along its output pins, and the read word is registered once more at the
-pair's mouth, in one 64-bit register per bank. Reads are issued only into a free read register, which the
-grant reserves until the output takes the word from the mouth register. The read loop is six cycles with
-no added credit:
+Each bank has a read register along its output pins, and the read word is registered once more at the pair's
+mouth, in one 64-bit register per bank. Reads are issued only into a free read register, which the grant
+reserves until the output takes the word from the mouth register. The read loop is six cycles with no added
+credit:
 
 =====  ====================================================
 Cycle  Step
@@ -124,14 +123,14 @@ g+5    the output takes the word
 g+6    next grant to that bank
 =====  ====================================================
 
-The link takes a word every eight core cycles, and a bank's next word is needed at the earliest eight
-cycles after its last one was taken. The loop and the reads lost to writes on that bank must therefore fit
-in seven cycles. One lost read fits, and a second would cost one idle beat, not a run. When the last slot
-is read, the bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The
-output arbitration puts a waiting spilled run ahead of the next drained run at each word boundary.
+The link takes a word every eight core cycles, and a bank's next word is needed at the earliest eight cycles
+after its last one was taken. The loop and the reads lost to writes on that bank must therefore fit in seven
+cycles. One lost read fits, and a second would cost one idle beat, not a run. When the last slot is read, the
+bucket's full and non-empty bits clear. The end-of-pattern sweep uses the same read path. The output
+arbitration puts a waiting spilled run ahead of the next drained run at each word boundary.
 
-The bitmap search, which finds the next full bucket, runs with both bitmaps. It takes the drain's pointer
-from registers at its input, and the drain reads a registered pipeline-empty flag, so neither crosses the
+The bitmap search, which finds the next full bucket, runs with both bitmaps. It takes the drain's pointer from
+registers at its input, and the drain reads a registered pipeline-empty flag. Neither signal has to cross the
 core in one cycle.
 
 Egress
@@ -139,16 +138,16 @@ Egress
 
 Words cross from ``clk`` to ``clk_div2`` through a small synchronous buffer, since the two clocks come from
 one source. The serializer sends the four beats from boundary registers on ``clk_div2``, and ``irq`` is
-launched from a ``clk_div2`` register too. ``eg_clk`` is ``clk_div2`` with true polarity, taken from the
-leaf net that clocks the ``eg_data`` registers nearest its pad and driven to the pad without a register, so
-the host sees data that changed on one rising edge and samples it on the next. The divider register has
-the asynchronous reset of ``rst_n``, so ``clk_div2`` and everything behind it are known from reset on.
+launched from a ``clk_div2`` register too. ``eg_clk`` is ``clk_div2`` with true polarity, taken from the leaf
+net that clocks the ``eg_data`` registers nearest its pad and driven to the pad without a register, so the
+host sees data that changed on one rising edge and samples it on the next. The divider register takes the
+asynchronous reset of ``rst_n``, which makes ``clk_div2`` and everything behind it known from reset on.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-From the eviction that closes a run to its bank write the budget is nine core cycles without bank
-conflicts, because the host's flush timeout assumes it. All nine are used.
+From the eviction that closes a run to its bank write the budget is nine core cycles without bank conflicts,
+because the host's flush timeout assumes it. All nine are used.
 
 ======  ===============================================================================
 Cycle   Stage
@@ -160,11 +159,11 @@ Cycle   Stage
 8       the channel's access registers, the bank written at the closing edge of cycle 8
 ======  ===============================================================================
 
-The compressor passes each run's age (cycles since the eviction that closed it) to the sorter as
-``run_age``, which only assertions read. For each bank write the sorter asserts that the age plus the
-cycles spent in the sorter, up to the edge that writes the bank, is at most nine, unless the run waited with
-``run_ready`` low. The first bank write after reset prints ``FIGURE eviction_to_write_cycles`` with its
-count, which ``make check-latency`` reads.
+The compressor passes each run's age (cycles since the eviction that closed it) to the sorter as ``run_age``,
+which only assertions read. For each bank write the sorter asserts that the age plus the cycles spent in the
+sorter, up to the edge that writes the bank, is at most nine, unless the run waited with ``run_ready`` low.
+The first bank write after reset prints ``FIGURE eviction_to_write_cycles`` with its count, which ``make
+check-latency`` reads.
 
 Clocks and modes
 ----------------
@@ -187,21 +186,21 @@ SDC clock                       Modes        Period (ns)  Source
 ``scan_clk0`` to ``scan_clk3``  capture      8.696        the same ports, all rising at 0
 ==============================  ===========  ===========  ====================================================
 
-All clocks have 250 ps of setup and 50 ps of hold uncertainty in all modes, with 5% OCV derates on cells
-and nets. ``ing_clk`` and ``spi_sclk`` are asynchronous to ``clk``, and each path between them is bounded by
-8.0 ns (17.392 ns from ``ing_clk`` in MBIST, where nothing reads what the ingress registers take) with hold
-left to the synchronizers. ``clk_div2`` is synchronous to ``clk``. The generated clock is created on the
-divider's root mux rather than on the divider register, because the tree builder fails on a clock created
-on a register output.
+All clocks have 250 ps of setup and 50 ps of hold uncertainty in all modes, with 5% OCV derates on cells and
+nets. ``ing_clk`` and ``spi_sclk`` are asynchronous to ``clk``, and each path between them is bounded by 8.0
+ns (17.392 ns from ``ing_clk`` in MBIST, where nothing reads what the ingress registers take) with hold left
+to the synchronizers. ``clk_div2`` is synchronous to ``clk``. The generated clock is created on the divider's
+root mux rather than on the divider register, because the tree builder fails on a clock created on a register
+output.
 
 Test groups and root muxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core's flip-flops fall into four test groups, each with its own test clock pin. The clock hub
+The core's flip-flops fall into four test groups, each clocked from one test clock pin. The clock hub
 ``ecr_clock_hub`` holds one root mux for each clock of a group (the wrapper ``ecr_clock_mux`` around
-``sg13g2_mux2_2``). Its select is the decoded scan mode, which is static during a test, so shift and
-capture use the same pins. The constraints disable the arc of each mux's unselected input, since the timer
-would otherwise pass a clock through both.
+``sg13g2_mux2_2``). Its select is the decoded scan mode, which is static during a test, and shift and capture
+use the same pins. The constraints disable the arc of each mux's unselected input, since the timer would
+otherwise pass a clock through both.
 
 .. list-table::
    :header-rows: 1
@@ -235,77 +234,76 @@ would otherwise pass a clock through both.
      - ``spi_mosi``
      - ``u_mux_g3`` (``clk``), ``u_mux_div2`` (divider register ``div2_q``, ``clk_g3`` in scan)
 
-The flip-flops are counted on the synthesized netlist, each traced through buffers and clock gates to its
-root mux as the scan stitching does, with the divider register left out. The mean is 1,764, and the counts
-must stay within 15% of it (group 3 is furthest, at 12.1% below). A placed netlist can hold one flop fewer
-in group 0 than synthesis counts.
+The flip-flops are counted on the synthesized netlist, each traced through buffers and clock gates to its root
+mux as the scan stitching does, with the divider register left out. The mean is 1,764, and the counts must
+stay within 15% of it (group 3 is furthest, at 12.1% below). A placed netlist can hold one flop fewer in group
+0 than synthesis counts.
 
-The split follows the data paths as far as the counts allow. A path between two groups carries more in
-capture than a path inside one group (see "Test timing" below), so units that exchange data in one cycle
-share a group. The FIFO read side sits with the merge window because its read data feeds the window in the
-same cycle. The write side sits in group 1, and its pointer reaches group 0 only through the read side's
-synchronizers. ``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the
-group 1 test clock in scan and the core clock in MBIST, where the FIFO's port A must run on the core clock.
-The search sits with the bitmaps in group 1, and the drain stays in group 3, so the search's inputs and
-result cross the boundary. Its two gate enables come from drain registers for that reason.
+The split follows the data paths as far as the counts allow. A path between two groups carries more in capture
+than a path inside one group (see "Test timing" below), so units that exchange data in one cycle share a
+group. The FIFO read side sits with the merge window because its read data feeds the window in the same cycle.
+The write side sits in group 1, and its pointer reaches group 0 only through the read side's synchronizers.
+``u_mux_ing`` takes ``clk_g1`` as its second input, so the ingress write side gets the group 1 test clock in
+scan and the core clock in MBIST, where the FIFO's port A must run on the core clock. The search sits with the
+bitmaps in group 1 and the drain stays in group 3. The search's inputs and result therefore cross the
+boundary, and its two gate enables come from drain registers.
 
 The divider register ``div2_q`` is clocked from the ``clk_g3`` tree and is the one register left out of the
-scan chains. It is clocked early on purpose, by what the divider, its buffer, the mux and the small tree
-below the mux add (about 1.2 ns at the slow corner), so that the egress registers land near the ``clk``
-registers that feed them. The tree stage looks for a tap on the group 3 tree within 400 um that does so.
-Such a register cannot sit near its group's mean, and sign-off's bar for a register that a pad reaches
-is 0.6 ns from its test clock's mean in shift. In scan mode the divider is therefore held in reset, and
-the scan stitching ties its scan enable low, so no pad path ends at it. Its output then reaches only the
-unselected input of ``u_mux_div2``, and the divider and the functional leg of the mux are left to the
-functional netlist simulation. The divider sits with ``u_mux_div2`` and a buffer that drives only the mux
-among the egress registers.
+scan chains. It is clocked early on purpose, by what the divider, its buffer, the mux and the small tree below
+the mux add (about 1.2 ns at the slow corner), so that the egress registers land near the ``clk`` registers
+that feed them. The tree stage looks for a tap on the group 3 tree within 400 um that does so. Such a register
+cannot sit near its group's mean, and sign-off's bar for a register that a pad reaches is 0.6 ns from its test
+clock's mean in shift. In scan mode the divider is therefore held in reset, and the scan stitching ties its
+scan enable low. No pad path ends at it. Its output then reaches only the unselected input of ``u_mux_div2``,
+and the divider and the functional leg of the mux are left to the functional netlist simulation. The divider
+sits with ``u_mux_div2`` and a buffer that drives only the mux among the egress registers.
 
 In scan the mux's second input takes ``clk_g3``, tapped at the point that lands the egress registers on the
 group 3 mean through the mux and its tree alone, so the egress registers stay one branch of group 3 rather
 than a second root on the ``spi_mosi`` pad. The ingress mux at the west edge takes its scan and MBIST input
-from the group 1 tree in the same way, and the SPI mux sits at the hub with its scan input on the
-``spi_sclk`` trunk. Taps leave through a buffer beside the tapped net's driver. A bare tap wire of about
-1 mm on the group 1 mux output once slowed that mux by 0.8 ns.
+from the group 1 tree in the same way, and the SPI mux sits at the hub with its scan input on the ``spi_sclk``
+trunk. Taps leave through a buffer beside the tapped net's driver. A bare tap wire of about 1 mm on the group
+1 mux output once slowed that mux by 0.8 ns.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Idle power decides the gating. The ingress is quiet for long stretches between patterns, so gates sit near
-the root where they stop the most registers. Each unit drives its datapath registers through
-``ecr_clock_gate`` (``sg13g2_slgcp_1``), with its enable registered one cycle ahead from the unit's valid
-bits and its test enable on ``scan_en``. The gated registers are the merge window, the descrambler and
-compressor, the directory pipeline, each bank's write and read registers, the drain and spill queue, and
-the egress. Valid-driven gates also cover the pointers, counters, state machines, the ingress capture
-registers (enabled by ``ing_valid``) and the MBIST controller (enabled in MBIST mode only). The pipeline's
-valid bits, the FIFO pointer synchronizers and other synchronizers, the egress boundary registers and the
-SPI stay on the free group clock. The SPI's clock is stopped between transfers anyway.
+Idle power decides the gating. Because the ingress is quiet for long stretches between patterns, gates sit
+near the root where they stop the most registers. Each unit drives its datapath registers through
+``ecr_clock_gate`` (``sg13g2_slgcp_1``), with its enable registered one cycle ahead from the unit's valid bits
+and its test enable on ``scan_en``. The gated registers are the merge window, the descrambler and compressor,
+the directory pipeline, each bank's write and read registers, the drain and spill queue, and the egress.
+Valid-driven gates also cover the pointers, counters, state machines, the ingress capture registers (enabled
+by ``ing_valid``) and the MBIST controller (enabled in MBIST mode only). The pipeline's valid bits, the FIFO
+pointer synchronizers and other synchronizers, the egress boundary registers and the SPI stay on the free
+group clock. The SPI's clock is stopped between transfers anyway.
 
 Each strip pair has one pair gate on ``clk_g2`` at the clock hub. It drives the pair's SRAM clock pins and
-both sides of its four channels, access and read. Its enable is a register on ``clk_g2`` that loads from
-stage C's and U's valid bits, the drain's busy-soon flag and the pair's stage B strobes. A run in C in
-cycle 5 therefore opens the gate for the edges that end cycles 6, 7 and 8: the one that loads the channel
-gates' enables, the one that loads the access registers and the bank write. A read strobe in stage B
-keeps the enable up for one more cycle, which covers the edge that raises the read enable and the one that
-loads the read register. The enable resets to open and stays open in MBIST mode (``test_mode`` = 10), so
-the banks' hold synchronizers see each edge around ``BIST_EN``. The testbench asserts in all runs that no
-access, bank request, channel gate enable or arriving read word falls in a cycle with its pair gate
-closed. An idle pair's clock wire down the strip then stays still.
+both sides of its four channels, access and read. Its enable is a register on ``clk_g2`` that loads from stage
+C's and U's valid bits, the drain's busy-soon flag and the pair's stage B strobes. A run in C in cycle 5
+therefore opens the gate for the edges that end cycles 6, 7 and 8: the one that loads the channel gates'
+enables, the one that loads the access registers and the bank write. A read strobe in stage B keeps the enable
+up for one more cycle, which covers the edge that raises the read enable and the one that loads the read
+register. The enable resets to open and stays open in MBIST mode (``test_mode`` = 10), so the banks' hold
+synchronizers see each edge around ``BIST_EN``. The testbench asserts in all runs that no access, bank
+request, channel gate enable or arriving read word falls in a cycle with its pair gate closed. An idle pair's
+clock wire down the strip then stays still.
 
-The pin monitor build of the testbench counts the output pulses of each gate cell. No gate may pulse
-while the chip idles, and after the march only the MBIST controller's gate and the two pair gates may
-pulse, because MBIST mode holds them open. For a single run that the sweep reads back, each channel's
-access registers take one edge for the run in U, which may write any bank, and one for each read of
-their own bank, and its read register one for each read.
+The pin monitor build of the testbench counts the output pulses of each gate cell. No gate may pulse while the
+chip idles, and after the march only the MBIST controller's gate and the two pair gates may pulse, because
+MBIST mode holds them open. For a single run that the sweep reads back, each channel's access registers take
+one edge for the run in U, which may write any bank, and one for each read of their bank, and its read
+register one for each read.
 
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through two-flop synchronizers (``ecr_reset_sync``) in
-the ``clk`` and ``ing_clk`` domains. The ``clk_div2`` domain is released from the core's synchronizer. The
-SPI domain cannot wait for ``spi_sclk`` edges, because a host toggles ``spi_sclk`` only during a transfer
-and the first transfer must be whole. Its release is taken from the ``clk`` synchronizer, and its bit
-counter is held in reset while ``spi_cs_n`` is high. In scan mode the synchronizers are bypassed and
-``rst_n`` drives all resets directly.
+``rst_n`` is asserted asynchronously and released through two-flop synchronizers (``ecr_reset_sync``) in the
+``clk`` and ``ing_clk`` domains. The ``clk_div2`` domain is released from the core's synchronizer. The SPI
+domain cannot wait for ``spi_sclk`` edges, because a host toggles ``spi_sclk`` only during a transfer and the
+first transfer must be whole. Its release is taken from the ``clk`` synchronizer, and its bit counter is held
+in reset while ``spi_cs_n`` is high. In scan mode the synchronizers are bypassed and ``rst_n`` drives all
+resets directly.
 
 ==============  =======================================================================================
 Reset net       Logic
@@ -316,27 +314,25 @@ Reset net       Logic
 ``rst_spi_n``   SPI and registers
 ==============  =======================================================================================
 
-Only registers whose value the interface gives after a reset take the reset: valid bits, pointers,
-counters, state machines, configuration and status. Data words (merge window entries, pipeline words, bank
-access and read data, spill queue storage, the serializer word) take none, because a reset valid bit
-always says whether they hold anything. The core reset leaves its synchronizer at the clock hub as a
-buffered tree of ``sg13g2_buf_8``, which the constraints time for recovery and removal like any other path
-from ``clk``.
+Only registers whose value the interface gives after a reset take the reset: valid bits, pointers, counters,
+state machines, configuration and status. Data words (merge window entries, pipeline words, bank access and
+read data, spill queue storage, the serializer word) take none, because a reset valid bit always says whether
+they hold anything. The core reset leaves its synchronizer at the clock hub as a buffered tree of
+``sg13g2_buf_8``, which the constraints time for recovery and removal like any other path from ``clk``.
 
 The ``CTRL`` register adds its core and ingress bits to ``rst_core_n`` and ``rst_ing_n``. Either reset also
-resets both FIFO pointers through a synchronized request and acknowledge in the ingress unit, and neither
-side of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would
-leave the read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
+resets both FIFO pointers through a synchronized request and acknowledge in the ingress unit, and neither side
+of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would leave the
+read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
 
 The constraints bound the path from the ``rst_n`` pin to each asynchronous reset pin by 8.0 ns, within one
-core period, so that the assertion reaches all registers within a cycle. The assertion also reaches data
-pins through the reset-to-output arcs of the registers it clears. Those registers are in reset at the time,
-so such a path is bounded by two core periods (17.392 ns), well inside the 100 ns that the interface
-requires of a reset pulse.
+core period, so that the assertion reaches all registers within a cycle. The assertion also reaches data pins
+through the reset-to-output arcs of the registers it clears. Those registers are in reset at the time, so such
+a path is bounded by two core periods (17.392 ns), well inside the 100 ns that the interface requires of a
+reset pulse.
 
-The assertions in the RTL run only while their module's reset is released and after the reset's first
-falling edge, which a flag in simulation records, because nothing defines the state before the first
-reset.
+The assertions in the RTL run only while their module's reset is released and after the reset's first falling
+edge, which a flag in simulation records, because nothing defines the state before the first reset.
 
 Memories
 --------
@@ -353,82 +349,80 @@ Instance                    Macro                                Size (um)      
 ``u_bank0`` to ``u_bank7``  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.5 x 191.3  bucket store on ``clk``
 ==========================  ===================================  =============  ==============================
 
-Each macro sits behind a wrapper in ``ecr_core`` that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks
-to all ones. Each port's ``CLK`` and ``BIST_CLK`` come from one net, because the Liberty times ``DOUT`` from
+Each macro sits behind a wrapper in ``ecr_core`` that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks to
+all ones. Each port's ``CLK`` and ``BIST_CLK`` come from one net, because the Liberty times ``DOUT`` from
 ``CLK`` only. The datasheet forbids an access in the cycle on either side of a ``BIST_EN`` change, so the
-wrapper holds the functional ``MEN`` low for two cycles around it, with the hold request synchronized into
-the port's clock (one hold synchronizer per bank, kept through synthesis). Read data appears after the
-edge that samples the address. Each SRAM output is captured in a register placed along the macro's output
-pins, with at most one 2:1 mux in front of it (see "SRAM read paths" below for the reason).
+wrapper holds the functional ``MEN`` low for two cycles around it, with the hold request synchronized into the
+port's clock (one hold synchronizer per bank, kept through synthesis). Read data appears after the edge that
+samples the address. Each SRAM output is captured in a register placed along the macro's output pins, with at
+most one 2:1 mux in front of it (see "SRAM read paths" below for the reason).
 
 MBIST
 ~~~~~
 
 The MBIST controller ``ecr_mbist`` sits near the centre and runs March C- on each macro, one port after
-another. Each memory has its own BIST stage beside its pins, which registers the controller's enable,
-access and data for its macro, so the long wires from the controller get a whole cycle. A bank's output
-drives only its read register in the channel, which also captures the BIST reads, and a compare beside it
-reads that register a cycle later into a sticky fail bit of the port. A compare on the raw macro output
-would not fit in the 1.3 ns that the access leaves. The FIFO and the directory capture their outputs in
-their wrappers and compare them there.
+another. Each memory has a BIST stage beside its pins, which registers the controller's enable, access and
+data for its macro. The long wires from the controller thus get a whole cycle. A bank's output drives only its
+read register in the channel, which also captures the BIST reads, and a compare beside it reads that register
+a cycle later into a sticky fail bit of the port. A compare on the raw macro output would not fit in the 1.3
+ns that the access leaves. The FIFO and the directory capture their outputs in their wrappers and compare them
+there.
 
-The controller's outputs leave registers, and each strip pair's four banks take them through one more
-register stage at the pair's mouth (``u_mbist_north``, ``u_mbist_south``), whose fail bits return through a
-register there as well. That stage's clock gate opens only while ``bist_hold`` is up, so it is still in
-functional mode. The FIFO and the directory, close to the controller, take its registers directly and see
-each access a cycle before the banks. The controller counts the added cycles before it lowers ``BIST_EN``.
+The controller's outputs leave registers, and each strip pair's four banks take them through one more register
+stage at the pair's mouth (``u_mbist_north``, ``u_mbist_south``), whose fail bits return through a register
+there as well. That stage's clock gate opens with ``bist_hold`` and closes one edge after it falls, which
+stops the stage in functional mode. The FIFO and the directory, close to the controller, take its registers
+directly and see each access a cycle before the banks. The controller counts the added cycles before it lowers
+``BIST_EN``.
 
 Test
 ----
 
 Scan flops are swapped in after the floorplan and stitched by location after global placement
 (``flow/scan_stitch.tcl``). There are eight chains, two for each group, and a chain never leaves its group.
-Chain i runs from ``ing_data[i]`` to ``eg_data[i]`` in group i/2. Where a chain crosses between clock
-branches of one group a lockup latch (``sg13g2_dllrq_1``) is placed beside the register that feeds it,
-because it takes that register's clock, and no chain ends on the first stage of a synchronizer.
+Chain i runs from ``ing_data[i]`` to ``eg_data[i]`` in group i/2. Where a chain crosses between clock branches
+of one group a lockup latch (``sg13g2_dllrq_1``) is placed beside the register that feeds it, because it takes
+that register's clock, and no chain ends on the first stage of a synchronizer.
 
-A chain is ordered region by region, so that no scan link crosses a strip. The south channel, the central
-band and the north channel each continue into their own stretch of the east column, and a group's chain
-visits them in turn from south to north, in 60 um columns within each. A region is run out west along its
-lower half and back east along its upper half, so regions join only in the east column, and the turn at a
-region's west end stays inside that region.
+A chain is ordered region by region, so that no scan link crosses a strip. The south channel, the central band
+and the north channel each continue into a stretch of the east column, and a group's chain visits them in turn
+from south to north, in 60 um columns within each. A region is run out west along its lower half and back east
+along its upper half. Regions then join only in the east column, and the turn at a region's west end stays
+inside that region.
 
 Test timing
 ~~~~~~~~~~~
 
 In shift the tester staggers the four test clocks by a quarter of the 20 ns period to spread the shift
-current. In capture it pulses them together at 115 MHz, so any difference between the four pins is hold
-skew between groups. The four pads are therefore adjacent, and each drives a trunk of its own to its mux at
-the hub, with the same number of buffers on each. The SPI logic takes ``spi_sclk``, ``spi_cs_n`` and
-``spi_mosi`` through a separate buffer at the pad, so no data load hangs on a trunk. In scan mode neither
-``spi_cs_n`` nor ``spi_mosi`` reaches a data input. The SPI's frame reset takes the chip reset alone and a
-constant 0 replaces ``spi_mosi`` at the shifter, the command and the write data, so by case analysis no
-path runs from a test clock pad to a data pin in shift or capture (``make check-test-clocks`` on the
-synthesized netlist).
+current. In capture it pulses them together at 115 MHz, and any difference between the four pins is hold skew
+between groups. The four pads are therefore adjacent, and each drives a trunk of its own to its mux at the
+hub, with the same number of buffers on each. The SPI logic takes ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``
+through a separate buffer at the pad, which keeps data loads off the trunks. In scan mode neither ``spi_cs_n``
+nor ``spi_mosi`` reaches a data input. The SPI's frame reset takes the chip reset alone and a constant 0
+replaces ``spi_mosi`` at the shifter, the command and the write data. By case analysis no path runs from a
+test clock pad to a data pin in shift or capture (``make check-test-clocks`` on the synthesized netlist).
 
-The tester's own skew between the test clock pins is at most 200 ps in capture. The capture constraints add
-it to the uncertainty of each path between two groups (0.45 ns for setup and 0.25 ns for hold), while a
-path inside one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the
-same pin. After the trunks the four groups share no clock path, so the 5% derates also act on the whole
-insertion delay at both ends of a path between groups. At the 5.5 ns of insertion that the tree reaches at
-the slow corner this is about 0.55 ns, and a path between two groups needs about 0.75 ns more slack in
-capture than the same path inside one group. Capture also times at 8.696 ns the paths that are
-asynchronous or slower in func, such as the ingress pointers, the SPI registers and the ``clk_div2`` logic.
-A group boundary is therefore judged by each path's own capture slack on global route at sign-off's RC,
-which must reach the global route setup margin (0.45 ns), and not by its func slack. ``make group-paths``
-lists the paths between groups by start and end unit with their capture setup and hold slack at both
-corners.
+The tester's skew between the test clock pins is at most 200 ps in capture. The capture constraints add it to
+the uncertainty of each path between two groups (0.45 ns for setup and 0.25 ns for hold), while a path inside
+one group keeps the plain 0.25 and 0.05 ns, because its launch and capture edges come from the same pin. After
+the trunks the four groups share no clock path, and the 5% derates also act on the whole insertion delay at
+both ends of a path between groups. At the 5.5 ns of insertion that the tree reaches at the slow corner this
+is about 0.55 ns, and a path between two groups needs about 0.75 ns more slack in capture than the same path
+inside one group. Capture also times at 8.696 ns the paths that are asynchronous or slower in func, such as
+the ingress pointers, the SPI registers and the ``clk_div2`` logic. A group boundary is therefore judged by
+the capture slack of each path on global route at sign-off's RC, which must reach the global route setup
+margin (0.45 ns), and not by its func slack. ``make group-paths`` lists the paths between groups by start and
+end unit with their capture setup and hold slack at both corners.
 
-The tester drives each input 6 to 7 ns after the rising edge of the test clock of the group that takes it,
-in shift and in capture alike. That is past the insertion delay of each group's tree, so no input needs
-hold cells, which would also slow its functional path. ``scan_en`` changes only in a tester cycle with no
-shift pulse, 2 to 3 ns after the start of that cycle, before the first capture pulse and after the last
-one. It then has a whole shift period to reach its 7,000 or so scan enable pins before the next group 0
-edge, and its hold is against the last pulse before the quiet cycle. In shift the tester strobes each
-output 2 ns before the next rising edge of its group's clock. It strobes no output in the capture cycle.
-After the capture pulse it returns to shift and reads what the capture left in the chains, so the capture
-mode times no output path, and ``eg_clk``, which only forwards ``scan_clk3`` in scan mode, is not strobed
-at all.
+The tester drives each input 6 to 7 ns after the rising edge of the test clock of the group that takes it, in
+shift and in capture alike. That is past the insertion delay of each group's tree. No input then needs hold
+cells, which would also slow its functional path. ``scan_en`` changes only in a tester cycle with no shift
+pulse, 2 to 3 ns after the start of that cycle, before the first capture pulse and after the last one. It then
+has a whole shift period to reach its 7,000 or so scan enable pins before the next group 0 edge, and its hold
+is against the last pulse before the quiet cycle. In shift the tester strobes each output 2 ns before the next
+rising edge of its group's clock. It strobes no output in the capture cycle. After the capture pulse it
+returns to shift and reads what the capture left in the chains. The capture mode therefore times no output
+path, and ``eg_clk``, which only forwards ``scan_clk3`` in scan mode, is not strobed at all.
 
 ``scan_en`` is left free in shift with its input delay, so the shift-to-capture turn is timed, and the scan
 shift simulation flags any change of ``scan_en`` within 5 ns after a pulse or 17 ns before one. Between two
@@ -456,33 +450,33 @@ south  4, west half  14    east half: ``rst_n``, ``test_mode[1:0]``, ``scan_en``
 north  6             6     none
 =====  ============  ====  ===================================================================================
 
-An edge carries one pad of each supply kind (IOVDD, VDD, VSS, IOVSS), and the north edge a second VDD and
-VSS pair. The four test clock pads (``clk``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``) sit side by side so
-that their trunks to the hub can be matched. The west edge is the longest row. With 80 um pads, 180 um
-corners and 140 um from a corner to the die edge (the 70 um bond pad and 70 um to the seal ring), it needs
-38 x 80 + 2 x 180 + 2 x 140 = 3,680 um. The die is 3,760 um square (``DIE_AREA``), the specification's
-outline of 14.14 mm2, so the west row gets 80 um of I/O filler and its pads sit at an 82 um pitch.
+An edge carries one pad of each supply kind (IOVDD, VDD, VSS, IOVSS), and the north edge a second VDD and VSS
+pair. The four test clock pads (``clk``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``) sit side by side so that
+their trunks to the hub can be matched. The west edge is the longest row. With 80 um pads, 180 um corners and
+140 um from a corner to the die edge (the 70 um bond pad and 70 um to the seal ring), it needs 38 x 80 + 2 x
+180 + 2 x 140 = 3,680 um. The die is 3,760 um square (``DIE_AREA``), the specification's outline of 14.14 mm2,
+and the west row gets 80 um of I/O filler and its pads sit at an 82 um pitch.
 
 Core box
 ~~~~~~~~
 
-The core box is set by 53% utilization of cells and macros. The macros cover 1.386 mm2 (eight banks at
-0.150 mm2, the FIFO at 0.096 mm2 and the directory at 0.088 mm2). The cells with scan were planned at
-0.62 mm2 after synthesis and 0.72 mm2 after the clock tree and repair. With the larger figure the core
-needs (1.386 + 0.72) / 0.53 = 3.97 mm2, about 2.0 mm square. ``CORE_AREA`` is 2,000.16 x 1,999.62 um at
-(880.32, 880.74), snapped to the rows (4.00 mm2, inside the specification's 4,000,000 um2). The pad ring's
-inner edge lies 320 um from the die edge, which leaves (3,760 - 640 - 2,000) / 2 = 560 um on each side
-between the pads and the core for I/O and supply routing. Repair buffers on pad nets land in that gap,
-where there are no rows, so the legalizer may move a cell up to 700 um (``DETAIL_PLACEMENT_ARGS``).
+The core box is set by 53% utilization of cells and macros. The macros cover 1.386 mm2 (eight banks at 0.150
+mm2, the FIFO at 0.096 mm2 and the directory at 0.088 mm2). The cells with scan were planned at 0.62 mm2 after
+synthesis and 0.72 mm2 after the clock tree and repair. With the larger figure the core needs (1.386 + 0.72) /
+0.53 = 3.97 mm2, about 2.0 mm square. ``CORE_AREA`` is 2,000.16 x 1,999.62 um at (880.32, 880.74), snapped to
+the rows (4.00 mm2, inside the specification's 4,000,000 um2). The pad ring's inner edge lies 320 um from the
+die edge, which leaves (3,760 - 640 - 2,000) / 2 = 560 um on each side between the pads and the core for I/O
+and supply routing. Repair buffers on pad nets land in that gap, where there are no rows. The legalizer may
+therefore move a cell up to 700 um (``DETAIL_PLACEMENT_ARGS``).
 
-``make check-floorplan`` holds the utilization within 4 points of 53%, since the tree and repair add about
-2.5 points to a placed design.
+``make check-floorplan`` holds the utilization within 4 points of 53%, since the tree and repair add about 2.5
+points to a placed design.
 
 Bank strips
 ~~~~~~~~~~~
 
 The banks form two strip pairs against the north and south core edges. Each pair is two rows of two banks
-whose pin edges face one channel of 150 um between them, so a pair is 2 x 191.3 + 150 = 532.6 um tall. An
+whose pin edges face one channel of 150 um between them. A pair is then 2 x 191.3 + 150 = 532.6 um tall. An
 outer row is 2 x 784.5 + 10 = 1,579 um wide, and an inner row, with its 60 um slot, 1,629 um.
 
 ========================  =============  =====================================================================
@@ -498,34 +492,33 @@ Macros                    Orientation    Place
 ========================  =============  =====================================================================
 
 The strips start at the west core edge and end 421 um short of the east edge at the outer rows and 371 um
-short at the inner rows, so each channel opens into an east column. The central band between the pairs is
+short at the inner rows, and each channel opens into an east column. The central band between the pairs is
 about 2,000 - 2 x 532.6 = 935 um tall and holds the logic in data-flow order from west to east: the FIFO
-macro, the merge window, the descrambler and compressor, then the directory macro and its pipeline near
-the channel mouths. The merge comparators sit here beside the strips, because Metal1 to Metal4 are blocked
-over the macros. The east column holds bank stage B and the drain's read request registers, the drain, the
-spill queue, the divider and the egress, facing the egress pads. The SPI and test logic sit at its south
-end, next to the south pads, and the clock hub with the core reset synchronizer sits at the centre of the
-core.
+macro, the merge window, the descrambler and compressor, then the directory macro and its pipeline near the
+channel mouths. The merge comparators sit here beside the strips, because Metal1 to Metal4 are blocked over
+the macros. The east column holds bank stage B and the drain's read request registers, the drain, the spill
+queue, the divider and the egress, facing the egress pads. The SPI and test logic sit at its south end, next
+to the south pads, and the clock hub with the core reset synchronizer sits at the centre of the core.
 
-The two inner rows (``u_bank2`` and ``u_bank3``, ``u_bank6`` and ``u_bank7``) leave a 60 um slot between
-their banks, the only way between the central band and a channel other than the east mouths. The clock,
-reset, scan-enable and MBIST nets of a channel cross there. The outer rows keep a 10 um gap, since nothing
-lies beyond the core edge.
+The two inner rows (``u_bank2`` and ``u_bank3``, ``u_bank6`` and ``u_bank7``) leave a 60 um slot between their
+banks, the only way between the central band and a channel other than the east mouths. The clock, reset,
+scan-enable and MBIST nets of a channel cross there. The outer rows keep a 10 um gap, since nothing lies
+beyond the core edge.
 
 No macro is rotated. The macros have their signal pins on the bottom edge and their supply pins on Metal4
-running north and south, so R0 and MX keep those pins under the horizontal Metal5 straps. A macro turned
-by 90 degrees would put its supply pins parallel to the straps, and they would never connect. Each macro
-gets a hard 10 um keep-out, the rows are cut with the same halo, and the bank channels get soft blockages,
-which keep global placement out but let repair buffers and legalization in.
+running north and south. R0 and MX keep those pins under the horizontal Metal5 straps. A macro turned by 90
+degrees would put its supply pins parallel to the straps, and they would never connect. Each macro gets a hard
+10 um keep-out, the rows are cut with the same halo, and the bank channels get soft blockages, which keep
+global placement out but let repair buffers and legalization in.
 
 Channel and mouth fences
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank's read path has about 1.3 ns after the access, so its channel logic (access and read registers,
+With about 1.3 ns left on a bank's read path after the access, its channel logic (access and read registers,
 BIST stage and compare) must sit within reach of the macro pins. Global placement cannot be held there by
-regions set before it, so after global placement the flow moves the channel cells into a strip along the
-pin edge and fences them there for legalization (``flow/bank_channels.tcl``). Gates whose output drives only
-one channel join it. Registers never do, because the per-bank request registers of the sorter and the
+regions set before it. After global placement the flow therefore moves the channel cells into a strip along
+the pin edge and fences them there for legalization (``flow/bank_channels.tcl``). Gates whose output drives
+only one channel join it. Registers never do, because the per-bank request registers of the sorter and the
 drain drive a single channel too and must stay in the east column.
 
 =====  ================================  =====================================================================
@@ -540,35 +533,34 @@ mouth  ``PAIR_MOUTH_DENSITY`` = 0.35     stage B's pair copies, the second read 
                                          stage, at the channel's east end across the east column
 =====  ================================  =====================================================================
 
-A channel is 130 um between the keep-outs, so two facing strips get at most 65 um (17 rows) each. The
-crossbar's pins take most Metal2 and Metal3 tracks in the band next to the keep-out, which is why the band
-is kept near 30%. The legalizer treats a partial placement blockage as a full one and empties it, so the
-band is a fence of its own that the flow fills. Cells are dealt out over the strips and mouths in their
-placed order, since a fence would clamp them onto its edges. The detailed placement improver's reach is
-one site and one row (``DPO_MAX_DISPLACEMENT``), because at its default reach of five rows it pulled the
-fenced cells back onto the pins. The FIFO and directory wrappers get the same treatment along their pin
-edges.
+A channel is 130 um between the keep-outs, and two facing strips get at most 65 um (17 rows) each. The
+crossbar's pins take most Metal2 and Metal3 tracks in the band next to the keep-out, which is why the band is
+kept near 30%. The legalizer treats a partial placement blockage as a full one and empties it. The band is
+therefore a separate fence that the flow fills. Cells are dealt out over the strips and mouths in their placed
+order, since a fence would clamp them onto its edges. The detailed placement improver's reach is one site and
+one row (``DPO_MAX_DISPLACEMENT``), because at its default reach of five rows it pulled the fenced cells back
+onto the pins. The FIFO and directory wrappers get the same treatment along their pin edges.
 
-``make check-floorplan`` checks the band at most 35% in bins of 50 um along the pins and 10 um deep, and
-the strips and mouths at most 50% in bins of 50 um.
+``make check-floorplan`` checks the band at most 35% in bins of 50 um along the pins and 10 um deep, and the
+strips and mouths at most 50% in bins of 50 um.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on Metal2 to TopMetal1. TopMetal1 runs north and south over the strips, where Metal1 to
-Metal4 are blocked, so a net between a channel and the central band can cross a strip between the grid
-stripes. The bank crossbar uses the channels and Metal5 above the banks. TopMetal1 and TopMetal2 carry the
-core ring and the grid.
+Signals route on Metal2 to TopMetal1. TopMetal1 runs north and south over the strips, where Metal1 to Metal4
+are blocked. A net between a channel and the central band can then cross a strip between the grid stripes. The
+bank crossbar uses the channels and Metal5 above the banks. TopMetal1 and TopMetal2 carry the core ring and
+the grid.
 
-Metal1 to Metal5 get tracks on the cells' grid (0.48 um in x and 0.42 um in y), since the kit's own tracks
-miss the site pitch on the vertical layers. The kit's TopMetal1 pitch of 2.28 um is below its own width
-and spacing (1.64 + 1.64 um), so its tracks are 3.28 um apart, which leaves about nine between two grid
-stripes. TopMetal2 tracks are 4.0 um apart.
+Metal1 to Metal5 get tracks on the cells' grid (0.48 um in x and 0.42 um in y), since the kit's tracks miss
+the site pitch on the vertical layers. The kit's TopMetal1 pitch of 2.28 um is below its width and spacing
+(1.64 + 1.64 um). Its tracks are therefore 3.28 um apart, which leaves about nine between two grid stripes.
+TopMetal2 tracks are 4.0 um apart.
 
 Global routing keeps a reserve of 0.3 on Metal2, 0.15 on Metal3 and Metal4 and none on Metal5, whose
-horizontal tracks carry the crossbar. The pair mouths and the channel fences get a further cut, sized to
-the gcell fill at which detailed routing started to leave shorts there (about 0.7 of the tracks in the
-mouths, 0.8 on Metal2 and 0.9 on Metal3 in the channel fences):
+horizontal tracks carry the crossbar. The pair mouths and the channel fences get a further cut, sized to the
+gcell fill at which detailed routing started to leave shorts there (about 0.7 of the tracks in the mouths, 0.8
+on Metal2 and 0.9 on Metal3 in the channel fences):
 
 ===============================  ======  ======
 Region                           Metal2  Metal3
@@ -580,29 +572,28 @@ channel fences (band and strip)  0.3     0.12
 Power grid
 ----------
 
-The core ring runs on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing and 12 um from the core, and
-each core supply pad feeds it on TopMetal2. The grid has Metal1 rails (0.44 um) along the rows and 4 um
-stripes on TopMetal1 and TopMetal2 at a 75.6 um pitch, joined by vias from Metal1 to TopMetal1 and from
-TopMetal1 to TopMetal2. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north and south on Metal4,
-so horizontal Metal5 straps (2 um wide at a 30 um pitch) cross them and reach up to TopMetal1. The strap
-pitch stays wide because the crossbar also uses Metal5 over the banks. The IR budget is derived under
-"Power" below.
+The core ring runs on TopMetal1 and TopMetal2, 10 um wide with 4 um spacing and 12 um from the core, and each
+core supply pad feeds it on TopMetal2. The grid has Metal1 rails (0.44 um) along the rows and 4 um stripes on
+TopMetal1 and TopMetal2 at a 75.6 um pitch, joined by vias from Metal1 to TopMetal1 and from TopMetal1 to
+TopMetal2. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north and south on Metal4, so horizontal
+Metal5 straps (2 um wide at a 30 um pitch) cross them and reach up to TopMetal1. The strap pitch stays wide
+because the crossbar also uses Metal5 over the banks. The IR budget is derived under "Power" below.
 
 Clock tree
 ----------
 
-The clock hub sits at the centre of the core with the group muxes, the root gates (the two pair gates
-among them) and the core reset synchronizer. From the centre each branch reaches its channel through a
-slot or the band, and no branch has to run round the strips through the east mouths. The ingress root
-stays beside its pads at the west edge, because its registers take data from the west pads against
-``ing_clk`` at its pin. Each test clock pad drives a trunk of ``sg13g2_buf_16`` of its own, north through
-the east column and west to the hub, with the same number of buffers on each trunk so that the four
-groups see the same pad-to-mux delay in capture.
+The clock hub sits at the centre of the core with the group muxes, the root gates (the two pair gates among
+them) and the core reset synchronizer. From the centre each branch reaches its channel through a slot or the
+band, and no branch has to run round the strips through the east mouths. The ingress root stays beside its
+pads at the west edge, because its registers take data from the west pads against ``ing_clk`` at its pin. Each
+test clock pad drives a trunk of ``sg13g2_buf_16`` of its own, north through the east column and west to the
+hub, with the same number of buffers on each trunk so that the four groups see the same pad-to-mux delay in
+capture.
 
-The tree stage (``flow/cts_build.tcl``) runs ``clock_tree_synthesis`` with sink clusters of eight, the
-cells' fanout limit, and a buffer every 200 um, which keeps the branches from the hub to about seven
-levels (100 um gave up to 5.5 ns of insertion). The tree builder works with ``sg13g2_buf_16`` throughout.
-The stage then does the following:
+The tree stage (``flow/cts_build.tcl``) runs ``clock_tree_synthesis`` with sink clusters of eight, the cells'
+fanout limit, and a buffer every 200 um, which keeps the branches from the hub to about seven levels (100 um
+gave up to 5.5 ns of insertion). The tree builder works with ``sg13g2_buf_16`` throughout. The stage then does
+the following:
 
 - splits clock nets over eight loads with ``sg13g2_buf_4`` (``flow/cts_fanout.tcl``),
 - sizes each tree buffer to its loads, feeds the root gates from buffers at the hub and balances each
@@ -615,23 +606,22 @@ The stage then does the following:
   strip for a band or a strip), at the middle of its registers and with the dummy loads on its net
   (``flow/cts_fences.tcl``).
 
-The repair steps of ``REPAIR_STEPS`` in ``flow/backend.mk`` follow, one session each on placement
-estimates. The divider, egress and ingress taps are placed first, in a session of the slow corner alone,
-because with both corners loaded the timer read the divider's output slew as 0.85 ns where one corner gives
-0.11 ns. The group means are then brought together, in func by a chain of ``sg13g2_buf_2`` after the mux
-of each early group until the means lie within 0.06 ns of the latest, and in capture, where each group
-takes its own pad. Setup is repaired at the slow corner in func, capture and shift (shift times the
-``scan_en`` and scan-mode reset trees, which func holds constant). Hold is repaired in each mode with both
-corners loaded, so that hold cells keep off paths whose setup the slow corner needs. Those sessions leave
-out the divided clock's hold checks, which a fast-corner session takes alone (``flow/divided_hold.tcl``),
-because with both corners loaded the timer gives ``clk_div2`` the slow latency up to its divider at the
-fast corner too. Paths between a pad and a register get delay cells of their own where the repair leaves a
-hold miss (``flow/cts_port_hold.tcl``). After a last pass in each mode the capture means are balanced a
-second time, chains of four or more rebuffer cells are taken out (``flow/cts_unchain.tcl``), the cells are
-sized, nets over eight loads are split again, and the last step makes each cell that drives a clock net
-FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work around the tree. Without that step the
-global route sessions once moved a bank clock's leaf buffer 250 um, and the BIST compare below it ended
-1.24 ns behind its clock's mean once routed.
+The repair steps of ``REPAIR_STEPS`` in ``flow/backend.mk`` follow, one session each on placement estimates.
+The divider, egress and ingress taps are placed first, in a session of the slow corner alone, because with
+both corners loaded the timer read the divider's output slew as 0.85 ns where one corner gives 0.11 ns. The
+group means are then brought together, in func by a chain of ``sg13g2_buf_2`` after the mux of each early
+group until the means lie within 0.06 ns of the latest, and in capture, where each group takes its pad. Setup
+is repaired at the slow corner in func, capture and shift (shift times the ``scan_en`` and scan-mode reset
+trees, which func holds constant). Hold is repaired in each mode with both corners loaded, so that hold cells
+keep off paths whose setup the slow corner needs. Those sessions leave out the divided clock's hold checks,
+which a fast-corner session takes alone (``flow/divided_hold.tcl``), because with both corners loaded the
+timer gives ``clk_div2`` the slow latency up to its divider at the fast corner too. Paths between a pad and a
+register get delay cells where the repair leaves a hold miss (``flow/cts_port_hold.tcl``). After a last pass
+in each mode the capture means are balanced a second time, chains of four or more rebuffer cells are taken out
+(``flow/cts_unchain.tcl``), the cells are sized, nets over eight loads are split again, and the last step
+makes each cell that drives a clock net FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work
+around the tree. Without that step the global route sessions once moved a bank clock's leaf buffer 250 um, and
+the BIST compare below it ended 1.24 ns behind its clock's mean once routed.
 
 Sign-off judges the tree on three bars: each register within 0.4 ns of its clock's mean at every corner, each
 port register within 3% of the period of its clock's mean, and clock-pin slew at most 150 ps at the typical
@@ -641,9 +631,9 @@ hub, and the tree reaches 5.5 ns at the slow corner, which the derate figure und
 Back-end flow
 -------------
 
-The flow runs OpenROAD-flow-scripts with the project's settings and hooks under ``flow/``. The stages are
-make targets, and each one writes its database. A stage is judged by the content of its inputs rather than
-by file dates (``flow/stamps.tcl``), so a fresh checkout reuses what its build folder holds.
+The flow runs OpenROAD-flow-scripts with the project's settings and hooks under ``flow/``. The stages are make
+targets, and each one writes its database. A stage is judged by the content of its inputs rather than by file
+dates (``flow/stamps.tcl``), and a fresh checkout reuses what its build folder holds.
 
 ==============  ==================  ===================  =====================================================
 Stage           Target              Database             Work
@@ -665,27 +655,27 @@ sign-off        ``make signoff``                         the whole flow, then ``
 Synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-ABC runs ORFS's area script without wire loads (``flow/abc.script``, put in place by ``flow/synth.tcl``).
-With wire loads, ABC takes the Liberty's model from the mapped area, and a design near a step of that
-table (190,512 um2, from "30k" to "50k") gains or loses thousands of buffers for a small change in the
-logic. The floorplan removes every buffer ABC adds (``REMOVE_ABC_BUFFERS``), so the cell count after
-synthesis follows the logic.
+ABC runs ORFS's area script without wire loads (``flow/abc.script``, put in place by ``flow/synth.tcl``). With
+wire loads, ABC takes the Liberty's model from the mapped area, and a design near a step of that table
+(190,512 um2, from "30k" to "50k") gains or loses thousands of buffers for a small change in the logic. The
+floorplan removes every buffer ABC adds (``REMOVE_ABC_BUFFERS``), and the cell count after synthesis follows
+the logic.
 
 Global placement is routability-driven and not timing-driven, at a density of 0.45. The hook after it
-(``flow/global_place_post.tcl``) places the pair mouths, the clock hub, the egress divider and the
-memory-side logic in their fences and then stitches the chains by location. The repair at placement
-lifts the case analysis of ``scan_en`` and ``test_mode``, because ``repair_design`` skips a constant net
-and would leave all scan flops on one pad net. Setup is repaired once the cells are legal, since the
-fanout trees that ``repair_design`` builds at placement are strings of ``sg13g2_buf_1``.
+(``flow/global_place_post.tcl``) places the pair mouths, the clock hub, the egress divider and the memory-side
+logic in their fences and then stitches the chains by location. The repair at placement lifts the case
+analysis of ``scan_en`` and ``test_mode``, because ``repair_design`` skips a constant net and would leave all
+scan flops on one pad net. Setup is repaired once the cells are legal, since the fanout trees that
+``repair_design`` builds at placement are strings of ``sg13g2_buf_1``.
 
 Timing views
 ~~~~~~~~~~~~
 
 The flow times the slow and fast corners (``CORNERS``). Sign-off extracts once at nominal RC and reads the
-capacitance 12% higher at the slow corner and 12% lower at the fast one (``*C_UNIT`` of its SPEF files).
-Every flow session that times or repairs takes the platform's nominal layer RC and scales it by corner the
-same way (``flow/corner_rc.tcl``), so that setup and hold alike see the corner's own wires. Two layers
-differ from the platform's RC file:
+capacitance 12% higher at the slow corner and 12% lower at the fast one (``*C_UNIT`` of its SPEF files). Every
+flow session that times or repairs takes the platform's nominal layer RC and scales it by corner the same way
+(``flow/corner_rc.tcl``), so that setup and hold alike see the corner's wires. Two layers differ from the
+platform's RC file:
 
 - Metal5 capacitance is 2.6 times the platform's. Metal5 carries the bank crossbar at full pitch, so
   nearly every Metal5 wire has neighbours on both sides. A fit of the extracted capacitance on the routed
@@ -698,10 +688,10 @@ differ from the platform's RC file:
 Global route
 ~~~~~~~~~~~~
 
-Placement estimates run each net straight, while a net between the central band and a channel goes
-through a slot or round the strips, so timing is repaired again on the global route's parasitics in a
-chain of sessions (``GRT_REPAIR_STEPS`` in ``flow/grt.mk``, one ``flow/grt_repair_mode.tcl`` session each).
-The flow's own repair in the global route step works in func only, and hold is left to the sessions.
+Placement estimates run each net straight, while a net between the central band and a channel goes through a
+slot or round the strips. Timing is therefore repaired again on the global route's parasitics in a chain of
+sessions (``GRT_REPAIR_STEPS`` in ``flow/grt.mk``, one ``flow/grt_repair_mode.tcl`` session each). The flow's
+own repair in the global route step works in func only, and hold is left to the sessions.
 
 ========  ==================================  ================================================================
 Steps     Sessions                            Work
@@ -722,20 +712,20 @@ Steps     Sessions                            Work
 
 Slew and capacitance go first, because buffers that ``repair_design`` put on the drain's search select after
 the setup pass once cost that path 1.1 ns. From step 7 on, each session reads the route that the one before
-wrote (``5_1_grt.segs``) and routes again only the nets it changes. The clock diodes and the hold paths
-thus keep the clock routes they were repaired on, and a full route in each hold session would undo the
-antenna pass (536 to 565 nets over the ratio after each hold session, against none). Hold comes after setup
-for the same reason. A setup session after the hold sessions, with its full route, once took a repaired
-BIST compare back to -0.197 ns. Each hold session loads one mode and one corner, as sign-off does, so the
-divided clock needs no session of its own here. The antenna repair cannot be kept off a net (a dont_touch
-net stops it), so step 7 takes all nets, and step 20 finds a clock net over the ratio only where a hold
-session routed one again, which it reports. Hold cells stay where ``repair_timing`` puts them unless
-``HOLD_CELLS_TO_LOADS`` is 1, because a cell moved onto its loads drives less wire than it was timed with.
+wrote (``5_1_grt.segs``) and routes again only the nets it changes. The clock diodes and the hold paths thus
+keep the clock routes they were repaired on, and a full route in each hold session would undo the antenna pass
+(536 to 565 nets over the ratio after each hold session, against none). Hold comes after setup for the same
+reason. A setup session after the hold sessions, with its full route, once took a repaired BIST compare back
+to -0.197 ns. Each hold session loads one mode and one corner, as sign-off does, and the divided clock needs
+no separate session here. The antenna repair cannot be kept off a net (a dont_touch net stops it). Step 7
+therefore takes all nets, and step 20 finds a clock net over the ratio only where a hold session routed one
+again, which it reports. Hold cells stay where ``repair_timing`` puts them unless ``HOLD_CELLS_TO_LOADS`` is
+1, because a cell moved onto its loads drives less wire than it was timed with.
 
 Electrical repair
 ~~~~~~~~~~~~~~~~~
 
-No constraint sets a maximum transition, so ``repair_design`` would work to Liberty's 2.507 ns. The repair
+With no maximum transition in the constraints, ``repair_design`` would work to Liberty's 2.507 ns. The repair
 sessions at global route and in the ECO hold core data nets to 1.0 ns at their corner instead
 (``ecr_slew_target`` in ``flow/repair_target.tcl``, derived under "Repair slew target" below), and no repair
 inserts ``sg13g2_buf_1``. Pad nets keep Liberty's limits. They are dont_touch during the pass at the target
@@ -746,81 +736,78 @@ core data pins above the target.
 Hold guard
 ~~~~~~~~~~
 
-A hold session loads one mode's constraints, so ``repair_timing`` guards only that mode's setup, and a session
-at the fast corner alone guards none that matters. A hold cell on ``clk_div2`` logic passes func's 17.392 ns
-and can still break capture, which times that logic at 8.696 ns, and the ingress pointers have no func setup
-check at all. Each mode's setup is therefore timed at the slow corner and written as a table of endpoints and
-cell outputs with less than 3 ns (``flow/setup_table.tcl``), and the guard (``flow/hold_guard.tcl``) takes
-each pin's worst slack over the four tables. An endpoint is left out of the session when that slack cannot pay
-for the hold cells its miss needs, and a cell output when it cannot pay for the most cells that any endpoint
-behind it needs, since the repair may stack them anywhere on the path. The cost of a cell is derived under
-"Hold margins" below. Left out means a ``set_false_path -hold`` in that session only, a repair setting that no
-constraint file carries, so the gate and sign-off still time those paths. Pins of the clock network stay out
-of the tables, because a hold false path through one moves the latency of the forwarded ``eg_clk``. The tables
-are timed again after each hold session that added cells, so that the next session's guard sees them. With
-tables from before the first session, an endpoint with 2.0 ns could take one cell in func and two more in
-capture and end below zero.
+A hold session loads one mode's constraints, and ``repair_timing`` guards only that mode's setup, and a
+session at the fast corner alone guards none that matters. A hold cell on ``clk_div2`` logic passes func's
+17.392 ns and can still break capture, which times that logic at 8.696 ns, and the ingress pointers have no
+func setup check at all. Each mode's setup is therefore timed at the slow corner and written as a table of
+endpoints and cell outputs with less than 3 ns (``flow/setup_table.tcl``), and the guard
+(``flow/hold_guard.tcl``) takes each pin's worst slack over the four tables. An endpoint is left out of the
+session when that slack cannot pay for the hold cells its miss needs, and a cell output when it cannot pay for
+the most cells that any endpoint behind it needs, since the repair may stack them anywhere on the path. The
+cost of a cell is derived under "Hold margins" below. Left out means a ``set_false_path -hold`` in that
+session only, a repair setting that no constraint file carries, so the gate and sign-off still time those
+paths. Pins of the clock network stay out of the tables, because a hold false path through one moves the
+latency of the forwarded ``eg_clk``. The tables are timed again after each hold session that added cells, so
+that the next session's guard sees them. With tables from before the first session, an endpoint with 2.0 ns
+could take one cell in func and two more in capture and end below zero.
 
-``repair_timing`` puts no cell on a path that ends at an output port behind its pad, so each hold session
-then gives each output port below the margin ``sg13g2_dlygate4sd3_1`` cells in front of the cell that
-drives the pad's ``c2p`` pin, when the port's four-mode setup pays for them (``flow/output_hold.tcl``).
-Where that driver is a buffer, the cells go in front of the buffer, which keeps driving the wire to the pad.
-A delay cell at the pad's input would drive that wire itself (229 fF on ``eg_data[13]``, a 1.45 ns slew at
-the slow corner).
+``repair_timing`` puts no cell on a path that ends at an output port behind its pad. Each hold session then
+gives each output port below the margin ``sg13g2_dlygate4sd3_1`` cells in front of the cell that drives the
+pad's ``c2p`` pin, when the port's four-mode setup pays for them (``flow/output_hold.tcl``). Where that driver
+is a buffer, the cells go in front of the buffer, which keeps driving the wire to the pad. A delay cell at the
+pad's input would drive that wire itself (229 fF on ``eg_data[13]``, a 1.45 ns slew at the slow corner).
 
 Route gate
 ~~~~~~~~~~
 
 The route gate times each mode at each corner alone on the final global route, with sign-off's RC
-(``flow/grt_gate.tcl``), and writes ``5_1_grt_gate.rpt`` with the overflow of the last full route. It is
-met when there is no overflow, setup is at least -0.1 ns and hold at least 0 ns everywhere. The table
-prints three decimals, so a slack that reads -0.000 is a miss. The report also counts the nets over the
-antenna ratio, the core data pins above the repair slew target and the clock pins above 150 ps, none of
-which it gates. A miss stops a working build before detailed routing (``ROUTE_GATE_STOP=1``). ``make
-signoff`` sets it to 0, so that a release build runs to its end and its record tells whether detailed
-routing started clean.
+(``flow/grt_gate.tcl``), and writes ``5_1_grt_gate.rpt`` with the overflow of the last full route. It is met
+when there is no overflow, setup is at least -0.1 ns and hold at least 0 ns everywhere. A slack that reads
+-0.000 in the table's three decimals is a miss. The report also counts the nets over the antenna ratio, the
+core data pins above the repair slew target and the clock pins above 150 ps, none of which it gates. A miss
+stops a working build before detailed routing (``ROUTE_GATE_STOP=1``). ``make signoff`` sets it to 0, so that
+a release build runs to its end and its record tells whether detailed routing started clean.
 
 Detailed route and antenna rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first detailed route writes ``5_2_0_droute.odb`` before any antenna repair, and the flow's own antenna
-loop is off (``SKIP_ANTENNA_REPAIR_POST_DRT``). Up to ``ANTENNA_ROUNDS`` (3) rounds follow, each in a session
-of its own that reads the last good database and writes its own (``flow/route_rounds.sh`` with
-``flow/drt_antennas.tcl``), so a router stop costs the round and not the route. A round does the
-following:
+The first detailed route writes ``5_2_0_droute.odb`` before any antenna repair, and the antenna loop of ORFS
+is off (``SKIP_ANTENNA_REPAIR_POST_DRT``). Up to ``ANTENNA_ROUNDS`` (3) rounds follow, each in a separate
+session that reads the last good database and writes a new one (``flow/route_rounds.sh`` with
+``flow/drt_antennas.tcl``). A router stop then costs the round and not the route. A round does the following:
 
 #. checks the antennas and ends at once when no net is over the ratio,
 #. locks every routed cell, runs ``repair_antennas`` and brings the diodes of fenced gates into the gate's
    fence (``flow/antenna_diodes.tcl``), because the fences are inclusive and the legalizer would otherwise
-   keep each diode out of them, and then returns the routed cells to their own status,
+   keep each diode out of them, and then returns the routed cells to their previous status,
 #. routes, and then looks for cut nets, signal nets with a pin that no wire or via on one of its layers
    reaches (``flow/open_nets.tcl``), whose wires it removes and routes once more,
 #. writes the nets it repaired and the nets left over the ratio to the log and its line to the rounds
    report (``5_2_antenna_rounds.rpt``).
 
-The routed cells are locked because a legalization that moves a routed cell leaves its old wires behind,
-and the router can end a round at no violation without reaching the moved pins. A net still cut after its
-second route counts as a violation. A round that stops with the router's connectivity error (``DRT-0206``)
-runs once more from the same database with the wires of the nets it named removed. A round that stops
-again, or ends with violations, is dropped, and the last good database stands. The fill cells and the
-flow's final report, which extracts the layout into ``6_final.spef``, follow.
+The routed cells are locked because a legalization that moves a routed cell leaves its old wires behind, and
+the router can end a round at no violation without reaching the moved pins. A net still cut after its second
+route counts as a violation. A round that stops with the router's connectivity error (``DRT-0206``) runs once
+more from the same database with the wires of the nets it named removed. A round that stops again, or ends
+with violations, is dropped, and the last good database stands. The fill cells and the flow's final report,
+which extracts the layout into ``6_final.spef``, follow.
 
 ECO
 ~~~
 
 The timing ECO repairs the routed and extracted layout in rounds (``flow/eco.mk`` with ``flow/eco_*.tcl``).
 Round 0 is the main flow's ``6_final``. Each round starts from the routed and extracted database of the round
-before and writes its own (``6_eco_round_N`` with its ``.odb``, ``.spef``, ``.v`` and ``.def``), so a round
-that fails loses only itself. The sessions read the round's extraction scaled by corner as sign-off reads
-it (``ECO_SPEF_SCALES``). There are up to ``ECO_ROUNDS`` (3) rounds, none of which starts after
-``ECO_DEADLINE``, and the rounds stop early once a re-time shows no setup, hold, slew or capacitance miss.
-The round below is the form being built for release 1.3. Release 1.2 ran an earlier form with one route
-per round, described in the release 1.2 run record.
+before and writes a new one (``6_eco_round_N`` with its ``.odb``, ``.spef``, ``.v`` and ``.def``), and a round
+that fails loses only itself. The sessions read the round's extraction scaled by corner as sign-off reads it
+(``ECO_SPEF_SCALES``). There are up to ``ECO_ROUNDS`` (3) rounds, none of which starts after ``ECO_DEADLINE``,
+and the rounds stop early once a re-time shows no setup, hold, slew or capacitance miss. The round below is
+the form being built for release 1.3. Release 1.2 ran an earlier form with one route per round, described in
+the release 1.2 run record.
 
-A round runs in two halves, and each half ends on a route and an extraction. Each session then times its
-cells on the wires they have, and no cell is resized after the round's last route. A resized cell has new
-pin shapes, its old wires end where the old pins were, and a legalization around it shifts routed
-neighbours, so a resize after the last route would leave cut nets or wires that nothing timed.
+A round runs in two halves, and each half ends on a route and an extraction. Each session then times its cells
+on the wires they have, and no cell is resized after the round's last route. A resized cell has new pin
+shapes, its old wires end where the old pins were, and a legalization around it shifts routed neighbours. A
+resize after the last route would therefore leave cut nets or wires that nothing timed.
 
 ====  ===========================  ===========================================================================
 Half  Step                         Work
@@ -845,62 +832,60 @@ Half  Step                         Work
                                    with the slew and capacitance counts
 ====  ===========================  ===========================================================================
 
-The clock leaf step answers the clock-pin slew bar. Its clock nets are routed in the first half's route,
-and the step reports the clock power at the typical corner before and after, because idle power has only
-0.6 points of margin (14.4% of full load on release 1.2 against the 15% limit).
+The clock leaf step answers the clock-pin slew bar. Its clock nets are routed in the first half's route, and
+the step reports the clock power at the typical corner before and after, because idle power has only 0.6
+points of margin (14.4% of full load on release 1.2 against the 15% limit).
 
 The first half's sessions time a net they add or change on an estimate from its pins' placement, and each
-other net on the round's extraction. A net that a session changes would otherwise keep its old parasitics,
-or only its pin loads when new, until the next extraction. That is how release 1.2's first ECO round sized
-a new ``sg13g2_buf_1`` on eight loads with no wire and lost 1.102 ns of capture setup once the net was
-routed (1.761 ns of slew at its output).
+other net on the round's extraction. A net that a session changes would otherwise keep its old parasitics, or
+only its pin loads when new, until the next extraction. That is how release 1.2's first ECO round sized a new
+``sg13g2_buf_1`` on eight loads with no wire and lost 1.102 ns of capture setup once the net was routed (1.761
+ns of slew at its output).
 
 The resize pass runs before hold, so that no resize after hold takes back the delay a hold cell was put in
-for. Hold cells are exempt from it and from the electrical repair. A hold cell whose own net misses slew or
+for. Hold cells are exempt from it and from the electrical repair. A hold cell whose output net misses slew or
 capacitance at the re-time goes back to the next round's hold step, which drives its net with an
-``sg13g2_buf_4``, because each IHP delay cell has the drive of a 1x cell. The hold step keeps a margin at
-each corner (``ECO_HOLD_MARGIN_SLOW`` and ``ECO_HOLD_MARGIN_FAST``), derived in the release 1.3 run record,
-and the guard charges each hold cell at its slow-corner delay. The margin at the slow corner matters as
-much as the one at the fast corner, since the round's own route can reopen a slow-corner hold path that was
-repaired to zero and no hold step follows that route.
+``sg13g2_buf_4``, because each IHP delay cell has the drive of a 1x cell. The hold step keeps a margin at each
+corner (``ECO_HOLD_MARGIN_SLOW`` and ``ECO_HOLD_MARGIN_FAST``), derived in the release 1.3 run record, and the
+guard charges each hold cell at its slow-corner delay. The margin at the slow corner matters as much as the
+one at the fast corner, since the round's own route can reopen a slow-corner hold path that was repaired to
+zero and no hold step follows that route.
 
-The 0.05 ns rule catches the setup that a round's own cells cost. At the re-time, an endpoint whose setup
-slack is more than 0.05 ns worse than at the round's start, on a path through a cell other than a hold cell
-that the round added, is written with that cell to a file. The next round's setup step reads that file and
-treats those cells first.
+The 0.05 ns rule catches setup lost to a round's new cells. At the re-time, an endpoint whose setup slack is
+more than 0.05 ns worse than at the round's start, on a path through a cell other than a hold cell that the
+round added, is written with that cell to a file. The next round's setup step reads that file and treats those
+cells first.
 
-A round that still has a cut net after its route again is dropped, and the last good database stands. The
-round after a drop keeps new and resized cells out of a 30 um band in front of the cut nets' macro pins,
-with the routed cells in that band fixed. Started from the same database with the same scripts, it would
-otherwise add the same cells and cut the same net, as release 1.2's detailed routing did twice on bank 7's
-read enable.
+A round that still has a cut net after that second route is dropped, and the last good database stands. The
+round after a drop keeps new and resized cells out of a 30 um band in front of the cut nets' macro pins, with
+the routed cells in that band fixed. Started from the same database with the same scripts, it would otherwise
+add the same cells and cut the same net, as release 1.2's detailed routing did twice on bank 7's read enable.
 
-The round that goes on is chosen by one ranking (``flow/eco_rounds.tcl``). The candidates are round 0 and
-each round that was routed with no open net and timed in full. For each candidate the hold TNS is summed
-over all modes and corners. The candidates within 0.005 ns of the least hold TNS (the sum closest to zero)
-are kept, the best setup TNS among them wins, and the later round wins a tie. Take three rounds with hold
-TNS of -0.012, -0.016 and -0.020 ns and setup TNS of -9, -6 and -3 ns. The first two are kept, and the
-second goes on with its -6 ns. ``6_eco_rounds.rpt`` gives each round's timing, its open-net count per
-database, the time of each half and the ranking, and lists the chosen round's new setup misses against
-round 0.
+The round that goes on is chosen by one ranking (``flow/eco_rounds.tcl``). The candidates are round 0 and each
+round that was routed with no open net and timed in full. For each candidate the hold TNS is summed over all
+modes and corners. The candidates within 0.005 ns of the least hold TNS (the sum closest to zero) are kept,
+the best setup TNS among them wins, and the later round wins a tie. Take three rounds with hold TNS of -0.012,
+-0.016 and -0.020 ns and setup TNS of -9, -6 and -3 ns. The first two are kept, and the second goes on with
+its -6 ns. ``6_eco_rounds.rpt`` gives each round's timing, its open-net count per database, the time of each
+half and the ranking, and lists the chosen round's new setup misses against round 0.
 
 GDS and fill
 ~~~~~~~~~~~~
 
-The GDS stage streams the ECO database (``do-gds``), adds the kit's seal ring and the kit's metal fill
-without Activ, and then the project's Activ, GatPoly and metal fill of the standard-cell area
-(``flow/density_fill.py``). The kit's own Activ and GatPoly fill is left out, because on a die of this size
-it runs for most of an hour.
+The GDS stage streams the ECO database (``do-gds``), adds the kit's seal ring and the kit's metal fill without
+Activ, and then the project's Activ, GatPoly and metal fill of the standard-cell area
+(``flow/density_fill.py``). The kit's Activ and GatPoly fill is left out, because on a die of this size it
+runs for most of an hour.
 
 Sign-off
 --------
 
-The configuration is ``signoff/ecr_chip.toml``. It reads the synthesized netlist of the flow variant
-``base`` and the final layout of the variant ``eco``, in the modes func, shift, capture and mbist at the
-slow, typical and fast corners. Since the chip is one flat level, the command runs once on its layout.
-``make signoff`` builds everything from a clean checkout and runs ``signoff run --record -j 6`` beside the
-views and the project's checks, which keeps the run to eight threads, and then the hand-off analyses, which
-read sign-off's parasitics.
+The configuration is ``signoff/ecr_chip.toml``. It reads the synthesized netlist of the flow variant ``base``
+and the final layout of the variant ``eco``, in the modes func, shift, capture and mbist at the slow, typical
+and fast corners. Since the chip is one flat level, the command runs once on its layout. ``make signoff``
+builds everything from a clean checkout and runs ``signoff run --record -j 6`` beside the views and the
+project's checks, which keeps the run to eight threads, and then the hand-off analyses, which read sign-off's
+parasitics.
 
 The targets that the command does not measure have project checks under ``make checks``:
 
@@ -925,9 +910,9 @@ Check                                     Bar
 
 The via pair check exists because the extraction's GDS reader merges two cuts that close into one contact,
 which LVS then reports as a short, although 0.22 um is the legal minimum. The scan shift simulation runs
-without delays, so it checks the protocol that the multicycle paths between groups rest on, not their
-timing. March C- runs at the fast corner as well as the slow one, and with the flops' negative hold times,
-because a real hold race at the fast corner once showed only that way.
+without delays. It checks the protocol that the multicycle paths between groups rest on, not their timing.
+March C- runs at the fast corner as well as the slow one, and with the flops' negative hold times, because a
+real hold race at the fast corner once showed only that way.
 
 Sizes and margins
 -----------------
@@ -935,55 +920,55 @@ Sizes and margins
 SRAM read paths
 ~~~~~~~~~~~~~~~
 
-The datasheets give a slow-corner clock-to-output of 6.48 ns for the banks, 6.42 ns for the directory and
-5.32 ns for the FIFO. For a bank, 8.696 ns less 0.25 ns of uncertainty and 6.48 ns leaves 1.97 ns, and the
-derates take about 0.67 ns of it (the 5% on the access alone is 0.32 ns). About 1.3 ns is left for the
-wire, the mux and the setup of the capture register, which is why that register sits beside the macro
-pins in the channel and not at the channel mouth up to 1.6 mm away. The directory has about 0.06 ns more
-and the FIFO about 1.2 ns more.
+The datasheets give a slow-corner clock-to-output of 6.48 ns for the banks, 6.42 ns for the directory and 5.32
+ns for the FIFO. For a bank, 8.696 ns less 0.25 ns of uncertainty and 6.48 ns leaves 1.97 ns, and the derates
+take about 0.67 ns of it (the 5% on the access alone is 0.32 ns). About 1.3 ns is left for the wire, the mux
+and the setup of the capture register, which is why that register sits beside the macro pins in the channel
+and not at the channel mouth up to 1.6 mm away. The directory has about 0.06 ns more and the FIFO about 1.2 ns
+more.
 
 Throughput
 ~~~~~~~~~~
 
 The link sets the throughput. At 57.5 MHz and four beats a run it carries 14.375 M runs/s, while 50 M
-records/s at 3.5 records a run needs 14.29 M runs/s. That is a margin of 0.6%, so the egress must not
-insert an idle beat while the drain or the spill queue has a run, and no header words are sent. The FIFO
-read side gives 57.5 M records/s, 15% above the 50 M ingress rate, and all stalls from bank conflicts,
-drain reads on the single-port banks and directory clears have to fit in that 15%. The merge window,
-compressor and store run at 115 M a second and keep up easily.
+records/s at 3.5 records a run needs 14.29 M runs/s. That is a margin of 0.6%. The egress must therefore not
+insert an idle beat while the drain or the spill queue has a run, and no header words are sent. The FIFO read
+side gives 57.5 M records/s, 15% above the 50 M ingress rate, and all stalls from bank conflicts, drain reads
+on the single-port banks and directory clears have to fit in that 15%. The merge window, compressor and store
+run at 115 M a second and keep up easily.
 
-The workload run measures ``bench_ingress_mrecords_per_s`` over its continuous full-rate window (N records
-in 2N cycles of exactly 10 ns), because any idle beat would read 49.99 against a goal of at least 50.0. It
-also reports ``bench_records_per_run``, which must lie between 3.5 and 3.6, and ``bench_records_lost``,
-which must be 0.
+The workload run measures ``bench_ingress_mrecords_per_s`` over its continuous full-rate window (N records in
+2N cycles of exactly 10 ns), because any idle beat would read 49.99 against a goal of at least 50.0. It also
+reports ``bench_records_per_run``, which must lie between 3.5 and 3.6, and ``bench_records_lost``, which must
+be 0.
 
 Power
 ~~~~~
 
-The static IR drop target is 2% per rail at 1.25 times the heavier of the functional and shift power. The
-drop scales with the current, so at the functional workload's own power it is 2% / 1.25 = 1.6%, which is
-the sign-off limit. The shift case is checked by a project script at 1.25 times the shift power against
-2%. Standard-cell power with the ingress quiet and the clocks running must be at most 15% of full load.
+The static IR drop target is 2% per rail at 1.25 times the heavier of the functional and shift power. The drop
+scales with the current, so at the functional workload's power it is 2% / 1.25 = 1.6%, which is the sign-off
+limit. The shift case is checked by a project script at 1.25 times the shift power against 2%. Standard-cell
+power with the ingress quiet and the clocks running must be at most 15% of full load.
 
 Cell count
 ~~~~~~~~~~
 
-We plan 32,000 cells, counted at synthesis and met by setting ``MERGE_ENTRIES``. The specification's
-ceiling is 64,000, twice the estimate, because synthesis settings alone move the count by half. The first
-synthesis counted 26,119 logic cells at 16 entries, without buffers and ties, and about 334 cells per
-entry. No value in the accepted range reaches 32,000, so the window has 24 entries, the nearest.
+We plan 32,000 cells, counted at synthesis and met by setting ``MERGE_ENTRIES``. The specification's ceiling
+is 64,000, twice the estimate, because synthesis settings alone move the count by half. The first synthesis
+counted 26,119 logic cells at 16 entries, without buffers and ties, and about 334 cells per entry. Since no
+value in the accepted range reaches 32,000, the window has 24 entries, the nearest value.
 
 Global route setup margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The setup sessions at global route keep ``GRT_SETUP_MARGIN`` (0.45 ns) for what the estimate still misses
-at sign-off's RC. In the route-6 run record's correlation table the local paths (the bitmap search and the
-drain pointer) landed 0.22 to 0.42 ns below their estimate, and the margin is the largest of them, rounded
-up. Hold sessions keep no setup margin, so that it does not hold back hold cells. Release 1.2's correlation
-shows larger gaps, up to 1.466 ns between the global route and sign-off on the 20 worst func endpoints, but
-those sit on buffers that the ECO added after global route and sized without wire (a buffer stage of
-0.297 ns estimated and 1.335 ns routed), which the ECO's first half now times on an estimate. The margin
-does not cover that case.
+The setup sessions at global route keep ``GRT_SETUP_MARGIN`` (0.45 ns) for what the estimate still misses at
+sign-off's RC. In the route-6 run record's correlation table the local paths (the bitmap search and the drain
+pointer) landed 0.22 to 0.42 ns below their estimate, and the margin is the largest of them, rounded up. Hold
+sessions keep no setup margin, so that it does not hold back hold cells. Release 1.2's correlation shows
+larger gaps, up to 1.466 ns between the global route and sign-off on the 20 worst func endpoints, but those
+sit on buffers that the ECO added after global route and sized without wire (a buffer stage of 0.297 ns
+estimated and 1.335 ns routed), which the ECO's first half now times on an estimate. The margin does not cover
+that case.
 
 Repair slew target
 ~~~~~~~~~~~~~~~~~~
@@ -993,9 +978,9 @@ that error over a whole path. We set the target from the slow-corner Liberty
 (``sg13g2_stdcell_slow_1p08V_125C``) and the size of the estimate's error.
 
 The error per net comes from the release 1.2 clock pins run record, which compares the global route estimate
-with the extraction for 25,054 nets. The ratio of estimate to extraction has its 10th percentile between
-0.84 and 0.90, depending on the net's share of Metal5. So for one net in ten the routed capacitance is at
-least 11% to 19% above the estimate, and we take 19%.
+with the extraction for 25,054 nets. The ratio of estimate to extraction has its 10th percentile between 0.84
+and 0.90, depending on the net's share of Metal5. So for one net in ten the routed capacitance is at least 11%
+to 19% above the estimate, and we take 19%.
 
 The driver's slew and delay both grow with its load. For a 1x gate such as ``sg13g2_o21ai_1`` (A1 to Y,
 rising, 1.263 ns at its input) the table gives:
@@ -1011,8 +996,8 @@ The driver adds about 11 ps of delay and 13 to 14 ps of slew per fF. Its output 
 about 58 fF and Liberty's 2.507 ns at about 167 fF. A 19% error then costs the driver 0.13 ns and 0.15 ns of
 slew on a net at 1.0 ns, and 0.34 ns and 0.45 ns of slew on a net at 2.507 ns.
 
-The load cell then sees a slower input. Its delay and its own output slew grow with the input slew as
-follows (each cell into 23.4 fF, rising output for ``inv_1`` and ``o21ai_1``, falling for ``nand2_1``):
+The load cell then sees a slower input. Its delay and its own output slew grow with the input slew as follows
+(each cell into 23.4 fF, rising output for ``inv_1`` and ``o21ai_1``, falling for ``nand2_1``):
 
 ===========================  ==============================  ==============================
 cell                         delay (ns) at an input slew     output slew (ns) at an input
@@ -1023,10 +1008,10 @@ cell                         delay (ns) at an input slew     output slew (ns) at
 ``sg13g2_o21ai_1`` (A1)      0.571 / 0.729 / 0.964           0.453 / 0.551 / 0.731
 ===========================  ==============================  ==============================
 
-The load's delay grows by 0.15 to 0.26 ns per ns of input slew, and its output slew by 0.15 to 0.21 ns per
-ns. An error in one net's slew therefore reaches the next net at a fifth of its size, and it dies out after
-one stage. A flop's setup time behaves like a load cell. ``sg13g2_sdfrbpq_1`` needs 0.338, 0.470 and
-0.611 ns at a data slew of 0.516, 1.263 and 2.507 ns (falling data, 0.516 ns at its clock).
+The load's delay grows by 0.15 to 0.26 ns per ns of input slew, and its output slew by 0.15 to 0.21 ns per ns.
+An error in one net's slew therefore reaches the next net at a fifth of its size, and it dies out after one
+stage. A flop's setup time behaves like a load cell. ``sg13g2_sdfrbpq_1`` needs 0.338, 0.470 and 0.611 ns at a
+data slew of 0.516, 1.263 and 2.507 ns (falling data, 0.516 ns at its clock).
 
 Adding up one stage with a net in the worse tenth:
 
@@ -1040,38 +1025,37 @@ load delay (ns)               0.04              0.09
 stage (ns)                    0.17              0.43
 ============================  ================  ================
 
-At Liberty's limit one such stage takes nearly the whole 0.45 ns margin. At 1.0 ns it takes about 0.17 ns,
-so a path can meet two such nets and keep some margin for the rest of its wire. A lower target would buy
-less than it costs. The error it removes falls only in proportion to the slew, while each buffer it adds
-costs 0.4 to 0.5 ns of its own (``sg13g2_buf_2`` into 46.8 fF takes 0.409 ns at an input slew of 0.641 ns
-and 0.521 ns at 1.263 ns). At 1.0 ns the release 1.2 global route already needed 1,138 buffers and 602
-resizes (1.8% of the cell area, measured at the placement estimate) to bring 3,429 core data pins above the
-target down to 149.
+At Liberty's limit one such stage takes nearly the whole 0.45 ns margin. At 1.0 ns it takes about 0.17 ns, so
+a path can meet two such nets and keep some margin for the rest of its wire. A lower target would buy less
+than it costs. The error it removes falls only in proportion to the slew, while each buffer it adds costs 0.4
+to 0.5 ns (``sg13g2_buf_2`` into 46.8 fF takes 0.409 ns at an input slew of 0.641 ns and 0.521 ns at 1.263
+ns). At 1.0 ns the release 1.2 global route already needed 1,138 buffers and 602 resizes (1.8% of the cell
+area, measured at the placement estimate) to bring 3,429 core data pins above the target down to 149.
 
-``sg13g2_buf_1`` is left out because a buffer is often placed on a net whose wire the session cannot yet
-see, and the smallest buffer should have drive to spare. At 1.263 ns on its input it adds 4.3 ps per fF
-(rising), against 2.2 ps per fF for ``sg13g2_buf_2``.
+``sg13g2_buf_1`` is left out because a buffer is often placed on a net whose wire the session cannot yet see,
+and the smallest buffer should have drive to spare. At 1.263 ns on its input it adds 4.3 ps per fF (rising),
+against 2.2 ps per fF for ``sg13g2_buf_2``.
 
 Hold margins
 ~~~~~~~~~~~~
 
 One ``sg13g2_dlygate4sd3_1``, the cell that the hold repair inserts, gives 0.29 ns at the fast corner and
 costs about 0.75 ns at the slow one (0.66 ns into 23.4 fF from a sharp input, with the 5% derate and some
-wire). The guard charges each hold cell those 0.75 ns against the four-mode setup tables, so an endpoint
-whose miss needs n cells is left out when its setup slack is below n times 0.75 ns. The tables list pins
-under 3 ns, four cells' worth, and a pin that no table lists is taken to have 3 ns.
+wire). The guard charges each hold cell those 0.75 ns against the four-mode setup tables. An endpoint whose
+miss needs n cells is left out when its setup slack is below n times 0.75 ns. The tables list pins under 3 ns,
+four cells' worth, and a pin that no table lists is taken to have 3 ns.
 
 The hold sessions at global route repair to ``GRT_HOLD_MARGIN`` (0.05 ns, also ``HOLD_SLACK_MARGIN`` in the
-tree stage). From global route to the routed layout, the endpoints under 0.2 ns lost at most 0.205 ns of
-hold at the fast corner on release 1.2, and 0.21 ns on route-9. A margin that size at global route put
-4,794 endpoints under it in a trial session, against 7 at 0.05 ns, so the rest of the gap is closed in the
-ECO, which repairs hold on the extraction with a margin at each corner.
+tree stage). From global route to the routed layout, the endpoints under 0.2 ns lost at most 0.205 ns of hold
+at the fast corner on release 1.2, and 0.21 ns on route-9. A margin that size at global route put 4,794
+endpoints under it in a trial session, against 7 at 0.05 ns, and the rest of the gap is closed in the ECO,
+which repairs hold on the extraction with a margin at each corner.
 
 Run time
 ~~~~~~~~
 
-A release is one ``make signoff`` from a clean checkout at eight threads. The stage budgets, with the
-release 1.2 run's times:
+A release is one ``make signoff`` from a clean checkout at eight threads. The stage budgets, with the release
+1.2 run's times:
 
 =========================================  ============  ================
 stage                                      budget        release 1.2
@@ -1088,24 +1072,23 @@ hand-off                                   20 min        10 min 29 s
 whole run                                  3 h 35 min    3 h 20 min
 =========================================  ============  ================
 
-``ECO_DEADLINE`` is set so that no round starts after the time that still ends the GDS, sign-off and
-hand-off 30 minutes before the results must be in. A further ECO loop after sign-off starts only on a
-verdict that is in by about four hours after the run started and whose misses include hold, or a miss that
-the flow's re-time also shows. For any other verdict another round on the same parasitics would buy the
-same result, so the gap is traced instead.
+``ECO_DEADLINE`` is set so that no round starts after the time that still ends the GDS, sign-off and hand-off
+30 minutes before the results must be in. A further ECO loop after sign-off starts only on a verdict that is
+in by about four hours after the run started and whose misses include hold, or a miss that the flow's re-time
+also shows. For any other verdict another round on the same parasitics would buy the same result, and the gap
+is traced instead.
 
 Model checking
 --------------
 
-The bucket protocol and the directory pipeline are model-checked in Murphi, with ``make model`` outside
-CI. A message model of the bucket protocol treats any message that a state does not expect as an error. A
-cycle model of the directory pipeline holds its tables and only the forwarding and stalls described here,
-and is run with the sequences b,c,b and b,c,d,b and nine runs to one bucket. Both check ownership, data,
-order and deadlock. ``make model`` also runs three faulty variants and passes only when each of them
-fails. The results and the decisions they forced are in the README of the bucket store models.
+The bucket protocol and the directory pipeline are model-checked in Murphi, with ``make model`` outside CI. A
+message model of the bucket protocol treats any message that a state does not expect as an error. A cycle
+model of the directory pipeline holds its tables and only the forwarding and stalls described here, and is run
+with the sequences b,c,b and b,c,d,b and nine runs to one bucket. Both check ownership, data, order and
+deadlock. ``make model`` also runs three faulty variants and passes only when each of them fails. The results
+and the decisions they forced are in the README of the bucket store models.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 094dd4f. Later changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit 094dd4f. Later changes need a reason from a report, a review or a failing test.
