@@ -92,7 +92,8 @@ directory. The sorter's ready (``run_ready``) is a register, decided a cycle ahe
 with room for all runs in flight, this one and one more. The directory pipeline itself never stalls.
 
 Stage B and its copies at the two pair mouths (word, bucket, read address and strobes, one copy per strip
-pair) run on the bank channels' clock group, and the pair copies drive the four channels of their pair.
+pair) run on the bank channels' clock group, and the pair copies drive the four channels of their pair. Paths
+that cross the die get a register at each end of their wire, so that buffering alone repairs the wire delay.
 
 Drain and read loop
 ~~~~~~~~~~~~~~~~~~~
@@ -886,6 +887,9 @@ and fast corners. Since the chip is one flat level, the command runs once on its
 builds everything from a clean checkout and runs ``signoff run --record -j 6`` beside the views and the
 project's checks, which keeps the run to eight threads, and then the hand-off analyses, which read sign-off's
 parasitics.
+
+A release must close hold in all four modes at every corner, IR in the functional and shift modes and the idle
+power target. Setup and the clock checks may stay pending with their figures and causes.
 
 The targets that the command does not measure have project checks under ``make checks``:
 
