@@ -263,8 +263,9 @@ In scan the mux's second input takes ``clk_g3``, tapped at the point that lands 
 group 3 mean through the mux and its tree alone, so the egress registers stay one branch of group 3 rather
 than a second root on the ``spi_mosi`` pad. The ingress mux at the west edge takes its scan and MBIST input
 from the group 1 tree in the same way, and the SPI mux sits at the hub with its scan input on the ``spi_sclk``
-trunk. Taps leave through a buffer beside the tapped net's driver. A bare tap wire of about 1 mm on the group
-1 mux output once slowed that mux by 0.8 ns.
+trunk and delay after it until its registers come within 0.1 ns of group 1. Taps leave through a buffer beside
+the tapped net's driver. A bare tap wire of about 1 mm on the group 1 mux output once slowed that mux by 0.8
+ns.
 
 Clock gating
 ~~~~~~~~~~~~
