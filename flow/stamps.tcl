@@ -14,7 +14,9 @@ package require sha256
 lassign $argv action results chain
 set repo [file dirname [file dirname [file normalize [info script]]]]
 
-# Stages in flow order: results, then the repository files they are built from
+# Stages in flow order: results, then the repository files they are built from. ORFS writes
+# clock_period.txt from the SDC ahead of synthesis and every synthesis step depends on it, so it is
+# touched with them; left out, a fresh clone rebuilt the whole chain from synthesis.
 set stages {
   synth {clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc}
         {rtl/*.sv constraints/ecr_chip.sdc flow/config.mk flow/synth.tcl flow/abc.script}
@@ -42,8 +44,6 @@ set stages {
   route {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route.mk flow/route_rounds.sh flow/drt_antennas.tcl flow/open_nets.tcl}
   finish {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef} {}
 }
-# ORFS writes clock_period.txt from the SDC ahead of synthesis, and every synthesis step depends on
-# it, so it is touched with them: left out, a fresh clone rebuilt the whole chain from synthesis.
 # The ECO's outputs are the files it writes whether or not it changed the layout, since record keeps
 # no stamp for a stage with an output missing.
 set eco_stages {
