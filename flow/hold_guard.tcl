@@ -56,6 +56,8 @@ proc ecr_hold_guard {stage mode {cost 0.75} {gain 0.29}} {
   set ends {}
   set kept {}
   foreach pin [sta::endpoints] {
+    # repair_timing never works on an endpoint marked as a clock pin, so the
+    # guard leaves it alone too. ecr_output_hold repairs those pins.
     if {[sta::is_clock $pin]} {
       continue
     }
