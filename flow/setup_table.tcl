@@ -28,14 +28,13 @@ if {$stage eq "grt"} {
 
 # Endpoints and cell outputs with less than 3 ns, four hold cells' worth.
 # The bound heads the table, and the guard takes an unlisted pin to have it.
-# Pins of the clock network stay out: a hold false path through one moved the
-# latency of the forwarded eg_clk and opened a 1.9 ns hold miss on eg_data.
+# Cell outputs of the clock network stay out: a hold false path through one
+# moved the latency of the forwarded eg_clk and opened a 1.9 ns hold miss on
+# eg_data. Endpoints marked as clock pins are listed, because ecr_output_hold
+# pads them and the guard never cuts them.
 set bound 3.0
 set lines {}
 foreach pin [sta::endpoints] {
-  if {[sta::is_clock $pin]} {
-    continue
-  }
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && $slack < $bound} {
     lappend lines [format "end %s %.4f" [get_full_name $pin] $slack]
