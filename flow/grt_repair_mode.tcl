@@ -170,6 +170,7 @@ if {$kind eq "antenna" && $clock_diodes + $clock_jumpers_added > 0} {
 if {$kind eq "hold"} {
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_$stage.log]
 }
+lassign [ecr_pins_above_target] above worst
 utl::redirectFileAppendBegin $report
 puts "\nMode $mode, $kind repair at the corners $::env(CORNERS), after"
 puts "cells added: $cells_added"
@@ -182,7 +183,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
-lassign [ecr_pins_above_target] above worst
 puts "core data pins above the $::ecr_slew_target ns target: $above (worst $worst ns)"
 utl::redirectFileEnd
 

@@ -51,6 +51,8 @@ proc ecr_repair_design_to_target {} {
 }
 
 # Core data pins above the target, pad nets left out
+# It reads a report into a string, so it must not run inside a file redirect
+# (UTL-0102).
 # repair_design reads only the design's limit, and a clock's data-path limit
 # keeps the clock network out of the count.
 proc ecr_pins_above_target {} {
