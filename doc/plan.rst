@@ -1642,3 +1642,79 @@ After the move 32 of the drain's 38 endpoints and 10 of the search's 13 read bel
 at the drain need one or two delay cells each, and those endpoints keep 1.50 to 2.9 ns of
 four-mode setup, where the guard wants 0.75 ns a cell. The drain's ``read_bank[2]`` is the tightest
 (-0.241 ns of hold, 1.498 ns of setup). No global route of the change has been run.
+
+ECO rounds in two halves
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.2's first ECO round, ``repair_design`` put ``fanout14377`` (a ``sg13g2_buf_1``) on eight loads
+and sized it on its pin loads alone, because the session read the previous round's SPEF and a new net has
+no entry there. That cell alone cost capture -1.102 ns of setup at sign-off. The sessions after it in the
+same round also timed every changed net on the old extraction. An ECO round therefore now has two halves,
+and each is routed and extracted before the next step reads it:
+
+#. First half. In round 1 only, the clock leaf drivers are sized first (below). Then come electrical
+   repair to the 1.0 ns slew target with the hold cells exempt, and the setup steps in func, mbist and
+   capture at the slow corner. The changed nets are routed (global route, detailed route, antenna rounds,
+   each with the open-net check and one reroute of cut nets) and extracted.
+#. Second half, on the first half's extraction. A resize-only pass touches the cells that the first half
+   added or resized and nothing else, with no new cells. Then come the hold steps with the four-mode setup
+   guard, the route of every net changed since the first half's route, the extraction and the re-time of
+   every mode at both corners. No cell is resized after that route.
+
+The hold steps take their margin from ``ECO_HOLD_MARGIN_SLOW`` and ``ECO_HOLD_MARGIN_FAST`` (both 0.05 ns
+for now).
+
+Parasitics of new nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every ECO session now runs ``estimate_parasitics -placement`` before ``read_spef``. The SPEF then replaces
+the estimate on every extracted net, and the resizer keeps estimating from placement each net that it
+creates or changes. Read the other way round, or without the estimate, the resizer warns EST-0027 and a
+new net carries its pin loads alone. We checked this on a copy of release 1.2's ECO input with the design
+session's own repair (func, slow corner, C x 1.12):
+
+==============================================  ==================  ================================
+design session on release 1.2's 6_final         SPEF only (before)  placement estimate, then SPEF
+==============================================  ==================  ================================
+cells added by ``repair_design``                799                 933
+new cells whose output net has no wire cap      799                 0
+wire cap of the new nets (min / median / max)   0                   5.7 / 66 / 467 fF
+five untouched nets (``net7710``, ``_01208_``)  SPEF values         SPEF values, unchanged
+func setup WNS / TNS after the repair (ns)      -0.615 / -0.985     -0.533 / -0.814
+==============================================  ==================  ================================
+
+With pin loads only, the long-wire repair laid chains of ``sg13g2_buf_2`` cells. With the estimate the
+same chains are ``sg13g2_buf_8`` cells driving about 35 fF each. Both sessions start at -0.376 ns, the
+round 0 re-time, so the SPEF is read in full either way.
+
+Setup losses and the next round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The re-time keeps every endpoint's slow-corner setup slack. An endpoint that ends a round more than
+0.05 ns worse than it began, on a path through a cell that the round added (hold cells aside), is written
+with that cell to ``6_eco_round_N_flagged_MODE.txt``. The next round's setup step in that mode treats those
+cells first, giving each the drive strength that leaves its endpoint the most slack, and then runs
+``repair_timing`` as usual.
+
+Clock leaf drivers
+~~~~~~~~~~~~~~~~~~
+
+Round 1 begins with the register clock pins over 150 ps at the typical corner, on the unscaled
+extraction. Each leaf driver behind them steps up one drive strength at a time until its pins are under
+150 ps, while every other cell is locked for the legalizer, and those clock nets are routed again in the
+first half. Release 1.2 had 16 such pins behind four ``sg13g2_buf_2`` leaves in bank 5's channel
+(``access_clk`` and ``read_clk``). Idle power has only 0.6 points of margin, so the step reports the clock
+group of ``report_power`` at the typical corner before and after.
+
+Choosing the round
+~~~~~~~~~~~~~~~~~~
+
+A candidate is round 0 or any round that was routed with no open net and timed in full. Among the
+candidates, every round within 0.005 ns of the least hold TNS (summed over the modes and corners) is
+kept, and the best setup TNS among them goes on, the later round on a tie. ``6_eco_rounds.rpt`` shows the
+ranking, the open-net count of every database the round wrote and the time of each half.
+
+A route step that still leaves a cut net after its one reroute drops the round. The next round starts
+from the last good database and keeps new and resized cells out of a band 30 um deep in front of the cut
+nets' macro pins, where the routed cells are held in place. ``make gds`` runs the open-net check on the
+ECO's final layout first and stops if it finds one.

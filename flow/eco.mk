@@ -1,10 +1,14 @@
 # ECO, GDS and sign-off on the routed database of FLOW_VARIANT
 
-# Each ECO round starts from the routed and extracted database of the round
-# before (round 0 is the main flow's 6_final.odb) and writes its own, so a
-# round that fails loses only itself. Electrical repair comes first in a
-# round and never after hold, because it would resize or buffer the hold
-# cells. flow/eco_rounds.tcl picks the round that goes on.
+# Each ECO round starts from the routed and extracted database of the last
+# good round (round 0 is the main flow's 6_final.odb) and writes its own, so
+# a round that fails loses only itself. A round has two halves, each routed
+# and extracted before the next step. The first half takes the clock leaf
+# drivers (round 1 only), electrical repair and setup repair. The second
+# half, on the first half's extraction, resizes the first half's own cells
+# and repairs hold. Electrical repair never runs after hold, because it
+# would resize or buffer the hold cells, and no cell is resized after the
+# round's last route. flow/eco_rounds.tcl picks the round that goes on.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ecr_chip/$(ECO_VARIANT)
@@ -18,7 +22,8 @@ ECO_ORFS_ONE = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 
 # Sign-off reads its one extraction with the capacitance unit scaled by
 # corner (*C_UNIT 1.12 PF slow, 0.88 PF fast), as flow/corner_rc.tcl scales
-# the estimates. The ECO reads every round's extraction scaled the same way.
+# the estimates. The ECO reads every extraction scaled the same way, and the
+# typical corner of the clock leaf step reads it unscaled.
 ECO_SPEF_SCALES = slow:1.12 fast:0.88
 ECO_SETUP_STEPS = func:setup:slow mbist:setup:slow capture:setup:slow
 ECO_HOLD_STEPS = func:hold:slow mbist:hold:slow shift:hold:slow capture:hold:slow \
@@ -26,6 +31,10 @@ ECO_HOLD_STEPS = func:hold:slow mbist:hold:slow shift:hold:slow capture:hold:slo
 ECO_TIME_ENTRIES = $(foreach corner,slow fast,$(foreach mode,$(GATE_MODES),$(mode):$(corner)))
 ECO_ROUNDS = 3
 ECO_ANTENNA_ROUNDS = 3
+
+# Hold margin of the hold steps by corner, in ns
+ECO_HOLD_MARGIN_SLOW = 0.05
+ECO_HOLD_MARGIN_FAST = 0.05
 
 # No round starts after ECO_DEADLINE (seconds since the epoch) when it is
 # set, and the report lists the rounds it cut as open.
@@ -50,18 +59,26 @@ define eco_parallel
 	[ $$failed = 0 ]
 endef
 
-# Corner copies of round $(1)'s extraction
+# Corner copies of the extraction $(1).spef, and the links that the
+# sessions read
 define eco_scale
 	for entry in $(ECO_SPEF_SCALES); do \
-		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$${entry##*:}' PF/' $(ECO_RESULTS)/6_eco_round_$(1).spef \
-			> $(ECO_RESULTS)/6_eco_round_$(1)_$${entry%%:*}.spef; \
-		head -40 $(ECO_RESULTS)/6_eco_round_$(1)_$${entry%%:*}.spef | grep -qx "\*C_UNIT $${entry##*:} PF" || \
-			{ echo "ECO: 6_eco_round_$(1).spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
+		sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$${entry##*:}' PF/' $(ECO_RESULTS)/$(1).spef \
+			> $(ECO_RESULTS)/$(1)_$${entry%%:*}.spef; \
+		head -40 $(ECO_RESULTS)/$(1)_$${entry%%:*}.spef | grep -qx "\*C_UNIT $${entry##*:} PF" || \
+			{ echo "ECO: $(1).spef has no *C_UNIT 1 PF line to scale"; exit 1; }; \
 	done
 endef
 
+define eco_link
+	for entry in $(ECO_SPEF_SCALES); do \
+		ln -sf $(1)_$${entry%%:*}.spef $(ECO_RESULTS)/6_final_$${entry%%:*}.spef; \
+	done; \
+	ln -sf $(1).spef $(ECO_RESULTS)/6_final_typ.spef
+endef
+
 define eco_retime
-	$(call eco_parallel,$(ECO_TIME_ENTRIES),RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl ECO_ROUND=$(1) \
+	$(call eco_parallel,$(ECO_TIME_ENTRIES),RUN_SCRIPT=$(CURDIR)/flow/eco_slack.tcl ECO_ROUND=$(1) ECO_BASE=$(2) \
 		CORNERS=$$corner SIGNOFF_MODE=$$mode RUN_LOG_NAME_STEM=6_eco_$(1)_time_$${mode}_$$corner)
 endef
 
@@ -71,11 +88,13 @@ define eco_tables
 		CORNERS=slow SIGNOFF_MODE=$$mode SETUP_TABLE_STAGE=eco RUN_LOG_NAME_STEM=6_eco_$(1)_table_$$mode)
 endef
 
-# One repair session: $(1) mode, $(2) kind, $(3) corner
+# One repair session: $(1) mode, $(2) kind, $(3) corner, $(4) more arguments.
+# The first session of a half opens $$start.
 define eco_repair
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl ECO_ROUND=$$round REPAIR_STEP=$$step \
-		SIGNOFF_MODE=$(1) REPAIR_KIND=$(2) CORNERS=$(3) RUN_LOG_NAME_STEM=6_eco_$${round}_$${step}_$(1)_$(2)_$(3); \
-	step=$$((step + 1))
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_mode.tcl ECO_ROUND=$$round ECO_BASE=$$base \
+		ECO_HALF=$$half ECO_START=$$start REPAIR_STEP=$$step SIGNOFF_MODE=$(1) REPAIR_KIND=$(2) CORNERS=$(3) $(4) \
+		RUN_LOG_NAME_STEM=6_eco_$${round}_$${step}_$(1)_$(2)_$(3); \
+	step=$$((step + 1)); start=
 endef
 
 # One detailed route step ($(1) route or antenna) from $(2) to $(3), logged
@@ -94,8 +113,40 @@ define eco_droute_step
 			-e 's/^ECO route: open net \([^ ]*\)$$/\1/p' $(ECO_LOGS)/$(4)_retry.log | sort -u | tr '\n' ' '); \
 		echo "ECO round $$round: $(1) step stopped again after the retry, on $$nets"; \
 		echo "note $(1) step stopped again after the retry, on $$nets" >> $$info; \
+		echo "cut $$nets" >> $$info; \
 		echo "$(1) step stopped again after the retry, on $$nets" >> $(ECO_REPORTS)/6_eco_droute_$$round.rpt; \
 		false; }; }
+endef
+
+# Route and extraction of every net that the half $(1) changed, into $(2).
+# The global route, the detailed route and every antenna round each check
+# for open nets and route the cut ones again once. A half that changed no
+# net writes nothing, and $$changed is then empty.
+define eco_route_half
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUND=$$round RUN_LOG_NAME_STEM=6_eco_$${round}_$(1)_route; \
+	changed=$$(cat $(ECO_RESULTS)/6_eco_changed.txt | wc -l); \
+	echo "changed_$(1) $$changed" >> $$info; \
+	if [ $$changed -gt 0 ]; then \
+		stem=6_eco_$${round}_$(1); last=6_eco_grt.odb; route=ok; \
+		if $(call eco_droute_step,route,6_eco_grt.odb,$${stem}_droute.odb,$${stem}_droute); then \
+			last=$${stem}_droute.odb; \
+			antenna=1; while [ $$antenna -le $(ECO_ANTENNA_ROUNDS) ]; do \
+				output=$${stem}_antenna_$${antenna}.odb; \
+				if ! $(call eco_droute_step,antenna,$$last,$$output,$${stem}_antenna_$${antenna}); then \
+					route="failed in antenna round $$antenna"; break; \
+				fi; \
+				if [ ! -f $(ECO_RESULTS)/$$output ]; then break; fi; \
+				last=$$output; antenna=$$((antenna + 1)); \
+			done; \
+		else \
+			route="failed in the detailed route"; \
+		fi; \
+		echo "route_$(1) $$route" >> $$info; \
+		[ "$$route" = ok ]; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_ROUND=$$round ECO_HALF=$(1) \
+			ECO_EXTRACT_INPUT=$$last ECO_EXTRACT_OUTPUT=$(2) RUN_LOG_NAME_STEM=6_eco_$${round}_$(1)_extract; \
+		$(call eco_scale,$(2)); \
+	fi
 endef
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
@@ -104,9 +155,9 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	for ext in odb spef v def; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_eco_round_0.$$ext; done
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	echo "state before" > $(ECO_RESULTS)/6_eco_round_0.txt
-	$(call eco_scale,0)
-	$(call eco_retime,0)
-	round=1; while [ $$round -le $(ECO_ROUNDS) ]; do \
+	$(call eco_scale,6_eco_round_0)
+	$(call eco_retime,0,)
+	round=1; base=0; while [ $$round -le $(ECO_ROUNDS) ]; do \
 		info=$(ECO_RESULTS)/6_eco_round_$$round.txt; \
 		if [ -n "$(ECO_DEADLINE)" ] && [ $$(date +%s) -ge $(ECO_DEADLINE) ]; then \
 			echo "state open" > $$info; \
@@ -115,59 +166,79 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 		fi; \
 		started=$$(date +%s); \
 		echo "state failed" > $$info; \
+		echo "base $$base" >> $$info; \
 		( set -e; \
-			for entry in $(ECO_SPEF_SCALES); do \
-				ln -sf 6_eco_round_$$((round - 1))_$${entry%%:*}.spef $(ECO_RESULTS)/6_final_$${entry%%:*}.spef; \
-			done; \
-			step=1; \
+			$(call eco_link,6_eco_round_$${base}); \
+			step=1; half=first; start=6_eco_round_$$base.odb; \
+			if [ $$round = 1 ]; then \
+				$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_leaves.tcl ECO_ROUND=$$round ECO_HALF=$$half \
+					ECO_START=$$start CORNERS=typ SIGNOFF_MODE=func RUN_LOG_NAME_STEM=6_eco_$${round}_$${step}_clock_leaves; \
+				step=$$((step + 1)); start=; \
+			fi; \
 			$(call eco_repair,func,design,slow); \
 			for entry in $(ECO_SETUP_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
 				$(call eco_repair,$$1,$$2,$$3); \
 			done; \
+			$(call eco_route_half,first,6_eco_$${round}_first); \
+			if [ $$changed -gt 0 ]; then \
+				second_start=6_eco_$${round}_first.odb; \
+				$(call eco_link,6_eco_$${round}_first); \
+				if [ $$round = 1 ]; then \
+					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_leaves.tcl ECO_ROUND=$$round ECO_CLOCK_CHECK=1 \
+						ECO_CLOCK_ODB=$$second_start CORNERS=typ SIGNOFF_MODE=func \
+						RUN_LOG_NAME_STEM=6_eco_$${round}_clock_check; \
+				fi; \
+			else \
+				second_start=6_eco_round_$$base.odb; \
+			fi; \
+			echo "first_seconds $$(($$(date +%s) - started))" >> $$info; \
+			second_started=$$(date +%s); \
+			half=second; start=$$second_start; \
+			for entry in $(ECO_SETUP_STEPS); do \
+				set -- $$(echo $$entry | tr : ' '); \
+				$(call eco_repair,$$1,resize,$$3); \
+			done; \
 			$(call eco_tables,$${round}_$${step}); \
 			rm -f $(ECO_REPORTS)/setup_table_eco_stale; \
 			for entry in $(ECO_HOLD_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
-				$(call eco_repair,$$1,$$2,$$3); \
+				margin=$(ECO_HOLD_MARGIN_SLOW); [ $$3 = fast ] && margin=$(ECO_HOLD_MARGIN_FAST); \
+				$(call eco_repair,$$1,$$2,$$3,HOLD_SLACK_MARGIN=$$margin); \
 				if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
 					rm $(ECO_REPORTS)/setup_table_eco_stale; \
 					$(call eco_tables,$${round}_$${step}); \
 				fi; \
 			done; \
-			route_started=$$(date +%s); \
-			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUND=$$round RUN_LOG_NAME_STEM=6_eco_$${round}_route; \
-			if [ ! -s $(ECO_RESULTS)/6_eco_changed.txt ]; then echo "state unchanged" >> $$info; exit 0; fi; \
-			last=6_eco_grt.odb; route=ok; \
-			if $(call eco_droute_step,route,6_eco_grt.odb,6_eco_$${round}_droute.odb,6_eco_$${round}_droute); then \
-				last=6_eco_$${round}_droute.odb; \
-				antenna=1; while [ $$antenna -le $(ECO_ANTENNA_ROUNDS) ]; do \
-					output=6_eco_$${round}_antenna_$${antenna}.odb; \
-					if ! $(call eco_droute_step,antenna,$$last,$$output,6_eco_$${round}_antenna_$${antenna}); then \
-						route="failed in antenna round $$antenna"; break; \
-					fi; \
-					if [ ! -f $(ECO_RESULTS)/$$output ]; then break; fi; \
-					last=$$output; antenna=$$((antenna + 1)); \
+			first_changed=$$changed; \
+			$(call eco_route_half,second,6_eco_round_$${round}); \
+			if [ $$changed = 0 ]; then \
+				if [ $$first_changed = 0 ]; then echo "state unchanged" >> $$info; exit 0; fi; \
+				for ext in odb spef v def; do \
+					cp $(ECO_RESULTS)/6_eco_$${round}_first.$$ext $(ECO_RESULTS)/6_eco_round_$$round.$$ext; \
 				done; \
-			else \
-				route="failed in the detailed route"; \
+				counts=$$(sed -n 's/^\(cells\|open_nets\|antenna_nets\)_first /\1_second /p' $$info); \
+				echo "$$counts" >> $$info; \
+				$(call eco_scale,6_eco_round_$${round}); \
 			fi; \
-			echo "route $$route" >> $$info; \
-			echo "route_seconds $$(($$(date +%s) - route_started))" >> $$info; \
-			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl ECO_ROUND=$$round ECO_EXTRACT_INPUT=$$last \
-				RUN_LOG_NAME_STEM=6_eco_$${round}_extract; \
-			$(call eco_scale,$${round}); \
-			$(call eco_retime,$${round}); \
+			echo "second_seconds $$(($$(date +%s) - second_started))" >> $$info; \
+			echo "route ok" >> $$info; \
+			$(call eco_retime,$${round},$${base}); \
 			echo "state done" >> $$info; \
 		); \
 		status=$$?; \
 		echo "round_seconds $$(($$(date +%s) - started))" >> $$info; \
+		if [ $$status != 0 ] && grep -q "^cut " $$info; then \
+			sed -n 's/^cut //p' $$info > $(ECO_RESULTS)/6_eco_round_$$((round + 1))_keepout.txt; \
+			echo "note dropped for round $$base, whose database the next round takes" >> $$info; \
+			round=$$((round + 1)); continue; \
+		fi; \
 		if [ $$status != 0 ] || grep -qx "state unchanged" $$info; then break; fi; \
-		if grep -qx "route ok" $$info && awk '$$3 < 0 || $$5 < 0 || $$7 > 0 || $$8 > 0 { left = 1 } END { exit left }' \
+		if awk '$$3 < 0 || $$5 < 0 || $$7 > 0 || $$8 > 0 { left = 1 } END { exit left }' \
 			$(ECO_REPORTS)/6_eco_round_$${round}_*_slow.txt $(ECO_REPORTS)/6_eco_round_$${round}_*_fast.txt; then \
 			break; \
 		fi; \
-		round=$$((round + 1)); \
+		base=$$round; round=$$((round + 1)); \
 	done
 	tclsh $(CURDIR)/flow/eco_rounds.tcl $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_ROUNDS) > $(ECO_RESULTS)/6_eco_chosen.txt
 	chosen=$$(tail -1 $(ECO_RESULTS)/6_eco_chosen.txt); \
@@ -187,6 +258,7 @@ gds: eco
 	$(STAMPS) record $(ECO_RESULTS) eco
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_open_check.tcl RUN_LOG_NAME_STEM=6_final_open_nets
 	$(ECO_ORFS) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 		-rd input=$(ECO_RESULTS)/6_1_merged.gds -rd output=$(ECO_RESULTS)/6_2_sealed.gds

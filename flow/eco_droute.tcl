@@ -137,6 +137,10 @@ foreach name [dict keys [ecr_open_nets]] {
   lappend open_nets $name
   puts "ECO route: open net $name"
 }
+set attempt [expr {[env_var_exists_and_non_empty ECO_DROUTE_RETRY_LOG] ? "$::env(ECO_DROUTE_OUTPUT),reroute" : $::env(ECO_DROUTE_OUTPUT)}]
+set handle [open [eco_file 6_eco_round_$::env(ECO_ROUND).txt] a]
+puts $handle "opens $attempt [llength $open_nets]"
+close $handle
 if {[llength $open_nets] > 0} {
   utl::redirectFileAppendBegin $report
   puts "$step step left [llength $open_nets] nets without wires or with pins off them: [join $open_nets]"

@@ -1,7 +1,9 @@
-# Fill, extraction and netlist of one ECO round's routed database
+# Fill, extraction and netlist of one ECO half round's routed database
 
 source [file join $::env(FLOW_DIR) eco_session.tcl]
+source [file join $::env(FLOW_DIR) open_nets.tcl]
 set round $::env(ECO_ROUND)
+set output $::env(ECO_EXTRACT_OUTPUT)
 read_db [eco_file $::env(ECO_EXTRACT_INPUT)]
 set block [ord::get_db_block]
 
@@ -19,7 +21,8 @@ foreach net [$block getNets] {
     lappend open_nets [$net getName]
   }
 }
-set antenna_file $::env(REPORTS_DIR)/6_eco_round_${round}_antennas.log
+set cut_nets [dict keys [ecr_open_nets]]
+set antenna_file $::env(REPORTS_DIR)/${output}_antennas.log
 set antenna_nets [check_antennas -report_file $antenna_file]
 
 set cells 0
@@ -28,25 +31,30 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+set half $::env(ECO_HALF)
 set handle [open [eco_file 6_eco_round_$round.txt] a]
-puts $handle "cells $cells"
-puts $handle "open_nets [llength $open_nets]"
-puts $handle "antenna_nets $antenna_nets"
+puts $handle "cells_$half $cells"
+puts $handle "open_nets_$half [expr {[llength $open_nets] + [llength $cut_nets]}]"
+puts $handle "antenna_nets_$half $antenna_nets"
+puts $handle "opens $output.odb [expr {[llength $open_nets] + [llength $cut_nets]}]"
 close $handle
 if {[llength $open_nets] > 0} {
   utl::warn FLW 90 "ECO round $round: [llength $open_nets] signal nets without wires: [lrange $open_nets 0 19]"
 }
+if {[llength $cut_nets] > 0} {
+  utl::warn FLW 93 "ECO round $round: [llength $cut_nets] signal nets with pins off their wires: [lrange $cut_nets 0 19]"
+}
 
-write_db [eco_file 6_eco_round_$round.odb]
+write_db [eco_file $output.odb]
 
 # The GDS stage streams the DEF, without routing obstructions, as the
 # flow's final report writes it
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
-write_def [eco_file 6_eco_round_$round.def]
-write_verilog [eco_file 6_eco_round_$round.v] -remove_cells [find_physical_only_masters]
+write_def [eco_file $output.def]
+write_verilog [eco_file $output.v] -remove_cells [find_physical_only_masters]
 
 # Extraction as in the flow's final report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [eco_file 6_eco_round_$round.spef]
+write_spef [eco_file $output.spef]

@@ -1,25 +1,11 @@
-# One repair session of an ECO round: design, setup or hold in one mode
+# One repair session of an ECO round: design, setup, resize or hold in one mode
 
 source [file join $::env(FLOW_DIR) eco_session.tcl]
 set mode $::env(SIGNOFF_MODE)
 set kind $::env(REPAIR_KIND)
 set round $::env(ECO_ROUND)
 
-# Round start
-# The design session opens the round's database, takes the fillers out and
-# keeps the pins of every net, so that later sessions can tell the nets that
-# the round changed.
-if {$kind eq "design"} {
-  eco_open 6_eco_round_[expr {$round - 1}].odb $mode
-  remove_fillers
-  eco_write_pins [eco_file 6_eco_pins.txt]
-  file delete [eco_file 6_eco_driven.txt]
-  set handle [open [eco_file 6_eco_round_$round.txt] a]
-  puts $handle "cells_start [llength [[ord::get_db_block] getInsts]]"
-  close $handle
-} else {
-  eco_open 6_eco.odb $mode
-}
+eco_open_session $mode
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 source [file join $::env(FLOW_DIR) repair_target.tcl]
 ecr_repair_dont_use
@@ -27,6 +13,7 @@ ecr_repair_dont_use
 # The router's callbacks are on for a routed database and crash on the
 # first resized cell unless an incremental route has started.
 global_route -start_incremental
+eco_keepout_begin
 eco_parasitics
 
 set corner [join $::env(CORNERS) _]
@@ -42,6 +29,23 @@ utl::redirectFileEnd
 
 set masters_before [eco_masters]
 set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# A stop inside ecr_repair_design_to_target leaves the pad nets dont_touch
+# and the slew target set, and the run after it would then skip the pad nets.
+proc eco_design_repair {} {
+  set pad_nets {}
+  foreach net [ecr_pad_nets] {
+    if {![$net isDoNotTouch]} {
+      lappend pad_nets $net
+    }
+  }
+  set failed [catch ecr_repair_design_to_target message options]
+  foreach net $pad_nets {
+    $net setDoNotTouch 0
+  }
+  set_max_transition 100 [current_design]
+  return -options $options $message
+}
 
 # Electrical repair
 # Hold cells and their output nets are dont_touch here, so repair_design
@@ -59,14 +63,85 @@ if {$kind eq "design"} {
     }
   }
   puts "ECO design repair: [llength $held] hold cells and hold cell nets left alone"
-  eco_repair ecr_repair_design_to_target
+  eco_repair eco_design_repair
   foreach object $held {
     $object setDoNotTouch 0
   }
 }
 
+# Setup
+# Cells that the previous round added on a path that lost more than 0.05 ns
+# are treated first. Each one takes the drive strength that gives its
+# endpoint the most slack, and repair_timing then runs as usual.
+proc eco_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  return $pin
+}
+
+proc eco_treat_flagged {file} {
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set block [ord::get_db_block]
+  foreach line $lines {
+    lassign $line endpoint name
+    set inst [$block findInst $name]
+    set pin [eco_endpoint $endpoint]
+    if {$inst eq "NULL" || $pin eq "" || [$inst isDoNotTouch] || [eco_is_hold_cell $inst]} {
+      puts "ECO setup: flagged cell $name on $endpoint is gone or held, left as it is"
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    set best $from
+    set best_slack [get_property $pin slack_max]
+    foreach master [eco_drive_masters $inst] {
+      replace_cell $name $master
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && (![string is double -strict $best_slack] || $slack > $best_slack)} {
+        set best $master
+        set best_slack $slack
+      }
+    }
+    replace_cell $name $best
+    puts "ECO setup: flagged cell $name $from -> $best, $endpoint at [sta::format_time $best_slack 3] ns"
+  }
+}
+
 if {$kind eq "setup"} {
+  set flagged [eco_file 6_eco_round_$::env(ECO_BASE)_flagged_$mode.txt]
+  if {[file exists $flagged] && [file size $flagged] > 0} {
+    eco_treat_flagged $flagged
+  }
   eco_repair repair_timing_helper -setup
+}
+
+# Resize on the first half's extraction
+# Only the cells that the round's first half added or resized may change,
+# and only their masters: every other cell is dont_touch, and repair_timing
+# runs with sizing as its one move.
+if {$kind eq "resize"} {
+  set own {}
+  foreach inst [eco_round_cells] {
+    dict set own [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO resize: [dict size $own] cells of the first half may be resized"
+  if {[dict size $own] > 0} {
+    eco_repair repair_timing_helper -setup -sequence sizeup -skip_last_gasp -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Hold
@@ -94,7 +169,7 @@ if {$kind eq "hold"} {
   }
   set ::eco_drive_count 0
 
-  set weak_files [glob -nocomplain [eco_file 6_eco_round_[expr {$round - 1}]_hold_nets_*.txt]]
+  set weak_files [glob -nocomplain [eco_file 6_eco_round_$::env(ECO_BASE)_hold_nets_*.txt]]
   if {[llength $weak_files] > 0 && ![file exists [eco_file 6_eco_driven.txt]]} {
     set names {}
     foreach weak_file $weak_files {
@@ -144,11 +219,17 @@ if {$kind eq "hold"} {
 }
 
 eco_legalize $masters_before
+eco_keepout_end
 global_connect
 set nets_routed [eco_route_changed]
 
 # After
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind eq "resize" && $cells_added != 0} {
+  set handle [open [eco_file 6_eco_round_$round.txt] a]
+  puts $handle "note the resize session $stage changed the cell count by $cells_added"
+  close $handle
+}
 if {$kind eq "hold" && $cells_added > 0} {
   close [open $::env(REPORTS_DIR)/setup_table_eco_stale w]
 }

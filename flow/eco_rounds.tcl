@@ -7,13 +7,21 @@ lassign $argv results reports rounds
 set modes {func mbist shift capture}
 set corners {slow fast}
 
+# Lines of a round's notes by their first word. "opens" and "note" lines
+# repeat and are kept in order.
 proc read_info {file} {
   set info {}
   if {[file exists $file]} {
     set handle [open $file]
     foreach line [split [read $handle] \n] {
-      if {[llength $line] >= 1} {
-        dict set info [lindex $line 0] [lrange $line 1 end]
+      if {[llength $line] < 1} {
+        continue
+      }
+      set key [lindex $line 0]
+      if {$key in {opens note}} {
+        dict lappend info $key [lrange $line 1 end]
+      } else {
+        dict set info $key [lrange $line 1 end]
       }
     }
     close $handle
@@ -46,37 +54,46 @@ for {set round 0} {$round <= $rounds} {incr round} {
   lappend rows $round $info $timing
 }
 
+# Ranking
 # Candidates are the starting database and every round that was routed
-# without an open net and timed in full. The last one that closes hold wins. Without one, the
-# least hold TNS over every mode and corner wins, the later round on a tie.
-set chosen 0
-set chosen_closes 0
-set best_tns ""
+# without an open net and timed in full. The least hold TNS over every mode
+# and corner sets a bar, every candidate within 0.005 ns of it stays, and the
+# best setup TNS among those wins, the later round on a tie.
+set candidates {}
 foreach {round info timing} $rows {
   set state [value $info state]
   if {$state ni {before done} || [dict size $timing] != 8} {
     continue
   }
-  if {$state eq "done" && ([value $info route] ne "ok" || [value $info open_nets 0] != 0)} {
+  if {$state eq "done" && ([value $info route] ne "ok" || [value $info open_nets_second 0] != 0)} {
     continue
   }
-  set closes 1
   set hold_tns 0.0
+  set setup_tns 0.0
   foreach line [dict values $timing] {
-    lassign $line - - - - hold tns
-    if {![string is double -strict $hold] || $hold < 0} {
-      set closes 0
-    }
-    if {[string is double -strict $tns]} {
-      set hold_tns [expr {$hold_tns + $tns}]
+    lassign $line - - - setup - hold
+    foreach {name value} [list setup_tns $setup hold_tns $hold] {
+      if {[string is double -strict $value]} {
+        set $name [expr {[set $name] + $value}]
+      }
     }
   }
-  if {$closes} {
+  lappend candidates [list $round $hold_tns $setup_tns]
+}
+set least [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 1}]]
+set kept {}
+foreach candidate $candidates {
+  if {[lindex $candidate 1] >= $least - 0.005} {
+    lappend kept $candidate
+  }
+}
+set chosen 0
+set best_setup ""
+foreach candidate $kept {
+  lassign $candidate round hold_tns setup_tns
+  if {$best_setup eq "" || $setup_tns >= $best_setup} {
     set chosen $round
-    set chosen_closes 1
-  } elseif {!$chosen_closes && ($best_tns eq "" || $hold_tns >= $best_tns)} {
-    set chosen $round
-    set best_tns $hold_tns
+    set best_setup $setup_tns
   }
 }
 
@@ -100,16 +117,28 @@ set handle [open [file join $reports 6_eco_rounds.rpt] w]
 puts $handle "ECO rounds (round 0 is the routed database the ECO started from)\n"
 foreach {round info timing} $rows {
   set state [value $info state]
-  set cells [value $info cells]
   set added -
-  if {[string is integer -strict $cells] && [string is integer -strict [value $info cells_start]]} {
-    set added [expr {$cells - [value $info cells_start]}]
+  if {[string is integer -strict [value $info cells_second]] && [string is integer -strict [value $info cells_start]]} {
+    set added [expr {[value $info cells_second] - [value $info cells_start]}]
   }
-  puts $handle [format "Round %d: %s, route %s, cells added %s, route %s s, round %s s, open nets %s, antenna nets %s" \
-    $round $state [value $info route] $added [value $info route_seconds] [value $info round_seconds] \
-    [value $info open_nets] [value $info antenna_nets]]
-  if {[dict exists $info note]} {
-    puts $handle "  [value $info note]"
+  if {$state eq "before"} {
+    puts $handle "Round $round: the starting database"
+  } else {
+    puts $handle [format "Round %d: %s from round %s, route %s, cells added %s, first half %s s, second half %s s, round %s s" \
+      $round $state [value $info base] [value $info route] $added [value $info first_seconds] \
+      [value $info second_seconds] [value $info round_seconds]]
+  }
+  if {[dict exists $info clock_pins_before]} {
+    puts $handle [format "  clock pins over 150 ps at the typical corner: %s before the leaf step, %s after it, %s after the route (%s drivers resized)" \
+      [value $info clock_pins_before] [value $info clock_pins_after] [value $info clock_pins_routed] [value $info clock_leaves]]
+    puts $handle [format "  clock power at the typical corner: %s W before, %s W after the leaf step, %s W after the route" \
+      [value $info clock_power_before] [value $info clock_power_after] [value $info clock_power_routed]]
+  }
+  if {[dict exists $info opens]} {
+    puts $handle "  open nets by database: [join [lmap entry [dict get $info opens] {join $entry { }}] {, }]"
+  }
+  foreach note [value $info note {}] {
+    puts $handle "  [join $note { }]"
   }
   if {[dict size $timing] > 0} {
     puts $handle [format "  %-8s %-6s %9s %11s %9s %11s %6s %6s" mode corner setup "setup TNS" hold "hold TNS" slew cap]
@@ -120,9 +149,14 @@ foreach {round info timing} $rows {
   puts $handle ""
 }
 
-set reason [expr {$chosen_closes ? "the last round that closes hold in every mode at both corners"
-  : "no round closes hold, so the round with the least hold TNS"}]
-puts $handle "Chosen: round $chosen, $reason"
+puts $handle "Ranking: least hold TNS [format %.3f $least] ns, rounds within 0.005 ns of it kept, best setup TNS among them"
+puts $handle [format "  %-6s %14s %14s  %s" round "hold TNS" "setup TNS" ""]
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  lassign $candidate round hold_tns setup_tns
+  set mark [expr {$round == $chosen ? "chosen" : ([lsearch -exact $kept $candidate] >= 0 ? "kept" : "")}]
+  puts $handle [format "  %-6d %14.3f %14.3f  %s" $round $hold_tns $setup_tns $mark]
+}
+puts $handle "Chosen: round $chosen"
 set new 0
 foreach mode $modes {
   set before [setup_misses $reports 0 $mode]

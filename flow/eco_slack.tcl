@@ -19,16 +19,64 @@ set handle [open $prefix.txt w]
 puts $handle $line
 close $handle
 
-# Setup misses by endpoint, so that the round's new ones can be listed
+# Setup slack by endpoint: the misses, so that the round's new ones can be
+# listed, and every endpoint for the next round's comparison
 if {$corner eq "slow"} {
-  set handle [open ${prefix}_setup.txt w]
+  set misses [open ${prefix}_setup.txt w]
+  set slacks [open ${prefix}_slacks.txt w]
   foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 0} {
-      puts $handle [format "%s %.3f" [get_full_name $pin] $slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    puts $slacks [list [get_full_name $pin] [format %.4f $slack]]
+    if {$slack < 0} {
+      puts $misses [format "%s %.3f" [get_full_name $pin] $slack]
     }
   }
+  close $misses
+  close $slacks
+}
+
+# Endpoints that lost more than 0.05 ns of setup slack since the round's
+# start, on a path through a cell that the round added (hold cells left
+# out), go with that cell to the next round's setup step of this mode.
+if {$corner eq "slow" && $round > 0} {
+  set start {}
+  set handle [open $::env(REPORTS_DIR)/6_eco_round_$::env(ECO_BASE)_${mode}_slow_slacks.txt]
+  while {[gets $handle line] >= 0} {
+    dict set start [lindex $line 0] [lindex $line 1]
+  }
   close $handle
+  set masters [eco_round_masters]
+  set flagged {}
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_max]
+    if {![dict exists $start $name] || ![string is double -strict $slack]
+        || $slack >= [dict get $start $name] - 0.05} {
+      continue
+    }
+    set target [expr {[$pin is_top_level_port] ? [get_ports $name] : $pin}]
+    foreach path_end [find_timing_paths -to $target -path_delay max] {
+      foreach point [get_property $path_end points] {
+        set path_pin [get_property $point pin]
+        if {[$path_pin is_top_level_port] || [set iterm [sta::sta_to_db_pin $path_pin]] in {NULL {}}} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![dict exists $masters [$inst getName]] && ![eco_is_hold_cell $inst]} {
+          dict set flagged [list $name [$inst getName]] [format %.3f [expr {$slack - [dict get $start $name]}]]
+        }
+      }
+    }
+  }
+  set handle [open [eco_file 6_eco_round_${round}_flagged_$mode.txt] w]
+  dict for {key loss} $flagged {
+    puts $handle [list {*}$key $loss]
+  }
+  close $handle
+  puts "[dict size $flagged] endpoint and cell pairs lost more than 0.05 ns of setup slack in round $round"
 }
 
 # Hold cells whose own net misses slew or capacitance go to the next
