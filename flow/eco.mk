@@ -178,6 +178,9 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			$(call eco_repair,func,design,slow); \
 			for entry in $(ECO_SETUP_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
+				if [ -s $(ECO_RESULTS)/6_eco_round_$${base}_flagged_$$1.txt ]; then \
+					$(call eco_repair,$$1,flagged,$$3); \
+				fi; \
 				$(call eco_repair,$$1,$$2,$$3); \
 			done; \
 			$(call eco_route_half,first,6_eco_$${round}_first); \

@@ -18,7 +18,7 @@ if {!$check_only} {
   global_route -start_incremental
   eco_keepout_begin
 }
-eco_parasitics
+eco_parasitics [expr {!$check_only}]
 
 proc clock_power {} {
   sta::redirect_string_begin

@@ -71,8 +71,12 @@ if {$kind eq "design"} {
 
 # Setup
 # Cells that the previous round added on a path that lost more than 0.05 ns
-# are treated first. Each one takes the drive strength that gives its
-# endpoint the most slack, and repair_timing then runs as usual.
+# are treated first, in a session of their own ahead of the mode's setup
+# step. Each one takes the smallest drive strength, its own or larger, within
+# 0.01 ns of the most slack that any of them gives its worst endpoint, so a
+# marginal gain does not buy a _16 cell and its hold cost. A repair_timing
+# in the same session as these swaps stopped on EST-0104 (inconsistent
+# parasitics state), whether the swap was replace_cell or the database's.
 proc eco_endpoint {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -83,38 +87,47 @@ proc eco_endpoint {name} {
 
 proc eco_treat_flagged {file} {
   set handle [open $file]
-  set lines [split [string trim [read $handle]] \n]
+  set endpoints {}
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line endpoint name
+    dict lappend endpoints $name $endpoint
+  }
   close $handle
   set block [ord::get_db_block]
-  foreach line $lines {
-    lassign $line endpoint name
+  dict for {name names} $endpoints {
     set inst [$block findInst $name]
-    set pin [eco_endpoint $endpoint]
-    if {$inst eq "NULL" || $pin eq "" || [$inst isDoNotTouch] || [eco_is_hold_cell $inst]} {
-      puts "ECO setup: flagged cell $name on $endpoint is gone or held, left as it is"
+    set pins [lmap endpoint $names {
+      set pin [eco_endpoint $endpoint]
+      expr {$pin eq "" ? [continue] : $pin}
+    }]
+    if {$inst eq "NULL" || [llength $pins] == 0 || [$inst isDoNotTouch] || [eco_is_hold_cell $inst]} {
+      puts "ECO setup: flagged cell $name is gone or held, left as it is"
       continue
     }
     set from [[$inst getMaster] getName]
-    set best $from
-    set best_slack [get_property $pin slack_max]
-    foreach master [eco_drive_masters $inst] {
-      replace_cell $name $master
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && (![string is double -strict $best_slack] || $slack > $best_slack)} {
-        set best $master
-        set best_slack $slack
+    set sizes [eco_drive_masters $inst]
+    set slacks {}
+    foreach master [lrange $sizes [lsearch -exact $sizes $from] end] {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend slacks $master [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    }
+    set most [tcl::mathfunc::max {*}[dict values $slacks]]
+    dict for {master slack} $slacks {
+      if {$slack >= $most - 0.01} {
+        break
       }
     }
-    replace_cell $name $best
-    puts "ECO setup: flagged cell $name $from -> $best, $endpoint at [sta::format_time $best_slack 3] ns"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts [format "ECO setup: flagged cell %s %s -> %s, worst of its %d endpoints %.3f ns (%.3f ns as it was)" \
+      $name $from $master [llength $pins] $slack [dict get $slacks $from]]
   }
 }
 
+if {$kind eq "flagged"} {
+  eco_treat_flagged [eco_file 6_eco_round_$::env(ECO_BASE)_flagged_$mode.txt]
+}
+
 if {$kind eq "setup"} {
-  set flagged [eco_file 6_eco_round_$::env(ECO_BASE)_flagged_$mode.txt]
-  if {[file exists $flagged] && [file size $flagged] > 0} {
-    eco_treat_flagged $flagged
-  }
   eco_repair repair_timing_helper -setup
 }
 

@@ -102,18 +102,33 @@ proc eco_net_misses_limits {net} {
 }
 
 # Parasitics
-# Every session reads the extraction of the database it opened, scaled by
-# corner as sign-off reads it (6_final_CORNER.spef, the name that
-# flow/setup_table.tcl reads as well). The placement estimate comes first:
-# read_spef then replaces it on every extracted net, and the resizer goes on
-# estimating from placement each net that it creates or changes. Without the
-# estimate a new net carries its pin loads alone (RSZ reports EST-0027), and
-# release 1.2 sized fanout14377 as a sg13g2_buf_1 on eight loads that way.
-proc eco_parasitics {} {
+# Every session reads the extraction of the database that its half opened,
+# scaled by corner as sign-off reads it (6_final_CORNER.spef, the name that
+# flow/setup_table.tcl reads as well). The placement estimate comes first,
+# because the resizer then goes on estimating from placement each net that
+# it creates or changes. Without it a new net carries its pin loads alone
+# (EST-0027), and release 1.2 sized fanout14377 as a sg13g2_buf_1 on eight
+# loads that way. read_spef drops the estimate of every net that the file
+# lacks, and keeps stale values for nets whose pins changed, so each net
+# that an earlier session of the half changed is estimated again here.
+proc eco_parasitics {{changed 1}} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [eco_file 6_final_$corner.spef]
   }
+  if {!$changed} {
+    return
+  }
+  set count 0
+  foreach net [eco_changed_nets] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL" && $sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+      incr count
+    }
+  }
+  sta::delays_invalid
+  puts "ECO parasitics: $count nets changed earlier in the half estimated from placement"
 }
 
 # Start of a half round
@@ -129,7 +144,7 @@ proc eco_start {odb mode} {
     file delete [eco_file 6_eco_driven.txt]
     set handle [open [eco_file 6_eco_round_$::env(ECO_ROUND)_masters.txt] w]
     dict for {name master} [eco_masters] {
-      puts $handle "$name $master"
+      puts $handle [list $name $master]
     }
     close $handle
     set handle [open [eco_file 6_eco_round_$::env(ECO_ROUND).txt] a]

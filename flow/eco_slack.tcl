@@ -41,7 +41,14 @@ if {$corner eq "slow"} {
 # Endpoints that lost more than 0.05 ns of setup slack since the round's
 # start, on a path through a cell that the round added (hold cells left
 # out), go with that cell to the next round's setup step of this mode.
-if {$corner eq "slow" && $round > 0} {
+proc path_pins {path_end} {
+  if {![catch {get_property $path_end points} points]} {
+    return [lmap point $points {get_property $point pin}]
+  }
+  return [[$path_end path] pins]
+}
+
+proc flag_setup_losses {round mode} {
   set start {}
   set handle [open $::env(REPORTS_DIR)/6_eco_round_$::env(ECO_BASE)_${mode}_slow_slacks.txt]
   while {[gets $handle line] >= 0} {
@@ -59,8 +66,7 @@ if {$corner eq "slow" && $round > 0} {
     }
     set target [expr {[$pin is_top_level_port] ? [get_ports $name] : $pin}]
     foreach path_end [find_timing_paths -to $target -path_delay max] {
-      foreach point [get_property $path_end points] {
-        set path_pin [get_property $point pin]
+      foreach path_pin [path_pins $path_end] {
         if {[$path_pin is_top_level_port] || [set iterm [sta::sta_to_db_pin $path_pin]] in {NULL {}}} {
           continue
         }
@@ -77,6 +83,14 @@ if {$corner eq "slow" && $round > 0} {
   }
   close $handle
   puts "[dict size $flagged] endpoint and cell pairs lost more than 0.05 ns of setup slack in round $round"
+}
+
+# A failure here costs the next round its list, not this round its re-time
+if {$corner eq "slow" && $round > 0 && [catch {flag_setup_losses $round $mode} message]} {
+  utl::warn FLW 94 "ECO re-time: no setup loss list for $mode: $message"
+  set handle [open [eco_file 6_eco_round_$round.txt] a]
+  puts $handle "note no setup loss list for $mode: $message"
+  close $handle
 }
 
 # Hold cells whose own net misses slew or capacitance go to the next

@@ -1,0 +1,44 @@
+ECO rounds in two halves: one round on release 1.2's ECO input
+==============================================================
+
+Release 1.2's first ECO round put ``fanout14377`` (``sg13g2_buf_1``) on eight loads, sized on pin loads
+alone because the session read the previous round's SPEF, and capture setup ended at -1.102 ns at
+sign-off (func and mbist -0.810 ns). The round now runs in two halves, each routed and extracted, and
+every session estimates new and changed nets from placement. The design is described in the plan
+(section "ECO rounds in two halves"). This record covers the probes behind it and one round of the new
+ECO on a copy of release 1.2's ECO input.
+
+Parasitics probes
+-----------------
+
+All probes ran in ``/var/cache/ecr_eco2`` on release 1.2's ``base/6_final.odb`` with its SPEF scaled to
+the slow corner (C x 1.12), func mode, one thread. Logs are in
+``build/flow/logs/ihp-sg13g2/ecr_chip/eco/probe_*.log``.
+
+The first probe ran the design session's own repair (``ecr_repair_design_to_target``, hold cells
+exempt) and then read the wire capacitance of every new cell's output net with ``report_net``:
+
+==============================================  ==================  ================================
+                                                SPEF only           placement estimate, then SPEF
+==============================================  ==================  ================================
+cells added                                     799                 933
+new nets without wire capacitance               799                 0
+wire cap of the new nets (min / median / max)   0                   5.7 / 66 / 467 fF
+five untouched nets (``net7710`` and others)    SPEF values         the same SPEF values
+func setup WNS / TNS after the repair (ns)      -0.615 / -0.985     -0.533 / -0.814
+==============================================  ==================  ================================
+
+The second probe opened the database after the design session in a new session. ``read_spef`` drops
+the estimate of every net that the file lacks, so the 933 new nets were back to pin loads (933 of 7,478
+buffer nets without wire). ``est::estimate_parasitic_net`` on the 3,464 nets changed since the half
+began took 137 ms and left none without wire, while the five untouched nets kept their SPEF values.
+Every session now does this after reading the SPEF.
+
+The design session stopped once on RSZ-3006 (no buffer in front of loads that include a dont_touch hold
+cell, net ``u_core.u_sorter.channel_data[110]``). The repair wrapper now holds such a net and runs the
+repair again, as it did for RSZ-0074.
+
+A session that swapped masters before ``repair_timing`` (the treatment of flagged cells) stopped
+``repair_timing`` on EST-0104, inconsistent parasitics state, whether the swap was ``replace_cell`` or
+``dbInst::swapMaster``. The same ``repair_timing`` without the swaps ran clean, so flagged cells are now
+treated in a session of their own.
