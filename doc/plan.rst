@@ -1687,6 +1687,13 @@ With pin loads only, the long-wire repair laid chains of ``sg13g2_buf_2`` cells.
 same chains are ``sg13g2_buf_8`` cells driving about 35 fF each. Both sessions start at -0.376 ns, the
 round 0 re-time, so the SPEF is read in full either way.
 
+The estimate lasts only within a session. ``read_spef`` drops the estimate of every net that the file
+lacks, so the session after the design session saw its 933 new nets with pin loads again, and the nets
+whose pins changed kept their old extracted values. Each session therefore estimates again, after
+reading the SPEF, every net that an earlier session of the same half changed
+(``est::estimate_parasitic_net``, 137 ms for 3,464 nets). Once the half is routed, its extraction
+replaces all of these estimates.
+
 Setup losses and the next round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
