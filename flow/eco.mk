@@ -206,7 +206,7 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			rm -f $(ECO_REPORTS)/setup_table_eco_stale; \
 			for entry in $(ECO_HOLD_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
-				margin=$(ECO_HOLD_MARGIN_SLOW); [ $$3 = fast ] && margin=$(ECO_HOLD_MARGIN_FAST); \
+				if [ $$3 = fast ]; then margin=$(ECO_HOLD_MARGIN_FAST); else margin=$(ECO_HOLD_MARGIN_SLOW); fi; \
 				$(call eco_repair,$$1,$$2,$$3,HOLD_SLACK_MARGIN=$$margin); \
 				if [ -f $(ECO_REPORTS)/setup_table_eco_stale ]; then \
 					rm $(ECO_REPORTS)/setup_table_eco_stale; \

@@ -42,3 +42,8 @@ A session that swapped masters before ``repair_timing`` (the treatment of flagge
 ``repair_timing`` on EST-0104, inconsistent parasitics state, whether the swap was ``replace_cell`` or
 ``dbInst::swapMaster``. The same ``repair_timing`` without the swaps ran clean, so flagged cells are now
 treated in a session of their own.
+
+The open-net check that ``make gds`` now runs first (``flow/eco_open_check.tcl``) was tried on a copy
+of release 1.2's ECO ``6_final.odb``. It found the 29 cut nets of that release (``_09711_`` at
+``_30897_/Y``, ``ing_data_core[21]`` to ``[23]`` at their diodes and the others) and stopped, as the
+GDS target must. The check takes about a minute.
