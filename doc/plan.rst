@@ -1721,6 +1721,8 @@ candidates, every round within 0.005 ns of the least hold TNS (summed over the m
 kept, and the best setup TNS among them goes on, the later round on a tie. ``6_eco_rounds.rpt`` shows the
 ranking, the open-net count of every database the round wrote and the time of each half.
 
+The global route of each half also takes every net of its input that has a pin off its wires, because
+the detailed route's check stops on any cut net, touched or not, and release 1.2's ECO input held 20.
 A route step that still leaves a cut net after its one reroute drops the round. The next round starts
 from the last good database and keeps new and resized cells out of a band 30 um deep in front of the cut
 nets' macro pins, where the routed cells are held in place. ``make gds`` runs the open-net check on the

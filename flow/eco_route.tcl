@@ -1,10 +1,25 @@
-# Global routes of every net that the round changed
+# Global routes of every net that the half changed or found cut
 
 source [file join $::env(FLOW_DIR) eco_session.tcl]
 eco_open 6_eco.odb func
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 
 set changed [eco_changed_nets]
+
+# Cut nets of the half's input
+# A net with a pin that its wires miss is routed again with the changed
+# ones. Release 1.2's ECO input held 20 such nets, and the detailed route
+# check stops on any of them whether the half touched it or not.
+source [file join $::env(FLOW_DIR) open_nets.tcl]
+set cut 0
+foreach name [dict keys [ecr_open_nets]] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [lsearch -exact $changed $net] < 0} {
+    lappend changed $net
+    incr cut
+  }
+}
+
 set handle [open [eco_file 6_eco_changed.txt] w]
 foreach net $changed {
   puts $handle [$net getName]
@@ -63,7 +78,7 @@ if {[llength $again] + [llength $unguided] > 0} {
 }
 
 utl::redirectFileBegin $::env(REPORTS_DIR)/6_eco_route_$::env(ECO_ROUND).rpt
-puts "[llength $changed] nets changed in round $::env(ECO_ROUND), [llength $again] of them routed again here"
+puts "[llength $changed] nets changed in round $::env(ECO_ROUND) ($cut of them cut before it), [llength $again] of them routed again here"
 puts "[llength $unguided] signal nets without guides or wires before the full route, [llength $left] after it"
 foreach net $unguided {
   puts "  [$net getName]"

@@ -47,3 +47,39 @@ The open-net check that ``make gds`` now runs first (``flow/eco_open_check.tcl``
 of release 1.2's ECO ``6_final.odb``. It found the 29 cut nets of that release (``_09711_`` at
 ``_30897_/Y``, ``ing_data_core[21]`` to ``[23]`` at their diodes and the others) and stopped, as the
 GDS target must. The check takes about a minute.
+
+The round on the copy
+---------------------
+
+The copy is ``/var/cache/ecr_eco2`` (``build/flow``, variant ``eco``) with release 1.2's
+``base/6_final.*`` as its base results, run at commit 096afe3 with
+``make .../eco/6_final.odb -o .../base/6_final.odb NUM_CORES=6 ECO_ROUNDS=1`` from 00:50 UTC. Round 0
+times as release 1.2's round 0 did (func, mbist and capture setup -0.376 ns, func hold -0.107 ns at the
+slow corner).
+
+The clock leaf step found the 16 pins of release 1.2 and stepped the four ``sg13g2_buf_2`` leaves of
+bank 5's channel up to ``sg13g2_buf_4`` (``clkbuf_4_3__f`` and ``clkbuf_4_7__f`` on ``access_clk``,
+``clkbuf_4_5__f`` and ``clkbuf_4_9__f`` on ``read_clk``). From
+``reports/.../eco/6_eco_1_clock_leaves.rpt``::
+
+  before: register clock pins over 150 ps: 16, worst 0.238 ns, clock power 1.640952e-02 W
+  after: register clock pins over 150 ps: 0, worst 0.133 ns, clock power 1.641259e-02 W, 4 drivers resized
+
+The clock group grows by 3 uW (0.02%). The figures after the step are timed in the session, so the
+count on the routed clock nets is taken again on the first half's extraction.
+
+The first half's sessions, slow corner, from their reports (setup slack rounded to 10 ps there):
+
+=======================  ===========  ===========  ============  =================
+session                  cells added  func setup   hold (mode)   slew / cap misses
+=======================  ===========  ===========  ============  =================
+start (round 0)          -            -0.38        -0.11         32 / 43
+design, func             933          -0.53        -0.11         20 / 20
+setup, func              0            0.08         -0.11         22 / 20
+setup, mbist             0            0.07         0.02          22 / 20
+setup, capture           0            0.00         0.02          22 / 20
+=======================  ===========  ===========  ============  =================
+
+The design session changed 3,463 nets, and the half routed 3,466 (release 1.2's round 1 routed 218).
+Nearly all of them come from the 1.0 ns slew target, which buffers and resizes far more than Liberty's
+limits did in release 1.2's ECO.
