@@ -1723,7 +1723,8 @@ ranking, the open-net count of every database the round wrote and the time of ea
 
 The global route of each half also takes every net of its input that has a pin off its wires, because
 the detailed route's check stops on any cut net, touched or not, and release 1.2's ECO input held 20.
-A route step that still leaves a cut net after its one reroute drops the round. The next round starts
+A detailed route that still leaves a cut net after its one reroute drops the round, while an antenna
+round that stops leaves its half with the database before it. The next round starts
 from the last good database and keeps new and resized cells out of a band 30 um deep in front of the cut
 nets' macro pins, where the routed cells are held in place. ``make gds`` runs the open-net check on the
 ECO's final layout first and stops if it finds one.

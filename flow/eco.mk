@@ -113,7 +113,7 @@ define eco_droute_step
 			-e 's/^ECO route: open net \([^ ]*\)$$/\1/p' $(ECO_LOGS)/$(4)_retry.log | sort -u | tr '\n' ' '); \
 		echo "ECO round $$round: $(1) step stopped again after the retry, on $$nets"; \
 		echo "note $(1) step stopped again after the retry, on $$nets" >> $$info; \
-		echo "cut $$nets" >> $$info; \
+		if [ -n "$$nets" ]; then echo "cut $$nets" >> $$info; fi; \
 		echo "$(1) step stopped again after the retry, on $$nets" >> $(ECO_REPORTS)/6_eco_droute_$$round.rpt; \
 		false; }; }
 endef
@@ -133,7 +133,8 @@ define eco_route_half
 			antenna=1; while [ $$antenna -le $(ECO_ANTENNA_ROUNDS) ]; do \
 				output=$${stem}_antenna_$${antenna}.odb; \
 				if ! $(call eco_droute_step,antenna,$$last,$$output,$${stem}_antenna_$${antenna}); then \
-					route="failed in antenna round $$antenna"; break; \
+					echo "note antenna round $$antenna of the $(1) half stopped, $$last goes on" >> $$info; \
+					sed -i '/^cut /d' $$info; break; \
 				fi; \
 				if [ ! -f $(ECO_RESULTS)/$$output ]; then break; fi; \
 				last=$$output; antenna=$$((antenna + 1)); \

@@ -107,6 +107,13 @@ if {$step eq "antenna"} {
     }
   }
   repair_antennas
+  # With the cells locked, repair_antennas leaves its diodes FIRM, and the
+  # fence step stopped on them (ODB-0359 on ANTENNA_1366).
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set fenced [ecr_fenced_diodes $before]
   if {[llength $fenced] > 0} {
     ecr_place_diodes_in_fences $fenced

@@ -83,3 +83,20 @@ setup, capture           0            0.00         0.02          22 / 20
 The design session changed 3,463 nets, and the half routed 3,466 (release 1.2's round 1 routed 218).
 Nearly all of them come from the 1.0 ns slew target, which buffers and resizes far more than Liberty's
 limits did in release 1.2's ECO.
+
+The first half's detailed route (started 00:54) ended at no violation after 11 iterations, but its
+open-net check stopped it on 11 cut nets that no session had touched, among them ``_09711_``,
+``scan_en_core``, ``u_core.u_bank7.write`` and five clock leaves (three in bank 7, one of
+``bank_clk_south_regs`` and one of the north mouth's clock). They
+are release 1.2's own cut nets, of which its ECO input held 20 (the open-net record). The step ran again
+from the half's global route with the wires of those nets destroyed, which routes the whole half a second
+time. Since commit e75a2dd the global route of each half takes such nets along with the changed ones, so
+the first detailed route lays them. That commit came during the copy's run and was used only by the
+second half.
+
+The reroute left no cut net (``opens 6_eco_1_first_droute.odb,reroute 0``) at 01:38. The first antenna
+round then found 95 nets over the ratio and stopped on ODB-0359, an attempt to move the FIRM diode
+``ANTENNA_1366``. With the routed cells locked, ``repair_antennas`` leaves its new diodes FIRM, and the
+fence step then tried to move one. The route stage's antenna rounds set such diodes to PLACED first, and
+the ECO's now does the same. The stopped antenna round also failed the whole round, so the run ended at
+01:39 with round 0 chosen. An antenna round that stops now leaves its half with the database before it.
