@@ -188,17 +188,15 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			if [ $$changed -gt 0 ]; then \
 				second_start=6_eco_$${round}_first.odb; \
 				$(call eco_link,6_eco_$${round}_first); \
-				if [ $$round = 1 ]; then \
-					$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_leaves.tcl ECO_ROUND=$$round ECO_CLOCK_CHECK=1 \
-						ECO_CLOCK_ODB=$$second_start CORNERS=typ SIGNOFF_MODE=func \
-						RUN_LOG_NAME_STEM=6_eco_$${round}_clock_check; \
-				fi; \
 			else \
 				second_start=6_eco_round_$$base.odb; \
 			fi; \
 			echo "first_seconds $$(($$(date +%s) - started))" >> $$info; \
 			second_started=$$(date +%s); \
 			half=second; start=$$second_start; \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_leaves.tcl ECO_ROUND=$$round ECO_HALF=$$half \
+				ECO_START=$$start CORNERS=typ SIGNOFF_MODE=func RUN_LOG_NAME_STEM=6_eco_$${round}_$${step}_clock_leaves; \
+			step=$$((step + 1)); start=; \
 			for entry in $(ECO_SETUP_STEPS); do \
 				set -- $$(echo $$entry | tr : ' '); \
 				$(call eco_repair,$$1,resize,$$3); \
@@ -227,6 +225,10 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 			fi; \
 			echo "second_seconds $$(($$(date +%s) - second_started))" >> $$info; \
 			echo "route ok" >> $$info; \
+			$(call eco_link,6_eco_round_$${round}); \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_leaves.tcl ECO_ROUND=$$round ECO_CLOCK_CHECK=1 \
+				ECO_CLOCK_ODB=6_eco_round_$$round.odb CORNERS=typ SIGNOFF_MODE=func \
+				RUN_LOG_NAME_STEM=6_eco_$${round}_clock_check; \
 			$(call eco_retime,$${round},$${base}); \
 			echo "state done" >> $$info; \
 		); \

@@ -59,23 +59,26 @@ set power [clock_power]
 
 if {$check_only} {
   utl::redirectFileAppendBegin $report
-  puts "\nAfter the first half's route, on its extraction"
+  puts "\nOn the round's final extraction"
   puts [format "register clock pins over 150 ps: %d, worst %.3f ns, clock power %s W" $count $worst $power]
   utl::redirectFileEnd
   set handle [open $info a]
-  puts $handle "clock_pins_routed $count"
-  puts $handle "clock_power_routed $power"
+  puts $handle "clock_pins_final $count"
+  puts $handle "clock_power_final $power"
   close $handle
   exit
 }
 
-utl::redirectFileBegin $report
-puts "Round $round, clock leaf drivers at the typical corner"
+# The first half sizes on the round's input, and the second half on the
+# first half's extraction, where rerouted clock nets can be longer.
+set half $::env(ECO_HALF)
+utl::redirectFileAppendBegin $report
+puts "\nRound $round, $half half, clock leaf drivers at the typical corner"
 puts [format "before: register clock pins over 150 ps: %d, worst %.3f ns, clock power %s W" $count $worst $power]
 set masters_before [eco_masters]
 set handle [open $info a]
-puts $handle "clock_pins_before $count"
-puts $handle "clock_power_before $power"
+puts $handle "clock_pins_${half}_before $count"
+puts $handle "clock_power_${half}_before $power"
 close $handle
 
 # Leaf drivers, one drive step per pass
@@ -122,9 +125,9 @@ puts [format "after: register clock pins over 150 ps: %d, worst %.3f ns, clock p
   $count $worst $power [dict size $resized]]
 utl::redirectFileEnd
 set handle [open $info a]
-puts $handle "clock_pins_after $count"
-puts $handle "clock_power_after $power"
-puts $handle "clock_leaves [dict size $resized]"
+puts $handle "clock_pins_${half}_after $count"
+puts $handle "clock_power_${half}_after $power"
+puts $handle "clock_leaves_$half [dict size $resized]"
 close $handle
 
 # Legalization and route

@@ -128,11 +128,14 @@ foreach {round info timing} $rows {
       $round $state [value $info base] [value $info route] $added [value $info first_seconds] \
       [value $info second_seconds] [value $info round_seconds]]
   }
-  if {[dict exists $info clock_pins_before]} {
-    puts $handle [format "  clock pins over 150 ps at the typical corner: %s before the leaf step, %s after it, %s after the route (%s drivers resized)" \
-      [value $info clock_pins_before] [value $info clock_pins_after] [value $info clock_pins_routed] [value $info clock_leaves]]
-    puts $handle [format "  clock power at the typical corner: %s W before, %s W after the leaf step, %s W after the route" \
-      [value $info clock_power_before] [value $info clock_power_after] [value $info clock_power_routed]]
+  if {[dict exists $info clock_pins_first_before] || [dict exists $info clock_pins_second_before]} {
+    puts $handle [format "  clock pins over 150 ps at the typical corner: %s at the start, %s after the first half's step,\
+      %s after its route, %s after the second half's step, %s at the end" \
+      [value $info clock_pins_first_before] [value $info clock_pins_first_after] [value $info clock_pins_second_before] \
+      [value $info clock_pins_second_after] [value $info clock_pins_final]]
+    puts $handle [format "  clock power at the typical corner (W): %s, %s, %s, %s, %s" \
+      [value $info clock_power_first_before] [value $info clock_power_first_after] [value $info clock_power_second_before] \
+      [value $info clock_power_second_after] [value $info clock_power_final]]
   }
   if {[dict exists $info opens]} {
     puts $handle "  open nets by database: [join [lmap entry [dict get $info opens] {join $entry { }}] {, }]"
