@@ -1712,7 +1712,7 @@ extraction. Each leaf driver behind them steps up one drive strength at a time u
 first half. Every second half begins with the same step on the first half's extraction, because a clock
 net that the first half routed again can come out longer. On the copy of release 1.2's input, the leaves
 of bank 7's ``bist_clk`` and ``access_clk`` were cut nets of the input, and after their reroute eight of
-their pins read up to 266 ps. The re-time session counts the pins once more on the round's final
+their pins read up to 266 ps. A check session counts the pins once more on the round's final
 extraction. Release 1.2 had 16 such pins behind four ``sg13g2_buf_2`` leaves in bank 5's channel
 (``access_clk`` and ``read_clk``). Idle power has only 0.6 points of margin, so the step reports the clock
 group of ``report_power`` at the typical corner before and after.
