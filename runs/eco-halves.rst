@@ -100,3 +100,23 @@ round then found 95 nets over the ratio and stopped on ODB-0359, an attempt to m
 fence step then tried to move one. The route stage's antenna rounds set such diodes to PLACED first, and
 the ECO's now does the same. The stopped antenna round also failed the whole round, so the run ended at
 01:39 with round 0 chosen. An antenna round that stops now leaves its half with the database before it.
+
+The first half was then finished by hand at commit 76522a8 with the make rule's own commands
+(``/var/cache/ecr_eco2/continue_first.sh``, 01:42 to 01:51). Antenna round 1 found 95 nets, inserted 184
+diodes and routed them, antenna round 2 found none, and the extraction wrote ``6_eco_1_first.*``:
+
+========================================  ======
+first half, from ``6_eco_round_1.txt``    count
+========================================  ======
+cells at the start / after the half       49,050 / 50,167
+open nets, ``6_eco_1_first_droute.odb``   11 (0 after the reroute)
+open nets, ``6_eco_1_first_antenna_1``    0
+open nets and antenna nets, extraction    0 and 0
+========================================  ======
+
+On that extraction, at the typical corner, no pin of bank 5's four resized leaves is over 150 ps, but
+eight pins of two bank 7 leaves are, up to 266 ps (``clkbuf_2_1__f`` on ``u_bank7.bist_clk`` at 201 ps,
+``clkbuf_4_7__f`` on bank 7's ``access_clk`` at 266 ps, both ``sg13g2_buf_2``). Both nets were among the
+11 cut nets routed again, and the new routes are longer. Every second half now begins with the clock
+leaf step on the first half's extraction (commit 2147ee9). The hand-run first half is kept in
+``build/flow/results/ihp-sg13g2/ecr_chip/firsthalf``.
