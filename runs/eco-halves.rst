@@ -120,3 +120,55 @@ eight pins of two bank 7 leaves are, up to 266 ps (``clkbuf_2_1__f`` on ``u_bank
 11 cut nets routed again, and the new routes are longer. Every second half now begins with the clock
 leaf step on the first half's extraction (commit 2147ee9). The hand-run first half is kept in
 ``build/flow/results/ihp-sg13g2/ecr_chip/firsthalf``.
+
+The whole round in make
+-----------------------
+
+A clean run of the make target at commit 51b1c99 (``/var/cache/ecr_eco2/run4.log``, ``NUM_CORES=6``,
+``ECO_ROUNDS=1``) ran from 01:58 to 02:50 UTC. The first detailed route took the 11 cut nets along with
+the 3,466 changed ones (3,477 in all) and passed the open-net check at once. From
+``reports/.../eco/6_eco_rounds.rpt``::
+
+  Round 1: done from round 0, route ok, cells added 1190, first half 1926 s, second half 1031 s, round 3039 s
+    clock pins over 150 ps at the typical corner: 16 at the start, 0 after the first half's step,
+      8 after its route, 0 after the second half's step, 0 at the end
+    open nets by database: 6_eco_1_first_droute.odb 0, 6_eco_1_first_antenna_1.odb 0,
+      6_eco_1_first_antenna_2.odb 0, 6_eco_1_first.odb 0, 6_eco_1_second_droute.odb 0,
+      6_eco_1_second_antenna_1.odb 0, 6_eco_round_1.odb 0
+
+The second half's clock step sized ``clkbuf_2_1__f`` (bank 7 ``bist_clk``) and ``clkbuf_4_7__f`` (bank
+7 ``access_clk``) from ``sg13g2_buf_2`` to ``sg13g2_buf_4``. Clock power at the typical corner went
+from 16.410 mW to 16.419 mW over the round (+0.06%). On the first half's extraction capture setup read
+-0.05 ns, and the resize pass upsized two of the half's 1,815 cells to bring it to +0.09 ns. The second
+half then changed 127 nets.
+
+Setup and hold at the round's re-time, against release 1.2's round 1 (slow corner setup, fast corner
+hold, ns):
+
+===========  ======================  ======================  ======================
+mode         setup WNS, release 1.2  setup WNS, this round   hold WNS / TNS, fast
+===========  ======================  ======================  ======================
+func         -0.810                  0.091                   -0.019 / -0.052
+mbist        -0.810                  0.091                   -0.019 / -0.052
+shift        4.860                   5.499                   -0.024 / -0.035
+capture      -1.102                  0.091                   -0.024 / -0.041
+===========  ======================  ======================  ======================
+
+Setup TNS is zero in every mode, and no endpoint misses setup that round 0 met. The endpoint of release
+1.2's -1.102 ns, ``u_bitmaps.update_enable``, reads +0.173 ns in capture. Slow-corner hold is met
+(+0.009 ns in func). The summed hold TNS is -0.180 ns against -0.701 ns at round 0 and -0.073 ns in
+release 1.2's round 1, and ``flow/eco_rounds.tcl`` chose round 1. The capture session at the fast corner
+inserted 32 hold cells and still ended at -0.02 ns, and one of its 33 misses was left out by the guard.
+Slew and capacitance misses against Liberty's limits at the slow corner went from 32 / 43 to 29 / 20.
+
+The re-time flagged 37 cells on 165 endpoints in func (174 in capture) that lost more than 0.05 ns, the
+worst ``fanout15002`` and ``fanout15003`` ahead of ``u_bank3.u_sync_hold.sync_stage1`` (1.052 ns lost,
+still positive). The ECO's final ``6_final.odb`` passes the open-net check (0 nets without wires, 0 cut).
+
+What was not checked
+--------------------
+
+Only one round ran, so no later round read the flagged cells through the make rule (the flagged
+session ran alone on test inputs), and the dropped round with its keep-out band never ran in the loop
+(its procs ran alone on two bank 0 SRAM nets). The hold margins are the placeholder 0.05 ns at both
+corners. No sign-off, GDS or idle power check ran on the round's layout.

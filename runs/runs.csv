@@ -50,3 +50,4 @@ tree-step,45a0675,5_1 trial: second capture group step in the tree on a copy of 
 grt-one-route,3aa5b7d,5_1 trial: hold and antenna sessions on one global route on a copy of main's tree (0 nets over the antenna ratio; gate not met: setup and capture fast hold),-0.492,-0.492,-0.139,,,
 eco-round,c0ab06b,6 trial: one ECO round on a copy of main's first detailed route (hold -0.019 ns left; two nets opened),0.171,0,-0.019,,,
 release-1.2,cc65103,whole sign-off of the release 1.2 ECO layout (SIGNOFF FAIL: routing lvs parasitics record failed with 29 open nets; slack clocks electrical antenna open),-1.102,-7.895,-0.020,0,0,845360
+eco-halves,51b1c99,6 trial: one two-half ECO round on a copy of release 1.2's ECO input (hold -0.024 ns left at the fast corner; 0 open nets; 0 clock pins over 150 ps),0.091,0,-0.024,,0,
