@@ -170,5 +170,5 @@ What was not checked
 
 Only one round ran, so no later round read the flagged cells through the make rule (the flagged
 session ran alone on test inputs), and the dropped round with its keep-out band never ran in the loop
-(its procs ran alone on two bank 0 SRAM nets). The hold margins are the placeholder 0.05 ns at both
+(its procs ran alone on two SRAM ``A_REN`` nets). The hold margins are the placeholder 0.05 ns at both
 corners. No sign-off, GDS or idle power check ran on the round's layout.
