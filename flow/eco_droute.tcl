@@ -107,6 +107,13 @@ if {$step eq "antenna"} {
     }
   }
   repair_antennas
+  # With the cells locked, repair_antennas leaves its diodes FIRM, and the
+  # fence step stopped on them (ODB-0359 on ANTENNA_1366).
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set fenced [ecr_fenced_diodes $before]
   if {[llength $fenced] > 0} {
     ecr_place_diodes_in_fences $fenced
@@ -137,6 +144,10 @@ foreach name [dict keys [ecr_open_nets]] {
   lappend open_nets $name
   puts "ECO route: open net $name"
 }
+set attempt [expr {[env_var_exists_and_non_empty ECO_DROUTE_RETRY_LOG] ? "$::env(ECO_DROUTE_OUTPUT),reroute" : $::env(ECO_DROUTE_OUTPUT)}]
+set handle [open [eco_file 6_eco_round_$::env(ECO_ROUND).txt] a]
+puts $handle "opens $attempt [llength $open_nets]"
+close $handle
 if {[llength $open_nets] > 0} {
   utl::redirectFileAppendBegin $report
   puts "$step step left [llength $open_nets] nets without wires or with pins off them: [join $open_nets]"

@@ -1,25 +1,11 @@
-# One repair session of an ECO round: design, setup or hold in one mode
+# One repair session of an ECO round: design, setup, resize or hold in one mode
 
 source [file join $::env(FLOW_DIR) eco_session.tcl]
 set mode $::env(SIGNOFF_MODE)
 set kind $::env(REPAIR_KIND)
 set round $::env(ECO_ROUND)
 
-# Round start
-# The design session opens the round's database, takes the fillers out and
-# keeps the pins of every net, so that later sessions can tell the nets that
-# the round changed.
-if {$kind eq "design"} {
-  eco_open 6_eco_round_[expr {$round - 1}].odb $mode
-  remove_fillers
-  eco_write_pins [eco_file 6_eco_pins.txt]
-  file delete [eco_file 6_eco_driven.txt]
-  set handle [open [eco_file 6_eco_round_$round.txt] a]
-  puts $handle "cells_start [llength [[ord::get_db_block] getInsts]]"
-  close $handle
-} else {
-  eco_open 6_eco.odb $mode
-}
+eco_open_session $mode
 source [file join $::env(FLOW_DIR) route_layers.tcl]
 source [file join $::env(FLOW_DIR) repair_target.tcl]
 ecr_repair_dont_use
@@ -27,6 +13,7 @@ ecr_repair_dont_use
 # The router's callbacks are on for a routed database and crash on the
 # first resized cell unless an incremental route has started.
 global_route -start_incremental
+eco_keepout_begin
 eco_parasitics
 
 set corner [join $::env(CORNERS) _]
@@ -42,6 +29,23 @@ utl::redirectFileEnd
 
 set masters_before [eco_masters]
 set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# A stop inside ecr_repair_design_to_target leaves the pad nets dont_touch
+# and the slew target set, and the run after it would then skip the pad nets.
+proc eco_design_repair {} {
+  set pad_nets {}
+  foreach net [ecr_pad_nets] {
+    if {![$net isDoNotTouch]} {
+      lappend pad_nets $net
+    }
+  }
+  set failed [catch ecr_repair_design_to_target message options]
+  foreach net $pad_nets {
+    $net setDoNotTouch 0
+  }
+  set_max_transition 100 [current_design]
+  return -options $options $message
+}
 
 # Electrical repair
 # Hold cells and their output nets are dont_touch here, so repair_design
@@ -59,14 +63,98 @@ if {$kind eq "design"} {
     }
   }
   puts "ECO design repair: [llength $held] hold cells and hold cell nets left alone"
-  eco_repair ecr_repair_design_to_target
+  eco_repair eco_design_repair
   foreach object $held {
     $object setDoNotTouch 0
   }
 }
 
+# Setup
+# Cells that the previous round added on a path that lost more than 0.05 ns
+# are treated first, in a session of their own ahead of the mode's setup
+# step. Each one takes the smallest drive strength, its own or larger, within
+# 0.01 ns of the most slack that any of them gives its worst endpoint, so a
+# marginal gain does not buy a _16 cell and its hold cost. A repair_timing
+# in the same session as these swaps stopped on EST-0104 (inconsistent
+# parasitics state), whether the swap was replace_cell or the database's.
+proc eco_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  return $pin
+}
+
+proc eco_treat_flagged {file} {
+  set handle [open $file]
+  set endpoints {}
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line endpoint name
+    dict lappend endpoints $name $endpoint
+  }
+  close $handle
+  set block [ord::get_db_block]
+  dict for {name names} $endpoints {
+    set inst [$block findInst $name]
+    set pins [lmap endpoint $names {
+      set pin [eco_endpoint $endpoint]
+      expr {$pin eq "" ? [continue] : $pin}
+    }]
+    if {$inst eq "NULL" || [llength $pins] == 0 || [$inst isDoNotTouch] || [eco_is_hold_cell $inst]} {
+      puts "ECO setup: flagged cell $name is gone or held, left as it is"
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    set sizes [eco_drive_masters $inst]
+    set slacks {}
+    foreach master [lrange $sizes [lsearch -exact $sizes $from] end] {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend slacks $master [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    }
+    set most [tcl::mathfunc::max {*}[dict values $slacks]]
+    dict for {master slack} $slacks {
+      if {$slack >= $most - 0.01} {
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts [format "ECO setup: flagged cell %s %s -> %s, worst of its %d endpoints %.3f ns (%.3f ns as it was)" \
+      $name $from $master [llength $pins] $slack [dict get $slacks $from]]
+  }
+}
+
+if {$kind eq "flagged"} {
+  eco_treat_flagged [eco_file 6_eco_round_$::env(ECO_BASE)_flagged_$mode.txt]
+}
+
 if {$kind eq "setup"} {
   eco_repair repair_timing_helper -setup
+}
+
+# Resize on the first half's extraction
+# Only the cells that the round's first half added or resized may change,
+# and only their masters: every other cell is dont_touch, and repair_timing
+# runs with sizing as its one move.
+if {$kind eq "resize"} {
+  set own {}
+  foreach inst [eco_round_cells] {
+    dict set own [$inst getName] 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO resize: [dict size $own] cells of the first half may be resized"
+  if {[dict size $own] > 0} {
+    eco_repair repair_timing_helper -setup -sequence sizeup -skip_last_gasp -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Hold
@@ -94,7 +182,7 @@ if {$kind eq "hold"} {
   }
   set ::eco_drive_count 0
 
-  set weak_files [glob -nocomplain [eco_file 6_eco_round_[expr {$round - 1}]_hold_nets_*.txt]]
+  set weak_files [glob -nocomplain [eco_file 6_eco_round_$::env(ECO_BASE)_hold_nets_*.txt]]
   if {[llength $weak_files] > 0 && ![file exists [eco_file 6_eco_driven.txt]]} {
     set names {}
     foreach weak_file $weak_files {
@@ -144,11 +232,17 @@ if {$kind eq "hold"} {
 }
 
 eco_legalize $masters_before
+eco_keepout_end
 global_connect
 set nets_routed [eco_route_changed]
 
 # After
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+if {$kind eq "resize" && $cells_added != 0} {
+  set handle [open [eco_file 6_eco_round_$round.txt] a]
+  puts $handle "note the resize session $stage changed the cell count by $cells_added"
+  close $handle
+}
 if {$kind eq "hold" && $cells_added > 0} {
   close [open $::env(REPORTS_DIR)/setup_table_eco_stale w]
 }
