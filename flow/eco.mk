@@ -32,7 +32,11 @@ ECO_TIME_ENTRIES = $(foreach corner,slow fast,$(foreach mode,$(GATE_MODES),$(mod
 ECO_ROUNDS = 3
 ECO_ANTENNA_ROUNDS = 3
 
-# Hold margin of the hold steps by corner, in ns
+# Hold margin of the hold steps by corner, in ns. On release 1.2's two rounds the
+# round's own route took back at most 0.011 ns from a repaired endpoint at the
+# fast corner (eg_data[7]) and gave back at least 0.081 ns at the slow one, so
+# 0.05 ns covers both; at the fast corner it asks for 15 cells on that round's
+# re-time, whose setup at slow-corner delay still leaves +0.78 ns.
 ECO_HOLD_MARGIN_SLOW = 0.05
 ECO_HOLD_MARGIN_FAST = 0.05
 
