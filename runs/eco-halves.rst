@@ -5,7 +5,7 @@ Release 1.2's first ECO round put ``fanout14377`` (``sg13g2_buf_1``) on eight lo
 alone because the session read the previous round's SPEF, and capture setup ended at -1.102 ns at
 sign-off (func and mbist -0.810 ns). The round now runs in two halves, each routed and extracted, and
 every session estimates new and changed nets from placement. The design is described in the plan
-(section "ECO rounds in two halves"). This record covers the probes behind it and one round of the new
+(section "ECO"). This record covers the probes behind it and one round of the new
 ECO on a copy of release 1.2's ECO input.
 
 Parasitics probes
