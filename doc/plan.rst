@@ -814,7 +814,7 @@ resize after the last route would therefore leave cut nets or wires that nothing
 ====  ===========================  ===========================================================================
 Half  Step                         Work
 ====  ===========================  ===========================================================================
-1     clock leaves (round 1 only)  size up each clock tree leaf driver whose register clock pins exceed 150 ps
+1     clock leaves (round 1)       size up each clock tree leaf driver whose register clock pins exceed 150 ps
                                    at the typical corner on the unscaled extraction, with the other cells
                                    locked while it is legalized
 1     electrical repair            slew and capacitance to the repair target, with hold cells and their nets
@@ -824,6 +824,8 @@ Half  Step                         Work
 1     route                        global route of each changed net, detailed route, antenna rounds
                                    (``ECO_ANTENNA_ROUNDS``, 3), the open-net check with one route again of any
                                    cut net, extraction
+2     clock leaves                 the same step on the first half's extraction, for leaves whose nets the
+                                   first half routed again
 2     resize                       swap masters only, on the cells that the first half added or resized, hold
                                    cells left out
 2     hold                         each mode at each corner alone (``ECO_HOLD_STEPS``) with the setup tables
@@ -831,7 +833,8 @@ Half  Step                         Work
 2     route                        the same route, open-net check and extraction for each net changed since
                                    the first half's route
 2     re-time                      each mode at both corners on the new extraction (``flow/eco_slack.tcl``),
-                                   with the slew and capacitance counts
+                                   with the slew and capacitance counts, and the clock pins over 150 ps at
+                                   the typical corner
 ====  ===========================  ===========================================================================
 
 The clock leaf step answers the clock-pin slew bar. Its clock nets are routed in the first half's route, and

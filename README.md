@@ -20,7 +20,7 @@ The open nets are the worst result of the release, since one of them is bank 7's
 (`u_core.u_bank7.write`), so the layout cannot be used as it stands. The first antenna round after detailed
 routing legalized its diodes over the whole block and moved 16 routed cells off their wires, and neither
 the router nor the round noticed. The cause and a fix that locks the routed cells while diodes are placed
-are in `runs/antenna-sram-pins.rst`. The fix was tried on a copy and waits for the next run. A check of
+are in `runs/antenna-sram-pins.rst`. The fix ran in release 1.3's route stage, whose three antenna rounds moved no routed cell. A check of
 our own (`make check-open-nets`, `runs/open-nets.rst`) finds the same 29 nets in ten seconds, the antenna
 rounds now route any net they cut again, and a copy of the release layout with those nets routed again
 passes it, and passes sign-off's routing, LVS and parasitics checks run alone on it (two antenna nets are
@@ -28,21 +28,26 @@ left). That copy had no other sign-off check and is not a release.
 
 ## State of the layout
 
-The run's route gate equals that of a build of main made beside it: setup -0.515 ns at the slow corner in
-func, mbist and capture (the bitmap search) and hold -0.076 ns at the fast corner in capture. Detailed
-routing took 43 min for its first pass and 28 min for three antenna rounds. The second round stopped with
-`DRT-0206` on bank 7's read enable, and its retry with that net's wires removed ended clean. The ECO ran
-two rounds in 28 min. Neither closed hold, so round 1 went on with hold at -0.020 ns in capture and shift,
-and its electrical repair sized a new buffer on a net with no wire yet, which cost setup (-1.102 ns in
-capture). Release 1.1 stays the last layout without open nets.
+Release 1.3 (`runs/release-1.3.rst`) was not cut. Its `make signoff` (commit b0eeabf, moved before its
+ECO to e798477) reached the ECO at 4 h 18 min into its session and was stopped there, so the layout
+above and the table below stay release 1.2's. It showed the following, none of it yet through sign-off:
 
-Main has moved on since the release commit. The hold and antenna sessions at global route now share one
-route (`runs/grt-one-route.rst`: no net over the antenna ratio on the final global route, against 549),
-the tree balances the capture groups a second time (`runs/tree-step.rst`), and the route stage's and the
-ECO's antenna rounds lock the routed cells. None of these has been through a whole run.
+- The 1.0 ns repair slew target (`flow/repair_target.tcl`) took the route gate from -0.470 to -0.179 ns
+  of setup in func and mbist and from -0.858 to -0.179 ns in capture, and capture's fast-corner hold from
+  -0.026 to -0.005 ns, against a build of main's head beside it. It added 1,290 more cells at global
+  route, and the first detailed route then took 2 h 04 min against 43 min in release 1.2.
+- The antenna rounds, with the routed cells locked, moved no routed cell and cut no net. Two nets over
+  the ratio were left.
+- Detailed routing took hold from +0.05 ns at the gate to -0.137 ns at the slow corner and -0.094 ns at
+  the fast one. The ECO, now in two routed halves, repairs hold in its second half, which the run did
+  not reach. On a copy of release 1.2's ECO input one such round ended with setup met in every mode,
+  no cut net, no clock pin over 150 ps and hold -0.024 ns at the fast corner (`runs/eco-halves.rst`).
+- Endpoints that the timer marks as clock pins (the SPI's `read_shift_q` in shift and capture, where
+  `scan_clk3` enters at `spi_mosi`) get hold cells of their own, because `repair_timing` skips them. That
+  was release 1.2's last hold miss, and it was mended on a copy only.
 
-To rebuild a layout of main: `make signoff` in a clean checkout (about three and a half hours at eight
-threads on the release 1.2 machine).
+To rebuild a layout of main: `make signoff` in a clean checkout. The route stage now needs about three
+hours at eight threads, and we expect the whole build to take about five and a half hours on this machine.
 
 ## Targets and results
 
