@@ -48,8 +48,10 @@ output delay in the func or mbist SDC that has no timing arc at some corner.
      - the constraints of each mode with propagated clocks
 
 Each corner's Liberty view is written in a session of its own that reads only that corner's cell, pad and
-SRAM libraries, so the fast view carries the fast clock-to-output figures. The views are timed at the
-corners below.
+SRAM libraries, so the fast view carries the fast clock-to-output figures. Its arcs start at the pins.
+The SDC's board driver (``sg13g2_buf_4`` on every input) is left out of the model, because the model
+writer adds its delay into each arc from an input, 0.22 to 0.30 ns into ``clk`` at the slow corner, and
+the board's own timing adds its driver again. The views are timed at the corners below.
 
 .. list-table::
    :header-rows: 1

@@ -184,7 +184,23 @@ switch $view {
     read_db $odb_file
     set ::SIGNOFF_MODE func
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+
+    # Constraints without the board's driving cell
+    # write_timing_model adds the driver's delay into every arc from an input (0.22 to 0.30 ns of
+    # sg13g2_buf_4 into clk's pad at the slow corner), and the board's own timing adds its driver again.
+    set stream [open $sdc_file]
+    set sdc_text [read $stream]
+    close $stream
+    set board_drive {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
+    if {[string first $board_drive $sdc_text] < 0} {
+      error "no board driving cell line in $sdc_file"
+    }
+    set model_sdc $out_dir/ecr_chip_${corner}_model.sdc
+    set stream [open $model_sdc w]
+    puts -nonewline $stream [string map [list $board_drive {}] $sdc_text]
+    close $stream
+    read_sdc $model_sdc
+    file delete $model_sdc
     if {$stage >= 4} {
       set_propagated_clock [all_clocks]
     }
