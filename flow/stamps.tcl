@@ -36,7 +36,7 @@ set stages {
         {flow/config_backend.mk flow/backend.mk flow/cts_build.tcl flow/cts_hub.tcl flow/cts_balance.tcl
          flow/cts_repair.tcl flow/cts_port_hold.tcl flow/cts_unchain.tcl flow/cts_skew.tcl flow/cts_fanout.tcl
          flow/cts_taps.tcl flow/divided_hold.tcl flow/clock_groups.tcl flow/corner_rc.tcl
-         flow/cts_groups.tcl flow/cts_hold_cells.tcl flow/cts_fences.tcl}
+         flow/cts_groups.tcl flow/cts_hold_cells.tcl flow/cts_fences.tcl flow/cts_leaves.tcl}
   grt {5_1_grt.odb} {flow/grt.mk flow/route_layers.tcl flow/grt_pre.tcl flow/grt_repair.tcl
          flow/grt_repair_mode.tcl flow/hold_sinks.tcl flow/hold_guard.tcl flow/setup_table.tcl flow/grt_gate.tcl
          flow/route_gate.tcl flow/divided_hold.tcl flow/antenna_diodes.tcl flow/output_hold.tcl
