@@ -42,16 +42,18 @@ BACKEND_ORFS = $(MAKE) -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 # and port steps are done. Its chains sit on the mux scan inputs, which the
 # functional steps after it do not time, and the capture timing it moves is
 # repaired again on the global route (flow/grt.mk). Clock nets that repair
-# left with more than eight loads are then split, and the last step holds
-# every clock cell in place for the legalizations after the tree
-# (flow/cts_hold_cells.tcl).
+# left with more than eight loads are then split. Each sg13g2_buf_2 that
+# drives a long register clock leaf is then stepped up (flow/cts_leaves.tcl).
+# The repair steps' legalizations stretch a few bank channel leaves, so the
+# step comes after the last of them. The last step holds every clock cell in
+# place for the legalizations after the tree (flow/cts_hold_cells.tcl).
 REPAIR_STEPS = func:taps:slow func:groups:slow capture:groups:slow func:setup:slow capture:setup:slow \
 	shift:setup:slow func:hold:slow_fast \
 	shift:hold:slow_fast capture:hold:slow_fast mbist:hold:slow_fast func:div2hold:fast mbist:div2hold:fast \
 	func:ports:fast shift:ports:fast capture:ports:fast shift:all:slow capture:all:slow mbist:all:slow \
 	func:all:slow capture:hold:slow_fast func:hold:slow_fast func:ports:fast capture:groups:slow \
 	func:all:slow func:unchain:slow \
-	func:size:slow func:fanout:slow func:firm:slow
+	func:size:slow func:fanout:slow func:leaves:slow func:firm:slow
 
 cts: place
 	$(STAGE_TIME) cts $(MAKE) $(RESULTS)/4_cts.odb

@@ -45,7 +45,6 @@ while {[llength $reset_nets] > 0} {
 }
 puts "Core reset tree: $reset_buffers buffers resized to sg13g2_buf_8"
 source [file join $::env(FLOW_DIR) cts_fences.tcl]
-source [file join $::env(FLOW_DIR) cts_leaves.tcl]
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 

@@ -1,7 +1,7 @@
 # Long clock leaves off sg13g2_buf_2
 
-# Leaf nets of register clock pins driven by sg13g2_buf_2 whose pins span
-# more than limit um (half-perimeter), as {inst microns loads}
+# Register clock leaves driven by sg13g2_buf_2 whose pins span more than
+# limit um (half-perimeter), as {inst microns loads}
 proc ::ecr_long_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -53,41 +53,70 @@ if {[info exists ::env(CTS_LEAF_CHECK)] && $::env(CTS_LEAF_CHECK) eq "1"} {
   return
 }
 
+proc ::ecr_leaf_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] \
+      -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 # Step to sg13g2_buf_4
-# The balance step sized these leaves at 180 ps on the estimate before the
-# fence step moved them, and once routed their pins read 200 to 450 ps.
 estimate_parasitics -placement
 set stepped {}
 foreach leaf [::ecr_long_leaves $leaf_limit] {
   lassign $leaf inst span loads
-  if {[$inst isDoNotTouch]} {
-    continue
+  if {![$inst isDoNotTouch]} {
+    dict set stepped [$inst getName] [list $span $loads [::ecr_leaf_slew $inst]]
   }
-  dict set stepped [$inst getName] [list $span $loads [::ecr_load_slew $inst]]
 }
 foreach name [dict keys $stepped] {
   replace_cell [get_cells $name] sg13g2_buf_4
 }
 estimate_parasitics -placement
 
-# Step to sg13g2_buf_8 where the tree's own 180 ps still fails
+# Step to sg13g2_buf_8 where the tree's 180 ps still fails
 set doubled 0
 foreach name [dict keys $stepped] {
-  if {[::ecr_load_slew [[ord::get_db_block] findInst $name]] > 0.18} {
+  if {[::ecr_leaf_slew [[ord::get_db_block] findInst $name]] > 0.18} {
     replace_cell [get_cells $name] sg13g2_buf_8
     incr doubled
   }
 }
 estimate_parasitics -placement
 
-utl::redirectFileBegin $::env(REPORTS_DIR)/4_1_clock_leaves.rpt
-puts "Clock leaves over $leaf_limit um off sg13g2_buf_2, slow corner on the placement estimate"
-puts [format "%-64s %7s %5s %9s %-12s %9s" leaf um loads "slew" to "slew"]
+# Held drivers legalized
+# After the tree stage every clock driver is FIRM and the session's own
+# legalization has run, so a stepped driver is set free, legalized here
+# and held again.
+set held {}
+foreach name [dict keys $stepped] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend held $inst
+  }
+}
+if {[llength $held] > 0} {
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  estimate_parasitics -placement
+}
+
+utl::redirectFileBegin $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_leaves.rpt
+puts "Clock leaves over $leaf_limit um off sg13g2_buf_2, slew at the slow corner on the placement estimate"
+puts [format "%-72s %5s %5s %7s  %-12s %7s" leaf um loads before to after]
 dict for {name figures} $stepped {
   lassign $figures span loads before
   set inst [[ord::get_db_block] findInst $name]
-  puts [format "%-64s %7.0f %5d %9.3f %-12s %9.3f" $name $span $loads $before [[$inst getMaster] getName] \
-    [::ecr_load_slew $inst]]
+  puts [format "%-72s %5.0f %5d %7.3f  %-12s %7.3f" $name $span $loads $before [[$inst getMaster] getName] \
+    [::ecr_leaf_slew $inst]]
 }
 utl::redirectFileEnd
 puts "Clock leaves over $leaf_limit um: [dict size $stepped] stepped from sg13g2_buf_2, $doubled of them to sg13g2_buf_8"

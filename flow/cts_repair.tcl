@@ -29,7 +29,7 @@ utl::redirectFileEnd
 # Repair
 source [file join $::env(FLOW_DIR) divided_hold.tcl]
 set repair_args [dict get {setup -setup hold -hold div2hold -hold all {} size {-setup -skip_buffering}
-  ports {} unchain {} fanout {} taps {} groups {} firm {}} $kind]
+  ports {} unchain {} fanout {} taps {} groups {} leaves {} firm {}} $kind]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {$kind eq "ports"} {
   source [file join $::env(FLOW_DIR) cts_port_hold.tcl]
@@ -44,6 +44,8 @@ if {$kind eq "ports"} {
 } elseif {$kind eq "firm"} {
   source [file join $::env(FLOW_DIR) cts_hold_cells.tcl]
   ecr_hold_clock_cells
+} elseif {$kind eq "leaves"} {
+  source [file join $::env(FLOW_DIR) cts_leaves.tcl]
 } elseif {$kind eq "fanout"} {
   source [file join $::env(FLOW_DIR) setup.tcl]
   source [file join $::env(FLOW_DIR) cts_fanout.tcl]

@@ -126,6 +126,15 @@ if {$kind in {clock_antenna antenna}} {
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
+  # Clock leaves stretched by the design session
+  # Its legalization moves the registers of the bank 5 and bank 7 channels
+  # while their leaf drivers stay held. In the release 1.3 run, leaves that
+  # spanned 68 to 209 um after the tree spanned 221 to 460 um after this
+  # session, so the tree stage's leaf step runs here once more.
+  if {$kind eq "design"} {
+    source [file join $::env(FLOW_DIR) cts_leaves.tcl]
+  }
+
   # With the capacity cut over the channels and mouths an incremental route
   # can end with overflow there, which would stop the session (GRT-0119).
   # The route gate reads the overflow of the last full route, and the
