@@ -620,10 +620,22 @@ which a fast-corner session takes alone (``flow/divided_hold.tcl``), because wit
 timer gives ``clk_div2`` the slow latency up to its divider at the fast corner too. Paths between a pad and a
 register get delay cells where the repair leaves a hold miss (``flow/cts_port_hold.tcl``). After a last pass
 in each mode the capture means are balanced a second time, chains of four or more rebuffer cells are taken out
-(``flow/cts_unchain.tcl``), the cells are sized, nets over eight loads are split again, and the last step
-makes each cell that drives a clock net FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work
-around the tree. Without that step the global route sessions once moved a bank clock's leaf buffer 250 um, and
-the BIST compare below it ended 1.24 ns behind its clock's mean once routed.
+(``flow/cts_unchain.tcl``), the cells are sized, nets over eight loads are split again, each
+``sg13g2_buf_2`` that drives a long register clock leaf is stepped up (below), and the last step makes each
+cell that drives a clock net FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work around the
+tree. Without that step the global route sessions once moved a bank clock's leaf buffer 250 um, and the BIST
+compare below it ended 1.24 ns behind its clock's mean once routed.
+
+The leaf step (``flow/cts_leaves.tcl``) looks at each net with a register clock pin whose driver is an
+``sg13g2_buf_2``. When the pins of the net span more than 200 um (half-perimeter of the placed pins), the
+driver becomes an ``sg13g2_buf_4``, and an ``sg13g2_buf_8`` when its loads still see more than the tree's 180
+ps at the slow corner on the placement estimate. The step runs after the last legalization of the
+repair steps, since those stretch a few bank channel leaves, and the stage fails when a long leaf is left on
+an ``sg13g2_buf_2``. The legalization of the global route's design session stretches the leaves of the
+crowded channels much further while the drivers stay FIRM. In the release 1.3 run, leaves of banks 5 and 7
+that spanned 68 to 209 um on the tree spanned 221 to 460 um after that session, and their pins read up to
+0.41 ns at the slow corner at the route gate. The design session therefore runs the same step after its
+legalization, with each stepped driver freed for its own legalization and held again.
 
 Sign-off judges the tree on three bars: each register within 0.4 ns of its clock's mean at every corner, each
 port register within 3% of the period of its clock's mean, and clock-pin slew at most 150 ps at the typical
@@ -698,7 +710,8 @@ own repair in the global route step works in func only, and hold is left to the 
 ========  ==================================  ================================================================
 Steps     Sessions                            Work
 ========  ==================================  ================================================================
-1         design, slow                        slew and capacitance to the repair target (below)
+1         design, slow                        slew and capacitance to the repair target (below), then the
+                                              clock leaf step on the leaves that its legalization stretched
 2 to 6    setup in func, mbist, capture,      setup with ``GRT_SETUP_MARGIN``, each session routing the whole
           func and capture at the slow        design, the last one routing the clock nets for the last time
           corner

@@ -147,3 +147,4 @@ checks-fail-cases:
 	sh tests/cases/floorplan_dense_bank_band.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/floorplan_routing_layer.sh
 	sh tests/cases/route_gate_negative_zero.sh
+	sh tests/cases/cts_leaves_weak_driver.sh
