@@ -126,14 +126,13 @@ if {$kind in {clock_antenna antenna}} {
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
-  # Clock leaves stretched by the design session
-  # Its legalization moves the registers of the bank 5 and bank 7 channels
-  # while their leaf drivers stay held. In the release 1.3 run, leaves that
-  # spanned 68 to 209 um after the tree spanned 221 to 460 um after this
-  # session, so the tree stage's leaf step runs here once more.
-  if {$kind eq "design"} {
-    source [file join $::env(FLOW_DIR) cts_leaves.tcl]
-  }
+  # Clock leaves stretched by the legalization
+  # It moves the registers of the crowded bank channels while their leaf
+  # drivers stay held. In the release 1.3 run, leaves of banks 5 and 7 that
+  # spanned 68 to 209 um on the tree spanned 221 to 460 um after the design
+  # session, and the first hold session took one of bank 1 from 139 to
+  # 329 um, so every session that legalizes runs the tree's leaf step again.
+  source [file join $::env(FLOW_DIR) cts_leaves.tcl]
 
   # With the capacity cut over the channels and mouths an incremental route
   # can end with overflow there, which would stop the session (GRT-0119).
