@@ -631,11 +631,13 @@ The leaf step (``flow/cts_leaves.tcl``) looks at each net with a register clock 
 driver becomes an ``sg13g2_buf_4``, and an ``sg13g2_buf_8`` when its loads still see more than the tree's 180
 ps at the slow corner on the placement estimate. The step runs after the last legalization of the
 repair steps, since those stretch a few bank channel leaves, and the stage fails when a long leaf is left on
-an ``sg13g2_buf_2``. The legalization of the global route's design session stretches the leaves of the
-crowded channels much further while the drivers stay FIRM. In the release 1.3 run, leaves of banks 5 and 7
-that spanned 68 to 209 um on the tree spanned 221 to 460 um after that session, and their pins read up to
-0.41 ns at the slow corner at the route gate. The design session therefore runs the same step after its
-legalization, with each stepped driver freed for its own legalization and held again.
+an ``sg13g2_buf_2``. The legalizations of the global route sessions stretch the leaves of the crowded
+channels much further while the drivers stay FIRM. In the release 1.3 run, leaves of banks 5 and 7 that
+spanned 68 to 209 um on the tree spanned 221 to 460 um after the design session, the first hold session took
+a leaf of bank 1 from 139 to 329 um, and the route gate found 15 such leaves, whose pins made up all 36 clock
+pins over 150 ps at the typical corner (worst 0.241 ns). Every global route session that legalizes therefore
+runs the same step after its legalization, with each stepped driver freed for its own legalization and held
+again.
 
 Sign-off judges the tree on three bars: each register within 0.4 ns of its clock's mean at every corner, each
 port register within 3% of the period of its clock's mean, and clock-pin slew at most 150 ps at the typical
@@ -710,8 +712,7 @@ own repair in the global route step works in func only, and hold is left to the 
 ========  ==================================  ================================================================
 Steps     Sessions                            Work
 ========  ==================================  ================================================================
-1         design, slow                        slew and capacitance to the repair target (below), then the
-                                              clock leaf step on the leaves that its legalization stretched
+1         design, slow                        slew and capacitance to the repair target (below)
 2 to 6    setup in func, mbist, capture,      setup with ``GRT_SETUP_MARGIN``, each session routing the whole
           func and capture at the slow        design, the last one routing the clock nets for the last time
           corner
@@ -735,7 +736,9 @@ to -0.197 ns. Each hold session loads one mode and one corner, as sign-off does,
 no separate session here. The antenna repair cannot be kept off a net (a dont_touch net stops it). Step 7
 therefore takes all nets, and step 20 finds a clock net over the ratio only where a hold session routed one
 again, which it reports. Hold cells stay where ``repair_timing`` puts them unless ``HOLD_CELLS_TO_LOADS`` is
-1, because a cell moved onto its loads drives less wire than it was timed with.
+1, because a cell moved onto its loads drives less wire than it was timed with. Each design, setup and hold
+session runs the tree's clock leaf step after its legalization (under "Clock tree"), and a leaf driver it
+steps up is routed with the session's other changed nets.
 
 Electrical repair
 ~~~~~~~~~~~~~~~~~
