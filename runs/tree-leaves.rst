@@ -79,7 +79,10 @@ The leaf step stepped 19 drivers in all, one of them to ``sg13g2_buf_8``. From t
   5_1_12_repair_func_hold_slow_leaves.rpt, 2 leaves:
   clkbuf_2_2__f_u_core.u_bank7.bist_clk                                      242     5   0.208  sg13g2_buf_4   0.121
 
-Sessions 25 and 28 stepped one leaf each (bank 4's ``bist_clk`` and a ``read_clk`` leaf of bank 4).
+Sessions 25 and 28 stepped one leaf each (bank 4's ``bist_clk`` and a ``read_clk`` leaf of bank 4). A leaf
+stepped in a hold session changes its registers' clock after that session's own hold repair, so only the
+sessions after it time the change. The last such step came in session 28, and four fast-corner sessions
+followed it.
 
 Results
 -------
