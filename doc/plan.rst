@@ -620,10 +620,24 @@ which a fast-corner session takes alone (``flow/divided_hold.tcl``), because wit
 timer gives ``clk_div2`` the slow latency up to its divider at the fast corner too. Paths between a pad and a
 register get delay cells where the repair leaves a hold miss (``flow/cts_port_hold.tcl``). After a last pass
 in each mode the capture means are balanced a second time, chains of four or more rebuffer cells are taken out
-(``flow/cts_unchain.tcl``), the cells are sized, nets over eight loads are split again, and the last step
-makes each cell that drives a clock net FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work
-around the tree. Without that step the global route sessions once moved a bank clock's leaf buffer 250 um, and
-the BIST compare below it ended 1.24 ns behind its clock's mean once routed.
+(``flow/cts_unchain.tcl``), the cells are sized, nets over eight loads are split again, each
+``sg13g2_buf_2`` that drives a long register clock leaf is stepped up (below), and the last step makes each
+cell that drives a clock net FIRM (``flow/cts_hold_cells.tcl``). Later legalizations then work around the
+tree. Without that step the global route sessions once moved a bank clock's leaf buffer 250 um, and the BIST
+compare below it ended 1.24 ns behind its clock's mean once routed.
+
+The leaf step (``flow/cts_leaves.tcl``) looks at each net with a register clock pin whose driver is an
+``sg13g2_buf_2``. When the pins of the net span more than 200 um (half-perimeter of the placed pins), the
+driver becomes an ``sg13g2_buf_4``, and an ``sg13g2_buf_8`` when its loads still see more than the tree's 180
+ps at the slow corner on the placement estimate. The step runs after the last legalization of the
+repair steps, since those stretch a few bank channel leaves, and the stage fails when a long leaf is left on
+an ``sg13g2_buf_2``. The legalizations of the global route sessions stretch the leaves of the crowded
+channels much further while the drivers stay FIRM. In the release 1.3 run, leaves of banks 5 and 7 that
+spanned 68 to 209 um on the tree spanned 221 to 460 um after the design session, the first hold session took
+a leaf of bank 1 from 139 to 329 um, and the route gate found 15 such leaves, whose pins made up all 36 clock
+pins over 150 ps at the typical corner (worst 0.241 ns). Every global route session that legalizes therefore
+runs the same step after its legalization, with each stepped driver freed for its own legalization and held
+again.
 
 Sign-off judges the tree on three bars: each register within 0.4 ns of its clock's mean at every corner, each
 port register within 3% of the period of its clock's mean, and clock-pin slew at most 150 ps at the typical
@@ -722,7 +736,9 @@ to -0.197 ns. Each hold session loads one mode and one corner, as sign-off does,
 no separate session here. The antenna repair cannot be kept off a net (a dont_touch net stops it). Step 7
 therefore takes all nets, and step 20 finds a clock net over the ratio only where a hold session routed one
 again, which it reports. Hold cells stay where ``repair_timing`` puts them unless ``HOLD_CELLS_TO_LOADS`` is
-1, because a cell moved onto its loads drives less wire than it was timed with.
+1, because a cell moved onto its loads drives less wire than it was timed with. Each design, setup and hold
+session runs the tree's clock leaf step after its legalization (under "Clock tree"), and a leaf driver it
+steps up is routed with the session's other changed nets.
 
 Electrical repair
 ~~~~~~~~~~~~~~~~~
