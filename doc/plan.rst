@@ -837,9 +837,9 @@ Half  Step                         Work
                                    left alone
 1     setup                        func, mbist and capture at the slow corner (``ECO_SETUP_STEPS``), the cells
                                    named by the previous round's 0.05 ns rule first
-1     route                        global route of each changed net, detailed route, antenna rounds
-                                   (``ECO_ANTENNA_ROUNDS``, 3), the open-net check with one route again of any
-                                   cut net, extraction
+1     route                        global route of each changed net, detailed route, one antenna round
+                                   (``ECO_FIRST_ANTENNA_ROUNDS``), the open-net check with one route again of
+                                   any cut net, extraction
 2     clock leaves                 the same step on the first half's extraction, for leaves whose nets the
                                    first half routed again
 2     resize                       swap masters only, on the cells that the first half added or resized, hold
@@ -847,7 +847,8 @@ Half  Step                         Work
 2     hold                         each mode at each corner alone (``ECO_HOLD_STEPS``) with the setup tables
                                    and the four-mode guard, to the hold margin of that corner
 2     route                        the same route, open-net check and extraction for each net changed since
-                                   the first half's route
+                                   the first half's route, with up to three antenna rounds
+                                   (``ECO_ANTENNA_ROUNDS``) over every net of the design
 2     re-time                      each mode at both corners on the new extraction (``flow/eco_slack.tcl``),
                                    with the slew and capacitance counts, and the clock pins over 150 ps at
                                    the typical corner

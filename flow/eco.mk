@@ -32,6 +32,13 @@ ECO_TIME_ENTRIES = $(foreach corner,slow fast,$(foreach mode,$(GATE_MODES),$(mod
 ECO_ROUNDS = 3
 ECO_ANTENNA_ROUNDS = 3
 
+# The first half gets one antenna round. check_antennas reads the whole design,
+# so the second half's rounds take what the first half left. On the release 1.3
+# run the first half's first round took 18 minutes on 10 nets, and its second
+# went back to u_core.scan_lockup_4_5_reset_n, which the route stage's three
+# rounds had not mended either.
+ECO_FIRST_ANTENNA_ROUNDS = 1
+
 # Hold margin of the hold steps by corner, in ns. On release 1.2's two rounds the
 # round's own route took back at most 0.011 ns from a repaired endpoint at the
 # fast corner (eg_data[7]) and gave back at least 0.081 ns at the slow one, so
@@ -134,7 +141,7 @@ define eco_route_half
 		stem=6_eco_$${round}_$(1); last=6_eco_grt.odb; route=ok; \
 		if $(call eco_droute_step,route,6_eco_grt.odb,$${stem}_droute.odb,$${stem}_droute); then \
 			last=$${stem}_droute.odb; \
-			antenna=1; while [ $$antenna -le $(ECO_ANTENNA_ROUNDS) ]; do \
+			antenna=1; while [ $$antenna -le $(3) ]; do \
 				output=$${stem}_antenna_$${antenna}.odb; \
 				if ! $(call eco_droute_step,antenna,$$last,$$output,$${stem}_antenna_$${antenna}); then \
 					echo "note antenna round $$antenna of the $(1) half stopped, $$last goes on" >> $$info; \
@@ -188,7 +195,7 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 				fi; \
 				$(call eco_repair,$$1,$$2,$$3); \
 			done; \
-			$(call eco_route_half,first,6_eco_$${round}_first); \
+			$(call eco_route_half,first,6_eco_$${round}_first,$(ECO_FIRST_ANTENNA_ROUNDS)); \
 			if [ $$changed -gt 0 ]; then \
 				second_start=6_eco_$${round}_first.odb; \
 				$(call eco_link,6_eco_$${round}_first); \
@@ -217,7 +224,7 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 				fi; \
 			done; \
 			first_changed=$$changed; \
-			$(call eco_route_half,second,6_eco_round_$${round}); \
+			$(call eco_route_half,second,6_eco_round_$${round},$(ECO_ANTENNA_ROUNDS)); \
 			if [ $$changed = 0 ]; then \
 				if [ $$first_changed = 0 ]; then echo "state unchanged" >> $$info; exit 0; fi; \
 				for ext in odb spef v def; do \
