@@ -231,6 +231,7 @@ if {$kind eq "hold"} {
   puts "ECO hold: $driven new hold cells over the slew or capacitance limit given a $drive_cell"
 }
 
+eco_fence_new_cells $masters_before
 eco_legalize $masters_before
 eco_keepout_end
 global_connect
