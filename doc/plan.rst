@@ -864,6 +864,12 @@ only its pin loads when new, until the next extraction. That is how release 1.2'
 ``sg13g2_buf_1`` on eight loads with no wire and lost 1.102 ns of capture setup once the net was routed (1.761
 ns of slew at its output).
 
+Every new cell of a session joins the fence of its driver before the legalization, or the fence of its loads
+where they all lie in one, and is placed at the middle of those pins. The channel fences are inclusive, so
+the legalizer would otherwise move it out to the nearest free rows. In release 1.3's round that put a
+repair buffer in bank 5's channel 323 um from its driver, beyond bank 7's band, and the routed net cost
+2.559 ns of setup that the sessions' half-perimeter estimate did not see.
+
 The resize pass runs before hold, so that no resize after hold takes back the delay a hold cell was put in
 for. Hold cells are exempt from it and from the electrical repair. A hold cell whose output net misses slew or
 capacitance at the re-time goes back to the next round's hold step, which drives its net with an

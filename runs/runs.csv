@@ -52,5 +52,5 @@ eco-round,c0ab06b,6 trial: one ECO round on a copy of main's first detailed rout
 release-1.2,cc65103,whole sign-off of the release 1.2 ECO layout (SIGNOFF FAIL: routing lvs parasitics record failed with 29 open nets; slack clocks electrical antenna open),-1.102,-7.895,-0.020,0,0,845360
 eco-halves,51b1c99,6 trial: one two-half ECO round on a copy of release 1.2's ECO input (hold -0.024 ns left at the fast corner; 0 open nets; 0 clock pins over 150 ps),0.091,0,-0.024,,0,
 release-1.3-main-gate,1dcb08f,global route gate of main's head beside the release (stopped in detailed routing),-0.858,-5.886,-0.026,0,,
-release-1.3,b0eeabf,ECO round 1 first half (moved to e798477 before the ECO; stopped at landing; no GDS or sign-off),-0.341,-0.484,-0.137,0,0,
+release-1.3-first,b0eeabf,ECO round 1 first half (moved to e798477 before the ECO; stopped when its machine was shut down; no GDS or sign-off),-0.341,-0.484,-0.137,0,0,
 tree-leaves,323de99,5_1 trial: clock leaf step in the tree stage and the global route sessions on a copy of the release 1.3 run (gate not met: capture fast hold; no buf_2 leaf over 200 um; 2 clock pins over 150 ps at the typical corner),0.189,0,-0.099,0,,
