@@ -1,159 +1,228 @@
 Release 1.3 run
 ===============
 
-Release 1.3 was not cut. Its run reached the ECO's first round at 04:13, 4 h 18 min into its session,
-because the first detailed route took 2 h 04 min, and it was stopped in that round at the landing, with
-no GDS and no sign-off. This record covers what it reached.
+Release 1.3 is one ``make signoff NUM_CORES=8`` in a fresh clone, ``/var/cache/ecr_r13r``, started on commit
+88b434c and moved once, during its first detailed route, to commit 9f9f82e, whose layout it is. It ran
+through its whole sign-off: **SIGNOFF FAIL**, 21 checks passed. Hold is met in every mode at every corner,
+the layout has no open net and no net over the antenna ratio, and LVS and parasitics are clean. Routing,
+antenna, LVS and parasitics are marked failed only because ``signoff/pending`` still held release 1.2's
+rows for them, which sign-off rejects when nothing fails under a row. Slack (setup -2.559 ns), clocks (one
+port skew 5 ps over its bar) and electrical (13 pins) are open, all three on two repair buffers that the
+ECO's legalization moved out of their channel fence. The hand-off stopped at the correlation, so
+``signoff run --release`` did not run and the release is not tagged.
 
-Release 1.3 is one ``make signoff`` at eight threads on a machine with 15 cores and 47 GiB, the same kind
-as release 1.2's. It holds four changes over release 1.2: the 1.0 ns repair slew target without
-``sg13g2_buf_1`` (``flow/repair_target.tcl``), setup tables at global route that read the route the
-sessions wrote, delay cells in front of endpoints that the timer marks as clock pins (the SPI's
-``read_shift_q`` in shift and capture), and the ECO in two routed halves (``runs/eco-halves.rst``). The
-one global route, the tree's second capture group step, the locked antenna rounds and the open-net mend,
-all merged after release 1.2, run here for the first time in a whole build.
+An earlier attempt at release 1.3 reached the ECO and was stopped when its machine was shut down
+(``runs/release-1.3-first.rst``). That machine and this run's own machine were both replaced afterwards, so
+the clone is gone. The figures below are those that its reports printed and that were read while it ran;
+no other figure of it can be read now. The layout picture ``runs/release-1.3.png`` was drawn from its final
+ECO database by ``flow/save_image.tcl``.
 
-Clones and moves
-----------------
+The machine had 15 cores and 47 GiB, the same kind as release 1.2's. The run held every change of the first
+attempt: the 1.0 ns repair slew target without ``sg13g2_buf_1``, setup tables at global route on the route
+the sessions wrote, hold cells in front of endpoints that the timer marks as clock pins, the ECO in two
+routed halves with its hold margins and the open-net check after every route.
 
-Two clones ran side by side until the route gate, so that the slew target could be judged against main's
-gate at the same thread count. ``/var/cache/ecr_r13`` was main's head and stopped after its gate;
-``/var/cache/ecr_r13t`` went on as the release.
+Clone and moves
+---------------
 
-=========  ===========  ========  ==================================================================
-time       clone        commit    what happened
-=========  ===========  ========  ==================================================================
-23:55:42   ecr_r13      1dcb08f   ``make signoff NUM_CORES=8`` started on main's head
-00:15:31   ecr_r13t     d6d09d7   clone made with ecr_r13's build after its tree stamp (slew target,
-                                  tables on the sessions' route)
-00:17:46   ecr_r13t     d6d09d7   started again with the sources' dates set back, because the first
-                                  two starts rebuilt from synthesis (below)
-00:35:58   ecr_r13t     afea4a7   moved inside global route (clock-pin hold cells, tables with those
-                                  endpoints); global route started again
-00:47:38   ecr_r13t     afea4a7   the design session stopped on UTL-0102
-01:02:05   ecr_r13t     b0eeabf   moved to the fix; global route started again
-01:45:35   ecr_r13      1dcb08f   stopped in detailed routing, its gate read
-04:09:19   ecr_r13t     e798477   moved after the route stamp (the ECO in two halves, its hold margins);
-                                  started again with ``ECO_DEADLINE`` at 04:24:19 and
-                                  ``ECO_ANTENNA_ROUNDS=1``
-=========  ===========  ========  ==================================================================
+=========  ========  ====================================================================================
+time UTC   commit    what happened
+=========  ========  ====================================================================================
+05:05:37   88b434c   ``make signoff NUM_CORES=8 ECO_DEADLINE=09:00`` started in a fresh clone
+06:33:36   9f9f82e   moved during the first detailed route; the commit changes only how the Liberty views
+                     are written (from the SDC without the board's driving cell), which no flow stage
+                     reads, so the stamps kept every finished stage
+=========  ========  ====================================================================================
 
-A fresh clone with a copied build folder rebuilt the whole chain from synthesis, because ORFS writes
-``clock_period.txt`` from the SDC ahead of synthesis and every synthesis step depends on it, while the
-stamps did not touch it. The stamps now keep it with the synthesis results (commit 4a4c09b). Each move
-changed only inputs of the stages not yet finished, so the stamps kept the finished ones, and the
-flow's final report ran again after the last move (3 min 28 s).
+The clock leaf step of the tree stage, the ECO's antenna rounds split between its halves and the ECO's
+fence rule for new cells were merged after the move and are not in this run.
 
-Slew target at the route gate
------------------------------
+Route gate
+----------
 
-No constraint sets a maximum transition, so repair worked to Liberty's 2.507 ns, and release 1.2's worst
-setup path ran through an ``sg13g2_buf_1`` at 1.761 ns of slew. The repair sessions at global route and in
-the ECO now hold core data nets to 1.0 ns at their corner (derived in the plan) and leave ``sg13g2_buf_1``
-out. Pad nets keep Liberty's limits, and the SDC, so sign-off's bar, is unchanged. Both clones' gates
-(``5_1_grt_gate.rpt``, worst slack and TNS in ns; the pin counts for main's head come from the same procs
-run on its final global route):
+The gate (``5_1_grt_gate.rpt``) read the same figures as the first attempt's: setup -0.179 ns in func, mbist
+and capture at the slow corner (capture TNS -0.301 ns), hold -0.005 ns at the fast corner in capture, 18
+core data pins over the 1.0 ns target at the slow corner, 3,272 clock pins over 150 ps at the slow corner
+(worst 0.408 ns), 18 nets over the antenna ratio and no overflow. The gate was missed by its setup and
+capture hold, the same as the first attempt's, and the run went on to detailed routing, since the ECO
+repairs both.
 
-=====================================  =======================  =======================
-                                       main's head (ecr_r13)    release (ecr_r13t)
-=====================================  =======================  =======================
-func and mbist setup, slow             -0.470 / -5.091          -0.179 / -0.179
-capture setup, slow                    -0.858 / -5.886          -0.179 / -0.301
-shift setup, slow                      3.532                    4.147
-hold, slow, worst mode                 0.145                    0.051
-hold, fast, capture                    -0.026 / -0.031          -0.005 / -0.005
-hold, fast, other modes                0.052                    0.057
-core data pins over 1.0 ns, slow       4,005 (worst 3.22 ns)    18 (worst 3.2 ns)
-core data pins over 1.0 ns, fast       2                        2
-clock pins over 150 ps, slow           3,222 (worst 0.346 ns)   3,272 (worst 0.408 ns)
-clock pins over 150 ps, fast           0 (worst 0.133 ns)       0 (worst 0.140 ns)
-nets over the antenna ratio            1                        18
-cells added by the sessions            669                      1,959
-overflow                               0                        0
-=====================================  =======================  =======================
+Detailed route and antenna rounds
+---------------------------------
 
-Setup and hold are better in every mode, so the release went on with the target. The clock pins lose a
-little at the slow corner (50 more over 150 ps, worst 62 ps higher): the design session's 1,312 new cells
-moved loads of 173 clock nets, which were routed again. The clock leaf step of the ECO is there for the
-clock-pin bar, which sign-off judges at the typical corner.
-
-The floorplan check on the placement, on both global routes and on release 1.2's final layout shows what
-the tree, repair and diodes add to the bank channel fences:
-
-=====================================  ===============  ===================
-database                               fence density    densest 50 um bin
-=====================================  ===============  ===================
-placement (``3_place.odb``)            44.1 to 44.3%    46.4 to 48.5%
-global route, main's head              46.7 to 47.1%    49.9 to 54.3%
-global route, release                  46.6 to 47.1%    49.9 to 54.3%
-release 1.2, final layout              47.1 to 47.8%    50.1 to 54.3%
-=====================================  ===============  ===================
-
-The tree and its repair add about 2.6 points inside the fences, and the slew target adds nothing there
-(utilization 55.7% against 56.8% over the whole core), so the fences' misses arise in the tree stage and the global route sessions.
-
-Detailed routing and antenna rounds
------------------------------------
-
-The first pass took 2 h 04 min against 25 minutes planned, and 26 iterations against release 1.2's 17. It
-started from 79,328 violations (release 1.2: 40,021), then went 34,800, 28,886, 6,223 and down to 155 at
-the twelfth iteration, where it stayed for three iterations of about four minutes each with the wire
-length unchanged (51 spacing and 77 short violations on Metal2). It went on to 62, 11, 3 and 1 and ended at
-none. The late iterations ran on about one thread. The extra 1,290 cells of the slew target are the
-likely cause, since the fences hold the same density in both global routes and the slow start is spread
-over the whole block, but no marker was read at the stalled iterations, so the cause is not shown.
-
-The antenna rounds locked the routed cells and moved none, and the open-net check found no cut net after
-any of them (``5_2_antenna_rounds.rpt``)::
-
-  round  try  status    seconds detail
-  1      1    ok            609 nets 187 diodes 412 moved 0 cut 0 restart 5351 violations 0 left 9
-  2      1    ok            307 nets 9 diodes 26 moved 0 cut 0 restart 287 violations 0 left 3
-  3      1    ok            282 nets 3 diodes 4 moved 0 cut 0 restart 51 violations 0 left 2
-  output: 5_2_antenna_3.odb, nets over the ratio: 2
-
-Release 1.2's first round moved 16 routed cells and cut 17 nets. With the routed cells locked the rounds
-cut none, and the one global route kept the count at the first round to 187 nets against 574.
-
-Stage times
------------
-
-=========================================  ================  ============  ==================================
-stage                                      wall time         budget        result
-=========================================  ================  ============  ==================================
-synthesis, floorplan and placement         6 min 42 s        5 min         in ecr_r13
-tree and its repair steps                  13 min 5 s        10 min        in ecr_r13, copied to ecr_r13t
-global route, 32 sessions and the gate     42 min 55 s       20 min        gate not met (above)
-detailed route, first pass                 2 h 4 min         25 min        0 violations
-antenna rounds (three)                     20 min            15 min        2 nets left, no cut net
-final report                               3 min 28 s
-=========================================  ================  ============  ==================================
-
-The global route of the release ran three times in all (two stops, above), and its last run took 42 min
-55 s, against 32 min 34 s for main's head beside it. The design session with the slew target took about
-five minutes against one and added 1,312 cells.
+The first detailed route took 2 h 0 min 56 s of wall time (6 h 51 min of CPU) and 27 iterations, from
+79,328 violations through 34,800 and 28,886 to 155 and then to none, the same counts as the first attempt.
+Iterations 0 to 3 took 48 minutes and iterations 10 to 26 took 45 minutes, most of it on about one thread.
+The three antenna rounds took 470, 277 and 197 s on 187, 9 and 3 nets, moved no routed cell and cut no
+net; two nets were left over the ratio (``scan_lockup_4_5_reset_n`` and ``net10548``), and the ECO's
+antenna rounds took them.
 
 ECO
 ---
 
-Round 0, the routed database, timed at the ECO's start (``6_eco_round_0_*.txt``, worst slack and TNS in
-ns, slew and capacitance counts)::
+``ECO_DEADLINE`` was 09:00, so only round 1 began. Round 1 took 71 min 16 s:
 
-  func     slow      -0.341      -0.341    -0.137      -0.496     40     21
-  func     fast       3.011       0.000    -0.094      -0.379      0      0
-  mbist    slow      -0.341      -0.341    -0.137      -0.456     40     21
-  mbist    fast       3.011       0.000    -0.094      -0.379      0      0
-  shift    slow       5.508       0.000    -0.137      -0.458     40     21
-  shift    fast       8.647       0.000    -0.045      -0.244      0      0
-  capture  slow      -0.341      -0.484    -0.137      -0.472     40     21
-  capture  fast       1.711       0.000    -0.081      -0.438      0      0
+- First half, 3,241 s. The clock leaf step found 40 register clock pins over 150 ps at the typical corner
+  and stepped ten leaf drivers up, after which its own timing read none; clock power went from 16.656 to
+  16.666 mW. The design session added 74 cells, and the half routed 524 changed nets. Its detailed route
+  took 24 min 23 s. Its antenna rounds put 13 diodes on 10 nets (18 minutes), then 3 on 2 nets, and the
+  third round found none. The open-net check found no open net.
+- Second half, 956 s. The clock leaf step stepped one more leaf (4 pins to none). The hold steps added
+  12, 0, 0 and 1 cells at the slow corner and 40, 1, 2 and 19 at the fast corner in func, mbist, shift and
+  capture. The half routed 154 nets in 2 min 8 s with no open net. Clock power ended at 16.653 mW, with no
+  clock pin over 150 ps at the typical corner.
 
-The gate's +0.05 ns of hold at the slow corner became -0.137 ns after detailed routing, and the fast
-corner's -0.005 ns became -0.094 ns. The ECO exists for this, and its hold steps are in the second half.
+The re-time of round 1 at both corners:
 
-The clock leaf step found 40 register clock pins over 150 ps at the typical corner (worst 0.302 ns) and
-stepped ten ``sg13g2_buf_2`` leaves of the bank channels and bank 7's BIST clock up once, one of them twice.
-Its own timing then read none over 150 ps (worst 0.148 ns), for a clock power of 16.666 mW against 16.656
-mW (+0.06%). The design session added 74 cells, the setup sessions none, and the half routed 524 changed
-nets. ``ECO_DEADLINE`` was set 15 minutes after the ECO's start, so that only round 1 could begin, and
-``ECO_ANTENNA_ROUNDS`` was 1.
+==================  ===============================  =============================================
+                    slow corner                      fast corner
+==================  ===============================  =============================================
+setup               -2.559 ns in func and mbist      met
+                    (TNS -5.271), capture -2.559
+                    (TNS -5.434), shift met
+hold                met, worst +0.123 ns             met: func and mbist +0.057, shift +0.054,
+                                                     capture +0.012 ns
+slew, capacitance   30 and 23 pins                   none
+==================  ===============================  =============================================
+
+The round choice took round 1, with hold TNS 0 against round 0's -3.322 ns. The setup misses are new in
+round 1: bank 5's ``bist_fail`` at -2.559 ns, bank 4's ``bank_addr[6]`` at -1.567 ns and the bitmap search's
+``bucket[0]`` and ``bucket[1]`` at -0.834 and -0.310 ns.
+
+Cause of the setup misses
+-------------------------
+
+The ECO's design session put ``wire15684`` (``sg13g2_buf_4``) behind ``_31253_`` (``sg13g2_nand4_1``) in bank 5's
+channel, where the nand already drove 1.466 ns of slew and had +1.454 ns of slack in round 0. The channel
+fences are inclusive, and the new buffer joined no fence, so the legalizer moved it out of the channel to the
+nearest free rows, from (1936, 1122) to (1711, 1221) um, 323 um away beyond bank 7's band. The routed input
+net took 0.310 pF and 5.49 ns of slew, which the session's half-perimeter estimate at its old site did not
+show. ``bank_addr[6]`` has the same pattern: ``_24282_`` (``sg13g2_o21ai_1``) into ``wire15668``, 0.354 pF and
+5.25 ns. The ``bucket[0]`` path runs through ``_33316_`` (``sg13g2_o21ai_1``, 0.162 pF, 2.4 ns) and was not
+traced further.
+
+Commit 0e478f0, after this run, makes every new cell of an ECO session join the fence of its driver, or of
+its loads where they all lie in one, and places it at the middle of those pins before the legalization.
+
+The global route sessions lack that rule. Counted on this run's ``5_1_grt.odb`` against its ``4_cts.odb``:
+2,317 new cells, 853 of them in no fence with a fenced driver, 708 of those more than 100 um from the
+driver (median 243 um, largest 1,066 um). Some of them are long-wire buffers that belong there; the count
+was not split further.
+
+Fence rule on a copy of the ECO input
+-------------------------------------
+
+``/var/cache/ecr_ecotest`` held commit 9f9f82e with the ECO's split antenna rounds (f31afab) and the fence
+rule (0e478f0), and ran ``make eco NUM_CORES=4 ECO_ROUNDS=1`` on this run's ECO input beside the run. Its
+design session brought 13 new cells into fences, and ``wire15684`` stood 4 um from its driver. The first
+half took 3,206 s with one antenna round, the second 1,211 s, the round 4,500 s, with no open net, no clock
+pin over 150 ps and a clock power of 16.649 mW. Its re-time:
+
+==================  ===============================  =============================================
+                    slow corner                      fast corner
+==================  ===============================  =============================================
+setup               -0.418 ns in func, mbist and     met
+                    capture (TNS -0.418, capture
+                    -0.556)
+hold                met, worst +0.116 ns             met: func, mbist and shift +0.049, capture
+                                                     +0.010 ns
+slew, capacitance   23 and 21 pins                   none
+==================  ===============================  =============================================
+
+Its only new setup misses were ``bucket[0]`` at -0.418 ns and capture's ``full[366]`` at -0.001 ns. The fence
+rule therefore took round 1's setup from -2.559 to -0.418 ns on the same input. The copy had no GDS and
+no sign-off.
+
+Sign-off
+--------
+
+GDS with seal ring and fill took 786 s. Sign-off took about 31 minutes, with the views and the project's
+checks beside it: **SIGNOFF FAIL**, 21 passed.
+
+=================  ========  ==============================================================================
+class              result    figure
+=================  ========  ==============================================================================
+routing            failed    0 open nets; the stale pending row of release 1.2 has nothing under it
+antenna            failed    0 nets over the ratio; stale row
+lvs                failed    27 of 28 items pass, the last is the stale row
+parasitics         failed    every loaded net has parasitics; stale row
+slack              open      setup -2.5592 ns at the slow corner in func (4 of 15,937 endpoints, TNS 5.271
+                             ns), mbist (4 of 15,920) and capture (5 of 15,934, TNS 5.434 ns); shift met;
+                             hold met in every mode at every corner
+clocks             open      46 of 47 items; port skew in shift at the slow corner, ``scan_clk2`` 0.605 ns
+                             against 0.6 at ``b_word_north[35]`` (10 of 1,805 port registers); clock-pin slew
+                             passes
+electrical         open      21 of 37 items; slow corner 10 pins over slew (worst ``wire15684/A`` 5.533 ns
+                             against 2.507) and 3 over capacitance (worst ``_24282_/Y`` 353.9 fF against
+                             300); typical corner 6 over slew (worst ``wire15668/A`` 3.107 ns) and 1 over
+                             capacitance (316.6 fF)
+=================  ========  ==============================================================================
+
+Passed: design, size, structure, equiv, placement, bench (17 of 17), coverage (99.8% of lines, 99.3% of
+branches), grid, power, corners, constrained, exceptions, sdc, gatesim (24 of 24), macros, ir, crossings,
+mutants, rtl, drc (3 of 3) and goals.
+
+Project checks and views
+------------------------
+
+======================================  ====================================================================
+check                                   result
+======================================  ====================================================================
+views                                   14 of 14 files, 168 of 168 port arcs
+four-state reset                        0 unknown of 5,052 samples
+scan shift on the final netlist         0 bad bits; 8 chains, 7,054 flops, 1,221 bits captured
+scan chain table                        8 chains, 7,054 flops, 328 lockup latches, 0 differences
+hold buffers                            2.05% of cell area
+IR at 1.25 x shift power                0.600% (VDD 0.525%, VSS 0.600%)
+IR at 1.25 x functional power           0.450% (VDD 0.425%, VSS 0.450%)
+idle power                              14.2% (3.79 of 26.68 mW)
+eviction to bank write                  9 core cycles
+open nets on the final layout           0 of 48,943
+cut pairs merged by the LVS extraction  0 of 1,024,168 cuts
+MBIST, fast corner SDF                  12 of 12 ports pass (10,266 cycles)
+MBIST, slow corner SDF                  11 of 12: bank 5 fails, on the ``bist_fail`` setup path above
+floorplan on the final layout           fails, 8 checks, the bank channel fences; the densities were not
+                                        read before the machine was replaced
+======================================  ====================================================================
+
+Hand-off
+--------
+
+``make group-paths`` ran. The correlation failed with ``correlation: grt_nominal timed 19 of 20 paths in
+func``: one of sign-off's worst func paths could not be timed on the global route database, most likely a
+path through cells that the ECO added, whose start or end the script then could not reach. The hand-off
+target stopped there with its error, so ``signoff run --release`` did not run, and it would not have run
+on SIGNOFF FAIL in any case. The clock report was written, but its result was not read before the machine
+was replaced.
+
+Stage times
+-----------
+
+=========================================  ================  ============  ====================================
+stage                                      wall time         budget        result
+=========================================  ================  ============  ====================================
+synthesis, floorplan and placement         4 min 59 s        5 min
+tree and its repair steps                  11 min 53 s       10 min
+global route, its sessions and the gate    42 min 7 s        20 min        gate missed, as above
+detailed route and three antenna rounds    2 h 18 min 26 s   40 min        2 nets over the ratio, no cut net
+final report                               2 min 38 s
+ECO, round 1                               71 min 16 s       45 min        setup -2.559 ns, hold met
+GDS with seal ring and fill                13 min 6 s        15 min
+sign-off with views and checks beside it   about 31 min      60 min        SIGNOFF FAIL, 21 passed
+whole run to the end of sign-off           about 5 h 16 min  3 h 35 min
+=========================================  ================  ============  ====================================
+
+The detailed route is most of the overrun, as in the first attempt, and the ECO's first half spent 42
+minutes of its 54 in its detailed route and antenna rounds.
+
+Not run or not read
+-------------------
+
+- ``signoff run --release``: not run (SIGNOFF FAIL, and the hand-off stopped at the correlation).
+- The correlation table: the script failed, as above.
+- The clock report at three corners and the floorplan figures of the final layout: written by the run,
+  not read.
+- The floorplan check on this run's placement: not run; the first attempt's placement figures stand in
+  ``runs/release-1.3-first.rst``.
+- No further ECO round on the routed database: the verdict came in at about 10:21, 5 h 20 min into its
+  session, and the database was lost with the machine.
