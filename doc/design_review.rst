@@ -679,8 +679,8 @@ architecture get the same review before they are built.
        buffers unrouted.
      - Open. Each ECO round repairs slew and capacitance on routed parasitics, then routes the changed nets
        and re-times.
-     - Electrical counts in the ECO re-time and sign-off on the release 1.2 layout. Open, with no result
-       recorded in this row.
+     - Electrical counts in the ECO re-time and sign-off. Release 1.3: 10 slew and 3 capacitance pins at the
+       slow corner at sign-off, on the nets of two ECO buffers legalized out of their channel fence. Open.
    * - R98
      - moderate
      - A fix moved into a running clone gives a layout that a clean build of the starting commit does not
@@ -702,40 +702,41 @@ architecture get the same review before they are built.
        each session sits on a route that the next one replaces.
      - Clock nets are routed for the last time in the setup sessions, and each hold session routes only the
        nets of its cells. The antenna session leaves clock nets alone.
-     - The gate table and the antenna count on the final global route. Open. The grt-one-route trial brought
-       the nets over the ratio from 549 to none, and the change waits for the next run.
+     - The gate table and the antenna count on the final global route. Release 1.3's one global route left
+       18 nets over the ratio at its gate (release 1.2: 574 at the first antenna round), and its layout has
+       none.
    * - R101
      - serious
      - The rule that takes the last ECO round with no new setup miss can return the ECO input, so all hold
        misses go back to sign-off although hold must close first.
      - The ECO output is the last round that closes hold in all modes at both corners, or else the one with
        the least hold TNS.
-     - The ECO table by round in the release 1.2 run record. Open, because no round closed hold and round 1
-       was taken for its hold TNS.
+     - The ECO table by round in the run records. Release 1.3's round 1 closed hold in every mode at both
+       corners and was taken. Met.
    * - R102
      - serious
      - Electrical repair after hold inside an ECO round undoes the hold repair, because buffering a slow net
        makes its loads earlier and upsizing a hold cell removes its delay.
      - Each round runs electrical repair and its route first, then setup, then hold with a slew limit on each
        hold cell's net, and leaves hold cells out of electrical repair.
-     - Electrical counts and hold per round, and sign-off on the release 1.2 layout. Release 1.2 ran in this
-       order, and one new buffer sized before its net had a wire (1.761 ns of slew) is still open.
+     - Electrical counts and hold per round, and sign-off. Release 1.3 ran in this order and closed hold at
+       sign-off; its electrical misses are on two first-half buffers that left their fence (R97).
    * - R103
      - serious
      - ``DRT-0206`` stops the router on a cut net, so a stop in the first ECO round leaves the ECO input with
        no routed hold repair as its output.
      - Each round writes a separate database, a round stopped by ``DRT-0206`` runs once more with the cut
        nets' wires removed, and otherwise the last good database is taken.
-     - The route and ECO logs in the release 1.2 run record, and a round made to fail. The retry and fallback
-       worked, but 29 unreported cut nets failed routing and LVS, and their fix waits for the next run.
+     - The route and ECO logs in the run records, and a round made to fail. The retry and fallback worked in
+       release 1.2. Release 1.3 had no ``DRT-0206`` stop and no cut net, so they were not exercised there.
    * - R104
      - moderate
      - The ECO budget of 45 minutes had not been measured on the new machine. Three rounds of two routes and a
        full re-time take 1 h 30 min to 2 h 15 min, which leaves no room for an overrun.
      - One round is timed on a copy, and no round begins after the time that still lets the GDS, sign-off and
        hand-off end 30 minutes before the end of the session. A round cut by that rule is recorded as open.
-     - Round times in the release 1.2 run record. Open, with a round of 14 minutes and round 3 cut by the
-       deadline.
+     - Round times in the run records. Release 1.3's one round took 71 min against 45, and the deadline let
+       no second round begin. Open.
    * - R105
      - serious
      - Resizing after the round's route and again after the re-time leaves wires ending at the old pins and
@@ -743,7 +744,8 @@ architecture get the same review before they are built.
      - Electrical and setup repair run on placement estimates before a route and extraction. Resizing and hold
        follow on that extraction before a final route, open-net check and re-time.
      - The ECO round table with open-net counts in release 1.3, and sign-off routing, LVS and parasitics on
-       its layout. Open.
+       its layout. Release 1.3: both halves of its round routed with no open net, and the layout has none,
+       no antenna net and clean LVS and parasitics.
    * - R106
      - serious
      - A resize after hold takes back hold. The hold cell at the SPI endpoint costs capture setup more than
@@ -751,31 +753,37 @@ architecture get the same review before they are built.
        has.
      - The resize pass runs before hold and leaves hold cells alone, and a setup loss through a cell of the
        round goes to the next round's setup step.
-     - Hold and setup at each round's re-time and at sign-off on release 1.3. Open.
+     - Hold and setup at each round's re-time and at sign-off on release 1.3. Release 1.3: hold met in every
+       mode at every corner at the re-time and at sign-off. Only one round ran, so the hand-on of a setup
+       loss to the next round was not exercised.
    * - R107
      - serious
      - A round dropped for a cut net is replayed unchanged, so it cuts the same net again (bank 7's read
        enable twice in release 1.2) and the ECO hands on its input.
      - The next round keeps new and resized cells out of the 30 um band in front of the cut nets' macro pins.
-     - The ECO round table of release 1.3. Open.
+     - The ECO round table of release 1.3. Release 1.3's one round cut no net, so no round was dropped and
+       the band rule did not run. Not exercised.
    * - R108
      - moderate
      - The round-choice rule contradicts itself when two rounds close hold, and pairwise tie-breaks give no
        stable winner.
      - Every round within 0.005 ns of the least hold TNS is kept, the best setup TNS among those wins, and a
        tie goes to the later round.
-     - The ECO round table and its choice in release 1.3. Open.
+     - The ECO round table and its choice in release 1.3. Release 1.3 chose round 1 (hold TNS 0 against
+       round 0's -3.322 ns). The tie within 0.005 ns did not arise.
    * - R109
      - moderate
      - A further ECO loop begun on a verdict at 4 h 15 min ends only 25 minutes before the end of the session,
        and on a setup-only miss that the flow re-time does not show it buys the same verdict again.
      - The loop starts only on a verdict by about 4 h 00 min whose misses include hold or one the re-time
        shows, and otherwise the gap is traced.
-     - Stage times against the budget in release 1.3. Open.
+     - Stage times against the budget in release 1.3. Release 1.3's verdict came at 5 h 20 min into its
+       session, so no further loop began; its machine was replaced before the gap was traced.
    * - R110
      - moderate
      - The ECO hold margin was at the fast corner only, so slow-corner endpoints repaired to zero reopen after
        the route of the round.
      - A margin is kept at each corner, measured on the rounds of release 1.2 and charged at slow-corner
        delay.
-     - Hold at both corners in all modes at the ECO re-time and at sign-off on release 1.3. Open.
+     - Hold at both corners in all modes at the ECO re-time and at sign-off on release 1.3. Release 1.3: met,
+       worst +0.012 ns at the fast corner in capture at the re-time.
