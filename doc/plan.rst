@@ -819,7 +819,7 @@ before and writes a new one (``6_eco_round_N`` with its ``.odb``, ``.spef``, ``.
 that fails loses only itself. The sessions read the round's extraction scaled by corner as sign-off reads it
 (``ECO_SPEF_SCALES``). There are up to ``ECO_ROUNDS`` (3) rounds, none of which starts after ``ECO_DEADLINE``,
 and the rounds stop early once a re-time shows no setup, hold, slew or capacitance miss. The round below is
-the form being built for release 1.3. Release 1.2 ran an earlier form with one route per round, described in
+the form that release 1.3 ran, with the fence rule and the split antenna rounds added after it. Release 1.2 ran an earlier form with one route per round, described in
 the release 1.2 run record.
 
 A round runs in two halves, and each half ends on a route and an extraction. Each session then times its cells
@@ -874,8 +874,10 @@ The resize pass runs before hold, so that no resize after hold takes back the de
 for. Hold cells are exempt from it and from the electrical repair. A hold cell whose output net misses slew or
 capacitance at the re-time goes back to the next round's hold step, which drives its net with an
 ``sg13g2_buf_4``, because each IHP delay cell has the drive of a 1x cell. The hold step keeps a margin at each
-corner (``ECO_HOLD_MARGIN_SLOW`` and ``ECO_HOLD_MARGIN_FAST``), derived in the release 1.3 run record, and the
-guard charges each hold cell at its slow-corner delay. The margin at the slow corner matters as much as the
+corner (``ECO_HOLD_MARGIN_SLOW`` and ``ECO_HOLD_MARGIN_FAST``), 0.05 ns at both, and the guard charges each
+hold cell at its slow-corner delay. The 0.05 ns were set before any round had been measured. In release 1.3's
+round the worst hold after the last route was +0.012 ns at the fast corner (capture) and +0.123 ns at the slow
+one, so the route took at least 0.038 ns back from the fast corner's worst endpoint and the margin covered it. The margin at the slow corner matters as much as the
 one at the fast corner, since the round's own route can reopen a slow-corner hold path that was repaired to
 zero and no hold step follows that route.
 
