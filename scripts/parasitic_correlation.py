@@ -160,21 +160,35 @@ def main():
             header = ["endpoint"] + [label for _, _, _, label in sources] + [reference_label]
             lines.append("\t".join(header))
             gaps = []
+            untimed = {name: [check["endpoint"] for check in checks if check.get("missing")]
+                       for name, checks in timed.items()}
             for index, check in enumerate(reference):
                 row = [check["endpoint"]]
-                row += [f"{slack(timed[name][index]):.3f}" for name, _, _, _ in sources]
+                row += ["not timed" if timed[name][index].get("missing") else f"{slack(timed[name][index]):.3f}"
+                        for name, _, _, _ in sources]
                 row.append(f"{slack(check):.3f}")
                 lines.append("\t".join(row))
+                if timed["grt_signoff"][index].get("missing"):
+                    continue
                 signoff_stages = stages(check)
                 estimate_stages = stages(timed["grt_signoff"][index])
                 for pin, stage in signoff_stages.items():
                     if pin in estimate_stages:
                         gaps.append((stage["delay"] - estimate_stages[pin]["delay"], pin, stage,
                                      estimate_stages[pin]))
-            worst = min(slack(check) - slack(timed["grt_signoff"][index]) for index, check in enumerate(reference))
             lines.append("")
+            for name, _, _, label in sources:
+                if untimed[name]:
+                    lines.append(f"{mode} {role}: {len(untimed[name])} of {len(reference)} paths not timed under "
+                                 f"{label}, since that netlist has no path from their start to their end: "
+                                 + ", ".join(untimed[name]))
+            compared = [(check, timed["grt_signoff"][index]) for index, check in enumerate(reference)
+                        if not timed["grt_signoff"][index].get("missing")]
+            if not compared:
+                sys.exit(f"correlation: no path of {mode} at the {corner} corner was timed on the global route")
+            worst = min(slack(check) - slack(estimate) for check, estimate in compared)
             lines.append(f"{mode} {role}: the reference reads at most {-worst:.3f} ns below the global route at "
-                         f"sign-off RC")
+                         f"sign-off RC, over the {len(compared)} paths timed there")
             lines.append("")
             lines.append(f"Stages of {mode} {role} with the largest gap between the reference and the global "
                          f"route at sign-off RC")

@@ -64,7 +64,7 @@ if {[info exists ::env(ECR_PATHS)] && $::env(ECR_PATHS) ne ""} {
     set start [lindex $pins 0]
     set from [get_cells -quiet $start]
     if {$from eq ""} {
-      set from [get_ports $start]
+      set from [get_ports -quiet $start]
     }
     # A netlist changed by the ECO lacks some pins: time from the same start
     # to the same end then
@@ -77,9 +77,28 @@ if {[info exists ::env(ECR_PATHS)] && $::env(ECR_PATHS) ne ""} {
       }
       lappend through -through $found
     }
+    set to [get_pins -quiet [lindex $pins end]]
+    # A path that the ECO's new cells made (a start or end that this netlist
+    # lacks, or no path through them here) is written as missing, so that the
+    # table shows it as not timed and every other path keeps its place
+    set found_paths {}
+    if {$from ne "" && $to ne ""} {
+      set found_paths [sta::find_timing_paths -path_delay $delay -from $from {*}$through -to $to]
+      if {$found_paths eq {} && $through ne {}} {
+        set through {}
+        set found_paths [sta::find_timing_paths -path_delay $delay -from $from -to $to]
+      }
+    }
+    if {$found_paths eq {}} {
+      set marker [open $out_file a]
+      set quote [list \\ \\\\ \" \\\"]
+      puts $marker "{\"checks\": \[{\"missing\": true, \"endpoint\": \"[string map $quote [lindex $pins end]]\",\
+        \"startpoint\": \"[string map $quote $start]\"}\]}"
+      close $marker
+      continue
+    }
     utl::redirectFileAppendBegin $out_file
-    report_checks -path_delay $delay -from $from {*}$through -to [get_pins [lindex $pins end]] -format json \
-      -fields {cap slew net}
+    report_checks -path_delay $delay -from $from {*}$through -to $to -format json -fields {cap slew net}
     utl::redirectFileEnd
   }
 } else {
