@@ -129,8 +129,23 @@ release run's -0.005 ns). The worst path runs from ``u_drain.clear_bucket[3]`` (
 ``b_read_addr_south[3]`` (scan_clk2). In the release run it carries a hold cell (``hold15511``, 0.275 ns),
 which the copy's sessions did not put in. The capture clock also arrives 0.09 ns later, most of it on the
 ``spi_cs_n`` trunk (``u_pad_spi_cs_n_trunk_2``, 0.158 against 0.087 ns). None of the three failing paths
-has a stepped leaf on its clock. We take the miss and the setup gain (+0.62 ns in func) as the churn of a
-different global route, and they are not results of the step.
+has a stepped leaf on its clock. We first took the miss and the setup gain (+0.62 ns in func) as the churn of a
+different global route; the second sample below shows the miss again, to the picosecond.
+
+Second sample: a whole run of main
+----------------------------------
+
+``make signoff NUM_CORES=8`` of main (65af0fb, which holds the step) in ``/var/cache/ecr_r13s`` on a later
+machine read the same gate figure to the picosecond: capture hold -0.099 ns at the fast corner (TNS -0.138
+ns), on the same path from ``u_drain.clear_bucket[3]`` through ``fanout10089`` to ``b_read_addr_south[3]``.
+At eight threads against the copy's four, it is therefore no churn of one sample. Its cause is the hold
+guard (``flow/hold_guard.tcl``). The setup tables give ``clear_bucket[3]/Q`` and ``fanout10089/X`` 0.596 ns of
+setup slack in capture and 0.704 ns in func and mbist, less than the 0.75 ns that the guard charges for one
+hold cell, so every hold session sets a hold false path through those outputs. The last capture session
+(``5_1_32``) therefore read +0.05 ns after its repair while the gate read -0.099 ns on its database. In the
+release run the same path had the setup slack to carry ``hold15511``. The miss is left to the ECO's hold step,
+which times it on routed parasitics.
+
 
 Not run
 -------
