@@ -56,3 +56,4 @@ release-1.3-first,b0eeabf,ECO round 1 first half (moved to e798477 before the EC
 tree-leaves,323de99,5_1 trial: clock leaf step in the tree stage and the global route sessions on a copy of the release 1.3 run (gate not met: capture fast hold; no buf_2 leaf over 200 um; 2 clock pins over 150 ps at the typical corner),0.189,0,-0.099,0,,
 release-1.3,9f9f82e,whole sign-off of the release 1.3 ECO layout (started on 88b434c; SIGNOFF FAIL: routing antenna lvs parasitics failed on stale pending rows with 0 open nets; slack clocks electrical open; hold met in every mode at every corner),-2.559,-5.434,0.012,0,0,
 eco-fence,0e478f0,6 trial: ECO round 1 with the fence rule for new cells on a copy of release 1.3's ECO input (no GDS or sign-off; 0 open nets),-0.418,-0.556,0.010,,,
+release-1.3-head,46f33bb,5_1 route gate of main's head (started on 65af0fb; gate not met: capture fast hold; stopped in its first detailed route at the landing; no ECO or sign-off),0.189,0,-0.099,0,,

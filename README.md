@@ -33,10 +33,19 @@ that run with its figure and cause. The run's folder was lost when its machine w
   registers). The clock leaf step of the ECO took every register clock pin under 150 ps at the typical corner.
 - IR in func (0.450%) and shift (0.600%) and idle power (14.2%) pass.
 - The correlation of the flow's parasitics with sign-off's failed on one path that it could not time on
-  the global route database, so `signoff run --release` did not run.
+  the global route database. `signoff run --release` did not run, since sign-off failed.
+
+- A run of main's head after release 1.3, with the clock leaf step in the tree and global route and the
+  ECO's fence rule (`runs/release-1.3-head.rst`), met its route gate except capture hold at the fast
+  corner (-0.099 ns, left to the ECO by the hold guard), with setup +0.443 ns in func against -0.179 ns
+  in release 1.3. Its machine ran every stage about twice as slowly, and it ended in its first detailed
+  route, with no ECO and no sign-off.
+- The correlation script now lists a path that the global route cannot time as not timed instead of
+  stopping. That has not run on a routed layout.
 
 To rebuild a layout of main: `make signoff` in a clean checkout. Release 1.3 took about 5 h 16 min to the
-end of its sign-off at eight threads on this machine, 2 h 18 min of it in the route stage.
+end of its sign-off at eight threads, 2 h 18 min of it in the route stage. The machine after it ran the
+same stages about twice as slowly, which puts a whole build at about ten hours there.
 
 ## Targets and results
 
