@@ -680,7 +680,8 @@ architecture get the same review before they are built.
      - Open. Each ECO round repairs slew and capacitance on routed parasitics, then routes the changed nets
        and re-times.
      - Electrical counts in the ECO re-time and sign-off. Release 1.3: 10 slew and 3 capacitance pins at the
-       slow corner at sign-off, on the nets of two ECO buffers legalized out of their channel fence. Open.
+       slow corner at sign-off, the worst on the nets of two ECO buffers legalized out of their channel fence.
+       Open.
    * - R98
      - moderate
      - A fix moved into a running clone gives a layout that a clean build of the starting commit does not
@@ -720,7 +721,7 @@ architecture get the same review before they are built.
      - Each round runs electrical repair and its route first, then setup, then hold with a slew limit on each
        hold cell's net, and leaves hold cells out of electrical repair.
      - Electrical counts and hold per round, and sign-off. Release 1.3 ran in this order and closed hold at
-       sign-off; its electrical misses are on two first-half buffers that left their fence (R97).
+       sign-off; its worst electrical misses are on two first-half buffers that left their fence (R97).
    * - R103
      - serious
      - ``DRT-0206`` stops the router on a cut net, so a stop in the first ECO round leaves the ECO input with

@@ -7,8 +7,9 @@ through its whole sign-off: **SIGNOFF FAIL**, 21 checks passed. Hold is met in e
 the layout has no open net and no net over the antenna ratio, and LVS and parasitics are clean. Routing,
 antenna, LVS and parasitics are marked failed only because ``signoff/pending`` still held release 1.2's
 rows for them, which sign-off rejects when nothing fails under a row. Slack (setup -2.559 ns), clocks (one
-port skew 5 ps over its bar) and electrical (13 pins) are open, all three on two repair buffers that the
-ECO's legalization moved out of their channel fence. The hand-off stopped at the correlation, so
+port skew 5 ps over its bar) and electrical (13 pins at the slow corner) are open. The setup miss and the
+worst electrical pins are on two repair buffers that the ECO's legalization moved out of their channel
+fence. The hand-off stopped at the correlation, so
 ``signoff run --release`` did not run and the release is not tagged.
 
 An earlier attempt at release 1.3 reached the ECO and was stopped when its machine was shut down

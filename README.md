@@ -19,14 +19,16 @@ that run with its figure and cause. The run's folder was lost when its machine w
 
 ## State of the layout
 
-- Hold is met in every mode at every corner (worst +0.012 ns at the fast corner in capture). It was
+- Hold is met in every mode at every corner (the ECO's re-time read +0.012 ns at worst, fast corner,
+  capture). It was
   release 1.2's miss.
 - No net is open and none is over the antenna ratio. The antenna rounds, with the routed cells locked,
   moved no routed cell, and the open-net check after each route found none.
 - Setup misses by 2.559 ns at the slow corner in func, mbist and capture, on bank 5's `bist_fail`, and
   MBIST with the slow corner's SDF fails on bank 5 for the same path. The ECO put two repair buffers
   behind bank channel cells, and its legalization moved them out of their channel fence, one of them
-  323 um away. The two buffers also make up the 13 slew and capacitance pins of the electrical class. Commit
+  323 um away. The worst slew and capacitance pins of the electrical class (13 at the slow corner) are on
+  those two buffers' nets. Commit
   0e478f0 keeps new ECO cells in their driver's fence. On a copy of the run's ECO input, the same round
   then ended at -0.418 ns of setup, with hold met. That copy had no sign-off.
 - Clocks: one port skew in shift mode, 0.605 ns against a bar of 0.6 ns (`scan_clk2`, 10 of 1,805 port
@@ -34,6 +36,8 @@ that run with its figure and cause. The run's folder was lost when its machine w
 - IR in func (0.450%) and shift (0.600%) and idle power (14.2%) pass.
 - The correlation of the flow's parasitics with sign-off's failed on one path that it could not time on
   the global route database. `signoff run --release` did not run, since sign-off failed.
+
+Since release 1.3:
 
 - A run of main's head after release 1.3, with the clock leaf step in the tree and global route and the
   ECO's fence rule (`runs/release-1.3-head.rst`), met its route gate except capture hold at the fast
