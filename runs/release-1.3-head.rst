@@ -93,7 +93,7 @@ Detailed route
 --------------
 
 The first pass started from 75,827 violations after iteration 0 (release 1.3: 79,328) and 32,177 after
-iteration 1 (34,800), then 27,650 after iteration 2 (28,886). Iteration 3 was running at 15:20, when this was written.
+iteration 1 (34,800), then 27,650 after iteration 2 (28,886). It went on 5,945, 3,391, 1,920, 1,227, 913, 586, 564, 217 and 190 after iteration 11, at 17:04, 3 h 18 min after it began; release 1.3's pass took 2 h 01 min in all. Iteration 12 was running when the session stopped the run at its landing time.
 
 Not reached
 -----------
