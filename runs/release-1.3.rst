@@ -193,7 +193,7 @@ Hand-off
 func``: one of sign-off's worst func paths could not be timed on the global route database, most likely a
 path through cells that the ECO added, whose start or end the script then could not reach. The hand-off
 target stopped there with its error, so ``signoff run --release`` did not run, and it would not have run
-on SIGNOFF FAIL in any case. The clock report was written, but its result was not read before the machine
+on SIGNOFF FAIL in any case. The clock report was part of the checks target; its result was not read before the machine
 was replaced.
 
 Stage times
@@ -221,8 +221,8 @@ Not run or not read
 
 - ``signoff run --release``: not run (SIGNOFF FAIL, and the hand-off stopped at the correlation).
 - The correlation table: the script failed, as above.
-- The clock report at three corners and the floorplan figures of the final layout: written by the run,
-  not read.
+- The clock report at three corners and the floorplan figures of the final layout: part of the run's
+  checks, not read.
 - The floorplan check on this run's placement: not run; the first attempt's placement figures stand in
   ``runs/release-1.3-first.rst``.
 - No further ECO round on the routed database: the verdict came in at about 10:21, 5 h 20 min into its
