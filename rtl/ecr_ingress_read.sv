@@ -7,6 +7,7 @@ module ecr_ingress_read (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        rd_reset_n,
+  input  logic        rd_pointer_reset_n,
   input  logic        scan_en,
   input  logic [7:0]  wr_pointer_gray,
   input  logic        wr_running,
@@ -92,8 +93,6 @@ module ecr_ingress_read (
   always_ff @(posedge control_clock or negedge rd_reset_n) begin
     if (!rd_reset_n) begin
       wr_pointer <= '0;
-      rd_pointer <= '0;
-      rd_pointer_gray <= '0;
       reading_first <= 1'b0;
       reading_second <= 1'b0;
       second_data_due <= 1'b0;
@@ -104,6 +103,17 @@ module ecr_ingress_read (
       reading_second <= reading_first;
       second_data_due <= reading_second;
       fifo_rd_req <= start_read | reading_first;
+    end
+  end
+
+  // Read pointer
+  // A core reset stops the reads at once, but the published pointer clears only once the write side has
+  // stopped, so the write side never synchronizes a pointer that jumps.
+  always_ff @(posedge control_clock or negedge rd_pointer_reset_n) begin
+    if (!rd_pointer_reset_n) begin
+      rd_pointer <= '0;
+      rd_pointer_gray <= '0;
+    end else begin
       if (reading_first) begin
         rd_pointer <= rd_pointer + 8'd1;
       end

@@ -7,6 +7,7 @@ module ecr_ingress_write (
   input  logic        ing_clk,
   input  logic        rst_ing_n,
   input  logic        wr_reset_n,
+  input  logic        wr_pointer_reset_n,
   input  logic        scan_en,
   input  logic        ing_valid,
   input  logic [31:0] ing_data,
@@ -112,8 +113,6 @@ module ecr_ingress_write (
       armed <= 1'b0;
       in_record <= 1'b0;
       record_kept <= 1'b0;
-      wr_pointer <= '0;
-      wr_pointer_gray <= '0;
       fifo_wr_req <= 1'b0;
     end else begin
       wr_running <= 1'b1;
@@ -122,6 +121,17 @@ module ecr_ingress_write (
       in_record <= first_beat;
       record_kept <= accept;
       fifo_wr_req <= write_beat;
+    end
+  end
+
+  // Write pointer
+  // An ingress reset stops the framing at once, but the published pointer clears only when the read side
+  // has stopped looking at it, so the read side never synchronizes a pointer that jumps.
+  always_ff @(posedge control_clock or negedge wr_pointer_reset_n) begin
+    if (!wr_pointer_reset_n) begin
+      wr_pointer <= '0;
+      wr_pointer_gray <= '0;
+    end else begin
       if (second_beat & record_kept) begin
         wr_pointer <= wr_pointer + 8'd1;
       end

@@ -1,8 +1,8 @@
 // SPI register map and the status crossings into the SPI domain
 // Registers are written at the last edge of a frame. Single-bit status comes through 2-flop
-// synchronizers. The 16-bit counters are copied into a snapshot in their own domain, and the snapshot
-// stops updating while spi_cs_n is low, so a frame reads one coherent value. A flag that follows the
-// freeze is synchronized into the SPI domain and qualifies the snapshot at the read.
+// synchronizers. The 16-bit counters and the MBIST results are copied into a snapshot in their own
+// domain, and the snapshot stops updating while spi_cs_n is low, so a frame reads one coherent value. A
+// flag that follows the freeze is synchronized into the SPI domain and qualifies the snapshot at the read.
 module ecr_registers (
   input  logic         spi_clk,
   input  logic         rst_spi_n,
@@ -66,14 +66,14 @@ module ecr_registers (
   logic        core_frozen_spi;
   logic        core_snapshot_load;
   logic        core_snapshot_clk;
-  logic [31:0] core_snapshot_q;
+  logic [44:0] core_snapshot_q;
   logic        ing_frame_active;
   logic        ing_frozen_q;
   logic        ing_frozen_spi;
   logic        ing_snapshot_load;
   logic        ing_snapshot_clk;
   logic [31:0] ing_snapshot_q;
-  logic [31:0] core_snapshot_read;
+  logic [44:0] core_snapshot_read;
   logic [31:0] ing_snapshot_read;
   logic [11:0] mbist_fail_read;
 
@@ -175,7 +175,9 @@ module ecr_registers (
   end
 
   // The snapshot is clocked only when it would take a new value, so it costs nothing between patterns.
-  assign core_snapshot_load = !core_frame_active && (core_snapshot_q != {spilled_count, patterns_count});
+  // It takes the pad reset alone, so a core reset that clears the MBIST results never meets a read.
+  assign core_snapshot_load = !core_frame_active
+                              && (core_snapshot_q != {mbist_done, mbist_fail, spilled_count, patterns_count});
 
   ecr_clock_gate u_gate_core_snapshot (
     .clk         (clk),
@@ -186,9 +188,9 @@ module ecr_registers (
 
   always_ff @(posedge core_snapshot_clk or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
-      core_snapshot_q <= 32'd0;
+      core_snapshot_q <= 45'd0;
     end else if (!core_frame_active) begin
-      core_snapshot_q <= {spilled_count, patterns_count};
+      core_snapshot_q <= {mbist_done, mbist_fail, spilled_count, patterns_count};
     end
   end
 
@@ -240,9 +242,9 @@ module ecr_registers (
   );
 
   // Qualified reads
-  assign core_snapshot_read = core_snapshot_q & {32{core_frozen_spi}};
+  assign core_snapshot_read = core_snapshot_q & {45{core_frozen_spi}};
   assign ing_snapshot_read = ing_snapshot_q & {32{ing_frozen_spi}};
-  assign mbist_fail_read = mbist_fail & {12{mbist_done_spi}};
+  assign mbist_fail_read = core_snapshot_read[43:32] & {12{core_snapshot_read[44]}};
 
   // Read mux
   always_comb begin
@@ -259,7 +261,7 @@ module ecr_registers (
       ADDR_DESC_SEL2: reg_read_data = {2'd0, desc_select[89:60]};
       ADDR_DESC_SEL3: reg_read_data = {2'd0, desc_select[119:90]};
       ADDR_DESC_XOR: reg_read_data = {8'd0, desc_xor};
-      ADDR_MBIST: reg_read_data = {15'd0, mbist_done_spi, 4'd0, mbist_fail_read};
+      ADDR_MBIST: reg_read_data = {15'd0, core_snapshot_read[44], 4'd0, mbist_fail_read};
       default: reg_read_data = 32'd0;
     endcase
   end

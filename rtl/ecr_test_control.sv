@@ -16,9 +16,6 @@ module ecr_test_control (
   output logic       rst_div2_n
 );
 
-  logic core_reset_in_n;
-  logic ingress_reset_in_n;
-
   // Mode decode
   assign scan_mode = (test_mode == 2'b01);
   assign mbist_mode = (test_mode == 2'b10);
@@ -29,6 +26,7 @@ module ecr_test_control (
   ecr_reset_sync u_sync_spi (
     .clk       (clk),
     .rst_n     (rst_n),
+    .request   (1'b0),
     .bypass    (scan_mode),
     .rst_out_n (rst_spi_n)
   );
@@ -36,25 +34,26 @@ module ecr_test_control (
   ecr_reset_sync u_sync_ing_base (
     .clk       (ing_clk),
     .rst_n     (rst_n),
+    .request   (1'b0),
     .bypass    (scan_mode),
     .rst_out_n (rst_ing_base_n)
   );
 
   // Soft resets from CTRL
-  // The CTRL bits are scan flops, so they are masked in scan mode to keep the reset pins under the tester's control.
-  assign core_reset_in_n = rst_n & (scan_mode | ~core_reset_request);
-  assign ingress_reset_in_n = rst_n & (scan_mode | ~ingress_reset_request);
-
+  // Each CTRL bit is a request into its domain's synchronizer, so the domain enters and leaves that reset
+  // on its own clock, and registers of the same clock outside it see the reset's nets change only at an edge.
   ecr_reset_sync u_sync_core (
     .clk       (clk),
-    .rst_n     (core_reset_in_n),
+    .rst_n     (rst_n),
+    .request   (core_reset_request),
     .bypass    (scan_mode),
     .rst_out_n (rst_core_n)
   );
 
   ecr_reset_sync u_sync_ing (
     .clk       (ing_clk),
-    .rst_n     (ingress_reset_in_n),
+    .rst_n     (rst_n),
+    .request   (ingress_reset_request),
     .bypass    (scan_mode),
     .rst_out_n (rst_ing_n)
   );
@@ -63,6 +62,7 @@ module ecr_test_control (
   ecr_reset_sync u_sync_div2 (
     .clk       (div2_clk),
     .rst_n     (rst_core_n),
+    .request   (1'b0),
     .bypass    (scan_mode),
     .rst_out_n (rst_div2_n)
   );

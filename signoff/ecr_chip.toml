@@ -118,15 +118,28 @@ modes = ["func", "mbist"]
 reason = "The pad reset is asserted asynchronously and released through a two-flop synchronizer in each domain."
 
 [[crossing]]
-scheme = "reset"
-from = ["*u_sync_core.sync_stage2", "*u_sync_ing.sync_stage2"]
-to = ["*u_write_reset_sync.sync_stage*", "*u_read_reset_sync.sync_stage*"]
-reason = "A reset of either the core or the ingress domain resets both FIFO pointers, each released through its own domain's synchronizer."
+scheme = "synchroniser"
+from = ["*core_reset_request"]
+to = ["*u_sync_core.sync_stage1"]
+reason = "CTRL[0] enters the first stage of the core reset synchronizer, which asserts and releases the core reset on clk."
 
 [[crossing]]
-scheme = "reset"
-from = ["*core_reset_request", "*ingress_reset_request"]
-reason = "The CTRL reset bits hold the core or the ingress domain in reset through that domain's reset synchronizer."
+scheme = "synchroniser"
+from = ["*ingress_reset_request"]
+to = ["*u_sync_ing.sync_stage1", "*u_ingress_request_sync.sync_stage1"]
+reason = "CTRL[1] enters the first stage of the ingress reset synchronizer, which asserts and releases the ingress reset on ing_clk, and a synchronizer that tells the FIFO read side to drop its grant."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ingress.run_grant"]
+to = ["*u_grant_sync.sync_stage1"]
+reason = "FIFO pointer reset handshake: the read side's grant, which the write side follows on ing_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ingress.write_granted"]
+to = ["*u_write_granted_sync.sync_stage1"]
+reason = "FIFO pointer reset handshake: the write side's acknowledge of the grant, back on clk."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -163,8 +176,8 @@ reason = "Snapshot freeze: a frame start is synchronized into the core and ingre
 
 [[crossing]]
 scheme = "qualified"
-from = ["*core_snapshot_q*", "*ing_snapshot_q*", "*mbist_fail*"]
-reason = "Counter snapshots and MBIST fail bits are held while a frame reads them, and the read is qualified by the synchronized frozen or done flag."
+from = ["*core_snapshot_q*", "*ing_snapshot_q*"]
+reason = "The counter and MBIST snapshots are held while a frame reads them, and the read is qualified by the synchronized frozen flag."
 
 [[crossing]]
 scheme = "synchroniser"
