@@ -201,20 +201,31 @@ if {$mode eq "shift"} {
 }
 
 # Reset
-# rst_n is asserted asynchronously and, outside scan, released through synchronizers. Its input delay only
-# gives it a launch time, and the bound keeps the pad-to-pin delay of every reset net under one core period.
+# In func and mbist rst_n is asserted asynchronously and released through synchronizers. Its input delay
+# only gives it a launch time, the first bound keeps the pad-to-pin delay of every reset net under one
+# core period, and removal is left to the synchronizers. The assertion also reaches data pins through the
+# reset-to-output arcs of the registers it clears. Those registers are in reset at the time, so such a
+# path only needs to settle within the reset pulse, which lasts at least 100 ns. Two core periods bound it.
 if {$mode in {func mbist}} {
   set_input_delay -clock clk 0.0 [get_ports rst_n]
-} else {
-  set_input_delay -clock scan_clk0 0.0 [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n] -to [all_registers -async_pins]
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 17.392 -from [get_ports rst_n] -to [all_registers -data_pins]
 }
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports rst_n]
 
-# The reset's assertion also reaches data pins through the reset-to-output arcs of the registers it clears.
-# Those registers are in reset at the time, so such a path only needs to settle within the reset pulse,
-# which lasts at least 100 ns. Two core periods bound it.
-set_max_delay -ignore_clock_latency 17.392 -from [get_ports rst_n] -to [all_registers -data_pins]
+# In scan mode rst_n drives every reset pin directly. Like scan_en it changes only in a tester cycle with
+# no clock pulse, 2 to 3 ns after the start of that cycle (the group 0 edge that is left out), so recovery
+# has until the next pulse of each group and removal is checked against the last pulse of each group
+# before the quiet cycle, one period earlier than the default check. In capture the four groups pulse
+# together, and the next pulse is the default recovery edge.
+if {$mode in {shift capture}} {
+  set_input_delay -clock scan_clk0 -max 3.0 [get_ports rst_n]
+  set_input_delay -clock scan_clk0 -min 2.0 [get_ports rst_n]
+  if {$mode eq "shift"} {
+    set_multicycle_path -setup 2 -from [get_ports rst_n] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+  }
+  set_multicycle_path -hold 1 -from [get_ports rst_n] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+}
 
 # The ingress clock pin is unused in the test modes, and the tester holds it low.
 if {$mode in {shift capture}} {

@@ -90,6 +90,11 @@ modes = ["shift"]
 input_ns = [2.0, 3.0]
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [2.0, 3.0]
+
+[[timing.port]]
 name = ["eg_data*", "eg_valid", "eg_clk", "irq", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
@@ -225,7 +230,7 @@ reason = "In MBIST mode the ingress side and the gate that ing_valid opens for i
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "In scan mode the reset synchronizers are bypassed and rst_n drives every reset directly, under the tester's control."
+reason = "In scan mode the reset synchronizers are bypassed and rst_n drives every reset directly. The tester changes it only in a cycle with no clock pulse, and the SDC times it there against every group's clock."
 
 # Power
 
