@@ -50,7 +50,7 @@ set eco_stages {
   eco {6_final.odb 6_final.sdc 6_final.v 6_final.spef}
       {flow/eco.mk flow/eco_session.tcl flow/eco_repair_mode.tcl flow/eco_route.tcl flow/eco_droute.tcl
        flow/eco_extract.tcl flow/eco_slack.tcl flow/eco_rounds.tcl flow/eco_clock_leaves.tcl flow/open_nets.tcl
-       flow/hold_guard.tcl flow/setup_table.tcl
+       flow/hold_cells.tcl flow/hold_guard.tcl flow/setup_table.tcl
        flow/output_hold.tcl flow/divided_hold.tcl flow/antenna_diodes.tcl flow/route_layers.tcl
        flow/corner_rc.tcl flow/repair_target.tcl}
   gds {6_1_merged.gds 6_2_sealed.gds 6_3_metal_fill.gds 6_final.gds} {flow/density_fill.py flow/eco_open_check.tcl}

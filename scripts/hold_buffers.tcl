@@ -1,5 +1,7 @@
 # Hold-buffer area over standard-cell area: openroad -exit -no_splash scripts/hold_buffers.tcl
 
+source [file join [file dirname [info script]] .. flow hold_cells.tcl]
+
 set limit_pct 8.0
 set odb_file build/flow/results/ihp-sg13g2/ecr_chip/base/6_final.odb
 if {[info exists ::env(ECR_ODB)]} {
@@ -16,8 +18,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Areas by instance
-# The resizer names every buffer that hold repair inserts hold<N>, in each round, and the pad hold step
-# after it names its delay cells holdport_<N>.
+# A hold cell is one that the flow's eco_is_hold_cell takes, which is every sg13g2_dlygate4sd* cell
+# and every cell named by a hold repair (hold<N>, holdport_*, hold_pad_*, hold_drive_*).
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
-  if {[regexp {^hold(port_)?[0-9]+$} [$inst getName]]} {
+  if {[eco_is_hold_cell $inst]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
