@@ -135,9 +135,11 @@ checks-fail-cases:
 	sh tests/cases/reset_xprop_no_valid_reset.sh
 	sh tests/cases/scan_shift_cut_link.sh $(CHECKS_BUILD)/scan_shift/ecr_chip_scan.v
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/hold_buffers_excess.sh
+	ECR_ODB=$(CHECKS_ODB) sh tests/cases/hold_buffers_delay_cells.sh
 	sh tests/cases/idle_power_busy_window.sh build/signoff/ecr_chip/bench
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/shift_ir_dense_activity.sh $(CHECKS_BUILD)/ir/shift.vcd
 	sh tests/cases/scan_shift_scan_en_late.sh $(CHECKS_BUILD)/scan_shift/ecr_chip_scan.v
+	sh tests/cases/scan_shift_reset_late.sh $(CHECKS_BUILD)/scan_shift/ecr_chip_scan.v
 	sh tests/cases/views_liberty_missing_arc.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh

@@ -24,6 +24,7 @@ parser.add_argument("--chains", default=f"{reports}/scan_chains.rpt", help="the 
 parser.add_argument("--build", default="build/checks/scan_shift")
 parser.add_argument("--vcd", help="also write the shift activity of 200 cycles to this VCD")
 parser.add_argument("--turn-lead", type=float, help="ns from the fall of scan_en to the capture pulse")
+parser.add_argument("--reset-lead", type=float, help="ns from the release of rst_n to the first shift pulse")
 args = parser.parse_args()
 
 build = Path(args.build).resolve()
@@ -84,6 +85,8 @@ if args.vcd:
     plusargs.append(f"+vcd={Path(args.vcd).resolve()}")
 if args.turn_lead is not None:
     plusargs.append(f"+turn_lead={args.turn_lead}")
+if args.reset_lead is not None:
+    plusargs.append(f"+reset_lead={args.reset_lead}")
 log = run([str(build / "obj" / "scan_shift")] + plusargs, build / "simulation.log", timeout=900)
 
 for line in log.splitlines():
@@ -102,15 +105,17 @@ else:
     capture_note = f"{capture_errors} after capture, {sum(int(entry[4]) for entry in found)} bits captured"
 flops = sum(lengths.values())
 
-# The scan_en protocol is checked only where the turn is simulated
+# The scan_en and rst_n protocol is checked only where the turn is simulated
 protocol = re.search(r"^RESULT scan_en_protocol (\d+)", log, re.MULTILINE)
+reset_protocol = re.search(r"^RESULT reset_protocol (\d+)", log, re.MULTILINE)
 if args.vcd:
     protocol_errors = 0
-elif protocol is None:
-    fail(f"no scan_en protocol result, see {build / 'simulation.log'}")
+elif protocol is None or reset_protocol is None:
+    fail(f"no scan_en or rst_n protocol result, see {build / 'simulation.log'}")
 else:
-    protocol_errors = int(protocol.group(1))
-    capture_note += f", {protocol_errors} scan_en changes beside a pulse"
+    protocol_errors = int(protocol.group(1)) + int(reset_protocol.group(1))
+    capture_note += (f", {protocol.group(1)} scan_en and {reset_protocol.group(1)} rst_n changes "
+                     f"beside a pulse")
 
 verdict = "PASS" if shift_errors == 0 and capture_errors == 0 and protocol_errors == 0 else "FAIL"
 print(f"CHECK scan_shift {verdict} {shift_errors} mismatching bits in shift, {capture_note} "

@@ -83,22 +83,31 @@ module scan_shift_tb;
     return mismatches;
   endfunction
 
-  // scan_en protocol
-  // scan_en may change only in a tester cycle with no shift pulse, so the last pulse of every group lies
+  // scan_en and rst_n protocol
+  // Both may change only in a tester cycle with no shift pulse, so the last pulse of every group lies
   // at least 5 ns before the change and the next one at least 17 ns after it. The shift constraints time
-  // scan_en to exactly that window.
+  // both pins to exactly that window.
   realtime last_pulse = -1.0e9;
   realtime scan_en_change = -1.0e9;
   bit      scan_en_pending = 1'b0;
   int      protocol_errors = 0;
+  realtime reset_change = -1.0e9;
+  bit      reset_pending = 1'b0;
+  int      reset_protocol_errors = 0;
   real     turn_lead;
+  real     reset_lead;
 
   always @(posedge scan_clk[0] or posedge scan_clk[1] or posedge scan_clk[2] or posedge scan_clk[3]) begin
     if (scan_en_pending && $realtime - scan_en_change < 17.0) begin
       $display("PROTOCOL scan_en changed at %0.1f ns, a pulse followed at %0.1f ns", scan_en_change, $realtime);
       protocol_errors++;
     end
+    if (reset_pending && $realtime - reset_change < 17.0) begin
+      $display("PROTOCOL rst_n changed at %0.1f ns, a pulse followed at %0.1f ns", reset_change, $realtime);
+      reset_protocol_errors++;
+    end
     scan_en_pending = 1'b0;
+    reset_pending = 1'b0;
     last_pulse = $realtime;
   end
 
@@ -109,6 +118,15 @@ module scan_shift_tb;
     end
     scan_en_change = $realtime;
     scan_en_pending = 1'b1;
+  end
+
+  always @(rst_n) begin
+    if ($realtime - last_pulse < 5.0) begin
+      $display("PROTOCOL rst_n changed at %0.1f ns, %0.1f ns after a pulse", $realtime, $realtime - last_pulse);
+      reset_protocol_errors++;
+    end
+    reset_change = $realtime;
+    reset_pending = 1'b1;
   end
 
   int mismatches [2][CHAINS];
@@ -143,8 +161,11 @@ module scan_shift_tb;
           pattern[pass][chain][cycle] = 1'($urandom(seed + 7919 * pass + 104729 * chain + cycle) >> 7);
 
     // Scan mode from reset, which rst_n drives directly
-    #100 rst_n = 1'b1;
-    #100;
+    // +reset_lead moves the release of rst_n closer to the first shift pulse, to show the protocol check failing.
+    if (!$value$plusargs("reset_lead=%f", reset_lead))
+      reset_lead = 100.0;
+    #(200.0 - reset_lead) rst_n = 1'b1;
+    #reset_lead;
 
     // Shift in, with the previous contents coming out
     fork
@@ -197,6 +218,7 @@ module scan_shift_tb;
       $display("RESULT chain %0d length %0d shift_in %0d shift_after_capture %0d captured_changes %0d",
                chain, length[chain], mismatches[0][chain], mismatches[1][chain], captured_changes[chain]);
     $display("RESULT scan_en_protocol %0d", protocol_errors);
+    $display("RESULT reset_protocol %0d", reset_protocol_errors);
     $finish;
   end
 
