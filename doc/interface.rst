@@ -173,6 +173,10 @@ another after the last capture pulse and before the next shift pulse. For exampl
 group 3 pulse at 15 ns of cycle n, cycle n + 1 has no pulse and ``scan_en`` falls at 2 to 3 ns into it, and
 the capture pulse comes in cycle n + 2.
 
+``rst_n`` follows the same rule in shift and capture. It changes only in a tester cycle with no clock
+pulse, 2 to 3 ns after the start of that cycle, so that every register leaves or enters reset between two
+pulses of its group.
+
 Ingress
 -------
 

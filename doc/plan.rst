@@ -307,14 +307,17 @@ first transfer must be whole. Its release is taken from the ``clk`` synchronizer
 in reset while ``spi_cs_n`` is high. In scan mode the synchronizers are bypassed and ``rst_n`` drives all
 resets directly.
 
-==============  =======================================================================================
-Reset net       Logic
-==============  =======================================================================================
-``rst_core_n``  FIFO read side, merge window, descrambler, compressor, sorter, clock side of the egress
-``rst_ing_n``   ingress write side
-``rst_div2_n``  egress serializer and ``irq`` register
-``rst_spi_n``   SPI and registers
-==============  =======================================================================================
+==================  ===================================================================================
+Reset net           Logic
+==================  ===================================================================================
+``rst_core_n``      FIFO read control, merge window, descrambler, compressor, sorter, clock side of the
+                    egress, MBIST
+``rst_ing_n``       ingress framing, ``DROPPED``, ``HALF_DROPPED`` and the drop flag
+``rst_div2_n``      egress serializer and ``irq`` register
+``rst_spi_n``       SPI, registers, ``SPILLED``, ``PATTERNS``, the core snapshot and the read side of the
+                    FIFO pointer handshake
+``rst_ing_base_n``  drop flag clear, the ingress snapshot and the write side of the pointer handshake
+==================  ===================================================================================
 
 Only registers whose value the interface gives after a reset take the reset: valid bits, pointers, counters,
 state machines, configuration and status. Data words (merge window entries, pipeline words, bank access and
@@ -322,16 +325,42 @@ read data, spill queue storage, the serializer word) take none, because a reset 
 they hold anything. The core reset leaves its synchronizer at the clock hub as a buffered tree of
 ``sg13g2_buf_8``, which the constraints time for recovery and removal like any other path from ``clk``.
 
-The ``CTRL`` register adds its core and ingress bits to ``rst_core_n`` and ``rst_ing_n``. Either reset also
-resets both FIFO pointers through a synchronized request and acknowledge in the ingress unit, and neither side
-of the FIFO runs until both are out of reset. Without this, a core reset alone in mid-traffic would leave the
-read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
+The ``CTRL`` register's core and ingress bits are requests into the first stage of the ``clk`` and
+``ing_clk`` synchronizers, so a CTRL reset is asserted as well as released on its domain's clock, two
+edges after the SPI edge that writes the bit. Registers of that clock outside the reset (``SPILLED``,
+``PATTERNS``, the snapshots, the drop and half-drop counting) then see the reset's nets change only just
+after an edge, as timed paths, never at an arbitrary point of their cycle.
 
-The constraints bound the path from the ``rst_n`` pin to each asynchronous reset pin by 8.0 ns, within one
-core period, so that the assertion reaches all registers within a cycle. The assertion also reaches data pins
-through the reset-to-output arcs of the registers it clears. Those registers are in reset at the time, so such
-a path is bounded by two core periods (17.392 ns), well inside the 100 ns that the interface requires of a
-reset pulse.
+Either reset also resets both FIFO pointers. Each pointer is published in Gray code and read through the
+other side's synchronizer, so it may only jump to 0 while the other side holds that synchronizer in reset.
+The ingress unit orders this with a four-phase handshake:
+
+#. The read side holds a grant on ``clk``. It drops the grant, and stops reading, while the core reset is
+   asserted or the ingress reset bit is seen on ``clk``. The grant drops only after the write side has
+   acknowledged the previous one.
+#. The write side follows the grant on ``ing_clk``. Without it the write side stops framing, clears its
+   pointer and drops its acknowledge. An ingress reset stops the framing at once, but the pointer waits
+   for the grant to drop.
+#. The read side clears its pointer once the acknowledge is gone, and raises the grant again when neither
+   reset is wanted.
+#. The read side runs again on the edge after the grant rises, and the write side follows when it sees the
+   grant, so no record is taken while either side is in reset.
+
+The handshake flops take the pad reset alone (``rst_spi_n`` on ``clk``, ``rst_ing_base_n`` on
+``ing_clk``), because they carry the sequence through either domain reset. A pad reset clears both
+pointers at once and raises the grant on the first ``clk`` edge after its release. In scan mode every
+reset net of the FIFO is ``rst_n``. Without the pointer reset, a core reset alone in mid-traffic would
+leave the read pointer at 0 with the write pointer at, say, 300, and replay 300 stale beats.
+
+In func and mbist the constraints bound the path from the ``rst_n`` pin to each asynchronous reset pin by
+8.0 ns, within one core period, so that the assertion reaches all registers within a cycle. The assertion
+also reaches data pins through the reset-to-output arcs of the registers it clears. Those registers are in
+reset at the time, so such a path is bounded by two core periods (17.392 ns), well inside the 100 ns that
+the interface requires of a reset pulse. In shift and capture ``rst_n`` drives the reset pins directly,
+and the tester changes it only in a cycle with no clock pulse, 2 to 3 ns into it, as ``scan_en``. The
+constraints give it that input delay against ``scan_clk0``, check recovery against the next pulse of each
+group and removal against the last pulse of each group before the quiet cycle. The scan shift simulation
+asserts the same window on every change of ``rst_n``.
 
 The assertions in the RTL run only while their module's reset is released and after the reset's first falling
 edge, which a flag in simulation records, because nothing defines the state before the first reset.
