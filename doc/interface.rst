@@ -248,15 +248,17 @@ Buckets
 End of pattern
    Once every run of the pattern has reached its bucket and a drain in progress has finished, the chip
    sweeps the buckets from row 0 to 511 and sends the runs of every non-empty bucket in order, emptying it.
-   It then sends every spilled run still waiting, and then the marker word. ``PATTERNS`` counts marker
-   words. Records that come after the end-of-pattern record wait in the FIFO until the sweep is over (a few
-   may enter the merge window first), and none of them reaches the output before the marker word.
+   It then sends every spilled run still waiting, and then the marker word. Records that come after the
+   end-of-pattern record wait in the FIFO until the sweep is over (a few may enter the merge window first),
+   and none of them reaches the output before the marker word. With ``eg_ready`` held high, the last beat
+   of the marker word follows beat 1 of the end-of-pattern record within eight core cycles for each word
+   sent after that record, plus 350 core cycles.
 
 Order of the output
 ~~~~~~~~~~~~~~~~~~~
 
-A spilled run is sent ahead of the next drained or swept run at every word boundary, so where spilled runs
-land among the others depends on timing. Which buckets fill and drain first also depends on timing. A
+A waiting spilled run goes ahead of every drained or swept run that has not yet entered the four-word
+egress buffer, so where spilled runs land among the others depends on timing. Which buckets fill and drain first also depends on timing. A
 checker can rely on the rules below and on nothing else:
 
 - The run words of a pattern, with bit 63 ignored, are exactly the runs that the steps above produce from
@@ -318,7 +320,7 @@ rises after the 40th, within the same budget. Between frames it stays high for a
 period.
 
 A frame with fewer than 40 rising edges is ignored, and edges after the 40th are ignored until
-``spi_cs_n`` rises. ``spi_miso`` is 0 while ``spi_cs_n`` is high. A read returns the value that the register
+``spi_cs_n`` rises. ``spi_miso`` is 0 from 16 ns after ``spi_cs_n`` rises until it falls. A read returns the value that the register
 held at one moment between the fall of ``spi_cs_n`` and the 8th rising edge, even where the value comes
 from another clock domain.
 
@@ -349,7 +351,7 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] core domain in reset. [1] ingress domain in reset. [2] end-of-pattern flush or sweep in progress. [3] drop flag. [4] MBIST done. [5] MBIST fail on any port.
+     - [0] core domain in reset. [1] ingress domain in reset. [2] end-of-pattern flush or sweep in progress, from when the flush reaches the buckets until the marker word enters the four-word egress buffer. [3] drop flag. [4] MBIST done. [5] MBIST fail on any port.
      - 0
    * - 0x03
      - ``DROPPED``
@@ -369,7 +371,7 @@ Unlisted addresses read 0 and ignore writes. Unlisted bits read 0.
    * - 0x06
      - ``PATTERNS``
      - RO
-     - [15:0] marker words sent, wrapping
+     - [15:0] marker words that entered the egress buffer, wrapping. A marker that a core reset cuts can already be counted.
      - 0
    * - 0x08
      - ``DESC_SEL0``
@@ -412,7 +414,10 @@ Interrupt
 
 ``irq`` is the drop flag. It sets when a record is dropped at a full FIFO and stays set until the host
 writes 1 to ``CTRL[2]`` or ``rst_n`` falls. While the core domain is in reset ``irq`` is low, and
-``STATUS[3]`` still shows the flag.
+``STATUS[3]`` still shows the flag. The drop flag and ``DROPPED`` change within four ``ing_clk`` cycles of
+the dropped record's beat 0 at the pins, and a write of 1 to ``CTRL[2]`` clears the flag within eight
+``ing_clk`` cycles of its 40th rising edge. ``irq`` follows the flag, and falls at a core reset, within 16
+``clk`` cycles.
 
 MBIST
 -----
@@ -421,7 +426,8 @@ With ``test_mode`` at 10, the MBIST controller starts when the core reset is rel
 the core clock on every SRAM port used in functional mode. It finishes within 60,000 ``clk`` cycles, which
 covers every port run one after another. ``eg_data[9]`` then shows done and ``eg_data[8]`` shows a fail on any
 port. The same bits are in ``STATUS`` and the ``MBIST`` register, which also gives a fail bit for each port.
-The results stay until the next reset.
+The results stay until the next reset. A core reset, by ``rst_n`` or ``CTRL[0]``, clears the results, and
+March C- starts again when it is released.
 
 Resets
 ------
@@ -433,7 +439,12 @@ it, subject to the rule on ``ing_valid`` above. The SPI logic leaves reset witho
 the first frame may start 100 ns after ``rst_n`` rises.
 
 The host can also hold one domain in reset through ``CTRL``. The same latencies apply from the 40th rising
-edge of the write that clears the bit.
+edge of the write that clears the bit. A CTRL reset takes hold at the second or third rising edge of its
+domain's clock after the 40th rising edge of the write that sets the bit. The ingress stops for a core
+reset at the fourth to eighth rising edge of ``ing_clk`` after that 40th edge. It frames a beat one cycle
+after it samples it, so the record cut between its beats is the one whose beat 0 the pins present at the
+``ing_clk`` edge before the one at which the ingress stops. ``STATUS[0]`` and ``STATUS[1]`` show a CTRL
+reset within six ``clk`` cycles and ten ``ing_clk`` cycles of the 40th rising edge of the write that sets it.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +510,7 @@ Where requests meet
    * - An end-of-pattern record while runs are still in flight
      - The sweep starts only when every earlier run has reached its bucket or the spill queue, so every run of the pattern leaves before its marker.
    * - A spilled run and a drained or swept run both ready at the egress
-     - The spilled run goes first at the next word boundary.
+     - A waiting spilled run goes ahead of every drained or swept run that has not yet entered the four-word egress buffer.
    * - An SPI access during a core or ingress reset
      - It is served as usual. ``STATUS`` shows the reset. ``SPILLED`` and ``PATTERNS`` hold their values through either reset, and ``DROPPED``, ``HALF_DROPPED`` and the drop flag through a core reset.
    * - A reset between the two beats of a record

@@ -166,6 +166,38 @@ sorter, up to the edge that writes the bank, is at most nine, unless the run wai
 The first bank write after reset prints ``FIGURE eviction_to_write_cycles`` with its count, which ``make
 check-latency`` reads.
 
+End of pattern to marker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface bounds the time from beat 1 of an end-of-pattern record at the pins to the last beat of its
+marker word by eight core cycles for each word sent after that record, which is what the link needs for it,
+plus a fixed N. N adds up the steps that can leave the link idle, in core cycles with ``eg_ready`` high:
+
+======  ===========================================================================================
+Cycles  Step
+======  ===========================================================================================
+11      beat 1 captured, framed, written and published (three ``ing_clk`` cycles), then the pointer
+        synchronizer, the pointer register and the two-cycle read into the skid buffer (seven)
+254     up to 127 records ahead of it in the FIFO, at two cycles each, the read side's rate
+26      the record enters the window, up to 24 entries are evicted one a cycle, and the flush token follows
+24      one bank-conflict stall for each evicted run at most
+10      the last run's nine cycles to its bank write, and the registered pipeline-empty flag
+9       the sweep's first cycle, its first search (four), the fill read (three) and the read request
+5       stage B, bank read, read register, mouth register and the output register (the read loop above)
+4       the egress buffer, the serializer and the phase of ``eg_clk``
+3       the last search, the finish state and the marker request, where the link has run dry
+======  ===========================================================================================
+
+That is 346, and the interface states 350. Ahead of the flush a bank conflict costs the window at most
+one cycle a run, which the read side's second cycle per record absorbs. A longer stall comes from a full
+spill queue, which empties only onto the link, so the link is then busy with words that the per-word term
+already counts. The sweep needs k + 5 cycles for a bucket of k runs (search result, three fill
+cycles, k reads and the clear), never more than the 8k cycles the link needs for its words, and the search
+for the next non-empty bucket runs beside the reads and covers all 512 rows in four cycles, so the rows
+between buckets cost nothing. On the bench's runs with ``eg_ready`` high, where the FIFO held few records
+ahead of the end-of-pattern record, the marker's last beat came at most 59.2 core cycles after the per-word
+term (bench of the RTL at commit e7004d9, with a monitor of the pins added for this count only).
+
 Clocks and modes
 ----------------
 
