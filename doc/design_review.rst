@@ -788,3 +788,45 @@ architecture get the same review before they are built.
        delay.
      - Hold at both corners in all modes at the ECO re-time and at sign-off on release 1.3. Release 1.3: met,
        worst +0.012 ns at the fast corner in capture at the re-time.
+   * - R111
+     - serious
+     - An ingress reset from ``CTRL[1]`` clears the FIFO read side through the combined pointer reset at an
+       arbitrary point of a ``clk`` cycle. When ``second_data_due`` clears inside the window of an edge, the
+       skid control and data registers, which stay out of that reset, each resolve it on their own, so
+       records come out in swapped pairs, an end-of-pattern record waits for a successor that never comes,
+       or a stale record enters the merge window. A core reset does the same to the ingress's drop and
+       half-drop pulses, which count a drop that did not happen, and to ``SPILLED``, ``PATTERNS`` and the
+       SPI read of the MBIST bits.
+     - The CTRL bits enter their domain's reset synchronizer as requests, so each reset is asserted on its
+       own clock. Both FIFO pointers are cleared by a four-phase grant and acknowledge, each on its own
+       side's clock, and a published pointer clears only while the other side holds its synchronizer in
+       reset. The MBIST results are read from the core snapshot.
+     - The crossing check with the entries narrowed to what their reasons state: on the netlist before the
+       change it lists 31 unlisted crossings in func, and on the synthesized netlist after it none of these
+       (the one left is the ``ingress_ready`` synchronizer, which the final netlist drops). The bench's
+       mid-traffic reset runs pass on the RTL. A zero-delay simulation cannot show the original failure,
+       and mutant 105 (the acknowledge term in the read pointer's clear stuck at 0) survives, because with
+       ideal synchronizers the write side always stops before it could see the early clear. Only
+       reasoning covers that term.
+   * - R112
+     - moderate
+     - In shift and capture ``rst_n`` is launched at the ``scan_clk0`` edge, its recovery is an 8.0 ns
+       pad-to-pin bound without clock latency and removal is a false path, so a release inside a group's
+       tree (insertion about 5.5 ns at the slow corner) lets some registers leave reset at that capture edge
+       and others a cycle later, with no check that sees it.
+     - The scan protocol lets ``rst_n`` change only in a tester cycle with no clock pulse, 2 to 3 ns into
+       it, and the constraints time it there with the multicycle paths of ``scan_en``, so recovery and
+       removal are checked against every group's clock.
+     - ``make check-scan-reset`` in CI: with the constraints before the change no group's clock times a
+       recovery or removal check from ``rst_n`` in either mode (8 of 8 pairs fail), and after it every one
+       does. The scan shift simulation's protocol count fails on a release 4 ns before the first shift
+       pulse. The sign-off port budget of ``rst_n`` (2.0 to 3.0 ns) passes on the constraints before the
+       change as well, so it is no test of this fault.
+   * - R113
+     - moderate
+     - The hold-buffer figure counts only cells named ``hold<N>`` and ``holdport_<N>``, so the delay cells,
+       ``hold_pad_`` and ``hold_drive_`` cells that the flow's own rule counts are left out, and their growth
+       cannot fail the 8% target.
+     - The check and the flow share one rule for a hold cell.
+     - The check's failing case with 7,500 cells of the omitted kinds (11.33% by the shared rule, 0% by the
+       old one).

@@ -392,7 +392,8 @@ the interface requires of a reset pulse. In shift and capture ``rst_n`` drives t
 and the tester changes it only in a cycle with no clock pulse, 2 to 3 ns into it, as ``scan_en``. The
 constraints give it that input delay against ``scan_clk0``, check recovery against the next pulse of each
 group and removal against the last pulse of each group before the quiet cycle. The scan shift simulation
-asserts the same window on every change of ``rst_n``.
+asserts the same window on every change of ``rst_n``, and ``make check-scan-reset`` shows that every group's
+clock times both checks.
 
 The assertions in the RTL run only while their module's reset is released and after the reset's first falling
 edge, which a flag in simulation records, because nothing defines the state before the first reset.
@@ -987,8 +988,8 @@ The targets that the command does not measure have project checks under ``make c
 Check                                     Bar
 ========================================  ====================================================================
 ``check-scan-shift``                      each chain of the final netlist shifts, through the turn to capture
-                                          with the idle shift period, with no change of ``scan_en`` beside a
-                                          pulse
+                                          with the idle shift period, with no change of ``scan_en`` or
+                                          ``rst_n`` beside a pulse
 ``check-reset-xprop``                     no control output unknown after reset
 ``check-idle-power``, ``check-shift-ir``  the power and IR bars under "Power" below
 ``check-hold-buffers``                    hold cells under 8% of the cell area
@@ -998,6 +999,8 @@ Check                                     Bar
 ``check-open-nets``                       no signal net with a pin that its wires do not reach
 ``check-via-pairs``                       no two Via1 to Via4 cuts of different nets 0.22 um apart or closer
 ``check-test-clocks``                     no test clock pad reaches a data pin in shift or capture
+``check-scan-reset``                      ``rst_n`` meets a recovery and a removal check against every test
+                                          clock in shift and capture, and no bound without the clock
 ``mbist-netlist``, ``scan-table``         March C- passes on each SRAM port of the final netlist with the slow
                                           and the fast SDF, and the chain table matches the chain report
 ========================================  ====================================================================

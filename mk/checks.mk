@@ -11,11 +11,11 @@ CHECKS_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 export FLOW_HOME
 
 .PHONY: checks check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir \
-	check-latency check-floorplan check-open-nets check-via-pairs check-test-clocks ir-reports clock-report group-paths \
+	check-latency check-floorplan check-open-nets check-via-pairs check-test-clocks check-scan-reset ir-reports clock-report group-paths \
 	correlation checks-fail-cases
 
 CHECKS = check-reset-xprop check-scan-shift check-hold-buffers check-idle-power check-shift-ir check-latency \
-	check-floorplan check-open-nets check-via-pairs check-test-clocks mbist-netlist scan-table
+	check-floorplan check-open-nets check-via-pairs check-test-clocks check-scan-reset mbist-netlist scan-table
 checks: $(CHECKS)
 
 check-reset-xprop:
@@ -60,6 +60,12 @@ check-test-clocks:
 		rm -f $(CHECKS_BUILD)/test_clocks/$$mode.rpt; \
 		ECR_ODB=$(TEST_CLOCKS_ODB) ECR_MODE=$$mode ECR_OUT=$(CHECKS_BUILD)/test_clocks \
 			timeout 600 openroad -exit -no_splash -threads 1 scripts/test_clocks.tcl || status=1; \
+	done; exit $$status
+
+check-scan-reset:
+	status=0; for mode in shift capture; do \
+		ECR_ODB=$(TEST_CLOCKS_ODB) ECR_MODE=$$mode \
+			timeout 600 openroad -exit -no_splash -threads 1 scripts/scan_reset.tcl || status=1; \
 	done; exit $$status
 
 # IR reports of both modes for the hand-off, on the final database and its extracted parasitics. The
@@ -146,6 +152,7 @@ checks-fail-cases:
 	sh tests/cases/via_pairs_min_spacing.sh
 	sh tests/cases/eco_route_unrouted.sh
 	sh tests/cases/test_clocks_mosi_data.sh
+	sh tests/cases/scan_reset_removal_cut.sh
 	sh tests/cases/floorplan_dense_bank_band.sh
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/floorplan_routing_layer.sh
 	sh tests/cases/route_gate_negative_zero.sh

@@ -24,6 +24,7 @@ function_pid=$!
 
 step flow make ci-flow
 step test-clocks make check-test-clocks
+step scan-reset make check-scan-reset
 step early make ci-early
 step floorplan make ci-floorplan
 

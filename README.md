@@ -118,13 +118,13 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins and the recovery and removal checks of `rst_n` in shift and capture, both on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, global route with its repair sessions and the route gate, the first detailed route (saved as `5_2_0_droute.odb`) and up to three antenna rounds, each in its own session with a retry after `DRT-0206` (`5_2_antenna_rounds.rpt`), extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
 | `make eco`, `make gds` | the timing ECO in rounds on the routed and extracted database, each round writing its own database, up to three rounds with none begun after `ECO_DEADLINE`. A round has two routed and extracted halves. The first sizes the clock leaf drivers (round 1 only) and repairs slew and setup, with every new net estimated from placement. The second sizes the clock leaves again on the first half's extraction, resizes the first half's own cells and repairs hold by mode and corner (`ECO_HOLD_MARGIN_SLOW`, `ECO_HOLD_MARGIN_FAST`). The round that goes on has the best setup TNS among those within 0.005 ns of the least hold TNS (`6_eco_rounds.rpt`). The GDS, with seal ring and fill, is written only when the final layout has no open net |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` on six threads beside the views, the project's checks and reports, then `make handoff` (hours, outside CI) |
 | `make handoff` | after sign-off: `signoff run --release` in `build/signoff_release`, with the correlation table and the paths between test groups on sign-off's parasitics beside it |
-| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, open nets on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
+| `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, open nets on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins and `rst_n` against every test clock on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
 | `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route (or on a routed layout with `GROUP_PATHS_SPEF_slow` and `GROUP_PATHS_SPEF_fast`), by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
 | `make mbist-netlist`, `make scan-table` | March C- on the final netlist with the slow and the fast corner's SDF, one line per SRAM port each; the table of the eight chains |
