@@ -172,9 +172,14 @@ The test-mode delays are the tester's timing. Delays are in ns, min and max.
      - shift
      - ``scan_clk0``
      - input 2.0, 3.0
+   * - ``rst_n``
+     - shift, capture
+     - ``scan_clk0``, with recovery and removal against every group's clock
+     - input 2.0, 3.0
 
 In capture no output is timed, because the tester strobes nothing in the capture cycle, and in shift
-``eg_clk`` is not timed. ``rst_n`` is bounded to 8 ns from its pad to every asynchronous pin. The release
+``eg_clk`` is not timed. ``scan_en`` and ``rst_n`` change only in a tester cycle with no clock pulse. In
+func and mbist ``rst_n`` is bounded to 8 ns from its pad to every asynchronous pin. The release
 figures at the pins are in the table under Release figures. Output setup and hold at the pins meet the
 budget in every mode and corner on release 1.2.
 
