@@ -37,15 +37,20 @@ that run with its figure and cause. The run's folder was lost when its machine w
 - The correlation of the flow's parasitics with sign-off's failed on one path that it could not time on
   the global route database. `signoff run --release` did not run, since sign-off failed.
 
-Since release 1.3:
+Since release 1.3, main's RTL and constraints have changed, so release 1.3's layout is not of main:
 
-- A run of main's head after release 1.3, with the clock leaf step in the tree and global route and the
-  ECO's fence rule (`runs/release-1.3-head.rst`), met its route gate except capture hold at the fast
-  corner (-0.099 ns, left to the ECO by the hold guard), with setup +0.443 ns in func against -0.179 ns
-  in release 1.3. Its machine ran every stage about twice as slowly, and it ended in its first detailed
-  route, with no ECO and no sign-off.
-- The correlation script now lists a path that the global route cannot time as not timed instead of
-  stopping. That has not run on a routed layout.
+- The CTRL resets are asserted on their own domain's clock, and both FIFO pointers reset by a four-phase
+  grant and acknowledge (`doc/plan.rst`, Resets). Before, a reset of one domain cleared the other side of
+  the FIFO at an arbitrary point of its clock cycle.
+- In shift and capture `rst_n` changes only in a tester cycle with no clock pulse, and its recovery and
+  removal are checked against every group's clock (`make check-scan-reset`, in CI).
+- The hold-buffer check counts hold cells by the flow's own rule, delay cells and `hold_pad_` and
+  `hold_drive_` cells included.
+- Release 1.4 (`runs/release-1.4.rst`) is the layout run of these changes, started at commit d820f35. Its
+  record gives what it reached.
+- A run of main's head before these changes (`runs/release-1.3-head.rst`) ended in its first detailed
+  route. The correlation script's change (a path that the global route cannot time is listed as not
+  timed) has not run on a routed layout.
 
 To rebuild a layout of main: `make signoff` in a clean checkout. Release 1.3 took about 5 h 16 min to the
 end of its sign-off at eight threads, 2 h 18 min of it in the route stage. The machine after it ran the
