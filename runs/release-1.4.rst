@@ -104,3 +104,61 @@ The gate was missed only on capture hold at the fast corner, as in the run of ma
 1.3 (``runs/release-1.3-head.rst``), and the run went on (``ROUTE_GATE_STOP=0``), leaving it to the ECO. The
 hold-buffer check by the shared rule reads 1.91% on ``5_1_grt.odb`` (1,048 cells), and the old name-only
 count 1,045 cells, also 1.91%: before the ECO nearly every hold cell is a ``hold<N>`` buffer.
+
+Detailed routing
+----------------
+
+The first detailed route started at 01:42 with 62,406 violations after iteration 0. Its counts by iteration:
+
+=========  ========  ========  ========  ========  ========  ============  ============  ========  ======  ======
+iteration  0         1         2         3         4         5 to 9        10 to 16      17        18      19
+=========  ========  ========  ========  ========  ========  ============  ============  ========  ======  ======
+count      62,406    25,119    23,558    3,500     1,782     1,282 to 905  873 to 616    2,062     805     662
+=========  ========  ========  ========  ========  ========  ============  ============  ========  ======  ======
+
+Iterations 0 to 2 took 11, 7 and 7 minutes at eight threads and the later ones under ten each, until
+iteration 17 rose to 2,062 violations, most of them Metal4 and Metal5 shorts (321 and 969) with 295 on
+TopMetal1. Iteration 18 then ran for 50 minutes and iteration 19 for 29 minutes, each on one thread for
+most of that time, and ended at 805 and 662 violations (Metal4 shorts 358, Metal5 134, Via4 cut spacing
+59 after iteration 18). Release 1.3's first detailed route ended after 27 iterations in 2 h 01 min.
+Iteration 20 took about 50 minutes as well and ended at 487. The run was still in iteration 21 when the
+session landed, so the route stage, the ECO, the GDS and the sign-off did not run, and this release has no
+verdict. The ``ECO_DEADLINE`` of 04:00 would have been moved by a watcher script to 15 minutes after the end
+of the route stage, and a second clone was set to sign off the routed layout without an ECO round beside it.
+Neither started, because the route stage never ended.
+
+Where the router is stuck
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router writes its violations every five iterations (``5_route_drc.rpt-N.rpt``). After iteration 15 the
+617 violations lay between x = 1,576 and 2,067 um and y = 1,123 and 2,537 um, in several channels. After
+iteration 20 all 487 lay in one patch of about 180 x 220 um, x = 1,967 to 2,146 um and y = 2,348 to 2,566 um.
+That patch is on bank 3 (``u_bank3``, x = 1,725 to 2,510 um, y = 2,348 to 2,539 um, mirrored, pins on its
+north edge), 242 to 421 um from its west edge, over the macro and the channel edge above its pins:
+
+================================  =====
+violation after iteration 20      count
+================================  =====
+Metal4 short                      187
+Metal5 short                      89
+Metal5 spacing                    87
+Metal4 spacing                    51
+Via4 cut spacing                  32
+TopMetal1 short and spacing       40
+TopVia1 cut short                 1
+================================  =====
+
+352 of them name VDD or VSS, 45 bank 3's own pins, and the most frequent signal nets are bank 3's write
+data (``u_sorter.channel_data``, 125). So the router is stuck on the access to bank 3's data pins under the
+macro's Metal4 supply pins and the Metal5 straps, not on the channels as a whole. What in this layout crowds
+that pin cluster more than release 1.3's did (placement of bank 3's channel cells, the global route's
+guides over the macro, or the new flops of the handshake near the mouth) was not traced. A copy of the
+global route database routed again at six threads gave the same counts for iterations 0 to 7 (62,406 to
+1,017), so the first iterations do not depend on the thread count; it was stopped there.
+
+Open
+----
+
+- The route stage, the ECO, the GDS, sign-off, the project's checks and the hand-off views of this layout.
+- The hold-buffer figure by the shared rule on a final layout. On this run's global route it is 1.91%.
+- The cause of the crowding at bank 3's pins.

@@ -57,3 +57,4 @@ tree-leaves,323de99,5_1 trial: clock leaf step in the tree stage and the global 
 release-1.3,9f9f82e,whole sign-off of the release 1.3 ECO layout (started on 88b434c; SIGNOFF FAIL: routing antenna lvs parasitics failed on stale pending rows with 0 open nets; slack clocks electrical open; hold met in every mode at every corner),-2.559,-5.434,0.012,0,0,
 eco-fence,0e478f0,6 trial: ECO round 1 with the fence rule for new cells on a copy of release 1.3's ECO input (no GDS or sign-off; 0 open nets),-0.418,-0.556,0.010,,,
 release-1.3-head,46f33bb,5_1 route gate of main's head (started on 65af0fb; gate not met: capture fast hold; stopped in its first detailed route at the landing; no ECO or sign-off),0.189,0,-0.099,0,,
+release-1.4,d820f35,"5_2 first detailed route of the reset-domain and scan-reset repairs (route gate not met: capture fast hold; stopped at the landing after iteration 20 at 487 violations, all over bank 3's data pins; no ECO, GDS or sign-off)",0.167,0,-0.092,0,487,

@@ -8,16 +8,17 @@ and MBIST.
 
 ![Final layout of release 1.3 after its ECO, drawn as a floorplan: cell density, SRAM outlines, the bank channels with their pin bands, the two pair mouths, the clock trunks from the south pads to the hub, the pair clock gates and the egress divider](runs/release-1.3.png)
 
-The design is **not signed off**. The layout above is release 1.3 (`runs/release-1.3.rst`): one `make
-signoff` from a clean clone at eight threads, started on commit 88b434c and moved once, during its first
-detailed route, to commit 9f9f82e, whose layout it is. Its sign-off ended with SIGNOFF FAIL, 21 checks
-passed. Slack, clocks and electrical are open. Routing, antenna, LVS and parasitics are clean on the
+The design is **not signed off**, and main has no layout of its own yet. The layout above is release 1.3
+(`runs/release-1.3.rst`): one `make signoff` from a clean clone at eight threads, started on commit 88b434c
+and moved once, during its first detailed route, to commit 9f9f82e, whose layout it is. Its sign-off ended
+with SIGNOFF FAIL, 21 checks passed. Slack, clocks and electrical are open. Routing, antenna, LVS and parasitics are clean on the
 layout (no open net, no net over the antenna ratio), and failed only on release 1.2's pending rows, which
 were still in `signoff/pending` and have now been taken out. `signoff/pending` lists every open item of
 that run with its figure and cause. The run's folder was lost when its machine was replaced, so
-`runs/signoff.csv` still holds release 1.2's figures.
+`runs/signoff.csv` still holds release 1.2's figures. Main's RTL and constraints have changed since
+(below), and their first layout run, release 1.4, did not get past its first detailed route.
 
-## State of the layout
+## State of release 1.3's layout
 
 - Hold is met in every mode at every corner (the ECO's re-time read +0.012 ns at worst, fast corner,
   capture). It was
@@ -46,15 +47,17 @@ Since release 1.3, main's RTL and constraints have changed, so release 1.3's lay
   removal are checked against every group's clock (`make check-scan-reset`, in CI).
 - The hold-buffer check counts hold cells by the flow's own rule, delay cells and `hold_pad_` and
   `hold_drive_` cells included.
-- Release 1.4 (`runs/release-1.4.rst`) is the layout run of these changes, started at commit d820f35. Its
-  record gives what it reached.
+- Release 1.4 (`runs/release-1.4.rst`), `make signoff` of commit d820f35, met its route gate except capture
+  hold at the fast corner (-0.092 ns, left to the ECO), with setup +0.167 ns. Its first detailed route was
+  at 487 violations after iteration 20 when the session ended, all in one patch over bank 3's data pins,
+  so these changes have no routed layout, ECO or sign-off yet.
 - A run of main's head before these changes (`runs/release-1.3-head.rst`) ended in its first detailed
   route. The correlation script's change (a path that the global route cannot time is listed as not
   timed) has not run on a routed layout.
 
 To rebuild a layout of main: `make signoff` in a clean checkout. Release 1.3 took about 5 h 16 min to the
-end of its sign-off at eight threads, 2 h 18 min of it in the route stage. The machine after it ran the
-same stages about twice as slowly, which puts a whole build at about ten hours there.
+end of its sign-off at eight threads, 2 h 18 min of it in the route stage. Release 1.4 reached its first
+detailed route in 1 h 4 min and spent over 3 h 40 min in it, most of the tail on one thread.
 
 ## Targets and results
 
@@ -72,7 +75,7 @@ the kit's Liberty views.
 | bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.3 run, bench and gatesim (9f9f82e) | met |
 | MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the fast corner's SDF (10,266 cycles); 11 of 12 with the slow corner's, bank 5 fails on the `bist_fail` setup path | `make mbist-netlist`, release 1.3 run (9f9f82e) | open |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.3 run, coverage (9f9f82e) | met |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 15 of 20 | mutants (e02c316); sign-off of the release 1.3 run, mutants, passes | met |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%) and 19 of 20 in control with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 14 of 20; the control survivor, the acknowledge term of the FIFO pointer reset, cannot be told apart in a zero-delay simulation (`runs/release-1.4.rst`) | sign-off mutants on the RTL of d820f35 | met |
 | logic cells | about 32,000 (ceiling 64,000) | 31,275 cells after synthesis, 1,984 of them buffers; 31,247 counted by sign-off | release 1.2 run (cc65103), synthesis | met |
 | utilization | 53% | 55.8% of the fixed core on the final layout | `make check-floorplan`, release 1.2 run (cc65103) | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,138,000 and 3,999,600 um2 (release 1.2's figures; release 1.3's goals class passes) | sign-off of the release 1.2 and 1.3 runs, goals | met |
@@ -85,7 +88,7 @@ the kit's Liberty views.
 | clock skew at port registers | 3% of the period or 500 ps (with macros) | shift mode, slow corner: `scan_clk2` 0.605 ns against 0.6 ns (10 of 1,805 port registers); clock-pin slew passes; 46 of 47 items | sign-off of the release 1.3 run, clocks (9f9f82e) | open |
 | clock balance of the test groups | within 0.4 ns of the group mean | capture, slow corner: 59 flops of scan_clk2 (-0.480/+0.379 ns) and 29 of scan_clk3 (up to +0.484 ns) outside; scan_clk0 and scan_clk1 inside | `make clock-report`, release 1.2 run (cc65103) | open |
 | clock insertion delay | about 3 ns planned | group means 5.47 to 5.63 ns at the slow corner in capture | `make clock-report`, release 1.2 run (cc65103) | above the plan |
-| hold buffers | under 8% of cell area | 2.05% | `make check-hold-buffers`, release 1.3 run (9f9f82e) | met |
+| hold buffers | under 8% of cell area | release 1.3: 2.05% counting only cells named `hold<N>` and `holdport_<N>`; the check now counts by the flow's own rule (delay cells, `hold_pad_` and `hold_drive_` cells too), which has not run on a final layout; 1.91% by that rule on release 1.4's global route, before any ECO | `make check-hold-buffers`, release 1.3 run (9f9f82e), release 1.4 global route (d820f35) | open on a final layout |
 | static IR drop, sign-off | 1.6% at workload power | passes | sign-off of the release 1.3 run, ir (9f9f82e) | met |
 | IR at 1.25 x shift power | 2% per rail | 0.525% (VDD), 0.600% (VSS), fed at the pad ring | `make check-shift-ir`, release 1.3 run (9f9f82e) | met |
 | IR at 1.25 x functional power | 2% per rail | 0.425% (VDD), 0.450% (VSS), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.3 run (9f9f82e) | met |
