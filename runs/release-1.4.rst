@@ -80,6 +80,10 @@ their area, their densest 50 um bins 46.6 to 49.2% against 50%, the mouths 35.9%
 bands' densest 10 um bins 25.9 to 31.4% against 35%, utilization 53.5%, and all eight chains in their groups
 (7,074 scan flops, 20 more than release 1.3 for the handshake and snapshot flops).
 
+.. image:: release-1.4-place.png
+   :alt: Placement of release 1.4: cell density, the SRAM strips with their channels and slots, and the
+         clock nets from the pair gates at the centre and the egress divider
+
 Global route
 ------------
 
@@ -162,3 +166,9 @@ Open
 - The route stage, the ECO, the GDS, sign-off, the project's checks and the hand-off views of this layout.
 - The hold-buffer figure by the shared rule on a final layout. On this run's global route it is 1.91%.
 - The cause of the crowding at bank 3's pins.
+- A weakness found by reading the change after the run started: the FIFO read side's reset is the AND of
+  ``rst_core_n`` and the flop ``rd_run``. If a core reset request takes hold on the same ``clk`` edge at which
+  ``rd_run`` rises after a pointer reset, the AND can pulse high for the skew between the two, an
+  asynchronous release and re-assertion just after that edge. The write side's AND of ``rst_ing_n`` and
+  ``wr_run`` has the same shape. Static timing checks removal on both paths but not such a pulse. Neither
+  the bench nor any check here can show it, and the RTL was left as it is for this run.
