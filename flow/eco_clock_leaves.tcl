@@ -75,7 +75,7 @@ set half $::env(ECO_HALF)
 utl::redirectFileAppendBegin $report
 puts "\nRound $round, $half half, clock leaf drivers at the typical corner"
 puts [format "before: register clock pins over 150 ps: %d, worst %.3f ns, clock power %s W" $count $worst $power]
-set masters_before [eco_masters]
+set masters_before [ecr_masters]
 set handle [open $info a]
 puts $handle "clock_pins_${half}_before $count"
 puts $handle "clock_power_${half}_before $power"
@@ -141,7 +141,7 @@ foreach name [dict keys $resized] {
     lappend firm $inst
   }
 }
-eco_legalize $masters_before
+ecr_legalize_new_cells $masters_before
 foreach inst $firm {
   $inst setPlacementStatus FIRM
 }

@@ -27,7 +27,7 @@ report_tns
 puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
 utl::redirectFileEnd
 
-set masters_before [eco_masters]
+set masters_before [ecr_masters]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # A stop inside ecr_repair_design_to_target leaves the pad nets dont_touch
@@ -231,8 +231,8 @@ if {$kind eq "hold"} {
   puts "ECO hold: $driven new hold cells over the slew or capacitance limit given a $drive_cell"
 }
 
-eco_fence_new_cells $masters_before
-eco_legalize $masters_before
+ecr_fence_new_cells $masters_before
+ecr_legalize_new_cells $masters_before
 eco_keepout_end
 global_connect
 set nets_routed [eco_route_changed]

@@ -76,6 +76,8 @@ set names_before {}
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
 }
+source [file join $::env(FLOW_DIR) new_cells.tcl]
+set masters_before [ecr_masters]
 
 # Clock nets and the places of the cells on them, to tell which clock nets
 # the session routed again
@@ -124,7 +126,8 @@ if {$kind in {clock_antenna antenna}} {
     }
     ecr_repair_design_to_target
   }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  ecr_fence_new_cells $masters_before
+  ecr_legalize_new_cells $masters_before
 
   # Clock leaves stretched by the legalization
   # It moves the registers of the crowded bank channels while their leaf

@@ -40,7 +40,7 @@ set stages {
   grt {5_1_grt.odb} {flow/grt.mk flow/route_layers.tcl flow/grt_pre.tcl flow/grt_repair.tcl
          flow/grt_repair_mode.tcl flow/hold_sinks.tcl flow/hold_guard.tcl flow/setup_table.tcl flow/grt_gate.tcl
          flow/route_gate.tcl flow/divided_hold.tcl flow/antenna_diodes.tcl flow/output_hold.tcl
-         flow/repair_target.tcl}
+         flow/repair_target.tcl flow/new_cells.tcl}
   route {5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc} {flow/route.mk flow/route_rounds.sh flow/drt_antennas.tcl flow/open_nets.tcl}
   finish {6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.spef} {}
 }
@@ -52,7 +52,7 @@ set eco_stages {
        flow/eco_extract.tcl flow/eco_slack.tcl flow/eco_rounds.tcl flow/eco_clock_leaves.tcl flow/open_nets.tcl
        flow/hold_cells.tcl flow/hold_guard.tcl flow/setup_table.tcl
        flow/output_hold.tcl flow/divided_hold.tcl flow/antenna_diodes.tcl flow/route_layers.tcl
-       flow/corner_rc.tcl flow/repair_target.tcl}
+       flow/corner_rc.tcl flow/repair_target.tcl flow/new_cells.tcl}
   gds {6_1_merged.gds 6_2_sealed.gds 6_3_metal_fill.gds 6_final.gds} {flow/density_fill.py flow/eco_open_check.tcl}
 }
 

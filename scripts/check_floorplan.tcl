@@ -374,6 +374,109 @@ if {!$legal} {
   }
 }
 
+# Cells of a bank channel
+# A cell outside the fences whose signal nets reach only cells of one bank
+# channel (between a pair's two rows, over the four banks' width) must not
+# lie beyond a bank from that channel. Each of its nets would cross the
+# bank, on TopMetal1, and come down to the channel through the bank's pin
+# band. In release 1.4
+# the global route sessions' legalizer pushed such fanout buffers and tie
+# cells across banks 3 and 7, and detailed routing stalled on the pin band.
+proc channel_boxes {banks} {
+  set boxes {}
+  foreach lower $banks {
+    if {[$lower getOrient] ne "MX"} {
+      continue
+    }
+    set bottom [[$lower getBBox] yMax]
+    set top {}
+    set row {}
+    foreach upper $banks {
+      set box [$upper getBBox]
+      if {[$upper getOrient] eq "R0" && [$box yMin] > $bottom && ($top eq "" || [$box yMin] <= $top)} {
+        set top [$box yMin]
+      }
+    }
+    if {$top eq ""} {
+      continue
+    }
+    foreach bank $banks {
+      set box [$bank getBBox]
+      if {[$box yMax] == $bottom || [$box yMin] == $top} {
+        lappend row $bank
+      }
+    }
+    set llx [tcl::mathfunc::min {*}[lmap bank $row {[$bank getBBox] xMin}]]
+    set urx [tcl::mathfunc::max {*}[lmap bank $row {[$bank getBBox] xMax}]]
+    dict set boxes "$llx $bottom $urx $top" 1
+  }
+  return [dict keys $boxes]
+}
+
+proc box_of_point {boxes x y} {
+  foreach box $boxes {
+    lassign $box llx lly urx ury
+    if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {!$legal} {
+  puts "NOTE channel_cells: placement not legal yet, not judged"
+} else {
+  set channels [channel_boxes $banks]
+  set outside {}
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[$inst getGroup] ne "NULL" || ![string match CORE* $type]
+        || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      continue
+    }
+    set homes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        dict set homes none 1
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst} {
+          dict set homes [box_of_point $channels {*}[cell_centre $cell]] 1
+        }
+      }
+    }
+    set home [lindex [dict keys $homes] 0]
+    if {[dict size $homes] != 1 || $home in {{} none}} {
+      continue
+    }
+    lassign [cell_centre $inst] x y
+    lassign $home llx lly urx ury
+    foreach bank $banks {
+      set box [$bank getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax]
+          && (($y < $lly && [$box yMin] >= $y && [$box yMax] <= $lly)
+              || ($y > $ury && [$box yMax] <= $y && [$box yMin] >= $ury))} {
+        lappend outside [list [$inst getName] [expr {max($lly - $y, $y - $ury) / double($dbu)}]]
+        break
+      }
+    }
+  }
+  set outside [lsort -real -decreasing -index 1 $outside]
+  result [expr {[llength $channels] == 2 && [llength $outside] == 0}] channel_cells \
+    [format "%d bank channels, %d cells beyond a bank from the channel that all their nets reach%s" [llength $channels] \
+      [llength $outside] [join [lmap entry [lrange $outside 0 4] {format ", %s %.0f um" {*}$entry}] ""]]
+}
+
 # Scan chains
 # Chain i starts at ing_data[i], ends at eg_data[i] and stays in group i/2. A group is found by walking
 # a flop's clock back through buffers, inverters and gates to its root mux in the clock hub.
