@@ -455,7 +455,7 @@ reset within six ``clk`` cycles and ten ``ing_clk`` cycles of the 40th rising ed
      - What carries on
    * - core (``CTRL[0]``)
      - the FIFO contents and both FIFO pointers, the merge window, the compressor, every bucket, the spill queue, the drain position and the egress word in progress. ``eg_valid`` and ``irq`` are low during the reset. The marker count starts again from 0.
-     - the SPI logic, the registers, the descrambler set-up and the counters. The ingress stays out of reset but takes no record until the core is running again.
+     - the SPI logic, the registers, the descrambler set-up and the counters. The ingress stays out of reset but takes no record from the edge at which it stops until the core is running again.
    * - ingress (``CTRL[1]``)
      - the FIFO contents not yet read by the core, both FIFO pointers, and the ingress domain's ``DROPPED`` and ``HALF_DROPPED`` counters and drop flag. The lost records are not counted.
      - the core with every record it has already read. It resumes reading when the ingress is running again.
@@ -516,4 +516,4 @@ Where requests meet
    * - A reset between the two beats of a record
      - The record is dropped, and counted in ``HALF_DROPPED`` when the reset was a core reset, or it was already taken whole. The beat after the reset never starts a record.
    * - A record arriving while either FIFO side is in reset
-     - It is ignored and not counted.
+     - It is ignored and not counted. For a core reset the ingress side is in reset from the ``ing_clk`` edge at which it stops (see Resets). A record that comes before that edge is taken and lost with the FIFO, or dropped and counted when the FIFO is full.
