@@ -2,14 +2,10 @@
 
 # Legalization of new and resized cells
 # Every cell that kept its master is LOCKED while the legalizer runs and
-# PLACED again after it, so routed cells stay where they are. The global
-# route sessions legalize the same way. In release 1.4 their legalizer
-# pushed the channels' own fanout buffers and tie cells out of the crowded
-# middle rows of the north and south channels, 173 cells over 200 um in
-# the design session alone, across banks 3 and 7 into the central band.
-# Their nets then crossed the bank twice on TopMetal1 and came down into
-# the channel through the macro's pin band, and detailed routing stalled
-# there.
+# PLACED again after it, so routed cells stay where they are. At global
+# route this also keeps the legalizer from pushing a channel's own cells
+# out of its crowded middle rows across a bank, where their nets would
+# cross the bank on TopMetal1 and come down through its pin band.
 proc ecr_legalize_new_cells {masters_before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -36,15 +32,13 @@ proc ecr_masters {} {
 
 # New cells into the fence of their driver
 # The channel and mouth fences are inclusive, so the legalizer moves a new
-# cell that joins no group out of them. On the release 1.3 run the first
-# half's electrical repair put wire15684 behind _31253_ in bank 5's channel,
-# and it was legalized 323 um away beyond bank 7's band. Routed round the
-# strips, the net took 0.310 pF and func setup fell to -2.542 ns at
-# bank 5's bist_fail, which no later session had timed on that wire. A new
-# cell whose input is driven from a fence, or whose loads all lie in one
-# fence, joins that fence (a band's cells join its channel) at the middle of
-# those pins.
-proc ecr_fence_new_cells {masters_before} {
+# cell that joins no group out of them, up to a few hundred micrometres
+# round the strips. A new cell whose input is driven from a fence, or whose
+# loads all lie in one fence, joins that fence (a band's cells join its
+# channel) at the middle of those pins. The global route sessions fence by
+# loads alone: the cells they add behind a fenced driver are mostly large
+# buffers on nets that leave the fence, and they would fill the strips.
+proc ecr_fence_new_cells {masters_before {by {driver loads}}} {
   set block [ord::get_db_block]
   set joined 0
   foreach inst [$block getInsts] {
@@ -73,6 +67,9 @@ proc ecr_fence_new_cells {masters_before} {
     }
     set group NULL
     set pins {}
+    if {"driver" ni $by} {
+      set inputs {}
+    }
     foreach cell $inputs {
       if {[$cell getGroup] ne "NULL"} {
         set group [$cell getGroup]

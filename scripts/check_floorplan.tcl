@@ -379,9 +379,7 @@ if {!$legal} {
 # channel (between a pair's two rows, over the four banks' width) must not
 # lie beyond a bank from that channel. Each of its nets would cross the
 # bank, on TopMetal1, and come down to the channel through the bank's pin
-# band. In release 1.4
-# the global route sessions' legalizer pushed such fanout buffers and tie
-# cells across banks 3 and 7, and detailed routing stalled on the pin band.
+# band.
 proc channel_boxes {banks} {
   set boxes {}
   foreach lower $banks {
