@@ -126,7 +126,7 @@ if {$kind in {clock_antenna antenna}} {
     }
     ecr_repair_design_to_target
   }
-  ecr_fence_new_cells $masters_before loads
+  ecr_fence_new_cells $masters_before 30
   ecr_legalize_new_cells $masters_before
 
   # Clock leaves stretched by the legalization

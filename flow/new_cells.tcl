@@ -35,10 +35,15 @@ proc ecr_masters {} {
 # cell that joins no group out of them, up to a few hundred micrometres
 # round the strips. A new cell whose input is driven from a fence, or whose
 # loads all lie in one fence, joins that fence (a band's cells join its
-# channel) at the middle of those pins. The global route sessions fence by
-# loads alone: the cells they add behind a fenced driver are mostly large
-# buffers on nets that leave the fence, and they would fill the strips.
-proc ecr_fence_new_cells {masters_before {by {driver loads}}} {
+# channel) at the middle of those pins.
+#
+# With a reach in micrometres, as at global route, a cell joins only the
+# fence of its loads, only when repair placed it within that reach of the
+# fence, and it keeps its place. Those sessions add far more cells: behind
+# a fenced driver they are mostly large buffers on nets that leave the
+# fence, and a slew buffer moved onto its loads leaves its input net as
+# long as before, so every later session buffered the same nets again.
+proc ecr_fence_new_cells {masters_before {reach ""}} {
   set block [ord::get_db_block]
   set joined 0
   foreach inst [$block getInsts] {
@@ -67,7 +72,7 @@ proc ecr_fence_new_cells {masters_before {by {driver loads}}} {
     }
     set group NULL
     set pins {}
-    if {"driver" ni $by} {
+    if {$reach ne ""} {
       set inputs {}
     }
     foreach cell $inputs {
@@ -94,6 +99,18 @@ proc ecr_fence_new_cells {masters_before {by {driver loads}}} {
     }
     set group [$block findGroup [regsub {_band$} [$group getName] _channel]]
     if {$group eq "NULL"} {
+      continue
+    }
+    if {$reach ne ""} {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      lassign [$inst getLocation] x y
+      set margin [expr {$reach * [$block getDbUnitsPerMicron]}]
+      if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin
+          || $y < [$box yMin] - $margin || $y > [$box yMax] + $margin} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
       continue
     }
     set sum_x 0
