@@ -153,10 +153,10 @@ TopVia1 cut short                 1
 ================================  =====
 
 352 of them name VDD or VSS, 45 bank 3's own pins, and the most frequent signal nets are bank 3's write
-data (``u_sorter.channel_data``, 125). So the router is stuck on the access to bank 3's data pins under the
-macro's Metal4 supply pins and the Metal5 straps, not on the channels as a whole. What in this layout crowds
-that pin cluster more than release 1.3's did (placement of bank 3's channel cells, the global route's
-guides over the macro, or the new flops of the handshake near the mouth) was not traced. A copy of the
+data (``u_sorter.channel_data``, 125). So the router is stuck in bank 3's pin band under the macro's Metal4
+supply pins and the Metal5 straps, not on the channels as a whole. The cause, traced after the session on
+this run's databases, is in ``runs/release-1.5.rst``: the global route sessions' legalizer had pushed the
+channel's own cells across the bank, and their nets came down into the channel through that band. A copy of the
 global route database routed again at six threads gave the same counts for iterations 0 to 7 (62,406 to
 1,017), so the first iterations do not depend on the thread count; it was stopped there.
 
@@ -165,7 +165,6 @@ Open
 
 - The route stage, the ECO, the GDS, sign-off, the project's checks and the hand-off views of this layout.
 - The hold-buffer figure by the shared rule on a final layout. On this run's global route it is 1.91%.
-- The cause of the crowding at bank 3's pins.
 - A weakness found by reading the change after the run started: the FIFO read side's reset is the AND of
   ``rst_core_n`` and the flop ``rd_run``. If a core reset request takes hold on the same ``clk`` edge at which
   ``rd_run`` rises after a pointer reset, the AND can pulse high for the skew between the two, an
