@@ -798,7 +798,13 @@ to -0.197 ns. Each hold session loads one mode and one corner, as sign-off does,
 no separate session here. The antenna repair cannot be kept off a net (a dont_touch net stops it). Step 7
 therefore takes all nets, and step 20 finds a clock net over the ratio only where a hold session routed one
 again, which it reports. Hold cells stay where ``repair_timing`` puts them unless ``HOLD_CELLS_TO_LOADS`` is
-1, because a cell moved onto its loads drives less wire than it was timed with. Each design, setup and hold
+1, because a cell moved onto its loads drives less wire than it was timed with. Each session legalizes only
+its own new and resized cells, with every other cell locked, as the ECO does (``flow/new_cells.tcl``). A new
+cell whose loads all lie in one fence, and which repair placed within 30 um of it, joins that fence where it
+is. With every cell free, the design session's legalizer pushed cells of the north and south channels out of
+their crowded middle rows across banks 3 and 7. Their nets then came down into the channel through the bank's
+pin band, where detailed routing stalled (``runs/release-1.5.rst``). The floorplan check's ``channel_cells``
+item fails on such a cell. Each design, setup and hold
 session runs the tree's clock leaf step after its legalization (under "Clock tree"), and a leaf driver it
 steps up is routed with the session's other changed nets.
 
