@@ -1001,7 +1001,8 @@ Check                                     Bar
 ``check-hold-buffers``                    hold cells under 8% of the cell area
 ``check-latency``                         eviction to bank write at most nine core cycles
 ``check-floorplan``                       utilization, keep-outs, pin sides, macro orientation, routing
-                                          layers, fence densities and chains
+                                          layers, fence densities, no bank channel's own cell beyond a
+                                          bank, and chains
 ``check-open-nets``                       no signal net with a pin that its wires do not reach
 ``check-via-pairs``                       no two Via1 to Via4 cuts of different nets 0.22 um apart or closer
 ``check-test-clocks``                     no test clock pad reaches a data pin in shift or capture

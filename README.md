@@ -132,6 +132,7 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | `make eco`, `make gds` | the timing ECO in rounds on the routed and extracted database, each round writing its own database, up to three rounds with none begun after `ECO_DEADLINE`. A round has two routed and extracted halves. The first sizes the clock leaf drivers (round 1 only) and repairs slew and setup, with every new net estimated from placement. The second sizes the clock leaves again on the first half's extraction, resizes the first half's own cells and repairs hold by mode and corner (`ECO_HOLD_MARGIN_SLOW`, `ECO_HOLD_MARGIN_FAST`). The round that goes on has the best setup TNS among those within 0.005 ns of the least hold TNS (`6_eco_rounds.rpt`). The GDS, with seal ring and fill, is written only when the final layout has no open net |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` on six threads beside the views, the project's checks and reports, then `make handoff` (hours, outside CI) |
 | `make handoff` | after sign-off: `signoff run --release` in `build/signoff_release`, with the correlation table and the paths between test groups on sign-off's parasitics beside it |
+| `make check-floorplan CHECKS_ODB=...` | the floorplan check on any legal database, for example `5_1_grt.odb` before detailed routing, where `channel_cells` fails on a bank channel's own cell placed beyond a bank |
 | `make checks`, `make ir-reports`, `make clock-report` | the project's own checks (scan shift, four-state reset, idle power, shift IR, hold buffers, latency, floorplan on the final layout, open nets on the final layout, cut pairs that the LVS extraction merges, test clock pads against data pins and `rst_n` against every test clock on the synthesized netlist, March C- on the final netlist, scan chain table), the IR reports of both modes and the clock report |
 | `make group-paths GROUP_PATHS_ODB=...`, `make correlation` | capture paths between test groups on a global route (or on a routed layout with `GROUP_PATHS_SPEF_slow` and `GROUP_PATHS_SPEF_fast`), by start and end unit; slow-corner setup and fast-corner hold of the worst paths under the global route estimate, the flow's extraction and sign-off's parasitics |
 | `make views` | hand-off views under `build/views`: GDS, LEF, Liberty and SPEF at three corners, netlist with and without supply pins, SDC of each mode, then the views check |
