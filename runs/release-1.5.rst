@@ -127,3 +127,32 @@ check-floorplan`` on ``5_1_grt.odb`` passes ``channel_cells`` (0 cells). The ban
 read 51.3 to 59.1% (release 1.4: 50.8 to 53.9% after its design session), which fails ``fence_density``
 against 50%, an item already open on every release. TopMetal1 guides over bank 3's patch fell from 540
 to 231 guide cells (77 further west, 214 over bank 7's matching patch).
+
+Detailed routing
+----------------
+
+The first detailed route took 27 minutes (``5_2_route``, 1,624 s) and 17 iterations, against release 1.4's
+more than 3 h 40 min without an end and release 1.3's 2 h 01 min:
+
+=========  ========  ========  ========  ========  ========  ==========  ==========
+iteration  0         1         2         3         4         5 to 10     11 to 16
+=========  ========  ========  ========  ========  ========  ==========  ==========
+count      41,088    17,523    16,169    588       42        14 to 4     4 to 0
+=========  ========  ========  ========  ========  ========  ==========  ==========
+
+The three antenna rounds took 283, 230 and 241 s (99, 6 and 2 nets, 187 diodes, no routed cell moved, no
+net cut) and left no net over the ratio. The route stage, with the antenna rounds, took 39 min 48 s.
+
+ECO
+---
+
+The ECO's input, the routed and extracted layout, read setup +0.151 ns at the slow corner in func, mbist and
+capture and hold -0.334 ns (func, slow), -0.180 ns (capture and shift, slow) and -0.124 ns (fast) in its
+round 0 re-time. Round 1 took 32 min 20 s and closed hold in every mode at both corners:
+
+======  ========  =====================  ==================  ========================
+round   seconds   setup, slow (worst)    hold (worst)        slew and capacitance pins
+======  ========  =====================  ==================  ========================
+0                 +0.151                 -0.334 (func slow)  25 and 20, slow
+1       1,940     +0.171                 +0.028 (fast)       24 and 20, slow
+======  ========  =====================  ==================  ========================
