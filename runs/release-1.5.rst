@@ -148,11 +148,20 @@ ECO
 
 The ECO's input, the routed and extracted layout, read setup +0.151 ns at the slow corner in func, mbist and
 capture and hold -0.334 ns (func, slow), -0.180 ns (capture and shift, slow) and -0.124 ns (fast) in its
-round 0 re-time. Round 1 took 32 min 20 s and closed hold in every mode at both corners:
+round 0 re-time. Three rounds ran, the last starting at about 10:00, before the ``ECO_DEADLINE`` of 10:30, and
+the ECO took 1 h 23 min (``6_eco_rounds.rpt``):
 
-======  ========  =====================  ==================  ========================
-round   seconds   setup, slow (worst)    hold (worst)        slew and capacitance pins
-======  ========  =====================  ==================  ========================
-0                 +0.151                 -0.334 (func slow)  25 and 20, slow
-1       1,940     +0.171                 +0.028 (fast)       24 and 20, slow
-======  ========  =====================  ==================  ========================
+======  ========  =====================  ==================  ========================  ===========
+round   seconds   setup, slow (worst)    hold (worst)        slew and capacitance      cells added
+                                                             pins, slow
+======  ========  =====================  ==================  ========================  ===========
+0                 +0.151                 -0.334 (func slow)  25 and 20
+1       1,940     +0.171                 +0.028 (fast)       24 and 20                 149
+2       1,834     +0.167                 +0.051 (fast)       24 and 20                 11
+3       1,175     +0.170                 +0.051 (fast)       24 and 20                 2
+======  ========  =====================  ==================  ========================  ===========
+
+Round 1 closed hold in every mode at both corners. Every round kept hold TNS at zero, so the ranking took
+round 3, the last, on equal setup TNS (zero). No route of any round left an open net or a net over the
+antenna ratio. The 24 slew and 20 capacitance pins at the slow corner did not move in three rounds; they
+were not traced during the session.
