@@ -165,3 +165,18 @@ Round 1 closed hold in every mode at both corners. Every round kept hold TNS at 
 round 3, the last, on equal setup TNS (zero). No route of any round left an open net or a net over the
 antenna ratio. The 24 slew and 20 capacitance pins at the slow corner did not move in three rounds; they
 were not traced during the session.
+
+Sign-off and checks
+-------------------
+
+GDS took 14 min 46 s, views 3 min 28 s. ``signoff run``: SIGNOFF FAIL, 25 passed. Slack failed only on the
+stale pending row of release 1.3; setup at the slow corner is +0.193 ns in func and mbist, +0.170 ns in
+capture and +5.882 ns in shift, and hold is at least +0.0506 ns in every mode at every corner. Open: clocks
+(scan_clk2 port skew 0.607 against 0.6 ns, 5 of 1,805 registers) and electrical (4 SRAM input pins over
+0.5952 ns). DRC, LVS, routing, antenna, parasitics, IR, bench 17 of 17, gatesim 24 of 24, crossings,
+coverage and mutants pass. Project checks: reset 0 unknown, scan shift 0 bad bits with 0 ``scan_en`` and 0
+``rst_n`` changes beside a pulse, ``check-scan-reset`` pass in shift and capture, hold buffers 2.07%, shift IR
+0.587%, open nets 0, via pairs 0, MBIST on the final netlist 12 of 12 ports at both corners, scan table pass,
+views 14 of 14. The floorplan check fails on the eight bank strip fences (bins 51.3 to 59.1%) and passes
+``channel_cells``. The idle power script stopped (``power_split.tcl``, ``stoll``) and gave no figure. The
+correlation table was not read. ``signoff run --release`` was not run, since the verdict is FAIL.

@@ -8,15 +8,14 @@ and MBIST.
 
 ![Final layout of release 1.3 after its ECO, drawn as a floorplan: cell density, SRAM outlines, the bank channels with their pin bands, the two pair mouths, the clock trunks from the south pads to the hub, the pair clock gates and the egress divider](runs/release-1.3.png)
 
-The design is **not signed off**, and main has no layout of its own yet. The layout above is release 1.3
-(`runs/release-1.3.rst`): one `make signoff` from a clean clone at eight threads, started on commit 88b434c
-and moved once, during its first detailed route, to commit 9f9f82e, whose layout it is. Its sign-off ended
-with SIGNOFF FAIL, 21 checks passed. Slack, clocks and electrical are open. Routing, antenna, LVS and parasitics are clean on the
-layout (no open net, no net over the antenna ratio), and failed only on release 1.2's pending rows, which
-were still in `signoff/pending` and have now been taken out. `signoff/pending` lists every open item of
-that run with its figure and cause. The run's folder was lost when its machine was replaced, so
-`runs/signoff.csv` still holds release 1.2's figures. Main's RTL and constraints have changed since
-(below), and their first layout run, release 1.4, did not get past its first detailed route.
+The design is **not signed off**. Release 1.5 (`runs/release-1.5.rst`), one `make signoff` of commit 14404ae,
+is the first layout of main's reset-domain and scan-reset repairs. Its sign-off ended SIGNOFF FAIL with 25
+checks passed: setup (+0.170 ns) and hold (+0.051 ns) are met in every mode at every corner, and slack failed
+only on a stale pending row, now removed. Clocks (one port skew, 0.607 against 0.6 ns) and electrical (4 SRAM
+input pins over 0.5952 ns of slew) are open. DRC, LVS, routing, antenna, IR, MBIST on the final netlist (12 of
+12 ports at both corners), scan shift, `check-scan-reset`, crossings and hold buffers (2.07% by the flow's
+rule) pass. `signoff/pending` lists every open item. The table below still gives release 1.3's figures
+where it names that run; the picture is release 1.3's.
 
 ## State of release 1.3's layout
 
