@@ -6,7 +6,7 @@ to the tester host in ascending row order. It is one flat IHP SG13G2 die of 3,76
 ring, ten SRAM macros and about 29,000 logic cells, clocked at 115 MHz, with staggered-shift scan
 and MBIST.
 
-![Final layout of release 1.3 after its ECO, drawn as a floorplan: cell density, SRAM outlines, the bank channels with their pin bands, the two pair mouths, the clock trunks from the south pads to the hub, the pair clock gates and the egress divider](runs/release-1.3.png)
+![Final layout of release 1.5 after its ECO, drawn as a floorplan: cell density, SRAM outlines, the bank channels with their pin bands, the two pair mouths and the clock nets](runs/release-1.5.png)
 
 The design is **not signed off**. Release 1.5 (`runs/release-1.5.rst`), one `make signoff` of commit 14404ae,
 is the first layout of main's reset-domain and scan-reset repairs. Its sign-off ended SIGNOFF FAIL with 25
@@ -15,48 +15,23 @@ only on a stale pending row, now removed. Clocks (one port skew, 0.607 against 0
 input pins over 0.5952 ns of slew) are open. DRC, LVS, routing, antenna, IR, MBIST on the final netlist (12 of
 12 ports at both corners), scan shift, `check-scan-reset`, crossings and hold buffers (2.07% by the flow's
 rule) pass. `signoff/pending` lists every open item. The table below still gives release 1.3's figures
-where it names that run; the picture is release 1.3's.
+where it names that run.
 
-## State of release 1.3's layout
+## State of release 1.5's layout
 
-- Hold is met in every mode at every corner (the ECO's re-time read +0.012 ns at worst, fast corner,
-  capture). It was
-  release 1.2's miss.
-- No net is open and none is over the antenna ratio. The antenna rounds, with the routed cells locked,
-  moved no routed cell, and the open-net check after each route found none.
-- Setup misses by 2.559 ns at the slow corner in func, mbist and capture, on bank 5's `bist_fail`, and
-  MBIST with the slow corner's SDF fails on bank 5 for the same path. The ECO put two repair buffers
-  behind bank channel cells, and its legalization moved them out of their channel fence, one of them
-  323 um away. The worst slew and capacitance pins of the electrical class (13 at the slow corner) are on
-  those two buffers' nets. Commit
-  0e478f0 keeps new ECO cells in their driver's fence. On a copy of the run's ECO input, the same round
-  then ended at -0.418 ns of setup, with hold met. That copy had no sign-off.
-- Clocks: one port skew in shift mode, 0.605 ns against a bar of 0.6 ns (`scan_clk2`, 10 of 1,805 port
-  registers). The clock leaf step of the ECO took every register clock pin under 150 ps at the typical corner.
-- IR in func (0.450%) and shift (0.600%) and idle power (14.2%) pass.
-- The correlation of the flow's parasitics with sign-off's failed on one path that it could not time on
-  the global route database. `signoff run --release` did not run, since sign-off failed.
+- The run started in the folder of release 1.4, whose stamps kept its synthesis, placement and tree (their
+  inputs are unchanged), and rebuilt from global route. Its first detailed route took 27 minutes to zero
+  violations, after the global route sessions were made to legalize only their own cells.
+- Setup and hold are met in every mode at every corner at sign-off.
+- Open: the port skew of `scan_clk2` in shift, four SRAM input pins over the macros' slew limit, the bank
+  strip fence densities, the test group clock balance and the idle power figure (script stopped). The
+  correlation table was written and not read. `signoff run --release` did not run, since sign-off failed.
+- Known weaknesses, not fixed: the FIFO sides' resets are ANDs of two flops, which can pulse when a domain
+  reset takes hold on the edge at which the run flop rises; mutant 105 survives (`runs/release-1.4.rst`).
 
-Since release 1.3, main's RTL and constraints have changed, so release 1.3's layout is not of main:
-
-- The CTRL resets are asserted on their own domain's clock, and both FIFO pointers reset by a four-phase
-  grant and acknowledge (`doc/plan.rst`, Resets). Before, a reset of one domain cleared the other side of
-  the FIFO at an arbitrary point of its clock cycle.
-- In shift and capture `rst_n` changes only in a tester cycle with no clock pulse, and its recovery and
-  removal are checked against every group's clock (`make check-scan-reset`, in CI).
-- The hold-buffer check counts hold cells by the flow's own rule, delay cells and `hold_pad_` and
-  `hold_drive_` cells included.
-- Release 1.4 (`runs/release-1.4.rst`), `make signoff` of commit d820f35, met its route gate except capture
-  hold at the fast corner (-0.092 ns, left to the ECO), with setup +0.167 ns. Its first detailed route was
-  at 487 violations after iteration 20 when the session ended, all in one patch over bank 3's data pins,
-  so these changes have no routed layout, ECO or sign-off yet.
-- A run of main's head before these changes (`runs/release-1.3-head.rst`) ended in its first detailed
-  route. The correlation script's change (a path that the global route cannot time is listed as not
-  timed) has not run on a routed layout.
-
-To rebuild a layout of main: `make signoff` in a clean checkout. Release 1.3 took about 5 h 16 min to the
-end of its sign-off at eight threads, 2 h 18 min of it in the route stage. Release 1.4 reached its first
-detailed route in 1 h 4 min and spent over 3 h 40 min in it, most of the tail on one thread.
+To rebuild a layout of main: `make signoff` in a clean checkout. Release 1.5 took 33 minutes for global
+route with its sessions, 40 minutes for the route stage, 1 h 23 min for three ECO rounds, 15 minutes for the
+GDS and about 50 minutes for sign-off beside the checks, at eight threads.
 
 ## Targets and results
 
@@ -69,33 +44,33 @@ the kit's Liberty views.
 | ingress rate, sustained | at least 50.0 M records/s | 50.0 | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
 | records per run word | 3.5 to 3.6 | 3.5504 | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
 | records lost at full rate | 0 | 0, also with the link held while every bank read register is full | sign-off of the release 1.2 run, bench (cc65103) | met on RTL |
-| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | `make check-latency`, release 1.3 run (9f9f82e) | met |
-| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.3 run (9f9f82e) | met |
-| bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.3 run, bench and gatesim (9f9f82e) | met |
-| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports pass with the fast corner's SDF (10,266 cycles); 11 of 12 with the slow corner's, bank 5 fails on the `bist_fail` setup path | `make mbist-netlist`, release 1.3 run (9f9f82e) | open |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.3 run, coverage (9f9f82e) | met |
+| eviction to bank write | at most 9 core cycles | 9, counted to the edge that writes the bank | sign-off of the release 1.5 run, bench figure (14404ae) | met |
+| four-state reset | no control output unknown after reset | 0 unknown of 5,052 samples | `make check-reset-xprop`, release 1.5 run (14404ae) | met |
+| bench runs | all pass | 17 of 17 on the RTL; on both netlists of the release layout 24 of 24 | sign-off of the release 1.5 run, bench and gatesim (14404ae) | met |
+| MBIST on the final netlist | passes on every SRAM, slow and fast SDF | 12 of 12 ports with the slow corner's SDF (10,267 cycles) and 12 of 12 with the fast corner's (10,266) | `make mbist-netlist`, release 1.5 run (14404ae) | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | sign-off of the release 1.5 run, coverage (14404ae) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30 (96.7%) and 19 of 20 in control with the pin monitor build (SRAM ports and clock gates); the design's own bench alone 27 of 30 and 14 of 20; the control survivor, the acknowledge term of the FIFO pointer reset, cannot be told apart in a zero-delay simulation (`runs/release-1.4.rst`) | sign-off mutants on the RTL of d820f35 | met |
 | logic cells | about 32,000 (ceiling 64,000) | 31,275 cells after synthesis, 1,984 of them buffers; 31,247 counted by sign-off | release 1.2 run (cc65103), synthesis | met |
 | utilization | 53% | 55.8% of the fixed core on the final layout | `make check-floorplan`, release 1.2 run (cc65103) | within the floorplan check's 4-point band |
 | outline | die at most 14,138,000 um2, core at most 4,000,000 um2 | 14,138,000 and 3,999,600 um2 (release 1.2's figures; release 1.3's goals class passes) | sign-off of the release 1.2 and 1.3 runs, goals | met |
-| channel fences | at most 50% in every 50 um bin | release 1.3's final layout fails 8 checks, the bank channel fences (densities not read); release 1.2: 47.1 to 47.8% in each bank channel, densest bins 50.1 to 54.3%; mouths and bands pass | `make check-floorplan`, release 1.3 run (9f9f82e) and release 1.2 run (cc65103) | open |
+| channel fences | at most 50% in every 50 um bin | the eight bank strips hold 47.7 to 50.2%, densest bins 51.3 to 59.1%; mouths and bands pass; no channel cell beyond a bank (`channel_cells`) | `make check-floorplan`, release 1.5 run (14404ae) | open |
 | test groups | equal flop counts within 15% | 1,820, 1,879, 1,805 and 1,551 flops in scan_clk0 to scan_clk3 (mean 1,764) | `make clock-report`, release 1.2 run (cc65103) | met |
-| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,054 flops, 0 bad bits in shift and after capture (1,221 bits captured); chain table 328 lockup latches, 0 differences | `make check-scan-shift`, `make scan-table`, release 1.3 run (9f9f82e) | met on the netlist |
-| setup, every mode, slow corner | no violation | -2.559 ns in func (4 of 15,937 endpoints, TNS 5.271 ns), mbist (4) and capture (5, TNS 5.434 ns), bank 5's `bist_fail`, behind a repair buffer that the ECO's legalization moved out of its channel fence; shift met | sign-off of the release 1.3 run, slack (9f9f82e) | open |
-| hold, every mode | no violation | met in every mode at every corner (ECO re-time: worst +0.012 ns at the fast corner in capture) | sign-off of the release 1.3 run, slack (9f9f82e) | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | slow corner 10 pins over slew (worst 5.533 ns, limit 2.507 ns, `wire15684/A`) and 3 over capacitance (worst 353.9 fF, limit 300 fF); typical 6 and 1; fanout passes; 21 of 37 items pass | sign-off of the release 1.3 run, electrical (9f9f82e) | open |
-| clock skew at port registers | 3% of the period or 500 ps (with macros) | shift mode, slow corner: `scan_clk2` 0.605 ns against 0.6 ns (10 of 1,805 port registers); clock-pin slew passes; 46 of 47 items | sign-off of the release 1.3 run, clocks (9f9f82e) | open |
-| clock balance of the test groups | within 0.4 ns of the group mean | capture, slow corner: 59 flops of scan_clk2 (-0.480/+0.379 ns) and 29 of scan_clk3 (up to +0.484 ns) outside; scan_clk0 and scan_clk1 inside | `make clock-report`, release 1.2 run (cc65103) | open |
+| scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,074 flops, 0 bad bits in shift and after capture (731 bits captured), 0 `scan_en` and 0 `rst_n` changes beside a pulse; chain table 325 lockup latches, 0 differences | `make check-scan-shift`, `make scan-table`, release 1.5 run (14404ae) | met on the netlist |
+| setup, every mode, slow corner | no violation | +0.193 ns in func and mbist, +0.170 ns in capture, +5.882 ns in shift | sign-off of the release 1.5 run, timing (14404ae); the slack class failed only on a stale pending row, since removed | met |
+| hold, every mode | no violation | met in every mode at every corner, worst +0.0506 ns at the fast corner | sign-off of the release 1.5 run, timing (14404ae) | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | slow corner, every mode: 4 SRAM input pins over the macros' 0.5952 ns (worst `u_bank0` `A_DIN[55]` 0.669 ns); capacitance and fanout pass; 33 of 37 items | sign-off of the release 1.5 run, electrical (14404ae) | open |
+| clock skew at port registers | 3% of the period or 500 ps (with macros) | shift mode, slow corner: `scan_clk2` 0.607 ns against 0.6 ns (5 of 1,805 port registers); clock-pin slew passes; 46 of 47 items | sign-off of the release 1.5 run, clocks (14404ae) | open |
+| clock balance of the test groups | within 0.4 ns of the group mean | capture, slow corner: 42 flops of scan_clk1, 142 of scan_clk2 (-0.555/+0.413 ns) and 48 of scan_clk3 outside; scan_clk0 inside | `make clock-report`, release 1.5 run (14404ae) | open |
 | clock insertion delay | about 3 ns planned | group means 5.47 to 5.63 ns at the slow corner in capture | `make clock-report`, release 1.2 run (cc65103) | above the plan |
-| hold buffers | under 8% of cell area | release 1.3: 2.05% counting only cells named `hold<N>` and `holdport_<N>`; the check now counts by the flow's own rule (delay cells, `hold_pad_` and `hold_drive_` cells too), which has not run on a final layout; 1.91% by that rule on release 1.4's global route, before any ECO | `make check-hold-buffers`, release 1.3 run (9f9f82e), release 1.4 global route (d820f35) | open on a final layout |
-| static IR drop, sign-off | 1.6% at workload power | passes | sign-off of the release 1.3 run, ir (9f9f82e) | met |
-| IR at 1.25 x shift power | 2% per rail | 0.525% (VDD), 0.600% (VSS), fed at the pad ring | `make check-shift-ir`, release 1.3 run (9f9f82e) | met |
+| hold buffers | under 8% of cell area | 2.07% (1,133 cells, 18,452 of 890,791 um2), counted by the flow's own rule | `make check-hold-buffers`, release 1.5 run (14404ae) | met |
+| static IR drop, sign-off | 1.6% at workload power | passes | sign-off of the release 1.5 run, ir (14404ae) | met |
+| IR at 1.25 x shift power | 2% per rail | 0.537% (VDD), 0.587% (VSS), fed at the pad ring | `make check-shift-ir`, release 1.5 run (14404ae) | met |
 | IR at 1.25 x functional power | 2% per rail | 0.425% (VDD), 0.450% (VSS), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.3 run (9f9f82e) | met |
-| idle standard-cell power | at most 15% of full load | 14.2% (idle 3.79 mW, workload 26.68 mW) on sign-off's typical-corner parasitics | idle power after sign-off, release 1.3 run (9f9f82e) | met |
-| routing, antennas | no violation | 0 of 48,943 nets open, 0 nets over the antenna ratio | sign-off of the release 1.3 run, routing and antenna; `make check-open-nets`, release 1.3 run (9f9f82e) | met on the layout; the classes failed on stale pending rows |
-| DRC | no marker | passes, 3 of 3 items, with seal ring and fill | sign-off of the release 1.3 run, drc (9f9f82e) | met, without the extra rules |
-| LVS | clean | 27 of 28 items pass, the last on a stale pending row; no cut pair that the extraction merges in 1,024,168 cuts | sign-off of the release 1.3 run, lvs; `make check-via-pairs`, release 1.3 run (9f9f82e) | met on the layout |
-| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs | `make views`, release 1.3 run (9f9f82e) | met |
+| idle standard-cell power | at most 15% of full load | no figure for release 1.5: the power split script stopped (`stoll`); release 1.3 read 14.2% before the reset repair | idle power after sign-off, release 1.5 run (14404ae) | open |
+| routing, antennas | no violation | 0 of 48,815 nets open, 0 nets over the antenna ratio | sign-off of the release 1.5 run, routing and antenna; `make check-open-nets`, release 1.5 run (14404ae) | met |
+| DRC | no marker | passes, 3 of 3 items, with seal ring and fill | sign-off of the release 1.5 run, drc (14404ae) | met, without the extra rules |
+| LVS | clean | 27 of 27 items pass; no cut pair that the extraction merges in 999,607 cuts | sign-off of the release 1.5 run, lvs; `make check-via-pairs`, release 1.5 run (14404ae) | met |
+| hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs | `make views`, release 1.5 run (14404ae) | met |
 
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
