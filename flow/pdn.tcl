@@ -12,9 +12,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring and mesh on the top metals, fed by the core supply pads
+# Core ring and mesh on the top metals, fed by the core supply pads. The ring's
+# lines are 10 um wide and run the length of the core, so the kit's rule TM2.bR
+# (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+# 50 um) sets their spacing; TopMetal1 keeps the same so the corners line up.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 12.0 -connect_to_pads -connect_to_pad_layers TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \
