@@ -150,6 +150,7 @@ checks-fail-cases:
 	ECR_ODB=$(CHECKS_ODB) sh tests/cases/ir_reports_missing_inputs.sh
 	sh tests/cases/latency_ten_cycles.sh
 	sh tests/cases/via_pairs_min_spacing.sh
+	sh tests/cases/drc_topmetal2_wide_space.sh
 	sh tests/cases/eco_route_unrouted.sh
 	sh tests/cases/test_clocks_mosi_data.sh
 	sh tests/cases/scan_reset_removal_cut.sh

@@ -27,6 +27,7 @@ step test-clocks make check-test-clocks
 step scan-reset make check-scan-reset
 step early make ci-early
 step floorplan make ci-floorplan
+step drc-topmetal2 sh tests/cases/drc_topmetal2_wide_space.sh
 
 echo "== function"
 if wait "$function_pid"; then

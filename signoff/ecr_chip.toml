@@ -244,3 +244,5 @@ to_ns = "workload_end_ns"
 # out, as a release of over 10,000 cells does.
 [decks]
 extra_rules = false
+# TM2.bR, which the kit's deck runs but cannot flag (signoff/rules/topmetal2.drc); items own/topmetal2/RULE
+own = ["signoff/rules/topmetal2.drc"]

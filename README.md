@@ -26,6 +26,9 @@ where it names that run.
 - Open: the port skew of `scan_clk2` in shift, four SRAM input pins over the macros' slew limit, the bank
   strip fence densities, the test group clock balance and the idle power figure (script stopped). The
   correlation table was written and not read. `signoff run --release` did not run, since sign-off failed.
+- Known issue of release 1.5's GDS: `ecr_chip:drc:rule/TM2.bR`, 2 markers, at (1880.40, 856.74) and
+  (1880.40, 2904.36): the core ring's 10 um TopMetal2 lines were 4.0 um apart against the rule's 5.0 um.
+  Main's power grid sets 5.0 um.
 - Known weaknesses, not fixed: the FIFO sides' resets are ANDs of two flops, which can pulse when a domain
   reset takes hold on the edge at which the run flop rises; mutant 105 survives (`runs/release-1.4.rst`).
 
@@ -72,6 +75,9 @@ the kit's Liberty views.
 | LVS | clean | 27 of 27 items pass; no cut pair that the extraction merges in 999,607 cuts | sign-off of the release 1.5 run, lvs; `make check-via-pairs`, release 1.5 run (14404ae) | met |
 | hand-off views | every view, an arc for every budgeted port | 14 of 14 files, 168 of 168 port arcs | `make views`, release 1.5 run (14404ae) | met |
 
+Sign-off also runs the project's deck `signoff/rules/topmetal2.drc` (items `own/topmetal2/RULE`) for the
+kit's rule TM2.bR, which the kit's deck runs but does not flag: on two 10 um TopMetal2 lines 4.0 um apart it
+gives no marker, where the project's deck gives one (`tests/cases/drc_topmetal2_wide_space.sh`, in CI).
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`). `make drc-extra` last ran on the
 GDS of an earlier layout (eco-1); see `runs/release-1.0.rst`.
 
@@ -100,7 +106,7 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins and the recovery and removal checks of `rst_n` in shift and capture, both on the synthesized netlist; `signoff --early` on the placed database; the floorplan check |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; the test clock pads against data pins and the recovery and removal checks of `rst_n` in shift and capture, both on the synthesized netlist; `signoff --early` on the placed database; the floorplan check; the TM2.bR deck on its failing and passing cases |
 | `make synth`, `make floorplan`, `make place` | the flow's stages through placement, each saving a database under `build/flow` |
 | `make cts`, `make route`, `make finish` | the back end on the placed database: clock tree with repair mode by mode, global route with its repair sessions and the route gate, the first detailed route (saved as `5_2_0_droute.odb`) and up to three antenna rounds, each in its own session with a retry after `DRT-0206` (`5_2_antenna_rounds.rpt`), extraction; `make route` stops before detailed routing when the route gate is missed, and `ROUTE_GATE_STOP=0` goes on |
 | `make eco`, `make gds` | the timing ECO in rounds on the routed and extracted database, each round writing its own database, up to three rounds with none begun after `ECO_DEADLINE`. A round has two routed and extracted halves. The first sizes the clock leaf drivers (round 1 only) and repairs slew and setup, with every new net estimated from placement. The second sizes the clock leaves again on the first half's extraction, resizes the first half's own cells and repairs hold by mode and corner (`ECO_HOLD_MARGIN_SLOW`, `ECO_HOLD_MARGIN_FAST`). The round that goes on has the best setup TNS among those within 0.005 ns of the least hold TNS (`6_eco_rounds.rpt`). The GDS, with seal ring and fill, is written only when the final layout has no open net |
