@@ -59,3 +59,4 @@ eco-fence,0e478f0,6 trial: ECO round 1 with the fence rule for new cells on a co
 release-1.3-head,46f33bb,5_1 route gate of main's head (started on 65af0fb; gate not met: capture fast hold; stopped in its first detailed route at the landing; no ECO or sign-off),0.189,0,-0.099,0,,
 release-1.4,d820f35,"5_2 first detailed route of the reset-domain and scan-reset repairs (route gate not met: capture fast hold; stopped at the landing after iteration 20 at 487 violations, all over bank 3's data pins; no ECO, GDS or sign-off)",0.167,0,-0.092,0,487,
 release-1.5,14404ae,"whole sign-off of the ECO layout of the reset-domain and scan-reset repairs with the global route sessions' locked legalization (SIGNOFF FAIL: slack failed on a stale pending row with every mode met; clocks and electrical open; hold met in every mode at every corner)",0.170,0,0.051,0,0,
+release-1.6,b3aa86c,"whole sign-off of the ECO layout with the core ring spaced 5.0 um for TM2.bR, from a clean build (SIGNOFF OPEN: clocks and electrical open and pending; setup and hold met in every mode at every corner; TM2.bR 0 markers by the project deck)",0.178,0,0.051,0,0,

@@ -7,7 +7,7 @@ ecr_chip,bench_records_lost,0
 ecr_chip,bench_records_per_run,3.5504
 ecr_chip,bench_workload_end_ns,49568
 ecr_chip,bench_workload_start_ns,928
-ecr_chip,cell_area_um2,890791
+ecr_chip,cell_area_um2,891727
 ecr_chip,core_area_um2,3.99956e+06
 ecr_chip,die_area_um2,1.41376e+07
 ecr_chip,excepted_endpoints,51277
@@ -16,8 +16,8 @@ ecr_chip,hold_slack_ns,0.050566
 ecr_chip,max_delays_ns,49.392
 ecr_chip,multicycles,3
 ecr_chip,period_ns,8.696
-ecr_chip,power_mw,55.0868
-ecr_chip,setup_slack_ns,0.170148
+ecr_chip,power_mw,55.0923
+ecr_chip,setup_slack_ns,0.177808
 ecr_chip,synth_cells,31417
 ecr_chip,timed_endpoints,78954
-ecr_chip,wire_length_um,5.38655e+06
+ecr_chip,wire_length_um,5.38649e+06
