@@ -95,3 +95,20 @@ netlist 12 of 12 ports at both corners; scan table 325 lockups, 0 differences; v
 ``scan_clk1``, 142 of ``scan_clk2`` and 26 of ``scan_clk3`` outside the 0.4 ns bar.
 
 The layout picture is ``runs/release-1.6.png`` (``flow/save_image.tcl`` on this run's ``6_final.odb``).
+
+Hand-off
+--------
+
+- Idle power (``make idle-power-signoff`` on sign-off's typical parasitics): 13.4%, idle 3.60 mW against a
+  workload of 26.88 mW of standard cells, under the 15% limit. The script ran to its end on this run; the
+  ``stoll`` stop of release 1.5 did not recur, and its cause was not traced.
+- IR at 1.25 times functional power (``make ir-reports``): VDD 0.413%, VSS 0.725%, against 2%.
+- Latency: 9 cycles (bound 9).
+- Correlation (``make correlation``, every mode): all 20 worst paths of each mode and check were timed by
+  all five sources on the routed layout. The flow's extraction at C x 1.12 reads the same setup slack as
+  sign-off on every func path listed. The global route at sign-off RC reads up to 0.578 ns more setup slack
+  than sign-off (func, mbist and capture; shift 0.470 ns) and up to 0.263 ns more hold slack (shift and
+  capture; func and mbist 0.119 ns). Wire capacitance over 48,608 nets: extraction at C x 1.12 over the
+  global route estimate 0.91 in sum, 0.74 for nets under 20 fF.
+- ``signoff run --release`` did not run, since the verdict is OPEN. ``make signoff`` exited 1, as every
+  target ran and the floorplan check failed.

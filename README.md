@@ -25,8 +25,8 @@ names those runs.
 - Setup and hold are met in every mode at every corner at sign-off.
 - TM2.bR: 0 markers on the final GDS, by the project's deck in sign-off's DRC.
 - Open: the port skew of `scan_clk2` in shift, four SRAM input pins over the macros' slew limit, the bank
-  strip fence densities, the test group clock balance and the idle power figure (script stopped). The
-  correlation table and `signoff run --release` ran in the hand-off (`runs/release-1.6.rst`).
+  strip fence densities and the test group clock balance. The correlation table was read (`runs/release-1.6.rst`). `signoff run --release` did not run, since sign-off's
+  verdict is OPEN.
 - Known issue of release 1.5's GDS: `ecr_chip:drc:rule/TM2.bR`, 2 markers, at (1880.40, 856.74) and
   (1880.40, 2904.36): the core ring's 10 um TopMetal2 lines were 4.0 um apart against the rule's 5.0 um.
   Release 1.6 and main set 5.0 um.
@@ -70,8 +70,8 @@ the kit's Liberty views.
 | hold buffers | under 8% of cell area | 2.07% (1,134 cells, 18,469 of 891,727 um2), counted by the flow's own rule | `make check-hold-buffers`, release 1.6 run (b3aa86c) | met |
 | static IR drop, sign-off | 1.6% at workload power | passes | sign-off of the release 1.6 run, ir (b3aa86c) | met |
 | IR at 1.25 x shift power | 2% per rail | 0.537% (VDD), 0.587% (VSS), fed at the pad ring | `make check-shift-ir`, release 1.6 run (b3aa86c) | met |
-| IR at 1.25 x functional power | 2% per rail | 0.425% (VDD), 0.450% (VSS), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.3 run (9f9f82e) | met |
-| idle standard-cell power | at most 15% of full load | no figure for release 1.5: the power split script stopped (`stoll`); release 1.3 read 14.2% before the reset repair | idle power after sign-off, release 1.5 run (14404ae) | open |
+| IR at 1.25 x functional power | 2% per rail | 0.413% (VDD), 0.725% (VSS), fed at the pad ring, on sign-off's typical parasitics | `make ir-reports`, release 1.6 run (b3aa86c) | met |
+| idle standard-cell power | at most 15% of full load | 13.4% (idle 3.60 mW, workload 26.88 mW) on sign-off's typical parasitics | idle power after sign-off, release 1.6 run (b3aa86c) | met |
 | routing, antennas | no violation | 0 of 48,836 nets open, 0 nets over the antenna ratio | sign-off of the release 1.6 run, routing and antenna; `make check-open-nets`, release 1.6 run (b3aa86c) | met |
 | DRC | no marker | passes, 4 of 4 items, with seal ring and fill; TM2.bR by the project's deck, 0 markers | sign-off of the release 1.6 run, drc (b3aa86c) | met, without the extra rules |
 | LVS | clean | 27 of 27 items pass; no cut pair that the extraction merges in 999,735 cuts | sign-off of the release 1.6 run, lvs; `make check-via-pairs`, release 1.6 run (b3aa86c) | met |
