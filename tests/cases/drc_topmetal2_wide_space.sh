@@ -52,8 +52,12 @@ check_case narrow_narrow_gap3000 0
 # The kit's deck on the first case, for the record only
 python3 "$kit_drc/run_drc.py" --path="$scratch/wide_wide_gap4000.gds" --topcell=line_pair \
   --run_dir="$scratch/kit" --mp=2 --table=topmetal2 --disable_extra_rules --no_density > "$scratch/kit.log" 2>&1
-kit_markers=$(cat "$scratch"/kit/*.lyrdb 2>/dev/null | grep -c "<item>")
-echo "kit deck (table topmetal2, recommended rules on) on wide_wide_gap4000: $kit_markers markers"
+if ls "$scratch"/kit/*.lyrdb > /dev/null 2>&1; then
+  kit_markers=$(cat "$scratch"/kit/*.lyrdb | grep -c "<item>")
+  echo "kit deck (table topmetal2, recommended rules on) on wide_wide_gap4000: $kit_markers markers"
+else
+  echo "kit deck (table topmetal2) on wide_wide_gap4000: did not run, no report (see $scratch/kit.log)"
+fi
 
 if [ $status -ne 0 ]; then
   echo "drc_topmetal2_wide_space: the deck missed a pair closer than 5.0 um beside a wide line, or flagged a legal one (see $scratch)" >&2

@@ -25,8 +25,8 @@ names those runs.
 - Setup and hold are met in every mode at every corner at sign-off.
 - TM2.bR: 0 markers on the final GDS, by the project's deck in sign-off's DRC.
 - Open: the port skew of `scan_clk2` in shift, four SRAM input pins over the macros' slew limit, the bank
-  strip fence densities and the test group clock balance. The correlation table was read (`runs/release-1.6.rst`). `signoff run --release` did not run, since sign-off's
-  verdict is OPEN.
+  strip fence densities and the test group clock balance. The correlation table was read
+  (`runs/release-1.6.rst`). `signoff run --release` did not run, since sign-off's verdict is OPEN.
 - Known issue of release 1.5's GDS: `ecr_chip:drc:rule/TM2.bR`, 2 markers, at (1880.40, 856.74) and
   (1880.40, 2904.36): the core ring's 10 um TopMetal2 lines were 4.0 um apart against the rule's 5.0 um.
   Release 1.6 and main set 5.0 um.
@@ -61,10 +61,10 @@ the kit's Liberty views.
 | channel fences | at most 50% in every 50 um bin | the eight bank strips hold 47.7 to 50.8%, densest bins 51.3 to 59.1%; mouths and bands pass; no channel cell beyond a bank (`channel_cells`) | `make check-floorplan`, release 1.6 run (b3aa86c) | open |
 | test groups | equal flop counts within 15% | 1,820, 1,879, 1,805 and 1,551 flops in scan_clk0 to scan_clk3 (mean 1,764) | `make clock-report`, release 1.2 run (cc65103) | met |
 | scan chains on the final netlist | every chain shifts, with the turn to capture | 8 chains, 7,074 flops, 0 bad bits in shift and after capture (731 bits captured), 0 `scan_en` and 0 `rst_n` changes beside a pulse; chain table 325 lockup latches, 0 differences | `make check-scan-shift`, `make scan-table`, release 1.6 run (b3aa86c) | met on the netlist |
-| setup, every mode, slow corner | no violation | +0.193 ns in func and mbist, +0.170 ns in capture, +5.882 ns in shift | sign-off of the release 1.6 run, timing (b3aa86c); the slack class failed only on a stale pending row, since removed | met |
+| setup, every mode, slow corner | no violation | +0.178 ns in func, mbist and capture, +7.029 ns in shift (outputs +5.896 ns) | sign-off of the release 1.6 run, timing (b3aa86c) | met |
 | hold, every mode | no violation | met in every mode at every corner, worst +0.0506 ns at the fast corner | sign-off of the release 1.6 run, timing (b3aa86c) | met |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | slow corner, every mode: 4 SRAM input pins over the macros' 0.5952 ns (worst `u_bank0` `A_DIN[55]` 0.669 ns); capacitance and fanout pass; 33 of 37 items | sign-off of the release 1.6 run, electrical (b3aa86c) | open |
-| clock skew at port registers | 3% of the period or 500 ps (with macros) | shift mode, slow corner: `scan_clk2` 0.607 ns against 0.6 ns (5 of 1,805 port registers); clock-pin slew passes; 46 of 47 items | sign-off of the release 1.6 run, clocks (b3aa86c) | open |
+| clock skew at port registers | 3% of the period or 500 ps (with macros) | shift mode, slow corner: `scan_clk2` 0.609 ns against 0.6 ns (5 of 1,805 port registers); clock-pin slew passes; 46 of 47 items | sign-off of the release 1.6 run, clocks (b3aa86c) | open |
 | clock balance of the test groups | within 0.4 ns of the group mean | capture, slow corner: 54 flops of scan_clk1, 142 of scan_clk2 (-0.556/+0.409 ns) and 26 of scan_clk3 outside; scan_clk0 inside | `make clock-report`, release 1.6 run (b3aa86c) | open |
 | clock insertion delay | about 3 ns planned | group means 5.47 to 5.63 ns at the slow corner in capture | `make clock-report`, release 1.2 run (cc65103) | above the plan |
 | hold buffers | under 8% of cell area | 2.07% (1,134 cells, 18,469 of 891,727 um2), counted by the flow's own rule | `make check-hold-buffers`, release 1.6 run (b3aa86c) | met |
