@@ -642,9 +642,9 @@ wider than 5.0 um over a run of more than 50 um. The kit's deck runs that rule a
 TopMetal2 and its own wide part, which overlap, and flags nothing even for two 10 um lines 4 um apart, so
 sign-off also runs the project's deck ``signoff/rules/topmetal2.drc`` for it. The grid has Metal1 rails
 (0.44 um) along the rows and 4 um stripes on TopMetal1 and TopMetal2 at a 75.6 um pitch, joined by vias
-from Metal1 to TopMetal1 and from TopMetal1 to TopMetal2. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north and south on Metal4, so horizontal
-Metal5 straps (2 um wide at a 30 um pitch) cross them and reach up to TopMetal1. The strap pitch stays wide
-because the crossbar also uses Metal5 over the banks. The IR budget is derived under "Power" below.
+from Metal1 to TopMetal1 and from TopMetal1 to TopMetal2. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins run north and south on Metal4, so horizontal Metal5 straps (2 um wide at a 30 um pitch) cross them
+and reach up to TopMetal1. The strap pitch stays wide because the crossbar also uses Metal5 over the banks. The IR budget is derived under "Power" below.
 
 Clock tree
 ----------
